@@ -1,0 +1,340 @@
+====================================
+Maltase-RCAL interface specification
+====================================
+
+This is what the block shows at its ports and registers, complete enough to
+write a testbench from. The arithmetic behind the data is in the block
+specification (Maltase-RCAL block specification, sections "Number formats" to
+"Apply scaling").
+
+Ports
+=====
+
+Every handshake follows the valid/ready rule: a transfer takes place at a
+rising clock edge where both are high, and a sender keeps valid and its data
+unchanged until the transfer. All PHY and steering ports are registered inside
+the block.
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.25 ns
+   * - ``aclk``
+     - in
+     - 1
+     - AXI4-Lite clock, 2.5 ns, rising edges aligned with ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk`` domain reset, active low, asynchronous assertion
+   * - ``aresetn``
+     - in
+     - 1
+     - ``aclk`` domain reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs, 0 while ``test_mode`` is 0
+
+.. list-table:: Measurement stream from the PHY (``clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``meas_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``meas_ready``
+     - out
+     - 1
+     - the block takes the beat
+   * - ``meas_data``
+     - in
+     - 64
+     - slot 2b in bits 31:0, slot 2b+1 in bits 63:32
+   * - ``meas_group``
+     - in
+     - 8
+     - tone group g
+   * - ``meas_tx``
+     - in
+     - 3
+     - transmitting chain t
+   * - ``meas_beat``
+     - in
+     - 2
+     - beat b of the chain's group, 0 to 3
+
+.. list-table:: Channel estimates from the PHY (``clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``chest_valid``
+     - in
+     - 1
+     - an estimate value is offered
+   * - ``chest_ready``
+     - out
+     - 1
+     - the block takes it
+   * - ``chest_data``
+     - in
+     - 32
+     - I in bits 15:0, Q in bits 31:16
+   * - ``chest_chain``
+     - in
+     - 3
+     - receiving chain of the value
+   * - ``chest_group``
+     - in
+     - 8
+     - tone group of the value
+   * - ``chest_last``
+     - in
+     - 1
+     - last value of an estimate
+
+.. list-table:: Calibrated estimates to the steering block (``clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cal_valid``
+     - out
+     - 1
+     - a calibrated value is offered
+   * - ``cal_ready``
+     - in
+     - 1
+     - the steering block takes it
+   * - ``cal_data``
+     - out
+     - 32
+     - I in bits 15:0, Q in bits 31:16
+   * - ``cal_chain``, ``cal_group``, ``cal_last``
+     - out
+     - 3, 8, 1
+     - copied from the estimate value
+
+The AXI4-Lite slave (``aclk``) has the channels AW (``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_awaddr[11:0]``), W (``s_axi_wvalid``,
+``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``), B
+(``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``), AR
+(``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``) and R
+(``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``,
+``s_axi_rresp[1:0]``). ``irq`` is high while any enabled bit of
+``IRQ_STATUS`` is set.
+
+Measurement port
+================
+
+Beats may arrive in any order and with any gaps, from any chain and group. The
+block assembles beats 0 and 1 (or 2 and 3) of one chain and group into a bank
+word and writes it when the second of the two arrives; a beat 1 or 3 is
+written with the other half of the word taken from the last beat 0 or 2 of
+that chain. The block takes at most one beat a cycle.
+
+``meas_ready`` is registered. It is low during reset, and it falls when the
+block's two-entry input buffer is full. The buffer stops when its oldest beat
+is of a group below N while the banks hold a complete, unsolved sounding whose
+group has not yet been gathered (block specification, "Soundings"). So with a
+held beat, at most two beats are taken before ``meas_ready`` falls.
+
+Estimate path
+=============
+
+Each estimate value accepted on ``chest_*`` leaves on ``cal_*`` in the same
+order. With ``cal_ready`` high the path has a fixed latency: a value accepted
+at edge n is offered on ``cal_*`` from edge n + 6 (``cal_valid`` high after
+edge n + 6). ``chest_ready`` is registered; it stays high at full rate while
+``cal_ready`` is high, except for the single cycle that a register access to
+the active coefficient set takes. When ``cal_ready`` is low the block takes a
+few more values into its output buffer (at most eight values wait inside),
+then lowers ``chest_ready``.
+
+The coefficient used for a value is that of the set that is active when the
+value is accepted. A set becomes active only between estimates (at the
+acceptance of a ``chest_last`` value, or at once when none is open), so every
+value of one estimate uses the same set.
+
+Registers
+=========
+
+Addresses are byte addresses of 32-bit registers; bits 1:0 of the address are
+ignored. Unused bits read 0. A read or write to an address not listed returns
+SLVERR and changes nothing. ``s_axi_wstrb`` enables bytes of a writable
+register; a write to ``CTRL`` or ``MEM_CMD`` acts only if byte 0 is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - ``CONFIG``
+     - RO
+     - 3:0 LANES; 15:8 version (1)
+     - LANES, 1
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - 0 START: writing 1 asks for an update; reads 0
+     - 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0 BUSY (update running); 1 SWAP_PENDING; 2 SOUNDING_COMPLETE;
+       3 SET_VALID (a set is active); 4 ACTIVE_SET (0 A, 1 B);
+       15:8 active set's N-1; 16 CLK_RESET (``clk`` domain in reset)
+     - 0 (bit 16 follows ``rst_n``)
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0 DONE (update complete); 1 SWAPPED; 2 REFUSED (start refused);
+       3 MEM_ERROR (indirect access ended with an error)
+     - 0
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 3:0, one per ``IRQ_STATUS`` bit
+     - 0
+   * - 0x014
+     - ``NGROUPS``
+     - RW
+     - 7:0 N-1
+     - 255
+   * - 0x018
+     - ``REF_CHAIN``
+     - RW
+     - 2:0 reference chain
+     - 0
+   * - 0x01C
+     - ``TAP01``
+     - RW
+     - 15:0 h0; 31:16 h1 (Q2.14)
+     - h0 = 0x4000, h1 = 0
+   * - 0x020
+     - ``TAP2``
+     - RW
+     - 15:0 h2 (Q2.14)
+     - 0
+   * - 0x024
+     - ``PERF_GROUP``
+     - RO
+     - 15:0 the most cycles any lane took for one group (``load`` to
+       result) in the last update
+     - 0
+   * - 0x028
+     - ``PERF_SOLVE``
+     - RO
+     - 31:0 ``clk`` cycles from the accepted start to completion of the last
+       update
+     - 0
+   * - 0x040
+     - ``MEM_ADDR``
+     - RW
+     - 7:0 word address; 12:8 memory select
+     - 0
+   * - 0x044
+     - ``MEM_CMD``
+     - WO
+     - 0 READ; 1 WRITE
+     - 0
+   * - 0x048
+     - ``MEM_STATUS``
+     - RO
+     - 0 ERROR (the last access failed)
+     - 0
+   * - 0x050 to 0x05C
+     - ``MEM_DATA0`` to ``MEM_DATA3``
+     - RW
+     - bits 31:0 to 127:96 of the memory word
+     - 0
+
+Memory selects 0 to 15 are measurement banks 0 to 15 (bank 2t and 2t+1 for
+chain t). Select 16 is coefficient set A, chains 0 to 3, select 17 set A,
+chains 4 to 7, 18 and 19 the same for set B. In a coefficient word, chain c
+lies in bits 32(c mod 4)+31 to 32(c mod 4).
+
+Indirect access
+---------------
+
+Software sets ``MEM_ADDR`` (and ``MEM_DATA0`` to 3 for a write) and then
+writes ``MEM_CMD`` with READ or WRITE. The write to ``MEM_CMD`` is answered
+(``s_axi_bvalid``) only when the access has reached the memory; after a read
+the word stands in ``MEM_DATA0`` to 3. Each access moves a whole 128-bit word,
+so none is a read-modify-write. The response is SLVERR, with
+``MEM_STATUS.ERROR`` and ``IRQ_STATUS.MEM_ERROR`` set and nothing written,
+when the select is above 19, when both bits or neither are set, or when the
+``clk`` domain is in reset at the command or enters reset before the access
+completes. Any other indirect access responds OKAY and clears
+``MEM_STATUS.ERROR``.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - start while an update runs, a swap is pending, the sounding is
+       incomplete, or ``clk`` is in reset
+     - refused: nothing starts, ``IRQ_STATUS.REFUSED`` set
+   * - measurement beat of a group that the running update has not gathered,
+       or of any group below N after the sounding completed and before its
+       update gathered it
+     - held in the input buffer; ``meas_ready`` falls when the buffer is full
+   * - gather read and ingest write on one bank
+     - the read goes first; the word is written one cycle later
+   * - register access and ingest write on one bank
+     - the register access goes first; the word is written one cycle later
+   * - register access and gather read on one bank
+     - the gather read goes first; the register access one cycle later
+   * - register write and ingest write to one word
+     - the later in time stays; software sees the order of their completion
+   * - register access and smoother write on the set being written
+     - the smoother write goes first
+   * - register write and smoother write to one word
+     - the later in time stays; the order is free and software must avoid it
+   * - register access and apply read of the active set
+     - the register access goes first; ``chest_ready`` is low for that one
+       cycle
+   * - update completion and an open estimate
+     - the swap waits for that estimate's ``chest_last``
+   * - two AXI writes, or an AXI read and write, at once
+     - the write is served first; AW and W may arrive in either order
+   * - ``START`` and a register write to ``NGROUPS``, ``REF_CHAIN`` or the
+       taps in one update
+     - the start copies the values it sees; later writes count from the next
+       update

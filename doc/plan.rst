@@ -1,0 +1,570 @@
+================================
+Maltase-RCAL block specification
+================================
+
+Maltase-RCAL is the reciprocity calibration engine of the access point's
+Wi-Fi 7 SoC. The eight radio chains sound each other, and for each tone group
+every transmitting chain yields seven receive measurements. From these the
+block solves, group by group, one complex coefficient per chain that makes
+transmit and receive look reciprocal, smooths the coefficients across tone
+groups, and scales every uplink channel estimate by the coefficient of its
+chain and group on its way to the steering-matrix block. The SoC carries one
+copy per radio. This document is the specification: the number formats and
+arithmetic that the reference model and the RTL share bit for bit, the
+sequencing, clocks and resets, the floorplan, and the sizes and margins behind
+them. Ports and registers are in the interface document (Maltase-RCAL
+interface specification).
+
+Normal operation
+================
+
+A calibration runs in three steps.
+
+1. The PHY streams a sounding into the measurement banks over the measurement
+   port, one 64-bit beat at a time. A sounding covers N tone groups (N from 1
+   to 256), and each group takes 32 beats: four for each transmitting chain.
+2. Software writes the start bit. The solver lanes read the groups from the
+   banks in order, solve each one and hand the tagged results to the
+   smoother, which filters them across groups and writes the inactive
+   coefficient set. When the smoother's last write has reached the memory the
+   update is complete.
+3. The completed set becomes the active one at the next estimate boundary,
+   and from then on the apply unit scales uplink estimates with it.
+
+Estimates flow through the apply unit at one complex value per cycle the whole
+time, unaffected by updates.
+
+Number formats
+==============
+
+All values are two's complement unless named unsigned. ``QA.B`` is a signed
+fixed-point number with A integer bits (sign included) and B fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Notes
+   * - measurement h(t,r), I and Q
+     - 16 + 16
+     - integer
+     - slot word: I in bits 15:0, Q in bits 31:16
+   * - gain exponent e(t)
+     - 4, unsigned
+     - integer 0 to 15
+     - bits 3:0 of slot 7; bits 31:4 are stored but not used
+   * - aligned cross-product X'(j,i), I and Q
+     - 33 + 33
+     - integer
+     -
+   * - aligned received energy E'(i)
+     - 34, unsigned
+     - integer
+     -
+   * - reciprocal mantissa r(i)
+     - 16, unsigned
+     - integer
+     - with the shift k(i)
+   * - normalized product Y(j,i), I and Q
+     - 18 + 18
+     - Q4.14
+     - saturated
+   * - lane coefficient c(i), I and Q
+     - 18 + 18
+     - Q4.14
+     - 1.0 is 16384
+   * - filter taps h0, h1, h2
+     - 16
+     - Q2.14
+     - 1.0 is 16384
+   * - stored coefficient, I and Q
+     - 16 + 16
+     - Q3.13
+     - 1.0 is 8192; word: I in 15:0, Q in 31:16
+   * - channel estimate, I and Q
+     - 16 + 16
+     - integer
+     - word: I in 15:0, Q in 31:16
+
+Rounding is round half up everywhere: add half of the last kept bit, then
+shift right arithmetically. ``sat_n(x)`` clamps x to the range of an n-bit
+signed number. ``x >>> s`` is an arithmetic right shift (towards minus
+infinity); a shift of 63 or more gives 0 or -1.
+
+Measurements and banks
+======================
+
+For group g, transmitting chain t sends slots 0 to 7. Slot k (0 to 6) holds
+h(t,r) for the receiving chain r = k when k < t, and r = k + 1 otherwise, so
+the seven slots hold the seven other chains in ascending order. Slot 7 holds
+the exponent e(t) of the group, which applies to all seven measurements of
+chain t. The true measurement is h(t,r) x 2^e(t).
+
+Beat b (``meas_beat``, 0 to 3) carries slot 2b in ``meas_data[31:0]`` and
+slot 2b+1 in ``meas_data[63:32]``. Beats 0 and 1 form the 128-bit word of bank
+2t and beats 2 and 3 that of bank 2t+1, at address g. Within a bank word,
+slot 4q+s (s from 0 to 3) lies in bits 32s+31 to 32s.
+
+Solver arithmetic
+=================
+
+Each group is solved on its own. The steps below define the result bit for
+bit. Sums are exact (no intermediate rounding), so the hardware may add terms
+in any order.
+
+Exponent alignment
+------------------
+
+Let emax be the largest e(t) of the group over all eight chains. Every term is
+aligned to 2 x emax before it is summed::
+
+    X(j,i)  = h(i,j) * conj(h(j,i))               complex, 33-bit parts
+    X'(j,i) = X(j,i) >>> (2*emax - e(i) - e(j))     each part
+    P(j,i)  = Ih(j,i)^2 + Qh(j,i)^2                unsigned, 32 bits
+    E'(i)   = sum over j != i of  P(j,i) >> (2*emax - 2*e(j))
+
+X(j,i) for j < i and X(i,j) = conj(X(j,i)) come from one complex product, so a
+group needs 28 cross-products and 56 squared magnitudes. E'(i) is the energy
+that chain i receives (design review R1).
+
+Reciprocal and normalization
+----------------------------
+
+For each chain i with E'(i) > 0, let k be the position of the leading one of
+E'(i) (0 to 33) and m the 16 bits from that position down, padded with zeros
+on the right when k < 15, so that m lies in [32768, 65535]. Then::
+
+    r(i)    = min(floor(2^31 / m), 65535)
+    Xs(j,i) = sat_18(X'(j,i) >>> (k - 13))      a left shift by 13 - k when k < 13
+    Y(j,i)  = sat_18((Xs(j,i) * r(i) + 2^14) >>> 15)
+
+Y(j,i) approximates X'(j,i) / E'(i) in Q4.14, and saturates beyond about
+plus or minus 8. When E'(i) is zero, chain i has no received energy: Y(j,i) is
+taken as 0 for every j, and chain i keeps its coefficient at 1.0 through all
+sweeps.
+
+Gauss-Seidel sweeps
+-------------------
+
+Every coefficient starts at c = 1.0 + 0j (16384, 0). The reference chain
+(register ``REF_CHAIN``, default 0) stays at 1.0. Four sweeps follow; each
+updates the chains i = 0 to 7 in order, skipping the reference and every chain
+with zero energy::
+
+    A(i)  = sum over j != i of  c(j) * Y(j,i)      complex, exact, 40-bit parts
+    c(i)  = sat_18((A(i) + 2^13) >>> 14)            each part
+
+Each c(j) is the newest value, so a chain below i uses the value of the
+current sweep. The lane's result is c(0) to c(7) after the fourth sweep.
+
+The least-squares reasoning: with h(t,r) = T(t) R(r) H(t,r) and H reciprocal,
+c(i) = T(i)/R(i) up to a common factor makes c(i) h(j,i) = c(j) h(i,j) hold
+for every pair, and the update above minimizes the sum over j of
+abs(c(i) h(j,i) - c(j) h(i,j))^2 for one chain at a time. In the review's case
+R1 (all gains 1 except chain 1's transmit gain of 2 at angle theta) the first
+sweep gives c(1) = 2 at angle theta, up to rounding.
+
+Smoothing filter
+----------------
+
+For each chain and separately for I and Q, with v(g) the lane result of group
+g and the indices clamped to 0 and N-1::
+
+    F(g)     = h0*v(g) + h1*(v(g-1) + v(g+1)) + h2*(v(g-2) + v(g+2))
+    coef(g)  = sat_16((F(g) + 2^14) >>> 15)
+
+The clamp is the single edge rule: v(-1) and v(-2) are v(0), and v(N) and
+v(N+1) are v(N-1). It needs no special case for N below 5 (with N = 1 every
+term is v(0)). The products are exact, and coef is in Q3.13. With the reset
+taps (h0 = 1.0, h1 = h2 = 0) coef(g) is v(g) rounded to Q3.13.
+
+Apply scaling
+-------------
+
+An estimate x = a + jb of chain c and group g is scaled by the active set's
+coefficient w = p + jq::
+
+    cal = sat_16((x*w + 2^12) >>> 13)      each part, the product exact
+
+An estimate passes unchanged (``cal_data = chest_data``) when no set has been
+completed since reset, or when g is at or beyond the active set's N.
+
+Sequencing
+==========
+
+Soundings
+---------
+
+Ingest counts the 128-bit words that it writes for groups below N since the
+last accepted start. The sounding is complete when that count reaches 16 x N;
+the PHY must send each word of a sounding once. From then on the banks hold a
+sounding that has not been solved, so ingest holds every beat of a group below
+N until an update has gathered that group. Beats of groups at or beyond N are
+written at any time and are not counted. A sounding that is still incomplete
+when software writes the start bit is not solved: the start is refused.
+
+Update
+------
+
+A write of 1 to ``CTRL.START`` asks for an update. It is accepted only when
+the sounding is complete, no update is running and no completed set waits for
+its swap. Otherwise it is refused: nothing starts and ``IRQ_STATUS.REFUSED``
+is set. An accepted start copies N, the reference chain and the taps into the
+``clk`` domain, so register writes during an update take effect at the next
+one, clears the word count, and starts gathering at group 0.
+
+The gather unit hands groups 0 to N-1 to the lanes in order, each to the
+lowest-numbered idle lane. A gather reads all sixteen banks at the group's
+address in one cycle and loads the chosen lane's operand slices. Ingest may
+write a group as soon as it has been gathered. The lanes return their results
+tagged with the group number; the smoother takes them in group order.
+
+The update completes in the cycle after the smoother's write of group N-1
+reaches the coefficient memories. ``IRQ_STATUS.DONE`` is set and the finished
+set waits for its swap.
+
+Swap
+----
+
+The finished set becomes active at once if no estimate is open, and otherwise
+when the open estimate's last value (``chest_last``) is accepted. An estimate
+is open from the acceptance of its first value to that of its
+``chest_last``. On the swap ``IRQ_STATUS.SWAPPED`` is set, the active set's N
+becomes the update's N, and the next estimate uses the new set throughout. A
+start is refused while a swap is pending, so an update never writes a set that
+is about to become active.
+
+Timing of a group
+=================
+
+Each lane has four 18 x 18 multipliers, a reciprocal unit and a 40-bit complex
+accumulator. The multipliers are kept busy in four phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles
+   * - gather
+     - bank read, slice load, first operands at the lane core
+     - 6
+   * - energies
+     - 56 squared magnitudes, two a cycle, ordered by receiving chain
+     - 28
+   * - cross-products
+     - 28 complex products, one a cycle
+     - 28
+   * - normalization
+     - 56 values Y(j,i), two a cycle, ordered by receiving chain
+     - 28
+   * - sweeps
+     - 4 sweeps x 7 chains x 8 slots
+     - 224
+   * - drain
+     - last products, rounding, result register
+     - 10
+   * - total
+     -
+     - 324
+
+The reciprocals start as each chain's energy completes and are all ready
+before the normalization phase needs them, so they add no cycles. The
+normalization (the plan's prescaled Y = X/E) leaves one multiply and the
+accumulate in the Gauss-Seidel loop: chain i's update takes c(i-1) as its last
+of seven products, and the loop from the first product of c(i-1) to its
+rounded value must fit in the eight-slot chain period. A lane therefore takes
+at most 340 cycles a group, and two lanes solve 256 groups in about
+128 x 324 = 41,500 cycles (52 us at 800 MHz).
+
+Units and their interfaces
+==========================
+
+The block is flat and synthesized as one level, but the RTL keeps the plan's
+units as modules. Signals between units are in the ``clk`` domain unless
+marked; each is driven by a register unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``rcal``
+     - top level, parameter ``LANES`` (1 to 3, default 2)
+   * - ``clkrst``
+     - two ``reset_sync`` and the ``clock_gate`` instances
+   * - ``ingest``
+     - input buffer, hold rule, word count, one word assembler per bank pair
+   * - ``bank``
+     - sixteen ``sram_256x128`` and the per-bank arbitration
+   * - ``gather``
+     - update control (start, dispatch, gathered pointer) and the read sequencer
+   * - ``lane``
+     - operand slices, operand bus, multipliers, reciprocal unit, accumulator
+   * - ``smoother``
+     - reorder by tag, five-group window, filter datapath
+   * - ``coef``
+     - four ``sram_256x128``, arbitration, active-set select, swap, each set's N
+   * - ``apply``
+     - estimate pipeline, coefficient read, complex multiply, output FIFO
+   * - ``regs``
+     - AXI4-Lite slave and register file on ``aclk``
+   * - ``regs_bridge``
+     - the ``clk`` side of ``regs``: command pulses, status events, indirect access
+
+Wrappers
+--------
+
+``sram_256x128`` has ports ``clk``, ``ce``, ``we``, ``addr[7:0]``,
+``wdata[127:0]`` and ``rdata[127:0]``; ``rdata`` is valid in the cycle after a
+read (``ce`` high, ``we`` low) and must be captured then. ``clock_gate`` has
+``clk``, ``enable``, ``test_enable`` and ``gclk`` around the kit's integrated
+clock gate. ``reset_sync`` has ``clk``, ``rst_in_n``, ``rst_async_n`` (two
+stages, asserted asynchronously) and ``rst_sync_n`` (two more stages, both
+edges synchronous).
+
+Gather to lane
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``lane_idle[l]``
+     - lane to gather
+     - lane l can take a group
+   * - ``load[l]``
+     - gather to lane
+     - one cycle: ``slice_data`` holds the group for lane l
+   * - ``load_group[7:0]``
+     - gather to lanes
+     - the group number, valid with ``load``
+   * - ``slice_data[2047:0]``
+     - bank to lanes
+     - the sixteen banks' read words, bank b in bits 128b+127 to 128b;
+       valid in the cycle after the read, the cycle of ``load``
+   * - ``ref_chain[2:0]``
+     - gather to lanes
+     - the update's reference chain, stable during an update
+
+Lane to smoother
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``result_valid[l]``
+     - lane to smoother
+     - lane l holds a result; it stays until taken, and the lane is not idle
+   * - ``result_group[l][7:0]``
+     - lane to smoother
+     - the group of that result
+   * - ``result_coef[l][575:0]``
+     - lane to smoother
+     - c(i) for chain i in bits 72i+71 to 72i: I in the low 18 bits, then Q
+   * - ``result_take[l]``
+     - smoother to lane
+     - one cycle: the smoother has copied the result
+
+A lane becomes idle again in the cycle after its result is taken. The
+smoother takes results strictly in group order, so a lane whose group is ahead
+waits; this is where out-of-order completion is put back in order.
+
+Smoother to coef
+----------------
+
+``smooth_we`` (one cycle), ``smooth_addr[7:0]``, ``smooth_wdata[255:0]``
+(chain c in bits 32c+31 to 32c) and ``smooth_last`` (with the write of group
+N-1). The write goes to both memories of the inactive set in one cycle.
+``coef`` returns ``smooth_stall`` when a register access holds the memory
+that cycle; the smoother then repeats the write in the next cycle.
+
+Coef to apply
+-------------
+
+``apply_re`` and ``apply_addr[8:0]`` (chain bit 2 and the group) from apply,
+``apply_rdata[127:0]`` (the active set's word, the cycle after) and
+``apply_block`` from coef, high in the cycle before a register access to the
+active set, which forces ``chest_ready`` low for one cycle so that no read
+meets it. ``active_valid``, ``active_n_m1[7:0]`` and ``estimate_open`` close
+the swap handshake.
+
+Indirect access
+---------------
+
+``regs_bridge`` performs a register access on the chosen memory as one
+request (``mem_req``, ``mem_we``, ``mem_sel[4:0]``, ``mem_addr[7:0]``,
+``mem_wdata[127:0]``) to ``bank`` or ``coef``, which answer with ``mem_ack``
+in the cycle the access reaches the memory and ``mem_rdata`` in the cycle
+after. Selects 0 to 15 are the banks, 16 and 17 coefficient set A (chains 0 to
+3, 4 to 7), 18 and 19 set B.
+
+Memory collisions
+=================
+
+Every memory is single-ported. When two requests meet on one memory in one
+cycle the winner goes ahead and the loser repeats its request in the next
+cycle, with the outcomes below. The full list, as seen at the ports and
+registers, is in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Requests that can meet
+     - Winner
+     - Loser's outcome
+   * - measurement bank
+     - gather read, ingest write
+     - gather
+     - ingest keeps the word and writes it in the next free cycle
+   * - measurement bank
+     - register access, ingest write
+     - register
+     - ingest writes in the next free cycle
+   * - measurement bank
+     - register access, gather read
+     - gather
+     - the register access waits one cycle
+   * - coefficient set being written
+     - register access, smoother write
+     - smoother
+     - the register access waits one cycle
+   * - active coefficient set
+     - register access, apply read
+     - register
+     - the apply unit takes no estimate that cycle (``chest_ready`` low)
+   * - both sets
+     - swap, smoother's last write
+     - the write
+     - the swap waits until the write has reached the memory (review m2)
+
+A register write and an ingest or smoother write to the same word take effect
+in the order in which they reach the memory; the later one stays.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - everything except ``regs``
+   * - ``aclk``
+     - 2.5 ns
+     - ``regs`` and the AXI4-Lite ports
+
+The SoC divides ``aclk`` from the source of ``clk``, so every rising edge of
+``aclk`` is aligned with one of ``clk``. The two are timed together, and the
+crossings between ``regs`` and ``regs_bridge`` have no synchronizer:
+
+- A command from ``aclk`` (start, indirect access) is a toggle of an ``aclk``
+  register. ``regs_bridge`` compares it with its own copy and makes exactly
+  one ``clk``-cycle pulse, although an ``aclk`` level is seen at two ``clk``
+  edges (review m1).
+- An event from ``clk`` (done, swapped, refused, access finished) toggles a
+  ``clk`` register that ``regs`` compares with its copy, so the event is held
+  until ``aclk`` has seen it.
+- Wide values (configuration, memory data) are held stable by the sender
+  while the receiver copies them.
+
+The arrival of ``clk`` and ``aclk`` at the block's ports may differ by at
+most 20 ps in ``func`` and 50 ps in ``shift``, in either direction. The SoC
+must meet that, and the constraints add it to the setup and hold uncertainty
+of every path between the two clocks.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+goes to a ``reset_sync`` in its own domain, with two outputs:
+
+- ``rst_async_n``, after two stages, is asserted asynchronously. It is used
+  only to force the domain's handshake outputs low (``meas_ready``,
+  ``chest_ready``, ``cal_valid``; ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` and ``irq``), so that
+  no port accepts or offers a transfer while its logic is in reset, whether or
+  not the clock runs (review R3).
+- ``rst_sync_n``, after two more stages, is synchronous at both edges and
+  timed. It drives the synchronous resets of the domain's registers, the
+  clock-gate enables and everything that the other domain sees. The
+  asynchronous output never reaches a register's data input, so an assertion
+  close to a clock edge cannot reset part of a command and not the rest.
+
+Every register other than the synchronizer stages uses a synchronous reset,
+because the kit's scan flip-flops have no reset pin. A clock gate's enable is
+forced high while ``rst_sync_n`` is low, so gated units are reset too (review
+R4).
+
+Minimum reset length
+--------------------
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles and ``aresetn`` for at
+least 8 ``aclk`` cycles, with the clocks running. That covers two stages to
+``rst_async_n``, two more to ``rst_sync_n``, the clock gate's latch and one
+edge of reset at every register, with two cycles in hand. The apply and lane
+pipelines are cleared by their valid bits, so their length does not count.
+
+One domain alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - The domain itself
+     - The other domain and the ports
+   * - ``rst_n`` alone
+     - every ``clk`` register to its reset value; banks and coefficient
+       memories keep their contents but no set is active, so estimates pass
+       unscaled afterwards; the word count is cleared, so no sounding is
+       complete
+     - ``regs`` keeps its configuration. An indirect access that was waiting
+       or running ends with SLVERR, and one issued while ``clk`` is in reset
+       ends with SLVERR at once. A start written during the reset is refused.
+       ``STATUS`` reads the ``clk`` domain's reset values.
+   * - ``aresetn`` alone
+     - every ``aclk`` register to its reset value, pending commands are lost,
+       the AXI4-Lite ports are idle
+     - an update that is running continues with the configuration copied at
+       its start and completes; its events are seen by ``regs`` after the
+       reset only through ``STATUS``. Estimates continue through the apply
+       unit.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.25 ns, ``aclk`` 2.5 ns
+   * - ``shift``
+     - 1
+     - timed input
+     - both 10 ns, in phase, from the tester
+
+In ``shift`` only ``test_mode`` is held by case analysis; ``scan_en`` is a
+timed input with the 4.0 ns budget, so clock-gate and capture paths are timed
+as well (review R6). Every flip-flop except the synchronizer stages is a scan
+flip-flop. There are 16 chains: 15 balanced chains in the ``clk`` domain and
+one shorter chain for the ``aclk`` domain, because no chain mixes the two
+clocks (review m7). ``scan_out`` is gated by ``test_mode``. The clock gates
+take ``scan_en`` on their test enable.
