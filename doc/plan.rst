@@ -568,3 +568,156 @@ flip-flop. There are 16 chains: 15 balanced chains in the ``clk`` domain and
 one shorter chain for the ``aclk`` domain, because no chain mixes the two
 clocks (review m7). ``scan_out`` is gated by ``test_mode``. The clock gates
 take ``scan_en`` on their test enable.
+
+Floorplan
+=========
+
+The block fills a slot between the PHY and the steering block, four times as
+long as it is tall. The twenty memories stand in one row along the north edge,
+flush with it, so that the measurement banks lie above the strip where the
+lanes' operand slices and ingest's word assemblers sit.
+
+Memory row
+----------
+
+Each memory (16.72 x 84.0 um) has all its signal pins on one long face, and
+its read-data pins are the lower half of that face in the kit's view. We pair
+the memories face to face across a 9 um channel, kept free of cells for the
+pin connections, and let the pinless backs of neighbouring pairs abut. The
+west member of a pair is mirrored (MY) and the east member is not (R0), so
+both put their read data at the south end, next to the strip. From west to
+east the pairs are: chains 0 to 3 (banks 0 to 7), coefficient set A, set B,
+chains 4 to 7 (banks 8 to 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - pair width
+     - 42.44 um
+     - 2 x 16.72 + 9
+   * - row length
+     - 424.4 um
+     - 10 pairs
+   * - halo
+     - 4.5 um on the pin face, 2 um on the south face, none elsewhere
+     - the channel is the pin-face halo
+   * - memories with halos
+     - 36,500 um2
+     - 20 x (16.72 + 4.5) x (84 + 2)
+   * - strip below the row
+     - 30 um
+     - 116 - 86
+
+Outline
+-------
+
+The standard cells fill 52% of the area that the memories and their halos
+leave, and the outline is four times as long as it is tall::
+
+    W x H = A_cells / 0.52 + 36,500 um2,   W = 4 H
+
+With the plan's estimate of 9,000 um2 of cells this gives 464 x 116 um. The
+flow computes the outline from the synthesized cell area and checks that the
+424.4 um row fits with room for the east column. The check must hold for
+LANES from 1 to 3, whose outlines are about 437 to 488 um long. The outline is
+fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - strip, at each channel mouth
+     - each lane's operand slice for that chain, ingest's word assembler
+   * - strip, west and east of centre
+     - the lane cores, one each side of centre with two lanes
+   * - strip, centre
+     - ingest control, smoother, apply, below the coefficient sets
+   * - east end, full height
+     - ``regs``, reset synchronizers, clock entry
+
+Pins
+----
+
+Measurement and estimate ports sit on the south edge near the centre. The
+calibrated output leaves on the north edge above the coefficient sets, on M5
+and M7, which cross the memory row. AXI4-Lite, ``irq``, clocks, resets and
+scan are on the east edge. The west edge has no pins. Signals route on M1 to
+M7; M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has followpin rails on the cell rows, straps on M5 that also pick up
+the memories' M4 supply pins, and a mesh on M8 and M9 whose M9 straps are the
+block's supply pins. Static IR drop must stay within 3% per rail, with every
+memory taken as active at 2 mW.
+
+Memory hold
+-----------
+
+Each memory input has 50 ps of hold time in the kit's view, against about
+35 ps of clock-to-output from a scan flip-flop at the fast corner, and the
+delay cells are withdrawn. Buffering all 2,760 memory inputs would cost up to
+14,000 instances, so the memories are clocked early instead: their clock pins
+hang on a branch of the register tree that arrives about 50 to 60 ps before
+the flip-flops. The read data has about 200 ps of hold margin, which pays for
+that skew.
+
+Port budgets
+============
+
+A budget is the external delay, counted from the mean clock arrival at the
+block's registers. What remains inside the block for the first or last
+register stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Budget
+     - Left inside, less setup uncertainty
+   * - measurement and estimate inputs
+     - 1,250 ps
+     - 500 ps
+     - 710 ps
+   * - calibrated output
+     - 1,250 ps
+     - 550 ps
+     - 660 ps
+   * - AXI4-Lite and ``irq``
+     - 2,500 ps
+     - 1,250 ps
+     - 1,175 ps
+   * - every port in ``shift``
+     - 10,000 ps
+     - 4,000 ps
+     - 5,960 ps
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF.
+
+Cell list and threshold voltages
+================================
+
+Yield learning has withdrawn part of the kit's cells. A script derives the
+approved list from the installed Liberty and LEF files at build time. It
+removes every cell with a drive below 1x, the full-adder, half-adder and
+majority cells, and every AOI or OAI with three or more inputs in one branch.
+We read the last rule as also covering the AO and OA cells with such a branch,
+because each is the same stack followed by an inverter. Tap, filler and decap
+cells have no drive strength and stay on the list. Synthesis, repair, the
+clock tree and hold insertion use only listed cells, and a report from the
+routed database shows zero instances off the list and the share of each
+threshold voltage. SLVT is at most 32% of the instances.
+
+Size
+====
+
+The plan budgets about 17,000 instances for one lane and 15,600 for the rest,
+plus about 8,000 for scan-shift hold, the clock tree, repair and taps. LANES is
+set after the first synthesis and placement to the value (1, 2 or 3) whose
+placed instance count is nearest 50,000; the run records give the counts.
