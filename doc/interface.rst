@@ -155,11 +155,13 @@ The AXI4-Lite slave (``aclk``) has the channels AW (``s_axi_awvalid``,
 Measurement port
 ================
 
-Beats may arrive in any order and with any gaps, from any chain and group. The
-block assembles beats 0 and 1 (or 2 and 3) of one chain and group into a bank
-word and writes it when the second of the two arrives; a beat 1 or 3 is
-written with the other half of the word taken from the last beat 0 or 2 of
-that chain. The block takes at most one beat a cycle.
+Beats may arrive with any gaps, from any chain and group, but the even beat
+of a word (0 or 2) must come before its odd beat (1 or 3) of the same chain
+and group; beats of other chains and words may come between them. The block
+keeps the even beat of each chain with its group, and writes the bank word
+when the matching odd beat arrives. An odd beat without a held even beat of
+its group is taken and dropped; a second even beat of a chain replaces the
+first. The block takes at most one beat a cycle.
 
 ``meas_ready`` is registered. It is low during reset, and it falls when the
 block's two-entry input buffer is full. The buffer stops when its oldest beat
@@ -171,9 +173,10 @@ Estimate path
 =============
 
 Each estimate value accepted on ``chest_*`` leaves on ``cal_*`` in the same
-order. With ``cal_ready`` high the path has a fixed latency: a value accepted
-at edge n is offered on ``cal_*`` from edge n + 6 (``cal_valid`` high after
-edge n + 6). ``chest_ready`` is registered; it stays high at full rate while
+order. With ``cal_ready`` high and the output buffer empty the path has a
+fixed latency: a value accepted at edge n is offered on ``cal_*`` from edge
+n + 6 (``cal_valid`` high after edge n + 6). Once values wait in the buffer
+they leave in order at one a cycle while ``cal_ready`` is high. ``chest_ready`` is registered; it stays high at full rate while
 ``cal_ready`` is high, except for the single cycle that a register access to
 the active coefficient set takes. When ``cal_ready`` is low the block takes a
 few more values into its output buffer (at most eight values wait inside),
@@ -280,6 +283,19 @@ register; a write to ``CTRL`` or ``MEM_CMD`` acts only if byte 0 is enabled.
      - RW
      - bits 31:0 to 127:96 of the memory word
      - 0
+
+A write of 1 to an ``IRQ_STATUS`` bit in the same ``aclk`` cycle as a new
+event on that bit leaves the bit set. The slave serves one transaction at a
+time: while the response to a ``MEM_CMD`` write is pending it accepts no AW,
+W or AR.
+
+"The ``clk`` domain is in reset" means that its synchronous reset
+(``rst_sync_n`` of the block specification, section "Resets") is low. That
+starts 2 ``clk`` edges after ``rst_n`` falls at the latest and ends 4 edges
+after ``rst_n`` rises. ``STATUS.CLK_RESET``, the refusal of a start and the
+SLVERR of an indirect access follow it. After either reset ends, a ready or
+valid output of that domain can rise at the first edge after its
+``rst_sync_n`` has risen, and a transfer offered in that cycle is taken.
 
 Memory selects 0 to 15 are measurement banks 0 to 15 (bank 2t and 2t+1 for
 chain t). Select 16 is coefficient set A, chains 0 to 3, select 17 set A,

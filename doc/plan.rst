@@ -142,29 +142,41 @@ on the right when k < 15, so that m lies in [32768, 65535]. Then::
 
 Y(j,i) approximates X'(j,i) / E'(i) in Q4.14, and saturates beyond about
 plus or minus 8. When E'(i) is zero, chain i has no received energy: Y(j,i) is
-taken as 0 for every j, and chain i keeps its coefficient at 1.0 through all
-sweeps.
+taken as 0 for every j, and chain i is not updated.
 
 Gauss-Seidel sweeps
 -------------------
 
-Every coefficient starts at c = 1.0 + 0j (16384, 0). The reference chain
-(register ``REF_CHAIN``, default 0) stays at 1.0. Four sweeps follow; each
-updates the chains i = 0 to 7 in order, skipping the reference and every chain
-with zero energy::
+The reference chain (register ``REF_CHAIN``, default 0) is held at
+c = 1.0 + 0j (16384, 0). Every other chain i starts from its direct ratio with
+the reference chain, which is exact in the absence of noise::
+
+    P'(ref,i) = P(ref,i) >> (2*emax - 2*e(ref))
+    c0(i)     = the normalization above applied to X'(ref,i) and P'(ref,i)
+                in place of X'(j,i) and E'(i)
+
+So c0(i) approximates h(i,ref) / h(ref,i) in Q4.14, saturated. When
+P'(ref,i) is zero, c0(i) is 1.0. Starting from 1.0 instead would leave four
+sweeps far from the solution: with only the reference chain's receive gain
+off by a factor of two, every other chain still misses by about 30% after four
+sweeps.
+
+Four sweeps follow; each updates the chains i = 0 to 7 in order, skipping the
+reference and every chain with zero energy::
 
     A(i)  = sum over j != i of  c(j) * Y(j,i)      complex, exact, 40-bit parts
     c(i)  = sat_18((A(i) + 2^13) >>> 14)            each part
 
 Each c(j) is the newest value, so a chain below i uses the value of the
-current sweep. The lane's result is c(0) to c(7) after the fourth sweep.
+current sweep. A chain with zero energy keeps c0(i) through all sweeps. The
+lane's result is c(0) to c(7) after the fourth sweep.
 
 The least-squares reasoning: with h(t,r) = T(t) R(r) H(t,r) and H reciprocal,
 c(i) = T(i)/R(i) up to a common factor makes c(i) h(j,i) = c(j) h(i,j) hold
 for every pair, and the update above minimizes the sum over j of
 abs(c(i) h(j,i) - c(j) h(i,j))^2 for one chain at a time. In the review's case
-R1 (all gains 1 except chain 1's transmit gain of 2 at angle theta) the first
-sweep gives c(1) = 2 at angle theta, up to rounding.
+R1 (all gains 1 except chain 1's transmit gain of 2 at angle theta) the start
+value and every sweep give c(1) = 2 at angle theta, up to rounding.
 
 Smoothing filter
 ----------------
@@ -188,8 +200,8 @@ coefficient w = p + jq::
 
     cal = sat_16((x*w + 2^12) >>> 13)      each part, the product exact
 
-An estimate passes unchanged (``cal_data = chest_data``) when no set has been
-completed since reset, or when g is at or beyond the active set's N.
+An estimate passes unchanged (``cal_data = chest_data``) when no set is
+active (none has been swapped in since ``rst_n``), or when g is at or beyond the active set's N.
 
 Sequencing
 ==========
@@ -197,13 +209,23 @@ Sequencing
 Soundings
 ---------
 
-Ingest counts the 128-bit words that it writes for groups below N since the
-last accepted start. The sounding is complete when that count reaches 16 x N;
-the PHY must send each word of a sounding once. From then on the banks hold a
-sounding that has not been solved, so ingest holds every beat of a group below
-N until an update has gathered that group. Beats of groups at or beyond N are
-written at any time and are not counted. A sounding that is still incomplete
-when software writes the start bit is not solved: the start is refused.
+The sounding's N is the value of ``NGROUPS`` when the first counted word of
+the sounding is written; until then ingest compares against the register's
+current value. Ingest counts the 128-bit words that it writes for groups below
+that N since the last accepted start (or ``rst_n``). The sounding is complete
+when the count reaches 16 x N; the PHY must send each word of a sounding once.
+From then on the banks hold a sounding that has not been solved, so ingest
+holds every beat of a group below N until an update has gathered that group.
+Beats of groups at or beyond N are written at any time and are not counted. A
+sounding that is still incomplete when software writes the start bit is not
+solved: the start is refused.
+
+The two beats of a word are paired by chain and group. Ingest keeps the even
+beat (0 or 2) of each chain with its group number and writes the word when the
+matching odd beat (1 or 3) arrives. An odd beat with no held even beat of the
+same group is taken and dropped, and is not counted; a second even beat
+replaces the first. So the PHY must send the even beat of a word before its
+odd beat, though beats of other chains and words may come between them.
 
 Update
 ------
@@ -211,8 +233,8 @@ Update
 A write of 1 to ``CTRL.START`` asks for an update. It is accepted only when
 the sounding is complete, no update is running and no completed set waits for
 its swap. Otherwise it is refused: nothing starts and ``IRQ_STATUS.REFUSED``
-is set. An accepted start copies N, the reference chain and the taps into the
-``clk`` domain, so register writes during an update take effect at the next
+is set. An accepted start takes the sounding's N and copies the reference chain and
+the taps into the ``clk`` domain, so register writes during an update take effect at the next
 one, clears the word count, and starts gathering at group 0.
 
 The gather unit hands groups 0 to N-1 to the lanes in order, each to the
@@ -258,8 +280,8 @@ accumulator. The multipliers are kept busy in four phases:
      - 28 complex products, one a cycle
      - 28
    * - normalization
-     - 56 values Y(j,i), two a cycle, ordered by receiving chain
-     - 28
+     - 56 values Y(j,i) and 7 start values c0(i), two a cycle
+     - 32
    * - sweeps
      - 4 sweeps x 7 chains x 8 slots
      - 224
@@ -268,16 +290,24 @@ accumulator. The multipliers are kept busy in four phases:
      - 10
    * - total
      -
-     - 324
+     - 328
 
-The reciprocals start as each chain's energy completes and are all ready
-before the normalization phase needs them, so they add no cycles. The
-normalization (the plan's prescaled Y = X/E) leaves one multiply and the
-accumulate in the Gauss-Seidel loop: chain i's update takes c(i-1) as its last
-of seven products, and the loop from the first product of c(i-1) to its
-rounded value must fit in the eight-slot chain period. A lane therefore takes
-at most 340 cycles a group, and two lanes solve 256 groups in about
-128 x 324 = 41,500 cycles (52 us at 800 MHz).
+The reciprocal unit is pipelined and takes a new operand every cycle, so the
+fifteen reciprocals of a group (eight energies and the seven reference
+energies P'(ref,i) of the start values) are ready before the normalization
+phase needs them and add no cycles. The normalization phase also forms the
+seven start values c0(i), two products each, which adds 4 cycles to it.
+
+The normalization (the plan's prescaled Y = X/E) leaves one multiply and the
+accumulate in the Gauss-Seidel loop. In chain i's update the products whose
+coefficient is fixed during this sweep come first, and the product with the
+coefficient of the chain updated just before i comes last (that is chain i-1,
+or i-2 after a skipped chain, or the last chain of the previous sweep). The
+loop from that product through the accumulate and the rounding to the new
+coefficient being usable must fit in the eight-slot chain period. A lane
+therefore takes at most 340 cycles a group (the table gives 328 with the start
+values), and two lanes solve 256 groups in about 128 x 330 = 42,200 cycles
+(53 us at 800 MHz).
 
 Units and their interfaces
 ==========================
@@ -382,18 +412,19 @@ Smoother to coef
 
 ``smooth_we`` (one cycle), ``smooth_addr[7:0]``, ``smooth_wdata[255:0]``
 (chain c in bits 32c+31 to 32c) and ``smooth_last`` (with the write of group
-N-1). The write goes to both memories of the inactive set in one cycle.
-``coef`` returns ``smooth_stall`` when a register access holds the memory
-that cycle; the smoother then repeats the write in the next cycle.
+N-1). The write goes to both memories of the inactive set in one cycle. The
+smoother always wins its memory, so it never waits.
 
 Coef to apply
 -------------
 
 ``apply_re`` and ``apply_addr[8:0]`` (chain bit 2 and the group) from apply,
 ``apply_rdata[127:0]`` (the active set's word, the cycle after) and
-``apply_block`` from coef, high in the cycle before a register access to the
-active set, which forces ``chest_ready`` low for one cycle so that no read
-meets it. ``active_valid``, ``active_n_m1[7:0]`` and ``estimate_open`` close
+``apply_block`` from coef. A register access to the active set is announced
+on ``apply_block`` early enough (the apply unit's delay from acceptance to
+read, plus the registered ``chest_ready``) that the one cycle in which
+``chest_ready`` is low frees exactly the read slot that the access then
+takes, so no read meets it. ``active_valid``, ``active_n_m1[7:0]`` and ``estimate_open`` close
 the swap handshake.
 
 Indirect access
@@ -447,7 +478,10 @@ registers, is in the interface document.
      - the swap waits until the write has reached the memory (review m2)
 
 A register write and an ingest or smoother write to the same word take effect
-in the order in which they reach the memory; the later one stays.
+in the order in which they reach the memory; the later one stays. A register
+access that lost a cycle is retried under the rules that hold in the retry
+cycle: if its set became active in between, it waits for an announced slot
+like any access to the active set.
 
 Clocks
 ======
@@ -476,6 +510,12 @@ crossings between ``regs`` and ``regs_bridge`` have no synchronizer:
 - An event from ``clk`` (done, swapped, refused, access finished) toggles a
   ``clk`` register that ``regs`` compares with its copy, so the event is held
   until ``aclk`` has seen it.
+- Each receiver's copy follows the sender's toggle at every edge, and a
+  difference makes a pulse only while neither domain is in reset (each side
+  sees the other's ``rst_sync_n`` as a timed signal). A reset of one domain
+  alone therefore creates no command or event on release. ``regs`` does not
+  toggle for a command that it answers itself, such as an indirect access
+  refused with SLVERR.
 - Wide values (configuration, memory data) are held stable by the sender
   while the receiver copies them.
 
