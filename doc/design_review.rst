@@ -1,0 +1,231 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by
+reviewers who had only the requirements and the plan and whose job was to
+break it with concrete cases. A third set of cases came from a later reading
+of the plan against the requirements. Every finding below was checked against
+the plan and the kit and changed the specification. The last column names the
+test or run that covers it; its state is given in the README's table of
+targets and in ``tb/pending``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The lane normalized by the transmitted energy. With all gains 1 but
+       chain 1's transmit gain 2 at angle theta, chain 1 settles at 0.5 at
+       theta, 12 dB wrong in every group.
+     - serious
+     - E(i) is the energy that chain i receives, each term aligned by its own
+       exponent.
+     - bench run ``test=imbalance``; lane unit test
+   * - R2
+     - The Gauss-Seidel loop was budgeted without its product and accumulate,
+       and the reciprocals had no hardware: 394 cycles a group.
+     - serious
+     - Y = X/E is prescaled once a group, leaving one multiply in the loop; a
+       pipelined reciprocal unit in each lane.
+     - ``FIGURE group_cycles`` and the goal on lane cycles per group
+   * - R3
+     - ``meas_ready`` stayed high for one edge after ``rst_n`` fell, and
+       ``bvalid`` stayed high into ``aresetn``.
+     - serious
+     - Every handshake output is forced low by its domain's asynchronously
+       asserted synchronizer output.
+     - bench assertion on every handshake during reset, runs ``test=reset_*``
+   * - R4
+     - A gated unit whose gate was enabled only by activity was never reset.
+     - serious
+     - Each gate's enable includes its domain's reset.
+     - four-state reset simulation
+   * - R5
+     - A new sounding started mid-update overwrote groups not yet gathered.
+     - serious
+     - Beats of ungathered groups are held; a start during an update is
+       refused.
+     - bench run ``test=sequencing``
+   * - R6
+     - ``scan_en`` held in both modes left gated registers untimed in
+       ``shift``.
+     - serious
+     - Only ``test_mode`` is held in ``shift``; ``scan_en`` is a timed input.
+     - sign-off checks ``sdc`` and ``constrained`` in both modes
+   * - R7
+     - Hold buffering of 2,760 memory inputs and channel taps was missing from
+       the size: 65,000 to 72,000 instances.
+     - serious
+     - Memories are clocked early; channels are kept free of cells; LANES is
+       chosen on a placed count.
+     - placement run record, instance count by class
+   * - R8
+     - Ten pairs with halos on every face took 464.4 um, the whole outline.
+     - serious
+     - No halo on abutting backs, the channel as the pin-face halo, a row of
+       424.4 um, checked for LANES 1 to 3.
+     - floorplan check in CI
+   * - m1
+     - A one-cycle ``aclk`` command is high at two ``clk`` edges, so it ran
+       twice.
+     - minor
+     - Toggle crossing, one ``clk`` pulse per command.
+     - bench run ``test=phases``
+   * - m2
+     - The swap raced the smoother's last writes.
+     - minor
+     - Completion is the last write reaching the memory.
+     - bench run ``test=small_n``
+   * - m3
+     - The collision list was incomplete, register writes needed a
+       read-modify-write, and an access cut by ``rst_n`` hung the bus.
+     - minor
+     - Whole-word access through four data registers, full list, SLVERR.
+     - bench run ``test=collisions``, ``test=reset_clk``
+   * - m4
+     - Groups beyond N, N = 0 and N = 256 were undefined.
+     - minor
+     - Each set keeps its N, pass-through beyond it, N written as N-1, one
+       clamp edge rule.
+     - bench run ``test=small_n``
+   * - m5
+     - A swap could split one estimate between two sets.
+     - minor
+     - The swap waits for ``chest_last``.
+     - bench run ``test=swap``
+   * - m6
+     - The kit's memory model ORs writes and drives X after an idle cycle.
+     - minor
+     - Own overwriting model; read data captured in its valid cycle.
+     - bench run ``test=two_soundings``
+   * - m7
+     - Sixteen balanced chains without mixing clocks cannot both hold.
+     - minor
+     - 15 balanced ``clk`` chains and one shorter ``aclk`` chain.
+     - scan shift simulation
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Four sweeps from c = 1 do not converge: with only the reference
+       chain's receive gain at 0.5, every other chain ends 27 to 36% high.
+     - serious
+     - Every chain starts from its direct ratio with the reference chain.
+     - bench run ``test=imbalance`` (reference imbalance), lane unit test
+   * - S2
+     - No rule said which N the sounding count uses before a start; a change
+       of ``NGROUPS`` between soundings mixed or deadlocked them.
+     - serious
+     - The sounding's N is ``NGROUPS`` at its first counted word, and the
+       update solves that N.
+     - bench run ``test=sequencing``
+   * - S3
+     - A reset of one domain alone left the toggle crossings unequal, so a
+       start or indirect access ran again on release.
+     - serious
+     - Copies follow the toggles at every edge; pulses only while neither
+       domain is in reset.
+     - bench runs ``test=reset_clk`` and ``test=reset_axi``
+   * - S4
+     - A serial reciprocal at one every 12 cycles stalled the normalization by
+       26 cycles, 350 cycles a group.
+     - serious
+     - Pipelined reciprocal, one operand a cycle.
+     - ``FIGURE group_cycles``
+   * - S5
+     - Putting c(i-1) last fails after a skipped chain (the reference), or
+       across a sweep boundary, and costs up to 20 cycles.
+     - serious
+     - The coefficient of the chain updated just before goes last, fixed ones
+       first.
+     - lane unit test over every reference chain
+   * - S6
+     - ``apply_block`` one cycle ahead of a register access freed the wrong
+       read slot, since ``chest_ready`` is registered.
+     - serious
+     - The access is announced by the full delay from acceptance to read.
+     - bench run ``test=collisions``
+   * - S7
+     - A beat 1 before its beat 0 was written with a stale half and counted.
+     - serious
+     - Even beats are held with their group; an unmatched odd beat is dropped
+       and not counted; the order is a port rule.
+     - bench run ``test=backpressure``
+   * - S8
+     - A register access that lost to the smoother's last write could retry
+       on a set that had just become active.
+     - minor
+     - A retry follows the rules of the retry cycle.
+     - bench run ``test=collisions``
+   * - S9
+     - The estimate latency after back-pressure was stated as fixed.
+     - minor
+     - Fixed latency only with an empty output buffer.
+     - bench assertion on the apply latency
+   * - S10
+     - Reset timing, a clear meeting an event, and AXI during a pending
+       ``MEM_CMD`` were left open.
+     - minor
+     - Stated in the interface document.
+     - bench runs ``test=reset_*``
+
+Cases from a later reading
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - A second update could overwrite the set that still waited for its
+       swap, and an idle completion was not swapped in until the next
+       ``chest_last``.
+     - serious
+     - Swap at once when no estimate is open; refuse a start while a swap is
+       pending.
+     - bench run ``test=swap``
+   * - L2
+     - The asynchronous reset output fed synchronous resets, so an assertion
+       near an edge could reset part of a command and not the rest.
+     - serious
+     - The asynchronous output only forces handshakes low; two more stages
+       give a synchronous reset for everything else.
+     - bench runs ``test=reset_*``; structure check of the synchronizers
+   * - L3
+     - A sounding begun before the start overwrote groups of the sounding
+       about to be solved.
+     - serious
+     - A complete sounding holds the next one's beats until gathered; a
+       start before completion is refused.
+     - bench run ``test=sequencing``
+   * - L4
+     - Hold between ``clk`` and ``aclk`` had no allowance for their arrival
+       difference at the ports.
+     - serious
+     - The specification bounds the difference (20 ps in ``func``, 50 ps in
+       ``shift``) and the constraints add it to the inter-clock uncertainty.
+     - sign-off timing in both modes
