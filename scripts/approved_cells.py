@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+"""Approved standard-cell list for the ASAP7 kit, and a check of a netlist or DEF against it."""
+
+import argparse
+import collections
+import glob
+import gzip
+import os
+import re
+import sys
+
+FAMILIES = ("AO", "OA", "INVBUF", "SIMPLE", "SEQ")
+CORNERS = ("SS", "TT", "FF")
+VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+ARITHMETIC = {"FA": "full adder", "HA": "half adder", "MAJ": "majority", "MAJI": "majority"}
+
+CELL_NAME = re.compile(r"^([A-Z0-9_]+?)(?:x(\d*)(?:p(\d+))?([A-Za-z]*))?_ASAP7_75t_(R|L|SL|SRAM)$")
+SIMPLE_COMPOUND = re.compile(r"^(AOI|OAI|AO|OA)(\d+)$")
+CHAINED_COMPOUND = re.compile(r"^(?:[AO]\d)+I?$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def split_name(cell):
+    match = CELL_NAME.match(cell)
+    if not match:
+        return None
+    base, whole, fraction, _, vt = match.groups()
+    if whole is None and fraction is None:
+        drive = None
+    else:
+        drive = float(whole or 0) + (float("0." + fraction) if fraction else 0.0)
+    return base, drive, vt
+
+
+def is_physical(base):
+    return base.startswith(PHYSICAL)
+
+
+def removal_rule(cell):
+    """The first withdrawal rule that takes the cell off the list, or None if it stays."""
+    parts = split_name(cell)
+    if parts is None:
+        return "name does not follow the kit's cell naming"
+    base, drive, _ = parts
+    if is_physical(base):
+        return None
+    if drive is None:
+        return "no drive strength in the name of a logic cell"
+    if drive < 1.0:
+        return f"drive below 1x ({drive:g}x)"
+    if base in ARITHMETIC:
+        return f"{ARITHMETIC[base]} cell"
+    simple = SIMPLE_COMPOUND.match(base)
+    if simple:
+        kind, digits = simple.groups()
+        if max(int(d) for d in digits) >= 3:
+            if kind in ("AOI", "OAI"):
+                return f"{kind} with three or more inputs in one branch ({base})"
+            return f"{kind} with three or more inputs in one branch, the {kind}I stack plus an inverter ({base})"
+    elif CHAINED_COMPOUND.match(base):
+        if max(int(d) for d in re.findall(r"\d", base)) >= 3:
+            return f"compound gate with three or more inputs in one branch ({base})"
+    return None
+
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt", errors="replace")
+    return open(path, errors="replace")
+
+
+def liberty_cells(path):
+    cells = set()
+    with open_text(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+            if match:
+                cells.add(match.group(1))
+    if not cells:
+        raise CheckError(f"no cell found in {path}")
+    return cells
+
+
+def lef_macros(path):
+    macros = set()
+    with open_text(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                macros.add(match.group(1))
+    if not macros:
+        raise CheckError(f"no MACRO found in {path}")
+    return macros
+
+
+def kit_files(platform, vt):
+    libs = {}
+    for corner in CORNERS:
+        for family in FAMILIES:
+            found = sorted(glob.glob(os.path.join(platform, "lib", "NLDM",
+                                                  f"asap7sc7p5t_{family}_{VT_NAMES[vt]}_{corner}_nldm_*.lib*")))
+            found = [path for path in found if "_ccs_" not in path]
+            if not found:
+                raise CheckError(f"no {family} Liberty for {VT_NAMES[vt]} at {corner} under {platform}/lib/NLDM")
+            libs.setdefault(corner, []).extend(found)
+    lef = os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
+    if not os.path.isfile(lef):
+        raise CheckError(f"missing cell LEF {lef}")
+    return libs, lef
+
+
+def derive(platform, flavours):
+    """Every kit cell of the flavours with its fate: (approved, {cell: rule})."""
+    approved = set()
+    removed = {}
+    for vt in flavours:
+        libs, lef = kit_files(platform, vt)
+        layout = lef_macros(lef)
+        timed = {corner: set().union(*(liberty_cells(path) for path in paths)) for corner, paths in libs.items()}
+        every = layout.union(*timed.values())
+        for cell in sorted(every):
+            parts = split_name(cell)
+            if parts is not None and parts[2] != vt:
+                continue
+            rule = removal_rule(cell)
+            if rule is None:
+                if cell not in layout:
+                    rule = "no layout view in the kit's LEF"
+                elif not is_physical(parts[0]):
+                    missing = [corner for corner in CORNERS if cell not in timed[corner]]
+                    if missing:
+                        rule = f"no Liberty view at {', '.join(missing)}"
+            if rule is None:
+                approved.add(cell)
+            else:
+                removed[cell] = rule
+    return approved, removed
+
+
+def write_lists(out, approved, removed):
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "approved.txt"), "w") as handle:
+        handle.write("".join(f"{cell}\n" for cell in sorted(approved)))
+    with open(os.path.join(out, "dont_use.txt"), "w") as handle:
+        handle.write("".join(f"{cell}\n" for cell in sorted(removed)))
+    with open(os.path.join(out, "removed.tsv"), "w") as handle:
+        handle.write("cell\trule\n")
+        handle.write("".join(f"{cell}\t{removed[cell]}\n" for cell in sorted(removed)))
+
+
+# Netlist and DEF reading
+
+VERILOG_SKIP = {"input", "output", "inout", "wire", "reg", "logic", "tri", "supply0", "supply1", "assign",
+                "parameter", "localparam", "genvar", "wand", "wor", "tri0", "tri1", "defparam"}
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bodhBODH][0-9a-fA-FxXzZ_?]+|'[01xXzZ]|\d+|\"[^\"]*\"|\S")
+
+
+def verilog_modules(path):
+    with open_text(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"^\s*`[^\n]*", " ", text, flags=re.M)
+    tokens = TOKEN.findall(text)
+    modules = collections.OrderedDict()
+    position = 0
+
+    def statement(start):
+        depth = 0
+        index = start
+        while index < len(tokens):
+            token = tokens[index]
+            if token in "([{":
+                depth += 1
+            elif token in ")]}":
+                depth -= 1
+            elif token == ";" and depth == 0:
+                return index
+            index += 1
+        raise CheckError(f"{path}: statement without ';' after '{' '.join(tokens[start:start + 6])}'")
+
+    while position < len(tokens):
+        if tokens[position] != "module":
+            raise CheckError(f"{path}: expected 'module', found '{tokens[position]}'")
+        name = tokens[position + 1]
+        position = statement(position) + 1
+        instances = []
+        while True:
+            if position >= len(tokens):
+                raise CheckError(f"{path}: module {name} has no endmodule")
+            token = tokens[position]
+            if token == "endmodule":
+                position += 1
+                break
+            end = statement(position)
+            if token in VERILOG_SKIP:
+                position = end + 1
+                continue
+            body = tokens[position:end]
+            master = body[0]
+            index = 1
+            if index < len(body) and body[index] == "#":
+                depth = 0
+                index += 1
+                while index < len(body):
+                    if body[index] == "(":
+                        depth += 1
+                    elif body[index] == ")":
+                        depth -= 1
+                        if depth == 0:
+                            index += 1
+                            break
+                    index += 1
+            if not re.match(r"^[A-Za-z_\\]", master) or index >= len(body):
+                raise CheckError(f"{path}: cannot read statement '{' '.join(body[:8])}'")
+            while index < len(body):
+                instance = body[index]
+                index += 1
+                if index < len(body) and body[index] == "[":
+                    while index < len(body) and body[index] != "]":
+                        index += 1
+                    index += 1
+                if index >= len(body) or body[index] != "(":
+                    raise CheckError(f"{path}: cannot read instance '{instance}' of {master}")
+                depth = 0
+                while index < len(body):
+                    if body[index] == "(":
+                        depth += 1
+                    elif body[index] == ")":
+                        depth -= 1
+                        if depth == 0:
+                            index += 1
+                            break
+                    index += 1
+                instances.append((instance.lstrip("\\"), master.lstrip("\\")))
+                if index < len(body):
+                    if body[index] != ",":
+                        raise CheckError(f"{path}: cannot read statement '{' '.join(body[:8])}'")
+                    index += 1
+            position = end + 1
+        modules[name.lstrip("\\")] = instances
+    if not modules:
+        raise CheckError(f"{path}: no module found")
+    return modules
+
+
+def verilog_instances(path, top):
+    modules = verilog_modules(path)
+    if top is None:
+        used = {master for instances in modules.values() for _, master in instances}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            raise CheckError(f"{path}: name the top module, candidates: {' '.join(tops) or 'none'}")
+        top = tops[0]
+    if top not in modules:
+        raise CheckError(f"{path}: no module {top}")
+    leaves = []
+
+    def walk(module, prefix, stack):
+        if module in stack:
+            raise CheckError(f"{path}: module {module} instantiates itself")
+        for instance, master in modules[module]:
+            if master in modules:
+                walk(master, f"{prefix}{instance}/", stack + [module])
+            else:
+                leaves.append((prefix + instance, master))
+
+    walk(top, "", [])
+    return leaves
+
+
+def def_instances(path):
+    leaves = []
+    declared = None
+    inside = False
+    with open_text(path) as handle:
+        text = handle.read()
+    for statement in text.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "COMPONENTS" and not inside:
+            declared = int(words[1])
+            inside = True
+            words = words[2:]
+            if not words:
+                continue
+        if not inside:
+            continue
+        if words[:2] == ["END", "COMPONENTS"]:
+            inside = False
+            break
+        if words[0] != "-" or len(words) < 3:
+            raise CheckError(f"{path}: cannot read component '{' '.join(words[:6])}'")
+        leaves.append((words[1], words[2]))
+    if declared is None:
+        raise CheckError(f"{path}: no COMPONENTS section")
+    if inside:
+        raise CheckError(f"{path}: COMPONENTS section has no end")
+    if declared != len(leaves):
+        raise CheckError(f"{path}: COMPONENTS declares {declared} but lists {len(leaves)}")
+    return leaves
+
+
+def unit_of(instance):
+    head = re.split(r"[./]", instance, maxsplit=1)
+    return head[0] if len(head) > 1 else "(top)"
+
+
+def check(path, top, platform, flavours, macros, max_slvt, by_unit):
+    approved, removed = derive(platform, flavours)
+    if path.endswith((".def", ".def.gz")):
+        leaves = def_instances(path)
+    else:
+        leaves = verilog_instances(path, top)
+    if not leaves:
+        raise CheckError(f"{path}: no instance to check")
+
+    off = collections.Counter()
+    shares = collections.Counter()
+    physical = 0
+    macro_count = collections.Counter()
+    units = collections.defaultdict(collections.Counter)
+    for instance, master in leaves:
+        unit = unit_of(instance)
+        if master in macros:
+            macro_count[master] += 1
+            units[unit]["macro"] += 1
+            continue
+        if master not in approved:
+            off[master] += 1
+        parts = split_name(master)
+        if parts is None:
+            units[unit]["other"] += 1
+            continue
+        base, _, vt = parts
+        if base.startswith(("FILLER", "DECAP")):
+            physical += 1
+            units[unit]["fill"] += 1
+            continue
+        shares[vt] += 1
+        units[unit]["cells"] += 1
+
+    counted = sum(shares.values())
+    print(f"{path}: {len(leaves)} instances, {counted} logic, sequential, clock-tree, repair and tap cells, "
+          f"{physical} fill and decap cells, {sum(macro_count.values())} macros")
+    for master, count in sorted(macro_count.items()):
+        print(f"  macro {master}: {count}")
+    print("Threshold-voltage share of the counted cells")
+    for vt in ("R", "L", "SL", "SRAM"):
+        if shares[vt] or vt != "SRAM":
+            percent = 100.0 * shares[vt] / counted if counted else 0.0
+            print(f"  {VT_NAMES[vt]:5s} {shares[vt]:8d} {percent:6.2f}%")
+    if by_unit:
+        print("Instances by unit (first level of the instance name)")
+        print(f"  {'unit':32s} {'cells':>8s} {'fill':>6s} {'macros':>6s}")
+        for unit in sorted(units):
+            row = units[unit]
+            print(f"  {unit:32s} {row['cells'] + row['other']:8d} {row['fill']:6d} {row['macro']:6d}")
+
+    failed = False
+    if off:
+        failed = True
+        print(f"FAIL: {sum(off.values())} instances of {len(off)} cells off the approved list")
+        for master, count in sorted(off.items()):
+            reason = removed.get(master, "not a cell of the approved flavours")
+            print(f"  {master}: {count} ({reason})")
+    slvt = 100.0 * shares["SL"] / counted if counted else 0.0
+    if slvt > max_slvt:
+        failed = True
+        print(f"FAIL: SLVT is {slvt:.2f}% of the counted cells, above {max_slvt:g}%")
+    if not counted:
+        failed = True
+        print("FAIL: no standard cell to count")
+    if not failed:
+        print(f"PASS: every instance is on the approved list, SLVT {slvt:.2f}% (at most {max_slvt:g}%)")
+    return 1 if failed else 0
+
+
+def flavour_list(text):
+    flavours = text.replace(",", " ").split()
+    unknown = [flavour for flavour in flavours if flavour not in VT_NAMES]
+    if unknown or not flavours:
+        raise argparse.ArgumentTypeError(f"flavours are among {' '.join(VT_NAMES)}, not '{text}'")
+    return flavours
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    parser.add_argument("--vt", type=flavour_list, default=["L", "R", "SL"],
+                        help="threshold-voltage flavours in use, by the kit's cell suffix (\"L R SL\")")
+    commands = parser.add_subparsers(dest="command", required=True)
+    listing = commands.add_parser("list", help="derive the list and write approved.txt, dont_use.txt, removed.tsv")
+    listing.add_argument("--out", required=True)
+    listing.add_argument("--quiet", action="store_true", help="print only the totals")
+    checking = commands.add_parser("check", help="check a Verilog netlist or a DEF against the list")
+    checking.add_argument("design")
+    checking.add_argument("--top")
+    checking.add_argument("--macro", action="append", default=[], help="an allowed macro master")
+    checking.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share in percent")
+    checking.add_argument("--by-unit", action="store_true", help="also count instances by top-level unit")
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.command == "list":
+            approved, removed = derive(arguments.platform, arguments.vt)
+            write_lists(arguments.out, approved, removed)
+            if not arguments.quiet:
+                for cell in sorted(removed):
+                    print(f"removed {cell}: {removed[cell]}")
+            print(f"{len(approved)} cells approved and {len(removed)} removed "
+                  f"for {' '.join(VT_NAMES[vt] for vt in arguments.vt)}; lists in {arguments.out}")
+            if not approved:
+                raise CheckError("the approved list is empty")
+            return 0
+        if not os.path.isfile(arguments.design):
+            raise CheckError(f"missing file {arguments.design}")
+        return check(arguments.design, arguments.top, arguments.platform, arguments.vt, set(arguments.macro),
+                     arguments.max_slvt, arguments.by_unit)
+    except CheckError as error:
+        print(f"ERROR: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

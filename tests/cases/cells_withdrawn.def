@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN cells_withdrawn ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 4 ;
+    - u_tap TAPCELL_ASAP7_75t_R + FIXED ( 0 0 ) N ;
+    - u_nand NAND2x1_ASAP7_75t_R + PLACED ( 1000 0 ) N ;
+    - u_hold HB1xp67_ASAP7_75t_R + PLACED ( 2000 0 ) N ;
+    - u_major MAJx2_ASAP7_75t_L + PLACED ( 3000 0 ) FS ;
+END COMPONENTS
+END DESIGN
