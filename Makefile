@@ -1,0 +1,58 @@
+# Maltase-RCAL block build
+
+BUILD ?= build
+PYTHON ?= python3
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS ?= L R SL
+export TMPDIR := /tmp
+comma := ,
+
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+TOP := $(call design_field,[d["top"]])
+RTL_FILES := $(call design_field,d["files"])
+CLOCK_PORTS := $(call design_field,[c["port"] for c in d["clocks"]])
+RESET_PORTS := $(call design_field,[r["port"] for r in [d["reset"]] + d.get("more_resets"$(comma) [])])
+
+.PHONY: all synth cells cells-check cells-test signoff
+all: synth
+
+CELLS_DIR := $(BUILD)/cells
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Approved cell list
+cells: $(CELLS_DIR)/dont_use.txt
+
+$(CELLS_DIR)/dont_use.txt: scripts/approved_cells.py
+	mkdir -p $(CELLS_DIR)
+	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" list --out $(CELLS_DIR) \
+	    > $(CELLS_DIR)/list.log || { cat $(CELLS_DIR)/list.log; exit 1; }
+	tail -n 1 $(CELLS_DIR)/list.log
+
+CELLS_DESIGN ?= $(SYNTH_DIR)/$(TOP).v
+cells-check: $(CELLS_DESIGN)
+	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check $(CELLS_DESIGN) \
+	    --top $(TOP) --macro fakeram_256x128 --by-unit
+
+# The check must pass the clean case, fail the others for their own reason, and refuse what it cannot read.
+CELLS_CHECK = $(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check --macro fakeram_256x128
+cells_case = status=0; $(CELLS_CHECK) tests/cases/$(1) > $(CELLS_DIR)/test/$(1).txt || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CELLS_DIR)/test/$(1).txt; then \
+        cat $(CELLS_DIR)/test/$(1).txt; echo "cells-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; echo "cells-test: $(1) exit $$status as expected"
+
+cells-test:
+	mkdir -p $(CELLS_DIR)/test
+	@$(call cells_case,cells_pass.v,0,PASS: every instance)
+	@$(call cells_case,cells_withdrawn.v,1,5 instances of 5 cells off the approved list)
+	@$(call cells_case,cells_withdrawn.def,1,2 instances of 2 cells off the approved list)
+	@$(call cells_case,cells_slvt_heavy.v,1,FAIL: SLVT is 60.00%)
+	@$(call cells_case,cells_unreadable.v,2,ERROR: .*cannot read)
+
+# Sign-off; the flow and bench includes add their prerequisites
+signoff: cells-check

@@ -1,0 +1,26 @@
+{
+  "top": "rcal",
+  "files": ["rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/sram_256x128.sv", "rtl/clkrst.sv", "rtl/rcal.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "aclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tb_rcal",
+    "files": ["tb/tb_rcal.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "lane_cycles_per_group", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,36 @@
+include = "signoff/rcal.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]   # aclk is divided from the source of clk, every rising edge aligned
+
+[files]
+synth = "build/synth/rcal.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]   # overwrites on a write, unlike the kit's model, which ORs
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the physical flow swaps the flip-flops for scan flip-flops and stitches the chains after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously by the SoC, released through the clk domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+reason = "asserted asynchronously by the SoC, released through the aclk domain's two-stage synchronizer"
