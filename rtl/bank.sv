@@ -1,0 +1,154 @@
+// Measurement banks. Sixteen single-port memories, a pair for each
+// transmitting chain, share one schedule: a request reaches the memories two
+// cycles after the cycle in which it is granted. The gather read takes every
+// bank in its slot, a register access takes its bank in the first slot the
+// gather leaves, and ingest is told which banks are taken so that it writes
+// only into free slots.
+module bank (
+  input  logic          clk,
+  input  logic          rst_sync_n,
+
+  // gather reads
+  input  logic          read_valid,
+  input  logic [7:0]    read_addr,
+  output logic [2047:0] slice_data,
+
+  // ingest writes
+  output logic [15:0]   write_block,
+  input  logic          write_valid,
+  input  logic [3:0]    write_bank,
+  input  logic [7:0]    write_addr,
+  input  logic [2047:0] write_data,
+
+  // register access
+  input  logic          mem_req,
+  input  logic          mem_we,
+  input  logic [4:0]    mem_sel,
+  input  logic [7:0]    mem_addr,
+  input  logic [127:0]  mem_wdata,
+  output logic          mem_ack,
+  output logic [127:0]  mem_rdata
+);
+
+  // Register request
+  // A request is taken once and held here until it has reached the memory,
+  // whether the bridge pulses mem_req or holds it until mem_ack.
+  logic         access_pending;
+  logic         access_we;
+  logic [3:0]   access_bank;
+  logic [7:0]   access_addr;
+  logic [127:0] access_wdata;
+  logic         access_grant;
+  logic         access_stage;
+  logic         access_read_back;
+  logic         access_busy;
+
+  assign access_busy = access_pending || access_stage || mem_ack;
+  assign access_grant = access_pending && !read_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      access_pending <= 1'b0;
+    end else if (mem_req && !mem_sel[4] && !access_busy) begin
+      access_pending <= 1'b1;
+    end else if (access_grant) begin
+      access_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_req && !access_busy) begin
+      access_we <= mem_we;
+      access_bank <= mem_sel[3:0];
+      access_addr <= mem_addr;
+      access_wdata <= mem_wdata;
+    end
+  end
+
+  // Slot of each bank
+  for (genvar index = 0; index < 16; index++) begin : g_block
+    assign write_block[index] = read_valid || (access_grant && access_bank == 4'(index));
+  end
+
+  // Grant stage
+  logic       read_stage;
+  logic [7:0] read_stage_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_stage <= 1'b0;
+      access_stage <= 1'b0;
+      mem_ack <= 1'b0;
+      access_read_back <= 1'b0;
+    end else begin
+      read_stage <= read_valid;
+      access_stage <= access_grant;
+      mem_ack <= access_stage;
+      access_read_back <= mem_ack && !access_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage_addr <= read_addr;
+  end
+
+  // Memories
+  logic [127:0] read_word [16];
+
+  for (genvar index = 0; index < 16; index++) begin : g_bank
+    logic         access_here;
+    logic         write_here;
+    logic         chip_enable;
+    logic         write_enable;
+    logic [7:0]   address;
+    logic         register_data;
+    logic [127:0] word;
+
+    assign access_here = access_stage && access_bank == 4'(index);
+    assign write_here = write_valid && write_bank == 4'(index);
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        chip_enable <= 1'b0;
+        write_enable <= 1'b0;
+      end else begin
+        chip_enable <= read_stage || access_here || write_here;
+        write_enable <= (access_here && access_we) || write_here;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_stage) begin
+        address <= read_stage_addr;
+      end else if (access_here) begin
+        address <= access_addr;
+      end else begin
+        address <= write_addr;
+      end
+      register_data <= access_here;
+    end
+
+    assign word = register_data ? access_wdata : write_data[128 * index +: 128];
+
+    sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (chip_enable),
+      .we    (write_enable),
+      .addr  (address),
+      .wdata (word),
+      .rdata (read_word[index])
+    );
+
+    assign slice_data[128 * index +: 128] = read_word[index];
+
+    // One request a slot
+    a_one_request: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      $onehot0({read_stage, access_here, write_here}));
+  end
+
+  // Register read data
+  // The word is zero outside its cycle, so that it can be merged with the
+  // coefficient memories' answer.
+  assign mem_rdata = access_read_back ? read_word[access_bank] : 128'd0;
+
+endmodule

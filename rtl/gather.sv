@@ -1,0 +1,241 @@
+// Update control and read sequencer. An accepted start copies the update's
+// settings and hands groups 0 to N-1 in order to the lowest-numbered idle lane.
+// Each hand-out reads all sixteen banks at the group's address, and the lane is
+// told to load in the cycle the read data is valid, four cycles after the
+// hand-out. The gathered pointer and the running flag let ingest release the
+// groups that have been read.
+module gather #(
+  parameter int LANES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_sync_n,
+
+  // start and settings
+  input  logic             start,
+  input  logic [7:0]       cfg_n_m1,
+  input  logic [2:0]       cfg_ref_chain,
+  input  logic [15:0]      cfg_h0,
+  input  logic [15:0]      cfg_h1,
+  input  logic [15:0]      cfg_h2,
+  input  logic             sounding_complete,
+  input  logic             swap_pending,
+  input  logic             update_done,
+  output logic             start_accepted,
+  output logic             start_refused,
+
+  // update state
+  output logic             running,
+  output logic [8:0]       gathered,
+  output logic [7:0]       n_m1,
+  output logic [2:0]       ref_chain,
+  output logic [15:0]      h0,
+  output logic [15:0]      h1,
+  output logic [15:0]      h2,
+
+  // bank reads
+  output logic             read_valid,
+  output logic [7:0]       read_addr,
+
+  // lanes
+  input  logic [LANES-1:0] lane_idle,
+  input  logic [LANES-1:0] result_valid,
+  output logic [LANES-1:0] load,
+  output logic [7:0]       load_group,
+
+  // performance counters
+  output logic [15:0]      perf_group,
+  output logic [31:0]      perf_solve
+);
+
+  // Start
+  logic accept;
+
+  assign accept = start && sounding_complete && !running && !swap_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      running <= 1'b0;
+      start_accepted <= 1'b0;
+      start_refused <= 1'b0;
+    end else begin
+      if (accept) begin
+        running <= 1'b1;
+      end else if (update_done) begin
+        running <= 1'b0;
+      end
+      start_accepted <= accept;
+      start_refused <= start && !accept;
+    end
+  end
+
+  // Settings of the update
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      n_m1 <= 8'd255;
+      ref_chain <= 3'd0;
+      h0 <= 16'h4000;
+      h1 <= 16'h0000;
+      h2 <= 16'h0000;
+    end else if (accept) begin
+      n_m1 <= cfg_n_m1;
+      ref_chain <= cfg_ref_chain;
+      h0 <= cfg_h0;
+      h1 <= cfg_h1;
+      h2 <= cfg_h2;
+    end
+  end
+
+  // Lane choice
+  // A lane stays reserved from its hand-out until it has loaded and dropped
+  // lane_idle, so that the four cycles of read latency cannot hand it a
+  // second group.
+  logic [LANES-1:0] reserved;
+  logic [LANES-1:0] loaded;
+  logic [LANES-1:0] available;
+  logic [LANES-1:0] chosen;
+  logic             groups_left;
+  logic             dispatch;
+
+  assign available = lane_idle & ~reserved;
+  assign groups_left = gathered <= {1'b0, n_m1};
+  assign dispatch = running && groups_left && |available;
+
+  assign chosen = available & (~available + LANES'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reserved <= '0;
+      loaded <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dispatch && chosen[lane]) begin
+          reserved[lane] <= 1'b1;
+          loaded[lane] <= 1'b0;
+        end else begin
+          if (load[lane]) begin
+            loaded[lane] <= 1'b1;
+          end
+          if (loaded[lane] && !lane_idle[lane]) begin
+            reserved[lane] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Gathered pointer
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      gathered <= 9'd0;
+    end else if (accept) begin
+      gathered <= 9'd0;
+    end else if (dispatch) begin
+      gathered <= gathered + 9'd1;
+    end
+  end
+
+  // Read and load pipeline
+  // The read leaves here, spends one cycle in the bank's grant stage and one
+  // at the memory pins, and its data is valid in the cycle after that.
+  localparam int DEPTH = 4;
+
+  logic [LANES-1:0] lane_stage [DEPTH];
+  logic [7:0]       group_stage [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_valid <= 1'b0;
+      for (int stage = 0; stage < DEPTH; stage++) begin
+        lane_stage[stage] <= '0;
+      end
+    end else begin
+      read_valid <= dispatch;
+      lane_stage[0] <= dispatch ? chosen : '0;
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        lane_stage[stage] <= lane_stage[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= gathered[7:0];
+    group_stage[0] <= gathered[7:0];
+    for (int stage = 1; stage < DEPTH; stage++) begin
+      group_stage[stage] <= group_stage[stage - 1];
+    end
+  end
+
+  assign load = lane_stage[DEPTH - 1];
+  assign load_group = group_stage[DEPTH - 1];
+
+  // Solve time
+  logic [31:0] solve_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      solve_count <= 32'd0;
+      perf_solve <= 32'd0;
+    end else begin
+      if (accept) begin
+        solve_count <= 32'd0;
+      end else if (running) begin
+        solve_count <= solve_count + 32'd1;
+      end
+      if (running && update_done) begin
+        perf_solve <= solve_count + 32'd1;
+      end
+    end
+  end
+
+  // Group time
+  // Each lane counts from its load to its first cycle with a result, and the
+  // largest count since the start is kept.
+  logic [15:0] group_count [LANES];
+  logic [15:0] lane_worst [LANES];
+  logic [LANES-1:0] solving;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_group_time
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        solving[lane] <= 1'b0;
+        group_count[lane] <= 16'd0;
+        lane_worst[lane] <= 16'd0;
+      end else begin
+        if (load[lane]) begin
+          solving[lane] <= 1'b1;
+          group_count[lane] <= 16'd1;
+        end else if (solving[lane] && result_valid[lane]) begin
+          solving[lane] <= 1'b0;
+        end else if (solving[lane] && group_count[lane] != 16'hFFFF) begin
+          group_count[lane] <= group_count[lane] + 16'd1;
+        end
+
+        if (accept) begin
+          lane_worst[lane] <= 16'd0;
+        end else if (solving[lane] && result_valid[lane] && group_count[lane] > lane_worst[lane]) begin
+          lane_worst[lane] <= group_count[lane];
+        end
+      end
+    end
+  end
+
+  logic [15:0] worst;
+
+  always_comb begin
+    worst = lane_worst[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane_worst[lane] > worst) begin
+        worst = lane_worst[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      perf_group <= 16'd0;
+    end else begin
+      perf_group <= worst;
+    end
+  end
+
+endmodule

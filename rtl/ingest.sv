@@ -1,0 +1,198 @@
+// Measurement ingest. Beats from the PHY wait in a two-entry buffer, where the
+// hold rule keeps back every beat of a group that still has to be gathered. A
+// beat that passes is broadcast to the word assemblers at the channel mouths:
+// beats 0 and 2 become the low half of their bank's word, and beats 1 and 3
+// complete it. A completing beat leaves the buffer only in a cycle that the
+// bank leaves free, so its write never has to wait further down.
+module ingest (
+  input  logic          clk,
+  input  logic          assembler_clk,
+  input  logic          rst_async_n,
+  input  logic          rst_sync_n,
+
+  // measurement stream
+  input  logic          meas_valid,
+  output logic          meas_ready,
+  input  logic [63:0]   meas_data,
+  input  logic [7:0]    meas_group,
+  input  logic [2:0]    meas_tx,
+  input  logic [1:0]    meas_beat,
+
+  // sounding and update state
+  input  logic [7:0]    cfg_n_m1,
+  input  logic          start_accepted,
+  input  logic          update_running,
+  input  logic [7:0]    update_n_m1,
+  input  logic [8:0]    gathered,
+  output logic          sounding_complete,
+
+  // bank writes
+  input  logic [15:0]   write_block,
+  output logic          write_valid,
+  output logic [3:0]    write_bank,
+  output logic [7:0]    write_addr,
+  output logic [2047:0] write_data,
+
+  output logic          assembler_enable
+);
+
+  typedef struct packed {
+    logic [7:0]  group;
+    logic [2:0]  tx;
+    logic [1:0]  beat;
+    logic [63:0] data;
+  } beat_t;
+
+  // Input buffer
+  beat_t      entry [2];
+  logic       write_index;
+  logic       read_index;
+  logic [1:0] fill;
+  logic [1:0] fill_next;
+  logic       ready;
+  logic       push;
+  logic       pop;
+  beat_t      head;
+  logic       head_valid;
+
+  assign push = meas_valid && ready;
+  assign meas_ready = ready && rst_async_n;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= {meas_group, meas_tx, meas_beat, meas_data};
+    end
+  end
+
+  always_comb begin
+    fill_next = fill;
+    if (push && !pop) begin
+      fill_next = fill + 2'd1;
+    end
+    if (pop && !push) begin
+      fill_next = fill - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      write_index <= 1'b0;
+      read_index <= 1'b0;
+      fill <= 2'd0;
+      ready <= 1'b0;
+    end else begin
+      if (push) begin
+        write_index <= !write_index;
+      end
+      if (pop) begin
+        read_index <= !read_index;
+      end
+      fill <= fill_next;
+      ready <= fill_next != 2'd2;
+    end
+  end
+
+  assign head = entry[read_index];
+  assign head_valid = fill != 2'd0;
+
+  // Hold rule
+  logic below_n;
+  logic below_update_n;
+  logic not_gathered;
+  logic hold;
+
+  assign below_n = head.group <= cfg_n_m1;
+  assign below_update_n = head.group <= update_n_m1;
+  assign not_gathered = {1'b0, head.group} >= gathered;
+  assign hold = (sounding_complete && below_n) || (update_running && below_update_n && not_gathered);
+
+  // Write slot
+  logic       head_writes;
+  logic [3:0] head_bank;
+
+  assign head_writes = head.beat[0];
+  assign head_bank = {head.tx, head.beat[1]};
+  assign pop = head_valid && !hold && !(head_writes && write_block[head_bank]);
+
+  // Broadcast stage
+  beat_t stage;
+  logic  stage_valid;
+
+  always_ff @(posedge clk) begin
+    stage <= head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      stage_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      stage_valid <= pop;
+      write_valid <= pop && head_writes;
+    end
+  end
+
+  assign write_bank = {stage.tx, stage.beat[1]};
+  assign write_addr = stage.group;
+  assign assembler_enable = stage_valid;
+
+  // Word count
+  // The threshold and both comparisons come from registers, so that only the
+  // final choice waits for this cycle's write.
+  logic [12:0] word_count;
+  logic [12:0] threshold;
+  logic        counted;
+  logic        reached;
+  logic        reached_with_one;
+
+  assign counted = pop && head_writes && below_n;
+  assign reached = word_count >= threshold;
+  assign reached_with_one = word_count + 13'd1 >= threshold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      threshold <= 13'd4096;
+      word_count <= 13'd0;
+      sounding_complete <= 1'b0;
+    end else begin
+      threshold <= {1'b0, cfg_n_m1, 4'b0000} + 13'd16;
+      if (start_accepted) begin
+        word_count <= {12'd0, counted};
+        sounding_complete <= 1'b0;
+      end else begin
+        if (counted) begin
+          word_count <= word_count + 13'd1;
+        end
+        sounding_complete <= counted ? reached_with_one : reached;
+      end
+    end
+  end
+
+  // Word assemblers
+  // A low half is taken only outside reset, because beats pushed in the cycles
+  // between the port closing and the synchronous reset were never accepted.
+  logic [63:0] beat_copy [8];
+  logic [63:0] low_half [16];
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_assembler
+    always_ff @(posedge assembler_clk) begin
+      beat_copy[chain] <= stage.data;
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      localparam int BANK = 2 * chain + half;
+      logic keep_low;
+
+      assign keep_low = stage_valid && rst_sync_n && stage.tx == 3'(chain) && stage.beat == 2'(2 * half);
+
+      always_ff @(posedge assembler_clk) begin
+        if (keep_low) begin
+          low_half[BANK] <= stage.data;
+        end
+      end
+
+      assign write_data[128 * BANK +: 128] = {beat_copy[chain], low_half[BANK]};
+    end
+  end
+
+endmodule
