@@ -39,3 +39,7 @@ report_port_tree scan_en [file join $reports place_scan_enable.rpt]
 
 save_checkpoint 8_detail_place
 write_def [file join $flow_dir 8_detail_place.def]
+
+# Taps have no function and no timing view, so the netlist for the
+# equivalence check leaves them out
+write_verilog -remove_cells $tap_master [file join $flow_dir 8_detail_place.v]

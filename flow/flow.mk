@@ -32,19 +32,21 @@ $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call flow_stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb))
 
-$(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb
+$(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
 	    openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-.PHONY: floorplan place place-check place-picture flow-clean
+.PHONY: floorplan place ci-place check-floorplan place-picture flow-clean
 
 floorplan: $(FLOW_DIR)/4_taps.odb
 
-place: $(FLOW_DIR)/8_detail_place.def place-check
+place: ci-place check-floorplan
 
-place-check: $(FLOW_DIR)/8_detail_place.def
+ci-place: $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v
+
+check-floorplan: $(FLOW_DIR)/8_detail_place.def
 	$(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
 	    --def $(FLOW_DIR)/8_detail_place.def
 
