@@ -4,6 +4,7 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 POPPY ?= poppy
+PNR ?= $(LAYPNR)
 
 # Slow-corner libraries, the first flavour first
 ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -49,7 +50,7 @@ EQ_BUDGET_S ?= 3600
 EQ_DIR = $(realpath $(BUILD))/eqcheck/$(EQ_NAME)
 quoted_list = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
 
-.PHONY: eqcheck
+.PHONY: eqcheck eqcheck-place
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -64,3 +65,6 @@ eqcheck: $(EQ_NETLIST)
 	    -e "s|@HINTS@|$(if $(EQ_HINTS),'in/hints')|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
 	    echo "eqcheck exit $$status"; test $$status -eq 0
+
+eqcheck-place:
+	$(MAKE) eqcheck EQ_NAME=place EQ_NETLIST=$(FLOW_DIR)/8_detail_place.v
