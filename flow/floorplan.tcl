@@ -74,6 +74,11 @@ lassign [outline_for $cell_area] width height
 set height [expr {ceil($height / $outline_step_y - 1e-9) * $outline_step_y}]
 set width [expr {($cell_area / $utilization + $memory_area) / $height}]
 set width [expr {ceil($width / $outline_step_x - 1e-9) * $outline_step_x}]
+puts [format "Outline from the synthesized area %.3f x %.3f um" $width $height]
+if {[llength $outline_frozen] == 2} {
+    lassign $outline_frozen width height
+    puts [format "Outline frozen at %.3f x %.3f um" $width $height]
+}
 set free_area [expr {$width * $height - $memory_area}]
 puts [format "Outline %.3f x %.3f um, aspect %.3f, utilization %.2f%%" \
     $width $height [expr {$width / $height}] [expr {100.0 * $cell_area / $free_area}]]

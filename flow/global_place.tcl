@@ -4,6 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 load_checkpoint 5_scan_swap
 apply_constraints
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 save_checkpoint 6_global_place
