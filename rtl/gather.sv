@@ -1,9 +1,9 @@
-// Update control and read sequencer. An accepted start copies the update's
-// settings and hands groups 0 to N-1 in order to the lowest-numbered idle lane.
-// Each hand-out reads all sixteen banks at the group's address, and the lane is
-// told to load in the cycle the read data is valid, four cycles after the
-// hand-out. The gathered pointer and the running flag let ingest release the
-// groups that have been read.
+// Update control and read sequencer. An accepted start takes the sounding's N,
+// copies the other settings and hands groups 0 to N-1 in order to the
+// lowest-numbered idle lane. Each hand-out reads all sixteen banks at the
+// group's address, and the lane is told to load in the cycle the read data is
+// valid, four cycles after the hand-out. The gathered pointer and the running
+// flag let ingest release the groups that have been read.
 module gather #(
   parameter int LANES = 2
 ) (
@@ -12,7 +12,7 @@ module gather #(
 
   // start and settings
   input  logic             start,
-  input  logic [7:0]       cfg_n_m1,
+  input  logic [7:0]       sounding_n_m1,
   input  logic [2:0]       cfg_ref_chain,
   input  logic [15:0]      cfg_h0,
   input  logic [15:0]      cfg_h1,
@@ -77,7 +77,7 @@ module gather #(
       h1 <= 16'h0000;
       h2 <= 16'h0000;
     end else if (accept) begin
-      n_m1 <= cfg_n_m1;
+      n_m1 <= sounding_n_m1;
       ref_chain <= cfg_ref_chain;
       h0 <= cfg_h0;
       h1 <= cfg_h1;

@@ -1,9 +1,10 @@
 // Measurement ingest. Beats from the PHY wait in a two-entry buffer, where the
-// hold rule keeps back every beat of a group that still has to be gathered. A
-// beat that passes is broadcast to the word assemblers at the channel mouths:
-// beats 0 and 2 become the low half of their bank's word, and beats 1 and 3
-// complete it. A completing beat leaves the buffer only in a cycle that the
-// bank leaves free, so its write never has to wait further down.
+// hold rule keeps back every beat of a group that still has to be gathered. An
+// even beat that passes is held as the low half of its chain's next word, and
+// an odd beat of the same chain, group and half completes the word. A
+// completing beat leaves the buffer only in a cycle that the bank leaves free,
+// and is broadcast to the word assemblers at the channel mouths, so its write
+// never waits further down.
 module ingest (
   input  logic          clk,
   input  logic          assembler_clk,
@@ -25,6 +26,7 @@ module ingest (
   input  logic [7:0]    update_n_m1,
   input  logic [8:0]    gathered,
   output logic          sounding_complete,
+  output logic [7:0]    sounding_n_m1,
 
   // bank writes
   input  logic [15:0]   write_block,
@@ -95,24 +97,58 @@ module ingest (
   assign head = entry[read_index];
   assign head_valid = fill != 2'd0;
 
+  // Sounding size
+  // The sounding takes NGROUPS at its first counted word. Until then, and in
+  // the cycle that starts an update, the register's current value applies.
+  logic       sounding_fixed;
+  logic [7:0] count_n_m1;
+
+  assign count_n_m1 = (sounding_fixed && !start_accepted) ? sounding_n_m1 : cfg_n_m1;
+
   // Hold rule
   logic below_n;
   logic below_update_n;
   logic not_gathered;
   logic hold;
 
-  assign below_n = head.group <= cfg_n_m1;
+  assign below_n = head.group <= count_n_m1;
   assign below_update_n = head.group <= update_n_m1;
   assign not_gathered = {1'b0, head.group} >= gathered;
   assign hold = (sounding_complete && below_n) || (update_running && below_update_n && not_gathered);
 
-  // Write slot
+  // Beat pairing
+  // Each chain holds its last even beat with the beat's group and half. An odd
+  // beat is written only if it matches that beat, and is dropped otherwise.
+  logic       held_valid [8];
+  logic [7:0] held_group [8];
+  logic       held_half [8];
+  logic       head_even;
+  logic       head_matches;
   logic       head_writes;
   logic [3:0] head_bank;
 
-  assign head_writes = head.beat[0];
+  assign head_even = !head.beat[0];
+  assign head_matches = held_valid[head.tx] && held_group[head.tx] == head.group && held_half[head.tx] == head.beat[1];
+  assign head_writes = !head_even && head_matches;
   assign head_bank = {head.tx, head.beat[1]};
   assign pop = head_valid && !hold && !(head_writes && write_block[head_bank]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int chain = 0; chain < 8; chain++) begin
+        held_valid[chain] <= 1'b0;
+      end
+    end else if (pop && head_even) begin
+      held_valid[head.tx] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && head_even) begin
+      held_group[head.tx] <= head.group;
+      held_half[head.tx] <= head.beat[1];
+    end
+  end
 
   // Broadcast stage
   beat_t stage;
@@ -154,45 +190,53 @@ module ingest (
       threshold <= 13'd4096;
       word_count <= 13'd0;
       sounding_complete <= 1'b0;
+      sounding_fixed <= 1'b0;
     end else begin
-      threshold <= {1'b0, cfg_n_m1, 4'b0000} + 13'd16;
+      threshold <= {1'b0, count_n_m1, 4'b0000} + 13'd16;
       if (start_accepted) begin
         word_count <= {12'd0, counted};
         sounding_complete <= 1'b0;
+        sounding_fixed <= counted;
       end else begin
         if (counted) begin
           word_count <= word_count + 13'd1;
+          sounding_fixed <= 1'b1;
         end
         sounding_complete <= counted ? reached_with_one : reached;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sounding_n_m1 <= 8'd255;
+    end else if (counted) begin
+      sounding_n_m1 <= count_n_m1;
+    end
+  end
+
   // Word assemblers
-  // A low half is taken only outside reset, because beats pushed in the cycles
-  // between the port closing and the synchronous reset were never accepted.
+  // An even beat is taken only outside reset, because beats pushed in the
+  // cycles between the port closing and the synchronous reset were never
+  // accepted.
   logic [63:0] beat_copy [8];
-  logic [63:0] low_half [16];
+  logic [63:0] low_half [8];
 
   for (genvar chain = 0; chain < 8; chain++) begin : g_assembler
+    logic keep_low;
+
+    assign keep_low = stage_valid && rst_sync_n && stage.tx == 3'(chain) && !stage.beat[0];
+
     always_ff @(posedge assembler_clk) begin
       beat_copy[chain] <= stage.data;
-    end
-
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      localparam int BANK = 2 * chain + half;
-      logic keep_low;
-
-      assign keep_low = stage_valid && rst_sync_n && stage.tx == 3'(chain) && stage.beat == 2'(2 * half);
-
-      always_ff @(posedge assembler_clk) begin
-        if (keep_low) begin
-          low_half[BANK] <= stage.data;
-        end
+      if (keep_low) begin
+        low_half[chain] <= stage.data;
       end
-
-      assign write_data[128 * BANK +: 128] = {beat_copy[chain], low_half[BANK]};
     end
+
+    // Both banks of the chain see the word, and the bank's slot picks one.
+    assign write_data[256 * chain +: 128] = {beat_copy[chain], low_half[chain]};
+    assign write_data[256 * chain + 128 +: 128] = {beat_copy[chain], low_half[chain]};
   end
 
 endmodule

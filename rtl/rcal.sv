@@ -239,6 +239,7 @@ module rcal #(
   logic          update_running;
   logic [7:0]    update_n_m1;
   logic [8:0]    gathered;
+  logic [7:0]    sounding_n_m1;
   logic [15:0]   write_block;
   logic          write_valid;
   logic [3:0]    write_bank;
@@ -264,6 +265,7 @@ module rcal #(
     .update_n_m1       (update_n_m1),
     .gathered          (gathered),
     .sounding_complete (sounding_complete),
+    .sounding_n_m1     (sounding_n_m1),
     .write_block       (write_block),
     .write_valid       (write_valid),
     .write_bank        (write_bank),
@@ -316,7 +318,7 @@ module rcal #(
     .clk               (clk),
     .rst_sync_n        (clk_rst_sync_n),
     .start             (start),
-    .cfg_n_m1          (cfg_n_m1),
+    .sounding_n_m1     (sounding_n_m1),
     .cfg_ref_chain     (cfg_ref_chain),
     .cfg_h0            (cfg_h0),
     .cfg_h1            (cfg_h1),
