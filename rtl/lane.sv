@@ -1,0 +1,196 @@
+// Solver lane. It copies one group into its eight operand slices on load,
+// solves it in the core and holds the eight coefficients until the smoother
+// takes them. The slices sit by their banks along the block, so operands reach
+// the core over a registered bus: a select register in each slice, an OR stage
+// for each half of the block and the core's operand register.
+module lane
+  import lane_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // gated clocks, gates in clkrst
+  output logic          core_enable,
+  input  logic          core_clk,
+  output logic          slice_enable,
+  input  logic          slice_clk,
+
+  // from gather
+  output logic          lane_idle,
+  input  logic          load,
+  input  logic [7:0]    load_group,
+  input  logic [2047:0] slice_data,
+  input  logic [2:0]    ref_chain,
+
+  // to the smoother
+  output logic          result_valid,
+  output logic [7:0]    result_group,
+  output logic [575:0]  result_coef,
+  input  logic          result_take
+);
+
+  // Control
+  logic accept;
+  logic busy_q;
+  logic start_q;
+  logic done;
+
+  assign accept = lane_idle && load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_idle <= 1'b1;
+      busy_q <= 1'b0;
+      start_q <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      start_q <= accept;
+      if (accept) begin
+        lane_idle <= 1'b0;
+        busy_q <= 1'b1;
+      end
+      if (busy_q && done) begin
+        busy_q <= 1'b0;
+        result_valid <= 1'b1;
+      end
+      if (result_valid && result_take) begin
+        result_valid <= 1'b0;
+        lane_idle <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      result_group <= load_group;
+    end
+  end
+
+  // The slices take slice_data at the load edge. The core's clock runs from
+  // the cycle after load until the last coefficient is written.
+  assign slice_enable = accept;
+  assign core_enable = busy_q;
+
+  // Sequencer
+  logic       op_valid;
+  logic [1:0] op_kind;
+  logic       op_first;
+  logic       op_last;
+  logic [2:0] op_recv0;
+  logic [2:0] op_slot0;
+  logic [2:0] op_recv1;
+  logic [2:0] op_slot1;
+  logic [2:0] op_ref;
+  logic       bus_valid;
+  logic [2:0] bus_chain_a;
+  logic [2:0] bus_slot_a;
+  logic [2:0] bus_chain_b;
+  logic [2:0] bus_slot_b;
+
+  lane_seq u_seq (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .start       (start_q),
+    .ref_chain   (ref_chain),
+    .done        (done),
+    .op_valid    (op_valid),
+    .op_kind     (op_kind),
+    .op_first    (op_first),
+    .op_last     (op_last),
+    .op_recv0    (op_recv0),
+    .op_slot0    (op_slot0),
+    .op_recv1    (op_recv1),
+    .op_slot1    (op_slot1),
+    .op_ref      (op_ref),
+    .bus_valid   (bus_valid),
+    .bus_chain_a (bus_chain_a),
+    .bus_slot_a  (bus_slot_a),
+    .bus_chain_b (bus_chain_b),
+    .bus_slot_b  (bus_slot_b)
+  );
+
+  // Operand bus
+  // Each half of the block gets its own copy of the select, one register
+  // stage out from the core.
+  logic [12:0] select_west_q;
+  logic [12:0] select_east_q;
+
+  always_ff @(posedge core_clk) begin
+    select_west_q <= {bus_valid, bus_chain_a, bus_slot_a, bus_chain_b, bus_slot_b};
+    select_east_q <= {bus_valid, bus_chain_a, bus_slot_a, bus_chain_b, bus_slot_b};
+  end
+
+  logic [31:0] word_a [8];
+  logic [31:0] word_b [8];
+  logic [3:0]  exponent [8];
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_slice
+    logic [12:0] select;
+
+    assign select = (chain < 4) ? select_west_q : select_east_q;
+
+    lane_slice #(
+      .CHAIN (3'(chain))
+    ) u_slice (
+      .slice_clk      (slice_clk),
+      .core_clk       (core_clk),
+      .load_data      (slice_data[256*chain +: 256]),
+      .select_valid   (select[12]),
+      .select_chain_a (select[11:9]),
+      .select_slot_a  (select[8:6]),
+      .select_chain_b (select[5:3]),
+      .select_slot_b  (select[2:0]),
+      .word_a         (word_a[chain]),
+      .word_b         (word_b[chain]),
+      .exponent       (exponent[chain])
+    );
+  end
+
+  logic [31:0] bus_a_west_q;
+  logic [31:0] bus_a_east_q;
+  logic [31:0] bus_b_west_q;
+  logic [31:0] bus_b_east_q;
+  logic [15:0] exponent_west_q;
+  logic [15:0] exponent_east_q;
+
+  always_ff @(posedge core_clk) begin
+    bus_a_west_q <= word_a[0] | word_a[1] | word_a[2] | word_a[3];
+    bus_a_east_q <= word_a[4] | word_a[5] | word_a[6] | word_a[7];
+    bus_b_west_q <= word_b[0] | word_b[1] | word_b[2] | word_b[3];
+    bus_b_east_q <= word_b[4] | word_b[5] | word_b[6] | word_b[7];
+    exponent_west_q <= {exponent[3], exponent[2], exponent[1], exponent[0]};
+    exponent_east_q <= {exponent[7], exponent[6], exponent[5], exponent[4]};
+  end
+
+  // Core
+  logic [287:0] coef;
+
+  lane_core u_core (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .init          (start_q),
+    .op_valid      (op_valid),
+    .op_kind       (op_kind),
+    .op_first      (op_first),
+    .op_last       (op_last),
+    .op_recv0      (op_recv0),
+    .op_slot0      (op_slot0),
+    .op_recv1      (op_recv1),
+    .op_slot1      (op_slot1),
+    .op_ref        (op_ref),
+    .bus_a_west    (bus_a_west_q),
+    .bus_a_east    (bus_a_east_q),
+    .bus_b_west    (bus_b_west_q),
+    .bus_b_east    (bus_b_east_q),
+    .exponent_west (exponent_west_q),
+    .exponent_east (exponent_east_q),
+    .coef          (coef)
+  );
+
+  // Each chain's 72-bit field carries I in bits 17:0 and Q in bits 35:18;
+  // bits 71:36 are zero.
+  for (genvar chain = 0; chain < 8; chain++) begin : g_result
+    assign result_coef[72*chain +: 72] = {36'd0, coef[36*chain +: 36]};
+  end
+
+endmodule

@@ -1,0 +1,490 @@
+// Datapath of the lane. Four multipliers serve four kinds of operation in turn:
+// squared magnitudes for the received energies, cross-products that are
+// aligned and scaled into the store, their normalization by the reciprocals,
+// and the complex multiply-accumulate of the sweeps. Every operation travels
+// down one fixed pipeline with its tag, so the stages need no handshake.
+module lane_core
+  import lane_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         init,
+  input  logic         op_valid,
+  input  logic [1:0]   op_kind,
+  input  logic         op_first,
+  input  logic         op_last,
+  input  logic [2:0]   op_recv0,
+  input  logic [2:0]   op_slot0,
+  input  logic [2:0]   op_recv1,
+  input  logic [2:0]   op_slot1,
+  input  logic [2:0]   op_ref,
+  input  logic [31:0]  bus_a_west,
+  input  logic [31:0]  bus_a_east,
+  input  logic [31:0]  bus_b_west,
+  input  logic [31:0]  bus_b_east,
+  input  logic [15:0]  exponent_west,
+  input  logic [15:0]  exponent_east,
+  output logic [287:0] coef
+);
+
+  // Each stage is named by the cycle, counted from the sequencer's register,
+  // in which its logic works on the tag of that cycle.
+  localparam int SELECT = 4;
+  localparam int SUM = 7;
+  localparam int SHIFT = 8;
+  localparam int SCALE = 9;
+  localparam int ENERGY = 10;
+  localparam int DONE = 11;
+  localparam int DEPTH = 11;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       first;
+    logic       last;
+    logic [2:0] recv0;
+    logic [2:0] slot0;
+    logic [2:0] recv1;
+    logic [2:0] slot1;
+  } tag_t;
+
+  tag_t tag_q [1:DEPTH];
+  logic valid_q [1:DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= DEPTH; stage++) begin
+        valid_q[stage] <= 1'b0;
+      end
+    end else begin
+      valid_q[1] <= op_valid;
+      for (int stage = 2; stage <= DEPTH; stage++) begin
+        valid_q[stage] <= valid_q[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_q[1] <= '{kind: op_kind, first: op_first, last: op_last, recv0: op_recv0, slot0: op_slot0,
+                  recv1: op_recv1, slot1: op_slot1};
+    for (int stage = 2; stage <= DEPTH; stage++) begin
+      tag_q[stage] <= tag_q[stage - 1];
+    end
+  end
+
+  function automatic logic is_kind(input int stage, input logic [1:0] kind);
+    return valid_q[stage] && (tag_q[stage].kind == kind);
+  endfunction
+
+  // Group constants
+  logic [2:0]  ref_q;
+  logic [31:0] exponent_q;
+  logic [3:0]  emax_q;
+  logic [3:0]  distance_q [8];
+
+  always_ff @(posedge clk) begin
+    ref_q <= op_ref;
+    exponent_q <= {exponent_east, exponent_west};
+  end
+
+  logic [3:0] largest;
+
+  always_comb begin
+    largest = 4'd0;
+    for (int chain = 0; chain < 8; chain++) begin
+      if (exponent_q[4*chain +: 4] > largest) begin
+        largest = exponent_q[4*chain +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    emax_q <= largest;
+    for (int chain = 0; chain < 8; chain++) begin
+      distance_q[chain] <= emax_q - exponent_q[4*chain +: 4];
+    end
+  end
+
+  // Reciprocal slots: 0 to 6 hold the reference terms P'(ref,i), 7 to 13 the
+  // energies E'(i), each at the position of chain i among the reference's
+  // seven neighbours.
+  logic [83:0]  recip_lead;
+  logic [13:0]  recip_zero;
+  logic [223:0] recip_value;
+
+  function automatic logic [3:0] term_slot(input logic [2:0] reference, input logic [2:0] chain);
+    return {1'b0, slot_of(reference, chain)};
+  endfunction
+
+  function automatic logic [3:0] energy_slot(input logic [2:0] reference, input logic [2:0] chain);
+    return 4'd7 + {1'b0, slot_of(reference, chain)};
+  endfunction
+
+  // Operand select
+  logic [31:0] word_a_q;
+  logic [31:0] word_b_q;
+
+  always_ff @(posedge clk) begin
+    word_a_q <= bus_a_west | bus_a_east;
+    word_b_q <= bus_b_west | bus_b_east;
+  end
+
+  logic [5:0]  read_entry;
+  logic [35:0] store_even;
+  logic [35:0] store_odd;
+  logic [35:0] sweep_y;
+  logic [35:0] sweep_coef;
+  logic [2:0]  norm_sender0;
+  logic [2:0]  norm_sender1;
+  logic [3:0]  norm_slot0;
+  logic [3:0]  norm_slot1;
+  logic [15:0] norm_recip0;
+  logic [15:0] norm_recip1;
+  logic [35:0] coef_q [8];
+
+  assign read_entry = entry_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0);
+  assign sweep_y = read_entry[0] ? store_odd : store_even;
+  assign sweep_coef = coef_q[sender_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0)];
+
+  // The reference's own entries hold the start values' operands.
+  assign norm_sender0 = sender_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0);
+  assign norm_sender1 = sender_of(tag_q[SELECT].recv1, tag_q[SELECT].slot1);
+  assign norm_slot0 = (tag_q[SELECT].recv0 == ref_q) ? term_slot(ref_q, norm_sender0) : energy_slot(ref_q, tag_q[SELECT].recv0);
+  assign norm_slot1 = (tag_q[SELECT].recv1 == ref_q) ? term_slot(ref_q, norm_sender1) : energy_slot(ref_q, tag_q[SELECT].recv1);
+  assign norm_recip0 = recip_value[16*norm_slot0 +: 16];
+  assign norm_recip1 = recip_value[16*norm_slot1 +: 16];
+
+  logic signed [17:0] operand_a [4];
+  logic signed [17:0] operand_b [4];
+
+  function automatic logic signed [17:0] widen(input logic [15:0] part);
+    return 18'($signed(part));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    case (tag_q[SELECT].kind)
+      KIND_ENERGY: begin
+        operand_a[0] <= widen(word_a_q[15:0]);
+        operand_b[0] <= widen(word_a_q[15:0]);
+        operand_a[1] <= widen(word_a_q[31:16]);
+        operand_b[1] <= widen(word_a_q[31:16]);
+        operand_a[2] <= widen(word_b_q[15:0]);
+        operand_b[2] <= widen(word_b_q[15:0]);
+        operand_a[3] <= widen(word_b_q[31:16]);
+        operand_b[3] <= widen(word_b_q[31:16]);
+      end
+      KIND_CROSS: begin
+        operand_a[0] <= widen(word_a_q[15:0]);
+        operand_b[0] <= widen(word_b_q[15:0]);
+        operand_a[1] <= widen(word_a_q[31:16]);
+        operand_b[1] <= widen(word_b_q[31:16]);
+        operand_a[2] <= widen(word_a_q[15:0]);
+        operand_b[2] <= widen(word_b_q[31:16]);
+        operand_a[3] <= widen(word_a_q[31:16]);
+        operand_b[3] <= widen(word_b_q[15:0]);
+      end
+      KIND_NORM: begin
+        operand_a[0] <= store_even[17:0];
+        operand_b[0] <= {2'b00, norm_recip0};
+        operand_a[1] <= store_even[35:18];
+        operand_b[1] <= {2'b00, norm_recip0};
+        operand_a[2] <= store_odd[17:0];
+        operand_b[2] <= {2'b00, norm_recip1};
+        operand_a[3] <= store_odd[35:18];
+        operand_b[3] <= {2'b00, norm_recip1};
+      end
+      default: begin
+        operand_a[0] <= sweep_coef[17:0];
+        operand_b[0] <= sweep_y[17:0];
+        operand_a[1] <= sweep_coef[35:18];
+        operand_b[1] <= sweep_y[35:18];
+        operand_a[2] <= sweep_coef[17:0];
+        operand_b[2] <= sweep_y[35:18];
+        operand_a[3] <= sweep_coef[35:18];
+        operand_b[3] <= sweep_y[17:0];
+      end
+    endcase
+  end
+
+  // Multipliers
+  logic signed [35:0] product [4];
+
+  for (genvar unit = 0; unit < 4; unit++) begin : g_mult
+    mult18 u_mult (
+      .clk     (clk),
+      .a       (operand_a[unit]),
+      .b       (operand_b[unit]),
+      .product (product[unit])
+    );
+  end
+
+  // Sums
+  //  energy:  P = p0 + p1 and p2 + p3
+  //  cross:   XI = p0 + p1, XQ = p2 - p3 and its negation p3 - p2
+  //  norm:    each product plus 2^14
+  //  sweep:   c x Y as p0 - p1 and p2 + p3
+  localparam logic signed [36:0] NORM_ROUND = 37'sd16384;
+
+  logic signed [36:0] sum_q [4];
+  logic [4:0]         shift0_q;
+  logic [4:0]         shift1_q;
+
+
+  always_ff @(posedge clk) begin
+    case (tag_q[SUM].kind)
+      KIND_NORM: begin
+        sum_q[0] <= 37'(product[0]) + NORM_ROUND;
+        sum_q[1] <= 37'(product[2]) + NORM_ROUND;
+        sum_q[2] <= 37'(product[3]) + NORM_ROUND;
+      end
+      KIND_SWEEP: begin
+        sum_q[0] <= 37'(product[0]) - 37'(product[1]);
+        sum_q[1] <= 37'(product[2]) + 37'(product[3]);
+        sum_q[2] <= 37'(product[3]) - 37'(product[2]);
+      end
+      KIND_CROSS: begin
+        sum_q[0] <= 37'(product[0]) + 37'(product[1]);
+        sum_q[1] <= 37'(product[2]) - 37'(product[3]);
+        sum_q[2] <= 37'(product[3]) - 37'(product[2]);
+      end
+      default: begin
+        sum_q[0] <= 37'(product[0]) + 37'(product[1]);
+        sum_q[1] <= 37'(product[2]) + 37'(product[3]);
+        sum_q[2] <= 37'(product[3]) - 37'(product[2]);
+      end
+    endcase
+    sum_q[3] <= 37'(product[1]) + NORM_ROUND;
+  end
+
+  // Alignment shifts: 2 x (emax - e(j)) for an energy term, and
+  // 2 x emax - e(i) - e(j) for a cross-product.
+  always_ff @(posedge clk) begin
+    if (tag_q[SUM].kind == KIND_ENERGY) begin
+      shift0_q <= {distance_q[sender_of(tag_q[SUM].recv0, tag_q[SUM].slot0)], 1'b0};
+      shift1_q <= {distance_q[sender_of(tag_q[SUM].recv1, tag_q[SUM].slot1)], 1'b0};
+    end else begin
+      shift0_q <= {1'b0, distance_q[tag_q[SUM].recv0]} + {1'b0, distance_q[tag_q[SUM].recv1]};
+      shift1_q <= {1'b0, distance_q[tag_q[SUM].recv0]} + {1'b0, distance_q[tag_q[SUM].recv1]};
+    end
+  end
+
+  // Shifted terms
+  logic [35:0]        shifted0_q;
+  logic [35:0]        shifted1_q;
+  logic signed [33:0] shifted2_q;
+  logic [5:0]         lead0_q;
+  logic [5:0]         lead1_q;
+
+
+  function automatic logic [17:0] round15(input logic signed [36:0] value);
+    return saturate18(48'(value >>> 15));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (tag_q[SHIFT].kind == KIND_NORM) begin
+      shifted0_q <= {round15(sum_q[3]), round15(sum_q[0])};
+      shifted1_q <= {round15(sum_q[2]), round15(sum_q[1])};
+    end else begin
+      shifted0_q <= 36'($signed(sum_q[0][33:0]) >>> shift0_q);
+      shifted1_q <= 36'($signed(sum_q[1][33:0]) >>> shift1_q);
+    end
+    shifted2_q <= $signed(sum_q[2][33:0]) >>> shift0_q;
+  end
+
+  // An entry of the reference chain is scaled by k of its reference term.
+  always_ff @(posedge clk) begin
+    if (tag_q[SHIFT].recv0 == ref_q) begin
+      lead0_q <= recip_lead[6*term_slot(ref_q, tag_q[SHIFT].recv1) +: 6];
+    end else begin
+      lead0_q <= recip_lead[6*energy_slot(ref_q, tag_q[SHIFT].recv0) +: 6];
+    end
+    if (tag_q[SHIFT].recv1 == ref_q) begin
+      lead1_q <= recip_lead[6*term_slot(ref_q, tag_q[SHIFT].recv0) +: 6];
+    end else begin
+      lead1_q <= recip_lead[6*energy_slot(ref_q, tag_q[SHIFT].recv1) +: 6];
+    end
+  end
+
+  // Accumulators
+  // Sweeps and energies never overlap, so they share the two registers. The
+  // sweep starts from 2^13, the rounding of c(i).
+  localparam logic signed [39:0] SWEEP_ROUND = 40'sd8192;
+
+  logic signed [39:0] acc_i_q;
+  logic signed [39:0] acc_q_q;
+  logic [35:0]        data_even_q;
+  logic [35:0]        data_odd_q;
+
+
+  always_ff @(posedge clk) begin
+    if (is_kind(SHIFT, KIND_SWEEP)) begin
+      acc_i_q <= (tag_q[SHIFT].first ? SWEEP_ROUND : acc_i_q) + 40'(sum_q[0]);
+      acc_q_q <= (tag_q[SHIFT].first ? SWEEP_ROUND : acc_q_q) + 40'(sum_q[1]);
+    end else if (is_kind(ENERGY, KIND_ENERGY)) begin
+      if (!tag_q[ENERGY].recv0[0]) begin
+        acc_i_q <= ((tag_q[ENERGY].slot0 == 3'd0) ? 40'sd0 : acc_i_q) + $signed({4'd0, data_even_q});
+      end
+      if (tag_q[ENERGY].recv1[0]) begin
+        acc_q_q <= ((tag_q[ENERGY].recv0 != tag_q[ENERGY].recv1) ? 40'sd0 : acc_q_q) + $signed({4'd0, data_odd_q});
+      end
+    end
+  end
+
+  // Scaling, pre-add and store write
+  logic [5:0]  scale_entry0;
+  logic [5:0]  scale_entry1;
+  logic [35:0] scaled0;
+  logic [35:0] scaled1;
+  logic [35:0] energy_pair;
+  logic        energy_same;
+  logic        store_write_q;
+  logic [4:0]  addr_even_q;
+  logic [4:0]  addr_odd_q;
+
+  assign scale_entry0 = entry_of(tag_q[SCALE].recv0, tag_q[SCALE].slot0);
+  assign scale_entry1 = entry_of(tag_q[SCALE].recv1, tag_q[SCALE].slot1);
+
+  // Xs = sat_18(X' >>> (k - 13)), a left shift when k < 13
+  function automatic logic [17:0] scale18(input logic signed [33:0] value, input logic [5:0] lead);
+    logic signed [47:0] wide;
+    wide = {value[33], value, 13'd0};
+    return saturate18(wide >>> lead);
+  endfunction
+
+  // The second entry of a pair is the conjugate. For the reference chain's
+  // entry the pair's other direction is kept instead, the operand of c0.
+  assign scaled0 = {scale18((tag_q[SCALE].recv0 == ref_q) ? shifted2_q : $signed(shifted1_q[33:0]), lead0_q),
+                    scale18($signed(shifted0_q[33:0]), lead0_q)};
+  assign scaled1 = {scale18((tag_q[SCALE].recv1 == ref_q) ? $signed(shifted1_q[33:0]) : shifted2_q, lead1_q),
+                    scale18($signed(shifted0_q[33:0]), lead1_q)};
+
+  assign energy_same = (tag_q[SCALE].recv0 == tag_q[SCALE].recv1);
+  assign energy_pair = shifted0_q + shifted1_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_write_q <= 1'b0;
+    end else begin
+      store_write_q <= is_kind(SCALE, KIND_CROSS) || is_kind(SCALE, KIND_NORM);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (tag_q[SCALE].kind)
+      KIND_CROSS: begin
+        addr_even_q <= scale_entry0[0] ? scale_entry1[5:1] : scale_entry0[5:1];
+        data_even_q <= scale_entry0[0] ? scaled1 : scaled0;
+        addr_odd_q <= scale_entry1[0] ? scale_entry1[5:1] : scale_entry0[5:1];
+        data_odd_q <= scale_entry1[0] ? scaled1 : scaled0;
+      end
+      KIND_NORM: begin
+        addr_even_q <= scale_entry0[5:1];
+        data_even_q <= shifted0_q;
+        addr_odd_q <= scale_entry0[5:1];
+        data_odd_q <= shifted1_q;
+      end
+      default: begin
+        addr_even_q <= scale_entry0[5:1];
+        data_even_q <= energy_same ? energy_pair : shifted0_q;
+        addr_odd_q <= scale_entry0[5:1];
+        data_odd_q <= energy_same ? energy_pair : shifted1_q;
+      end
+    endcase
+  end
+
+  lane_store u_store (
+    .clk             (clk),
+    .write_enable    (store_write_q),
+    .write_addr_even (addr_even_q),
+    .write_addr_odd  (addr_odd_q),
+    .write_data_even (data_even_q),
+    .write_data_odd  (data_odd_q),
+    .read_addr       (read_entry[5:1]),
+    .read_data_even  (store_even),
+    .read_data_odd   (store_odd)
+  );
+
+  // Coefficients
+  // A sweep writes c(i) unless E'(i) is zero. A normalization of the
+  // reference's entry writes the start value c0(i), or 1.0 if P'(ref,i) is
+  // zero.
+  logic [2:0]  scale_sender0;
+  logic [2:0]  scale_sender1;
+  logic        sweep_write;
+  logic        start_write0;
+  logic        start_write1;
+  logic [35:0] sweep_result;
+  logic [35:0] start_value0;
+  logic [35:0] start_value1;
+
+  assign scale_sender0 = sender_of(tag_q[SCALE].recv0, tag_q[SCALE].slot0);
+  assign scale_sender1 = sender_of(tag_q[SCALE].recv1, tag_q[SCALE].slot1);
+  assign sweep_write = is_kind(SCALE, KIND_SWEEP) && tag_q[SCALE].last
+                       && !recip_zero[energy_slot(ref_q, tag_q[SCALE].recv0)];
+  assign start_write0 = is_kind(SCALE, KIND_NORM) && (tag_q[SCALE].recv0 == ref_q);
+  assign start_write1 = is_kind(SCALE, KIND_NORM) && (tag_q[SCALE].recv1 == ref_q);
+  assign sweep_result = {saturate18(48'(acc_q_q >>> 14)), saturate18(48'(acc_i_q >>> 14))};
+  assign start_value0 = recip_zero[term_slot(ref_q, scale_sender0)] ? COEF_ONE : shifted0_q;
+  assign start_value1 = recip_zero[term_slot(ref_q, scale_sender1)] ? COEF_ONE : shifted1_q;
+
+  always_ff @(posedge clk) begin
+    for (int chain = 0; chain < 8; chain++) begin
+      if (init) begin
+        coef_q[chain] <= COEF_ONE;
+      end else if (sweep_write && tag_q[SCALE].recv0 == 3'(chain)) begin
+        coef_q[chain] <= sweep_result;
+      end else if (start_write0 && scale_sender0 == 3'(chain)) begin
+        coef_q[chain] <= start_value0;
+      end else if (start_write1 && scale_sender1 == 3'(chain)) begin
+        coef_q[chain] <= start_value1;
+      end
+    end
+  end
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_coef
+    assign coef[36*chain +: 36] = coef_q[chain];
+  end
+
+  // Reciprocal operands
+  // A finished energy leaves the accumulator. The reference term P'(ref,i)
+  // is one of E'(i)'s shifted terms and leaves two cycles earlier.
+  logic        even_done;
+  logic        odd_done;
+  logic [2:0]  done_chain;
+  logic        energy_valid;
+  logic [3:0]  energy_slot_number;
+  logic [33:0] energy_value;
+  logic        term0;
+  logic        term1;
+  logic        term_valid;
+  logic [3:0]  term_slot_number;
+  logic [33:0] term_value;
+
+  assign even_done = !tag_q[DONE].recv0[0] && (tag_q[DONE].recv0 != tag_q[DONE].recv1);
+  assign odd_done = tag_q[DONE].recv1[0] && (tag_q[DONE].slot1 == 3'd6);
+  assign done_chain = even_done ? tag_q[DONE].recv0 : tag_q[DONE].recv1;
+  assign energy_valid = is_kind(DONE, KIND_ENERGY) && (even_done || odd_done) && (done_chain != ref_q);
+  assign energy_slot_number = energy_slot(ref_q, done_chain);
+  assign energy_value = even_done ? acc_i_q[33:0] : acc_q_q[33:0];
+
+  assign term0 = sender_of(tag_q[SCALE].recv0, tag_q[SCALE].slot0) == ref_q;
+  assign term1 = sender_of(tag_q[SCALE].recv1, tag_q[SCALE].slot1) == ref_q;
+  assign term_valid = is_kind(SCALE, KIND_ENERGY) && (term0 || term1);
+  assign term_slot_number = term_slot(ref_q, term0 ? tag_q[SCALE].recv0 : tag_q[SCALE].recv1);
+  assign term_value = term0 ? shifted0_q[33:0] : shifted1_q[33:0];
+
+  recip u_recip (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .init         (init),
+    .first_valid  (energy_valid),
+    .first_slot   (energy_slot_number),
+    .first_value  (energy_value),
+    .second_valid (term_valid),
+    .second_slot  (term_slot_number),
+    .second_value (term_value),
+    .lead         (recip_lead),
+    .zero         (recip_zero),
+    .value        (recip_value)
+  );
+
+endmodule
