@@ -169,6 +169,8 @@ module gather #(
   assign load_group = group_stage[DEPTH - 1];
 
   // Solve time
+  // The count starts at one in the first running cycle, so at completion it
+  // already holds the cycles since the start was accepted.
   logic [31:0] solve_count;
 
   always_ff @(posedge clk) begin
@@ -177,12 +179,12 @@ module gather #(
       perf_solve <= 32'd0;
     end else begin
       if (accept) begin
-        solve_count <= 32'd0;
+        solve_count <= 32'd1;
       end else if (running) begin
         solve_count <= solve_count + 32'd1;
       end
       if (running && update_done) begin
-        perf_solve <= solve_count + 32'd1;
+        perf_solve <= solve_count;
       end
     end
   end
