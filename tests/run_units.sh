@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Builds and runs one unit testbench in Verilator.
+#   tests/run_units.sh TESTBENCH [--expect-fail] [PLUSARGS...]
+# A run passes when its last BENCH line is BENCH PASS. With --expect-fail it passes
+# only when the simulation fails, for runs that inject a fault to show that a
+# check fires.
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+bench=$1
+shift
+expect=pass
+if [[ ${1:-} == --expect-fail ]]; then
+  expect=fail
+  shift
+fi
+
+case $bench in
+  smoother_tb)
+    sources=(model/rcal_model_pkg.sv rtl/smoother.sv tests/smoother_tb.sv)
+    ;;
+  estimate_tb)
+    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv rtl/sram_256x128.sv
+             rtl/coef.sv rtl/apply.sv tests/estimate_tb.sv)
+    ;;
+  register_tb)
+    sources=(tb/models/fakeram_256x128.sv rtl/sram_256x128.sv rtl/reset_sync.sv rtl/coef.sv
+             rtl/regs.sv rtl/regs_bridge.sv tests/register_tb.sv)
+    ;;
+  *)
+    echo "unknown testbench $bench" >&2
+    exit 2
+    ;;
+esac
+
+build=${BUILD:-build/units}/$bench
+mkdir -p "$build"
+export TMPDIR=/tmp
+
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module "$bench" --Mdir "$build" -o "$bench" "${sources[@]}" > "$build/build.log" 2>&1 || {
+  tail -20 "$build/build.log"
+  echo "build of $bench failed"
+  exit 1
+}
+
+name=$(printf '%s' "$*" | tr ' +' '_' )
+log="$build/run${name:+_$name}.log"
+status=0
+timeout 600 "$build/$bench" "$@" > "$log" 2>&1 || status=$?
+last=$(grep "^BENCH" "$log" | tail -n 1 || true)
+
+if [[ $expect == pass ]]; then
+  if [[ $status -eq 0 && $last == "BENCH PASS" ]] && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
+    echo "PASS $bench $*"
+    exit 0
+  fi
+  tail -20 "$log"
+  echo "FAIL $bench $*"
+  exit 1
+fi
+
+if [[ $status -ne 0 || $last != "BENCH PASS" ]]; then
+  grep -m 3 "BENCH ERROR\|BENCH FAIL\|Assertion failed\|%Error" "$log" || true
+  echo "PASS $bench $* (failed as expected)"
+  exit 0
+fi
+echo "FAIL $bench $* (passed, but a failure was expected)"
+exit 1
