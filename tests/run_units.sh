@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Builds and runs one unit testbench in Verilator.
 #   tests/run_units.sh TESTBENCH [--expect-fail] [PLUSARGS...]
-# A run passes when its last BENCH line is BENCH PASS. With --expect-fail it passes
-# only when the simulation fails, for runs that inject a fault to show that a
-# check fires.
+#   tests/run_units.sh TESTBENCH --sources      lists the bench's source files
+# A run passes when its last BENCH line is BENCH PASS. With --expect-fail it
+# passes only when the simulation fails, for runs that inject a fault to show
+# that a check fires.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -33,6 +34,11 @@ case $bench in
     exit 2
     ;;
 esac
+
+if [[ ${1:-} == --sources ]]; then
+  printf '%s\n' "${sources[@]}"
+  exit 0
+fi
 
 build=${BUILD:-build/units}/$bench
 mkdir -p "$build"
