@@ -18,7 +18,7 @@ module bank (
   input  logic          write_valid,
   input  logic [3:0]    write_bank,
   input  logic [7:0]    write_addr,
-  input  logic [2047:0] write_data,
+  input  logic [1023:0] write_data,
 
   // register access
   input  logic          mem_req,
@@ -66,8 +66,10 @@ module bank (
   end
 
   // Slot of each bank
+  // Both banks of a chain take their write word from one multiplexer, so a
+  // register access keeps ingest off the whole pair for its slot.
   for (genvar index = 0; index < 16; index++) begin : g_block
-    assign write_block[index] = read_valid || (access_grant && access_bank == 4'(index));
+    assign write_block[index] = read_valid || (access_grant && access_bank[3:1] == 3'(index / 2));
   end
 
   // Grant stage
@@ -92,6 +94,19 @@ module bank (
     read_stage_addr <= read_addr;
   end
 
+  // Write words
+  logic [127:0] chain_word [8];
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_word
+    logic register_data;
+
+    always_ff @(posedge clk) begin
+      register_data <= access_stage && access_bank[3:1] == 3'(chain);
+    end
+
+    assign chain_word[chain] = register_data ? access_wdata : write_data[128 * chain +: 128];
+  end
+
   // Memories
   logic [127:0] read_word [16];
 
@@ -101,8 +116,6 @@ module bank (
     logic         chip_enable;
     logic         write_enable;
     logic [7:0]   address;
-    logic         register_data;
-    logic [127:0] word;
 
     assign access_here = access_stage && access_bank == 4'(index);
     assign write_here = write_valid && write_bank == 4'(index);
@@ -125,24 +138,21 @@ module bank (
       end else begin
         address <= write_addr;
       end
-      register_data <= access_here;
     end
-
-    assign word = register_data ? access_wdata : write_data[128 * index +: 128];
 
     sram_256x128 u_sram (
       .clk   (clk),
       .ce    (chip_enable),
       .we    (write_enable),
       .addr  (address),
-      .wdata (word),
+      .wdata (chain_word[index / 2]),
       .rdata (read_word[index])
     );
 
     assign slice_data[128 * index +: 128] = read_word[index];
 
     // One request a slot
-    a_one_request: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_one_request: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       $onehot0({read_stage, access_here, write_here}));
   end
 

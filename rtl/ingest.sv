@@ -33,7 +33,7 @@ module ingest (
   output logic          write_valid,
   output logic [3:0]    write_bank,
   output logic [7:0]    write_addr,
-  output logic [2047:0] write_data,
+  output logic [1023:0] write_data,
 
   output logic          assembler_enable
 );
@@ -234,9 +234,7 @@ module ingest (
       end
     end
 
-    // Both banks of the chain see the word, and the bank's slot picks one.
-    assign write_data[256 * chain +: 128] = {beat_copy[chain], low_half[chain]};
-    assign write_data[256 * chain + 128 +: 128] = {beat_copy[chain], low_half[chain]};
+    assign write_data[128 * chain +: 128] = {beat_copy[chain], low_half[chain]};
   end
 
 endmodule

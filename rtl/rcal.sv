@@ -244,7 +244,7 @@ module rcal #(
   logic          write_valid;
   logic [3:0]    write_bank;
   logic [7:0]    write_addr;
-  logic [2047:0] write_data;
+  logic [1023:0] write_data;
 
   assign update_running = running;
 

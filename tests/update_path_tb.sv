@@ -74,7 +74,7 @@ module update_path_tb;
   logic          write_valid;
   logic [3:0]    write_bank;
   logic [7:0]    write_addr;
-  logic [2047:0] write_data;
+  logic [1023:0] write_data;
   logic          read_valid;
   logic [7:0]    read_addr;
   logic [2047:0] slice_data;
