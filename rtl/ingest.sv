@@ -216,11 +216,19 @@ module ingest (
   end
 
   // Word assemblers
+  // The odd beat reaches the memories through one copy for each half of the
+  // block, chains 0 to 3 west of the coefficient memories and 4 to 7 east.
   // An even beat is taken only outside reset, because beats pushed in the
   // cycles between the port closing and the synchronous reset were never
   // accepted.
-  logic [63:0] beat_copy [8];
+  logic [63:0] beat_west;
+  logic [63:0] beat_east;
   logic [63:0] low_half [8];
+
+  always_ff @(posedge assembler_clk) begin
+    beat_west <= stage.data;
+    beat_east <= stage.data;
+  end
 
   for (genvar chain = 0; chain < 8; chain++) begin : g_assembler
     logic keep_low;
@@ -228,13 +236,12 @@ module ingest (
     assign keep_low = stage_valid && rst_sync_n && stage.tx == 3'(chain) && !stage.beat[0];
 
     always_ff @(posedge assembler_clk) begin
-      beat_copy[chain] <= stage.data;
       if (keep_low) begin
         low_half[chain] <= stage.data;
       end
     end
 
-    assign write_data[128 * chain +: 128] = {beat_copy[chain], low_half[chain]};
+    assign write_data[128 * chain +: 128] = {(chain < 4) ? beat_west : beat_east, low_half[chain]};
   end
 
 endmodule
