@@ -218,8 +218,13 @@ module update_path_tb;
       int group = order[index] / 8;
       int tx = order[index] % 8;
       // An odd beat with no even beat of its group is dropped and not counted.
+      // One that would pair with an even beat left from the last sounding is
+      // not sent, since the PHY sends each word once.
       if ($urandom_range(7) == 0) begin
-        send_beat(group, tx, 1 + 2 * $urandom_range(1), {32'(seed), 32'hDDDDDDDD});
+        automatic int half = $urandom_range(1);
+        if (!(held_valid[tx] && held_group[tx] == group && held_half[tx] == half)) begin
+          send_beat(group, tx, 1 + 2 * half, {32'(seed), 32'hDDDDDDDD});
+        end
       end
       for (int beat = 0; beat < 4; beat++) begin
         if (index == GROUPS * 8 - 1 && beat == 3) begin
@@ -492,6 +497,95 @@ module update_path_tb;
     $display("held %0d cycles, solve %0d cycles, slowest group %0d cycles", held_cycles, perf_solve, perf_group);
     if (perf_solve == 0 || perf_group < 15 || perf_group > 45) begin
       fail("performance counters out of range");
+    end
+
+    // Reset in mid-traffic
+    // Words beyond N written earlier must survive, the word count starts
+    // again, and the port opens at the first edge after the reset ends.
+    traffic = 1'b0;
+    port.get(1);
+    port.put(1);
+    // Chain 1 holds an even beat across the reset, which must not pair after it.
+    begin
+      logic [127:0] word;
+      access(1'b1, 2, GROUPS + 21, {4{32'hC0DEC0DE}}, word);
+      expected[2][GROUPS + 21] = {4{32'hC0DEC0DE}};
+    end
+    send_beat(GROUPS + 21, 1, 0, 64'h1111111111111111);
+    fork
+      begin
+        forever begin
+          send_beat($urandom_range(GROUPS - 1), $urandom_range(7, 2), $urandom_range(3), {$urandom, $urandom});
+        end
+      end
+      begin
+        repeat (20) @(negedge clk);
+        rst_n = 1'b0;
+        #0.1;
+        if (meas_ready !== 1'b0) begin
+          fail("meas_ready stays high after rst_n falls");
+        end
+        repeat (8) begin
+          @(negedge clk);
+          if (meas_ready !== 1'b0) begin
+            fail("meas_ready high in reset");
+          end
+        end
+      end
+    join_any
+    disable fork;
+    meas_valid = 1'b0;
+    foreach (held_valid[chain]) begin
+      held_valid[chain] = 1'b0;
+    end
+    rst_n = 1'b1;
+    begin
+      int wait_cycles = 0;
+      while (!meas_ready) begin
+        @(negedge clk);
+        wait_cycles++;
+      end
+      // Two stages to rst_async_n, two more to rst_sync_n, then the ready register
+      if (wait_cycles > 5) begin
+        fail($sformatf("meas_ready rose %0d cycles after the reset", wait_cycles));
+      end
+    end
+    send_beat(GROUPS + 20, 0, 0, 64'hA5A5A5A5A5A5A5A5);
+    send_beat(GROUPS + 20, 0, 1, 64'h5A5A5A5A5A5A5A5A);
+    send_beat(GROUPS + 21, 1, 1, 64'h2222222222222222);
+    repeat (4) @(negedge clk);
+    if (sounding_complete || running || u_ingest.word_count != 0) begin
+      fail("sounding state survived the reset");
+    end
+    for (int index = 0; index < 16; index++) begin
+      for (int group = GROUPS; group < GROUPS + 22; group++) begin
+        logic [127:0] word;
+        if (expected[index][group] !== 'x) begin
+          access(1'b0, index, group, '0, word);
+          if (word !== expected[index][group]) begin
+            fail($sformatf("after reset bank %0d group %0d reads %h, expected %h", index, group, word,
+                           expected[index][group]));
+          end
+        end
+      end
+    end
+
+    // A full sounding and update after the reset
+    cfg_n_m1 = 8'(GROUPS - 1);
+    send_sounding(3, 1'b0);
+    repeat (4) @(negedge clk);
+    read_back("sounding after reset");
+    snapshot();
+    loads = 0;
+    request_start(accepted, refused);
+    if (!accepted) begin
+      fail("start after reset refused");
+    end
+    while (running) begin
+      @(negedge clk);
+    end
+    if (loads != GROUPS) begin
+      fail($sformatf("%0d loads for %0d groups after reset", loads, GROUPS));
     end
 
     if (errors == 0) begin
