@@ -57,7 +57,7 @@ module bank (
   end
 
   always_ff @(posedge clk) begin
-    if (mem_req && !access_busy) begin
+    if (mem_req && !mem_sel[4] && !access_busy) begin
       access_we <= mem_we;
       access_bank <= mem_sel[3:0];
       access_addr <= mem_addr;
@@ -105,17 +105,21 @@ module bank (
     end
 
     assign chain_word[chain] = register_data ? access_wdata : write_data[128 * chain +: 128];
+
+    // One writer a pair
+    a_one_word: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+      !(access_stage && access_bank[3:1] == 3'(chain) && write_valid && write_bank[3:1] == 3'(chain)));
   end
 
   // Memories
   logic [127:0] read_word [16];
 
   for (genvar index = 0; index < 16; index++) begin : g_bank
-    logic         access_here;
-    logic         write_here;
-    logic         chip_enable;
-    logic         write_enable;
-    logic [7:0]   address;
+    logic       access_here;
+    logic       write_here;
+    logic       chip_enable;
+    logic       write_enable;
+    logic [7:0] address;
 
     assign access_here = access_stage && access_bank == 4'(index);
     assign write_here = write_valid && write_bank == 4'(index);

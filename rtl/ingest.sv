@@ -128,7 +128,9 @@ module ingest (
   logic [3:0] head_bank;
 
   assign head_even = !head.beat[0];
-  assign head_matches = held_valid[head.tx] && held_group[head.tx] == head.group && held_half[head.tx] == head.beat[1];
+  assign head_matches = held_valid[head.tx]
+                     && held_group[head.tx] == head.group
+                     && held_half[head.tx] == head.beat[1];
   assign head_writes = !head_even && head_matches;
   assign head_bank = {head.tx, head.beat[1]};
   assign pop = head_valid && !hold && !(head_writes && write_block[head_bank]);
