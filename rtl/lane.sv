@@ -1,11 +1,11 @@
 // Solver lane. It copies one group into its eight operand slices on load,
 // solves it in the core and holds the eight coefficients until the smoother
-// takes them. The slices sit by their banks along the block, so operands reach
-// the core over a registered bus: a select register in each slice, an OR stage
-// for each half of the block and the core's operand register.
-module lane
-  import lane_pkg::*;
-(
+// takes them. The slices sit by their banks along the block and also keep the
+// scaled cross-products, each in the place of a measurement that it used up.
+// Operands reach the core over a registered bus (a select register in each
+// slice, an OR stage for each half of the block and the core's operand
+// register), and entries go back over a write bus with a register per half.
+module lane (
   input  logic          clk,
   input  logic          rst_n,
 
@@ -66,9 +66,13 @@ module lane
     end
   end
 
-  // The slices take slice_data at the load edge. The core's clock runs from
-  // the cycle after load until the last coefficient is written.
-  assign slice_enable = accept;
+  // The slices take slice_data at the load edge and entries from the write
+  // bus. The core's clock runs from the cycle after load until the last
+  // coefficient is written.
+  logic write_west_valid_q;
+  logic write_east_valid_q;
+
+  assign slice_enable = accept || write_west_valid_q || write_east_valid_q;
   assign core_enable = busy_q;
 
   // Sequencer
@@ -81,75 +85,111 @@ module lane
   logic [2:0] op_recv1;
   logic [2:0] op_slot1;
   logic [2:0] op_ref;
-  logic       bus_valid;
-  logic [2:0] bus_chain_a;
-  logic [2:0] bus_slot_a;
-  logic [2:0] bus_chain_b;
-  logic [2:0] bus_slot_b;
+  logic       read_valid_a;
+  logic [2:0] read_chain_a;
+  logic [2:0] read_slot_a;
+  logic       read_valid_b;
+  logic [2:0] read_chain_b;
+  logic [2:0] read_slot_b;
 
   lane_seq u_seq (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .start       (start_q),
-    .ref_chain   (ref_chain),
-    .done        (done),
-    .op_valid    (op_valid),
-    .op_kind     (op_kind),
-    .op_first    (op_first),
-    .op_last     (op_last),
-    .op_recv0    (op_recv0),
-    .op_slot0    (op_slot0),
-    .op_recv1    (op_recv1),
-    .op_slot1    (op_slot1),
-    .op_ref      (op_ref),
-    .bus_valid   (bus_valid),
-    .bus_chain_a (bus_chain_a),
-    .bus_slot_a  (bus_slot_a),
-    .bus_chain_b (bus_chain_b),
-    .bus_slot_b  (bus_slot_b)
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .start        (start_q),
+    .ref_chain    (ref_chain),
+    .done         (done),
+    .op_valid     (op_valid),
+    .op_kind      (op_kind),
+    .op_first     (op_first),
+    .op_last      (op_last),
+    .op_recv0     (op_recv0),
+    .op_slot0     (op_slot0),
+    .op_recv1     (op_recv1),
+    .op_slot1     (op_slot1),
+    .op_ref       (op_ref),
+    .read_valid_a (read_valid_a),
+    .read_chain_a (read_chain_a),
+    .read_slot_a  (read_slot_a),
+    .read_valid_b (read_valid_b),
+    .read_chain_b (read_chain_b),
+    .read_slot_b  (read_slot_b)
   );
 
-  // Operand bus
-  // Each half of the block gets its own copy of the select, one register
-  // stage out from the core.
-  logic [12:0] select_west_q;
-  logic [12:0] select_east_q;
+  // Read and write buses
+  // Each half of the block gets its own copy of the read select and of the
+  // write bus, one register stage out from the core.
+  logic         write_valid;
+  logic [2:0]   write_chain_a;
+  logic [2:0]   write_slot_a;
+  logic [35:0]  write_data_a;
+  logic [2:0]   write_chain_b;
+  logic [2:0]   write_slot_b;
+  logic [35:0]  write_data_b;
+  logic [13:0]  read_west_q;
+  logic [13:0]  read_east_q;
+  logic [83:0]  write_west_q;
+  logic [83:0]  write_east_q;
 
   always_ff @(posedge core_clk) begin
-    select_west_q <= {bus_valid, bus_chain_a, bus_slot_a, bus_chain_b, bus_slot_b};
-    select_east_q <= {bus_valid, bus_chain_a, bus_slot_a, bus_chain_b, bus_slot_b};
+    read_west_q <= {read_valid_a, read_chain_a, read_slot_a, read_valid_b, read_chain_b, read_slot_b};
+    read_east_q <= {read_valid_a, read_chain_a, read_slot_a, read_valid_b, read_chain_b, read_slot_b};
+    write_west_q <= {write_chain_a, write_slot_a, write_data_a, write_chain_b, write_slot_b, write_data_b};
+    write_east_q <= {write_chain_a, write_slot_a, write_data_a, write_chain_b, write_slot_b, write_data_b};
   end
 
-  logic [31:0] word_a [8];
-  logic [31:0] word_b [8];
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_west_valid_q <= 1'b0;
+      write_east_valid_q <= 1'b0;
+    end else begin
+      write_west_valid_q <= write_valid;
+      write_east_valid_q <= write_valid;
+    end
+  end
+
+  logic [35:0] word_a [8];
+  logic [35:0] word_b [8];
   logic [3:0]  exponent [8];
 
   for (genvar chain = 0; chain < 8; chain++) begin : g_slice
-    logic [12:0] select;
+    logic [13:0] read;
+    logic [83:0] write;
+    logic        write_valid_half;
 
-    assign select = (chain < 4) ? select_west_q : select_east_q;
+    assign read = (chain < 4) ? read_west_q : read_east_q;
+    assign write = (chain < 4) ? write_west_q : write_east_q;
+    assign write_valid_half = (chain < 4) ? write_west_valid_q : write_east_valid_q;
 
     lane_slice #(
       .CHAIN (3'(chain))
     ) u_slice (
-      .slice_clk      (slice_clk),
-      .core_clk       (core_clk),
-      .load_data      (slice_data[256*chain +: 256]),
-      .select_valid   (select[12]),
-      .select_chain_a (select[11:9]),
-      .select_slot_a  (select[8:6]),
-      .select_chain_b (select[5:3]),
-      .select_slot_b  (select[2:0]),
-      .word_a         (word_a[chain]),
-      .word_b         (word_b[chain]),
-      .exponent       (exponent[chain])
+      .slice_clk     (slice_clk),
+      .core_clk      (core_clk),
+      .load          (accept),
+      .load_data     (slice_data[256*chain +: 256]),
+      .write_valid   (write_valid_half),
+      .write_chain_a (write[83:81]),
+      .write_slot_a  (write[80:78]),
+      .write_data_a  (write[77:42]),
+      .write_chain_b (write[41:39]),
+      .write_slot_b  (write[38:36]),
+      .write_data_b  (write[35:0]),
+      .read_valid_a  (read[13]),
+      .read_chain_a  (read[12:10]),
+      .read_slot_a   (read[9:7]),
+      .read_valid_b  (read[6]),
+      .read_chain_b  (read[5:3]),
+      .read_slot_b   (read[2:0]),
+      .word_a        (word_a[chain]),
+      .word_b        (word_b[chain]),
+      .exponent      (exponent[chain])
     );
   end
 
-  logic [31:0] bus_a_west_q;
-  logic [31:0] bus_a_east_q;
-  logic [31:0] bus_b_west_q;
-  logic [31:0] bus_b_east_q;
+  logic [35:0] bus_a_west_q;
+  logic [35:0] bus_a_east_q;
+  logic [35:0] bus_b_west_q;
+  logic [35:0] bus_b_east_q;
   logic [15:0] exponent_west_q;
   logic [15:0] exponent_east_q;
 
@@ -184,6 +224,13 @@ module lane
     .bus_b_east    (bus_b_east_q),
     .exponent_west (exponent_west_q),
     .exponent_east (exponent_east_q),
+    .write_valid   (write_valid),
+    .write_chain_a (write_chain_a),
+    .write_slot_a  (write_slot_a),
+    .write_data_a  (write_data_a),
+    .write_chain_b (write_chain_b),
+    .write_slot_b  (write_slot_b),
+    .write_data_b  (write_data_b),
     .coef          (coef)
   );
 

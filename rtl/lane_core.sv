@@ -1,8 +1,9 @@
 // Datapath of the lane. Four multipliers serve four kinds of operation in turn:
 // squared magnitudes for the received energies, cross-products that are
-// aligned and scaled into the store, their normalization by the reciprocals,
-// and the complex multiply-accumulate of the sweeps. Every operation travels
-// down one fixed pipeline with its tag, so the stages need no handshake.
+// aligned and scaled and go back to the slices, their normalization by the
+// reciprocals, and the complex multiply-accumulate of the sweeps. Every
+// operation travels down one fixed pipeline with its tag, so the stages need
+// no handshake.
 module lane_core
   import lane_pkg::*;
 (
@@ -18,24 +19,32 @@ module lane_core
   input  logic [2:0]   op_recv1,
   input  logic [2:0]   op_slot1,
   input  logic [2:0]   op_ref,
-  input  logic [31:0]  bus_a_west,
-  input  logic [31:0]  bus_a_east,
-  input  logic [31:0]  bus_b_west,
-  input  logic [31:0]  bus_b_east,
+  input  logic [35:0]  bus_a_west,
+  input  logic [35:0]  bus_a_east,
+  input  logic [35:0]  bus_b_west,
+  input  logic [35:0]  bus_b_east,
   input  logic [15:0]  exponent_west,
   input  logic [15:0]  exponent_east,
+  output logic         write_valid,
+  output logic [2:0]   write_chain_a,
+  output logic [2:0]   write_slot_a,
+  output logic [35:0]  write_data_a,
+  output logic [2:0]   write_chain_b,
+  output logic [2:0]   write_slot_b,
+  output logic [35:0]  write_data_b,
   output logic [287:0] coef
 );
 
   // Each stage is named by the cycle, counted from the sequencer's register,
-  // in which its logic works on the tag of that cycle.
+  // in which its logic works on the tag of that cycle. The operands are on the
+  // core's bus registers in cycle 4 and the products in cycle 6.
   localparam int SELECT = 4;
-  localparam int SUM = 7;
-  localparam int SHIFT = 8;
-  localparam int SCALE = 9;
-  localparam int ENERGY = 10;
-  localparam int DONE = 11;
-  localparam int DEPTH = 11;
+  localparam int SUM = 6;
+  localparam int SHIFT = 7;
+  localparam int SCALE = 8;
+  localparam int ENERGY = 9;
+  localparam int DONE = 10;
+  localparam int DEPTH = 10;
 
   typedef struct packed {
     logic [1:0] kind;
@@ -78,6 +87,7 @@ module lane_core
   // Group constants
   logic [2:0]  ref_q;
   logic [31:0] exponent_q;
+  logic [3:0]  largest;
   logic [3:0]  emax_q;
   logic [3:0]  distance_q [8];
 
@@ -85,8 +95,6 @@ module lane_core
     ref_q <= op_ref;
     exponent_q <= {exponent_east, exponent_west};
   end
-
-  logic [3:0] largest;
 
   always_comb begin
     largest = 4'd0;
@@ -120,18 +128,16 @@ module lane_core
   endfunction
 
   // Operand select
-  logic [31:0] word_a_q;
-  logic [31:0] word_b_q;
+  logic [35:0] word_a_q;
+  logic [35:0] word_b_q;
 
   always_ff @(posedge clk) begin
     word_a_q <= bus_a_west | bus_a_east;
     word_b_q <= bus_b_west | bus_b_east;
   end
 
-  logic [5:0]  read_entry;
-  logic [35:0] store_even;
-  logic [35:0] store_odd;
-  logic [35:0] sweep_y;
+  // The reference's own entries hold the operands of the start values.
+  logic [35:0] coef_q [8];
   logic [35:0] sweep_coef;
   logic [2:0]  norm_sender0;
   logic [2:0]  norm_sender1;
@@ -139,17 +145,14 @@ module lane_core
   logic [3:0]  norm_slot1;
   logic [15:0] norm_recip0;
   logic [15:0] norm_recip1;
-  logic [35:0] coef_q [8];
 
-  assign read_entry = entry_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0);
-  assign sweep_y = read_entry[0] ? store_odd : store_even;
   assign sweep_coef = coef_q[sender_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0)];
-
-  // The reference's own entries hold the start values' operands.
   assign norm_sender0 = sender_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0);
   assign norm_sender1 = sender_of(tag_q[SELECT].recv1, tag_q[SELECT].slot1);
-  assign norm_slot0 = (tag_q[SELECT].recv0 == ref_q) ? term_slot(ref_q, norm_sender0) : energy_slot(ref_q, tag_q[SELECT].recv0);
-  assign norm_slot1 = (tag_q[SELECT].recv1 == ref_q) ? term_slot(ref_q, norm_sender1) : energy_slot(ref_q, tag_q[SELECT].recv1);
+  assign norm_slot0 = (tag_q[SELECT].recv0 == ref_q) ? term_slot(ref_q, norm_sender0)
+                                                      : energy_slot(ref_q, tag_q[SELECT].recv0);
+  assign norm_slot1 = (tag_q[SELECT].recv1 == ref_q) ? term_slot(ref_q, norm_sender1)
+                                                      : energy_slot(ref_q, tag_q[SELECT].recv1);
   assign norm_recip0 = recip_value[16*norm_slot0 +: 16];
   assign norm_recip1 = recip_value[16*norm_slot1 +: 16];
 
@@ -183,24 +186,24 @@ module lane_core
         operand_b[3] <= widen(word_b_q[15:0]);
       end
       KIND_NORM: begin
-        operand_a[0] <= store_even[17:0];
+        operand_a[0] <= word_a_q[17:0];
         operand_b[0] <= {2'b00, norm_recip0};
-        operand_a[1] <= store_even[35:18];
+        operand_a[1] <= word_a_q[35:18];
         operand_b[1] <= {2'b00, norm_recip0};
-        operand_a[2] <= store_odd[17:0];
+        operand_a[2] <= word_b_q[17:0];
         operand_b[2] <= {2'b00, norm_recip1};
-        operand_a[3] <= store_odd[35:18];
+        operand_a[3] <= word_b_q[35:18];
         operand_b[3] <= {2'b00, norm_recip1};
       end
       default: begin
         operand_a[0] <= sweep_coef[17:0];
-        operand_b[0] <= sweep_y[17:0];
+        operand_b[0] <= word_a_q[17:0];
         operand_a[1] <= sweep_coef[35:18];
-        operand_b[1] <= sweep_y[35:18];
+        operand_b[1] <= word_a_q[35:18];
         operand_a[2] <= sweep_coef[17:0];
-        operand_b[2] <= sweep_y[35:18];
+        operand_b[2] <= word_a_q[35:18];
         operand_a[3] <= sweep_coef[35:18];
-        operand_b[3] <= sweep_y[17:0];
+        operand_b[3] <= word_a_q[17:0];
       end
     endcase
   end
@@ -218,16 +221,15 @@ module lane_core
   end
 
   // Sums
-  //  energy:  P = p0 + p1 and p2 + p3
-  //  cross:   XI = p0 + p1, XQ = p2 - p3 and its negation p3 - p2
-  //  norm:    each product plus 2^14
-  //  sweep:   c x Y as p0 - p1 and p2 + p3
+  //  energy: P = p0 + p1 and p2 + p3
+  //  cross:  X(u,v) = B conj(A) as p0 + p1 and p2 - p3, and -(p2 - p3)
+  //  norm:   each product plus 2^14
+  //  sweep:  c(j) Y(j,i) as p0 - p1 and p2 + p3
   localparam logic signed [36:0] NORM_ROUND = 37'sd16384;
 
   logic signed [36:0] sum_q [4];
   logic [4:0]         shift0_q;
   logic [4:0]         shift1_q;
-
 
   always_ff @(posedge clk) begin
     case (tag_q[SUM].kind)
@@ -274,7 +276,6 @@ module lane_core
   logic [5:0]         lead0_q;
   logic [5:0]         lead1_q;
 
-
   function automatic logic [17:0] round15(input logic signed [36:0] value);
     return saturate18(48'(value >>> 15));
   endfunction
@@ -305,15 +306,13 @@ module lane_core
   end
 
   // Accumulators
-  // Sweeps and energies never overlap, so they share the two registers. The
-  // sweep starts from 2^13, the rounding of c(i).
+  // Sweeps and energies never overlap, so they share the two registers. A
+  // sweep starts from 2^13, the rounding of c(i). Even chains gather their
+  // energy in acc_i and odd chains in acc_q.
   localparam logic signed [39:0] SWEEP_ROUND = 40'sd8192;
 
   logic signed [39:0] acc_i_q;
   logic signed [39:0] acc_q_q;
-  logic [35:0]        data_even_q;
-  logic [35:0]        data_odd_q;
-
 
   always_ff @(posedge clk) begin
     if (is_kind(SHIFT, KIND_SWEEP)) begin
@@ -321,28 +320,15 @@ module lane_core
       acc_q_q <= (tag_q[SHIFT].first ? SWEEP_ROUND : acc_q_q) + 40'(sum_q[1]);
     end else if (is_kind(ENERGY, KIND_ENERGY)) begin
       if (!tag_q[ENERGY].recv0[0]) begin
-        acc_i_q <= ((tag_q[ENERGY].slot0 == 3'd0) ? 40'sd0 : acc_i_q) + $signed({4'd0, data_even_q});
+        acc_i_q <= ((tag_q[ENERGY].slot0 == 3'd0) ? 40'sd0 : acc_i_q) + $signed({4'd0, write_data_a});
       end
       if (tag_q[ENERGY].recv1[0]) begin
-        acc_q_q <= ((tag_q[ENERGY].recv0 != tag_q[ENERGY].recv1) ? 40'sd0 : acc_q_q) + $signed({4'd0, data_odd_q});
+        acc_q_q <= ((tag_q[ENERGY].recv0 != tag_q[ENERGY].recv1) ? 40'sd0 : acc_q_q) + $signed({4'd0, write_data_b});
       end
     end
   end
 
-  // Scaling, pre-add and store write
-  logic [5:0]  scale_entry0;
-  logic [5:0]  scale_entry1;
-  logic [35:0] scaled0;
-  logic [35:0] scaled1;
-  logic [35:0] energy_pair;
-  logic        energy_same;
-  logic        store_write_q;
-  logic [4:0]  addr_even_q;
-  logic [4:0]  addr_odd_q;
-
-  assign scale_entry0 = entry_of(tag_q[SCALE].recv0, tag_q[SCALE].slot0);
-  assign scale_entry1 = entry_of(tag_q[SCALE].recv1, tag_q[SCALE].slot1);
-
+  // Scaling and write-back
   // Xs = sat_18(X' >>> (k - 13)), a left shift when k < 13
   function automatic logic [17:0] scale18(input logic signed [33:0] value, input logic [5:0] lead);
     logic signed [47:0] wide;
@@ -350,65 +336,61 @@ module lane_core
     return saturate18(wide >>> lead);
   endfunction
 
-  // The second entry of a pair is the conjugate. For the reference chain's
-  // entry the pair's other direction is kept instead, the operand of c0.
+  // The second entry of a pair is the conjugate. The reference chain's entry
+  // keeps the pair's other direction instead, the operand of its start value.
+  logic [35:0] scaled0;
+  logic [35:0] scaled1;
+  logic [2:0]  scale_sender0;
+  logic [2:0]  scale_sender1;
+  logic [35:0] energy_pair;
+  logic        energy_same;
+
   assign scaled0 = {scale18((tag_q[SCALE].recv0 == ref_q) ? shifted2_q : $signed(shifted1_q[33:0]), lead0_q),
                     scale18($signed(shifted0_q[33:0]), lead0_q)};
   assign scaled1 = {scale18((tag_q[SCALE].recv1 == ref_q) ? $signed(shifted1_q[33:0]) : shifted2_q, lead1_q),
                     scale18($signed(shifted0_q[33:0]), lead1_q)};
-
+  assign scale_sender0 = sender_of(tag_q[SCALE].recv0, tag_q[SCALE].slot0);
+  assign scale_sender1 = sender_of(tag_q[SCALE].recv1, tag_q[SCALE].slot1);
   assign energy_same = (tag_q[SCALE].recv0 == tag_q[SCALE].recv1);
   assign energy_pair = shifted0_q + shifted1_q;
 
+  // An entry goes back where its operand came from. The write registers carry
+  // the energy terms to the accumulators in between: a pair from one chain is
+  // added first, and a pair that straddles two chains ends the even one and
+  // starts the odd one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_write_q <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      store_write_q <= is_kind(SCALE, KIND_CROSS) || is_kind(SCALE, KIND_NORM);
+      write_valid <= is_kind(SCALE, KIND_CROSS) || is_kind(SCALE, KIND_NORM);
     end
   end
 
   always_ff @(posedge clk) begin
+    write_chain_a <= scale_sender0;
+    write_slot_a <= slot_of(scale_sender0, tag_q[SCALE].recv0);
+    write_chain_b <= scale_sender1;
+    write_slot_b <= slot_of(scale_sender1, tag_q[SCALE].recv1);
     case (tag_q[SCALE].kind)
-      KIND_CROSS: begin
-        addr_even_q <= scale_entry0[0] ? scale_entry1[5:1] : scale_entry0[5:1];
-        data_even_q <= scale_entry0[0] ? scaled1 : scaled0;
-        addr_odd_q <= scale_entry1[0] ? scale_entry1[5:1] : scale_entry0[5:1];
-        data_odd_q <= scale_entry1[0] ? scaled1 : scaled0;
+      KIND_ENERGY: begin
+        write_data_a <= energy_same ? energy_pair : shifted0_q;
+        write_data_b <= energy_same ? energy_pair : shifted1_q;
       end
       KIND_NORM: begin
-        addr_even_q <= scale_entry0[5:1];
-        data_even_q <= shifted0_q;
-        addr_odd_q <= scale_entry0[5:1];
-        data_odd_q <= shifted1_q;
+        write_data_a <= shifted0_q;
+        write_data_b <= shifted1_q;
       end
       default: begin
-        addr_even_q <= scale_entry0[5:1];
-        data_even_q <= energy_same ? energy_pair : shifted0_q;
-        addr_odd_q <= scale_entry0[5:1];
-        data_odd_q <= energy_same ? energy_pair : shifted1_q;
+        write_data_a <= scaled0;
+        write_data_b <= scaled1;
       end
     endcase
   end
 
-  lane_store u_store (
-    .clk             (clk),
-    .write_enable    (store_write_q),
-    .write_addr_even (addr_even_q),
-    .write_addr_odd  (addr_odd_q),
-    .write_data_even (data_even_q),
-    .write_data_odd  (data_odd_q),
-    .read_addr       (read_entry[5:1]),
-    .read_data_even  (store_even),
-    .read_data_odd   (store_odd)
-  );
-
   // Coefficients
-  // A sweep writes c(i) unless E'(i) is zero. A normalization of the
+  // A sweep writes c(i) unless E'(i) is zero. The normalization of the
   // reference's entry writes the start value c0(i), or 1.0 if P'(ref,i) is
   // zero.
-  logic [2:0]  scale_sender0;
-  logic [2:0]  scale_sender1;
   logic        sweep_write;
   logic        start_write0;
   logic        start_write1;
@@ -416,8 +398,6 @@ module lane_core
   logic [35:0] start_value0;
   logic [35:0] start_value1;
 
-  assign scale_sender0 = sender_of(tag_q[SCALE].recv0, tag_q[SCALE].slot0);
-  assign scale_sender1 = sender_of(tag_q[SCALE].recv1, tag_q[SCALE].slot1);
   assign sweep_write = is_kind(SCALE, KIND_SWEEP) && tag_q[SCALE].last
                        && !recip_zero[energy_slot(ref_q, tag_q[SCALE].recv0)];
   assign start_write0 = is_kind(SCALE, KIND_NORM) && (tag_q[SCALE].recv0 == ref_q);
@@ -426,17 +406,26 @@ module lane_core
   assign start_value0 = recip_zero[term_slot(ref_q, scale_sender0)] ? COEF_ONE : shifted0_q;
   assign start_value1 = recip_zero[term_slot(ref_q, scale_sender1)] ? COEF_ONE : shifted1_q;
 
+  // One-hot choice for each chain
+  logic [7:0] take_sweep;
+  logic [7:0] take_start0;
+  logic [7:0] take_start1;
+  logic [7:0] keep;
+
+  always_comb begin
+    for (int chain = 0; chain < 8; chain++) begin
+      take_sweep[chain] = !init && sweep_write && (tag_q[SCALE].recv0 == 3'(chain));
+      take_start0[chain] = !init && start_write0 && (scale_sender0 == 3'(chain));
+      take_start1[chain] = !init && start_write1 && (scale_sender1 == 3'(chain));
+      keep[chain] = !init && !take_sweep[chain] && !take_start0[chain] && !take_start1[chain];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int chain = 0; chain < 8; chain++) begin
-      if (init) begin
-        coef_q[chain] <= COEF_ONE;
-      end else if (sweep_write && tag_q[SCALE].recv0 == 3'(chain)) begin
-        coef_q[chain] <= sweep_result;
-      end else if (start_write0 && scale_sender0 == 3'(chain)) begin
-        coef_q[chain] <= start_value0;
-      end else if (start_write1 && scale_sender1 == 3'(chain)) begin
-        coef_q[chain] <= start_value1;
-      end
+      coef_q[chain] <= ({36{init}} & COEF_ONE) | ({36{take_sweep[chain]}} & sweep_result)
+                       | ({36{take_start0[chain]}} & start_value0) | ({36{take_start1[chain]}} & start_value1)
+                       | ({36{keep[chain]}} & coef_q[chain]);
     end
   end
 
@@ -466,8 +455,8 @@ module lane_core
   assign energy_slot_number = energy_slot(ref_q, done_chain);
   assign energy_value = even_done ? acc_i_q[33:0] : acc_q_q[33:0];
 
-  assign term0 = sender_of(tag_q[SCALE].recv0, tag_q[SCALE].slot0) == ref_q;
-  assign term1 = sender_of(tag_q[SCALE].recv1, tag_q[SCALE].slot1) == ref_q;
+  assign term0 = scale_sender0 == ref_q;
+  assign term1 = scale_sender1 == ref_q;
   assign term_valid = is_kind(SCALE, KIND_ENERGY) && (term0 || term1);
   assign term_slot_number = term_slot(ref_q, term0 ? tag_q[SCALE].recv0 : tag_q[SCALE].recv1);
   assign term_value = term0 ? shifted0_q[33:0] : shifted1_q[33:0];

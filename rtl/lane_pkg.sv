@@ -1,7 +1,7 @@
 // Encodings and index helpers shared by the solver lane's modules
 package lane_pkg;
 
-  // kinds of micro-operation
+  // Kinds of operation
   localparam logic [1:0] KIND_ENERGY = 2'd0;
   localparam logic [1:0] KIND_CROSS = 2'd1;
   localparam logic [1:0] KIND_NORM = 2'd2;
@@ -18,12 +18,6 @@ package lane_pkg;
 
   function automatic logic [2:0] slot_of(input logic [2:0] chain, input logic [2:0] other);
     return (other < chain) ? other : other - 3'd1;
-  endfunction
-
-  // Store index 7 x recv + slot, 0 to 55. Its bit 0 picks the even or odd
-  // bank and bits 5:1 the address there.
-  function automatic logic [5:0] entry_of(input logic [2:0] recv, input logic [2:0] slot);
-    return {recv, 3'd0} - {3'd0, recv} + {3'd0, slot};
   endfunction
 
   function automatic logic [17:0] saturate18(input logic signed [47:0] value);

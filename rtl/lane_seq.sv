@@ -1,7 +1,9 @@
-// Sequencer of the lane. After a start it issues one micro-operation a cycle:
-// 28 energy pairs, 28 cross pairs and 28 normalization pairs, then four idle
-// cycles and the 224 slots of four Gauss-Seidel sweeps. It raises done for one
-// cycle once the last coefficient has been written.
+// Sequencer of the lane. After a start it issues one operation a cycle: 28
+// energy pairs, 28 cross pairs and 28 normalization pairs, then an idle
+// cycle and the 224 slots of four Gauss-Seidel sweeps. Each operation names
+// two entries, and the operand bus reads the first on port A and the second on
+// port B from the slices that hold them. Done rises for one cycle once the
+// last coefficient has been written.
 module lane_seq
   import lane_pkg::*;
 (
@@ -19,11 +21,12 @@ module lane_seq
   output logic [2:0] op_recv1,
   output logic [2:0] op_slot1,
   output logic [2:0] op_ref,
-  output logic       bus_valid,
-  output logic [2:0] bus_chain_a,
-  output logic [2:0] bus_slot_a,
-  output logic [2:0] bus_chain_b,
-  output logic [2:0] bus_slot_b
+  output logic       read_valid_a,
+  output logic [2:0] read_chain_a,
+  output logic [2:0] read_slot_a,
+  output logic       read_valid_b,
+  output logic [2:0] read_chain_b,
+  output logic [2:0] read_slot_b
 );
 
   typedef enum logic [2:0] {
@@ -36,9 +39,11 @@ module lane_seq
     DRAIN
   } phase_t;
 
-  // The last coefficient is written nine cycles after its operation issues.
-  localparam logic [4:0] GAP_CYCLES = 5'd3;
-  localparam logic [4:0] DRAIN_CYCLES = 5'd8;
+  // One idle cycle after the normalization lets the last start values reach
+  // the coefficient registers a cycle before the first sweep reads them. The
+  // last coefficient is written eight cycles after its operation.
+  localparam logic [4:0] GAP_CYCLES = 5'd0;
+  localparam logic [4:0] DRAIN_CYCLES = 5'd7;
 
   phase_t     phase_q;
   logic [4:0] count_q;
@@ -58,6 +63,12 @@ module lane_seq
     end
     return {recv, slot + 3'd1};
   endfunction
+
+  logic [5:0] item_second;
+  logic [5:0] item_third;
+
+  assign item_second = next_item(item_recv_q, item_slot_q);
+  assign item_third = next_item(item_second[5:3], item_second[2:0]);
 
   // Gauss-Seidel order
   // Chain i reads the others from i+1 round to i-1, so that the chain updated
@@ -87,13 +98,85 @@ module lane_seq
   assign slot_sum = {1'b0, sweep_start} + {1'b0, order};
   assign sweep_slot = (slot_sum >= 4'd7) ? 3'(slot_sum - 4'd7) : slot_sum[2:0];
 
-  // Operations
-  logic [5:0] item_second;
-  logic [5:0] item_third;
+  // Next operation
+  logic       issue;
+  logic [1:0] kind;
+  logic [2:0] recv0;
+  logic [2:0] slot0;
+  logic [2:0] recv1;
+  logic [2:0] slot1;
+  logic [2:0] sender0;
+  logic [2:0] sender1;
 
-  assign item_second = next_item(item_recv_q, item_slot_q);
-  assign item_third = next_item(item_second[5:3], item_second[2:0]);
+  always_comb begin
+    issue = 1'b0;
+    kind = KIND_ENERGY;
+    recv0 = item_recv_q;
+    slot0 = item_slot_q;
+    recv1 = item_second[5:3];
+    slot1 = item_second[2:0];
+    case (phase_q)
+      ENERGY: begin
+        issue = 1'b1;
+      end
+      NORM: begin
+        issue = 1'b1;
+        kind = KIND_NORM;
+      end
+      // pair (u, v), u < v: X(u,v) for receiver v and its conjugate for u
+      CROSS: begin
+        issue = 1'b1;
+        kind = KIND_CROSS;
+        recv0 = pair_high_q;
+        slot0 = pair_low_q;
+        recv1 = pair_low_q;
+        slot1 = pair_high_q - 3'd1;
+      end
+      SWEEP: begin
+        issue = (tick_q != 3'd0);
+        kind = KIND_SWEEP;
+        recv0 = sweep_chain;
+        slot0 = sweep_slot;
+        recv1 = sweep_chain;
+        slot1 = sweep_slot;
+      end
+      default: begin
+      end
+    endcase
+  end
 
+  assign sender0 = sender_of(recv0, slot0);
+  assign sender1 = sender_of(recv1, slot1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      read_valid_a <= 1'b0;
+      read_valid_b <= 1'b0;
+    end else begin
+      op_valid <= issue;
+      read_valid_a <= issue;
+      read_valid_b <= issue && (kind != KIND_SWEEP);
+    end
+  end
+
+  // Fields, read only with the valid bits
+  always_ff @(posedge clk) begin
+    op_kind <= kind;
+    op_first <= (tick_q == 3'd1);
+    op_last <= (tick_q == 3'd7);
+    op_recv0 <= recv0;
+    op_slot0 <= slot0;
+    op_recv1 <= recv1;
+    op_slot1 <= slot1;
+    op_ref <= ref_q;
+    read_chain_a <= sender0;
+    read_slot_a <= slot_of(sender0, recv0);
+    read_chain_b <= sender1;
+    read_slot_b <= slot_of(sender1, recv1);
+  end
+
+  // Phases
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q <= IDLE;
@@ -106,12 +189,8 @@ module lane_seq
       period_q <= 3'd0;
       tick_q <= 3'd0;
       ref_q <= 3'd0;
-      op_valid <= 1'b0;
-      bus_valid <= 1'b0;
       done <= 1'b0;
     end else begin
-      op_valid <= 1'b0;
-      bus_valid <= 1'b0;
       done <= 1'b0;
       case (phase_q)
         IDLE: begin
@@ -120,38 +199,30 @@ module lane_seq
             count_q <= 5'd0;
             item_recv_q <= 3'd0;
             item_slot_q <= 3'd0;
+            pair_low_q <= 3'd0;
+            pair_high_q <= 3'd1;
             ref_q <= ref_chain;
           end
         end
 
         ENERGY, NORM: begin
-          op_valid <= 1'b1;
-          bus_valid <= (phase_q == ENERGY);
           item_recv_q <= item_third[5:3];
           item_slot_q <= item_third[2:0];
           count_q <= count_q + 5'd1;
           if (count_q == 5'd27) begin
             count_q <= 5'd0;
-            item_recv_q <= 3'd0;
-            item_slot_q <= 3'd0;
-            pair_low_q <= 3'd0;
-            pair_high_q <= 3'd1;
             phase_q <= (phase_q == ENERGY) ? CROSS : GAP;
           end
         end
 
         CROSS: begin
-          op_valid <= 1'b1;
-          bus_valid <= 1'b1;
-          count_q <= count_q + 5'd1;
-          if (pair_low_q + 3'd1 == pair_high_q) begin
-            pair_low_q <= 3'd0;
-            pair_high_q <= pair_high_q + 3'd1;
-          end else begin
+          if (pair_high_q == 3'd7) begin
             pair_low_q <= pair_low_q + 3'd1;
+            pair_high_q <= pair_low_q + 3'd2;
+          end else begin
+            pair_high_q <= pair_high_q + 3'd1;
           end
-          if (count_q == 5'd27) begin
-            count_q <= 5'd0;
+          if (pair_low_q == 3'd6) begin
             phase_q <= NORM;
           end
         end
@@ -168,7 +239,6 @@ module lane_seq
         end
 
         SWEEP: begin
-          op_valid <= (tick_q != 3'd0);
           tick_q <= tick_q + 3'd1;
           if (tick_q == 3'd7) begin
             period_q <= (period_q == 3'd6) ? 3'd0 : period_q + 3'd1;
@@ -194,58 +264,6 @@ module lane_seq
           phase_q <= IDLE;
         end
       endcase
-    end
-  end
-
-  // Operation fields, read only with op_valid
-  always_ff @(posedge clk) begin
-    op_ref <= ref_q;
-    case (phase_q)
-      CROSS: begin
-        op_kind <= KIND_CROSS;
-        op_recv0 <= pair_high_q;
-        op_slot0 <= pair_low_q;
-        op_recv1 <= pair_low_q;
-        op_slot1 <= pair_high_q - 3'd1;
-      end
-      SWEEP: begin
-        op_kind <= KIND_SWEEP;
-        op_recv0 <= sweep_chain;
-        op_slot0 <= sweep_slot;
-        op_recv1 <= sweep_chain;
-        op_slot1 <= sweep_slot;
-      end
-      default: begin
-        op_kind <= (phase_q == NORM) ? KIND_NORM : KIND_ENERGY;
-        op_recv0 <= item_recv_q;
-        op_slot0 <= item_slot_q;
-        op_recv1 <= item_second[5:3];
-        op_slot1 <= item_second[2:0];
-      end
-    endcase
-    op_first <= (tick_q == 3'd1);
-    op_last <= (tick_q == 3'd7);
-  end
-
-  // Operand bus selects for energy and cross operations: port A carries the
-  // measurement of the first entry, port B that of the second.
-  logic [2:0] sender_first;
-  logic [2:0] sender_second;
-
-  assign sender_first = sender_of(item_recv_q, item_slot_q);
-  assign sender_second = sender_of(item_second[5:3], item_second[2:0]);
-
-  always_ff @(posedge clk) begin
-    if (phase_q == CROSS) begin
-      bus_chain_a <= pair_low_q;
-      bus_slot_a <= pair_high_q - 3'd1;
-      bus_chain_b <= pair_high_q;
-      bus_slot_b <= pair_low_q;
-    end else begin
-      bus_chain_a <= sender_first;
-      bus_slot_a <= slot_of(sender_first, item_recv_q);
-      bus_chain_b <= sender_second;
-      bus_slot_b <= slot_of(sender_second, item_second[5:3]);
     end
   end
 

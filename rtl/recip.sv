@@ -126,16 +126,9 @@ module recip (
   assign second_step = divide_step(first_step[15:0], divisor_q, divisor3_q);
   assign quotient = {quotient_q[11:0], first_step[17:16], second_step[17:16]};
 
-  // m = 2^15 alone gives 2^16, one past the range
-  always_comb begin
-    if (zero_q[current_q]) begin
-      result = 16'd0;
-    end else if (divisor_q == 16'h8000) begin
-      result = 16'hFFFF;
-    end else begin
-      result = quotient;
-    end
-  end
+  // m = 2^15 alone gives 2^16, one past the range. A zero energy leaves a
+  // result that nothing reads.
+  assign result = (divisor_q == 16'h8000) ? 16'hFFFF : quotient;
 
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
@@ -175,14 +168,23 @@ module recip (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_valid) begin
-      lead_q[take_slot] <= position;
-      zero_q[take_slot] <= (take_value == 34'd0);
-      value_q[take_slot] <= mantissa;
+  // One-hot choice for each slot: a new operand, a result or no change
+  logic [SLOTS-1:0] take_here;
+  logic [SLOTS-1:0] result_here;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      take_here[slot] = take_valid && (take_slot == 4'(slot));
+      result_here[slot] = last_step && (current_q == 4'(slot));
     end
-    if (last_step) begin
-      value_q[current_q] <= result;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      lead_q[slot] <= ({6{take_here[slot]}} & position) | ({6{!take_here[slot]}} & lead_q[slot]);
+      zero_q[slot] <= (take_here[slot] && take_value == 34'd0) || (!take_here[slot] && zero_q[slot]);
+      value_q[slot] <= ({16{take_here[slot]}} & mantissa) | ({16{result_here[slot]}} & result)
+                       | ({16{!take_here[slot] && !result_here[slot]}} & value_q[slot]);
     end
   end
 
