@@ -149,7 +149,8 @@ Second review
      - A serial reciprocal at one every 12 cycles stalled the normalization by
        26 cycles, 350 cycles a group.
      - serious
-     - Pipelined reciprocal, one operand a cycle.
+     - A reciprocal unit of its own in each lane, one operand every four
+       cycles, each result ready 12 cycles before its first use.
      - ``FIGURE group_cycles``
    * - S5
      - Putting c(i-1) last fails after a skipped chain (the reference), or

@@ -280,8 +280,8 @@ accumulator. The multipliers are kept busy in four phases:
      - 28 complex products, one a cycle
      - 28
    * - normalization
-     - 56 values Y(j,i) and 7 start values c0(i), two a cycle
-     - 32
+     - 49 values Y(j,i) and 7 start values c0(i), two a cycle
+     - 28
    * - sweeps
      - 4 sweeps x 7 chains x 8 slots
      - 224
@@ -290,13 +290,15 @@ accumulator. The multipliers are kept busy in four phases:
      - 10
    * - total
      -
-     - 328
+     - 324
 
-The reciprocal unit is pipelined and takes a new operand every cycle, so the
-fifteen reciprocals of a group (eight energies and the seven reference
-energies P'(ref,i) of the start values) are ready before the normalization
-phase needs them and add no cycles. The normalization phase also forms the
-seven start values c0(i), two products each, which adds 4 cycles to it.
+The reciprocal unit is a radix-4 divider that takes a new operand every four
+cycles. A group needs fourteen reciprocals: the seven energies E'(i) of the
+chains other than the reference and the seven reference energies P'(ref,i) of
+the start values. The start values' reciprocals go first, and each result is
+ready at least 12 cycles before its first use, so the unit adds no cycles.
+The reference chain's own Y values are never used, so its entries carry the
+start values' operands and the normalization phase stays at 28 cycles.
 
 The normalization (the plan's prescaled Y = X/E) leaves one multiply and the
 accumulate in the Gauss-Seidel loop. In chain i's update the products whose
@@ -305,9 +307,8 @@ coefficient of the chain updated just before i comes last (that is chain i-1,
 or i-2 after a skipped chain, or the last chain of the previous sweep). The
 loop from that product through the accumulate and the rounding to the new
 coefficient being usable must fit in the eight-slot chain period. A lane
-therefore takes at most 340 cycles a group (the table gives 328 with the start
-values), and two lanes solve 256 groups in about 128 x 330 = 42,200 cycles
-(53 us at 800 MHz).
+therefore takes at most 340 cycles a group (the table gives 324), and two
+lanes solve 256 groups in about 128 x 326 = 41,700 cycles (52 us at 800 MHz).
 
 Units and their interfaces
 ==========================
@@ -398,7 +399,8 @@ Lane to smoother
      - the group of that result
    * - ``result_coef[l][575:0]``
      - lane to smoother
-     - c(i) for chain i in bits 72i+71 to 72i: I in the low 18 bits, then Q
+     - c(i) for chain i in bits 72i+71 to 72i: I in bits 72i+17 to 72i, Q in
+       the next 18 bits, the upper 36 bits zero
    * - ``result_take[l]``
      - smoother to lane
      - one cycle: the smoother has copied the result
