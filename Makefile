@@ -36,8 +36,9 @@ $(CELLS_DIR)/dont_use.txt: scripts/approved_cells.py
 
 CELLS_DESIGN ?= $(SYNTH_DIR)/$(TOP).v
 cells-check: $(CELLS_DESIGN)
+	mkdir -p $(CELLS_DIR)
 	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check $(CELLS_DESIGN) \
-	    --top $(TOP) --macro fakeram_256x128 --by-unit
+	    --top $(TOP) --macro fakeram_256x128 --by-unit --report $(CELLS_DIR)/check_$(notdir $(CELLS_DESIGN)).txt
 
 # The check must pass the clean case, fail the others for their own reason, and refuse what it cannot read.
 CELLS_CHECK = $(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check --macro fakeram_256x128
@@ -54,5 +55,9 @@ cells-test:
 	@$(call cells_case,cells_slvt_heavy.v,1,FAIL: SLVT is 60.00%)
 	@$(call cells_case,cells_unreadable.v,2,ERROR: .*cannot read)
 
-# Sign-off; the flow and bench includes add their prerequisites
-signoff: cells-check
+# Sign-off
+# The flow and bench includes extend this target with signoff:: rules of their own, which make runs first.
+FINAL_DEF ?= $(BUILD)/flow/final.def
+signoff::
+	$(MAKE) cells-check CELLS_DESIGN=$(FINAL_DEF)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-$(TOP)

@@ -312,7 +312,7 @@ def unit_of(instance):
     return head[0] if len(head) > 1 else "(top)"
 
 
-def check(path, top, platform, flavours, macros, max_slvt, by_unit):
+def check(path, top, platform, flavours, macros, max_slvt, by_unit, report):
     approved, removed = derive(platform, flavours)
     if path.endswith((".def", ".def.gz")):
         leaves = def_instances(path)
@@ -347,38 +347,44 @@ def check(path, top, platform, flavours, macros, max_slvt, by_unit):
         units[unit]["cells"] += 1
 
     counted = sum(shares.values())
-    print(f"{path}: {len(leaves)} instances, {counted} logic, sequential, clock-tree, repair and tap cells, "
-          f"{physical} fill and decap cells, {sum(macro_count.values())} macros")
+    lines = []
+    lines.append(f"{path}: {len(leaves)} instances, {counted} logic, sequential, clock-tree, repair and tap cells, "
+                 f"{physical} fill and decap cells, {sum(macro_count.values())} macros")
     for master, count in sorted(macro_count.items()):
-        print(f"  macro {master}: {count}")
-    print("Threshold-voltage share of the counted cells")
+        lines.append(f"  macro {master}: {count}")
+    lines.append("Threshold-voltage share of the counted cells")
     for vt in ("R", "L", "SL", "SRAM"):
         if shares[vt] or vt != "SRAM":
             percent = 100.0 * shares[vt] / counted if counted else 0.0
-            print(f"  {VT_NAMES[vt]:5s} {shares[vt]:8d} {percent:6.2f}%")
+            lines.append(f"  {VT_NAMES[vt]:5s} {shares[vt]:8d} {percent:6.2f}%")
     if by_unit:
-        print("Instances by unit (first level of the instance name)")
-        print(f"  {'unit':32s} {'cells':>8s} {'fill':>6s} {'macros':>6s}")
+        lines.append("Instances by unit (first level of the instance name)")
+        lines.append(f"  {'unit':32s} {'cells':>8s} {'fill':>6s} {'macros':>6s}")
         for unit in sorted(units):
             row = units[unit]
-            print(f"  {unit:32s} {row['cells'] + row['other']:8d} {row['fill']:6d} {row['macro']:6d}")
+            lines.append(f"  {unit:32s} {row['cells'] + row['other']:8d} {row['fill']:6d} {row['macro']:6d}")
 
     failed = False
     if off:
         failed = True
-        print(f"FAIL: {sum(off.values())} instances of {len(off)} cells off the approved list")
+        lines.append(f"FAIL: {sum(off.values())} instances of {len(off)} cells off the approved list")
         for master, count in sorted(off.items()):
             reason = removed.get(master, "not a cell of the approved flavours")
-            print(f"  {master}: {count} ({reason})")
+            lines.append(f"  {master}: {count} ({reason})")
     slvt = 100.0 * shares["SL"] / counted if counted else 0.0
     if slvt > max_slvt:
         failed = True
-        print(f"FAIL: SLVT is {slvt:.2f}% of the counted cells, above {max_slvt:g}%")
+        lines.append(f"FAIL: SLVT is {slvt:.2f}% of the counted cells, above {max_slvt:g}%")
     if not counted:
         failed = True
-        print("FAIL: no standard cell to count")
+        lines.append("FAIL: no standard cell to count")
     if not failed:
-        print(f"PASS: every instance is on the approved list, SLVT {slvt:.2f}% (at most {max_slvt:g}%)")
+        lines.append(f"PASS: every instance is on the approved list, SLVT {slvt:.2f}% (at most {max_slvt:g}%)")
+    text = "".join(f"{line}\n" for line in lines)
+    sys.stdout.write(text)
+    if report:
+        with open(report, "w") as handle:
+            handle.write(text)
     return 1 if failed else 0
 
 
@@ -406,6 +412,7 @@ def main():
     checking.add_argument("--macro", action="append", default=[], help="an allowed macro master")
     checking.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share in percent")
     checking.add_argument("--by-unit", action="store_true", help="also count instances by top-level unit")
+    checking.add_argument("--report", help="also write the report to this file")
     arguments = parser.parse_args()
 
     try:
@@ -423,7 +430,7 @@ def main():
         if not os.path.isfile(arguments.design):
             raise CheckError(f"missing file {arguments.design}")
         return check(arguments.design, arguments.top, arguments.platform, arguments.vt, set(arguments.macro),
-                     arguments.max_slvt, arguments.by_unit)
+                     arguments.max_slvt, arguments.by_unit, arguments.report)
     except CheckError as error:
         print(f"ERROR: {error}")
         return 2
