@@ -46,10 +46,10 @@ proc apply_constraints {} {
     global routing_layer_min routing_layer_max clock_layer_min
     read_sdc $::env(FLOW_SDC)
 
-    # The flow times scan_en and test_mode as ordinary inputs, so that repair
-    # buffers the scan enable and sees the shift paths. Sign-off holds them
-    # per mode.
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    # The flow times scan_en as an ordinary input, so that repair buffers the
+    # scan enable and sees the shift paths. test_mode stays at 0, which keeps
+    # the scan outputs out of the functional budget.
+    unset_case_analysis [get_ports scan_en]
 
     set_timing_derate -early $derate_early
     set_timing_derate -late $derate_late

@@ -69,11 +69,20 @@ if {!$row_fits} {
 }
 
 # Outline on the row and track grids, so that the memories flush with the
-# north edge keep their M4 pins on track
+# north edge keep their M4 pins on track. Of the two heights on the grid
+# next to the ideal one, the one closer to the aspect ratio is taken.
 lassign [outline_for $cell_area] width height
-set height [expr {ceil($height / $outline_step_y - 1e-9) * $outline_step_y}]
-set width [expr {($cell_area / $utilization + $memory_area) / $height}]
-set width [expr {ceil($width / $outline_step_x - 1e-9) * $outline_step_x}]
+set area [expr {$cell_area / $utilization + $memory_area}]
+set best {}
+foreach rounded [list [expr {floor($height / $outline_step_y)}] [expr {ceil($height / $outline_step_y)}]] {
+    set try_height [expr {$rounded * $outline_step_y}]
+    set try_width [expr {ceil($area / $try_height / $outline_step_x - 1e-9) * $outline_step_x}]
+    set miss [expr {abs($try_width / $try_height - $aspect_ratio)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $try_width $try_height]
+    }
+}
+lassign $best - width height
 puts [format "Outline from the synthesized area %.3f x %.3f um" $width $height]
 if {[llength $outline_frozen] == 2} {
     lassign $outline_frozen width height

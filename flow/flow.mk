@@ -32,10 +32,11 @@ $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call flow_stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb))
 
-$(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb
+# The placement stage writes these beside its checkpoint
+$(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb ;
 
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$(FLOW_DIR)/8_detail_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
 	    openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 .PHONY: floorplan place ci-place check-floorplan place-picture flow-clean

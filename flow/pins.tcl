@@ -76,7 +76,7 @@ set_io_pin_constraint -pin_names [ports_on south] -region bottom:$south_low-$sou
 # Configuration, clocks, resets and scan on the east edge
 set_io_pin_constraint -pin_names [ports_on east] -region right:*
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_min_distance \
     -exclude left:* -exclude top:*
 
 save_checkpoint 3_pins

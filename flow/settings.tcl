@@ -65,7 +65,8 @@ set memory_row {
 set pins_south {meas_* chest_*}
 set pins_north {cal_*}
 set pins_east {s_axi_* irq clk aclk rst_n aresetn test_mode scan_en scan_in* scan_out*}
-set pins_south_span 0.5
+set pins_south_span 0.3
+set pin_min_distance 0.5
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_layers_north {M5 M7}
