@@ -38,6 +38,7 @@ $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detai
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$(FLOW_DIR)/8_detail_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
 	    openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	convert $@ -resize 1000x -colors 64 $(FLOW_DIR)/place_small.png
 
 .PHONY: floorplan place ci-place check-floorplan place-picture flow-clean
 

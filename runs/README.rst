@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+One row for each run that decided something, with its record beside this
+file. Slacks are at SS with the 5% derates; before the clock tree they are
+with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place-1
+     - detailed placement
+     - +32.1
+     - 0
+     - +20.0, ideal clocks
+     - 0.0998 density
+     - not routed
+     - 477.36 x 118.80 die, 12,762 of cells
