@@ -1,0 +1,162 @@
+# Sign-off checks of our own: scan shift, four-state reset and utilization.
+# The simulator runs come from the tools' include below.
+
+BUILD ?= build
+PYTHON ?= python3
+FLOW_DIR ?= build/flow
+SYNTH_DIR ?= build/synth
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS ?= L R SL
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 3
+
+include tools/checks.mk
+
+.PHONY: checks checks-test utilization utilization-final utilization-test \
+        scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test
+
+checks: utilization scan-shift reset-xcheck
+checks-test: utilization-test scan-shift-test reset-xcheck-test
+signoff:: utilization utilization-final scan-shift-final reset-xcheck
+	@echo "project sign-off checks: PASS"
+
+# A run passes on exit 0 with BENCH PASS as its last verdict. A fault case
+# passes when the run fails on the testbench's own checks with the expected
+# message; a crash or a time-out does not count.
+sim_passed = test "$$(cat $(1).status)" = 0 && test "$$(grep '^BENCH' $(1) | tail -n 1)" = "BENCH PASS" \
+    || { tail -n 20 $(1); echo "$(2): FAIL, exit $$(cat $(1).status), log in $(1)"; exit 1; }
+sim_caught = test "$$(cat $(1).status)" = 1 && grep -q '^BENCH FAIL' $(1) && grep -qE '$(2)' $(1) \
+    || { tail -n 20 $(1); echo "$(3): the fault was not caught, log in $(1)"; exit 1; }
+
+# Kit cell models
+# The kit ships Verilog for the RVT cells only. The LVT and SLVT models are
+# copies with the suffix changed, and with the table primitives and their
+# include guards renamed so that the three sets can be read together.
+CHECK_CELL_SOURCES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+CHECK_CELLS := $(CHECKS_DIR)/cells/cells.f
+
+$(CHECK_CELLS): $(CHECK_CELL_SOURCES)
+	test -n "$(CHECK_CELL_SOURCES)"
+	rm -rf $(CHECKS_DIR)/cells
+	mkdir -p $(CHECKS_DIR)/cells
+	for source in $(CHECK_CELL_SOURCES); do \
+	    name=$$(basename $$source); \
+	    cp $$source $(CHECKS_DIR)/cells/$$name; \
+	    for flavour in L SL; do \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e "s/altos_/altos_$${flavour}_/g" $$source \
+	            > $(CHECKS_DIR)/cells/$$(echo $$name | sed "s/_RVT_/_$${flavour}VT_/"); \
+	    done; \
+	done
+	cp $(PLATFORM_DIR)/verilog/stdcell/empty.v $(CHECKS_DIR)/cells/
+	ls $(abspath $(CHECKS_DIR)/cells)/*.v > $@
+
+# Utilization
+# The starting utilization applies to the placed layout. The final layout is
+# reported without a goal, since repair and the clock tree have added cells.
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+UTILIZATION = $(PYTHON) scripts/utilization.py --lef $(CHECK_LEFS) --halo 4.5 2.0 0 0
+UTILIZATION_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
+UTILIZATION_FINAL_DEF ?= $(FLOW_DIR)/final.def
+
+utilization: $(UTILIZATION_PLACED_DEF)
+	$(UTILIZATION) --target 52 --tolerance 1 $<
+
+utilization-final: $(UTILIZATION_FINAL_DEF)
+	$(UTILIZATION) $<
+
+utilization_case = status=0; $(UTILIZATION) --target 52 --tolerance 1 tests/cases/$(1) \
+    > $(CHECKS_DIR)/utilization/$(1).txt || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CHECKS_DIR)/utilization/$(1).txt; then \
+        cat $(CHECKS_DIR)/utilization/$(1).txt; echo "utilization-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; echo "utilization-test: $(1) exit $$status as expected"
+
+utilization-test:
+	mkdir -p $(CHECKS_DIR)/utilization
+	@$(call utilization_case,utilization_pass.def,0,PASS: 52.10%)
+	@$(call utilization_case,utilization_crowded.def,1,FAIL: 60.18% is outside 51 to 53%)
+	@$(call utilization_case,utilization_truncated.def,2,ERROR: .*no complete COMPONENTS)
+
+# Scan shift
+# The chains are traced through the netlist and held to the stitcher's
+# report, then every chain shifts a pattern in the simulator.
+SCAN_NAME ?= placed
+SCAN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
+SCAN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_DIR = $(CHECKS_DIR)/scan/$(SCAN_NAME)
+SCAN_TRACE = $(PYTHON) scripts/scan_shift.py --chains 16
+
+scan-trace: $(SCAN_NETLIST) $(SCAN_REPORT)
+	mkdir -p $(SCAN_DIR)
+	$(SCAN_TRACE) $(SCAN_NETLIST) --report $(SCAN_REPORT) --args $(SCAN_DIR)/chains.args
+
+scan-shift: scan-trace $(CHECK_CELLS)
+	$(call sim_scan,$(SCAN_NETLIST),$(SCAN_DIR)/chains.args,$(SCAN_DIR)/shift.log)
+	@grep '^scan: chain' $(SCAN_DIR)/shift.log
+	@$(call sim_passed,$(SCAN_DIR)/shift.log,scan shift)
+	@echo "scan shift: PASS on $(SCAN_NETLIST)"
+
+scan-shift-final:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_NAME=final SCAN_NETLIST=$(FLOW_DIR)/final.v
+
+# Each case breaks a copy of the placed netlist. The trace must name the
+# broken chain, and the simulation, which still expects the chains of the
+# intact netlist, must see the wrong bits at that chain's output.
+scan_case = $(SCAN_TRACE) $(SCAN_NETLIST) --break-case tests/cases/$(1).txt --out $(CHECKS_DIR)/scan/$(1)/net.v \
+        || exit 1; \
+    status=0; $(SCAN_TRACE) $(CHECKS_DIR)/scan/$(1)/net.v > $(CHECKS_DIR)/scan/$(1)/trace.txt || status=$$?; \
+    cat $(CHECKS_DIR)/scan/$(1)/trace.txt; \
+    test $$status -eq 1 && grep -qE '^FAIL: chain $(2) ' $(CHECKS_DIR)/scan/$(1)/trace.txt \
+        || { echo "scan-shift-test: the trace of $(1) did not fail on chain $(2)"; exit 1; }; \
+    $(call sim_scan,$(CHECKS_DIR)/scan/$(1)/net.v,$(SCAN_DIR)/chains.args,$(CHECKS_DIR)/scan/$(1)/shift.log); \
+    grep '^scan: chain' $(CHECKS_DIR)/scan/$(1)/shift.log | grep -v ' 0 mismatches'; \
+    $(call sim_caught,$(CHECKS_DIR)/scan/$(1)/shift.log,^scan: chain $(2) length .* [1-9][0-9]* mismatches,$(1)); \
+    echo "scan-shift-test: $(1) caught on chain $(2)"
+
+scan-shift-test: scan-trace $(CHECK_CELLS)
+	mkdir -p $(CHECKS_DIR)/scan/scan_cut_link $(CHECKS_DIR)/scan/scan_swap_links
+	@$(call scan_case,scan_cut_link,5)
+	@$(call scan_case,scan_swap_links,3)
+
+# Four-state reset
+# Both resets for their minimum lengths from an unknown start, then from
+# random two-state starts, on the RTL and on the netlists. Every run must pass
+# and all must end with the same signature of the control outputs.
+RESET_DIR := $(CHECKS_DIR)/reset
+RESET_MEMORY_MODEL ?= tb/models/fakeram_256x128.sv
+RESET_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+RESET_PLACED_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
+RESET_SEEDS ?= 1 2
+
+$(RESET_DIR)/rtl.f: design.json
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(RTL_FILES) > $@
+
+reset-xcheck: $(RESET_DIR)/rtl.f $(CHECK_CELLS) $(RESET_SYNTH_NETLIST) $(RESET_PLACED_NETLIST)
+	rm -f $(RESET_DIR)/*.log $(RESET_DIR)/*.status
+	$(call sim_reset_rtl,$(RESET_DIR)/rtl.f,$(RESET_DIR)/rtl.log)
+	$(foreach seed,$(RESET_SEEDS),$(call sim_reset_rtl_random,$(RESET_DIR)/rtl.f,$(seed),$(RESET_DIR)/rtl_random$(seed).log);)
+	$(call sim_reset_gates,$(RESET_SYNTH_NETLIST),$(RESET_DIR)/synth.log)
+	$(call sim_reset_gates_random,$(RESET_SYNTH_NETLIST),1,$(RESET_DIR)/synth_random1.log)
+	$(call sim_reset_gates,$(RESET_PLACED_NETLIST),$(RESET_DIR)/placed.log)
+	@for log in $(RESET_DIR)/*.log; do \
+	    echo "$$(basename $$log .log): exit $$(cat $$log.status), $$(grep '^BENCH' $$log | tail -n 1)," \
+	        "$$(grep '^SIGNATURE' $$log)"; \
+	done
+	@for log in $(RESET_DIR)/*.log; do $(call sim_passed,$$log,reset x-check); done
+	@test $$(cat $(RESET_DIR)/*.log | grep '^SIGNATURE' | sort -u | wc -l) -eq 1 \
+	    || { echo "reset x-check: FAIL, the control outputs differ between start states"; exit 1; }
+	@echo "reset x-check: PASS"
+
+# A patched copy of the apply unit leaves cal_valid's register without reset.
+reset-xcheck-test: $(CHECK_CELLS)
+	rm -rf $(RESET_DIR)/apply_valid_unreset
+	mkdir -p $(RESET_DIR)/apply_valid_unreset
+	cp -r rtl $(RESET_DIR)/apply_valid_unreset/
+	patch --quiet -d $(RESET_DIR)/apply_valid_unreset -p1 < tests/cases/reset_apply_valid_unreset.patch
+	printf '%s\n' $(addprefix $(RESET_DIR)/apply_valid_unreset/,$(RTL_FILES)) > $(RESET_DIR)/apply_valid_unreset/rtl.f
+	$(call sim_reset_rtl,$(RESET_DIR)/apply_valid_unreset/rtl.f,$(RESET_DIR)/apply_valid_unreset/run.log)
+	@grep -m 3 'cal_valid is' $(RESET_DIR)/apply_valid_unreset/run.log || true
+	@$(call sim_caught,$(RESET_DIR)/apply_valid_unreset/run.log,^xcheck: cycle [0-9]+: cal_valid is x,reset-xcheck-test)
+	@echo "reset-xcheck-test: the unreset cal_valid register was caught"
