@@ -177,3 +177,40 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
 }
+
+# Memories inside the die, on the manufacturing grid, fixed and apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "$name leaves the die"
+        }
+        if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {![$inst isFixed]} {
+            lappend faults "$name is not fixed"
+        }
+        foreach other $boxes {
+            lassign $other other_name x1 y1 x2 y2
+            if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+                lappend faults "$name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $faults] > 0} {
+        error "illegal memory placement:\n[join $faults \n]"
+    }
+    puts "Memories: [llength $boxes] inside the die, on grid, fixed and apart"
+}

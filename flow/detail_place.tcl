@@ -18,6 +18,7 @@ repair_timing -setup
 repair_design
 detailed_placement
 check_placement -verbose
+check_macros
 check_supplies
 
 # Placed timing and size

@@ -137,6 +137,7 @@ foreach role $memory_row {
     puts [format "  %-8s %-40s %-3s at %.3f %.3f" $role [$inst getName] $orient $x $memory_y]
     incr position
 }
+check_macros
 
 # Rows stop at the halos: the pin-face halos fill the channels, so the
 # channels get no rows and therefore no cells or taps
