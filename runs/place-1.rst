@@ -138,6 +138,11 @@ Checks
       FAIL  pins: scan_in[3] on the west edge, planned east
       FAIL  scan chains: chain 1 forks or breaks after g_lane[0].u_lane.u_core.u_recip.remainder_q[0]$_DFF_P_; ...
 
+- The stages' own stops were each seen to fire on this design: 14,121
+  unconstrained endpoints on the checkpoint before stitching (every SI pin
+  still open), a VDD pin cut from one scan flip-flop, and a memory moved past
+  the north edge. In bring-up, a constraint naming a missing port stopped the
+  stitching stage with the two warnings that it drew.
 - The early sign-off run on the placed DEF passed lock, placement (taps, all
   82,949 cells on a row), exceptions, constrained and sdc.
 - The placed netlist, taps left out, is equivalent to the RTL with
