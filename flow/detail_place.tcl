@@ -29,6 +29,12 @@ check_constraints [file join $reports place_unconstrained.rpt]
 report_worst_slack -max -digits 1 > [file join $reports place_slack.rpt]
 report_tns -max -digits 1 >> [file join $reports place_slack.rpt]
 report_worst_slack -min -digits 1 >> [file join $reports place_slack.rpt]
+set clk_path [lindex [find_timing_paths -path_delay max -path_group clk -group_path_count 1] 0]
+set clk_slack [get_property $clk_path slack]
+set handle [open [file join $reports place_slack.rpt] a]
+puts $handle [format "clk worst slack %.1f, goal %s: %s" $clk_slack $setup_wns_goal_ps \
+    [expr {$clk_slack >= $setup_wns_goal_ps ? "met" : "missed"}]]
+close $handle
 foreach group {clk aclk} {
     report_checks -path_delay max -path_group $group -group_path_count 5 \
         -fields {slew cap fanout} -digits 1 > [file join $reports place_paths_$group.rpt]
