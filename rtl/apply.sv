@@ -354,7 +354,7 @@ module apply (
     end
   end
 
-  a_fixed_latency: assert property (@(posedge gclk) disable iff (!rst_sync_n)
+  a_fixed_latency: assert property (@(posedge gclk) disable iff (rst_sync_n !== 1'b1)
     ((warm == 3'd7) && $past(accept, 7) && ($past(occupancy, 6) <= 4'd7)
       && $past(cal_ready, 1) && $past(cal_ready, 2) && $past(cal_ready, 3)
       && $past(cal_ready, 4) && $past(cal_ready, 5) && $past(cal_ready, 6))
@@ -364,7 +364,7 @@ module apply (
       && (cal_last == $past(chest_last, 7))
       && (!$past(pass_through, 6) || (cal_data == $past(chest_data, 7)))));
 
-  a_buffer_room: assert property (@(posedge gclk) disable iff (!rst_sync_n)
+  a_buffer_room: assert property (@(posedge gclk) disable iff (rst_sync_n !== 1'b1)
     to_buffer |-> ((buffered != 3'(DEPTH)) || from_buffer));
 
 endmodule

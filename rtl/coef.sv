@@ -214,13 +214,13 @@ module coef (
       expected <= shadow[ram_addr[memory]];
     end
 
-    a_write_readback: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_write_readback: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       check |-> (ram_rdata[memory] == expected));
   end
 
   // The smoother and the apply unit never meet, since a start is refused
   // while a set waits for its swap.
-  a_write_read_apart: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_write_read_apart: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !(|(smooth_use & apply_use)));
 
 endmodule

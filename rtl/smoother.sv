@@ -335,13 +335,13 @@ module smoother #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tag_check
     assign tag_clash[lane] = tag_open[lane] && (tag_value[lane] == load_group);
 
-    a_result_tag: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_result_tag: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       result_valid[lane] |-> tag_open[lane] && (result_group[lane] == tag_value[lane]));
 
-    a_result_in_time: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_result_in_time: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       (tag_open[lane] && !result_valid[lane]) |-> (tag_age[lane] < 9'd400));
 
-    a_tag_unique: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_tag_unique: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       load[lane] |-> !(|tag_clash));
   end
 
