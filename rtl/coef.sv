@@ -62,29 +62,48 @@ module coef (
   end
 
   // Register access
-  // An access to a set that the apply unit may read waits until apply_block
-  // has been raised once for it. The apply unit then leaves one read slot
-  // free a few cycles later, and the access takes the first cycle in which
-  // its memory is free.
-  logic       access_here;
+  // The request is taken into a local register, so that mem_ack does not
+  // depend on signals that come back from the bridge in the same cycle. The
+  // bridge holds mem_req, the address and the data until mem_ack. An access
+  // to a set that the apply unit may read waits until apply_block has been
+  // raised once for it; the apply unit then leaves one read slot free a few
+  // cycles later, and the access takes the first cycle in which its memory is
+  // free.
+  logic       access_pending;
+  logic       access_we;
   logic [1:0] target;
   logic       target_active;
   logic       announced;
   logic       memory_free;
 
-  assign access_here = mem_req && (mem_sel[4:2] == 3'b100);
-  assign target = mem_sel[1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      access_pending <= 1'b0;
+    end else if (mem_ack) begin
+      access_pending <= 1'b0;
+    end else if (mem_req && (mem_sel[4:2] == 3'b100)) begin
+      access_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!access_pending) begin
+      access_we <= mem_we;
+      target <= mem_sel[1:0];
+    end
+  end
+
   assign target_active = active_valid && ((target[1] == active_set) || (target[1] == read_set));
   assign memory_free = !smooth_use[target] && !apply_use[target];
-  assign mem_ack = access_here && memory_free && (!target_active || announced);
+  assign mem_ack = access_pending && memory_free && (!target_active || announced);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       apply_block <= 1'b0;
       announced <= 1'b0;
     end else begin
-      apply_block <= access_here && target_active && !announced;
-      announced <= access_here && !mem_ack && (announced || target_active);
+      apply_block <= access_pending && target_active && !announced;
+      announced <= access_pending && !mem_ack && (announced || target_active);
     end
   end
 
@@ -101,7 +120,7 @@ module coef (
 
   for (genvar memory = 0; memory < 4; memory++) begin : g_mem
     assign ram_ce[memory] = smooth_use[memory] || apply_use[memory] || access_use[memory];
-    assign ram_we[memory] = smooth_use[memory] || (access_use[memory] && mem_we);
+    assign ram_we[memory] = smooth_use[memory] || (access_use[memory] && access_we);
 
     always_comb begin
       if (smooth_use[memory]) begin
@@ -141,7 +160,7 @@ module coef (
     if (!rst_sync_n) begin
       read_back <= 1'b0;
     end else begin
-      read_back <= mem_ack && !mem_we;
+      read_back <= mem_ack && !access_we;
     end
   end
 
