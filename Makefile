@@ -22,6 +22,7 @@ CELLS_DIR := $(BUILD)/cells
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include checks.mk
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
