@@ -60,8 +60,10 @@ module ingest (
   assign push = meas_valid && ready;
   assign meas_ready = ready && rst_async_n;
 
+  // The free entry takes the port in every cycle that ready is high, so
+  // meas_valid, which arrives late, only moves the write index.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ready) begin
       entry[write_index] <= {meas_group, meas_tx, meas_beat, meas_data};
     end
   end
