@@ -80,8 +80,8 @@ module lane_core
     end
   end
 
-  function automatic logic is_kind(input int stage, input logic [1:0] kind);
-    return valid_q[stage] && (tag_q[stage].kind == kind);
+  function automatic logic is_kind(input logic valid, input logic [1:0] have, input logic [1:0] kind);
+    return valid && (have == kind);
   endfunction
 
   // Group constants
@@ -315,10 +315,10 @@ module lane_core
   logic signed [39:0] acc_q_q;
 
   always_ff @(posedge clk) begin
-    if (is_kind(SHIFT, KIND_SWEEP)) begin
+    if (is_kind(valid_q[SHIFT], tag_q[SHIFT].kind, KIND_SWEEP)) begin
       acc_i_q <= (tag_q[SHIFT].first ? SWEEP_ROUND : acc_i_q) + 40'(sum_q[0]);
       acc_q_q <= (tag_q[SHIFT].first ? SWEEP_ROUND : acc_q_q) + 40'(sum_q[1]);
-    end else if (is_kind(ENERGY, KIND_ENERGY)) begin
+    end else if (is_kind(valid_q[ENERGY], tag_q[ENERGY].kind, KIND_ENERGY)) begin
       if (!tag_q[ENERGY].recv0[0]) begin
         acc_i_q <= ((tag_q[ENERGY].slot0 == 3'd0) ? 40'sd0 : acc_i_q) + $signed({4'd0, write_data_a});
       end
@@ -362,7 +362,7 @@ module lane_core
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= is_kind(SCALE, KIND_CROSS) || is_kind(SCALE, KIND_NORM);
+      write_valid <= is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_CROSS) || is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_NORM);
     end
   end
 
@@ -398,10 +398,10 @@ module lane_core
   logic [35:0] start_value0;
   logic [35:0] start_value1;
 
-  assign sweep_write = is_kind(SCALE, KIND_SWEEP) && tag_q[SCALE].last
+  assign sweep_write = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_SWEEP) && tag_q[SCALE].last
                        && !recip_zero[energy_slot(ref_q, tag_q[SCALE].recv0)];
-  assign start_write0 = is_kind(SCALE, KIND_NORM) && (tag_q[SCALE].recv0 == ref_q);
-  assign start_write1 = is_kind(SCALE, KIND_NORM) && (tag_q[SCALE].recv1 == ref_q);
+  assign start_write0 = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_NORM) && (tag_q[SCALE].recv0 == ref_q);
+  assign start_write1 = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_NORM) && (tag_q[SCALE].recv1 == ref_q);
   assign sweep_result = {saturate18(48'(acc_q_q >>> 14)), saturate18(48'(acc_i_q >>> 14))};
   assign start_value0 = recip_zero[term_slot(ref_q, scale_sender0)] ? COEF_ONE : shifted0_q;
   assign start_value1 = recip_zero[term_slot(ref_q, scale_sender1)] ? COEF_ONE : shifted1_q;
@@ -451,13 +451,13 @@ module lane_core
   assign even_done = !tag_q[DONE].recv0[0] && (tag_q[DONE].recv0 != tag_q[DONE].recv1);
   assign odd_done = tag_q[DONE].recv1[0] && (tag_q[DONE].slot1 == 3'd6);
   assign done_chain = even_done ? tag_q[DONE].recv0 : tag_q[DONE].recv1;
-  assign energy_valid = is_kind(DONE, KIND_ENERGY) && (even_done || odd_done) && (done_chain != ref_q);
+  assign energy_valid = is_kind(valid_q[DONE], tag_q[DONE].kind, KIND_ENERGY) && (even_done || odd_done) && (done_chain != ref_q);
   assign energy_slot_number = energy_slot(ref_q, done_chain);
   assign energy_value = even_done ? acc_i_q[33:0] : acc_q_q[33:0];
 
   assign term0 = scale_sender0 == ref_q;
   assign term1 = scale_sender1 == ref_q;
-  assign term_valid = is_kind(SCALE, KIND_ENERGY) && (term0 || term1);
+  assign term_valid = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_ENERGY) && (term0 || term1);
   assign term_slot_number = term_slot(ref_q, term0 ? tag_q[SCALE].recv0 : tag_q[SCALE].recv1);
   assign term_value = term0 ? shifted0_q[33:0] : shifted1_q[33:0];
 
