@@ -17,10 +17,10 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/rcal_model_pkg.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "lane_cycles_per_group", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
