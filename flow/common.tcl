@@ -31,6 +31,30 @@ proc plain_name {inst} {
     return [string map {\\ {}} [$inst getName]]
 }
 
+# Scan twin of a plain flop: the scan flop of the same edge, drive and Vt.
+# The kit's scan flops have only QN, which matches the plain flops' QN.
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
+        return SDF${edge}x${drive}_$suffix
+    }
+    return ""
+}
+
+proc is_flop {master_name} {
+    return [regexp {^(DFF|DHL|DLL)} $master_name]
+}
+
+# Reset synchronizer stages stay plain flops
+proc is_scan_kept {inst} {
+    global scan_keep_patterns
+    foreach pattern $scan_keep_patterns {
+        if {[string match $pattern [plain_name $inst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc load_checkpoint {name} {
     global flow_dir
     read_db [file join $flow_dir $name.odb]

@@ -8,7 +8,10 @@ link_design rcal
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cell area from the synthesized netlist
+# Cell area of the netlist that enters placement: the synthesized cells,
+# with every flop that the scan swap replaces counted at its scan twin
+set db [ord::get_db]
+set synthesized_area 0.0
 set cell_area 0.0
 set lane_cell_area 0.0
 set lanes {}
@@ -20,6 +23,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set synthesized_area [expr {$synthesized_area + $area}]
+    if {[is_flop [$master getName]] && ![is_scan_kept $inst]} {
+        set twin [$db findMaster [scan_twin [$master getName]]]
+        if {$twin eq "NULL"} {
+            error "flip-flop [$inst getName] ([$master getName]) has no scan twin in the libraries"
+        }
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[regexp -- $lane_pattern [plain_name $inst] -> lane]} {
         set lane_cell_area [expr {$lane_cell_area + $area}]
@@ -53,7 +64,8 @@ proc outline_for {cells} {
 set lane_area [expr {$lane_cell_area / $lane_count}]
 set row_fits 1
 puts [format "Memory row %.2f um long, memories with halos %.0f um2" $row_length $memory_area]
-puts [format "Cells %.0f um2 with %d lanes, %.0f um2 a lane" $cell_area $lane_count $lane_area]
+puts [format "Cells %.0f um2 synthesized, %.0f um2 after the scan swap, with %d lanes, %.0f um2 a lane" \
+    $synthesized_area $cell_area $lane_count $lane_area]
 foreach lanes_try $lanes_checked {
     set cells_try [expr {$cell_area + ($lanes_try - $lane_count) * $lane_area}]
     lassign [outline_for $cells_try] width_try height_try
@@ -83,7 +95,7 @@ foreach rounded [list [expr {floor($height / $outline_step_y)}] [expr {ceil($hei
     }
 }
 lassign $best - width height
-puts [format "Outline from the synthesized area %.3f x %.3f um" $width $height]
+puts [format "Outline from the cell area %.3f x %.3f um" $width $height]
 if {[llength $outline_frozen] == 2} {
     lassign $outline_frozen width height
     puts [format "Outline frozen at %.3f x %.3f um" $width $height]
@@ -196,6 +208,7 @@ foreach channel $channels {
 # Floorplan figures for the run record
 set report [open [file join $flow_dir floorplan.rpt] w]
 puts $report [format "outline_um %.3f %.3f" $width $height]
+puts $report [format "synthesized_area_um2 %.1f" $synthesized_area]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "memory_halo_area_um2 %.1f" $memory_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * $cell_area / $free_area}]]

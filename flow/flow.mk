@@ -32,7 +32,9 @@ $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call flow_stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb))
 
-# The placement stage writes these beside its checkpoint
+# Stages that write these beside their checkpoints. The scan swap's DEF
+# carries the netlist that the starting utilization is measured on.
+$(FLOW_DIR)/5_scan_swap.def: $(FLOW_DIR)/5_scan_swap.odb ;
 $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb ;
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
@@ -46,7 +48,7 @@ floorplan: $(FLOW_DIR)/4_taps.odb
 
 place: ci-place check-floorplan
 
-ci-place: $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v
+ci-place: $(FLOW_DIR)/5_scan_swap.def $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v
 
 check-floorplan: $(FLOW_DIR)/8_detail_place.def
 	$(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
@@ -56,3 +58,4 @@ place-picture: $(FLOW_DIR)/place.png
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+

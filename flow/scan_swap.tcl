@@ -8,33 +8,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Each plain flop maps to the scan flop of the same edge, drive and Vt.
-# The kit's scan flops have only QN, which matches the plain flops' QN.
-proc scan_twin {name} {
-    if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $name -> edge drive suffix]} {
-        return SDF${edge}x${drive}_$suffix
-    }
-    return ""
-}
-
-proc is_kept {inst} {
-    global scan_keep_patterns
-    foreach pattern $scan_keep_patterns {
-        if {[string match $pattern [plain_name $inst]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
+set dbu [$block getDbUnitsPerMicron]
 set swapped 0
 set kept 0
+set added_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^(DFF|DHL|DLL)} [$master getName]]} {
+    if {![is_flop [$master getName]]} {
         continue
     }
-    if {[is_kept $inst]} {
+    if {[is_scan_kept $inst]} {
         incr kept
         continue
     }
@@ -61,10 +44,14 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan findITerm SE] connect $scan_enable
+    set added_area [expr {$added_area + double([$twin_master getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     odb::dbInst_destroy $inst
     incr swapped
 }
 global_connect
-puts "Scan swap: $swapped flip-flops swapped, $kept synchronizer stages kept"
+puts [format "Scan swap: %d flip-flops swapped, %d synchronizer stages kept, %.1f um2 added" $swapped $kept $added_area]
 
 save_checkpoint 5_scan_swap
+
+# The starting utilization is measured on this netlist
+write_def [file join $flow_dir 5_scan_swap.def]

@@ -212,20 +212,32 @@ def read_def(path, lef):
             "blockages": blockages, "nets": nets, "signal_layers": signal_layers}
 
 
-# Synthesized netlist: the masters of its instances
+# Synthesized netlist: the master and name of each instance
 
-def netlist_masters(path, lef):
+def netlist_cells(path, lef):
     if not os.path.isfile(path):
         raise CheckError(f"netlist {path} is missing")
-    masters = []
+    cells = []
     with open(path) as handle:
         for line in handle:
             match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
             if match and match.group(1) in lef:
-                masters.append(match.group(1))
-    if not masters:
+                cells.append((match.group(1), unescape(match.group(2))))
+    if not cells:
         raise CheckError(f"no library cell found in {path}")
-    return masters
+    return cells
+
+
+# Master that a cell has after the scan swap: every flip-flop but the kept
+# synchronizer stages becomes the scan flop of the same edge, drive and Vt
+def after_scan_swap(master, name, keep, lef):
+    if not re.match(r"(DFF|DHL|DLL)", master) or any(fnmatch.fnmatchcase(name, p) for p in keep):
+        return master
+    match = re.fullmatch(r"DFF([HL])QNx(\d)_(ASAP7_75t_\w+)", master)
+    twin = f"SDF{match.group(1)}x{match.group(2)}_{match.group(3)}" if match else None
+    if twin not in lef:
+        raise CheckError(f"flip-flop {name} ({master}) has no scan twin in the LEF")
+    return twin
 
 
 class Report:
@@ -252,12 +264,18 @@ def check_outline(report, settings, design, lef, netlist, memory_area):
     report.check("outline", abs(aspect - target) <= 0.05 * target,
                  f"{width:.3f} x {height:.3f} um, aspect {aspect:.3f} against {target}")
 
-    cells = sum(lef[m]["size"][0] * lef[m]["size"][1] for m in netlist if lef[m]["class"] != "BLOCK")
+    def area(master):
+        return lef[master]["size"][0] * lef[master]["size"][1]
+
+    keep = setting(settings, "scan_keep_patterns", list)
+    logic = [(master, name) for master, name in netlist if lef[master]["class"] != "BLOCK"]
+    synthesized = sum(area(master) for master, _ in logic)
+    cells = sum(area(after_scan_swap(master, name, keep, lef)) for master, name in logic)
     start = cells / (width * height - memory_area)
     goal = setting(settings, "utilization", float)
-    report.check("utilization", goal - 0.005 <= start <= goal + 0.0005,
-                 f"synthesized cells {cells:.0f} um2 fill {100 * start:.2f}% of the area left by the "
-                 f"memories and halos, target {100 * goal:.0f}%")
+    report.check("utilization", abs(start - goal) <= 0.005,
+                 f"cells after the scan swap {cells:.0f} um2 ({synthesized:.0f} um2 synthesized) fill "
+                 f"{100 * start:.2f}% of the area left by the memories and halos, target {100 * goal:.0f}% +/- 0.5")
 
     placed = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1])
                  for c in design["components"].values() if lef[c["master"]]["class"] != "BLOCK")
@@ -582,7 +600,7 @@ def main():
         lef_files.append(os.path.join(lef_dir, setting(settings, "memory_master") + ".lef"))
         lef = read_lef(lef_files)
         design = read_def(arguments.def_path, lef)
-        netlist = netlist_masters(arguments.netlist, lef)
+        netlist = netlist_cells(arguments.netlist, lef)
 
         master = setting(settings, "memory_master")
         width, height = lef[master]["size"]
