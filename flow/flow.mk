@@ -59,3 +59,5 @@ place-picture: $(FLOW_DIR)/place.png
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
+# Clock tree, routing and the final layout
+-include flow/backend.mk
