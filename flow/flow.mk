@@ -56,6 +56,15 @@ check-floorplan: $(FLOW_DIR)/8_detail_place.def
 
 place-picture: $(FLOW_DIR)/place.png
 
+# Static IR drop once the clock tree stands, before routing
+.PHONY: ir-estimate
+ir-estimate: $(FLOW_DIR)/9_cts.odb flow/ir_estimate.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs
+	FLOW_LOG=$(FLOW_DIR)/logs/ir_estimate.log TMPDIR=/tmp \
+	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/ir_estimate.log flow/ir_estimate.tcl \
+	    > /dev/null 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/ir_estimate.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/ir_estimate.rpt
+
 flow-clean:
 	rm -rf $(FLOW_DIR)
 

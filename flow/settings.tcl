@@ -88,6 +88,11 @@ set cut_pitch_m8_m9 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
+# IR drop estimate behind the clock tree
+set supply_slow 0.63
+set memory_power 0.002
+set ir_activity 0.1
+
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
