@@ -25,3 +25,11 @@ with ideal clocks.
      - 0.0998 density
      - not routed
      - 477.36 x 118.80 die, 12,762 of cells
+   * - place-2
+     - detailed placement
+     - +70.2
+     - 0
+     - +22.3, ideal clocks
+     - 0.1000 density; 11,289 tracks in a trial global route
+     - not routed
+     - 455.76 x 112.32 die, 8,286 of cells
