@@ -436,8 +436,10 @@ Indirect access
 ``regs_bridge`` performs a register access on the chosen memory as one
 request (``mem_req``, ``mem_we``, ``mem_sel[4:0]``, ``mem_addr[7:0]``,
 ``mem_wdata[127:0]``) to ``bank`` or ``coef``, which answer with ``mem_ack``
-in the cycle the access reaches the memory and ``mem_rdata`` in the cycle
-after. Selects 0 to 15 are the banks, 16 and 17 coefficient set A (chains 0 to
+and then ``mem_rdata`` in the cycle after it. ``coef`` acknowledges in the
+cycle the access reaches the memory. ``bank`` acknowledges one cycle later,
+because each half of the memory row registers its read word before the two
+are merged. Selects 0 to 15 are the banks, 16 and 17 coefficient set A (chains 0 to
 3, 4 to 7), 18 and 19 set B.
 
 Memory collisions

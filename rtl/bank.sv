@@ -40,10 +40,11 @@ module bank (
   logic [127:0] access_wdata;
   logic         access_grant;
   logic         access_stage;
+  logic         memory_stage;
   logic         access_read_back;
   logic         access_busy;
 
-  assign access_busy = access_pending || access_stage || mem_ack;
+  assign access_busy = access_pending || access_stage || memory_stage || mem_ack;
   assign access_grant = access_pending && !read_valid;
 
   always_ff @(posedge clk) begin
@@ -80,13 +81,15 @@ module bank (
     if (!rst_sync_n) begin
       read_stage <= 1'b0;
       access_stage <= 1'b0;
+      memory_stage <= 1'b0;
       mem_ack <= 1'b0;
       access_read_back <= 1'b0;
     end else begin
       read_stage <= read_valid;
       access_stage <= access_grant;
-      mem_ack <= access_stage;
-      access_read_back <= mem_ack && !access_we;
+      memory_stage <= access_stage;
+      mem_ack <= memory_stage;
+      access_read_back <= memory_stage && !access_we;
     end
   end
 
@@ -162,8 +165,24 @@ module bank (
   end
 
   // Register read data
-  // The word is zero outside its cycle, so that it can be merged with the
+  // Each half of the memory row selects and registers its own word, so that
+  // no gate takes read data from both ends of the block; a single selection
+  // over all sixteen banks crowded the strip under the coefficient memories.
+  // The acknowledge comes a cycle after the access for the same reason. The
+  // word is zero outside its cycle, so that it can be merged with the
   // coefficient memories' answer.
-  assign mem_rdata = access_read_back ? read_word[access_bank] : 128'd0;
+  logic [127:0] half_word [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    always_ff @(posedge clk) begin
+      if (access_read_back && access_bank[3] == 1'(half)) begin
+        half_word[half] <= read_word[{1'(half), access_bank[2:0]}];
+      end else begin
+        half_word[half] <= 128'd0;
+      end
+    end
+  end
+
+  assign mem_rdata = half_word[0] | half_word[1];
 
 endmodule

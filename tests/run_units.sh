@@ -29,6 +29,12 @@ case $bench in
     sources=(tb/models/fakeram_256x128.sv rtl/sram_256x128.sv rtl/reset_sync.sv rtl/coef.sv
              rtl/regs.sv rtl/regs_bridge.sv tests/register_tb.sv)
     ;;
+  update_path_tb)
+    sources=(tb/models/fakeram_256x128.sv
+             "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+             rtl/sram_256x128.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/clkrst.sv
+             rtl/ingest.sv rtl/bank.sv rtl/gather.sv tests/update_path_tb.sv)
+    ;;
   *)
     echo "unknown testbench $bench" >&2
     exit 2
