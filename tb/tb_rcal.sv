@@ -1,0 +1,2051 @@
+// Self-checking top-level testbench of rcal
+`timescale 1ns/1ps
+
+module tb_rcal;
+  import rcal_model_pkg::*;
+  import rcal_tb_pkg::*;
+
+  // Register map
+
+  localparam logic [11:0] CONFIG_ADDR = 12'h000;
+  localparam logic [11:0] CTRL_ADDR = 12'h004;
+  localparam logic [11:0] STATUS_ADDR = 12'h008;
+  localparam logic [11:0] IRQ_STATUS_ADDR = 12'h00c;
+  localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h010;
+  localparam logic [11:0] NGROUPS_ADDR = 12'h014;
+  localparam logic [11:0] REF_CHAIN_ADDR = 12'h018;
+  localparam logic [11:0] TAP01_ADDR = 12'h01c;
+  localparam logic [11:0] TAP2_ADDR = 12'h020;
+  localparam logic [11:0] PERF_GROUP_ADDR = 12'h024;
+  localparam logic [11:0] PERF_SOLVE_ADDR = 12'h028;
+  localparam logic [11:0] MEM_ADDR_ADDR = 12'h040;
+  localparam logic [11:0] MEM_CMD_ADDR = 12'h044;
+  localparam logic [11:0] MEM_STATUS_ADDR = 12'h048;
+  localparam logic [11:0] MEM_DATA_ADDR = 12'h050;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_SWAP_PENDING = 1;
+  localparam int STATUS_SOUNDING_COMPLETE = 2;
+  localparam int STATUS_SET_VALID = 3;
+  localparam int STATUS_ACTIVE_SET = 4;
+  localparam int STATUS_CLK_RESET = 16;
+
+  localparam int IRQ_DONE = 0;
+  localparam int IRQ_SWAPPED = 1;
+  localparam int IRQ_REFUSED = 2;
+  localparam int IRQ_MEM_ERROR = 3;
+
+  // Limits from the specification
+  localparam int MAX_INSIDE = 8;
+  localparam int GROUP_CYCLE_LIMIT = 340;
+  localparam int LANE_CYCLE_LIMIT = 344;
+  localparam int CLK_RESET_CYCLES = 8;
+  localparam int ACLK_RESET_CYCLES = 8;
+
+  // The bench counts the solve from the START write's handshake to the
+  // interrupt, which adds the two crossings and the interrupt register to
+  // PERF_SOLVE's count.
+  localparam int SOLVE_COUNT_TOLERANCE = 16;
+
+  // Ports
+
+  logic        clk;
+  logic        aclk;
+  logic        rst_n;
+  logic        aresetn;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  logic        meas_valid;
+  logic        meas_ready;
+  logic [63:0] meas_data;
+  logic [7:0]  meas_group;
+  logic [2:0]  meas_tx;
+  logic [1:0]  meas_beat;
+
+  logic        chest_valid;
+  logic        chest_ready;
+  logic [31:0] chest_data;
+  logic [2:0]  chest_chain;
+  logic [7:0]  chest_group;
+  logic        chest_last;
+
+  logic        cal_valid;
+  logic        cal_ready;
+  logic [31:0] cal_data;
+  logic [2:0]  cal_chain;
+  logic [7:0]  cal_group;
+  logic        cal_last;
+
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        irq;
+
+  rcal dut (.*);
+
+  rcal_scoreboard sb;
+
+  // Reporting
+
+  function automatic void fail(string message);
+    sb.fail(message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    sb.check(condition, message);
+  endfunction
+
+  function automatic void report(string message);
+    sb.report(message);
+  endfunction
+
+  // Clocks: every aclk rising edge falls on a clk rising edge
+
+  real period_ns;
+  longint cycle;
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    aclk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = 1'b0;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // cycle, read at a clk edge, is the number of that edge
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic aclk_cycles(int count);
+    repeat (count) @(posedge aclk);
+  endtask
+
+  // Watchdog
+
+  longint watchdog_cycles;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles && !sb.finishing) begin
+      fail($sformatf("watchdog: %s did not finish within %0d clk cycles", sb.test_name, watchdog_cycles));
+      sb.finish();
+    end
+  end
+
+  // Choices of the drivers
+
+  int meas_gap_percent;
+  int chest_gap_percent;
+  int cal_ready_mode;            // 0 high, 1 random spells, 2 low
+  int axi_phase_mode;            // 0 after the aclk edge, 1 after the clk edge between, 2 either
+  int axi_delay_max;
+
+  // Reset checks (design review R3)
+  //
+  // While a domain's reset input is low, and for the four edges after its
+  // release that its synchronizer takes, no handshake output of the domain
+  // may be high, at an edge or between edges.
+
+  bit checks_armed;
+  int clk_edges_released;
+  int aclk_edges_released;
+
+  always @(posedge clk) begin
+    if (!rst_n) clk_edges_released = 0;
+    else if (clk_edges_released < 1000) clk_edges_released++;
+    if (checks_armed && clk_edges_released <= 4) begin
+      if (meas_ready || chest_ready || cal_valid) begin
+        fail($sformatf("clk domain in reset (%0d edges after release): meas_ready %b chest_ready %b cal_valid %b",
+                       clk_edges_released, meas_ready, chest_ready, cal_valid));
+      end
+    end
+  end
+
+  always @(posedge aclk) begin
+    if (!aresetn) aclk_edges_released = 0;
+    else if (aclk_edges_released < 1000) aclk_edges_released++;
+    if (checks_armed && aclk_edges_released <= 4) begin
+      if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid || irq) begin
+        fail($sformatf("aclk domain in reset (%0d edges after release): awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+                       aclk_edges_released, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                       s_axi_rvalid, irq));
+      end
+    end
+  end
+
+  // The forcing is asynchronous, so it must show before the next clock edge.
+  always @(negedge rst_n) begin
+    #(period_ns * 0.1);
+    if (checks_armed) begin
+      check(!meas_ready && !chest_ready && !cal_valid,
+            $sformatf("rst_n fell but meas_ready %b chest_ready %b cal_valid %b are not forced low at once",
+                      meas_ready, chest_ready, cal_valid));
+    end
+  end
+
+  always @(negedge aresetn) begin
+    #(period_ns * 0.1);
+    if (checks_armed) begin
+      check(!s_axi_awready && !s_axi_wready && !s_axi_bvalid && !s_axi_arready && !s_axi_rvalid && !irq,
+            "aresetn fell but an AXI handshake output or irq is not forced low at once");
+    end
+  end
+
+  // Measurement stream
+
+  longint meas_stalled_cycles;
+
+  always @(posedge clk) begin
+    if (meas_valid && meas_ready) sb.meas_accept(sb.meas_queue.pop_front(), cycle);
+    else if (meas_valid) meas_stalled_cycles++;
+
+    // a sender keeps its beat until it is taken; the head is driven again in
+    // case a run replaced the queue during a reset
+    if (meas_valid && !meas_ready && sb.meas_queue.size() > 0 || sb.meas_queue.size() > 0 &&
+        !random_chance(meas_gap_percent)) begin
+      meas_valid <= 1'b1;
+      meas_data <= sb.meas_queue[0].data;
+      meas_group <= sb.meas_queue[0].group;
+      meas_tx <= sb.meas_queue[0].tx;
+      meas_beat <= sb.meas_queue[0].beat;
+    end
+    else begin
+      meas_valid <= 1'b0;
+      meas_data <= {random_word(), random_word()};
+    end
+  end
+
+  // Estimate and calibrated streams
+
+  bit cal_held;
+  logic [43:0] cal_held_value;
+  int cal_ready_spell;
+  longint chest_ready_low_cycles;
+
+  always @(posedge clk) begin
+    sb.note_ready(cycle, cal_ready);
+
+    // a sender keeps valid and its data until the transfer
+    if (checks_armed && cal_held && rst_n) begin
+      if (!cal_valid || {cal_data, cal_chain, cal_group, cal_last} !== cal_held_value) begin
+        fail("cal: valid or data changed before the transfer");
+      end
+    end
+    cal_held = cal_valid && !cal_ready && rst_n;
+    cal_held_value = {cal_data, cal_chain, cal_group, cal_last};
+
+    if (rst_n && checks_armed) begin
+      report(sb.bubble_check(cal_valid, cycle));
+      if (cal_valid && cal_ready) report(sb.cal_deliver(cal_data, cal_chain, cal_group, cal_last, cycle));
+      if (chest_valid && chest_ready) sb.chest_accept(sb.chest_queue.pop_front(), cycle);
+      if (sb.values_accepted - sb.values_delivered > MAX_INSIDE) begin
+        fail($sformatf("estimate path holds %0d values, more than %0d", sb.values_accepted - sb.values_delivered,
+                       MAX_INSIDE));
+      end
+      if (!chest_ready) chest_ready_low_cycles++;
+    end
+
+    // estimate driver
+    if (chest_valid && !chest_ready && sb.chest_queue.size() > 0 || sb.chest_queue.size() > 0 &&
+        !random_chance(chest_gap_percent)) begin
+      chest_valid <= 1'b1;
+      chest_data <= sb.chest_queue[0].data;
+      chest_chain <= sb.chest_queue[0].chain;
+      chest_group <= sb.chest_queue[0].group;
+      chest_last <= sb.chest_queue[0].last;
+    end
+    else begin
+      chest_valid <= 1'b0;
+      chest_data <= random_word();
+    end
+
+    // cal_ready driver
+    case (cal_ready_mode)
+      0: cal_ready <= 1'b1;
+      2: cal_ready <= 1'b0;
+      default: begin
+        if (cal_ready_spell > 0) cal_ready_spell--;
+        else begin
+          cal_ready <= !cal_ready;
+          cal_ready_spell = cal_ready ? random_range(0, 12) : random_range(0, 30);
+        end
+      end
+    endcase
+  end
+
+  // Estimates offered all the time when the stream is on, mostly of the
+  // groups in use and of the groups at the ends of each set
+
+  bit stream_on;
+  int stream_low_group;
+  int stream_high_group;
+
+  function automatic int stream_group();
+    int choice = random_range(0, 9);
+    if (choice == 0) return 255;
+    if (choice == 1 && sb.view_count[0] > 0) return sb.view_count[0] - 1;
+    if (choice == 2 && sb.view_count[1] > 1) return sb.view_count[1] - 2;
+    if (choice == 3 && sb.view_count[1] > 0) return sb.view_count[1] - 1;
+    return random_range(stream_low_group, stream_high_group);
+  endfunction
+
+  always @(posedge clk) begin
+    if (stream_on && sb.chest_queue.size() < 4) sb.queue_estimate(stream_group(), random_chance(20) ? 2 : 1);
+  end
+
+  task automatic drain_estimates(int limit = 4000);
+    int waited = 0;
+    while ((sb.chest_queue.size() > 0 || sb.expected.size() > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(sb.chest_queue.size() == 0 && sb.expected.size() == 0,
+          $sformatf("estimates not drained: %0d waiting to enter, %0d inside", sb.chest_queue.size(),
+                    sb.expected.size()));
+  endtask
+
+  // AXI4-Lite master
+  //
+  // One process serves writes and another reads, each a transaction at a
+  // time, so a read and a write can meet. The tasks that the runs call only
+  // queue a request and wait for its answer, which keeps the simulator from
+  // copying the channel handshakes into every call.
+
+  longint w_handshake_cycle;
+  int aw_count;
+  int w_count;
+  int b_count;
+  int ar_count;
+  int r_count;
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } axi_request_t;
+
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  int writes_issued;
+  int writes_done;
+  int reads_issued;
+  int reads_done;
+
+  localparam int AXI_TIMEOUT = 4000;
+
+  // Both sides of the AXI port as they stand before each aclk edge. The
+  // simulator may resume a waiting task at an edge after other processes of
+  // that edge have changed their outputs, so the master and the protocol
+  // checks judge every handshake on these copies.
+  logic awvalid_before;
+  logic awready_before;
+  logic wvalid_before;
+  logic wready_before;
+  logic bvalid_before;
+  logic bready_before;
+  logic [1:0] bresp_before;
+  logic arvalid_before;
+  logic arready_before;
+  logic rvalid_before;
+  logic rready_before;
+  logic [1:0] rresp_before;
+  logic [31:0] rdata_before;
+
+  always @(negedge clk) begin
+    awvalid_before = s_axi_awvalid;
+    awready_before = s_axi_awready;
+    wvalid_before = s_axi_wvalid;
+    wready_before = s_axi_wready;
+    bvalid_before = s_axi_bvalid;
+    bready_before = s_axi_bready;
+    bresp_before = s_axi_bresp;
+    arvalid_before = s_axi_arvalid;
+    arready_before = s_axi_arready;
+    rvalid_before = s_axi_rvalid;
+    rready_before = s_axi_rready;
+    rresp_before = s_axi_rresp;
+    rdata_before = s_axi_rdata;
+  end
+
+  // From an aclk edge, the point at which the master changes its outputs in
+  // this aclk cycle: just after that edge, or just after the clk edge
+  // between two aclk edges. The outputs never change at an edge itself,
+  // where the simulator could let the block see the new value at once.
+  task automatic axi_step(bit phase);
+    if (phase) @(posedge clk);
+    #(period_ns * 0.2);
+  endtask
+
+  function automatic bit pick_phase();
+    if (axi_phase_mode == 2) return random_chance(50);
+    return axi_phase_mode[0];
+  endfunction
+
+  function automatic int pick_delay();
+    return (axi_delay_max > 0) ? random_range(0, axi_delay_max) : 0;
+  endfunction
+
+  // A channel's valid, held until its ready or until aresetn
+  task automatic axi_offer(int channel, int delay, bit phase, axi_request_t request, output bit aborted);
+    int waited = 0;
+    aborted = 0;
+    repeat (delay) @(posedge aclk);
+    axi_step(phase);
+    case (channel)
+      0: begin
+        s_axi_awaddr <= request.address;
+        s_axi_awvalid <= 1'b1;
+      end
+      1: begin
+        s_axi_wdata <= request.data;
+        s_axi_wstrb <= request.strobe;
+        s_axi_wvalid <= 1'b1;
+      end
+      default: begin
+        s_axi_araddr <= request.address;
+        s_axi_arvalid <= 1'b1;
+      end
+    endcase
+    forever begin
+      @(posedge aclk);
+      if (!aresetn) begin
+        aborted = 1;
+        break;
+      end
+      if (channel == 0 && awready_before) break;
+      if (channel == 1 && wready_before) begin
+        w_handshake_cycle = cycle;
+        break;
+      end
+      if (channel == 2 && arready_before) break;
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI: request to %h not taken on channel %0d", request.address, channel));
+        aborted = 1;
+        break;
+      end
+    end
+    axi_step(phase);
+    case (channel)
+      0: s_axi_awvalid <= 1'b0;
+      1: s_axi_wvalid <= 1'b0;
+      default: s_axi_arvalid <= 1'b0;
+    endcase
+  endtask
+
+  // bready or rready after a delay, until the response or aresetn
+  task automatic axi_accept(bit read, int delay, bit phase, output logic [1:0] response, output logic [31:0] data,
+                            output bit aborted);
+    int waited = 0;
+    aborted = 0;
+    response = 2'bxx;
+    data = 'x;
+    repeat (delay) @(posedge aclk);
+    axi_step(phase);
+    if (read) s_axi_rready <= 1'b1;
+    else s_axi_bready <= 1'b1;
+    forever begin
+      @(posedge aclk);
+      if (!aresetn) begin
+        aborted = 1;
+        break;
+      end
+      if (read && rvalid_before) begin
+        response = rresp_before;
+        data = rdata_before;
+        break;
+      end
+      if (!read && bvalid_before) begin
+        response = bresp_before;
+        break;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI: no %s response", read ? "read" : "write"));
+        aborted = 1;
+        break;
+      end
+    end
+    axi_step(phase);
+    if (read) s_axi_rready <= 1'b0;
+    else s_axi_bready <= 1'b0;
+  endtask
+
+  // Each channel has a process of its own, and a transaction is done when
+  // every channel that it uses has finished it.
+
+  axi_request_t write_current;
+  axi_request_t read_current;
+  bit write_phase;
+  bit read_phase;
+  int write_delays [3];
+  int read_delays [2];
+  int writes_started;
+  int reads_started;
+  int aw_finished;
+  int w_finished;
+  int b_finished;
+  int ar_finished;
+  int r_finished;
+  bit write_aborted [3];
+  bit read_aborted [2];
+  logic [1:0] b_response;
+  logic [1:0] r_response;
+  logic [31:0] r_data;
+  logic [1:0] write_responses [int];
+  logic [1:0] read_responses [int];
+  logic [31:0] read_results [int];
+
+  initial begin : write_server
+    forever begin
+      wait (write_requests.size() > 0);
+      write_current = write_requests[0];
+      write_phase = pick_phase();
+      foreach (write_delays[k]) write_delays[k] = pick_delay();
+      @(posedge aclk);
+      writes_started++;
+      wait (aw_finished == writes_started && w_finished == writes_started && b_finished == writes_started);
+      void'(write_requests.pop_front());
+      write_responses[writes_done] = (write_aborted[0] || write_aborted[1] || write_aborted[2]) ? 2'bxx : b_response;
+      writes_done++;
+    end
+  end
+
+  initial begin : aw_channel
+    forever begin
+      wait (aw_finished < writes_started);
+      axi_offer(0, write_delays[0], write_phase, write_current, write_aborted[0]);
+      aw_finished++;
+    end
+  end
+
+  initial begin : w_channel
+    forever begin
+      wait (w_finished < writes_started);
+      axi_offer(1, write_delays[1], write_phase, write_current, write_aborted[1]);
+      w_finished++;
+    end
+  end
+
+  initial begin : b_channel
+    forever begin
+      logic [31:0] unused;
+      wait (b_finished < writes_started);
+      axi_accept(0, write_delays[2], write_phase, b_response, unused, write_aborted[2]);
+      b_finished++;
+    end
+  end
+
+  initial begin : read_server
+    forever begin
+      wait (read_requests.size() > 0);
+      read_current = read_requests[0];
+      read_phase = pick_phase();
+      foreach (read_delays[k]) read_delays[k] = pick_delay();
+      @(posedge aclk);
+      reads_started++;
+      wait (ar_finished == reads_started && r_finished == reads_started);
+      void'(read_requests.pop_front());
+      read_responses[reads_done] = (read_aborted[0] || read_aborted[1]) ? 2'bxx : r_response;
+      read_results[reads_done] = r_data;
+      reads_done++;
+    end
+  end
+
+  initial begin : ar_channel
+    forever begin
+      wait (ar_finished < reads_started);
+      axi_offer(2, read_delays[0], read_phase, read_current, read_aborted[0]);
+      ar_finished++;
+    end
+  end
+
+  initial begin : r_channel
+    forever begin
+      wait (r_finished < reads_started);
+      axi_accept(1, read_delays[1], read_phase, r_response, r_data, read_aborted[1]);
+      r_finished++;
+    end
+  end
+
+  // Requests queue at once and are answered in order; a run may issue a
+  // write and a read and then wait for both.
+  function automatic int axi_write_issue(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+    write_requests.push_back('{address: address, data: data, strobe: strobe});
+    return writes_issued++;
+  endfunction
+
+  function automatic int axi_read_issue(logic [11:0] address);
+    read_requests.push_back('{address: address, data: 'x, strobe: 'x});
+    return reads_issued++;
+  endfunction
+
+  // response is 2'bxx when aresetn cut the transaction
+  task automatic axi_write_wait(int ticket, output logic [1:0] response);
+    wait (writes_done > ticket);
+    response = write_responses[ticket];
+    write_responses.delete(ticket);
+  endtask
+
+  task automatic axi_read_wait(int ticket, output logic [31:0] data, output logic [1:0] response);
+    wait (reads_done > ticket);
+    response = read_responses[ticket];
+    data = read_results[ticket];
+    read_responses.delete(ticket);
+    read_results.delete(ticket);
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+    axi_write_wait(axi_write_issue(address, data, strobe), response);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_read_wait(axi_read_issue(address), data, response);
+  endtask
+
+  // AXI protocol: responses only for taken requests, kept until taken
+  bit b_held;
+  logic [1:0] b_held_resp;
+  bit r_held;
+  logic [33:0] r_held_value;
+
+  always @(posedge aclk) begin
+    if (!aresetn) begin
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+      b_held = 0;
+      r_held = 0;
+    end
+    else if (checks_armed) begin
+      if (b_held) check(bvalid_before && bresp_before === b_held_resp, "AXI: bvalid or bresp changed before bready");
+      if (r_held) begin
+        check(rvalid_before && {rresp_before, rdata_before} === r_held_value,
+              "AXI: rvalid, rdata or rresp changed before rready");
+      end
+      if (awvalid_before && awready_before) aw_count++;
+      if (wvalid_before && wready_before) w_count++;
+      if (arvalid_before && arready_before) ar_count++;
+      if (bvalid_before) begin
+        if (b_count >= aw_count || b_count >= w_count) fail("AXI: write response before its address and data");
+        if (bready_before) b_count++;
+      end
+      if (rvalid_before) begin
+        if (r_count >= ar_count) fail("AXI: read response before its address");
+        if (rready_before) r_count++;
+      end
+      b_held = bvalid_before && !bready_before;
+      b_held_resp = bresp_before;
+      r_held = rvalid_before && !rready_before;
+      r_held_value = {rresp_before, rdata_before};
+    end
+  end
+
+  // Register access
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                           logic [3:0] strobe = 4'hf);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    sb.check_response("write to", address, response, expected);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    sb.check_response("read of", address, response, expected);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    sb.check_register(address, data, mask, expected, what);
+  endtask
+
+  task automatic clear_irq(logic [3:0] bits);
+    reg_write(IRQ_STATUS_ADDR, {28'b0, bits});
+  endtask
+
+  // Indirect memory access
+
+  function automatic logic [31:0] mem_address_word(int select, int address);
+    return {19'b0, 5'(select), 8'(address)};
+  endfunction
+
+  task automatic mem_load(int select, int address, logic [127:0] data);
+    reg_write(MEM_ADDR_ADDR, mem_address_word(select, address));
+    for (int k = 0; k < 4; k++) reg_write(MEM_DATA_ADDR + 12'(4*k), data[32*k +: 32]);
+  endtask
+
+  task automatic mem_write(int select, int address, logic [127:0] data, output logic [1:0] response);
+    mem_load(select, address, data);
+    axi_write(MEM_CMD_ADDR, 32'h2, 4'hf, response);
+    if (response === OKAY && select < MEMORIES) begin
+      sb.note_register_write(select, address, data);
+      sb.write_active(select, address, data);
+    end
+  endtask
+
+  task automatic mem_fetch(output logic [127:0] data);
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] part;
+      reg_read(MEM_DATA_ADDR + 12'(4*k), part);
+      data[32*k +: 32] = part;
+    end
+  endtask
+
+  task automatic mem_read(int select, int address, output logic [127:0] data, output logic [1:0] response,
+                          input string context_name = "register read");
+    reg_write(MEM_ADDR_ADDR, mem_address_word(select, address));
+    axi_write(MEM_CMD_ADDR, 32'h1, 4'hf, response);
+    mem_fetch(data);
+    if (response === OKAY && select < MEMORIES) report(sb.compare(select, address, data, cycle, context_name));
+  endtask
+
+  task automatic mem_write_ok(int select, int address, logic [127:0] data);
+    logic [1:0] response;
+    mem_write(select, address, data, response);
+    check(response === OKAY, $sformatf("indirect write to memory %0d word %0d: %s", select, address,
+                                       response_name(response)));
+  endtask
+
+  task automatic mem_read_ok(int select, int address, output logic [127:0] data,
+                             input string context_name = "register read");
+    logic [1:0] response;
+    mem_read(select, address, data, response, context_name);
+    check(response === OKAY, $sformatf("indirect read of memory %0d word %0d: %s", select, address,
+                                       response_name(response)));
+  endtask
+
+  function automatic logic [127:0] random_line();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // Configuration and updates
+
+  int config_count;
+  int config_ref;
+  taps_t config_taps;
+
+  task automatic configure(int count, int ref_chain, taps_t taps);
+    reg_write(NGROUPS_ADDR, 32'(count - 1));
+    reg_write(REF_CHAIN_ADDR, 32'(ref_chain));
+    reg_write(TAP01_ADDR, {taps.h1, taps.h0});
+    reg_write(TAP2_ADDR, {16'b0, taps.h2});
+    config_count = count;
+    config_ref = ref_chain;
+    config_taps = taps;
+  endtask
+
+  task automatic wait_meas_sent(int limit = 100000);
+    int waited = 0;
+    while ((sb.meas_queue.size() > 0 || meas_valid) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(sb.meas_queue.size() == 0, $sformatf("measurement beats not taken: %0d left", sb.meas_queue.size()));
+  endtask
+
+  // Sends groups 0 to count-1 of a sounding and waits until the last word is
+  // written. The sounding is then complete for the bench.
+  task automatic send_sounding(int index, int count);
+    for (int g = 0; g < count; g++) sb.queue_group(index, g);
+    wait_meas_sent();
+    clk_cycles(12);
+    sb.sounding_complete = 1;
+  endtask
+
+  longint start_cycle;
+  longint done_cycle;
+
+  // Writes CTRL.START and checks that it was taken or refused as expected.
+  // A taken start solves the given sounding with the sounding's N and the
+  // configuration as written.
+  task automatic request_start(bit accept, int index = 0, int count = 0);
+    logic [31:0] status;
+    if (accept) sb.predict_update(index, (count > 0) ? count : config_count, config_ref, config_taps, cycle);
+    reg_write(CTRL_ADDR, 32'h1);
+    start_cycle = w_handshake_cycle;
+    aclk_cycles(12);
+    reg_read(IRQ_STATUS_ADDR, status);
+    if (accept) check(!status[IRQ_REFUSED], "start refused, expected it to be taken");
+    else begin
+      check(status[IRQ_REFUSED], "start taken, expected it to be refused");
+      clear_irq(4'b0100);
+    end
+  endtask
+
+  task automatic check_perf();
+    logic [31:0] group_cycles;
+    reg_read(PERF_GROUP_ADDR, group_cycles);
+    check(group_cycles > 0 && group_cycles <= GROUP_CYCLE_LIMIT,
+          $sformatf("PERF_GROUP is %0d, expected 1 to %0d", group_cycles, GROUP_CYCLE_LIMIT));
+  endtask
+
+  // Waits for the update's interrupt, then clears DONE
+  task automatic wait_done(int limit = 0);
+    logic [31:0] status;
+    int waited = 0;
+    if (limit == 0) limit = 400*sb.view_count[1] + 4000;
+    while (!irq && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(irq, $sformatf("update of %0d groups did not complete within %0d cycles", sb.view_count[1], limit));
+    done_cycle = cycle;
+    sb.next_certain_cycle = cycle;
+    sb.update_running = 0;
+    reg_read(IRQ_STATUS_ADDR, status);
+    check(status[IRQ_DONE], $sformatf("irq high but IRQ_STATUS is %h", status));
+    clear_irq(4'b0001);
+    aclk_cycles(2);
+    check(!irq, "irq still high after DONE was cleared");
+    check_perf();
+  endtask
+
+  // After an update, with no estimate open: the set is swapped in, the
+  // other set from the last one, and SWAPPED is flagged
+  task automatic confirm_swap(bit swapped_flag = 1);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    int active;
+    int polls = 0;
+    do begin
+      reg_read(STATUS_ADDR, status);
+      polls++;
+    end while (status[STATUS_SWAP_PENDING] && polls < 200);
+    check(!status[STATUS_SWAP_PENDING] && status[STATUS_SET_VALID] && !status[STATUS_BUSY],
+          $sformatf("no swap after the update: STATUS %h", status));
+    check(status[15:8] == 8'(sb.view_count[1] - 1),
+          $sformatf("STATUS gives N-1 of %0d, expected %0d", status[15:8], sb.view_count[1] - 1));
+    active = status[STATUS_ACTIVE_SET];
+    if (sb.last_active_set >= 0) check(active != sb.last_active_set, $sformatf("update wrote the active set %0d",
+                                                                             active));
+    if (swapped_flag) begin
+      reg_read(IRQ_STATUS_ADDR, irq_status);
+      check(irq_status[IRQ_SWAPPED], "IRQ_STATUS.SWAPPED not set after the swap");
+      clear_irq(4'b0010);
+    end
+    if (sb.view_valid[1] && !sb.estimate_open) sb.commit_view();
+    sb.set_active(active);
+  endtask
+
+  // Reads back every coefficient word of the active set
+  task automatic check_active_words();
+    for (int g = 0; g < sb.view_count[0]; g++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [127:0] data;
+        mem_read_ok(FIRST_COEF_SELECT + 2*sb.view_set[0] + half, g, data, "coefficient readback");
+      end
+    end
+  endtask
+
+  // Estimates of every chain of the given groups, one estimate each
+  task automatic estimates_for_groups(int first, int last);
+    for (int g = first; g <= last; g++) sb.queue_estimate(g);
+    drain_estimates(20*(last - first + 1)*CHAINS + 2000);
+  endtask
+
+  task automatic full_update(int index, int count, int ref_chain, taps_t taps);
+    configure(count, ref_chain, taps);
+    send_sounding(index, count);
+    request_start(1, index);
+    wait_done();
+    confirm_swap();
+    check_active_words();
+  endtask
+
+  // Resets
+  //
+  // Each reset has a process that pulses it when asked, so that a run can
+  // go on with traffic meanwhile. A pulse starts after the next aclk edge, or
+  // after the clk edge between two aclk edges, or a given number of clk
+  // cycles after the next W handshake. It is asserted and released 0.3
+  // periods after an edge, away from the edges.
+
+  typedef struct {
+    int cycles;
+    bit odd_edge;
+    bit after_handshake;
+    int delay;
+    longint handshake_before;
+  } reset_plan_t;
+
+  reset_plan_t clk_reset_plan;
+  reset_plan_t aclk_reset_plan;
+  int clk_resets_requested;
+  int clk_resets_done;
+  int aclk_resets_requested;
+  int aclk_resets_done;
+
+  function automatic reset_plan_t plan_reset(int cycles, bit odd_edge, bit after_handshake, int delay);
+    return '{cycles: cycles, odd_edge: odd_edge, after_handshake: after_handshake, delay: delay,
+             handshake_before: w_handshake_cycle};
+  endfunction
+
+  function automatic void start_rst_n(int cycles = CLK_RESET_CYCLES, bit odd_edge = 0, bit after_handshake = 0,
+                                      int delay = 0);
+    clk_reset_plan = plan_reset(cycles, odd_edge, after_handshake, delay);
+    clk_resets_requested++;
+  endfunction
+
+  function automatic void start_aresetn(int cycles = ACLK_RESET_CYCLES, bit odd_edge = 0, bit after_handshake = 0,
+                                        int delay = 0);
+    aclk_reset_plan = plan_reset(cycles, odd_edge, after_handshake, delay);
+    aclk_resets_requested++;
+  endfunction
+
+  task automatic wait_resets();
+    wait (clk_resets_done == clk_resets_requested && aclk_resets_done == aclk_resets_requested);
+  endtask
+
+  task automatic reset_start_point(reset_plan_t plan);
+    if (plan.after_handshake) begin
+      wait (w_handshake_cycle != plan.handshake_before);
+      clk_cycles(plan.delay);
+    end
+    else begin
+      @(posedge aclk);
+      if (plan.odd_edge) @(posedge clk);
+    end
+    #(period_ns * 0.3);
+  endtask
+
+  initial begin : rst_n_driver
+    forever begin
+      wait (clk_resets_done < clk_resets_requested);
+      reset_start_point(clk_reset_plan);
+      rst_n = 1'b0;
+      sb.clk_reset(cycle);
+      repeat (clk_reset_plan.cycles) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      clk_resets_done++;
+    end
+  end
+
+  initial begin : aresetn_driver
+    forever begin
+      wait (aclk_resets_done < aclk_resets_requested);
+      reset_start_point(aclk_reset_plan);
+      aresetn = 1'b0;
+      repeat (aclk_reset_plan.cycles) @(posedge aclk);
+      #(period_ns * 0.3);
+      aresetn = 1'b1;
+      aclk_resets_done++;
+    end
+  end
+
+  task automatic pulse_rst_n(int cycles = CLK_RESET_CYCLES, bit odd_edge = 0);
+    start_rst_n(cycles, odd_edge);
+    wait_resets();
+  endtask
+
+  task automatic pulse_aresetn(int cycles = ACLK_RESET_CYCLES, bit odd_edge = 0);
+    start_aresetn(cycles, odd_edge);
+    wait_resets();
+  endtask
+
+  // Start of every run
+
+  task automatic init_bench();
+    cycle = 0;
+    watchdog_cycles = 200000;
+    meas_gap_percent = 0;
+    chest_gap_percent = 0;
+    cal_ready_mode = 0;
+    axi_phase_mode = 0;
+    axi_delay_max = 0;
+    checks_armed = 0;
+    clk_edges_released = 0;
+    aclk_edges_released = 0;
+    meas_stalled_cycles = 0;
+    chest_ready_low_cycles = 0;
+    cal_held = 0;
+    cal_ready_spell = 0;
+    b_held = 0;
+    r_held = 0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
+    writes_issued = 0;
+    writes_done = 0;
+    reads_issued = 0;
+    reads_done = 0;
+    writes_started = 0;
+    reads_started = 0;
+    aw_finished = 0;
+    w_finished = 0;
+    b_finished = 0;
+    ar_finished = 0;
+    r_finished = 0;
+    w_handshake_cycle = 0;
+    clk_resets_requested = 0;
+    clk_resets_done = 0;
+    aclk_resets_requested = 0;
+    aclk_resets_done = 0;
+    stream_on = 0;
+    stream_low_group = 0;
+    stream_high_group = 255;
+    config_count = 256;
+    config_ref = 0;
+    config_taps = RESET_TAPS;
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    meas_valid = 1'b0;
+    meas_data = '0;
+    meas_group = '0;
+    meas_tx = '0;
+    meas_beat = '0;
+    chest_valid = 1'b0;
+    chest_data = '0;
+    chest_chain = '0;
+    chest_group = '0;
+    chest_last = 1'b0;
+    cal_ready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Both resets from power-up. Nothing the block drives is judged before
+  // they have acted.
+  task automatic power_up();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    repeat (2) @(posedge aclk);
+    checks_armed = 1;
+    repeat (2*ACLK_RESET_CYCLES) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    clk_cycles(8);
+    reg_write(IRQ_ENABLE_ADDR, 32'h1);
+  endtask
+
+  // Taps used by the runs
+
+  // h0 = 0.5, h1 = 0.2, h2 = 0.05 in Q2.14, which sum to 1.0 over five groups
+  localparam taps_t SMOOTH_TAPS = '{h2: 16'sd819, h1: 16'sd3277, h0: 16'sd8192};
+  // a sharpening filter with negative outer taps
+  localparam taps_t SHARP_TAPS = '{h2: -16'sd1638, h1: 16'sd4915, h0: 16'sd9830};
+  // a gain near 2 on the centre group, so the stored coefficient saturates
+  localparam taps_t SATURATING_TAPS = '{h2: 16'sd8192, h1: -16'sd16384, h0: 16'sd32767};
+
+  // Run: workload
+  //
+  // A full channel of 256 groups at full rate, with estimates flowing all
+  // the time, then every group and chain through the apply unit twice.
+
+  task automatic run_workload();
+    logic [31:0] config_word;
+    logic [31:0] solve_cycles;
+    logic [31:0] group_cycles;
+    logic [31:0] status;
+    int lanes;
+    longint bench_solve;
+
+    watchdog_cycles = 120000;
+    sb.make_random_sounding(0, 256, 0, 9);
+    reg_read(CONFIG_ADDR, config_word);
+    lanes = config_word[3:0];
+    check(config_word[15:8] == 8'd1, $sformatf("CONFIG version is %0d, expected 1", config_word[15:8]));
+    check(lanes >= 1 && lanes <= 3, $sformatf("CONFIG reports %0d lanes", lanes));
+    configure(256, 0, SMOOTH_TAPS);
+
+    stream_on = 1;
+    send_sounding(0, 256);
+    reg_read(STATUS_ADDR, status);
+    check(status[STATUS_SOUNDING_COMPLETE], "STATUS.SOUNDING_COMPLETE not set after 256 groups");
+    request_start(1, 0);
+    wait_done(256*GROUP_CYCLE_LIMIT + 4000);
+    bench_solve = done_cycle - start_cycle;
+    stream_on = 0;
+    drain_estimates();
+    confirm_swap();
+
+    reg_read(PERF_SOLVE_ADDR, solve_cycles);
+    reg_read(PERF_GROUP_ADDR, group_cycles);
+    $display("FIGURE solve_cycles %0d", solve_cycles);
+    $display("FIGURE groups %0d", 256);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE group_cycles %0d", group_cycles);
+    $display("bench count from the START handshake to irq: %0d cycles", bench_solve);
+    check(bench_solve >= solve_cycles && bench_solve - solve_cycles <= SOLVE_COUNT_TOLERANCE,
+          $sformatf("PERF_SOLVE %0d against the bench's count of %0d", solve_cycles, bench_solve));
+    check(group_cycles <= GROUP_CYCLE_LIMIT,
+          $sformatf("group_cycles %0d over the limit of %0d", group_cycles, GROUP_CYCLE_LIMIT));
+    check(longint'(solve_cycles) * lanes <= longint'(LANE_CYCLE_LIMIT) * 256,
+          $sformatf("solve_cycles x lanes / groups is %0d, over %0d", longint'(solve_cycles) * lanes / 256,
+                    LANE_CYCLE_LIMIT));
+
+    // sustained estimates: every group and chain, twice
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 256; g++) sb.queue_estimate(g);
+    end
+    drain_estimates(8000);
+    check(sb.values_scaled >= 4000, $sformatf("only %0d estimate values were scaled", sb.values_scaled));
+
+    // the ends of the filter, read back
+    for (int k = 0; k < 4; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [127:0] data;
+        mem_read_ok(FIRST_COEF_SELECT + 2*sb.view_set[0] + half, (k < 2) ? k : 252 + k, data,
+                    "coefficient readback");
+      end
+    end
+  endtask
+
+  // Run: r1
+  //
+  // Transmit and receive imbalance with spread exponents (design review R1).
+  // Besides the bit-exact compare, each stored coefficient must be close to
+  // T(i)/R(i) relative to the reference chain.
+
+  task automatic check_ratios(int index, int count, int first_general);
+    for (int g = 0; g < count; g++) begin
+      logic [127:0] words [2];
+      for (int half = 0; half < 2; half++) begin
+        mem_read_ok(FIRST_COEF_SELECT + 2*sb.view_set[0] + half, g, words[half], "coefficient readback");
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        logic [31:0] stored = words[c / 4][32*(c % 4) +: 32];
+        real error = ratio_error(sb.channel[index][g], c, config_ref, stored);
+        real tolerance = (g >= first_general) ? GENERAL_IMBALANCE_TOLERANCE : SINGLE_IMBALANCE_TOLERANCE;
+        check(error <= tolerance, $sformatf("group %0d chain %0d: coefficient %h is %f off T/R, tolerance %f", g,
+                                            c, stored, error, tolerance));
+      end
+    end
+  endtask
+
+  task automatic run_r1();
+    real angle [4] = '{PI/6.0, -2.0*PI/3.0, PI/2.0, 0.99*PI};
+
+    // groups 0 to 3 with one imbalanced chain, 4 to 7 with imbalance on every chain
+    for (int g = 0; g < 8; g++) begin
+      if (g < 4) begin
+        sb.set_channel(0, g, single_imbalance(random_range(0, CHAINS - 1), random_uniform(0.4, 2.5),
+                                              random_uniform(-PI, PI), random_uniform(0.5, 2.0),
+                                              random_uniform(-PI, PI), 3));
+      end
+      else sb.set_channel(0, g, imbalance_channel(3));
+    end
+    stream_on = 1;
+    stream_high_group = 9;
+    full_update(0, 8, 2, RESET_TAPS);
+    check_ratios(0, 8, 4);
+
+    // the review's case: all gains 1 except chain 1's transmit gain of 2 at angle theta
+    for (int g = 0; g < 4; g++) sb.set_channel(1, g, single_imbalance(1, 2.0, angle[g], 1.0, 0.0, 3));
+    full_update(1, 4, 0, RESET_TAPS);
+    check_ratios(1, 4, 4);
+    stream_on = 0;
+    drain_estimates();
+    estimates_for_groups(0, 9);
+  endtask
+
+  // Run: arithmetic
+  //
+  // Groups that reach the corners of the solver arithmetic: zero energy,
+  // full-scale values, tiny energies below the mantissa, saturation of Y and
+  // of c, the widest exponent spread, and a reference chain with no energy.
+
+  function automatic group_words_t silence_receiver(group_words_t group, int rx);
+    for (int t = 0; t < CHAINS; t++) begin
+      if (t != rx) group = set_slot(group, t, slot_of_receiver(t, rx), 32'h0);
+    end
+    return group;
+  endfunction
+
+  function automatic group_words_t fill_group(int low, int high, int exponent_low, int exponent_high);
+    group_words_t group = '0;
+    for (int t = 0; t < CHAINS; t++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        int part_i = random_range(low, high);
+        int part_q = random_range(low, high);
+        group = set_slot(group, t, k, {part_q[15:0], part_i[15:0]});
+      end
+      group = set_slot(group, t, 7, (random_word() & 32'hffff_fff0) | 32'(random_range(exponent_low, exponent_high)));
+    end
+    return group;
+  endfunction
+
+  function automatic void make_corner_sounding(int index);
+    group_words_t group;
+
+    // 0: chain 5 receives nothing
+    sb.sounding[index][0] = silence_receiver(channel_group(random_channel(2, 8, 1.0)), 5);
+
+    // 1: silence everywhere
+    sb.sounding[index][1] = fill_group(0, 0, 0, 15);
+
+    // 2: full-scale values with exponents 0 and 15
+    group = '0;
+    for (int t = 0; t < CHAINS; t++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        logic [15:0] part_i = random_chance(50) ? 16'h8000 : 16'h7fff;
+        logic [15:0] part_q = random_chance(50) ? 16'h8000 : 16'h7fff;
+        group = set_slot(group, t, k, {part_q, part_i});
+      end
+      group = set_slot(group, t, 7, (t % 3 == 0) ? 32'hf : 32'h0);
+    end
+    sb.sounding[index][2] = group;
+
+    // 3: energies far below 2^13, so the cross-products shift left
+    sb.sounding[index][3] = fill_group(-2, 2, 4, 4);
+
+    // 4: chain 3 hears almost nothing but is heard well, so Y and c saturate
+    group = fill_group(-30000, 30000, 6, 6);
+    for (int t = 0; t < CHAINS; t++) begin
+      if (t != 3) group = set_slot(group, t, slot_of_receiver(t, 3), {16'(random_range(-3, 3)), 16'(random_range(-3, 3))});
+    end
+    sb.sounding[index][4] = group;
+
+    // 5: the widest exponent spread
+    group = fill_group(-20000, 20000, 0, 0);
+    for (int t = 0; t < CHAINS; t++) group = set_slot(group, t, 7, (t % 2 == 0) ? 32'hf : 32'h0);
+    sb.sounding[index][5] = group;
+
+    // 6: unstructured words
+    sb.sounding[index][6] = random_words_group();
+
+    // 7: the reference chain 7 and chain 2 receive nothing
+    sb.sounding[index][7] = silence_receiver(silence_receiver(channel_group(random_channel(0, 4, 1.0)), 7), 2);
+  endfunction
+
+  task automatic run_arithmetic();
+    make_corner_sounding(0);
+    stream_on = 1;
+    stream_high_group = 9;
+    full_update(0, 8, 7, SATURATING_TAPS);
+
+    // the same sounding with the reset taps and another reference chain
+    full_update(0, 8, 0, RESET_TAPS);
+
+    // full-scale estimates through every coefficient
+    stream_on = 0;
+    drain_estimates();
+    for (int g = 0; g < 8; g++) sb.queue_full_scale_estimate(g);
+    drain_estimates();
+  endtask
+
+  // Run: edges
+  //
+  // N of 1, 4 and 5 with non-trivial taps, so the filter's clamp at both ends
+  // is used, and each set's N decides which groups pass unscaled (review m4).
+  // Each update solves new data over the last, which the kit's OR-ing memory
+  // model would corrupt (review m6).
+
+  task automatic run_edges();
+    int counts [3] = '{1, 4, 5};
+    int refs [3] = '{1, 6, 3};
+    stream_on = 1;
+    stream_high_group = 8;
+    for (int k = 0; k < 3; k++) begin
+      sb.make_random_sounding(k, counts[k], 0, 12);
+      full_update(k, counts[k], refs[k], (k == 1) ? SMOOTH_TAPS : SHARP_TAPS);
+      stream_on = 0;
+      drain_estimates();
+      estimates_for_groups(0, counts[k] + 1);
+      estimates_for_groups(254, 255);
+      stream_on = 1;
+    end
+    stream_on = 0;
+    drain_estimates();
+  endtask
+
+  // Run: sequencing
+  //
+  // Refused starts, soundings that must not mix, the sounding's own N, the
+  // swap at an estimate boundary and at once, and commands at both clk
+  // phases of aclk.
+
+  task automatic run_sequencing();
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    longint accepted_before;
+    int used_before;
+    int count = 6;
+
+    for (int k = 0; k < 3; k++) sb.make_random_sounding(k, count, 0, 10);
+    configure(count, 0, SMOOTH_TAPS);
+
+    // an incomplete sounding is not solved: bank 9's word of group 3 is
+    // missing, and a lone odd beat of that word is dropped, not counted
+    for (int g = 0; g < count; g++) sb.queue_group(0, g, (g == 3) ? 9 : -1);
+    sb.push_beat(0, 3, 4, 3);
+    wait_meas_sent();
+    clk_cycles(12);
+    reg_read(STATUS_ADDR, status);
+    check(!status[STATUS_SOUNDING_COMPLETE], "sounding complete with a word missing");
+    request_start(0);
+    reg_read(STATUS_ADDR, status);
+    check(!status[STATUS_BUSY], "an update runs after a refused start");
+
+    // the missing word completes it
+    sb.push_beat(0, 3, 4, 2);
+    sb.push_beat(0, 3, 4, 3);
+    wait_meas_sent();
+    clk_cycles(12);
+    sb.sounding_complete = 1;
+    reg_read(STATUS_ADDR, status);
+    check(status[STATUS_SOUNDING_COMPLETE], "sounding not complete after its last word");
+
+    // the next sounding follows at once: at most two beats are taken, then
+    // meas_ready falls until an update has gathered their group
+    accepted_before = sb.meas_accepted;
+    for (int g = 0; g < count; g++) sb.queue_group(1, g);
+    clk_cycles(60);
+    check(sb.meas_accepted - accepted_before <= 2,
+          $sformatf("%0d beats of the next sounding taken before the start", sb.meas_accepted - accepted_before));
+    check(meas_valid && !meas_ready, "meas_ready high while the banks hold an unsolved sounding");
+
+    // NGROUPS written now counts from the next sounding: this update keeps
+    // the sounding's own N
+    reg_write(NGROUPS_ADDR, 32'd1);
+
+    // an estimate opened now stays open over the completion (review m5)
+    sb.queue_estimate(0, 1, 0, 5);
+    clk_cycles(20);
+
+    // start at the first clk phase; a second start while it runs is refused (review m1)
+    axi_phase_mode = 0;
+    request_start(1, 0, count);
+    reg_write(NGROUPS_ADDR, 32'(count - 1));
+    axi_phase_mode = 1;
+    request_start(0);
+    axi_phase_mode = 0;
+    wait_meas_sent();
+
+    // the held sounding went in as its groups were gathered
+    wait_done();
+    sb.sounding_complete = 1;
+    clk_cycles(20);
+    reg_read(STATUS_ADDR, status);
+    check(status[STATUS_SWAP_PENDING] && !status[STATUS_SET_VALID],
+          $sformatf("STATUS %h: the swap did not wait for the open estimate", status));
+
+    // a start is refused while a swap is pending, even with a complete sounding
+    check(status[STATUS_SOUNDING_COMPLETE], "second sounding not complete after the update gathered it");
+    request_start(0);
+
+    // closing the estimate swaps the set, and groups N-2 and N-1 follow at once (review m2)
+    used_before = sb.used_generations.size();
+    sb.queue_estimate(5, 1, 1, 1);
+    sb.queue_estimate(count - 2);
+    sb.queue_estimate(count - 1);
+    drain_estimates();
+    check(sb.used_generations.size() == used_before + 3 && sb.used_generations[used_before] == 0 &&
+          sb.used_generations[used_before + 1] == sb.generation &&
+          sb.used_generations[used_before + 2] == sb.generation,
+          "the open estimate must pass unscaled and the next two use the new set");
+    confirm_swap();
+    check_active_words();
+
+    // an idle completion swaps at once; a new sounding is sent during the update (review R5)
+    axi_phase_mode = 1;
+    request_start(1, 1);
+    axi_phase_mode = 0;
+    for (int g = 0; g < count; g++) sb.queue_group(2, g);
+    wait_done();
+    sb.sounding_complete = 1;
+    reg_read(STATUS_ADDR, status);
+    check(!status[STATUS_SWAP_PENDING] && status[STATUS_SET_VALID],
+          $sformatf("STATUS %h: no estimate was open, so the swap should follow the completion", status));
+    confirm_swap();
+    sb.queue_estimate(count - 2);
+    sb.queue_estimate(count - 1);
+    drain_estimates();
+    check_active_words();
+    wait_meas_sent();
+
+    // the third sounding, solved on its own
+    clk_cycles(12);
+    reg_read(STATUS_ADDR, status);
+    check(status[STATUS_SOUNDING_COMPLETE], "third sounding not complete");
+    request_start(1, 2);
+    wait_done();
+    confirm_swap();
+    check_active_words();
+    estimates_for_groups(0, count);
+
+    // indirect reads at both clk phases, each returning its own word (review m1)
+    sb.load_banks(2, count);
+    for (int k = 0; k < 8; k++) begin
+      logic [127:0] data;
+      axi_phase_mode = k % 2;
+      mem_read_ok(k, k % count, data, "bank readback");
+    end
+    axi_phase_mode = 0;
+    reg_read(IRQ_STATUS_ADDR, irq_status);
+    check(irq_status[3:0] == 4'b0000, $sformatf("IRQ_STATUS %h left set at the end", irq_status));
+  endtask
+
+  // Run: backpressure
+  //
+  // Gaps on the measurement stream and meas_ready holds, cal_ready low
+  // spells, and delays on every AXI channel.
+
+  task automatic run_backpressure();
+    int count = 12;
+    longint stalled_before;
+    sb.make_random_sounding(0, count, 0, 10);
+    sb.make_random_sounding(1, count, 0, 10);
+    meas_gap_percent = 30;
+    chest_gap_percent = 10;
+    cal_ready_mode = 1;
+    axi_phase_mode = 2;
+    axi_delay_max = 3;
+    stream_on = 1;
+    stream_high_group = count + 1;
+
+    configure(count, 4, SMOOTH_TAPS);
+    send_sounding(0, count);
+
+    // the second sounding waits in front of the banks
+    stalled_before = meas_stalled_cycles;
+    for (int g = 0; g < count; g++) sb.queue_group(1, g);
+    clk_cycles(100);
+    check(meas_stalled_cycles - stalled_before >= 50, "meas_ready did not hold the next sounding");
+    request_start(1, 0);
+    wait_done();
+    sb.sounding_complete = 1;
+    wait_meas_sent();
+    clk_cycles(12);
+    confirm_swap();
+    check_active_words();
+
+    request_start(1, 1);
+    wait_done();
+    confirm_swap();
+    check_active_words();
+
+    // cal_ready held low: the block stops taking estimates
+    cal_ready_mode = 2;
+    clk_cycles(100);
+    check(sb.chest_queue.size() > 0 && !chest_ready, "chest_ready still high with cal_ready held low");
+
+    // cal_ready high again: back to one value a cycle, at the fixed latency
+    cal_ready_mode = 0;
+    chest_gap_percent = 0;
+    begin
+      longint low_before;
+      longint latency_before = sb.latency_checks;
+      clk_cycles(40);
+      low_before = chest_ready_low_cycles;
+      clk_cycles(200);
+      check(chest_ready_low_cycles == low_before,
+            $sformatf("chest_ready low %0d cycles at full rate with cal_ready high",
+                      chest_ready_low_cycles - low_before));
+      check(sb.latency_checks - latency_before >= 150, "fixed latency checked on too few values");
+    end
+    stream_on = 0;
+    drain_estimates();
+  endtask
+
+  // Run: collisions
+  //
+  // Register access against every other user of each memory, with
+  // write-readback on both kinds of memory.
+
+  task automatic run_collisions();
+    int count = 8;
+    logic [127:0] data;
+    logic [127:0] word;
+    logic [31:0] status;
+    for (int k = 0; k < 3; k++) sb.make_random_sounding(k, count, 0, 10);
+    configure(count, 0, SMOOTH_TAPS);
+    axi_phase_mode = 2;
+
+    // register access during ingest: groups 200 and up on the same banks
+    for (int g = 0; g < count; g++) sb.queue_group(0, g);
+    for (int k = 0; k < 6; k++) begin
+      mem_write_ok(2*k + 1, 200 + k, random_line());
+      mem_read_ok(2*k + 1, 200 + k, data);
+      mem_read_ok(2*k, 201 + k, data);
+    end
+    wait_meas_sent();
+    clk_cycles(16);
+    sb.sounding_complete = 1;
+
+    // the words written by ingest read back
+    for (int b = 0; b < 16; b++) mem_read_ok(b, b % count, data, "bank after ingest");
+
+    // a register write into the sounding is solved with it
+    word = sb.sounding_word(0, 2, 5);
+    word[47:32] = ~word[47:32];
+    mem_write_ok(5, 2, word);
+    sb.patch_word(0, 2, 5, word);
+
+    // register access during gather: reads of the groups being solved and
+    // write-readback above N, on every bank
+    stream_on = 1;
+    stream_high_group = count + 1;
+    request_start(1, 0);
+    for (int b = 0; b < 16; b++) begin
+      mem_read_ok(b, (b + 3) % count, data, "bank during the update");
+      mem_write_ok(b, 240 + b, random_line());
+      mem_read_ok(b, 240 + b, data);
+    end
+    wait_done();
+    confirm_swap();
+    check_active_words();
+
+    // register access against smoother writes: write-readback above N on the
+    // set being written, during the update
+    send_sounding(1, count);
+    request_start(1, 1);
+    for (int k = 0; k < 6; k++) begin
+      int select = FIRST_COEF_SELECT + 2*(1 - sb.view_set[0]) + (k % 2);
+      mem_write_ok(select, 100 + k, random_line());
+      mem_read_ok(select, 100 + k, data);
+    end
+    wait_done();
+    confirm_swap();
+    check_active_words();
+    for (int k = 0; k < 6; k++) begin
+      mem_read_ok(FIRST_COEF_SELECT + 2*sb.view_set[0] + (k % 2), 100 + k, data, "coefficient above N");
+    end
+
+    // register access against apply reads of the active set: each access
+    // takes exactly one cycle of chest_ready, with cal_ready high. Group 7
+    // is kept out of the stream while its word is rewritten.
+    stream_on = 0;
+    drain_estimates();
+    stream_high_group = count - 2;
+    begin
+      longint low_before;
+      int accesses = 0;
+      int select = FIRST_COEF_SELECT + 2*sb.view_set[0];
+      stream_on = 1;
+      clk_cycles(40);
+      low_before = chest_ready_low_cycles;
+      for (int k = 0; k < 4; k++) begin
+        mem_read_ok(select + (k % 2), k, data, "active set during estimates");
+        accesses++;
+      end
+      word = sb.active_word(7, 0);
+      word[15:0] = 16'h1000;
+      word[31:16] = 16'hf000;
+      mem_write_ok(select, 7, word);
+      accesses++;
+      mem_read_ok(select, 7, data, "active set during estimates");
+      accesses++;
+      clk_cycles(10);
+      check(chest_ready_low_cycles - low_before == accesses,
+            $sformatf("chest_ready low %0d cycles for %0d register accesses to the active set",
+                      chest_ready_low_cycles - low_before, accesses));
+      stream_on = 0;
+      drain_estimates();
+      estimates_for_groups(7, 7);
+    end
+
+    // register write and ingest write to one word, in a clear order: the later stays
+    word = random_line();
+    mem_write_ok(6, 7, word);
+    mem_read_ok(6, 7, data);
+    sb.queue_group(2, 7);
+    wait_meas_sent();
+    clk_cycles(16);
+    mem_read_ok(6, 7, data, "ingest after a register write");
+    reg_read(STATUS_ADDR, status);
+    check(!status[STATUS_BUSY], "update running at the end");
+  endtask
+
+  // Run: registers
+  //
+  // Reset values, access types, byte strobes, unlisted addresses, the
+  // interrupt, indirect access errors, and a read meeting a write.
+
+  localparam logic [11:0] UNLISTED [7] = '{12'h02c, 12'h030, 12'h03c, 12'h04c, 12'h060, 12'h100, 12'hffc};
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [127:0] line;
+    logic [1:0] response;
+    logic [31:0] readback;
+
+    // reset values (IRQ_ENABLE was set by the power-up sequence)
+    reg_expect(CONFIG_ADDR, 32'hffff_fff0, 32'h0000_0100, "CONFIG");
+    reg_expect(STATUS_ADDR, 32'hffff_ffff, 32'h0, "STATUS after reset");
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after reset");
+    reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_00ff, "NGROUPS after reset");
+    reg_expect(REF_CHAIN_ADDR, 32'hffff_ffff, 32'h0, "REF_CHAIN after reset");
+    reg_expect(TAP01_ADDR, 32'hffff_ffff, 32'h0000_4000, "TAP01 after reset");
+    reg_expect(TAP2_ADDR, 32'hffff_ffff, 32'h0, "TAP2 after reset");
+    reg_expect(PERF_GROUP_ADDR, 32'hffff_ffff, 32'h0, "PERF_GROUP after reset");
+    reg_expect(PERF_SOLVE_ADDR, 32'hffff_ffff, 32'h0, "PERF_SOLVE after reset");
+    reg_expect(MEM_ADDR_ADDR, 32'hffff_ffff, 32'h0, "MEM_ADDR after reset");
+    reg_expect(MEM_STATUS_ADDR, 32'hffff_ffff, 32'h0, "MEM_STATUS after reset");
+    for (int k = 0; k < 4; k++) reg_expect(MEM_DATA_ADDR + 12'(4*k), 32'hffff_ffff, 32'h0, "MEM_DATA after reset");
+    reg_expect(CTRL_ADDR, 32'hffff_ffff, 32'h0, "CTRL reads 0");
+
+    // read-write registers keep only their bits
+    reg_write(NGROUPS_ADDR, 32'hffff_ff5a);
+    reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_005a, "NGROUPS width");
+    reg_write(REF_CHAIN_ADDR, 32'hffff_fffd);
+    reg_expect(REF_CHAIN_ADDR, 32'hffff_ffff, 32'h0000_0005, "REF_CHAIN width");
+    reg_write(TAP01_ADDR, 32'h8001_7ffe);
+    reg_expect(TAP01_ADDR, 32'hffff_ffff, 32'h8001_7ffe, "TAP01");
+    reg_write(TAP2_ADDR, 32'hffff_c003);
+    reg_expect(TAP2_ADDR, 32'hffff_ffff, 32'h0000_c003, "TAP2 width");
+    reg_write(IRQ_ENABLE_ADDR, 32'hffff_fff5);
+    reg_expect(IRQ_ENABLE_ADDR, 32'hffff_ffff, 32'h0000_0005, "IRQ_ENABLE width");
+    reg_write(MEM_ADDR_ADDR, 32'hffff_ffff);
+    reg_expect(MEM_ADDR_ADDR, 32'hffff_ffff, 32'h0000_1fff, "MEM_ADDR width");
+    for (int k = 0; k < 4; k++) begin
+      reg_write(MEM_DATA_ADDR + 12'(4*k), 32'h1111_1111 * (k + 3));
+      reg_expect(MEM_DATA_ADDR + 12'(4*k), 32'hffff_ffff, 32'h1111_1111 * (k + 3), "MEM_DATA");
+    end
+
+    // byte strobes
+    reg_write(TAP01_ADDR, 32'h1234_5678, OKAY, 4'b0101);
+    reg_expect(TAP01_ADDR, 32'hffff_ffff, 32'h8034_7f78, "TAP01 after a write of bytes 0 and 2");
+    reg_write(NGROUPS_ADDR, 32'h0000_0033, OKAY, 4'b1110);
+    reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_005a, "NGROUPS after a write without byte 0");
+
+    // address bits 1:0 are ignored
+    reg_expect(NGROUPS_ADDR | 12'h3, 32'hffff_ffff, 32'h0000_005a, "NGROUPS at byte address 3");
+
+    // a start without byte 0 does nothing, so REFUSED stays clear
+    reg_write(CTRL_ADDR, 32'h1, OKAY, 4'b1110);
+    aclk_cycles(12);
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after a start without byte 0");
+
+    // a start with no sounding is refused, and the interrupt follows IRQ_ENABLE
+    reg_write(IRQ_ENABLE_ADDR, 32'h0);
+    reg_write(CTRL_ADDR, 32'h1);
+    aclk_cycles(12);
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h4, "IRQ_STATUS after a refused start");
+    check(!irq, "irq high with IRQ_ENABLE clear");
+    reg_write(IRQ_ENABLE_ADDR, 32'h4);
+    aclk_cycles(2);
+    check(irq, "irq low with REFUSED set and enabled");
+    reg_write(IRQ_STATUS_ADDR, 32'h0000_000b);
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h4, "IRQ_STATUS after clearing other bits");
+    check(irq, "irq fell when other bits were cleared");
+    reg_write(IRQ_STATUS_ADDR, 32'h4, OKAY, 4'b0010);
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h4, "IRQ_STATUS after a clear without byte 0");
+    reg_write(IRQ_STATUS_ADDR, 32'h4);
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after clearing REFUSED");
+    aclk_cycles(2);
+    check(!irq, "irq high with IRQ_STATUS clear");
+
+    // unlisted addresses answer SLVERR and change nothing
+    foreach (UNLISTED[k]) begin
+      reg_write(UNLISTED[k], 32'hffff_ffff, SLVERR);
+      reg_read(UNLISTED[k], data, SLVERR);
+    end
+    reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_005a, "NGROUPS after writes to unlisted addresses");
+    reg_expect(IRQ_ENABLE_ADDR, 32'hffff_ffff, 32'h4, "IRQ_ENABLE after writes to unlisted addresses");
+
+    // read-only registers keep their value when written
+    axi_write(CONFIG_ADDR, 32'hffff_ffff, 4'hf, response);
+    axi_write(STATUS_ADDR, 32'hffff_ffff, 4'hf, response);
+    axi_write(PERF_SOLVE_ADDR, 32'hffff_ffff, 4'hf, response);
+    reg_expect(CONFIG_ADDR, 32'hffff_fff0, 32'h0000_0100, "CONFIG after a write");
+    reg_expect(PERF_SOLVE_ADDR, 32'hffff_ffff, 32'h0, "PERF_SOLVE after a write");
+
+    // indirect access errors: select above 19, both bits, neither bit
+    reg_write(IRQ_ENABLE_ADDR, 32'h8);
+    reg_write(MEM_ADDR_ADDR, mem_address_word(20, 3));
+    reg_write(MEM_CMD_ADDR, 32'h1, SLVERR);
+    reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h1, "MEM_STATUS after select 20");
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h8, "IRQ_STATUS after select 20");
+    check(irq, "irq low with MEM_ERROR set and enabled");
+    reg_write(IRQ_STATUS_ADDR, 32'h8);
+    reg_write(MEM_ADDR_ADDR, mem_address_word(31, 3));
+    reg_write(MEM_CMD_ADDR, 32'h2, SLVERR);
+    reg_write(MEM_ADDR_ADDR, mem_address_word(4, 9));
+    reg_write(MEM_CMD_ADDR, 32'h3, SLVERR);
+    reg_write(MEM_CMD_ADDR, 32'h0, SLVERR);
+    reg_write(MEM_CMD_ADDR, 32'h2, OKAY, 4'b1110);
+    reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h1, "MEM_STATUS after a command without byte 0");
+
+    // a good access clears MEM_STATUS.ERROR
+    line = random_line();
+    mem_write_ok(4, 9, line);
+    reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h0, "MEM_STATUS after a good access");
+    mem_read_ok(4, 9, line);
+    mem_write_ok(19, 255, random_line());
+    mem_read_ok(19, 255, line);
+    mem_write_ok(0, 0, random_line());
+    mem_read_ok(0, 0, line);
+    reg_write(IRQ_STATUS_ADDR, 32'hf);
+
+    // a read and a write at once: the write is served first
+    for (int k = 0; k < 2; k++) begin
+      logic [11:0] address = (k == 0) ? REF_CHAIN_ADDR : TAP2_ADDR;
+      logic [31:0] value = (k == 0) ? 32'h3 : 32'h0000_0123;
+      int write_ticket = axi_write_issue(address, value);
+      int read_ticket = axi_read_issue(address);
+      logic [1:0] read_resp;
+      axi_write_wait(write_ticket, response);
+      axi_read_wait(read_ticket, readback, read_resp);
+      check(response === OKAY && read_resp === OKAY && readback == value,
+            $sformatf("register %h read with its write reads %h (%s, %s), the write goes first", address, readback,
+                      response_name(response), response_name(read_resp)));
+    end
+
+    // AW and W in either order, with gaps
+    axi_delay_max = 6;
+    axi_phase_mode = 2;
+    for (int k = 0; k < 12; k++) begin
+      reg_write(TAP2_ADDR, 32'(k * 97));
+      reg_expect(TAP2_ADDR, 32'hffff_ffff, 32'(k * 97), "TAP2 with delayed channels");
+    end
+  endtask
+
+  // Run: resets
+  //
+  // Each reset alone in mid-traffic, both together, at the minimum lengths,
+  // at both clk phases of aclk and at each cycle of a transfer between the
+  // clocks, each followed by an access at once. The run starts from a random
+  // state when its plusargs ask the simulator for one.
+
+  task automatic check_config_kept(int count, int ref_chain, taps_t taps);
+    reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'(count - 1), "NGROUPS kept over rst_n");
+    reg_expect(REF_CHAIN_ADDR, 32'hffff_ffff, 32'(ref_chain), "REF_CHAIN kept over rst_n");
+    reg_expect(TAP01_ADDR, 32'hffff_ffff, {taps.h1, taps.h0}, "TAP01 kept over rst_n");
+    reg_expect(TAP2_ADDR, 32'hffff_ffff, {16'b0, taps.h2}, "TAP2 kept over rst_n");
+  endtask
+
+  task automatic check_aclk_reset_values();
+    reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_00ff, "NGROUPS after aresetn");
+    reg_expect(REF_CHAIN_ADDR, 32'hffff_ffff, 32'h0, "REF_CHAIN after aresetn");
+    reg_expect(TAP01_ADDR, 32'hffff_ffff, 32'h0000_4000, "TAP01 after aresetn");
+    reg_expect(TAP2_ADDR, 32'hffff_ffff, 32'h0, "TAP2 after aresetn");
+    reg_expect(IRQ_ENABLE_ADDR, 32'hffff_ffff, 32'h0, "IRQ_ENABLE after aresetn");
+    reg_expect(MEM_ADDR_ADDR, 32'hffff_ffff, 32'h0, "MEM_ADDR after aresetn");
+  endtask
+
+  // Waits until STATUS shows the update complete and swapped, for when
+  // aresetn has taken its interrupt away
+  task automatic poll_done();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      reg_read(STATUS_ADDR, status);
+      polls++;
+    end while ((status[STATUS_BUSY] || status[STATUS_SWAP_PENDING]) && polls < 2000);
+    check(!status[STATUS_BUSY] && !status[STATUS_SWAP_PENDING],
+          $sformatf("update did not complete after aresetn: STATUS %h", status));
+    sb.next_certain_cycle = cycle;
+    sb.update_running = 0;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [127:0] line;
+    logic [127:0] old_line;
+    logic [127:0] after;
+    logic [1:0] response;
+    int count = 4;
+
+    for (int k = 0; k < 4; k++) sb.make_random_sounding(k, count, 0, 10);
+    stream_on = 1;
+    stream_high_group = count + 1;
+
+    // rst_n alone during an update, with beats and estimates in flight. The
+    // beats cut by the reset are dropped, and the whole next sounding is
+    // offered from the first cycle after it.
+    configure(count, 1, SMOOTH_TAPS);
+    send_sounding(0, count);
+    request_start(1, 0);
+    clk_cycles(300);
+    for (int g = 0; g < count; g++) sb.queue_group(1, g);
+    clk_cycles(7);
+    start_rst_n(CLK_RESET_CYCLES, 0);
+    clk_cycles(4);
+    sb.meas_queue.delete();
+    for (int g = 0; g < count; g++) sb.queue_group(1, g);
+    wait_resets();
+    wait_meas_sent();
+    clk_cycles(2*count*GROUP_CYCLE_LIMIT);
+    reg_read(STATUS_ADDR, status);
+    check(status[4:0] == 5'b00100, $sformatf("STATUS %h after rst_n and a new sounding, expected only SOUNDING_COMPLETE",
+                                             status));
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after an update cut by rst_n");
+    check_config_kept(count, 1, SMOOTH_TAPS);
+
+    // the banks kept the words of groups not yet gathered, and the new sounding solves
+    mem_read_ok(3, 3, line, "bank word kept over rst_n");
+    sb.sounding_complete = 1;
+    request_start(1, 1);
+    wait_done();
+    confirm_swap();
+    check_active_words();
+
+    // rst_n during estimates on a set: they pass unscaled afterwards; odd clk phase
+    clk_cycles(50);
+    pulse_rst_n(CLK_RESET_CYCLES, 1);
+    clk_cycles(100);
+    reg_read(STATUS_ADDR, status);
+    check(!status[STATUS_SET_VALID], "a set is active after rst_n");
+
+    // a long rst_n: STATUS shows it, a start is refused, an access fails at once
+    start_rst_n(80, 0);
+    clk_cycles(12);
+    reg_read(STATUS_ADDR, status);
+    check(status[STATUS_CLK_RESET] && status[4:0] == 5'b0, $sformatf("STATUS %h during rst_n", status));
+    reg_write(CTRL_ADDR, 32'h1);
+    mem_read(3, 2, line, response);
+    check(response === SLVERR, $sformatf("indirect read during rst_n: %s", response_name(response)));
+    wait_resets();
+    clk_cycles(8);
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0000_000c, "IRQ_STATUS after a start and an access in rst_n");
+    reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h1, "MEM_STATUS after an access in rst_n");
+    reg_expect(STATUS_ADDR, 32'h0001_0000, 32'h0, "STATUS.CLK_RESET after rst_n");
+    clear_irq(4'b1100);
+
+    // an indirect write cut by rst_n at each clk cycle of its transfer:
+    // SLVERR leaves the word as it was, OKAY means it was written. The read
+    // after it is the access in the first cycle after the reset.
+    for (int delay = 0; delay < 14; delay++) begin
+      mem_read_ok(9, 250, old_line);
+      line = random_line();
+      mem_load(9, 250, line);
+      start_rst_n(CLK_RESET_CYCLES, 0, 1, delay);
+      axi_write(MEM_CMD_ADDR, 32'h2, 4'hf, response);
+      wait_resets();
+      check(response === OKAY || response === SLVERR,
+            $sformatf("indirect write cut by rst_n after %0d cycles: %s", delay, response_name(response)));
+      sb.forget(9, 250);
+      mem_read_ok(9, 250, after);
+      if (response === OKAY) check(after === line, $sformatf("write answered OKAY after %0d cycles but not written",
+                                                             delay));
+      else check(after === old_line, $sformatf("write answered SLVERR after %0d cycles but written", delay));
+      sb.learn(9, 250, after, 0);
+      clear_irq(4'b1000);
+    end
+
+    // the same for an indirect read
+    for (int delay = 0; delay < 14; delay += 3) begin
+      reg_write(MEM_ADDR_ADDR, mem_address_word(9, 250));
+      start_rst_n(CLK_RESET_CYCLES, 0, 1, delay);
+      axi_write(MEM_CMD_ADDR, 32'h1, 4'hf, response);
+      wait_resets();
+      check(response === OKAY || response === SLVERR,
+            $sformatf("indirect read cut by rst_n after %0d cycles: %s", delay, response_name(response)));
+      if (response === OKAY) begin
+        mem_fetch(line);
+        report(sb.compare(9, 250, line, cycle, "read cut by rst_n"));
+      end
+      clear_irq(4'b1000);
+    end
+
+    // a start cut by rst_n at each cycle of its transfer: refused, or taken and lost
+    configure(1, 0, RESET_TAPS);
+    for (int delay = 0; delay < 6; delay++) begin
+      sb.make_random_sounding(2, 1, 0, 10);
+      send_sounding(2, 1);
+      start_rst_n(CLK_RESET_CYCLES, 0, 1, delay);
+      reg_write(CTRL_ADDR, 32'h1);
+      wait_resets();
+      clk_cycles(GROUP_CYCLE_LIMIT + 100);
+      reg_read(STATUS_ADDR, status);
+      check(status[4:0] == 5'b0, $sformatf("STATUS %h after a start cut by rst_n", status));
+      reg_read(IRQ_STATUS_ADDR, status);
+      check(!status[IRQ_DONE], "an update cut by rst_n reported DONE");
+      clear_irq(4'b1111);
+    end
+
+    // aresetn alone during an update: it completes with its own
+    // configuration and is seen through STATUS, and estimates flow on
+    configure(count, 5, SHARP_TAPS);
+    send_sounding(3, count);
+    request_start(1, 3);
+    clk_cycles(200);
+    start_aresetn(ACLK_RESET_CYCLES, 1, 1, 1);
+    axi_write(NGROUPS_ADDR, 32'h2, 4'hf, response);
+    wait_resets();
+    poll_done();
+    check_aclk_reset_values();
+    confirm_swap(0);
+    check_active_words();
+    clear_irq(4'b1111);
+    reg_write(IRQ_ENABLE_ADDR, 32'h1);
+
+    // aresetn at each clk cycle of an indirect access's transfer; the bus
+    // answers the next access in the first cycle after the reset
+    for (int delay = 0; delay < 12; delay++) begin
+      mem_read_ok(12, 251, old_line);
+      line = random_line();
+      mem_load(12, 251, line);
+      sb.forget(12, 251);
+      start_aresetn(ACLK_RESET_CYCLES, 0, 1, delay);
+      axi_write(MEM_CMD_ADDR, 32'h2, 4'hf, response);
+      wait_resets();
+      mem_read_ok(12, 251, after);
+      check(after === line || after === old_line,
+            $sformatf("write cut by aresetn after %0d cycles left %h, neither the old nor the new word", delay, after));
+      sb.learn(12, 251, after, 0);
+    end
+    mem_write_ok(12, 251, random_line());
+    mem_read_ok(12, 251, after);
+    reg_write(IRQ_ENABLE_ADDR, 32'h1);
+
+    // both resets together, each at its minimum length, at both clk phases,
+    // with every port offered a transfer in the first cycle after
+    // The measurement port is offered an even beat, which is not a word and
+    // so does not fix the sounding's N before NGROUPS is written again.
+    for (int phase = 0; phase < 2; phase++) begin
+      sb.push_beat(phase, 0, 0, 0);
+      sb.queue_estimate(0);
+      start_rst_n(CLK_RESET_CYCLES, phase);
+      start_aresetn(ACLK_RESET_CYCLES, phase);
+      wait_resets();
+      begin
+        int write_ticket = axi_write_issue(IRQ_ENABLE_ADDR, 32'h1);
+        int read_ticket = axi_read_issue(CONFIG_ADDR);
+        logic [1:0] read_resp;
+        axi_write_wait(write_ticket, response);
+        axi_read_wait(read_ticket, data, read_resp);
+        check(response === OKAY && read_resp === OKAY && data[15:8] == 8'd1,
+              $sformatf("accesses right after both resets: write %s, read %s of CONFIG %h", response_name(response),
+                        response_name(read_resp), data));
+      end
+      wait_meas_sent();
+      full_update(phase, count, 0, SMOOTH_TAPS);
+    end
+    stream_on = 0;
+    drain_estimates();
+    estimates_for_groups(0, count);
+  endtask
+
+  // Run selection
+  //
+  // Each run is a process of its own, started by the plusarg +test=NAME, so
+  // that the simulator builds each as a separate function.
+
+  localparam string RUN_NAMES [9] = '{"workload", "r1", "arithmetic", "edges", "sequencing", "backpressure",
+                                      "collisions", "registers", "resets"};
+  int run_selected;
+
+  initial begin
+    longint unsigned seed = 1;
+    sb = new();
+    run_selected = -1;
+    init_bench();
+    if (!$value$plusargs("test=%s", sb.test_name)) sb.test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed + longint'(sb.test_name.len()) * 7919);
+    power_up();
+    foreach (RUN_NAMES[k]) begin
+      if (RUN_NAMES[k] == sb.test_name) run_selected = k;
+    end
+    if (run_selected < 0) begin
+      fail($sformatf("no run named %s", sb.test_name));
+      sb.finish();
+    end
+  end
+
+  task automatic end_run();
+    stream_on = 0;
+    cal_ready_mode = 0;
+    drain_estimates();
+    $display("%s: %0d estimate values checked, %0d scaled, %0d at fixed latency; %0d memory words compared, %0d write-readbacks",
+             sb.test_name, sb.values_delivered, sb.values_scaled, sb.latency_checks, sb.mem_compare_count,
+             sb.readback_count);
+    sb.finish();
+  endtask
+
+  initial begin
+    wait (run_selected == 0);
+    run_workload();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 1);
+    run_r1();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 2);
+    run_arithmetic();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 3);
+    run_edges();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 4);
+    run_sequencing();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 5);
+    run_backpressure();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 6);
+    run_collisions();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 7);
+    run_registers();
+    end_run();
+  end
+
+  initial begin
+    wait (run_selected == 8);
+    run_resets();
+    end_run();
+  end
+
+endmodule
