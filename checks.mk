@@ -51,17 +51,18 @@ $(CHECK_CELLS): $(CHECK_CELL_SOURCES)
 	ls $(abspath $(CHECKS_DIR)/cells)/*.v > $@
 
 # Utilization
-# The starting utilization applies to the placed layout. The final layout is
-# reported without a goal, since repair and the clock tree have added cells.
+# The starting utilization applies to the netlist that enters placement, after
+# the scan swap. The final layout is reported without a goal, since repair and
+# the clock tree have added cells.
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 UTILIZATION = $(PYTHON) scripts/utilization.py --lef $(CHECK_LEFS) --halo 4.5 2.0 0 0
-UTILIZATION_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
+UTILIZATION_PLACED_DEF ?= $(FLOW_DIR)/5_scan_swap.def
 UTILIZATION_FINAL_DEF ?= $(FLOW_DIR)/final.def
 
 utilization: $(UTILIZATION_PLACED_DEF)
-	$(UTILIZATION) --target 52 --tolerance 1 $<
+	$(UTILIZATION) --target 52 --tolerance 0.5 $<
 
 utilization-final: $(UTILIZATION_FINAL_DEF)
 	$(UTILIZATION) $<

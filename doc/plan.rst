@@ -323,7 +323,7 @@ marked; each is driven by a register unless the table says otherwise.
    * - Module
      - Contents
    * - ``rcal``
-     - top level, parameter ``LANES`` (1 to 3, default 2)
+     - top level, parameter ``LANES`` (1 to 3, default 1)
    * - ``clkrst``
      - two ``reset_sync`` and the ``clock_gate`` instances
    * - ``ingest``
@@ -664,7 +664,10 @@ leave, and the outline is four times as long as it is tall::
 
     W x H = A_cells / 0.52 + 36,500 um2,   W = 4 H
 
-With the plan's estimate of 9,000 um2 of cells this gives 464 x 116 um. The
+A_cells is the area of the netlist that enters placement, that is the
+synthesized cells with every flip-flop swapped for its scan flip-flop. With
+the plan's estimate of 9,000 um2 of cells this gives 464 x 116 um; the one-lane
+design has 7,620 um2 and an outline of 455.76 x 112.32 um (run place-2). The
 flow computes the outline from the synthesized cell area and checks that the
 424.4 um row fits with room for the east column. The check must hold for
 LANES from 1 to 3, whose outlines are about 437 to 488 um long. The outline is
@@ -765,4 +768,9 @@ Size
 The plan budgets about 17,000 instances for one lane and 15,600 for the rest,
 plus about 8,000 for scan-shift hold, the clock tree, repair and taps. LANES is
 set after the first synthesis and placement to the value (1, 2 or 3) whose
-placed instance count is nearest 50,000; the run records give the counts.
+placed instance count is nearest 50,000. A lane came out larger than planned,
+about 24,200 placed instances, mostly storage: the kit's flip-flops have only
+an inverted output, so every stored bit carries an inverter. Two lanes placed
+at 87,861 instances (run place-1) and one lane at 57,382 (run place-2), so
+LANES is 1. One lane solves 256 groups in about 83,600 cycles (105 us at
+800 MHz), within the specification's 344 lane cycles per group.
