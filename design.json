@@ -10,11 +10,11 @@
   "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "tb_rcal",
-    "files": ["tb/tb_rcal.sv"],
+    "files": ["model/rcal_model_pkg.sv", "tb/rcal_tb_pkg.sv", "tb/tb_rcal.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=r1", "+test=arithmetic", "+test=edges", "+test=sequencing", "+test=backpressure", "+test=collisions", "+test=registers", "+test=resets"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rcal_model_pkg.sv",
