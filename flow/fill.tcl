@@ -1,0 +1,29 @@
+# Fill, supply connections and the final views
+
+source [file join [file dirname [info script]] backend.tcl]
+load_checkpoint 13_eco
+backend_constraints
+
+# Filler cells close every gap in the rows; taps stay where they stand.
+# Each threshold voltage has its own implant, so a gap takes the filler of
+# its neighbours' flavour. Decap cells are left out, since after routing
+# they can break spacing to the wires.
+set fillers {}
+foreach vt $cell_vts {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+set flow_final [file join $flow_dir final]
+save_checkpoint final
+write_def $flow_final.def
+write_verilog -remove_cells $fillers $flow_final.v
+
+# Timing of the final database, extracted after the views are written
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $flow_final.spef
+read_spef $flow_final.spef
+report_stage final
+report_vt_shares [file join $reports final_vt.rpt]

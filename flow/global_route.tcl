@@ -1,0 +1,47 @@
+# Global routing, and repair on its wires
+
+source [file join [file dirname [info script]] backend.tcl]
+load_checkpoint 10_post_cts
+backend_constraints
+session_clock_rules
+
+# Capacity
+# The channels' 534 pin connections each leave through their mouths and
+# over the memories' edges on the horizontal layers, which are the tightest
+# spots; those layers keep most of their tracks, the vertical ones give a
+# fifth to detailed routing.
+set_global_routing_layer_adjustment M2 0.1
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.2
+
+# The router writes its congestion report only where edges overflow, so an
+# old one goes first
+file delete -force [file join $reports 11_congestion.rpt]
+
+# The congestion rounds run to the end rather than stop where they gain
+# little, since the mouths clear late
+global_route -congestion_iterations 100 -congestion_report_file [file join $reports 11_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage 11_before_repair
+
+# Setup and limits on the routed wires. Hold waits for extraction: the
+# estimate here reads the memories' wide clock leaves as plain wire, and
+# padding by it cost 2,400 buffers that a run without them did not need.
+repair_design
+repair_timing -setup
+detailed_placement
+
+# All nets are routed again, so that the congestion table at the end of the
+# log is that of the final routes
+global_route -congestion_iterations 100 -congestion_report_file [file join $reports 11_congestion.rpt] -verbose
+check_placement
+estimate_parasitics -global_routing
+report_stage 11_global_route
+report_vt_shares [file join $reports 11_global_route_vt.rpt]
+
+save_checkpoint 11_global_route
+write_def [file join $flow_dir 11_global_route.def]
+write_guides [file join $flow_dir 11_global_route.guide]
