@@ -36,7 +36,7 @@ $(CELLS_DIR)/dont_use.txt: scripts/approved_cells.py
 	tail -n 1 $(CELLS_DIR)/list.log
 
 CELLS_DESIGN ?= $(SYNTH_DIR)/$(TOP).v
-cells-check: $(CELLS_DESIGN)
+cells-check:
 	mkdir -p $(CELLS_DIR)
 	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check $(CELLS_DESIGN) \
 	    --top $(TOP) --macro fakeram_256x128 --by-unit --report $(CELLS_DIR)/check_$(notdir $(CELLS_DESIGN)).txt

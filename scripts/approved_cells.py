@@ -275,33 +275,23 @@ def verilog_instances(path, top):
 
 
 def def_instances(path):
-    leaves = []
-    declared = None
-    inside = False
     with open_text(path) as handle:
         text = handle.read()
-    for statement in text.split(";"):
+    header = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;", text, flags=re.M)
+    if not header:
+        raise CheckError(f"{path}: no COMPONENTS section")
+    footer = re.compile(r"^\s*END\s+COMPONENTS\b", flags=re.M).search(text, header.end())
+    if not footer:
+        raise CheckError(f"{path}: COMPONENTS section has no end")
+    leaves = []
+    for statement in text[header.end():footer.start()].split(";"):
         words = statement.split()
         if not words:
             continue
-        if words[0] == "COMPONENTS" and not inside:
-            declared = int(words[1])
-            inside = True
-            words = words[2:]
-            if not words:
-                continue
-        if not inside:
-            continue
-        if words[:2] == ["END", "COMPONENTS"]:
-            inside = False
-            break
         if words[0] != "-" or len(words) < 3:
             raise CheckError(f"{path}: cannot read component '{' '.join(words[:6])}'")
-        leaves.append((words[1], words[2]))
-    if declared is None:
-        raise CheckError(f"{path}: no COMPONENTS section")
-    if inside:
-        raise CheckError(f"{path}: COMPONENTS section has no end")
+        leaves.append((words[1].replace("\\", ""), words[2]))
+    declared = int(header.group(1))
     if declared != len(leaves):
         raise CheckError(f"{path}: COMPONENTS declares {declared} but lists {len(leaves)}")
     return leaves
