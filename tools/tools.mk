@@ -51,7 +51,8 @@ EQ_DIR = $(realpath $(BUILD))/eqcheck/$(EQ_NAME)
 quoted_list = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
 
 .PHONY: eqcheck eqcheck-place
-eqcheck: $(EQ_NETLIST)
+eqcheck:
+	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
