@@ -25,6 +25,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the physical flow swaps the flip-flops for scan flip-flops and stitches the chains after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide and address bits 1:0 are ignored (interface specification, Registers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
