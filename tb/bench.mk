@@ -2,6 +2,7 @@
 #
 # make bench        builds the testbench and runs every run, each with its own log
 # make bench-one RUN=resets
+# make bench-four-state  the same runs in the four-state simulator
 # make model-check  compares the reference model with its Python twin and the hand-worked cases
 
 BENCH_DIR := $(BUILD)/tb
@@ -20,7 +21,7 @@ MODEL_SOURCES := model/rcal_model_pkg.sv tb/rcal_tb_pkg.sv tb/tb_model.sv
 MODEL_VECTORS := $(MODEL_DIR)/vectors.txt
 MODEL_VECTOR_COUNT := 400
 
-.PHONY: bench bench-one model-check
+.PHONY: bench bench-one bench-four-state bench-four-state-one model-check
 
 $(MODEL_VECTORS): model/rcal_model.py
 	mkdir -p $(MODEL_DIR)

@@ -1191,7 +1191,8 @@ module tb_rcal;
   //
   // Groups that reach the corners of the solver arithmetic: zero energy,
   // full-scale values, tiny energies below the mantissa, saturation of Y and
-  // of c, the widest exponent spread, and a reference chain with no energy.
+  // of c, the widest exponent spread, a reference chain with no energy, and
+  // energies that are powers of two, where the reciprocal clamps.
 
   function automatic group_words_t silence_receiver(group_words_t group, int rx);
     for (int t = 0; t < CHAINS; t++) begin
@@ -1254,21 +1255,37 @@ module tb_rcal;
 
     // 7: the reference chain 7 and chain 2 receive nothing
     sb.sounding[index][7] = silence_receiver(silence_receiver(channel_group(random_channel(0, 4, 1.0)), 7), 2);
+
+    // 8: powers of two on the I axis, so energies are powers of two and the
+    // mantissa is exactly 2^15, where the reciprocal clamps at 65535; chain 6
+    // hears chain 1 alone
+    group = '0;
+    for (int t = 0; t < CHAINS; t++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        int power = 1 << random_range(0, 14);
+        group = set_slot(group, t, k, {16'h0, 16'(random_chance(50) ? power : -power)});
+      end
+      group = set_slot(group, t, 7, 32'h3);
+    end
+    for (int t = 0; t < CHAINS; t++) begin
+      if (t != 6 && t != 1) group = set_slot(group, t, slot_of_receiver(t, 6), 32'h0);
+    end
+    sb.sounding[index][8] = group;
   endfunction
 
   task automatic run_arithmetic();
     make_corner_sounding(0);
     stream_on = 1;
-    stream_high_group = 9;
-    full_update(0, 8, 7, SATURATING_TAPS);
+    stream_high_group = 10;
+    full_update(0, 9, 7, SATURATING_TAPS);
 
     // the same sounding with the reset taps and another reference chain
-    full_update(0, 8, 0, RESET_TAPS);
+    full_update(0, 9, 0, RESET_TAPS);
 
     // full-scale estimates through every coefficient
     stream_on = 0;
     drain_estimates();
-    for (int g = 0; g < 8; g++) sb.queue_full_scale_estimate(g);
+    for (int g = 0; g < 9; g++) sb.queue_full_scale_estimate(g);
     drain_estimates();
   endtask
 
@@ -1314,8 +1331,10 @@ module tb_rcal;
     configure(count, 0, SMOOTH_TAPS);
 
     // an incomplete sounding is not solved: bank 9's word of group 3 is
-    // missing, and a lone odd beat of that word is dropped, not counted
+    // missing, and a lone odd beat of that word, behind an even beat of the
+    // same chain and half but of group 5, is dropped and not counted
     for (int g = 0; g < count; g++) sb.queue_group(0, g, (g == 3) ? 9 : -1);
+    sb.push_beat(0, 5, 4, 2);
     sb.push_beat(0, 3, 4, 3);
     wait_meas_sent();
     clk_cycles(12);
@@ -1493,6 +1512,8 @@ module tb_rcal;
 
   task automatic run_collisions();
     int count = 8;
+    int group_time;
+    int solve_time;
     logic [127:0] data;
     logic [127:0] word;
     logic [31:0] status;
@@ -1581,6 +1602,94 @@ module tb_rcal;
       stream_on = 0;
       drain_estimates();
       estimates_for_groups(7, 7);
+    end
+
+    // Exact collisions. The block's latencies are fixed, so a sweep of the
+    // delay between a register access and the other request meets them in
+    // the same cycle at some step of the sweep.
+
+    // ingest writes against a register write or read on the same bank pair,
+    // above N so that no hold applies and no word is counted
+    for (int g = 232; g < 256; g++) sb.sounding[3][g] = random_words_group();
+    for (int delay = 0; delay < 14; delay++) begin
+      int tx = delay % CHAINS;
+      int half = (delay / CHAINS) % 2;
+      int register_bank = 2*tx + (delay % 2);
+      bit register_write = (delay % 3) != 2;
+      int ticket;
+      logic [1:0] response;
+      word = random_line();
+      if (register_write) mem_load(register_bank, 230, word);
+      else reg_write(MEM_ADDR_ADDR, mem_address_word(register_bank, 232 + (delay + 1) % 24));
+      ticket = axi_write_issue(MEM_CMD_ADDR, register_write ? 32'h2 : 32'h1);
+      clk_cycles(delay);
+      sb.push_beat(3, 232 + delay, tx, 2*half);
+      sb.push_beat(3, 232 + delay, tx, 2*half + 1);
+      axi_write_wait(ticket, response);
+      check(response === OKAY, $sformatf("indirect access against ingest after %0d cycles: %s", delay,
+                                         response_name(response)));
+      if (register_write) begin
+        sb.note_register_write(register_bank, 230, word);
+      end
+      else begin
+        mem_fetch(data);
+        report(sb.compare(register_bank, 232 + (delay + 1) % 24, data, cycle, "register read against ingest"));
+      end
+      wait_meas_sent();
+      clk_cycles(16);
+      mem_read_ok(2*tx + half, 232 + delay, data, "ingest word against a register access");
+      if (register_write) mem_read_ok(register_bank, 230, data, "register word against ingest");
+    end
+
+    // With one lane, group 1 is gathered about PERF_GROUP cycles after group
+    // 0, and the smoother's writes come just before the completion that
+    // PERF_SOLVE gives. Each step sends a sounding of two groups, then a
+    // register read of a bank's group 0 word around the gather of group 1,
+    // and a register write to the set being written around the smoother's
+    // writes, one aclk cycle later each step.
+    reg_read(PERF_GROUP_ADDR, status);
+    group_time = int'(status[15:0]);
+    configure(2, 2, SHARP_TAPS);
+    sb.make_random_sounding(2, 2, 0, 10);
+    send_sounding(2, 2);
+    request_start(1, 2);
+    wait_done();
+    confirm_swap();
+    reg_read(PERF_SOLVE_ADDR, status);
+    solve_time = int'(status);
+    for (int step = -8; step < 8; step++) begin
+      int bank = (5*step + 40) % 16;
+      int select = FIRST_COEF_SELECT + 2*(1 - sb.view_set[0]) + (step & 1);
+      int ticket;
+      logic [1:0] response;
+      longint issued;
+      sb.make_random_sounding(2, 2, 0, 10);
+      send_sounding(2, 2);
+      reg_write(MEM_ADDR_ADDR, mem_address_word(bank, 0));
+      sb.predict_update(2, 2, config_ref, config_taps, cycle);
+      issued = cycle;
+      ticket = axi_write_issue(CTRL_ADDR, 32'h1);
+      wait (cycle >= issued + group_time + 2*step);
+      ticket = axi_write_issue(MEM_CMD_ADDR, 32'h1);
+      axi_write_wait(ticket, response);
+      check(response === OKAY, $sformatf("register read against the gather, step %0d: %s", step,
+                                         response_name(response)));
+      mem_fetch(data);
+      check(data === sb.sounding_word(2, 0, bank),
+            $sformatf("register read of bank %0d against the gather, step %0d: %h, expected %h", bank, step, data,
+                      sb.sounding_word(2, 0, bank)));
+      word = random_line();
+      mem_load(select, 200 + step, word);
+      wait (cycle >= issued + solve_time + 2*step);
+      ticket = axi_write_issue(MEM_CMD_ADDR, 32'h2);
+      axi_write_wait(ticket, response);
+      check(response === OKAY, $sformatf("register write against the smoother, step %0d: %s", step,
+                                         response_name(response)));
+      sb.note_register_write(select, 200 + step, word);
+      wait_done();
+      confirm_swap();
+      check_active_words();
+      mem_read_ok(select, 200 + step, data, "register word against the smoother");
     end
 
     // register write and ingest write to one word, in a clear order: the later stays
@@ -1906,12 +2015,18 @@ module tb_rcal;
     poll_done();
     check_aclk_reset_values();
     confirm_swap(0);
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after an update that aresetn cut from the registers");
     check_active_words();
-    clear_irq(4'b1111);
     reg_write(IRQ_ENABLE_ADDR, 32'h1);
 
     // aresetn at each clk cycle of an indirect access's transfer; the bus
-    // answers the next access in the first cycle after the reset
+    // answers the next access in the first cycle after the reset. The first
+    // reset finds irq high, from a refused access with MEM_ERROR enabled.
+    reg_write(IRQ_ENABLE_ADDR, 32'h8);
+    reg_write(MEM_ADDR_ADDR, mem_address_word(20, 0));
+    reg_write(MEM_CMD_ADDR, 32'h1, SLVERR);
+    aclk_cycles(2);
+    check(irq, "irq low with MEM_ERROR set and enabled");
     for (int delay = 0; delay < 12; delay++) begin
       mem_read_ok(12, 251, old_line);
       line = random_line();
