@@ -40,3 +40,23 @@ model-check: $(MODEL_DIR)/obj/tb_model $(MODEL_VECTORS)
 	$(MODEL_DIR)/obj/tb_model +vectors=$(MODEL_VECTORS) > $(MODEL_DIR)/check.log 2>&1; status=$$?; \
 	grep -v '^- ' $(MODEL_DIR)/check.log | tail -n 4; \
 	test $$status -eq 0 && test "$$(grep '^MODEL' $(MODEL_DIR)/check.log | tail -n 1)" = "MODEL PASS"
+
+# Four-state runs of the same testbench: make bench-four-state
+POPPY ?= poppy
+POPPY_BENCH_FLAGS := --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy/cache
+POPPY_OPTIONS_resets := --two-state=random:7 --two-state-module rcal
+
+poppy_run = mkdir -p $(BENCH_DIR)/poppy; start=$$(date +%s.%N); \
+    TMPDIR=/tmp $(POPPY) sim --top $(BENCH_TOP) $(POPPY_BENCH_FLAGS) $(POPPY_OPTIONS_$(1)) $(BENCH_SOURCES) \
+    +test=$(1) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/$(1).log 2>&1; status=$$?; end=$$(date +%s.%N); \
+    verdict=$$(grep '^BENCH' $(BENCH_DIR)/poppy/$(1).log | tail -n 1); \
+    printf '%-13s %6.2f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict (exit $$status)}"; \
+    test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+
+bench-four-state:
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory bench-four-state-one RUN=$$run || failed=$$((failed + 1)); done; \
+	echo "four-state runs: $$failed failed"; test $$failed -eq 0
+
+bench-four-state-one:
+	@$(call poppy_run,$(RUN))
