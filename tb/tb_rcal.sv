@@ -2019,6 +2019,27 @@ module tb_rcal;
     check_active_words();
     reg_write(IRQ_ENABLE_ADDR, 32'h1);
 
+    // aresetn alone makes no command on release: a refused start leaves the
+    // start toggle set, a complete sounding waits, and the reset that clears
+    // the toggle must not start an update
+    pulse_aresetn(ACLK_RESET_CYCLES, 0);
+    configure(1, 3, SMOOTH_TAPS);
+    reg_write(IRQ_ENABLE_ADDR, 32'h1);
+    request_start(0);
+    sb.make_random_sounding(2, 1, 0, 10);
+    send_sounding(2, 1);
+    pulse_aresetn(ACLK_RESET_CYCLES, 1);
+    clk_cycles(GROUP_CYCLE_LIMIT + 100);
+    reg_read(STATUS_ADDR, status);
+    check(!status[STATUS_BUSY] && status[STATUS_SOUNDING_COMPLETE] && status[15:8] == 8'(count - 1),
+          $sformatf("STATUS %h: an aclk reset alone started an update", status));
+    configure(1, 3, SMOOTH_TAPS);
+    reg_write(IRQ_ENABLE_ADDR, 32'h1);
+    request_start(1, 2);
+    wait_done();
+    confirm_swap();
+    check_active_words();
+
     // aresetn at each clk cycle of an indirect access's transfer; the bus
     // answers the next access in the first cycle after the reset. The first
     // reset finds irq high, from a refused access with MEM_ERROR enabled.
