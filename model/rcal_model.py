@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the solver, smoother and apply arithmetic, in Python.
-
-It follows the same steps as model/rcal_model_pkg.sv and exists to work the
-specification's examples by hand and to cross-check the package. Run it with
---example for the review's R1 case, or with --vectors FILE to write random
-groups and their results for the package's self-test.
-"""
+"""Python twin of the reference model, for worked examples and cross-check vectors."""
 
 import argparse
 import cmath
@@ -233,7 +227,7 @@ def write_vectors(path, count, seed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--example", action="store_true", help="print the review's R1 case")
     parser.add_argument("--vectors", help="write random groups and their lane results to this file")
     parser.add_argument("--count", type=int, default=200)

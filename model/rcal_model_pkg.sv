@@ -1,9 +1,4 @@
-// Reference model of the solver, smoother and apply arithmetic
-//
-// Every function follows the block specification's "Solver arithmetic"
-// section bit for bit. Intermediate values are held in 64-bit integers, which
-// is wide enough for every exact sum that the specification defines, so the
-// only rounding and saturation are the ones it names.
+// Bit-exact reference model of the solver, smoother and apply arithmetic
 package rcal_model_pkg;
 
   localparam int CHAINS = 8;
@@ -36,6 +31,9 @@ package rcal_model_pkg;
   localparam taps_t RESET_TAPS = '{h2: 16'sd0, h1: 16'sd0, h0: 16'sd16384};
 
   // Integer helpers
+  //
+  // Every intermediate value is a 64-bit integer, wide enough for each exact
+  // sum of the arithmetic, so the only rounding and saturation are the named ones.
 
   function automatic longint saturate(longint value, int bits);
     longint high = (longint'(1) <<< (bits - 1)) - 1;
