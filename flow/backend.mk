@@ -56,7 +56,7 @@ $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef sc
 	CLOCK_CORNER=$* CLOCK_REPORT=$@ CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) CLOCK_DEF=$(FLOW_DIR)/final.def \
 	CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(FLOW_DIR)/final.spef TMPDIR=/tmp \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 \
-	    || { tail -n 5 $(FLOW_DIR)/logs/clock_$*.log; rm -f $@; exit 1; }
+	    || { tail -n 5 $(FLOW_DIR)/logs/clock_$*.log; mv -f $@ $@.failed; exit 1; }
 
 # Approved cells and threshold-voltage shares of the routed layout
 $(FLOW_DIR)/reports/final_cells.txt: $(FLOW_DIR)/final.def scripts/approved_cells.py

@@ -38,6 +38,8 @@ read_spef [file join $flow_dir 12_detail_route.spef]
 report_stage 13_before_eco
 set setup_margin 0
 set hold_margin 0
+set hold_repair_options {}
+run_hook eco
 
 set violations_path [file join $reports 13_eco_violations.txt]
 if {![has_violations]} {
@@ -60,7 +62,7 @@ if {![has_violations]} {
     }
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "LOCKED"
