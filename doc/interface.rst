@@ -310,10 +310,13 @@ writes ``MEM_CMD`` with READ or WRITE. The write to ``MEM_CMD`` is answered
 (``s_axi_bvalid``) only when the access has reached the memory; after a read
 the word stands in ``MEM_DATA0`` to 3. Each access moves a whole 128-bit word,
 so none is a read-modify-write. The response is SLVERR, with
-``MEM_STATUS.ERROR`` and ``IRQ_STATUS.MEM_ERROR`` set and nothing written,
-when the select is above 19, when both bits or neither are set, or when the
-``clk`` domain is in reset at the command or enters reset before the access
-completes. Any other indirect access responds OKAY and clears
+``MEM_STATUS.ERROR`` and ``IRQ_STATUS.MEM_ERROR`` set, when the select is
+above 19, when both bits or neither are set, or when the ``clk`` domain is in
+reset at the command or enters reset before the response. In the first two
+cases and when ``clk`` is in reset at the command nothing is written. A write
+that the reset cuts after it was issued may or may not have reached the
+memory, so the addressed word then holds either its old or its new value and
+software must write it again. Any other indirect access responds OKAY and clears
 ``MEM_STATUS.ERROR``.
 
 Requests that meet
@@ -350,7 +353,9 @@ Requests that meet
      - the swap waits for that estimate's ``chest_last``
    * - two AXI writes, or an AXI read and write, at once
      - the write is served first; AW and W may arrive in either order
-   * - ``START`` and a register write to ``NGROUPS``, ``REF_CHAIN`` or the
-       taps in one update
+   * - ``START`` and a register write to ``REF_CHAIN`` or the taps
      - the start copies the values it sees; later writes count from the next
        update
+   * - a write to ``NGROUPS`` after the first counted word of a sounding
+     - the sounding and its update keep the N of that first word; the new
+       value counts from the next sounding

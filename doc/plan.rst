@@ -348,8 +348,7 @@ marked; each is driven by a register unless the table says otherwise.
 Wrappers
 --------
 
-``sram_256x128`` has ports ``clk``, ``rst_n`` (used only by its
-write-readback assertion), ``ce``, ``we``, ``addr[7:0]``,
+``sram_256x128`` has ports ``clk``, ``ce``, ``we``, ``addr[7:0]``,
 ``wdata[127:0]`` and ``rdata[127:0]``; ``rdata`` is valid in the cycle after a
 read (``ce`` high, ``we`` low) and must be captured then. ``clock_gate`` has
 ``clk``, ``enable``, ``test_enable`` and ``gclk`` around the kit's integrated

@@ -149,7 +149,6 @@ module bank (
 
     sram_256x128 u_sram (
       .clk   (clk),
-      .rst_n (rst_sync_n),
       .ce    (chip_enable),
       .we    (write_enable),
       .addr  (address),

@@ -136,7 +136,6 @@ module coef (
 
     sram_256x128 u_sram (
       .clk   (clk),
-      .rst_n (rst_sync_n),
       .ce    (ram_ce[memory]),
       .we    (ram_we[memory]),
       .addr  (ram_addr[memory]),
