@@ -23,6 +23,7 @@ CELLS_DIR := $(BUILD)/cells
 -include flow/flow.mk
 -include tb/bench.mk
 -include checks.mk
+-include ci.mk
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
