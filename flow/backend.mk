@@ -2,11 +2,12 @@
 # Included after flow/flow.mk, whose stage rule it uses.
 
 FLOW_HOOKS ?= tools/hooks
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 PYTHON_EXE ?= python3
 CLOCK_SLEW_LIMIT_PS ?= 60
-export FLOW_HOOKS
+export FLOW_HOOKS FLOW_SHIFT_SDC
 
-BACKEND_COMMON := flow/backend.tcl
+BACKEND_COMMON := flow/backend.tcl $(FLOW_SHIFT_SDC)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef

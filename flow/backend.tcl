@@ -5,10 +5,13 @@ source [file join [file dirname [info script]] common.tcl]
 set reports [file join $flow_dir reports]
 file mkdir $reports
 
-# Fast corner
+# Fast corner and shift mode
 # The session starts with the slow libraries alone. The fast ones are read
 # beside them and each corner becomes a scene, so that repair sees setup at
-# SS and hold at FF together. The memory has one view, used in both.
+# SS and hold at FF together. The memory has one view, used in both. Scan
+# shift is a scene of its own at FF: its crossings between clk and aclk
+# carry 50 ps of port skew against 20 ps in functional use, so hold there
+# binds first.
 proc add_fast_corner {} {
     global liberty_slow platform_dir
     set slow_files {}
@@ -22,8 +25,10 @@ proc add_fast_corner {} {
         lappend slow_files $slow
         lappend fast_files $fast
     }
-    define_scene slow -liberty $slow_files
-    define_scene fast -liberty $fast_files
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    define_scene slow -mode func -liberty $slow_files
+    define_scene fast -mode func -liberty $fast_files
+    define_scene shift_fast -mode shift -liberty $fast_files
 }
 
 # Constraints of the stages behind the tree
@@ -32,6 +37,7 @@ proc add_fast_corner {} {
 # would have hold repair pad paths into the memories that extraction clears.
 proc backend_constraints {} {
     set ::clock_tree_built 1
+    set_mode func
     apply_constraints
     set_wire_rc -clock -layer M5
     add_fast_corner
@@ -100,6 +106,7 @@ proc report_stage {stage} {
         puts $handle [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $scene \
             [scene_slack $scene max] [scene_tns $scene max] [scene_slack $scene min] [scene_tns $scene min]]
     }
+    puts $handle [format "shift hold WNS %8.1f ps  TNS %10.1f ps" [scene_slack shift_fast min] [scene_tns shift_fast min]]
     puts $handle [format "setup endpoints failing %d, hold endpoints failing %d" \
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
     puts $handle [format "limits failing: slew %d, capacitance %d, fanout %d" \

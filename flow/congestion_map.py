@@ -80,10 +80,12 @@ def main():
     top.shapes(outline).insert(db.DBox(*die))
     for box in macros:
         top.shapes(memories).insert(db.DBox(*box))
+    # Gcell edges are half a micron wide, so each is drawn a micron larger on
+    # every side to show at the width of a picture
     for excess, box in overflows:
         for index, (low, high, _) in enumerate(steps):
             if low <= excess <= high:
-                top.shapes(step_layers[index]).insert(db.DBox(*box))
+                top.shapes(step_layers[index]).insert(db.DBox(*box).enlarged(1.0, 1.0))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

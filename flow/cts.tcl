@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 load_checkpoint 8_detail_place
+set_mode func
 apply_constraints
 
 set block [ord::get_db_block]

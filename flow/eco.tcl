@@ -12,6 +12,9 @@ proc has_violations {} {
             return 1
         }
     }
+    if {[scene_slack shift_fast min] < 0} {
+        return 1
+    }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
@@ -37,7 +40,7 @@ proc net_signatures {} {
 read_spef [file join $flow_dir 12_detail_route.spef]
 report_stage 13_before_eco
 set setup_margin 0
-set hold_margin 0
+set hold_margin 3
 set hold_repair_options {}
 run_hook eco
 
