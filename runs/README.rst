@@ -33,3 +33,11 @@ with ideal clocks.
      - 0.1000 density; 11,289 tracks in a trial global route
      - not routed
      - 455.76 x 112.32 die, 8,286 of cells
+   * - route-1
+     - final layout and GDS; detailed routing run past the overflow gate
+     - +48.6
+     - 0
+     - +13.7; +3.2 at FF in both modes
+     - 45 tracks on 42 gcell edges
+     - 0
+     - 455.76 x 112.32 die, 8,703 of cells
