@@ -12,7 +12,7 @@ file mkdir $reports
 # shift is a scene of its own at FF: its crossings between clk and aclk
 # carry 50 ps of port skew against 20 ps in functional use, so hold there
 # binds first.
-proc add_fast_corner {} {
+proc add_scenes {} {
     global liberty_slow platform_dir
     set slow_files {}
     set fast_files {}
@@ -40,7 +40,7 @@ proc backend_constraints {} {
     set_mode func
     apply_constraints
     set_wire_rc -clock -layer M5
-    add_fast_corner
+    add_scenes
     run_hook repair
 }
 

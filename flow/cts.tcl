@@ -144,7 +144,7 @@ detailed_placement
 # tree has long wires, which do not speed up with the cells, so the lead
 # comes out larger at the slow corner. Routing took 17 ps off the estimate
 # at the fast corner, which the 60 ps asked for here leave room for.
-add_fast_corner
+add_scenes
 estimate_parasitics -placement
 
 proc mean_arrival {pins side} {
