@@ -342,6 +342,7 @@ package rcal_tb_pkg;
 
     beat_t meas_queue [$];
     longint meas_accepted;
+    longint words_ingested;
     logic [63:0] held_data [CHAINS][2];
     int held_group [CHAINS][2];
     bit held_valid [CHAINS][2];
@@ -411,6 +412,7 @@ package rcal_tb_pkg;
 
     // A word that a hold may delay is not known until the scenario says so.
     function void ingest_word(int bank, int address, logic [127:0] word, longint now);
+      words_ingested++;
       readback_armed[bank][address] = 0;
       if (!update_running && !sounding_complete) learn(bank, address, word, now + 16);
       else mem_known[bank][address] = 0;
@@ -432,9 +434,15 @@ package rcal_tb_pkg;
     // the smoother) disarms it, which is the gap term of the drill's
     // antecedent, and the next register read of an armed word must return
     // exactly the word written.
+    //
+    // The memory wrapper carries no assertion of its own, so this is where
+    // the measurement banks' write-readback is checked, on every indirect
+    // read of both kinds of memory. The words that ingest writes are checked
+    // bit for bit as well, by register reads once they have settled and as
+    // the lanes' inputs through every solved coefficient.
     logic [127:0] readback_data [MEMORIES][256];
     bit readback_armed [MEMORIES][256];
-    int readback_count;
+    int readback_count [2];
 
     function void learn(int select, int address, logic [127:0] value, longint settle);
       mem_value[select][address] = value;
@@ -455,7 +463,7 @@ package rcal_tb_pkg;
 
     function string compare(int select, int address, logic [127:0] data, longint now, string context_name);
       if (readback_armed[select][address]) begin
-        readback_count++;
+        readback_count[select >= FIRST_COEF_SELECT]++;
         checks++;
         if (data !== readback_data[select][address]) begin
           return $sformatf("%s: write-readback of memory %0d word %0d returned %h, written %h", context_name,
@@ -764,10 +772,11 @@ package rcal_tb_pkg;
       first_error = "";
       finishing = 0;
       meas_accepted = 0;
+      words_ingested = 0;
       update_running = 0;
       sounding_complete = 0;
       mem_compare_count = 0;
-      readback_count = 0;
+      readback_count = '{0, 0};
       for (int s = 0; s < MEMORIES; s++) begin
         for (int a = 0; a < 256; a++) begin
           mem_known[s][a] = 0;

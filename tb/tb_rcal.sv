@@ -381,7 +381,11 @@ module tb_rcal;
   logic [1:0] rresp_before;
   logic [31:0] rdata_before;
 
+  // the clk edge after which bvalid last rose, for the cut-access rules
+  longint bvalid_rise_cycle;
+
   always @(negedge clk) begin
+    if (s_axi_bvalid && !bvalid_before) bvalid_rise_cycle = cycle;
     awvalid_before = s_axi_awvalid;
     awready_before = s_axi_awready;
     wvalid_before = s_axi_wvalid;
@@ -907,6 +911,7 @@ module tb_rcal;
   int clk_resets_done;
   int aclk_resets_requested;
   int aclk_resets_done;
+  longint rst_n_fall_cycle;
 
   function automatic reset_plan_t plan_reset(int cycles, bit odd_edge, bit after_handshake, int delay);
     return '{cycles: cycles, odd_edge: odd_edge, after_handshake: after_handshake, delay: delay,
@@ -946,6 +951,7 @@ module tb_rcal;
       wait (clk_resets_done < clk_resets_requested);
       reset_start_point(clk_reset_plan);
       rst_n = 1'b0;
+      rst_n_fall_cycle = cycle;
       sb.clk_reset(cycle);
       repeat (clk_reset_plan.cycles) @(posedge clk);
       #(period_ns * 0.3);
@@ -1012,6 +1018,8 @@ module tb_rcal;
     ar_finished = 0;
     r_finished = 0;
     w_handshake_cycle = 0;
+    bvalid_rise_cycle = 0;
+    rst_n_fall_cycle = 0;
     clk_resets_requested = 0;
     clk_resets_done = 0;
     aclk_resets_requested = 0;
@@ -1324,6 +1332,7 @@ module tb_rcal;
     logic [31:0] status;
     logic [31:0] irq_status;
     longint accepted_before;
+    longint words_before;
     int used_before;
     int count = 6;
 
@@ -1362,8 +1371,9 @@ module tb_rcal;
           $sformatf("%0d beats of the next sounding taken before the start", sb.meas_accepted - accepted_before));
     check(meas_valid && !meas_ready, "meas_ready high while the banks hold an unsolved sounding");
 
-    // NGROUPS written now counts from the next sounding: this update keeps
-    // the sounding's own N
+    // NGROUPS written now counts from the next sounding. This update keeps
+    // the sounding's own N, and the held sounding, whose first word goes in
+    // after the start, takes N = 2 and keeps it when NGROUPS changes again.
     reg_write(NGROUPS_ADDR, 32'd1);
 
     // an estimate opened now stays open over the completion (review m5)
@@ -1372,7 +1382,10 @@ module tb_rcal;
 
     // start at the first clk phase; a second start while it runs is refused (review m1)
     axi_phase_mode = 0;
+    words_before = sb.words_ingested;
     request_start(1, 0, count);
+    while (sb.words_ingested == words_before) @(posedge clk);
+    clk_cycles(16);
     reg_write(NGROUPS_ADDR, 32'(count - 1));
     axi_phase_mode = 1;
     request_start(0);
@@ -1406,7 +1419,7 @@ module tb_rcal;
 
     // an idle completion swaps at once; a new sounding is sent during the update (review R5)
     axi_phase_mode = 1;
-    request_start(1, 1);
+    request_start(1, 1, 2);
     axi_phase_mode = 0;
     for (int g = 0; g < count; g++) sb.queue_group(2, g);
     wait_done();
@@ -1415,8 +1428,7 @@ module tb_rcal;
     check(!status[STATUS_SWAP_PENDING] && status[STATUS_SET_VALID],
           $sformatf("STATUS %h: no estimate was open, so the swap should follow the completion", status));
     confirm_swap();
-    sb.queue_estimate(count - 2);
-    sb.queue_estimate(count - 1);
+    for (int g = 0; g < count; g++) sb.queue_estimate(g);
     drain_estimates();
     check_active_words();
     wait_meas_sent();
@@ -1702,6 +1714,9 @@ module tb_rcal;
     mem_read_ok(6, 7, data, "ingest after a register write");
     reg_read(STATUS_ADDR, status);
     check(!status[STATUS_BUSY], "update running at the end");
+    check(sb.readback_count[0] >= 30 && sb.readback_count[1] >= 20,
+          $sformatf("only %0d write-readbacks on the banks and %0d on the coefficient memories", sb.readback_count[0],
+                    sb.readback_count[1]));
   endtask
 
   // Run: registers
@@ -1798,7 +1813,12 @@ module tb_rcal;
     reg_expect(CONFIG_ADDR, 32'hffff_fff0, 32'h0000_0100, "CONFIG after a write");
     reg_expect(PERF_SOLVE_ADDR, 32'hffff_ffff, 32'h0, "PERF_SOLVE after a write");
 
-    // indirect access errors: select above 19, both bits, neither bit
+    // indirect access errors: select above 19, both bits, neither bit. None
+    // writes, which the known words of selects 4, 15 and 19 show, since
+    // selects 20 and 31 share their low bits.
+    mem_write_ok(4, 9, random_line());
+    mem_write_ok(15, 9, random_line());
+    mem_write_ok(19, 9, random_line());
     reg_write(IRQ_ENABLE_ADDR, 32'h8);
     reg_write(MEM_ADDR_ADDR, mem_address_word(20, 3));
     reg_write(MEM_CMD_ADDR, 32'h1, SLVERR);
@@ -1806,7 +1826,9 @@ module tb_rcal;
     reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h8, "IRQ_STATUS after select 20");
     check(irq, "irq low with MEM_ERROR set and enabled");
     reg_write(IRQ_STATUS_ADDR, 32'h8);
-    reg_write(MEM_ADDR_ADDR, mem_address_word(31, 3));
+    mem_load(20, 9, random_line());
+    reg_write(MEM_CMD_ADDR, 32'h2, SLVERR);
+    mem_load(31, 9, random_line());
     reg_write(MEM_CMD_ADDR, 32'h2, SLVERR);
     reg_write(MEM_ADDR_ADDR, mem_address_word(4, 9));
     reg_write(MEM_CMD_ADDR, 32'h3, SLVERR);
@@ -1814,10 +1836,12 @@ module tb_rcal;
     reg_write(MEM_CMD_ADDR, 32'h2, OKAY, 4'b1110);
     reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h1, "MEM_STATUS after a command without byte 0");
 
-    // a good access clears MEM_STATUS.ERROR
-    line = random_line();
-    mem_write_ok(4, 9, line);
+    // a good access clears MEM_STATUS.ERROR, and the refused writes changed nothing
+    mem_read_ok(4, 9, line);
     reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h0, "MEM_STATUS after a good access");
+    mem_read_ok(15, 9, line);
+    mem_read_ok(19, 9, line);
+    mem_write_ok(4, 9, random_line());
     mem_read_ok(4, 9, line);
     mem_write_ok(19, 255, random_line());
     mem_read_ok(19, 255, line);
@@ -1886,6 +1910,33 @@ module tb_rcal;
     sb.update_running = 0;
   endtask
 
+  // The response to an indirect access cut by rst_n must be OKAY if it came
+  // before rst_n fell, and SLVERR if it came after the clk domain was in
+  // reset, which is certain two clk edges after the fall. In between either
+  // is allowed. MEM_STATUS.ERROR and IRQ_STATUS.MEM_ERROR follow the response.
+  int cut_okay;
+  int cut_error;
+
+  task automatic check_cut_access(string what, int delay, logic [1:0] response);
+    logic [31:0] mem_status;
+    logic [31:0] irq_status;
+    longint edges = bvalid_rise_cycle - rst_n_fall_cycle;
+    string name = $sformatf("indirect %s cut by rst_n after %0d cycles", what, delay);
+    check(response === OKAY || response === SLVERR, $sformatf("%s: %s", name, response_name(response)));
+    if (edges <= 0) check(response === OKAY, $sformatf("%s: %s, answered before rst_n fell", name,
+                                                      response_name(response)));
+    if (edges > 2) check(response === SLVERR, $sformatf("%s: %s, answered %0d clk edges after rst_n fell", name,
+                                                       response_name(response), edges));
+    if (response === OKAY) cut_okay++;
+    if (response === SLVERR) cut_error++;
+    reg_read(MEM_STATUS_ADDR, mem_status);
+    reg_read(IRQ_STATUS_ADDR, irq_status);
+    check(mem_status[0] == (response === SLVERR) && irq_status[IRQ_MEM_ERROR] == (response === SLVERR),
+          $sformatf("%s: %s with MEM_STATUS %h and IRQ_STATUS %h", name, response_name(response), mem_status,
+                    irq_status));
+    clear_irq(4'b1000);
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     logic [31:0] data;
@@ -1936,24 +1987,36 @@ module tb_rcal;
     reg_read(STATUS_ADDR, status);
     check(!status[STATUS_SET_VALID], "a set is active after rst_n");
 
-    // a long rst_n: STATUS shows it, a start is refused, an access fails at once
-    start_rst_n(80, 0);
+    // a long rst_n: STATUS shows it, a start is refused, and indirect
+    // accesses fail at once; the write leaves its word as it was
+    mem_read_ok(10, 249, old_line);
+    start_rst_n(200, 0);
     clk_cycles(12);
     reg_read(STATUS_ADDR, status);
     check(status[STATUS_CLK_RESET] && status[4:0] == 5'b0, $sformatf("STATUS %h during rst_n", status));
     reg_write(CTRL_ADDR, 32'h1);
     mem_read(3, 2, line, response);
     check(response === SLVERR, $sformatf("indirect read during rst_n: %s", response_name(response)));
+    mem_write(10, 249, ~old_line, response);
+    check(response === SLVERR, $sformatf("indirect write during rst_n: %s", response_name(response)));
+    reg_read(STATUS_ADDR, status);
+    check(status[STATUS_CLK_RESET], "rst_n ended before the write was answered");
     wait_resets();
     clk_cycles(8);
-    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0000_000c, "IRQ_STATUS after a start and an access in rst_n");
-    reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h1, "MEM_STATUS after an access in rst_n");
+    reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0000_000c, "IRQ_STATUS after a start and accesses in rst_n");
+    reg_expect(MEM_STATUS_ADDR, 32'h1, 32'h1, "MEM_STATUS after accesses in rst_n");
     reg_expect(STATUS_ADDR, 32'h0001_0000, 32'h0, "STATUS.CLK_RESET after rst_n");
     clear_irq(4'b1100);
+    mem_read_ok(10, 249, after);
+    check(after === old_line, $sformatf("indirect write issued during rst_n changed the word from %h to %h", old_line,
+                                        after));
 
-    // an indirect write cut by rst_n at each clk cycle of its transfer:
-    // SLVERR leaves the word as it was, OKAY means it was written. The read
-    // after it is the access in the first cycle after the reset.
+    // An indirect write cut by rst_n at each clk cycle of its transfer. A
+    // write answered OKAY was written. One answered SLVERR may or may not
+    // have reached the memory, so the word holds the old or the new value.
+    // The read after it is the first access after the reset.
+    cut_okay = 0;
+    cut_error = 0;
     for (int delay = 0; delay < 14; delay++) begin
       mem_read_ok(9, 250, old_line);
       line = random_line();
@@ -1961,16 +2024,18 @@ module tb_rcal;
       start_rst_n(CLK_RESET_CYCLES, 0, 1, delay);
       axi_write(MEM_CMD_ADDR, 32'h2, 4'hf, response);
       wait_resets();
-      check(response === OKAY || response === SLVERR,
-            $sformatf("indirect write cut by rst_n after %0d cycles: %s", delay, response_name(response)));
+      check_cut_access("write", delay, response);
       sb.forget(9, 250);
       mem_read_ok(9, 250, after);
       if (response === OKAY) check(after === line, $sformatf("write answered OKAY after %0d cycles but not written",
                                                              delay));
-      else check(after === old_line, $sformatf("write answered SLVERR after %0d cycles but written", delay));
+      else check(after === old_line || after === line,
+                 $sformatf("write answered SLVERR after %0d cycles left %h, neither the old nor the new word", delay,
+                           after));
       sb.learn(9, 250, after, 0);
-      clear_irq(4'b1000);
     end
+    check(cut_okay > 0 && cut_error > 0,
+          $sformatf("the cut writes gave %0d OKAY and %0d SLVERR, the sweep must see both", cut_okay, cut_error));
 
     // the same for an indirect read
     for (int delay = 0; delay < 14; delay += 3) begin
@@ -1978,13 +2043,11 @@ module tb_rcal;
       start_rst_n(CLK_RESET_CYCLES, 0, 1, delay);
       axi_write(MEM_CMD_ADDR, 32'h1, 4'hf, response);
       wait_resets();
-      check(response === OKAY || response === SLVERR,
-            $sformatf("indirect read cut by rst_n after %0d cycles: %s", delay, response_name(response)));
+      check_cut_access("read", delay, response);
       if (response === OKAY) begin
         mem_fetch(line);
         report(sb.compare(9, 250, line, cycle, "read cut by rst_n"));
       end
-      clear_irq(4'b1000);
     end
 
     // a start cut by rst_n at each cycle of its transfer: refused, or taken and lost
@@ -2124,9 +2187,9 @@ module tb_rcal;
     stream_on = 0;
     cal_ready_mode = 0;
     drain_estimates();
-    $display("%s: %0d estimate values checked, %0d scaled, %0d at fixed latency; %0d memory words compared, %0d write-readbacks",
+    $display("%s: %0d estimate values checked, %0d scaled, %0d at fixed latency; %0d memory words compared, %0d write-readbacks on the banks and %0d on the coefficient memories",
              sb.test_name, sb.values_delivered, sb.values_scaled, sb.latency_checks, sb.mem_compare_count,
-             sb.readback_count);
+             sb.readback_count[0], sb.readback_count[1]);
     sb.finish();
   endtask
 
