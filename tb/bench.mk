@@ -12,8 +12,9 @@ BENCH_SOURCES := model/rcal_model_pkg.sv tb/rcal_tb_pkg.sv tb/models/fakeram_256
                  tb/models/ICGx1_ASAP7_75t_R.sv $(RTL_FILES) tb/tb_rcal.sv
 BENCH_RUNS := workload r1 arithmetic edges sequencing backpressure collisions registers resets
 
-# The resets run starts from a random state; the simulator's plusargs for it
-# come from the tools' include as BENCH_RANDOM_START.
+# The resets run starts from a random state, as its entry in design.json
+# asks; the simulator's plusargs for it come from the tools' include as
+# BENCH_RANDOM_START.
 BENCH_PLUSARGS_resets = $(BENCH_RANDOM_START)
 
 MODEL_DIR := $(BUILD)/model
