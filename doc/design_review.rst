@@ -2,13 +2,14 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time by
-reviewers who had only the requirements and the plan and whose job was to
-break it with concrete cases. A third set of cases came from a later reading
-of the plan against the requirements. Every finding below was checked against
-the plan and the kit and changed the specification. The last column names the
-test or run that covers it; its state is given in the README's table of
-targets and in ``tb/pending``.
+The plan was reviewed before the RTL was written and again while it was
+being written. Each review had only the requirements and the plan, and set
+out to break the plan with concrete cases worked step by step. A third set of
+cases came from a later reading of the plan against the requirements. Every
+finding below was checked against the plan and the kit and changed the
+specification. The last column names the test or run that covers it; a cover
+that still fails is listed in ``signoff/pending`` and in the README's table of
+targets.
 
 First review
 ============
@@ -29,7 +30,7 @@ First review
      - serious
      - E(i) is the energy that chain i receives, each term aligned by its own
        exponent.
-     - bench run ``test=imbalance``; lane unit test
+     - bench run ``test=r1``; lane unit test
    * - R2
      - The Gauss-Seidel loop was budgeted without its product and accumulate,
        and the reciprocals had no hardware: 394 cycles a group.
@@ -43,12 +44,14 @@ First review
      - serious
      - Every handshake output is forced low by its domain's asynchronously
        asserted synchronizer output.
-     - bench assertion on every handshake during reset, runs ``test=reset_*``
+     - bench run ``test=resets`` (a check on every handshake during reset)
    * - R4
      - A gated unit whose gate was enabled only by activity was never reset.
      - serious
      - Each gate's enable includes its domain's reset.
-     - four-state reset simulation
+     - four-state reset simulation (``make reset-xcheck``); it does not catch
+       a gate enable without the reset, because the simulator takes a clock
+       going from 0 to unknown as an edge
    * - R5
      - A new sounding started mid-update overwrote groups not yet gathered.
      - serious
@@ -60,14 +63,14 @@ First review
        ``shift``.
      - serious
      - Only ``test_mode`` is held in ``shift``; ``scan_en`` is a timed input.
-     - sign-off checks ``sdc`` and ``constrained`` in both modes
+     - sign-off checks ``sdc`` and ``constrained`` in both modes (early run)
    * - R7
      - Hold buffering of 2,760 memory inputs and channel taps was missing from
        the size: 65,000 to 72,000 instances.
      - serious
      - Memories are clocked early; channels are kept free of cells; LANES is
        chosen on a placed count.
-     - placement run record, instance count by class
+     - runs place-2 (instances by class) and route-1 (hold buffers)
    * - R8
      - Ten pairs with halos on every face took 464.4 um, the whole outline.
      - serious
@@ -79,39 +82,39 @@ First review
        twice.
      - minor
      - Toggle crossing, one ``clk`` pulse per command.
-     - bench run ``test=phases``
+     - bench runs ``test=sequencing`` and ``test=registers``
    * - m2
      - The swap raced the smoother's last writes.
      - minor
      - Completion is the last write reaching the memory.
-     - bench run ``test=small_n``
+     - bench run ``test=sequencing``
    * - m3
      - The collision list was incomplete, register writes needed a
        read-modify-write, and an access cut by ``rst_n`` hung the bus.
      - minor
      - Whole-word access through four data registers, full list, SLVERR.
-     - bench run ``test=collisions``, ``test=reset_clk``
+     - bench runs ``test=collisions`` and ``test=resets``
    * - m4
      - Groups beyond N, N = 0 and N = 256 were undefined.
      - minor
      - Each set keeps its N, pass-through beyond it, N written as N-1, one
        clamp edge rule.
-     - bench run ``test=small_n``
+     - bench run ``test=edges``
    * - m5
      - A swap could split one estimate between two sets.
      - minor
      - The swap waits for ``chest_last``.
-     - bench run ``test=swap``
+     - bench run ``test=sequencing``
    * - m6
      - The kit's memory model ORs writes and drives X after an idle cycle.
      - minor
      - Own overwriting model; read data captured in its valid cycle.
-     - bench run ``test=two_soundings``
+     - bench run ``test=edges``
    * - m7
      - Sixteen balanced chains without mixing clocks cannot both hold.
      - minor
      - 15 balanced ``clk`` chains and one shorter ``aclk`` chain.
-     - scan shift simulation
+     - scan shift simulation (``make scan-shift``)
 
 Second review
 =============
@@ -130,7 +133,7 @@ Second review
        chain's receive gain at 0.5, every other chain ends 27 to 36% high.
      - serious
      - Every chain starts from its direct ratio with the reference chain.
-     - bench run ``test=imbalance`` (reference imbalance), lane unit test
+     - bench run ``test=r1`` (every chain imbalanced); lane unit test
    * - S2
      - No rule said which N the sounding count uses before a start; a change
        of ``NGROUPS`` between soundings mixed or deadlocked them.
@@ -144,7 +147,7 @@ Second review
      - serious
      - Copies follow the toggles at every edge; pulses only while neither
        domain is in reset.
-     - bench runs ``test=reset_clk`` and ``test=reset_axi``
+     - bench run ``test=resets``
    * - S4
      - A serial reciprocal at one every 12 cycles stalled the normalization by
        26 cycles, 350 cycles a group.
@@ -170,7 +173,7 @@ Second review
      - serious
      - Even beats are held with their group; an unmatched odd beat is dropped
        and not counted; the order is a port rule.
-     - bench run ``test=backpressure``
+     - bench run ``test=sequencing``; ingest, bank and gather unit test
    * - S8
      - A register access that lost to the smoother's last write could retry
        on a set that had just become active.
@@ -187,7 +190,7 @@ Second review
        ``MEM_CMD`` were left open.
      - minor
      - Stated in the interface document.
-     - bench runs ``test=reset_*``
+     - bench runs ``test=resets`` and ``test=registers``
 
 Cases from a later reading
 ==========================
@@ -208,14 +211,15 @@ Cases from a later reading
      - serious
      - Swap at once when no estimate is open; refuse a start while a swap is
        pending.
-     - bench run ``test=swap``
+     - bench run ``test=sequencing``
    * - L2
      - The asynchronous reset output fed synchronous resets, so an assertion
        near an edge could reset part of a command and not the rest.
      - serious
      - The asynchronous output only forces handshakes low; two more stages
        give a synchronous reset for everything else.
-     - bench runs ``test=reset_*``; structure check of the synchronizers
+     - bench run ``test=resets``; sign-off's crossings check of the
+       synchronizers
    * - L3
      - A sounding begun before the start overwrote groups of the sounding
        about to be solved.
