@@ -249,12 +249,16 @@ module smoother #(
 
   // Coefficient write
   // Groups finish in order, so the write address is a count of the writes
-  // since the start.
+  // since the start. Each entry has its own enable rather than a write at a
+  // variable position, which Yosys turns into a shift past the end of the
+  // data that Verilator then reads as zeros.
   logic [7:0] write_count;
 
   always_ff @(posedge gclk) begin
-    if (output_valid) begin
-      smooth_wdata[16 * output_entry +: 16] <= stored;
+    for (int part = 0; part < 16; part++) begin
+      if (output_valid && (output_entry == 4'(part))) begin
+        smooth_wdata[16 * part +: 16] <= stored;
+      end
     end
   end
 
