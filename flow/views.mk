@@ -1,0 +1,145 @@
+# Hand-off views of the final layout, and their read-back checks
+
+BUILD ?= build
+FLOW_DIR ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS ?= L R SL
+PYTHON_EXE ?= python3
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_THREADS ?= 4
+VIEWS_READER ?= openroad
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
+
+# Kit views, by corner
+VIEWS_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEWS_CELL_LEFS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+views_cell_libs = $(foreach flavour,$(VT_FLAVOURS),$(foreach family,AO_$(flavour)VT_$(1)_nldm_211120.lib.gz \
+                      INVBUF_$(flavour)VT_$(1)_nldm_220122.lib.gz OA_$(flavour)VT_$(1)_nldm_211120.lib.gz \
+                      SIMPLE_$(flavour)VT_$(1)_nldm_211120.lib.gz SEQ_$(flavour)VT_$(1)_nldm_220123.lib, \
+                      $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family))) \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+VIEWS_FINAL := $(FLOW_DIR)/final.odb
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rcal_$(corner).lib)
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rcal_$(corner).spef)
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rcal_$(mode).sdc)
+VIEWS_ALL := $(VIEWS_DIR)/rcal.gds $(VIEWS_DIR)/rcal.lef $(VIEWS_DIR)/rcal.v $(VIEWS_DIR)/rcal_pg.v \
+             $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+VIEWS_CHECKS := $(VIEWS_DIR)/reports/check_views.txt $(VIEWS_DIR)/reports/check_layout.txt \
+                $(foreach check,func_ss func_tt func_ff shift_ss,$(VIEWS_DIR)/reports/check_$(check).txt)
+
+# One session of the router on the final database; the log stays in logs/
+views_session = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
+    mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/reports; \
+    echo "views: $(2)"; \
+    TMPDIR=/tmp VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) $(3) \
+    $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(VIEWS_DIR)/logs/$(2).log $(1) > /dev/null 2>&1 \
+    || { tail -n 20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: handoff views views-check views-test views-clean
+
+handoff: views views-check
+views: $(VIEWS_ALL)
+views-check: $(VIEWS_CHECKS)
+	@cat $^
+
+# GDS, as the flow merged it
+$(VIEWS_DIR)/rcal.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Abstract and netlists
+$(VIEWS_DIR)/rcal.lef $(VIEWS_DIR)/rcal.v $(VIEWS_DIR)/rcal_pg.v $(VIEWS_DIR)/reports/abstract.txt &: \
+        $(VIEWS_FINAL) flow/views_abstract.tcl flow/settings.tcl
+	$(call views_session,flow/views_abstract.tcl,abstract)
+
+# Parasitics and timing model, one session a corner
+$(VIEWS_DIR)/rcal_%.lib $(VIEWS_DIR)/rcal_%.spef $(VIEWS_DIR)/reports/timing_%.txt: \
+        $(VIEWS_FINAL) flow/views_corner.tcl flow/settings.tcl constraints/func.sdc
+	$(call views_session,flow/views_corner.tcl,corner_$*,VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc)
+
+# Constraints of each mode, with the budgets placed on the slow corner's tree
+$(VIEWS_DIR)/rcal_%.sdc: $(VIEWS_FINAL) $(VIEWS_DIR)/rcal_ss.spef flow/views_sdc.tcl flow/settings.tcl constraints/%.sdc
+	$(call views_session,flow/views_sdc.tcl,sdc_$*,VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc VIEWS_SPEF=$(VIEWS_DIR)/rcal_ss.spef)
+
+# Read-back checks
+# The views are read in OpenROAD, as the SoC will read them, and each check
+# writes its verdict lines to reports/ only when it passes.
+VIEWS_PIN_CHECK = VIEWS_TOP=$(1) VIEWS_LEF=$(2) VIEWS_LIBS="$(3)" VIEWS_NETLIST=$(4) VIEWS_COUNTS=$(5) \
+    VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" VIEWS_CELL_LIBS="$(call views_cell_libs,SS)" \
+    VIEWS_SIGNAL_LAYERS="M1 M2 M3 M4 M5 M6 M7" VIEWS_SUPPLY_LAYER=M9 TMPDIR=/tmp \
+    $(VIEWS_READER) -exit -no_splash -threads $(VIEWS_THREADS) scripts/check_views.tcl
+VIEWS_TIMING_CHECK = VIEWS_TOP=$(1) VIEWS_NETLIST=$(2) VIEWS_SPEF=$(3) VIEWS_SDC=$(4) VIEWS_OUT=$(5) \
+    VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" \
+    VIEWS_CELL_LIBS="$(call views_cell_libs,$(6))" TMPDIR=/tmp \
+    $(VIEWS_READER) -exit -no_splash -threads $(VIEWS_THREADS) -log $(5)/session.log scripts/check_views_timing.tcl
+VIEWS_LAYOUT_CHECK = $(PYTHON_EXE) scripts/check_views.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(VIEWS_DIR)/reports/check_views.txt: $(VIEWS_DIR)/rcal.lef $(VIEWS_LIBS) $(VIEWS_DIR)/rcal.v \
+        $(VIEWS_DIR)/reports/abstract.txt scripts/check_views.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: check of the pins"
+	@$(call VIEWS_PIN_CHECK,rcal,$(VIEWS_DIR)/rcal.lef,$(VIEWS_LIBS),$(VIEWS_DIR)/rcal.v,$(VIEWS_DIR)/reports/abstract.txt) \
+	    > $(VIEWS_DIR)/logs/check_views.log 2>&1 || { grep '^views\|^Error' $(VIEWS_DIR)/logs/check_views.log; exit 1; }
+	@grep '^views' $(VIEWS_DIR)/logs/check_views.log > $@
+
+$(VIEWS_DIR)/reports/check_layout.txt: $(VIEWS_DIR)/rcal.gds $(VIEWS_DIR)/rcal.lef $(VIEWS_LIBS) scripts/check_views.py
+	@echo "views: check of the GDS and the corners"
+	@$(VIEWS_LAYOUT_CHECK) --top rcal --lef $(VIEWS_DIR)/rcal.lef --gds $(VIEWS_DIR)/rcal.gds \
+	    $(addprefix --lib ,$(VIEWS_LIBS)) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# Netlist, parasitics and constraints read together, as in a timing run of
+# the SoC: the functional mode at every corner, and shift at the slow one
+$(VIEWS_DIR)/reports/check_%.txt: check_mode = $(firstword $(subst _, ,$*))
+$(VIEWS_DIR)/reports/check_%.txt: check_corner = $(lastword $(subst _, ,$*))
+$(VIEWS_DIR)/reports/check_%.txt: check_spef = $(VIEWS_DIR)/rcal_$(check_corner).spef
+$(VIEWS_DIR)/reports/check_%.txt: check_sdc = $(VIEWS_DIR)/rcal_$(check_mode).sdc
+$(VIEWS_DIR)/reports/check_%.txt: $(VIEWS_DIR)/rcal.v $(VIEWS_SPEFS) $(VIEWS_SDCS) scripts/check_views_timing.tcl
+	@rm -rf $(VIEWS_DIR)/check/$*
+	@mkdir -p $(VIEWS_DIR)/check/$*
+	@echo "views: check of $(check_mode) timing at $(check_corner)"
+	@$(call VIEWS_TIMING_CHECK,rcal,$(VIEWS_DIR)/rcal.v,$(check_spef),$(check_sdc),$(VIEWS_DIR)/check/$*,$(call upper,$(check_corner))) \
+	    > /dev/null 2>&1 || { grep '^views\|^Error' $(VIEWS_DIR)/check/$*/session.log; exit 1; }
+	@grep '^views' $(VIEWS_DIR)/check/$*/session.log > $@
+
+# The checks on small cases: each must pass the clean case, and fail the
+# others for their own reason
+blk := tests/cases/views_blk
+VIEWS_TEST_DIR := $(VIEWS_DIR)/test
+views_case = status=0; $(1) > $(VIEWS_TEST_DIR)/$(2).log 2>&1 || status=$$?; \
+    if [ $$status -ne $(3) ] || ! grep -q "$(4)" $(VIEWS_TEST_DIR)/$(2).log; then \
+        grep '^views\|^Error' $(VIEWS_TEST_DIR)/$(2).log; echo "views-test: $(2) gave exit $$status, expected $(3)"; exit 1; \
+    fi; echo "views-test: $(2) exit $$status as expected"
+blk_pins = $(call VIEWS_PIN_CHECK,blk,$(blk)$(1).lef,$(2),$(blk).v,$(blk)$(3).txt)
+blk_timing = $(call VIEWS_TIMING_CHECK,blk,$(blk).v,$(blk)$(1).spef,$(blk)$(2).sdc,$(VIEWS_TEST_DIR)/$(3),SS)
+
+views-test:
+	@rm -rf $(VIEWS_TEST_DIR)
+	@mkdir -p $(VIEWS_TEST_DIR)/timing_pass $(VIEWS_TEST_DIR)/timing_partial $(VIEWS_TEST_DIR)/timing_unmatched
+	@$(call views_case,$(call blk_pins,,$(blk)_ss.lib $(blk)_ff.lib,_counts),pins_pass,0,views: PASS)
+	@$(call views_case,$(call blk_pins,_bad_layers,$(blk)_ss.lib,_counts),pins_bad_layers,1,signal pin y has shapes on M8)
+	@grep -q "signal pin a is on the west edge" $(VIEWS_TEST_DIR)/pins_bad_layers.log
+	@grep -q "supply pin VSS has no shape on M9" $(VIEWS_TEST_DIR)/pins_bad_layers.log
+	@$(call views_case,$(call blk_pins,_no_y,$(blk)_ss.lib,_counts),pins_missing,1,has 1 pins that the abstract lacks: y)
+	@$(call views_case,$(call blk_pins,,$(blk)_renamed_ss.lib,_counts),pins_renamed,1,lacks 1 pins of the abstract: a)
+	@$(call views_case,$(call blk_pins,,$(blk)_ss.lib,_counts_wrong),pins_counts,1,netlist has 2 instances)
+	@$(call views_case,$(call blk_pins,,$(blk)_ss.lib,_counts_absent),pins_unreadable,1,couldn't open)
+	@$(call views_case,$(call blk_timing,,,timing_pass),timing_pass,0,views: PASS)
+	@$(call views_case,$(call blk_timing,_partial,,timing_partial),timing_partial,1,1 unannotated drivers)
+	@$(call views_case,$(call blk_timing,,_unmatched,timing_unmatched),timing_unmatched,1,constraints that match nothing)
+	@grep -q "unconstrained endpoints" $(VIEWS_TEST_DIR)/timing_unmatched.log
+	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top blk --lib $(blk)_ss.lib --lib $(blk)_ff.lib,corners_pass,0,views: PASS)
+	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top blk --lib $(blk)_ff.lib --lib $(blk)_ss.lib,corners_swapped,1,are not slower at)
+	@$(PYTHON_EXE) $(blk)_gds.py --out $(VIEWS_TEST_DIR)/blk.gds
+	@$(PYTHON_EXE) $(blk)_gds.py --move y --out $(VIEWS_TEST_DIR)/blk_moved.gds
+	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top blk --lef $(blk).lef --gds $(VIEWS_TEST_DIR)/blk.gds,gds_pass,0,views: PASS)
+	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top blk --lef $(blk).lef --gds $(VIEWS_TEST_DIR)/blk_moved.gds,gds_moved,1,labelled in the GDS off their abstract shapes: y)
+	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top rcal --lef $(blk).lef --gds $(VIEWS_TEST_DIR)/blk.gds,gds_other_block,1,has no macro rcal)
+	@echo "views-test: PASS"
+
+views-clean:
+	rm -rf $(VIEWS_DIR)
