@@ -6,6 +6,110 @@ apply_constraints
 
 estimate_parasitics -placement
 buffer_ports
+
+# Ports that buffer_ports leaves bare
+# It skips inputs under case analysis and rst_n, and the scan outputs come
+# from the stitching stage after it, so each of these gets its buffer here.
+set port_buffer BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set clock_ports {clk aclk}
+
+proc is_buffer {iterm} {
+    return [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+}
+
+# A port needs a buffer where a cell other than a buffer sits on its net;
+# a port that reaches no cell (the unread address bits) needs none
+proc port_is_bare {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![is_buffer $iterm]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set added 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set sig [$bterm getSigType]
+    if {$sig eq "POWER" || $sig eq "GROUND" || $name in $clock_ports || ![port_is_bare $bterm]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+    set die [$block getDieArea]
+    set x [expr {min($x, double([$die xMax]) / [$block getDbUnitsPerMicron] - 2.0)}]
+    set y [expr {min($y, double([$die yMax]) / [$block getDbUnitsPerMicron] - 1.0)}]
+    set safe [string map {[ _ ] {}} $name]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        # The buffer goes after the driving cell, and the port moves to its output
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] > 0} {
+            error "output $name also feeds cells inside the block, so it cannot take a plain port buffer"
+        }
+        set driver_net $net
+        $bterm disconnect
+        set port_net [odb::dbNet_create $block port_$safe]
+        $bterm connect $port_net
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$safe]
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm Y] connect $port_net
+        $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+        $buffer setPlacementStatus PLACED
+    } else {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$safe \
+            -net_name port_$safe -location [list $x $y]
+    }
+    incr added
+}
+global_connect
+puts "Port buffers added beside buffer_ports: $added"
+
+# Timing repair rebuilds cones of logic through the port buffers of
+# buffer_ports as well, so every port buffer is kept from here on
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set sig [$bterm getSigType]
+    if {$net eq "NULL" || $sig eq "POWER" || $sig eq "GROUND" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[is_buffer $iterm]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "Port buffers kept: $kept"
+
+proc check_port_buffers {} {
+    global clock_ports
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set sig [$bterm getSigType]
+        if {$sig ne "POWER" && $sig ne "GROUND" && [$bterm getName] ni $clock_ports && [port_is_bare $bterm]} {
+            lappend bare [$bterm getName]
+        }
+    }
+    if {[llength $bare] > 0} {
+        error "ports without a buffer: $bare"
+    }
+}
+check_port_buffers
+
 repair_design
 
 detailed_placement
@@ -20,6 +124,7 @@ detailed_placement
 check_placement -verbose
 check_macros
 check_supplies
+check_port_buffers
 
 # Placed timing and size
 estimate_parasitics -placement
