@@ -300,9 +300,10 @@ module apply (
     end
   end
 
+  // head wraps after 6, and index 7 reads zero so that every index is defined.
   always_ff @(posedge gclk) begin
     if (from_buffer) begin
-      out_value <= buffer[head];
+      out_value <= (head < 3'(DEPTH)) ? buffer[head] : '0;
     end else if (from_pipe) begin
       out_value <= result;
     end

@@ -119,6 +119,23 @@ module lane_core
   logic [13:0]  recip_zero;
   logic [223:0] recip_value;
 
+  // The reference terms and the energies are read as two tables of eight,
+  // indexed by a chain's position among the reference's neighbours. Position
+  // 7 belongs to no chain and reads zero.
+  logic [47:0]  recip_term_lead;
+  logic [47:0]  recip_energy_lead;
+  logic [7:0]   recip_term_zero;
+  logic [7:0]   recip_energy_zero;
+  logic [127:0] recip_term_value;
+  logic [127:0] recip_energy_value;
+
+  assign recip_term_lead = {6'd0, recip_lead[41:0]};
+  assign recip_energy_lead = {6'd0, recip_lead[83:42]};
+  assign recip_term_zero = {1'b0, recip_zero[6:0]};
+  assign recip_energy_zero = {1'b0, recip_zero[13:7]};
+  assign recip_term_value = {16'd0, recip_value[111:0]};
+  assign recip_energy_value = {16'd0, recip_value[223:112]};
+
   function automatic logic [3:0] term_slot(input logic [2:0] reference, input logic [2:0] chain);
     return {1'b0, slot_of(reference, chain)};
   endfunction
@@ -141,20 +158,16 @@ module lane_core
   logic [35:0] sweep_coef;
   logic [2:0]  norm_sender0;
   logic [2:0]  norm_sender1;
-  logic [3:0]  norm_slot0;
-  logic [3:0]  norm_slot1;
   logic [15:0] norm_recip0;
   logic [15:0] norm_recip1;
 
   assign sweep_coef = coef_q[sender_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0)];
   assign norm_sender0 = sender_of(tag_q[SELECT].recv0, tag_q[SELECT].slot0);
   assign norm_sender1 = sender_of(tag_q[SELECT].recv1, tag_q[SELECT].slot1);
-  assign norm_slot0 = (tag_q[SELECT].recv0 == ref_q) ? term_slot(ref_q, norm_sender0)
-                                                      : energy_slot(ref_q, tag_q[SELECT].recv0);
-  assign norm_slot1 = (tag_q[SELECT].recv1 == ref_q) ? term_slot(ref_q, norm_sender1)
-                                                      : energy_slot(ref_q, tag_q[SELECT].recv1);
-  assign norm_recip0 = recip_value[16*norm_slot0 +: 16];
-  assign norm_recip1 = recip_value[16*norm_slot1 +: 16];
+  assign norm_recip0 = (tag_q[SELECT].recv0 == ref_q) ? recip_term_value[16*slot_of(ref_q, norm_sender0) +: 16]
+                                                       : recip_energy_value[16*slot_of(ref_q, tag_q[SELECT].recv0) +: 16];
+  assign norm_recip1 = (tag_q[SELECT].recv1 == ref_q) ? recip_term_value[16*slot_of(ref_q, norm_sender1) +: 16]
+                                                       : recip_energy_value[16*slot_of(ref_q, tag_q[SELECT].recv1) +: 16];
 
   logic signed [17:0] operand_a [4];
   logic signed [17:0] operand_b [4];
@@ -294,14 +307,14 @@ module lane_core
   // An entry of the reference chain is scaled by k of its reference term.
   always_ff @(posedge clk) begin
     if (tag_q[SHIFT].recv0 == ref_q) begin
-      lead0_q <= recip_lead[6*term_slot(ref_q, tag_q[SHIFT].recv1) +: 6];
+      lead0_q <= recip_term_lead[6*slot_of(ref_q, tag_q[SHIFT].recv1) +: 6];
     end else begin
-      lead0_q <= recip_lead[6*energy_slot(ref_q, tag_q[SHIFT].recv0) +: 6];
+      lead0_q <= recip_energy_lead[6*slot_of(ref_q, tag_q[SHIFT].recv0) +: 6];
     end
     if (tag_q[SHIFT].recv1 == ref_q) begin
-      lead1_q <= recip_lead[6*term_slot(ref_q, tag_q[SHIFT].recv0) +: 6];
+      lead1_q <= recip_term_lead[6*slot_of(ref_q, tag_q[SHIFT].recv0) +: 6];
     end else begin
-      lead1_q <= recip_lead[6*energy_slot(ref_q, tag_q[SHIFT].recv1) +: 6];
+      lead1_q <= recip_energy_lead[6*slot_of(ref_q, tag_q[SHIFT].recv1) +: 6];
     end
   end
 
@@ -399,12 +412,12 @@ module lane_core
   logic [35:0] start_value1;
 
   assign sweep_write = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_SWEEP) && tag_q[SCALE].last
-                       && !recip_zero[energy_slot(ref_q, tag_q[SCALE].recv0)];
+                       && !recip_energy_zero[slot_of(ref_q, tag_q[SCALE].recv0)];
   assign start_write0 = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_NORM) && (tag_q[SCALE].recv0 == ref_q);
   assign start_write1 = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_NORM) && (tag_q[SCALE].recv1 == ref_q);
   assign sweep_result = {saturate18(48'(acc_q_q >>> 14)), saturate18(48'(acc_i_q >>> 14))};
-  assign start_value0 = recip_zero[term_slot(ref_q, scale_sender0)] ? COEF_ONE : shifted0_q;
-  assign start_value1 = recip_zero[term_slot(ref_q, scale_sender1)] ? COEF_ONE : shifted1_q;
+  assign start_value0 = recip_term_zero[slot_of(ref_q, scale_sender0)] ? COEF_ONE : shifted0_q;
+  assign start_value1 = recip_term_zero[slot_of(ref_q, scale_sender1)] ? COEF_ONE : shifted1_q;
 
   // One-hot choice for each chain
   logic [7:0] take_sweep;

@@ -68,9 +68,12 @@ module lane_slice #(
   end
 
   // Reads
+  // Slot 7 is not a measurement and reads as zero, so that a three-bit slot
+  // number always selects a defined word.
   logic        read_a;
   logic        read_b;
   logic [2:0]  read_slot;
+  logic [35:0] entry_word [8];
   logic [35:0] word_q;
   logic        on_a_q;
   logic        on_b_q;
@@ -79,8 +82,15 @@ module lane_slice #(
   assign read_b = read_valid_b && (read_chain_b == CHAIN);
   assign read_slot = read_a ? read_slot_a : read_slot_b;
 
+  always_comb begin
+    for (int slot = 0; slot < 7; slot++) begin
+      entry_word[slot] = {top_q[4*slot+4 +: 4], slot_q[slot]};
+    end
+    entry_word[7] = 36'd0;
+  end
+
   always_ff @(posedge core_clk) begin
-    word_q <= {top_q[4*read_slot+4 +: 4], slot_q[read_slot]};
+    word_q <= entry_word[read_slot];
     on_a_q <= read_a;
     on_b_q <= read_b;
   end

@@ -121,7 +121,7 @@ module recip (
 
   assign can_take = (job_q < 4'(SLOTS)) && ready_q[job_q];
   assign last_step = busy_q && (step_q == 2'd3);
-  assign next_divisor = value_q[job_q];
+  assign next_divisor = (job_q < 4'(SLOTS)) ? value_q[job_q] : '0;
   assign first_step = divide_step(remainder_q, divisor_q, divisor3_q);
   assign second_step = divide_step(first_step[15:0], divisor_q, divisor3_q);
   assign quotient = {quotient_q[11:0], first_step[17:16], second_step[17:16]};
