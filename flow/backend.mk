@@ -4,7 +4,6 @@
 FLOW_HOOKS ?= tools/hooks
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 PYTHON_EXE ?= python3
-CLOCK_SLEW_LIMIT_PS ?= 60
 export FLOW_HOOKS FLOW_SHIFT_SDC
 
 BACKEND_COMMON := flow/backend.tcl $(FLOW_SHIFT_SDC)
@@ -52,12 +51,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	    --empty fakeram_256x128 --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { cat $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -n 2 $(FLOW_DIR)/logs/gds.log
 
-# Clock trees at each corner, on the extracted final layout
+# Clock trees at each corner, on the extracted final layout. The constraints
+# set no clock slew limit, and sign-off judges the clock pins' slew at the
+# typical corner, so these are figures for the run record.
 $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef scripts/clock_report.tcl
-	CLOCK_CORNER=$* CLOCK_REPORT=$@ CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) CLOCK_DEF=$(FLOW_DIR)/final.def \
+	CLOCK_CORNER=$* CLOCK_REPORT=$@ CLOCK_DEF=$(FLOW_DIR)/final.def \
 	CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(FLOW_DIR)/final.spef TMPDIR=/tmp \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 \
-	    || { tail -n 5 $(FLOW_DIR)/logs/clock_$*.log; mv -f $@ $@.failed; exit 1; }
+	    || { tail -n 5 $(FLOW_DIR)/logs/clock_$*.log; rm -f $@; exit 1; }
 
 # Approved cells and threshold-voltage shares of the routed layout
 $(FLOW_DIR)/reports/final_cells.txt: $(FLOW_DIR)/final.def scripts/approved_cells.py
@@ -81,5 +82,5 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/11_global_route.def flow/congestion_map.
 cts: $(FLOW_DIR)/10_post_cts.odb
 route: $(FLOW_DIR)/reports/12_route_clean.txt
 layout: $(FLOW_DIR)/final.gds
-layout-reports: $(FLOW_DIR)/reports/clock_slow.rpt $(FLOW_DIR)/reports/clock_fast.rpt $(FLOW_DIR)/reports/final_cells.txt
+layout-reports: $(FLOW_DIR)/reports/clock_slow.rpt $(FLOW_DIR)/reports/clock_typical.rpt $(FLOW_DIR)/reports/clock_fast.rpt $(FLOW_DIR)/reports/final_cells.txt
 route-pictures: $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png

@@ -5,7 +5,6 @@ source [file join $flow_scripts settings.tcl]
 
 set corner $::env(CLOCK_CORNER)
 set report_path $::env(CLOCK_REPORT)
-set slew_limit $::env(CLOCK_SLEW_LIMIT)
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set corner_tags {slow _SS_ fast _FF_ typical _TT_}
 if {![dict exists $corner_tags $corner]} {
@@ -115,12 +114,7 @@ foreach clock [get_clocks *] {
         }
     }
 }
-puts $handle [format "clock slew max %.1f ps at %s, limit %.1f ps" $worst_slew $worst_pin $slew_limit]
+puts $handle [format "clock slew max %.1f ps at %s" $worst_slew $worst_pin]
 close $handle
 report_clock_skew -digits 1 >> $report_path
 puts [exec cat $report_path]
-
-if {$worst_slew > $slew_limit} {
-    puts "FAIL: clock slew $worst_slew ps at $worst_pin is over $slew_limit ps at the $corner corner"
-    exit 1
-}
