@@ -6,15 +6,17 @@ backend_constraints
 session_clock_rules
 
 # Capacity
-# The channels' 534 pin connections each leave through their mouths and
-# over the memories' edges on the horizontal layers, which are the tightest
-# spots; those layers keep most of their tracks, the vertical ones give a
-# fifth to detailed routing.
-set_global_routing_layer_adjustment M2 0.1
+# Every horizontal wire in the strip crosses the M5 straps, whose via stacks
+# to the rails (an M4 pad every 0.54 um) and to the M8 straps (1.6 um of M6)
+# the router already takes off those gcell edges. A capacity cut on the
+# horizontal layers came on top of that and left the overflow on the strap
+# columns alone (45 tracks in run route-1, 38 on this placement), so they
+# keep all their tracks. The vertical layers give a fifth to detailed routing.
+set_global_routing_layer_adjustment M2 0
 set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M5 0.2
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.2
 
 # The router writes its congestion report only where edges overflow, so an
