@@ -1987,6 +1987,22 @@ module tb_rcal;
     reg_read(STATUS_ADDR, status);
     check(!status[STATUS_SET_VALID], "a set is active after rst_n");
 
+    // rst_n drops the even beat that each chain holds, so the odd beats of
+    // those words after the reset are dropped and the register-written words
+    // stay. The groups lie above N, where nothing is held or counted.
+    for (int t = 0; t < CHAINS; t++) begin
+      sb.sounding[3][240 + t] = random_words_group();
+      mem_write_ok(2*t + t % 2, 240 + t, random_line());
+      sb.push_beat(3, 240 + t, t, 2*(t % 2));
+    end
+    wait_meas_sent();
+    clk_cycles(4);
+    pulse_rst_n(CLK_RESET_CYCLES, 0);
+    for (int t = 0; t < CHAINS; t++) sb.push_beat(3, 240 + t, t, 2*(t % 2) + 1);
+    wait_meas_sent();
+    clk_cycles(16);
+    for (int t = 0; t < CHAINS; t++) mem_read_ok(2*t + t % 2, 240 + t, line, "odd beat after rst_n");
+
     // a long rst_n: STATUS shows it, a start is refused, and indirect
     // accesses fail at once; the write leaves its word as it was
     mem_read_ok(10, 249, old_line);
