@@ -7,9 +7,9 @@ set corner $::env(VIEWS_CORNER)
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 
 # Libraries of this corner alone
-# With several corners loaded, every model took the slow corner's
-# clock-to-output, which would hide hold at the SoC. The memory has a typical
-# view only, which serves at every corner.
+# With several corners loaded, the model would take the slow corner's
+# clock-to-output at every corner and hide hold at the SoC. The memory has a
+# typical view only, which serves at every corner.
 set kit_corner [dict get {ss SS tt TT ff FF} $corner]
 foreach lib $liberty_slow {
     read_liberty [file join $platform_dir lib NLDM [string map [list _SS_ _${kit_corner}_] $lib]]
