@@ -338,6 +338,18 @@ module apply (
   // Clock enable
   assign clock_enable = chest_valid || apply_block || (occupancy != 4'd0) || !ready;
 
+  // Reset seen
+  // From a random start rst_sync_n can read high before the synchronizer has
+  // been cleared, so the assertions wait for the first reset. Only they read
+  // this flag, a two-state variable that starts at 0 in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Fixed latency
   // After "Data Integrity Drills", Drill 1 (output equals input delayed N
   // cycles), standing at the output and looking back: a value accepted with
@@ -355,7 +367,7 @@ module apply (
     end
   end
 
-  a_fixed_latency: assert property (@(posedge gclk) disable iff (rst_sync_n !== 1'b1)
+  a_fixed_latency: assert property (@(posedge gclk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
     ((warm == 3'd7) && $past(accept, 7) && ($past(occupancy, 6) <= 4'd7)
       && $past(cal_ready, 1) && $past(cal_ready, 2) && $past(cal_ready, 3)
       && $past(cal_ready, 4) && $past(cal_ready, 5) && $past(cal_ready, 6))
@@ -365,7 +377,7 @@ module apply (
       && (cal_last == $past(chest_last, 7))
       && (!$past(pass_through, 6) || (cal_data == $past(chest_data, 7)))));
 
-  a_buffer_room: assert property (@(posedge gclk) disable iff (rst_sync_n !== 1'b1)
+  a_buffer_room: assert property (@(posedge gclk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
     to_buffer |-> ((buffered != 3'(DEPTH)) || from_buffer));
 
 endmodule

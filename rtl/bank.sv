@@ -97,6 +97,18 @@ module bank (
     read_stage_addr <= read_addr;
   end
 
+  // Reset seen
+  // From a random start rst_sync_n can read high before the synchronizer has
+  // been cleared, so the assertions wait for the first reset. Only they read
+  // this flag, a two-state variable that starts at 0 in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Write words
   logic [127:0] chain_word [8];
 
@@ -110,7 +122,7 @@ module bank (
     assign chain_word[chain] = register_data ? access_wdata : write_data[128 * chain +: 128];
 
     // One writer a pair
-    a_one_word: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+    a_one_word: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
       !(access_stage && access_bank[3:1] == 3'(chain) && write_valid && write_bank[3:1] == 3'(chain)));
   end
 
@@ -159,7 +171,7 @@ module bank (
     assign slice_data[128 * index +: 128] = read_word[index];
 
     // One request a slot
-    a_one_request: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+    a_one_request: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
       $onehot0({read_stage, access_here, write_here}));
   end
 

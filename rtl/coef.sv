@@ -199,6 +199,18 @@ module coef (
 
   assign active_n_m1 = set_n_m1[active_set];
 
+  // Reset seen
+  // From a random start rst_sync_n can read high before the synchronizer has
+  // been cleared, so the assertions wait for the first reset. Only they read
+  // this flag, a two-state variable that starts at 0 in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Write-readback consistency
   // After "Data Integrity Drills", Drill 4: a read returns the word of the
   // last write to its address. The simulators that run the bench cannot hold
@@ -233,13 +245,13 @@ module coef (
       expected <= shadow[ram_addr[memory]];
     end
 
-    a_write_readback: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+    a_write_readback: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
       check |-> (ram_rdata[memory] == expected));
   end
 
   // The smoother and the apply unit never meet, since a start is refused
   // while a set waits for its swap.
-  a_write_read_apart: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+  a_write_read_apart: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
     !(|(smooth_use & apply_use)));
 
 endmodule

@@ -296,6 +296,18 @@ module smoother #(
                      || output_valid
                      || smooth_we;
 
+  // Reset seen
+  // From a random start rst_sync_n can read high before the synchronizer has
+  // been cleared, so the assertions wait for the first reset. Only they read
+  // this flag, a two-state variable that starts at 0 in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Lane result tags
   // After "Data Integrity Drills", Drill 3 (tagged request/response matching):
   // every group loaded into a lane comes back from that lane with its own tag
@@ -339,13 +351,13 @@ module smoother #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tag_check
     assign tag_clash[lane] = tag_open[lane] && (tag_value[lane] == load_group);
 
-    a_result_tag: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+    a_result_tag: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
       result_valid[lane] |-> tag_open[lane] && (result_group[lane] == tag_value[lane]));
 
-    a_result_in_time: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+    a_result_in_time: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
       (tag_open[lane] && !result_valid[lane]) |-> (tag_age[lane] < 9'd400));
 
-    a_tag_unique: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
+    a_tag_unique: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
       load[lane] |-> !(|tag_clash));
   end
 
