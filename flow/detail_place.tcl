@@ -8,7 +8,7 @@ estimate_parasitics -placement
 buffer_ports
 
 # Ports that buffer_ports leaves bare
-# It skips inputs under case analysis and rst_n, and the scan outputs come
+# It skips inputs under case analysis (test_mode), and the scan outputs come
 # from the stitching stage after it, so each of these gets its buffer here.
 set port_buffer BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
@@ -77,8 +77,9 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "Port buffers added beside buffer_ports: $added"
 
-# Timing repair rebuilds cones of logic through the port buffers of
-# buffer_ports as well, so every port buffer is kept from here on
+# Timing repair rebuilds cones of logic through the port buffers as well
+# (three s_axi_wdata bits lost theirs), so every port buffer is kept from
+# here on
 set kept 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
