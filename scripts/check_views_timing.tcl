@@ -25,9 +25,16 @@ set handle [open $annotation]
 set report [read $handle]
 close $handle
 foreach kind {unannotated {partially unannotated}} {
-    if {![regexp "Found (\\d+) $kind drivers.\\n((?: \\S+\\n)*)" $report -> count listed]} {
+    if {![regexp "Found (\\d+) $kind drivers.\\n((?: +\\S+\\n)*)" $report -> count block]} {
         fault "no count of $kind drivers in $annotation"
         continue
+    }
+
+    # Drivers stand one to a line, each partially annotated one with its
+    # loads indented below it
+    set listed {}
+    foreach {- pin} [regexp -all -inline -line {^ (\S+)$} $block] {
+        lappend listed $pin
     }
     if {[llength $listed] != $count} {
         fault "$annotation lists [llength $listed] $kind drivers against a count of $count"
