@@ -53,12 +53,12 @@ $(VIEWS_DIR)/rcal.gds: $(FLOW_DIR)/final.gds
 
 # Abstract and netlists
 $(VIEWS_DIR)/rcal.lef $(VIEWS_DIR)/rcal.v $(VIEWS_DIR)/rcal_pg.v $(VIEWS_DIR)/reports/abstract.txt &: \
-        $(VIEWS_FINAL) flow/views_abstract.tcl flow/settings.tcl
+        $(VIEWS_FINAL) flow/views_abstract.tcl flow/views_names.tcl flow/settings.tcl
 	$(call views_session,flow/views_abstract.tcl,abstract)
 
 # Parasitics and timing model, one session a corner
 $(VIEWS_DIR)/rcal_%.lib $(VIEWS_DIR)/rcal_%.spef $(VIEWS_DIR)/reports/timing_%.txt: \
-        $(VIEWS_FINAL) flow/views_corner.tcl flow/settings.tcl constraints/func.sdc
+        $(VIEWS_FINAL) flow/views_corner.tcl flow/views_names.tcl flow/settings.tcl constraints/func.sdc
 	$(call views_session,flow/views_corner.tcl,corner_$*,VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc)
 
 # Constraints of each mode, with the budgets placed on the slow corner's tree

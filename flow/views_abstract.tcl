@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set views_dir $::env(VIEWS_DIR)
 read_db [file join $::env(FLOW_DIR) final.odb]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] views_names.tcl]
 
 # Supply pins
 # The grid generator also makes pins of the M1 and M2 rails' and the M8

@@ -15,6 +15,7 @@ foreach lib $liberty_slow {
     read_liberty [file join $platform_dir lib NLDM [string map [list _SS_ _${kit_corner}_] $lib]]
 }
 read_db [file join $::env(FLOW_DIR) final.odb]
+source [file join [file dirname [info script]] views_names.tcl]
 
 # Functional constraints without the driving cells
 # The model would count an input's driving cell into every arc from that
