@@ -21,6 +21,7 @@ CELLS_DIR := $(BUILD)/cells
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tb/bench.mk
 -include checks.mk
 -include ci.mk
