@@ -8,9 +8,9 @@ PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 ci:
 	bash scripts/ci_steps.sh
 
-# Sign-off's function group on the sources: lock, design, bench and mutants
+# Sign-off's function group on the sources: lock, design, bench, coverage and mutants
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
 
 # Constraints and taps of the placed layout, in both modes at every corner
 ci-early: $(PLACED_DEF)
