@@ -23,8 +23,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The M5 to M8 stack passes V6, whose cuts need a wider pitch than the
-# generator's default to meet the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+# generator's default to meet the deck's spacing. Its rows of cuts are capped
+# as well: over the full 1.6 um of an M8 strap the M6 pads broke the deck's
+# 640 nm limit on M6 height (M6.W.2), and V7 took one row more than V6, so
+# that its end cuts had no M7 around them (V7.M7.EN.1).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $stack_rows_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Memories: their M4 supply pins join the M5 straps that cross them

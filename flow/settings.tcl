@@ -85,6 +85,7 @@ set m9_pitch 21.6
 set m9_offset 4.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+set stack_rows_m5_m8 8
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
