@@ -49,23 +49,27 @@ foreach bterm [$block getBTerms] {
     set y [expr {min($y, double([$die yMax]) / [$block getDbUnitsPerMicron] - 1.0)}]
     set safe [string map {[ _ ] {}} $name]
     if {[$bterm getIoType] eq "OUTPUT"} {
-        # The buffer goes after the driving cell, and the port moves to its output
-        set loads {}
+        # The port keeps its net, whose name the netlist gives the port, and
+        # the driving cell moves to a new net into the buffer. Moving the port
+        # instead left a net of the port's name inside, which the written
+        # netlist joined to the port as a loop through the buffer.
+        set drivers {}
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} {
-                lappend loads $iterm
+                error "output $name also feeds cells inside the block, so it cannot take a plain port buffer"
             }
+            lappend drivers $iterm
         }
-        if {[llength $loads] > 0} {
-            error "output $name also feeds cells inside the block, so it cannot take a plain port buffer"
+        if {[llength $drivers] != 1} {
+            error "output $name has [llength $drivers] driving cells"
         }
-        set driver_net $net
-        $bterm disconnect
-        set port_net [odb::dbNet_create $block port_$safe]
-        $bterm connect $port_net
+        set driver [lindex $drivers 0]
+        set inner_net [odb::dbNet_create $block port_$safe]
+        $driver disconnect
+        $driver connect $inner_net
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$safe]
-        [$buffer findITerm A] connect $driver_net
-        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $net
         $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
         $buffer setPlacementStatus PLACED
     } else {
@@ -96,17 +100,31 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers kept: $kept"
 
+# Every port buffered, and every port on the net of its own name, since a
+# written netlist joins a net of that name to the port
 proc check_port_buffers {} {
     global clock_ports
+    set block [ord::get_db_block]
     set bare {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
+    set renamed {}
+    foreach bterm [$block getBTerms] {
         set sig [$bterm getSigType]
-        if {$sig ne "POWER" && $sig ne "GROUND" && [$bterm getName] ni $clock_ports && [port_is_bare $bterm]} {
+        if {$sig eq "POWER" || $sig eq "GROUND"} {
+            continue
+        }
+        if {[$bterm getName] ni $clock_ports && [port_is_bare $bterm]} {
             lappend bare [$bterm getName]
+        }
+        set named [$block findNet [$bterm getName]]
+        if {$named ne "NULL" && $named ne [$bterm getNet]} {
+            lappend renamed [$bterm getName]
         }
     }
     if {[llength $bare] > 0} {
         error "ports without a buffer: $bare"
+    }
+    if {[llength $renamed] > 0} {
+        error "ports off the net of their own name: $renamed"
     }
 }
 check_port_buffers
