@@ -41,3 +41,11 @@ with ideal clocks.
      - 45 tracks on 42 gcell edges
      - 0
      - 455.76 x 112.32 die, 8,703 of cells
+   * - route-2
+     - final layout and GDS by ``make layout``; full sign-off, SIGNOFF PASS
+     - +26.7 at sign-off (+12.2 in the flow)
+     - 0
+     - +24.7; +2.1 at FF in both modes, at sign-off (+3.6 at FF in the flow)
+     - 0
+     - 0 from the router and the sign-off deck
+     - 457.49 x 112.32 die, 8,880 of cells
