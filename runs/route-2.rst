@@ -66,9 +66,8 @@ What changed since route-1
 Global routing
 ==============
 
-Route-1 stopped at the overflow gate with 45 tracks over. On the final
-netlist, the clock-tree checkpoint of the first layout of this run, routed
-with route-1's capacity cuts (M2 0.1, M4 and M6 0.05, the vertical layers
+Route-1 stopped at the overflow gate with 45 tracks over. The clock-tree
+checkpoint of layout B, routed with route-1's capacity cuts (M2 0.1, M4 and M6 0.05, the vertical layers
 0.2), left the same 45 tracks on 42 gcell edges::
 
     Total          5860881       1526585           26.05%             3 /  0 / 45
@@ -100,7 +99,7 @@ the vertical ones keep their 0.2 cut. The M8 stacks are now 0.6 um tall
      - M8 stacks
      - M2 / M4 / M6 cut
      - Overflow (tracks)
-   * - placed, first netlist of the run (commit 66bc75e)
+   * - layout A, placed
      - 1.6 um
      - 0.1 / 0.05 / 0.05, as in route-1
      - 38
@@ -116,15 +115,15 @@ the vertical ones keep their 0.2 cut. The M8 stacks are now 0.6 um tall
      - 1.6 um
      - 0 / 0 / 0
      - 0
-   * - clock tree, final netlist, first layout
+   * - layout B, clock tree
      - 1.6 um
      - 0.1 / 0.05 / 0.05
      - 45
-   * - clock tree, final layout
+   * - layout D, clock tree
      - 0.6 um
      - 0.1 / 0.05 / 0.05
      - 6
-   * - global routing stage of the final layout, both passes
+   * - layout D, both passes of the global routing stage
      - 0.6 um
      - 0 / 0 / 0
      - 0
