@@ -67,8 +67,9 @@ Global routing
 ==============
 
 Route-1 stopped at the overflow gate with 45 tracks over. The clock-tree
-checkpoint of layout B, routed with route-1's capacity cuts (M2 0.1, M4 and M6 0.05, the vertical layers
-0.2), left the same 45 tracks on 42 gcell edges::
+checkpoint of layout B, routed with route-1's capacity cuts (M2 0.1, M4 and
+M6 0.05, the vertical layers 0.2), left the same 45 tracks on 42 gcell
+edges::
 
     Total          5860881       1526585           26.05%             3 /  0 / 45
 
