@@ -43,9 +43,9 @@ set halo_south 2.0
 set east_column_min 10.0
 set lanes_checked {1 2 3}
 
-# Width and height in um once the RTL is frozen; empty while the outline
-# follows the synthesized area
-set outline_frozen {}
+# Width and height in um, frozen with the RTL at the outline that the
+# synthesized area gave
+set outline_frozen {457.488 112.320}
 
 # Units by instance name, matched without the netlist's escapes: group 1
 # of each pattern is the bank, coefficient memory or lane index
