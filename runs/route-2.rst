@@ -399,7 +399,8 @@ Not done
   multiplier, so a small change of the layout may need the ECO round again.
 - The flow reads 69.4 ps of slew at SS inside the tree (``clkbuf_leaf_15``),
   which no limit asks for, and it was not chased.
-- The outline still follows the synthesized area, since the floorplan
-  settings have no frozen outline yet.
+- The outline was frozen at 457.488 x 112.320 um after this run, at the
+  size that the run's floorplan had, so the layout was built before the
+  settings named it.
 - The hand-off views, the equivalence target of the placed netlist and the
   early sign-off run were not rebuilt on this layout.
