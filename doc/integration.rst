@@ -12,8 +12,8 @@ is shared between the copies. What the block does at its ports and registers
 is in the Maltase-RCAL interface specification; this note covers what the SoC
 needs to place, power, clock and time it.
 
-The block is not signed off yet. Every figure below comes from the final
-layout of run route-1, which also lists what is still open.
+The block signs off on the layout of run route-2, and every figure below
+comes from that layout and its sign-off run unless it names another.
 
 Views
 =====
@@ -117,10 +117,10 @@ the abstract offers only the M9 straps.
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
-is an estimate, from the flow's analysis of the clock-tree checkpoint of run
-route-1 (placement parasitics, every memory at 2 mW, 0.1 transitions a cycle
-on every data net, 0.63 V, fed over all M9 straps). Sign-off's own IR check
-has not yet run on the routed block.
+is an estimate, from sign-off's static analysis of the routed block of run
+route-2: the workload run's activity, every memory at 2 mW, the typical
+corner (0.7 V), and the supply taken as ideal at all of the block's M9
+straps.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +130,13 @@ has not yet run on the routed block.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 9.3 mV, 1.48%
-     - memory of bank 12
-     - 9.6 mV, 1.52%
+     - 5.8 mV, 0.83%
+     - a clock-tree leaf buffer at (160.0, 14.9) um
+     - 15.2 mV, 2.17%
    * - ``VSS``
-     - 12.9 mV, 2.05%
-     - coefficient memory 3
-     - 6.0 mV, 0.95%
+     - 6.3 mV, 0.89%
+     - coefficient memory 3 at (246.3, 70.2) um
+     - 14.7 mV, 2.11%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -156,8 +156,7 @@ the two clocks, so the SoC must meet it and check it in its own timing run,
 for each copy.
 
 Inside the block both trees are balanced to the same mean arrival. The mean
-arrival at the registers, counted from the port without an outside driver and
-taken midway between early and late, is:
+arrival at the registers, as sign-off measures it from the ports, is:
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +165,16 @@ taken midway between early and late, is:
      - ``clk``
      - ``aclk``
    * - SS
-     - 462.6 ps
-     - 464.3 ps
+     - 479.7 ps
+     - 483.2 ps
    * - TT
-     - 350.5 ps
-     - 347.0 ps
+     - 363.0 ps
+     - 360.3 ps
    * - FF
-     - 287.1 ps
-     - 279.4 ps
+     - 297.2 ps
+     - 289.0 ps
 
-These were measured by ``make handoff`` on run route-1. The timing models
+These are sign-off's figures for run route-2. The timing models
 carry the same insertion as their clock tree paths, which the SoC's clock
 tree can balance against.
 
