@@ -17,6 +17,21 @@ RESET_PORTS := $(call design_field,[r["port"] for r in [d["reset"]] + d.get("mor
 .PHONY: all synth cells cells-check cells-test signoff
 all: synth
 
+# Content stamps
+# A rule that lists $(call content,FILES) is redone when those files' content
+# changes, not their dates: each stamp is rewritten only when its checksum
+# moves, so a checkout or a touch leaves the results standing.
+STAMP_DIR := $(BUILD)/stamps
+content = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $< | cut -d' ' -f1); \
+	    if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 CELLS_DIR := $(BUILD)/cells
 
 -include tools/tools.mk
@@ -31,7 +46,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # Approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
 
-$(CELLS_DIR)/dont_use.txt: scripts/approved_cells.py
+$(CELLS_DIR)/dont_use.txt: $(call content,scripts/approved_cells.py)
 	mkdir -p $(CELLS_DIR)
 	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" list --out $(CELLS_DIR) \
 	    > $(CELLS_DIR)/list.log || { cat $(CELLS_DIR)/list.log; exit 1; }

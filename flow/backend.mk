@@ -6,7 +6,7 @@ FLOW_SHIFT_SDC ?= constraints/shift.sdc
 PYTHON_EXE ?= python3
 export FLOW_HOOKS FLOW_SHIFT_SDC
 
-BACKEND_COMMON := flow/backend.tcl $(FLOW_SHIFT_SDC)
+BACKEND_COMMON := $(call content,flow/backend.tcl $(FLOW_SHIFT_SDC))
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -45,8 +45,8 @@ $(FLOW_DIR)/reports/13_eco_clean.txt: $(FLOW_DIR)/13_eco.odb
 	$(call route_clean,$(FLOW_DIR)/reports/13_eco_violations.txt,the ECO's routing,$(FLOW_DIR)/reports/13_eco_drc.rpt)
 
 # GDS
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call content,flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(PLATFORM_LEFS)) $(addprefix --gds ,$(PLATFORM_GDS)) \
 	    --empty fakeram_256x128 --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { cat $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -n 2 $(FLOW_DIR)/logs/gds.log

@@ -14,7 +14,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 # stage name, script, inputs besides the checkpoint before
 define flow_stage
-$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(FLOW_COMMON) $(3)
+$(FLOW_DIR)/$(1).odb: $(call content,flow/$(2).tcl $(FLOW_COMMON)) $(3)
 	@test -n "$$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "flow: $(1)"
@@ -23,7 +23,7 @@ $(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(FLOW_COMMON) $(3)
 	    > /dev/null 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DONT_USE)))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(call content,$(FLOW_SDC)) $(FLOW_DONT_USE)))
 $(eval $(call flow_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,3_pins,pins,$(FLOW_DIR)/2_pdn.odb))
 $(eval $(call flow_stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
