@@ -28,7 +28,7 @@ SYNTH_UNITS := clkrst ingest bank gather lane smoother coef apply regs regs_brid
 instantiated = $(shell grep -lE '^\s*$(1)\s+(\#|\w)' $(filter-out %/$(1).sv,$(RTL_FILES)) /dev/null)
 SYNTH_KEEP := $(foreach unit,$(SYNTH_UNITS),$(if $(call instantiated,$(unit)),$(unit)))
 
-$(SYNTH_DIR)/$(TOP).v: design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(CELLS_DIR)/dont_use.txt
+$(SYNTH_DIR)/$(TOP).v: $(call content,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl) $(CELLS_DIR)/dont_use.txt
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
