@@ -17,6 +17,14 @@ with ideal clocks.
      - Overflow
      - DRC
      - Area (um2)
+   * - synth-1
+     - synthesis, two lanes and one lane
+     - +3 and +1, by the synthesis estimate
+     - 0
+     - not timed
+     - not placed
+     - not routed
+     - 73,012 and 47,979 cells
    * - place-1
      - detailed placement
      - +32.1
