@@ -50,8 +50,8 @@ EQ_BUDGET_S ?= 3600
 EQ_DIR = $(realpath $(BUILD))/eqcheck/$(EQ_NAME)
 quoted_list = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
 
-.PHONY: eqcheck eqcheck-place
-eqcheck:
+.PHONY: equivalence equivalence-place
+equivalence:
 	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -67,5 +67,5 @@ eqcheck:
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
 	    echo "eqcheck exit $$status"; test $$status -eq 0
 
-eqcheck-place:
-	$(MAKE) eqcheck EQ_NAME=place EQ_NETLIST=$(FLOW_DIR)/8_detail_place.v
+equivalence-place:
+	$(MAKE) equivalence EQ_NAME=place EQ_NETLIST=$(FLOW_DIR)/8_detail_place.v
