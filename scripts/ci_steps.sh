@@ -36,7 +36,7 @@ step placement make ci-place
 step floorplan-and-scan make check-floorplan
 step utilization make utilization
 step cell-list-placement make ci-cells-placed
-step equivalence make eqcheck-place
+step equivalence make equivalence-place
 step signoff-early make ci-early
 
 echo
