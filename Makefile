@@ -76,6 +76,7 @@ cells-test:
 # Sign-off
 # The flow and bench includes extend this target with signoff:: rules of their own, which make runs first.
 FINAL_DEF ?= $(BUILD)/flow/final.def
-signoff::
+FINAL_GDS ?= $(BUILD)/flow/final.gds
+signoff:: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) cells-check CELLS_DESIGN=$(FINAL_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-$(TOP)
