@@ -57,3 +57,11 @@ with ideal clocks.
      - 0
      - 0 from the router and the sign-off deck
      - 457.49 x 112.32 die, 8,880 of cells
+   * - signoff-1
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS on the second run
+     - +26.7 at sign-off
+     - 0
+     - +2.1 at FF
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 8,825 of cells
