@@ -300,7 +300,7 @@ ready at least 12 cycles before its first use, so the unit adds no cycles.
 The reference chain's own Y values are never used, so its entries carry the
 start values' operands and the normalization phase stays at 28 cycles.
 
-The normalization (the plan's prescaled Y = X/E) leaves one multiply and the
+The normalization (Y = X/E, prescaled once a group) leaves one multiply and the
 accumulate in the Gauss-Seidel loop. In chain i's update the products whose
 coefficient is fixed during this sweep come first, and the product with the
 coefficient of the chain updated just before i comes last (that is chain i-1,
