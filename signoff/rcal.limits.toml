@@ -87,3 +87,11 @@ max = 340
 figure = "lane_cycles_per_group"     # 344 x 256 / 2 = 44,032 cycles for a channel with two lanes
 value = "bench_solve_cycles * bench_lanes / bench_groups"
 max = 344
+
+# Outline, fixed at RTL freeze: 457.488 x 112.320 um, where the cells entering
+# placement (7,737.6 um2) fill 52% of the area left by the memories and halos
+
+[[goal]]
+figure = "die_area_um2"
+min = 51384.0
+max = 51386.0
