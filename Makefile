@@ -68,8 +68,14 @@ cells_case = status=0; $(CELLS_CHECK) tests/cases/$(1) > $(CELLS_DIR)/test/$(1).
 cells-test:
 	mkdir -p $(CELLS_DIR)/test
 	@$(call cells_case,cells_pass.v,0,PASS: every instance)
-	@$(call cells_case,cells_withdrawn.v,1,5 instances of 5 cells off the approved list)
-	@$(call cells_case,cells_withdrawn.def,1,2 instances of 2 cells off the approved list)
+	@$(call cells_case,cells_classes.def,0,PASS: every instance)
+	@grep -q "^clock-tree buffers and clock gates  *6  *0 " $(CELLS_DIR)/test/cells_classes.def.txt
+	@grep -q "^setup repair and port buffers  *6  *0 " $(CELLS_DIR)/test/cells_classes.def.txt
+	@$(call cells_case,cells_withdrawn.v,1,5 instances of 5 cells off the approved list among the logic)
+	@$(call cells_case,cells_withdrawn.def,1,1 instances of 1 cells off the approved list among the hold buffers)
+	@$(call cells_case,cells_clock_off_list.def,1,1 instances of 1 cells off the approved list among the clock-tree)
+	@grep -q "^clock-tree buffers and clock gates  *6  *1 " $(CELLS_DIR)/test/cells_clock_off_list.def.txt
+	@$(call cells_case,cells_unplaced.def,1,FAIL: 3 instances that no class rule places)
 	@$(call cells_case,cells_slvt_heavy.v,1,FAIL: SLVT is 60.00%)
 	@$(call cells_case,cells_unreadable.v,2,ERROR: .*cannot read)
 

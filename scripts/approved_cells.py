@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Approved standard-cell list for the ASAP7 kit, and a check of a netlist or DEF against it."""
+"""Approved standard-cell list for the ASAP7 kit, and a check of a netlist or DEF against it by class of cell."""
 
 import argparse
 import collections
@@ -297,9 +297,92 @@ def def_instances(path):
     return leaves
 
 
+# Instance classes
+# An instance belongs to the class whose rule matches both its name, as
+# synthesis or a flow stage gave it, and the kind of its master. A name that
+# no rule knows fails the check rather than counting as logic.
+
+SYNTHESIS_NAME = r"_\d+_|[ug]_.+|[^$]+\$_[A-Z0-9_]+_"
+
+CLASSES = (
+    ("flops", "flip-flops and latches", True,
+     "synthesis names on sequential masters, scan flops included"),
+    ("logic", "logic", True,
+     "synthesis names on combinational masters, and the scan stitching's output gates"),
+    ("clock", "clock-tree buffers and clock gates", True,
+     "tree buffers of clk, aclk and the memory clock, the delay, alignment and pad buffers, "
+     "and the clock gates"),
+    ("repair", "setup repair and port buffers", True,
+     "buffers and rebuilt gates from design and timing repair, and the buffers at the ports"),
+    ("hold", "hold buffers", True,
+     "buffers from hold repair"),
+    ("taps", "taps", True,
+     "tap and end-cap cells, counted in the Vt shares by the flavour in their master name"),
+    ("fill", "fill and decap", False,
+     "checked against the list but kept out of the Vt shares, because they have no function and "
+     "fill takes the flavour of its neighbours"),
+    ("memories", "memories", False,
+     "allowed by master name, not standard cells, so neither on the list nor in the Vt shares"),
+)
+
+RULES = (
+    ("flops", SYNTHESIS_NAME, {"sequential"}),
+    ("logic", SYNTHESIS_NAME, {"buffer", "combinational"}),
+    ("logic", r"scan_out_gate_\d+", {"combinational"}),
+    ("clock", SYNTHESIS_NAME, {"clock gate"}),
+    ("clock", r"clkbuf_.+", {"buffer"}),
+    ("clock", r"memory_clock_.+", {"buffer"}),
+    ("clock", r"(clock_delay|aclk_align)\d*", {"buffer"}),
+    ("repair", r"(rebuffer|split|wire|max_length|load_slew)\d+", {"buffer"}),
+    ("repair", r"remap\d+", {"buffer", "combinational"}),
+    ("repair", r"(input|output)\d+", {"buffer"}),
+    ("repair", r"port_buffer_.+", {"buffer"}),
+    ("hold", r"hold\d+", {"buffer"}),
+    ("taps", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_.+", {"tap"}),
+    ("fill", r"(FILLER|DECAP)_.+", {"fill"}),
+    ("memories", SYNTHESIS_NAME, {"memory"}),
+)
+
+COMPILED_RULES = tuple((key, re.compile(f"(?:{pattern})$"), kinds) for key, pattern, kinds in RULES)
+
+
+def master_kind(master, macros):
+    if master in macros:
+        return "memory"
+    parts = split_name(master)
+    if parts is None:
+        return "unknown"
+    base = parts[0]
+    if base.startswith("TAPCELL"):
+        return "tap"
+    if base.startswith(("FILLER", "DECAP")):
+        return "fill"
+    if base.startswith("ICG"):
+        return "clock gate"
+    if re.match(r"(DFF|SDF|DHL|DLL|ASYNC_DFF)", base):
+        return "sequential"
+    if re.match(r"(BUF|HB|INV|CKINV)", base):
+        return "buffer"
+    return "combinational"
+
+
+def classify(instance, kind):
+    """The class and rule that place an instance, or None when no rule does."""
+    found = [(key, index) for index, (key, pattern, kinds) in enumerate(COMPILED_RULES)
+             if kind in kinds and pattern.match(instance)]
+    classes = sorted({key for key, _ in found})
+    if len(classes) > 1:
+        raise CheckError(f"instance {instance} matches the rules of {', '.join(classes)}")
+    return found[0] if found else None
+
+
 def unit_of(instance):
     head = re.split(r"[./]", instance, maxsplit=1)
     return head[0] if len(head) > 1 else "(top)"
+
+
+def percent(part, whole):
+    return 100.0 * part / whole if whole else 0.0
 
 
 def check(path, top, platform, flavours, macros, max_slvt, by_unit, report):
@@ -311,57 +394,98 @@ def check(path, top, platform, flavours, macros, max_slvt, by_unit, report):
     if not leaves:
         raise CheckError(f"{path}: no instance to check")
 
-    off = collections.Counter()
-    shares = collections.Counter()
-    physical = 0
-    macro_count = collections.Counter()
+    # Sort every instance into its class
+    counts = collections.Counter()
+    vt_counts = collections.defaultdict(collections.Counter)
+    off = collections.defaultdict(collections.Counter)
+    rule_counts = collections.Counter()
+    unplaced = []
     units = collections.defaultdict(collections.Counter)
     for instance, master in leaves:
-        unit = unit_of(instance)
-        if master in macros:
-            macro_count[master] += 1
-            units[unit]["macro"] += 1
-            continue
-        if master not in approved:
-            off[master] += 1
+        kind = master_kind(master, macros)
+        placed = classify(instance, kind)
+        if placed is None:
+            unplaced.append((instance, master, kind))
+            key = "none"
+        else:
+            key, rule = placed
+            rule_counts[rule] += 1
+        counts[key] += 1
+        units[unit_of(instance)][key] += 1
+        if kind != "memory" and master not in approved:
+            off[key][master] += 1
         parts = split_name(master)
-        if parts is None:
-            units[unit]["other"] += 1
-            continue
-        base, _, vt = parts
-        if base.startswith(("FILLER", "DECAP")):
-            physical += 1
-            units[unit]["fill"] += 1
-            continue
-        shares[vt] += 1
-        units[unit]["cells"] += 1
+        if parts is not None and kind != "memory":
+            vt_counts[key][parts[2]] += 1
 
-    counted = sum(shares.values())
-    lines = []
-    lines.append(f"{path}: {len(leaves)} instances, {counted} logic, sequential, clock-tree, repair and tap cells, "
-                 f"{physical} fill and decap cells, {sum(macro_count.values())} macros")
-    for master, count in sorted(macro_count.items()):
-        lines.append(f"  macro {master}: {count}")
-    lines.append("Threshold-voltage share of the counted cells")
-    for vt in ("R", "L", "SL", "SRAM"):
-        if shares[vt] or vt != "SRAM":
-            percent = 100.0 * shares[vt] / counted if counted else 0.0
-            lines.append(f"  {VT_NAMES[vt]:5s} {shares[vt]:8d} {percent:6.2f}%")
+    # Class table
+    counted_keys = [key for key, _, counted, _ in CLASSES if counted]
+    counted_vt = collections.Counter()
+    for key in counted_keys:
+        counted_vt.update(vt_counts[key])
+    counted = sum(counts[key] for key in counted_keys)
+    flavour_columns = ["R", "L", "SL"] + (["SRAM"] if any(vt_counts[key]["SRAM"] for key in counts) else [])
+    width = 50
+    lines = [f"Approved cells and threshold voltages of {path}", ""]
+    heading = f"{'class':{width}s} {'instances':>9s} {'off list':>8s}"
+    heading += "".join(f" {VT_NAMES[vt]:>7s}" for vt in flavour_columns)
+    lines.append(heading)
+
+    def row(label, count, off_count, vt_row):
+        text = f"{label:{width}s} {count:9d} {off_count:>8}"
+        for vt in flavour_columns:
+            text += f" {percent(vt_row[vt], count):6.2f}%" if vt_row is not None and count else f" {'-':>7s}"
+        return text
+
+    for key, label, in_shares, _ in CLASSES:
+        off_count = "-" if key == "memories" else sum(off[key].values())
+        lines.append(row(label, counts[key], off_count, vt_counts[key] if in_shares else None))
+    if unplaced:
+        lines.append(row("no class", len(unplaced), sum(off["none"].values()), None))
+    lines.append(row("counted for the Vt shares", counted, sum(sum(off[key].values()) for key in counted_keys),
+                     counted_vt))
+    lines.append(row("all instances", len(leaves), sum(sum(row_off.values()) for row_off in off.values()), None))
+
+    lines.append("")
+    lines.append("Each class takes its instances by name and master kind (rules below), and its Vt shares")
+    lines.append("are of its own instances:")
+    for _, label, _, note in CLASSES:
+        lines.append(f"  {label}: {note}")
+    lines.append(f"The SLVT limit of {max_slvt:g}% is judged on the counted row: every standard cell but fill and")
+    lines.append("decap, taps included.")
+
+    lines.append("")
+    lines.append("Instances by rule")
+    lines.append(f"  {'class':10s} {'master kinds':24s} {'name':50s} {'instances':>9s}")
+    for index, (key, pattern, kinds) in enumerate(RULES):
+        lines.append(f"  {key:10s} {', '.join(sorted(kinds)):24s} {pattern:50s} {rule_counts[index]:9d}")
+
     if by_unit:
+        lines.append("")
         lines.append("Instances by unit (first level of the instance name)")
-        lines.append(f"  {'unit':32s} {'cells':>8s} {'fill':>6s} {'macros':>6s}")
+        lines.append(f"  {'unit':32s}" + "".join(f" {key:>8s}" for key, _, _, _ in CLASSES))
         for unit in sorted(units):
-            row = units[unit]
-            lines.append(f"  {unit:32s} {row['cells'] + row['other']:8d} {row['fill']:6d} {row['macro']:6d}")
+            lines.append(f"  {unit:32s}" + "".join(f" {units[unit][key]:8d}" for key, _, _, _ in CLASSES))
 
+    # Verdict
+    lines.append("")
     failed = False
-    if off:
+    for key, label, _, _ in CLASSES + (("none", "instances of no class", False, ""),):
+        if off[key]:
+            failed = True
+            lines.append(f"FAIL: {sum(off[key].values())} instances of {len(off[key])} cells off the approved list "
+                         f"among the {label}")
+            for master, count in sorted(off[key].items()):
+                reason = removed.get(master, "not a cell of the approved flavours")
+                lines.append(f"  {master}: {count} ({reason})")
+    if unplaced:
         failed = True
-        lines.append(f"FAIL: {sum(off.values())} instances of {len(off)} cells off the approved list")
-        for master, count in sorted(off.items()):
-            reason = removed.get(master, "not a cell of the approved flavours")
-            lines.append(f"  {master}: {count} ({reason})")
-    slvt = 100.0 * shares["SL"] / counted if counted else 0.0
+        lines.append(f"FAIL: {len(unplaced)} instances that no class rule places")
+        for instance, master, kind in unplaced[:20]:
+            lines.append(f"  {instance} ({master}, {kind})")
+        if len(unplaced) > 20:
+            lines.append(f"  and {len(unplaced) - 20} more")
+    slvt = percent(counted_vt["SL"], counted)
     if slvt > max_slvt:
         failed = True
         lines.append(f"FAIL: SLVT is {slvt:.2f}% of the counted cells, above {max_slvt:g}%")
@@ -369,7 +493,8 @@ def check(path, top, platform, flavours, macros, max_slvt, by_unit, report):
         failed = True
         lines.append("FAIL: no standard cell to count")
     if not failed:
-        lines.append(f"PASS: every instance is on the approved list, SLVT {slvt:.2f}% (at most {max_slvt:g}%)")
+        lines.append(f"PASS: every instance is on the approved list, SLVT {slvt:.2f}% of {counted} "
+                     f"(at most {max_slvt:g}%)")
     text = "".join(f"{line}\n" for line in lines)
     sys.stdout.write(text)
     if report:
