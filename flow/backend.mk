@@ -60,12 +60,12 @@ $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef sc
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 \
 	    || { tail -n 5 $(FLOW_DIR)/logs/clock_$*.log; rm -f $@; exit 1; }
 
-# Approved cells and threshold-voltage shares of the routed layout
-$(FLOW_DIR)/reports/final_cells.txt: $(FLOW_DIR)/final.def scripts/approved_cells.py
+# Approved cells and threshold-voltage shares of the routed layout, by class
+$(FLOW_DIR)/reports/final_cells.txt: $(FLOW_DIR)/final.def $(call content,scripts/approved_cells.py)
 	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check $< \
 	    --macro fakeram_256x128 > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
-	@tail -n 3 $@
+	@sed -n '/^class/,/^all instances/p; /^PASS/p' $@
 
 # Pictures: the routed layout, and the gcell edges that global routing left
 # over capacity

@@ -42,13 +42,22 @@ views_session = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' 
 .PHONY: handoff views views-check views-test views-clean
 
 handoff: views views-check
-views: $(VIEWS_ALL)
+views: $(VIEWS_ALL) $(VIEWS_DIR)/cells/final_cells.txt $(VIEWS_DIR)/cells/approved_cells.py
 views-check: $(VIEWS_CHECKS)
 	@cat $^
 
 # GDS, as the flow merged it
 $(VIEWS_DIR)/rcal.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Approved-cell report of the routed layout, and the script that derives the list
+$(VIEWS_DIR)/cells/final_cells.txt: $(FLOW_DIR)/reports/final_cells.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/cells/approved_cells.py: scripts/approved_cells.py
+	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract and netlists
