@@ -52,6 +52,12 @@ views-test`` runs the same checks on small cases that must pass or fail.
      - parasitics of the routed block, extracted with the kit's rules
    * - ``rcal_func.sdc``, ``rcal_shift.sdc``
      - the block's constraints in each mode, with the port budgets
+   * - ``cells/final_cells.txt``
+     - approved-cell report of the routed layout: instances, instances off
+       the list and Vt shares for each class of cell
+   * - ``cells/approved_cells.py``
+     - the script that derives the approved list from the kit and wrote the
+       report
 
 Each timing model is written in a session of its own corner, from the
 functional constraints without the inputs' driving cells, so that no arc

@@ -761,6 +761,54 @@ clock tree and hold insertion use only listed cells, and a report from the
 routed database shows zero instances off the list and the share of each
 threshold voltage. SLVT is at most 32% of the instances.
 
+The report gives each class of cell its own row, so that the clock tree and
+the repair and hold buffers are seen to be checked as well as the logic. An
+instance is put in a class by its name, as synthesis or a flow stage gives
+it, together with the kind of its master. Synthesis names are ``_123_``,
+any name under a unit (``u_*`` or ``g_*``), or a register's own name with
+the ``$_DFF_P_`` style suffix that synthesis gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Names
+     - Vt share
+   * - flip-flops and latches
+     - synthesis names on sequential masters
+     - counted
+   * - logic
+     - synthesis names on combinational masters, and ``scan_out_gate_*``
+     - counted
+   * - clock-tree buffers and clock gates
+     - ``clkbuf_*``, ``memory_clock_*``, ``clock_delay*``, ``aclk_align*``,
+       and the clock gates of synthesis
+     - counted
+   * - setup repair and port buffers
+     - ``rebuffer*``, ``split*``, ``wire*``, ``max_length*``,
+       ``load_slew*``, ``remap*``, ``input*``, ``output*``, ``port_buffer_*``
+     - counted
+   * - hold buffers
+     - ``hold*``
+     - counted
+   * - taps
+     - ``TAP_TAPCELL_ROW_*`` and ``PHY_EDGE_ROW_*``
+     - counted
+   * - fill and decap
+     - ``FILLER_*`` and ``DECAP_*``
+     - not counted
+   * - memories
+     - synthesis names on ``fakeram_256x128``
+     - not counted
+
+The SLVT share is taken over the counted classes, that is every standard cell
+except fill and decap, taps included. Fill and decap are still checked
+against the list, but they have no function and the fill takes the flavour of
+its neighbours, so they would only dilute the shares. An instance that no rule
+places fails the check instead of being counted as logic, because a new
+stage or a new repair move can name cells in a way that the rules have not
+seen.
+
 Size
 ====
 
