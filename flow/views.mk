@@ -29,7 +29,8 @@ VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rcal_$(mode).sdc)
 VIEWS_ALL := $(VIEWS_DIR)/rcal.gds $(VIEWS_DIR)/rcal.lef $(VIEWS_DIR)/rcal.v $(VIEWS_DIR)/rcal_pg.v \
              $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
 VIEWS_CHECKS := $(VIEWS_DIR)/reports/check_views.txt $(VIEWS_DIR)/reports/check_layout.txt \
-                $(foreach check,func_ss func_tt func_ff shift_ss,$(VIEWS_DIR)/reports/check_$(check).txt)
+                $(foreach check,func_ss func_tt func_ff shift_ss,$(VIEWS_DIR)/reports/check_$(check).txt) \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/model_$(corner).txt)
 
 # One session of the router on the final database; the log stays in logs/
 views_session = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
@@ -105,6 +106,33 @@ $(VIEWS_DIR)/reports/check_%.txt: $(VIEWS_DIR)/rcal.v $(VIEWS_SPEFS) $(VIEWS_SDC
 	@$(call VIEWS_TIMING_CHECK,rcal,$(VIEWS_DIR)/rcal.v,$(check_spef),$(check_sdc),$(VIEWS_DIR)/check/$*,$(call upper,$(check_corner))) \
 	    > /dev/null 2>&1 || { grep '^views\|^Error' $(VIEWS_DIR)/check/$*/session.log; exit 1; }
 	@grep '^views' $(VIEWS_DIR)/check/$*/session.log > $@
+
+# Timing models against flat timing
+# Each corner's model is timed under a wrapper and the netlist flat with its
+# parasitics, in two sessions under one boundary, and every port's slack is
+# compared. The router times both because it wrote the models, so that a
+# difference is the model's own and not a second timer's. The tolerance is
+# half the 8 ps hold uncertainty, so a model error can take at most half of
+# what the SoC keeps for hold at a port.
+VIEWS_MODEL_TOLERANCE ?= 4
+VIEWS_MODEL_SLACKS = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
+    MODEL_VIEW=$(1) MODEL_TOP=$(2) MODEL_NETLIST=$(3) MODEL_LIB=$(4) MODEL_SPEF=$(5) MODEL_BOUNDARY=$(6) \
+    MODEL_FLAT_SDC=$(7) MODEL_LIBS="$(8)" MODEL_OUT=$(9)/$(1).txt TMPDIR=/tmp \
+    $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(9)/$(1).log scripts/model_slacks.tcl > /dev/null 2>&1 \
+    || { grep -i '^error\|^\[error' $(9)/$(1).log; echo "views: $(1) timing session failed, log in $(9)/$(1).log"; exit 1; }
+VIEWS_MODEL_CHECK = $(PYTHON_EXE) scripts/check_model.py --tolerance $(VIEWS_MODEL_TOLERANCE)
+
+$(VIEWS_DIR)/reports/model_%.txt: $(VIEWS_DIR)/rcal_%.lib $(VIEWS_DIR)/rcal_%.spef $(VIEWS_DIR)/rcal.v \
+        constraints/model_boundary.sdc constraints/model_flat.sdc scripts/model_slacks.tcl scripts/check_model.py
+	@rm -rf $(VIEWS_DIR)/model/$* $@ $(@:.txt=.failed.txt)
+	@mkdir -p $(VIEWS_DIR)/model/$* $(VIEWS_DIR)/reports
+	@echo "views: timing model against flat timing at $*"
+	$(call VIEWS_MODEL_SLACKS,model,rcal,$(VIEWS_DIR)/rcal.v,$(VIEWS_DIR)/rcal_$*.lib,,constraints/model_boundary.sdc,,$(call views_cell_libs,$(call upper,$*)),$(VIEWS_DIR)/model/$*)
+	$(call VIEWS_MODEL_SLACKS,flat,rcal,$(VIEWS_DIR)/rcal.v,,$(VIEWS_DIR)/rcal_$*.spef,constraints/model_boundary.sdc,constraints/model_flat.sdc,$(call views_cell_libs,$(call upper,$*)),$(VIEWS_DIR)/model/$*)
+	@$(VIEWS_MODEL_CHECK) --model $(VIEWS_DIR)/model/$*/model.txt --flat $(VIEWS_DIR)/model/$*/flat.txt \
+	    --title "rcal_$*.lib against rcal.v with rcal_$*.spef" > $(VIEWS_DIR)/model/$*/compare.txt \
+	    || { cp $(VIEWS_DIR)/model/$*/compare.txt $(@:.txt=.failed.txt); grep '^model' $(@:.txt=.failed.txt); exit 1; }
+	@grep '^model' $(VIEWS_DIR)/model/$*/compare.txt > $@
 
 # The checks on small cases: each must pass the clean case, and fail the
 # others for their own reason
