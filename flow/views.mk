@@ -169,10 +169,12 @@ views-test:
 	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top rcal --lef $(blk).lef --gds $(VIEWS_TEST_DIR)/blk.gds,gds_other_block,1,has no macro rcal)
 	@echo "views-test: PASS"
 
-# The model check on blk: its own model must pass, and a copy whose output
-# arcs are 30 ps faster must fail as optimistic
+# The model check on a small block with a register at each end and a
+# through path: its own model must pass, and copies with the clock-to-output
+# or the through arcs 30 ps faster must fail as optimistic
 VIEWS_MODEL_TEST_DIR := $(VIEWS_DIR)/test-model
-blk_model_slacks = $(call VIEWS_MODEL_SLACKS,$(1),blk,$(blk).v,$(2),$(blk).spef,tests/cases/model_blk_boundary.sdc,,$(call views_cell_libs,SS),$(VIEWS_MODEL_TEST_DIR)/$(3))
+model_blk := tests/cases/model_blk
+blk_model_slacks = $(call VIEWS_MODEL_SLACKS,$(1),blk,$(model_blk).v,$(2),$(model_blk).spef,$(model_blk)_boundary.sdc,,$(call views_cell_libs,SS),$(VIEWS_MODEL_TEST_DIR)/$(3))
 blk_model_check = $(VIEWS_MODEL_CHECK) --model $(VIEWS_MODEL_TEST_DIR)/$(1) --flat $(VIEWS_MODEL_TEST_DIR)/$(2)
 model_case = status=0; $(call blk_model_check,$(1),$(2)) > $(VIEWS_MODEL_TEST_DIR)/$(3).log 2>&1 || status=$$?; \
     if [ $$status -ne $(4) ] || ! grep -q "$(5)" $(VIEWS_MODEL_TEST_DIR)/$(3).log; then \
@@ -181,16 +183,19 @@ model_case = status=0; $(call blk_model_check,$(1),$(2)) > $(VIEWS_MODEL_TEST_DI
 
 views-model-test:
 	@rm -rf $(VIEWS_MODEL_TEST_DIR)
-	@mkdir -p $(VIEWS_MODEL_TEST_DIR)/pass $(VIEWS_MODEL_TEST_DIR)/edited
+	@mkdir -p $(VIEWS_MODEL_TEST_DIR)/pass $(VIEWS_MODEL_TEST_DIR)/edited $(VIEWS_MODEL_TEST_DIR)/edited_through
 	@test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
 	@MODEL_LIBS="$(call views_cell_libs,SS)" MODEL_OUT=$(VIEWS_MODEL_TEST_DIR)/blk_ss.lib TMPDIR=/tmp \
-	    $(PNR) -exit -no_splash -log $(VIEWS_MODEL_TEST_DIR)/write.log tests/cases/model_blk_write.tcl > /dev/null 2>&1 \
+	    $(PNR) -exit -no_splash -log $(VIEWS_MODEL_TEST_DIR)/write.log $(model_blk)_write.tcl > /dev/null 2>&1 \
 	    || { tail -n 5 $(VIEWS_MODEL_TEST_DIR)/write.log; exit 1; }
 	@$(PYTHON_EXE) tests/cases/model_arc_edit.py --pin y --shift -30 \
 	    $(VIEWS_MODEL_TEST_DIR)/blk_ss.lib $(VIEWS_MODEL_TEST_DIR)/blk_ss_edited.lib
+	@$(PYTHON_EXE) tests/cases/model_arc_edit.py --pin z --shift -30 \
+	    $(VIEWS_MODEL_TEST_DIR)/blk_ss.lib $(VIEWS_MODEL_TEST_DIR)/blk_ss_edited_through.lib
 	$(call blk_model_slacks,flat,,pass)
 	$(call blk_model_slacks,model,$(VIEWS_MODEL_TEST_DIR)/blk_ss.lib,pass)
 	$(call blk_model_slacks,model,$(VIEWS_MODEL_TEST_DIR)/blk_ss_edited.lib,edited)
+	$(call blk_model_slacks,model,$(VIEWS_MODEL_TEST_DIR)/blk_ss_edited_through.lib,edited_through)
 	@head -n -2 $(VIEWS_MODEL_TEST_DIR)/pass/flat.txt > $(VIEWS_MODEL_TEST_DIR)/flat_missing.txt
 	@echo "# end" >> $(VIEWS_MODEL_TEST_DIR)/flat_missing.txt
 	@head -n -1 $(VIEWS_MODEL_TEST_DIR)/pass/flat.txt > $(VIEWS_MODEL_TEST_DIR)/flat_short.txt
@@ -198,6 +203,7 @@ views-model-test:
 	@$(call model_case,pass/model.txt,pass/flat.txt,pass,0,model: PASS)
 	@$(call model_case,edited/model.txt,pass/flat.txt,edited,1,max at y: .* model optimistic by 3[0-2]\.)
 	@grep -q "min at y: .* model pessimistic by 2[7-9]\." $(VIEWS_MODEL_TEST_DIR)/edited.log
+	@$(call model_case,edited_through/model.txt,pass/flat.txt,edited_through,1,through_max at z: .* model optimistic by 3[0-2]\.)
 	@$(call model_case,pass/model.txt,flat_missing.txt,port_missing,1,listed in the model slacks only)
 	@$(call model_case,pass/model.txt,flat_short.txt,cut_short,1,is cut short)
 	@$(call model_case,pass/model.txt,flat_unparsed.txt,unparsed,1,is not a slack: hold a)

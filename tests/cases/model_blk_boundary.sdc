@@ -11,7 +11,7 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set_input_delay -clock clk -max 300 [get_ports a]
-set_input_delay -clock clk -min 0 [get_ports a]
-set_output_delay -clock clk -max 300 [get_ports y]
-set_output_delay -clock clk -min 0 [get_ports y]
+set_input_delay -clock clk -max 300 [get_ports {a b}]
+set_input_delay -clock clk -min 0 [get_ports {a b}]
+set_output_delay -clock clk -max 300 [get_ports {y z}]
+set_output_delay -clock clk -min 0 [get_ports {y z}]
