@@ -18,8 +18,8 @@ set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 28
 
 # On-chip variation
 # The models carry these derates in their setup and hold arcs but not in
-# their clock-to-output arcs, so the session that reads a model must set
-# them as the flat session does.
+# their clock-to-output or through arcs, so the session that reads a model
+# must set them as the flat session does.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
