@@ -115,10 +115,11 @@ $(VIEWS_DIR)/reports/check_%.txt: $(VIEWS_DIR)/rcal.v $(VIEWS_SPEFS) $(VIEWS_SDC
 # half the 8 ps hold uncertainty, so a model error can take at most half of
 # what the SoC keeps for hold at a port.
 VIEWS_MODEL_TOLERANCE ?= 4
+VIEWS_MODEL_SESSION = MODEL_VIEW=$(1) MODEL_TOP=$(2) MODEL_NETLIST=$(3) MODEL_LIB=$(4) MODEL_SPEF=$(5) \
+    MODEL_BOUNDARY=$(6) MODEL_FLAT_SDC=$(7) MODEL_LIBS="$(8)" MODEL_OUT=$(9)/$(1).txt TMPDIR=/tmp \
+    $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(9)/$(1).log scripts/model_slacks.tcl
 VIEWS_MODEL_SLACKS = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
-    MODEL_VIEW=$(1) MODEL_TOP=$(2) MODEL_NETLIST=$(3) MODEL_LIB=$(4) MODEL_SPEF=$(5) MODEL_BOUNDARY=$(6) \
-    MODEL_FLAT_SDC=$(7) MODEL_LIBS="$(8)" MODEL_OUT=$(9)/$(1).txt TMPDIR=/tmp \
-    $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(9)/$(1).log scripts/model_slacks.tcl > /dev/null 2>&1 \
+    $(VIEWS_MODEL_SESSION) > /dev/null 2>&1 \
     || { grep -i '^error\|^\[error' $(9)/$(1).log; echo "views: $(1) timing session failed, log in $(9)/$(1).log"; exit 1; }
 VIEWS_MODEL_CHECK = $(PYTHON_EXE) scripts/check_model.py --tolerance $(VIEWS_MODEL_TOLERANCE)
 
@@ -208,6 +209,12 @@ views-model-test:
 	@$(call model_case,pass/model.txt,flat_short.txt,cut_short,1,is cut short)
 	@$(call model_case,pass/model.txt,flat_unparsed.txt,unparsed,1,is not a slack: hold a)
 	@$(call model_case,pass/model.txt,flat_absent.txt,absent,1,cannot read)
+	@mkdir -p $(VIEWS_MODEL_TEST_DIR)/unmatched
+	@status=0; $(call VIEWS_MODEL_SESSION,flat,blk,$(model_blk).v,,$(model_blk).spef,$(model_blk)_boundary_unmatched.sdc,,$(call views_cell_libs,SS),$(VIEWS_MODEL_TEST_DIR)/unmatched) \
+	    > /dev/null 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] || ! grep -q "constraints match nothing, first: .*port 'y_out' not found" $(VIEWS_MODEL_TEST_DIR)/unmatched/flat.log; then \
+	        echo "views-model-test: unmatched gave exit $$status, expected a failure"; exit 1; \
+	    fi; echo "views-model-test: unmatched exit $$status as expected"
 	@echo "views-model-test: PASS"
 
 views-clean:

@@ -83,6 +83,11 @@ def main():
         low = min(found, key=lambda row: row[4])
         print(f"model: {check:<11} {len(found):3d} port paths, differences from {low[4]:+.2f} ps at {low[1]} "
               f"to {high[4]:+.2f} ps at {high[1]}")
+    untimed = sorted({port for (check, port), slack in model.items() if slack is None
+                      and flat.get((check, port), 0) is None
+                      and all(model.get((other, port)) is None for other in CHECKS)})
+    if untimed:
+        print(f"model: {len(untimed)} ports with no check of their own in either view: {' '.join(untimed)}")
     for fault in faults:
         print(f"model: FAIL: {fault}")
     if faults:

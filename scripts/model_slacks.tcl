@@ -50,10 +50,18 @@ if {$view eq "model"} {
     error "MODEL_VIEW is $view, not model or flat"
 }
 
-# Constraints
+# Constraints, each of them matching some object
+# A boundary line that matched no port would leave that port untimed in
+# both views, where the comparison could not see it.
+utl::teeStringBegin
 read_sdc $::env(MODEL_BOUNDARY)
 if {$view eq "flat" && $::env(MODEL_FLAT_SDC) ne ""} {
     read_sdc $::env(MODEL_FLAT_SDC)
+}
+set messages [utl::teeStringEnd]
+set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\] .*not found.*$} $messages]
+if {[llength $unmatched]} {
+    error "[llength $unmatched] constraints match nothing, first: [lindex $unmatched 0]"
 }
 
 # Worst slack of each kind among the path ends that a query finds
