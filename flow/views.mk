@@ -29,7 +29,8 @@ VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rcal_$(mode).sdc)
 VIEWS_ALL := $(VIEWS_DIR)/rcal.gds $(VIEWS_DIR)/rcal.lef $(VIEWS_DIR)/rcal.v $(VIEWS_DIR)/rcal_pg.v \
              $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
 VIEWS_CHECKS := $(VIEWS_DIR)/reports/check_views.txt $(VIEWS_DIR)/reports/check_layout.txt \
-                $(foreach check,func_ss func_tt func_ff shift_ss,$(VIEWS_DIR)/reports/check_$(check).txt)
+                $(foreach check,func_ss func_tt func_ff shift_ss,$(VIEWS_DIR)/reports/check_$(check).txt) \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/model_$(corner).txt)
 
 # One session of the router on the final database; the log stays in logs/
 views_session = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
@@ -39,7 +40,7 @@ views_session = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' 
     $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(VIEWS_DIR)/logs/$(2).log $(1) > /dev/null 2>&1 \
     || { tail -n 20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: handoff views views-check views-test views-clean
+.PHONY: handoff views views-check views-test views-model-test views-clean
 
 handoff: views views-check
 views: $(VIEWS_ALL) $(VIEWS_DIR)/cells/final_cells.txt $(VIEWS_DIR)/cells/approved_cells.py
@@ -115,6 +116,34 @@ $(VIEWS_DIR)/reports/check_%.txt: $(VIEWS_DIR)/rcal.v $(VIEWS_SPEFS) $(VIEWS_SDC
 	    > /dev/null 2>&1 || { grep '^views\|^Error' $(VIEWS_DIR)/check/$*/session.log; exit 1; }
 	@grep '^views' $(VIEWS_DIR)/check/$*/session.log > $@
 
+# Timing models against flat timing
+# Each corner's model is timed under a wrapper and the netlist flat with its
+# parasitics, in two sessions under one boundary, and every port's slack is
+# compared. The router times both because it wrote the models, so that a
+# difference is the model's own and not a second timer's. The tolerance is
+# half the 8 ps hold uncertainty, so a model error can take at most half of
+# what the SoC keeps for hold at a port.
+VIEWS_MODEL_TOLERANCE ?= 4
+VIEWS_MODEL_SESSION = MODEL_VIEW=$(1) MODEL_TOP=$(2) MODEL_NETLIST=$(3) MODEL_LIB=$(4) MODEL_SPEF=$(5) \
+    MODEL_BOUNDARY=$(6) MODEL_FLAT_SDC=$(7) MODEL_LIBS="$(8)" MODEL_OUT=$(9)/$(1).txt TMPDIR=/tmp \
+    $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(9)/$(1).log scripts/model_slacks.tcl
+VIEWS_MODEL_SLACKS = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
+    $(VIEWS_MODEL_SESSION) > /dev/null 2>&1 \
+    || { grep -i '^error\|^\[error' $(9)/$(1).log; echo "views: $(1) timing session failed, log in $(9)/$(1).log"; exit 1; }
+VIEWS_MODEL_CHECK = $(PYTHON_EXE) scripts/check_model.py --tolerance $(VIEWS_MODEL_TOLERANCE)
+
+$(VIEWS_DIR)/reports/model_%.txt: $(VIEWS_DIR)/rcal_%.lib $(VIEWS_DIR)/rcal_%.spef $(VIEWS_DIR)/rcal.v \
+        constraints/model_boundary.sdc constraints/model_flat.sdc scripts/model_slacks.tcl scripts/check_model.py
+	@rm -rf $(VIEWS_DIR)/model/$* $@ $(@:.txt=.failed.txt)
+	@mkdir -p $(VIEWS_DIR)/model/$* $(VIEWS_DIR)/reports
+	@echo "views: timing model against flat timing at $*"
+	$(call VIEWS_MODEL_SLACKS,model,rcal,$(VIEWS_DIR)/rcal.v,$(VIEWS_DIR)/rcal_$*.lib,,constraints/model_boundary.sdc,,$(call views_cell_libs,$(call upper,$*)),$(VIEWS_DIR)/model/$*)
+	$(call VIEWS_MODEL_SLACKS,flat,rcal,$(VIEWS_DIR)/rcal.v,,$(VIEWS_DIR)/rcal_$*.spef,constraints/model_boundary.sdc,constraints/model_flat.sdc,$(call views_cell_libs,$(call upper,$*)),$(VIEWS_DIR)/model/$*)
+	@$(VIEWS_MODEL_CHECK) --model $(VIEWS_DIR)/model/$*/model.txt --flat $(VIEWS_DIR)/model/$*/flat.txt \
+	    --title "rcal_$*.lib against rcal.v with rcal_$*.spef" > $(VIEWS_DIR)/model/$*/compare.txt \
+	    || { cp $(VIEWS_DIR)/model/$*/compare.txt $(@:.txt=.failed.txt); grep '^model' $(@:.txt=.failed.txt); exit 1; }
+	@grep '^model' $(VIEWS_DIR)/model/$*/compare.txt > $@
+
 # The checks on small cases: each must pass the clean case, and fail the
 # others for their own reason
 blk := tests/cases/views_blk
@@ -149,6 +178,53 @@ views-test:
 	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top blk --lef $(blk).lef --gds $(VIEWS_TEST_DIR)/blk_moved.gds,gds_moved,1,labelled in the GDS off their abstract shapes: y)
 	@$(call views_case,$(VIEWS_LAYOUT_CHECK) --top rcal --lef $(blk).lef --gds $(VIEWS_TEST_DIR)/blk.gds,gds_other_block,1,has no macro rcal)
 	@echo "views-test: PASS"
+
+# The model check on a small block with a register at each end and a
+# through path: its own model must pass, and copies with the clock-to-output
+# or the through arcs 30 ps faster must fail as optimistic
+VIEWS_MODEL_TEST_DIR := $(VIEWS_DIR)/test-model
+model_blk := tests/cases/model_blk
+blk_model_slacks = $(call VIEWS_MODEL_SLACKS,$(1),blk,$(model_blk).v,$(2),$(model_blk).spef,$(model_blk)_boundary.sdc,,$(call views_cell_libs,SS),$(VIEWS_MODEL_TEST_DIR)/$(3))
+blk_model_check = $(VIEWS_MODEL_CHECK) --model $(VIEWS_MODEL_TEST_DIR)/$(1) --flat $(VIEWS_MODEL_TEST_DIR)/$(2)
+model_case = status=0; $(call blk_model_check,$(1),$(2)) > $(VIEWS_MODEL_TEST_DIR)/$(3).log 2>&1 || status=$$?; \
+    if [ $$status -ne $(4) ] || ! grep -q "$(5)" $(VIEWS_MODEL_TEST_DIR)/$(3).log; then \
+        grep '^model' $(VIEWS_MODEL_TEST_DIR)/$(3).log; echo "views-model-test: $(3) gave exit $$status, expected $(4)"; exit 1; \
+    fi; echo "views-model-test: $(3) exit $$status as expected"
+
+views-model-test:
+	@rm -rf $(VIEWS_MODEL_TEST_DIR)
+	@mkdir -p $(VIEWS_MODEL_TEST_DIR)/pass $(VIEWS_MODEL_TEST_DIR)/edited $(VIEWS_MODEL_TEST_DIR)/edited_through
+	@test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
+	@MODEL_LIBS="$(call views_cell_libs,SS)" MODEL_OUT=$(VIEWS_MODEL_TEST_DIR)/blk_ss.lib TMPDIR=/tmp \
+	    $(PNR) -exit -no_splash -log $(VIEWS_MODEL_TEST_DIR)/write.log $(model_blk)_write.tcl > /dev/null 2>&1 \
+	    || { tail -n 5 $(VIEWS_MODEL_TEST_DIR)/write.log; exit 1; }
+	@$(PYTHON_EXE) tests/cases/model_arc_edit.py --pin y --shift -30 \
+	    $(VIEWS_MODEL_TEST_DIR)/blk_ss.lib $(VIEWS_MODEL_TEST_DIR)/blk_ss_edited.lib
+	@$(PYTHON_EXE) tests/cases/model_arc_edit.py --pin z --shift -30 \
+	    $(VIEWS_MODEL_TEST_DIR)/blk_ss.lib $(VIEWS_MODEL_TEST_DIR)/blk_ss_edited_through.lib
+	$(call blk_model_slacks,flat,,pass)
+	$(call blk_model_slacks,model,$(VIEWS_MODEL_TEST_DIR)/blk_ss.lib,pass)
+	$(call blk_model_slacks,model,$(VIEWS_MODEL_TEST_DIR)/blk_ss_edited.lib,edited)
+	$(call blk_model_slacks,model,$(VIEWS_MODEL_TEST_DIR)/blk_ss_edited_through.lib,edited_through)
+	@head -n -2 $(VIEWS_MODEL_TEST_DIR)/pass/flat.txt > $(VIEWS_MODEL_TEST_DIR)/flat_missing.txt
+	@echo "# end" >> $(VIEWS_MODEL_TEST_DIR)/flat_missing.txt
+	@head -n -1 $(VIEWS_MODEL_TEST_DIR)/pass/flat.txt > $(VIEWS_MODEL_TEST_DIR)/flat_short.txt
+	@sed 's/^hold a \([-0-9.]*\)/hold a \1ps/' $(VIEWS_MODEL_TEST_DIR)/pass/flat.txt > $(VIEWS_MODEL_TEST_DIR)/flat_unparsed.txt
+	@$(call model_case,pass/model.txt,pass/flat.txt,pass,0,model: PASS)
+	@$(call model_case,edited/model.txt,pass/flat.txt,edited,1,max at y: .* model optimistic by 3[0-2]\.)
+	@grep -q "min at y: .* model pessimistic by 2[7-9]\." $(VIEWS_MODEL_TEST_DIR)/edited.log
+	@$(call model_case,edited_through/model.txt,pass/flat.txt,edited_through,1,through_max at z: .* model optimistic by 3[0-2]\.)
+	@$(call model_case,pass/model.txt,flat_missing.txt,port_missing,1,listed in the model slacks only)
+	@$(call model_case,pass/model.txt,flat_short.txt,cut_short,1,is cut short)
+	@$(call model_case,pass/model.txt,flat_unparsed.txt,unparsed,1,is not a slack: hold a)
+	@$(call model_case,pass/model.txt,flat_absent.txt,absent,1,cannot read)
+	@mkdir -p $(VIEWS_MODEL_TEST_DIR)/unmatched
+	@status=0; $(call VIEWS_MODEL_SESSION,flat,blk,$(model_blk).v,,$(model_blk).spef,$(model_blk)_boundary_unmatched.sdc,,$(call views_cell_libs,SS),$(VIEWS_MODEL_TEST_DIR)/unmatched) \
+	    > /dev/null 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] || ! grep -q "constraints match nothing, first: .*port 'y_out' not found" $(VIEWS_MODEL_TEST_DIR)/unmatched/flat.log; then \
+	        echo "views-model-test: unmatched gave exit $$status, expected a failure"; exit 1; \
+	    fi; echo "views-model-test: unmatched exit $$status as expected"
+	@echo "views-model-test: PASS"
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
