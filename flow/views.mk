@@ -132,6 +132,14 @@ VIEWS_MODEL_SLACKS = @test -n "$(PNR)" || { echo "PNR is not set: include the to
     || { grep -i '^error\|^\[error' $(9)/$(1).log; echo "views: $(1) timing session failed, log in $(9)/$(1).log"; exit 1; }
 VIEWS_MODEL_CHECK = $(PYTHON_EXE) scripts/check_model.py --tolerance $(VIEWS_MODEL_TOLERANCE)
 
+# The resets are asserted asynchronously and bounded inside the block by a
+# maximum delay from the port, which a model cannot carry. The model times
+# them as a recovery check behind the clock tree instead, so their
+# differences are shown but not judged, and the integration notes give the
+# SoC the bound to time them with.
+VIEWS_MODEL_RESETS = --not-judged "rst_n=asynchronous reset, bounded by a maximum delay from the port that the model cannot carry" \
+    --not-judged "aresetn=asynchronous reset, bounded by a maximum delay from the port that the model cannot carry"
+
 $(VIEWS_DIR)/reports/model_%.txt: $(VIEWS_DIR)/rcal_%.lib $(VIEWS_DIR)/rcal_%.spef $(VIEWS_DIR)/rcal.v \
         constraints/model_boundary.sdc constraints/model_flat.sdc scripts/model_slacks.tcl scripts/check_model.py
 	@rm -rf $(VIEWS_DIR)/model/$* $@ $(@:.txt=.failed.txt)
@@ -139,7 +147,7 @@ $(VIEWS_DIR)/reports/model_%.txt: $(VIEWS_DIR)/rcal_%.lib $(VIEWS_DIR)/rcal_%.sp
 	@echo "views: timing model against flat timing at $*"
 	$(call VIEWS_MODEL_SLACKS,model,rcal,$(VIEWS_DIR)/rcal.v,$(VIEWS_DIR)/rcal_$*.lib,,constraints/model_boundary.sdc,,$(call views_cell_libs,$(call upper,$*)),$(VIEWS_DIR)/model/$*)
 	$(call VIEWS_MODEL_SLACKS,flat,rcal,$(VIEWS_DIR)/rcal.v,,$(VIEWS_DIR)/rcal_$*.spef,constraints/model_boundary.sdc,constraints/model_flat.sdc,$(call views_cell_libs,$(call upper,$*)),$(VIEWS_DIR)/model/$*)
-	@$(VIEWS_MODEL_CHECK) --model $(VIEWS_DIR)/model/$*/model.txt --flat $(VIEWS_DIR)/model/$*/flat.txt \
+	@$(VIEWS_MODEL_CHECK) $(VIEWS_MODEL_RESETS) --model $(VIEWS_DIR)/model/$*/model.txt --flat $(VIEWS_DIR)/model/$*/flat.txt \
 	    --title "rcal_$*.lib against rcal.v with rcal_$*.spef" > $(VIEWS_DIR)/model/$*/compare.txt \
 	    || { cp $(VIEWS_DIR)/model/$*/compare.txt $(@:.txt=.failed.txt); grep '^model' $(@:.txt=.failed.txt); exit 1; }
 	@grep '^model' $(VIEWS_DIR)/model/$*/compare.txt > $@
@@ -214,6 +222,9 @@ views-model-test:
 	@$(call model_case,edited/model.txt,pass/flat.txt,edited,1,max at y: .* model optimistic by 3[0-2]\.)
 	@grep -q "min at y: .* model pessimistic by 2[7-9]\." $(VIEWS_MODEL_TEST_DIR)/edited.log
 	@$(call model_case,edited_through/model.txt,pass/flat.txt,edited_through,1,through_max at z: .* model optimistic by 3[0-2]\.)
+	@$(call model_case,edited/model.txt,pass/flat.txt --not-judged "y=test port",not_judged,0,not judged at y (.*): test port)
+	@$(call model_case,pass/model.txt,pass/flat.txt --not-judged "nowhere=test port",not_judged_absent,1,nowhere is listed as not judged but has no timed check)
+	@$(call model_case,pass/model.txt,pass/flat.txt --not-judged "y=",not_judged_no_reason,1,needs a port and a reason)
 	@$(call model_case,pass/model.txt,flat_missing.txt,port_missing,1,listed in the model slacks only)
 	@$(call model_case,pass/model.txt,flat_short.txt,cut_short,1,is cut short)
 	@$(call model_case,pass/model.txt,flat_unparsed.txt,unparsed,1,is not a slack: hold a)

@@ -43,7 +43,16 @@ def main():
     parser.add_argument("--flat", required=True, help="slacks of the flat netlist with its parasitics")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
     parser.add_argument("--title", default="", help="first line of the report")
+    parser.add_argument("--not-judged", action="append", default=[], metavar="PORT=REASON",
+                        help="a port whose differences are shown but not judged, with the reason")
     args = parser.parse_args()
+
+    not_judged = {}
+    for entry in args.not_judged:
+        port, _, reason = entry.partition("=")
+        if not port or not reason.strip():
+            sys.exit(f"model: FAIL: --not-judged {entry} needs a port and a reason")
+        not_judged[port] = reason.strip()
 
     model = read_slacks(args.model)
     flat = read_slacks(args.flat)
@@ -65,6 +74,8 @@ def main():
             continue
         difference = model[key] - flat[key]
         rows.append((check, port, model[key], flat[key], difference))
+        if port in not_judged:
+            continue
         if abs(difference) > args.tolerance:
             sense = "optimistic" if difference > 0 else "pessimistic"
             faults.append(f"{check} at {port}: model {model[key]:.1f} ps, flat {flat[key]:.1f} ps, "
@@ -74,8 +85,16 @@ def main():
         print(f"model: {args.title}")
     print(f"model: slack differences, model minus flat, positive where the model is optimistic, "
           f"tolerance {args.tolerance:.1f} ps")
+    for port, reason in sorted(not_judged.items()):
+        found = [row for row in rows if row[1] == port]
+        if not found:
+            faults.append(f"{port} is listed as not judged but has no timed check")
+            continue
+        shown = ", ".join(f"{row[0]} {row[4]:+.2f} ps" for row in found)
+        print(f"model: not judged at {port} ({shown}): {reason}")
+    judged = [row for row in rows if row[1] not in not_judged]
     for check in CHECKS:
-        found = [row for row in rows if row[0] == check]
+        found = [row for row in judged if row[0] == check]
         if not found:
             print(f"model: {check:<11}   0 port paths")
             continue
@@ -91,9 +110,9 @@ def main():
     for fault in faults:
         print(f"model: FAIL: {fault}")
     if faults:
-        print(f"model: FAIL: {len(faults)} faults in {len(rows)} port paths")
+        print(f"model: FAIL: {len(faults)} faults in {len(judged)} port paths")
     else:
-        print(f"model: PASS: {len(rows)} port paths within {args.tolerance:.1f} ps of flat timing")
+        print(f"model: PASS: {len(judged)} port paths within {args.tolerance:.1f} ps of flat timing")
 
     print()
     print(f"{'check':<12} {'port':<24} {'model ps':>10} {'flat ps':>10} {'difference':>10}")
