@@ -61,9 +61,22 @@ views-test`` runs the same checks on small cases that must pass or fail.
 
 Each timing model is written in a session of its own corner, from the
 functional constraints without the inputs' driving cells, so that no arc
-carries an outside driver. The models keep the block's own on-chip variation
-(5% on cells and wires, 10% on the memories), so a derate that the SoC puts
-on ``rcal`` counts on top of it. The kit ships one set of extraction rules,
+carries an outside driver. Its setup and hold arcs already hold the block's
+on-chip variation (5% on cells and wires, 10% on the memories), but its
+clock-to-output arcs do not. The SoC must therefore derate the arcs of
+``rcal`` by 5%, early and late, as it does its own cells. Without that derate
+every output reads 33 to 53 ps more slack at SS than flat timing of the block
+gives, for maximum and minimum delay alike.
+
+``make handoff`` times each model against the flat netlist with its SPEF,
+under one boundary (``constraints/model_boundary.sdc``), and fails where a
+port's slack differs by more than 4 ps, half the hold uncertainty. The two
+resets are shown but not judged. The block bounds each of them by a maximum
+delay of one period of its clock from the port to the synchronizer, which a
+model cannot carry, and the model times them as a recovery check behind the
+clock tree instead, which allows an assertion 185 to 398 ps later. The SoC
+must time ``rst_n`` and ``aresetn`` as asynchronous inputs against that bound
+(section Resets). The kit ships one set of extraction rules,
 so the three SPEF files carry the same parasitics and differ only in name.
 
 The constraint files are written on the routed netlist with propagated
