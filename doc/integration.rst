@@ -74,9 +74,10 @@ port's slack differs by more than 4 ps, half the hold uncertainty. The two
 resets are shown but not judged. The block bounds each of them by a maximum
 delay of one period of its clock from the port to the synchronizer, which a
 model cannot carry, and the model times them as a recovery check behind the
-clock tree instead, which allows an assertion 185 to 398 ps later. The SoC
-must time ``rst_n`` and ``aresetn`` as asynchronous inputs against that bound
-(section Resets). The kit ships one set of extraction rules,
+clock tree instead, which allows an assertion 185 to 398 ps later. That bound
+is met inside the block, so the SoC should treat ``rst_n`` and ``aresetn`` as
+asynchronous inputs, which need only the minimum assertion length of section
+Resets, and not read the models' arcs at those pins as a budget. The kit ships one set of extraction rules,
 so the three SPEF files carry the same parasitics and differ only in name.
 
 The constraint files are written on the routed netlist with propagated
