@@ -99,7 +99,8 @@ scan-shift: scan-trace $(CHECK_CELLS)
 	@echo "scan shift: PASS on $(SCAN_NETLIST)"
 
 scan-shift-final:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_NAME=final SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_NAME=final SCAN_NETLIST=$(FLOW_DIR)/final.v \
+	    SCAN_REPORT=$(FLOW_DIR)/scan_chains_ordered.txt
 
 # Each case breaks a copy of the placed netlist. The trace must name the
 # broken chain, and the simulation, which still expects the chains of the

@@ -14,12 +14,14 @@ PLATFORM_GDS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t
 
 # Stages
 $(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(BACKEND_COMMON)))
-$(eval $(call flow_stage,10_post_cts,post_cts,$(FLOW_DIR)/9_cts.odb $(BACKEND_COMMON)))
+$(eval $(call flow_stage,9_scan_order,scan_order,$(FLOW_DIR)/9_cts.odb $(BACKEND_COMMON)))
+$(eval $(call flow_stage,10_post_cts,post_cts,$(FLOW_DIR)/9_scan_order.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,11_global_route,global_route,$(FLOW_DIR)/10_post_cts.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,12_detail_route,detail_route,$(FLOW_DIR)/reports/11_overflow.txt $(BACKEND_COMMON)))
 $(eval $(call flow_stage,13_eco,eco,$(FLOW_DIR)/reports/12_route_clean.txt $(BACKEND_COMMON)))
 $(eval $(call flow_stage,final,fill,$(FLOW_DIR)/reports/13_eco_clean.txt $(BACKEND_COMMON)))
 
+$(FLOW_DIR)/scan_chains_ordered.txt: $(FLOW_DIR)/9_scan_order.odb ;
 $(FLOW_DIR)/11_global_route.def $(FLOW_DIR)/11_global_route.guide: $(FLOW_DIR)/11_global_route.odb ;
 $(FLOW_DIR)/12_detail_route.spef $(FLOW_DIR)/reports/12_route_violations.txt: $(FLOW_DIR)/12_detail_route.odb ;
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;

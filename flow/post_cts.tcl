@@ -1,7 +1,7 @@
 # Timing repair behind the clock tree, at the slow and fast corners
 
 source [file join [file dirname [info script]] backend.tcl]
-load_checkpoint 9_cts
+load_checkpoint 9_scan_order
 
 # Constraints again, now that the clocks are propagated and the port
 # budgets count from the tree's mean arrival
@@ -17,10 +17,12 @@ repair_design
 set setup_margin 0
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_repair_options {}
+run_hook post_cts
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
-# Hold buffers in front of the memories drive the long wires up the
-# channels, so the limits are checked once more behind them
+# Hold buffers can land on long wires, so the limits are checked once more
+# behind them
 repair_design
 
 detailed_placement
