@@ -79,7 +79,35 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/11_global_route.def flow/congestion_map.py
 	$(PYTHON_EXE) flow/congestion_map.py --def $< --report $(FLOW_DIR)/reports/11_congestion.rpt --out $@
 
-.PHONY: cts route layout layout-reports route-pictures
+# Hold buffers by the class of path they serve, at each stage that can
+# insert them; the first stage's report gives the ends that miss before repair
+HOLD_STAGES ?= 9_scan_order 10_post_cts 11_global_route 13_eco
+hold_classes = HOLD_CHECKPOINT=$(1) HOLD_EARLIER=$(2) HOLD_REPORT=$(3) TMPDIR=/tmp \
+    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/hold_classes.tcl > $(4) 2>&1
+
+hold-classes: $(FLOW_DIR)/13_eco.odb scripts/hold_classes.tcl
+	@earlier=""; for stage in $(HOLD_STAGES); do \
+	    report=$(FLOW_DIR)/reports/$${stage}_hold_classes.rpt; \
+	    $(call hold_classes,$$stage,$$earlier,$$report,$(FLOW_DIR)/logs/hold_classes_$$stage.log) \
+	        || { tail -n 5 $(FLOW_DIR)/logs/hold_classes_$$stage.log; exit 1; }; \
+	    head -n 12 $$report; echo; \
+	    earlier=$(FLOW_DIR)/reports/$${stage}_hold_classes.list; \
+	done
+
+# The report must refuse a checkpoint that is not there and a buffer list
+# that it cannot read
+hold_case = status=0; $(call hold_classes,$(1),$(2),$(FLOW_DIR)/reports/hold_test.rpt,$(FLOW_DIR)/logs/hold_test.log) \
+        || status=$$?; \
+    if [ $$status -eq 0 ] || ! grep -q "$(3)" $(FLOW_DIR)/logs/hold_test.log; then \
+        tail -n 5 $(FLOW_DIR)/logs/hold_test.log; echo "hold-classes-test: exit $$status, expected a failure on '$(3)'"; exit 1; \
+    fi; echo "hold-classes-test: refused as expected: $(3)"
+
+hold-classes-test:
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@$(call hold_case,10_post_ct,,no checkpoint $(FLOW_DIR)/10_post_ct.odb)
+	@$(call hold_case,10_post_cts,tests/cases/hold_classes_truncated.list,unparsed line in tests/cases/hold_classes_truncated.list)
+
+.PHONY: cts route layout layout-reports route-pictures hold-classes hold-classes-test
 
 cts: $(FLOW_DIR)/10_post_cts.odb
 route: $(FLOW_DIR)/reports/12_route_clean.txt
