@@ -65,3 +65,12 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 8,825 of cells
+   * - hold-1
+     - final layout and GDS by ``make layout``; sign-off's slack and
+       electrical checks only
+     - +24.9 at sign-off (+20.7 in the flow)
+     - 0
+     - +16.4; +5.6 at FF in both modes, at sign-off (+7.3 at FF in the flow)
+     - 0
+     - 0 from the router; sign-off DRC not run
+     - 457.49 x 112.32 die, 8,765 of cells
