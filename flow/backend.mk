@@ -60,6 +60,49 @@ $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef sc
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 \
 	    || { tail -n 5 $(FLOW_DIR)/logs/clock_$*.log; rm -f $@; exit 1; }
 
+# Flow against sign-off timing
+# The flow's timer, set up as the ECO stage has it, dumps the worst slack of
+# every endpoint, and the join compares it with a sign-off run's on the worst
+# few hundred ends of each mode and corner. Neither the layout nor the
+# sign-off run is built here. In func the flow times scan_en, which sign-off
+# holds at 0, so the scan enable pins are ends of the flow alone.
+CORRELATION_DIR ?= $(BUILD)/correlation
+CORRELATION_CHECKPOINT ?= $(FLOW_DIR)/13_eco
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff-$(TOP)/timing
+CORRELATION_WORST ?= 300
+CORRELATION_HOLD_MARGIN ?= 8
+CORRELATION = $(PYTHON) scripts/timing_correlation.py --expected-flow-only func:scan_en --max-unmatched 0.5
+
+timing-correlation:
+	@for file in $(CORRELATION_CHECKPOINT).odb $(CORRELATION_CHECKPOINT).spef; do \
+	    test -f $$file || { echo "timing-correlation: no $$file"; exit 1; }; done
+	mkdir -p $(CORRELATION_DIR)
+	TIMING_ODB=$(CORRELATION_CHECKPOINT).odb TIMING_SPEF=$(CORRELATION_CHECKPOINT).spef \
+	TIMING_DUMP=$(CORRELATION_DIR)/flow_slack.tsv TMPDIR=/tmp \
+	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(CORRELATION_DIR)/dump.log scripts/timing_dump.tcl \
+	    > /dev/null 2>&1 || { tail -n 20 $(CORRELATION_DIR)/dump.log; exit 1; }
+	$(CORRELATION) --flow $(CORRELATION_DIR)/flow_slack.tsv --signoff $(CORRELATION_SIGNOFF) \
+	    --worst $(CORRELATION_WORST) --hold-margin $(CORRELATION_HOLD_MARGIN) \
+	    --report $(CORRELATION_DIR)/report.txt --pairs $(CORRELATION_DIR)/pairs.tsv
+
+# The join must pass the clean case with its spread and hold target, fail on
+# ends that one list lacks, and refuse an unparsed row or a missing sign-off
+# view.
+correlation_case = status=0; $(CORRELATION) --views $(2) --hold-margin 4 --flow tests/cases/correlation_flow.tsv \
+        --signoff tests/cases/$(1) --report $(CORRELATION_DIR)/test/$(1).txt > $(CORRELATION_DIR)/test/$(1).log \
+        || status=$$?; \
+    if [ $$status -ne $(3) ] || ! grep -qE '$(4)' $(CORRELATION_DIR)/test/$(1).log; then \
+        cat $(CORRELATION_DIR)/test/$(1).log; echo "timing-correlation-test: $(1) gave exit $$status, expected $(3)"; exit 1; \
+    fi; echo "timing-correlation-test: $(1) on $(2) exit $$status as expected"
+
+timing-correlation-test:
+	mkdir -p $(CORRELATION_DIR)/test
+	@$(call correlation_case,correlation_signoff,func:FF,0,^ *func FF hold +all +5 +-8\.8 +\+6\.6 +-1\.0 +8\.8 )
+	@$(call correlation_case,correlation_signoff,func:FF,0,^func FF: 13 ps$(comma) 2 ends below it)
+	@$(call correlation_case,correlation_unmatched,func:FF,1,^FAIL: func FF hold: 1 of 5 ends .* \(sign-off only\))
+	@$(call correlation_case,correlation_unparsed,func:FF,2,^ERROR: .*:8: unparsed slack row)
+	@$(call correlation_case,correlation_signoff,shift:FF,2,^ERROR: .*shift/FF/sta.tsv: missing)
+
 # Approved cells and threshold-voltage shares of the routed layout
 $(FLOW_DIR)/reports/final_cells.txt: $(FLOW_DIR)/final.def scripts/approved_cells.py
 	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check $< \
@@ -77,7 +120,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/11_global_route.def flow/congestion_map.py
 	$(PYTHON_EXE) flow/congestion_map.py --def $< --report $(FLOW_DIR)/reports/11_congestion.rpt --out $@
 
-.PHONY: cts route layout layout-reports route-pictures
+.PHONY: cts route layout layout-reports route-pictures timing-correlation timing-correlation-test
 
 cts: $(FLOW_DIR)/10_post_cts.odb
 route: $(FLOW_DIR)/reports/12_route_clean.txt
