@@ -747,6 +747,42 @@ register stage:
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF.
 
+Hold margin after routing
+=========================
+
+Hold is checked with 8 ps of uncertainty, and on top of that we keep 8 ps of
+hold slack at sign-off on every end, at FF and in both modes. Six of those
+are for the SoC top, where flat timing has read hold inside ASAP7 blocks of
+this size 4 to 6 ps worse than the block alone. The other two let a
+metal-only ECO after release reroute nets beside a tight end without a hold
+repair of its own.
+
+The ECO stage repairs hold against the router's own timer, which reads hold
+better than sign-off on some ends, so it aims higher. We compared the two on
+every endpoint of route-2 with ``make timing-correlation``. On the worst few
+hundred hold ends at FF, sign-off read from 10.5 ps less to 7.1 ps more than
+the flow, 1.2 ps less on average. Two things cause most of it:
+
+- The router's extraction differs from sign-off's, which uses another
+  extractor and gives the vias the kit's resistance. Timed by the router with
+  sign-off's parasitics, every register, scan and memory end of route-2 came
+  within 0.2 ps of sign-off.
+- The port budgets count from the register nearest the mean clock arrival.
+  The flow picks that register once, at SS and before the wires are
+  extracted, while sign-off picks it at each corner on extracted wires. Even
+  with sign-off's parasitics, the ports of ``func`` read about 10 ps apart
+  (hold better and setup worse in the flow). ``scan_in[14]`` into a
+  multiplier flop read +10.9 ps in the flow and +2.1 ps at sign-off.
+
+The ECO stage's hold target is therefore 17 ps. It is the smallest whole
+target that leaves 8 ps at sign-off on every end of route-2, if an end keeps
+its difference once it is repaired. The ends below 17 ps in the flow read at
+most 8.9 ps less at sign-off, and the ends above it were 8 ps or more at
+sign-off already. Repairing route-2's routed layout to 17 ps took 487 hold
+buffers, after which sign-off read +9.5 ps at FF. A change to the flow's
+extraction or to the port references needs a new comparison and a new
+target.
+
 Cell list and threshold voltages
 ================================
 

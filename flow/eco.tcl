@@ -6,13 +6,13 @@ backend_constraints
 
 set block [ord::get_db_block]
 
-proc has_violations {} {
+proc has_violations {setup_margin hold_margin} {
     foreach scene {slow fast} {
-        if {[scene_slack $scene max] < 0 || [scene_slack $scene min] < 0} {
+        if {[scene_slack $scene max] < $setup_margin || [scene_slack $scene min] < $hold_margin} {
             return 1
         }
     }
-    if {[scene_slack shift_fast min] < 0} {
+    if {[scene_slack shift_fast min] < $hold_margin} {
         return 1
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
@@ -40,13 +40,16 @@ proc net_signatures {} {
 read_spef [file join $flow_dir 12_detail_route.spef]
 report_stage 13_before_eco
 set setup_margin 0
-set hold_margin 3
+
+# Hold target in ps: the 8 ps that every end keeps at sign-off, plus the
+# 9 ps by which this timer can read hold better than sign-off's
+set hold_margin 17
 set hold_repair_options {}
 run_hook eco
 
 set violations_path [file join $reports 13_eco_violations.txt]
-if {![has_violations]} {
-    puts "ECO: no setup, hold, slew or capacitance violation on the routed database; nothing changed"
+if {![has_violations $setup_margin $hold_margin]} {
+    puts "ECO: every end meets its margin and no slew or capacitance limit fails; nothing changed"
     file copy -force [file join $reports 12_route_violations.txt] $violations_path
 } else {
     set before [net_signatures]
