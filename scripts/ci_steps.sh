@@ -29,6 +29,7 @@ step() {
 }
 
 step cell-list-cases make cells-test
+step correlation-cases make timing-correlation-test
 step function make ci-function
 step synthesis make synth
 step cell-list-synthesis make cells-check
