@@ -14,6 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
+# Clock slew limit of the specification, held at every corner with room for a later ECO
+set_max_transition -clock_path 60 [all_clocks]
+
 # clk and aclk may reach their ports up to 20 ps apart in either direction, so every path between them
 # carries that on top of the capturing clock's own uncertainty.
 set port_arrival_difference 20
