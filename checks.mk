@@ -1,4 +1,4 @@
-# Sign-off checks of our own: scan shift, four-state reset and utilization.
+# Sign-off checks of our own: scan shift, four-state reset, utilization and clock slew.
 # The simulator runs come from the tools' include below.
 
 BUILD ?= build
@@ -13,11 +13,11 @@ CHECK_THREADS ?= 3
 include tools/checks.mk
 
 .PHONY: checks checks-test utilization utilization-final utilization-test \
-        scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test
+        scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test clock-slew clock-slew-test
 
 checks: utilization scan-shift reset-xcheck
-checks-test: utilization-test scan-shift-test reset-xcheck-test
-signoff:: utilization utilization-final scan-shift-final reset-xcheck
+checks-test: utilization-test scan-shift-test reset-xcheck-test clock-slew-test
+signoff:: utilization utilization-final scan-shift-final reset-xcheck clock-slew
 	@echo "project sign-off checks: PASS"
 
 # A run passes on exit 0 with BENCH PASS as its last verdict. A fault case
@@ -161,3 +161,44 @@ reset-xcheck-test: $(CHECK_CELLS)
 	@grep -m 3 'cal_valid is' $(RESET_DIR)/apply_valid_unreset/run.log || true
 	@$(call sim_caught,$(RESET_DIR)/apply_valid_unreset/run.log,^xcheck: cycle [0-9]+: cal_valid is x,reset-xcheck-test)
 	@echo "reset-xcheck-test: the unreset cal_valid register was caught"
+
+# Clock slew
+# Every pin of the clock networks on the final layout, at each corner and in
+# each mode, against the clock-path limit that the mode's constraints set.
+CLOCK_SLEW_DIR := $(CHECKS_DIR)/clock_slew
+CLOCK_SLEW_DEF ?= $(FLOW_DIR)/final.def
+CLOCK_SLEW_SPEF ?= $(FLOW_DIR)/final.spef
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_CORNERS := slow typical fast
+CLOCK_SLEW = $(PNR) -exit -no_splash -threads 1 scripts/clock_slew.tcl
+clock_slew_run = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(3) CLOCK_DEF=$(4) CLOCK_SPEF=$(5) CLOCK_REPORT=$(6).rpt \
+    TMPDIR=/tmp $(CLOCK_SLEW) > $(6).log 2>&1
+
+clock-slew: $(CLOCK_SLEW_DEF) $(CLOCK_SLEW_SPEF)
+	rm -rf $(CLOCK_SLEW_DIR)
+	mkdir -p $(CLOCK_SLEW_DIR)
+	@status=0; \
+	for mode in $(CLOCK_SLEW_MODES); do for corner in $(CLOCK_SLEW_CORNERS); do \
+	    report=$(CLOCK_SLEW_DIR)/$${mode}_$${corner}; \
+	    $(call clock_slew_run,$$mode,$$corner,constraints/$$mode.sdc,$(CLOCK_SLEW_DEF),$(CLOCK_SLEW_SPEF),$$report) \
+	        || status=1; \
+	    grep -hE '^(PASS|FAIL|ERROR):' $$report.log || { tail -n 5 $$report.log; status=1; }; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "clock slew: FAIL, reports in $(CLOCK_SLEW_DIR)"; exit 1; fi
+	@echo "clock slew: PASS in $(words $(CLOCK_SLEW_MODES)) modes at $(words $(CLOCK_SLEW_CORNERS)) corners"
+
+# Each case runs on the final layout at the slow corner and must fail for
+# its own reason.
+clock_slew_case = status=0; $(call clock_slew_run,func,slow,$(2),$(3),$(4),$(CLOCK_SLEW_DIR)/test/$(1)) || status=$$?; \
+    if [ $$status -ne $(5) ] || ! grep -qE "$(6)" $(CLOCK_SLEW_DIR)/test/$(1).log; then \
+        tail -n 5 $(CLOCK_SLEW_DIR)/test/$(1).log; echo "clock-slew-test: $(1) gave exit $$status, expected $(5)"; exit 1; \
+    fi; grep -hE '^(FAIL|ERROR):' $(CLOCK_SLEW_DIR)/test/$(1).log; echo "clock-slew-test: $(1) exit $$status as expected"
+
+clock-slew-test: $(CLOCK_SLEW_DEF) $(CLOCK_SLEW_SPEF)
+	rm -rf $(CLOCK_SLEW_DIR)/test
+	mkdir -p $(CLOCK_SLEW_DIR)/test
+	@$(call clock_slew_case,clock_slew_tight,tests/cases/clock_slew_tight.sdc,$(CLOCK_SLEW_DEF),$(CLOCK_SLEW_SPEF),1,^FAIL: [0-9]+ clock network pins over the limit in func at slow.*limit 30.0 ps)
+	@$(call clock_slew_case,clock_slew_no_limit,tests/cases/clock_slew_no_limit.sdc,$(CLOCK_SLEW_DEF),$(CLOCK_SLEW_SPEF),2,^ERROR: .* sets no clock slew limit)
+	@$(call clock_slew_case,clock_slew_no_clock_pins,tests/cases/clock_slew_no_clock_pins.sdc,$(CLOCK_SLEW_DEF),$(CLOCK_SLEW_SPEF),2,^ERROR: clock clk reaches no register or memory clock pin)
+	@$(call clock_slew_case,clock_slew_no_spef,constraints/func.sdc,$(CLOCK_SLEW_DEF),tests/cases/clock_slew_absent.spef,2,^ERROR: cannot read the parasitics)
+	@echo "clock-slew-test: PASS"

@@ -51,10 +51,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call content,flow/gds.py)
 	    --empty fakeram_256x128 --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { cat $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -n 2 $(FLOW_DIR)/logs/gds.log
 
-# Clock trees at each corner, on the extracted final layout. The constraints
-# set no clock slew limit, and sign-off judges the clock pins' slew at the
-# typical corner, so these are figures for the run record.
-$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef scripts/clock_report.tcl
+# Clock trees at each corner, on the extracted final layout: insertion delay,
+# skew, the memories' lead and the largest slew, for the run record. The
+# slew limit itself is held by the clock slew check.
+$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef scripts/clock_report.tcl scripts/clock_network.tcl
 	CLOCK_CORNER=$* CLOCK_REPORT=$@ CLOCK_DEF=$(FLOW_DIR)/final.def \
 	CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(FLOW_DIR)/final.spef TMPDIR=/tmp \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 \
