@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PLATFORM_GDS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # Stages
-$(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(BACKEND_COMMON)))
+$(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(BACKEND_COMMON) $(call content,scripts/clock_network.tcl)))
 $(eval $(call flow_stage,10_post_cts,post_cts,$(FLOW_DIR)/9_cts.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,11_global_route,global_route,$(FLOW_DIR)/10_post_cts.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,12_detail_route,detail_route,$(FLOW_DIR)/reports/11_overflow.txt $(BACKEND_COMMON)))

@@ -75,6 +75,8 @@ puts "Memory clock pins taken off [$memory_clock_source getName]: [llength $memo
 # Register tree
 # Clock wires are estimated on M5, where the trunks are routed. LVT buffers
 # keep the tree off the SLVT share and vary less across corners than RVT.
+# The tree takes its slew aim at the registers from the constraints'
+# clock-path limit (about 46 ps for the 60 ps there).
 # The gated branches run along the whole row (the ingest assemblers sit at
 # every channel mouth): with buffers further apart than 80 um their inner
 # nets reached 124 ps of slew once routed, and a BUFx4f on 110 um of trunk
@@ -265,6 +267,39 @@ while {[mean_register_arrival clk] - [mean_register_arrival aclk] > $align_toler
 }
 puts [format "aclk aligned to clk with %d buffers; the means differ by %.1f ps" $added \
     [expr {[mean_register_arrival clk] - [mean_register_arrival aclk]}]]
+
+# Slew limit
+# The tree is held to the constraints' clock-path limit here, at SS on
+# estimated wires. The estimate reads the clock gates' inputs about 4 ps
+# lower than extraction, so the final layout is checked again at every
+# corner.
+source [file join [file dirname [info script]] .. scripts clock_network.tcl]
+set slew_limits [clock_slew_limits [file join $reports cts_constraints.sdc]]
+if {[dict size $slew_limits] == 0} {
+    error "the constraints set no clock slew limit"
+}
+set handle [open [file join $reports cts_clock_slew.rpt] w]
+set slew_misses 0
+foreach clock [dict keys $slew_limits] {
+    set worst {0.0 ""}
+    foreach item [network_pins $clock] {
+        foreach edge {rise fall} slew [item_slews $item] {
+            if {$slew > [dict get $slew_limits $clock $edge]} {
+                puts $handle [format "%-5s %-4s %6.1f ps over %s" $clock $edge $slew [lindex $item 0]]
+                incr slew_misses
+            }
+            if {$slew > [lindex $worst 0]} {
+                set worst [list $slew [lindex $item 0]]
+            }
+        }
+    }
+    puts $handle [format "%-5s limit %5.1f ps, worst %5.1f ps at %s" $clock [dict get $slew_limits $clock rise] {*}$worst]
+}
+close $handle
+puts [exec cat [file join $reports cts_clock_slew.rpt]]
+if {$slew_misses > 0} {
+    error "$slew_misses clock pin edges over the slew limit, listed in [file join $reports cts_clock_slew.rpt]"
+}
 
 check_placement
 report_clock_skew -digits 1 > [file join $reports cts_skew.rpt]

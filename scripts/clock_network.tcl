@@ -71,7 +71,7 @@ proc network_pins {port} {
                 }
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                set cell [get_lib_cells -quiet */$master]
+                set cell [lindex [get_lib_cells -quiet */$master] 0]
                 if {[llength $cell] == 0} {
                     error "no timing view of $master ([$inst getName]) on the clock network"
                 }
@@ -118,4 +118,34 @@ proc item_slews {item} {
         set object [get_pins $name]
     }
     return [list [get_property $object slew_max_rise] [get_property $object slew_max_fall]]
+}
+
+# Clock-path slew limits as the timer took them from the constraints, by
+# clock and edge. The timer writes its constraints back to path to be read.
+proc clock_slew_limits {path} {
+    write_sdc $path
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set limits {}
+    foreach line $lines {
+        if {![string match "set_max_transition *-clock_path *" $line]} {
+            continue
+        }
+        if {![regexp {^set_max_transition\s+(.*)\s([-+0-9.eE]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]\s*$} $line -> options value clocks]} {
+            error "cannot read the slew limit in '$line' of $path"
+        }
+        set edges {rise fall}
+        if {"-rise" in $options && "-fall" ni $options} {
+            set edges rise
+        } elseif {"-fall" in $options && "-rise" ni $options} {
+            set edges fall
+        }
+        foreach clock $clocks {
+            foreach edge $edges {
+                dict set limits $clock $edge $value
+            }
+        }
+    }
+    return $limits
 }

@@ -23,29 +23,9 @@ if {[catch {read_layout $corner $::env(CLOCK_DEF) $sdc $spef} message]} {
 
 # Limits as the timer took them from the constraints
 set written [file join [file dirname $::env(CLOCK_REPORT)] ${mode}_${corner}_written.sdc]
-write_sdc $written
-set handle [open $written]
-set limits {}
-foreach line [split [read $handle] "\n"] {
-    if {![string match "set_max_transition *-clock_path *" $line]} {
-        continue
-    }
-    if {![regexp {^set_max_transition\s+(.*)\s([-+0-9.eE]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]\s*$} $line -> options value clocks]} {
-        refuse "cannot read the slew limit in '$line' of $written"
-    }
-    set edges {rise fall}
-    if {"-rise" in $options && "-fall" ni $options} {
-        set edges rise
-    } elseif {"-fall" in $options && "-rise" ni $options} {
-        set edges fall
-    }
-    foreach clock $clocks {
-        foreach edge $edges {
-            dict set limits $clock $edge $value
-        }
-    }
+if {[catch {clock_slew_limits $written} limits]} {
+    refuse $limits
 }
-close $handle
 if {[dict size $limits] == 0} {
     refuse "$sdc sets no clock slew limit (set_max_transition -clock_path)"
 }
