@@ -528,6 +528,90 @@ most 20 ps in ``func`` and 50 ps in ``shift``, in either direction. The SoC
 must meet that, and the constraints add it to the setup and hold uncertainty
 of every path between the two clocks.
 
+Clock slew
+----------
+
+The slew on the clock network is limited to 60 ps in both modes, at every
+corner. The limit applies to every pin that a clock passes: the clock ports,
+the inputs and outputs of the tree's buffers and of the clock gates, and the
+clock pins of the registers and memories. The constraints set it with
+``set_max_transition -clock_path``, the tree is built to meet it at SS, and
+``make clock-slew`` reads the slew at each of those pins on the extracted
+final layout at SS, TT and FF in both modes and fails where one is over.
+
+The kit gives no usable bound of its own. Every clock pin is characterized far
+beyond what a 1.25 ns clock can afford, so the limit comes from what clock
+slew costs in timing at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells and pin
+     - Characterized clock slew
+     - Effect at SS, 40 to 80 ps of clock slew
+   * - scan flip-flops ``SDFHx1`` to ``x4`` and the synchronizers'
+       ``DFFASRHQNx1``, ``CLK``
+     - 5 to 320 ps, ``max_transition`` 320 ps
+     - clock to ``QN`` grows 0.27 ps per ps in RVT (``SDFHx1``: 90.9 to
+       101.5 ps at 1.44 fF), 0.15 in LVT and 0.10 in SLVT; hold times on
+       ``D`` and ``SI`` grow up to 0.32 ps per ps in RVT
+   * - clock gates ``ICGx*``, ``CLK``
+     - 5 to 320 ps, ``max_transition`` 320 ps
+     - ``CLK`` to ``GCLK`` grows 0.05 to 0.27 ps per ps, and the gate gives
+       a sharp edge of its own (12 to 28 ps at ``GCLK`` in run slew-1)
+   * - memory ``fakeram_256x128``, ``clk``
+     - 9 to 227 ps, ``default_max_transition`` 227 ps
+     - none, because every table is flat; the view is typical only (0.7 V,
+       25 C)
+   * - clock buffers ``BUFx8``, ``BUFx12f``, ``BUFx16f`` (LVT), ``Y``
+     - input 5 to 320 ps
+     - a rising output reaches 60 ps at 34, 51 and 63 fF, with a 40 to
+       60 ps input
+
+Two clock pins that differ in slew behave as if their clocks arrived apart,
+by the slew difference times the flip-flop's sensitivity. The timer counts
+this in every path, but the skew figures, taken at the midpoint of the edge,
+do not show it, and it moves with every change of load on a leaf. We let it
+cost at most the 8 ps of hold uncertainty, and lightly loaded leaves reach
+their registers at about 30 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - sensitivity of an RVT scan flip-flop
+     - 0.27 ps per ps
+     - clock to ``QN``, 40 to 80 ps of clock slew at SS
+   * - slew spread between clock pins
+     - 30 ps
+     - 8 ps of hold uncertainty / 0.27
+   * - slew at a lightly loaded register
+     - 30 ps
+     - 10% of the register clock pins read 25.5 ps or less (run slew-1)
+   * - limit
+     - 60 ps
+     - 30 + 30
+   * - room left for an ECO
+     - about 12 ps, or 8 registers on a leaf
+     - the registers read at most 47.8 ps at SS (run slew-1), and a
+       ``BUFx12f`` leaf gains about 1.4 ps for each register and its stub
+       (1.3 fF)
+
+For example, a ``BUFx12f`` with a 60 ps input keeps its rising edge within
+60 ps up to 51 fF, which is 30 register clock pins of 0.45 fF and 220 um of
+M5 at 0.17 fF per um. The tree already places its buffers at most 80 um
+apart, so the limit needs no closer spacing, and it cost the ``clk`` tree 58
+buffers (403 against 345 in run route-2). The same 60 ps is the bar that
+sign-off holds at the typical corner. Ours applies at SS as well, where the
+slew is largest.
+
+The memory's view cannot show what a slow clock edge costs it, because its
+tables are flat and typical only. Its clock pin is held to the registers'
+60 ps rather than to the 227 ps of its view, and every figure through the
+memories remains an estimate.
+
 Resets
 ======
 
