@@ -65,3 +65,12 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 8,825 of cells
+   * - slew-1
+     - final layout and GDS by ``make layout`` with the clock slew limit;
+       sign-off's electrical and sdc checks
+     - +41.7 in the flow
+     - 0
+     - +7.0; +3.9 at FF in both modes, in the flow
+     - 0
+     - 0 from the router
+     - 457.49 x 112.32 die, 8,761 of cells
