@@ -178,6 +178,13 @@ These are sign-off's figures for run route-2. The timing models
 carry the same insertion as their clock tree paths, which the SoC's clock
 tree can balance against.
 
+Both trees are built to a slew of at most 60 ps at every pin and corner, the
+clock ports included (Maltase-RCAL block specification, section "Clock
+slew"). The block's figures take each clock port as driven by a
+``BUFx2_ASAP7_75t_R``, which gives 36.0 ps at ``clk`` and 16.2 ps at ``aclk``
+at SS on run slew-1. The SoC must deliver each clock at the port with no more
+than 60 ps of slew, and an ECO inside the block is held to the same limit.
+
 Resets
 ======
 
