@@ -191,7 +191,20 @@ Sign-off's electrical and sdc checks were run on this layout
     PASS  sdc          21 of 21 items passed, 607 s
 
 Its timer reads the limit from both modes' constraints
-(``set_max_transition -clock_path 0.060000`` for ``clk`` and ``aclk``).
+(``set_max_transition -clock_path 0.060000`` for ``clk`` and ``aclk``). The
+electrical check also passed on the route-2 layout with the new constraints,
+where our check reads 69.4 ps at ``clkbuf_leaf_15__2053_/A`` with the flow's
+parasitics and 71.9 ps with sign-off's own, so it does not hold the clock
+network's pins to that limit, and our check is the only one that does.
+
+Sign-off's extraction and ours differ on the memories' clock leaves. With
+the SS parasitics that sign-off extracted for this layout, our check reads
+70 to 83 ps at the 20 memory clock pins. That extraction gives the 83.5 um
+M7 run of bank 4's leaf 1,047 ohm, which is M7 at its default width
+(12.5 ohm per um), while the GDS has the wire at the 160 nm of the memory
+clock rule. The flow's extraction splits the run into five segments of
+41.8 ohm, 209 ohm in all, which is what the 160 nm wire gives (2.5 ohm per
+um), so we take the flow's 44.7 ps as the figure for these pins.
 
 Not done
 ========
@@ -206,3 +219,7 @@ Not done
   other than buffers and gates was not exercised.
 - The clock tree stage's stop on a pin over the limit was shown once by
   hand, not by a make target.
+- With sign-off's own parasitics the memory clock pins are over the limit,
+  because that extraction reads their wide M7 runs at the default width.
+  This also makes sign-off's figures through the memory clocks later than
+  the layout, and it was not raised further.
