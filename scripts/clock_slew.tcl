@@ -62,7 +62,9 @@ foreach clock [get_clocks *] {
     if {[llength $sources] != 1} {
         refuse "clock $name has [llength $sources] sources; the walk starts from one port"
     }
-    set network [network_pins [get_full_name [lindex $sources 0]]]
+    if {[catch {network_pins [get_full_name [lindex $sources 0]]} network]} {
+        refuse $network
+    }
 
     set counts {}
     set role_worst {}
