@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PLATFORM_GDS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # Stages
-$(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(BACKEND_COMMON)))
+$(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(BACKEND_COMMON) $(call content,scripts/clock_network.tcl)))
 $(eval $(call flow_stage,9_scan_order,scan_order,$(FLOW_DIR)/9_cts.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,10_post_cts,post_cts,$(FLOW_DIR)/9_scan_order.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,11_global_route,global_route,$(FLOW_DIR)/10_post_cts.odb $(BACKEND_COMMON)))
@@ -53,10 +53,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call content,flow/gds.py)
 	    --empty fakeram_256x128 --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { cat $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -n 2 $(FLOW_DIR)/logs/gds.log
 
-# Clock trees at each corner, on the extracted final layout. The constraints
-# set no clock slew limit, and sign-off judges the clock pins' slew at the
-# typical corner, so these are figures for the run record.
-$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef scripts/clock_report.tcl
+# Clock trees at each corner, on the extracted final layout: insertion delay,
+# skew, the memories' lead and the largest slew, for the run record. The
+# slew limit itself is held by the clock slew check.
+$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef scripts/clock_report.tcl scripts/clock_network.tcl
 	CLOCK_CORNER=$* CLOCK_REPORT=$@ CLOCK_DEF=$(FLOW_DIR)/final.def \
 	CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(FLOW_DIR)/final.spef TMPDIR=/tmp \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$*.log 2>&1 \
