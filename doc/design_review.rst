@@ -234,3 +234,100 @@ Cases from a later reading
      - The specification bounds the difference (20 ps in ``func``, 50 ps in
        ``shift``) and the constraints add it to the inter-clock uncertainty.
      - sign-off timing in both modes
+
+Closure review
+==============
+
+These cases came from reading the signed-off layout of run route-2, its
+records and scripts, with a chip team's take-over and a later metal ECO in
+mind. Each was worked with the run or test in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The outline fixed at RTL freeze (457.488 x 112.320 um) was a setting
+       of the flow, not a goal of the sign-off, so a later change could move
+       it unnoticed.
+     - minor
+     - The specification's limits hold the die area from 51,384 to
+       51,386 um2 as a goal.
+     - sign-off's goals check
+   * - C2
+     - At FF the flow read the worst hold end (``scan_in[14]`` into a lane
+       multiplier's scan input) at +3.6 ps and sign-off at +2.1 ps. The
+       flow's timer reads hold up to 10.5 ps better than sign-off's on single
+       scan and port ends, and the ECO stage aimed at 3 ps, so an end
+       repaired to the flow's target could miss at sign-off or at the SoC.
+     - serious
+     - The ECO stage repairs hold to 17 ps: 8 ps kept at sign-off beyond the
+       uncertainty, and the flow's measured optimism on the ends below the
+       target (block specification, "Hold margin after routing").
+     - ``make timing-correlation`` on each routed layout; sign-off hold at FF
+   * - C3
+     - Nobody knew which paths route-2's 3,668 hold buffers served. 812 were
+       on scan links between flops of different clock leaves, because the
+       chains were stitched before the tree, and 335 padded memory read paths
+       that already met the margin.
+     - minor
+     - The chains are reordered on the built tree, each leaf's flops
+       together and the latest clock first, and post-CTS hold repair buffers
+       only the ends that miss. The crossings between ``clk`` and ``aclk``
+       (1,808 buffers) keep theirs: their hold check carries the 20 ps port
+       arrival difference and the derates of two unshared trees, which only
+       a change of the clocking could remove.
+     - run hold-1, ``make hold-classes``, ``make scan-shift-final``
+   * - C4
+     - The constraints set no clock slew limit. Route-2's tree read 69.4 ps
+       at SS on a leaf buffer's input, and sign-off judges clock-pin slew at
+       TT only.
+     - minor
+     - A 60 ps ``set_max_transition -clock_path`` in both modes, derived in
+       the specification ("Clock slew"). The tree is built to it, and the
+       clock tree stage and ``make signoff`` stop on any clock pin over it.
+     - ``make clock-slew`` at every corner and mode; ``make clock-slew-test``
+   * - C6
+     - The README gave the lane's cycles per group but not the time for a
+       channel, 104.5 us with one lane against about 55 us planned with two.
+     - minor
+     - The README's table gives the channel time beside the lane-count
+       decision.
+     - bench run ``test=workload``
+
+Hand-off review
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - Nothing compared the timing models with the flat timing that signs
+       the block off. Compared, the models' clock-to-output arcs carry no
+       derate, so an SoC run without its own 5% reads every output 33 to
+       53 ps optimistic at SS, and the resets' arcs allow an assertion 185
+       to 398 ps later than the block's bound.
+     - serious
+     - ``make handoff`` times each model against the flat netlist and fails
+       beyond 4 ps. The integration notes tell the SoC to derate ``rcal`` as
+       its own cells and to treat the resets as asynchronous inputs.
+     - ``make handoff`` (model reports per corner); ``make views-model-test``
+   * - H2
+     - The approved-cell report counted logic, flops, the clock tree, repair
+       buffers and taps as one figure, so the tree and the repair buffers
+       were not seen to be checked.
+     - minor
+     - The report gives each class its own row with its Vt shares, and fails
+       on an instance that no class rule places.
+     - ``make cells-check`` on the final DEF; ``make cells-test``
