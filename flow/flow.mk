@@ -42,7 +42,15 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
 	    openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	convert $@ -resize 1000x -colors 64 $(FLOW_DIR)/place_small.png
 
-.PHONY: floorplan place ci-place check-floorplan place-picture flow-clean
+# Cells coloured by unit, from the placed DEF or another one given as UNIT_DEF
+UNIT_DEF ?= $(FLOW_DIR)/8_detail_place.def
+UNIT_PICTURE ?= $(FLOW_DIR)/$(notdir $(basename $(UNIT_DEF)))_units.png
+
+unit-picture: $(UNIT_DEF) $(call content,flow/unit_picture.py)
+	$(PYTHON_EXE) flow/unit_picture.py --def $(UNIT_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    --title "$(UNIT_TITLE)" --out $(UNIT_PICTURE) --table $(basename $(UNIT_PICTURE)).txt
+
+.PHONY: floorplan place ci-place check-floorplan place-picture unit-picture flow-clean
 
 floorplan: $(FLOW_DIR)/4_taps.odb
 
