@@ -77,7 +77,26 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/11_global_route.def flow/congestion_map.py
 	$(PYTHON_EXE) flow/congestion_map.py --def $< --report $(FLOW_DIR)/reports/11_congestion.rpt --out $@
 
-.PHONY: cts route layout layout-reports route-pictures
+# Horizontal wires of the global routes across each M5 strap column
+$(FLOW_DIR)/reports/strap_crossings.txt: $(FLOW_DIR)/11_global_route.guide $(FLOW_DIR)/11_global_route.def \
+    flow/strap_crossings.py flow/settings.tcl
+	$(PYTHON_EXE) flow/strap_crossings.py --guide $(FLOW_DIR)/11_global_route.guide --def $(FLOW_DIR)/11_global_route.def \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --settings flow/settings.tcl --out $@
+
+# Worst slacks between the units of the gather and lane paths, on a
+# checkpoint from the clock tree on
+UNIT_CHECKPOINT ?= 11_global_route
+$(FLOW_DIR)/reports/$(UNIT_CHECKPOINT)_unit_paths.rpt: $(FLOW_DIR)/$(UNIT_CHECKPOINT).odb flow/unit_paths.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	UNIT_CHECKPOINT=$(UNIT_CHECKPOINT) FLOW_LOG=$(FLOW_DIR)/logs/unit_paths.log TMPDIR=/tmp \
+	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/unit_paths.log flow/unit_paths.tcl \
+	    > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/unit_paths.log; exit 1; }
+	@cat $@
+
+.PHONY: cts route layout layout-reports route-pictures strap-crossings unit-paths
+
+strap-crossings: $(FLOW_DIR)/reports/strap_crossings.txt
+unit-paths: $(FLOW_DIR)/reports/$(UNIT_CHECKPOINT)_unit_paths.rpt
 
 cts: $(FLOW_DIR)/10_post_cts.odb
 route: $(FLOW_DIR)/reports/12_route_clean.txt
