@@ -652,8 +652,8 @@ chains 4 to 7 (banks 8 to 15).
      - 36,500 um2
      - 20 x (16.72 + 4.5) x (84 + 2)
    * - strip below the row
-     - 30 um
-     - 116 - 86
+     - 26.32 um
+     - 112.32 - 86, on the frozen outline
 
 Outline
 -------
@@ -672,19 +672,56 @@ flow computes the outline from the synthesized cell area and checks that the
 LANES from 1 to 3, whose outlines are about 437 to 488 um long. The outline is
 fixed at RTL freeze.
 
+Unit placement
+--------------
+
+The flow places the memories, keeps the channels free and puts the pins on
+their edges. The units are left to global placement, which arranges them by
+their connections, and ``make unit-picture`` draws a placement with each unit
+in a colour of its own. On the signed-off layout (run route-2) they settle as
+below, with x counted from the west edge.
+
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Contents
-   * - strip, at each channel mouth
-     - each lane's operand slice for that chain, ingest's word assembler
-   * - strip, west and east of centre
-     - the lane cores, one each side of centre with two lanes
-   * - strip, centre
-     - ingest control, smoother, apply, below the coefficient sets
-   * - east end, full height
-     - ``regs``, reset synchronizers, clock entry
+   * - strip, west end (0 to 50 um)
+     - apply
+   * - strip, west half (50 to 135 um)
+     - operand slices 0 to 3
+   * - strip, centre (140 to 270 um), below the coefficient sets and west of
+       them
+     - ingest control, gather, coef, ``regs``, ``regs_bridge``, the clock
+       gates and the timed stages of the reset synchronizers
+   * - strip, east half (270 to 370 um)
+     - operand slices 4 to 7
+   * - along most of the strip
+     - ingest's word assemblers and the bank's logic
+   * - east column, full height, and the strip east of about 385 um
+     - lane core, most of the smoother
+   * - east end
+     - the first stages of the reset synchronizers, near the reset pins
+
+The lane core sits in the east column. The column is as wide as the outline
+less the memory row (457.488 - 424.4 = 33.1 um) and runs the full 112.32 um
+height, so it holds 3,716 um2 of rows, a quarter of the 14,886 um2 that the
+block has (the strip is 424.4 x 26.32 um). The core is the largest unit, about
+2,100 um2 with its logic, and in the column it forms a compact block whose own
+wiring stays inside it. Its operand and write buses run west along the strip
+to the slices and cross the M5 straps of the grid on the way.
+
+We tried the core at the centre below the coefficient sets, beside ingest
+control, the smoother and apply, where the first version of this table put it
+(run place-3). Held there by a placement region, it kept every other cell out
+of its box, repair buffers included, and setup failed by 320 ps at placement.
+Guided there and then released, it spread along 194 um of the strip, so its
+own wiring crossed the straps as well. The smoother, gather and ``regs`` took
+the column instead and had to reach the memory row from its east end. Global
+routing then needed 63% more of the routing resources and ended 198 tracks
+over capacity, where the east column leaves none. The flow therefore places
+the core by its connections alone. The block has one lane, and no placement of
+a second lane's core has been tried.
 
 Pins
 ----
