@@ -45,6 +45,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
 # Cells coloured by unit, from the placed DEF or another one given as UNIT_DEF
 UNIT_DEF ?= $(FLOW_DIR)/8_detail_place.def
 UNIT_PICTURE ?= $(FLOW_DIR)/$(notdir $(basename $(UNIT_DEF)))_units.png
+UNIT_TITLE ?= $(notdir $(UNIT_DEF))
 
 unit-picture: $(UNIT_DEF) $(call content,flow/unit_picture.py)
 	$(PYTHON_EXE) flow/unit_picture.py --def $(UNIT_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \

@@ -10,7 +10,7 @@ import tempfile
 import klayout.db as db
 import klayout.lay as lay
 
-# Units in legend order: name, colour
+# Units in legend order
 UNITS = [
     ("lane core", 0xd62728),
     ("lane buses", 0xff9896),
@@ -151,7 +151,7 @@ def unit_from_name(name, master, memory):
             return INGEST_PARTS
         return "ingest control"
     for unit in TOP_UNITS:
-        if name.startswith(f"u_{unit}.") or name.startswith(f"u_{unit}_"):
+        if name.startswith(f"u_{unit}."):
             return unit
     return FUNCTIONAL
 
