@@ -67,10 +67,11 @@ with ideal clocks.
      - 457.49 x 112.32 die, 8,825 of cells
    * - place-3
      - global routing, lane core in the east column (route-2) against two
-       guides to the strip's centre (B, C)
-     - +18.5 east column, -91.9 B, at global routing
-     - 0 east column, -729.9 B
-     - +10.0 at FF after the tree, every layout
-     - 0 east column, 198 B, 19,607 C
+       guides to the strip's centre (B, C) and a control (D)
+     - +18.5 east column, -91.9 B, +53.8 D, at global routing
+     - 0 east column and D, -729.9 B
+     - +10.0 at FF after the tree (D +10.2)
+     - 0 east column and D, 198 B, 19,607 C
      - not routed
-     - 457.49 x 112.32 die, 8,613 of cells placed (B 8,566, C 8,628)
+     - 457.49 x 112.32 die, 8,613 of cells placed (B 8,566, C 8,628, D
+       8,394)

@@ -4,13 +4,14 @@ place-3: where the lane core goes in the strip
 
 The specification's floorplan table put the lane core at the strip's centre,
 below the coefficient sets, with ingest control, the smoother and apply. No
-step of the flow places a unit by region, and until this run no picture
-showed where the units are. We drew route-2's placement by unit, then tried
-the table's placement in three ways and took each to global routing on the
-route-2 netlist and flow (commit 460cb40). The flow without a guide, run again
-in a fresh build folder, gave route-2's placement byte for byte and the same
-global routes (+18.5 ps, 3,668 hold buffers, 24.30% of the resources used),
-so the route-2 column below is both.
+step of the flow places a unit by region, and until this run no picture showed
+where the units are. We drew route-2's placement by unit, then tried the
+table's placement in three ways on the route-2 netlist and flow (commit
+460cb40), and took the two that placed well to global routing with a control
+beside them. The flow without a guide, run again in a fresh build folder, gave
+route-2's placement byte for byte and the same global routes (+18.5 ps, 3,668
+hold buffers, 24.30% of the resources used), so the route-2 column below is
+both.
 
 Slacks are at SS with the 5% derates, with ideal clocks at placement. Hold at
 FF before extraction is the flow's estimate, which it does not repair until
@@ -37,7 +38,7 @@ west end (5 to 47 um). The table matched the layout only for the slices.
 The trials
 ==========
 
-Each trial put the lane core's cells in a placement region before global
+Trials A to C put the lane core's cells in a placement region before global
 placement. The core's cells are its own and the sequencer's registers, found
 by name, and the lane logic that the same neighbour vote gives to them
 (14,566 cells, 2,052 um2). The box was found by query, centred under the four
@@ -59,6 +60,9 @@ coefficient memories and as wide as the guided cells need at half fill.
    * - C
      - lane core, smoother and apply in 55.6 to 368.8 um, released as in B
      - global routing stopped with 19,607 tracks over
+   * - D
+     - none, with B's second placement
+     - routes like route-2
 
 A region keeps every cell that is not in it out of its box, buffers and an
 inclusive region's other cells too, so trial A cut the strip in three. The
@@ -104,51 +108,68 @@ Figures
      - route-2, east column
      - B, core at the centre
      - C, core, smoother and apply at the centre
+     - D, no guide, second placement as in B
    * - setup WNS placed (ps)
      - +32.2
      - +66.8
      - +45.4
+     - +52.0
    * - setup WNS after the tree, repaired (ps)
      - +23.3
      - +7.7
      - +38.8
+     - +28.7
    * - hold buffers after the tree
      - 3,396
      - 2,357
      - 2,903
+     - 3,016
    * - tracks over capacity before rip-up and reroute, in the stage's
        first global routing
      - 32,433
      - 149,978
      - 274,956
+     - 28,983
    * - overflow at the end of global routing (tracks)
      - 0
      - 198
      - 19,607, stopped after the first global routing
+     - 0
    * - routing resources used, at the end
      - 24.30%
      - 39.67%
      - 50.01%
+     - 24.66%
    * - tightest spot, at the end, and share of the die over 100%
      - 121% at (327.2, 30.8), 8.8%
      - 134% at (409.3, 51.3), 37.7%
      - 188% at (421.8, 54.7), 53.4%
+     - 121% at (322.6, 33.1), 9.6%
    * - horizontal wires across a strap column in the strip, largest and mean
      - 1,067 and 718
      - 1,198 and 859
      - no routes written
+     - 1,075 and 739
    * - setup WNS at global routing, repaired (ps)
      - +18.5
      - -91.9 (TNS -729.9)
      - no routes written
+     - +53.8
    * - hold buffers at global routing
      - 3,668
      - 2,563
      - no routes written
+     - 4,655
    * - instances at global routing
      - 62,568
      - 65,263
      - 64,443 after the tree
+     - 62,915
+
+Trial D is the control for B. It ran the same second placement from where
+the first one ended, without a guide, and routed like route-2. The guide, not
+the second pass, made B's routes worse. The second pass alone raised the
+placed slack from +32.2 to +52.0 ps, more than half of B's gain there.
 
 Trial B's worst paths at global routing run from the bank's read word to
 ``regs_bridge`` (-91.9 ps), from ingest's stage to the word assemblers and
