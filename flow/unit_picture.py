@@ -38,7 +38,6 @@ UNITS = [
     ("repair buffers", 0x969696),
     ("hold buffers", 0xbdbdbd),
 ]
-COLOURS = dict(UNITS)
 
 # Logic without a unit in its name takes one from its neighbours, but only
 # from this set
