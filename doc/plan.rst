@@ -697,6 +697,14 @@ one shorter chain for the ``aclk`` domain, because no chain mixes the two
 clocks (review m7). ``scan_out`` is gated by ``test_mode``. The clock gates
 take ``scan_en`` on their test enable.
 
+The chains are stitched by location after the first global placement and put
+in their final order once the clock tree is built. Each chain keeps its
+flip-flops, ports and output gate, but within it the flip-flops of one tree
+leaf follow each other, and the leaves run from the latest clock to the
+earliest. A shift link then never captures on a later clock than it launches
+from, except where it passes from one leaf to the next, so few links need a
+hold buffer (run hold-1).
+
 Floorplan
 =========
 
@@ -749,12 +757,13 @@ leave, and the outline is four times as long as it is tall::
 
 A_cells is the area of the netlist that enters placement, that is the
 synthesized cells with every flip-flop swapped for its scan flip-flop. With
-the plan's estimate of 9,000 um2 of cells this gives 464 x 116 um; the one-lane
-design has 7,620 um2 and an outline of 455.76 x 112.32 um (run place-2). The
-flow computes the outline from the synthesized cell area and checks that the
-424.4 um row fits with room for the east column. The check must hold for
-LANES from 1 to 3, whose outlines are about 437 to 488 um long. The outline is
-fixed at RTL freeze.
+the plan's estimate of 9,000 um2 of cells this gives 464 x 116 um. The frozen
+one-lane RTL has 7,737.6 um2 of cells entering placement, which gives
+457.488 x 112.320 um, a die area of 51,385 um2. The outline was fixed there at
+RTL freeze, and the specification's limits hold the die area to it as a goal.
+The flow takes the frozen outline and checks that the 424.4 um row fits with
+room for the east column. The check must hold for LANES from 1 to 3, whose
+outlines are about 437 to 488 um long.
 
 Unit placement
 --------------
