@@ -701,9 +701,9 @@ The chains are stitched by location after the first global placement and put
 in their final order once the clock tree is built. Each chain keeps its
 flip-flops, ports and output gate, but within it the flip-flops of one tree
 leaf follow each other, and the leaves run from the latest clock to the
-earliest. A shift link then never captures on a later clock than it launches
-from, except where it passes from one leaf to the next, so few links need a
-hold buffer (run hold-1).
+earliest. A shift link then launches and captures on the same leaf, or
+launches on a later leaf than it captures on, so few links need a hold buffer
+(run hold-1).
 
 Floorplan
 =========
