@@ -83,6 +83,8 @@ cells-test:
 # The flow and bench includes extend this target with signoff:: rules of their own, which make runs first.
 FINAL_DEF ?= $(BUILD)/flow/final.def
 FINAL_GDS ?= $(BUILD)/flow/final.gds
+# SIGNOFF_FLAGS=--release applies the release bars, under which no item may be open
+SIGNOFF_FLAGS ?=
 signoff:: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) cells-check CELLS_DESIGN=$(FINAL_DEF)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-$(TOP)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)
