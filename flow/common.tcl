@@ -44,6 +44,84 @@ proc is_flop {master_name} {
     return [regexp {^(DFF|DHL|DLL)} $master_name]
 }
 
+# Gates left driving nothing when scan rewires a net: each goes, and so does
+# whatever fed only it, back to a register, a port or a net still in use
+proc remove_dead_gates {nets} {
+    set removed 0
+    set frontier $nets
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set driver ""
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads > 0} {
+                continue
+            }
+            if {$driver eq ""} {
+                odb::dbNet_destroy $net
+                continue
+            }
+            set inputs [dead_gate_inputs $driver]
+            if {$inputs ne "kept"} {
+                lappend next {*}$inputs
+                incr removed
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return $removed
+}
+
+# Removes a gate whose every output is unloaded and gives its input nets, or
+# gives "kept"; registers, memories, clock gates and kept cells stay
+proc dead_gate_inputs {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]
+            || [regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP)} [$master getName]]} {
+        return kept
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getBTerms]] > 0} {
+                return kept
+            }
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} {
+                    return kept
+                }
+            }
+        } elseif {[$iterm isInputSignal]} {
+            lappend inputs $net
+        }
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+        odb::dbNet_destroy $net
+    }
+    return $inputs
+}
+
 # Reset synchronizer stages stay plain flops
 proc is_scan_kept {inst} {
     global scan_keep_patterns

@@ -151,30 +151,10 @@ foreach chain $chains {
 }
 close $record
 
-# Repair buffers that fed only a scan input before are left without a load
-set removed 0
-foreach net [lsort -unique $old_nets] {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set loads 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {$loads > 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-            break
-        }
-        set upstream [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        incr removed
-        set net $upstream
-    }
-}
-puts "Buffers left without a load and removed: $removed"
+# Repair buffers and inverters that fed only a scan input before are left
+# without a load
+set removed [remove_dead_gates [lsort -unique $old_nets]]
+puts "Gates left without a load and removed: $removed"
 
 check_placement
 save_checkpoint 9_scan_order

@@ -117,6 +117,7 @@ set band [expr {5 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 file mkdir [file join $flow_dir reports]
 set record [open [file join $flow_dir scan_chains.txt] w]
 set index 0
+set dead_gates 0
 foreach chain $chains {
     lassign $chain clock members
     set ordered [serpentine $members $band]
@@ -152,9 +153,18 @@ foreach chain $chains {
         set out_net [odb::dbNet_create $block "scan_out_$index"]
         $out_port connect $out_net
     }
+    set tie_drivers {}
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
+            lappend tie_drivers [$iterm getInst]
             $iterm disconnect
+        }
+    }
+    foreach driver $tie_drivers {
+        set inputs [dead_gate_inputs $driver]
+        if {$inputs ne "kept"} {
+            incr dead_gates
+            incr dead_gates [remove_dead_gates $inputs]
         }
     }
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
@@ -176,6 +186,7 @@ foreach chain $chains {
     incr index
 }
 close $record
+puts "Output drivers freed from the scan outputs and removed, with what fed only them: $dead_gates"
 
 # Tie cells left without a load
 foreach inst [$block getInsts] {
