@@ -951,7 +951,7 @@ the ``$_DFF_P_`` style suffix that synthesis gives it:
        and the clock gates of synthesis
      - counted
    * - setup repair and port buffers
-     - ``rebuffer*``, ``split*``, ``wire*``, ``max_length*``,
+     - ``rebuffer*``, ``split*``, ``wire*``, ``max_length*``, ``max_cap*``,
        ``load_slew*``, ``remap*``, ``input*``, ``output*``, ``port_buffer_*``
      - counted
    * - hold buffers

@@ -333,7 +333,7 @@ RULES = (
     ("clock", r"clkbuf_.+", {"buffer"}),
     ("clock", r"memory_clock_.+", {"buffer"}),
     ("clock", r"(clock_delay|aclk_align)\d*", {"buffer"}),
-    ("repair", r"(rebuffer|split|wire|max_length|load_slew)\d+", {"buffer"}),
+    ("repair", r"(rebuffer|split|wire|max_length|max_cap|load_slew)\d+", {"buffer"}),
     ("repair", r"remap\d+", {"buffer", "combinational"}),
     ("repair", r"(input|output)\d+", {"buffer"}),
     ("repair", r"port_buffer_.+", {"buffer"}),
