@@ -120,17 +120,21 @@ $(VIEWS_DIR)/reports/check_%.txt: $(VIEWS_DIR)/rcal.v $(VIEWS_SPEFS) $(VIEWS_SDC
 # Each corner's model is timed under a wrapper and the netlist flat with its
 # parasitics, in two sessions under one boundary, and every port's slack is
 # compared. The router times both because it wrote the models, so that a
-# difference is the model's own and not a second timer's. The tolerance is
-# half the 8 ps hold uncertainty, so a model error can take at most half of
-# what the SoC keeps for hold at a port.
+# difference is the model's own and not a second timer's. Where the model is
+# optimistic the tolerance is half the 8 ps hold uncertainty, so a model error
+# can take at most half of what the SoC keeps for hold at a port. A
+# pessimistic model costs the SoC margin but no failure, so it may read up to
+# 10 ps worse than flat timing before the check calls the model wrong.
 VIEWS_MODEL_TOLERANCE ?= 4
+VIEWS_MODEL_PESSIMISM ?= 10
 VIEWS_MODEL_SESSION = MODEL_VIEW=$(1) MODEL_TOP=$(2) MODEL_NETLIST=$(3) MODEL_LIB=$(4) MODEL_SPEF=$(5) \
     MODEL_BOUNDARY=$(6) MODEL_FLAT_SDC=$(7) MODEL_LIBS="$(8)" MODEL_OUT=$(9)/$(1).txt TMPDIR=/tmp \
     $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(9)/$(1).log scripts/model_slacks.tcl
 VIEWS_MODEL_SLACKS = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
     $(VIEWS_MODEL_SESSION) > /dev/null 2>&1 \
     || { grep -i '^error\|^\[error' $(9)/$(1).log; echo "views: $(1) timing session failed, log in $(9)/$(1).log"; exit 1; }
-VIEWS_MODEL_CHECK = $(PYTHON_EXE) scripts/check_model.py --tolerance $(VIEWS_MODEL_TOLERANCE)
+VIEWS_MODEL_CHECK = $(PYTHON_EXE) scripts/check_model.py --tolerance $(VIEWS_MODEL_TOLERANCE) \
+    --pessimism $(VIEWS_MODEL_PESSIMISM)
 
 # The resets are asserted asynchronously and bounded inside the block by a
 # maximum delay from the port, which a model cannot carry. The model times

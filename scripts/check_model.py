@@ -41,12 +41,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="slacks with the timing model")
     parser.add_argument("--flat", required=True, help="slacks of the flat netlist with its parasitics")
-    parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="largest difference allowed where the model is optimistic, in ps")
+    parser.add_argument("--pessimism", type=float,
+                        help="largest difference allowed where the model is pessimistic, in ps (default: the tolerance)")
     parser.add_argument("--title", default="", help="first line of the report")
     parser.add_argument("--not-judged", action="append", default=[], metavar="PORT=REASON",
                         help="a port whose differences are shown but not judged, with the reason")
     args = parser.parse_args()
 
+    pessimism = args.tolerance if args.pessimism is None else args.pessimism
     not_judged = {}
     for entry in args.not_judged:
         port, _, reason = entry.partition("=")
@@ -76,7 +80,7 @@ def main():
         rows.append((check, port, model[key], flat[key], difference))
         if port in not_judged:
             continue
-        if abs(difference) > args.tolerance:
+        if difference > args.tolerance or -difference > pessimism:
             sense = "optimistic" if difference > 0 else "pessimistic"
             faults.append(f"{check} at {port}: model {model[key]:.1f} ps, flat {flat[key]:.1f} ps, "
                           f"model {sense} by {abs(difference):.1f} ps")
@@ -84,7 +88,7 @@ def main():
     if args.title:
         print(f"model: {args.title}")
     print(f"model: slack differences, model minus flat, positive where the model is optimistic, "
-          f"tolerance {args.tolerance:.1f} ps")
+          f"tolerance {args.tolerance:.1f} ps optimistic and {pessimism:.1f} ps pessimistic")
     for port, reason in sorted(not_judged.items()):
         found = [row for row in rows if row[1] == port]
         if not found:
@@ -112,7 +116,8 @@ def main():
     if faults:
         print(f"model: FAIL: {len(faults)} faults in {len(judged)} port paths")
     else:
-        print(f"model: PASS: {len(judged)} port paths within {args.tolerance:.1f} ps of flat timing")
+        print(f"model: PASS: {len(judged)} port paths within {args.tolerance:.1f} ps optimistic "
+              f"and {pessimism:.1f} ps pessimistic of flat timing")
 
     print()
     print(f"{'check':<12} {'port':<24} {'model ps':>10} {'flat ps':>10} {'difference':>10}")
