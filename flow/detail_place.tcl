@@ -8,8 +8,9 @@ estimate_parasitics -placement
 buffer_ports
 
 # Ports that buffer_ports leaves bare
-# It skips inputs under case analysis (test_mode), and the scan outputs come
-# from the stitching stage after it, so each of these gets its buffer here.
+# It skips inputs under case analysis (test_mode), the scan outputs come from
+# the stitching stage after it, and a port may already sit on a buffer far
+# from its pin, so each of these gets its buffer here.
 set port_buffer BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set clock_ports {clk aclk}
@@ -18,19 +19,44 @@ proc is_buffer {iterm} {
     return [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
 }
 
-# A port needs a buffer where a cell other than a buffer sits on its net;
-# a port that reaches no cell (the unread address bits) needs none
+# A port needs a buffer where a cell other than a buffer sits on its net, or
+# where no buffer on it stands within reach of the pin; a port that reaches
+# no cell (the unread address bits) needs none. Timing-driven placement can
+# leave a port on a repair buffer far inside (s_axi_wvalid's stood 76 um
+# away), whose wire the timing model then lumps into the pin. The north pins
+# are exempt from the reach, because the memory row lies between them and
+# the rows.
 proc port_is_bare {bterm} {
+    global pins_north port_buffer_reach
     set net [$bterm getNet]
     if {$net eq "NULL"} {
         return 0
     }
+    set buffers {}
     foreach iterm [$net getITerms] {
         if {![is_buffer $iterm]} {
             return 1
         }
+        lappend buffers [$iterm getInst]
     }
-    return 0
+    if {[llength $buffers] == 0} {
+        return 0
+    }
+    foreach pattern $pins_north {
+        if {[string match $pattern [$bterm getName]]} {
+            return 0
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach inst $buffers {
+        set box [$inst getBBox]
+        set distance [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double($dbu)}]
+        if {$distance <= $port_buffer_reach} {
+            return 0
+        }
+    }
+    return 1
 }
 
 set added 0
