@@ -93,3 +93,12 @@ with ideal clocks.
      - not routed
      - 457.49 x 112.32 die, 8,613 of cells placed (B 8,566, C 8,628, D
        8,394)
+   * - correlation-1
+     - route-2's routed layout; the flow's timer against sign-off's, end by
+       end, and the ECO stage repaired to 17 ps on a copy
+     - +26.6 at sign-off after the ECO
+     - 0
+     - +9.5 at FF after the ECO, at sign-off (+2.1 before)
+     - 0
+     - 0 from the router
+     - 457.49 x 112.32 die, 8,862 of cells
