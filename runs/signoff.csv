@@ -3,17 +3,17 @@ rcal,bench_group_cycles,320
 rcal,bench_groups,256
 rcal,bench_lanes,1
 rcal,bench_solve_cycles,83609
-rcal,cell_area_um2,8653.51
+rcal,cell_area_um2,8734.72
 rcal,core_area_um2,51385.1
 rcal,die_area_um2,51385.1
 rcal,excepted_endpoints,16
 rcal,exceptions,11
-rcal,hold_slack_ns,0.013973
+rcal,hold_slack_ns,0.01009
 rcal,lane_cycles_per_group,326.598
 rcal,max_delays_ns,13.75
 rcal,period_ns,1.25
-rcal,power_mw,100.888
-rcal,setup_slack_ns,0.046616
+rcal,power_mw,100.939
+rcal,setup_slack_ns,0.053574
 rcal,synth_cells,48495
 rcal,timed_endpoints,54642
-rcal,wire_length_um,877673
+rcal,wire_length_um,886511
