@@ -102,3 +102,13 @@ with ideal clocks.
      - 0
      - 0 from the router
      - 457.49 x 112.32 die, 8,862 of cells
+   * - route-3
+     - final layout and GDS by ``make layout``; full sign-off, SIGNOFF PASS;
+       hand-off views built and checked
+     - +53.6 at sign-off (+42.5 in the flow)
+     - 0
+     - +34.1; +10.1 at FF in ``shift``, +15.3 in ``func``, at sign-off (+17.1
+       at FF in the flow)
+     - 0
+     - 0 from the router and the sign-off deck
+     - 457.49 x 112.32 die, 8,735 of cells
