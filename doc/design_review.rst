@@ -278,11 +278,17 @@ mind. Each was worked with the run or test in the last column.
      - minor
      - The chains are reordered on the built tree, each leaf's flops
        together and the latest clock first, and post-CTS hold repair buffers
-       only the ends that miss. The crossings between ``clk`` and ``aclk``
-       (1,808 buffers) keep theirs: their hold check carries the 20 ps port
-       arrival difference and the derates of two unshared trees, which only
-       a change of the clocking could remove.
-     - run hold-1, ``make hold-classes``, ``make scan-shift-final``
+       only the ends that miss (route-3: 123 scan-link buffers, none behind
+       the memories). The crossings between ``clk`` and ``aclk`` (1,624
+       buffers) keep theirs: their hold check carries the 20 ps port arrival
+       difference (50 ps in ``shift``) and the derates of two unshared
+       trees, which only a change of the clocking could remove. The buffers
+       that global routing puts at the memory inputs (827 in route-3) stay
+       open, because the setup repair there mends hold on an estimate that
+       reads the memories' wide clock wires as plain wire, and neither two
+       repair settings nor an exception moved it.
+     - runs hold-1 and route-3, ``make hold-classes``,
+       ``make scan-shift-final``
    * - C4
      - The constraints set no clock slew limit. Route-2's tree read 69.4 ps
        at SS on a leaf buffer's input, and sign-off judges clock-pin slew at
@@ -292,6 +298,17 @@ mind. Each was worked with the run or test in the last column.
        the specification ("Clock slew"). The tree is built to it, and the
        clock tree stage and ``make signoff`` stop on any clock pin over it.
      - ``make clock-slew`` at every corner and mode; ``make clock-slew-test``
+   * - C5
+     - The floorplan table put the lane core below the coefficient sets, but
+       no step placed it there, and the layout had it in the east column.
+       Held at the centre by a region it failed setup by 320 ps at
+       placement; guided there and released, it took 63% more routing
+       resources and global routing ended 198 tracks over capacity.
+     - minor
+     - The specification gives the units where placement puts them, with
+       the lane core in the east column and the reason; ``make
+       unit-picture`` draws them.
+     - run place-3; the unit picture of run route-3
    * - C6
      - The README gave the lane's cycles per group but not the time for a
        channel, 104.5 us with one lane against about 55 us planned with two.
@@ -331,3 +348,22 @@ Hand-off review
      - The report gives each class its own row with its Vt shares, and fails
        on an instance that no class rule places.
      - ``make cells-check`` on the final DEF; ``make cells-test``
+   * - H3
+     - Scan stitching left the scan outputs' former tie drivers in the
+       layout with no output net, and reordering the chains left the repair
+       cells of the old links driving nothing, so the views had 19 drivers
+       without parasitics and the block carried cells that serve no
+       function.
+     - minor
+     - Both stages remove the gates that they leave driving nothing, and
+       whatever fed only them.
+     - ``make handoff`` (parasitics of every driver), run route-3
+   * - H4
+     - ``s_axi_wvalid`` sat on a repair buffer 76 um from its pin, so its
+       port net was a long wire, its pin capacitance 13.5 fF, and its model
+       read hold 4.0 ps optimistic at FF.
+     - minor
+     - Placement gives every port whose buffers stand more than 40 um from
+       the pin a buffer of its own at the pin. The north pins are exempt,
+       because the memory row lies between them and the rows.
+     - the model check of ``make handoff``, run route-3
