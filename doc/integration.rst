@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and about
-61,000 placed instances, and runs on two clocks: ``clk`` at 800 MHz and ``aclk``
+60,000 placed instances, and runs on two clocks: ``clk`` at 800 MHz and ``aclk``
 at 400 MHz. The SoC carries three copies, one for each radio, each in a slot
 between the baseband PHY (south) and the steering-matrix block (north). Every
 copy has its own clocks, resets, AXI4-Lite window and scan ports, and nothing
@@ -12,8 +12,9 @@ is shared between the copies. What the block does at its ports and registers
 is in the Maltase-RCAL interface specification; this note covers what the SoC
 needs to place, power, clock and time it.
 
-The block signs off on the layout of run route-2, and every figure below
-comes from that layout and its sign-off run unless it names another.
+The block is released as 1.0 on the layout of run route-3, and every figure
+below comes from that layout, its sign-off run and its views unless it names
+another.
 
 Views
 =====
@@ -138,7 +139,7 @@ Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-2: the workload run's activity, every memory at 2 mW, the typical
+route-3: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -150,9 +151,9 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 5.8 mV, 0.83%
-     - a clock-tree leaf buffer at (160.0, 14.9) um
-     - 15.2 mV, 2.17%
+     - 5.9 mV, 0.85%
+     - a clock-tree leaf buffer at (449.8, 17.6) um
+     - 15.1 mV, 2.15%
    * - ``VSS``
      - 6.3 mV, 0.89%
      - coefficient memory 3 at (246.3, 70.2) um
@@ -169,14 +170,21 @@ source of ``clk``, and every rising edge of ``aclk`` is aligned with a rising
 edge of ``clk``. The crossings between them have no synchronizer and are timed
 as ordinary paths (Maltase-RCAL block specification, section "Clocks").
 
+The clock network inside the block was built to a slew limit of 60 ps at
+every pin, in both modes and at every corner (block specification, "Clock
+slew"), and the constraints carry that limit. On route-3 the worst pin reads
+58.0 ps at SS, 51.9 ps at TT and 50.2 ps at FF, so a later ECO that loads a
+leaf has about 2 ps left there, and more on most leaves.
+
 The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
 in ``func`` and 50 ps apart in ``shift``, in either direction, at every
 corner. The block's constraints add that difference to every path between
 the two clocks, so the SoC must meet it and check it in its own timing run,
 for each copy.
 
-Inside the block both trees are balanced to the same mean arrival. The mean
-arrival at the registers, as sign-off measures it from the ports, is:
+Inside the block the ``aclk`` tree is aligned to the ``clk`` tree, with
+buffers at its root where it would arrive early. The mean arrival at the
+registers, as sign-off measures it from the ports, is:
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +193,22 @@ arrival at the registers, as sign-off measures it from the ports, is:
      - ``clk``
      - ``aclk``
    * - SS
-     - 479.7 ps
-     - 483.2 ps
+     - 431.2 ps
+     - 453.3 ps
    * - TT
-     - 363.0 ps
-     - 360.3 ps
+     - 328.0 ps
+     - 340.2 ps
    * - FF
-     - 297.2 ps
-     - 289.0 ps
+     - 269.9 ps
+     - 274.9 ps
 
-These are sign-off's figures for run route-2. The timing models
+These are sign-off's figures for run route-3.
+
+Every path inside the block keeps at least 8 ps of hold slack at sign-off
+beyond the 8 ps hold uncertainty, at FF and in both modes (route-3: +10.1 ps
+in ``shift``, +15.3 ps in ``func``), so that flat timing at the SoC, which
+reads hold inside a block a few ps worse, and a metal-only ECO after release
+start with room. Setup at SS has +53.6 ps. The timing models
 carry the same insertion as their clock tree paths, which the SoC's clock
 tree can balance against.
 
@@ -290,10 +304,10 @@ ports are registered inside the block.
      - ``clk``
      - 500 ps (40% of the period)
 
-For example, at SS the registers of ``clk`` see an edge on average 462.6 ps
+For example, at SS the registers of ``clk`` see an edge on average 431.2 ps
 after it reaches the ``clk`` port. Data that the PHY launches on that edge
 must then reach its port within 500 ps of the mean arrival, that is
-962.6 ps after the edge reached the ``clk`` port.
+931.2 ps after the edge reached the ``clk`` port.
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
