@@ -844,6 +844,13 @@ hang on a branch of the register tree that arrives about 50 to 60 ps before
 the flip-flops. The read data has about 200 ps of hold margin, which pays for
 that skew.
 
+Post-CTS hold repair leaves the memory inputs alone, as planned. Global
+routing does not: its setup repair also mends hold, on a wire estimate that
+reads the memories' wide clock wires as plain wire, so the memory clocks
+look late there and it buffers the memory inputs (827 buffers in run
+route-3). The buffers cost area but no timing, and they stay until that
+estimate follows the wires' width.
+
 Port budgets
 ============
 
@@ -911,7 +918,9 @@ most 8.9 ps less at sign-off, and the ends above it were 8 ps or more at
 sign-off already. Repairing route-2's routed layout to 17 ps took 487 hold
 buffers, after which sign-off read +9.5 ps at FF. A change to the flow's
 extraction or to the port references needs a new comparison and a new
-target.
+target. On route-3 every hold end kept at least 8 ps at sign-off (+10.1 ps
+at FF in ``shift``), and the flow's optimism on its worst ends was at most
+9.7 ps.
 
 Cell list and threshold voltages
 ================================
