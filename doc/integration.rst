@@ -107,7 +107,7 @@ pins sit on M4 to M7, and the west edge has none.
      - Pins
    * - ``meas_*``, ``chest_*``
      - south
-     - x from 160.2 to 236.5 um, about the centre
+     - x from 160.2 to 213.0 um, about the centre
      - M5, M7
      - 125
    * - ``cal_*``
