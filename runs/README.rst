@@ -112,3 +112,12 @@ with ideal clocks.
      - 0
      - 0 from the router and the sign-off deck
      - 457.49 x 112.32 die, 8,735 of cells
+   * - signoff-2
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.0, SIGNOFF PASS under the release bars
+     - +53.6 at sign-off
+     - 0
+     - +10.1 at FF
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 8,735 of cells
