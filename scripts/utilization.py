@@ -68,7 +68,11 @@ def read_def(path):
     rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     if not rows:
         raise ReadError(f"{path} has no ROW statements")
-    return scale, rows, section(text, "COMPONENTS", path)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        raise ReadError(f"{path} has no rectangular DIEAREA")
+    die = [int(value) / scale for value in die.groups()]
+    return scale, rows, die, section(text, "COMPONENTS", path)
 
 
 def transform_halo(halo, orient):
@@ -97,7 +101,7 @@ def union_area(boxes):
 
 
 def measure(def_path, lef, sites, halo):
-    scale, rows, components = read_def(def_path)
+    scale, rows, die, components = read_def(def_path)
 
     # Core
     core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
@@ -150,7 +154,7 @@ def measure(def_path, lef, sites, halo):
 
     keepout_area = union_area(keepouts) if keepouts else 0.0
     return {
-        "core": core, "core_area": core_area, "memories": len(keepouts), "keepout_area": keepout_area,
+        "die": die, "core": core, "core_area": core_area, "memories": len(keepouts), "keepout_area": keepout_area,
         "free_area": core_area - keepout_area, "cells": cells, "cell_area": cell_area,
         "taps": physical["WELLTAP"], "fill": physical["SPACER"], "unplaced": unplaced,
     }
@@ -165,6 +169,9 @@ def main():
                         help="memory halo in um, in the memory's own view (the pin face is its left edge)")
     parser.add_argument("--target", type=float, help="utilization goal in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the goal, in points")
+    parser.add_argument("--max", type=float, help="highest utilization allowed, in percent, in place of a goal")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen outline in um that the DEF's die must match")
     args = parser.parse_args()
 
     try:
@@ -175,11 +182,13 @@ def main():
         return 2
 
     core = result["core"]
+    die = result["die"]
     if result["free_area"] <= 0:
         print(f"ERROR: the memories and halos cover the whole core of {args.def_file}")
         return 2
     percent = 100 * result["cell_area"] / result["free_area"]
     print(f"utilization of {args.def_file}")
+    print(f"  die                  {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
     print(f"  core                 {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {result['core_area']:,.1f} um2")
     print(f"  memories with halos  {result['memories']} memories, {result['keepout_area']:,.1f} um2")
     print(f"  area left            {result['free_area']:,.1f} um2")
@@ -190,6 +199,21 @@ def main():
         print(f"  note: {result['unplaced']:,} cells are not placed; their area is counted")
     print(f"  utilization          {percent:.2f}%")
 
+    failures = []
+    if args.die:
+        width, height = die[2] - die[0], die[3] - die[1]
+        if abs(width - args.die[0]) > 0.0005 or abs(height - args.die[1]) > 0.0005:
+            failures.append(f"the die is {width:.3f} x {height:.3f} um, not the frozen {args.die[0]:.3f} x {args.die[1]:.3f} um")
+    if args.max is not None and percent > args.max:
+        failures.append(f"{percent:.2f}% is above {args.max:g}%")
+    if failures:
+        for failure in failures:
+            print(f"FAIL: {failure}")
+        return 1
+    if args.max is not None:
+        outline = " in the frozen outline" if args.die else ""
+        print(f"PASS: {percent:.2f}% is at most {args.max:g}%{outline}")
+        return 0
     if args.target is None:
         print("PASS: measured, no goal given")
         return 0
