@@ -1,4 +1,5 @@
-# Sign-off checks of our own: scan shift, four-state reset, utilization and clock slew.
+# Sign-off checks of our own: scan shift, four-state reset, clock gate enables in
+# reset, utilization and clock slew.
 # The simulator runs come from the tools' include below.
 
 BUILD ?= build
@@ -13,11 +14,12 @@ CHECK_THREADS ?= 3
 include tools/checks.mk
 
 .PHONY: checks checks-test utilization utilization-final utilization-test \
-        scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test clock-slew clock-slew-test
+        scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test \
+        gate-reset-check gate-reset-check-test clock-slew clock-slew-test
 
-checks: utilization scan-shift reset-xcheck
-checks-test: utilization-test scan-shift-test reset-xcheck-test clock-slew-test
-signoff:: utilization utilization-final scan-shift-final reset-xcheck clock-slew
+checks: utilization scan-shift reset-xcheck gate-reset-check
+checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test
+signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check clock-slew
 	@echo "project sign-off checks: PASS"
 
 # A run passes on exit 0 with BENCH PASS as its last verdict. A fault case
@@ -162,6 +164,37 @@ reset-xcheck-test: $(CHECK_CELLS)
 	@grep -m 3 'cal_valid is' $(RESET_DIR)/apply_valid_unreset/run.log || true
 	@$(call sim_caught,$(RESET_DIR)/apply_valid_unreset/run.log,^xcheck: cycle [0-9]+: cal_valid is x,reset-xcheck-test)
 	@echo "reset-xcheck-test: the unreset cal_valid register was caught"
+
+# Clock gate enables in reset
+# The four-state check cannot see a gate whose enable lacks its reset term,
+# because the simulator takes a clock that goes from 0 to X as an edge. Here
+# every gate's enable is proven 1 while its domain's rst_sync_n and scan_en are
+# 0, over all register values and inputs.
+GATE_RESET_DIR := $(CHECKS_DIR)/gate_reset
+GATE_RESET = $(PYTHON) scripts/gate_reset_check.py --design design.json --gate-cell ICGx1_ASAP7_75t_R \
+    --box ICGx1_ASAP7_75t_R=tb/models/ICGx1_ASAP7_75t_R.sv --box fakeram_256x128=$(RESET_MEMORY_MODEL) \
+    --domain clk=u_clkrst.u_reset_sync_clk.rst_sync_n --domain aclk=u_clkrst.u_reset_sync_aclk.rst_sync_n \
+    --scan-enable scan_en --timeout 300
+
+gate-reset-check:
+	$(GATE_RESET) --out $(GATE_RESET_DIR)/rtl
+
+# Each case leaves one gate of a patched RTL copy without its own domain's
+# reset term and must fail on that gate alone.
+gate_reset_case = rm -rf $(GATE_RESET_DIR)/$(1); mkdir -p $(GATE_RESET_DIR)/$(1); cp -r rtl $(GATE_RESET_DIR)/$(1)/; \
+    patch --quiet --no-backup-if-mismatch -d $(GATE_RESET_DIR)/$(1) -p1 < tests/cases/$(1).patch || exit 1; \
+    status=0; $(GATE_RESET) --source-root $(GATE_RESET_DIR)/$(1) --out $(GATE_RESET_DIR)/$(1)/proof \
+        > $(GATE_RESET_DIR)/$(1)/report.txt || status=$$?; \
+    grep --no-group-separator -A1 -E 'FAILED$$|^ERROR:' $(GATE_RESET_DIR)/$(1)/report.txt; \
+    test $$status -eq 1 && grep -qE '^$(2) +clk +FAILED' $(GATE_RESET_DIR)/$(1)/report.txt \
+        && grep -qE '^FAIL: 1 of [0-9]+ clock gates' $(GATE_RESET_DIR)/$(1)/report.txt \
+        || { echo "gate-reset-check-test: $(1) gave exit $$status, not a failure of $(2) alone"; exit 1; }; \
+    echo "gate-reset-check-test: $(1) caught"
+
+gate-reset-check-test: gate-reset-check
+	@$(call gate_reset_case,gate_reset_core_unreset,u_clkrst\.g_lane_gate\[0\]\.u_core_gate\.u_icg)
+	@$(call gate_reset_case,gate_reset_smoother_aclk_reset,u_clkrst\.u_smoother_gate\.u_icg)
+	@echo "gate-reset-check-test: PASS"
 
 # Clock slew
 # Every pin of the clock networks on the final layout, at each corner and in

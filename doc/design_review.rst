@@ -49,9 +49,11 @@ First review
      - A gated unit whose gate was enabled only by activity was never reset.
      - serious
      - Each gate's enable includes its domain's reset.
-     - four-state reset simulation (``make reset-xcheck``); it does not catch
-       a gate enable without the reset, because the simulator takes a clock
-       going from 0 to unknown as an edge
+     - four-state reset simulation (``make reset-xcheck``), which does not
+       catch a gate enable without the reset because the simulator takes a
+       clock going from 0 to unknown as an edge, and a proof that every
+       gate's enable is 1 while its domain's reset is asserted
+       (``make gate-reset-check``)
    * - R5
      - A new sounding started mid-update overwrote groups not yet gathered.
      - serious

@@ -633,7 +633,9 @@ goes to a ``reset_sync`` in its own domain, with two outputs:
 Every register other than the synchronizer stages uses a synchronous reset,
 because the kit's scan flip-flops have no reset pin. A clock gate's enable is
 forced high while ``rst_sync_n`` is low, so gated units are reset too (review
-R4).
+R4). ``make gate-reset-check`` proves this on the RTL for every clock gate:
+with ``scan_en`` at 0 and every register and input left free, the gate's
+enable is 1 whenever the ``rst_sync_n`` of the domain that clocks it is 0.
 
 Minimum reset length
 --------------------

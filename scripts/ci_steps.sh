@@ -31,6 +31,7 @@ step() {
 step cell-list-cases make cells-test
 step view-check-cases make views-test views-model-test
 step correlation-cases make timing-correlation-test
+step gate-reset-proof make ci-gate-reset
 step function make ci-function
 step synthesis make synth
 step cell-list-synthesis make cells-check
