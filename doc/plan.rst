@@ -672,6 +672,1068 @@ One domain alone
        reset only through ``STATUS``. Estimates continue through the apply
        unit.
 
+Clock gating
+============
+
+Most of the block's registers load only now and then: an operand slot when a
+gather loads it or a solve writes its entry, a coefficient when its chain is
+updated, a register when software writes it. Release 1.0 held them between
+loads with a multiplexer on D behind five coarse gates, so most of them were
+clocked in every cycle of an update. Synthesis of that RTL gave 9,787
+flip-flops, of which 6,311 took their own output back through the cell that
+drives D, and 8,158 drove an inverter from QN, because the kit's approved
+flip-flops have QN only. From release 1.1 each such register bank sits behind
+a clock gate of its own, and the hold multiplexer and most of its inverters go.
+
+Rules
+-----
+
+Every gate is a ``clock_gate`` instance next to its bank, in the unit that
+owns the bank. It takes the domain's root clock (``clk``, or ``aclk`` for the
+register file's banks), never a gated clock, so no gate sits behind another
+and every gated register is exactly one gate below the root. The five coarse
+gates of release 1.0 remain only where a unit still has registers that load
+with the unit's activity and no finer term.
+
+The enable of a gate is the term that chose the new value over the held one
+in release 1.0 (a write, a load or a valid), ORed with its domain's
+synchronous reset, ``!rst_sync_n``. The reset term is in every enable, also
+for banks without a reset value, because a gate that stays shut during reset
+leaves the registers behind it unreset (review R4). ``make
+gate-reset-check`` proves, gate by gate, that the enable is 1 whenever the
+domain's synchronous reset is asserted, with every register and input free.
+The test enable is ``scan_en`` on every gate, so all gates are open in scan
+shift. In capture, ``scan_en`` is 0 and the gates follow their functional
+enables, as the flip-flops' D inputs do.
+
+A register behind a gate is written without a hold branch. Whenever the
+enable is high it must load exactly the value that release 1.0 gave it in
+that cycle. The reset term makes a gated bank load during reset; for data
+that is dead until it is next written that is harmless, and where a value
+must survive its domain's reset the register keeps its multiplexer.
+
+The smallest bank that gets a gate is 8 flip-flops. An ICGx1 takes
+0.262 um2, against 0.175 um2 for each bit's hold multiplexer (AO22x1) and its
+QN inverter, so a gate pays for itself in area from two bits. We stop at 8
+because each gate also starts a clock net of its own that the tree must
+balance, and because groups smaller than that mostly share their enable with a
+neighbour, whose gate they join. A gate drives at most 64 flip-flops. A
+larger bank with one enable is split into gates of at most 64 contiguous bits
+that share the enable signal, so that each gate and its short subtree stand
+beside their flip-flops and no gate's fanout spans the strip.
+
+Enable timing
+-------------
+
+A gate's clock arrives ahead of its flip-flops by the delay of the subtree
+below it, about 60 to 120 ps at SS, and the gate wants its enable about
+60 ps before that edge (the ICGx1's setup at SS, for clock and enable slews
+under 80 ps). An enable path therefore has up to 180 ps less than a path
+between two registers. Enables are formed from registered terms through a
+decode and an OR, and each keeps at least 150 ps of slack at SS in synthesis,
+where the clocks are still ideal. A load term that would be deeper is
+computed one cycle earlier into a register, where the function allows that
+cycle for cycle.
+
+What stays ungated
+------------------
+
+The reset synchronizer stages, registers that load in almost every cycle of
+their unit's work (pipeline valid bits and stages, running counters),
+handshake outputs, registers that must hold through a reset, and groups of
+fewer than 8 flip-flops with no neighbour of the same enable.
+
+Lane slices, lane registers and sequencer
+-----------------------------------------
+
+Each lane has eight operand slices (``lane_slice``), one at the mouth of each
+transmitting chain's bank pair, a few registers of its own in ``lane`` and a
+sequencer (``lane_seq``). Almost all of the lane's held state outside the core
+is in the slices: seven 36-bit entries a slice, loaded from ``slice_data`` when
+the lane accepts a group and then overwritten one entry at a time by the
+core's write bus. In release 1.0 every slice sat behind the lane's coarse
+slice gate (enable ``accept`` or either half's write valid) and each of its
+256 storage bits chose between load, write and its own output. From release
+1.1 each entry has a gate of its own on ``clk``, and the coarse slice gate is
+no longer used by the lane.
+
+The figures below are for one lane. Release 1.0's synthesis gave these units
+2,804 flip-flops, of which 2,076 took their own output back through the cell
+that drives D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - With a hold multiplexer
+     - Clock in release 1.0
+   * - ``lane_slice`` (8 instances)
+     - 2,352
+     - 2,048
+     - slice gate for storage, core gate for the read stage
+   * - ``lane`` own registers
+     - 386
+     - 11
+     - ``clk`` for control and ``result_group``, core gate for the buses
+   * - ``lane_seq``
+     - 66
+     - 17
+     - core gate
+
+Operand slices
+~~~~~~~~~~~~~~
+
+An entry k (0 to 6) is the 32-bit word ``slot_q[k]`` and its top four bits,
+``top_q[4k+7:4k+4]``. Both are loaded together on a load and written together
+by the write bus, so they form one bank of 36 flip-flops with one enable. Bits
+3:0 of ``top_q`` are the chain's gain exponent, which only a load changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops a slice
+     - Enable, without the reset term
+     - Gates a slice
+   * - entry k: ``slot_q[k]``, ``top_q[4k+7:4k+4]``
+     - 7 x 36 = 252
+     - ``load || write_hit[k]``
+     - 7 (``g_slot[k].u_gate_slot``, clock ``slot_clk``)
+   * - exponent, ``top_q[3:0]``
+     - 4
+     - not gated, keeps its multiplexer on ``load``
+     - 0
+
+``load`` is the lane's ``accept`` (``lane_idle && load`` from gather). The
+write hit is formed exactly as release 1.0 chose the written slot:
+
+- ``write_a`` is the west or east write valid of the slice's half of the
+  block and ``write_chain_a == CHAIN``, and ``write_b`` likewise for port B.
+- ``write_slot`` is ``write_slot_a`` when ``write_a`` is set and
+  ``write_slot_b`` otherwise.
+- ``write_hit[k] = (write_a || write_b) && write_slot == k``.
+
+When both ports name the same chain, port A wins and port B's slot sees no
+edge, as in release 1.0 where its write was dropped. A load in the same cycle
+as a write cannot happen (writes come only while the lane is busy, loads only
+while it is idle), but D keeps release 1.0's priority anyway: the bank loads
+``load_data`` when ``load`` is set and the selected write word otherwise.
+
+Every gate's enable is ``load || write_hit[k] || !rst_n``, where ``rst_n`` is
+the ``clk`` domain's ``rst_sync_n``. The entries have no reset value, so
+during reset they load whatever the write bus carries. They are dead at that
+point: after a reset the lane is idle, and every entry and the exponent is
+loaded by the next ``accept`` before the core reads it. Nothing in a slice has
+to survive a reset of either domain.
+
+A lane has 56 slot gates behind which 2,016 flip-flops sit. Each gate drives
+36 flip-flops of one slice, so every gate stands beside its slice and no
+clock net of these gates leaves its bank pair's channel mouth.
+
+Stays ungated in a slice:
+
+- the exponent (4 flip-flops, enable ``load``), because it is below 8 and no
+  other bank of the slice shares its enable. Sharing one gate across the eight
+  slices would span the strip. It keeps its multiplexer and moves to ``clk``.
+- the read stage ``word_q``, ``on_a_q`` and ``on_b_q`` (38 flip-flops), which
+  load in every cycle of a solve. They stay on the lane's core gate.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops
+     - Enable, without the reset term
+     - Gates
+   * - ``result_group``
+     - 8
+     - ``accept``
+     - 1 (``u_gate_result_group``, clock ``result_group_clk``)
+
+The enable is ``accept || !rst_n``. ``result_group`` has no reset value. It
+is read by the smoother only while ``result_valid`` is set, which the reset
+clears, so the value loaded during reset is dead.
+
+Stays ungated in ``lane``:
+
+- ``lane_idle``, ``busy_q``, ``start_q`` and ``result_valid`` (4), control
+  with a reset and the handshake towards gather and the smoother.
+- the read and write bus stages ``read_west_q``, ``read_east_q``,
+  ``write_west_q``, ``write_east_q``, the write valids and the operand bus
+  stages ``bus_*_q`` and ``exponent_*_q`` (374), which load in every cycle of
+  a solve. They stay on the core gate.
+
+``slice_enable`` is still driven as before, and ``slice_clk`` still enters
+``lane``, but nothing in the lane uses that clock any more.
+
+Sequencer
+~~~~~~~~~
+
+No bank of ``lane_seq`` gets a gate. Its 66 flip-flops are the operation
+fields and valid bits (34), which load in every cycle of a solve, and the
+phase registers (32), in groups of 2 to 6 flip-flops that each load in their
+own phases (``ref_q`` at a start, ``item_*_q`` in the energy and
+normalization phases, ``pair_*_q`` in the cross phase, ``tick_q``,
+``period_q`` and ``sweep_q`` in the sweeps). None reaches 8 with one enable,
+so the sequencer stays on the core gate with its 17 hold multiplexers.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each slot enable is a 3-bit compare and a 3-bit decode of registered fields
+(``write_west_q`` or ``write_east_q`` and its valid, one stage out from the
+core in the slice's own half), ORed with ``accept`` and the reset. The deepest
+part is ``accept`` itself: two registers (``lane_idle`` in the lane and
+``load`` from gather's pipeline) through one AND, fanning out to 56 gates and
+the 2,048 data selects along the whole strip, as the hold selects did in
+release 1.0. With the 1.25 ns clock, 120 ps of early gate clock, about 60 ps
+of ICG setup and 40 ps of uncertainty, the enable has about 1,030 ps. The
+register, the AND, a buffered 424 um net and two OR levels take an estimated
+400 to 500 ps at SS, which leaves well over the 150 ps required in synthesis.
+``rst_sync_n`` comes from the synchronizer at the east end and crosses the
+strip on a similar tree. If synthesis shows less than 150 ps at an ENA pin,
+``accept`` will be duplicated per half of the block before the OR, which does
+not move it by a cycle.
+
+Lane core and reciprocal unit
+-----------------------------
+
+Most of the lane core is a fixed pipeline: each stage register loads at every
+edge of the core's clock, and that clock runs only while the lane is busy
+(the coarse lane-core gate in ``clkrst``, enable ``core_enable``, which is the
+lane's ``busy_q``). Those stages have no hold multiplexer and stay on the
+coarse gate. The registers that do hold between loads are the coefficients,
+the two accumulators and the reciprocal unit's slots and operand registers.
+In release 1.0 synthesis they are 788 flip-flops, 368 in ``lane_core`` and 420
+in ``recip``, each taking its own output back through the cell that drives D.
+
+These banks move to gates of their own on the root clock ``clk``. Because the
+coarse gate no longer stands in front of them, each enable carries the coarse
+gate's condition too::
+
+    enable = (core_enable && load) || !rst_n
+
+where ``load`` is the term that chose the new value in release 1.0 and
+``rst_n`` is the lane's synchronous reset (``clk_rst_sync_n``). The term
+``core_enable`` matters: the load terms are decoded from pipeline registers
+on the coarse clock, which keep their last value while the lane is idle, so
+without it a bank could load in every idle cycle. ``lane_core`` and ``recip``
+get the inputs ``clk`` (root clock), ``core_clk`` (the coarse clock, the old
+``clk``), ``core_enable`` and ``scan_en``. ``mult18`` is unchanged.
+
+Banks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank (gate, clock)
+     - Registers
+     - Flip-flops
+     - Load term from release 1.0
+     - Gates
+   * - ``coef`` (``u_gate_coef[c]``, ``coef_clk[c]``)
+     - ``coef_q[c]``, chain c = 0 to 7
+     - 8 x 36 = 288
+     - ``init || take_sweep[c] || take_start0[c] || take_start1[c]``
+     - 8
+   * - ``acc_i`` (``u_gate_acc_i``, ``acc_i_clk``)
+     - ``acc_i_q``
+     - 40
+     - sweep at stage SHIFT, or energy at stage ENERGY with
+       ``tag_q[ENERGY].recv0[0]`` low
+     - 1
+   * - ``acc_q`` (``u_gate_acc_q``, ``acc_q_clk``)
+     - ``acc_q_q``
+     - 40
+     - sweep at stage SHIFT, or energy at stage ENERGY with
+       ``tag_q[ENERGY].recv1[0]`` high
+     - 1
+   * - ``value`` in ``recip`` (``u_gate_value[s]``, ``value_clk[s]``)
+     - ``value_q[s]``, slot s = 0 to 13
+     - 14 x 16 = 224
+     - ``take_here[s] || result_here[s]``
+     - 14
+   * - ``held`` in ``recip``
+     - ``held_slot_q``, ``held_value_q``
+     - 38
+     - ``second_valid && (first_valid || held_valid_q)``
+     - 1
+   * - ``divisor`` in ``recip``
+     - ``current_q``, ``divisor_q``, ``divisor3_q``
+     - 38
+     - a new operand starts: ``(!busy_q || last_step) && can_take``
+     - 1
+   * - total
+     -
+     - 668
+     -
+     - 26
+
+Every bank is under 64 flip-flops, so none is split. Behind its gate each
+register keeps only its real sources. For example a coefficient loads
+``COEF_ONE`` on ``init`` and otherwise the OR of the sweep result and the two
+start values, each ANDed with its one-hot select, exactly as before but
+without the ``keep`` term. An accumulator still adds to its own value, which
+is its data path and not a hold.
+
+Reset
+~~~~~
+
+None of these banks has a reset value, and none has to survive ``rst_n``.
+During reset the gates are open and the registers load whatever D is, which
+differs from release 1.0, where they held. Nothing reads that data afterwards:
+the lane is idle after reset, the smoother takes ``result_coef`` only with
+``result_valid``, ``init`` sets every coefficient to 1.0 at the start of the
+next group, an accumulator restarts at the first term of each energy and each
+sweep, every slot is written in the energy phase before the cross-products
+and the sweeps read it, and the held and divisor registers are loaded before
+their valid or busy bit reads them. ``aresetn`` does not reach the lane.
+
+What stays ungated
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - pipeline stages of ``lane_core`` (``tag_q``, ``ref_q``,
+       ``exponent_q``, ``emax_q``, ``distance_q``, ``word_a_q``, ``word_b_q``,
+       ``operand_a``, ``operand_b``, products, ``sum_q``, shifts, shifted
+       terms, ``lead0_q``, ``lead1_q``, write registers) and the divider's
+       ``remainder_q`` and ``quotient_q``
+     - 979
+     - load at every edge of the coarse clock, no multiplexer; they stay on
+       ``core_clk``
+   * - ``valid_q``, ``write_valid``
+     - 11
+     - valid bits of the pipeline, load every cycle
+   * - ``lead_q[s]`` and ``zero_q[s]``
+     - 14 x 7 = 98
+     - 7 flip-flops a slot with the enable ``take_here[s]``, which no
+       neighbour shares (the slot's value also loads on a result); they keep
+       their multiplexer
+   * - ``ready_q``
+     - 14
+     - one bit a slot, set on a take and cleared on ``init``
+   * - ``busy_q``, ``job_q``, ``step_q``, ``held_valid_q``
+     - 8
+     - control of the divider, change in most cycles while it works
+
+That leaves 112 flip-flops with a hold multiplexer in the two units, against
+788 in release 1.0.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Every load term comes from registers of the lane core and the reciprocal unit
+(tags, valid bits, ``ref_chain``, the slot flags), so the source registers
+and the gates stand together in the core's region. Two terms reach further:
+``core_enable`` from the lane's control and ``!rst_n`` from the reset
+synchronizer at the east end, both single registered signals with a full
+period, which already drive the synchronous resets of the lane.
+
+The deepest terms we expect are ``take_here[s]`` of the slot values and the
+coefficient selects. A take is the priority choice among the energy that
+finishes at stage DONE (a kind decode, the end of an even or odd chain and a
+compare with the reference), the held operand and the reference term at
+stage SCALE (``sender_of`` and a compare with the reference), followed by a
+decode of the slot number. The sweep select of a coefficient reads the zero
+flag of the chain's energy slot through ``slot_of(ref_q, recv0)`` and an
+8-to-1 selection. Both are about eight levels of logic, well inside the
+period, and are checked against the 150 ps margin at SS in synthesis. If
+either misses it, the decode moves one stage earlier onto the tag of the
+previous stage, which is registered one cycle before.
+
+Ingest, bank and gather
+-----------------------
+
+In release 1.0 most registers of ingest, bank and gather sit on the root
+clock and keep their value through a multiplexer on D. In release 1.1 every
+such group of eight or more flip-flops with one load condition gets its own
+``clock_gate``, clocked from ``clk``, with ``scan_en`` on its test enable. The
+enable is the load condition that the multiplexer used, ORed with
+``!rst_sync_n``, and the register behind the gate loads its next value without
+a hold branch. A gate drives at most 64 flip-flops, so a wider group is split
+into contiguous parts that share the enable. Gates are named ``u_gate_<bank>``
+and their outputs ``<bank>_clk``.
+
+Ingest's word assemblers leave the coarse ``assembler_clk`` of ``clkrst``: the
+odd-beat copies get two gates of their own with the same enable as before,
+and each chain's low half gets a gate. The ``assembler_clk`` port and
+``assembler_enable`` stay connected but no register uses the gated clock any
+more.
+
+The flip-flop counts below are taken from the RTL with ``LANES = 1``.
+
+Ingest
+~~~~~~
+
+Ingest contains 994 flip-flops, of which 896 move behind 24 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops
+     - Enable, before the reset term
+     - Gates
+   * - ``entry[k].data``, k = 0, 1
+     - 2 x 64
+     - ``ready && write_index == k``
+     - 2 (``u_gate_entry_data``)
+   * - ``entry[k]`` group, tx and beat
+     - 2 x 13
+     - the same as the entry's data
+     - 2 (``u_gate_entry_tag``)
+   * - ``held_valid``, ``held_group``, ``held_half`` of chain c
+     - 8 x 10
+     - ``head_valid && head_even && !hold && head.tx == c``
+     - 8 (``u_gate_held``)
+   * - ``word_count``, ``sounding_fixed``
+     - 14
+     - ``start_accepted || counted``
+     - 1 (``u_gate_word_count``)
+   * - ``sounding_n_m1``
+     - 8
+     - ``counted``
+     - 1 (``u_gate_sounding_n_m1``)
+   * - ``beat_west``, ``beat_east``
+     - 2 x 64
+     - ``stage_valid`` (the coarse gate's enable)
+     - 2 (``u_gate_beat_west``, ``u_gate_beat_east``)
+   * - ``low_half[c]``
+     - 8 x 64
+     - ``stage_valid && stage.tx == c && !stage.beat[0]``
+     - 8 (``u_gate_low_half``)
+
+The held even beat's enable is ``pop && head_even`` written without the
+bank's ``write_block``, because an even beat never writes and its pop does
+not depend on a free slot. ``held_valid`` keeps its reset branch and loads 1
+otherwise, so it shares the gate with the group and half of its chain.
+``sounding_fixed`` loads ``counted`` on an accepted start and 1 on a counted
+word, which is the same load condition as ``word_count``.
+
+During ``rst_n`` the gates are open, so ``entry``, ``held_group``,
+``held_half``, ``low_half`` and the beat copies load whatever is on their
+inputs. None of them is read after the reset: the buffer is empty, every
+``held_valid`` is cleared, and a memory write that could use a low half needs
+``chip_enable``, which is cleared in the same cycles. The low half's old
+``rst_sync_n`` term is therefore dropped from its load condition.
+
+These stay on ``clk`` without a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``write_index``, ``read_index``, ``fill``, ``ready``
+     - 5
+     - buffer control, loads in nearly every cycle, drives ``meas_ready``
+   * - ``stage``, ``stage_valid``, ``write_valid``
+     - 79
+     - broadcast stage, loads in every cycle and has no hold multiplexer
+   * - ``threshold``, ``sounding_complete``
+     - 14
+     - loads in every cycle
+
+Bank
+~~~~
+
+Bank contains 579 flip-flops, of which 141 move behind 3 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops
+     - Enable, before the reset term
+     - Gates
+   * - ``access_wdata``
+     - 128
+     - ``mem_req && !mem_sel[4] && !access_busy``
+     - 2 (``u_gate_access_wdata``)
+   * - ``access_we``, ``access_bank``, ``access_addr``
+     - 13
+     - the same
+     - 1 (``u_gate_access``)
+
+The request registers load during ``rst_n`` as well. That is harmless,
+because ``access_pending`` and the grant stages are cleared and a request is
+taken again before it is used.
+
+These stay on ``clk`` without a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``access_pending``
+     - 1
+     - single flip-flop
+   * - grant stages, ``mem_ack``, ``access_read_back``
+     - 5
+     - load in every cycle
+   * - ``read_stage_addr``, ``register_data``
+     - 16
+     - load in every cycle
+   * - ``chip_enable``, ``write_enable``, ``address`` of each memory
+     - 160
+     - load in every cycle and drive the memory pins, whose hold rests on
+       the memory clock branch arriving before the register leaves
+   * - ``half_word``
+     - 256
+     - loads a word or zero in every cycle, so it has no hold multiplexer
+
+Gather
+~~~~~~
+
+Gather contains 231 flip-flops, of which 164 move behind 6 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops
+     - Enable, before the reset term
+     - Gates
+   * - ``n_m1``, ``ref_chain``, ``h0``, ``h1``, ``h2``
+     - 59
+     - ``accept``
+     - 1 (``u_gate_settings``)
+   * - ``gathered``
+     - 9
+     - ``accept || dispatch``
+     - 1 (``u_gate_gathered``)
+   * - ``solve_count``
+     - 32
+     - ``accept || running``
+     - 1 (``u_gate_solve_count``)
+   * - ``perf_solve``
+     - 32
+     - ``running && update_done``
+     - 1 (``u_gate_perf_solve``)
+   * - ``group_count[l]``
+     - 16 a lane
+     - ``load[l] || (solving[l] && !result_valid[l] && group_count[l] != 16'hFFFF)``
+     - 1 a lane (``u_gate_group_count``)
+   * - ``lane_worst[l]``
+     - 16 a lane
+     - ``accept || (solving[l] && result_valid[l] && group_count[l] > lane_worst[l])``
+     - 1 a lane (``u_gate_lane_worst``)
+
+Every gated register in gather has a synchronous reset, and its reset value
+is loaded through the open gate. The settings are copied only on an accepted
+start, and an ``aresetn`` alone does not reach these enables, so an update
+keeps the settings of its start as the specification requires.
+
+These stay on ``clk`` without a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``running``, ``start_accepted``, ``start_refused``
+     - 3
+     - control flags below eight flip-flops
+   * - ``reserved``, ``loaded``, ``solving``
+     - 3 a lane
+     - one flip-flop a lane each
+   * - ``read_valid``, ``lane_stage``
+     - 5
+     - pipeline valid bits
+   * - ``read_addr``, ``group_stage``
+     - 40
+     - read pipeline, loads in every cycle
+   * - ``perf_group``
+     - 16
+     - loads in every cycle
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each enable is formed from registers through a decode and an OR, with three
+exceptions where we expect the least margin at SS:
+
+- ``counted`` for ``word_count`` and ``sounding_n_m1`` passes the head select,
+  the chain's ``held_group`` compare, the bank's ``write_block`` select and the
+  hold rule's group comparisons.
+- The held even beat's enable passes the head select and the hold rule.
+- ``lane_worst`` passes a 16-bit magnitude compare, and ``gathered`` a 9-bit one.
+
+The gate's enable must keep at least 150 ps of slack in synthesis at SS. If
+``counted`` misses it, ``word_count`` and ``sounding_n_m1`` keep their
+multiplexers, because computing it a cycle earlier would move the sounding's
+completion by a cycle.
+
+Summary
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Gated
+     - Gates
+   * - ``ingest``
+     - 994
+     - 896
+     - 24
+   * - ``bank``
+     - 579
+     - 141
+     - 3
+   * - ``gather``
+     - 231
+     - 164
+     - 6
+   * - total
+     - 1,804
+     - 1,201
+     - 33
+
+Smoother and coefficient memories
+---------------------------------
+
+The smoother keeps almost all of its state in two wide register files: the
+five-group window (1,440 flip-flops) and the write word for the coefficient
+memories (256). In release 1.0 both sit behind the coarse smoother gate and
+hold their value through a multiplexer on every bit, because they load in only
+a few cycles of each group. We move them, and the few counters that load
+rarely, onto bank gates of their own. The control state machine and the
+filter pipeline stay on the coarse gate, where they load in every cycle that
+the smoother runs. In ``coef`` only the two group counts ``set_n_m1`` are
+large enough for a gate.
+
+Every bank gate is a ``clock_gate`` on the root clock ``clk``, with
+``test_enable`` on ``scan_en``, never behind the coarse smoother gate. Its
+enable is the bank's load term from release 1.0, ORed with
+``!rst_sync_n``. A register behind a bank gate loads its next value with no
+hold branch. Gates are split into runs of at most 64 contiguous bits. Both
+units get a ``scan_en`` input, connected to the top-level ``scan_en`` in
+``rcal``.
+
+Smoother
+~~~~~~~~
+
+The load terms come from registers of the smoother itself (``state``,
+``pushes``, ``output_valid``, ``output_entry``, ``product_valid``) and from
+``start_accepted`` and ``update_n_m1``, which are registers in ``gather``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops
+     - Enable, before the reset term
+     - Gates
+   * - ``window[0]`` to ``window[3]``
+     - 4 x 288
+     - ``window_shift = state == PUSH``
+     - 4 x 5 (64, 64, 64, 64, 32 bits)
+   * - ``window[4]``
+     - 288
+     - ``window_fill = window_shift && !phantom``
+     - 5 (64, 64, 64, 64, 32 bits)
+   * - ``smooth_wdata``, part p of 16 bits
+     - 16 x 16
+     - ``output_valid && output_entry == p``
+     - 16
+   * - ``accumulator``
+     - 37
+     - ``product_valid``
+     - 1
+   * - ``pushes``
+     - 9
+     - ``start_accepted || window_shift``
+     - 1
+   * - ``write_count``
+     - 8
+     - ``start_accepted || write_step``
+     - 1
+   * - ``smooth_addr``
+     - 8
+     - ``write_step && !start_accepted``
+     - 1
+   * - total
+     - 1,758 of 1,858
+     -
+     - 45
+
+``write_step`` is ``output_valid && output_entry == 15``, the cycle in which
+the last part of a group's word is loaded. ``phantom`` is
+``pushes > update_n_m1``, the two extra pushes at the end of an update that
+repeat group N-1. The terms are taken exactly from release 1.0's priority
+order. For example ``smooth_addr`` keeps its value when ``start_accepted`` and
+``write_step`` meet, so its term has ``!start_accepted``, while
+``write_count`` is cleared then and has ``start_accepted`` in its term.
+
+The next values without a hold branch are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next value
+   * - ``window[p]``, p below 4
+     - ``window[p+1]``
+   * - ``window[4]``
+     - ``incoming``
+   * - ``smooth_wdata`` part p
+     - ``stored``
+   * - ``accumulator``
+     - ``(product_first ? 0 : accumulator) + product``
+   * - ``pushes``
+     - 0 in reset or on ``start_accepted``, else ``pushes + 1``
+   * - ``write_count``
+     - 0 in reset or on ``start_accepted``, else ``write_count + 1``
+   * - ``smooth_addr``
+     - 0 in reset, else ``write_count``
+
+The window is declared as five flat 288-bit words instead of 16 x 18-bit
+packed entries, so that a gate can take 64 contiguous bits. The bit order and
+the register names are unchanged.
+
+The window, ``smooth_wdata`` and ``accumulator`` have no reset, so during a
+``clk`` reset they now load their next value instead of holding. All three
+are dead after a reset: the window positions below group 0 are never
+selected, ``smooth_wdata`` is read only with ``smooth_we``, and the
+accumulator restarts on the first tap of every entry. No smoother register
+has to keep its value through a reset of either domain.
+
+The following 100 flip-flops stay on the coarse smoother gate, with
+``smoother_clk`` connected as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``sum``, ``sum_weight``, ``sum_first``, ``sum_last``, ``sum_entry``
+     - 41
+     - filter pipeline, loads in every cycle that the smoother runs
+   * - ``product``, ``product_first``, ``product_last``, ``product_entry``,
+       ``output_entry``
+     - 45
+     - filter pipeline, as above
+   * - ``sum_valid``, ``product_valid``, ``output_valid``
+     - 3
+     - pipeline valid bits
+   * - ``smooth_we``, ``smooth_last``, ``result_take``
+     - 3
+     - one-cycle strobes and the handshake to the lanes
+   * - ``state``, ``entry``, ``tap``
+     - 8
+     - under 8 flip-flops each, with different load terms
+
+Coefficient memories
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops
+     - Enable, before the reset term
+     - Gates
+   * - ``set_n_m1[0]``
+     - 8
+     - ``smooth_we && smooth_last && active_set``
+     - 1
+   * - ``set_n_m1[1]``
+     - 8
+     - ``smooth_we && smooth_last && !active_set``
+     - 1
+
+Set k is written when it is the inactive set (``write_set = !active_set``).
+Both counts keep their reset to 0, so after a ``clk`` reset no set is active
+and estimates pass unscaled as before. The other 17 flip-flops of ``coef``
+stay ungated: ``read_set``, ``apply_memory``, ``read_back_memory``,
+``update_done`` and ``swapped`` load in every cycle, ``access_we`` and
+``target`` (3 flip-flops) are too few for a gate, and the rest are single
+control bits.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Every enable is a decode of registers followed by an AND and the OR with
+``!rst_sync_n``. The deepest is ``window_fill``, which goes through the 9-bit
+comparison behind ``phantom``. We expect it to keep well over 150 ps of slack
+at SS. If it does not, ``phantom`` can be registered, because ``pushes`` and
+``update_n_m1`` change only in a PUSH cycle and on ``start_accepted``.
+
+Expected effect
+~~~~~~~~~~~~~~~
+
+Release 1.0 has 1,858 flip-flops in the smoother, 1,762 of them with a hold
+multiplexer, and 33 in ``coef`` with 21. After the change about 5 remain in
+each unit (``entry``, ``state``, ``access_we``, ``target``, ``announced`` and
+``active_valid``). Each removed multiplexer is an ``AO22x1``, and the 45 + 2
+gates cost 47 ``ICGx1``, so the smoother should lose about 1,700 instances
+and 220 um2 before the select buffer trees that go with the multiplexers are
+counted.
+
+Apply unit and register file
+----------------------------
+
+The apply unit, ``regs`` and ``regs_bridge`` keep their wide registers on
+clock gates of their own instead of holding them through a multiplexer on D.
+Every gate is a ``clock_gate`` clocked by the domain's root clock (``clk``, or
+``aclk`` for ``regs``), with ``scan_en`` on its test enable. Its enable is the
+load term that selected the new value in release 1.0, ORed with the domain's
+synchronous reset (``!rst_sync_n``). The registers behind a gate are written
+without a hold branch, so D selects only among the reset value, where the
+register has one, and its load sources. The figures below are flip-flops
+counted in the RTL and confirmed against release 1.0's synthesized netlist.
+
+.. list-table:: Release 1.0 netlist
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - With a hold multiplexer
+     - Cells
+   * - ``apply``
+     - 861
+     - 356
+     - 5,306
+   * - ``regs``
+     - 319
+     - 274
+     - 1,337
+   * - ``regs_bridge``
+     - 345
+     - 275
+     - 1,047
+
+Apply unit
+~~~~~~~~~~
+
+The estimate pipeline (input, read, memory, weight, product and sum stages)
+stays on the coarse ``apply_clk`` gate of ``clkrst``. Its registers have no
+hold branch, and at the specified rate of one estimate per cycle every stage
+loads at every edge, so a gate per stage would open whenever the coarse gate
+does. The output register and the seven-entry output buffer hold their value
+through a multiplexer and get gates of their own on ``clk``, not behind
+``apply_clk``. The unit gains ``clk`` and ``scan_en`` inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Registers
+     - Flip-flops
+     - Enable
+     - Gates
+   * - ``buffer``
+     - ``buffer[k]``, k from 0 to 6, 44 bits each
+     - 308
+     - ``to_buffer && (tail == k)``
+     - 7, ``u_gate_buffer[k]``, one per entry
+   * - ``out_value``
+     - ``out_value``
+     - 44
+     - ``from_buffer || from_pipe``
+     - 1, ``u_gate_out_value``
+
+Both enables are the existing write conditions. ``to_buffer``,
+``from_buffer`` and ``from_pipe`` are formed from ``sum_valid``,
+``out_valid``, ``buffered`` and the ``cal_ready`` port, so the deepest enable
+path starts at ``cal_ready``, whose 550 ps input budget leaves about 600 ps
+before the gate's clock. It passes through ``deliver``, ``out_free``,
+``from_pipe``, ``to_buffer`` and the entry decode, about five levels. If the
+gate's enable keeps less than 150 ps of slack at SS, the entry decode can be
+taken from a one-hot copy of ``tail`` to save a level.
+
+During a ``clk`` reset both banks now load instead of holding. The buffer's
+contents are dead after reset (``buffered``, ``head`` and ``tail`` return to
+0) and ``cal_valid`` is low, so ``out_value`` is dead too. No apply register
+has to survive a reset.
+
+Stays on ``apply_clk``, 509 flip-flops:
+
+- the pipeline stages and ``apply_addr`` (477), which load at every edge of
+  ``apply_clk``;
+- the valid bits, ``ready``, ``occupancy``, ``buffered`` and ``out_valid``,
+  which change in nearly every cycle of a stream;
+- ``estimate_open`` (1), ``head`` (3) and ``tail`` (3), groups under 8
+  flip-flops with enables of their own, which keep their multiplexer.
+
+Register file on aclk
+~~~~~~~~~~~~~~~~~~~~~
+
+``regs`` gets a ``scan_en`` input. Its reset term is its own
+``!rst_sync_n`` (``aresetn``), so a ``clk`` reset alone opens none of these
+gates and ``regs`` keeps its configuration as the specification requires.
+``writing`` is ``state == WRITE`` and ``write_bytes`` is ``write_strobe`` while
+writing, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Registers
+     - Flip-flops
+     - Enable
+     - Gates
+   * - ``write_address``
+     - ``write_word``
+     - 10
+     - ``aw_fire``
+     - 1
+   * - ``write_payload``
+     - ``write_data``, ``write_strobe``
+     - 36
+     - ``w_fire``
+     - 1
+   * - ``read_address``
+     - ``read_word``
+     - 10
+     - ``s_axi_arvalid && arready``
+     - 1
+   * - ``groups``
+     - ``cfg_n_m1``
+     - 8
+     - ``write_word == NGROUPS && write_bytes[0]``
+     - 1
+   * - ``taps``
+     - ``cfg_h0``, ``cfg_h1`` (byte lanes 0 to 3), ``cfg_h2`` (byte lanes 0
+       and 1)
+     - 48
+     - ``write_word == TAP01`` or ``TAP2``, with that byte's strobe
+     - 6, one per byte
+   * - ``access_address``
+     - ``access_addr``
+     - 8
+     - ``write_word == MEM_ADDR && write_bytes[0]``
+     - 1
+   * - ``memory_data``
+     - ``mem_data[i]``, byte p, i and p from 0 to 3
+     - 128
+     - ``(write_word == MEM_DATA0 + i && write_bytes[p]) || read_load``
+     - 16, one per byte
+   * - ``read_data``
+     - ``rdata``, ``rresp``
+     - 34
+     - ``state == READ_DATA``
+     - 1
+
+``read_load`` is release 1.0's term ``access_done && state == ACCESS &&
+!access_write``, which fills all four data words from ``access_rdata`` and
+wins over a byte write in the same cycle. It is the one enable that starts in
+the other domain: ``access_done`` compares ``access_done_toggle`` from
+``regs_bridge`` on ``clk`` with its copy, so the path has one ``clk`` period
+(1.25 ns) and fans out to 16 gates. We expect it to keep well over 150 ps, and
+if it does not, the comparison is taken one ``aclk`` cycle earlier into a
+register only if the response timing stays as it is.
+
+During an ``aclk`` reset ``write_word``, ``write_data``, ``write_strobe`` and
+``read_word`` load the port values instead of holding. Each is read only
+after the handshake that loads it (``aw_fire``, ``w_fire`` or the read
+address handshake), and the state machine and the held flags are reset, so
+the values are dead. The configuration, ``access_addr``, ``mem_data``,
+``rdata`` and ``rresp`` have reset values.
+
+Stays ungated, 37 flip-flops:
+
+- the transaction state, the ready and valid registers and the held flags
+  (10), which are the handshake outputs and their control;
+- the copies of the four event toggles (4), which load at every edge;
+- ``irq_status`` and ``irq_level`` (5), recomputed at every edge;
+- groups under 8 flip-flops with enables of their own, which keep their
+  multiplexer: ``cfg_ref_chain`` (3), ``access_sel`` (5, written by byte 1
+  while ``access_addr`` is byte 0), ``bresp`` (2), ``irq_enable`` (4) and the
+  command toggles, ``access_write`` and ``mem_error`` (4).
+
+Register bridge on clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+``regs_bridge`` gets a ``scan_en`` input and uses its ``clk`` as the gates'
+root. The reset term is the ``clk`` domain's ``!rst_sync_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Registers
+     - Flip-flops
+     - Enable
+     - Gates
+   * - ``request``
+     - ``mem_wdata[63:0]``, ``mem_wdata[127:64]``, and ``mem_we``,
+       ``mem_sel``, ``mem_addr`` together
+     - 142
+     - ``access_start``
+     - 3 (64, 64 and 14)
+   * - ``read_word``
+     - ``access_rdata[63:0]``, ``access_rdata[127:64]``
+     - 128
+     - ``read_back``
+     - 2 (64 and 64)
+
+Both enables are registers, so the enable paths are one OR gate deep.
+
+During a ``clk`` reset the request loads ``access_wdata`` and the read word
+loads the memories' zero words. ``mem_req`` and ``read_back`` are reset, and
+``bank`` and ``coef`` take the request only with ``mem_req``. ``regs`` copies
+``access_rdata`` only on an ``access_done`` event, which is not raised while
+either domain is in reset and cannot arise on release, because the toggle and
+its copy are equal by then. An indirect access cut by ``rst_n`` still ends
+with SLVERR without reading the word, so neither bank has to survive the
+reset.
+
+Stays ungated, 75 flip-flops:
+
+- ``status``, ``perf_group`` and ``perf_solve`` (64), copied at every edge;
+- the toggle copies, ``start``, ``access_start``, ``mem_req`` and
+  ``read_back`` (6), single-cycle pulses and request control;
+- ``orphan`` and the four event toggles (5), each under 8 flip-flops with an
+  enable of its own.
+
+Summary
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flip-flops behind them
+     - Expected hold multiplexers after
+   * - ``apply``
+     - 8
+     - 352
+     - about 4
+   * - ``regs``
+     - 28
+     - 282
+     - about 20
+   * - ``regs_bridge``
+     - 5
+     - 270
+     - about 5
+   * - total
+     - 41
+     - 904
+     - about 29
+
+``apply`` keeps using ``apply_clk`` from ``clkrst`` for its pipeline, so that
+coarse gate and its enable stay connected.
+
 Modes
 =====
 
