@@ -39,3 +39,24 @@ reason = "asserted asynchronously by the SoC, released through the clk domain's 
 scheme = "reset"
 from = ["aresetn"]
 reason = "asserted asynchronously by the SoC, released through the aclk domain's two-stage synchronizer"
+
+# Release 1.1: area and power recovered by register-bank clock gating, against
+# release 1.0 (run route-3: 59,900 placed, 100.94 mW of which 15.31 mW outside
+# the memories, hold +10.1 ps at FF)
+
+[[goal]]
+figure = "placed_cells"
+max = 55000
+
+[[goal]]
+figure = "power_mw"
+max = 100.9
+
+[[goal]]
+figure = "power_outside_memories_mw"
+value = "power_mw - macro_power_mw"
+max = 15.3
+
+[[goal]]
+figure = "hold_slack_ns"             # the 8 ps kept for the SoC and later ECOs (specification, "Hold margin after routing")
+min = 0.008
