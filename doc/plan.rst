@@ -691,13 +691,20 @@ Rules
 Every gate is a ``clock_gate`` instance next to its bank, in the unit that
 owns the bank. It takes the domain's root clock (``clk``, or ``aclk`` for the
 register file's banks), never a gated clock, so no gate sits behind another
-and every gated register is exactly one gate below the root. The five coarse
-gates of release 1.0 remain only where a unit still has registers that load
-with the unit's activity and no finer term.
+and every gated register is exactly one gate below the root. Three of the
+five coarse gates of release 1.0 remain, for registers that load with their
+unit's activity and have no finer term: the lane core's pipeline, the
+smoother's filter pipeline and control, and the apply pipeline. They are
+exempt from the 64 flip-flop bound below, because their registers load
+together in every cycle that their unit runs. The slice and assembler gates
+have nothing left behind them and are removed with their enables (review G6).
 
 The enable of a gate is the term that chose the new value over the held one
 in release 1.0 (a write, a load or a valid), ORed with its domain's
-synchronous reset, ``!rst_sync_n``. The reset term is in every enable, also
+synchronous reset, ``!rst_sync_n``. A bank that leaves a coarse gate also
+takes that gate's enable into its own, ``(coarse_enable && term) ||
+!rst_sync_n``, because its term is decoded from registers on the coarse
+clock, which keep their last value while that clock is stopped (review G2). The reset term is in every enable, also
 for banks without a reset value, because a gate that stays shut during reset
 leaves the registers behind it unreset (review R4). ``make
 gate-reset-check`` proves, gate by gate, that the enable is 1 whenever the
@@ -731,9 +738,22 @@ below it, about 60 to 120 ps at SS, and the gate wants its enable about
 under 80 ps). An enable path therefore has up to 180 ps less than a path
 between two registers. Enables are formed from registered terms through a
 decode and an OR, and each keeps at least 150 ps of slack at SS in synthesis,
-where the clocks are still ideal. A load term that would be deeper is
-computed one cycle earlier into a register, where the function allows that
-cycle for cycle.
+where the clocks are still ideal. That figure is only a screen, because it
+leaves out the gate's early clock, the wire from a distant source and the
+derate (review G3). From the clock-tree stage on, every enable path is timed
+with the gates' real clock arrivals at SS, and the flow's setup repair and
+sign-off's timing judge it like any other path. A load term that would be
+deeper is computed one cycle earlier into a register, where the function
+allows that cycle for cycle.
+
+The terms that cross the block are the synchronous resets (their
+synchronizers stand where placement puts ``clkrst``, and each output is
+buffered like any other net of a few hundred loads), the lane's ``accept``,
+gather's ``start_accepted`` to the smoother, and ``cal_ready`` into the
+apply unit's output banks. ``cal_ready`` has the least time: 1,250 ps less
+its 550 ps input budget, the 40 ps of setup uncertainty, up to 120 ps of
+early gate clock and the gate's 60 ps setup leave 480 ps for the wire from
+the north pin to the apply unit and five levels of logic (review G4).
 
 What stays ungated
 ------------------
@@ -1759,7 +1779,10 @@ as well (review R6). Every flip-flop except the synchronizer stages is a scan
 flip-flop. There are 16 chains: 15 balanced chains in the ``clk`` domain and
 one shorter chain for the ``aclk`` domain, because no chain mixes the two
 clocks (review m7). ``scan_out`` is gated by ``test_mode``. The clock gates
-take ``scan_en`` on their test enable.
+take ``scan_en`` on their test enable. Every clock-gate enable holds the
+synchronous reset term, so the tester keeps ``rst_n`` and ``aresetn`` high
+through shift and capture; with a reset low, every gate would be open in
+capture and the flip-flops would capture their reset values (review G8).
 
 The chains are stitched by location after the first global placement and put
 in their final order once the clock tree is built. Each chain keeps its
