@@ -19,8 +19,12 @@ module register_tb;
 
   always #(HALF_PERIOD) clk = !clk;
 
+  // A blocking toggle lets aclk rise in the same step as clk, before any
+  // register of either domain updates. With a nonblocking one the aclk
+  // registers and the aclk clock gates' latches could see clk registers of
+  // the same edge in different states.
   always @(posedge clk) begin
-    aclk <= !aclk;
+    aclk = !aclk;
   end
 
   logic clk_rst_async_n;
@@ -117,6 +121,7 @@ module register_tb;
 
   regs #(.LANES(LANES)) u_regs (
     .aclk               (aclk),
+    .scan_en            (1'b0),
     .rst_sync_n         (aclk_rst_sync_n),
     .rst_async_n        (aclk_rst_async_n),
     .clk_rst_sync_n     (clk_rst_sync_n),
@@ -161,6 +166,7 @@ module register_tb;
 
   regs_bridge u_bridge (
     .clk                (clk),
+    .scan_en            (1'b0),
     .rst_sync_n         (clk_rst_sync_n),
     .aclk_rst_sync_n    (aclk_rst_sync_n),
     .start_toggle       (start_toggle),
