@@ -3,9 +3,13 @@
 // a small output buffer, so that with cal_ready high and the buffer empty it
 // is offered six edges after its acceptance. chest_ready falls when the values
 // inside could overflow the buffer, and for the one cycle that coef announces
-// for a register access to the active set.
+// for a register access to the active set. The pipeline runs on the unit's
+// coarse gate (gclk); the buffer entries and the output register have gates of
+// their own on clk.
 module apply (
+  input  logic         clk,
   input  logic         gclk,
+  input  logic         scan_en,
   input  logic         rst_sync_n,
   input  logic         rst_async_n,
   output logic         clock_enable,
@@ -300,15 +304,44 @@ module apply (
     end
   end
 
-  // head wraps after 6, and index 7 reads zero so that every index is defined.
-  always_ff @(posedge gclk) begin
-    if (from_buffer) begin
-      out_value <= (head < 3'(DEPTH)) ? buffer[head] : '0;
-    end else if (from_pipe) begin
-      out_value <= result;
+  // Buffer entries
+  // Each entry loads only when it is written, so its clock is gated by that
+  // write. The gates sit on clk beside gclk, never behind it.
+  logic [DEPTH-1:0] buffer_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_buffer
+    clock_gate u_gate_buffer (
+      .clk         (clk),
+      .enable      ((to_buffer && (tail == 3'(entry))) || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (buffer_clk[entry])
+    );
+
+    always_ff @(posedge buffer_clk[entry]) begin
+      buffer[entry] <= result;
     end
-    if (to_buffer) begin
-      buffer[tail] <= result;
+  end
+
+  // Output register
+  // The gate opens only when the register is free to load, and then a
+  // non-empty buffer always supplies the value. The fill level alone selects
+  // the source, which keeps cal_ready off the 44 select lines and leaves its
+  // whole path to the gate. head wraps after 6, and index 7 reads zero so that
+  // every index is defined.
+  logic out_value_clk;
+
+  clock_gate u_gate_out_value (
+    .clk         (clk),
+    .enable      (from_buffer || from_pipe || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (out_value_clk)
+  );
+
+  always_ff @(posedge out_value_clk) begin
+    if (buffered != 3'd0) begin
+      out_value <= (head < 3'(DEPTH)) ? buffer[head] : '0;
+    end else begin
+      out_value <= result;
     end
   end
 

@@ -127,6 +127,7 @@ module rcal #(
     .LANES (LANES)
   ) u_regs (
     .aclk               (aclk),
+    .scan_en            (scan_en),
     .rst_sync_n         (aclk_rst_sync_n),
     .rst_async_n        (aclk_rst_async_n),
     .clk_rst_sync_n     (clk_rst_sync_n),
@@ -195,6 +196,7 @@ module rcal #(
 
   regs_bridge u_regs_bridge (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_sync_n         (clk_rst_sync_n),
     .aclk_rst_sync_n    (aclk_rst_sync_n),
     .start_toggle       (start_toggle),
@@ -432,7 +434,9 @@ module rcal #(
 
   // Estimate scaling
   apply u_apply (
+    .clk           (clk),
     .gclk          (apply_clk),
+    .scan_en       (scan_en),
     .rst_sync_n    (clk_rst_sync_n),
     .rst_async_n   (clk_rst_async_n),
     .clock_enable  (apply_enable),

@@ -7,6 +7,7 @@ module regs #(
   parameter int LANES = 2
 ) (
   input  logic         aclk,
+  input  logic         scan_en,
   input  logic         rst_sync_n,
   input  logic         rst_async_n,
   input  logic         clk_rst_sync_n,
@@ -265,17 +266,48 @@ module regs #(
   end
 
   // Channel payloads
-  always_ff @(posedge aclk) begin
-    if (aw_fire) begin
-      write_word <= s_axi_awaddr[11:2];
-    end
-    if (w_fire) begin
-      write_data <= s_axi_wdata;
-      write_strobe <= s_axi_wstrb;
-    end
-    if (s_axi_arvalid && arready) begin
-      read_word <= s_axi_araddr[11:2];
-    end
+  // Each loads on its own handshake only. In reset the gates open and the
+  // registers take the port values, which no state reads before the next
+  // handshake reloads them.
+  logic ar_fire;
+  logic write_address_clk;
+  logic write_payload_clk;
+  logic read_address_clk;
+
+  assign ar_fire = s_axi_arvalid && arready;
+
+  clock_gate u_gate_write_address (
+    .clk         (aclk),
+    .enable      (aw_fire || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (write_address_clk)
+  );
+
+  clock_gate u_gate_write_payload (
+    .clk         (aclk),
+    .enable      (w_fire || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (write_payload_clk)
+  );
+
+  clock_gate u_gate_read_address (
+    .clk         (aclk),
+    .enable      (ar_fire || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (read_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    write_word <= s_axi_awaddr[11:2];
+  end
+
+  always_ff @(posedge write_payload_clk) begin
+    write_data <= s_axi_wdata;
+    write_strobe <= s_axi_wstrb;
+  end
+
+  always_ff @(posedge read_address_clk) begin
+    read_word <= s_axi_araddr[11:2];
   end
 
   always_ff @(posedge aclk) begin
@@ -289,73 +321,154 @@ module regs #(
   end
 
   // Configuration
+  // The group count and every tap byte have a gate of their own. The
+  // reference chain has three bits and keeps its enable on D.
+  logic       groups_write;
+  logic [5:0] taps_write;
+  logic       groups_clk;
+  logic [5:0] taps_clk;
+
+  assign groups_write = (write_word == NGROUPS) && write_bytes[0];
+  assign taps_write[3:0] = (write_word == TAP01) ? write_bytes : 4'b0000;
+  assign taps_write[5:4] = (write_word == TAP2) ? write_bytes[1:0] : 2'b00;
+
+  clock_gate u_gate_groups (
+    .clk         (aclk),
+    .enable      (groups_write || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (groups_clk)
+  );
+
+  for (genvar tap_byte = 0; tap_byte < 6; tap_byte++) begin : g_taps
+    clock_gate u_gate_taps (
+      .clk         (aclk),
+      .enable      (taps_write[tap_byte] || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (taps_clk[tap_byte])
+    );
+  end
+
   always_ff @(posedge aclk) begin
     if (!rst_sync_n) begin
-      cfg_n_m1 <= 8'd255;
       cfg_ref_chain <= 3'd0;
-      cfg_h0 <= 16'h4000;
-      cfg_h1 <= 16'h0000;
-      cfg_h2 <= 16'h0000;
+    end else if ((write_word == REF_CHAIN) && write_bytes[0]) begin
+      cfg_ref_chain <= write_data[2:0];
+    end
+  end
+
+  always_ff @(posedge groups_clk) begin
+    if (!rst_sync_n) begin
+      cfg_n_m1 <= 8'd255;
     end else begin
-      if ((write_word == NGROUPS) && write_bytes[0]) begin
-        cfg_n_m1 <= write_data[7:0];
-      end
-      if ((write_word == REF_CHAIN) && write_bytes[0]) begin
-        cfg_ref_chain <= write_data[2:0];
-      end
-      if (write_word == TAP01) begin
-        if (write_bytes[0]) begin
-          cfg_h0[7:0] <= write_data[7:0];
-        end
-        if (write_bytes[1]) begin
-          cfg_h0[15:8] <= write_data[15:8];
-        end
-        if (write_bytes[2]) begin
-          cfg_h1[7:0] <= write_data[23:16];
-        end
-        if (write_bytes[3]) begin
-          cfg_h1[15:8] <= write_data[31:24];
-        end
-      end
-      if (write_word == TAP2) begin
-        if (write_bytes[0]) begin
-          cfg_h2[7:0] <= write_data[7:0];
-        end
-        if (write_bytes[1]) begin
-          cfg_h2[15:8] <= write_data[15:8];
-        end
-      end
+      cfg_n_m1 <= write_data[7:0];
+    end
+  end
+
+  // Tap bytes in write order: h0 and h1 at TAP01, h2 at TAP2
+  always_ff @(posedge taps_clk[0]) begin
+    if (!rst_sync_n) begin
+      cfg_h0[7:0] <= 8'h00;
+    end else begin
+      cfg_h0[7:0] <= write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge taps_clk[1]) begin
+    if (!rst_sync_n) begin
+      cfg_h0[15:8] <= 8'h40;
+    end else begin
+      cfg_h0[15:8] <= write_data[15:8];
+    end
+  end
+
+  always_ff @(posedge taps_clk[2]) begin
+    if (!rst_sync_n) begin
+      cfg_h1[7:0] <= 8'h00;
+    end else begin
+      cfg_h1[7:0] <= write_data[23:16];
+    end
+  end
+
+  always_ff @(posedge taps_clk[3]) begin
+    if (!rst_sync_n) begin
+      cfg_h1[15:8] <= 8'h00;
+    end else begin
+      cfg_h1[15:8] <= write_data[31:24];
+    end
+  end
+
+  always_ff @(posedge taps_clk[4]) begin
+    if (!rst_sync_n) begin
+      cfg_h2[7:0] <= 8'h00;
+    end else begin
+      cfg_h2[7:0] <= write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge taps_clk[5]) begin
+    if (!rst_sync_n) begin
+      cfg_h2[15:8] <= 8'h00;
+    end else begin
+      cfg_h2[15:8] <= write_data[15:8];
     end
   end
 
   // Indirect access registers
+  // Every byte of the four data words has its own gate, opened by a write to
+  // that byte or by the read word coming back, which wins.
   logic [31:0] mem_data [4];
   logic        mem_error;
+  logic        address_write;
+  logic        read_load;
+  logic        access_address_clk;
+  logic [15:0] memory_data_clk;
+
+  assign address_write = (write_word == MEM_ADDR) && write_bytes[0];
+  assign read_load = access_done && (state == ACCESS) && !access_write;
+
+  clock_gate u_gate_access_address (
+    .clk         (aclk),
+    .enable      (address_write || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (access_address_clk)
+  );
+
+  always_ff @(posedge access_address_clk) begin
+    if (!rst_sync_n) begin
+      access_addr <= 8'd0;
+    end else begin
+      access_addr <= write_data[7:0];
+    end
+  end
 
   always_ff @(posedge aclk) begin
     if (!rst_sync_n) begin
-      access_addr <= 8'd0;
       access_sel <= 5'd0;
-      for (int index = 0; index < 4; index++) begin
-        mem_data[index] <= 32'd0;
-      end
-    end else begin
-      if ((write_word == MEM_ADDR) && write_bytes[0]) begin
-        access_addr <= write_data[7:0];
-      end
-      if ((write_word == MEM_ADDR) && write_bytes[1]) begin
-        access_sel <= write_data[12:8];
-      end
-      for (int index = 0; index < 4; index++) begin
-        for (int part = 0; part < 4; part++) begin
-          if ((write_word == MEM_DATA0 + 10'(index)) && write_bytes[part]) begin
-            mem_data[index][8 * part +: 8] <= write_data[8 * part +: 8];
-          end
-        end
-      end
-      if (access_done && (state == ACCESS) && !access_write) begin
-        for (int index = 0; index < 4; index++) begin
-          mem_data[index] <= access_rdata[32 * index +: 32];
+    end else if ((write_word == MEM_ADDR) && write_bytes[1]) begin
+      access_sel <= write_data[12:8];
+    end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_memory_word
+    for (genvar part = 0; part < 4; part++) begin : g_memory_byte
+      logic byte_write;
+
+      assign byte_write = (write_word == MEM_DATA0 + 10'(index)) && write_bytes[part];
+
+      clock_gate u_gate_memory_data (
+        .clk         (aclk),
+        .enable      (byte_write || read_load || !rst_sync_n),
+        .test_enable (scan_en),
+        .gclk        (memory_data_clk[4 * index + part])
+      );
+
+      always_ff @(posedge memory_data_clk[4 * index + part]) begin
+        if (!rst_sync_n) begin
+          mem_data[index][8 * part +: 8] <= 8'd0;
+        end else if (read_load) begin
+          mem_data[index][8 * part +: 8] <= access_rdata[32 * index + 8 * part +: 8];
+        end else begin
+          mem_data[index][8 * part +: 8] <= write_data[8 * part +: 8];
         end
       end
     end
@@ -437,11 +550,20 @@ module regs #(
     endcase
   end
 
-  always_ff @(posedge aclk) begin
+  logic read_data_clk;
+
+  clock_gate u_gate_read_data (
+    .clk         (aclk),
+    .enable      ((state == READ_DATA) || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (!rst_sync_n) begin
       rdata <= 32'd0;
       rresp <= OKAY;
-    end else if (state == READ_DATA) begin
+    end else begin
       rdata <= read_value;
       rresp <= listed(read_word) ? OKAY : SLVERR;
     end

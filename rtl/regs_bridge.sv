@@ -2,6 +2,7 @@
 // indirect memory access
 module regs_bridge (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_sync_n,
   input  logic         aclk_rst_sync_n,
 
@@ -93,16 +94,44 @@ module regs_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      mem_we <= access_write;
-      mem_sel <= access_sel;
-      mem_addr <= access_addr;
-      mem_wdata <= access_wdata;
+  // Request and read word
+  // Both load only on their event, so they sit on gates in 64-bit parts. The
+  // request's data takes parts 0 and 1 and its command and address part 2.
+  logic [2:0] request_clk;
+  logic [1:0] read_word_clk;
+
+  for (genvar part = 0; part < 3; part++) begin : g_request
+    clock_gate u_gate_request (
+      .clk         (clk),
+      .enable      (access_start || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (request_clk[part])
+    );
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_read_word
+    clock_gate u_gate_read_word (
+      .clk         (clk),
+      .enable      (read_back || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (read_word_clk[part])
+    );
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_word_part
+    always_ff @(posedge request_clk[part]) begin
+      mem_wdata[64 * part +: 64] <= access_wdata[64 * part +: 64];
     end
-    if (read_back) begin
-      access_rdata <= bank_mem_rdata | coef_mem_rdata;
+
+    always_ff @(posedge read_word_clk[part]) begin
+      access_rdata[64 * part +: 64] <= bank_mem_rdata[64 * part +: 64] | coef_mem_rdata[64 * part +: 64];
     end
+  end
+
+  always_ff @(posedge request_clk[2]) begin
+    mem_we <= access_write;
+    mem_sel <= access_sel;
+    mem_addr <= access_addr;
   end
 
   // Events to aclk

@@ -106,7 +106,9 @@ module estimate_tb;
   );
 
   apply u_apply (
+    .clk           (clk),
     .gclk          (apply_clk),
+    .scan_en       (1'b0),
     .rst_sync_n    (rst_sync_n),
     .rst_async_n   (rst_async_n),
     .clock_enable  (apply_enable),
