@@ -8,6 +8,7 @@
 module lane (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // gated clocks, gates in clkrst
   output logic          core_enable,
@@ -206,8 +207,11 @@ module lane (
   logic [287:0] coef;
 
   lane_core u_core (
-    .clk           (core_clk),
+    .clk           (clk),
+    .core_clk      (core_clk),
+    .core_enable   (core_enable),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .init          (start_q),
     .op_valid      (op_valid),
     .op_kind       (op_kind),

@@ -3,12 +3,16 @@
 // aligned and scaled and go back to the slices, their normalization by the
 // reciprocals, and the complex multiply-accumulate of the sweeps. Every
 // operation travels down one fixed pipeline with its tag, so the stages need
-// no handshake.
+// no handshake. The pipeline runs on the lane's core clock, and the registers
+// that hold between loads sit behind gates of their own on the root clock.
 module lane_core
   import lane_pkg::*;
 (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         core_enable,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         init,
   input  logic         op_valid,
   input  logic [1:0]   op_kind,
@@ -44,7 +48,9 @@ module lane_core
   localparam int SCALE = 8;
   localparam int ENERGY = 9;
   localparam int DONE = 10;
-  localparam int DEPTH = 10;
+
+  // Cycle DONE's decode is registered a cycle ahead, so no tag reaches it.
+  localparam int DEPTH = DONE - 1;
 
   typedef struct packed {
     logic [1:0] kind;
@@ -59,7 +65,7 @@ module lane_core
   tag_t tag_q [1:DEPTH];
   logic valid_q [1:DEPTH];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= DEPTH; stage++) begin
         valid_q[stage] <= 1'b0;
@@ -72,7 +78,7 @@ module lane_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     tag_q[1] <= '{kind: op_kind, first: op_first, last: op_last, recv0: op_recv0, slot0: op_slot0,
                   recv1: op_recv1, slot1: op_slot1};
     for (int stage = 2; stage <= DEPTH; stage++) begin
@@ -91,7 +97,7 @@ module lane_core
   logic [3:0]  emax_q;
   logic [3:0]  distance_q [8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     ref_q <= op_ref;
     exponent_q <= {exponent_east, exponent_west};
   end
@@ -105,7 +111,7 @@ module lane_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     emax_q <= largest;
     for (int chain = 0; chain < 8; chain++) begin
       distance_q[chain] <= emax_q - exponent_q[4*chain +: 4];
@@ -148,13 +154,16 @@ module lane_core
   logic [35:0] word_a_q;
   logic [35:0] word_b_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     word_a_q <= bus_a_west | bus_a_east;
     word_b_q <= bus_b_west | bus_b_east;
   end
 
-  // The reference's own entries hold the operands of the start values.
+  // The reference's own entries hold the operands of the start values. Each
+  // entry is written on its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [35:0] coef_q [8];
+  /* verilator lint_on MULTIDRIVEN */
   logic [35:0] sweep_coef;
   logic [2:0]  norm_sender0;
   logic [2:0]  norm_sender1;
@@ -176,7 +185,7 @@ module lane_core
     return 18'($signed(part));
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     case (tag_q[SELECT].kind)
       KIND_ENERGY: begin
         operand_a[0] <= widen(word_a_q[15:0]);
@@ -226,7 +235,7 @@ module lane_core
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_mult
     mult18 u_mult (
-      .clk     (clk),
+      .clk     (core_clk),
       .a       (operand_a[unit]),
       .b       (operand_b[unit]),
       .product (product[unit])
@@ -244,7 +253,7 @@ module lane_core
   logic [4:0]         shift0_q;
   logic [4:0]         shift1_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     case (tag_q[SUM].kind)
       KIND_NORM: begin
         sum_q[0] <= 37'(product[0]) + NORM_ROUND;
@@ -272,7 +281,7 @@ module lane_core
 
   // Alignment shifts: 2 x (emax - e(j)) for an energy term, and
   // 2 x emax - e(i) - e(j) for a cross-product.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (tag_q[SUM].kind == KIND_ENERGY) begin
       shift0_q <= {distance_q[sender_of(tag_q[SUM].recv0, tag_q[SUM].slot0)], 1'b0};
       shift1_q <= {distance_q[sender_of(tag_q[SUM].recv1, tag_q[SUM].slot1)], 1'b0};
@@ -293,7 +302,7 @@ module lane_core
     return saturate18(48'(value >>> 15));
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (tag_q[SHIFT].kind == KIND_NORM) begin
       shifted0_q <= {round15(sum_q[3]), round15(sum_q[0])};
       shifted1_q <= {round15(sum_q[2]), round15(sum_q[1])};
@@ -305,7 +314,7 @@ module lane_core
   end
 
   // An entry of the reference chain is scaled by k of its reference term.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (tag_q[SHIFT].recv0 == ref_q) begin
       lead0_q <= recip_term_lead[6*slot_of(ref_q, tag_q[SHIFT].recv1) +: 6];
     end else begin
@@ -326,18 +335,48 @@ module lane_core
 
   logic signed [39:0] acc_i_q;
   logic signed [39:0] acc_q_q;
+  logic               sweep_add;
+  logic               energy_add;
+  logic               acc_i_load;
+  logic               acc_q_load;
+  logic               acc_i_clk;
+  logic               acc_q_clk;
 
-  always_ff @(posedge clk) begin
-    if (is_kind(valid_q[SHIFT], tag_q[SHIFT].kind, KIND_SWEEP)) begin
+  assign sweep_add = is_kind(valid_q[SHIFT], tag_q[SHIFT].kind, KIND_SWEEP);
+  assign energy_add = is_kind(valid_q[ENERGY], tag_q[ENERGY].kind, KIND_ENERGY);
+  assign acc_i_load = sweep_add || (energy_add && !tag_q[ENERGY].recv0[0]);
+  assign acc_q_load = sweep_add || (energy_add && tag_q[ENERGY].recv1[0]);
+
+  // The load terms come from registers on the core clock, which hold their
+  // last value while the lane is idle. Every gate here also takes the core
+  // gate's enable, so that it never opens while that clock is stopped.
+  clock_gate u_gate_acc_i (
+    .clk         (clk),
+    .enable      ((core_enable && acc_i_load) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (acc_i_clk)
+  );
+
+  clock_gate u_gate_acc_q (
+    .clk         (clk),
+    .enable      ((core_enable && acc_q_load) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (acc_q_clk)
+  );
+
+  always_ff @(posedge acc_i_clk) begin
+    if (sweep_add) begin
       acc_i_q <= (tag_q[SHIFT].first ? SWEEP_ROUND : acc_i_q) + 40'(sum_q[0]);
+    end else begin
+      acc_i_q <= ((tag_q[ENERGY].slot0 == 3'd0) ? 40'sd0 : acc_i_q) + $signed({4'd0, write_data_a});
+    end
+  end
+
+  always_ff @(posedge acc_q_clk) begin
+    if (sweep_add) begin
       acc_q_q <= (tag_q[SHIFT].first ? SWEEP_ROUND : acc_q_q) + 40'(sum_q[1]);
-    end else if (is_kind(valid_q[ENERGY], tag_q[ENERGY].kind, KIND_ENERGY)) begin
-      if (!tag_q[ENERGY].recv0[0]) begin
-        acc_i_q <= ((tag_q[ENERGY].slot0 == 3'd0) ? 40'sd0 : acc_i_q) + $signed({4'd0, write_data_a});
-      end
-      if (tag_q[ENERGY].recv1[0]) begin
-        acc_q_q <= ((tag_q[ENERGY].recv0 != tag_q[ENERGY].recv1) ? 40'sd0 : acc_q_q) + $signed({4'd0, write_data_b});
-      end
+    end else begin
+      acc_q_q <= ((tag_q[ENERGY].recv0 != tag_q[ENERGY].recv1) ? 40'sd0 : acc_q_q) + $signed({4'd0, write_data_b});
     end
   end
 
@@ -371,7 +410,7 @@ module lane_core
   // the energy terms to the accumulators in between: a pair from one chain is
   // added first, and a pair that straddles two chains ends the even one and
   // starts the odd one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -379,7 +418,7 @@ module lane_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     write_chain_a <= scale_sender0;
     write_slot_a <= slot_of(scale_sender0, tag_q[SCALE].recv0);
     write_chain_b <= scale_sender1;
@@ -423,66 +462,96 @@ module lane_core
   logic [7:0] take_sweep;
   logic [7:0] take_start0;
   logic [7:0] take_start1;
-  logic [7:0] keep;
+  logic [7:0] coef_load;
+  logic [7:0] coef_clk;
 
   always_comb begin
     for (int chain = 0; chain < 8; chain++) begin
       take_sweep[chain] = !init && sweep_write && (tag_q[SCALE].recv0 == 3'(chain));
       take_start0[chain] = !init && start_write0 && (scale_sender0 == 3'(chain));
       take_start1[chain] = !init && start_write1 && (scale_sender1 == 3'(chain));
-      keep[chain] = !init && !take_sweep[chain] && !take_start0[chain] && !take_start1[chain];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int chain = 0; chain < 8; chain++) begin
-      coef_q[chain] <= ({36{init}} & COEF_ONE) | ({36{take_sweep[chain]}} & sweep_result)
-                       | ({36{take_start0[chain]}} & start_value0) | ({36{take_start1[chain]}} & start_value1)
-                       | ({36{keep[chain]}} & coef_q[chain]);
+      coef_load[chain] = init || take_sweep[chain] || take_start0[chain] || take_start1[chain];
     end
   end
 
   for (genvar chain = 0; chain < 8; chain++) begin : g_coef
+    clock_gate u_gate_coef (
+      .clk         (clk),
+      .enable      ((core_enable && coef_load[chain]) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (coef_clk[chain])
+    );
+
+    always_ff @(posedge coef_clk[chain]) begin
+      coef_q[chain] <= ({36{init}} & COEF_ONE) | ({36{take_sweep[chain]}} & sweep_result)
+                       | ({36{take_start0[chain]}} & start_value0) | ({36{take_start1[chain]}} & start_value1);
+    end
+
     assign coef[36*chain +: 36] = coef_q[chain];
   end
 
   // Reciprocal operands
   // A finished energy leaves the accumulator. The reference term P'(ref,i)
   // is one of E'(i)'s shifted terms and leaves two cycles earlier.
-  logic        even_done;
-  logic        odd_done;
-  logic [2:0]  done_chain;
-  logic        energy_valid;
-  logic [3:0]  energy_slot_number;
+  //
+  // The choices between the two accumulators and the two shifted terms, and
+  // the valid bits and slot numbers, are decoded a cycle early from the tags
+  // one stage up and from op_ref, which ref_q takes at the same edge. The
+  // registers thus equal a decode at DONE and SCALE in every cycle, and the
+  // slot gates' enables and the normalization start from registers.
+  logic        early_even;
+  logic        early_odd;
+  logic [2:0]  early_chain;
+  logic        early_term0;
+  logic        early_term1;
+  logic        even_done_q;
+  logic        term0_q;
+  logic        energy_valid_q;
+  logic [3:0]  energy_slot_q;
+  logic        term_valid_q;
+  logic [3:0]  term_slot_q;
   logic [33:0] energy_value;
-  logic        term0;
-  logic        term1;
-  logic        term_valid;
-  logic [3:0]  term_slot_number;
   logic [33:0] term_value;
 
-  assign even_done = !tag_q[DONE].recv0[0] && (tag_q[DONE].recv0 != tag_q[DONE].recv1);
-  assign odd_done = tag_q[DONE].recv1[0] && (tag_q[DONE].slot1 == 3'd6);
-  assign done_chain = even_done ? tag_q[DONE].recv0 : tag_q[DONE].recv1;
-  assign energy_valid = is_kind(valid_q[DONE], tag_q[DONE].kind, KIND_ENERGY) && (even_done || odd_done) && (done_chain != ref_q);
-  assign energy_slot_number = energy_slot(ref_q, done_chain);
-  assign energy_value = even_done ? acc_i_q[33:0] : acc_q_q[33:0];
+  assign early_even = !tag_q[DONE-1].recv0[0] && (tag_q[DONE-1].recv0 != tag_q[DONE-1].recv1);
+  assign early_odd = tag_q[DONE-1].recv1[0] && (tag_q[DONE-1].slot1 == 3'd6);
+  assign early_chain = early_even ? tag_q[DONE-1].recv0 : tag_q[DONE-1].recv1;
+  assign early_term0 = sender_of(tag_q[SCALE-1].recv0, tag_q[SCALE-1].slot0) == op_ref;
+  assign early_term1 = sender_of(tag_q[SCALE-1].recv1, tag_q[SCALE-1].slot1) == op_ref;
 
-  assign term0 = scale_sender0 == ref_q;
-  assign term1 = scale_sender1 == ref_q;
-  assign term_valid = is_kind(valid_q[SCALE], tag_q[SCALE].kind, KIND_ENERGY) && (term0 || term1);
-  assign term_slot_number = term_slot(ref_q, term0 ? tag_q[SCALE].recv0 : tag_q[SCALE].recv1);
-  assign term_value = term0 ? shifted0_q[33:0] : shifted1_q[33:0];
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      energy_valid_q <= 1'b0;
+      term_valid_q <= 1'b0;
+    end else begin
+      energy_valid_q <= is_kind(valid_q[DONE-1], tag_q[DONE-1].kind, KIND_ENERGY) && (early_even || early_odd)
+                        && (early_chain != op_ref);
+      term_valid_q <= is_kind(valid_q[SCALE-1], tag_q[SCALE-1].kind, KIND_ENERGY) && (early_term0 || early_term1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    even_done_q <= early_even;
+    term0_q <= early_term0;
+    energy_slot_q <= energy_slot(op_ref, early_chain);
+    term_slot_q <= term_slot(op_ref, early_term0 ? tag_q[SCALE-1].recv0 : tag_q[SCALE-1].recv1);
+  end
+
+  assign energy_value = even_done_q ? acc_i_q[33:0] : acc_q_q[33:0];
+  assign term_value = term0_q ? shifted0_q[33:0] : shifted1_q[33:0];
 
   recip u_recip (
     .clk          (clk),
+    .core_clk     (core_clk),
+    .core_enable  (core_enable),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .init         (init),
-    .first_valid  (energy_valid),
-    .first_slot   (energy_slot_number),
+    .first_valid  (energy_valid_q),
+    .first_slot   (energy_slot_q),
     .first_value  (energy_value),
-    .second_valid (term_valid),
-    .second_slot  (term_slot_number),
+    .second_valid (term_valid_q),
+    .second_slot  (term_slot_q),
     .second_value (term_value),
     .lead         (recip_lead),
     .zero         (recip_zero),

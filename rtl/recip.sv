@@ -5,7 +5,10 @@
 // min(floor(2^31 / m), 65535), so a new operand starts every fourth cycle.
 module recip (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         core_enable,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         init,
   input  logic         first_valid,
   input  logic [3:0]   first_slot,
@@ -22,7 +25,9 @@ module recip (
 
   logic [5:0]  lead_q [SLOTS];
   logic        zero_q [SLOTS];
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0] value_q [SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [SLOTS-1:0] ready_q;
 
   // Arrival
@@ -51,7 +56,7 @@ module recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       held_valid_q <= 1'b0;
     end else if (first_valid) begin
@@ -61,11 +66,23 @@ module recip (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_valid && (first_valid || held_valid_q)) begin
-      held_slot_q <= second_slot;
-      held_value_q <= second_value;
-    end
+  logic held_load;
+  logic held_clk;
+
+  assign held_load = second_valid && (first_valid || held_valid_q);
+
+  // Every gate here also takes the core gate's enable, because the load terms
+  // come from registers that hold their last value while the lane is idle.
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      ((core_enable && held_load) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_slot_q <= second_slot;
+    held_value_q <= second_value;
   end
 
   // Normalization
@@ -93,12 +110,14 @@ module recip (
   logic [15:0] divisor_q;
   logic [17:0] divisor3_q;
   logic        can_take;
+  logic        start;
   logic        last_step;
   logic [15:0] next_divisor;
   logic [17:0] first_step;
   logic [17:0] second_step;
   logic [15:0] quotient;
   logic [15:0] result;
+  logic        divisor_clk;
 
   // One radix-4 digit: {digit, remainder} for remainder 4R less digit x m.
   function automatic logic [17:0] divide_step(input logic [15:0] remainder, input logic [15:0] divisor,
@@ -121,6 +140,7 @@ module recip (
 
   assign can_take = (job_q < 4'(SLOTS)) && ready_q[job_q];
   assign last_step = busy_q && (step_q == 2'd3);
+  assign start = (!busy_q || last_step) && can_take;
   assign next_divisor = (job_q < 4'(SLOTS)) ? value_q[job_q] : '0;
   assign first_step = divide_step(remainder_q, divisor_q, divisor3_q);
   assign second_step = divide_step(first_step[15:0], divisor_q, divisor3_q);
@@ -130,12 +150,12 @@ module recip (
   // result that nothing reads.
   assign result = (divisor_q == 16'h8000) ? 16'hFFFF : quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n || init) begin
       busy_q <= 1'b0;
       job_q <= 4'd0;
       step_q <= 2'd0;
-    end else if ((!busy_q || last_step) && can_take) begin
+    end else if (start) begin
       busy_q <= 1'b1;
       job_q <= job_q + 4'd1;
       step_q <= 2'd0;
@@ -146,11 +166,21 @@ module recip (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((!busy_q || last_step) && can_take) begin
-      current_q <= job_q;
-      divisor_q <= next_divisor;
-      divisor3_q <= {2'b00, next_divisor} + {1'b0, next_divisor, 1'b0};
+  clock_gate u_gate_divisor (
+    .clk         (clk),
+    .enable      ((core_enable && start) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    current_q <= job_q;
+    divisor_q <= next_divisor;
+    divisor3_q <= {2'b00, next_divisor} + {1'b0, next_divisor, 1'b0};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start) begin
       remainder_q <= 16'h8000;
       quotient_q <= 12'd0;
     end else begin
@@ -160,7 +190,7 @@ module recip (
   end
 
   // Slots
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n || init) begin
       ready_q <= '0;
     end else if (take_valid) begin
@@ -179,16 +209,29 @@ module recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The seven bits of lead and zero flag in a slot are too few for a gate of
+  // their own, so they keep their hold term on the core clock.
+  always_ff @(posedge core_clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       lead_q[slot] <= ({6{take_here[slot]}} & position) | ({6{!take_here[slot]}} & lead_q[slot]);
       zero_q[slot] <= (take_here[slot] && take_value == 34'd0) || (!take_here[slot] && zero_q[slot]);
-      value_q[slot] <= ({16{take_here[slot]}} & mantissa) | ({16{result_here[slot]}} & result)
-                       | ({16{!take_here[slot] && !result_here[slot]}} & value_q[slot]);
     end
   end
 
+  logic [SLOTS-1:0] value_clk;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    clock_gate u_gate_value (
+      .clk         (clk),
+      .enable      ((core_enable && (take_here[slot] || result_here[slot])) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (value_clk[slot])
+    );
+
+    always_ff @(posedge value_clk[slot]) begin
+      value_q[slot] <= ({16{take_here[slot]}} & mantissa) | ({16{result_here[slot]}} & result);
+    end
+
     assign lead[6*slot +: 6] = lead_q[slot];
     assign zero[slot] = zero_q[slot];
     assign value[16*slot +: 16] = value_q[slot];
