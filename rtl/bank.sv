@@ -7,6 +7,7 @@
 module bank (
   input  logic          clk,
   input  logic          rst_sync_n,
+  input  logic          scan_en,
 
   // gather reads
   input  logic          read_valid,
@@ -37,32 +38,64 @@ module bank (
   logic         access_we;
   logic [3:0]   access_bank;
   logic [7:0]   access_addr;
+  // Two gates share the write data, so its halves are written from two blocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] access_wdata;
+  /* verilator lint_on MULTIDRIVEN */
   logic         access_grant;
   logic         access_stage;
   logic         memory_stage;
   logic         access_read_back;
   logic         access_busy;
+  logic         access_take;
 
   assign access_busy = access_pending || access_stage || memory_stage || mem_ack;
   assign access_grant = access_pending && !read_valid;
+  assign access_take = mem_req && !mem_sel[4] && !access_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       access_pending <= 1'b0;
-    end else if (mem_req && !mem_sel[4] && !access_busy) begin
+    end else if (access_take) begin
       access_pending <= 1'b1;
     end else if (access_grant) begin
       access_pending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mem_req && !mem_sel[4] && !access_busy) begin
-      access_we <= mem_we;
-      access_bank <= mem_sel[3:0];
-      access_addr <= mem_addr;
-      access_wdata <= mem_wdata;
+  // Request registers
+  // The gates are open during rst_n, and the request loaded then is never
+  // used, because access_pending and the grant stages are cleared with it.
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = access_take || !rst_sync_n;
+
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_we <= mem_we;
+    access_bank <= mem_sel[3:0];
+    access_addr <= mem_addr;
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_access_wdata
+    logic access_wdata_clk;
+
+    clock_gate u_gate_access_wdata (
+      .clk         (clk),
+      .enable      (access_enable),
+      .test_enable (scan_en),
+      .gclk        (access_wdata_clk)
+    );
+
+    always_ff @(posedge access_wdata_clk) begin
+      access_wdata[64 * part +: 64] <= mem_wdata[64 * part +: 64];
     end
   end
 

@@ -9,6 +9,7 @@ module gather #(
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
+  input  logic             scan_en,
 
   // start and settings
   input  logic             start,
@@ -69,14 +70,23 @@ module gather #(
   end
 
   // Settings of the update
-  always_ff @(posedge clk) begin
+  logic settings_clk;
+
+  clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (accept || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_sync_n) begin
       n_m1 <= 8'd255;
       ref_chain <= 3'd0;
       h0 <= 16'h4000;
       h1 <= 16'h0000;
       h2 <= 16'h0000;
-    end else if (accept) begin
+    end else begin
       n_m1 <= sounding_n_m1;
       ref_chain <= cfg_ref_chain;
       h0 <= cfg_h0;
@@ -124,12 +134,19 @@ module gather #(
   end
 
   // Gathered pointer
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+  logic gathered_clk;
+
+  clock_gate u_gate_gathered (
+    .clk         (clk),
+    .enable      (accept || dispatch || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (gathered_clk)
+  );
+
+  always_ff @(posedge gathered_clk) begin
+    if (!rst_sync_n || accept) begin
       gathered <= 9'd0;
-    end else if (accept) begin
-      gathered <= 9'd0;
-    end else if (dispatch) begin
+    end else begin
       gathered <= gathered + 9'd1;
     end
   end
@@ -172,51 +189,101 @@ module gather #(
   // The count starts at one in the first running cycle, so at completion it
   // already holds the cycles since the start was accepted.
   logic [31:0] solve_count;
+  logic        solve_count_clk;
+  logic        perf_solve_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_solve_count (
+    .clk         (clk),
+    .enable      (accept || running || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (solve_count_clk)
+  );
+
+  always_ff @(posedge solve_count_clk) begin
     if (!rst_sync_n) begin
       solve_count <= 32'd0;
+    end else if (accept) begin
+      solve_count <= 32'd1;
+    end else begin
+      solve_count <= solve_count + 32'd1;
+    end
+  end
+
+  clock_gate u_gate_perf_solve (
+    .clk         (clk),
+    .enable      ((running && update_done) || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (perf_solve_clk)
+  );
+
+  always_ff @(posedge perf_solve_clk) begin
+    if (!rst_sync_n) begin
       perf_solve <= 32'd0;
     end else begin
-      if (accept) begin
-        solve_count <= 32'd1;
-      end else if (running) begin
-        solve_count <= solve_count + 32'd1;
-      end
-      if (running && update_done) begin
-        perf_solve <= solve_count;
-      end
+      perf_solve <= solve_count;
     end
   end
 
   // Group time
   // Each lane counts from its load to its first cycle with a result, and the
-  // largest count since the start is kept.
+  // largest count since the start is kept. Every lane's counters have gates
+  // of their own, so these arrays are written from one block per lane.
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0] group_count [LANES];
   logic [15:0] lane_worst [LANES];
+  /* verilator lint_on MULTIDRIVEN */
   logic [LANES-1:0] solving;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_group_time
+    logic finish;
+    logic count_enable;
+    logic worst_enable;
+    logic group_count_clk;
+    logic lane_worst_clk;
+
+    assign finish = solving[lane] && result_valid[lane];
+    assign count_enable = load[lane] || (solving[lane] && !result_valid[lane] && group_count[lane] != 16'hFFFF);
+    assign worst_enable = accept || (finish && group_count[lane] > lane_worst[lane]);
+
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         solving[lane] <= 1'b0;
+      end else if (load[lane]) begin
+        solving[lane] <= 1'b1;
+      end else if (finish) begin
+        solving[lane] <= 1'b0;
+      end
+    end
+
+    clock_gate u_gate_group_count (
+      .clk         (clk),
+      .enable      (count_enable || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (group_count_clk)
+    );
+
+    always_ff @(posedge group_count_clk) begin
+      if (!rst_sync_n) begin
         group_count[lane] <= 16'd0;
+      end else if (load[lane]) begin
+        group_count[lane] <= 16'd1;
+      end else begin
+        group_count[lane] <= group_count[lane] + 16'd1;
+      end
+    end
+
+    clock_gate u_gate_lane_worst (
+      .clk         (clk),
+      .enable      (worst_enable || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (lane_worst_clk)
+    );
+
+    always_ff @(posedge lane_worst_clk) begin
+      if (!rst_sync_n || accept) begin
         lane_worst[lane] <= 16'd0;
       end else begin
-        if (load[lane]) begin
-          solving[lane] <= 1'b1;
-          group_count[lane] <= 16'd1;
-        end else if (solving[lane] && result_valid[lane]) begin
-          solving[lane] <= 1'b0;
-        end else if (solving[lane] && group_count[lane] != 16'hFFFF) begin
-          group_count[lane] <= group_count[lane] + 16'd1;
-        end
-
-        if (accept) begin
-          lane_worst[lane] <= 16'd0;
-        end else if (solving[lane] && result_valid[lane] && group_count[lane] > lane_worst[lane]) begin
-          lane_worst[lane] <= group_count[lane];
-        end
+        lane_worst[lane] <= group_count[lane];
       end
     end
   end

@@ -7,9 +7,12 @@
 // never waits further down.
 module ingest (
   input  logic          clk,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic          assembler_clk,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic          rst_async_n,
   input  logic          rst_sync_n,
+  input  logic          scan_en,
 
   // measurement stream
   input  logic          meas_valid,
@@ -46,7 +49,12 @@ module ingest (
   } beat_t;
 
   // Input buffer
+  // Each entry is split between two gates, and each chain's held beat and
+  // low half have a gate of their own, so these arrays are written from one
+  // block per gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   beat_t      entry [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic       write_index;
   logic       read_index;
   logic [1:0] fill;
@@ -62,9 +70,35 @@ module ingest (
 
   // The free entry takes the port in every cycle that ready is high, so
   // meas_valid, which arrives late, only moves the write index.
-  always_ff @(posedge clk) begin
-    if (ready) begin
-      entry[write_index] <= {meas_group, meas_tx, meas_beat, meas_data};
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic entry_enable;
+    logic entry_data_clk;
+    logic entry_tag_clk;
+
+    assign entry_enable = (ready && write_index == 1'(index)) || !rst_sync_n;
+
+    clock_gate u_gate_entry_data (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_data_clk)
+    );
+
+    clock_gate u_gate_entry_tag (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_tag_clk)
+    );
+
+    always_ff @(posedge entry_data_clk) begin
+      entry[index].data <= meas_data;
+    end
+
+    always_ff @(posedge entry_tag_clk) begin
+      entry[index].group <= meas_group;
+      entry[index].tx <= meas_tx;
+      entry[index].beat <= meas_beat;
     end
   end
 
@@ -108,49 +142,82 @@ module ingest (
   assign count_n_m1 = (sounding_fixed && !start_accepted) ? sounding_n_m1 : cfg_n_m1;
 
   // Hold rule
-  logic below_n;
-  logic below_update_n;
-  logic not_gathered;
-  logic hold;
+  // Both entries are judged in parallel and read_index picks the head's
+  // verdict last. The verdict feeds the clock-gate enables of the pairing and
+  // the word count, which miss their margin with the wide head select in
+  // front of the group comparisons. The pairing match is judged the same way.
+  logic [1:0] entry_below_n;
+  logic [1:0] entry_hold;
+  logic       below_n;
+  logic       hold;
 
-  assign below_n = head.group <= count_n_m1;
-  assign below_update_n = head.group <= update_n_m1;
-  assign not_gathered = {1'b0, head.group} >= gathered;
-  assign hold = (sounding_complete && below_n) || (update_running && below_update_n && not_gathered);
+  for (genvar index = 0; index < 2; index++) begin : g_hold_rule
+    logic [7:0] group;
+    logic       below_update_n;
+    logic       not_gathered;
+
+    assign group = entry[index].group;
+    assign below_update_n = group <= update_n_m1;
+    assign not_gathered = {1'b0, group} >= gathered;
+    assign entry_below_n[index] = group <= count_n_m1;
+    assign entry_hold[index] = (sounding_complete && entry_below_n[index])
+                            || (update_running && below_update_n && not_gathered);
+  end
+
+  assign below_n = entry_below_n[read_index];
+  assign hold = entry_hold[read_index];
 
   // Beat pairing
   // Each chain holds its last even beat with the beat's group and half. An odd
   // beat is written only if it matches that beat, and is dropped otherwise.
+  /* verilator lint_off MULTIDRIVEN */
   logic       held_valid [8];
   logic [7:0] held_group [8];
   logic       held_half [8];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [1:0] entry_matches;
   logic       head_even;
   logic       head_matches;
   logic       head_writes;
-  logic [3:0] head_bank;
+  logic       head_blocked;
+  logic       take_even;
 
-  assign head_even = !head.beat[0];
-  assign head_matches = held_valid[head.tx]
-                     && held_group[head.tx] == head.group
-                     && held_half[head.tx] == head.beat[1];
-  assign head_writes = !head_even && head_matches;
-  assign head_bank = {head.tx, head.beat[1]};
-  assign pop = head_valid && !hold && !(head_writes && write_block[head_bank]);
+  for (genvar index = 0; index < 2; index++) begin : g_pairing
+    logic [2:0] tx;
+    logic       half;
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      for (int chain = 0; chain < 8; chain++) begin
-        held_valid[chain] <= 1'b0;
-      end
-    end else if (pop && head_even) begin
-      held_valid[head.tx] <= 1'b1;
-    end
+    assign tx = entry[index].tx;
+    assign half = entry[index].beat[1];
+    assign entry_matches[index] = held_valid[tx] && held_group[tx] == entry[index].group && held_half[tx] == half;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && head_even) begin
-      held_group[head.tx] <= head.group;
-      held_half[head.tx] <= head.beat[1];
+  assign head_even = !head.beat[0];
+  assign head_matches = entry_matches[read_index];
+  assign head_writes = !head_even && head_matches;
+  assign head_blocked = write_block[{head.tx, head.beat[1]}];
+  assign pop = head_valid && !hold && !(head_writes && head_blocked);
+
+  // An even beat never writes and so never waits for a free slot, which keeps
+  // write_block out of the pairing gates' enables.
+  assign take_even = head_valid && head_even && !hold;
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_held
+    logic held_enable;
+    logic held_clk;
+
+    assign held_enable = (take_even && head.tx == 3'(chain)) || !rst_sync_n;
+
+    clock_gate u_gate_held (
+      .clk         (clk),
+      .enable      (held_enable),
+      .test_enable (scan_en),
+      .gclk        (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_valid[chain] <= rst_sync_n;
+      held_group[chain] <= head.group;
+      held_half[chain] <= head.beat[1];
     end
   end
 
@@ -192,29 +259,52 @@ module ingest (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       threshold <= 13'd4096;
-      word_count <= 13'd0;
       sounding_complete <= 1'b0;
-      sounding_fixed <= 1'b0;
     end else begin
       threshold <= {1'b0, count_n_m1, 4'b0000} + 13'd16;
       if (start_accepted) begin
-        word_count <= {12'd0, counted};
         sounding_complete <= 1'b0;
-        sounding_fixed <= counted;
       end else begin
-        if (counted) begin
-          word_count <= word_count + 13'd1;
-          sounding_fixed <= 1'b1;
-        end
         sounding_complete <= counted ? reached_with_one : reached;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_count_clk;
+
+  clock_gate u_gate_word_count (
+    .clk         (clk),
+    .enable      (start_accepted || counted || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (word_count_clk)
+  );
+
+  always_ff @(posedge word_count_clk) begin
+    if (!rst_sync_n) begin
+      word_count <= 13'd0;
+      sounding_fixed <= 1'b0;
+    end else if (start_accepted) begin
+      word_count <= {12'd0, counted};
+      sounding_fixed <= counted;
+    end else begin
+      word_count <= word_count + 13'd1;
+      sounding_fixed <= 1'b1;
+    end
+  end
+
+  logic sounding_n_m1_clk;
+
+  clock_gate u_gate_sounding_n_m1 (
+    .clk         (clk),
+    .enable      (counted || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (sounding_n_m1_clk)
+  );
+
+  always_ff @(posedge sounding_n_m1_clk) begin
     if (!rst_sync_n) begin
       sounding_n_m1 <= 8'd255;
-    end else if (counted) begin
+    end else begin
       sounding_n_m1 <= count_n_m1;
     end
   end
@@ -222,27 +312,57 @@ module ingest (
   // Word assemblers
   // The odd beat reaches the memories through one copy for each half of the
   // block, chains 0 to 3 west of the coefficient memories and 4 to 7 east.
-  // An even beat is taken only outside reset, because beats pushed in the
-  // cycles between the port closing and the synchronous reset were never
-  // accepted.
+  // The gates are open during rst_n, so the copies and low halves then take
+  // whatever the stage holds. Nothing reads them afterwards, because every
+  // held_valid is cleared and no memory write is enabled in those cycles.
   logic [63:0] beat_west;
   logic [63:0] beat_east;
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] low_half [8];
+  /* verilator lint_on MULTIDRIVEN */
+  logic        beat_enable;
+  logic        beat_west_clk;
+  logic        beat_east_clk;
 
-  always_ff @(posedge assembler_clk) begin
+  assign beat_enable = stage_valid || !rst_sync_n;
+
+  clock_gate u_gate_beat_west (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gclk        (beat_west_clk)
+  );
+
+  clock_gate u_gate_beat_east (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gclk        (beat_east_clk)
+  );
+
+  always_ff @(posedge beat_west_clk) begin
     beat_west <= stage.data;
+  end
+
+  always_ff @(posedge beat_east_clk) begin
     beat_east <= stage.data;
   end
 
   for (genvar chain = 0; chain < 8; chain++) begin : g_assembler
     logic keep_low;
+    logic low_half_clk;
 
-    assign keep_low = stage_valid && rst_sync_n && stage.tx == 3'(chain) && !stage.beat[0];
+    assign keep_low = stage_valid && stage.tx == 3'(chain) && !stage.beat[0];
 
-    always_ff @(posedge assembler_clk) begin
-      if (keep_low) begin
-        low_half[chain] <= stage.data;
-      end
+    clock_gate u_gate_low_half (
+      .clk         (clk),
+      .enable      (keep_low || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (low_half_clk)
+    );
+
+    always_ff @(posedge low_half_clk) begin
+      low_half[chain] <= stage.data;
     end
 
     assign write_data[128 * chain +: 128] = {(chain < 4) ? beat_west : beat_east, low_half[chain]};

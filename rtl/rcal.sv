@@ -253,6 +253,7 @@ module rcal #(
     .assembler_clk     (assembler_clk),
     .rst_async_n       (clk_rst_async_n),
     .rst_sync_n        (clk_rst_sync_n),
+    .scan_en           (scan_en),
     .meas_valid        (meas_valid),
     .meas_ready        (meas_ready),
     .meas_data         (meas_data),
@@ -282,6 +283,7 @@ module rcal #(
   bank u_bank (
     .clk         (clk),
     .rst_sync_n  (clk_rst_sync_n),
+    .scan_en     (scan_en),
     .read_valid  (read_valid),
     .read_addr   (read_addr),
     .slice_data  (slice_data),
@@ -317,6 +319,7 @@ module rcal #(
   ) u_gather (
     .clk               (clk),
     .rst_sync_n        (clk_rst_sync_n),
+    .scan_en           (scan_en),
     .start             (start),
     .sounding_n_m1     (sounding_n_m1),
     .cfg_ref_chain     (cfg_ref_chain),

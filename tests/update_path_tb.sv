@@ -97,6 +97,7 @@ module update_path_tb;
     .assembler_clk     (assembler_clk),
     .rst_async_n       (clk_rst_async_n),
     .rst_sync_n        (clk_rst_sync_n),
+    .scan_en           (1'b0),
     .meas_valid        (meas_valid),
     .meas_ready        (meas_ready),
     .meas_data         (meas_data),
@@ -121,6 +122,7 @@ module update_path_tb;
   bank u_bank (
     .clk         (clk),
     .rst_sync_n  (clk_rst_sync_n),
+    .scan_en     (1'b0),
     .read_valid  (read_valid),
     .read_addr   (read_addr),
     .slice_data  (slice_data),
@@ -141,6 +143,7 @@ module update_path_tb;
   gather #(.LANES(LANES)) u_gather (
     .clk               (clk),
     .rst_sync_n        (clk_rst_sync_n),
+    .scan_en           (1'b0),
     .start             (start),
     .sounding_n_m1     (sounding_n_m1),
     .cfg_ref_chain     (3'd0),
