@@ -7,6 +7,7 @@
 module coef (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         scan_en,
 
   input  logic         smooth_we,
   input  logic [7:0]   smooth_addr,
@@ -38,7 +39,9 @@ module coef (
   // Memory k is set k[1] (0 for A, 1 for B), chains 4 k[0] to 4 k[0] + 3.
   logic         read_set;
   logic         write_set;
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]   set_n_m1 [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   smooth_use;
   logic [3:0]   apply_use;
   logic [3:0]   access_use;
@@ -181,18 +184,35 @@ module coef (
       swap_pending <= 1'b0;
       update_done <= 1'b0;
       swapped <= 1'b0;
-      set_n_m1[0] <= 8'd0;
-      set_n_m1[1] <= 8'd0;
     end else begin
       update_done <= smooth_we && smooth_last;
       swapped <= swap;
       if (smooth_we && smooth_last) begin
         swap_pending <= 1'b1;
-        set_n_m1[write_set] <= smooth_addr;
       end else if (swap) begin
         swap_pending <= 1'b0;
         active_set <= write_set;
         active_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Group count of each set
+  logic [1:0] set_n_m1_clk;
+
+  for (genvar set = 0; set < 2; set++) begin : g_set_n_m1
+    clock_gate u_gate_set_n_m1 (
+      .clk         (clk),
+      .enable      ((smooth_we && smooth_last && (write_set == 1'(set))) || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (set_n_m1_clk[set])
+    );
+
+    always_ff @(posedge set_n_m1_clk[set]) begin
+      if (!rst_sync_n) begin
+        set_n_m1[set] <= 8'd0;
+      end else begin
+        set_n_m1[set] <= smooth_addr;
       end
     end
   end

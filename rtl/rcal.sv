@@ -369,7 +369,9 @@ module rcal #(
   // Smoother
   logic         smooth_we;
   logic [7:0]   smooth_addr;
+  /* verilator lint_off MULTIDRIVEN */
   logic [255:0] smooth_wdata;
+  /* verilator lint_on MULTIDRIVEN */
   logic         smooth_last;
 
   smoother #(
@@ -378,6 +380,7 @@ module rcal #(
     .clk            (clk),
     .gclk           (smoother_clk),
     .rst_sync_n     (clk_rst_sync_n),
+    .scan_en        (scan_en),
     .clock_enable   (smoother_enable),
     .start_accepted (start_accepted),
     .update_n_m1    (update_n_m1),
@@ -406,6 +409,7 @@ module rcal #(
   coef u_coef (
     .clk           (clk),
     .rst_sync_n    (clk_rst_sync_n),
+    .scan_en       (scan_en),
     .smooth_we     (smooth_we),
     .smooth_addr   (smooth_addr),
     .smooth_wdata  (smooth_wdata),

@@ -10,6 +10,7 @@ module smoother #(
   input  logic                    clk,
   input  logic                    gclk,
   input  logic                    rst_sync_n,
+  input  logic                    scan_en,
   output logic                    clock_enable,
 
   input  logic                    start_accepted,
@@ -64,13 +65,11 @@ module smoother #(
   always_ff @(posedge gclk) begin
     if (!rst_sync_n) begin
       state <= IDLE;
-      pushes <= 9'd0;
       entry <= 4'd0;
       tap <= 2'd0;
       result_take <= '0;
     end else if (start_accepted) begin
       state <= WAIT;
-      pushes <= 9'd0;
       entry <= 4'd0;
       tap <= 2'd0;
       result_take <= '0;
@@ -87,7 +86,6 @@ module smoother #(
         end
 
         PUSH: begin
-          pushes <= pushes + 9'd1;
           if (pushes >= 9'd2) begin
             state <= FILTER;
           end else begin
@@ -114,33 +112,84 @@ module smoother #(
     end
   end
 
+  // Push count
+  logic window_shift;
+  logic pushes_clk;
+
+  assign window_shift = state == PUSH;
+
+  clock_gate u_gate_pushes (
+    .clk         (clk),
+    .enable      (start_accepted || window_shift || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (pushes_clk)
+  );
+
+  always_ff @(posedge pushes_clk) begin
+    if (!rst_sync_n || start_accepted) begin
+      pushes <= 9'd0;
+    end else begin
+      pushes <= pushes + 9'd1;
+    end
+  end
+
   // Window
   // window[2] holds the group being filtered and window[0], window[4] the
-  // groups two away. Entry 2c is chain c's I part and entry 2c+1 its Q part.
-  // Only the low 36 bits of each chain's 72-bit result field carry c(i).
-  // Positions below group 0 hold stale values and are never selected.
-  logic [15:0][17:0] window [5];
-  logic [15:0][17:0] incoming;
+  // groups two away. Entry 2c, bits 18e+17 to 18e for entry e, is chain c's I
+  // part and entry 2c+1 its Q part. Only the low 36 bits of each chain's
+  // 72-bit result field carry c(i). Positions below group 0 hold stale values
+  // and are never selected, so it does no harm that the window loads whatever
+  // is on its inputs while the gates are held open in reset.
+  localparam int WINDOW_BITS = 16 * 18;
+  localparam int WINDOW_PARTS = (WINDOW_BITS + 63) / 64;
+
+  // Every 64-bit part is written on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [WINDOW_BITS-1:0] window [5];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [WINDOW_BITS-1:0] incoming;
+  logic                   window_fill;
+  logic [4:0]             window_load;
 
   always_comb begin
     incoming = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int chain = 0; chain < 8; chain++) begin
         if (result_take[lane]) begin
-          incoming[2 * chain] |= result_coef[lane][72 * chain +: 18];
-          incoming[2 * chain + 1] |= result_coef[lane][72 * chain + 18 +: 18];
+          incoming[36 * chain +: 18] |= result_coef[lane][72 * chain +: 18];
+          incoming[36 * chain + 18 +: 18] |= result_coef[lane][72 * chain + 18 +: 18];
         end
       end
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (state == PUSH) begin
-      for (int position = 0; position < 4; position++) begin
-        window[position] <= window[position + 1];
-      end
-      if (!phantom) begin
-        window[4] <= incoming;
+  // The two pushes after group N-1 shift the window but keep window[4], so
+  // that group N-1 is repeated.
+  assign window_fill = window_shift && !phantom;
+  assign window_load = {window_fill, {4{window_shift}}};
+
+  for (genvar position = 0; position < 5; position++) begin : g_window
+    logic [WINDOW_PARTS-1:0] window_clk;
+
+    for (genvar part = 0; part < WINDOW_PARTS; part++) begin : g_part
+      localparam int LOW = 64 * part;
+      localparam int HIGH = (LOW + 64 < WINDOW_BITS) ? LOW + 63 : WINDOW_BITS - 1;
+
+      clock_gate u_gate_window (
+        .clk         (clk),
+        .enable      (window_load[position] || !rst_sync_n),
+        .test_enable (scan_en),
+        .gclk        (window_clk[part])
+      );
+
+      if (position == 4) begin : g_fill
+        always_ff @(posedge window_clk[part]) begin
+          window[position][HIGH:LOW] <= incoming[HIGH:LOW];
+        end
+      end else begin : g_shift
+        always_ff @(posedge window_clk[part]) begin
+          window[position][HIGH:LOW] <= window[position + 1][HIGH:LOW];
+        end
       end
     end
   end
@@ -160,24 +209,24 @@ module smoother #(
   always_comb begin
     case (tap)
       2'd0: begin
-        earlier = window[2][entry];
+        earlier = window[2][18 * entry +: 18];
         later = '0;
         weight = update_h0;
       end
       2'd1: begin
-        earlier = centre_zero ? window[2][entry] : window[1][entry];
-        later = window[3][entry];
+        earlier = centre_zero ? window[2][18 * entry +: 18] : window[1][18 * entry +: 18];
+        later = window[3][18 * entry +: 18];
         weight = update_h1;
       end
       default: begin
         if (centre_zero) begin
-          earlier = window[2][entry];
+          earlier = window[2][18 * entry +: 18];
         end else if (centre_one) begin
-          earlier = window[1][entry];
+          earlier = window[1][18 * entry +: 18];
         end else begin
-          earlier = window[0][entry];
+          earlier = window[0][18 * entry +: 18];
         end
-        later = window[4][entry];
+        later = window[4][18 * entry +: 18];
         weight = update_h2;
       end
     endcase
@@ -225,10 +274,20 @@ module smoother #(
     product_last <= sum_last;
     product_entry <= sum_entry;
 
-    if (product_valid) begin
-      accumulator <= (product_first ? 37'sd0 : accumulator) + 37'(product);
-    end
     output_entry <= product_entry;
+  end
+
+  logic accumulator_clk;
+
+  clock_gate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (product_valid || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator <= (product_first ? 37'sd0 : accumulator) + 37'(product);
   end
 
   // Rounding to Q3.13
@@ -249,16 +308,56 @@ module smoother #(
 
   // Coefficient write
   // Groups finish in order, so the write address is a count of the writes
-  // since the start. Each entry has its own enable rather than a write at a
-  // variable position, which Yosys turns into a shift past the end of the
-  // data that Verilator then reads as zeros.
-  logic [7:0] write_count;
+  // since the start. Each 16-bit part of the word has a gate of its own.
+  logic        write_step;
+  logic [7:0]  write_count;
+  logic [15:0] smooth_wdata_clk;
+  logic        write_count_clk;
+  logic        smooth_addr_clk;
 
-  always_ff @(posedge gclk) begin
-    for (int part = 0; part < 16; part++) begin
-      if (output_valid && (output_entry == 4'(part))) begin
-        smooth_wdata[16 * part +: 16] <= stored;
-      end
+  assign write_step = output_valid && (output_entry == 4'd15);
+
+  for (genvar part = 0; part < 16; part++) begin : g_wdata
+    clock_gate u_gate_smooth_wdata (
+      .clk         (clk),
+      .enable      ((output_valid && (output_entry == 4'(part))) || !rst_sync_n),
+      .test_enable (scan_en),
+      .gclk        (smooth_wdata_clk[part])
+    );
+
+    always_ff @(posedge smooth_wdata_clk[part]) begin
+      smooth_wdata[16 * part +: 16] <= stored;
+    end
+  end
+
+  clock_gate u_gate_write_count (
+    .clk         (clk),
+    .enable      (start_accepted || write_step || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (write_count_clk)
+  );
+
+  always_ff @(posedge write_count_clk) begin
+    if (!rst_sync_n || start_accepted) begin
+      write_count <= 8'd0;
+    end else begin
+      write_count <= write_count + 8'd1;
+    end
+  end
+
+  // The address keeps its value on a start, unlike the count.
+  clock_gate u_gate_smooth_addr (
+    .clk         (clk),
+    .enable      ((write_step && !start_accepted) || !rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (smooth_addr_clk)
+  );
+
+  always_ff @(posedge smooth_addr_clk) begin
+    if (!rst_sync_n) begin
+      smooth_addr <= 8'd0;
+    end else begin
+      smooth_addr <= write_count;
     end
   end
 
@@ -266,17 +365,12 @@ module smoother #(
     if (!rst_sync_n) begin
       smooth_we <= 1'b0;
       smooth_last <= 1'b0;
-      smooth_addr <= 8'd0;
-      write_count <= 8'd0;
     end else if (start_accepted) begin
       smooth_we <= 1'b0;
       smooth_last <= 1'b0;
-      write_count <= 8'd0;
-    end else if (output_valid && (output_entry == 4'd15)) begin
+    end else if (write_step) begin
       smooth_we <= 1'b1;
       smooth_last <= write_count == update_n_m1;
-      smooth_addr <= write_count;
-      write_count <= write_count + 8'd1;
     end else begin
       smooth_we <= 1'b0;
       smooth_last <= 1'b0;

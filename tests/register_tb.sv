@@ -204,6 +204,7 @@ module register_tb;
   coef u_coef (
     .clk           (clk),
     .rst_sync_n    (clk_rst_sync_n),
+    .scan_en       (1'b0),
     .smooth_we     (smooth_we),
     .smooth_addr   (smooth_addr),
     .smooth_wdata  (smooth_wdata),

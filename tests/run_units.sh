@@ -19,15 +19,17 @@ fi
 
 case $bench in
   smoother_tb)
-    sources=(model/rcal_model_pkg.sv rtl/smoother.sv tests/smoother_tb.sv)
+    sources=(model/rcal_model_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/smoother.sv
+             tests/smoother_tb.sv)
     ;;
   estimate_tb)
-    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv rtl/sram_256x128.sv
-             rtl/coef.sv rtl/apply.sv tests/estimate_tb.sv)
+    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
+             rtl/sram_256x128.sv rtl/clock_gate.sv rtl/coef.sv rtl/apply.sv tests/estimate_tb.sv)
     ;;
   register_tb)
-    sources=(tb/models/fakeram_256x128.sv rtl/sram_256x128.sv rtl/reset_sync.sv rtl/coef.sv
-             rtl/regs.sv rtl/regs_bridge.sv tests/register_tb.sv)
+    sources=(tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/sram_256x128.sv
+             rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef.sv rtl/regs.sv rtl/regs_bridge.sv
+             tests/register_tb.sv)
     ;;
   update_path_tb)
     sources=(tb/models/fakeram_256x128.sv

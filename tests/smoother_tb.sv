@@ -49,6 +49,7 @@ module smoother_tb;
     .clk            (clk),
     .gclk           (gclk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (1'b0),
     .clock_enable   (clock_enable),
     .start_accepted (start_accepted),
     .update_n_m1    (update_n_m1),
