@@ -19,7 +19,8 @@ fi
 
 case $bench in
   smoother_tb)
-    sources=(model/rcal_model_pkg.sv rtl/smoother.sv tests/smoother_tb.sv)
+    sources=(model/rcal_model_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/smoother.sv
+             tests/smoother_tb.sv)
     ;;
   estimate_tb)
     sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
