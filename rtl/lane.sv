@@ -8,6 +8,7 @@
 module lane (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // gated clocks, gates in clkrst
   output logic          core_enable,
@@ -60,15 +61,23 @@ module lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      result_group <= load_group;
-    end
+  // Result group
+  logic result_group_clk;
+
+  clock_gate u_gate_result_group (
+    .clk         (clk),
+    .enable      (accept || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (result_group_clk)
+  );
+
+  always_ff @(posedge result_group_clk) begin
+    result_group <= load_group;
   end
 
-  // The slices take slice_data at the load edge and entries from the write
-  // bus. The core's clock runs from the cycle after load until the last
-  // coefficient is written.
+  // The core's clock runs from the cycle after load until the last
+  // coefficient is written. The slice entries have their own gates on clk and
+  // no longer use slice_clk, whose gate in clkrst now drives nothing.
   logic write_west_valid_q;
   logic write_east_valid_q;
 
@@ -163,8 +172,10 @@ module lane (
     lane_slice #(
       .CHAIN (3'(chain))
     ) u_slice (
-      .slice_clk     (slice_clk),
+      .clk           (clk),
       .core_clk      (core_clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .load          (accept),
       .load_data     (slice_data[256*chain +: 256]),
       .write_valid   (write_valid_half),

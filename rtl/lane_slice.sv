@@ -2,8 +2,10 @@
 module lane_slice #(
   parameter logic [2:0] CHAIN = 3'd0
 ) (
-  input  logic         slice_clk,
+  input  logic         clk,
   input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         load,
   input  logic [255:0] load_data,
   input  logic         write_valid,
@@ -41,29 +43,43 @@ module lane_slice #(
   assign write_slot = write_a ? write_slot_a : write_slot_b;
   assign write_data = write_a ? write_data_a : write_data_b;
 
-  // One-hot choice of load, write and hold for each slot
-  logic [6:0] write_here;
-  logic [6:0] hold_here;
-  logic [7:0] top_write;
+  // Entries, a gate each
+  // Port A wins when both ports name this chain, so port B's slot must get no
+  // edge in that cycle.
+  logic [6:0] write_hit;
+  logic [6:0] slot_clk;
 
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
-      write_here[slot] = !load && (write_a || write_b) && (write_slot == 3'(slot));
-      hold_here[slot] = !load && !write_here[slot];
+      write_hit[slot] = (write_a || write_b) && (write_slot == 3'(slot));
     end
   end
 
-  assign top_write = {write_here, 1'b0};
+  for (genvar slot = 0; slot < 7; slot++) begin : g_slot
+    clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (load || write_hit[slot] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[slot])
+    );
 
-  always_ff @(posedge slice_clk) begin
-    for (int slot = 0; slot < 7; slot++) begin
-      slot_q[slot] <= ({32{load}} & load_data[32*slot +: 32]) | ({32{write_here[slot]}} & write_data[31:0])
-                      | ({32{hold_here[slot]}} & slot_q[slot]);
+    always_ff @(posedge slot_clk[slot]) begin
+      if (load) begin
+        slot_q[slot] <= load_data[32*slot +: 32];
+        top_q[4*slot+4 +: 4] <= load_data[224 + 4*slot + 4 +: 4];
+      end else begin
+        slot_q[slot] <= write_data[31:0];
+        top_q[4*slot+4 +: 4] <= write_data[35:32];
+      end
     end
-    for (int nibble = 0; nibble < 8; nibble++) begin
-      top_q[4*nibble +: 4] <= ({4{load}} & load_data[224 + 4*nibble +: 4])
-                              | ({4{top_write[nibble]}} & write_data[35:32])
-                              | ({4{!load && !top_write[nibble]}} & top_q[4*nibble +: 4]);
+  end
+
+  // Exponent
+  // Four bits with an enable of their own are not worth a gate, so the
+  // exponent keeps its load multiplexer on clk.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      top_q[3:0] <= load_data[227:224];
     end
   end
 

@@ -350,6 +350,7 @@ module rcal #(
     lane u_lane (
       .clk          (clk),
       .rst_n        (clk_rst_sync_n),
+      .scan_en      (scan_en),
       .core_enable  (lane_core_enable[index]),
       .core_clk     (lane_core_clk[index]),
       .slice_enable (lane_slice_enable[index]),

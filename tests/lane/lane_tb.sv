@@ -45,6 +45,7 @@ module lane_tb;
   lane dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .core_enable  (core_enable),
     .core_clk     (core_clk),
     .slice_enable (slice_enable),

@@ -17,8 +17,9 @@ export TMPDIR=/tmp
 python3 "$root/tests/lane/lane_model.py" --out "$out/vectors" --seed "$seed" "${corrupt[@]}" > "$out/model.log"
 groups=$(sed -n 's/^GROUPS //p' "$out/model.log")
 
-sources=(rtl/lane_pkg.sv rtl/mult18.sv rtl/recip.sv rtl/lane_seq.sv rtl/lane_slice.sv rtl/lane_core.sv
-         rtl/lane.sv tests/lane/lane_tb_gate.sv tests/lane/lane_tb.sv)
+sources=(tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/lane_pkg.sv rtl/mult18.sv rtl/recip.sv
+         rtl/lane_seq.sv rtl/lane_slice.sv rtl/lane_core.sv rtl/lane.sv tests/lane/lane_tb_gate.sv
+         tests/lane/lane_tb.sv)
 verilator --binary --timing -Wno-fatal -j 4 --top-module lane_tb -Mdir "$out/sim" -o lane_tb \
   "${sources[@]/#/$root/}" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
