@@ -701,10 +701,13 @@ have nothing left behind them and are removed with their enables (review G6).
 
 The enable of a gate is the term that chose the new value over the held one
 in release 1.0 (a write, a load or a valid), ORed with its domain's
-synchronous reset, ``!rst_sync_n``. A bank that leaves a coarse gate also
-takes that gate's enable into its own, ``(coarse_enable && term) ||
-!rst_sync_n``, because its term is decoded from registers on the coarse
-clock, which keep their last value while that clock is stopped (review G2). The reset term is in every enable, also
+synchronous reset, ``!rst_sync_n``. A bank that leaves a coarse gate must
+open only when that gate would, because its term is decoded from registers on
+the coarse clock, which keep their last value while that clock is stopped
+(review G2). In the lane core and the apply unit the enable therefore ANDs the
+coarse enable, ``(coarse_enable && term) || !rst_sync_n``. In the smoother
+every bank's term is itself one of the terms of the coarse enable (a push, a
+valid product or output, an accepted start), so it needs no AND. The reset term is in every enable, also
 for banks without a reset value, because a gate that stays shut during reset
 leaves the registers behind it unreset (review R4). ``make
 gate-reset-check`` proves, gate by gate, that the enable is 1 whenever the

@@ -306,13 +306,15 @@ module apply (
 
   // Buffer entries
   // Each entry loads only when it is written, so its clock is gated by that
-  // write. The gates sit on clk beside gclk, never behind it.
+  // write. The gates sit on clk beside gclk, never behind it, so they also
+  // take gclk's enable: the terms come from registers on gclk, which keep
+  // their last value while it is stopped.
   logic [DEPTH-1:0] buffer_clk;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_buffer
     clock_gate u_gate_buffer (
       .clk         (clk),
-      .enable      ((to_buffer && (tail == 3'(entry))) || !rst_sync_n),
+      .enable      ((clock_enable && to_buffer && (tail == 3'(entry))) || !rst_sync_n),
       .test_enable (scan_en),
       .gclk        (buffer_clk[entry])
     );
@@ -332,7 +334,7 @@ module apply (
 
   clock_gate u_gate_out_value (
     .clk         (clk),
-    .enable      (from_buffer || from_pipe || !rst_sync_n),
+    .enable      ((clock_enable && (from_buffer || from_pipe)) || !rst_sync_n),
     .test_enable (scan_en),
     .gclk        (out_value_clk)
   );

@@ -14,16 +14,12 @@ module clkrst #(
   output logic             aclk_rst_sync_n,
 
   input  logic [LANES-1:0] lane_core_enable,
-  input  logic [LANES-1:0] lane_slice_enable,
   input  logic             smoother_enable,
   input  logic             apply_enable,
-  input  logic             assembler_enable,
 
   output logic [LANES-1:0] lane_core_clk,
-  output logic [LANES-1:0] lane_slice_clk,
   output logic             smoother_clk,
-  output logic             apply_clk,
-  output logic             assembler_clk
+  output logic             apply_clk
 );
 
   // Resets
@@ -55,13 +51,6 @@ module clkrst #(
       .test_enable (scan_en),
       .gclk        (lane_core_clk[lane])
     );
-
-    clock_gate u_slice_gate (
-      .clk         (clk),
-      .enable      (lane_slice_enable[lane] || in_reset),
-      .test_enable (scan_en),
-      .gclk        (lane_slice_clk[lane])
-    );
   end
 
   clock_gate u_smoother_gate (
@@ -76,13 +65,6 @@ module clkrst #(
     .enable      (apply_enable || in_reset),
     .test_enable (scan_en),
     .gclk        (apply_clk)
-  );
-
-  clock_gate u_assembler_gate (
-    .clk         (clk),
-    .enable      (assembler_enable || in_reset),
-    .test_enable (scan_en),
-    .gclk        (assembler_clk)
   );
 
 endmodule

@@ -7,9 +7,6 @@
 // never waits further down.
 module ingest (
   input  logic          clk,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic          assembler_clk,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic          rst_async_n,
   input  logic          rst_sync_n,
   input  logic          scan_en,
@@ -36,9 +33,7 @@ module ingest (
   output logic          write_valid,
   output logic [3:0]    write_bank,
   output logic [7:0]    write_addr,
-  output logic [1023:0] write_data,
-
-  output logic          assembler_enable
+  output logic [1023:0] write_data
 );
 
   typedef struct packed {
@@ -241,7 +236,6 @@ module ingest (
 
   assign write_bank = {stage.tx, stage.beat[1]};
   assign write_addr = stage.group;
-  assign assembler_enable = stage_valid;
 
   // Word count
   // The threshold and both comparisons come from registers, so that only the

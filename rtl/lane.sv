@@ -13,8 +13,6 @@ module lane (
   // gated clocks, gates in clkrst
   output logic          core_enable,
   input  logic          core_clk,
-  output logic          slice_enable,
-  input  logic          slice_clk,
 
   // from gather
   output logic          lane_idle,
@@ -76,12 +74,10 @@ module lane (
   end
 
   // The core's clock runs from the cycle after load until the last
-  // coefficient is written. The slice entries have their own gates on clk and
-  // no longer use slice_clk, whose gate in clkrst now drives nothing.
+  // coefficient is written.
   logic write_west_valid_q;
   logic write_east_valid_q;
 
-  assign slice_enable = accept || write_west_valid_q || write_east_valid_q;
   assign core_enable = busy_q;
 
   // Sequencer

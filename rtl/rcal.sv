@@ -64,15 +64,11 @@ module rcal #(
   logic             aclk_rst_async_n;
   logic             aclk_rst_sync_n;
   logic [LANES-1:0] lane_core_enable;
-  logic [LANES-1:0] lane_slice_enable;
   logic             smoother_enable;
   logic             apply_enable;
-  logic             assembler_enable;
   logic [LANES-1:0] lane_core_clk;
-  logic [LANES-1:0] lane_slice_clk;
   logic             smoother_clk;
   logic             apply_clk;
-  logic             assembler_clk;
 
   clkrst #(
     .LANES (LANES)
@@ -87,15 +83,11 @@ module rcal #(
     .aclk_rst_async_n  (aclk_rst_async_n),
     .aclk_rst_sync_n   (aclk_rst_sync_n),
     .lane_core_enable  (lane_core_enable),
-    .lane_slice_enable (lane_slice_enable),
     .smoother_enable   (smoother_enable),
     .apply_enable      (apply_enable),
-    .assembler_enable  (assembler_enable),
     .lane_core_clk     (lane_core_clk),
-    .lane_slice_clk    (lane_slice_clk),
     .smoother_clk      (smoother_clk),
-    .apply_clk         (apply_clk),
-    .assembler_clk     (assembler_clk)
+    .apply_clk         (apply_clk)
   );
 
   // Scan chains are stitched in the layout, which also reads test_mode and
@@ -252,7 +244,6 @@ module rcal #(
 
   ingest u_ingest (
     .clk               (clk),
-    .assembler_clk     (assembler_clk),
     .rst_async_n       (clk_rst_async_n),
     .rst_sync_n        (clk_rst_sync_n),
     .scan_en           (scan_en),
@@ -273,8 +264,7 @@ module rcal #(
     .write_valid       (write_valid),
     .write_bank        (write_bank),
     .write_addr        (write_addr),
-    .write_data        (write_data),
-    .assembler_enable  (assembler_enable)
+    .write_data        (write_data)
   );
 
   // Measurement banks
@@ -358,8 +348,6 @@ module rcal #(
       .scan_en      (scan_en),
       .core_enable  (lane_core_enable[index]),
       .core_clk     (lane_core_clk[index]),
-      .slice_enable (lane_slice_enable[index]),
-      .slice_clk    (lane_slice_clk[index]),
       .lane_idle    (lane_idle[index]),
       .load         (load[index]),
       .load_group   (load_group),

@@ -17,10 +17,7 @@ module update_path_tb;
   logic clk_rst_sync_n;
   logic aclk_rst_async_n;
   logic aclk_rst_sync_n;
-  logic assembler_enable;
-  logic assembler_clk;
   logic [LANES-1:0] lane_core_clk;
-  logic [LANES-1:0] lane_slice_clk;
   logic smoother_clk;
   logic apply_clk;
 
@@ -35,15 +32,11 @@ module update_path_tb;
     .aclk_rst_async_n  (aclk_rst_async_n),
     .aclk_rst_sync_n   (aclk_rst_sync_n),
     .lane_core_enable  ('0),
-    .lane_slice_enable ('0),
     .smoother_enable   (1'b0),
     .apply_enable      (1'b0),
-    .assembler_enable  (assembler_enable),
     .lane_core_clk     (lane_core_clk),
-    .lane_slice_clk    (lane_slice_clk),
     .smoother_clk      (smoother_clk),
-    .apply_clk         (apply_clk),
-    .assembler_clk     (assembler_clk)
+    .apply_clk         (apply_clk)
   );
 
   // Measurement port
@@ -94,7 +87,6 @@ module update_path_tb;
 
   ingest u_ingest (
     .clk               (clk),
-    .assembler_clk     (assembler_clk),
     .rst_async_n       (clk_rst_async_n),
     .rst_sync_n        (clk_rst_sync_n),
     .scan_en           (1'b0),
@@ -115,8 +107,7 @@ module update_path_tb;
     .write_valid       (write_valid),
     .write_bank        (write_bank),
     .write_addr        (write_addr),
-    .write_data        (write_data),
-    .assembler_enable  (assembler_enable)
+    .write_data        (write_data)
   );
 
   bank u_bank (
@@ -410,7 +401,7 @@ module update_path_tb;
 
     repeat (8) @(negedge clk);
     // Every control output is known once the reset has acted.
-    if ($isunknown({meas_ready, sounding_complete, write_block, write_valid, assembler_enable, running, gathered,
+    if ($isunknown({meas_ready, sounding_complete, write_block, write_valid, running, gathered,
                     n_m1, ref_chain, h0, h1, h2, start_accepted, start_refused, read_valid, load, perf_group,
                     perf_solve, mem_ack, clk_rst_async_n, clk_rst_sync_n}) || meas_ready) begin
       fail("control outputs unknown or ready in reset");

@@ -12,8 +12,6 @@ module lane_tb;
   logic           rst_n;
   logic           core_enable;
   logic           core_clk;
-  logic           slice_enable;
-  logic           slice_clk;
   logic           lane_idle;
   logic           load;
   logic [7:0]     load_group;
@@ -36,20 +34,12 @@ module lane_tb;
     .gclk   (core_clk)
   );
 
-  lane_tb_gate u_slice_gate (
-    .clk    (clk),
-    .enable (slice_enable || !rst_n),
-    .gclk   (slice_clk)
-  );
-
   lane dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .core_enable  (core_enable),
     .core_clk     (core_clk),
-    .slice_enable (slice_enable),
-    .slice_clk    (slice_clk),
     .lane_idle    (lane_idle),
     .load         (load),
     .load_group   (load_group),
