@@ -7,6 +7,7 @@ backend_constraints
 session_clock_rules
 if {[string match *global_route* $checkpoint]} {
     estimate_parasitics -global_routing
+    read_spef [file join $flow_dir 11_memory_clock_leaves.spef]
 } else {
     estimate_parasitics -placement
 }
