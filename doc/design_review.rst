@@ -282,12 +282,12 @@ mind. Each was worked with the run or test in the last column.
        the memories). The crossings between ``clk`` and ``aclk`` (1,624
        buffers) keep theirs: their hold check carries the 20 ps port arrival
        difference (50 ps in ``shift``) and the derates of two unshared
-       trees, which only a change of the clocking could remove. The buffers
-       that global routing puts at the memory inputs (827 in route-3) stay
-       open, because the setup repair there mends hold on an estimate that
-       reads the memories' wide clock wires as plain wire, and neither two
-       repair settings nor an exception moved it.
-     - runs hold-1 and route-3, ``make hold-classes``,
+       trees, which only a change of the clocking could remove. Global
+       routing put 827 buffers at the memory inputs in route-3, because its
+       estimate read the memories' wide clock leaves as narrow wire. It now
+       gives the leaves their drawn parasitics after each estimate and adds
+       none there.
+     - runs hold-1, route-3 and memhold-1, ``make hold-classes``,
        ``make scan-shift-final``
    * - C4
      - The constraints set no clock slew limit. Route-2's tree read 69.4 ps

@@ -844,12 +844,22 @@ hang on a branch of the register tree that arrives about 50 to 60 ps before
 the flip-flops. The read data has about 200 ps of hold margin, which pays for
 that skew.
 
-Post-CTS hold repair leaves the memory inputs alone, as planned. Global
-routing does not: its setup repair also mends hold, on a wire estimate that
-reads the memories' wide clock wires as plain wire, so the memory clocks
-look late there and it buffers the memory inputs (827 buffers in run
-route-3). The buffers cost area but no timing, and they stay until that
-estimate follows the wires' width.
+No repair stage buffers the memory inputs. Global routing used to (827
+buffers in run route-3): its wire estimate takes every wire at its layer's
+default width, and the global routes run the memory clock leaves up the
+channels on M3, where the detailed router draws them on M7 at the rule's
+160 nm. A leaf of about 87 um then read over 3,000 ohm instead of about 350,
+the memory clocks lost their lead (0.7 ps at the fast corner), and the setup
+repair there, which also mends large hold misses, buffered the memory
+inputs. The global routing stage now gives each leaf its own parasitics after
+every estimate, from its pin-to-pin length: M7's resistance at 160 nm, the
+via stacks down to both pins, and M7's capacitance per length. That gives
+333 to 339 ohm and about 13 fF a leaf, against 339 to 388 ohm and 13 to
+18 fF from extraction, and a lead of 58.5 ps, and the memory inputs get no
+hold buffer at any stage (run memhold-1). Sign-off's extraction reads the
+leaves at M7's default width (1,225 ohm for bank 0 on route-2), which costs
+the memory inputs part of their margin there: the worst reads +15.8 ps of
+hold at FF on memhold-1's layout.
 
 Port budgets
 ============

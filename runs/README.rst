@@ -121,3 +121,15 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 8,735 of cells
+   * - memhold-1
+     - final layout from route-3's checkpoint behind the tree, with the
+       memory clock leaves' parasitics given at global routing; sign-off's
+       slack check only
+     - +46.8 at sign-off (+35.7 in the flow)
+     - 0
+     - +38.2; +12.5 at FF in ``shift``, +13.3 in ``func``, at sign-off
+       (+17.0 at FF in the flow)
+     - 0
+     - 0 from the router; sign-off DRC not run
+     - 457.49 x 112.32 die, 8,684 of cells with taps (route-3 8,790 counted
+       alike)
