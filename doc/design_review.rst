@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before the RTL was written and again while it was
 being written. Each review had only the requirements and the plan, and set
-out to break the plan with concrete cases worked step by step. A third set of
+out to break the plan with concrete cases worked step by step. The
+clock-gating plan of release 1.1 was reviewed the same way before its RTL
+landed. A third set of
 cases came from a later reading of the plan against the requirements. Every
 finding below was checked against the plan and the kit and changed the
 specification. The last column names the test or run that covers it; a cover
@@ -369,3 +371,93 @@ Hand-off review
        the pin a buffer of its own at the pin. The north pins are exempt,
        because the memory row lies between them and the rows.
      - the model check of ``make handoff``, run route-3
+
+Clock-gating review
+===================
+
+The clock-gating plan of release 1.1 was read with only the requirements and
+the specification, and four kinds of case were worked through it: an enable
+that misses its bank's last write, a gate's enable during each reset, a gate
+in scan shift and capture, and an enable path at SS across the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - Ingest's ``sounding_n_m1`` was to load on every counted word. With N
+       fixed at 3 by the first word and NGROUPS then written as 256, the
+       next counted word would load 255, the sounding would need 4,080 words
+       instead of 48, and the start would be refused.
+     - serious
+     - The register loads the fixed N again while the sounding's N is fixed,
+       so a reload keeps it; only the first counted word or an accepted start
+       takes NGROUPS.
+     - bench run sequencing, which fails (``STATUS gives N-1 of 5``) when
+       the register loads NGROUPS on every counted word
+   * - G2
+     - Banks that left the smoother's and the apply unit's coarse gates had
+       enables decoded from registers on those gates' clocks. With the coarse
+       clock stopped and ``product_valid`` or ``sum_valid`` frozen at 1, the
+       accumulator would add its product again in every cycle, and an
+       estimate could be delivered twice.
+     - serious
+     - A bank opens only when its coarse gate would. The lane core's and the
+       apply unit's bank enables AND the coarse enable. In the smoother each
+       bank's term is itself a term of the coarse enable.
+     - the RTL as merged; no test isolates it, because the pipelines drain
+       before the coarse clocks stop
+   * - G3
+     - The 150 ps synthesis margin left out the gate's early clock, the wire
+       from a distant source and the derate. An enable that just met it
+       would miss by about 20 ps with no wire, and by far more across the
+       strip.
+     - serious
+     - The synthesis margin is a screen only. From the clock tree on, every
+       enable path is timed on the built tree and repaired and judged like
+       any other path.
+     - the flow's timing from the clock-tree stage on, and sign-off timing
+   * - G4
+     - The plan gave ``cal_ready`` about 600 ps to reach the apply unit's
+       output gates. With the 550 ps input budget, the uncertainty, the
+       gate's early clock and its setup, 480 ps remain.
+     - minor
+     - The specification states the 480 ps.
+     - sign-off timing in ``func`` at SS
+   * - G5
+     - The coarse gates that remain drive far more than the plan's 64
+       flip-flops (the lane core's about 1,850), so their clocks arrive
+       earlier than the plan's figure for an enable's budget.
+     - minor
+     - The three coarse gates are named and exempt from the bound, because
+       their registers load together whenever their unit runs.
+     - the clock slew check on every gate output, and sign-off timing
+   * - G6
+     - The lane slice gate and the ingest assembler gate would stay in the
+       design with no register behind them.
+     - minor
+     - Both are removed with their enables and ports.
+     - ``make gate-reset-check`` lists 207 gates on release 1.1, each with
+       registers behind it in the register census
+   * - G7
+     - The plan placed the reset synchronizer, the source of every enable's
+       reset term, at two different spots.
+     - minor
+     - The specification leaves it where placement puts ``clkrst`` and
+       treats each synchronous reset as a buffered net of a few hundred
+       loads.
+     - sign-off timing
+   * - G8
+     - The reset levels in test were not given. With a reset low in capture,
+       every gate would be open and the flip-flops would capture their reset
+       values.
+     - minor
+     - The specification's modes say that the tester keeps ``rst_n`` and
+       ``aresetn`` high through shift and capture; the integration notes
+       repeat it.
+     - integration notes, "Scan"

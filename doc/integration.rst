@@ -268,6 +268,11 @@ with 321. No chain mixes the two clocks. In shift every timed port has a budget 
 controller must bring out or concatenate the chains of all three copies, 48
 in all.
 
+``rst_n`` and ``aresetn`` must stay high through shift and capture. Every
+clock gate's enable holds its domain's synchronous reset, so with a reset low
+every gate would be open in capture and the flip-flops would capture their
+reset values.
+
 Port budgets
 ============
 
