@@ -79,6 +79,49 @@ cells-test:
 	@$(call cells_case,cells_slvt_heavy.v,1,FAIL: SLVT is 60.00%)
 	@$(call cells_case,cells_unreadable.v,2,ERROR: .*cannot read)
 
+# Register census
+# Flip-flops, hold multiplexers, clock gates and QN inverters by unit, as a text report,
+# a JSON summary and a TSV line per flip-flop for run records.
+CENSUS_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+CENSUS_NAME ?= $(notdir $(basename $(CENSUS_NETLIST)))
+CENSUS_DIR := $(BUILD)/census
+CENSUS = $(PYTHON) scripts/register_census.py
+
+.PHONY: register-census register-census-test
+register-census: $(CENSUS_NETLIST)
+	mkdir -p $(CENSUS_DIR)
+	$(CENSUS) $(CENSUS_NETLIST) --liberty $(SS_LIBS) $(SRAM_LIBS) --report $(CENSUS_DIR)/$(CENSUS_NAME).txt \
+	    --json $(CENSUS_DIR)/$(CENSUS_NAME).json --flops $(CENSUS_DIR)/$(CENSUS_NAME)_flops.tsv
+	@head -n 12 $(CENSUS_DIR)/$(CENSUS_NAME).txt
+
+# The small case has three flip-flops: q0 and q1 hold through an AO22 and an OAI22 behind the
+# clock gate, q2 sits on clk alone, and only q0's QN inverter feeds its own multiplexer alone.
+census_case = status=0; $(CENSUS) tests/cases/$(1) --liberty $(call ss_libs,R) \
+    > $(CENSUS_DIR)/test/$(1).txt 2>&1 || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CENSUS_DIR)/test/$(1).txt; then \
+        cat $(CENSUS_DIR)/test/$(1).txt; echo "register-census-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; echo "register-census-test: $(1) exit $$status as expected"
+census_figure = grep -q "$(2)" $(CENSUS_DIR)/test/$(1).txt \
+    || { echo "register-census-test: $(1) lacks '$(2)'"; exit 1; }
+
+register-census-test:
+	mkdir -p $(CENSUS_DIR)/test
+	@$(call census_case,census_small.v,0,^flip-flops  *3$$)
+	@$(call census_figure,census_small.v,^cells  *11  *(physical-only cells left out: 1))
+	@$(call census_figure,census_small.v,^with hold mux  *2$$)
+	@$(call census_figure,census_small.v,^behind clock gates  *2$$)
+	@$(call census_figure,census_small.v,^QN inverters  *2$$)
+	@$(call census_figure,census_small.v,^only feed own mux  *1$$)
+	@$(call census_figure,census_small.v,^  AO22x1  *1$$)
+	@$(call census_figure,census_small.v,^  OAI22x1  *1$$)
+	@$(call census_figure,census_small.v,u_clkrst.u_icg (ICGx1_ASAP7_75t_R$(comma) from root clk): 2 flip-flops)
+	@$(call census_figure,census_small.v,^  clk: 1 flip-flops)
+	@$(call census_figure,census_small.v,^u_core  *8  *2  *2  *2  *2  *1$$)
+	@$(call census_case,census_truncated.v,2,ERROR: .*truncated)
+	@$(call census_case,census_unknown_cell.v,2,ERROR: 1 cells are in no Liberty file: OAI222x9_ASAP7_75t_R)
+	@$(call census_case,census_undriven.v,2,ERROR: flip-flop u_io.q2.* has no driver)
+	@$(call census_case,census_unparsed.v,2,ERROR: .*census_unparsed.v:28: unparsed statement)
+
 # Sign-off
 # The flow and bench includes extend this target with signoff:: rules of their own, which make runs first.
 FINAL_DEF ?= $(BUILD)/flow/final.def

@@ -29,6 +29,7 @@ step() {
 }
 
 step cell-list-cases make cells-test
+step census-cases make register-census-test
 step view-check-cases make views-test views-model-test
 step correlation-cases make timing-correlation-test
 step function make ci-function
