@@ -568,12 +568,12 @@ def census(design, kit_suffix):
 
         # Clock
         source = clock_source(pins[cell.clock_pin], name)
-        unit, _ = unit_of(name)
+        unit, subunit = unit_of(name)
         if source[0] == "gate":
-            gates[source[1]]["flops"][unit] += 1
+            gates[source[1]]["flops"][subunit] += 1
             count(name, "gated")
         elif source[0] == "root":
-            roots[source[1]][unit] += 1
+            roots[source[1]][subunit] += 1
         else:
             logic_clocks[f"{source[0]} {source[1]}"] += 1
 
