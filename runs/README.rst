@@ -121,3 +121,12 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 8,735 of cells
+   * - census-1
+     - register census of release 1.0's synthesized netlist and of route-3's
+       routed netlist; nothing rebuilt
+     - not timed
+     - not timed
+     - not timed
+     - not routed anew
+     - not routed anew
+     - 48,495 and 59,900 standard cells
