@@ -464,9 +464,6 @@ class Design:
     def cell(self, index):
         return self.cells[self.netlist.instances[index][1]]
 
-    def name(self, index):
-        return self.netlist.instances[index][0]
-
     def outputs(self, index):
         cell = self.cell(index)
         return [net for pin, net in self.pins[index].items() if cell.directions.get(pin.split("[")[0]) == "output"]
