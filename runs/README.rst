@@ -133,3 +133,12 @@ with ideal clocks.
      - 0 from the router; sign-off DRC not run
      - 457.49 x 112.32 die, 8,684 of cells with taps (route-3 8,790 counted
        alike)
+   * - census-1
+     - register census of release 1.0's synthesized netlist and of route-3's
+       routed netlist; nothing rebuilt
+     - not timed
+     - not timed
+     - not timed
+     - not routed anew
+     - not routed anew
+     - 48,495 and 59,900 standard cells
