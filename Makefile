@@ -86,12 +86,15 @@ CENSUS_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 CENSUS_NAME ?= $(notdir $(basename $(CENSUS_NETLIST)))
 CENSUS_DIR := $(BUILD)/census
 CENSUS = $(PYTHON) scripts/register_census.py
+# Release 1.1's bars: fewer than 600 flip-flops hold through a multiplexer, and
+# every clock gate has registers behind it. CENSUS_BARS= measures without them.
+CENSUS_BARS ?= --max-hold 599 --min-gate-flops 1
 
 .PHONY: register-census register-census-test
 register-census: $(CENSUS_NETLIST)
 	mkdir -p $(CENSUS_DIR)
 	$(CENSUS) $(CENSUS_NETLIST) --liberty $(SS_LIBS) $(SRAM_LIBS) --report $(CENSUS_DIR)/$(CENSUS_NAME).txt \
-	    --json $(CENSUS_DIR)/$(CENSUS_NAME).json --flops $(CENSUS_DIR)/$(CENSUS_NAME)_flops.tsv
+	    --json $(CENSUS_DIR)/$(CENSUS_NAME).json --flops $(CENSUS_DIR)/$(CENSUS_NAME)_flops.tsv $(CENSUS_BARS)
 	@head -n 12 $(CENSUS_DIR)/$(CENSUS_NAME).txt
 
 # The small case has three flip-flops: q0 and q1 hold through an AO22 and an OAI22 behind the
@@ -101,6 +104,11 @@ census_case = status=0; $(CENSUS) tests/cases/$(1) --liberty $(call ss_libs,R) \
     if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CENSUS_DIR)/test/$(1).txt; then \
         cat $(CENSUS_DIR)/test/$(1).txt; echo "register-census-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
     fi; echo "register-census-test: $(1) exit $$status as expected"
+census_bar_case = status=0; $(CENSUS) tests/cases/$(1) --liberty $(call ss_libs,R) $(2) \
+    > $(CENSUS_DIR)/test/$(1)_bars.txt 2>&1 || status=$$?; \
+    if [ $$status -ne $(3) ] || ! grep -q "$(4)" $(CENSUS_DIR)/test/$(1)_bars.txt; then \
+        tail -n 3 $(CENSUS_DIR)/test/$(1)_bars.txt; echo "register-census-test: $(1) with $(2) gave exit $$status, expected $(3)"; exit 1; \
+    fi; echo "register-census-test: $(1) with $(2) exit $$status as expected"
 census_figure = grep -q "$(2)" $(CENSUS_DIR)/test/$(1).txt \
     || { echo "register-census-test: $(1) lacks '$(2)'"; exit 1; }
 
@@ -121,6 +129,9 @@ register-census-test:
 	@$(call census_case,census_unknown_cell.v,2,ERROR: 1 cells are in no Liberty file: OAI222x9_ASAP7_75t_R)
 	@$(call census_case,census_undriven.v,2,ERROR: flip-flop u_io.q2.* has no driver)
 	@$(call census_case,census_unparsed.v,2,ERROR: .*census_unparsed.v:28: unparsed statement)
+	@$(call census_bar_case,census_small.v,--max-hold 2 --min-gate-flops 2,0,PASS: 2 flip-flops with a hold multiplexer)
+	@$(call census_bar_case,census_small.v,--max-hold 1,1,FAIL: 2 flip-flops hold through a multiplexer$(comma) more than 1)
+	@$(call census_bar_case,census_small.v,--min-gate-flops 3,1,FAIL: clock gate u_clkrst.u_icg has 2 flip-flops behind it)
 
 # Sign-off
 # The flow and bench includes extend this target with signoff:: rules of their own, which make runs first.

@@ -19,7 +19,7 @@ include tools/checks.mk
 
 checks: utilization scan-shift reset-xcheck gate-reset-check
 checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test
-signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check clock-slew
+signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check register-census clock-slew
 	@echo "project sign-off checks: PASS"
 
 # A run passes on exit 0 with BENCH PASS as its last verdict. A fault case

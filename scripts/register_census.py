@@ -703,6 +703,8 @@ def main():
     parser.add_argument("--report", help="text report (default: standard output)")
     parser.add_argument("--json", help="machine-readable summary")
     parser.add_argument("--flops", help="one line a flip-flop: unit, clock, hold multiplexer and QN inverters (TSV)")
+    parser.add_argument("--max-hold", type=int, help="fail above this many flip-flops with a hold multiplexer")
+    parser.add_argument("--min-gate-flops", type=int, help="fail on a clock gate with fewer flip-flops behind it")
     args = parser.parse_args()
 
     try:
@@ -742,6 +744,22 @@ def main():
         with open(args.json, "w") as handle:
             json.dump(summary, handle, indent=1)
             handle.write("\n")
+
+    failures = []
+    if args.max_hold is not None and summary["totals"]["hold"] > args.max_hold:
+        failures.append(f"{summary['totals']['hold']} flip-flops hold through a multiplexer, more than {args.max_hold}")
+    if args.min_gate_flops is not None:
+        for gate in summary["gates"]:
+            if gate["flops"] < args.min_gate_flops:
+                failures.append(f"clock gate {gate['instance']} has {gate['flops']} flip-flops behind it, "
+                                f"fewer than {args.min_gate_flops}")
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        return 1
+    if args.max_hold is not None or args.min_gate_flops is not None:
+        print(f"PASS: {summary['totals']['hold']} flip-flops with a hold multiplexer, "
+              f"{len(summary['gates'])} clock gates with registers behind each")
     return 0
 
 
