@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Builds and runs one unit testbench in Verilator.
-#   tests/run_units.sh TESTBENCH [--expect-fail] [PLUSARGS...]
+#   tests/run_units.sh TESTBENCH [--expect-fail] [--patch FILE] [PLUSARGS...]
 #   tests/run_units.sh TESTBENCH --sources      lists the bench's source files
 # A run passes when its last BENCH line is BENCH PASS. With --expect-fail it
 # passes only when the simulation fails, for runs that inject a fault to show
-# that a check fires.
+# that a check fires. --patch runs the bench on a copy of rtl/ with a faulty
+# change from tests/cases applied.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -15,6 +16,11 @@ expect=pass
 if [[ ${1:-} == --expect-fail ]]; then
   expect=fail
   shift
+fi
+patch_file=
+if [[ ${1:-} == --patch ]]; then
+  patch_file=$2
+  shift 2
 fi
 
 case $bench in
@@ -49,6 +55,17 @@ if [[ ${1:-} == --sources ]]; then
 fi
 
 build=${BUILD:-build/units}/$bench
+if [[ -n $patch_file ]]; then
+  build=$build-$(basename "$patch_file" .patch)
+  rm -rf "$build/source"
+  mkdir -p "$build/source"
+  cp -r rtl "$build/source/"
+  patch --quiet --no-backup-if-mismatch -d "$build/source" -p1 < "$patch_file" || {
+    echo "patch $patch_file does not apply"
+    exit 1
+  }
+  sources=("${sources[@]/#rtl\//$build/source/rtl/}")
+fi
 mkdir -p "$build"
 export TMPDIR=/tmp
 
@@ -76,7 +93,7 @@ if [[ $expect == pass ]]; then
 fi
 
 if [[ $status -ne 0 || $last != "BENCH PASS" ]]; then
-  grep -m 3 "BENCH ERROR\|BENCH FAIL\|Assertion failed\|%Error" "$log" || true
+  grep -m 3 "^FAIL \|BENCH ERROR\|BENCH FAIL\|Assertion failed\|%Error" "$log" || true
   echo "PASS $bench $* (failed as expected)"
   exit 0
 fi

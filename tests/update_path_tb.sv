@@ -380,6 +380,46 @@ module update_path_tb;
     end
   end
 
+  // Bank writes by bank and address
+  int bank_writes [16][256];
+
+  always @(negedge clk) begin
+    if (write_valid) begin
+      bank_writes[write_bank][write_addr]++;
+    end
+  end
+
+  task automatic clear_writes();
+    foreach (bank_writes[index, group]) begin
+      bank_writes[index][group] = 0;
+    end
+  endtask
+
+  task automatic check_writes(input string stage, input int index, input int group, input int count);
+    if (bank_writes[index][group] != count) begin
+      fail($sformatf("%s: %0d writes to bank %0d group %0d, expected %0d", stage, bank_writes[index][group],
+                     index, group, count));
+    end
+  endtask
+
+  task automatic check_word(input string stage, input int index, input int group, input logic [127:0] data);
+    logic [127:0] word;
+    access(1'b0, index, group, '0, word);
+    if (word !== data) begin
+      fail($sformatf("%s: bank %0d group %0d reads %h, expected %h", stage, index, group, word, data));
+    end
+  endtask
+
+  task automatic check_count(input string stage, input int count);
+    if (u_ingest.word_count != 13'(count)) begin
+      fail($sformatf("%s: word count %0d, expected %0d", stage, u_ingest.word_count, count));
+    end
+  endtask
+
+  function automatic logic [63:0] directed_data(input int group, input int tx, input int beat);
+    return {16'hD1D1, 16'(group), 16'(tx), 16'(beat)};
+  endfunction
+
   // Faults that a run can inject, to see the checks fire
   initial begin
     string fault;
@@ -413,6 +453,97 @@ module update_path_tb;
     request_start(accepted, refused);
     if (accepted || !refused) begin
       fail("start with no sounding was not refused");
+    end
+
+    // Odd beat of another group
+    // Each chain holds an even beat of one group, then takes an odd beat of the
+    // same half for another group below N. That beat must be dropped without a
+    // write or a count, and the held beat must still pair with its own odd beat.
+    clear_writes();
+    for (int chain = 0; chain < 8; chain++) begin
+      automatic int group = chain % GROUPS;
+      automatic int other = (group + 3) % GROUPS;
+      automatic int half = chain % 2;
+      send_beat(group, chain, 2 * half, directed_data(group, chain, 2 * half));
+      send_beat(other, chain, 2 * half + 1, directed_data(other, chain, 2 * half + 1));
+      repeat (4) @(negedge clk);
+      check_writes("odd beat of another group", 2 * chain + half, other, 0);
+      check_writes("odd beat of another group", 2 * chain + half, group, 0);
+      check_count("odd beat of another group", chain);
+      send_beat(group, chain, 2 * half + 1, directed_data(group, chain, 2 * half + 1));
+      repeat (4) @(negedge clk);
+      check_writes("pair after a dropped odd beat", 2 * chain + half, group, 1);
+      check_count("pair after a dropped odd beat", chain + 1);
+    end
+    for (int chain = 0; chain < 8; chain++) begin
+      automatic int group = chain % GROUPS;
+      automatic int half = chain % 2;
+      check_word("pair after a dropped odd beat", 2 * chain + half, group,
+                 {directed_data(group, chain, 2 * half + 1), directed_data(group, chain, 2 * half)});
+    end
+
+    // Reset with an even beat held on every chain
+    // The even beats of group 4's second half are in for every chain when rst_n
+    // falls for its minimum length, and the port keeps their fields. Their odd
+    // beats after the reset must be dropped and not counted.
+    for (int chain = 0; chain < 8; chain++) begin
+      send_beat(4, chain, 2, directed_data(4, chain, 2));
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    foreach (held_valid[chain]) begin
+      held_valid[chain] = 1'b0;
+    end
+    while (!meas_ready) begin
+      @(negedge clk);
+    end
+    check_count("after the reset", 0);
+    clear_writes();
+    for (int chain = 0; chain < 8; chain++) begin
+      send_beat(4, chain, 3, directed_data(4, chain, 3));
+    end
+    repeat (4) @(negedge clk);
+    for (int chain = 0; chain < 8; chain++) begin
+      check_writes("odd beat after the reset", 2 * chain + 1, 4, 0);
+    end
+    check_count("odd beat after the reset", 0);
+
+    // Pairing after the reset
+    // Between each chain's even and odd beat comes an even beat of another
+    // chain, group and half, which must not disturb the held beat. Then an even
+    // beat of another chain in a new group comes just before an odd beat of
+    // that group on the first chain, which must not pair with it. Groups at or
+    // beyond N keep the word count clear for the soundings below.
+    clear_writes();
+    for (int chain = 0; chain < 8; chain++) begin
+      automatic int other = (chain + 5) % 8;
+      automatic int group = 40 + chain;
+      send_beat(group, chain, 0, directed_data(group, chain, 0));
+      send_beat(group + 20, other, 2, directed_data(group + 20, other, 2));
+      send_beat(group, chain, 1, directed_data(group, chain, 1));
+      send_beat(group + 20, other, 3, directed_data(group + 20, other, 3));
+      send_beat(group + 40, other, 2, directed_data(group + 40, other, 2));
+      send_beat(group + 40, chain, 3, directed_data(group + 40, chain, 3));
+      send_beat(group + 40, other, 3, directed_data(group + 40, other, 3));
+    end
+    repeat (4) @(negedge clk);
+    for (int chain = 0; chain < 8; chain++) begin
+      automatic int other = (chain + 5) % 8;
+      automatic int group = 40 + chain;
+      check_writes("pair across another chain's beat", 2 * chain, group, 1);
+      check_writes("pair across another chain's beat", 2 * other + 1, group + 20, 1);
+      check_writes("odd beat after another chain's even beat", 2 * chain + 1, group + 40, 0);
+      check_writes("pair after another chain's odd beat", 2 * other + 1, group + 40, 1);
+      check_word("pair across another chain's beat", 2 * chain, group,
+                 {directed_data(group, chain, 1), directed_data(group, chain, 0)});
+      check_word("pair after another chain's odd beat", 2 * other + 1, group + 40,
+                 {directed_data(group + 40, other, 3), directed_data(group + 40, other, 2)});
+    end
+    check_count("pairing after the reset", 0);
+    if (sounding_complete || running) begin
+      fail("sounding state after the directed beats");
     end
     traffic = 1'b1;
 
