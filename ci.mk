@@ -3,7 +3,7 @@
 CI_JOBS ?= 8
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
-.PHONY: ci ci-function ci-gate-reset ci-early ci-cells-placed
+.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed
 
 ci:
 	bash scripts/ci_steps.sh
@@ -11,6 +11,13 @@ ci:
 # Sign-off's function group on the sources: lock, design, bench, coverage and mutants
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
+
+# Ingest, bank and gather unit test, on the RTL and on its patched cases
+ci-update-path:
+	BUILD=$(BUILD)/units tests/run_units.sh update_path_tb
+	BUILD=$(BUILD)/units tests/run_units.sh update_path_tb --expect-fail --patch tests/cases/ingest_pairing_any_group.patch
+	BUILD=$(BUILD)/units tests/run_units.sh update_path_tb --expect-fail \
+	    --patch tests/cases/ingest_held_gate_open_after_reset.patch
 
 # Clock gate enables in reset, on the RTL and its patched cases
 ci-gate-reset: gate-reset-check-test

@@ -32,6 +32,7 @@ step cell-list-cases make cells-test
 step view-check-cases make views-test views-model-test
 step correlation-cases make timing-correlation-test
 step gate-reset-proof make ci-gate-reset
+step ingest-unit make ci-update-path
 step function make ci-function
 step synthesis make synth
 step cell-list-synthesis make cells-check
