@@ -766,6 +766,46 @@ their unit's work (pipeline valid bits and stages, running counters),
 handshake outputs, registers that must hold through a reset, and groups of
 fewer than 8 flip-flops with no neighbour of the same enable.
 
+Result
+------
+
+``make register-census`` counts, in a netlist, the flip-flops whose D is
+driven by a cell that reads their own output (a hold multiplexer), the
+flip-flops behind each gate and the QN inverters. On synthesis (run synth-2
+against census-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - standard cells
+     - 48,495
+     - 43,072
+   * - flip-flops
+     - 9,787
+     - 9,787
+   * - with a hold multiplexer
+     - 6,311
+     - 257
+   * - clock gates
+     - 5
+     - 207
+   * - flip-flops behind a gate
+     - 7,906
+     - 9,011
+   * - QN inverters, and those that feed only their own multiplexer
+     - 8,158 and 2,815
+     - 5,400 and 13
+
+Most of the 257 are counters, whose increment sits in the cell that drives D,
+and groups under 8 flip-flops. ``make register-census`` fails above 599 or on
+a gate with no register behind it. The unit sections below give the banks;
+the enable slacks they quote were read on each unit's change alone, before
+the units were merged, and the flow's timing on the built tree is what
+judges them (run route-5).
+
 Lane slices, lane registers and sequencer
 -----------------------------------------
 
@@ -838,10 +878,10 @@ write hit is formed exactly as release 1.0 chose the written slot:
 - ``write_hit[k] = (write_a || write_b) && write_slot == k``.
 
 When both ports name the same chain, port A wins and port B's slot sees no
-edge, as in release 1.0 where its write was dropped. A load in the same cycle
-as a write cannot happen (writes come only while the lane is busy, loads only
-while it is idle), but D keeps release 1.0's priority anyway: the bank loads
-``load_data`` when ``load`` is set and the selected write word otherwise.
+edge, as in release 1.0 where its write was dropped. Writes come while the
+lane is busy and loads while it is idle, but D keeps release 1.0's priority
+for a load and a write in one cycle: the bank loads ``load_data`` when
+``load`` is set and the selected write word otherwise.
 
 Every gate's enable is ``load || write_hit[k] || !rst_n``, where ``rst_n`` is
 the ``clk`` domain's ``rst_sync_n``. The entries have no reset value, so
@@ -858,7 +898,10 @@ Stays ungated in a slice:
 
 - the exponent (4 flip-flops, enable ``load``), because it is below 8 and no
   other bank of the slice shares its enable. Sharing one gate across the eight
-  slices would span the strip. It keeps its multiplexer and moves to ``clk``.
+  slices would span the strip. It keeps its multiplexer and moves to ``clk``,
+  so these 32 flip-flops of a lane now see every clock edge. In the workload
+  run that is about two thirds of the slices' remaining flip-flop clock
+  edges, which is the price of dropping the coarse slice gate.
 - the read stage ``word_q``, ``on_a_q`` and ``on_b_q`` (38 flip-flops), which
   load in every cycle of a solve. They stay on the lane's core gate.
 
@@ -890,8 +933,8 @@ Stays ungated in ``lane``:
   stages ``bus_*_q`` and ``exponent_*_q`` (374), which load in every cycle of
   a solve. They stay on the core gate.
 
-``slice_enable`` is still driven as before, and ``slice_clk`` still enters
-``lane``, but nothing in the lane uses that clock any more.
+The coarse slice gate of ``clkrst`` had nothing left behind it and was
+removed with ``slice_enable`` and ``slice_clk`` (review G6).
 
 Sequencer
 ~~~~~~~~~
@@ -901,8 +944,9 @@ fields and valid bits (34), which load in every cycle of a solve, and the
 phase registers (32), in groups of 2 to 6 flip-flops that each load in their
 own phases (``ref_q`` at a start, ``item_*_q`` in the energy and
 normalization phases, ``pair_*_q`` in the cross phase, ``tick_q``,
-``period_q`` and ``sweep_q`` in the sweeps). None reaches 8 with one enable,
-so the sequencer stays on the core gate with its 17 hold multiplexers.
+``period_q`` and ``sweep_q`` in the sweeps, ``count_q`` and ``phase_q`` on
+their own phase ends). None reaches 8 with one enable, so the sequencer stays
+on the core gate with its 17 hold multiplexers.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -918,9 +962,13 @@ of ICG setup and 40 ps of uncertainty, the enable has about 1,030 ps. The
 register, the AND, a buffered 424 um net and two OR levels take an estimated
 400 to 500 ps at SS, which leaves well over the 150 ps required in synthesis.
 ``rst_sync_n`` comes from the synchronizer at the east end and crosses the
-strip on a similar tree. If synthesis shows less than 150 ps at an ENA pin,
-``accept`` will be duplicated per half of the block before the OR, which does
-not move it by a cycle.
+strip on a similar tree. Synthesis gives 252 ps of slack at every slot
+gate's ENA and 283 ps at ``u_gate_result_group``, with ideal clocks. The
+worst path starts at gather's ``lane_stage[3]`` (the ``load`` register) and
+arrives at 896 ps, of which about 250 ps are the buffers that carry
+``accept`` to the 2,048 data selects and 56 gates. After detailed placement,
+with estimated wires and repair but still ideal clocks, the worst slot gate
+has 491 ps and ``u_gate_result_group`` 560 ps.
 
 Lane core and reciprocal unit
 -----------------------------
@@ -941,12 +989,14 @@ gate's condition too::
     enable = (core_enable && load) || !rst_n
 
 where ``load`` is the term that chose the new value in release 1.0 and
-``rst_n`` is the lane's synchronous reset (``clk_rst_sync_n``). The term
-``core_enable`` matters: the load terms are decoded from pipeline registers
-on the coarse clock, which keep their last value while the lane is idle, so
-without it a bank could load in every idle cycle. ``lane_core`` and ``recip``
-get the inputs ``clk`` (root clock), ``core_clk`` (the coarse clock, the old
-``clk``), ``core_enable`` and ``scan_en``. ``mult18`` is unchanged.
+``rst_n`` is the lane's synchronous reset (``clk_rst_sync_n``). The load
+terms are decoded from pipeline registers on the coarse clock, which keep
+their last value while the lane is idle. The pipeline normally drains
+before ``busy_q`` falls, and ``core_enable`` in every enable makes sure by
+construction that a bank gate never opens while the coarse clock is
+stopped. ``lane_core`` and ``recip`` get the inputs ``clk`` (root clock),
+``core_clk`` (the coarse clock, the old ``clk``), ``core_enable`` and
+``scan_en``. ``mult18`` is unchanged.
 
 Banks
 ~~~~~
@@ -1029,13 +1079,14 @@ What stays ungated
    * - pipeline stages of ``lane_core`` (``tag_q``, ``ref_q``,
        ``exponent_q``, ``emax_q``, ``distance_q``, ``word_a_q``, ``word_b_q``,
        ``operand_a``, ``operand_b``, products, ``sum_q``, shifts, shifted
-       terms, ``lead0_q``, ``lead1_q``, write registers) and the divider's
-       ``remainder_q`` and ``quotient_q``
-     - 979
+       terms, ``lead0_q``, ``lead1_q``, write registers, the early decode
+       ``energy_slot_q``, ``term_slot_q``, ``even_done_q``, ``term0_q``) and
+       the divider's ``remainder_q`` and ``quotient_q``
+     - 973
      - load at every edge of the coarse clock, no multiplexer; they stay on
        ``core_clk``
-   * - ``valid_q``, ``write_valid``
-     - 11
+   * - ``valid_q``, ``write_valid``, ``energy_valid_q``, ``term_valid_q``
+     - 12
      - valid bits of the pipeline, load every cycle
    * - ``lead_q[s]`` and ``zero_q[s]``
      - 14 x 7 = 98
@@ -1049,8 +1100,8 @@ What stays ungated
      - 8
      - control of the divider, change in most cycles while it works
 
-That leaves 112 flip-flops with a hold multiplexer in the two units, against
-788 in release 1.0.
+That leaves 120 flip-flops with a hold multiplexer in the two units, against
+788 in release 1.0, all of them in ``recip``.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -1062,17 +1113,47 @@ and the gates stand together in the core's region. Two terms reach further:
 synchronizer at the east end, both single registered signals with a full
 period, which already drive the synchronous resets of the lane.
 
-The deepest terms we expect are ``take_here[s]`` of the slot values and the
-coefficient selects. A take is the priority choice among the energy that
-finishes at stage DONE (a kind decode, the end of an even or odd chain and a
-compare with the reference), the held operand and the reference term at
-stage SCALE (``sender_of`` and a compare with the reference), followed by a
-decode of the slot number. The sweep select of a coefficient reads the zero
-flag of the chain's energy slot through ``slot_of(ref_q, recv0)`` and an
-8-to-1 selection. Both are about eight levels of logic, well inside the
-period, and are checked against the 150 ps margin at SS in synthesis. If
-either misses it, the decode moves one stage earlier onto the tag of the
-previous stage, which is registered one cycle before.
+The deepest terms are ``take_here[s]`` of the slot values. A take is the
+priority choice among the energy that finishes at stage DONE (a kind decode,
+the end of an even or odd chain and a compare with the reference), the held
+operand and the reference term at stage SCALE (``sender_of`` and a compare
+with the reference), followed by a decode of the slot number. Decoded from the
+tags at DONE and SCALE, that path left the slot gates 55 to 134 ps of slack at
+SS in synthesis, short of the 150 ps margin.
+
+The decode therefore moves one cycle earlier. It works on the tags of stages
+ENERGY and SHIFT (one stage up) and on ``op_ref``, which ``ref_q`` takes at
+the same edge, and its results are registered on the core clock:
+``energy_valid_q``, ``energy_slot_q``, ``term_valid_q``, ``term_slot_q``,
+and the two data selects ``even_done_q`` (which accumulator holds the
+finished energy) and ``term0_q`` (which shifted term is the reference term).
+Because the tags, ``ref_q`` and these registers all load at the same edges of
+the same clock, each register equals the decode at DONE or SCALE in every
+cycle. The valid bits take the pipeline's synchronous reset, like
+``valid_q``. No logic reads the tag at DONE any more, so the tag pipeline
+ends at stage ENERGY (``DEPTH`` 9), which drops ``tag_q[10]`` and
+``valid_q[10]``. The unit has the same 1,755 flip-flops as before.
+
+Synthesis at SS with ideal clocks gives these enable slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Worst enable slack (ps)
+     - Starts at
+   * - ``u_gate_value`` (14)
+     - 291
+     - ``energy_valid_q``
+   * - ``u_gate_coef`` (8)
+     - 359
+     - ``tag_q[SCALE]``
+   * - ``u_gate_divisor``
+     - 468
+     - ``job_q``
+   * - ``u_gate_acc_i``, ``u_gate_acc_q``, ``u_gate_held``
+     - 566
+     - the clk reset synchronizer (``!rst_n``)
 
 Ingest, bank and gather
 -----------------------
@@ -1087,11 +1168,10 @@ a hold branch. A gate drives at most 64 flip-flops, so a wider group is split
 into contiguous parts that share the enable. Gates are named ``u_gate_<bank>``
 and their outputs ``<bank>_clk``.
 
-Ingest's word assemblers leave the coarse ``assembler_clk`` of ``clkrst``: the
+Ingest's word assemblers leave the coarse assembler gate of ``clkrst``: the
 odd-beat copies get two gates of their own with the same enable as before,
-and each chain's low half gets a gate. The ``assembler_clk`` port and
-``assembler_enable`` stay connected but no register uses the gated clock any
-more.
+and each chain's low half gets a gate. The coarse gate and its enable were
+removed (review G6).
 
 The flip-flop counts below are taken from the RTL with ``LANES = 1``.
 
@@ -1287,46 +1367,48 @@ These stay on ``clk`` without a gate:
 Enable timing
 ~~~~~~~~~~~~~
 
-Each enable is formed from registers through a decode and an OR, with three
-exceptions where we expect the least margin at SS:
+Each enable is formed from registers through a decode and an OR. Three
+enables are deeper:
 
-- ``counted`` for ``word_count`` and ``sounding_n_m1`` passes the head select,
-  the chain's ``held_group`` compare, the bank's ``write_block`` select and the
-  hold rule's group comparisons.
-- The held even beat's enable passes the head select and the hold rule.
-- ``lane_worst`` passes a 16-bit magnitude compare, and ``gathered`` a 9-bit one.
+- ``counted``, for ``word_count`` and ``sounding_n_m1``, passes the hold rule's
+  group comparisons, the chain's ``held_group`` compare and the bank's
+  ``write_block`` select.
+- The held even beat's enable passes the hold rule.
+- ``lane_worst`` passes a 16-bit magnitude compare, and ``group_count`` a
+  16-bit all-ones test.
 
-The gate's enable must keep at least 150 ps of slack in synthesis at SS. If
-``counted`` misses it, ``word_count`` and ``sounding_n_m1`` keep their
-multiplexers, because computing it a cycle earlier would move the sounding's
-completion by a cycle.
+In release 1.0 the hold rule and the pairing match were computed on the head
+entry, behind the 2:1 select of the 77-bit entries by ``read_index``, whose
+fan-out alone cost about 300 ps at SS. With that structure ``counted`` reached
+the word count's gate with 131 ps of slack. Ingest now judges both entries in
+parallel (the three group comparisons and the ``held_group`` match of each) and
+lets ``read_index`` pick the head's verdict last. The logic is the same
+function, so nothing changes cycle by cycle, and it costs about 70 cells.
 
-Summary
-~~~~~~~
+Every gate's enable must keep at least 150 ps of slack in synthesis at SS.
+The worst ones, timed on the synthesized netlist with ideal clocks:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Flip-flops
-     - Gated
-     - Gates
-   * - ``ingest``
-     - 994
-     - 896
-     - 24
-   * - ``bank``
-     - 579
-     - 141
-     - 3
-   * - ``gather``
-     - 231
-     - 164
-     - 6
-   * - total
-     - 1,804
-     - 1,201
-     - 33
+   * - Gate
+     - Slack (ps)
+     - Path starts at
+   * - ``u_ingest.u_gate_word_count``
+     - 180
+     - ``read_index``
+   * - ``u_ingest.u_gate_sounding_n_m1``
+     - 187
+     - ``read_index``
+   * - ``u_ingest.g_held[c].u_gate_held``
+     - 314
+     - ``start_accepted``
+   * - ``u_gather.g_group_time[0].u_gate_group_count``
+     - 335
+     - ``group_count``
+   * - every other gate in the three units
+     - 458 or more
+     -
 
 Smoother and coefficient memories
 ---------------------------------
@@ -1499,17 +1581,6 @@ comparison behind ``phantom``. We expect it to keep well over 150 ps of slack
 at SS. If it does not, ``phantom`` can be registered, because ``pushes`` and
 ``update_n_m1`` change only in a PUSH cycle and on ``start_accepted``.
 
-Expected effect
-~~~~~~~~~~~~~~~
-
-Release 1.0 has 1,858 flip-flops in the smoother, 1,762 of them with a hold
-multiplexer, and 33 in ``coef`` with 21. After the change about 5 remain in
-each unit (``entry``, ``state``, ``access_we``, ``target``, ``announced`` and
-``active_valid``). Each removed multiplexer is an ``AO22x1``, and the 45 + 2
-gates cost 47 ``ICGx1``, so the smoother should lose about 1,700 instances
-and 220 um2 before the select buffer trees that go with the multiplexers are
-counted.
-
 Apply unit and register file
 ----------------------------
 
@@ -1565,22 +1636,30 @@ through a multiplexer and get gates of their own on ``clk``, not behind
    * - ``buffer``
      - ``buffer[k]``, k from 0 to 6, 44 bits each
      - 308
-     - ``to_buffer && (tail == k)``
+     - ``clock_enable && to_buffer && (tail == k)``
      - 7, ``u_gate_buffer[k]``, one per entry
    * - ``out_value``
      - ``out_value``
      - 44
-     - ``from_buffer || from_pipe``
+     - ``clock_enable && (from_buffer || from_pipe)``
      - 1, ``u_gate_out_value``
 
-Both enables are the existing write conditions. ``to_buffer``,
+Both enables are the existing write conditions, ANDed with the coarse gate's
+``clock_enable`` (review G2). ``to_buffer``,
 ``from_buffer`` and ``from_pipe`` are formed from ``sum_valid``,
 ``out_valid``, ``buffered`` and the ``cal_ready`` port, so the deepest enable
-path starts at ``cal_ready``, whose 550 ps input budget leaves about 600 ps
-before the gate's clock. It passes through ``deliver``, ``out_free``,
-``from_pipe``, ``to_buffer`` and the entry decode, about five levels. If the
-gate's enable keeps less than 150 ps of slack at SS, the entry decode can be
-taken from a one-hot copy of ``tail`` to save a level.
+paths start at ``cal_ready``, whose 550 ps input budget leaves 480 ps
+before the gate's clock (see "Enable timing"). They pass through ``deliver``, ``out_free``,
+``from_pipe``, ``to_buffer`` and the entry decode.
+
+The output register selects between the buffer and the sum stage. Release 1.0
+selected with ``from_buffer``, which depends on ``cal_ready``. Kept as it was,
+that select net fans out to the 44 multiplexers and to the gate, and the
+gate's enable kept only 122 ps at SS in synthesis. The gate opens only when
+the register is free, and then the buffer supplies the value whenever it is
+not empty, so the select is taken from ``buffered != 0`` instead. The value
+loaded in every enabled cycle is the same as before, and the enable keeps
+357 ps.
 
 During a ``clk`` reset both banks now load instead of holding. The buffer's
 contents are dead after reset (``buffered``, ``head`` and ``tail`` return to
@@ -1589,10 +1668,10 @@ has to survive a reset.
 
 Stays on ``apply_clk``, 509 flip-flops:
 
-- the pipeline stages and ``apply_addr`` (477), which load at every edge of
+- the pipeline stages and ``apply_addr`` (486), which load at every edge of
   ``apply_clk``;
-- the valid bits, ``ready``, ``occupancy``, ``buffered`` and ``out_valid``,
-  which change in nearly every cycle of a stream;
+- the valid bits with ``apply_re``, ``ready``, ``occupancy``, ``buffered`` and
+  ``out_valid`` (16), which change in nearly every cycle of a stream;
 - ``estimate_open`` (1), ``head`` (3) and ``tail`` (3), groups under 8
   flip-flops with enables of their own, which keep their multiplexer.
 
@@ -1726,36 +1805,6 @@ Stays ungated, 75 flip-flops:
   ``read_back`` (6), single-cycle pulses and request control;
 - ``orphan`` and the four event toggles (5), each under 8 flip-flops with an
   enable of its own.
-
-Summary
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Gates
-     - Flip-flops behind them
-     - Expected hold multiplexers after
-   * - ``apply``
-     - 8
-     - 352
-     - about 4
-   * - ``regs``
-     - 28
-     - 282
-     - about 20
-   * - ``regs_bridge``
-     - 5
-     - 270
-     - about 5
-   * - total
-     - 41
-     - 904
-     - about 29
-
-``apply`` keeps using ``apply_clk`` from ``clkrst`` for its pipeline, so that
-coarse gate and its enable stay connected.
 
 Modes
 =====
