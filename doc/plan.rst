@@ -1900,6 +1900,13 @@ the plan's estimate of 9,000 um2 of cells this gives 464 x 116 um. The frozen
 one-lane RTL has 7,737.6 um2 of cells entering placement, which gives
 457.488 x 112.320 um, a die area of 51,385 um2. The outline was fixed there at
 RTL freeze, and the specification's limits hold the die area to it as a goal.
+
+The outline is the SoC's slot for the block and stays when the cells shrink.
+Release 1.1's clock gates took the cells entering placement to 7,028.4 um2,
+47.2% of the area left (run route-5), so ``make utilization`` now holds the
+frozen outline and a utilization of at most 52% rather than 52% itself. The
+spare rows go to the placer's spreading, which eases routing at the
+channel mouths.
 The flow takes the frozen outline and checks that the 424.4 um row fits with
 room for the east column. The check must hold for LANES from 1 to 3, whose
 outlines are about 437 to 488 um long.
