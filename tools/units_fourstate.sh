@@ -16,12 +16,15 @@ if [[ ${1:-} == random ]]; then
 fi
 
 mapfile -t sources < <(tests/run_units.sh "$bench" --sources)
+for index in "${!sources[@]}"; do
+  [[ ${sources[$index]} == /* ]] || sources[$index]=$PWD/${sources[$index]}
+done
 build=${BUILD:-build/units}/$bench-fourstate
 mkdir -p "$build"
 log="$build/run${start:+_random}.log"
 
 status=0
-TMPDIR=/tmp timeout 900 poppy sim "${sources[@]/#/$PWD/}" --top "$bench" --seed "${SEED:-1}" --threads 2 \
+TMPDIR=/tmp timeout 900 poppy sim "${sources[@]}" --top "$bench" --seed "${SEED:-1}" --threads 2 \
   "${start[@]}" "$@" > "$log" 2>&1 || status=$?
 last=$(grep "^BENCH" "$log" | tail -n 1 || true)
 
