@@ -142,3 +142,21 @@ with ideal clocks.
      - not routed anew
      - not routed anew
      - 48,495 and 59,900 standard cells
+   * - synth-2
+     - synthesis of release 1.1's RTL with its clock gates, equivalence,
+       the census and sign-off's function checks
+     - +4, by the synthesis estimate
+     - 0
+     - not timed
+     - not placed
+     - not routed
+     - 43,072 standard cells (48,495 in release 1.0)
+   * - route-4
+     - final layout of release 1.1; ``make clock-slew`` failed at SS
+       (66.4 ps against 60)
+     - +31.5 in the flow
+     - 0
+     - +17.0 at FF in the flow
+     - 0
+     - 0 from the router; sign-off not run
+     - 457.49 x 112.32 die, 54,481 instances with taps and memories
