@@ -319,9 +319,15 @@ module apply (
       .gclk        (buffer_clk[entry])
     );
 
+    // A register of its own for each entry: an array written under several
+    // clocks reads as a memory to the RTL check.
+    logic [43:0] value;
+
     always_ff @(posedge buffer_clk[entry]) begin
-      buffer[entry] <= result;
+      value <= result;
     end
+
+    assign buffer[entry] = value;
   end
 
   // Output register

@@ -39,9 +39,7 @@ module coef (
   // Memory k is set k[1] (0 for A, 1 for B), chains 4 k[0] to 4 k[0] + 3.
   logic         read_set;
   logic         write_set;
-  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]   set_n_m1 [2];
-  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   smooth_use;
   logic [3:0]   apply_use;
   logic [3:0]   access_use;
@@ -208,13 +206,19 @@ module coef (
       .gclk        (set_n_m1_clk[set])
     );
 
+    // A register of its own for each set: an array written under several
+    // clocks reads as a memory to the RTL check.
+    logic [7:0] count;
+
     always_ff @(posedge set_n_m1_clk[set]) begin
       if (!rst_sync_n) begin
-        set_n_m1[set] <= 8'd0;
+        count <= 8'd0;
       end else begin
-        set_n_m1[set] <= smooth_addr;
+        count <= smooth_addr;
       end
     end
+
+    assign set_n_m1[set] = count;
   end
 
   assign active_n_m1 = set_n_m1[active_set];

@@ -227,11 +227,10 @@ module gather #(
   // Group time
   // Each lane counts from its load to its first cycle with a result, and the
   // largest count since the start is kept. Every lane's counters have gates
-  // of their own, so these arrays are written from one block per lane.
-  /* verilator lint_off MULTIDRIVEN */
+  // of their own and are declared in the lane's generate block, because an
+  // array written under several clocks reads as a memory to the RTL check.
   logic [15:0] group_count [LANES];
   logic [15:0] lane_worst [LANES];
-  /* verilator lint_on MULTIDRIVEN */
   logic [LANES-1:0] solving;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_group_time
@@ -262,15 +261,19 @@ module gather #(
       .gclk        (group_count_clk)
     );
 
+    logic [15:0] count;
+
     always_ff @(posedge group_count_clk) begin
       if (!rst_sync_n) begin
-        group_count[lane] <= 16'd0;
+        count <= 16'd0;
       end else if (load[lane]) begin
-        group_count[lane] <= 16'd1;
+        count <= 16'd1;
       end else begin
-        group_count[lane] <= group_count[lane] + 16'd1;
+        count <= count + 16'd1;
       end
     end
+
+    assign group_count[lane] = count;
 
     clock_gate u_gate_lane_worst (
       .clk         (clk),
@@ -279,13 +282,17 @@ module gather #(
       .gclk        (lane_worst_clk)
     );
 
+    logic [15:0] longest;
+
     always_ff @(posedge lane_worst_clk) begin
       if (!rst_sync_n || accept) begin
-        lane_worst[lane] <= 16'd0;
+        longest <= 16'd0;
       end else begin
-        lane_worst[lane] <= group_count[lane];
+        longest <= count;
       end
     end
+
+    assign lane_worst[lane] = longest;
   end
 
   logic [15:0] worst;

@@ -45,11 +45,10 @@ module ingest (
 
   // Input buffer
   // Each entry is split between two gates, and each chain's held beat and
-  // low half have a gate of their own, so these arrays are written from one
-  // block per gated clock.
-  /* verilator lint_off MULTIDRIVEN */
+  // low half have a gate of their own. Their registers are declared inside
+  // the generate blocks, because an array written under several clocks reads
+  // as a memory to the RTL check.
   beat_t      entry [2];
-  /* verilator lint_on MULTIDRIVEN */
   logic       write_index;
   logic       read_index;
   logic [1:0] fill;
@@ -86,15 +85,22 @@ module ingest (
       .gclk        (entry_tag_clk)
     );
 
+    logic [63:0] data;
+    logic [7:0]  group;
+    logic [2:0]  tx;
+    logic [1:0]  beat;
+
     always_ff @(posedge entry_data_clk) begin
-      entry[index].data <= meas_data;
+      data <= meas_data;
     end
 
     always_ff @(posedge entry_tag_clk) begin
-      entry[index].group <= meas_group;
-      entry[index].tx <= meas_tx;
-      entry[index].beat <= meas_beat;
+      group <= meas_group;
+      tx <= meas_tx;
+      beat <= meas_beat;
     end
+
+    assign entry[index] = '{group: group, tx: tx, beat: beat, data: data};
   end
 
   always_comb begin
@@ -165,11 +171,9 @@ module ingest (
   // Beat pairing
   // Each chain holds its last even beat with the beat's group and half. An odd
   // beat is written only if it matches that beat, and is dropped otherwise.
-  /* verilator lint_off MULTIDRIVEN */
   logic       held_valid [8];
   logic [7:0] held_group [8];
   logic       held_half [8];
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] entry_matches;
   logic       head_even;
   logic       head_matches;
@@ -209,11 +213,19 @@ module ingest (
       .gclk        (held_clk)
     );
 
+    logic       valid;
+    logic [7:0] group;
+    logic       half;
+
     always_ff @(posedge held_clk) begin
-      held_valid[chain] <= rst_sync_n;
-      held_group[chain] <= head.group;
-      held_half[chain] <= head.beat[1];
+      valid <= rst_sync_n;
+      group <= head.group;
+      half <= head.beat[1];
     end
+
+    assign held_valid[chain] = valid;
+    assign held_group[chain] = group;
+    assign held_half[chain] = half;
   end
 
   // Broadcast stage
@@ -311,9 +323,7 @@ module ingest (
   // held_valid is cleared and no memory write is enabled in those cycles.
   logic [63:0] beat_west;
   logic [63:0] beat_east;
-  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] low_half [8];
-  /* verilator lint_on MULTIDRIVEN */
   logic        beat_enable;
   logic        beat_west_clk;
   logic        beat_east_clk;
@@ -355,9 +365,13 @@ module ingest (
       .gclk        (low_half_clk)
     );
 
+    logic [63:0] low;
+
     always_ff @(posedge low_half_clk) begin
-      low_half[chain] <= stage.data;
+      low <= stage.data;
     end
+
+    assign low_half[chain] = low;
 
     assign write_data[128 * chain +: 128] = {(chain < 4) ? beat_west : beat_east, low_half[chain]};
   end

@@ -160,10 +160,9 @@ module lane_core
   end
 
   // The reference's own entries hold the operands of the start values. Each
-  // entry is written on its own gated clock.
-  /* verilator lint_off MULTIDRIVEN */
+  // entry is a register on its own gated clock, declared in its generate
+  // block.
   logic [35:0] coef_q [8];
-  /* verilator lint_on MULTIDRIVEN */
   logic [35:0] sweep_coef;
   logic [2:0]  norm_sender0;
   logic [2:0]  norm_sender1;
@@ -482,12 +481,17 @@ module lane_core
       .gclk        (coef_clk[chain])
     );
 
+    // A register of its own for each chain: an array written under several
+    // clocks reads as a memory to the RTL check.
+    logic [35:0] value;
+
     always_ff @(posedge coef_clk[chain]) begin
-      coef_q[chain] <= ({36{init}} & COEF_ONE) | ({36{take_sweep[chain]}} & sweep_result)
-                       | ({36{take_start0[chain]}} & start_value0) | ({36{take_start1[chain]}} & start_value1);
+      value <= ({36{init}} & COEF_ONE) | ({36{take_sweep[chain]}} & sweep_result)
+               | ({36{take_start0[chain]}} & start_value0) | ({36{take_start1[chain]}} & start_value1);
     end
 
-    assign coef[36*chain +: 36] = coef_q[chain];
+    assign coef_q[chain] = value;
+    assign coef[36*chain +: 36] = value;
   end
 
   // Reciprocal operands

@@ -63,15 +63,21 @@ module lane_slice #(
       .gclk        (slot_clk[slot])
     );
 
+    // Each slot is a register of its own, because an array written under
+    // several clocks reads as a memory to the RTL check.
+    logic [31:0] word;
+
     always_ff @(posedge slot_clk[slot]) begin
       if (load) begin
-        slot_q[slot] <= load_data[32*slot +: 32];
+        word <= load_data[32*slot +: 32];
         top_q[4*slot+4 +: 4] <= load_data[224 + 4*slot + 4 +: 4];
       end else begin
-        slot_q[slot] <= write_data[31:0];
+        word <= write_data[31:0];
         top_q[4*slot+4 +: 4] <= write_data[35:32];
       end
     end
+
+    assign slot_q[slot] = word;
   end
 
   // Exponent

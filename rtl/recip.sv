@@ -25,9 +25,7 @@ module recip (
 
   logic [5:0]  lead_q [SLOTS];
   logic        zero_q [SLOTS];
-  /* verilator lint_off MULTIDRIVEN */
   logic [15:0] value_q [SLOTS];
-  /* verilator lint_on MULTIDRIVEN */
   logic [SLOTS-1:0] ready_q;
 
   // Arrival
@@ -228,9 +226,15 @@ module recip (
       .gclk        (value_clk[slot])
     );
 
+    // A register of its own for each slot: an array written under several
+    // clocks reads as a memory to the RTL check.
+    logic [15:0] word;
+
     always_ff @(posedge value_clk[slot]) begin
-      value_q[slot] <= ({16{take_here[slot]}} & mantissa) | ({16{result_here[slot]}} & result);
+      word <= ({16{take_here[slot]}} & mantissa) | ({16{result_here[slot]}} & result);
     end
+
+    assign value_q[slot] = word;
 
     assign lead[6*slot +: 6] = lead_q[slot];
     assign zero[slot] = zero_q[slot];

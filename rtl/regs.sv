@@ -462,15 +462,21 @@ module regs #(
         .gclk        (memory_data_clk[4 * index + part])
       );
 
+      // A register of its own for each byte: an array written under several
+      // clocks reads as a memory to the RTL check.
+      logic [7:0] data;
+
       always_ff @(posedge memory_data_clk[4 * index + part]) begin
         if (!rst_sync_n) begin
-          mem_data[index][8 * part +: 8] <= 8'd0;
+          data <= 8'd0;
         end else if (read_load) begin
-          mem_data[index][8 * part +: 8] <= access_rdata[32 * index + 8 * part +: 8];
+          data <= access_rdata[32 * index + 8 * part +: 8];
         end else begin
-          mem_data[index][8 * part +: 8] <= write_data[8 * part +: 8];
+          data <= write_data[8 * part +: 8];
         end
       end
+
+      assign mem_data[index][8 * part +: 8] = data;
     end
   end
 

@@ -143,10 +143,10 @@ module smoother #(
   localparam int WINDOW_BITS = 16 * 18;
   localparam int WINDOW_PARTS = (WINDOW_BITS + 63) / 64;
 
-  // Every 64-bit part is written on a gated clock of its own.
-  /* verilator lint_off MULTIDRIVEN */
+  // Every 64-bit part is a register of its own on a gated clock of its own;
+  // an array written under several clocks would read as a memory to the RTL
+  // check.
   logic [WINDOW_BITS-1:0] window [5];
-  /* verilator lint_on MULTIDRIVEN */
   logic [WINDOW_BITS-1:0] incoming;
   logic                   window_fill;
   logic [4:0]             window_load;
@@ -182,15 +182,19 @@ module smoother #(
         .gclk        (window_clk[part])
       );
 
+      logic [HIGH-LOW:0] bits;
+
       if (position == 4) begin : g_fill
         always_ff @(posedge window_clk[part]) begin
-          window[position][HIGH:LOW] <= incoming[HIGH:LOW];
+          bits <= incoming[HIGH:LOW];
         end
       end else begin : g_shift
         always_ff @(posedge window_clk[part]) begin
-          window[position][HIGH:LOW] <= window[position + 1][HIGH:LOW];
+          bits <= window[position + 1][HIGH:LOW];
         end
       end
+
+      assign window[position][HIGH:LOW] = bits;
     end
   end
 
