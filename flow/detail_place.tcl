@@ -110,21 +110,29 @@ puts "Port buffers added beside buffer_ports: $added"
 # Timing repair rebuilds cones of logic through the port buffers as well
 # (three s_axi_wdata bits lost theirs), so every port buffer is kept from
 # here on
-set kept 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set sig [$bterm getSigType]
     if {$net eq "NULL" || $sig eq "POWER" || $sig eq "GROUND" || [$bterm getName] in $clock_ports} {
         continue
     }
+    set north 0
+    foreach pattern $pins_north {
+        if {[string match $pattern [$bterm getName]]} {
+            set north 1
+        }
+    }
     foreach iterm [$net getITerms] {
         if {[is_buffer $iterm]} {
             [$iterm getInst] setDoNotTouch 1
-            incr kept
+            if {!$north} {
+                lappend port_buffers [$iterm getInst]
+            }
         }
     }
 }
-puts "Port buffers kept: $kept"
+puts "Port buffers kept: [llength $port_buffers] held near their pins, the north pins' free"
 
 # Every port buffered, and every port on the net of its own name, since a
 # written netlist joins a net of that name to the port
@@ -157,7 +165,15 @@ check_port_buffers
 
 repair_design
 
+# Once legal, the port buffers stay where they are: improving the placement
+# moved eight of them beyond the reach from their pins (run route-5). The
+# north pins' buffers stand below the memory row, where legalising first puts
+# them, and stay free, because held there they crowd the edge at which their
+# wires enter the row.
 detailed_placement
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus FIRM
+}
 improve_placement
 
 # Timing repair moves and resizes cells, so the electrical repair runs

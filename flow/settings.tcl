@@ -109,6 +109,7 @@ set scan_gate_master AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
+set core_guide_strip 70.0
 set port_buffer_reach 40.0
 set routing_layer_min M2
 set routing_layer_max M7
