@@ -82,13 +82,13 @@ puts "Memory clock pins taken off [$memory_clock_source getName]: [llength $memo
 # nets reached 124 ps of slew once routed, and a BUFx4f on 110 um of trunk
 # 81 ps, so the tree takes nothing weaker than BUFx8. The coarse gates that
 # remain drive branches across the strip, where a BUFx8 on 68 um of routed
-# wire still reached 66 ps at SS (run route-4), so buffers stand at most
-# 60 um apart.
+# wire still reached 66 ps at SS (run route-4), and a BUFx16f on 60 um with
+# four loads 62 ps (run route-5), so buffers stand at most 50 um apart.
 set_wire_rc -clock -layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 30
-set clock_buffer_distance 60
+set clock_buffer_distance 50
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance -balance_levels
 detailed_placement

@@ -9,9 +9,9 @@ apply_constraints
 # specification's unit placement). Placed by its connections alone it settled
 # there in runs route-2 to route-4, but after a renaming of registers it
 # spread along the strip with the smoother and apply in the column, which
-# overflowed global routing by 130 tracks (run route-5). Its registers are
+# overflowed global routing by 130 tracks (run route-5). The core is
 # therefore held in that area during global placement and released after it,
-# so that repair and legalisation treat them like any other cell.
+# so that repair and legalisation treat its cells like any other.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -109,7 +109,9 @@ set scan_gate_master AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
-set core_guide_strip 70.0
+# The lane core's guide takes the east column and the strip east of about
+# 385 um, where the core settled in run route-2
+set core_guide_strip 40.0
 set port_buffer_reach 40.0
 set routing_layer_min M2
 set routing_layer_max M7
