@@ -782,13 +782,13 @@ against census-1):
      - Release 1.1
    * - standard cells
      - 48,495
-     - 43,072
+     - 42,689
    * - flip-flops
      - 9,787
      - 9,787
    * - with a hold multiplexer
      - 6,311
-     - 257
+     - 269
    * - clock gates
      - 5
      - 207
@@ -797,9 +797,9 @@ against census-1):
      - 9,011
    * - QN inverters, and those that feed only their own multiplexer
      - 8,158 and 2,815
-     - 5,400 and 13
+     - 5,369 and 22
 
-Most of the 257 are counters, whose increment sits in the cell that drives D,
+Most of the 269 are counters, whose increment sits in the cell that drives D,
 and groups under 8 flip-flops. ``make register-census`` fails above 599 or on
 a gate with no register behind it. The unit sections below give the banks;
 the enable slacks they quote were read on each unit's change alone, before

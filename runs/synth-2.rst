@@ -25,69 +25,75 @@ Census against release 1.0 (run census-1)
      - Cells, 1.1
    * - lane (slices, core, sequencer and its own)
      - 2,566
-     - 156
+     - 171
      - 4,547
      - 4,523
      - 24,350
-     - 22,319
+     - 21,995
    * - smoother
      - 1,762
-     - 20
+     - 18
      - 1,858
      - 1,858
      - 7,746
-     - 6,132
+     - 6,117
    * - apply
      - 356
-     - 7
+     - 6
      - 861
      - 861
      - 5,306
-     - 4,796
+     - 4,793
    * - ingest
      - 761
      - 3
      - 640
      - 896
      - 3,050
-     - 2,243
+     - 2,226
    * - bank
      - 141
      - 1
      - 0
      - 141
      - 3,584
-     - 3,436
+     - 3,428
    * - register file and bridge
      - 549
      - 8
      - 0
      - 552
      - 2,384
-     - 2,165
+     - 2,164
    * - gather and coef
      - 176
      - 62
      - 0
      - 180
      - 2,049
-     - 1,959
+     - 1,944
    * - block
      - 6,311
-     - 257
+     - 269
      - 7,906
      - 9,011
      - 48,495
-     - 43,072
+     - 42,689
 
 The cells are standard cells; the 20 memories come on top. The block keeps
-its 9,787 flip-flops, now behind 207 gates (5 before) with 257 hold
+its 9,787 flip-flops, now behind 207 gates (5 before) with 269 hold
 multiplexers, most of them counters, whose increment sits in the cell that
-drives D. QN inverters fell from 8,158 to 5,400, and those that fed only their
-own multiplexer from 2,815 to 13. Synthesis's estimate of the layout meets the
-1,250 ps clock with 4 ps to spare, as release 1.0's did::
+drives D. QN inverters fell from 8,158 to 5,369, and those that fed only their
+own multiplexer from 2,815 to 22. Synthesis's estimate of the layout meets the
+1,250 ps clock with 1 ps to spare (release 1.0: 4 ps)::
 
-    Note: [FLOW-040] 43092 cells, 9787 of them registers, area 33834.0; the clock of 1250 ps is met with 4 ps to spare
+    Note: [FLOW-040] 42709 cells, 9787 of them registers, area 33804.8; the clock of 1250 ps is met with 1 ps to spare
+
+The first merge of the units gave 43,072 cells and 257 hold multiplexers.
+Its sign-off stopped in the RTL check: every array whose elements sit behind
+gates of their own was written under several clocks, which the check's
+reader takes as a memory and cannot map. Each such element is now a register
+declared in its generate block, which gives the figures above.
 
 Checks
 ======
