@@ -160,3 +160,11 @@ with ideal clocks.
      - 0
      - 0 from the router; sign-off not run
      - 457.49 x 112.32 die, 54,481 instances with taps and memories
+   * - route-5
+     - signed-off layout of release 1.1, full sign-off passed
+     - +27.9 at sign-off (+18.4 in the flow)
+     - 0
+     - +9.9 at FF in both modes, at sign-off
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 7,958 of cells, 51,852 placed
