@@ -81,7 +81,7 @@ Release 1.0 against release 1.1
      - 51,385.05 um2
      - 51,385.05 um2
 
-The gates take away 5,600 cells of synthesis and 8,000 placed instances, and
+The gates take away 5,806 cells of synthesis and 8,048 placed instances, and
 1.56 mW of register power in the workload. Outside the memories the block
 draws 1.0 mW (6.5%) less. The clock network itself draws 0.1 mW more: the 207
 gates see every edge, and the tree has more buffers at 50 um spacing. Every
