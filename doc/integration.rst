@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and about
-60,000 placed instances, and runs on two clocks: ``clk`` at 800 MHz and ``aclk``
+52,000 placed instances, and runs on two clocks: ``clk`` at 800 MHz and ``aclk``
 at 400 MHz. The SoC carries three copies, one for each radio, each in a slot
 between the baseband PHY (south) and the steering-matrix block (north). Every
 copy has its own clocks, resets, AXI4-Lite window and scan ports, and nothing
@@ -12,9 +12,11 @@ is shared between the copies. What the block does at its ports and registers
 is in the Maltase-RCAL interface specification; this note covers what the SoC
 needs to place, power, clock and time it.
 
-The block is released as 1.0 on the layout of run route-3, and every figure
+The block is released as 1.1 on the layout of run route-5, and every figure
 below comes from that layout, its sign-off run and its views unless it names
-another.
+another. Release 1.1 has the function, ports, outline and pins of release 1.0
+and puts the register banks behind clock gates, which changes the clock
+insertion, the power and the IR drop given here.
 
 Views
 =====
@@ -66,16 +68,19 @@ carries an outside driver. Its setup and hold arcs already hold the block's
 on-chip variation (5% on cells and wires, 10% on the memories), but its
 clock-to-output arcs do not. The SoC must therefore derate the arcs of
 ``rcal`` by 5%, early and late, as it does its own cells. Without that derate
-every output reads 33 to 53 ps more slack at SS than flat timing of the block
-gives, for maximum and minimum delay alike.
+every output read 33 to 53 ps more slack at SS than flat timing of the block
+gave on run route-3, for maximum and minimum delay alike.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
-port's slack differs by more than 4 ps, half the hold uncertainty. The two
+port's slack differs by more than 4 ps, half the hold uncertainty, where the
+model is optimistic, or 10 ps where it is pessimistic. On route-5 the 580
+port paths of each corner are within 1.8 ps optimistic and 2.8 ps
+pessimistic. The two
 resets are shown but not judged. The block bounds each of them by a maximum
 delay of one period of its clock from the port to the synchronizer, which a
 model cannot carry, and the model times them as a recovery check behind the
-clock tree instead, which allows an assertion 185 to 398 ps later. That bound
+clock tree instead, which allows an assertion 202 to 432 ps later. That bound
 is met inside the block, so the SoC should treat ``rst_n`` and ``aresetn`` as
 asynchronous inputs, which need only the minimum assertion length of section
 Resets, and not read the models' arcs at those pins as a budget. The kit ships one set of extraction rules,
@@ -135,11 +140,17 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
+Sign-off's power analysis of route-5 gives 99.95 mW for the workload run at
+the typical corner, of which 85.63 mW in the memories at their stated 2 mW
+each, 3.71 mW in the clock network and 14.32 mW outside the memories in all
+(release 1.0: 100.94 mW and 15.31 mW). These are estimates, because the
+memories' figure is stated rather than characterized.
+
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-3: the workload run's activity, every memory at 2 mW, the typical
+route-5: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -151,13 +162,13 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 5.9 mV, 0.85%
-     - a clock-tree leaf buffer at (449.8, 17.6) um
-     - 15.1 mV, 2.15%
+     - 6.6 mV, 0.94%
+     - a clock-tree leaf buffer at (440.3, 107.7) um
+     - 14.4 mV, 2.06%
    * - ``VSS``
-     - 6.3 mV, 0.89%
-     - coefficient memory 3 at (246.3, 70.2) um
-     - 14.7 mV, 2.11%
+     - 8.9 mV, 1.27%
+     - the same buffer, at (440.3, 107.5) um
+     - 12.1 mV, 1.73%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -172,9 +183,16 @@ as ordinary paths (Maltase-RCAL block specification, section "Clocks").
 
 The clock network inside the block was built to a slew limit of 60 ps at
 every pin, in both modes and at every corner (block specification, "Clock
-slew"), and the constraints carry that limit. On route-3 the worst pin reads
-58.0 ps at SS, 51.9 ps at TT and 50.2 ps at FF, so a later ECO that loads a
-leaf has about 2 ps left there, and more on most leaves.
+slew"), and the constraints carry that limit. On route-5 the worst pin reads
+47.1 ps at SS, 37.2 ps at TT and 33.8 ps at FF, so a later ECO that loads a
+leaf has about 13 ps left there, and more on most leaves.
+
+Every register clock passes one clock gate (the kit's ICG cell behind the
+``clock_gate`` wrapper) between the port and the register: 207 gates, each
+beside its bank, and three coarse gates for the pipelines of the lane core,
+the smoother and the apply unit. The gates' test enable is ``scan_en``, so
+all of them are open in scan shift. The gates add about 75 ps of insertion
+at SS against release 1.0.
 
 The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
 in ``func`` and 50 ps apart in ``shift``, in either direction, at every
@@ -193,22 +211,22 @@ registers, as sign-off measures it from the ports, is:
      - ``clk``
      - ``aclk``
    * - SS
-     - 431.2 ps
-     - 453.3 ps
+     - 505.6 ps
+     - 504.2 ps
    * - TT
-     - 328.0 ps
-     - 340.2 ps
+     - 377.2 ps
+     - 376.2 ps
    * - FF
-     - 269.9 ps
-     - 274.9 ps
+     - 303.8 ps
+     - 302.0 ps
 
-These are sign-off's figures for run route-3.
+These are sign-off's figures for run route-5.
 
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
-beyond the 8 ps hold uncertainty, at FF and in both modes (route-3: +10.1 ps
-in ``shift``, +15.3 ps in ``func``), so that flat timing at the SoC, which
+beyond the 8 ps hold uncertainty, at FF and in both modes (route-5: +9.9 ps
+in both, at a memory address input), so that flat timing at the SoC, which
 reads hold inside a block a few ps worse, and a metal-only ECO after release
-start with room. Setup at SS has +53.6 ps. The timing models
+start with room. Setup at SS has +27.9 ps. The timing models
 carry the same insertion as their clock tree paths, which the SoC's clock
 tree can balance against.
 
@@ -309,10 +327,10 @@ ports are registered inside the block.
      - ``clk``
      - 500 ps (40% of the period)
 
-For example, at SS the registers of ``clk`` see an edge on average 431.2 ps
+For example, at SS the registers of ``clk`` see an edge on average 505.6 ps
 after it reaches the ``clk`` port. Data that the PHY launches on that edge
 must then reach its port within 500 ps of the mean arrival, that is
-931.2 ps after the edge reached the ``clk`` port.
+1,005.6 ps after the edge reached the ``clk`` port.
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
