@@ -89,6 +89,11 @@ clock now passes a gate, which adds about 75 ps of insertion at SS. The
 worst hold end is a memory address input at +9.9 ps, because global routing
 no longer buffers the memory inputs (run memhold-1).
 
+Hold buffers by class (``make hold-classes``), against route-3's 3,128: 157
+on scan shift links (123), 1,698 on ``clk``-``aclk`` crossings (1,624), none
+at the memory inputs (827), 342 on other port paths (518) and 158 on other
+functional paths (36).
+
 What it took
 ============
 
