@@ -1958,9 +1958,19 @@ Guided there and then released, it spread along 194 um of the strip, so its
 own wiring crossed the straps as well. The smoother, gather and ``regs`` took
 the column instead and had to reach the memory row from its east end. Global
 routing then needed 63% more of the routing resources and ended 198 tracks
-over capacity, where the east column leaves none. The flow therefore places
-the core by its connections alone. The block has one lane, and no placement of
-a second lane's core has been tried.
+over capacity, where the east column leaves none. The flow therefore placed
+the core by its connections alone up to release 1.0.
+
+In release 1.1 the core, left alone, once spread along the strip while the
+smoother and apply took the column, and global routing ended 130 tracks over
+capacity with 37% of its resources used (run route-5). Since then global
+placement holds the core in the east column and the strip east of 385 um,
+where it settled in route-2, and releases it before repair and
+legalisation. The core is found as its registers and the logic that feeds
+only them, because synthesis keeps the lane's border but not the core's
+(13,951 cells in route-5). With the guide global routing used 26.5% of its
+resources and ended with no overflow. The block has one lane, and no
+placement of a second lane's core has been tried.
 
 Pins
 ----
