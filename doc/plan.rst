@@ -1969,7 +1969,9 @@ where it settled in route-2, and releases it before repair and
 legalisation. The core is found as its registers and the logic that feeds
 only them, because synthesis keeps the lane's border but not the core's
 (13,951 cells in route-5). With the guide global routing used 26.5% of its
-resources and ended with no overflow. The block has one lane, and no
+resources and ended with no overflow. In route-5 the other units keep the
+order of the table above, except that the smoother sits in the strip just
+west of the core, from about 320 to 385 um, with slices 4 to 7 west of it. The block has one lane, and no
 placement of a second lane's core has been tried.
 
 Pins
