@@ -1902,8 +1902,8 @@ one-lane RTL has 7,737.6 um2 of cells entering placement, which gives
 RTL freeze, and the specification's limits hold the die area to it as a goal.
 
 The outline is the SoC's slot for the block and stays when the cells shrink.
-Release 1.1's clock gates took the cells entering placement to 7,028.4 um2,
-47.2% of the area left (run route-5), so ``make utilization`` now holds the
+Release 1.1's clock gates took the cells entering placement to 6,999.2 um2,
+47.0% of the area left (run route-5), so ``make utilization`` now holds the
 frozen outline and a utilization of at most 52% rather than 52% itself. The
 spare rows go to the placer's spreading, which eases routing at the
 channel mouths.

@@ -43,7 +43,7 @@ Release 1.0 against release 1.1
      - 7,958.4 um2
    * - utilization entering placement
      - 51.98%
-     - 47.2%
+     - 47.0%
    * - hold buffers
      - 3,128
      - 2,355
@@ -164,7 +164,7 @@ Sign-off excerpts
 
 The own checks before sign-off::
 
-    PASS: 47.21% is at most 52% in the frozen outline
+    PASS: 47.02% is at most 52% in the frozen outline
     PASS: 207 clock gates proven enabled while their domain's reset is asserted and scan_en is 0
     PASS: 269 flip-flops with a hold multiplexer, 207 clock gates with registers behind each
     PASS: 12441 clock network pins within the limit in func at slow, worst 47.1 ps
