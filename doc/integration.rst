@@ -191,8 +191,8 @@ Every register clock passes one clock gate (the kit's ICG cell behind the
 ``clock_gate`` wrapper) between the port and the register: 207 gates, each
 beside its bank, and three coarse gates for the pipelines of the lane core,
 the smoother and the apply unit. The gates' test enable is ``scan_en``, so
-all of them are open in scan shift. The gates add about 75 ps of insertion
-at SS against release 1.0.
+all of them are open in scan shift. The gates, and tree buffers that stand
+closer than in release 1.0, add about 75 ps of insertion at SS.
 
 The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
 in ``func`` and 50 ps apart in ``shift``, in either direction, at every

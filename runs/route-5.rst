@@ -85,7 +85,8 @@ The gates take away 5,806 cells of synthesis and 8,048 placed instances, and
 1.56 mW of register power in the workload. Outside the memories the block
 draws 1.0 mW (6.5%) less. The clock network itself draws 0.1 mW more: the 207
 gates see every edge, and the tree has more buffers at 50 um spacing. Every
-clock now passes a gate, which adds about 75 ps of insertion at SS. The
+clock now passes a gate, and with the closer buffers that adds about 75 ps
+of insertion at SS. The
 worst hold end is a memory address input at +9.9 ps, because global routing
 no longer buffers the memory inputs (run memhold-1).
 
