@@ -263,6 +263,9 @@ def check_outline(report, settings, design, lef, netlist, memory_area):
     aspect = width / height
     report.check("outline", abs(aspect - target) <= 0.05 * target,
                  f"{width:.3f} x {height:.3f} um, aspect {aspect:.3f} against {target}")
+    frozen = [float(value) for value in setting(settings, "outline_frozen", list)]
+    report.check("frozen outline", abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005,
+                 f"{width:.3f} x {height:.3f} um against the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     def area(master):
         return lef[master]["size"][0] * lef[master]["size"][1]
@@ -273,9 +276,10 @@ def check_outline(report, settings, design, lef, netlist, memory_area):
     cells = sum(area(after_scan_swap(master, name, keep, lef)) for master, name in logic)
     start = cells / (width * height - memory_area)
     goal = setting(settings, "utilization", float)
-    report.check("utilization", abs(start - goal) <= 0.005,
+    # The outline stays frozen when the cells shrink, so the utilization is a ceiling.
+    report.check("utilization", start <= goal,
                  f"cells after the scan swap {cells:.0f} um2 ({synthesized:.0f} um2 synthesized) fill "
-                 f"{100 * start:.2f}% of the area left by the memories and halos, target {100 * goal:.0f}% +/- 0.5")
+                 f"{100 * start:.2f}% of the area left by the memories and halos, at most {100 * goal:.0f}%")
 
     placed = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1])
                  for c in design["components"].values() if lef[c["master"]]["class"] != "BLOCK")
