@@ -168,3 +168,12 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 7,958 of cells, 51,852 placed
+   * - signoff-3
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.1, SIGNOFF PASS under the release bars
+     - +27.9 at sign-off
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 7,958 of cells
