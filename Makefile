@@ -40,6 +40,7 @@ CELLS_DIR := $(BUILD)/cells
 -include tb/bench.mk
 -include checks.mk
 -include ci.mk
+-include $(wildcard eco/*.mk)
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
