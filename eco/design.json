@@ -66,7 +66,9 @@
       "+test=backpressure",
       "+test=collisions",
       "+test=registers",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=held",
+      "+test=held_timing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,6 +4,7 @@
 # make eco-bench         every run of the patched testbench on the patched RTL
 # make eco-bench-one ECO_RUN=held
 # make eco-bench-four-state  the same runs in the four-state simulator
+# make eco-held-on-1.1   the held-start runs on release 1.1's RTL, where each must fail
 
 ECO_SOURCE_DIR := $(BUILD)/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -13,7 +14,7 @@ ECO_PATCHED := $(ECO_SOURCE_DIR)/.patched
 eco_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("eco/design.json")); print(" ".join($(1)))')
 ECO_RTL_FILES := $(call eco_field,d["files"])
 
-.PHONY: eco-source eco-bench eco-bench-one eco-bench-four-state
+.PHONY: eco-source eco-bench eco-bench-one eco-bench-four-state eco-held-on-1.1
 
 eco-source: $(ECO_PATCHED)
 
@@ -39,7 +40,8 @@ $(sort $(addprefix $(ECO_SOURCE_DIR)/,$(ECO_ORIGINALS)) $(ECO_RTL_FILES)): $(ECO
 # The recipes of tb/bench.mk run again with the patched sources and a build
 # folder of their own.
 ECO_BENCH_DIR := $(BUILD)/eco/tb
-ECO_BENCH_RUNS := $(BENCH_RUNS)
+ECO_HELD_RUNS := held held_timing
+ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_HELD_RUNS)
 eco_bench_sources = $(ECO_SOURCE_DIR)/model/rcal_model_pkg.sv $(ECO_SOURCE_DIR)/tb/rcal_tb_pkg.sv \
     $(ECO_SOURCE_DIR)/tb/models/fakeram_256x128.sv $(ECO_SOURCE_DIR)/tb/models/ICGx1_ASAP7_75t_R.sv \
     $(1) $(ECO_SOURCE_DIR)/tb/tb_rcal.sv
@@ -53,3 +55,18 @@ eco-bench-one: $(ECO_PATCHED)
 
 eco-bench-four-state: $(ECO_PATCHED)
 	@$(call ECO_BENCH,$(ECO_RTL_FILES),$(ECO_BENCH_DIR)) bench-four-state BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# Release 1.1 refuses a start that meets an update or a swap, so each
+# held-start run must end in BENCH FAIL there, on the testbench's own checks.
+# A crash, a time-out or a missing verdict does not count.
+ECO_OLD_DIR := $(BUILD)/eco/tb-1.1
+
+eco-held-on-1.1: $(ECO_PATCHED)
+	@$(call ECO_BENCH,$(RTL_FILES),$(ECO_OLD_DIR)) $(ECO_OLD_DIR)/obj/$(BENCH_TOP)
+	@failed=0; for run in $(ECO_HELD_RUNS); do \
+	    $(call ECO_BENCH,$(RTL_FILES),$(ECO_OLD_DIR)) bench-one RUN=$$run BENCH_NO_BUILD=1 && status=0 || status=$$?; \
+	    log=$(ECO_OLD_DIR)/runs/$$run.log; \
+	    if [ $$status -ne 0 ] && grep -q "^BENCH FAIL" $$log && ! grep -q "%Error\|Assertion failed" $$log; then \
+	        grep -m 3 "ERROR" $$log | sed 's/^/    /'; echo "$$run: fails on release 1.1 as it must"; \
+	    else echo "$$run: did not fail on the testbench's own checks, log in $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
