@@ -5,6 +5,8 @@
 # make eco-bench-one ECO_RUN=held
 # make eco-bench-four-state  the same runs in the four-state simulator
 # make eco-held-on-1.1   the held-start runs on release 1.1's RTL, where each must fail
+# make eco-update-path   the patched ingest, bank and gather unit test
+# make eco-register      the patched register file unit test
 
 ECO_SOURCE_DIR := $(BUILD)/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -14,7 +16,7 @@ ECO_PATCHED := $(ECO_SOURCE_DIR)/.patched
 eco_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("eco/design.json")); print(" ".join($(1)))')
 ECO_RTL_FILES := $(call eco_field,d["files"])
 
-.PHONY: eco-source eco-bench eco-bench-one eco-bench-four-state eco-held-on-1.1
+.PHONY: eco-source eco-bench eco-bench-one eco-bench-four-state eco-held-on-1.1 eco-update-path eco-register
 
 eco-source: $(ECO_PATCHED)
 
@@ -70,3 +72,12 @@ eco-held-on-1.1: $(ECO_PATCHED)
 	        grep -m 3 "ERROR" $$log | sed 's/^/    /'; echo "$$run: fails on release 1.1 as it must"; \
 	    else echo "$$run: did not fail on the testbench's own checks, log in $$log"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
+
+# Unit tests
+# The patched copies run from the patched tree, which holds its own copy of
+# the runner and of rtl/.
+eco-update-path: $(ECO_PATCHED)
+	BUILD=$(abspath $(BUILD))/eco/units $(ECO_SOURCE_DIR)/tests/run_units.sh update_path_tb
+
+eco-register: $(ECO_PATCHED)
+	BUILD=$(abspath $(BUILD))/eco/units $(ECO_SOURCE_DIR)/tests/run_units.sh register_tb
