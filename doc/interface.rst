@@ -3,7 +3,10 @@ Maltase-RCAL interface specification
 ====================================
 
 This is what the block shows at its ports and registers, complete enough to
-write a testbench from. The arithmetic behind the data is in the block
+write a testbench from. It describes release 1.2. Release 1.1 differs only in
+how it treats a start that meets a running update or a pending swap, in
+``STATUS`` bit 5 and in the version that ``CONFIG`` gives (section "Release
+1.1"). The arithmetic behind the data is in the block
 specification (Maltase-RCAL block specification, sections "Number formats" to
 "Apply scaling").
 
@@ -206,8 +209,8 @@ register; a write to ``CTRL`` or ``MEM_CMD`` acts only if byte 0 is enabled.
    * - 0x000
      - ``CONFIG``
      - RO
-     - 3:0 LANES; 15:8 version (1)
-     - LANES, 1
+     - 3:0 LANES; 15:8 version (2)
+     - LANES, 2
    * - 0x004
      - ``CTRL``
      - WO
@@ -218,6 +221,7 @@ register; a write to ``CTRL`` or ``MEM_CMD`` acts only if byte 0 is enabled.
      - RO
      - 0 BUSY (update running); 1 SWAP_PENDING; 2 SOUNDING_COMPLETE;
        3 SET_VALID (a set is active); 4 ACTIVE_SET (0 A, 1 B);
+       5 START_HELD (a start waits, section "Held start");
        15:8 active set's N-1; 16 CLK_RESET (``clk`` domain in reset)
      - 0 (bit 16 follows ``rst_n``)
    * - 0x00C
@@ -319,6 +323,42 @@ memory, so the addressed word then holds either its old or its new value and
 software must write it again. Any other indirect access responds OKAY and clears
 ``MEM_STATUS.ERROR``.
 
+Held start
+==========
+
+A start that arrives while an update runs or its swap is pending is held,
+not refused, as long as the ``clk`` domain is out of reset and no start is
+held already. ``STATUS.START_HELD`` then reads 1. The held start begins in
+the first ``clk`` cycle in which no update runs and no swap is pending, and
+it is treated exactly as a start arriving in that cycle. With a complete
+sounding it is accepted, takes the sounding's N, and copies ``REF_CHAIN`` and
+the taps as the registers hold them in that cycle. With an incomplete
+sounding it is refused and ``IRQ_STATUS.REFUSED`` is set.
+
+Firmware can therefore write ``START`` as soon as a sounding has completed,
+without polling ``STATUS.BUSY``. Values of ``REF_CHAIN`` and the taps that are
+meant for the update must be written before ``START``. A write made while the
+start is held counts for it only if the register has taken the new value by
+the cycle in which the start begins, and firmware cannot know that cycle in
+advance.
+
+Only one start is held. A start that arrives while one is held is refused,
+also in the cycle in which the held one begins. A reset of either domain
+drops a held start without setting ``REFUSED``. The ``clk`` domain's reset
+clears it with the rest of that domain, and after a reset of the ``aclk``
+domain the register file has no record of the request.
+
+The cycle in which a held start begins follows the swap. Take ``clk`` cycle c
+as the one in which an estimate's ``chest_last`` is accepted while a finished
+set waits. The swap is made in cycle c+1, and the held start begins in c+2,
+the first cycle with neither a running update nor a pending swap. The new
+update runs from c+3. When no estimate is open at completion, the swap is
+made in the cycle in which the update completes (the ``clk`` cycle in which
+``IRQ_STATUS.DONE`` is raised), and the held start begins in the next cycle.
+A start in the cycle of completion still sees the update running and is
+held. ``STATUS`` and ``IRQ_STATUS`` show these events on ``aclk`` a few
+cycles later, as they show every other event.
+
 Requests that meet
 ==================
 
@@ -327,9 +367,16 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - start while an update runs, a swap is pending, the sounding is
-       incomplete, or ``clk`` is in reset
+   * - start while an update runs or a swap is pending, with no start held
+     - held until neither is true (section "Held start")
+   * - start while a start is held, or while the sounding is incomplete and
+       neither an update runs nor a swap is pending, or while ``clk`` is in
+       reset
      - refused: nothing starts, ``IRQ_STATUS.REFUSED`` set
+   * - held start and a reset of either domain
+     - the held start is dropped; ``REFUSED`` is not set
+   * - start in the cycle in which an update completes
+     - held, since the update still runs in that cycle
    * - measurement beat of a group that the running update has not gathered,
        or of any group below N after the sounding completed and before its
        update gathered it
@@ -354,8 +401,17 @@ Requests that meet
    * - two AXI writes, or an AXI read and write, at once
      - the write is served first; AW and W may arrive in either order
    * - ``START`` and a register write to ``REF_CHAIN`` or the taps
-     - the start copies the values it sees; later writes count from the next
-       update
+     - the start copies the values it sees when it is accepted (for a held
+       start, when it begins); later writes count from the next update
    * - a write to ``NGROUPS`` after the first counted word of a sounding
      - the sounding and its update keep the N of that first word; the new
        value counts from the next sounding
+
+Release 1.1
+===========
+
+Release 1.1 refuses a start that arrives while an update runs or a swap is
+pending, and sets ``IRQ_STATUS.REFUSED`` for it. Firmware then has to poll
+``STATUS.BUSY`` and ``STATUS.SWAP_PENDING`` and write ``START`` again.
+``STATUS`` bit 5 reads 0 and ``CONFIG`` bits 15:8 read 1. Everything else in
+this document holds for both releases.

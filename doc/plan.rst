@@ -13,7 +13,10 @@ copy per radio. This document is the specification: the number formats and
 arithmetic that the reference model and the RTL share bit for bit, the
 sequencing, clocks and resets, the floorplan, and the sizes and margins behind
 them. Ports and registers are in the interface document (Maltase-RCAL
-interface specification).
+interface specification). The document describes release 1.2, which holds a
+start that meets a running update instead of refusing it. Release 1.2 was made
+as a change on release 1.1's routed layout (section "Release 1.2 ECO"), and the
+places where release 1.1 differs are marked.
 
 Normal operation
 ================
@@ -218,7 +221,8 @@ From then on the banks hold a sounding that has not been solved, so ingest
 holds every beat of a group below N until an update has gathered that group.
 Beats of groups at or beyond N are written at any time and are not counted. A
 sounding that is still incomplete when software writes the start bit is not
-solved: the start is refused.
+solved: the start is refused. For a held start the test is made when it is
+taken up.
 
 The two beats of a word are paired by chain and group. Ingest keeps the even
 beat (0 or 2) of each chain with its group number and writes the word when the
@@ -232,10 +236,22 @@ Update
 
 A write of 1 to ``CTRL.START`` asks for an update. It is accepted only when
 the sounding is complete, no update is running and no completed set waits for
-its swap. Otherwise it is refused: nothing starts and ``IRQ_STATUS.REFUSED``
-is set. An accepted start takes the sounding's N and copies the reference chain and
-the taps into the ``clk`` domain, so register writes during an update take effect at the next
-one, clears the word count, and starts gathering at group 0.
+its swap. A start that arrives while an update runs or a set waits is held
+in gather's ``start_held`` flag, one at a time, and is taken up in the first
+cycle in which neither is true, by the same rule. Any other start is refused:
+nothing starts and ``IRQ_STATUS.REFUSED`` is set. An accepted start takes the
+sounding's N and copies the reference chain and the taps into the ``clk``
+domain, so register writes during an update take effect at the next one,
+clears the word count, and starts gathering at group 0.
+
+The start logic in gather is small. With ``busy`` as ``running ||
+swap_pending``, a request is ``(start || start_held) && !busy`` and it is
+accepted with a complete sounding. ``start_refused`` is raised for a request
+with an incomplete sounding and for a start that meets a held one, and
+``start_held`` is set by a start that meets ``busy`` and kept while ``busy``
+lasts. Both domains' synchronous resets clear it. The interface specification
+(section "Held start") gives the cycles against the swap and ``chest_last``.
+Release 1.1 refuses every start that meets ``busy``.
 
 The gather unit hands groups 0 to N-1 to the lanes in order, each to the
 lowest-numbered idle lane. A gather reads all sixteen banks at the group's
@@ -255,8 +271,8 @@ when the open estimate's last value (``chest_last``) is accepted. An estimate
 is open from the acceptance of its first value to that of its
 ``chest_last``. On the swap ``IRQ_STATUS.SWAPPED`` is set, the active set's N
 becomes the update's N, and the next estimate uses the new set throughout. A
-start is refused while a swap is pending, so an update never writes a set that
-is about to become active.
+start that arrives while a swap is pending is held until the swap is made, so
+an update never writes a set that is about to become active.
 
 Timing of a group
 =================
@@ -659,7 +675,7 @@ One domain alone
      - every ``clk`` register to its reset value; banks and coefficient
        memories keep their contents but no set is active, so estimates pass
        unscaled afterwards; the word count is cleared, so no sounding is
-       complete
+       complete; a held start is dropped
      - ``regs`` keeps its configuration. An indirect access that was waiting
        or running ends with SLVERR, and one issued while ``clk`` is in reset
        ends with SLVERR at once. A start written during the reset is refused.
@@ -669,8 +685,8 @@ One domain alone
        the AXI4-Lite ports are idle
      - an update that is running continues with the configuration copied at
        its start and completes; its events are seen by ``regs`` after the
-       reset only through ``STATUS``. Estimates continue through the apply
-       unit.
+       reset only through ``STATUS``. A held start is dropped without a
+       refusal. Estimates continue through the apply unit.
 
 Clock gating
 ============
@@ -1301,7 +1317,8 @@ These stay on ``clk`` without a gate:
 Gather
 ~~~~~~
 
-Gather contains 231 flip-flops, of which 164 move behind 6 gates.
+Gather contains 232 flip-flops (231 in release 1.1), of which 164 move
+behind 6 gates.
 
 .. list-table::
    :header-rows: 1
@@ -1348,8 +1365,8 @@ These stay on ``clk`` without a gate:
    * - Registers
      - Flip-flops
      - Reason
-   * - ``running``, ``start_accepted``, ``start_refused``
-     - 3
+   * - ``running``, ``start_accepted``, ``start_refused``, ``start_held``
+     - 4 (3 in release 1.1)
      - control flags below eight flip-flops
    * - ``reserved``, ``loaded``, ``solving``
      - 3 a lane
