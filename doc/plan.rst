@@ -536,8 +536,12 @@ crossings between ``regs`` and ``regs_bridge`` have no synchronizer:
   alone therefore creates no command or event on release. ``regs`` does not
   toggle for a command that it answers itself, such as an indirect access
   refused with SLVERR.
-- Wide values (configuration, memory data) are held stable by the sender
-  while the receiver copies them.
+- Wide values (configuration, memory data) are registers of the sender, and
+  the receiver copies them on an edge that both clocks share, so a copy takes
+  each register whole, from before or after a write. Memory data is held
+  stable while it is copied. A held start copies the configuration when it
+  begins, so a write in the meantime counts for it (interface specification,
+  section "Held start").
 
 The arrival of ``clk`` and ``aclk`` at the block's ports may differ by at
 most 20 ps in ``func`` and 50 ps in ``shift``, in either direction. The SoC
