@@ -537,8 +537,8 @@ crossings between ``regs`` and ``regs_bridge`` have no synchronizer:
   toggle for a command that it answers itself, such as an indirect access
   refused with SLVERR.
 - Wide values (configuration, memory data) are registers of the sender, and
-  the receiver copies them on an edge that both clocks share, so a copy takes
-  each register whole, from before or after a write. Memory data is held
+  since the two clocks are timed together, a copy at any edge takes each
+  register whole, from before or after a write. Memory data is held
   stable while it is copied. A held start copies the configuration when it
   begins, so a write in the meantime counts for it (interface specification,
   section "Held start").
