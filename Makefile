@@ -40,7 +40,6 @@ CELLS_DIR := $(BUILD)/cells
 -include tb/bench.mk
 -include checks.mk
 -include ci.mk
--include $(wildcard eco/*.mk)
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -54,10 +53,11 @@ $(CELLS_DIR)/dont_use.txt: $(call content,scripts/approved_cells.py)
 	tail -n 1 $(CELLS_DIR)/list.log
 
 CELLS_DESIGN ?= $(SYNTH_DIR)/$(TOP).v
+CELLS_REPORT ?= $(CELLS_DIR)/check_$(notdir $(CELLS_DESIGN)).txt
 cells-check:
 	mkdir -p $(CELLS_DIR)
 	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check $(CELLS_DESIGN) \
-	    --top $(TOP) --macro fakeram_256x128 --by-unit --report $(CELLS_DIR)/check_$(notdir $(CELLS_DESIGN)).txt
+	    --top $(TOP) --macro fakeram_256x128 --by-unit --report $(CELLS_REPORT)
 
 # The check must pass the clean case, fail the others for their own reason, and refuse what it cannot read.
 CELLS_CHECK = $(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check --macro fakeram_256x128
@@ -143,3 +143,7 @@ SIGNOFF_FLAGS ?=
 signoff:: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) cells-check CELLS_DESIGN=$(FINAL_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)
+
+# Release 1.2 is an ECO on release 1.1's final database. Its rules come last,
+# so that its sign-off runs after release 1.1's.
+-include $(wildcard eco/*.mk)

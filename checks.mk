@@ -188,8 +188,11 @@ GATE_RESET = $(PYTHON) scripts/gate_reset_check.py --design design.json --gate-c
     --domain clk=u_clkrst.u_reset_sync_clk.rst_sync_n --domain aclk=u_clkrst.u_reset_sync_aclk.rst_sync_n \
     --scan-enable scan_en --timeout 300
 
+# GATE_RESET_SOURCE names another copy of the sources, such as a patched one.
+GATE_RESET_SOURCE ?=
+
 gate-reset-check:
-	$(GATE_RESET) --out $(GATE_RESET_DIR)/rtl
+	$(GATE_RESET) $(if $(GATE_RESET_SOURCE),--source-root $(GATE_RESET_SOURCE)) --out $(GATE_RESET_DIR)/rtl
 
 # Each case leaves one gate of a patched RTL copy without its own domain's
 # reset term and must fail on that gate alone.

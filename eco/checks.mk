@@ -1,0 +1,46 @@
+# Own checks of release 1.2, on the patched sources and the ECO's layout
+
+ECO_DIR ?= $(BUILD)/eco
+ECO_SOURCE_DIR ?= $(ECO_DIR)/source
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_FLOW_DIR ?= $(ECO_DIR)/flow
+ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: eco-checks eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check \
+        eco-register-census eco-clock-slew eco-cells-check
+
+eco-checks: eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check eco-register-census \
+            eco-clock-slew eco-cells-check
+	@echo "release 1.2 own checks: PASS"
+
+# The ECO starts from the routed layout, so only the final figure is reported.
+# The outline is held by sign-off's frozen check.
+eco-utilization: eco-layout
+	$(eco_make) utilization-final UTILIZATION_FINAL_DEF=$(ECO_FLOW_DIR)/final.def
+
+eco-scan-shift: eco-layout
+	$(eco_make) scan-shift CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_NAME=final SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v \
+	    SCAN_REPORT=$(ECO_FLOW_DIR)/scan_chains_ordered.txt
+
+eco-reset-xcheck: eco-synth eco-layout
+	$(eco_make) reset-xcheck CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	    RESET_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v RESET_PLACED_NETLIST=$(ECO_FLOW_DIR)/final.v
+
+eco-gate-reset-check: eco-source
+	$(eco_make) gate-reset-check CHECKS_DIR=$(ECO_CHECKS_DIR) GATE_RESET_SOURCE=$(ECO_SOURCE_DIR)
+
+eco-register-census: eco-synth
+	$(eco_make) register-census CENSUS_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v CENSUS_NAME=eco_$(TOP)
+
+eco-clock-slew: eco-layout
+	$(eco_make) clock-slew CHECKS_DIR=$(ECO_CHECKS_DIR) CLOCK_SLEW_DEF=$(ECO_FLOW_DIR)/final.def \
+	    CLOCK_SLEW_SPEF=$(ECO_FLOW_DIR)/final.spef
+
+eco-cells-check: eco-layout
+	$(eco_make) cells-check CELLS_DESIGN=$(ECO_FLOW_DIR)/final.def CELLS_REPORT=$(CELLS_DIR)/check_eco_final.def.txt
+
+# Sign-off of release 1.2, after release 1.1's
+signoff:: eco-checks
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)_eco
