@@ -223,7 +223,7 @@ register; a write to ``CTRL`` or ``MEM_CMD`` acts only if byte 0 is enabled.
        3 SET_VALID (a set is active); 4 ACTIVE_SET (0 A, 1 B);
        5 START_HELD (a start waits, section "Held start");
        15:8 active set's N-1; 16 CLK_RESET (``clk`` domain in reset)
-     - 0 (bit 16 follows ``rst_n``)
+     - 0 (bit 16 follows the ``clk`` domain's reset)
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -296,7 +296,9 @@ W or AR.
 "The ``clk`` domain is in reset" means that its synchronous reset
 (``rst_sync_n`` of the block specification, section "Resets") is low. That
 starts 2 ``clk`` edges after ``rst_n`` falls at the latest and ends 4 edges
-after ``rst_n`` rises. ``STATUS.CLK_RESET``, the refusal of a start and the
+after ``rst_n`` rises. The ``aclk`` domain is in reset in the same way, 2
+``aclk`` edges after ``aresetn`` falls at the latest until 4 ``aclk`` edges
+after it rises, and the ``clk`` domain sees that at the same edges. ``STATUS.CLK_RESET``, the refusal of a start and the
 SLVERR of an indirect access follow it. After either reset ends, a ready or
 valid output of that domain can rise at the first edge after its
 ``rst_sync_n`` has risen, and a transfer offered in that cycle is taken.
@@ -327,37 +329,69 @@ Held start
 ==========
 
 A start that arrives while an update runs or its swap is pending is held,
-not refused, as long as the ``clk`` domain is out of reset and no start is
-held already. ``STATUS.START_HELD`` then reads 1. The held start begins in
-the first ``clk`` cycle in which no update runs and no swap is pending, and
-it is treated exactly as a start arriving in that cycle. With a complete
-sounding it is accepted, takes the sounding's N, and copies ``REF_CHAIN`` and
-the taps as the registers hold them in that cycle. With an incomplete
-sounding it is refused and ``IRQ_STATUS.REFUSED`` is set.
+not refused, as long as both domains are out of reset and no start is held
+already. ``STATUS.START_HELD`` then reads 1. The held start begins in the
+first ``clk`` cycle in which no update runs and no swap is pending, which is
+the cycle after the swap. In that cycle it is accepted or refused by the
+rules for a start that finds no update running, no swap pending and no start
+held. With a complete sounding it is accepted, takes the sounding's N, and
+copies ``REF_CHAIN`` and the taps as the registers hold them in that cycle.
+With an incomplete sounding it is refused and ``IRQ_STATUS.REFUSED`` is set.
 
 Firmware can therefore write ``START`` as soon as a sounding has completed,
-without polling ``STATUS.BUSY``. Values of ``REF_CHAIN`` and the taps that are
-meant for the update must be written before ``START``. A write made while the
-start is held counts for it only if the register has taken the new value by
-the cycle in which the start begins, and firmware cannot know that cycle in
-advance.
+without polling ``STATUS.BUSY``. A read of ``STATUS`` whose address handshake
+comes after the response to the ``CTRL`` write shows the start as held
+(``START_HELD``) or running (``BUSY``), and a read of ``IRQ_STATUS`` then
+shows ``REFUSED`` if it was refused at once. ``START_HELD`` reads 1 until the
+start begins and ``BUSY`` from the next cycle on, so ``STATUS`` never reads
+idle between a held start and its update. The rules for firmware are:
+
+- Write ``REF_CHAIN`` and the taps for an update before its ``START``, and
+  none of them again until ``START_HELD`` reads 0. A write made while the
+  start is held counts for it only if the register has taken the new value by
+  the cycle in which the start begins, so writes of two registers could be
+  split between two updates.
+- When ``START`` is written while an update runs or a swap is pending, the
+  next ``DONE`` and ``SWAPPED`` belong to the running update. The events of
+  the two updates can merge into one bit, as two ``REFUSED`` can. Both
+  updates have ended when ``STATUS`` reads 0 in ``BUSY``, ``SWAP_PENDING``
+  and ``START_HELD``, and ``STATUS.ACTIVE_SET`` then names the set in use.
+- Write no coefficient set by indirect access while a start is held or an
+  update runs, because a held start begins without notice and its update
+  writes the set that the swap has just made inactive.
+- ``PERF_SOLVE`` changes only when an update completes, and counts from the
+  cycle in which the start was accepted, for a held start the cycle in which
+  it began. ``PERF_GROUP`` is cleared when an update begins and follows it,
+  so the figure of an update is lost once a held start begins after it. Read
+  it before writing a ``START`` that may be held.
 
 Only one start is held. A start that arrives while one is held is refused,
-also in the cycle in which the held one begins. A reset of either domain
-drops a held start without setting ``REFUSED``. The ``clk`` domain's reset
-clears it with the rest of that domain, and after a reset of the ``aclk``
-domain the register file has no record of the request.
+also in the cycle in which the held one begins. A held start is dropped,
+without setting ``REFUSED``, in any cycle in which either domain is in reset,
+the cycle in which it would begin included. A reset of the ``clk`` domain
+ends a running update and clears the sounding without an event too, so
+firmware that resets that domain must send the sounding and write ``START``
+again. After a reset of the ``aclk`` domain the register file has no record of
+the request. As in release 1.1, a start written in the last ``aclk`` cycle
+before the ``clk`` domain enters reset can be lost without an event, since
+the reset clears the command on its way.
 
-The cycle in which a held start begins follows the swap. Take ``clk`` cycle c
-as the one in which an estimate's ``chest_last`` is accepted while a finished
-set waits. The swap is made in cycle c+1, and the held start begins in c+2,
-the first cycle with neither a running update nor a pending swap. The new
-update runs from c+3. When no estimate is open at completion, the swap is
-made in the cycle in which the update completes (the ``clk`` cycle in which
-``IRQ_STATUS.DONE`` is raised), and the held start begins in the next cycle.
-A start in the cycle of completion still sees the update running and is
-held. ``STATUS`` and ``IRQ_STATUS`` show these events on ``aclk`` a few
-cycles later, as they show every other event.
+The swap, and so the cycle in which a held start begins, follows the
+estimates on the estimate path. An estimate is open in a cycle when its first
+value was accepted in an earlier cycle and its ``chest_last`` was not. The
+swap is made in the first cycle, from the cycle in which the update completes
+on, in which no estimate is open. Every estimate value accepted in that cycle
+or later is scaled with the new set, and every value accepted earlier with
+the old one. Take ``clk`` cycle d as the one in which the update completes
+(``IRQ_STATUS.DONE`` is raised on ``clk``) and c as the one in which the open
+estimate's ``chest_last`` is accepted, d itself included. With no estimate
+open in d, the swap is made in d and the held start begins in d+1, also when
+an estimate's first value, or a one-value estimate, is accepted in d.
+Otherwise the swap is made in c+1 and the held start begins in c+2. The new
+update runs from the cycle after the one in which its start begins. A start
+in cycle d still sees the update running and is held. ``STATUS`` and
+``IRQ_STATUS`` show these events on ``aclk`` a few cycles later, as they show
+every other event.
 
 Requests that meet
 ==================
@@ -377,6 +411,9 @@ Requests that meet
      - the held start is dropped; ``REFUSED`` is not set
    * - start in the cycle in which an update completes
      - held, since the update still runs in that cycle
+   * - start, or a held start's beginning, in the cycle in which the last
+       counted word of the sounding is written
+     - refused, because the sounding is complete from the next cycle
    * - measurement beat of a group that the running update has not gathered,
        or of any group below N after the sounding completed and before its
        update gathered it

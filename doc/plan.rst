@@ -219,9 +219,10 @@ that N since the last accepted start (or ``rst_n``). The sounding is complete
 when the count reaches 16 x N; the PHY must send each word of a sounding once.
 From then on the banks hold a sounding that has not been solved, so ingest
 holds every beat of a group below N until an update has gathered that group.
-Beats of groups at or beyond N are written at any time and are not counted. A
-sounding that is still incomplete when software writes the start bit is not
-solved: the start is refused. For a held start the test is made when it is
+Beats of groups at or beyond N are written at any time and are not counted. The
+sounding is complete from the cycle after the bank write of its last counted
+word. A sounding that is still incomplete when software writes the start bit
+is not solved: the start is refused. For a held start the test is made when it is
 taken up.
 
 The two beats of a word are paired by chain and group. Ingest keeps the even
@@ -245,8 +246,8 @@ domain, so register writes during an update take effect at the next one,
 clears the word count, and starts gathering at group 0.
 
 The start logic in gather is small. With ``busy`` as ``running ||
-swap_pending``, a request is ``(start || start_held) && !busy`` and it is
-accepted with a complete sounding. ``start_refused`` is raised for a request
+swap_pending``, a request is ``(start || (start_held && aclk_rst_sync_n)) &&
+!busy`` and it is accepted with a complete sounding. ``start_refused`` is raised for a request
 with an incomplete sounding and for a start that meets a held one, and
 ``start_held`` is set by a start that meets ``busy`` and kept while ``busy``
 lasts. Both domains' synchronous resets clear it. The interface specification
@@ -267,9 +268,11 @@ Swap
 ----
 
 The finished set becomes active at once if no estimate is open, and otherwise
-when the open estimate's last value (``chest_last``) is accepted. An estimate
-is open from the acceptance of its first value to that of its
-``chest_last``. On the swap ``IRQ_STATUS.SWAPPED`` is set, the active set's N
+in the cycle after the open estimate's last value (``chest_last``) is
+accepted. An estimate is open in a cycle when its first value was accepted in
+an earlier cycle and its ``chest_last`` was not, and the swap is made in the
+first cycle from completion on in which none is open. Every value accepted in
+that cycle or later is scaled with the new set. On the swap ``IRQ_STATUS.SWAPPED`` is set, the active set's N
 becomes the update's N, and the next estimate uses the new set throughout. A
 start that arrives while a swap is pending is held until the swap is made, so
 an update never writes a set that is about to become active.
