@@ -2188,3 +2188,80 @@ an inverted output, so every stored bit carries an inverter. Two lanes placed
 at 87,861 instances (run place-1) and one lane at 57,382 (run place-2), so
 LANES is 1. One lane solves 256 groups in about 83,600 cycles (105 us at
 800 MHz), within the specification's 344 lane cycles per group.
+
+Release 1.2 ECO
+===============
+
+The held start (section "Update") was asked for after release 1.1 had been
+signed off, so it is made as an ECO on release 1.1's routed database and not
+by a new layout. Release 1.1's RTL, constraints, synthesis script and flow
+stay as they are, so ``make layout`` still rebuilds that database exactly.
+The RTL and testbench change is a patch in ``eco/`` that make applies to a
+copy of the sources, and a stage of its own edits the final database.
+Synthesis of the patched copy gives the netlist that equivalence proves the
+edited layout against.
+
+Release 1.1's base layers carry no spare cells. Every new cell therefore
+takes free sites where fill stood, and the change needs new masks on every
+layer; a fix confined to the metal layers is not possible on release 1.1's
+masks.
+
+The edit
+--------
+
+We read the functions of release 1.1's gates around the start logic and keep
+every one of them, rewiring inputs where the function changes. ``accept``
+keeps its gate and all its loads (the settings gate, dispatch and the
+counters), because only the start input of that gate changes, to ``start ||
+(start_held && aclk_rst_sync_n)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Cells
+   * - ``gather``
+     - the ``start_held`` register, a scan flip-flop on the leaf clock net of
+       ``start``, ``running`` and ``start_refused``
+     - 1
+   * - ``gather``
+     - the request term into the ``accept`` gate, ``busy`` from the existing
+       NOR of ``running`` and ``swap_pending``, the new ``start_refused``
+       term into its existing AND, and ``start_held``'s next state
+     - 5 or 6
+   * - ``regs_bridge``
+     - ``status[5]`` takes ``start_held`` with the reset term in place of its
+       tie cell
+     - 1
+   * - ``regs``
+     - ``CONFIG`` bit 9 ORs in the ``CONFIG`` select, and bit 8 takes the
+       tie cell that ``status[5]`` gives up in place of that select
+     - 1
+
+The estimate, made from release 1.1's netlist before the ECO ran, is 12 cells
+added: 8 or 9 logic cells as above and about 4 fill cells of half width where
+a new cell leaves a gap of an odd number of sites. The fill under the new
+cells, about 40 sites, is taken out and no other cell is removed or moved.
+The estimate of nets rerouted is 21: 8 new nets and 13 nets whose pins
+change (the start pulse, ``accept``'s complement, the request, ``busy``,
+``sounding_complete``, both domains' resets and the inverted ``clk`` reset,
+the tie net, the ``CONFIG`` select and bit 9's term, the leaf clock net and
+the scan enable). No hold buffer is expected, because the new register sits
+on the same leaf as the registers that feed it.
+
+The new register joins the scan chain that holds ``start``, right after it,
+and the chain report and the scan shift simulation follow.
+
+Frozen items and goals
+----------------------
+
+The ECO's sign-off configuration takes release 1.1's final database as the
+start and holds the ports, the pins and their order, the outline, the
+placement of every release 1.1 cell and the clock tree unchanged, as well as
+the power grid's layers. It names two exceptions with their reasons: the fill
+taken out under the new cells, and the new register's clock pin on the leaf
+net. Its goals are no cell moved, at most twice the estimate of cells added
+(24) and of nets rerouted (42), at most 55,000 placed instances, 8 ps of hold
+margin, and release 1.1's power goals (at most 100.9 mW, and 15.3 mW outside
+the memories).
