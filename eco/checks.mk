@@ -44,3 +44,17 @@ eco-cells-check: eco-layout
 # Sign-off of release 1.2, after release 1.1's
 signoff:: eco-checks
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)_eco
+
+# Hand-off views of release 1.2, written from the ECO's layout
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+
+.PHONY: eco-handoff
+eco-handoff: eco-layout $(ECO_FLOW_DIR)/reports/final_cells.txt
+	$(eco_make) handoff VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+$(ECO_FLOW_DIR)/reports/final_cells.txt: $(ECO_FLOW_DIR)/final.def $(call content,scripts/approved_cells.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/approved_cells.py --platform $(PLATFORM_DIR) --vt "$(VT_FLAVOURS)" check $< \
+	    --macro fakeram_256x128 > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@sed -n '/^class/,/^all instances/p; /^PASS/p' $@

@@ -2,6 +2,8 @@
 
 BUILD ?= build
 FLOW_DIR ?= build/flow
+# the layout that the views are written from
+VIEWS_FLOW_DIR ?= $(FLOW_DIR)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_FLAVOURS ?= L R SL
 PYTHON_EXE ?= python3
@@ -22,7 +24,7 @@ views_cell_libs = $(foreach flavour,$(VT_FLAVOURS),$(foreach family,AO_$(flavour
                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-VIEWS_FINAL := $(FLOW_DIR)/final.odb
+VIEWS_FINAL := $(VIEWS_FLOW_DIR)/final.odb
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rcal_$(corner).lib)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rcal_$(corner).spef)
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rcal_$(mode).sdc)
@@ -36,7 +38,7 @@ VIEWS_CHECKS := $(VIEWS_DIR)/reports/check_views.txt $(VIEWS_DIR)/reports/check_
 views_session = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }; \
     mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/reports; \
     echo "views: $(2)"; \
-    TMPDIR=/tmp VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) $(3) \
+    TMPDIR=/tmp VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(VIEWS_FLOW_DIR) $(3) \
     $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(VIEWS_DIR)/logs/$(2).log $(1) > /dev/null 2>&1 \
     || { tail -n 20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 
@@ -48,12 +50,12 @@ views-check: $(VIEWS_CHECKS)
 	@cat $^
 
 # GDS, as the flow merged it
-$(VIEWS_DIR)/rcal.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/rcal.gds: $(VIEWS_FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Approved-cell report of the routed layout, and the script that derives the list
-$(VIEWS_DIR)/cells/final_cells.txt: $(FLOW_DIR)/reports/final_cells.txt
+$(VIEWS_DIR)/cells/final_cells.txt: $(VIEWS_FLOW_DIR)/reports/final_cells.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
