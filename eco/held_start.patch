@@ -31,20 +31,21 @@ diff -ruN a/rtl/gather.sv b/rtl/gather.sv
  
    // update state
    output logic             running,
-@@ -49,15 +51,23 @@
+@@ -49,15 +51,24 @@
  );
  
    // Start
 +  // A start that meets a running update or a pending swap is held, one at a
 +  // time, and begins in the first cycle with neither, as a start written then
-+  // would. A reset of either domain drops it without a refusal.
++  // would. A reset of either domain drops it without a refusal, also in the
++  // cycle in which it would begin.
 +  logic busy;
 +  logic request;
    logic accept;
  
 -  assign accept = start && sounding_complete && !running && !swap_pending;
 +  assign busy = running || swap_pending;
-+  assign request = (start || start_held) && !busy;
++  assign request = (start || (start_held && aclk_rst_sync_n)) && !busy;
 +  assign accept = request && sounding_complete;
  
    always_ff @(posedge clk) begin
@@ -56,7 +57,7 @@ diff -ruN a/rtl/gather.sv b/rtl/gather.sv
      end else begin
        if (accept) begin
          running <= 1'b1;
-@@ -65,7 +75,8 @@
+@@ -65,7 +76,8 @@
          running <= 1'b0;
        end
        start_accepted <= accept;
@@ -192,14 +193,16 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
        if (sb.values_accepted - sb.values_delivered > MAX_INSIDE) begin
          fail($sformatf("estimate path holds %0d values, more than %0d", sb.values_accepted - sb.values_delivered,
                         MAX_INSIDE));
-@@ -323,6 +328,34 @@
+@@ -323,6 +328,36 @@
      if (stream_on && sb.chest_queue.size() < 4) sb.queue_estimate(stream_group(), random_chance(20) ? 2 : 1);
    end
  
 +  // Estimates of one value each, offered every cycle when the probe is on.
-+  // Their parts are large, so every coefficient but the reference chain's
-+  // changes the result, and the first estimate to use a new set marks the
-+  // cycle of its swap. The runs that use them keep chain 0 as reference.
++  // Their parts are large enough that any change of coefficient changes the
++  // result, and small enough that no product with a Q3.13 coefficient
++  // saturates, so the first estimate to use a new set marks the cycle of its
++  // swap. The runs that use them keep chain 0, whose coefficient is always 1,
++  // as reference.
 +
 +  localparam int PROBE_CHAIN = 3;
 +
@@ -207,7 +210,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +  int used_scan;
 +
 +  function automatic logic [15:0] large_part();
-+    int magnitude = random_range(12000, 30000);
++    int magnitude = random_range(2000, 4000);
 +    return 16'(random_chance(50) ? magnitude : -magnitude);
 +  endfunction
 +
@@ -227,46 +230,47 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    task automatic drain_estimates(int limit = 4000);
      int waited = 0;
      while ((sb.chest_queue.size() > 0 || sb.expected.size() > 0) && waited < limit) begin
-@@ -809,6 +842,20 @@
+@@ -809,6 +844,20 @@
      end
    endtask
  
 +  // Writes CTRL.START while an update runs or a swap is pending. The start
-+  // is held, not refused, and STATUS shows it.
++  // is held, not refused, and the reads that follow the write response show
++  // it at once.
 +  task automatic hold_start();
 +    logic [31:0] status;
 +    reg_write(CTRL_ADDR, 32'h1);
 +    start_cycle = w_handshake_cycle;
-+    aclk_cycles(12);
-+    reg_read(IRQ_STATUS_ADDR, status);
-+    check(!status[IRQ_REFUSED], "start refused, expected it to be held");
 +    reg_read(STATUS_ADDR, status);
 +    check(status[STATUS_START_HELD] && (status[STATUS_BUSY] || status[STATUS_SWAP_PENDING]),
 +          $sformatf("STATUS %h after a start during an update or a pending swap, expected START_HELD", status));
++    reg_read(IRQ_STATUS_ADDR, status);
++    check(!status[IRQ_REFUSED], "start refused, expected it to be held");
 +  endtask
 +
    task automatic check_perf();
      logic [31:0] group_cycles;
      reg_read(PERF_GROUP_ADDR, group_cycles);
-@@ -816,8 +863,10 @@
+@@ -816,8 +865,10 @@
            $sformatf("PERF_GROUP is %0d, expected 1 to %0d", group_cycles, GROUP_CYCLE_LIMIT));
    endtask
  
 -  // Waits for the update's interrupt, then clears DONE
 -  task automatic wait_done(int limit = 0);
-+  // Waits for the update's interrupt, then clears DONE. A start that begins
-+  // at the completion clears PERF_GROUP before software can read it, so the
-+  // figure is not checked then.
++  // Waits for the update's interrupt, then clears DONE. When a start begins
++  // right after the completion, PERF_GROUP has been cleared for the new
++  // update, and no group of it is done yet.
 +  task automatic wait_done(int limit = 0, bit start_follows = 0);
      logic [31:0] status;
      int waited = 0;
      if (limit == 0) limit = 400*sb.view_count[1] + 4000;
-@@ -834,12 +883,13 @@
+@@ -834,12 +885,14 @@
      clear_irq(4'b0001);
      aclk_cycles(2);
      check(!irq, "irq still high after DONE was cleared");
 -    check_perf();
-+    if (!start_follows) check_perf();
++    if (start_follows) reg_expect(PERF_GROUP_ADDR, 32'hffff_ffff, 32'h0, "PERF_GROUP once the next update began");
++    else check_perf();
    endtask
  
    // After an update, with no estimate open: the set is swapped in, the
@@ -278,7 +282,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      logic [31:0] status;
      logic [31:0] irq_status;
      int active;
-@@ -848,7 +898,7 @@
+@@ -848,7 +901,7 @@
        reg_read(STATUS_ADDR, status);
        polls++;
      end while (status[STATUS_SWAP_PENDING] && polls < 200);
@@ -287,7 +291,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
            $sformatf("no swap after the update: STATUS %h", status));
      check(status[15:8] == 8'(sb.view_count[1] - 1),
            $sformatf("STATUS gives N-1 of %0d, expected %0d", status[15:8], sb.view_count[1] - 1));
-@@ -1025,6 +1075,9 @@
+@@ -1025,6 +1078,9 @@
      aclk_resets_requested = 0;
      aclk_resets_done = 0;
      stream_on = 0;
@@ -297,7 +301,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      stream_low_group = 0;
      stream_high_group = 255;
      config_count = 256;
-@@ -1100,7 +1153,7 @@
+@@ -1100,7 +1156,7 @@
      sb.make_random_sounding(0, 256, 0, 9);
      reg_read(CONFIG_ADDR, config_word);
      lanes = config_word[3:0];
@@ -306,7 +310,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(lanes >= 1 && lanes <= 3, $sformatf("CONFIG reports %0d lanes", lanes));
      configure(256, 0, SMOOTH_TAPS);
  
-@@ -1324,8 +1377,8 @@
+@@ -1324,8 +1380,8 @@
  
    // Run: sequencing
    //
@@ -317,7 +321,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    // phases of aclk.
  
    task automatic run_sequencing();
-@@ -1380,7 +1433,8 @@
+@@ -1380,7 +1436,8 @@
      sb.queue_estimate(0, 1, 0, 5);
      clk_cycles(20);
  
@@ -327,7 +331,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      words_before = sb.words_ingested;
      request_start(1, 0, count);
-@@ -1388,7 +1442,7 @@
+@@ -1388,7 +1445,7 @@
      clk_cycles(16);
      reg_write(NGROUPS_ADDR, 32'(count - 1));
      axi_phase_mode = 1;
@@ -336,7 +340,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      wait_meas_sent();
  
-@@ -1400,7 +1454,9 @@
+@@ -1400,7 +1457,9 @@
      check(status[STATUS_SWAP_PENDING] && !status[STATUS_SET_VALID],
            $sformatf("STATUS %h: the swap did not wait for the open estimate", status));
  
@@ -347,7 +351,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(status[STATUS_SOUNDING_COMPLETE], "second sounding not complete after the update gathered it");
      request_start(0);
  
-@@ -1414,13 +1470,12 @@
+@@ -1414,13 +1473,12 @@
            sb.used_generations[used_before + 1] == sb.generation &&
            sb.used_generations[used_before + 2] == sb.generation,
            "the open estimate must pass unscaled and the next two use the new set");
@@ -365,7 +369,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      for (int g = 0; g < count; g++) sb.queue_group(2, g);
      wait_done();
      sb.sounding_complete = 1;
-@@ -1733,7 +1788,7 @@
+@@ -1733,7 +1791,7 @@
      logic [31:0] readback;
  
      // reset values (IRQ_ENABLE was set by the power-up sequence)
@@ -374,7 +378,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(STATUS_ADDR, 32'hffff_ffff, 32'h0, "STATUS after reset");
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after reset");
      reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_00ff, "NGROUPS after reset");
-@@ -1810,7 +1865,7 @@
+@@ -1810,7 +1868,7 @@
      axi_write(CONFIG_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(STATUS_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(PERF_SOLVE_ADDR, 32'hffff_ffff, 4'hf, response);
@@ -383,7 +387,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(PERF_SOLVE_ADDR, 32'hffff_ffff, 32'h0, "PERF_SOLVE after a write");
  
      // indirect access errors: select above 19, both bits, neither bit. None
-@@ -1967,8 +2022,8 @@
+@@ -1967,8 +2025,8 @@
      wait_meas_sent();
      clk_cycles(2*count*GROUP_CYCLE_LIMIT);
      reg_read(STATUS_ADDR, status);
@@ -394,7 +398,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after an update cut by rst_n");
      check_config_kept(count, 1, SMOOTH_TAPS);
  
-@@ -2009,7 +2064,7 @@
+@@ -2009,7 +2067,7 @@
      start_rst_n(200, 0);
      clk_cycles(12);
      reg_read(STATUS_ADDR, status);
@@ -403,7 +407,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_write(CTRL_ADDR, 32'h1);
      mem_read(3, 2, line, response);
      check(response === SLVERR, $sformatf("indirect read during rst_n: %s", response_name(response)));
-@@ -2076,7 +2131,7 @@
+@@ -2076,7 +2134,7 @@
        wait_resets();
        clk_cycles(GROUP_CYCLE_LIMIT + 100);
        reg_read(STATUS_ADDR, status);
@@ -412,7 +416,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
        reg_read(IRQ_STATUS_ADDR, status);
        check(!status[IRQ_DONE], "an update cut by rst_n reported DONE");
        clear_irq(4'b1111);
-@@ -2160,7 +2215,7 @@
+@@ -2160,7 +2218,7 @@
          logic [1:0] read_resp;
          axi_write_wait(write_ticket, response);
          axi_read_wait(read_ticket, data, read_resp);
@@ -421,7 +425,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
                $sformatf("accesses right after both resets: write %s, read %s of CONFIG %h", response_name(response),
                          response_name(read_resp), data));
        end
-@@ -2172,13 +2227,432 @@
+@@ -2172,13 +2230,544 @@
      estimates_for_groups(0, count);
    endtask
  
@@ -442,6 +446,21 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    config_taps = taps;
 +  endtask
 +
++  // Reads STATUS until the held start has begun. It must never read idle:
++  // the start shows as held until it begins, and its update as running from
++  // the next cycle.
++  task automatic watch_held_begin();
++    logic [31:0] status;
++    int polls = 0;
++    do begin
++      reg_read(STATUS_ADDR, status);
++      polls++;
++      check(status[STATUS_START_HELD] || status[STATUS_BUSY] || status[STATUS_SWAP_PENDING],
++            $sformatf("STATUS %h reads idle with a start held", status));
++    end while ((status[STATUS_START_HELD] || !status[STATUS_BUSY] || !irq) && polls < 400);
++    check(polls < 400, $sformatf("the held start had not begun after %0d reads of STATUS", polls));
++  endtask
++
 +  task automatic run_held();
 +    int count = 2;
 +
@@ -458,24 +477,32 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    request_start(0);
 +    reg_expect(STATUS_ADDR, 32'h21, 32'h21, "STATUS after a start refused behind a held one");
 +
-+    // settings written between hold and begin are the ones it takes
++    // Settings written between hold and begin are the ones it takes.
++    // Firmware is told not to do this, since a write that lands in the begin
++    // cycle could count for either update; these land long before.
 +    set_solver(5, SHARP_TAPS);
 +    wait_meas_sent();
 +
 +    // no estimate is open, so the set swaps at once and the held start begins
++    watch_held_begin();
 +    wait_done(0, 1);
 +    confirm_swap(1, 1);
 +    reg_expect(STATUS_ADDR, STATUS_CONTROL, 32'h01, "STATUS once the held start began");
 +    sb.predict_update(1, count, config_ref, config_taps, cycle);
 +    check_active_words();
 +
-+    // An estimate is open when this update completes. A start written while
-+    // the swap waits for it is held until the estimate closes.
-+    for (int g = 0; g < count; g++) sb.queue_group(2, g);
++    // The next sounding lacks a word and an estimate is open when this update
++    // completes. A start written while the swap waits is held, and the
++    // sounding is judged when it begins, after the missing word has come.
++    for (int g = 0; g < count; g++) sb.queue_group(2, g, (g == 0) ? 11 : -1);
 +    wait_meas_sent();
 +    sb.queue_estimate(0, 1, 0, 3);
 +    wait_done();
 +    hold_start();
++    reg_expect(STATUS_ADDR, STATUS_CONTROL, 32'h22, "STATUS with a start held behind a pending swap");
++    sb.push_beat(2, 0, 5, 2);
++    sb.push_beat(2, 0, 5, 3);
++    wait_meas_sent();
 +    clk_cycles(100);
 +    reg_expect(STATUS_ADDR, STATUS_CONTROL, 32'h26, "STATUS with a start held behind a pending swap");
 +    sb.queue_estimate(3, 1, 1, 1);
@@ -553,6 +580,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +
 +  longint issue_delay;
 +  longint start_delay;
++  int aclk_parity;
 +  int arrival_parity;
 +  longint solve_time;
 +  int sounding_index;
@@ -561,6 +589,10 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +  bit swap_offset_seen [int];
 +  bit completion_offset_seen [int];
 +  bit held_offset_seen [int];
++  bit reset_offset_seen [int];
++  longint aresetn_fall_edge;
++
++  always @(negedge aresetn) aresetn_fall_edge = cycle - 1;
 +
 +  // The swap that made an update's set active: the first estimate to use
 +  // that set, which must follow an estimate on an older set by one cycle
@@ -780,6 +812,84 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    end
 +  endtask
 +
++  // One update with an estimate open at its completion and a start held
++  // behind its swap, then aresetn, with the estimate closed so that the held
++  // start would begin offset cycles after the first clk cycle in which the
++  // aclk domain is in reset. That is the cycle after the second aclk edge
++  // after aresetn falls at the latest, so from offset 0 on the start must be
++  // dropped, and it must begin when aresetn falls after its begin cycle.
++  task automatic reset_point(int offset);
++    longint request_edge;
++    longint reset_edge;
++    longint first_reset_cycle;
++    longint expected_begin;
++    longint swap;
++    longint began;
++    int generation;
++    logic [31:0] status;
++    bit dropped;
++
++    request_start(1, sounding_index, 1);
++    void'(next_sounding());
++    probe_on = 0;
++    while (sb.chest_queue.size() > 0) @(posedge clk);
++    queue_probe(0);
++    wait_done();
++    hold_start();
++
++    // aresetn falls after the aclk edge that follows the request, so the
++    // domain is in reset from cycle request_edge + 7, and the held start
++    // begins two cycles after the close
++    request_edge = cycle + 16;
++    if (request_edge % 2 != aclk_parity) request_edge++;
++    fork
++      close_at(request_edge + 5 + offset);
++      begin
++        do @(posedge aclk); while (cycle < request_edge);
++        start_aresetn(ACLK_RESET_CYCLES, 0);
++      end
++    join
++    expected_begin = chest_last_cycle + 2;
++    probe_on = 1;
++    wait_commit();
++    wait_resets();
++    reg_write(IRQ_ENABLE_ADDR, 32'h1);
++    configure(1, 0, SMOOTH_TAPS);
++    reset_edge = aresetn_fall_edge + ((aresetn_fall_edge % 2 == aclk_parity) ? 4 : 3);
++    first_reset_cycle = reset_edge + 1;
++    reset_offset_seen[int'(expected_begin - first_reset_cycle)] = 1;
++
++    // the update runs for hundreds of cycles yet if the held start began
++    reg_read(STATUS_ADDR, status);
++    dropped = !status[STATUS_BUSY];
++    check(!status[STATUS_START_HELD] && status[STATUS_SOUNDING_COMPLETE] == dropped,
++          $sformatf("STATUS %h after aresetn met a held start", status));
++    if (expected_begin >= first_reset_cycle) begin
++      check(dropped, $sformatf("held start began at edge %0d, with the aclk domain in reset from cycle %0d",
++                               expected_begin, first_reset_cycle));
++    end
++    if (expected_begin <= aresetn_fall_edge) begin
++      check(!dropped, $sformatf("held start due at edge %0d dropped by aresetn falling after edge %0d",
++                                expected_begin, aresetn_fall_edge));
++    end
++    if (dropped) begin
++      $display("held_timing: a start due at the aclk reset's first cycle %s was dropped",
++               signed_offset(expected_begin - first_reset_cycle));
++    end
++    else begin
++      sb.predict_update(sounding_index, 1, config_ref, config_taps, cycle);
++      generation = sb.generation;
++      poll_done();
++      measure_update(generation, swap, began);
++      check(began == expected_begin, $sformatf("held start began at %0d, expected %0d", began, expected_begin));
++      void'(next_sounding());
++      wait_meas_sent();
++      clk_cycles(12);
++      $display("held_timing: a start due at the aclk reset's first cycle %s began at %0d",
++               signed_offset(expected_begin - first_reset_cycle), began - first_reset_cycle);
++    end
++  endtask
++
 +  task automatic run_held_timing();
 +    int smallest;
 +    longint issued;
@@ -811,6 +921,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    measure_update(generation, swap, began);
 +    issue_delay = began - issued;
 +    start_delay = began - handshake;
++    aclk_parity = int'(issued % 2);
 +    arrival_parity = int'(began % 2);
 +    solve_time = swap - began;
 +    $display("held_timing: a start arrives %0d cycles after its W handshake, a one-group update takes %0d cycles",
@@ -827,6 +938,10 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    timing_point(0, 3, 0);
 +    timing_point(0, 1, 0);
 +    for (int k = 0; k < 3; k++) timing_point(1, 0, 1);
++    reset_point(-6);
++    reset_point(-1);
++    reset_point(0);
++    reset_point(1);
 +
 +    // Every offset that the rules tell apart was met: a start during the
 +    // pending swap, in the swap's last cycle and in the first free cycle; a
@@ -841,6 +956,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    check(completion_offset_seen.exists(0) && completion_offset_seen.exists(1) && smallest < 0,
 +          "the starts did not meet every cycle around an idle completion");
 +    check(held_offset_seen.exists(1) && held_offset_seen.exists(2), "the second starts did not meet the held start's begin");
++    check(reset_offset_seen.exists(-6) && reset_offset_seen.exists(0), "the held starts did not meet the aclk reset's first cycle");
 +    probe_on = 0;
 +  endtask
 +
@@ -856,7 +972,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    int run_selected;
  
    initial begin
-@@ -2263,4 +2737,16 @@
+@@ -2263,4 +2852,16 @@
      end_run();
    end
  
