@@ -291,17 +291,19 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
            $sformatf("no swap after the update: STATUS %h", status));
      check(status[15:8] == 8'(sb.view_count[1] - 1),
            $sformatf("STATUS gives N-1 of %0d, expected %0d", status[15:8], sb.view_count[1] - 1));
-@@ -1025,6 +1078,9 @@
+@@ -1025,6 +1078,11 @@
      aclk_resets_requested = 0;
      aclk_resets_done = 0;
      stream_on = 0;
 +    probe_on = 0;
++    closes_requested = 0;
++    closes_done = 0;
 +    chest_last_cycle = 0;
 +    used_scan = 0;
      stream_low_group = 0;
      stream_high_group = 255;
      config_count = 256;
-@@ -1100,7 +1156,7 @@
+@@ -1100,7 +1158,7 @@
      sb.make_random_sounding(0, 256, 0, 9);
      reg_read(CONFIG_ADDR, config_word);
      lanes = config_word[3:0];
@@ -310,7 +312,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(lanes >= 1 && lanes <= 3, $sformatf("CONFIG reports %0d lanes", lanes));
      configure(256, 0, SMOOTH_TAPS);
  
-@@ -1324,8 +1380,8 @@
+@@ -1324,8 +1382,8 @@
  
    // Run: sequencing
    //
@@ -321,7 +323,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    // phases of aclk.
  
    task automatic run_sequencing();
-@@ -1380,7 +1436,8 @@
+@@ -1380,7 +1438,8 @@
      sb.queue_estimate(0, 1, 0, 5);
      clk_cycles(20);
  
@@ -331,7 +333,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      words_before = sb.words_ingested;
      request_start(1, 0, count);
-@@ -1388,7 +1445,7 @@
+@@ -1388,7 +1447,7 @@
      clk_cycles(16);
      reg_write(NGROUPS_ADDR, 32'(count - 1));
      axi_phase_mode = 1;
@@ -340,7 +342,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      wait_meas_sent();
  
-@@ -1400,7 +1457,9 @@
+@@ -1400,7 +1459,9 @@
      check(status[STATUS_SWAP_PENDING] && !status[STATUS_SET_VALID],
            $sformatf("STATUS %h: the swap did not wait for the open estimate", status));
  
@@ -351,7 +353,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(status[STATUS_SOUNDING_COMPLETE], "second sounding not complete after the update gathered it");
      request_start(0);
  
-@@ -1414,13 +1473,12 @@
+@@ -1414,13 +1475,12 @@
            sb.used_generations[used_before + 1] == sb.generation &&
            sb.used_generations[used_before + 2] == sb.generation,
            "the open estimate must pass unscaled and the next two use the new set");
@@ -369,7 +371,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      for (int g = 0; g < count; g++) sb.queue_group(2, g);
      wait_done();
      sb.sounding_complete = 1;
-@@ -1733,7 +1791,7 @@
+@@ -1733,7 +1793,7 @@
      logic [31:0] readback;
  
      // reset values (IRQ_ENABLE was set by the power-up sequence)
@@ -378,7 +380,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(STATUS_ADDR, 32'hffff_ffff, 32'h0, "STATUS after reset");
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after reset");
      reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_00ff, "NGROUPS after reset");
-@@ -1810,7 +1868,7 @@
+@@ -1810,7 +1870,7 @@
      axi_write(CONFIG_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(STATUS_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(PERF_SOLVE_ADDR, 32'hffff_ffff, 4'hf, response);
@@ -387,7 +389,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(PERF_SOLVE_ADDR, 32'hffff_ffff, 32'h0, "PERF_SOLVE after a write");
  
      // indirect access errors: select above 19, both bits, neither bit. None
-@@ -1967,8 +2025,8 @@
+@@ -1967,8 +2027,8 @@
      wait_meas_sent();
      clk_cycles(2*count*GROUP_CYCLE_LIMIT);
      reg_read(STATUS_ADDR, status);
@@ -398,7 +400,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after an update cut by rst_n");
      check_config_kept(count, 1, SMOOTH_TAPS);
  
-@@ -2009,7 +2067,7 @@
+@@ -2009,7 +2069,7 @@
      start_rst_n(200, 0);
      clk_cycles(12);
      reg_read(STATUS_ADDR, status);
@@ -407,7 +409,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_write(CTRL_ADDR, 32'h1);
      mem_read(3, 2, line, response);
      check(response === SLVERR, $sformatf("indirect read during rst_n: %s", response_name(response)));
-@@ -2076,7 +2134,7 @@
+@@ -2076,7 +2136,7 @@
        wait_resets();
        clk_cycles(GROUP_CYCLE_LIMIT + 100);
        reg_read(STATUS_ADDR, status);
@@ -416,7 +418,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
        reg_read(IRQ_STATUS_ADDR, status);
        check(!status[IRQ_DONE], "an update cut by rst_n reported DONE");
        clear_irq(4'b1111);
-@@ -2160,7 +2218,7 @@
+@@ -2160,7 +2220,7 @@
          logic [1:0] read_resp;
          axi_write_wait(write_ticket, response);
          axi_read_wait(read_ticket, data, read_resp);
@@ -425,7 +427,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
                $sformatf("accesses right after both resets: write %s, read %s of CONFIG %h", response_name(response),
                          response_name(read_resp), data));
        end
-@@ -2172,13 +2230,544 @@
+@@ -2172,13 +2232,556 @@
      estimates_for_groups(0, count);
    endtask
  
@@ -667,6 +669,20 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    while (sb.chest_queue.size() > 0) @(posedge clk);
 +  endtask
 +
++  // The same from a process of its own, so that a run can write a start or
++  // pull a reset meanwhile
++  longint close_edge;
++  int closes_requested;
++  int closes_done;
++
++  initial begin : estimate_closer
++    forever begin
++      wait (closes_done < closes_requested);
++      close_at(close_edge);
++      closes_done++;
++    end
++  end
++
 +  function automatic string signed_offset(longint offset);
 +    if (offset > 0) return $sformatf("+%0d", offset);
 +    return $sformatf("%0d", offset);
@@ -735,10 +751,10 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    else begin
 +      longint target = cycle + 12 + issue_delay;
 +      if (target % 2 != arrival_parity) target++;
-+      fork
-+        start_at(target, arrival);
-+        close_at(target - swap_offset);
-+      join
++      close_edge = target - swap_offset;
++      closes_requested++;
++      start_at(target, arrival);
++      wait (closes_done == closes_requested);
 +    end
 +    close = chest_last_cycle;
 +    probe_on = 1;
@@ -842,13 +858,11 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    // begins two cycles after the close
 +    request_edge = cycle + 16;
 +    if (request_edge % 2 != aclk_parity) request_edge++;
-+    fork
-+      close_at(request_edge + 5 + offset);
-+      begin
-+        do @(posedge aclk); while (cycle < request_edge);
-+        start_aresetn(ACLK_RESET_CYCLES, 0);
-+      end
-+    join
++    close_edge = request_edge + 5 + offset;
++    closes_requested++;
++    do @(posedge aclk); while (cycle < request_edge);
++    start_aresetn(ACLK_RESET_CYCLES, 0);
++    wait (closes_done == closes_requested);
 +    expected_begin = chest_last_cycle + 2;
 +    probe_on = 1;
 +    wait_commit();
@@ -972,7 +986,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    int run_selected;
  
    initial begin
-@@ -2263,4 +2852,16 @@
+@@ -2263,4 +2866,16 @@
      end_run();
    end
  
