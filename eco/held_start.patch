@@ -173,7 +173,22 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    localparam int STATUS_CLK_RESET = 16;
  
    localparam int IRQ_DONE = 0;
-@@ -251,6 +252,7 @@
+@@ -224,9 +225,13 @@
+   // Measurement stream
+ 
+   longint meas_stalled_cycles;
++  longint meas_last_cycle;
+ 
+   always @(posedge clk) begin
+-    if (meas_valid && meas_ready) sb.meas_accept(sb.meas_queue.pop_front(), cycle);
++    if (meas_valid && meas_ready) begin
++      meas_last_cycle = cycle;
++      sb.meas_accept(sb.meas_queue.pop_front(), cycle);
++    end
+     else if (meas_valid) meas_stalled_cycles++;
+ 
+     // a sender keeps its beat until it is taken; the head is driven again in
+@@ -251,6 +256,7 @@
    logic [43:0] cal_held_value;
    int cal_ready_spell;
    longint chest_ready_low_cycles;
@@ -181,7 +196,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
  
    always @(posedge clk) begin
      sb.note_ready(cycle, cal_ready);
-@@ -267,7 +269,10 @@
+@@ -267,7 +273,10 @@
      if (rst_n && checks_armed) begin
        report(sb.bubble_check(cal_valid, cycle));
        if (cal_valid && cal_ready) report(sb.cal_deliver(cal_data, cal_chain, cal_group, cal_last, cycle));
@@ -193,7 +208,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
        if (sb.values_accepted - sb.values_delivered > MAX_INSIDE) begin
          fail($sformatf("estimate path holds %0d values, more than %0d", sb.values_accepted - sb.values_delivered,
                         MAX_INSIDE));
-@@ -323,6 +328,36 @@
+@@ -323,6 +332,36 @@
      if (stream_on && sb.chest_queue.size() < 4) sb.queue_estimate(stream_group(), random_chance(20) ? 2 : 1);
    end
  
@@ -230,7 +245,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    task automatic drain_estimates(int limit = 4000);
      int waited = 0;
      while ((sb.chest_queue.size() > 0 || sb.expected.size() > 0) && waited < limit) begin
-@@ -809,6 +844,20 @@
+@@ -809,6 +848,30 @@
      end
    endtask
  
@@ -248,10 +263,20 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    check(!status[IRQ_REFUSED], "start refused, expected it to be held");
 +  endtask
 +
++  // Writes CTRL.START where it must be refused at once, which IRQ_STATUS
++  // shows right after the write response
++  task automatic refuse_start();
++    logic [31:0] status;
++    reg_write(CTRL_ADDR, 32'h1);
++    reg_read(IRQ_STATUS_ADDR, status);
++    check(status[IRQ_REFUSED], "start taken or held, expected it to be refused");
++    clear_irq(4'b0100);
++  endtask
++
    task automatic check_perf();
      logic [31:0] group_cycles;
      reg_read(PERF_GROUP_ADDR, group_cycles);
-@@ -816,8 +865,10 @@
+@@ -816,8 +879,10 @@
            $sformatf("PERF_GROUP is %0d, expected 1 to %0d", group_cycles, GROUP_CYCLE_LIMIT));
    endtask
  
@@ -264,7 +289,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      logic [31:0] status;
      int waited = 0;
      if (limit == 0) limit = 400*sb.view_count[1] + 4000;
-@@ -834,12 +885,14 @@
+@@ -834,12 +899,14 @@
      clear_irq(4'b0001);
      aclk_cycles(2);
      check(!irq, "irq still high after DONE was cleared");
@@ -282,7 +307,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      logic [31:0] status;
      logic [31:0] irq_status;
      int active;
-@@ -848,7 +901,7 @@
+@@ -848,7 +915,7 @@
        reg_read(STATUS_ADDR, status);
        polls++;
      end while (status[STATUS_SWAP_PENDING] && polls < 200);
@@ -291,19 +316,22 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
            $sformatf("no swap after the update: STATUS %h", status));
      check(status[15:8] == 8'(sb.view_count[1] - 1),
            $sformatf("STATUS gives N-1 of %0d, expected %0d", status[15:8], sb.view_count[1] - 1));
-@@ -1025,6 +1078,11 @@
+@@ -1025,6 +1092,14 @@
      aclk_resets_requested = 0;
      aclk_resets_done = 0;
      stream_on = 0;
 +    probe_on = 0;
 +    closes_requested = 0;
 +    closes_done = 0;
++    beats_requested = 0;
++    beats_done = 0;
++    meas_last_cycle = 0;
 +    chest_last_cycle = 0;
 +    used_scan = 0;
      stream_low_group = 0;
      stream_high_group = 255;
      config_count = 256;
-@@ -1100,7 +1158,7 @@
+@@ -1100,7 +1175,7 @@
      sb.make_random_sounding(0, 256, 0, 9);
      reg_read(CONFIG_ADDR, config_word);
      lanes = config_word[3:0];
@@ -312,7 +340,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(lanes >= 1 && lanes <= 3, $sformatf("CONFIG reports %0d lanes", lanes));
      configure(256, 0, SMOOTH_TAPS);
  
-@@ -1324,8 +1382,8 @@
+@@ -1324,8 +1399,8 @@
  
    // Run: sequencing
    //
@@ -323,7 +351,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    // phases of aclk.
  
    task automatic run_sequencing();
-@@ -1380,7 +1438,8 @@
+@@ -1380,7 +1455,8 @@
      sb.queue_estimate(0, 1, 0, 5);
      clk_cycles(20);
  
@@ -333,7 +361,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      words_before = sb.words_ingested;
      request_start(1, 0, count);
-@@ -1388,7 +1447,7 @@
+@@ -1388,7 +1464,7 @@
      clk_cycles(16);
      reg_write(NGROUPS_ADDR, 32'(count - 1));
      axi_phase_mode = 1;
@@ -342,7 +370,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      wait_meas_sent();
  
-@@ -1400,7 +1459,9 @@
+@@ -1400,7 +1476,9 @@
      check(status[STATUS_SWAP_PENDING] && !status[STATUS_SET_VALID],
            $sformatf("STATUS %h: the swap did not wait for the open estimate", status));
  
@@ -353,7 +381,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(status[STATUS_SOUNDING_COMPLETE], "second sounding not complete after the update gathered it");
      request_start(0);
  
-@@ -1414,13 +1475,12 @@
+@@ -1414,13 +1492,12 @@
            sb.used_generations[used_before + 1] == sb.generation &&
            sb.used_generations[used_before + 2] == sb.generation,
            "the open estimate must pass unscaled and the next two use the new set");
@@ -371,7 +399,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      for (int g = 0; g < count; g++) sb.queue_group(2, g);
      wait_done();
      sb.sounding_complete = 1;
-@@ -1733,7 +1793,7 @@
+@@ -1733,7 +1810,7 @@
      logic [31:0] readback;
  
      // reset values (IRQ_ENABLE was set by the power-up sequence)
@@ -380,7 +408,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(STATUS_ADDR, 32'hffff_ffff, 32'h0, "STATUS after reset");
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after reset");
      reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_00ff, "NGROUPS after reset");
-@@ -1810,7 +1870,7 @@
+@@ -1810,7 +1887,7 @@
      axi_write(CONFIG_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(STATUS_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(PERF_SOLVE_ADDR, 32'hffff_ffff, 4'hf, response);
@@ -389,7 +417,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(PERF_SOLVE_ADDR, 32'hffff_ffff, 32'h0, "PERF_SOLVE after a write");
  
      // indirect access errors: select above 19, both bits, neither bit. None
-@@ -1967,8 +2027,8 @@
+@@ -1967,8 +2044,8 @@
      wait_meas_sent();
      clk_cycles(2*count*GROUP_CYCLE_LIMIT);
      reg_read(STATUS_ADDR, status);
@@ -400,7 +428,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after an update cut by rst_n");
      check_config_kept(count, 1, SMOOTH_TAPS);
  
-@@ -2009,7 +2069,7 @@
+@@ -2009,7 +2086,7 @@
      start_rst_n(200, 0);
      clk_cycles(12);
      reg_read(STATUS_ADDR, status);
@@ -409,7 +437,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_write(CTRL_ADDR, 32'h1);
      mem_read(3, 2, line, response);
      check(response === SLVERR, $sformatf("indirect read during rst_n: %s", response_name(response)));
-@@ -2076,7 +2136,7 @@
+@@ -2076,7 +2153,7 @@
        wait_resets();
        clk_cycles(GROUP_CYCLE_LIMIT + 100);
        reg_read(STATUS_ADDR, status);
@@ -418,7 +446,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
        reg_read(IRQ_STATUS_ADDR, status);
        check(!status[IRQ_DONE], "an update cut by rst_n reported DONE");
        clear_irq(4'b1111);
-@@ -2160,7 +2220,7 @@
+@@ -2160,7 +2237,7 @@
          logic [1:0] read_resp;
          axi_write_wait(write_ticket, response);
          axi_read_wait(read_ticket, data, read_resp);
@@ -427,7 +455,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
                $sformatf("accesses right after both resets: write %s, read %s of CONFIG %h", response_name(response),
                          response_name(read_resp), data));
        end
-@@ -2172,13 +2232,556 @@
+@@ -2172,13 +2249,687 @@
      estimates_for_groups(0, count);
    endtask
  
@@ -476,7 +504,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    hold_start();
 +
 +    // a second start is refused, and the first stays held
-+    request_start(0);
++    refuse_start();
 +    reg_expect(STATUS_ADDR, 32'h21, 32'h21, "STATUS after a start refused behind a held one");
 +
 +    // Settings written between hold and begin are the ones it takes.
@@ -639,6 +667,10 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    check(!sb.view_valid[1], "no estimate followed the last swap");
 +  endtask
 +
++  function automatic int next_sounding_index();
++    return (sounding_index + 1) % SOUNDINGS;
++  endfunction
++
 +  // Queues the next one-group sounding, which goes in behind the update that runs
 +  function automatic int next_sounding();
 +    sounding_index = (sounding_index + 1) % SOUNDINGS;
@@ -680,6 +712,24 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +      wait (closes_done < closes_requested);
 +      close_at(close_edge);
 +      closes_done++;
++    end
++  end
++
++  // The last beat of a sounding, offered for acceptance at a given edge by a
++  // process of its own
++  longint beat_edge;
++  int beat_index;
++  int beats_requested;
++  int beats_done;
++
++  initial begin : beat_sender
++    forever begin
++      wait (beats_done < beats_requested);
++      while (cycle < beat_edge - 2) @(posedge clk);
++      #(period_ns * 0.3);
++      sb.push_beat(beat_index, 0, LAST_WORD_CHAIN, 3);
++      while (sb.meas_queue.size() > 0) @(posedge clk);
++      beats_done++;
 +    end
 +  end
 +
@@ -904,8 +954,98 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    end
 +  endtask
 +
++  // A start, or a held start's begin, against the last word of its
++  // sounding. The sounding is complete from the cycle after that word is
++  // written, so one distance from the word's last beat must decide for both:
++  // refused below it and taken from it on. The word is chain 6's second
++  // half of group 0, held back until its odd beat is due.
++  localparam int LAST_WORD_CHAIN = 6;
++  localparam int LAST_WORD_BANK = 13;
++
++  bit word_taken [2][int];
++
++  task automatic queue_all_but_last_beat(int index);
++    sb.make_random_sounding(index, 1, 0, 10);
++    sb.queue_group(index, 0, LAST_WORD_BANK);
++    sb.push_beat(index, 0, LAST_WORD_CHAIN, 2);
++  endtask
++
++  task automatic last_word_point(bit held, int offset);
++    longint due;
++    longint target;
++    longint arrival;
++    int index;
++    logic [31:0] status;
++    bit taken;
++
++    if (held) begin
++      void'(next_sounding());
++      wait_meas_sent();
++      clk_cycles(12);
++      request_start(1, sounding_index, 1);
++      index = next_sounding_index();
++      queue_all_but_last_beat(index);
++      probe_on = 0;
++      while (sb.chest_queue.size() > 0) @(posedge clk);
++      queue_probe(0);
++      wait_done();
++      hold_start();
++      close_edge = cycle + 20;
++      beat_edge = close_edge + 2 - offset;
++      beat_index = index;
++      closes_requested++;
++      beats_requested++;
++      wait (closes_done == closes_requested && beats_done == beats_requested);
++      due = chest_last_cycle + 2;
++      probe_on = 1;
++      wait_commit();
++    end
++    else begin
++      index = next_sounding_index();
++      queue_all_but_last_beat(index);
++      wait_meas_sent();
++      clk_cycles(12);
++      target = cycle + 12 + issue_delay;
++      if (target % 2 != arrival_parity) target++;
++      beat_edge = target - offset;
++      beat_index = index;
++      beats_requested++;
++      start_at(target, arrival);
++      wait (beats_done == beats_requested);
++      due = arrival;
++    end
++
++    // taken or refused, seen while the update would still run
++    reg_read(STATUS_ADDR, status);
++    taken = status[STATUS_BUSY];
++    reg_read(IRQ_STATUS_ADDR, status);
++    check(status[IRQ_REFUSED] != taken, $sformatf("start %0d cycles after the last beat neither taken nor refused",
++                                                  due - meas_last_cycle));
++    word_taken[held][int'(due - meas_last_cycle)] = taken;
++    $display("held_timing: a %s due %0d cycles after its sounding's last beat was %s", start_kind(held),
++             due - meas_last_cycle, outcome_name(taken));
++    if (taken) sb.predict_update(index, 1, config_ref, config_taps, cycle);
++    else begin
++      clear_irq(4'b0100);
++      request_start(1, index, 1);
++    end
++    sounding_index = index;
++    wait_done();
++  endtask
++
++  function automatic string start_kind(bit held);
++    if (held) return "held start";
++    return "start";
++  endfunction
++
++  function automatic string outcome_name(bit taken);
++    if (taken) return "taken";
++    return "refused";
++  endfunction
++
 +  task automatic run_held_timing();
 +    int smallest;
++    int last_word_threshold;
 +    longint issued;
 +    longint handshake;
 +    longint swap;
@@ -957,6 +1097,16 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    reset_point(0);
 +    reset_point(1);
 +
++    // the sounding that the reset runs left complete is solved first
++    request_start(1, sounding_index, 1);
++    wait_done();
++    for (int offset = 1; offset < 10; offset++) last_word_point(0, offset);
++    last_word_threshold = -1;
++    for (int offset = 1; offset < 10; offset++) begin
++      if (last_word_threshold < 0 && word_taken[0].exists(offset) && word_taken[0][offset]) last_word_threshold = offset;
++    end
++    for (int offset = last_word_threshold - 1; offset <= last_word_threshold + 1; offset++) last_word_point(1, offset);
++
 +    // Every offset that the rules tell apart was met: a start during the
 +    // pending swap, in the swap's last cycle and in the first free cycle; a
 +    // start during the update, with its completion and in the first free
@@ -971,6 +1121,15 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +          "the starts did not meet every cycle around an idle completion");
 +    check(held_offset_seen.exists(1) && held_offset_seen.exists(2), "the second starts did not meet the held start's begin");
 +    check(reset_offset_seen.exists(-6) && reset_offset_seen.exists(0), "the held starts did not meet the aclk reset's first cycle");
++    for (int held = 0; held < 2; held++) begin
++      foreach (word_taken[held][offset]) begin
++        check(word_taken[held][offset] == (offset >= last_word_threshold),
++              $sformatf("a %s %0d cycles after the last beat was %s, while a start was taken from %0d cycles on",
++                        start_kind(held), offset, outcome_name(word_taken[held][offset]), last_word_threshold));
++      end
++    end
++    check(last_word_threshold > 1 && word_taken[1].exists(last_word_threshold - 1) &&
++          word_taken[1].exists(last_word_threshold), "the held starts did not meet the last word's cycle");
 +    probe_on = 0;
 +  endtask
 +
@@ -986,7 +1145,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    int run_selected;
  
    initial begin
-@@ -2263,4 +2866,16 @@
+@@ -2263,4 +3014,16 @@
      end_run();
    end
  
