@@ -1,7 +1,7 @@
 # Release 1.2 sources and their testbench runs
 #
 # make eco-source        copies rtl/, tb/, model/ and tests/ to build/eco/source and applies eco/*.patch
-# make eco-bench         every run of the patched testbench on the patched RTL
+# make eco-bench         every run of the patched testbench on the patched RTL, in both simulators
 # make eco-bench-one ECO_RUN=held
 # make eco-bench-four-state  the same runs in the four-state simulator
 # make eco-held-on-1.1   the held-start runs on release 1.1's RTL, where each must fail
@@ -51,6 +51,7 @@ ECO_BENCH = $(MAKE) --no-print-directory BENCH_DIR=$(2) BENCH_SOURCES="$(call ec
 
 eco-bench: $(ECO_PATCHED)
 	@$(call ECO_BENCH,$(ECO_RTL_FILES),$(ECO_BENCH_DIR)) bench BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	@$(call ECO_BENCH,$(ECO_RTL_FILES),$(ECO_BENCH_DIR)) bench-four-state BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
 eco-bench-one: $(ECO_PATCHED)
 	@$(call ECO_BENCH,$(ECO_RTL_FILES),$(ECO_BENCH_DIR)) bench-one RUN=$(ECO_RUN)
