@@ -455,7 +455,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
                $sformatf("accesses right after both resets: write %s, read %s of CONFIG %h", response_name(response),
                          response_name(read_resp), data));
        end
-@@ -2172,13 +2249,687 @@
+@@ -2172,13 +2249,742 @@
      estimates_for_groups(0, count);
    endtask
  
@@ -878,6 +878,58 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    end
 +  endtask
 +
++  // An update that begins at a known cycle, a start held behind it, and the
++  // chest_last of an open estimate accepted offset cycles from the update's
++  // completion d. An estimate is open in a cycle when its first value came
++  // earlier and its chest_last did not, so a chest_last in d still defers
++  // the swap, and one in d-1 does not.
++  bit close_offset_seen [int];
++
++  task automatic close_point(int offset);
++    longint target;
++    longint arrival;
++    longint completion;
++    longint close;
++    longint expected_begin;
++    longint swap;
++    longint began;
++    logic [31:0] solve_count;
++    int generation;
++    int index;
++
++    target = cycle + 12 + issue_delay;
++    if (target % 2 != arrival_parity) target++;
++    sb.predict_update(sounding_index, 1, config_ref, config_taps, cycle);
++    start_at(target, arrival);
++    index = next_sounding();
++    hold_start();
++    probe_on = 0;
++    while (sb.chest_queue.size() > 0) @(posedge clk);
++    queue_probe(0);
++    close_edge = arrival + solve_time + offset;
++    closes_requested++;
++    wait (closes_done == closes_requested);
++    close = chest_last_cycle;
++    probe_on = 1;
++    wait_done(0, 1);
++    reg_read(PERF_SOLVE_ADDR, solve_count);
++    completion = arrival + longint'(solve_count);
++    close_offset_seen[int'(close - completion)] = 1;
++    expected_begin = (close < completion) ? completion + 1 : close + 2;
++
++    wait_commit();
++    sb.predict_update(index, 1, config_ref, config_taps, cycle);
++    generation = sb.generation;
++    void'(next_sounding());
++    wait_done();
++    measure_update(generation, swap, began);
++    check(began == expected_begin, $sformatf("held start with chest_last at completion %s began at completion + %0d, expected + %0d",
++                                             signed_offset(close - completion), began - completion,
++                                             expected_begin - completion));
++    $display("held_timing: with chest_last at completion %s, the held start began at completion + %0d",
++             signed_offset(close - completion), began - completion);
++  endtask
++
 +  // One update with an estimate open at its completion and a start held
 +  // behind its swap, then aresetn, with the estimate closed so that the held
 +  // start would begin offset cycles after the first clk cycle in which the
@@ -1092,6 +1144,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    timing_point(0, 3, 0);
 +    timing_point(0, 1, 0);
 +    for (int k = 0; k < 3; k++) timing_point(1, 0, 1);
++    for (int offset = -1; offset <= 1; offset++) close_point(offset);
 +    reset_point(-6);
 +    reset_point(-1);
 +    reset_point(0);
@@ -1120,6 +1173,8 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    check(completion_offset_seen.exists(0) && completion_offset_seen.exists(1) && smallest < 0,
 +          "the starts did not meet every cycle around an idle completion");
 +    check(held_offset_seen.exists(1) && held_offset_seen.exists(2), "the second starts did not meet the held start's begin");
++    check(close_offset_seen.exists(-1) && close_offset_seen.exists(0) && close_offset_seen.exists(1),
++          "the estimates did not close around the completion");
 +    check(reset_offset_seen.exists(-6) && reset_offset_seen.exists(0), "the held starts did not meet the aclk reset's first cycle");
 +    for (int held = 0; held < 2; held++) begin
 +      foreach (word_taken[held][offset]) begin
@@ -1145,7 +1200,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    int run_selected;
  
    initial begin
-@@ -2263,4 +3014,16 @@
+@@ -2263,4 +3069,16 @@
      end_run();
    end
  
