@@ -208,7 +208,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
        if (sb.values_accepted - sb.values_delivered > MAX_INSIDE) begin
          fail($sformatf("estimate path holds %0d values, more than %0d", sb.values_accepted - sb.values_delivered,
                         MAX_INSIDE));
-@@ -323,6 +332,36 @@
+@@ -323,6 +332,80 @@
      if (stream_on && sb.chest_queue.size() < 4) sb.queue_estimate(stream_group(), random_chance(20) ? 2 : 1);
    end
  
@@ -242,10 +242,54 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    if (probe_on && sb.chest_queue.size() < 4) queue_probe(1);
 +  end
 +
++  // Offers the chest_last of the open estimate for acceptance at the given
++  // edge, and waits until it is taken
++  task automatic close_at(longint close);
++    while (cycle < close - 2) @(posedge clk);
++    #(period_ns * 0.3);
++    queue_probe(1);
++    while (sb.chest_queue.size() > 0) @(posedge clk);
++  endtask
++
++  // The same from a process of its own, so that a run can write a start or
++  // pull a reset meanwhile
++  longint close_edge;
++  int closes_requested;
++  int closes_done;
++
++  initial begin : estimate_closer
++    forever begin
++      wait (closes_done < closes_requested);
++      close_at(close_edge);
++      closes_done++;
++    end
++  end
++
++  // The last beat of a sounding, offered for acceptance at a given edge by a
++  // process of its own. The word is chain 6's second half of group 0.
++  localparam int LAST_WORD_CHAIN = 6;
++  localparam int LAST_WORD_BANK = 13;
++
++  longint beat_edge;
++  int beat_index;
++  int beats_requested;
++  int beats_done;
++
++  initial begin : beat_sender
++    forever begin
++      wait (beats_done < beats_requested);
++      while (cycle < beat_edge - 2) @(posedge clk);
++      #(period_ns * 0.3);
++      sb.push_beat(beat_index, 0, LAST_WORD_CHAIN, 3);
++      while (sb.meas_queue.size() > 0) @(posedge clk);
++      beats_done++;
++    end
++  end
++
    task automatic drain_estimates(int limit = 4000);
      int waited = 0;
      while ((sb.chest_queue.size() > 0 || sb.expected.size() > 0) && waited < limit) begin
-@@ -809,6 +848,30 @@
+@@ -809,6 +892,30 @@
      end
    endtask
  
@@ -276,7 +320,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    task automatic check_perf();
      logic [31:0] group_cycles;
      reg_read(PERF_GROUP_ADDR, group_cycles);
-@@ -816,8 +879,10 @@
+@@ -816,8 +923,10 @@
            $sformatf("PERF_GROUP is %0d, expected 1 to %0d", group_cycles, GROUP_CYCLE_LIMIT));
    endtask
  
@@ -289,7 +333,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      logic [31:0] status;
      int waited = 0;
      if (limit == 0) limit = 400*sb.view_count[1] + 4000;
-@@ -834,12 +899,14 @@
+@@ -834,12 +943,14 @@
      clear_irq(4'b0001);
      aclk_cycles(2);
      check(!irq, "irq still high after DONE was cleared");
@@ -307,7 +351,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      logic [31:0] status;
      logic [31:0] irq_status;
      int active;
-@@ -848,7 +915,7 @@
+@@ -848,7 +959,7 @@
        reg_read(STATUS_ADDR, status);
        polls++;
      end while (status[STATUS_SWAP_PENDING] && polls < 200);
@@ -316,7 +360,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
            $sformatf("no swap after the update: STATUS %h", status));
      check(status[15:8] == 8'(sb.view_count[1] - 1),
            $sformatf("STATUS gives N-1 of %0d, expected %0d", status[15:8], sb.view_count[1] - 1));
-@@ -1025,6 +1092,14 @@
+@@ -1025,6 +1136,14 @@
      aclk_resets_requested = 0;
      aclk_resets_done = 0;
      stream_on = 0;
@@ -331,7 +375,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      stream_low_group = 0;
      stream_high_group = 255;
      config_count = 256;
-@@ -1100,7 +1175,7 @@
+@@ -1100,7 +1219,7 @@
      sb.make_random_sounding(0, 256, 0, 9);
      reg_read(CONFIG_ADDR, config_word);
      lanes = config_word[3:0];
@@ -340,7 +384,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(lanes >= 1 && lanes <= 3, $sformatf("CONFIG reports %0d lanes", lanes));
      configure(256, 0, SMOOTH_TAPS);
  
-@@ -1324,8 +1399,8 @@
+@@ -1324,8 +1443,8 @@
  
    // Run: sequencing
    //
@@ -351,7 +395,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    // phases of aclk.
  
    task automatic run_sequencing();
-@@ -1380,7 +1455,8 @@
+@@ -1380,7 +1499,8 @@
      sb.queue_estimate(0, 1, 0, 5);
      clk_cycles(20);
  
@@ -361,7 +405,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      words_before = sb.words_ingested;
      request_start(1, 0, count);
-@@ -1388,7 +1464,7 @@
+@@ -1388,7 +1508,7 @@
      clk_cycles(16);
      reg_write(NGROUPS_ADDR, 32'(count - 1));
      axi_phase_mode = 1;
@@ -370,7 +414,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      axi_phase_mode = 0;
      wait_meas_sent();
  
-@@ -1400,7 +1476,9 @@
+@@ -1400,7 +1520,9 @@
      check(status[STATUS_SWAP_PENDING] && !status[STATUS_SET_VALID],
            $sformatf("STATUS %h: the swap did not wait for the open estimate", status));
  
@@ -381,7 +425,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      check(status[STATUS_SOUNDING_COMPLETE], "second sounding not complete after the update gathered it");
      request_start(0);
  
-@@ -1414,13 +1492,12 @@
+@@ -1414,13 +1536,12 @@
            sb.used_generations[used_before + 1] == sb.generation &&
            sb.used_generations[used_before + 2] == sb.generation,
            "the open estimate must pass unscaled and the next two use the new set");
@@ -399,7 +443,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      for (int g = 0; g < count; g++) sb.queue_group(2, g);
      wait_done();
      sb.sounding_complete = 1;
-@@ -1733,7 +1810,7 @@
+@@ -1733,7 +1854,7 @@
      logic [31:0] readback;
  
      // reset values (IRQ_ENABLE was set by the power-up sequence)
@@ -408,7 +452,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(STATUS_ADDR, 32'hffff_ffff, 32'h0, "STATUS after reset");
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after reset");
      reg_expect(NGROUPS_ADDR, 32'hffff_ffff, 32'h0000_00ff, "NGROUPS after reset");
-@@ -1810,7 +1887,7 @@
+@@ -1810,7 +1931,7 @@
      axi_write(CONFIG_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(STATUS_ADDR, 32'hffff_ffff, 4'hf, response);
      axi_write(PERF_SOLVE_ADDR, 32'hffff_ffff, 4'hf, response);
@@ -417,7 +461,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(PERF_SOLVE_ADDR, 32'hffff_ffff, 32'h0, "PERF_SOLVE after a write");
  
      // indirect access errors: select above 19, both bits, neither bit. None
-@@ -1967,8 +2044,8 @@
+@@ -1967,8 +2088,8 @@
      wait_meas_sent();
      clk_cycles(2*count*GROUP_CYCLE_LIMIT);
      reg_read(STATUS_ADDR, status);
@@ -428,7 +472,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_expect(IRQ_STATUS_ADDR, 32'hffff_ffff, 32'h0, "IRQ_STATUS after an update cut by rst_n");
      check_config_kept(count, 1, SMOOTH_TAPS);
  
-@@ -2009,7 +2086,7 @@
+@@ -2009,7 +2130,7 @@
      start_rst_n(200, 0);
      clk_cycles(12);
      reg_read(STATUS_ADDR, status);
@@ -437,7 +481,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
      reg_write(CTRL_ADDR, 32'h1);
      mem_read(3, 2, line, response);
      check(response === SLVERR, $sformatf("indirect read during rst_n: %s", response_name(response)));
-@@ -2076,7 +2153,7 @@
+@@ -2076,7 +2197,7 @@
        wait_resets();
        clk_cycles(GROUP_CYCLE_LIMIT + 100);
        reg_read(STATUS_ADDR, status);
@@ -446,7 +490,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
        reg_read(IRQ_STATUS_ADDR, status);
        check(!status[IRQ_DONE], "an update cut by rst_n reported DONE");
        clear_irq(4'b1111);
-@@ -2160,7 +2237,7 @@
+@@ -2160,7 +2281,7 @@
          logic [1:0] read_resp;
          axi_write_wait(write_ticket, response);
          axi_read_wait(read_ticket, data, read_resp);
@@ -455,7 +499,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
                $sformatf("accesses right after both resets: write %s, read %s of CONFIG %h", response_name(response),
                          response_name(read_resp), data));
        end
-@@ -2172,13 +2249,742 @@
+@@ -2172,13 +2293,703 @@
      estimates_for_groups(0, count);
    endtask
  
@@ -692,46 +736,6 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    arrived = w_handshake_cycle + start_delay;
 +  endtask
 +
-+  // Offers the chest_last of the open estimate for acceptance at the given
-+  // edge, and waits until it is taken
-+  task automatic close_at(longint close);
-+    while (cycle < close - 2) @(posedge clk);
-+    #(period_ns * 0.3);
-+    queue_probe(1);
-+    while (sb.chest_queue.size() > 0) @(posedge clk);
-+  endtask
-+
-+  // The same from a process of its own, so that a run can write a start or
-+  // pull a reset meanwhile
-+  longint close_edge;
-+  int closes_requested;
-+  int closes_done;
-+
-+  initial begin : estimate_closer
-+    forever begin
-+      wait (closes_done < closes_requested);
-+      close_at(close_edge);
-+      closes_done++;
-+    end
-+  end
-+
-+  // The last beat of a sounding, offered for acceptance at a given edge by a
-+  // process of its own
-+  longint beat_edge;
-+  int beat_index;
-+  int beats_requested;
-+  int beats_done;
-+
-+  initial begin : beat_sender
-+    forever begin
-+      wait (beats_done < beats_requested);
-+      while (cycle < beat_edge - 2) @(posedge clk);
-+      #(period_ns * 0.3);
-+      sb.push_beat(beat_index, 0, LAST_WORD_CHAIN, 3);
-+      while (sb.meas_queue.size() > 0) @(posedge clk);
-+      beats_done++;
-+    end
-+  end
 +
 +  function automatic string signed_offset(longint offset);
 +    if (offset > 0) return $sformatf("+%0d", offset);
@@ -1009,12 +1013,9 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +  // A start, or a held start's begin, against the last word of its
 +  // sounding. The sounding is complete from the cycle after that word is
 +  // written, so one distance from the word's last beat must decide for both:
-+  // refused below it and taken from it on. The word is chain 6's second
-+  // half of group 0, held back until its odd beat is due.
-+  localparam int LAST_WORD_CHAIN = 6;
-+  localparam int LAST_WORD_BANK = 13;
-+
-+  bit word_taken [2][int];
++  // refused below it and taken from it on.
++  bit start_taken [int];
++  bit held_start_taken [int];
 +
 +  task automatic queue_all_but_last_beat(int index);
 +    sb.make_random_sounding(index, 1, 0, 10);
@@ -1073,7 +1074,8 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    reg_read(IRQ_STATUS_ADDR, status);
 +    check(status[IRQ_REFUSED] != taken, $sformatf("start %0d cycles after the last beat neither taken nor refused",
 +                                                  due - meas_last_cycle));
-+    word_taken[held][int'(due - meas_last_cycle)] = taken;
++    if (held) held_start_taken[int'(due - meas_last_cycle)] = taken;
++    else start_taken[int'(due - meas_last_cycle)] = taken;
 +    $display("held_timing: a %s due %0d cycles after its sounding's last beat was %s", start_kind(held),
 +             due - meas_last_cycle, outcome_name(taken));
 +    if (taken) sb.predict_update(index, 1, config_ref, config_taps, cycle);
@@ -1156,7 +1158,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    for (int offset = 1; offset < 10; offset++) last_word_point(0, offset);
 +    last_word_threshold = -1;
 +    for (int offset = 1; offset < 10; offset++) begin
-+      if (last_word_threshold < 0 && word_taken[0].exists(offset) && word_taken[0][offset]) last_word_threshold = offset;
++      if (last_word_threshold < 0 && start_taken.exists(offset) && start_taken[offset]) last_word_threshold = offset;
 +    end
 +    for (int offset = last_word_threshold - 1; offset <= last_word_threshold + 1; offset++) last_word_point(1, offset);
 +
@@ -1176,15 +1178,18 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    check(close_offset_seen.exists(-1) && close_offset_seen.exists(0) && close_offset_seen.exists(1),
 +          "the estimates did not close around the completion");
 +    check(reset_offset_seen.exists(-6) && reset_offset_seen.exists(0), "the held starts did not meet the aclk reset's first cycle");
-+    for (int held = 0; held < 2; held++) begin
-+      foreach (word_taken[held][offset]) begin
-+        check(word_taken[held][offset] == (offset >= last_word_threshold),
-+              $sformatf("a %s %0d cycles after the last beat was %s, while a start was taken from %0d cycles on",
-+                        start_kind(held), offset, outcome_name(word_taken[held][offset]), last_word_threshold));
-+      end
++    foreach (start_taken[offset]) begin
++      check(start_taken[offset] == (offset >= last_word_threshold),
++            $sformatf("a start %0d cycles after the last beat was %s, while one was taken from %0d cycles on", offset,
++                      outcome_name(start_taken[offset]), last_word_threshold));
 +    end
-+    check(last_word_threshold > 1 && word_taken[1].exists(last_word_threshold - 1) &&
-+          word_taken[1].exists(last_word_threshold), "the held starts did not meet the last word's cycle");
++    foreach (held_start_taken[offset]) begin
++      check(held_start_taken[offset] == (offset >= last_word_threshold),
++            $sformatf("a held start %0d cycles after the last beat was %s, while a start was taken from %0d cycles on",
++                      offset, outcome_name(held_start_taken[offset]), last_word_threshold));
++    end
++    check(last_word_threshold > 1 && held_start_taken.exists(last_word_threshold - 1) &&
++          held_start_taken.exists(last_word_threshold), "the held starts did not meet the last word's cycle");
 +    probe_on = 0;
 +  endtask
 +
@@ -1200,7 +1205,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    int run_selected;
  
    initial begin
-@@ -2263,4 +3069,16 @@
+@@ -2263,4 +3074,16 @@
      end_run();
    end
  
