@@ -499,7 +499,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
                $sformatf("accesses right after both resets: write %s, read %s of CONFIG %h", response_name(response),
                          response_name(read_resp), data));
        end
-@@ -2172,13 +2293,703 @@
+@@ -2172,13 +2293,702 @@
      estimates_for_groups(0, count);
    endtask
  
@@ -735,7 +735,6 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
 +    sb.check_response("write to", CTRL_ADDR, response, OKAY);
 +    arrived = w_handshake_cycle + start_delay;
 +  endtask
-+
 +
 +  function automatic string signed_offset(longint offset);
 +    if (offset > 0) return $sformatf("+%0d", offset);
@@ -1205,7 +1204,7 @@ diff -ruN a/tb/tb_rcal.sv b/tb/tb_rcal.sv
    int run_selected;
  
    initial begin
-@@ -2263,4 +3074,16 @@
+@@ -2263,4 +3073,16 @@
      end_run();
    end
  

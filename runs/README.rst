@@ -177,3 +177,13 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 7,958 of cells
+   * - eco-bench-1
+     - release 1.2's testbench on the patched sources in both simulators,
+       with sign-off's bench, coverage and mutant checks; nothing laid out
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - eleven runs in about 30 s; 30 of 30 mutants caught, 18 of 20 in
+       control
