@@ -3,7 +3,7 @@
 CI_JOBS ?= 8
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
-.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed
+.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-eco-function
 
 ci:
 	bash scripts/ci_steps.sh
@@ -28,3 +28,8 @@ ci-early: $(PLACED_DEF)
 
 ci-cells-placed: $(PLACED_DEF)
 	$(MAKE) cells-check CELLS_DESIGN=$(PLACED_DEF)
+
+# Release 1.2: sign-off's lock, design and bench checks on the patched copy;
+# its coverage and mutants run in the full sign-off
+ci-eco-function: eco-source
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff-eco-function

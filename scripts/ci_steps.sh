@@ -43,6 +43,10 @@ step utilization make utilization
 step cell-list-placement make ci-cells-placed
 step equivalence make equivalence-place
 step signoff-early make ci-early
+step eco-patch make eco-source
+step eco-function make ci-eco-function
+step eco-unit-tests make eco-update-path eco-register
+step eco-runs-fail-on-1.1 make eco-held-on-1.1
 
 echo
 if [ "$failed" -gt 0 ]; then
