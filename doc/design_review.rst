@@ -461,3 +461,141 @@ in scan shift and capture, and an enable path at SS across the strip.
        ``aresetn`` high through shift and capture; the integration notes
        repeat it.
      - integration notes, "Scan"
+
+Held-start review
+=================
+
+The specification of release 1.2's held start was read with only the
+requirements and the change's sections of both specifications. Six cases
+were worked through it: a start in the swap's last cycle, a held start and a
+``clk`` reset, a held start and a swap that waits for ``chest_last``, a
+second start, a register write between hold and begin, and a start in the
+cycle of an update's completion. The first, fourth and sixth work as
+written. The faults found in all of them, and in the cases they led to, are
+below. Each was fixed in the specification, and H5 also in the RTL patch,
+before the ECO's layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - An update completes in cycle d and an estimate's ``chest_last``, or
+       its first value, is accepted in d. "The swap waits for the open
+       estimate" allowed the held start to begin in d+1, d+2 or after the
+       next estimate, and a swap at d before a first value accepted in d
+       could split that estimate between two sets.
+     - serious
+     - The swap is defined by open estimates: an estimate is open in a
+       cycle when its first value was accepted earlier and its
+       ``chest_last`` was not, the swap is made in the first cycle from
+       completion on with none open, and every value accepted from that
+       cycle on uses the new set. The held start begins in the cycle after
+       the swap. This is release 1.1's logic, now stated.
+     - bench run held_timing: ``chest_last`` accepted in d-1, d and d+1 gives
+       begins in d+1, d+2 and d+3, and a stream of one-value estimates marks
+       every idle swap to the cycle
+   * - H2
+     - A held start dropped by a ``clk`` reset raises no event, and a start
+       written in the last ``aclk`` cycle before that domain enters reset is
+       lost too. Firmware waiting for ``DONE`` or ``REFUSED`` would wait
+       forever.
+     - serious
+     - Kept as specified: a ``clk`` reset also ends a running update and
+       clears the sounding without an event, so the specification now tells
+       firmware that resets that domain to send the sounding and write
+       ``START`` again. The lost start at the reset's edge is release 1.1's
+       behaviour and is stated.
+     - bench run held: ``rst_n`` drops a held start without ``REFUSED`` and
+       nothing starts afterwards although a sounding waits. The lost start at
+       the reset's edge is not tested
+   * - H3
+     - ``TAP01`` written before a held start begins and ``TAP2`` after it:
+       the update runs with taps that nobody programmed.
+     - serious
+     - Firmware rule: write ``REF_CHAIN`` and the taps before ``START`` and
+       none again until ``START_HELD`` reads 0. Copying the settings when
+       the start is held would cost 51 flip-flops on the frozen layout.
+     - bench run held: taps and ``REF_CHAIN`` written between hold and begin
+       are the ones used; the exact boundary cycle is not tested
+   * - H4
+     - Right after a ``START`` write, ``BUSY`` at 1 and ``START_HELD`` at 0
+       could mean a start on its way or one already begun, and nothing
+       bounded "a few cycles".
+     - serious
+     - A ``STATUS`` read whose address handshake follows the ``CTRL``
+       write's response shows the start held or running, and
+       ``IRQ_STATUS`` shows a refusal at once. ``START_HELD`` reads 1 until
+       the start begins and ``BUSY`` from the next cycle, so ``STATUS``
+       never reads idle in between.
+     - bench run held: ``STATUS`` read right after the write response shows
+       ``START_HELD``, ``IRQ_STATUS`` shows a second start's refusal at once,
+       and ``STATUS`` polled through the begin never reads idle
+   * - H5
+     - An ``aclk`` reset whose first cycle is the held start's take-up
+       cycle: the request term still saw ``start_held`` and began the
+       update while the text said the start was dropped.
+     - serious
+     - RTL: the held term of the request is ANDed with the ``aclk``
+       domain's ``rst_sync_n``, so a held start is dropped in any cycle in
+       which either domain is in reset. The ``aclk`` domain's reset timing
+       is stated in ``clk`` terms.
+     - bench run held_timing: a held start due 6 and 1 cycles before the
+       ``aclk`` domain's reset begins, and dropped when due in its first and
+       second cycle; with the unreviewed RTL the run fails at the first cycle
+       alone
+   * - H6
+     - After a held start the first ``DONE`` and ``SWAPPED`` are the
+       running update's, a short update's events merge with the earlier
+       ones, and two refusals merge.
+     - serious
+     - The specification says whose events come next, that they can merge,
+       and that both updates have ended when ``BUSY``, ``SWAP_PENDING`` and
+       ``START_HELD`` all read 0. An update running at an ``aclk`` reset
+       still raises no interrupt afterwards.
+     - COVER_H6
+   * - H7
+     - The held start begins in the cycle in which the sounding's last
+       counted word is written: accepted or refused was not stated, and a
+       word counted after the clear would make the next sounding complete
+       early.
+     - serious
+     - A sounding is complete from the cycle after its last counted word's
+       bank write, so the start is refused then, and from completion on no
+       counted word can meet an accepted start.
+     - bench run held_timing: a direct and a held start share one threshold,
+       refused one cycle after the sounding's last beat and taken from two
+       cycles on
+   * - H8
+     - "Treated exactly as a start arriving in that cycle" together with
+       "a start while one is held is refused" refuses the held start itself.
+     - minor
+     - Reworded: it is accepted or refused by the rules for a start that
+       finds no update, no pending swap and no held start.
+     - wording
+   * - H9
+     - The ``STATUS`` table said ``CLK_RESET`` follows ``rst_n``, the text
+       that it follows the synchronous reset.
+     - minor
+     - The table follows the text.
+     - wording
+   * - H10
+     - Firmware writing a coefficient set by indirect access while a start
+       is held can collide with the held update's smoother writes without
+       notice.
+     - minor
+     - Firmware rule: no indirect write of a coefficient set while a start
+       is held or an update runs.
+     - wording
+   * - H11
+     - ``PERF_GROUP`` is cleared when the held start begins, so the
+       earlier update's figure can be gone when its ``DONE`` is handled.
+     - minor
+     - Stated: ``PERF_SOLVE`` changes only at completion and counts from
+       the begin cycle, ``PERF_GROUP`` follows the running update.
+     - wording

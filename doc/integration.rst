@@ -343,3 +343,28 @@ Address map
 Each copy decodes a 12-bit AXI4-Lite byte address, so it takes a 4 KiB window
 in the SoC's map, and drives its own ``irq``. The registers are listed in the
 Maltase-RCAL interface specification, section "Registers".
+
+Firmware for release 1.2
+------------------------
+
+Release 1.2 reads 2 in ``CONFIG`` bits 15:8, where release 1.1 reads 1, so
+one driver can serve both. In release 1.2 a ``START`` written while an update
+runs or its swap is pending is held and begins by itself once the swap is
+made (interface specification, section "Held start"). ``STATUS`` bit 5
+(``START_HELD``) reads 1 while it waits. A driver for release 1.2 therefore:
+
+- writes ``NGROUPS``, ``REF_CHAIN`` and the taps, and then ``START`` as soon
+  as the sounding has completed, without polling ``STATUS.BUSY``;
+- leaves ``REF_CHAIN`` and the taps alone until ``START_HELD`` reads 0;
+- takes the next ``DONE`` and ``SWAPPED`` after a held ``START`` as the
+  running update's, and knows that both updates have ended when ``BUSY``,
+  ``SWAP_PENDING`` and ``START_HELD`` all read 0, since their events can merge;
+- reads ``PERF_GROUP`` before it writes a ``START`` that may be held;
+- after a reset of ``rst_n`` sends the sounding and writes ``START`` again,
+  because that reset drops a held start, like a running update, without an
+  event.
+
+A driver written for release 1.1, which polls ``BUSY`` and ``SWAP_PENDING``
+before ``START`` and treats ``REFUSED`` as "try again", still works on
+release 1.2. It only sees fewer refusals.
+
