@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=held",
-      "+test=held_timing"
+      "+test=held_timing",
+      "+test=held_events"
     ]
   },
   "spec": "doc/plan.rst",

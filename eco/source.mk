@@ -42,7 +42,7 @@ $(sort $(addprefix $(ECO_SOURCE_DIR)/,$(ECO_ORIGINALS)) $(ECO_RTL_FILES)): $(ECO
 # The recipes of tb/bench.mk run again with the patched sources and a build
 # folder of their own.
 ECO_BENCH_DIR := $(BUILD)/eco/tb
-ECO_HELD_RUNS := held held_timing
+ECO_HELD_RUNS := held held_timing held_events
 ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_HELD_RUNS)
 eco_bench_sources = $(ECO_SOURCE_DIR)/model/rcal_model_pkg.sv $(ECO_SOURCE_DIR)/tb/rcal_tb_pkg.sv \
     $(ECO_SOURCE_DIR)/tb/models/fakeram_256x128.sv $(ECO_SOURCE_DIR)/tb/models/ICGx1_ASAP7_75t_R.sv \
