@@ -98,12 +98,97 @@ with the request term of the first RTL patch, ``start || start_held``, the
 run fails there, and only there, with ``held start began at edge 17233, with
 the aclk domain in reset from cycle 17233``.
 
+Events after a held start
+-------------------------
+
+``held_events`` was added after the specification's review settled which
+update an event belongs to. When ``START`` is written while an update runs or
+a swap is pending, the next ``DONE`` and ``SWAPPED`` are the running
+update's, the events of the two updates may merge into one bit, and both
+updates have ended when ``STATUS`` reads 0 in ``BUSY``, ``SWAP_PENDING`` and
+``START_HELD``. An update that ``aresetn`` meets raises no event in the reset
+register file, and the next accepted start's update raises its events again.
+The run leaves the event bits set across both updates and reads ``STATUS`` to
+see when they have ended. Every set is compared with the model, and the run
+ends after 9 us of simulated time (about 7,200 ``clk`` cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - a start held behind a four-group update, the held update of one group
+     - At the first ``DONE``, ``IRQ_STATUS`` reads ``DONE`` and ``SWAPPED``,
+       ``STATUS`` still shows the held start held or running, and the active
+       set holds the first update's coefficients. Once ``STATUS`` shows both
+       ended, ``IRQ_STATUS`` reads 0x3, one clear leaves it 0 for 100 cycles,
+       and ``ACTIVE_SET`` names the second update's set with N-1 of 0, its
+       words and the estimates scaled with it matching the model.
+   * - ``aresetn`` during a four-group update, then a start that is held
+       behind it
+     - Once the held start runs, ``IRQ_STATUS`` reads 0 and ``STATUS`` shows
+       the first update's set active with its coefficients. The held update
+       then raises ``DONE`` and ``SWAPPED``, and its set matches the model.
+   * - a second start refused while one is held, ``REFUSED`` left set, and
+       the held start's sounding short of one word
+     - After both ended, ``IRQ_STATUS`` reads 0x7, one clear leaves it 0, and
+       ``STATUS`` reads idle. 880 cycles later ``ACTIVE_SET`` and
+       ``PERF_SOLVE`` are unchanged, the active set holds the running
+       update's words and the inactive set still holds group 0 of the update
+       before it.
+
+The two refusals of the third case merge, so this run cannot tell a held
+start refused when it begins from one dropped without a refusal. ``held``
+checks that refusal alone. We made seven hand mutants of the changed event
+and start logic and ran ``held_events`` on each in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First error
+   * - ``DONE`` sent for an update that ``aresetn`` met
+     - ``IRQ_STATUS once the update that aresetn met had ended: register 00c
+       reads 00000001, expected 00000000``
+   * - ``SWAPPED`` sent for an update that ``aresetn`` met
+     - the same, reading ``00000002``
+   * - the mark of such an update not cleared by the next accepted start
+     - ``update of 1 groups did not complete within 4400 cycles``
+   * - ``DONE`` withheld while a start is held
+     - ``STATUS 00000008 at the first DONE, expected the held start still
+       held or running``
+   * - held start accepted with an incomplete sounding
+     - ``STATUS 00000108 after the held start was refused, expected the other
+       set to be active``
+   * - a start that meets a held one not refused
+     - ``IRQ_STATUS after a second start met the held one: register 00c reads
+       00000000, expected 00000004``
+   * - no refusal of a held start with an incomplete sounding
+     - none in ``held_events``, as expected. ``held`` fails with ``IRQ_STATUS
+       after a held start met an incomplete sounding: register 00c reads
+       00000000, expected 00000004``
+
+None of the three cases failed on the patched RTL, so the RTL is unchanged.
+
 Results
 =======
 
 Sign-off's bench check passes 15 of 15 items, and the eleven runs took 29 to
 32 s of simulation together in its last four passes (the table gives one).
 ``make eco-bench`` passes them in both simulators.
+
+With ``held_events`` added, sign-off's bench check passes 16 of 16 items and
+its design check counts 12 runs, which is the most that it allows. The twelve
+runs took 29.4 s of simulation together, ``held_events`` 1.05 s of it::
+
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  coverage     3 of 3 items passed, 204 s
+    PASS  bench        16 of 16 items passed, 204 s
+    SIGNOFF PARTIAL rcal-eco (not signed off): 3 passed; not run: lock, mutants, ...
+
+``make eco-bench`` passes all twelve runs in both simulators. Its run times
+for ``held_events`` (1.70 s two-state, 0.47 s four-state) were taken while
+another build shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +229,9 @@ Sign-off's bench check passes 15 of 15 items, and the eleven runs took 29 to
    * - held_timing
      - 3.05
      - 0.83
+   * - held_events
+     - 1.05 (sign-off)
+     - 0.47
 
 Coverage and mutants pass with release 1.1's figures: 99.693% of lines
 (1,299 of 1,303) and 98.967% of branches (479 of 484), where the uncovered
@@ -210,7 +298,7 @@ On release 1.1
 ==============
 
 ``make eco-held-on-1.1`` builds the patched testbench with release 1.1's
-RTL. Both held runs fail on the testbench's own checks, with no crash:
+RTL. Every held run fails on the testbench's own checks, with no crash:
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +313,10 @@ RTL. Both held runs fail on the testbench's own checks, with no crash:
      - ``STATUS 0000001e after a start during an update or a pending swap,
        expected START_HELD``; ``start refused, expected it to be held``;
        ``start arriving -41 cycles after chest_last refused``
+   * - held_events
+     - ``STATUS 00000005 after a start during an update or a pending swap,
+       expected START_HELD``; ``start refused, expected it to be held``;
+       ``IRQ_STATUS 00000007 at the first DONE, expected DONE and SWAPPED``
    * - workload
      - ``CONFIG version is 1, expected 2``
    * - sequencing
@@ -239,6 +331,14 @@ RTL. Both held runs fail on the testbench's own checks, with no crash:
 r1, arithmetic, edges, backpressure and collisions pass on release 1.1 as
 on release 1.2.
 
+On release 1.1 ``held_events`` reaches the testbench's limit of ten errors
+within its first case. We also ran each of its other two cases alone on
+release 1.1, in a scratch copy with that limit raised. The ``aresetn`` case
+fails at its held start and then finds ``IRQ_STATUS`` at 0x4, because release
+1.1 refused the start. The case of the two refusals fails only at its held
+start (``STATUS 00000019 ... expected START_HELD``), since release 1.1 refuses
+that start at once and the refusals merge all the same.
+
 Not checked
 ===========
 
@@ -248,3 +348,8 @@ domain enter reset up to two ``aclk`` edges after ``aresetn`` falls, and the
 RTL takes exactly two. A held start due before that bound but after the fall
 may begin or be dropped, and the run accepts either there (the start due in
 R-1 began).
+
+Sign-off's mutant check was not run again after ``held_events`` was added,
+and the figures above are from the earlier pass. The hand mutants of
+``held_events`` and the single-case runs on release 1.1 were made in scratch
+copies outside the repository and are not part of ``make``.
