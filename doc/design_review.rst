@@ -558,7 +558,10 @@ before the ECO's layout was signed off.
        and that both updates have ended when ``BUSY``, ``SWAP_PENDING`` and
        ``START_HELD`` all read 0. An update running at an ``aclk`` reset
        still raises no interrupt afterwards.
-     - COVER_H6
+     - bench run held_events: the first ``DONE`` after a held start comes with
+       ``START_HELD`` or ``BUSY`` still set and the earlier set active, two
+       ``DONE`` and two ``REFUSED`` merge and ``STATUS`` ends idle, and an
+       update met by ``aresetn`` raises nothing while the next one does
    * - H7
      - The held start begins in the cycle in which the sounding's last
        counted word is written: accepted or refused was not stated, and a
