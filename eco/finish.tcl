@@ -1,0 +1,43 @@
+# Fill, final views and timing of the held-start ECO
+
+source [file join [file dirname [info script]] .. flow backend.tcl]
+read_def $::env(ECO_ROUTED_DEF)
+backend_constraints
+set block [ord::get_db_block]
+
+# Every supply pin on its net, read through the DEF's global connections
+check_supplies
+
+# Final views
+set flow_final [file join $flow_dir final]
+write_db $flow_final.odb
+write_def $flow_final.def
+set fillers {}
+foreach vt $cell_vts {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $fillers $flow_final.v
+
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $flow_final.spef
+read_spef $flow_final.spef
+report_stage eco_final
+report_vt_shares [file join $reports eco_final_vt.rpt]
+
+# Paths through the ECO's nets
+# The clock leaf and the scan enable reach every register of their trees,
+# so they are left out; the new flop's own ends are in the list.
+set handle [open $::env(ECO_NETS)]
+set through {}
+foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "CLOCK" && [llength [$net getITerms]] <= 12} {
+        lappend through $name
+    }
+}
+close $handle
+set path_report [file join $reports eco_paths.rpt]
+report_checks -path_delay max -through [get_nets $through] -scenes slow -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1 > $path_report
+report_checks -path_delay min -through [get_nets $through] -scenes {fast shift_fast} -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1 >> $path_report
