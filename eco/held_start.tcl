@@ -323,28 +323,29 @@ proc connect {inst pin net} {
 }
 
 set held [add_cell SDFHx1_ASAP7_75t_R {u_gather.start_held$_SDFF_PP0_}]
-set idle [add_cell AND2x2_ASAP7_75t_R u_gather.held_start_idle]
+set none [add_cell AND2x2_ASAP7_75t_R u_gather.held_start_none]
 set busy [add_cell INVx1_ASAP7_75t_R u_gather.held_start_busy]
 set refuse [add_cell OAI22x1_ASAP7_75t_R u_gather.held_start_refuse]
 set hold_next [add_cell AND4x1_ASAP7_75t_R u_gather.held_start_next]
 set status_next [add_cell NOR2x1_ASAP7_75t_R u_regs_bridge.held_start_status]
 set version [add_cell OR2x2_ASAP7_75t_R u_regs.held_start_version]
-set new_cells [list $held $idle $busy $refuse $hold_next $status_next $version]
+set new_cells [list $held $none $busy $refuse $hold_next $status_next $version]
 
+# Net names differ from cell names, which a netlist reader may refuse
 set held_n [add_net u_gather.start_held_n]
-set idle_net [add_net u_gather.held_start_idle]
-set busy_net [add_net u_gather.held_start_busy]
-set refuse_net [add_net u_gather.held_start_refuse]
-set next_net [add_net u_gather.held_start_next]
-set status_net [add_net u_regs_bridge.held_start_status]
-set version_net [add_net u_regs.held_start_version]
+set none_net [add_net u_gather.start_none]
+set busy_net [add_net u_gather.busy]
+set refuse_net [add_net u_gather.refuse_term]
+set next_net [add_net u_gather.start_held_next]
+set status_net [add_net u_regs_bridge.status_held_next]
+set version_net [add_net u_regs.version_bit9]
 
 # start_held <= rst_sync_n && aclk_rst_sync_n && busy && (start || start_held)
 connect $held D $next_net
 connect $held QN $held_n
-connect $idle A $start_n
-connect $idle B $held_n
-connect $idle Y $idle_net
+connect $none A $start_n
+connect $none B $held_n
+connect $none Y $none_net
 connect $busy A $not_busy
 connect $busy Y $busy_net
 connect $hold_next A $reset_pos
@@ -355,8 +356,8 @@ connect $hold_next Y $next_net
 
 # accept = (start || start_held) && !busy && sounding_complete: the OR4 takes
 # !(start || start_held), and the start inverter turns it into start || start_held
-connect $accept_gate $accept_start_pin $idle_net
-connect $start_inverter A $idle_net
+connect $accept_gate $accept_start_pin $none_net
+connect $start_inverter A $none_net
 
 # start_refused <= rst_sync_n && (start || start_held)
 #                  && (start && start_held || !busy && !sounding_complete)
@@ -396,16 +397,24 @@ connect $held SI $start_n
 connect $successor SI $held_n
 
 # Nets to route again
-# Only the nets whose pins changed lose their wires, before the new cells
-# are placed, so that those wires leave room for them. The router also
-# moves neighbours to make way, so these nets are routed in a session of
-# their own that holds every other net as fixed metal.
+# Nets that only gained pins keep their wires, and the router adds the
+# branches. Nets that lost a pin, whose old branches would end on another
+# net's pin, lose their wires, before the new cells are placed, so that
+# those wires leave room for them.
 set pins_after [net_pins]
 set rerouted {}
 dict for {name pins} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
+        set lost 0
+        if {[dict exists $pins_before $name]} {
+            foreach pin [dict get $pins_before $name] {
+                if {[lsearch -exact $pins $pin] < 0} {
+                    set lost 1
+                }
+            }
+        }
+        if {$lost && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         lappend rerouted $name
@@ -716,9 +725,6 @@ set clock_neighbour [lindex $nearest 1]
 foreach pin {CLK SE} {
     set net [pin_net $clock_neighbour $pin]
     connect $held $pin $net
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
     if {[lsearch -exact $rerouted [$net getName]] < 0} {
         lappend rerouted [$net getName]
     }
@@ -727,10 +733,48 @@ puts [format "ECO: the new flop's clock and scan enable come from %s, %.2f um aw
     [$clock_neighbour getName] [expr {[lindex $nearest 0] / 1000.0}] \
     [[pin_net $held CLK] getName] [[pin_net $held SE] getName]]
 
-puts "ECO: [llength $rerouted] nets to route: [join $rerouted {, }]"
-set handle [open [file join $flow_dir eco_nets.txt] w]
-puts $handle [join $rerouted "\n"]
-close $handle
+# The lists of nets to route: all of them, those that keep wires above the
+# layer under the straps, which have a pass of their own, and the rest,
+# which are routed below the straps
+set tech [[ord::get_db] getTech]
+set low_level [[$tech findLayer $::env(ECO_LOW_TOP)] getRoutingLevel]
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set high_nets {}
+set low_nets {}
+foreach name $rerouted {
+    set wire [[$block findNet $name] getWire]
+    set high 0
+    if {$wire ne "NULL"} {
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > $low_level} {
+                set high 1
+            }
+        }
+    }
+    if {$high} {
+        lappend high_nets $name
+    } else {
+        lappend low_nets $name
+    }
+}
+puts "ECO: [llength $rerouted] nets to route; with wires above $::env(ECO_LOW_TOP): [join $high_nets {, }];\
+    below it: [join $low_nets {, }]"
+foreach {file names} [list eco_nets.txt $rerouted eco_nets_high.txt $high_nets eco_nets_low.txt $low_nets] {
+    set handle [open [file join $flow_dir $file] w]
+    puts $handle [join $names "\n"]
+    close $handle
+}
 
 # Fill
 set fillers {}

@@ -24,21 +24,21 @@ eco-layout: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/
 
 # Stages
 ECO_ENV = FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(ECO_START_DIR)/final.odb ECO_START_SPEF=$(ECO_START_DIR)/final.spef \
-    ECO_START_SCAN=$(ECO_START_DIR)/scan_chains_ordered.txt ECO_EDIT_DEF=$(ECO_FLOW_DIR)/eco_edit.def \
-    ECO_NETS=$(ECO_FLOW_DIR)/eco_nets.txt ECO_ROUTED_NETS_DEF=$(ECO_FLOW_DIR)/eco_nets_routed.def \
-    ECO_ROUTED_DEF=$(ECO_FLOW_DIR)/eco_routed.def TMPDIR=/tmp
+    ECO_START_SCAN=$(ECO_START_DIR)/scan_chains_ordered.txt ECO_NETS=$(ECO_FLOW_DIR)/eco_nets.txt \
+    ECO_ROUTED_DEF=$(ECO_FLOW_DIR)/eco_routed.def ECO_LOW_TOP=$(ECO_LOW_TOP) TMPDIR=/tmp
 ECO_COMMON := $(call content,$(FLOW_COMMON) flow/backend.tcl constraints/func.sdc constraints/shift.sdc)
 
-# stage name, script
+# stage name, script, settings of the stage
 define eco_stage
 	@echo "eco: $(1)"
-	@$(ECO_ENV) FLOW_LOG=$(ECO_FLOW_DIR)/logs/$(1).log \
+	@$(ECO_ENV) $(3) FLOW_LOG=$(ECO_FLOW_DIR)/logs/$(1).log \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(ECO_FLOW_DIR)/logs/$(1).log $(2) \
 	    > /dev/null 2>&1 || { tail -n 30 $(ECO_FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
 # The edit: new cells and connections, placement, fill, and the nets to route
-$(ECO_FLOW_DIR)/eco_edit.def $(ECO_FLOW_DIR)/eco_nets.txt $(ECO_FLOW_DIR)/scan_chains_ordered.txt &: \
+$(ECO_FLOW_DIR)/eco_edit.def $(ECO_FLOW_DIR)/eco_nets.txt $(ECO_FLOW_DIR)/eco_nets_high.txt \
+    $(ECO_FLOW_DIR)/eco_nets_low.txt $(ECO_FLOW_DIR)/scan_chains_ordered.txt &: \
     $(call content,eco/held_start.tcl) $(ECO_COMMON) | $(ECO_SOURCE)
 	@for file in final.odb final.spef scan_chains_ordered.txt; do \
 	    test -f $(ECO_START_DIR)/$$file || { echo "eco: no $(ECO_START_DIR)/$$file, release 1.1's layout"; exit 1; }; done
@@ -47,14 +47,29 @@ $(ECO_FLOW_DIR)/eco_edit.def $(ECO_FLOW_DIR)/eco_nets.txt $(ECO_FLOW_DIR)/scan_c
 	$(call eco_stage,eco_edit,eco/held_start.tcl)
 	@grep '^ECO:' $(ECO_FLOW_DIR)/logs/eco_edit.log | cut -c1-160
 
-# Routing of those nets alone, and their wiring put back into the edited layout
-$(ECO_FLOW_DIR)/eco_nets_routed.def: $(ECO_FLOW_DIR)/eco_edit.def $(call content,eco/route_nets.tcl)
-	$(call eco_stage,eco_route,eco/route_nets.tcl)
-	@grep '^ECO routing' $(ECO_FLOW_DIR)/logs/eco_route.log
+# Routing of those nets alone, in two passes, each put back into the layout:
+# first the nets that keep wires above the layer under the straps, then the
+# rest, below the straps
+ECO_LOW_TOP := M4
+ECO_HIGH_TOP := M7
 
-$(ECO_FLOW_DIR)/eco_routed.def: $(ECO_FLOW_DIR)/eco_nets_routed.def $(call content,eco/splice_routes.py)
+$(ECO_FLOW_DIR)/eco_high_routed.def: $(ECO_FLOW_DIR)/eco_edit.def $(call content,eco/route_nets.tcl)
+	$(call eco_stage,eco_route_high,eco/route_nets.tcl,ECO_EDIT_DEF=$< ECO_NETS=$(ECO_FLOW_DIR)/eco_nets_high.txt \
+	    ECO_TOP_LAYER=$(ECO_HIGH_TOP) ECO_ROUTED_NETS_DEF=$@)
+	@grep '^ECO routing' $(ECO_FLOW_DIR)/logs/eco_route_high.log
+
+$(ECO_FLOW_DIR)/eco_high.def: $(ECO_FLOW_DIR)/eco_high_routed.def $(call content,eco/splice_routes.py)
 	$(PYTHON) eco/splice_routes.py --edit $(ECO_FLOW_DIR)/eco_edit.def --routed $< \
-	    --nets $(ECO_FLOW_DIR)/eco_nets.txt --out $@
+	    --nets $(ECO_FLOW_DIR)/eco_nets_high.txt --out $@
+
+$(ECO_FLOW_DIR)/eco_low_routed.def: $(ECO_FLOW_DIR)/eco_high.def $(call content,eco/route_nets.tcl)
+	$(call eco_stage,eco_route_low,eco/route_nets.tcl,ECO_EDIT_DEF=$< ECO_NETS=$(ECO_FLOW_DIR)/eco_nets_low.txt \
+	    ECO_TOP_LAYER=$(ECO_LOW_TOP) ECO_ROUTED_NETS_DEF=$@)
+	@grep '^ECO routing' $(ECO_FLOW_DIR)/logs/eco_route_low.log
+
+$(ECO_FLOW_DIR)/eco_routed.def: $(ECO_FLOW_DIR)/eco_low_routed.def $(call content,eco/splice_routes.py)
+	$(PYTHON) eco/splice_routes.py --edit $(ECO_FLOW_DIR)/eco_high.def --routed $< \
+	    --nets $(ECO_FLOW_DIR)/eco_nets_low.txt --out $@
 
 $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.spef &: \
     $(ECO_FLOW_DIR)/eco_routed.def $(call content,eco/finish.tcl)

@@ -1,4 +1,4 @@
-# Routing of the ECO's nets alone, with every other net held
+# Routing of some of the ECO's nets, with every other net held
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 read_def $::env(ECO_EDIT_DEF)
@@ -50,12 +50,30 @@ foreach net [$block getNets] {
 }
 puts "ECO routing: $held nets held as $boxes fixed shapes, [llength $routed] nets to route"
 
-set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+# New wiring stays below M5, the straps' layer, which carries signal wires
+# too, so that the ECO leaves the upper layers alone: global routes get no
+# capacity above M4. Nets with wires above it keep them in a pass of their
+# own, since the router routes anew every net with wire above its top layer.
+set top_layer $::env(ECO_TOP_LAYER)
+set tech [[ord::get_db] getTech]
+set clock_bottom $clock_layer_min
+if {[[$tech findLayer $top_layer] getRoutingLevel] <= [[$tech findLayer $clock_bottom] getRoutingLevel]} {
+    set clock_bottom $routing_layer_min
+}
+set_routing_layers -signal $routing_layer_min-$top_layer -clock $clock_bottom-$top_layer
+set low_level [[$tech findLayer $::env(ECO_LOW_TOP)] getRoutingLevel]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $low_level
+            && [$layer getRoutingLevel] <= [[$tech findLayer $top_layer] getRoutingLevel]} {
+        set_global_routing_layer_adjustment [$layer getName] 1.0
+    }
+}
 global_route -verbose
-detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco_route_drc.rpt] \
-    -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max -verbose 1
+set report [file join $::env(FLOW_DIR) reports [file rootname [file tail $::env(ECO_ROUTED_NETS_DEF)]]]
+detailed_route -output_drc $report.drc.rpt \
+    -bottom_routing_layer $routing_layer_min -top_routing_layer $top_layer -verbose 1
 set violations [drt::detailed_route_num_drvs]
-set handle [open [file join $::env(FLOW_DIR) reports eco_route_violations.txt] w]
+set handle [open $report.violations.txt w]
 puts $handle $violations
 close $handle
 write_def $::env(ECO_ROUTED_NETS_DEF)
