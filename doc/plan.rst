@@ -13,7 +13,10 @@ copy per radio. This document is the specification: the number formats and
 arithmetic that the reference model and the RTL share bit for bit, the
 sequencing, clocks and resets, the floorplan, and the sizes and margins behind
 them. Ports and registers are in the interface document (Maltase-RCAL
-interface specification).
+interface specification). The document describes release 1.2, which holds a
+start that meets a running update instead of refusing it. Release 1.2 was made
+as a change on release 1.1's routed layout (section "Release 1.2 ECO"), and the
+places where release 1.1 differs are marked.
 
 Normal operation
 ================
@@ -216,9 +219,11 @@ that N since the last accepted start (or ``rst_n``). The sounding is complete
 when the count reaches 16 x N; the PHY must send each word of a sounding once.
 From then on the banks hold a sounding that has not been solved, so ingest
 holds every beat of a group below N until an update has gathered that group.
-Beats of groups at or beyond N are written at any time and are not counted. A
-sounding that is still incomplete when software writes the start bit is not
-solved: the start is refused.
+Beats of groups at or beyond N are written at any time and are not counted. The
+sounding is complete from the cycle after the bank write of its last counted
+word. A sounding that is still incomplete when software writes the start bit
+is not solved: the start is refused. For a held start the test is made when it is
+taken up.
 
 The two beats of a word are paired by chain and group. Ingest keeps the even
 beat (0 or 2) of each chain with its group number and writes the word when the
@@ -232,10 +237,22 @@ Update
 
 A write of 1 to ``CTRL.START`` asks for an update. It is accepted only when
 the sounding is complete, no update is running and no completed set waits for
-its swap. Otherwise it is refused: nothing starts and ``IRQ_STATUS.REFUSED``
-is set. An accepted start takes the sounding's N and copies the reference chain and
-the taps into the ``clk`` domain, so register writes during an update take effect at the next
-one, clears the word count, and starts gathering at group 0.
+its swap. A start that arrives while an update runs or a set waits is held
+in gather's ``start_held`` flag, one at a time, and is taken up in the first
+cycle in which neither is true, by the same rule. Any other start is refused:
+nothing starts and ``IRQ_STATUS.REFUSED`` is set. An accepted start takes the
+sounding's N and copies the reference chain and the taps into the ``clk``
+domain, so register writes during an update take effect at the next one,
+clears the word count, and starts gathering at group 0.
+
+The start logic in gather is small. With ``busy`` as ``running ||
+swap_pending``, a request is ``(start || (start_held && aclk_rst_sync_n)) &&
+!busy`` and it is accepted with a complete sounding. ``start_refused`` is raised for a request
+with an incomplete sounding and for a start that meets a held one, and
+``start_held`` is set by a start that meets ``busy`` and kept while ``busy``
+lasts. Both domains' synchronous resets clear it. The interface specification
+(section "Held start") gives the cycles against the swap and ``chest_last``.
+Release 1.1 refuses every start that meets ``busy``.
 
 The gather unit hands groups 0 to N-1 to the lanes in order, each to the
 lowest-numbered idle lane. A gather reads all sixteen banks at the group's
@@ -251,12 +268,14 @@ Swap
 ----
 
 The finished set becomes active at once if no estimate is open, and otherwise
-when the open estimate's last value (``chest_last``) is accepted. An estimate
-is open from the acceptance of its first value to that of its
-``chest_last``. On the swap ``IRQ_STATUS.SWAPPED`` is set, the active set's N
+in the cycle after the open estimate's last value (``chest_last``) is
+accepted. An estimate is open in a cycle when its first value was accepted in
+an earlier cycle and its ``chest_last`` was not, and the swap is made in the
+first cycle from completion on in which none is open. Every value accepted in
+that cycle or later is scaled with the new set. On the swap ``IRQ_STATUS.SWAPPED`` is set, the active set's N
 becomes the update's N, and the next estimate uses the new set throughout. A
-start is refused while a swap is pending, so an update never writes a set that
-is about to become active.
+start that arrives while a swap is pending is held until the swap is made, so
+an update never writes a set that is about to become active.
 
 Timing of a group
 =================
@@ -520,8 +539,12 @@ crossings between ``regs`` and ``regs_bridge`` have no synchronizer:
   alone therefore creates no command or event on release. ``regs`` does not
   toggle for a command that it answers itself, such as an indirect access
   refused with SLVERR.
-- Wide values (configuration, memory data) are held stable by the sender
-  while the receiver copies them.
+- Wide values (configuration, memory data) are registers of the sender, and
+  since the two clocks are timed together, a copy at any edge takes each
+  register whole, from before or after a write. Memory data is held
+  stable while it is copied. A held start copies the configuration when it
+  begins, so a write in the meantime counts for it (interface specification,
+  section "Held start").
 
 The arrival of ``clk`` and ``aclk`` at the block's ports may differ by at
 most 20 ps in ``func`` and 50 ps in ``shift``, in either direction. The SoC
@@ -659,7 +682,7 @@ One domain alone
      - every ``clk`` register to its reset value; banks and coefficient
        memories keep their contents but no set is active, so estimates pass
        unscaled afterwards; the word count is cleared, so no sounding is
-       complete
+       complete; a held start is dropped
      - ``regs`` keeps its configuration. An indirect access that was waiting
        or running ends with SLVERR, and one issued while ``clk`` is in reset
        ends with SLVERR at once. A start written during the reset is refused.
@@ -669,8 +692,8 @@ One domain alone
        the AXI4-Lite ports are idle
      - an update that is running continues with the configuration copied at
        its start and completes; its events are seen by ``regs`` after the
-       reset only through ``STATUS``. Estimates continue through the apply
-       unit.
+       reset only through ``STATUS``. A held start is dropped without a
+       refusal. Estimates continue through the apply unit.
 
 Clock gating
 ============
@@ -1301,7 +1324,8 @@ These stay on ``clk`` without a gate:
 Gather
 ~~~~~~
 
-Gather contains 231 flip-flops, of which 164 move behind 6 gates.
+Gather contains 232 flip-flops (231 in release 1.1), of which 164 move
+behind 6 gates.
 
 .. list-table::
    :header-rows: 1
@@ -1348,8 +1372,8 @@ These stay on ``clk`` without a gate:
    * - Registers
      - Flip-flops
      - Reason
-   * - ``running``, ``start_accepted``, ``start_refused``
-     - 3
+   * - ``running``, ``start_accepted``, ``start_refused``, ``start_held``
+     - 4 (3 in release 1.1)
      - control flags below eight flip-flops
    * - ``reserved``, ``loaded``, ``solving``
      - 3 a lane
@@ -2164,3 +2188,80 @@ an inverted output, so every stored bit carries an inverter. Two lanes placed
 at 87,861 instances (run place-1) and one lane at 57,382 (run place-2), so
 LANES is 1. One lane solves 256 groups in about 83,600 cycles (105 us at
 800 MHz), within the specification's 344 lane cycles per group.
+
+Release 1.2 ECO
+===============
+
+The held start (section "Update") was asked for after release 1.1 had been
+signed off, so it is made as an ECO on release 1.1's routed database and not
+by a new layout. Release 1.1's RTL, constraints, synthesis script and flow
+stay as they are, so ``make layout`` still rebuilds that database exactly.
+The RTL and testbench change is a patch in ``eco/`` that make applies to a
+copy of the sources, and a stage of its own edits the final database.
+Synthesis of the patched copy gives the netlist that equivalence proves the
+edited layout against.
+
+Release 1.1's base layers carry no spare cells. Every new cell therefore
+takes free sites where fill stood, and the change needs new masks on every
+layer; a fix confined to the metal layers is not possible on release 1.1's
+masks.
+
+The edit
+--------
+
+We read the functions of release 1.1's gates around the start logic and keep
+every one of them, rewiring inputs where the function changes. ``accept``
+keeps its gate and all its loads (the settings gate, dispatch and the
+counters), because only the start input of that gate changes, to ``start ||
+(start_held && aclk_rst_sync_n)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Cells
+   * - ``gather``
+     - the ``start_held`` register, a scan flip-flop on the leaf clock net of
+       ``start``, ``running`` and ``start_refused``
+     - 1
+   * - ``gather``
+     - the request term into the ``accept`` gate, ``busy`` from the existing
+       NOR of ``running`` and ``swap_pending``, the new ``start_refused``
+       term into its existing AND, and ``start_held``'s next state
+     - 5 or 6
+   * - ``regs_bridge``
+     - ``status[5]`` takes ``start_held`` with the reset term in place of its
+       tie cell
+     - 1
+   * - ``regs``
+     - ``CONFIG`` bit 9 ORs in the ``CONFIG`` select, and bit 8 takes the
+       tie cell that ``status[5]`` gives up in place of that select
+     - 1
+
+The estimate, made from release 1.1's netlist before the ECO ran, is 12 cells
+added: 8 or 9 logic cells as above and about 4 fill cells of half width where
+a new cell leaves a gap of an odd number of sites. The fill under the new
+cells, about 40 sites, is taken out and no other cell is removed or moved.
+The estimate of nets rerouted is 21: 8 new nets and 13 nets whose pins
+change (the start pulse, ``accept``'s complement, the request, ``busy``,
+``sounding_complete``, both domains' resets and the inverted ``clk`` reset,
+the tie net, the ``CONFIG`` select and bit 9's term, the leaf clock net and
+the scan enable). No hold buffer is expected, because the new register sits
+on the same leaf as the registers that feed it.
+
+The new register joins the scan chain that holds ``start``, right after it,
+and the chain report and the scan shift simulation follow.
+
+Frozen items and goals
+----------------------
+
+The ECO's sign-off configuration takes release 1.1's final database as the
+start and holds the ports, the pins and their order, the outline, the
+placement of every release 1.1 cell and the clock tree unchanged, as well as
+the power grid's layers. It names two exceptions with their reasons: the fill
+taken out under the new cells, and the new register's clock pin on the leaf
+net. Its goals are no cell moved, at most twice the estimate of cells added
+(24) and of nets rerouted (42), at most 55,000 placed instances, 8 ps of hold
+margin, and release 1.1's power goals (at most 100.9 mW, and 15.3 mW outside
+the memories).
