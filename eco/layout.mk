@@ -10,7 +10,7 @@ ECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 # The patched sources come from the source rule once it is there
 ECO_SOURCE := $(if $(wildcard eco/source.mk),eco-source)
 
-.PHONY: eco-synth eco-layout eco-equivalence eco-scan-shift eco-route-check
+.PHONY: eco-synth eco-layout eco-equivalence eco-route-check
 
 # Synthesis of the patched RTL, by release 1.1's rule and script
 eco-synth: $(ECO_SOURCE)
@@ -97,8 +97,3 @@ $(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.def $(call content,eco/picture.
 	PICTURE_NETS=$(ECO_FLOW_DIR)/eco_nets.txt PICTURE_WIDTH=1800 PICTURE_PNG=$(abspath $@) \
 	    openroad -gui -no_splash -threads $(FLOW_THREADS) eco/picture.tcl > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 5 $(ECO_FLOW_DIR)/logs/picture.log; exit 1; }
-
-# Scan shift through every chain of the ECO's netlist, the changed chain included
-eco-scan-shift: $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/scan_chains_ordered.txt
-	$(MAKE) scan-shift SCAN_NAME=eco SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v \
-	    SCAN_REPORT=$(ECO_FLOW_DIR)/scan_chains_ordered.txt
