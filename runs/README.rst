@@ -177,3 +177,12 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 7,958 of cells
+   * - eco-1
+     - release 1.2 as an ECO on route-5's layout; sign-off's logic, timing
+       and layout checks passed, the full sign-off not run yet
+     - +27.9 at sign-off (+18.4 in the flow)
+     - 0
+     - +9.9 at FF at sign-off (+16.9 in the flow)
+     - 0 on the 20 nets routed again
+     - 0 from the router; sign-off DRC not run
+     - 457.49 x 112.32 die, 7,959 of cells, 51,859 placed
