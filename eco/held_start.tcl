@@ -240,6 +240,9 @@ while {[regexp {^(BUF|HB)} [master_of [driver $start_d]]]} {
 }
 set start_gate [driver $start_d]
 set aclk_reset_pos [pin_net $start_gate [pin_from $start_gate $reset_aclk 1]]
+set aclk_inverter [driver $aclk_reset_pos]
+expect_master $aclk_inverter INV* "aclk_rst_sync_n's driver"
+set aclk_reset_neg [pin_net $aclk_inverter A]
 
 # status[5] is tied low in release 1.1
 set status_tie [driver [pin_net $status_held D]]
@@ -280,7 +283,8 @@ set bit9_term [pin_net $bit9_gate A2]
 
 puts "ECO: accept [$accept_gate getName]/$accept_start_pin, refused [$refused_d getName]/$refused_accept_pin,\
     start inverter [$start_inverter getName], !busy [$not_busy getName], rst_sync_n [$reset_pos getName],\
-    !rst_sync_n [$not_reset getName], aclk_rst_sync_n [$aclk_reset_pos getName], sounding_complete [$complete_pos getName]"
+    !rst_sync_n [$not_reset getName], aclk_rst_sync_n [$aclk_reset_pos getName], its complement\
+    [$aclk_reset_neg getName], sounding_complete [$complete_pos getName]"
 puts "ECO: CONFIG select [$config_select getName] at [$bit8_gate getName]/$bit8_pin, bit 9 at [$bit9_gate getName]/A2,\
     status\[5\] tie [$status_tie getName]"
 
@@ -323,7 +327,7 @@ proc connect {inst pin net} {
 }
 
 set held [add_cell SDFHx1_ASAP7_75t_R {u_gather.start_held$_SDFF_PP0_}]
-set none [add_cell AND2x2_ASAP7_75t_R u_gather.held_start_none]
+set none [add_cell OA21x2_ASAP7_75t_R u_gather.held_start_none]
 set busy [add_cell INVx1_ASAP7_75t_R u_gather.held_start_busy]
 set refuse [add_cell OAI22x1_ASAP7_75t_R u_gather.held_start_refuse]
 set hold_next [add_cell AND4x1_ASAP7_75t_R u_gather.held_start_next]
@@ -340,11 +344,13 @@ set next_net [add_net u_gather.start_held_next]
 set status_net [add_net u_regs_bridge.status_held_next]
 set version_net [add_net u_regs.version_bit9]
 
-# start_held <= rst_sync_n && aclk_rst_sync_n && busy && (start || start_held)
+# start_held <= rst_sync_n && aclk_rst_sync_n && busy
+#               && (start || start_held && aclk_rst_sync_n)
 connect $held D $next_net
 connect $held QN $held_n
-connect $none A $start_n
-connect $none B $held_n
+connect $none A1 $held_n
+connect $none A2 $aclk_reset_neg
+connect $none B $start_n
 connect $none Y $none_net
 connect $busy A $not_busy
 connect $busy Y $busy_net
@@ -354,12 +360,13 @@ connect $hold_next C [pin_net $start_inverter Y]
 connect $hold_next D $busy_net
 connect $hold_next Y $next_net
 
-# accept = (start || start_held) && !busy && sounding_complete: the OR4 takes
-# !(start || start_held), and the start inverter turns it into start || start_held
+# accept = (start || start_held && aclk_rst_sync_n) && !busy && sounding_complete:
+# the OR4 takes the complement of the first term, and the start inverter
+# turns that back for the refusal and the next state
 connect $accept_gate $accept_start_pin $none_net
 connect $start_inverter A $none_net
 
-# start_refused <= rst_sync_n && (start || start_held)
+# start_refused <= rst_sync_n && (start || start_held && aclk_rst_sync_n)
 #                  && (start && start_held || !busy && !sounding_complete)
 connect $refuse A1 $start_n
 connect $refuse A2 $held_n
