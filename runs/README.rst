@@ -177,6 +177,16 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 7,958 of cells
+   * - eco-bench-1
+     - release 1.2's testbench on the patched sources in both simulators,
+       with sign-off's bench, coverage and mutant checks; nothing laid out
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - eleven runs in about 30 s; 30 of 30 mutants caught, 18 of 20 in
+       control
    * - eco-1
      - release 1.2 as an ECO on route-5's layout; sign-off's logic, timing
        and layout checks passed, the full sign-off not run yet
