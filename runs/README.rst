@@ -188,11 +188,11 @@ with ideal clocks.
      - eleven runs in about 30 s; 30 of 30 mutants caught, 18 of 20 in
        control
    * - eco-1
-     - release 1.2 as an ECO on route-5's layout; sign-off's logic, timing
-       and layout checks passed, the full sign-off not run yet
+     - release 1.2 as an ECO on route-5's layout, 7 cells added and 21 nets
+       routed again; full sign-off passed
      - +27.9 at sign-off (+18.4 in the flow)
      - 0
-     - +9.9 at FF at sign-off (+16.9 in the flow)
-     - 0 on the 20 nets routed again
-     - 0 from the router; sign-off DRC not run
+     - +9.9 at FF at sign-off (+17.0 in the flow)
+     - 0 on the 21 nets routed again
+     - 0 from the router and the sign-off deck
      - 457.49 x 112.32 die, 7,959 of cells, 51,859 placed
