@@ -2253,15 +2253,44 @@ on the same leaf as the registers that feed it.
 The new register joins the scan chain that holds ``start``, right after it,
 and the chain report and the scan shift simulation follow.
 
+Result
+------
+
+Run eco-1 made the edit with 7 logic cells, as the stage counts them and as
+sign-off's frozen check counts ``cells_added``, and 4 fill cells of half
+width, which that check does not count. It took out 34 fill cells (68 sites)
+and moved or removed nothing else. It rerouted 21 nets, 7 new and 14 whose
+pins changed; the request term needs an OA21 where the estimate had an AND2,
+which adds the ``aclk`` reset's net. The register went onto the leaf of the
+register nearest to it (``clknet_leaf_87_clk``) and not onto ``start``'s
+leaf 9 um away, whose extra wire would have taken 1.6 ps of hold from that
+leaf's other registers. No hold buffer was needed.
+
+The router, left to itself on the whole database, moved 180 other nets to
+make way. The changed nets are therefore routed in a session of their own,
+in which every other net is held as fixed shapes, and the result is put back
+into the database. A comparison of the wiring with release 1.1's, net by net
+and supply shape by supply shape, fails if anything but those 21 nets
+changed.
+
 Frozen items and goals
 ----------------------
 
 The ECO's sign-off configuration takes release 1.1's final database as the
 start and holds the ports, the pins and their order, the outline, the
-placement of every release 1.1 cell and the clock tree unchanged, as well as
-the power grid's layers. It names two exceptions with their reasons: the fill
-taken out under the new cells, and the new register's clock pin on the leaf
-net. Its goals are no cell moved, at most twice the estimate of cells added
-(24) and of nets rerouted (42), at most 55,000 placed instances, 8 ps of hold
+placement of every release 1.1 cell and the clock tree unchanged, with the
+new register's clock pin on its leaf named as the one exception. Fill taken
+out under new cells needs no entry, because the check does not count fill.
+
+Of the power grid's layers it holds M8 and M9, which carry the grid alone.
+The grid's rails on M1 and M2 and its straps on M5 share their layers with
+signal wiring, and sign-off's check compares every shape on a layer it
+holds. Each new pin needs a via from M1 to M2, so those layers cannot be
+held whole by any ECO that adds cells, and two changed nets that already ran
+on M5 took short jogs there. The comparison of run eco-1's wiring holds every
+supply shape on every layer unchanged instead.
+
+Its goals are no cell moved, at most twice the estimate of cells added (24)
+and of nets rerouted (42), at most 55,000 placed instances, 8 ps of hold
 margin, and release 1.1's power goals (at most 100.9 mW, and 15.3 mW outside
 the memories).
