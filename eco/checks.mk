@@ -58,3 +58,12 @@ $(ECO_FLOW_DIR)/reports/final_cells.txt: $(ECO_FLOW_DIR)/final.def $(call conten
 	    --macro fakeram_256x128 > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@sed -n '/^class/,/^all instances/p; /^PASS/p' $@
+
+# The whole of release 1.2's layout, drawn as the flow draws release 1.1's
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_FLOW_DIR)/final_layout.png
+
+$(ECO_FLOW_DIR)/final_layout.png: $(ECO_FLOW_DIR)/final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$< PICTURE_WIDTH=1800 PICTURE_PNG=$(abspath $@) \
+	    openroad -gui -no_splash -threads $(FLOW_THREADS) flow/route_picture.tcl > $(ECO_FLOW_DIR)/logs/picture_layout.log 2>&1 \
+	    || { tail -n 5 $(ECO_FLOW_DIR)/logs/picture_layout.log; exit 1; }
