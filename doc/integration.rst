@@ -12,11 +12,15 @@ is shared between the copies. What the block does at its ports and registers
 is in the Maltase-RCAL interface specification; this note covers what the SoC
 needs to place, power, clock and time it.
 
-The block is released as 1.1 on the layout of run route-5, and every figure
-below comes from that layout, its sign-off run and its views unless it names
-another. Release 1.1 has the function, ports, outline and pins of release 1.0
-and puts the register banks behind clock gates, which changes the clock
-insertion, the power and the IR drop given here.
+The block is released as 1.2 on the layout of run eco-1, an ECO on release
+1.1's layout (run route-5), and every figure below comes from that layout,
+its sign-off run and its views unless it names another. Release 1.2 holds a
+start that meets a running update instead of refusing it (section "Firmware
+for release 1.2"). It has release 1.1's ports, outline, pins, placement,
+clock tree and power grid, and adds 7 cells and 21 rerouted nets, so its
+timing, power and IR figures are release 1.1's to the digits given here.
+Release 1.1 has the function, ports, outline and pins of release 1.0 and
+puts the register banks behind clock gates.
 
 Views
 =====
@@ -74,7 +78,7 @@ gave on run route-3, for maximum and minimum delay alike.
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
 port's slack differs by more than 4 ps, half the hold uncertainty, where the
-model is optimistic, or 10 ps where it is pessimistic. On route-5 the 580
+model is optimistic, or 10 ps where it is pessimistic. On eco-1 the 580
 port paths of each corner are within 1.8 ps optimistic and 2.8 ps
 pessimistic. The two
 resets are shown but not judged. The block bounds each of them by a maximum
@@ -140,7 +144,7 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of route-5 gives 99.95 mW for the workload run at
+Sign-off's power analysis of eco-1 gives 99.95 mW for the workload run at
 the typical corner, of which 85.63 mW in the memories at their stated 2 mW
 each, 3.71 mW in the clock network and 14.32 mW outside the memories in all
 (release 1.0: 100.94 mW and 15.31 mW). These are estimates, because the
@@ -150,7 +154,7 @@ Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-5: the workload run's activity, every memory at 2 mW, the typical
+eco-1: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -183,7 +187,7 @@ as ordinary paths (Maltase-RCAL block specification, section "Clocks").
 
 The clock network inside the block was built to a slew limit of 60 ps at
 every pin, in both modes and at every corner (block specification, "Clock
-slew"), and the constraints carry that limit. On route-5 the worst pin reads
+slew"), and the constraints carry that limit. On eco-1 the worst pin reads
 47.1 ps at SS, 37.2 ps at TT and 33.8 ps at FF, so a later ECO that loads a
 leaf has about 13 ps left there, and more on most leaves.
 
@@ -220,10 +224,10 @@ registers, as sign-off measures it from the ports, is:
      - 303.8 ps
      - 302.0 ps
 
-These are sign-off's figures for run route-5.
+These are sign-off's figures for run eco-1.
 
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
-beyond the 8 ps hold uncertainty, at FF and in both modes (route-5: +9.9 ps
+beyond the 8 ps hold uncertainty, at FF and in both modes (eco-1: +9.9 ps
 in both, at a memory address input), so that flat timing at the SoC, which
 reads hold inside a block a few ps worse, and a metal-only ECO after release
 start with room. Setup at SS has +27.9 ps. The timing models
@@ -281,7 +285,8 @@ Scan
 ``scan_out`` bit at 0. With ``test_mode`` high and ``scan_en`` high, the
 tester shifts the 16 chains through ``scan_in[15:0]`` and ``scan_out[15:0]``
 with both clocks at 10 ns, in phase. Chains 0 to 14 run on ``clk`` with 631
-flip-flops each, but 630 in chains 0, 5 and 10, and chain 15 runs on ``aclk``
+flip-flops each, but 630 in chains 0, 5 and 10 and 632 in chain 4, which took
+the new register of release 1.2, and chain 15 runs on ``aclk``
 with 321. No chain mixes the two clocks. In shift every timed port has a budget of 4.0 ns. The SoC's test
 controller must bring out or concatenate the chains of all three copies, 48
 in all.

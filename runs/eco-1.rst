@@ -13,6 +13,10 @@ RTL. Nothing of release 1.1's build is remade. The full sign-off of
 
 .. image:: eco-1.png
 
+The picture above shows the ECO's corner with its cells marked
+(``make eco-layout``). ``eco-1-layout.png`` shows the whole layout, drawn by
+``make eco-layout-picture`` as the flow draws release 1.1's.
+
 The edit
 ========
 
