@@ -205,7 +205,9 @@ The own checks (``make eco-checks``, ``make eco-route-check`` and
     PASS: 265 flip-flops with a hold multiplexer, 207 clock gates with registers behind each
     PASS: every instance is on the approved list, SLVT 4.67% of 53742 (at most 32%)
     PASS: 12442 clock network pins within the limit in func at slow, worst 47.1 ps
-    eqcheck exit 0
+
+and the equivalence step ended with exit 0, the netlist proved equal to the
+patched RTL (its log excerpt is kept with the tools' notes).
 
 The router's own check of the final layout (``detailed_route -check_only``)
 also counts no violation, as on route-5.
