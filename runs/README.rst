@@ -196,3 +196,13 @@ with ideal clocks.
      - 0 on the 21 nets routed again
      - 0 from the router and the sign-off deck
      - 457.49 x 112.32 die, 7,959 of cells, 51,859 placed
+   * - signoff-4
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.2, which rebuilds release 1.1 and applies the ECO; both
+       configurations SIGNOFF PASS under the release bars
+     - +27.9 at sign-off, both
+     - 0
+     - +9.9 at FF, both
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 51,852 placed in 1.1 and 51,859 in 1.2
