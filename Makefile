@@ -144,6 +144,5 @@ signoff:: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) cells-check CELLS_DESIGN=$(FINAL_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)
 
-# Release 1.2 is an ECO on release 1.1's final database. Its rules come last,
-# so that its sign-off runs after release 1.1's.
+# The functional ECO stage on a routed database, for a later release
 -include $(wildcard eco/*.mk)

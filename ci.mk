@@ -3,7 +3,7 @@
 CI_JOBS ?= 8
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
-.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-eco-function
+.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-units
 
 ci:
 	bash scripts/ci_steps.sh
@@ -19,6 +19,10 @@ ci-update-path:
 	BUILD=$(BUILD)/units tests/run_units.sh update_path_tb --expect-fail \
 	    --patch tests/cases/ingest_held_gate_open_after_reset.patch
 
+# The register file's unit test
+ci-units:
+	BUILD=$(BUILD)/units tests/run_units.sh register_tb
+
 # Clock gate enables in reset, on the RTL and its patched cases
 ci-gate-reset: gate-reset-check-test
 
@@ -28,8 +32,3 @@ ci-early: $(PLACED_DEF)
 
 ci-cells-placed: $(PLACED_DEF)
 	$(MAKE) cells-check CELLS_DESIGN=$(PLACED_DEF)
-
-# Release 1.2: sign-off's lock, design and bench checks on the patched copy;
-# its coverage and mutants run in the full sign-off
-ci-eco-function: eco-source
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff-eco-function

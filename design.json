@@ -14,7 +14,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=r1", "+test=arithmetic", "+test=edges", "+test=sequencing", "+test=backpressure", "+test=collisions", "+test=registers", "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]
+    "plusargs": ["+test=workload", "+test=r1", "+test=arithmetic", "+test=edges", "+test=sequencing", "+test=backpressure", "+test=collisions", "+test=registers", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=held", "+test=held_timing", "+test=held_events"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rcal_model_pkg.sv",

@@ -1,11 +1,11 @@
-# Own checks of release 1.2, on the patched sources and the ECO's layout
+# Own checks of an ECO's layout, on the changed sources
 
 ECO_DIR ?= $(BUILD)/eco
-ECO_SOURCE_DIR ?= $(ECO_DIR)/source
 ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
 ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
-ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_RTL_FILES ?= $(RTL_FILES)
+ECO_SOURCE_DIR ?= .
 eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: eco-checks eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check \
@@ -13,7 +13,7 @@ eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 eco-checks: eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check eco-register-census \
             eco-clock-slew eco-cells-check
-	@echo "release 1.2 own checks: PASS"
+	@echo "ECO own checks: PASS"
 
 # The ECO starts from the routed layout, so only the final figure is reported.
 # The outline is held by sign-off's frozen check.
@@ -28,7 +28,7 @@ eco-reset-xcheck: eco-synth eco-layout
 	$(eco_make) reset-xcheck CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
 	    RESET_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v RESET_PLACED_NETLIST=$(ECO_FLOW_DIR)/final.v
 
-eco-gate-reset-check: eco-source
+eco-gate-reset-check:
 	$(eco_make) gate-reset-check CHECKS_DIR=$(ECO_CHECKS_DIR) GATE_RESET_SOURCE=$(ECO_SOURCE_DIR)
 
 eco-register-census: eco-synth
@@ -41,11 +41,7 @@ eco-clock-slew: eco-layout
 eco-cells-check: eco-layout
 	$(eco_make) cells-check CELLS_DESIGN=$(ECO_FLOW_DIR)/final.def CELLS_REPORT=$(CELLS_DIR)/check_eco_final.def.txt
 
-# Sign-off of release 1.2, after release 1.1's
-signoff:: eco-checks
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)_eco
-
-# Hand-off views of release 1.2, written from the ECO's layout
+# Hand-off views written from the ECO's layout
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
 
 .PHONY: eco-handoff
@@ -59,7 +55,7 @@ $(ECO_FLOW_DIR)/reports/final_cells.txt: $(ECO_FLOW_DIR)/final.def $(call conten
 	@mv $@.new $@
 	@sed -n '/^class/,/^all instances/p; /^PASS/p' $@
 
-# The whole of release 1.2's layout, drawn as the flow draws release 1.1's
+# The whole of the ECO's layout, drawn as the flow draws the start's
 .PHONY: eco-layout-picture
 eco-layout-picture: $(ECO_FLOW_DIR)/final_layout.png
 

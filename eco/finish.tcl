@@ -1,4 +1,4 @@
-# Fill, final views and timing of the held-start ECO
+# Fill, final views and timing of the ECO
 
 source [file join [file dirname [info script]] .. flow backend.tcl]
 read_def $::env(ECO_ROUTED_DEF)

@@ -1,23 +1,25 @@
-# Release 1.2: the held-start ECO on release 1.1's routed database.
-# Release 1.1's build (build/flow, build/synth) is the start and is read
-# only; nothing here remakes it, so its files are no prerequisites.
+# A functional ECO on the routed database of a released layout.
+# The start (ECO_START_DIR, the release's build/flow) is read only; nothing
+# here remakes it, so its files are no prerequisites. ECO_EDIT names the
+# script that adds and rewires cells and writes the nets to route; ECO_RTL_FILES
+# the changed RTL that the new netlist is proven against. Release 1.2's held
+# start was made so (its release commit holds its edit script and patch).
 
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_START_DIR := $(BUILD)/flow
-ECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-# The patched sources come from the source rule once it is there
-ECO_SOURCE := $(if $(wildcard eco/source.mk),eco-source)
+ECO_START_DIR ?= $(BUILD)/flow
+ECO_RTL_FILES ?= $(RTL_FILES)
+ECO_EDIT ?=
 
 .PHONY: eco-synth eco-layout eco-equivalence eco-route-check
 
-# Synthesis of the patched RTL, by release 1.1's rule and script
-eco-synth: $(ECO_SOURCE)
+# Synthesis of the changed RTL, by the flow's rule and script
+eco-synth:
 	$(MAKE) $(ECO_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
-# The ECO's netlist against the patched RTL
-eco-equivalence: $(ECO_SOURCE) $(ECO_FLOW_DIR)/final.v
+# The ECO's netlist against the changed RTL
+eco-equivalence: $(ECO_FLOW_DIR)/final.v
 	$(MAKE) equivalence EQ_NAME=eco EQ_NETLIST=$(ECO_FLOW_DIR)/final.v EQ_HINTS= RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-layout: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/reports/eco_route_diff.txt
@@ -39,12 +41,13 @@ endef
 # The edit: new cells and connections, placement, fill, and the nets to route
 $(ECO_FLOW_DIR)/eco_edit.def $(ECO_FLOW_DIR)/eco_nets.txt $(ECO_FLOW_DIR)/eco_nets_high.txt \
     $(ECO_FLOW_DIR)/eco_nets_low.txt $(ECO_FLOW_DIR)/scan_chains_ordered.txt &: \
-    $(call content,eco/held_start.tcl) $(ECO_COMMON) | $(ECO_SOURCE)
+    $(call content,$(ECO_EDIT)) $(ECO_COMMON)
+	@test -n "$(ECO_EDIT)" || { echo "eco: ECO_EDIT names no edit script"; exit 1; }
 	@for file in final.odb final.spef scan_chains_ordered.txt; do \
-	    test -f $(ECO_START_DIR)/$$file || { echo "eco: no $(ECO_START_DIR)/$$file, release 1.1's layout"; exit 1; }; done
+	    test -f $(ECO_START_DIR)/$$file || { echo "eco: no $(ECO_START_DIR)/$$file, the start layout"; exit 1; }; done
 	rm -rf $(ECO_FLOW_DIR)
 	mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
-	$(call eco_stage,eco_edit,eco/held_start.tcl)
+	$(call eco_stage,eco_edit,$(ECO_EDIT))
 	@grep '^ECO:' $(ECO_FLOW_DIR)/logs/eco_edit.log | cut -c1-160
 
 # Routing of those nets alone, in two passes, each put back into the layout:
@@ -76,7 +79,7 @@ $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(EC
 	$(call eco_stage,eco_finish,eco/finish.tcl)
 	@cat $(ECO_FLOW_DIR)/reports/eco_final_timing.rpt
 
-# Only the nets that the edit touched may differ from release 1.1's wiring
+# Only the nets that the edit touched may differ from the start's wiring
 $(ECO_FLOW_DIR)/reports/eco_route_diff.txt: $(ECO_FLOW_DIR)/final.def $(call content,scripts/route_diff.py)
 	$(PYTHON) scripts/route_diff.py $(ECO_START_DIR)/final.def $< --expect $(ECO_FLOW_DIR)/eco_nets.txt \
 	    --report $@.new > $(ECO_FLOW_DIR)/logs/route_diff.log || { tail -n 5 $(ECO_FLOW_DIR)/logs/route_diff.log; rm -f $@.new; exit 1; }

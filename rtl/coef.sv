@@ -273,8 +273,8 @@ module coef (
       check |-> (ram_rdata[memory] == expected));
   end
 
-  // The smoother and the apply unit never meet, since a start is refused
-  // while a set waits for its swap.
+  // The smoother and the apply unit never meet, since a start waits while a
+  // set waits for its swap.
   a_write_read_apart: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || !reset_seen)
     !(|(smooth_use & apply_use)));
 

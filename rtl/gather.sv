@@ -9,6 +9,7 @@ module gather #(
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
+  input  logic             aclk_rst_sync_n,
   input  logic             scan_en,
 
   // start and settings
@@ -23,6 +24,7 @@ module gather #(
   input  logic             update_done,
   output logic             start_accepted,
   output logic             start_refused,
+  output logic             start_held,
 
   // update state
   output logic             running,
@@ -49,15 +51,24 @@ module gather #(
 );
 
   // Start
+  // A start that meets a running update or a pending swap is held, one at a
+  // time, and begins in the first cycle with neither, as a start written then
+  // would. A reset of either domain drops it without a refusal, also in the
+  // cycle in which it would begin.
+  logic busy;
+  logic request;
   logic accept;
 
-  assign accept = start && sounding_complete && !running && !swap_pending;
+  assign busy = running || swap_pending;
+  assign request = (start || (start_held && aclk_rst_sync_n)) && !busy;
+  assign accept = request && sounding_complete;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       running <= 1'b0;
       start_accepted <= 1'b0;
       start_refused <= 1'b0;
+      start_held <= 1'b0;
     end else begin
       if (accept) begin
         running <= 1'b1;
@@ -65,7 +76,8 @@ module gather #(
         running <= 1'b0;
       end
       start_accepted <= accept;
-      start_refused <= start && !accept;
+      start_refused <= (request && !sounding_complete) || (start && start_held);
+      start_held <= aclk_rst_sync_n && busy && (start || start_held);
     end
   end
 

@@ -166,6 +166,7 @@ module rcal #(
   logic         start;
   logic         start_accepted;
   logic         start_refused;
+  logic         start_held;
   logic         running;
   logic         sounding_complete;
   logic         update_done;
@@ -213,6 +214,7 @@ module rcal #(
     .update_done        (update_done),
     .swapped            (swapped),
     .swap_pending       (swap_pending),
+    .start_held         (start_held),
     .active_valid       (active_valid),
     .active_set         (active_set),
     .active_n_m1        (active_n_m1),
@@ -311,6 +313,7 @@ module rcal #(
   ) u_gather (
     .clk               (clk),
     .rst_sync_n        (clk_rst_sync_n),
+    .aclk_rst_sync_n   (aclk_rst_sync_n),
     .scan_en           (scan_en),
     .start             (start),
     .sounding_n_m1     (sounding_n_m1),
@@ -323,6 +326,7 @@ module rcal #(
     .update_done       (update_done),
     .start_accepted    (start_accepted),
     .start_refused     (start_refused),
+    .start_held        (start_held),
     .running           (running),
     .gathered          (gathered),
     .n_m1              (update_n_m1),

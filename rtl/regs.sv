@@ -536,7 +536,7 @@ module regs #(
 
   always_comb begin
     case (read_word)
-      CONFIG: read_value = {16'd0, 8'd1, 4'd0, 4'(LANES)};
+      CONFIG: read_value = {16'd0, 8'd2, 4'd0, 4'(LANES)};
       STATUS: read_value = {15'd0, !clk_rst_sync_n, status};
       IRQ_STATUS: read_value = {28'd0, irq_status};
       IRQ_ENABLE: read_value = {28'd0, irq_enable};

@@ -30,6 +30,7 @@ module regs_bridge (
   input  logic         update_done,
   input  logic         swapped,
   input  logic         swap_pending,
+  input  logic         start_held,
   input  logic         active_valid,
   input  logic         active_set,
   input  logic [7:0]   active_n_m1,
@@ -179,7 +180,7 @@ module regs_bridge (
       perf_group <= 16'd0;
       perf_solve <= 32'd0;
     end else begin
-      status <= {active_n_m1, 3'b000, active_set, active_valid, sounding_complete, swap_pending, running};
+      status <= {active_n_m1, 2'b00, start_held, active_set, active_valid, sounding_complete, swap_pending, running};
       perf_group <= lane_worst_cycles;
       perf_solve <= solve_cycles;
     end

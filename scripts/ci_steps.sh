@@ -34,6 +34,7 @@ step view-check-cases make views-test views-model-test
 step correlation-cases make timing-correlation-test
 step gate-reset-proof make ci-gate-reset
 step ingest-unit make ci-update-path
+step register-unit make ci-units
 step function make ci-function
 step synthesis make synth
 step cell-list-synthesis make cells-check
@@ -43,10 +44,6 @@ step utilization make utilization
 step cell-list-placement make ci-cells-placed
 step equivalence make equivalence-place
 step signoff-early make ci-early
-step eco-patch make eco-source
-step eco-function make ci-eco-function
-step eco-unit-tests make eco-update-path eco-register
-step eco-runs-fail-on-1.1 make eco-held-on-1.1
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -583,6 +583,7 @@ package rcal_tb_pkg;
     bit [1:0] estimate_mask [int];
     int latest_generation_used;
     int used_generations [$];
+    longint used_cycles [$];
     longint values_accepted;
     longint values_delivered;
     longint values_scaled;
@@ -634,7 +635,7 @@ package rcal_tb_pkg;
     // same view (review m5), and no estimate may use the set of an older
     // update than an estimate before it. used_generations records the update
     // whose set each estimate used (0 for none, -1 when both views gave the
-    // same values).
+    // same values), and used_cycles the acceptance of its last value.
     function void chest_accept(estimate_t value, longint now);
       pending_t item;
       int group = value.group;
@@ -700,6 +701,7 @@ package rcal_tb_pkg;
       if (item.value.last) begin
         int used = (match == 2'b01) ? item.generations[0] : (match == 2'b10) ? item.generations[1] : -1;
         used_generations.push_back(used);
+        used_cycles.push_back(item.accept_cycle);
         if (used >= 0) begin
           if (used < latest_generation_used) begin
             message = $sformatf("estimate %0d used the set of update %0d after an estimate used update %0d",

@@ -90,6 +90,7 @@ module register_tb;
   logic         start;
   logic         start_accepted = 1'b0;
   logic         start_refused = 1'b0;
+  logic         start_held = 1'b0;
   logic         running = 1'b0;
   logic         sounding_complete = 1'b0;
   logic         update_done;
@@ -186,6 +187,7 @@ module register_tb;
     .start              (start),
     .start_accepted     (start_accepted),
     .start_refused      (start_refused),
+    .start_held         (start_held),
     .running            (running),
     .sounding_complete  (sounding_complete),
     .update_done        (update_done),
@@ -467,7 +469,7 @@ module register_tb;
 
     // Reset values
     $display("%0t: Reset values", $time);
-    read_check(12'h000, 32'h0000_0102, OKAY);
+    read_check(12'h000, 32'h0000_0202, OKAY);
     read_check(12'h004, 32'h0, OKAY);
     read_check(12'h008, 32'h0, OKAY);
     read_check(12'h00c, 32'h0, OKAY);
@@ -484,7 +486,7 @@ module register_tb;
     for (int index = 0; index < 4; index++) begin
       read_check(12'h050 + 12'(4 * index), 32'h0, OKAY);
     end
-    read_check(12'h003, 32'h0000_0102, OKAY);
+    read_check(12'h003, 32'h0000_0202, OKAY);
 
     // Addresses not listed
     $display("%0t: Addresses not listed", $time);
@@ -533,7 +535,7 @@ module register_tb;
     write_check(12'h008, 32'hffff_ffff, 4'hf, OKAY);
     write_check(12'h024, 32'hffff_ffff, 4'hf, OKAY);
     write_check(12'h048, 32'hffff_ffff, 4'hf, OKAY);
-    read_check(12'h000, 32'h0000_0102, OKAY);
+    read_check(12'h000, 32'h0000_0202, OKAY);
     read_check(12'h024, 32'd321, OKAY);
     read_check(12'h048, 32'h0, OKAY);
 
@@ -587,6 +589,10 @@ module register_tb;
     complete_update(40);
     repeat (10) @(negedge clk);
     read_check(12'h008, {16'h0, 8'd2, 8'b0001_1010}, OKAY);
+    start_held = 1'b1;
+    repeat (2) @(negedge clk);
+    read_check(12'h008, {16'h0, 8'd2, 8'b0011_1010}, OKAY);
+    start_held = 1'b0;
     read_check(12'h00c, 32'h1, OKAY);
     write_check(12'h004, 32'h1, 4'h1, OKAY);
     read_check(12'h00c, 32'h5, OKAY);

@@ -54,6 +54,7 @@ module update_path_tb;
   logic          update_done = 1'b0;
   logic          start_accepted;
   logic          start_refused;
+  logic          start_held;
   logic          running;
   logic [8:0]    gathered;
   logic [7:0]    n_m1;
@@ -134,6 +135,7 @@ module update_path_tb;
   gather #(.LANES(LANES)) u_gather (
     .clk               (clk),
     .rst_sync_n        (clk_rst_sync_n),
+    .aclk_rst_sync_n   (aclk_rst_sync_n),
     .scan_en           (1'b0),
     .start             (start),
     .sounding_n_m1     (sounding_n_m1),
@@ -146,6 +148,7 @@ module update_path_tb;
     .update_done       (update_done),
     .start_accepted    (start_accepted),
     .start_refused     (start_refused),
+    .start_held        (start_held),
     .running           (running),
     .gathered          (gathered),
     .n_m1              (n_m1),
@@ -335,6 +338,14 @@ module update_path_tb;
   end
 
   // Start request
+  int refusals = 0;
+
+  always @(negedge clk) begin
+    if (start_refused) begin
+      refusals++;
+    end
+  end
+
   task automatic request_start(output bit accepted, output bit refused);
     start = 1'b1;
     @(negedge clk);
@@ -437,12 +448,13 @@ module update_path_tb;
   initial begin
     bit accepted;
     bit refused;
+    int refused_before;
     logic [127:0] word;
 
     repeat (8) @(negedge clk);
     // Every control output is known once the reset has acted.
     if ($isunknown({meas_ready, sounding_complete, write_block, write_valid, running, gathered,
-                    n_m1, ref_chain, h0, h1, h2, start_accepted, start_refused, read_valid, load, perf_group,
+                    n_m1, ref_chain, h0, h1, h2, start_accepted, start_refused, start_held, read_valid, load, perf_group,
                     perf_solve, mem_ack, clk_rst_async_n, clk_rst_sync_n}) || meas_ready) begin
       fail("control outputs unknown or ready in reset");
     end
@@ -596,13 +608,20 @@ module update_path_tb;
     end
     @(negedge clk);
     request_start(accepted, refused);
-    if (accepted || !refused) begin
-      fail("start during an update was not refused");
+    if (accepted || refused || !start_held) begin
+      fail("start during an update was not held");
     end
+    refused_before = refusals;
     // Beats beyond N are written while the update reads the banks.
     while (running) begin
       send_beat($urandom_range(GROUPS + 9, GROUPS), $urandom_range(7), $urandom_range(3),
                 {$urandom, $urandom});
+    end
+    // The held start begins after the update and is refused, since the banks
+    // hold no complete sounding.
+    repeat (2) @(negedge clk);
+    if (start_held || running || refusals != refused_before + 1) begin
+      fail($sformatf("held start gave %0d refusals when it began without a sounding", refusals - refused_before));
     end
     for (int index = 0; index < 16; index++) begin
       for (int group = GROUPS; group < GROUPS + 10; group++) begin
