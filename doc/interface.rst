@@ -3,10 +3,7 @@ Maltase-RCAL interface specification
 ====================================
 
 This is what the block shows at its ports and registers, complete enough to
-write a testbench from. It describes release 1.2. Release 1.1 differs only in
-how it treats a start that meets a running update or a pending swap, in
-``STATUS`` bit 5 and in the version that ``CONFIG`` gives (section "Release
-1.1"). The arithmetic behind the data is in the block
+write a testbench from. The arithmetic behind the data is in the block
 specification (Maltase-RCAL block specification, sections "Number formats" to
 "Apply scaling").
 
@@ -372,9 +369,9 @@ the cycle in which it would begin included. A reset of the ``clk`` domain
 ends a running update and clears the sounding without an event too, so
 firmware that resets that domain must send the sounding and write ``START``
 again. After a reset of the ``aclk`` domain the register file has no record of
-the request. As in release 1.1, a start written in the last ``aclk`` cycle
-before the ``clk`` domain enters reset can be lost without an event, since
-the reset clears the command on its way.
+the request. A start written in the last ``aclk`` cycle before the ``clk``
+domain enters reset can also be lost without an event, since the reset clears
+the command on its way.
 
 The swap, and so the cycle in which a held start begins, follows the
 estimates on the estimate path. An estimate is open in a cycle when its first
@@ -444,11 +441,13 @@ Requests that meet
      - the sounding and its update keep the N of that first word; the new
        value counts from the next sounding
 
-Release 1.1
-===========
+Releases 1.1 and 1.2
+====================
 
+Release 1.2 and every later release hold a start as this document describes.
 Release 1.1 refuses a start that arrives while an update runs or a swap is
-pending, and sets ``IRQ_STATUS.REFUSED`` for it. Firmware then has to poll
-``STATUS.BUSY`` and ``STATUS.SWAP_PENDING`` and write ``START`` again.
-``STATUS`` bit 5 reads 0 and ``CONFIG`` bits 15:8 read 1. Everything else in
-this document holds for both releases.
+pending, and sets ``IRQ_STATUS.REFUSED`` for it. Firmware for release 1.1 has
+to poll ``STATUS.BUSY`` and ``STATUS.SWAP_PENDING`` and write ``START`` again.
+In release 1.1 ``STATUS`` bit 5 reads 0 and ``CONFIG`` bits 15:8 read 1,
+where release 1.2 and later read 2. Everything else in this document holds
+for release 1.1 as well.

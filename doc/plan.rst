@@ -13,10 +13,7 @@ copy per radio. This document is the specification: the number formats and
 arithmetic that the reference model and the RTL share bit for bit, the
 sequencing, clocks and resets, the floorplan, and the sizes and margins behind
 them. Ports and registers are in the interface document (Maltase-RCAL
-interface specification). The document describes release 1.2, which holds a
-start that meets a running update instead of refusing it. Release 1.2 was made
-as a change on release 1.1's routed layout (section "Release 1.2 ECO"), and the
-places where release 1.1 differs are marked.
+interface specification).
 
 Normal operation
 ================
@@ -247,12 +244,12 @@ clears the word count, and starts gathering at group 0.
 
 The start logic in gather is small. With ``busy`` as ``running ||
 swap_pending``, a request is ``(start || (start_held && aclk_rst_sync_n)) &&
-!busy`` and it is accepted with a complete sounding. ``start_refused`` is raised for a request
-with an incomplete sounding and for a start that meets a held one, and
-``start_held`` is set by a start that meets ``busy`` and kept while ``busy``
-lasts. Both domains' synchronous resets clear it. The interface specification
-(section "Held start") gives the cycles against the swap and ``chest_last``.
-Release 1.1 refuses every start that meets ``busy``.
+!busy`` and it is accepted with a complete sounding. ``start_refused`` is
+raised for a request with an incomplete sounding and for a start that meets a
+held one, and ``start_held`` is set by a start that meets ``busy`` and kept
+while ``busy`` lasts. Both domains' synchronous resets clear it. The
+interface specification (section "Held start") gives the cycles against the
+swap and ``chest_last``.
 
 The gather unit hands groups 0 to N-1 to the lanes in order, each to the
 lowest-numbered idle lane. A gather reads all sixteen banks at the group's
@@ -1324,8 +1321,7 @@ These stay on ``clk`` without a gate:
 Gather
 ~~~~~~
 
-Gather contains 232 flip-flops (231 in release 1.1), of which 164 move
-behind 6 gates.
+Gather contains 232 flip-flops, of which 164 move behind 6 gates.
 
 .. list-table::
    :header-rows: 1
@@ -1373,7 +1369,7 @@ These stay on ``clk`` without a gate:
      - Flip-flops
      - Reason
    * - ``running``, ``start_accepted``, ``start_refused``, ``start_held``
-     - 4 (3 in release 1.1)
+     - 4
      - control flags below eight flip-flops
    * - ``reserved``, ``loaded``, ``solving``
      - 3 a lane
@@ -2189,108 +2185,93 @@ at 87,861 instances (run place-1) and one lane at 57,382 (run place-2), so
 LANES is 1. One lane solves 256 groups in about 83,600 cycles (105 us at
 800 MHz), within the specification's 344 lane cycles per group.
 
-Release 1.2 ECO
-===============
+Functional ECO
+==============
 
-The held start (section "Update") was asked for after release 1.1 had been
-signed off, so it is made as an ECO on release 1.1's routed database and not
-by a new layout. Release 1.1's RTL, constraints, synthesis script and flow
-stay as they are, so ``make layout`` still rebuilds that database exactly.
-The RTL and testbench change is a patch in ``eco/`` that make applies to a
-copy of the sources, and a stage of its own edits the final database.
-Synthesis of the patched copy gives the netlist that equivalence proves the
-edited layout against.
+A change of function that comes after a release has been signed off can be
+made on that release's routed database rather than by a new layout. The
+release commit's RTL, constraints, synthesis script and flow stay as they
+are, so its ``make layout`` rebuilds the start database exactly, and the ECO
+stage reads that database (``ECO_START_DIR``) without remaking it. The
+changed RTL (``ECO_RTL_FILES``) is synthesized by the flow's own rule
+(``make eco-synth``), and the edited layout must match that netlist.
 
-Release 1.1's base layers carry no spare cells. Every new cell therefore
-takes free sites where fill stood, and the change needs new masks on every
-layer; a fix confined to the metal layers is not possible on release 1.1's
-masks.
-
-The edit
---------
-
-We read the functions of release 1.1's gates around the start logic and keep
-every one of them, rewiring inputs where the function changes. ``accept``
-keeps its gate and all its loads (the settings gate, dispatch and the
-counters), because only the start input of that gate changes, to ``start ||
-(start_held && aclk_rst_sync_n)``.
+The stage runs in these steps (``make eco-layout``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Change
-     - Cells
-   * - ``gather``
-     - the ``start_held`` register, a scan flip-flop on the leaf clock net of
-       ``start``, ``running`` and ``start_refused``
-     - 1
-   * - ``gather``
-     - the request term into the ``accept`` gate, ``busy`` from the existing
-       NOR of ``running`` and ``swap_pending``, the new ``start_refused``
-       term into its existing AND, and ``start_held``'s next state
-     - 5 or 6
-   * - ``regs_bridge``
-     - ``status[5]`` takes ``start_held`` with the reset term in place of its
-       tie cell
-     - 1
-   * - ``regs``
-     - ``CONFIG`` bit 9 ORs in the ``CONFIG`` select, and bit 8 takes the
-       tie cell that ``status[5]`` gives up in place of that select
-     - 1
+   * - Step
+     - Work
+   * - edit
+     - The script named by ``ECO_EDIT`` adds the cells that the change
+       needs on free sites where fill stood, rewires the inputs of existing
+       cells where their function changes, joins a new register to a clock
+       leaf and a scan chain, and writes the list of nets it touched. The
+       step stops when ``ECO_EDIT`` is empty or the start's database,
+       parasitics or scan report is missing.
+   * - routing
+     - The touched nets are routed in a session of their own, in which every
+       other net is held as fixed shapes. Nets that already have wires
+       above M4 are routed first, up to M7, and the rest up to M4, below
+       the straps on M5. The step fails if the router leaves a violation.
+   * - splice
+     - The wiring of the routed nets is put back into the edited database,
+       whose other nets keep theirs as they were.
+   * - finish
+     - Supply connections are checked, the final database, DEF, netlist
+       and parasitics are written, and the paths through the touched nets
+       are timed.
+   * - route comparison
+     - The final wiring is compared with the start's, net by net and supply
+       shape by supply shape (``make eco-route-check``), and the step fails
+       if anything but the listed nets changed.
 
-The estimate, made from release 1.1's netlist before the ECO ran, is 12 cells
-added: 8 or 9 logic cells as above and about 4 fill cells of half width where
-a new cell leaves a gap of an odd number of sites. The fill under the new
-cells, about 40 sites, is taken out and no other cell is removed or moved.
-The estimate of nets rerouted is 21: 8 new nets and 13 nets whose pins
-change (the start pulse, ``accept``'s complement, the request, ``busy``,
-``sounding_complete``, both domains' resets and the inverted ``clk`` reset,
-the tie net, the ``CONFIG`` select and bit 9's term, the leaf clock net and
-the scan enable). No hold buffer is expected, because the new register sits
-on the same leaf as the registers that feed it.
+The router, left to itself on the whole database, moves the wires of
+neighbouring nets to make way even when they are marked as not to be
+touched. It takes special wiring as fixed, so the routing step turns every
+other net into special wiring drawn as its wire was. New wiring stays below
+M5 where it can, so that the upper layers are left alone. Nets that already
+have wires above M4 need a pass of their own, because the router routes anew
+every net with wire above its top layer.
 
-The new register joins the scan chain that holds ``start``, right after it,
-and the chain report and the scan shift simulation follow.
+The ECO's own checks (``make eco-checks``) then run on its layout and the
+changed sources: utilization, the scan shift simulation through every chain,
+the four-state reset simulation, the proof that every clock gate opens in
+reset, the register census, the clock slew and the approved-cell report.
+``make eco-equivalence`` proves the ECO's final netlist equal to the changed
+RTL.
 
-Result
-------
+Each ECO has its own sign-off configuration, with the specification's
+limits, a frozen table and the ECO's goals. The frozen table takes the
+start's final database and holds the ports, the pins and their order, the
+outline, the placement of every existing cell and the clock tree unchanged,
+with a new register's clock pin on its leaf named as the exception. Fill
+taken out under new cells needs no entry, because the check does not count
+fill. Of the power grid's layers it can hold only M8 and M9, which carry the
+grid alone. The rails on M1 and M2 and the straps on M5 share their layers
+with signal wiring, and sign-off's check compares every shape on a layer
+that it holds. Each new pin needs a via from M1 to M2, so those layers
+cannot be held whole by any ECO that adds cells. The route comparison holds
+every supply shape on every layer instead. The goals bound the cells added
+and the nets rerouted, from an estimate made on the start's netlist before
+the ECO runs.
 
-Run eco-1 made the edit with 7 logic cells, as the stage counts them and as
-sign-off's frozen check counts ``cells_added``, and 4 fill cells of half
-width, which that check does not count. It took out 34 fill cells (68 sites)
-and moved or removed nothing else. It rerouted 21 nets, 7 new and 14 whose
-pins changed; the request term needs an OA21 where the estimate had an AND2,
-which adds the ``aclk`` reset's net. The register went onto the leaf of the
-register nearest to it (``clknet_leaf_87_clk``) and not onto ``start``'s
-leaf 9 um away, whose extra wire would have taken 1.6 ps of hold from that
-leaf's other registers. No hold buffer was needed.
+Where the base layers carry no spare cells, every new cell takes free sites
+where fill stood, and the change needs new masks on every layer.
 
-The router, left to itself on the whole database, moved 180 other nets to
-make way. The changed nets are therefore routed in a session of their own,
-in which every other net is held as fixed shapes, and the result is put back
-into the database. A comparison of the wiring with release 1.1's, net by net
-and supply shape by supply shape, fails if anything but those 21 nets
-changed.
-
-Frozen items and goals
-----------------------
-
-The ECO's sign-off configuration takes release 1.1's final database as the
-start and holds the ports, the pins and their order, the outline, the
-placement of every release 1.1 cell and the clock tree unchanged, with the
-new register's clock pin on its leaf named as the one exception. Fill taken
-out under new cells needs no entry, because the check does not count fill.
-
-Of the power grid's layers it holds M8 and M9, which carry the grid alone.
-The grid's rails on M1 and M2 and its straps on M5 share their layers with
-signal wiring, and sign-off's check compares every shape on a layer it
-holds. Each new pin needs a via from M1 to M2, so those layers cannot be
-held whole by any ECO that adds cells, and two changed nets that already ran
-on M5 took short jogs there. The comparison of run eco-1's wiring holds every
-supply shape on every layer unchanged instead.
-
-Its goals are no cell moved, at most twice the estimate of cells added (24)
-and of nets rerouted (42), at most 55,000 placed instances, 8 ps of hold
+As an example, release 1.2 added the held start this way on release 1.1's
+layout (run route-5), and its release commit holds the edit script and the
+RTL change. The estimate was 12 cells added (8 or 9 logic cells and about 4
+fill cells of half width) and 21 nets rerouted (8 new nets and 13 whose
+pins change). Run eco-1 added 7 logic cells and 4 fill cells of half width,
+took out 34 fill cells (68 sites) and moved or removed nothing else. It
+rerouted 21 nets, 7 new and 14 whose pins changed, because the request term
+needed an OA21 where the estimate had an AND2, which adds the ``aclk``
+reset's net. The new register went onto the leaf of the register nearest
+to it (``clknet_leaf_87_clk``), and no hold buffer was needed. Left to
+itself on the whole database, the router had moved 180 other nets. The
+goals of release 1.2 were no cell moved, at most 24 cells added and 42 nets
+rerouted (twice the estimate), at most 55,000 placed instances, 8 ps of hold
 margin, and release 1.1's power goals (at most 100.9 mW, and 15.3 mW outside
 the memories).
