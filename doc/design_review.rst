@@ -472,8 +472,11 @@ were worked through it: a start in the swap's last cycle, a held start and a
 second start, a register write between hold and begin, and a start in the
 cycle of an update's completion. The first, fourth and sixth work as
 written. The faults found in all of them, and in the cases they led to, are
-below. Each was fixed in the specification, and H5 also in the RTL patch,
-before the ECO's layout was signed off.
+below. Each was fixed in the specification, and H5 also in the RTL, before
+release 1.2's layout was signed off. For release 1.2 the held runs ran on the
+changed sources and were seen to fail on release 1.1's RTL (run
+eco-bench-1). They are now part of the bench in ``design.json`` and run with
+the other bench runs on every landing (``make ci-function``).
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +550,9 @@ before the ECO's layout was signed off.
        is stated in ``clk`` terms.
      - bench run held_timing: a held start due 6 and 1 cycles before the
        ``aclk`` domain's reset begins, and dropped when due in its first and
-       second cycle; with the unreviewed RTL the run fails at the first cycle
-       alone
+       second cycle; with the request term before the review (``start ||
+       start_held``) the run failed at the first cycle alone (run
+       eco-bench-1)
    * - H6
      - After a held start the first ``DONE`` and ``SWAPPED`` are the
        running update's, a short update's events merge with the earlier

@@ -12,15 +12,15 @@ is shared between the copies. What the block does at its ports and registers
 is in the Maltase-RCAL interface specification; this note covers what the SoC
 needs to place, power, clock and time it.
 
-The block is released as 1.2 on the layout of run eco-1, an ECO on release
-1.1's layout (run route-5), and every figure below comes from that layout,
-its sign-off run and its views unless it names another. Release 1.2 holds a
-start that meets a running update instead of refusing it (section "Firmware
-for release 1.2"). It has release 1.1's ports, outline, pins, placement,
-clock tree and power grid, and adds 7 cells and 21 rerouted nets, so its
-timing, power and IR figures are release 1.1's to the digits given here.
-Release 1.1 has the function, ports, outline and pins of release 1.0 and
-puts the register banks behind clock gates.
+Every figure below comes from the layout of run eco-1 (release 1.2), its
+sign-off run and its views, unless it names another run. That layout is the
+one of run route-5 (release 1.1) with the held start added by a functional
+ECO (Maltase-RCAL block specification, section "Functional ECO"). It keeps
+route-5's ports, outline, pins, placement, clock tree and power grid and adds
+7 cells and 21 rerouted nets, so its timing, power and IR figures are
+route-5's to the digits given here. Release 1.1 has the function, ports,
+outline and pins of release 1.0 and puts the register banks behind clock
+gates.
 
 Views
 =====
@@ -284,12 +284,12 @@ Scan
 ``test_mode`` must be tied low outside test, which also holds every
 ``scan_out`` bit at 0. With ``test_mode`` high and ``scan_en`` high, the
 tester shifts the 16 chains through ``scan_in[15:0]`` and ``scan_out[15:0]``
-with both clocks at 10 ns, in phase. Chains 0 to 14 run on ``clk`` with 631
-flip-flops each, but 630 in chains 0, 5 and 10 and 632 in chain 4, which took
-the new register of release 1.2, and chain 15 runs on ``aclk``
-with 321. No chain mixes the two clocks. In shift every timed port has a budget of 4.0 ns. The SoC's test
-controller must bring out or concatenate the chains of all three copies, 48
-in all.
+with both clocks at 10 ns, in phase. Chains 0 to 14 run on ``clk`` and chain
+15 on ``aclk``, and no chain mixes the two clocks. On run eco-1's layout
+chains 0 to 14 hold 631 flip-flops each, but 630 in chains 0, 5 and 10 and
+632 in chain 4, which took the ECO's new register, and chain 15 holds 321.
+In shift every timed port has a budget of 4.0 ns. The SoC's test controller
+must bring out or concatenate the chains of all three copies, 48 in all.
 
 ``rst_n`` and ``aresetn`` must stay high through shift and capture. Every
 clock gate's enable holds its domain's synchronous reset, so with a reset low
@@ -349,14 +349,13 @@ Each copy decodes a 12-bit AXI4-Lite byte address, so it takes a 4 KiB window
 in the SoC's map, and drives its own ``irq``. The registers are listed in the
 Maltase-RCAL interface specification, section "Registers".
 
-Firmware for release 1.2
-------------------------
+Firmware
+--------
 
-Release 1.2 reads 2 in ``CONFIG`` bits 15:8, where release 1.1 reads 1, so
-one driver can serve both. In release 1.2 a ``START`` written while an update
-runs or its swap is pending is held and begins by itself once the swap is
-made (interface specification, section "Held start"). ``STATUS`` bit 5
-(``START_HELD``) reads 1 while it waits. A driver for release 1.2 therefore:
+A ``START`` written while an update runs or its swap is pending is held and
+begins by itself once the swap is made (interface specification, section
+"Held start"). ``STATUS`` bit 5 (``START_HELD``) reads 1 while it waits. A
+driver therefore:
 
 - writes ``NGROUPS``, ``REF_CHAIN`` and the taps, and then ``START`` as soon
   as the sounding has completed, without polling ``STATUS.BUSY``;
@@ -369,7 +368,7 @@ made (interface specification, section "Held start"). ``STATUS`` bit 5
   because that reset drops a held start, like a running update, without an
   event.
 
-A driver written for release 1.1, which polls ``BUSY`` and ``SWAP_PENDING``
-before ``START`` and treats ``REFUSED`` as "try again", still works on
-release 1.2. It only sees fewer refusals.
-
+A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
+``REFUSED`` as "try again" still works. It only sees fewer refusals.
+``CONFIG`` bits 15:8 tell a driver whether the block holds a start
+(interface specification, section "Releases 1.1 and 1.2").
