@@ -19,9 +19,17 @@ ci-update-path:
 	BUILD=$(BUILD)/units tests/run_units.sh update_path_tb --expect-fail \
 	    --patch tests/cases/ingest_held_gate_open_after_reset.patch
 
-# The register file's unit test
+# The register file's unit test, and the start path from the registers to
+# gather on the RTL and on its patched cases
+HELD_START_CASES := gather_settings_copied_late gather_settings_copied_early gather_running_ends_late \
+    gather_held_start_kept_after_begin regs_start_sees_clk_reset_late regs_start_kept_through_clk_reset
+
 ci-units:
 	BUILD=$(BUILD)/units tests/run_units.sh register_tb
+	BUILD=$(BUILD)/units tests/run_units.sh held_start_tb
+	for name in $(HELD_START_CASES); do \
+	  BUILD=$(BUILD)/units tests/run_units.sh held_start_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
+	done
 
 # Clock gate enables in reset, on the RTL and its patched cases
 ci-gate-reset: gate-reset-check-test
