@@ -515,8 +515,12 @@ the other bench runs on every landing (``make ci-function``).
        ``START`` again. The lost start at the reset's edge is release 1.1's
        behaviour and is stated.
      - bench run held: ``rst_n`` drops a held start without ``REFUSED`` and
-       nothing starts afterwards although a sounding waits. The lost start at
-       the reset's edge is not tested
+       nothing starts afterwards although a sounding waits. Unit testbench
+       ``held_start_tb``: a ``START`` whose write the register file takes
+       as the ``clk`` domain enters reset (four edges, idle and busy) is
+       refused with ``REFUSED`` and never reaches gather; it fails on two
+       faulty RTL cases. A reset entered the cycle after the write is left
+       open by the specification and not checked
    * - H3
      - ``TAP01`` written before a held start begins and ``TAP2`` after it:
        the update runs with taps that nobody programmed.
@@ -525,7 +529,10 @@ the other bench runs on every landing (``make ci-function``).
        none again until ``START_HELD`` reads 0. Copying the settings when
        the start is held would cost 51 flip-flops on the frozen layout.
      - bench run held: taps and ``REF_CHAIN`` written between hold and begin
-       are the ones used; the exact boundary cycle is not tested
+       are the ones used. Unit testbench ``held_start_tb`` moves a write
+       across the begin cycle in 30 trials: the update keeps the values held
+       in the begin cycle, and it fails on two faulty RTL cases that copy
+       the settings a cycle early or late
    * - H4
      - Right after a ``START`` write, ``BUSY`` at 1 and ``START_HELD`` at 0
        could mean a start on its way or one already begun, and nothing
