@@ -2185,6 +2185,364 @@ at 87,861 instances (run place-1) and one lane at 57,382 (run place-2), so
 LANES is 1. One lane solves 256 groups in about 83,600 cycles (105 us at
 800 MHz), within the specification's 344 lane cycles per group.
 
+Spare cells
+===========
+
+Release 1.3 is laid out anew from synthesis in the frozen outline, with the
+same function as release 1.2. Its base layers carry spare cells, so that the
+next functional change can be made in the metal layers alone. Spares stand in
+clusters spread over the strip and the east column. Each cluster holds one
+or two of every kind that a late fix of this block is likely to need, tie
+cells of its own, and a flip-flop on the clock tree. A fix cuts a spare's
+inputs from their tie, routes its own nets to them and takes the output where
+it is needed.
+
+Kinds
+-----
+
+Release 1.2's change (run eco-1) took an OA21, an INV, an OAI22, an AND4, a
+NOR2, an OR2 and a scan flip-flop, all in the strip's centre. Every cluster
+holds that set, together with the common gates and the cells that make a
+register with reset or a gated register. Every spare is the RVT flavour
+(``_ASAP7_75t_R``) of a cell on the approved list. Release 1.1's list holds
+every master below, and the own check of the final layout reads the list of
+the build. The flow's settings hold the kinds and counts below, the reach
+``spare_reach`` and the tie cell's share ``spare_tie_pins``, and the spare
+stage and the own check read them there. A spare's instance name is
+``spare_c<NN>_<kind>_<i>``, with clusters numbered from ``c00`` west to east
+and ``i`` counting from 0 within its cluster and kind (for example
+``spare_c07_nand2_0``, ``spare_c07_inv_1``, ``spare_c07_dff_clk_0`` and
+``spare_c07_tielo_0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Main use
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - an inversion, Q from a spare flip-flop's QN, the complement of an enable
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - a repeater on a long fix net
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - two-input terms
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - two-input terms, a synchronous reset ahead of D
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - a 2:1 select, the hold multiplexer of a gated register
+   * - ``oai22``, ``oa21``, ``ao21``
+     - ``OAI22x1``, ``OA21x2``, ``AO21x1``
+     - 1 each
+     - compound terms as release 1.2 used them
+   * - ``and4``
+     - ``AND4x1``
+     - 1
+     - a wide qualifier, such as a next state with both resets
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - a parity, compare or count bit
+   * - ``dff_clk``
+     - ``SDFHx1`` on ``clk``
+     - 1
+     - a register
+   * - ``tielo``
+     - ``TIELOx1``
+     - 2
+     - ties every spare input low
+   * - ``dff_clk``, ``and2`` (second)
+     - as above
+     - 1 each, where the cluster's reach is mostly lane or gather cells
+     - a second register with reset in the units a late arithmetic or
+       sequencing fix is most likely to touch
+   * - ``dff_aclk``
+     - ``SDFHx1`` on ``aclk``
+     - 1, where an ``aclk`` flip-flop lies within reach
+     - a register of the register file
+
+The figures below are first-order estimates. They rest on the kit's Liberty
+at SS (RVT, 0.63 V, 100 C), the wire RC that the flow uses (0.0323 kohm and
+0.173 fF per um), and the placement of run route-5, since release 1.3's own
+placement is made with the spares. The spare stage's log gives the real
+count and distances.
+
+Tie cells
+---------
+
+The kit's Liberty gives ``TIELOx1`` no ``max_capacitance``, and the library
+sets no default, so the electrical checks put no bound on a tie net. We hold
+a tie cell to half of the 46.08 fF that the kit allows every x1 output at
+SS, that is 23 fF with its wire. A cluster has 34 tied input pins with the
+base kinds (23.0 fF), 39 with the lane and gather extras and 42 with the
+``aclk`` flip-flop as well (28.1 fF). No tie cell takes more than 21 pins.
+The 21 heaviest pins of the largest cluster add up to 18.1 fF, which leaves
+about 5 fF, some 28 um, for the tie net's wire. Every cluster therefore has
+two tie cells.
+
+Reach and count
+---------------
+
+A fix that takes a spare makes a detour: from its driver to the cluster and
+back to its loads, about 2D of extra wire where D is the largest Manhattan
+distance from a cell to its cluster. At worst an x1 spare drives it. At SS an
+x1 output slows by 6.6 to 7.2 ps per fF (``INVx1`` to ``AND4x1``, at 30 ps
+input slew), that is 1.1 to 1.25 ps per um of wire. The wire's own Elmore
+delay adds r c L\ :sup:`2`/2 and r L C\ :sub:`pin`, 3.5 ps at 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - Detour at SS, x1 gates
+     - Behind a spare flip-flop's QN
+     - Clusters on route-5's placement
+     - Spare cells with ties
+   * - 6 um
+     - 15 to 17 ps
+     - 20 ps
+     - about 390
+     - about 6,500 (11%)
+   * - 12 um
+     - 30 to 33 ps
+     - 36 ps
+     - 104
+     - about 1,780 (3.3%)
+   * - 15 um
+     - 38 to 41 ps
+     - 45 ps
+     - 61
+     - 1,045 (2.0%)
+   * - 18 um
+     - 46 to 49 ps
+     - 53 ps
+     - 43
+     - about 740 (1.4%)
+
+Half of route-5's worst setup margin (+27.9 ps) would buy only about 11 um
+of detour, a D under 6 um. Even 6 um takes about 390 clusters, which would
+put the block over its goal of 55,000 placed instances. D is therefore set
+by the count of about 1 to 2% of the instances, at 15 um. On route-5's
+placement a cell lies 7.8 um from its nearest cluster on average, and a
+detour of that size costs about 20 ps. A metal-only fix at the full reach
+therefore needs about 45 ps of setup slack at SS on its path, and a fix
+close to its cluster about 20 ps. A fix on a path with less slack than its
+detour needs new masks. The detour also slows the output slew from about
+25 to 95 ps, which the next stage pays for and these figures leave out.
+
+Every flip-flop and gate of the design must lie within 15 um (Manhattan,
+from the cell's centre) of a cluster that holds each of the base kinds.
+Every cell of the ``aclk`` domain, taken as the flip-flops clocked from
+``aclk``, must lie within 15 um of a cluster that holds a ``dff_aclk``.
+Taps, fill, macros and the spares themselves are left out of the rule.
+
+On route-5's placement this gives 61 clusters, of which 29 get the lane and
+gather extras and 11 the ``aclk`` flip-flop. Each cluster holds 16 cells, up
+to 19 with the extras. The total is 923 spares and 122 tie cells, 1,045
+instances or 2.0% of about 52,900, and 121 um2 of cells. The cells entering
+placement then fill 47.8% of the area left by the memories and halos, in
+place of route-5's 47.0%.
+
+Placement
+---------
+
+Cluster sites start as a staggered grid over the strip below the memory row
+and over the east column. The stage reads both regions from the database
+(the macros' boxes and the core). Along the strip two rows of sites sit
+4.1 um from its south edge and from the row's halo, with sites every
+9.9 um, alternating between the rows. The column takes the same pattern
+turned on its side. The grid is laid for a reach of 14 um, so that legalizing
+a cluster can move it by 1 um without breaking the rule. A site whose reach
+holds no cell is dropped. Each site is then moved toward the centroid of the
+cells within its reach, as far as the distance rule still holds everywhere,
+so the clusters follow the density of the logic. A cluster whose reach holds
+mostly lane cells (operand slices and core) or gather cells gets the second
+flip-flop and ``and2``. The ``aclk`` flip-flops are found by tracing clock
+pins back to the ``aclk`` port. In route-5 all of them lie in the strip's
+centre (x 150 to 252 um), not near the east pins, and the spare ``aclk``
+flip-flops follow them there.
+
+The spares are made in a stage of their own, after global placement and the
+scan stitch and before detailed placement. At that point the logic's
+positions are known, while the detailed placer still legalizes the spares
+together with the design. A spare placed before global placement would be
+pulled about by nothing, since it has no connections. After detailed
+placement the spares are set ``FIRM``, so that the legalization of the clock
+tree, repair and ECO stages moves none of them.
+
+Connections
+-----------
+
+Every spare input other than a clock pin is tied low through one of its
+cluster's tie cells, on nets named ``spare_c<NN>_tielo_<i>``. Every output
+is left open. A spare flip-flop's D, SI and SE are tied and its QN is open.
+Its CK is connected to the root clock net of its domain before the tree is
+built, so the tree builder puts it on a leaf near it like any other sink:
+``dff_clk`` on the ungated ``clk`` tree and ``dff_aclk`` on ``aclk``'s.
+
+The spare flip-flops are in no scan chain. They are made after the stitch,
+so the chains keep their lengths and order, and a fix can use a spare as a
+plain register without cutting a chain. A register made from a spare is
+outside the chains, so scan does not test it.
+
+The spare flip-flops add about 100 sinks to the roughly 9,800 of the clock
+network, which draws 3.71 mW in route-5's workload. Their share of it would
+be about 0.04 mW, but they sit on ungated leaves and see every edge. With
+about 1 fJ of clock-pin energy per cycle at TT (Liberty) and the pin and
+leaf wire switched, they draw about 0.1 mW. That is an estimate, and route-5
+left 0.95 mW below the power goal and 0.98 mW below the goal outside the
+memories.
+
+Keeping them
+------------
+
+Every spare gate and tie cell, and every tie net, is ``dont_touch`` from the
+moment it is made. A spare flip-flop gets ``dont_touch`` only once the tree
+is built, because a ``dont_touch`` sink stops the tree builder. Repair
+therefore never resizes, removes or buffers a spare or a tie net. The step
+that removes gates driving nothing leaves ``spare_*`` alone, since every
+spare output is open. Fill takes only empty sites. Each stage after the
+spare stage logs the spares by kind in a line of its own and fails if one is
+missing or has changed its master, and a later stage checks that no spare
+has moved.
+
+Sign-off and own checks
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Entry
+     - Reason
+   * - structure (sign-off)
+     - none needed
+     - An open output is no constant output, unread input or undriven net,
+       and a tie cell drives its own net. Sign-off's own guidance on ECOs
+       (``signoff help closing``, "ECOs") needs no entry for spare gates or
+       flip-flops.
+   * - equivalence, rtl (sign-off), and the project's own equivalence run
+     - none needed
+     - A spare flip-flop feeds nothing, so it reaches no output, register or
+       macro input that the proofs compare.
+   * - gate simulation (sign-off)
+     - none needed
+     - Nothing reads a spare's output, whatever its start state.
+   * - crossings, timing, electrical (sign-off)
+     - none needed
+     - A spare has constant inputs and no loads, so it starts and ends no
+       timed path. Its clock pin loads its leaf, and the clock slew check
+       covers that.
+   * - scan shift (own)
+     - ``spare_*`` flip-flops are expected outside the chains
+     - The check must still fail on any other flip-flop that no chain holds.
+   * - four-state reset (own)
+     - none needed
+     - The placed netlist that it simulates holds the spares, but no control
+       output depends on them. A spare flip-flop's D is tied, so it holds 0
+       (QN at 1) from the first clock edge, and the clock runs through reset.
+   * - register census (own)
+     - a line of its own for spares
+     - Synthesis, where the census counts, has no spares. In a layout
+       netlist they are kept out of the hold-multiplexer and gate counts,
+       because their D is a tie and no gate clocks them.
+   * - approved list and Vt shares (own)
+     - a class ``spare cells`` for ``spare_*``, counted
+     - Spares are checked against the same list, and the RVT spares count
+       in the SLVT share like any other cell.
+   * - utilization (own)
+     - the spares count
+     - The spares take rows that the logic could use, so they count into
+       the 52% at placement entry, although they are made after the netlist
+       that enters placement is written. The check reads them from the
+       spare stage's output.
+
+Sign-off's ``frozen`` check does not apply to release 1.3, which has no
+start database. Sign-off was not run on a layout with spares for this
+section.
+
+Own check of the final layout
+-----------------------------
+
+``make spare-check`` reads the final DEF, the cell LEFs, the approved list
+and the spare settings of the flow. It reports the spares by kind and by
+cluster and the largest distance for each kind. It fails when a cluster
+lacks a kind it must hold, when a spare is off the approved list or of the
+wrong master, when a spare input (a clock pin aside) is not on a tie net of
+its own cluster, when a spare output has a load, when a spare flip-flop's
+clock pin is not on a leaf of its planned tree (a root net or a net behind a
+clock gate fails), when a spare is unplaced, or when the largest distance
+exceeds 15 um. It fails on what it cannot read. ``make handoff`` writes the
+spare map with the other views. It has one row per spare (cluster, kind,
+instance, master, place and tie net), a summary by cluster, and a header
+that names the DEF it was written from.
+
+The metal-only ECO
+------------------
+
+The change that follows release 1.3 is made as an ECO on its routed
+database, with the stage of section "Functional ECO". The touched nets are
+routed in a session of their own, with every other net held as fixed shapes.
+A spare is taken in three steps. Each input that the fix needs is cut from
+its tie net, the fix's nets are routed to the spare's pins, and its output
+is routed to its loads. The inputs the fix does not need stay tied. A tie
+net keeps its tie cell even when it loses its last pin, because the base
+layers must not change.
+
+The ECO's sign-off configuration holds:
+
+.. code-block:: toml
+
+    [frozen]
+    start = "build/flow/final.def"
+    keep = ["ports", "pins", "pin_order", "outline",
+            "placement", "base_layers", "clock_tree"]
+    layers = ["M8", "M9"]
+
+``base_layers`` holds the same cells in the same places, fill included,
+which is what a metal-only change is. ``placement`` holds every start cell
+unmoved and present, and ``clock_tree`` holds the tree's cells, places and
+sinks. The M1, M2 and M5 of the grid also carry signal wires, which the
+change reroutes, so only M8 and M9 are held. ``netlist`` and ``logic`` are
+not held, because the function changes. The goals add ``cells_added`` and
+``cells_moved`` at most 0. A spare that is only rewired keeps its cell, its
+place and its clock pin, so it needs no entry under ``except``, and the check
+refuses an entry that matches no change. The change needs one entry, by
+instance name, for each spare flip-flop whose clock pin it moves to another
+leaf or to the other clock, for example ``except = ["spare_c07_dff_clk_0"]``,
+because the tree's sinks change.
+
+Had release 1.2's change been made on release 1.3, it would have taken the
+``oa21``, ``inv``, ``oai22``, ``and4``, ``nor2``, ``or2`` and ``dff_clk``
+spares (``spare_c<NN>_oa21_0`` and so on) of the clusters nearest its cells.
+In run eco-1 those cells lie between x 131.5 and 154.8 um and y 10.3 and
+12.2 um, and the distance rule puts a cluster with every one of these kinds
+within 15 um of each of them.
+
+Other fixes are made as follows:
+
+- A flip-flop with reset is a spare ``dff_clk`` with the spare ``and2`` ahead
+  of D, whose other input takes the unit's ``rst_sync_n``, as synthesis
+  builds every register with reset in this design.
+- A fix in the east column beside the AXI pins takes its gates from the
+  column's clusters, and a register on ``aclk`` from the nearest cluster
+  that holds one, in the strip's centre, where the 1,250 ps AXI budget pays
+  for the wire.
+- A gated register is a spare ``dff_clk`` on its ungated leaf with the
+  spare ``ao22`` as its hold multiplexer, one ``inv`` turning QN into Q and
+  the other giving the complement of the enable. A spare cannot be put
+  behind a clock gate without changing the tree.
+
 Functional ECO
 ==============
 
