@@ -44,6 +44,40 @@ proc is_flop {master_name} {
     return [regexp {^(DFF|DHL|DLL)} $master_name]
 }
 
+# Clock of a flop: follow its clock net back through clock gates and
+# buffers to the port
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Gates left driving nothing when scan rewires a net: each goes, and so does
 # whatever fed only it, back to a register, a port or a net still in use
 proc remove_dead_gates {nets} {
@@ -315,4 +349,207 @@ proc check_macros {} {
         error "illegal memory placement:\n[join $faults \n]"
     }
     puts "Memories: [llength $boxes] inside the die, on grid, fixed and apart"
+}
+
+# Spare cells
+# Every spare is named spare_c<cluster>_<kind>_<index>; its tie nets carry
+# the tie cell's name with _net, since a netlist cannot give a net and an
+# instance one name.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+proc spare_kind {inst} {
+    if {![regexp {^spare_c\d+_(\w+)_\d+$} [$inst getName] -> kind]} {
+        error "spare [$inst getName] does not follow the spare naming"
+    }
+    return $kind
+}
+
+proc spare_is_flop {inst} {
+    return [string match SDF* [[$inst getMaster] getName]]
+}
+
+proc spare_tie_net_name {tie_name} {
+    return ${tie_name}_net
+}
+
+# Largest Manhattan distance in um from any point to its nearest target,
+# and the point where it is; both are flat x y lists in um
+proc largest_distance {points targets bin} {
+    if {[llength $targets] == 0} {
+        error "no target to measure a distance to"
+    }
+    foreach {x y} $targets {
+        lappend grid([expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}]) $x $y
+    }
+    set rings [expr {[array size grid] + 2}]
+    set worst 0.0
+    set worst_at {}
+    foreach {x y} $points {
+        set bx [expr {int(floor($x / $bin))}]
+        set by [expr {int(floor($y / $bin))}]
+        set best Inf
+        for {set ring 0} {$ring < 1000 && $best > ($ring - 1) * $bin} {incr ring} {
+            for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+                for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+                    if {max(abs($i - $bx), abs($j - $by)) != $ring || ![info exists grid($i,$j)]} {
+                        continue
+                    }
+                    foreach {tx ty} $grid($i,$j) {
+                        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+                        if {$distance < $best} {
+                            set best $distance
+                        }
+                    }
+                }
+            }
+        }
+        if {$best > $worst} {
+            set worst $best
+            set worst_at [list $x $y]
+        }
+    }
+    return [list $worst $worst_at]
+}
+
+# Centres in um of the design's standard cells, spares left out
+proc standard_cell_centres {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [is_spare $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    return $centres
+}
+
+# Spares by name from a record of name, master and, once placed, location
+proc read_spare_record {path} {
+    if {![file readable $path]} {
+        error "no spare record $path"
+    }
+    set record {}
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] eq "" || [string match cluster* $line]} {
+            continue
+        }
+        if {![regexp {^(spare_\S+) (\S+)(?: (-?\d+) (-?\d+))?$} $line -> name master x y]} {
+            close $handle
+            error "unparsed line in $path: $line"
+        }
+        dict set record $name [list $master $x $y]
+    }
+    close $handle
+    if {[dict size $record] == 0} {
+        error "the spare record $path lists no spare"
+    }
+    return $record
+}
+
+proc write_spare_record {path {placed 0}} {
+    set handle [open $path w]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_insts]] {
+        set line "[$inst getName] [[$inst getMaster] getName]"
+        if {$placed} {
+            append line " [join [$inst getLocation]]"
+        }
+        puts $handle $line
+    }
+    close $handle
+}
+
+proc spare_insts {} {
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_spare $inst]} {
+            lappend spares $inst
+        }
+    }
+    return $spares
+}
+
+# Every recorded spare is there on its master, at its recorded place once
+# placed, with each input but a flop's clock on a spare tie net; with
+# tree set, each spare flop hangs on a leaf of the built clock tree. The
+# stage fails on any fault, and its log gets one line of counts.
+proc check_spares {record_path {tree 0}} {
+    set block [ord::get_db_block]
+    set record [read_spare_record $record_path]
+    set faults {}
+    set counts {}
+    set clusters {}
+    set leaves {}
+    dict for {name expected} $record {
+        lassign $expected master x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name is missing"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend faults "$name changed from $master to [[$inst getMaster] getName]"
+        }
+        if {$x ne "" && [$inst getLocation] ne [list $x $y]} {
+            lappend faults "$name moved from ($x $y) to ([join [$inst getLocation]])"
+        }
+        dict incr counts [spare_kind $inst]
+        regexp {^spare_(c\d+)_} $name -> cluster
+        dict set clusters $cluster 1
+        if {[string match TIE* $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[spare_is_flop $inst] && $pin eq "CLK"} {
+                if {$net eq "NULL"} {
+                    lappend faults "$name/CLK is unconnected"
+                } elseif {$tree} {
+                    set driver ""
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [$other getInst]
+                        }
+                    }
+                    if {[llength [$net getBTerms]] > 0 || $driver eq ""
+                            || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+                        lappend faults "$name/CLK is on [$net getName], which is not a leaf of the clock tree"
+                    } else {
+                        dict set leaves [$net getName] 1
+                    }
+                }
+                continue
+            }
+            if {$net eq "NULL" || ![string match spare_c*_tielo_*_net [$net getName]]} {
+                lappend faults "$name/$pin is not on a spare tie net"
+            }
+        }
+    }
+    foreach inst [spare_insts] {
+        if {![dict exists $record [$inst getName]]} {
+            lappend faults "[$inst getName] is not in $record_path"
+        }
+    }
+    set kinds {}
+    dict for {kind count} $counts {
+        lappend kinds "$kind $count"
+    }
+    set line "spares: [dict size $record] instances in [dict size $clusters] clusters ([join $kinds {, }])"
+    if {$tree} {
+        append line ", flops on [dict size $leaves] clock tree leaves"
+    }
+    if {[llength $faults] > 0} {
+        puts "$line; [llength $faults] faults"
+        error "spare cells changed:\n[join [lrange $faults 0 19] \n]"
+    }
+    puts "$line; all as recorded in [file tail $record_path]"
 }

@@ -1,7 +1,7 @@
 # Port buffers, electrical repair and legal placement
 
 source [file join [file dirname [info script]] common.tcl]
-load_checkpoint 7_scan_stitch
+load_checkpoint 7_spares
 apply_constraints
 
 estimate_parasitics -placement

@@ -30,12 +30,14 @@ $(eval $(call flow_stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call flow_stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb))
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
-$(eval $(call flow_stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb))
+$(eval $(call flow_stage,7_spares,spares,$(FLOW_DIR)/7_scan_stitch.odb))
+$(eval $(call flow_stage,8_detail_place,detail_place,$(FLOW_DIR)/7_spares.odb))
 
 # Stages that write these beside their checkpoints. The scan swap's DEF
 # carries the netlist that the starting utilization is measured on.
 $(FLOW_DIR)/5_scan_swap.def: $(FLOW_DIR)/5_scan_swap.odb ;
-$(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb ;
+$(FLOW_DIR)/7_spares.def $(FLOW_DIR)/spares.txt: $(FLOW_DIR)/7_spares.odb ;
+$(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/spares_placed.txt: $(FLOW_DIR)/8_detail_place.odb ;
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$(FLOW_DIR)/8_detail_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \

@@ -8,40 +8,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock of a flop: follow its clock net back through clock gates and
-# buffers to the port
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set ports [$net getBTerms]
-        if {[llength $ports] > 0} {
-            return [[lindex $ports 0] getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$cell findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$cell findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -107,6 +107,21 @@ set scan_keep_patterns {*u_reset_sync_*async_stage*}
 set scan_not_last_patterns {*u_reset_sync_*}
 set scan_gate_master AND2x2_ASAP7_75t_R
 
+# Spare cells
+# Each kind is a name, a master without its flavour and a count for every
+# cluster. The kit gives TIELOx1 no capacitance limit, so a tie is held to
+# half of the 46 fF that the kit's x1 outputs may drive at SS, at 1.8 fF
+# for a tied pin and its wire (XOR2x1's 1.4 fF and 2 um).
+set spare_reach 15.0
+set spare_margin 2.0
+set spare_vt R
+set spare_kinds {inv INVx1 2 buf BUFx2 1 nand2 NAND2x1 1 nor2 NOR2x1 1 and2 AND2x2 1 or2 OR2x2 1 ao22 AO22x1 1 oai22 OAI22x1 1 oa21 OA21x2 1 ao21 AO21x1 1 and4 AND4x1 1 xor2 XOR2x1 1 dff_clk SDFHx1 1}
+set spare_kinds_aclk {dff_aclk SDFHx1 1}
+set spare_kinds_extra {dff_clk SDFHx1 1 and2 AND2x2 1}
+set spare_extra_units {lane gather}
+set spare_tie TIELOx1
+set spare_tie_pins 13
+
 # Placement
 set place_density 0.62
 # The lane core's guide takes the east column and the strip east of about
