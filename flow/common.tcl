@@ -120,7 +120,7 @@ proc remove_dead_gates {nets} {
 # gives "kept"; registers, memories, clock gates and kept cells stay
 proc dead_gate_inputs {inst} {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch]
+    if {[$master isBlock] || [$inst isDoNotTouch] || [is_spare $inst]
             || [regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP)} [$master getName]]} {
         return kept
     }
@@ -543,7 +543,8 @@ proc check_spares {record_path {tree 0}} {
     dict for {kind count} $counts {
         lappend kinds "$kind $count"
     }
-    set line "spares: [dict size $record] instances in [dict size $clusters] clusters ([join $kinds {, }])"
+    set line "spares: [llength [spare_insts]] instances of [dict size $record] recorded, in [dict size $clusters] clusters\
+        ([join $kinds {, }])"
     if {$tree} {
         append line ", flops on [dict size $leaves] clock tree leaves"
     }

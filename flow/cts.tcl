@@ -309,4 +309,13 @@ report_clock_skew -digits 1 > [file join $reports cts_skew.rpt]
 report_clock_latency -digits 1 > [file join $reports cts_latency.rpt]
 report_instance_classes [file join $reports cts_instances.rpt]
 
+# Spare flops sit on the tree's leaves now, and are held from here on like
+# the other spares
+check_spares [file join $flow_dir spares_placed.txt] 1
+foreach inst [spare_insts] {
+    if {[spare_is_flop $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 save_checkpoint 9_cts

@@ -174,6 +174,11 @@ detailed_placement
 foreach buffer $port_buffers {
     $buffer setPlacementStatus FIRM
 }
+
+# The spares keep their legal places from here to the end of the flow
+foreach inst [spare_insts] {
+    $inst setPlacementStatus FIRM
+}
 improve_placement
 
 # Timing repair moves and resizes cells, so the electrical repair runs
@@ -209,6 +214,39 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [file joi
 report_design_area
 report_instance_classes [file join $reports place_instances.rpt]
 report_port_tree scan_en [file join $reports place_scan_enable.rpt]
+
+# Spares once legal: the farthest that any cell now lies from a spare of
+# each kind, and from an aclk spare for the flops on aclk
+set dbu [$block getDbUnitsPerMicron]
+set cell_points [standard_cell_centres]
+set kind_points {}
+foreach inst [spare_insts] {
+    set box [$inst getBBox]
+    dict lappend kind_points [spare_kind $inst] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set aclk_points {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![is_spare $inst] && [clock_port $inst] eq $scan_clock_other} {
+        set box [$inst getBBox]
+        lappend aclk_points [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+}
+set handle [open [file join $reports place_spare_reach.rpt] w]
+dict for {kind points} $kind_points {
+    if {[string match dff_$scan_clock_other $kind]} {
+        set from $aclk_points
+    } else {
+        set from $cell_points
+    }
+    lassign [largest_distance $from $points $spare_reach] distance at
+    puts $handle [format "%-9s %4d spares, farthest cell %6.2f um away at (%.2f %.2f)" $kind [expr {[llength $points] / 2}] \
+        $distance {*}$at]
+}
+close $handle
+puts [exec cat [file join $reports place_spare_reach.rpt]]
+write_spare_record [file join $flow_dir spares_placed.txt] 1
+check_spares [file join $flow_dir spares.txt]
 
 save_checkpoint 8_detail_place
 write_def [file join $flow_dir 8_detail_place.def]

@@ -12,6 +12,7 @@ set violations [drt::detailed_route_num_drvs]
 
 # Extraction drops the router's patches from the database, so the
 # checkpoint is written first
+check_spares [file join $flow_dir spares_placed.txt] 1
 save_checkpoint 12_detail_route
 write_def [file join $flow_dir 12_detail_route.def]
 

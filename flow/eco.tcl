@@ -105,6 +105,7 @@ if {![has_violations $setup_margin $hold_margin]} {
     close $handle
 }
 
+check_spares [file join $flow_dir spares_placed.txt] 1
 save_checkpoint 13_eco
 write_def [file join $flow_dir 13_eco.def]
 

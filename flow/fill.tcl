@@ -15,6 +15,7 @@ foreach vt $cell_vts {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+check_spares [file join $flow_dir spares_placed.txt] 1
 
 set flow_final [file join $flow_dir final]
 save_checkpoint final

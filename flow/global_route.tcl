@@ -136,6 +136,7 @@ estimate_parasitics -global_routing
 memory_clock_parasitics $leaf_spef
 report_stage 11_global_route
 report_vt_shares [file join $reports 11_global_route_vt.rpt]
+check_spares [file join $flow_dir spares_placed.txt] 1
 
 save_checkpoint 11_global_route
 write_def [file join $flow_dir 11_global_route.def]

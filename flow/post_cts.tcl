@@ -30,5 +30,6 @@ check_placement
 estimate_parasitics -placement
 report_stage 10_post_cts
 report_vt_shares [file join $reports 10_post_cts_vt.rpt]
+check_spares [file join $flow_dir spares_placed.txt] 1
 
 save_checkpoint 10_post_cts

@@ -157,4 +157,5 @@ set removed [remove_dead_gates [lsort -unique $old_nets]]
 puts "Gates left without a load and removed: $removed"
 
 check_placement
+check_spares [file join $flow_dir spares_placed.txt] 1
 save_checkpoint 9_scan_order
