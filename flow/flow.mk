@@ -36,7 +36,7 @@ $(eval $(call flow_stage,8_detail_place,detail_place,$(FLOW_DIR)/7_spares.odb))
 # Stages that write these beside their checkpoints. The scan swap's DEF
 # carries the netlist that the starting utilization is measured on.
 $(FLOW_DIR)/5_scan_swap.def: $(FLOW_DIR)/5_scan_swap.odb ;
-$(FLOW_DIR)/7_spares.def $(FLOW_DIR)/spares.txt: $(FLOW_DIR)/7_spares.odb ;
+$(FLOW_DIR)/spares.txt: $(FLOW_DIR)/7_spares.odb ;
 $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/spares_placed.txt: $(FLOW_DIR)/8_detail_place.odb ;
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl

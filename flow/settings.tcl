@@ -111,7 +111,9 @@ set scan_gate_master AND2x2_ASAP7_75t_R
 # Each kind is a name, a master without its flavour and a count for every
 # cluster. The kit gives TIELOx1 no capacitance limit, so a tie is held to
 # half of the 46 fF that the kit's x1 outputs may drive at SS, at 1.8 fF
-# for a tied pin and its wire (XOR2x1's 1.4 fF and 2 um).
+# for a tied pin and its wire (XOR2x1's 1.4 fF and 2 um). The sites keep
+# spare_margin inside the reach, because legalisation moved a cluster's
+# cells up to 2.0 um from its site.
 set spare_reach 15.0
 set spare_margin 2.0
 set spare_vt R

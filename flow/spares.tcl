@@ -426,4 +426,3 @@ puts [format "Spares: %d cells, %.2f%% of the %d instances" $spare_count \
 check_spares [file join $flow_dir spares.txt]
 
 save_checkpoint 7_spares
-write_def [file join $flow_dir 7_spares.def]
