@@ -1,5 +1,5 @@
 # Sign-off checks of our own: scan shift, four-state reset, clock gate enables in
-# reset, utilization and clock slew.
+# reset, utilization, clock slew and spare cells.
 # The simulator runs come from the tools' include below.
 
 BUILD ?= build
@@ -15,11 +15,13 @@ include tools/checks.mk
 
 .PHONY: checks checks-test utilization utilization-final utilization-test \
         scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test \
-        gate-reset-check gate-reset-check-test clock-slew clock-slew-test
+        gate-reset-check gate-reset-check-test clock-slew clock-slew-test spare-check spare-check-test
 
 checks: utilization scan-shift reset-xcheck gate-reset-check
-checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test
-signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check register-census clock-slew
+checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test \
+             spare-check-test
+signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check register-census clock-slew \
+          spare-check
 	@echo "project sign-off checks: PASS"
 
 # A run passes on exit 0 with BENCH PASS as its last verdict. A fault case
@@ -251,3 +253,54 @@ clock-slew-test: $(CLOCK_SLEW_DEF) $(CLOCK_SLEW_SPEF)
 	@$(call clock_slew_case,clock_slew_no_clock_pins,tests/cases/clock_slew_no_clock_pins.sdc,$(CLOCK_SLEW_DEF),$(CLOCK_SLEW_SPEF),2,^ERROR: clock clk reaches no register or memory clock pin)
 	@$(call clock_slew_case,clock_slew_no_spef,constraints/func.sdc,$(CLOCK_SLEW_DEF),tests/cases/clock_slew_absent.spef,2,^ERROR: cannot read the parasitics)
 	@echo "clock-slew-test: PASS"
+
+# Spare cells
+# Kinds by cluster, tie cells, open outputs, clock-tree leaves and reach, on
+# the final layout against the spare group of the flow settings.
+SPARE_DIR := $(CHECKS_DIR)/spares
+SPARE_DEF ?= $(FLOW_DIR)/final.def
+SPARE_SETTINGS ?= flow/settings.tcl
+SPARE_LEFS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SPARE_CHECK = $(PYTHON) scripts/spare_check.py --lef $(SPARE_LEFS) --approved $(CELLS_DIR)/approved.txt
+SPARE_NAME = $(notdir $(basename $(SPARE_DEF)))
+
+spare-check: $(SPARE_DEF) $(CELLS_DIR)/dont_use.txt
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_CHECK) --settings $(SPARE_SETTINGS) $(SPARE_DEF) --report $(SPARE_DIR)/$(SPARE_NAME).txt \
+	    --map $(SPARE_DIR)/$(SPARE_NAME)_map.txt
+
+# The pass case holds every rule; each other case breaks one and must fail
+# with its own message, or must be refused as unreadable.
+spare_case = status=0; $(SPARE_CHECK) --settings tests/cases/$(or $(4),spare_settings.tcl) tests/cases/$(1) \
+    > $(SPARE_DIR)/test/$(1).txt || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(SPARE_DIR)/test/$(1).txt; then \
+        cat $(SPARE_DIR)/test/$(1).txt; echo "spare-check-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; grep -m 1 -E "^(PASS|FAIL|ERROR)" $(SPARE_DIR)/test/$(1).txt | cut -c 1-150; \
+    echo "spare-check-test: $(1) exit $$status as expected"
+
+spare-check-test: $(CELLS_DIR)/dont_use.txt
+	mkdir -p $(SPARE_DIR)/test
+	@$(call spare_case,spare_pass.def,0,^PASS: 17 spares in 2 clusters)
+	@grep -q "^c00 .* 9   yes   no  *0.83 " $(SPARE_DIR)/test/spare_pass.def.txt
+	@grep -q "^c01 .* 8    no  yes  *0.00  *11.3$$" $(SPARE_DIR)/test/spare_pass.def.txt
+	@$(call spare_case,spare_missing_kind.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c00 nand2 (0 of 1))
+	@$(call spare_case,spare_missing_extra.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c00 dff_clk (1 of 2))
+	@$(call spare_case,spare_missing_aclk.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c01 dff_aclk (0 of 1))
+	@$(call spare_case,spare_wrong_master.def,1,^FAIL: spares off the approved list or of the wrong master: 1$(comma) first spare_c01_nand2_0 is NAND2x1_ASAP7_75t_L)
+	@$(call spare_case,spare_withdrawn.def,1,^FAIL: spares off the approved list .*spare_c00_inv_0 (INVxp33_ASAP7_75t_R) is off the approved list,spare_settings_withdrawn.tcl)
+	@$(call spare_case,spare_foreign_tie.def,1,^FAIL: spare inputs not tied low by a tie cell of their own cluster: 1$(comma) first spare_c00_ao22_0/B2 on spare_c01_tielo_0)
+	@$(call spare_case,spare_untied.def,1,^FAIL: spare inputs not tied low by a tie cell of their own cluster: 1$(comma) first spare_c01_nand2_0/B on _0001_)
+	@$(call spare_case,spare_tie_crowded.def,1,^FAIL: spare tie cells driving more than 8 pins: 1$(comma) first spare_c01_tielo_0 drives 14 pins)
+	@$(call spare_case,spare_loaded_output.def,1,^FAIL: spare outputs with a load: 1$(comma) first spare_c01_nand2_0/Y on _0004_)
+	@$(call spare_case,spare_clock_root.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c00_dff_clk_0 is on the root net clk)
+	@$(call spare_case,spare_clock_gated.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c01_dff_clk_0 is behind the clock gate u_clkrst._19_)
+	@$(call spare_case,spare_clock_wrong.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c01_dff_aclk_0 traces to clk$(comma) not aclk)
+	@$(call spare_case,spare_unplaced.def,1,^FAIL: spares not placed: 1$(comma) first spare_c01_inv_1)
+	@$(call spare_case,spare_far.def,1,^FAIL: kinds with a cell farther than 15 um .* first inv 18.0 um from u_regs._204_)
+	@$(call spare_case,spare_truncated.def,2,^ERROR: .* the DEF is truncated)
+	@$(call spare_case,spare_unparsed.def,2,^ERROR: .*spare_unparsed.def:16: unparsed component)
+	@$(call spare_case,spare_unknown_master.def,2,^ERROR: component u_apply._202_ has master INVx1_ASAP7_75t_Q$(comma) which no LEF)
+	@$(call spare_case,spare_absent.def,2,^ERROR: cannot read DEF tests/cases/spare_absent.def)
+	@$(call spare_case,spare_pass.def,2,^ERROR: the flow settings have no spare_tie_pins,spare_settings_incomplete.tcl)
+	@echo "spare-check-test: PASS"

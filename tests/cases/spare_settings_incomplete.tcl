@@ -1,0 +1,9 @@
+# As spare_settings.tcl, without the tie cell fanout
+
+set spare_reach 15.0
+set spare_vt R
+set spare_kinds {inv INVx1 2 nand2 NAND2x1 1 ao22 AO22x1 1 dff_clk SDFHx1 1}
+set spare_kinds_aclk {dff_aclk SDFHx1 1}
+set spare_kinds_extra {dff_clk SDFHx1 1 and2 AND2x2 1}
+set spare_extra_units {lane gather}
+set spare_tie TIELOx1
