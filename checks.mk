@@ -14,7 +14,7 @@ CHECK_THREADS ?= 3
 include tools/checks.mk
 
 .PHONY: checks checks-test utilization utilization-final utilization-test \
-        scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test \
+        scan-trace scan-trace-test scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test \
         gate-reset-check gate-reset-check-test clock-slew clock-slew-test spare-check spare-check-test
 
 checks: utilization scan-shift reset-xcheck gate-reset-check
@@ -132,7 +132,22 @@ scan_case = $(SCAN_TRACE) $(SCAN_NETLIST) --break-case tests/cases/$(1).txt --ou
     $(call sim_caught,$(CHECKS_DIR)/scan/$(1)/shift.log,^scan: chain $(2) length .* [1-9][0-9]* mismatches,$(1)); \
     echo "scan-shift-test: $(1) caught on chain $(2)"
 
-scan-shift-test: scan-trace $(CHECK_CELLS)
+# The trace alone on small netlists: a spare flop outside the chains is
+# expected, while any other flop outside them fails, and so does a spare
+# flop stitched into a chain.
+scan_trace_case = status=0; $(PYTHON) scripts/scan_shift.py --chains 1 tests/cases/$(1) \
+        > $(CHECKS_DIR)/scan/trace_$(1).txt || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CHECKS_DIR)/scan/trace_$(1).txt; then \
+        cat $(CHECKS_DIR)/scan/trace_$(1).txt; echo "scan-trace-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; echo "scan-trace-test: $(1) exit $$status as expected"
+
+scan-trace-test:
+	mkdir -p $(CHECKS_DIR)/scan
+	@$(call scan_trace_case,scan_spares.v,0,^PASS: 1 chains$(comma) 2 scan flops$(comma) 1 spare flops outside them)
+	@$(call scan_trace_case,scan_spares_unchained.v,1,^FAIL: 1 scan flops are in no chain$(comma) such as u_core.q\[2\])
+	@$(call scan_trace_case,scan_spares_chained.v,1,^FAIL: spare flop spare_c00_dff_clk_0 is in chain 0)
+
+scan-shift-test: scan-trace-test scan-trace $(CHECK_CELLS)
 	mkdir -p $(CHECKS_DIR)/scan/scan_cut_link $(CHECKS_DIR)/scan/scan_swap_links
 	@$(call scan_case,scan_cut_link,5)
 	@$(call scan_case,scan_swap_links,3)

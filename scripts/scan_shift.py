@@ -188,6 +188,18 @@ def trace(netlist, chains):
     return result, unused
 
 
+# Spare flip-flops stay out of the chains, so that a metal fix can take one
+# as a plain register without cutting a chain.
+SPARE_PREFIX = "spare_"
+
+
+def split_spares(traced, unused):
+    spares = [name for name in unused if name.startswith(SPARE_PREFIX)]
+    others = [name for name in unused if not name.startswith(SPARE_PREFIX)]
+    chained = [(chain["chain"], name) for chain in traced for name in chain["members"] if name.startswith(SPARE_PREFIX)]
+    return spares, others, chained
+
+
 # Stitcher's report: "chain N clock C length L ..." and one member a line
 
 def read_report(path):
@@ -308,9 +320,13 @@ def main():
     for chain in traced:
         print(f"chain {chain['chain']:2d}  clock {','.join(chain['clocks']):5s}  length {len(chain['members']):5d}  "
               f"{'inverting' if chain['inverting'] else 'not inverting'}")
+    spares, unused, chained = split_spares(traced, unused)
+    print(f"spare flops out of the chains, as planned: {len(spares)}")
     problems = []
     if unused:
         problems.append(f"{len(unused)} scan flops are in no chain, such as {unused[0]}")
+    for chain, name in chained[:3]:
+        problems.append(f"spare flop {name} is in chain {chain}")
     mixed = [chain["chain"] for chain in traced if len(chain["clocks"]) != 1 or "unknown" in chain["clocks"]]
     if mixed:
         problems.append(f"chains {mixed} do not have exactly one clock port")
@@ -328,7 +344,8 @@ def main():
         return 1
     total = sum(len(chain["members"]) for chain in traced)
     print(f"PASS: {len(traced)} chains, {total} scan flops"
-          + (", in the order of the stitcher's report" if report is not None else ""))
+          + (", in the order of the stitcher's report" if report is not None else "")
+          + (f", {len(spares)} spare flops outside them" if spares else ""))
     return 0
 
 
