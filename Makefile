@@ -100,6 +100,7 @@ register-census: $(CENSUS_NETLIST)
 
 # The small case has three flip-flops: q0 and q1 hold through an AO22 and an OAI22 behind the
 # clock gate, q2 sits on clk alone, and only q0's QN inverter feeds its own multiplexer alone.
+# The spare case adds a spare cluster, whose flip-flop behind the gate must not count.
 census_case = status=0; $(CENSUS) tests/cases/$(1) --liberty $(call ss_libs,R) \
     > $(CENSUS_DIR)/test/$(1).txt 2>&1 || status=$$?; \
     if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CENSUS_DIR)/test/$(1).txt; then \
@@ -133,6 +134,15 @@ register-census-test:
 	@$(call census_bar_case,census_small.v,--max-hold 2 --min-gate-flops 2,0,PASS: 2 flip-flops with a hold multiplexer)
 	@$(call census_bar_case,census_small.v,--max-hold 1,1,FAIL: 2 flip-flops hold through a multiplexer$(comma) more than 1)
 	@$(call census_bar_case,census_small.v,--min-gate-flops 3,1,FAIL: clock gate u_clkrst.u_icg has 2 flip-flops behind it)
+	@$(call census_case,census_spares.v,0,^flip-flops  *3$$)
+	@$(call census_figure,census_spares.v,^spare cells  *4 )
+	@$(call census_figure,census_spares.v,^spare flip-flops  *1$$)
+	@$(call census_figure,census_spares.v,^with hold mux  *2$$)
+	@$(call census_figure,census_spares.v,^behind clock gates  *2$$)
+	@$(call census_figure,census_spares.v,^spares  *4  *1  *0  *0  *0  *0$$)
+	@$(call census_figure,census_spares.v,u_clkrst.u_icg (ICGx1_ASAP7_75t_R$(comma) from root clk): 2 flip-flops)
+	@$(call census_figure,census_spares.v,^  gate u_clkrst.u_icg: 1$$)
+	@$(call census_bar_case,census_spares.v,--min-gate-flops 3,1,FAIL: clock gate u_clkrst.u_icg has 2 flip-flops behind it)
 
 # Sign-off
 # The flow and bench includes extend this target with signoff:: rules of their own, which make runs first.

@@ -478,8 +478,14 @@ class Design:
 
 
 # Units
+# Spare cells stand outside every unit, in a row of their own.
+
+SPARE_PREFIX = "spare_"
+
 
 def unit_of(instance):
+    if instance.startswith(SPARE_PREFIX):
+        return "spares", "spares"
     parts = re.split(r"\.(?![^\[]*\])", instance)
     if len(parts) == 1:
         return "(top)", "(top)"
@@ -509,12 +515,13 @@ def census(design, kit_suffix):
     gates = {}
     roots = collections.defaultdict(collections.Counter)
     logic_clocks = collections.Counter()
+    spare_clocks = collections.Counter()
     qn_flops = 0
     rows = []
 
     def count(instance, field, amount=1):
         unit, subunit = unit_of(instance)
-        totals[field] += amount
+        totals[f"spare_{field}" if unit == "spares" else field] += amount
         by_unit[unit][field] += amount
         by_subunit[subunit][field] += amount
 
@@ -548,7 +555,7 @@ def census(design, kit_suffix):
         kinds[kind] += 1
         if kind != "physical":
             count(name, "cells")
-        if kind == "gate":
+        if kind == "gate" and not name.startswith(SPARE_PREFIX):
             cell = design.cell(index)
             gates[index] = {"clock": clock_source(design.pins[index][cell.clock_pin], name), "flops": collections.Counter()}
 
@@ -566,6 +573,14 @@ def census(design, kit_suffix):
         # Clock
         source = clock_source(pins[cell.clock_pin], name)
         unit, subunit = unit_of(name)
+
+        # Spare flip-flops hold nothing, so they stay out of the hold and gate counts
+        if unit == "spares":
+            clock = source[1] if source[0] != "gate" else netlist.instances[source[1]][0]
+            spare_clocks[f"{source[0]} {clock}"] += 1
+            rows.append((name, unit, clock, "-", 0, 0))
+            continue
+
         if source[0] == "gate":
             gates[source[1]]["flops"][subunit] += 1
             count(name, "gated")
@@ -641,6 +656,8 @@ def census(design, kit_suffix):
         "ungated": {clock: {"flops": sum(units.values()), "units": dict(units.most_common())}
                     for clock, units in sorted(roots.items())},
         "other_clocks": dict(logic_clocks),
+        "spares": {"cells": totals.get("spare_cells", 0), "flops": totals.get("spare_flops", 0),
+                   "clocks": dict(sorted(spare_clocks.items()))},
     }, rows
 
 
@@ -655,6 +672,8 @@ def report(summary, netlist_path):
         f"cells                {totals.get('cells', 0):>8}   (physical-only cells left out: {kinds.get('physical', 0)})",
         f"macros               {kinds.get('macro', 0):>8}",
         f"flip-flops           {totals.get('flops', 0):>8}",
+        f"spare cells          {summary['spares']['cells']:>8}   (counted apart from the lines above and below)",
+        f"spare flip-flops     {summary['spares']['flops']:>8}",
         f"with hold mux        {totals.get('hold', 0):>8}",
         f"behind clock gates   {totals.get('gated', 0):>8}",
         f"with a QN inverter   {summary['flops_with_qn_inverter']:>8}",
@@ -685,6 +704,10 @@ def report(summary, netlist_path):
         lines.append(f"  {clock}: {info['flops']} flip-flops")
         for unit, number in info["units"].items():
             lines.append(f"      {unit:<36} {number:>7}")
+    if summary["spares"]["flops"]:
+        lines += ["", "Spare flip-flops by clock source"]
+        for source, number in summary["spares"]["clocks"].items():
+            lines.append(f"  {source}: {number}")
     if summary["other_clocks"]:
         lines += ["", "Flip-flops clocked from logic or constants"]
         for source, number in summary["other_clocks"].items():
