@@ -76,6 +76,9 @@ cells-test:
 	@$(call cells_case,cells_withdrawn.def,1,1 instances of 1 cells off the approved list among the hold buffers)
 	@$(call cells_case,cells_clock_off_list.def,1,1 instances of 1 cells off the approved list among the clock-tree)
 	@grep -q "^clock-tree buffers and clock gates  *6  *1 " $(CELLS_DIR)/test/cells_clock_off_list.def.txt
+	@$(call cells_case,cells_spares.def,0,PASS: every instance)
+	@grep -q "^spare cells  *4  *0 " $(CELLS_DIR)/test/cells_spares.def.txt
+	@$(call cells_case,cells_spares_withdrawn.def,1,1 instances of 1 cells off the approved list among the spare cells)
 	@$(call cells_case,cells_unplaced.def,1,FAIL: 3 instances that no class rule places)
 	@$(call cells_case,cells_slvt_heavy.v,1,FAIL: SLVT is 60.00%)
 	@$(call cells_case,cells_unreadable.v,2,ERROR: .*cannot read)
