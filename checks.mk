@@ -57,19 +57,22 @@ $(CHECK_CELLS): $(CHECK_CELL_SOURCES)
 # Utilization
 # The starting utilization applies to the netlist that enters placement, after
 # the scan swap. The outline was frozen at 52% and stays the SoC's slot, so the
-# check holds the outline and a utilization of at most 52%. The final layout is
-# reported without a bar, since repair and the clock tree have added cells.
+# check holds the outline and a utilization of at most 52%. The spare cells
+# count into it, and since the flow adds them after global placement their
+# area comes from the detailed placement's DEF. The final layout is reported
+# without a bar, since repair and the clock tree have added cells.
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 UTILIZATION = $(PYTHON) scripts/utilization.py --lef $(CHECK_LEFS) --halo 4.5 2.0 0 0
 UTILIZATION_PLACED_DEF ?= $(FLOW_DIR)/5_scan_swap.def
+UTILIZATION_SPARES_DEF ?= $(FLOW_DIR)/8_detail_place.def
 UTILIZATION_FINAL_DEF ?= $(FLOW_DIR)/final.def
 
 UTILIZATION_OUTLINE := 457.488 112.320
 
-utilization: $(UTILIZATION_PLACED_DEF)
-	$(UTILIZATION) --max 52 --die $(UTILIZATION_OUTLINE) $<
+utilization: $(UTILIZATION_PLACED_DEF) $(UTILIZATION_SPARES_DEF)
+	$(UTILIZATION) --max 52 --die $(UTILIZATION_OUTLINE) $< --spares $(UTILIZATION_SPARES_DEF)
 
 utilization-final: $(UTILIZATION_FINAL_DEF)
 	$(UTILIZATION) $<
@@ -80,7 +83,7 @@ utilization_case = status=0; $(UTILIZATION) --target 52 --tolerance 1 tests/case
         cat $(CHECKS_DIR)/utilization/$(1).txt; echo "utilization-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
     fi; echo "utilization-test: $(1) exit $$status as expected"
 
-utilization_max_case = status=0; $(UTILIZATION) --die $(2) --max $(3) tests/cases/$(1) \
+utilization_max_case = status=0; $(UTILIZATION) --die $(2) --max $(3) tests/cases/$(1) $(6) \
     > $(CHECKS_DIR)/utilization/$(1)_$(3).txt || status=$$?; \
     if [ $$status -ne $(4) ] || ! grep -q "$(5)" $(CHECKS_DIR)/utilization/$(1)_$(3).txt; then \
         cat $(CHECKS_DIR)/utilization/$(1)_$(3).txt; echo "utilization-test: $(1) under $(3)% gave exit $$status, expected $(4)"; exit 1; \
@@ -94,6 +97,10 @@ utilization-test:
 	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,53,0,PASS: 52.10% is at most 53% in the frozen outline)
 	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,52,1,FAIL: 52.10% is above 52%)
 	@$(call utilization_max_case,utilization_moved_outline.def,42.444 86.400,53,1,FAIL: the die is 42.768 x 86.400 um)
+	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,55,0,PASS: 54.46% is at most 55%,--spares tests/cases/utilization_spares.def)
+	@grep -q "^  spare cells  *2 of 0.4 um2 from tests/cases/utilization_spares.def" $(CHECKS_DIR)/utilization/utilization_pass.def_55.txt
+	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,54,1,FAIL: 54.46% is above 54%,--spares tests/cases/utilization_spares.def)
+	@$(call utilization_max_case,utilization_spares.def,42.444 86.400,55,2,ERROR: .* holds 2 spare cells already,--spares tests/cases/utilization_spares.def)
 
 # Scan shift
 # The chains are traced through the netlist and held to the stitcher's

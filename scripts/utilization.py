@@ -124,6 +124,7 @@ def measure(def_path, lef, sites, halo):
     physical = {"WELLTAP": [0, 0.0], "SPACER": [0, 0.0]}
     keepouts = []
     unplaced = 0
+    spares = [0, 0.0]
     for statement in components:
         match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
         if not match:
@@ -151,13 +152,40 @@ def measure(def_path, lef, sites, halo):
             continue
         cells += 1
         cell_area += width * height
+        if name.startswith(SPARE_PREFIX):
+            spares[0] += 1
+            spares[1] += width * height
 
     keepout_area = union_area(keepouts) if keepouts else 0.0
     return {
         "die": die, "core": core, "core_area": core_area, "memories": len(keepouts), "keepout_area": keepout_area,
         "free_area": core_area - keepout_area, "cells": cells, "cell_area": cell_area,
-        "taps": physical["WELLTAP"], "fill": physical["SPACER"], "unplaced": unplaced,
+        "taps": physical["WELLTAP"], "fill": physical["SPACER"], "unplaced": unplaced, "spares": spares,
     }
+
+
+# Spare cells are standard cells like any other. The flow adds them after
+# global placement, so the netlist that enters placement lacks them, and
+# their area is taken from a later DEF of the same layout.
+SPARE_PREFIX = "spare_"
+
+
+def spare_cells(def_path, lef):
+    _, _, _, components = read_def(def_path)
+    count, area = 0, 0.0
+    for statement in components:
+        match = re.match(r"- (\S+) (\S+)", statement)
+        if not match:
+            raise ReadError(f"unparsed component: {statement[:80]}")
+        name, master = match.groups()
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        if master not in lef:
+            raise ReadError(f"component {name} has master {master}, which no LEF given defines")
+        width, height = lef[master]["size"]
+        count += 1
+        area += width * height
+    return count, area
 
 
 def main():
@@ -170,6 +198,8 @@ def main():
     parser.add_argument("--target", type=float, help="utilization goal in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the goal, in points")
     parser.add_argument("--max", type=float, help="highest utilization allowed, in percent, in place of a goal")
+    parser.add_argument("--spares", metavar="DEF",
+                        help="a later DEF of the same layout whose spare cells are added to the cells")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="frozen outline in um that the DEF's die must match")
     args = parser.parse_args()
@@ -177,6 +207,13 @@ def main():
     try:
         lef, sites = read_lef(args.lef)
         result = measure(args.def_file, lef, sites, args.halo)
+        added = None
+        if args.spares:
+            if result["spares"][0]:
+                raise ReadError(f"{args.def_file} holds {result['spares'][0]} spare cells already")
+            added = spare_cells(args.spares, lef)
+            result["cells"] += added[0]
+            result["cell_area"] += added[1]
     except ReadError as error:
         print(f"ERROR: {error}")
         return 2
@@ -193,6 +230,10 @@ def main():
     print(f"  memories with halos  {result['memories']} memories, {result['keepout_area']:,.1f} um2")
     print(f"  area left            {result['free_area']:,.1f} um2")
     print(f"  cell area            {result['cell_area']:,.1f} um2 in {result['cells']:,} cells")
+    if added is not None:
+        print(f"  spare cells          {added[0]:,} of {added[1]:,.1f} um2 from {args.spares}, in the cell area")
+    else:
+        print(f"  spare cells          {result['spares'][0]:,} of {result['spares'][1]:,.1f} um2, in the cell area")
     print(f"  not counted          {result['taps'][0]:,} taps of {result['taps'][1]:,.1f} um2, "
           f"{result['fill'][0]:,} fill and decap cells of {result['fill'][1]:,.1f} um2")
     if result["unplaced"]:
