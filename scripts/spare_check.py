@@ -53,6 +53,7 @@ def read_plan(path):
             "tie_cell": tie,
             "tie_kind": re.sub(r"x\d+$", "", tie).lower(),
             "tie_pins": setting(settings, "spare_tie_pins", int),
+            "site_margin": setting(settings, "spare_margin", float) if "spare_margin" in settings else 0.0,
         }
     except OSError as error:
         raise ReadError(f"cannot read the settings {path}: {error.strerror}")
@@ -358,6 +359,14 @@ class Check:
                 continue
             if macro["class"].startswith("CORE") and macro["class"] not in ("CORE WELLTAP", "CORE SPACER"):
                 self.placed_count += 1
+            if macro["class"].startswith("CORE") and macro["class"] != "CORE SPACER" and at is not None:
+                try:
+                    placed = classify(name, master_kind(master, set()))
+                except ClassError:
+                    placed = None
+                if placed is None or placed[0] not in ("clock", "hold"):
+                    unit = re.split(r"[./]", name, maxsplit=1)[0]
+                    self.logic.append(self.centre(name) + (bool(plan["unit_pattern"].match(unit)),))
             if macro["class"] != "CORE":
                 continue
             if at is None:
@@ -365,13 +374,6 @@ class Check:
                 continue
             x, y = self.centre(name)
             self.design.append((x, y, name))
-            try:
-                placed = classify(name, master_kind(master, set()))
-            except ClassError:
-                placed = None
-            if placed is not None and placed[0] in ("flops", "logic"):
-                unit = re.split(r"[./]", name, maxsplit=1)[0]
-                self.logic.append((x, y, bool(plan["unit_pattern"].match(unit))))
             if SEQUENTIAL.match(master):
                 clock_pin = next(iter(macro["clock"]), "CLK")
                 net = self.pins[name].get(clock_pin)
@@ -389,13 +391,15 @@ class Check:
                 self.centres[cluster] = (sum(p[0] for p in placed) / len(placed),
                                          sum(p[1] for p in placed) / len(placed))
 
-    # The flow chose each cluster's kinds from its site and the cells of
-    # global placement, and the check sees the legalized centres, so a
-    # cluster must hold the aclk and extra kinds only where the rule holds
-    # with a margin.
+    # The flow chose each cluster's kinds from the cells of global placement
+    # within the reach less its site margin, taps and buffers included. The
+    # check sees the legalized cells, without the clock tree and hold buffers
+    # that came later, so a cluster must hold the aclk and extra kinds only
+    # where the rule holds with a margin of its own.
     def check_kinds(self, margin, share_margin):
         plan = self.plan
-        reach = plan["reach"]
+        reach = plan["reach"] - plan["site_margin"]
+        self.judged = (reach, reach - margin, 0.5 + share_margin)
         aclk = Nearest(self.aclk_flops, reach)
         lacking = []
         unknown = []
@@ -585,6 +589,9 @@ class Check:
                 out.append(f"  {kind:<10} {distance:6.2f} um over {cells:,} {label}, at {cell[2]} "
                            f"({cell[0]:.2f}, {cell[1]:.2f}) from {point[2]}")
         out.append("")
+        out.append(f"Clusters, each judged on the cells within {self.judged[0]:g} um of its centre: it must hold the "
+                   f"aclk kinds where an aclk flip-flop lies within {self.judged[1]:g} um, and the extra kinds where "
+                   f"cells of {' and '.join(plan['extra_units'])} are more than {100 * self.judged[2]:g}% of the cells")
         out.append(f"{'cluster':<8} {'x_um':>8} {'y_um':>8} {'spares':>6} {'extra':>5} {'aclk':>4} "
                    f"{'lane/gather share':>17} {'nearest aclk flop_um':>20}")
         for cluster in sorted(self.clusters, key=lambda c: int(c[1:])):

@@ -20,7 +20,7 @@ COMPONENTS 35 ;
     - u_clkrst._19_ ICGx1_ASAP7_75t_R + PLACED ( 30000 5400 ) FS ;
     - clkbuf_0_clk BUFx4_ASAP7_75t_R + PLACED ( 45000 1080 ) N ;
     - clkbuf_0_aclk BUFx4_ASAP7_75t_R + PLACED ( 45000 2160 ) N ;
-    - TAP_TAPCELL_ROW_0_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 0 ) N ;
+    - TAP_TAPCELL_ROW_0_0 TAPCELL_ASAP7_75t_R + FIXED ( 30000 0 ) N ;
     - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 49000 0 ) N ;
     - u_bank.g_bank\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 60000 0 ) N ;
     - spare_c00_tielo_0 TIELOx1_ASAP7_75t_R + FIXED ( 9000 3780 ) N ;
@@ -40,7 +40,7 @@ COMPONENTS 35 ;
     - spare_c01_ao22_0 AO22x1_ASAP7_75t_R + FIXED ( 35350 3780 ) N ;
     - spare_c01_dff_clk_0 SDFHx1_ASAP7_75t_R + FIXED ( 34000 4050 ) FS ;
     - spare_c01_dff_aclk_0 SDFHx1_ASAP7_75t_R + FIXED ( 35422 4050 ) FS ;
-    - PHY_EDGE_ROW_0_Left_0 TAPCELL_ASAP7_75t_R + FIXED ( 108 0 ) N ;
+    - PHY_EDGE_ROW_0_Left_0 TAPCELL_ASAP7_75t_R + FIXED ( 30108 0 ) N ;
 END COMPONENTS
 PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
