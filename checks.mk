@@ -294,12 +294,13 @@ spare-check: $(SPARE_DEF) $(CELLS_DIR)/dont_use.txt
 
 # The pass case holds every rule; each other case breaks one and must fail
 # with its own message, or must be refused as unreadable.
+spare_out = $(SPARE_DIR)/test/$(1)$(if $(2),_$(basename $(2))).txt
 spare_case = status=0; $(SPARE_CHECK) --settings tests/cases/$(or $(4),spare_settings.tcl) tests/cases/$(1) \
-    > $(SPARE_DIR)/test/$(1).txt || status=$$?; \
-    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(SPARE_DIR)/test/$(1).txt; then \
-        cat $(SPARE_DIR)/test/$(1).txt; echo "spare-check-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
-    fi; grep -m 1 -E "^(PASS|FAIL|ERROR)" $(SPARE_DIR)/test/$(1).txt | cut -c 1-150; \
-    echo "spare-check-test: $(1) exit $$status as expected"
+    > $(call spare_out,$(1),$(4)) || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(call spare_out,$(1),$(4)); then \
+        cat $(call spare_out,$(1),$(4)); echo "spare-check-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; grep -m 1 -E "^(PASS|FAIL|ERROR)" $(call spare_out,$(1),$(4)) | cut -c 1-150; \
+    echo "spare-check-test: $(1) $(if $(4),with $(4) )exit $$status as expected"
 
 spare-check-test: $(CELLS_DIR)/dont_use.txt
 	mkdir -p $(SPARE_DIR)/test
