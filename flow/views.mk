@@ -45,7 +45,7 @@ views_session = @test -n "$(PNR)" || { echo "PNR is not set: include the tools' 
 .PHONY: handoff views views-check views-test views-model-test views-clean
 
 handoff: views views-check
-views: $(VIEWS_ALL) $(VIEWS_DIR)/cells/final_cells.txt $(VIEWS_DIR)/cells/approved_cells.py
+views: $(VIEWS_ALL) $(VIEWS_DIR)/cells/final_cells.txt $(VIEWS_DIR)/cells/approved_cells.py $(VIEWS_DIR)/spares.txt
 views-check: $(VIEWS_CHECKS)
 	@cat $^
 
@@ -62,6 +62,19 @@ $(VIEWS_DIR)/cells/final_cells.txt: $(VIEWS_FLOW_DIR)/reports/final_cells.txt
 $(VIEWS_DIR)/cells/approved_cells.py: scripts/approved_cells.py
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Map of the spare cells for a later metal fix, with the spare check's
+# verdict in its header. A layout without spares gets a map without rows.
+VIEWS_SPARE_SETTINGS ?= flow/settings.tcl
+VIEWS_SPARE_CHECK = $(PYTHON) scripts/spare_check.py --lef $(VIEWS_CELL_LEFS) \
+    --approved $(CELLS_DIR)/approved.txt --settings $(VIEWS_SPARE_SETTINGS)
+
+$(VIEWS_DIR)/spares.txt: $(VIEWS_FLOW_DIR)/final.def scripts/spare_check.py $(VIEWS_SPARE_SETTINGS) $(CELLS_DIR)/dont_use.txt
+	@mkdir -p $(VIEWS_DIR)/reports
+	@status=0; $(VIEWS_SPARE_CHECK) $< --map $@.new > $(VIEWS_DIR)/reports/spares.txt || status=$$?; \
+	    grep -E '^(PASS|FAIL|ERROR)' $(VIEWS_DIR)/reports/spares.txt; \
+	    if [ $$status -gt 1 ]; then rm -f $@.new; exit 1; fi
+	@mv $@.new $@
 
 # Abstract and netlists
 $(VIEWS_DIR)/rcal.lef $(VIEWS_DIR)/rcal.v $(VIEWS_DIR)/rcal_pg.v $(VIEWS_DIR)/reports/abstract.txt &: \
