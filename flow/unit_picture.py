@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import tempfile
@@ -38,6 +39,12 @@ UNITS = [
     ("repair buffers", 0x969696),
     ("hold buffers", 0xbdbdbd),
 ]
+SPARES = ("spare clusters", 0x000000)
+MEMORY_FRAME = 0x525252
+
+# Memory labels by instance name, for the row of macros
+MEMORY_LABELS = [(re.compile(r"g_bank\[(\d+)\]"), "bank"), (re.compile(r"g_mem\[(\d+)\]"), "coef")]
+SPARE_CLUSTER = re.compile(r"spare_(c\d+)_")
 
 # Logic without a unit in its name takes one from its neighbours, but only
 # from this set
@@ -122,6 +129,8 @@ def unit_from_name(name, master, memory):
     """Unit of a cell by its name, or a set of units to choose from by its neighbours."""
     if master == memory:
         return "memories"
+    if name.startswith("spare_"):
+        return SPARES[0]
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         return None
     if name.startswith(("clkbuf", "clkload", "clock_", "aclk_", "memory_clock")) or master.startswith("ICG"):
@@ -211,7 +220,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("units")
-    layers = {name: layout.layer(index + 10, 0, name) for index, (name, _) in enumerate(UNITS)}
+    layers = {name: layout.layer(index + 10, 0, name) for index, (name, _) in enumerate(UNITS + [SPARES])}
     outline = layout.layer(1, 0, "die")
     text_layer = layout.layer(2, 0, "text")
     top.shapes(outline).insert(db.DBox(*die))
@@ -219,6 +228,8 @@ def main():
     area = collections.Counter()
     count = collections.Counter()
     moment_x = collections.Counter()
+    clusters = collections.defaultdict(list)
+    memories = []
     for name, master, x, y, orient in components:
         if name not in unit:
             continue
@@ -229,27 +240,63 @@ def main():
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
         top.shapes(layers[unit[name]]).insert(box)
+        if unit[name] == SPARES[0]:
+            match = SPARE_CLUSTER.match(name)
+            clusters[match.group(1) if match else name].append(box.center())
+        elif unit[name] == "memories":
+            memories.append((name, box))
         area[unit[name]] += width * height
         count[unit[name]] += 1
         moment_x[unit[name]] += (x + width / 2) * width * height
 
-    # Legend under the die, swatch and name in columns
     generator = db.TextGenerator.default_generator()
+
+    def text(string, x, y, size):
+        return generator.text(string, layout.dbu, size).moved(db.Vector(int(x / layout.dbu), int(y / layout.dbu)))
+
+    # Memory names near the top of each macro
+    for name, box in memories:
+        for pattern, role in MEMORY_LABELS:
+            match = pattern.search(name)
+            if match:
+                label = text(f"{role} {match.group(1)}", 0, 0, 3.0)
+                shift = box.center().x - label.bbox().center().x * layout.dbu
+                top.shapes(text_layer).insert(label.moved(db.Vector(int(shift / layout.dbu),
+                                                                    int((box.top - 6.0) / layout.dbu))))
+                break
+
+    # Spare clusters, a ring around the centre of each
+    def ring(centre, outer, inner):
+        steps = 32
+        points = [db.DPoint(centre.x + outer * math.cos(2 * math.pi * k / steps),
+                            centre.y + outer * math.sin(2 * math.pi * k / steps)) for k in range(steps)]
+        hole = [db.DPoint(centre.x + inner * math.cos(2 * math.pi * k / steps),
+                          centre.y + inner * math.sin(2 * math.pi * k / steps)) for k in range(steps)]
+        polygon = db.DPolygon(points)
+        polygon.insert_hole(hole)
+        return polygon
+
+    for points in clusters.values():
+        centre = db.DPoint(sum(p.x for p in points) / len(points), sum(p.y for p in points) / len(points))
+        top.shapes(layers[SPARES[0]]).insert(ring(centre, 3.2, 2.4))
+
+    # Legend under the die, swatch and name in columns
     columns = 5
     column_width = (die[2] - die[0]) / columns
     row_height = 6.0
     legend_top = die[1] - 6.0
-    for index, (name, _) in enumerate(UNITS):
+    entries = UNITS + [SPARES]
+    for index, (name, _) in enumerate(entries):
         x = die[0] + (index % columns) * column_width
         y = legend_top - (index // columns + 1) * row_height
-        top.shapes(layers[name]).insert(db.DBox(x, y, x + 4.0, y + 4.0))
-        label = generator.text(name, layout.dbu, 3.6).moved(db.Vector(int((x + 6.0) / layout.dbu), int(y / layout.dbu)))
-        top.shapes(text_layer).insert(label)
-    legend_bottom = legend_top - (len(UNITS) // columns + 1) * row_height
+        if name == SPARES[0]:
+            top.shapes(layers[name]).insert(ring(db.DPoint(x + 2.0, y + 2.0), 2.4, 1.6))
+        else:
+            top.shapes(layers[name]).insert(db.DBox(x, y, x + 4.0, y + 4.0))
+        top.shapes(text_layer).insert(text(name, x + 6.0, y, 3.6))
+    legend_bottom = legend_top - ((len(entries) - 1) // columns + 1) * row_height
     if args.title:
-        label = generator.text(args.title, layout.dbu, 4.5).moved(
-            db.Vector(int(die[0] / layout.dbu), int((die[3] + 3.0) / layout.dbu)))
-        top.shapes(text_layer).insert(label)
+        top.shapes(text_layer).insert(text(args.title, die[0], die[3] + 3.0, 4.5))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -261,7 +308,7 @@ def main():
     view.max_hier()
     view.clear_layers()
     drawn = [(outline, 0x000000, False), (text_layer, 0x000000, True)]
-    drawn += [(layers[name], colour, True) for name, colour in UNITS]
+    drawn += [(layers[name], colour, True) for name, colour in UNITS + [SPARES]]
     # Memories first, so that cells over their halos stay visible
     drawn.sort(key=lambda item: item[0] != layers["memories"])
     for layer_index, colour, filled in drawn:
@@ -269,7 +316,7 @@ def main():
         properties.source_layer_index = layer_index
         properties.source_cellview = cellview
         properties.fill_color = colour
-        properties.frame_color = colour
+        properties.frame_color = MEMORY_FRAME if layer_index == layers["memories"] else colour
         properties.dither_pattern = 0 if filled else 1
         view.insert_layer(view.end_layers(), properties)
     extent = db.DBox(die[0] - 2.0, legend_bottom - 2.0, die[2] + 2.0, die[3] + 10.0)
@@ -280,11 +327,12 @@ def main():
     if args.table:
         with open(args.table, "w") as handle:
             handle.write(f"{'unit':<20} {'cells':>7} {'area_um2':>9} {'centre_x_um':>11}\n")
-            for name, _ in UNITS:
+            for name, _ in UNITS + [SPARES]:
                 if count[name]:
                     handle.write(f"{name:<20} {count[name]:>7} {area[name]:>9.1f} "
                                  f"{moment_x[name] / area[name]:>11.1f}\n")
-    print(f"unit picture: {sum(count.values())} cells in {len(count)} units, "
+    print(f"unit picture: {sum(count.values()) - count[SPARES[0]]} cells in {len(count) - bool(count[SPARES[0]])} "
+          f"units, {count[SPARES[0]]} spare cells in {len(clusters)} spare clusters, "
           f"{undecided} cells left to their default unit, written to {args.out}")
 
 
