@@ -567,9 +567,14 @@ def check_chains(report, settings, design, lef):
             problems.append(f"chain {index} is empty")
         elif any(fnmatch.fnmatchcase(members[-1], p) for p in keep + not_last):
             problems.append(f"chain {index} ends on a synchronizer stage")
-    missing = scan - in_chain
+    # Spare flops stay out of the chains, so that a metal fix can take one
+    # without cutting a chain
+    spares = {name for name in scan if name.startswith("spare_")}
+    missing = scan - in_chain - spares
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:2]}")
+    if spares & in_chain:
+        problems.append(f"spare flops on a chain, such as {sorted(spares & in_chain)[:2]}")
     main = [len(m) for _, m, c in chains if c == {main_clock}]
     other = [len(m) for _, m, c in chains if c == {other_clock}]
     if len(main) != count_main or len(other) != count_other:
@@ -582,7 +587,8 @@ def check_chains(report, settings, design, lef):
     report.check("scan chains", not problems,
                  "; ".join(problems[:5]) if problems else
                  f"{len(main)} {main_clock} chains of {min(main)} to {max(main)} flops, "
-                 f"{len(other)} {other_clock} chain of {max(other)}, each out through test_mode")
+                 f"{len(other)} {other_clock} chain of {max(other)}, each out through test_mode"
+                 + (f", {len(spares)} spare flops outside the chains" if spares else ""))
 
 
 def main():
