@@ -76,6 +76,9 @@ cells-test:
 	@$(call cells_case,cells_withdrawn.def,1,1 instances of 1 cells off the approved list among the hold buffers)
 	@$(call cells_case,cells_clock_off_list.def,1,1 instances of 1 cells off the approved list among the clock-tree)
 	@grep -q "^clock-tree buffers and clock gates  *6  *1 " $(CELLS_DIR)/test/cells_clock_off_list.def.txt
+	@$(call cells_case,cells_spares.def,0,PASS: every instance)
+	@grep -q "^spare cells  *4  *0 " $(CELLS_DIR)/test/cells_spares.def.txt
+	@$(call cells_case,cells_spares_withdrawn.def,1,1 instances of 1 cells off the approved list among the spare cells)
 	@$(call cells_case,cells_unplaced.def,1,FAIL: 3 instances that no class rule places)
 	@$(call cells_case,cells_slvt_heavy.v,1,FAIL: SLVT is 60.00%)
 	@$(call cells_case,cells_unreadable.v,2,ERROR: .*cannot read)
@@ -100,6 +103,7 @@ register-census: $(CENSUS_NETLIST)
 
 # The small case has three flip-flops: q0 and q1 hold through an AO22 and an OAI22 behind the
 # clock gate, q2 sits on clk alone, and only q0's QN inverter feeds its own multiplexer alone.
+# The spare case adds a spare cluster, whose flip-flop behind the gate must not count.
 census_case = status=0; $(CENSUS) tests/cases/$(1) --liberty $(call ss_libs,R) \
     > $(CENSUS_DIR)/test/$(1).txt 2>&1 || status=$$?; \
     if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CENSUS_DIR)/test/$(1).txt; then \
@@ -133,6 +137,15 @@ register-census-test:
 	@$(call census_bar_case,census_small.v,--max-hold 2 --min-gate-flops 2,0,PASS: 2 flip-flops with a hold multiplexer)
 	@$(call census_bar_case,census_small.v,--max-hold 1,1,FAIL: 2 flip-flops hold through a multiplexer$(comma) more than 1)
 	@$(call census_bar_case,census_small.v,--min-gate-flops 3,1,FAIL: clock gate u_clkrst.u_icg has 2 flip-flops behind it)
+	@$(call census_case,census_spares.v,0,^flip-flops  *3$$)
+	@$(call census_figure,census_spares.v,^spare cells  *4 )
+	@$(call census_figure,census_spares.v,^spare flip-flops  *1$$)
+	@$(call census_figure,census_spares.v,^with hold mux  *2$$)
+	@$(call census_figure,census_spares.v,^behind clock gates  *2$$)
+	@$(call census_figure,census_spares.v,^spares  *4  *1  *0  *0  *0  *0$$)
+	@$(call census_figure,census_spares.v,u_clkrst.u_icg (ICGx1_ASAP7_75t_R$(comma) from root clk): 2 flip-flops)
+	@$(call census_figure,census_spares.v,^  gate u_clkrst.u_icg: 1$$)
+	@$(call census_bar_case,census_spares.v,--min-gate-flops 3,1,FAIL: clock gate u_clkrst.u_icg has 2 flip-flops behind it)
 
 # Sign-off
 # The flow and bench includes extend this target with signoff:: rules of their own, which make runs first.

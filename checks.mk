@@ -1,5 +1,5 @@
 # Sign-off checks of our own: scan shift, four-state reset, clock gate enables in
-# reset, utilization and clock slew.
+# reset, utilization, clock slew and spare cells.
 # The simulator runs come from the tools' include below.
 
 BUILD ?= build
@@ -14,12 +14,14 @@ CHECK_THREADS ?= 3
 include tools/checks.mk
 
 .PHONY: checks checks-test utilization utilization-final utilization-test \
-        scan-trace scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test \
-        gate-reset-check gate-reset-check-test clock-slew clock-slew-test
+        scan-trace scan-trace-test scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test \
+        gate-reset-check gate-reset-check-test clock-slew clock-slew-test spare-check spare-check-test
 
 checks: utilization scan-shift reset-xcheck gate-reset-check
-checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test
-signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check register-census clock-slew
+checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test \
+             spare-check-test
+signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check register-census clock-slew \
+          spare-check
 	@echo "project sign-off checks: PASS"
 
 # A run passes on exit 0 with BENCH PASS as its last verdict. A fault case
@@ -55,19 +57,22 @@ $(CHECK_CELLS): $(CHECK_CELL_SOURCES)
 # Utilization
 # The starting utilization applies to the netlist that enters placement, after
 # the scan swap. The outline was frozen at 52% and stays the SoC's slot, so the
-# check holds the outline and a utilization of at most 52%. The final layout is
-# reported without a bar, since repair and the clock tree have added cells.
+# check holds the outline and a utilization of at most 52%. The spare cells
+# count into it, and since the flow adds them after global placement their
+# area comes from the detailed placement's DEF. The final layout is reported
+# without a bar, since repair and the clock tree have added cells.
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 UTILIZATION = $(PYTHON) scripts/utilization.py --lef $(CHECK_LEFS) --halo 4.5 2.0 0 0
 UTILIZATION_PLACED_DEF ?= $(FLOW_DIR)/5_scan_swap.def
+UTILIZATION_SPARES_DEF ?= $(FLOW_DIR)/8_detail_place.def
 UTILIZATION_FINAL_DEF ?= $(FLOW_DIR)/final.def
 
 UTILIZATION_OUTLINE := 457.488 112.320
 
-utilization: $(UTILIZATION_PLACED_DEF)
-	$(UTILIZATION) --max 52 --die $(UTILIZATION_OUTLINE) $<
+utilization: $(UTILIZATION_PLACED_DEF) $(UTILIZATION_SPARES_DEF)
+	$(UTILIZATION) --max 52 --die $(UTILIZATION_OUTLINE) $< --spares $(UTILIZATION_SPARES_DEF)
 
 utilization-final: $(UTILIZATION_FINAL_DEF)
 	$(UTILIZATION) $<
@@ -78,7 +83,7 @@ utilization_case = status=0; $(UTILIZATION) --target 52 --tolerance 1 tests/case
         cat $(CHECKS_DIR)/utilization/$(1).txt; echo "utilization-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
     fi; echo "utilization-test: $(1) exit $$status as expected"
 
-utilization_max_case = status=0; $(UTILIZATION) --die $(2) --max $(3) tests/cases/$(1) \
+utilization_max_case = status=0; $(UTILIZATION) --die $(2) --max $(3) tests/cases/$(1) $(6) \
     > $(CHECKS_DIR)/utilization/$(1)_$(3).txt || status=$$?; \
     if [ $$status -ne $(4) ] || ! grep -q "$(5)" $(CHECKS_DIR)/utilization/$(1)_$(3).txt; then \
         cat $(CHECKS_DIR)/utilization/$(1)_$(3).txt; echo "utilization-test: $(1) under $(3)% gave exit $$status, expected $(4)"; exit 1; \
@@ -92,6 +97,10 @@ utilization-test:
 	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,53,0,PASS: 52.10% is at most 53% in the frozen outline)
 	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,52,1,FAIL: 52.10% is above 52%)
 	@$(call utilization_max_case,utilization_moved_outline.def,42.444 86.400,53,1,FAIL: the die is 42.768 x 86.400 um)
+	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,55,0,PASS: 54.46% is at most 55%,--spares tests/cases/utilization_spares.def)
+	@grep -q "^  spare cells  *2 of 0.4 um2 from tests/cases/utilization_spares.def" $(CHECKS_DIR)/utilization/utilization_pass.def_55.txt
+	@$(call utilization_max_case,utilization_pass.def,42.444 86.400,54,1,FAIL: 54.46% is above 54%,--spares tests/cases/utilization_spares.def)
+	@$(call utilization_max_case,utilization_spares.def,42.444 86.400,55,2,ERROR: .* holds 2 spare cells already,--spares tests/cases/utilization_spares.def)
 
 # Scan shift
 # The chains are traced through the netlist and held to the stitcher's
@@ -130,7 +139,22 @@ scan_case = $(SCAN_TRACE) $(SCAN_NETLIST) --break-case tests/cases/$(1).txt --ou
     $(call sim_caught,$(CHECKS_DIR)/scan/$(1)/shift.log,^scan: chain $(2) length .* [1-9][0-9]* mismatches,$(1)); \
     echo "scan-shift-test: $(1) caught on chain $(2)"
 
-scan-shift-test: scan-trace $(CHECK_CELLS)
+# The trace alone on small netlists: a spare flop outside the chains is
+# expected, while any other flop outside them fails, and so does a spare
+# flop stitched into a chain.
+scan_trace_case = status=0; $(PYTHON) scripts/scan_shift.py --chains 1 tests/cases/$(1) \
+        > $(CHECKS_DIR)/scan/trace_$(1).txt || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CHECKS_DIR)/scan/trace_$(1).txt; then \
+        cat $(CHECKS_DIR)/scan/trace_$(1).txt; echo "scan-trace-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; echo "scan-trace-test: $(1) exit $$status as expected"
+
+scan-trace-test:
+	mkdir -p $(CHECKS_DIR)/scan
+	@$(call scan_trace_case,scan_spares.v,0,^PASS: 1 chains$(comma) 2 scan flops$(comma) 1 spare flops outside them)
+	@$(call scan_trace_case,scan_spares_unchained.v,1,^FAIL: 1 scan flops are in no chain$(comma) such as u_core.q\[2\])
+	@$(call scan_trace_case,scan_spares_chained.v,1,^FAIL: spare flop spare_c00_dff_clk_0 is in chain 0)
+
+scan-shift-test: scan-trace-test scan-trace $(CHECK_CELLS)
 	mkdir -p $(CHECKS_DIR)/scan/scan_cut_link $(CHECKS_DIR)/scan/scan_swap_links
 	@$(call scan_case,scan_cut_link,5)
 	@$(call scan_case,scan_swap_links,3)
@@ -251,3 +275,55 @@ clock-slew-test: $(CLOCK_SLEW_DEF) $(CLOCK_SLEW_SPEF)
 	@$(call clock_slew_case,clock_slew_no_clock_pins,tests/cases/clock_slew_no_clock_pins.sdc,$(CLOCK_SLEW_DEF),$(CLOCK_SLEW_SPEF),2,^ERROR: clock clk reaches no register or memory clock pin)
 	@$(call clock_slew_case,clock_slew_no_spef,constraints/func.sdc,$(CLOCK_SLEW_DEF),tests/cases/clock_slew_absent.spef,2,^ERROR: cannot read the parasitics)
 	@echo "clock-slew-test: PASS"
+
+# Spare cells
+# Kinds by cluster, tie cells, open outputs, clock-tree leaves and reach, on
+# the final layout against the spare group of the flow settings.
+SPARE_DIR := $(CHECKS_DIR)/spares
+SPARE_DEF ?= $(FLOW_DIR)/final.def
+SPARE_SETTINGS ?= flow/settings.tcl
+SPARE_LEFS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SPARE_CHECK = $(PYTHON) scripts/spare_check.py --lef $(SPARE_LEFS) --approved $(CELLS_DIR)/approved.txt
+SPARE_NAME = $(notdir $(basename $(SPARE_DEF)))
+
+spare-check: $(SPARE_DEF) $(CELLS_DIR)/dont_use.txt
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_CHECK) --settings $(SPARE_SETTINGS) $(SPARE_DEF) --report $(SPARE_DIR)/$(SPARE_NAME).txt \
+	    --map $(SPARE_DIR)/$(SPARE_NAME)_map.txt
+
+# The pass case holds every rule; each other case breaks one and must fail
+# with its own message, or must be refused as unreadable.
+spare_out = $(SPARE_DIR)/test/$(1)$(if $(2),_$(basename $(2))).txt
+spare_case = status=0; $(SPARE_CHECK) --settings tests/cases/$(or $(4),spare_settings.tcl) tests/cases/$(1) \
+    > $(call spare_out,$(1),$(4)) || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(call spare_out,$(1),$(4)); then \
+        cat $(call spare_out,$(1),$(4)); echo "spare-check-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; grep -m 1 -E "^(PASS|FAIL|ERROR)" $(call spare_out,$(1),$(4)) | cut -c 1-150; \
+    echo "spare-check-test: $(1) $(if $(4),with $(4) )exit $$status as expected"
+
+spare-check-test: $(CELLS_DIR)/dont_use.txt
+	mkdir -p $(SPARE_DIR)/test
+	@$(call spare_case,spare_pass.def,0,^PASS: 17 spares in 2 clusters)
+	@grep -q "^c00 .* 9   yes   no  *0.83 " $(SPARE_DIR)/test/spare_pass.def.txt
+	@grep -q "^c01 .* 8    no  yes  *0.00  *11.3$$" $(SPARE_DIR)/test/spare_pass.def.txt
+	@$(call spare_case,spare_missing_kind.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c00 nand2 (0 of 1))
+	@$(call spare_case,spare_missing_extra.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c00 dff_clk (1 of 2))
+	@$(call spare_case,spare_missing_aclk.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c01 dff_aclk (0 of 1))
+	@$(call spare_case,spare_wrong_master.def,1,^FAIL: spares off the approved list or of the wrong master: 1$(comma) first spare_c01_nand2_0 is NAND2x1_ASAP7_75t_L)
+	@$(call spare_case,spare_withdrawn.def,1,^FAIL: spares off the approved list .*spare_c00_inv_0 (INVxp33_ASAP7_75t_R) is off the approved list,spare_settings_withdrawn.tcl)
+	@$(call spare_case,spare_foreign_tie.def,1,^FAIL: spare inputs not tied low by a tie cell of their own cluster: 1$(comma) first spare_c00_ao22_0/B2 on spare_c01_tielo_0)
+	@$(call spare_case,spare_untied.def,1,^FAIL: spare inputs not tied low by a tie cell of their own cluster: 1$(comma) first spare_c01_nand2_0/B on _0001_)
+	@$(call spare_case,spare_tie_crowded.def,1,^FAIL: spare tie cells driving more than 8 pins: 1$(comma) first spare_c01_tielo_0 drives 14 pins)
+	@$(call spare_case,spare_loaded_output.def,1,^FAIL: spare outputs with a load: 1$(comma) first spare_c01_nand2_0/Y on _0004_)
+	@$(call spare_case,spare_clock_root.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c00_dff_clk_0 is on the root net clk)
+	@$(call spare_case,spare_clock_gated.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c01_dff_clk_0 is behind the clock gate u_clkrst._19_)
+	@$(call spare_case,spare_clock_wrong.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c01_dff_aclk_0 traces to clk$(comma) not aclk)
+	@$(call spare_case,spare_unplaced.def,1,^FAIL: spares not placed: 1$(comma) first spare_c01_inv_1)
+	@$(call spare_case,spare_far.def,1,^FAIL: kinds with a cell farther than 15 um .* first inv 18.0 um from u_regs._204_)
+	@$(call spare_case,spare_truncated.def,2,^ERROR: .* the DEF is truncated)
+	@$(call spare_case,spare_unparsed.def,2,^ERROR: .*spare_unparsed.def:16: unparsed component)
+	@$(call spare_case,spare_unknown_master.def,2,^ERROR: component u_apply._202_ has master INVx1_ASAP7_75t_Q$(comma) which no LEF)
+	@$(call spare_case,spare_absent.def,2,^ERROR: cannot read DEF tests/cases/spare_absent.def)
+	@$(call spare_case,spare_pass.def,2,^ERROR: the flow settings have no spare_tie_pins,spare_settings_incomplete.tcl)
+	@echo "spare-check-test: PASS"
