@@ -2207,12 +2207,13 @@ register with reset or a gated register. Every spare is the RVT flavour
 (``_ASAP7_75t_R``) of a cell on the approved list. Release 1.1's list holds
 every master below, and the own check of the final layout reads the list of
 the build. The flow's settings hold the kinds and counts below, the reach
-``spare_reach`` and the tie cell's share ``spare_tie_pins``, and the spare
-stage and the own check read them there. A spare's instance name is
-``spare_c<NN>_<kind>_<i>``, with clusters numbered from ``c00`` west to east
-and ``i`` counting from 0 within its cluster and kind (for example
-``spare_c07_nand2_0``, ``spare_c07_inv_1``, ``spare_c07_dff_clk_0`` and
-``spare_c07_tielo_0``).
+``spare_reach``, the site margin ``spare_margin``, the tie cells
+``spare_tie`` and ``spare_tie_high`` and the tie cell's share
+``spare_tie_pins``, and the spare stage and the own check read them there. A
+spare's instance name is ``spare_c<NN>_<kind>_<i>``, with clusters numbered
+from ``c00`` west to east and ``i`` counting from 0 within its cluster and
+kind (for example ``spare_c07_nand2_0``, ``spare_c07_inv_1``,
+``spare_c07_dff_clk_0``, ``spare_c07_tielo_0`` and ``spare_c07_tiehi_0``).
 
 .. list-table::
    :header-rows: 1
@@ -2228,7 +2229,7 @@ and ``i`` counting from 0 within its cluster and kind (for example
    * - ``buf``
      - ``BUFx2``
      - 1
-     - a repeater on a long fix net
+     - a repeater on a long fix net, or hold delay
    * - ``nand2``, ``nor2``
      - ``NAND2x1``, ``NOR2x1``
      - 1 each
@@ -2260,7 +2261,11 @@ and ``i`` counting from 0 within its cluster and kind (for example
    * - ``tielo``
      - ``TIELOx1``
      - 2
-     - ties every spare input low
+     - ties every unused spare input low
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     - holds an unused input of a used spare at 1, output open until then
    * - ``dff_clk``, ``and2`` (second)
      - as above
      - 1 each, where the cluster's reach is mostly lane or gather cells
@@ -2271,11 +2276,13 @@ and ``i`` counting from 0 within its cluster and kind (for example
      - 1, where an ``aclk`` flip-flop lies within reach
      - a register of the register file
 
-The figures below are first-order estimates. They rest on the kit's Liberty
-at SS (RVT, 0.63 V, 100 C), the wire RC that the flow uses (0.0323 kohm and
-0.173 fF per um), and the placement of run route-5, since release 1.3's own
-placement is made with the spares. The spare stage's log gives the real
-count and distances.
+The figures below are first-order estimates unless they name a layout. They
+rest on the kit's Liberty at SS (RVT, 0.63 V, 100 C), the wire RC that the
+flow uses (0.0323 kohm and 0.173 fF per um), and the placement of run
+route-5. Figures from release 1.3's first layout, made before the tie-high
+was added, are given where the placement decides them. Release 1.3's layout
+run gives the final count, distances and tie loads, and its figures replace
+these.
 
 Tie cells
 ---------
@@ -2283,12 +2290,21 @@ Tie cells
 The kit's Liberty gives ``TIELOx1`` no ``max_capacitance``, and the library
 sets no default, so the electrical checks put no bound on a tie net. We hold
 a tie cell to half of the 46.08 fF that the kit allows every x1 output at
-SS, that is 23 fF with its wire. A cluster has 34 tied input pins with the
-base kinds (23.0 fF), 39 with the lane and gather extras and 42 with the
-``aclk`` flip-flop as well (28.1 fF). No tie cell takes more than 21 pins.
-The 21 heaviest pins of the largest cluster add up to 18.1 fF, which leaves
-about 5 fF, some 28 um, for the tie net's wire. Every cluster therefore has
-two tie cells.
+SS, that is 23 fF with its wire, and the own spare check measures it. A
+cluster has 34 tied input pins with the base kinds (23.0 fF), 39 with the
+lane and gather extras and 42 with the ``aclk`` flip-flop as well (28.1 fF).
+No tie cell takes more than 21 pins. The 21 heaviest pins of the largest
+cluster add up to 18.1 fF, which leaves about 5 fF, some 28 um, for the tie
+net's wire. Every cluster therefore has two ``TIELOx1``. The first layout
+shared its ties at 13 pins a cell, and its largest tie load was 10.6 fF.
+
+A fix that uses only part of a spare must hold each input it leaves over at
+its non-controlling value. For an OR-type input that is the tie-low it
+already has. An AND-type input needs a 1, for example an ``AND4`` used as a
+three-input AND, a ``NAND2`` used as an inverter, an ``OA21`` or ``AO21``
+used as an OR2, or an ``OAI22`` used as a NOR2. Every cluster therefore
+holds one ``TIEHIx1`` with its output open, so that the fix can move such an
+input onto it in metal.
 
 Reach and count
 ---------------
@@ -2312,65 +2328,82 @@ delay adds r c L\ :sup:`2`/2 and r L C\ :sub:`pin`, 3.5 ps at 30 um.
      - 15 to 17 ps
      - 20 ps
      - about 390
-     - about 6,500 (11%)
+     - about 6,900 (12%)
    * - 12 um
      - 30 to 33 ps
      - 36 ps
      - 104
-     - about 1,780 (3.3%)
+     - about 1,880 (3.4%)
    * - 15 um
      - 38 to 41 ps
      - 45 ps
      - 61
-     - 1,045 (2.0%)
+     - about 1,110 (2.0%)
    * - 18 um
      - 46 to 49 ps
      - 53 ps
      - 43
-     - about 740 (1.4%)
+     - about 780 (1.5%)
+
+The cluster counts take the grid laid 1 um inside D. Each share is of every
+standard-cell instance, spares included and taps, fill and decap left out.
 
 Half of route-5's worst setup margin (+27.9 ps) would buy only about 11 um
 of detour, a D under 6 um. Even 6 um takes about 390 clusters, which would
-put the block over its goal of 55,000 placed instances. D is therefore set
-by the count of about 1 to 2% of the instances, at 15 um. On route-5's
-placement a cell lies 7.8 um from its nearest cluster on average, and a
-detour of that size costs about 20 ps. A metal-only fix at the full reach
-therefore needs about 45 ps of setup slack at SS on its path, and a fix
-close to its cluster about 20 ps. A fix on a path with less slack than its
-detour needs new masks. The detour also slows the output slew from about
-25 to 95 ps, which the next stage pays for and these figures leave out.
+put the block over its goal of at most 55,000 placed instances. The block's
+sign-off configuration has held that goal since release 1.1, against the
+about 50,000 that the requirements plan. D is therefore set by a count of
+about 1 to 2% of the instances, at 15 um. On route-5's placement a cell lies
+7.8 um from its nearest cluster on average, and a detour of that size costs
+about 20 ps. A metal-only fix at the full reach therefore needs about 45 ps
+of setup slack at SS on its path, and a fix close to its cluster about
+20 ps. A fix on a path with less slack than its detour needs new masks. The
+detour also slows the output slew from about 25 to 95 ps, which the next
+stage pays for and these figures leave out.
 
 Every flip-flop and gate of the design must lie within 15 um (Manhattan,
-from the cell's centre) of a cluster that holds each of the base kinds.
-Every cell of the ``aclk`` domain, taken as the flip-flops clocked from
-``aclk``, must lie within 15 um of a cluster that holds a ``dff_aclk``.
-Taps, fill, macros and the spares themselves are left out of the rule.
+from the cell's centre) of a spare of each base kind. Every flip-flop
+clocked from ``aclk`` must lie within 15 um of a ``dff_aclk`` spare. The
+distance is measured to each spare, not to its cluster's centre, and the
+cells added after the spare stage (clock tree, repair, hold and port
+buffers) are held to the rule as well. Taps, fill, macros and the spares
+themselves are left out.
 
-On route-5's placement this gives 61 clusters, of which 29 get the lane and
-gather extras and 11 the ``aclk`` flip-flop. Each cluster holds 16 cells, up
-to 19 with the extras. The total is 923 spares and 122 tie cells, 1,045
-instances or 2.0% of about 52,900, and 121 um2 of cells. The cells entering
-placement then fill 47.8% of the area left by the memories and halos, in
-place of route-5's 47.0%.
+Release 1.3's first layout has 71 clusters, of which 33 get the lane and
+gather extras and 15 the ``aclk`` flip-flop. A cluster holds 14 spares, two
+``TIELOx1`` and one ``TIEHIx1``, 17 cells in all. With the flow's present
+tie cells this makes 71 x 17 + 66 + 15 = 1,288 instances and about 145 um2
+of cells, about 2.4% of the about 54,200 standard-cell instances with
+spares. That is above the 1 to 2% we aimed at, for two reasons. Laying the
+grid 2 um inside the reach (below) takes 10 clusters more than route-5's 61,
+and the tie-high adds a cell to every cluster. On route-5's figures the
+cells entering placement fill about 48% of the area left by the memories
+and halos, in place of 47.0%, against the 52% allowed.
 
 Placement
 ---------
 
 Cluster sites start as a staggered grid over the strip below the memory row
 and over the east column. The stage reads both regions from the database
-(the macros' boxes and the core). Along the strip two rows of sites sit
-4.1 um from its south edge and from the row's halo, with sites every
-9.9 um, alternating between the rows. The column takes the same pattern
-turned on its side. The grid is laid for a reach of 14 um, so that legalizing
-a cluster can move it by 1 um without breaking the rule. A site whose reach
-holds no cell is dropped. Each site is then moved toward the centroid of the
-cells within its reach, as far as the distance rule still holds everywhere,
-so the clusters follow the density of the logic. A cluster whose reach holds
-mostly lane cells (operand slices and core) or gather cells gets the second
-flip-flop and ``and2``. The ``aclk`` flip-flops are found by tracing clock
-pins back to the ``aclk`` port. In route-5 all of them lie in the strip's
-centre (x 150 to 252 um), not near the east pins, and the spare ``aclk``
-flip-flops follow them there.
+(the macros' boxes and the core). The grid is laid for a reach of 13 um,
+2 um inside the rule (``spare_margin``), because detailed placement moves a
+cluster's cells off their site as it legalizes them, in release 1.3's first
+layouts by up to 2.02 um. Layouts with the grid 1 um and 1.5 um inside the
+rule left the farthest cell 15.17 um and 14.99 um from its nearest spare. In
+the first layout two lines of sites run along the strip, 4.4 um inside its
+south edge and the memory row's halo, with a site every 8.6 um alternating
+between them, and three lines run up the column. A site whose reach holds no
+cell is dropped. Each site is then moved toward the centroid of the cells
+within its reach, as far as every cell stays within 13 um of a site, so the
+clusters follow the density of the logic. After legalization the farthest
+cell of the first layout lay 14.28 um from its nearest spare of a kind.
+
+A cluster whose reach holds mostly lane cells (operand slices and core) or
+gather cells gets the second flip-flop and ``and2``. The ``aclk``
+flip-flops are found by tracing clock pins back to the ``aclk`` port. In
+route-5 they all lay in the strip's centre (x 150 to 252 um). In the first
+layout 12 of the 15 ``dff_aclk`` clusters lie between x 146 and 283 um, two
+at x 369 and 386 um, and one in the east column.
 
 The spares are made in a stage of their own, after global placement and the
 scan stitch and before detailed placement. At that point the logic's
@@ -2384,24 +2417,25 @@ Connections
 -----------
 
 Every spare input other than a clock pin is tied low through one of its
-cluster's tie cells, on nets named ``spare_c<NN>_tielo_<i>``. Every output
-is left open. A spare flip-flop's D, SI and SE are tied and its QN is open.
-Its CK is connected to the root clock net of its domain before the tree is
-built, so the tree builder puts it on a leaf near it like any other sink:
-``dff_clk`` on the ungated ``clk`` tree and ``dff_aclk`` on ``aclk``'s.
+cluster's ``TIELOx1``, on nets named ``spare_c<NN>_tielo_<i>_net``. Every
+output is left open, the ``TIEHIx1``'s included. A spare flip-flop's D, SI
+and SE are tied and its QN is open. Its CLK is connected to the root clock
+net of its domain before the tree is built, so the tree builder puts it on a
+leaf near it like any other sink: ``dff_clk`` on the ungated ``clk`` tree
+and ``dff_aclk`` on ``aclk``'s.
 
-The spare flip-flops are in no scan chain. They are made after the stitch,
-so the chains keep their lengths and order, and a fix can use a spare as a
-plain register without cutting a chain. A register made from a spare is
-outside the chains, so scan does not test it.
+An unused spare flip-flop is in no scan chain. The spares are made after the
+stitch, so the chains keep their lengths and order. A fix that uses a spare
+flip-flop stitches it into the nearest chain in the same metal-only change,
+so the block keeps full scan (see the metal-only ECO below).
 
-The spare flip-flops add about 100 sinks to the roughly 9,800 of the clock
+The spare flip-flops add about 120 sinks to the roughly 9,800 of the clock
 network, which draws 3.71 mW in route-5's workload. Their share of it would
-be about 0.04 mW, but they sit on ungated leaves and see every edge. With
+be about 0.05 mW, but they sit on ungated leaves and see every edge. With
 about 1 fJ of clock-pin energy per cycle at TT (Liberty) and the pin and
-leaf wire switched, they draw about 0.1 mW. That is an estimate, and route-5
-left 0.95 mW below the power goal and 0.98 mW below the goal outside the
-memories.
+leaf wire switched, they draw about 0.12 mW. That is an estimate, and
+route-5 left 0.95 mW below the power goal and 0.98 mW below the goal outside
+the memories.
 
 Keeping them
 ------------
@@ -2410,11 +2444,11 @@ Every spare gate and tie cell, and every tie net, is ``dont_touch`` from the
 moment it is made. A spare flip-flop gets ``dont_touch`` only once the tree
 is built, because a ``dont_touch`` sink stops the tree builder. Repair
 therefore never resizes, removes or buffers a spare or a tie net. The step
-that removes gates driving nothing leaves ``spare_*`` alone, since every
-spare output is open. Fill takes only empty sites. Each stage after the
-spare stage logs the spares by kind in a line of its own and fails if one is
-missing or has changed its master, and a later stage checks that no spare
-has moved.
+that removes gates driving nothing leaves every ``spare_*`` instance alone,
+by its ``dont_touch`` and by its name. Fill takes only empty sites. Each
+stage after the spare stage logs the spares by kind in a line of its own
+and fails if one is missing or has changed its master, and a later stage
+checks that no spare has moved.
 
 Sign-off and own checks
 -----------------------
@@ -2444,8 +2478,10 @@ Sign-off and own checks
        timed path. Its clock pin loads its leaf, and the clock slew check
        covers that.
    * - scan shift (own)
-     - ``spare_*`` flip-flops are expected outside the chains
-     - The check must still fail on any other flip-flop that no chain holds.
+     - unused spare flip-flops are expected outside the chains
+     - A spare flip-flop is exempt only while its D, SI and SE are all on
+       tie nets. The check must still fail on any other flip-flop that no
+       chain holds, a used spare included.
    * - four-state reset (own)
      - none needed
      - The placed netlist that it simulates holds the spares, but no control
@@ -2459,7 +2495,7 @@ Sign-off and own checks
    * - approved list and Vt shares (own)
      - a class ``spare cells`` for ``spare_*``, counted
      - Spares are checked against the same list, and the RVT spares count
-       in the SLVT share like any other cell.
+       in the denominator of the SLVT share like any other cell.
    * - utilization (own)
      - the spares count
      - The spares take rows that the logic could use, so they count into
@@ -2467,25 +2503,40 @@ Sign-off and own checks
        that enters placement is written. The check reads them from the
        spare stage's output.
 
-Sign-off's ``frozen`` check does not apply to release 1.3, which has no
-start database. Sign-off was not run on a layout with spares for this
-section.
+Release 1.3 has no ``frozen`` table. One against release 1.2's layout could
+hold the ports, pins, pin order and outline, but every sign-off of release
+1.3 would then rebuild release 1.2 as its start. Instead, the floorplan
+check in CI holds the outline and the pin order to the flow's settings, and
+the die-area goal holds the outline as well. Sign-off was not run on a
+layout with spares for this section.
 
 Own check of the final layout
 -----------------------------
 
-``make spare-check`` reads the final DEF, the cell LEFs, the approved list
-and the spare settings of the flow. It reports the spares by kind and by
-cluster and the largest distance for each kind. It fails when a cluster
-lacks a kind it must hold, when a spare is off the approved list or of the
-wrong master, when a spare input (a clock pin aside) is not on a tie net of
-its own cluster, when a spare output has a load, when a spare flip-flop's
-clock pin is not on a leaf of its planned tree (a root net or a net behind a
-clock gate fails), when a spare is unplaced, or when the largest distance
-exceeds 15 um. It fails on what it cannot read. ``make handoff`` writes the
-spare map with the other views. It has one row per spare (cluster, kind,
-instance, master, place and tie net), a summary by cluster, and a header
-that names the DEF it was written from.
+``make spare-check`` reads the final DEF, the cell LEFs, the SS Liberty, the
+approved list and the spare settings of the flow. It reports the spares by
+kind and by cluster, the largest distance for each kind and the largest tie
+load. It fails when a cluster lacks a kind it must hold, when a spare is off
+the approved list or of the wrong master, when a spare input (a clock pin
+aside) is not on a tie net of its own cluster, when a spare output has a
+load, when a spare flip-flop's clock pin is not on a leaf of its planned
+tree (a root net or a net behind a clock gate fails), when a spare is
+unplaced or not held ``FIRM``, when a tie net's load exceeds 23 fF, or when a
+cell lies more than 15 um from the nearest spare of a kind. A tie net's
+load is the input capacitance of its pins from the SS Liberty plus its
+routed length at 0.173 fF per um. The distance is taken to each spare and
+over every standard cell of the final DEF, the late cells included. The
+check fails on what it cannot read.
+
+On an ECO's layout the check takes the ECO's list of used spares
+(``SPARE_USED``, one instance a line). A listed spare is exempt from the
+tie, open-output and leaf rules but must still be of its master, in its
+place and ``FIRM``. A spare whose inputs or outputs have changed and that
+the list does not hold fails.
+
+``make handoff`` writes the spare map with the other views. It has one row
+per spare (cluster, kind, instance, master, place and tie net), a summary by
+cluster, and a header that names the DEF it was written from.
 
 The metal-only ECO
 ------------------
@@ -2495,9 +2546,31 @@ database, with the stage of section "Functional ECO". The touched nets are
 routed in a session of their own, with every other net held as fixed shapes.
 A spare is taken in three steps. Each input that the fix needs is cut from
 its tie net, the fix's nets are routed to the spare's pins, and its output
-is routed to its loads. The inputs the fix does not need stay tied. A tie
-net keeps its tie cell even when it loses its last pin, because the base
-layers must not change.
+is routed to its loads. The inputs the fix does not use are tied to their
+non-controlling value, low for an OR-type input and the cluster's tie-high
+for an AND-type input. A tie net keeps its tie cell even when it loses its
+last pin, because the base layers must not change. The ECO's edit script
+writes the list of the spares it used, for the own spare check.
+
+A fix that uses a spare flip-flop also stitches it into the nearest chain.
+SI and SE are cut from their tie, SE goes onto the scan enable net of a
+neighbour in the chain, SI takes that neighbour's output, and the next
+flip-flop's SI takes the spare's QN. ``SDFHx1`` has only QN, so the link adds
+an inversion that the chain's shift data must follow.
+
+A spare flip-flop's clock pin is never moved. A register on ``aclk`` takes a
+``dff_aclk`` spare, and a register on ``clk`` a ``dff_clk`` spare on its
+ungated leaf.
+
+A used spare's paths are timed at FF in the ECO's sign-off like any other,
+with the same 8 ps hold margin (section "Hold margin after routing"). Since
+the ECO adds no cell, the only hold delay a fix can add is a spare ``buf``,
+about 15 ps at FF. A used spare's path that reads below the margin in the
+ECO's timing goes through the cluster's ``buf``, and one that still misses
+needs new masks. A spare flip-flop sits on an ungated leaf, while most
+registers it would talk to are behind clock gates, so the skew between the
+two decides these paths. Release 1.3's run gives the hold margin and skew
+they are judged against.
 
 The ECO's sign-off configuration holds:
 
@@ -2508,6 +2581,7 @@ The ECO's sign-off configuration holds:
     keep = ["ports", "pins", "pin_order", "outline",
             "placement", "base_layers", "clock_tree"]
     layers = ["M8", "M9"]
+    reason = "metal-only change on release 1.3's spare cells"
 
 ``base_layers`` holds the same cells in the same places, fill included,
 which is what a metal-only change is. ``placement`` holds every start cell
@@ -2516,18 +2590,15 @@ sinks. The M1, M2 and M5 of the grid also carry signal wires, which the
 change reroutes, so only M8 and M9 are held. ``netlist`` and ``logic`` are
 not held, because the function changes. The goals add ``cells_added`` and
 ``cells_moved`` at most 0. A spare that is only rewired keeps its cell, its
-place and its clock pin, so it needs no entry under ``except``, and the check
-refuses an entry that matches no change. The change needs one entry, by
-instance name, for each spare flip-flop whose clock pin it moves to another
-leaf or to the other clock, for example ``except = ["spare_c07_dff_clk_0"]``,
-because the tree's sinks change.
+place and its clock pin, so it needs no entry under ``except``, and the
+check refuses an entry that matches no change.
 
 Had release 1.2's change been made on release 1.3, it would have taken the
 ``oa21``, ``inv``, ``oai22``, ``and4``, ``nor2``, ``or2`` and ``dff_clk``
 spares (``spare_c<NN>_oa21_0`` and so on) of the clusters nearest its cells.
 In run eco-1 those cells lie between x 131.5 and 154.8 um and y 10.3 and
-12.2 um, and the distance rule puts a cluster with every one of these kinds
-within 15 um of each of them.
+12.2 um, and the distance rule puts a spare of each of these kinds within
+15 um of each of them.
 
 Other fixes are made as follows:
 
@@ -2535,9 +2606,16 @@ Other fixes are made as follows:
   of D, whose other input takes the unit's ``rst_sync_n``, as synthesis
   builds every register with reset in this design.
 - A fix in the east column beside the AXI pins takes its gates from the
-  column's clusters, and a register on ``aclk`` from the nearest cluster
-  that holds one, in the strip's centre, where the 1,250 ps AXI budget pays
-  for the wire.
+  column's clusters, and a register on ``aclk`` from the nearest
+  ``dff_aclk`` spare. An AXI path keeps 1,175 ps inside the block (2,500 ps
+  less the 1,250 ps budget and 75 ps of setup uncertainty), less the
+  clock-to-output and setup of its registers. About 75 um of wire driven by
+  an x1 spare takes 119 to 153 ps at SS (``INVx1`` to ``AND4x1``), and
+  190 ps behind a spare flip-flop's QN. These are first-order estimates from
+  the kit's SS Liberty and the flow's wire RC, and the Elmore term grows
+  with the square of the length. Near 130 um an x1 output's slew reaches
+  about 330 ps, over the kit's 320 ps default limit, so a fix net longer
+  than about 100 um runs through a spare ``buf`` as a repeater.
 - A gated register is a spare ``dff_clk`` on its ungated leaf with the
   spare ``ao22`` as its hold multiplexer, one ``inv`` turning QN into Q and
   the other giving the complement of the enable. A spare cannot be put
