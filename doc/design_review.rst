@@ -613,3 +613,146 @@ the other bench runs on every landing (``make ci-function``).
      - Stated: ``PERF_SOLVE`` changes only at completion and counts from
        the begin cycle, ``PERF_GROUP`` follows the running update.
      - wording
+
+Spare-cell review
+=================
+
+The section "Spare cells" of the specification, which plans the spare cells
+of release 1.3, was reviewed by a reader given only the requirements and the
+section, with the kit's Liberty and LEF and sign-off's own help to compute
+from. No layout or sign-off run was read. Five cases were worked through
+it: a late flip-flop with reset in a lane, a fix in the east column beside
+the AXI pins, the utilization of the frozen outline with the spares, a spare
+flip-flop's clock pin against the clock slew limit and against hold at FF
+once it is used, and the spares against the approved list and the rtl and
+equivalence checks. The utilization, the approved list, the detour figures
+and the sign-off entries held. Two points the reading left open are settled
+in the specification. The cells added after the spare stage (tree, repair
+and hold buffers) count in the distance rule, and the check measures them
+on the final DEF. Release 1.2 is rebuilt from its release commit, so the new
+stage does not touch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A register made from a spare flip-flop stayed outside every scan
+       chain, so the block lost full scan, and the own scan check exempted
+       every ``spare_*`` flip-flop by name, used or not.
+     - serious
+     - A fix that uses a spare flip-flop stitches it into the nearest chain
+       in the same metal-only change: SI and SE cut from their tie, SE on a
+       neighbour's scan enable net, SI from that neighbour's output and the
+       next SI from the spare's QN, with the added inversion followed. The
+       scan trace and the floorplan check exempt only spare flip-flops whose
+       D, SI and SE are all still tied.
+     - ``make scan-trace-test``: a case with a used spare flip-flop outside
+       every chain must fail
+   * - P2
+     - ``make spare-check`` would fail the layout of every metal-only ECO,
+       since each used spare breaks the tie and open-output rules, and
+       ``make signoff`` rebuilds the ECOs.
+     - serious
+     - The ECO's edit script writes the list of used spares. ``make
+       spare-check SPARE_USED=FILE`` exempts them from the tie,
+       open-output and leaf rules and still checks their master, place and
+       ``FIRM`` status. A changed spare that is not listed fails.
+     - ``make spare-check-test``: a listed used spare passes, the same
+       layout without the list fails, and a listed name that is no spare is
+       an error
+   * - P3
+     - The grid was laid only 1 um inside the 15 um reach, the move toward
+       the centroid went to the full reach, and a cluster's cells spread
+       out as they are legalized, so a cell could end beyond 15 um of its
+       spare.
+     - serious
+     - The grid and the centroid move keep 2 um inside the reach, because
+       legalization moved cluster cells up to 2.02 um (with 1 um the
+       farthest cell ended 15.17 um from a spare, with 1.5 um 14.99 um).
+       The check measures to each spare. The count rises to 71 clusters.
+     - ``make spare-check`` on release 1.3's final layout
+   * - P4
+     - "Unused inputs stay tied low" was wrong for AND-type spares, and no
+       cluster had a logic 1. An ``AND4`` as a three-input AND, a ``NAND2``
+       as an inverter, an ``AND2`` as a buffer, an ``OA21`` or ``AO21`` as
+       an OR2 and an ``OAI22`` as a NOR2 each need an input at 1.
+     - minor
+     - One ``TIEHIx1`` per cluster with its output open. Unused inputs are
+       tied to their non-controlling value, and the spare check accepts the
+       tie-high net.
+     - ``make spare-check`` on release 1.3's final layout
+   * - P5
+     - No hold figure was given for a used spare at FF. A flip-flop driving
+       a used spare's D directly has about 12 ps of hold slack before skew,
+       the spare flip-flop sits on an ungated leaf while most registers are
+       behind clock gates, and with no cell added the fix has little delay
+       to add.
+     - minor
+     - A used spare's paths are timed at FF in the ECO's sign-off like any
+       other. The spare ``buf`` (about 15 ps at FF) is the hold delay a fix
+       may add. Release 1.3's run gives the hold margin and skew.
+     - the specification's text only, no run
+   * - P6
+     - Moving a spare flip-flop's clock pin had no slew bound. A ``dff_clk``
+       moved to ``aclk``, whose leaves lay at x 150 to 252 um in route-5,
+       would hang a long unbuffered branch on the tree against the 60 ps
+       clock slew limit.
+     - minor
+     - A metal-only change never moves a spare flip-flop's clock pin, and a
+       register on ``aclk`` takes a ``dff_aclk`` spare. The frozen table
+       needs no clock-pin entry, and its example is gone.
+     - the specification's text only, no run
+   * - P7
+     - The east-column fix leaned on the 1,250 ps AXI budget, which is the
+       delay outside the block. A net from the column to a ``dff_aclk``
+       spare can run well over 100 um, and near 130 um an x1 output's slew
+       passes the kit's 320 ps default limit.
+     - minor
+     - The specification gives the 1,175 ps left inside less clock-to-output
+       and setup, and the wire figure (about 75 um at x1 takes 119 to
+       153 ps at SS). A fix net over about 100 um runs through a spare
+       ``buf`` as a repeater.
+     - the specification's text only, no run
+   * - P8
+     - The 23 fF budget of a tie cell was checked by nothing. ``TIELOx1``
+       has no ``max_capacitance``, and the spare check did not measure tie
+       load.
+     - minor
+     - The spare check sums each tie net's pin capacitance from the SS
+       Liberty and its routed length at 0.173 fF per um, and fails over
+       23 fF.
+     - ``make spare-check`` on release 1.3's final layout
+   * - P9
+     - The count was set against a goal of 55,000 placed instances that the
+       requirements do not state (they plan about 50,000), and the shares
+       mixed bases, some with the spares in the base and some without.
+     - minor
+     - The goal is cited as the sign-off configuration's since release 1.1,
+       and every share is of all standard-cell instances, spares included
+       and taps, fill and decap left out.
+     - the specification's text only, no run
+   * - P10
+     - Sign-off's frozen table asks for a reason, and the example gave none.
+       Release 1.3 was said to have no frozen table for want of a start,
+       though release 1.2's layout could serve as one to hold the interface.
+     - minor
+     - The example gets ``reason``. A frozen table against release 1.2 is
+       not taken, because every sign-off of release 1.3 would then rebuild
+       release 1.2. The floorplan check and the die-area goal hold the
+       outline and pin order.
+     - the specification's text only, no run
+   * - P11
+     - The kit's clock pin is CLK, not CK. The removal step was said to
+       leave spares alone because their outputs are open, where
+       ``dont_touch`` and their names protect them. The ``aclk`` rule
+       contradicted itself, and "count in the SLVT share" meant its
+       denominator.
+     - minor
+     - Reworded.
+     - the specification's text only, no run
