@@ -277,8 +277,9 @@ clock-slew-test: $(CLOCK_SLEW_DEF) $(CLOCK_SLEW_SPEF)
 	@echo "clock-slew-test: PASS"
 
 # Spare cells
-# Kinds by cluster, tie cells, open outputs, clock-tree leaves and reach, on
-# the final layout against the spare group of the flow settings.
+# Kinds by cluster, tie cells and their load, open outputs, clock-tree leaves
+# and reach, on the final layout against the spare group of the flow settings.
+# After a metal fix, SPARE_USED names the file that lists the spares it took.
 SPARE_DIR := $(CHECKS_DIR)/spares
 SPARE_DEF ?= $(FLOW_DIR)/final.def
 SPARE_SETTINGS ?= flow/settings.tcl
@@ -286,43 +287,56 @@ SPARE_LEFS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_2
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SPARE_CHECK = $(PYTHON) scripts/spare_check.py --lef $(SPARE_LEFS) --approved $(CELLS_DIR)/approved.txt
 SPARE_NAME = $(notdir $(basename $(SPARE_DEF)))
+SPARE_USED ?=
 
-spare-check: $(SPARE_DEF) $(CELLS_DIR)/dont_use.txt
+spare-check: $(SPARE_DEF) $(CELLS_DIR)/dont_use.txt $(SPARE_USED)
 	mkdir -p $(SPARE_DIR)
-	$(SPARE_CHECK) --settings $(SPARE_SETTINGS) $(SPARE_DEF) --report $(SPARE_DIR)/$(SPARE_NAME).txt \
-	    --map $(SPARE_DIR)/$(SPARE_NAME)_map.txt
+	$(SPARE_CHECK) --settings $(SPARE_SETTINGS) $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_DEF) \
+	    --report $(SPARE_DIR)/$(SPARE_NAME).txt --map $(SPARE_DIR)/$(SPARE_NAME)_map.txt
 
 # The pass case holds every rule; each other case breaks one and must fail
-# with its own message, or must be refused as unreadable.
-spare_out = $(SPARE_DIR)/test/$(1)$(if $(2),_$(basename $(2))).txt
-spare_case = status=0; $(SPARE_CHECK) --settings tests/cases/$(or $(4),spare_settings.tcl) tests/cases/$(1) \
-    > $(call spare_out,$(1),$(4)) || status=$$?; \
-    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(call spare_out,$(1),$(4)); then \
-        cat $(call spare_out,$(1),$(4)); echo "spare-check-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
-    fi; grep -m 1 -E "^(PASS|FAIL|ERROR)" $(call spare_out,$(1),$(4)) | cut -c 1-150; \
-    echo "spare-check-test: $(1) $(if $(4),with $(4) )exit $$status as expected"
+# with its own message, or must be refused as unreadable. A used spare passes
+# only with the change's list, and the list may name nothing but spares.
+spare_out = $(SPARE_DIR)/test/$(1)$(if $(2),_$(basename $(2)))$(if $(3),_$(basename $(3))).txt
+spare_case = status=0; $(SPARE_CHECK) --settings tests/cases/$(or $(4),spare_settings.tcl) \
+        $(if $(5),--used tests/cases/$(5)) tests/cases/$(1) > $(call spare_out,$(1),$(4),$(5)) || status=$$?; \
+    if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(call spare_out,$(1),$(4),$(5)); then \
+        cat $(call spare_out,$(1),$(4),$(5)); echo "spare-check-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
+    fi; grep -m 1 -E "^(PASS|FAIL|ERROR)" $(call spare_out,$(1),$(4),$(5)) | cut -c 1-150; \
+    echo "spare-check-test: $(1) $(if $(4),with $(4) )$(if $(5),used $(5) )exit $$status as expected"
 
 spare-check-test: $(CELLS_DIR)/dont_use.txt
 	mkdir -p $(SPARE_DIR)/test
-	@$(call spare_case,spare_pass.def,0,^PASS: 17 spares in 2 clusters)
-	@grep -q "^c00 .* 9   yes   no  *0.83 " $(SPARE_DIR)/test/spare_pass.def.txt
-	@grep -q "^c01 .* 8    no  yes  *0.00  *11.3$$" $(SPARE_DIR)/test/spare_pass.def.txt
+	@$(call spare_case,spare_pass.def,0,^PASS: 19 spares in 2 clusters)
+	@grep -q "^c00 .* 10   yes   no  *0.83 " $(SPARE_DIR)/test/spare_pass.def.txt
+	@grep -q "^c01 .* 9    no  yes  *0.00  *11.2$$" $(SPARE_DIR)/test/spare_pass.def.txt
+	@grep -q "^Largest tie load 5.61 fF (limit 23 fF) on spare_c00_tielo_1_net: 8 pins 5.09 fF and 3.0 um" \
+	    $(SPARE_DIR)/test/spare_pass.def.txt
 	@$(call spare_case,spare_missing_kind.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c00 nand2 (0 of 1))
 	@$(call spare_case,spare_missing_extra.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c00 dff_clk (1 of 2))
 	@$(call spare_case,spare_missing_aclk.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c01 dff_aclk (0 of 1))
 	@$(call spare_case,spare_wrong_master.def,1,^FAIL: spares off the approved list or of the wrong master: 1$(comma) first spare_c01_nand2_0 is NAND2x1_ASAP7_75t_L)
 	@$(call spare_case,spare_withdrawn.def,1,^FAIL: spares off the approved list .*spare_c00_inv_0 (INVxp33_ASAP7_75t_R) is off the approved list,spare_settings_withdrawn.tcl)
-	@$(call spare_case,spare_foreign_tie.def,1,^FAIL: spare inputs not tied low by a tie cell of their own cluster: 1$(comma) first spare_c00_ao22_0/B2 on spare_c01_tielo_0)
-	@$(call spare_case,spare_untied.def,1,^FAIL: spare inputs not tied low by a tie cell of their own cluster: 1$(comma) first spare_c01_nand2_0/B on _0001_)
+	@$(call spare_case,spare_foreign_tie.def,1,^FAIL: spare inputs not on a tie net of their own cluster: 1$(comma) first spare_c00_ao22_0/B2 on spare_c01_tielo_0_net)
+	@$(call spare_case,spare_untied.def,1,^FAIL: spare inputs not on a tie net of their own cluster: 1$(comma) first spare_c01_nand2_0/B on _0001_)
+	@$(call spare_case,spare_missing_tiehi.def,1,^FAIL: spare kinds missing from their clusters: 1$(comma) first c01 tiehi (0))
+	@$(call spare_case,spare_tiehi_input.def,0,^PASS: 19 spares in 2 clusters)
+	@$(call spare_case,spare_tie_overloaded.def,1,^FAIL: spare tie nets loaded over 23 fF: 1$(comma) first spare_c01_tielo_0_net 25.26 fF (8 pins 4.50 fF$(comma) 120.0 um))
+	@$(call spare_case,spare_tie_unrouted.def,2,^ERROR: 1 tie nets with loads have no routing in the DEF$(comma) such as spare_c00_tielo_0_net)
 	@$(call spare_case,spare_tie_crowded.def,1,^FAIL: spare tie cells driving more than 8 pins: 1$(comma) first spare_c01_tielo_0 drives 14 pins)
 	@$(call spare_case,spare_loaded_output.def,1,^FAIL: spare outputs with a load: 1$(comma) first spare_c01_nand2_0/Y on _0004_)
 	@$(call spare_case,spare_clock_root.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c00_dff_clk_0 is on the root net clk)
 	@$(call spare_case,spare_clock_gated.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c01_dff_clk_0 is behind the clock gate u_clkrst._19_)
 	@$(call spare_case,spare_clock_wrong.def,1,^FAIL: spare flip-flops not on a leaf .* spare_c01_dff_aclk_0 traces to clk$(comma) not aclk)
-	@$(call spare_case,spare_unplaced.def,1,^FAIL: spares not placed: 1$(comma) first spare_c01_inv_1)
+	@$(call spare_case,spare_unplaced.def,1,^FAIL: spares not placed and held FIRM or FIXED: 1$(comma) first spare_c01_inv_1)
+	@$(call spare_case,spare_used.def,0,^PASS: 19 spares .*$(comma) 1 used by a change,,spare_used.txt)
+	@$(call spare_case,spare_used.def,1,^FAIL: spare inputs not on a tie net of their own cluster: 1$(comma) first spare_c01_nand2_0/B on _0002_)
+	@$(call spare_case,spare_used_moved.def,1,^FAIL: spares not placed and held FIRM or FIXED: 1$(comma) first spare_c01_nand2_0 (PLACED),,spare_used.txt)
+	@$(call spare_case,spare_used.def,2,^ERROR: tests/cases/spare_used_not_spare.txt:3: u_apply._201_ is not a spare cell,,spare_used_not_spare.txt)
 	@$(call spare_case,spare_far.def,1,^FAIL: kinds with a cell farther than 15 um .* first inv 18.0 um from u_regs._204_)
 	@$(call spare_case,spare_truncated.def,2,^ERROR: .* the DEF is truncated)
 	@$(call spare_case,spare_unparsed.def,2,^ERROR: .*spare_unparsed.def:16: unparsed component)
+	@$(call spare_case,spare_wiring_unparsed.def,2,^ERROR: .*spare_wiring_unparsed.def:71: unparsed point in the wiring of net spare_c00_tielo_0_net)
 	@$(call spare_case,spare_unknown_master.def,2,^ERROR: component u_apply._202_ has master INVx1_ASAP7_75t_Q$(comma) which no LEF)
 	@$(call spare_case,spare_absent.def,2,^ERROR: cannot read DEF tests/cases/spare_absent.def)
 	@$(call spare_case,spare_pass.def,2,^ERROR: the flow settings have no spare_tie_pins,spare_settings_incomplete.tcl)

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import gzip
 import math
 import os
 import re
@@ -43,6 +44,7 @@ def read_plan(path):
         settings = read_settings(path)
         vt = setting(settings, "spare_vt")
         tie = setting(settings, "spare_tie")
+        tie_high = setting(settings, "spare_tie_high")
         plan = {
             "reach": setting(settings, "spare_reach", float),
             "vt": vt,
@@ -52,7 +54,10 @@ def read_plan(path):
             "extra_units": setting(settings, "spare_extra_units", list),
             "tie_cell": tie,
             "tie_kind": re.sub(r"x\d+$", "", tie).lower(),
+            "tie_high_cell": tie_high,
+            "tie_high_kind": re.sub(r"x\d+$", "", tie_high).lower(),
             "tie_pins": setting(settings, "spare_tie_pins", int),
+            "tie_load": setting(settings, "spare_tie_load_ff", float),
             "site_margin": setting(settings, "spare_margin", float) if "spare_margin" in settings else 0.0,
         }
     except OSError as error:
@@ -66,6 +71,8 @@ def read_plan(path):
             if masters.setdefault(kind, master) != master:
                 raise ReadError(f"spare kind {kind} has two cells in the settings")
     masters[plan["tie_kind"]] = f"{tie}_ASAP7_75t_{vt}"
+    masters[plan["tie_high_kind"]] = f"{tie_high}_ASAP7_75t_{vt}"
+    plan["tie_kinds"] = (plan["tie_kind"], plan["tie_high_kind"])
     plan["masters"] = masters
     plan["unit_pattern"] = re.compile(
         r"[ug]_(?:" + "|".join(re.escape(unit) for unit in plan["extra_units"]) + r")\w*(?:\[\d+\])?$")
@@ -112,6 +119,102 @@ def read_lef(paths):
     return macros
 
 
+# Liberty: input pin capacitance of the cells on the tie nets
+
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+LIBERTY_VALUE = re.compile(r"\b(capacitance|rise_capacitance|fall_capacitance|direction)\s*:\s*\"?([\w.+-]+)\"?\s*;")
+
+
+def liberty_files(directory, corner, masters):
+    flavours = set()
+    for master in masters:
+        match = re.search(r"_ASAP7_75t_(\w+)$", master)
+        if not match or match.group(1) not in FLAVOURS:
+            raise ReadError(f"cell {master} has no Vt flavour that names a Liberty file")
+        flavours.add(FLAVOURS[match.group(1)])
+    try:
+        names = sorted(os.listdir(directory))
+    except OSError as error:
+        raise ReadError(f"cannot read the Liberty folder {directory}: {error.strerror}")
+    paths = []
+    for flavour in sorted(flavours):
+        found = [name for name in names if re.match(rf"asap7sc7p5t_\w+?_{flavour}_{corner}_", name)
+                 and re.search(r"\.lib(\.gz)?$", name)]
+        if not found:
+            raise ReadError(f"no {flavour} {corner} Liberty file in {directory}")
+        paths += [os.path.join(directory, name) for name in found]
+    return paths
+
+
+def group_end(text, position, path, what):
+    """Position after the brace that closes the group opened just before position."""
+    depth = 1
+    braces = re.compile(r"[{}]")
+    while depth:
+        brace = braces.search(text, position)
+        if brace is None:
+            raise ReadError(f"Liberty {path}: {what} is not closed")
+        position = brace.end()
+        depth += 1 if brace.group() == "{" else -1
+    return position
+
+
+def top_level(text):
+    """Text of a group without its nested groups."""
+    kept = []
+    depth = 0
+    for character in text:
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+        elif depth == 0:
+            kept.append(character)
+    return "".join(kept)
+
+
+def read_pin_capacitance(paths, wanted):
+    """Largest of capacitance, rise and fall capacitance of each input pin, in fF."""
+    found = {}
+    for path in paths:
+        try:
+            handle = gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+            with handle:
+                text = handle.read()
+        except (OSError, EOFError) as error:
+            raise ReadError(f"cannot read Liberty {path}: {error}")
+        unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+        for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            cell = match.group(1)
+            if cell not in wanted:
+                continue
+            if not unit or unit.group(2).lower() != "ff":
+                raise ReadError(f"Liberty {path} gives no capacitive_load_unit in fF")
+            scale = float(unit.group(1))
+            body = text[match.end():group_end(text, match.end(), path, cell)]
+            pins = {}
+            position = 0
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                if pin.start() < position:
+                    continue
+                position = group_end(body, pin.end(), path, f"{cell}/{pin.group(1)}")
+                values = {}
+                for name, value in LIBERTY_VALUE.findall(top_level(body[pin.end():position - 1])):
+                    values.setdefault(name, value)
+                if values.get("direction") != "input":
+                    continue
+                caps = [float(values[name]) * scale for name in ("capacitance", "rise_capacitance", "fall_capacitance")
+                        if name in values]
+                if not caps:
+                    raise ReadError(f"Liberty {path}: input {cell}/{pin.group(1)} has no capacitance")
+                pins[pin.group(1)] = max(caps)
+            found[cell] = pins
+    missing = sorted(set(wanted) - set(found))
+    if missing:
+        raise ReadError(f"no Liberty file read here defines {', '.join(missing[:3])}")
+    return found
+
+
 # DEF, read as a stream: placed components, and the pins on each net
 
 def unescape(name):
@@ -124,7 +227,7 @@ COMPONENT = re.compile(r"- (\S+) (\S+)((?: \+ (?:SOURCE \w+|WEIGHT \d+))*)"
 
 
 def read_def(path):
-    layout = {"scale": None, "die": None, "components": {}, "nets": {}, "ports": {}}
+    layout = {"scale": None, "die": None, "components": {}, "nets": {}, "ports": {}, "wiring": {}}
     try:
         handle = open(path)
     except OSError as error:
@@ -201,8 +304,8 @@ def read_def(path):
                 count += 1
             else:
                 words = text.split()
+            position = 0
             if pending:
-                position = 0
                 while position < len(words):
                     word = words[position]
                     if word in ("+", ";"):
@@ -216,7 +319,12 @@ def read_def(path):
                     else:
                         layout["nets"][net].append((owner, pin))
                     position += 4
+            # Wiring is kept only for nets of the spare cells, for the tie load
+            if not pending and any(owner.startswith("spare_") for owner, _ in layout["nets"][net]):
+                layout["wiring"].setdefault(net, []).extend(words[position:])
             if text.endswith(";"):
+                if net in layout["wiring"]:
+                    layout["wiring"][net] = wire_length(layout["wiring"][net], layout["scale"], f"{path}:{number}", net)
                 net_open = False
                 pending = []
         if section is not None or pending or net_open:
@@ -227,6 +335,84 @@ def read_def(path):
     if layout["die"] is None:
         raise ReadError(f"{path} has no DIEAREA")
     return layout
+
+
+# Routed length of a net's regular wiring, in um. None where the net has
+# no wiring statement at all.
+WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def wire_length(words, scale, where, net):
+    length = 0
+    routed = False
+    wiring = False
+    expect_layer = False
+    last = None
+    virtual = False
+    position = 0
+    while position < len(words):
+        word = words[position]
+        if word == ";":
+            break
+        if word == "+":
+            wiring = position + 1 < len(words) and words[position + 1] in WIRING
+            if wiring:
+                routed = True
+                expect_layer = True
+                last = None
+                position += 1
+            position += 1
+            continue
+        if not wiring:
+            position += 1
+            continue
+        if expect_layer:
+            expect_layer = False
+            position += 1
+            while position < len(words) and words[position] in ("TAPER", "TAPERRULE", "STYLE"):
+                position += 1 if words[position] == "TAPER" else 2
+            continue
+        if word == "NEW":
+            expect_layer = True
+            last = None
+            position += 1
+            continue
+        if word == "MASK":
+            position += 2
+            continue
+        if word in ("RECT", "VIRTUAL"):
+            closing = position + (6 if word == "RECT" else 4)
+            if closing >= len(words) or words[position + 1] != "(" or words[closing] != ")":
+                raise ReadError(f"{where}: unparsed {word} in the wiring of net {net}")
+            virtual = word == "VIRTUAL"
+            if not virtual:
+                position = closing + 1
+                continue
+            position += 1
+            word = "("
+        if word == "(":
+            try:
+                closing = words.index(")", position)
+            except ValueError:
+                raise ReadError(f"{where}: unclosed point in the wiring of net {net}")
+            values = words[position + 1:closing]
+            if len(values) not in (2, 3) or not all(re.fullmatch(r"-?\d+|\*", value) for value in values[:2]):
+                raise ReadError(f"{where}: unparsed point in the wiring of net {net}")
+            if last is None and "*" in values[:2]:
+                raise ReadError(f"{where}: the wiring of net {net} starts with '*'")
+            point = tuple(last[i] if values[i] == "*" else int(values[i]) for i in range(2))
+            if last is not None and not virtual:
+                length += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+            virtual = False
+            position = closing + 1
+            continue
+        if re.fullmatch(r"[A-Za-z_][\w\[\]$.]*", word):
+            position += 2 if position + 1 < len(words) and words[position + 1] in ORIENTS else 1
+            continue
+        raise ReadError(f"{where}: unparsed word '{word}' in the wiring of net {net}")
+    return length / scale if routed else None
 
 
 # Nearest point by Manhattan distance, on a grid of buckets
@@ -266,8 +452,9 @@ class Nearest:
 # The check
 
 class Check:
-    def __init__(self, plan, lef, layout, approved):
+    def __init__(self, plan, lef, layout, approved, used):
         self.plan = plan
+        self.used = used
         self.lef = lef
         self.layout = layout
         self.approved = approved
@@ -425,9 +612,9 @@ class Check:
             for kind, count in required.items():
                 if held[kind] < count:
                     lacking.append(f"{cluster} {kind} ({held[kind]} of {count})")
-            tied = held[plan["tie_kind"]]
-            if tied == 0:
-                lacking.append(f"{cluster} {plan['tie_kind']} (0)")
+            for kind in plan["tie_kinds"]:
+                if held[kind] == 0:
+                    lacking.append(f"{cluster} {kind} (0)")
             self.cluster_notes[cluster] = {"share": share, "aclk": aclk_distance, "held": held,
                                            "extra": all(held[k] >= plan["base"].get(k, ("", 0))[1] + n
                                                         for k, (_, n) in plan["extra"].items())}
@@ -444,21 +631,27 @@ class Check:
                 wrong.append(f"{record['name']} ({record['master']}) is off the approved list")
         self.fail("spares off the approved list or of the wrong master", wrong)
 
+    # A spare that the change list names has its inputs and outputs on the
+    # fix's nets and its clock pin where the fix left it, so only its master
+    # and placement are held. Any other spare must still be as planned, with
+    # its inputs on a tie net of its own cluster, low or high.
     def check_pins(self):
         plan = self.plan
         components = self.layout["components"]
+        tie_masters = {plan["masters"][kind] for kind in plan["tie_kinds"]}
         untied = []
         loaded = []
         crowded = []
         strays = []
         clocks = []
         self.ties_of = collections.defaultdict(set)
+        self.tie_nets = {}
         clock_of = {kind: "clk" for kind in plan["base"]}
         clock_of.update({kind: "aclk" for kind in plan["aclk"]})
         for name, record in self.spares.items():
             macro = self.lef[record["master"]]
             pins = self.pins.get(name, {})
-            is_tie = record["kind"] == plan["tie_kind"]
+            is_tie = record["kind"] in plan["tie_kinds"]
             for pin, direction in macro["pins"].items():
                 if direction == "INOUT":
                     continue
@@ -467,8 +660,11 @@ class Check:
                     if is_tie:
                         if net is None:
                             continue
+                        self.tie_nets[net] = name
                         if self.loads[net] > plan["tie_pins"]:
                             crowded.append(f"{name} drives {self.loads[net]} pins")
+                        if name in self.used:
+                            continue
                         for owner, other in self.layout["nets"][net]:
                             if owner == name:
                                 continue
@@ -476,20 +672,24 @@ class Check:
                             if mate is None or mate["cluster"] != record["cluster"]:
                                 strays.append(f"{net} reaches {owner}/{other}")
                         continue
+                    if name in self.used:
+                        continue
                     if net is not None and (len(self.layout["nets"][net]) > 1 or self.layout["ports"].get(net)):
                         loaded.append(f"{name}/{pin} on {net}")
+                    continue
+                if name in self.used:
                     continue
                 if pin in macro["clock"] and SEQUENTIAL.match(record["master"]):
                     clocks.append((name, record, net))
                     continue
                 source = self.driver.get(net) if net is not None else None
                 tie = self.spares.get(source[0]) if source else None
-                if tie is None or tie["kind"] != plan["tie_kind"] or tie["cluster"] != record["cluster"] \
-                        or components[tie["name"]][0] != plan["masters"][plan["tie_kind"]]:
+                if tie is None or tie["kind"] not in plan["tie_kinds"] or tie["cluster"] != record["cluster"] \
+                        or components[tie["name"]][0] not in tie_masters:
                     untied.append(f"{name}/{pin} on {net or 'no net'}")
                 else:
                     self.ties_of[name].add(net)
-        self.fail("spare inputs not tied low by a tie cell of their own cluster", untied)
+        self.fail("spare inputs not on a tie net of their own cluster", untied)
         self.fail(f"spare tie cells driving more than {plan['tie_pins']} pins", crowded)
         self.fail("spare tie nets that reach a cell outside their cluster's spares", strays)
         self.fail("spare outputs with a load", loaded)
@@ -513,13 +713,47 @@ class Check:
         die = self.layout["die"]
         wrong = []
         for name, record in self.spares.items():
-            if record["at"] is None or record["status"] not in ("PLACED", "FIXED", "FIRM"):
+            if record["at"] is None or record["status"] not in ("FIXED", "FIRM"):
                 wrong.append(f"{name} ({record['status'] or 'no status'})")
                 continue
             x, y = self.centre(name)
             if not (die[0] <= x <= die[2] and die[1] <= y <= die[3]):
                 wrong.append(f"{name} (outside the die)")
-        self.fail("spares not placed", wrong)
+        self.fail("spares not placed and held FIRM or FIXED", wrong)
+
+    # Load on each tie net: the input pins from the slow corner's Liberty and
+    # the routed wire. The tie cell's own output is not counted.
+    def check_tie_load(self, liberty, wire_cap):
+        limit = self.plan["tie_load"]
+        components = self.layout["components"]
+        masters = {components[owner][0] for net, tie in self.tie_nets.items()
+                   for owner, _ in self.layout["nets"][net] if owner != tie}
+        capacitance = liberty(masters) if masters else {}
+        self.tie_loads = []
+        unrouted = []
+        for net, tie in sorted(self.tie_nets.items()):
+            pins = 0.0
+            count = 0
+            for owner, pin in self.layout["nets"][net]:
+                if owner == tie:
+                    continue
+                master = components[owner][0]
+                if pin not in capacitance.get(master, {}):
+                    raise ReadError(f"the Liberty gives no input capacitance for {master}/{pin} on tie net {net}")
+                pins += capacitance[master][pin]
+                count += 1
+            length = self.layout["wiring"].get(net)
+            if length is None:
+                if count:
+                    unrouted.append(net)
+                length = 0.0
+            self.tie_loads.append((pins + length * wire_cap, net, count, pins, length))
+        if unrouted:
+            raise ReadError(f"{len(unrouted)} tie nets with loads have no routing in the DEF, such as {unrouted[0]}, "
+                            f"so their wire load cannot be measured")
+        over = [f"{net} {total:.2f} fF ({count} pins {pins:.2f} fF, {length:.1f} um)"
+                for total, net, count, pins, length in sorted(self.tie_loads, reverse=True) if total > limit]
+        self.fail(f"spare tie nets loaded over {limit:g} fF", over)
 
     def check_reach(self):
         plan = self.plan
@@ -546,7 +780,7 @@ class Check:
         self.fail(f"kinds with a cell farther than {plan['reach']:g} um from the nearest cluster holding them",
                   too_far)
 
-    def run(self, margin, share_margin):
+    def run(self, margin, share_margin, liberty, wire_cap):
         self.connect()
         self.sort_cells()
         self.cluster_centres()
@@ -556,16 +790,20 @@ class Check:
         self.check_masters()
         self.check_pins()
         self.check_placement()
+        self.check_tie_load(liberty, wire_cap)
         self.check_reach()
 
     def report(self, def_path):
         plan = self.plan
         out = [f"Spare cells of {def_path}", ""]
-        ties = [r for r in self.spares.values() if r["kind"] == plan["tie_kind"]]
+        ties = [r for r in self.spares.values() if r["kind"] in plan["tie_kinds"]]
         gates = len(self.spares) - len(ties)
         out.append(f"clusters             {len(self.clusters):>7}")
         out.append(f"spare gates and flops{gates:>7}")
-        out.append(f"tie cells            {len(ties):>7}")
+        out.append(f"tie cells, low and high{len(ties):>5}")
+        out.append(f"used by a change     {len(self.used):>7}" + (f"   {', '.join(sorted(self.used)[:SHOWN])}"
+                                                                 + (" and more" if len(self.used) > SHOWN else "")
+                                                                 if self.used else ""))
         out.append(f"total                {len(self.spares):>7}   "
                    f"{100.0 * len(self.spares) / max(self.placed_count, 1):.2f}% of "
                    f"{self.placed_count:,} standard cells (taps, fill and decap left out)")
@@ -589,6 +827,13 @@ class Check:
                 out.append(f"  {kind:<10} {distance:6.2f} um over {cells:,} {label}, at {cell[2]} "
                            f"({cell[0]:.2f}, {cell[1]:.2f}) from {point[2]}")
         out.append("")
+        if self.tie_loads:
+            total, net, count, pins, length = max(self.tie_loads)
+            out.append(f"Largest tie load {total:.2f} fF (limit {plan['tie_load']:g} fF) on {net}: {count} pins "
+                       f"{pins:.2f} fF and {length:.1f} um of wire, over {len(self.tie_loads)} tie nets")
+        else:
+            out.append("No tie net has a load")
+        out.append("")
         out.append(f"Clusters, each judged on the cells within {self.judged[0]:g} um of its centre: it must hold the "
                    f"aclk kinds where an aclk flip-flop lies within {self.judged[1]:g} um, and the extra kinds where "
                    f"cells of {' and '.join(plan['extra_units'])} are more than {100 * self.judged[2]:g}% of the cells")
@@ -607,7 +852,9 @@ class Check:
             out.append(f"FAIL: {failure}")
         if not self.failures:
             out.append(f"PASS: {len(self.spares)} spares in {len(self.clusters)} clusters, every kind within "
-                       f"{plan['reach']:g} um, inputs tied, outputs open, flip-flops on clock-tree leaves")
+                       f"{plan['reach']:g} um, inputs tied, outputs open, flip-flops on clock-tree leaves, "
+                       f"tie loads within {plan['tie_load']:g} fF"
+                       + (f", {len(self.used)} used by a change" if self.used else ""))
         return "\n".join(out) + "\n"
 
     def write_map(self, path, def_path, verdict):
@@ -616,11 +863,11 @@ class Check:
                  f"# check: {verdict}",
                  "# x_um and y_um are the placement origin of each instance as the DEF gives it",
                  f"{'cluster':<8} {'kind':<9} {'instance':<24} {'master':<22} {'x_um':>9} {'y_um':>9} tie_net"]
-        order = sorted(self.spares.values(), key=lambda r: (int(r["cluster"][1:]), r["kind"] != plan["tie_kind"],
+        order = sorted(self.spares.values(), key=lambda r: (int(r["cluster"][1:]), r["kind"] not in plan["tie_kinds"],
                                                              r["kind"], r["index"]))
         for r in order:
             x, y = (f"{r['at'][0]:.3f}", f"{r['at'][1]:.3f}") if r["at"] else ("-", "-")
-            if r["kind"] == plan["tie_kind"]:
+            if r["kind"] in plan["tie_kinds"]:
                 outputs = [pin for pin, way in self.lef[r["master"]]["pins"].items() if way == "OUTPUT"]
                 tie = next((self.pins[r["name"]][pin] for pin in outputs if pin in self.pins.get(r["name"], {})), "-")
             else:
@@ -650,6 +897,28 @@ def read_approved(path):
     return cells
 
 
+def read_used(path, components):
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise ReadError(f"cannot read the list of used spares {path}: {error.strerror}")
+    used = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) > 1:
+            raise ReadError(f"{path}:{number}: expected one instance name, found {len(words)} words")
+        name = unescape(words[0])
+        if name not in components:
+            raise ReadError(f"{path}:{number}: {name} is not an instance of the layout")
+        if not SPARE_NAME.match(name):
+            raise ReadError(f"{path}:{number}: {name} is not a spare cell")
+        used.add(name)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
@@ -660,6 +929,11 @@ def main():
                         help="um taken off the reach when judging whether a cluster must hold the aclk kinds")
     parser.add_argument("--share-margin", type=float, default=0.1,
                         help="share above one half at which a cluster must hold the extra kinds")
+    parser.add_argument("--used", help="spares that a change has taken, one instance a line")
+    parser.add_argument("--liberty-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                              "platforms", "asap7", "lib", "NLDM"),
+                        help="folder of the kit's NLDM Liberty files, read at the slow corner")
+    parser.add_argument("--wire-cap", type=float, default=0.173, help="signal wire capacitance, fF/um")
     parser.add_argument("--report", help="also write the report here")
     parser.add_argument("--map", help="write the map of spares here")
     args = parser.parse_args()
@@ -669,8 +943,11 @@ def main():
         approved = read_approved(args.approved)
         lef = read_lef(args.lef)
         layout = read_def(args.def_file)
-        check = Check(plan, lef, layout, approved)
-        check.run(args.margin, args.share_margin)
+        used = read_used(args.used, layout["components"]) if args.used else set()
+        check = Check(plan, lef, layout, approved, used)
+        check.run(args.margin, args.share_margin,
+                  lambda masters: read_pin_capacitance(liberty_files(args.liberty_dir, "SS", masters), masters),
+                  args.wire_cap)
     except ReadError as error:
         print(f"ERROR: {error}")
         return 2

@@ -5,7 +5,7 @@ BUSBITCHARS "[]" ;
 DESIGN spare_far ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 50000 10000 ) ;
-COMPONENTS 36 ;
+COMPONENTS 38 ;
     - g_lane\[0\].u_lane._101_ NAND2x1_ASAP7_75t_R + PLACED ( 1000 540 ) N ;
     - g_lane\[0\].u_lane._102_ INVx1_ASAP7_75t_L + PLACED ( 6000 2700 ) N ;
     - g_lane\[0\].u_lane.g_slice\[2\].opa\[3\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 12000 1080 ) N ;
@@ -25,6 +25,7 @@ COMPONENTS 36 ;
     - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 49000 0 ) N ;
     - u_bank.g_bank\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 60000 0 ) N ;
     - spare_c00_tielo_0 TIELOx1_ASAP7_75t_R + FIXED ( 9000 3780 ) N ;
+    - spare_c00_tiehi_0 TIEHIx1_ASAP7_75t_R + FIXED ( 10800 3780 ) N ;
     - spare_c00_tielo_1 TIELOx1_ASAP7_75t_R + FIXED ( 9216 3780 ) N ;
     - spare_c00_inv_0 INVx1_ASAP7_75t_R + FIXED ( 9486 3780 ) N ;
     - spare_c00_inv_1 INVx1_ASAP7_75t_R + FIXED ( 9702 3780 ) N ;
@@ -34,6 +35,7 @@ COMPONENTS 36 ;
     - spare_c00_dff_clk_1 SDFHx1_ASAP7_75t_R + FIXED ( 10422 4050 ) FS ;
     - spare_c00_and2_0 AND2x2_ASAP7_75t_R + FIXED ( 11826 4050 ) FS ;
     - spare_c01_tielo_0 TIELOx1_ASAP7_75t_R + FIXED ( 34000 3780 ) N ;
+    - spare_c01_tiehi_0 TIEHIx1_ASAP7_75t_R + FIXED ( 35800 3780 ) N ;
     - spare_c01_tielo_1 TIELOx1_ASAP7_75t_R + FIXED ( 34216 3780 ) N ;
     - spare_c01_inv_0 INVx1_ASAP7_75t_R + FIXED ( 34486 3780 ) N ;
     - spare_c01_inv_1 INVx1_ASAP7_75t_R + FIXED ( 34702 3780 ) N ;
@@ -64,17 +66,21 @@ NETS 13 ;
     - gclk_apply ( u_clkrst._19_ GCLK ) ( u_apply.valid$_DFF_P_ CLK ) + USE CLOCK ;
     - _0001_ ( u_apply._201_ Y ) ( u_clkrst._19_ ENA ) ( u_apply._202_ A ) + USE SIGNAL ;
     - _0002_ ( g_lane\[0\].u_lane._101_ Y ) ( g_lane\[0\].u_lane._102_ A ) ( u_gather._104_ B ) + USE SIGNAL ;
-    - spare_c00_tielo_0 ( spare_c00_tielo_0 L ) ( spare_c00_inv_0 A ) ( spare_c00_inv_1 A ) ( spare_c00_nand2_0 A )
+    - spare_c00_tielo_0_net ( spare_c00_tielo_0 L ) ( spare_c00_inv_0 A ) ( spare_c00_inv_1 A ) ( spare_c00_nand2_0 A )
       ( spare_c00_nand2_0 B ) ( spare_c00_ao22_0 A1 ) ( spare_c00_ao22_0 A2 ) ( spare_c00_ao22_0 B1 ) ( spare_c00_ao22_0 B2 )
-      + USE SIGNAL ;
-    - spare_c00_tielo_1 ( spare_c00_tielo_1 L ) ( spare_c00_dff_clk_0 D ) ( spare_c00_dff_clk_0 SE ) ( spare_c00_dff_clk_0 SI )
+      + USE SIGNAL
+      + ROUTED M2 ( 9000 3900 ) ( 12000 * ) ;
+    - spare_c00_tielo_1_net ( spare_c00_tielo_1 L ) ( spare_c00_dff_clk_0 D ) ( spare_c00_dff_clk_0 SE ) ( spare_c00_dff_clk_0 SI )
       ( spare_c00_dff_clk_1 D ) ( spare_c00_dff_clk_1 SE ) ( spare_c00_dff_clk_1 SI ) ( spare_c00_and2_0 A ) ( spare_c00_and2_0 B )
-      + USE SIGNAL ;
-    - spare_c01_tielo_0 ( spare_c01_tielo_0 L ) ( spare_c01_inv_0 A ) ( spare_c01_inv_1 A ) ( spare_c01_nand2_0 A )
+      + USE SIGNAL
+      + ROUTED M2 ( 9000 4008 ) ( 12000 * ) ;
+    - spare_c01_tielo_0_net ( spare_c01_tielo_0 L ) ( spare_c01_inv_0 A ) ( spare_c01_inv_1 A ) ( spare_c01_nand2_0 A )
       ( spare_c01_nand2_0 B ) ( spare_c01_ao22_0 A1 ) ( spare_c01_ao22_0 A2 ) ( spare_c01_ao22_0 B1 ) ( spare_c01_ao22_0 B2 )
-      + USE SIGNAL ;
-    - spare_c01_tielo_1 ( spare_c01_tielo_1 L ) ( spare_c01_dff_clk_0 D ) ( spare_c01_dff_clk_0 SE ) ( spare_c01_dff_clk_0 SI )
-      ( spare_c01_dff_aclk_0 D ) ( spare_c01_dff_aclk_0 SE ) ( spare_c01_dff_aclk_0 SI ) + USE SIGNAL ;
+      + USE SIGNAL
+      + ROUTED M2 ( 34000 3900 ) ( 37000 * ) ;
+    - spare_c01_tielo_1_net ( spare_c01_tielo_1 L ) ( spare_c01_dff_clk_0 D ) ( spare_c01_dff_clk_0 SE ) ( spare_c01_dff_clk_0 SI )
+      ( spare_c01_dff_aclk_0 D ) ( spare_c01_dff_aclk_0 SE ) ( spare_c01_dff_aclk_0 SI ) + USE SIGNAL
+      + ROUTED M2 ( 34000 4008 ) ( 37000 * ) ;
     - spare_c01_inv_0_y ( spare_c01_inv_0 Y ) + USE SIGNAL ;
     - _0003_ ( u_regs._203_ Y ) ( u_apply._105_ A ) + USE SIGNAL ;
 END NETS
