@@ -139,9 +139,10 @@ scan_case = $(SCAN_TRACE) $(SCAN_NETLIST) --break-case tests/cases/$(1).txt --ou
     $(call sim_caught,$(CHECKS_DIR)/scan/$(1)/shift.log,^scan: chain $(2) length .* [1-9][0-9]* mismatches,$(1)); \
     echo "scan-shift-test: $(1) caught on chain $(2)"
 
-# The trace alone on small netlists: a spare flop outside the chains is
-# expected, while any other flop outside them fails, and so does a spare
-# flop stitched into a chain.
+# The trace alone on small netlists: an unused spare flop outside the chains
+# is expected, while any other flop outside them fails, and so does a used
+# spare left out. A spare stitched in through SI and SE is a chain member,
+# but one stitched by SI alone fails.
 scan_trace_case = status=0; $(PYTHON) scripts/scan_shift.py --chains 1 tests/cases/$(1) \
         > $(CHECKS_DIR)/scan/trace_$(1).txt || status=$$?; \
     if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(CHECKS_DIR)/scan/trace_$(1).txt; then \
@@ -150,9 +151,11 @@ scan_trace_case = status=0; $(PYTHON) scripts/scan_shift.py --chains 1 tests/cas
 
 scan-trace-test:
 	mkdir -p $(CHECKS_DIR)/scan
-	@$(call scan_trace_case,scan_spares.v,0,^PASS: 1 chains$(comma) 2 scan flops$(comma) 1 spare flops outside them)
+	@$(call scan_trace_case,scan_spares.v,0,^PASS: 1 chains$(comma) 2 scan flops$(comma) 1 unused spare flops outside them)
 	@$(call scan_trace_case,scan_spares_unchained.v,1,^FAIL: 1 scan flops are in no chain$(comma) such as u_core.q\[2\])
-	@$(call scan_trace_case,scan_spares_chained.v,1,^FAIL: spare flop spare_c00_dff_clk_0 is in chain 0)
+	@$(call scan_trace_case,scan_spares_chained.v,1,^FAIL: spare flop spare_c00_dff_clk_0 is in chain 0 but its SE is still on a tie net)
+	@$(call scan_trace_case,scan_spares_used.v,1,^FAIL: spare flop spare_c00_dff_clk_0 is in no chain but its D is on d$(comma) not a tie net)
+	@$(call scan_trace_case,scan_spares_stitched.v,0,^PASS: 1 chains$(comma) 3 scan flops (1 of them spares))
 
 scan-shift-test: scan-trace-test scan-trace $(CHECK_CELLS)
 	mkdir -p $(CHECKS_DIR)/scan/scan_cut_link $(CHECKS_DIR)/scan/scan_swap_links

@@ -567,14 +567,23 @@ def check_chains(report, settings, design, lef):
             problems.append(f"chain {index} is empty")
         elif any(fnmatch.fnmatchcase(members[-1], p) for p in keep + not_last):
             problems.append(f"chain {index} ends on a synchronizer stage")
-    # Spare flops stay out of the chains, so that a metal fix can take one
-    # without cutting a chain
-    spares = {name for name in scan if name.startswith("spare_")}
-    missing = scan - in_chain - spares
+    # Only an unused spare flop, with D, SI and SE still tied, stays out of
+    # the chains. A fix that takes one stitches it in through SI and SE.
+    def on_tie(flop, pin):
+        found = driver(net_of.get((flop, pin)))
+        return found is not None and found[0] != "PIN" and re.match(r"TIE(LO|HI)", components[found[0]]["master"])
+
+    spare_flops = {name for name in scan if name.startswith("spare_")}
+    spares = {name for name in spare_flops - in_chain if all(on_tie(name, pin) for pin in ("D", "SI", "SE"))}
+    missing = scan - in_chain - spare_flops
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:2]}")
-    if spares & in_chain:
-        problems.append(f"spare flops on a chain, such as {sorted(spares & in_chain)[:2]}")
+    used = sorted(spare_flops - in_chain - spares)
+    if used:
+        problems.append(f"{len(used)} spare flops off their ties but on no chain, such as {used[:2]}")
+    half = sorted(name for name in spare_flops & in_chain if on_tie(name, "SE"))
+    if half:
+        problems.append(f"spare flops on a chain with SE still tied, such as {half[:2]}")
     main = [len(m) for _, m, c in chains if c == {main_clock}]
     other = [len(m) for _, m, c in chains if c == {other_clock}]
     if len(main) != count_main or len(other) != count_other:
@@ -588,7 +597,8 @@ def check_chains(report, settings, design, lef):
                  "; ".join(problems[:5]) if problems else
                  f"{len(main)} {main_clock} chains of {min(main)} to {max(main)} flops, "
                  f"{len(other)} {other_clock} chain of {max(other)}, each out through test_mode"
-                 + (f", {len(spares)} spare flops outside the chains" if spares else ""))
+                 + (f", {len(spares)} unused spare flops outside the chains" if spares else "")
+                 + (f", {len(spare_flops & in_chain)} spare flops in them" if spare_flops & in_chain else ""))
 
 
 def main():

@@ -188,16 +188,38 @@ def trace(netlist, chains):
     return result, unused
 
 
-# Spare flip-flops stay out of the chains, so that a metal fix can take one
-# as a plain register without cutting a chain.
+# An unused spare flip-flop has D, SI and SE on tie nets and stays out of the
+# chains. A fix that uses one stitches it into a chain through SI and SE, so
+# a spare whose pins left the ties must be in a chain, and a spare in a chain
+# must have SE off the tie or it would never shift.
 SPARE_PREFIX = "spare_"
+TIE = re.compile(r"^TIE(LO|HI)")
 
 
-def split_spares(traced, unused):
-    spares = [name for name in unused if name.startswith(SPARE_PREFIX)]
-    others = [name for name in unused if not name.startswith(SPARE_PREFIX)]
-    chained = [(chain["chain"], name) for chain in traced for name in chain["members"] if name.startswith(SPARE_PREFIX)]
-    return spares, others, chained
+def on_tie(netlist, name, pin):
+    source = netlist.driver.get(netlist.instances[name]["pins"].get(pin))
+    return source is not None and TIE.match(netlist.master(source[0])) is not None
+
+
+def split_spares(netlist, traced, unused):
+    spares = []
+    others = []
+    problems = []
+    for name in unused:
+        if not name.startswith(SPARE_PREFIX):
+            others.append(name)
+            continue
+        moved = [pin for pin in ("D", "SI", "SE") if not on_tie(netlist, name, pin)]
+        if moved:
+            net = netlist.instances[name]["pins"].get(moved[0], "no net")
+            problems.append(f"spare flop {name} is in no chain but its {moved[0]} is on {net}, not a tie net")
+        else:
+            spares.append(name)
+    for chain in traced:
+        for name in chain["members"]:
+            if name.startswith(SPARE_PREFIX) and on_tie(netlist, name, "SE"):
+                problems.append(f"spare flop {name} is in chain {chain['chain']} but its SE is still on a tie net")
+    return spares, others, problems
 
 
 # Stitcher's report: "chain N clock C length L ..." and one member a line
@@ -320,13 +342,13 @@ def main():
     for chain in traced:
         print(f"chain {chain['chain']:2d}  clock {','.join(chain['clocks']):5s}  length {len(chain['members']):5d}  "
               f"{'inverting' if chain['inverting'] else 'not inverting'}")
-    spares, unused, chained = split_spares(traced, unused)
-    print(f"spare flops out of the chains, as planned: {len(spares)}")
+    spares, unused, spare_problems = split_spares(netlist, traced, unused)
+    chained = sum(name.startswith(SPARE_PREFIX) for chain in traced for name in chain["members"])
+    print(f"unused spare flops out of the chains: {len(spares)}, spare flops in a chain: {chained}")
     problems = []
     if unused:
         problems.append(f"{len(unused)} scan flops are in no chain, such as {unused[0]}")
-    for chain, name in chained[:3]:
-        problems.append(f"spare flop {name} is in chain {chain}")
+    problems += spare_problems[:3]
     mixed = [chain["chain"] for chain in traced if len(chain["clocks"]) != 1 or "unknown" in chain["clocks"]]
     if mixed:
         problems.append(f"chains {mixed} do not have exactly one clock port")
@@ -345,7 +367,8 @@ def main():
     total = sum(len(chain["members"]) for chain in traced)
     print(f"PASS: {len(traced)} chains, {total} scan flops"
           + (", in the order of the stitcher's report" if report is not None else "")
-          + (f", {len(spares)} spare flops outside them" if spares else ""))
+          + (f" ({chained} of them spares)" if chained else "")
+          + (f", {len(spares)} unused spare flops outside them" if spares else ""))
     return 0
 
 

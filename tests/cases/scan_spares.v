@@ -10,7 +10,7 @@ module scan_spares (clk, test_mode, scan_en, scan_in, scan_out, d);
   wire q0_n;
   wire q1_n;
   wire clk_leaf;
-  wire spare_c00_tielo_0;
+  wire spare_c00_tielo_0_net;
 
   BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk),
     .Y(clk_leaf));
@@ -27,10 +27,10 @@ module scan_spares (clk, test_mode, scan_en, scan_in, scan_out, d);
   AND2x2_ASAP7_75t_R scan_out_gate_0 (.A(q1_n),
     .B(test_mode),
     .Y(scan_out[0]));
-  TIELOx1_ASAP7_75t_R spare_c00_tielo_0 (.L(spare_c00_tielo_0));
+  TIELOx1_ASAP7_75t_R spare_c00_tielo_0 (.L(spare_c00_tielo_0_net));
   SDFHx1_ASAP7_75t_R spare_c00_dff_clk_0 (.CLK(clk_leaf),
-    .D(spare_c00_tielo_0),
+    .D(spare_c00_tielo_0_net),
     .QN(),
-    .SE(spare_c00_tielo_0),
-    .SI(spare_c00_tielo_0));
+    .SE(spare_c00_tielo_0_net),
+    .SI(spare_c00_tielo_0_net));
 endmodule

@@ -1,4 +1,4 @@
-// As scan_spares.v, with the spare flop stitched into the chain between q[0] and q[1]
+// As scan_spares.v, with the spare flop stitched into the chain between q[0] and q[1] by SI alone, its SE still tied
 module scan_spares_chained (clk, test_mode, scan_en, scan_in, scan_out, d);
   input clk;
   input test_mode;
@@ -9,7 +9,7 @@ module scan_spares_chained (clk, test_mode, scan_en, scan_in, scan_out, d);
   wire q0_n;
   wire q1_n;
   wire clk_leaf;
-  wire spare_c00_tielo_0;
+  wire spare_c00_tielo_0_net;
   wire spare_qn;
 
   BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk),
@@ -27,10 +27,10 @@ module scan_spares_chained (clk, test_mode, scan_en, scan_in, scan_out, d);
   AND2x2_ASAP7_75t_R scan_out_gate_0 (.A(q1_n),
     .B(test_mode),
     .Y(scan_out[0]));
-  TIELOx1_ASAP7_75t_R spare_c00_tielo_0 (.L(spare_c00_tielo_0));
+  TIELOx1_ASAP7_75t_R spare_c00_tielo_0 (.L(spare_c00_tielo_0_net));
   SDFHx1_ASAP7_75t_R spare_c00_dff_clk_0 (.CLK(clk_leaf),
-    .D(spare_c00_tielo_0),
+    .D(spare_c00_tielo_0_net),
     .QN(spare_qn),
-    .SE(spare_c00_tielo_0),
+    .SE(spare_c00_tielo_0_net),
     .SI(q0_n));
 endmodule
