@@ -31,6 +31,7 @@ step() {
 step cell-list-cases make cells-test
 step census-cases make register-census-test
 step spare-check-cases make spare-check-test
+step scan-trace-cases make scan-trace-test
 step view-check-cases make views-test views-model-test
 step correlation-cases make timing-correlation-test
 step gate-reset-proof make ci-gate-reset
