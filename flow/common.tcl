@@ -475,7 +475,8 @@ proc spare_insts {} {
 }
 
 # Every recorded spare is there on its master, at its recorded place once
-# placed, with each input but a flop's clock on a spare tie net; with
+# placed, with each input but a flop's clock on a spare tie net and the
+# tie-high's output open; with
 # tree set, each spare flop hangs on a leaf of the built clock tree. The
 # stage fails on any fault, and its log gets one line of counts.
 proc check_spares {record_path {tree 0}} {
@@ -501,6 +502,9 @@ proc check_spares {record_path {tree 0}} {
         dict incr counts [spare_kind $inst]
         regexp {^spare_(c\d+)_} $name -> cluster
         dict set clusters $cluster 1
+        if {[string match TIEHI* $master] && [[$inst findITerm H] getNet] ne "NULL"} {
+            lappend faults "$name drives [[[$inst findITerm H] getNet] getName], where its output should be open"
+        }
         if {[string match TIE* $master]} {
             continue
         }

@@ -110,10 +110,12 @@ set scan_gate_master AND2x2_ASAP7_75t_R
 # Spare cells
 # Each kind is a name, a master without its flavour and a count for every
 # cluster. The kit gives TIELOx1 no capacitance limit, so a tie is held to
-# half of the 46 fF that the kit's x1 outputs may drive at SS, at 1.8 fF
-# for a tied pin and its wire (XOR2x1's 1.4 fF and 2 um). The sites keep
-# spare_margin inside the reach, because legalisation moved a cluster's
-# cells up to 2.0 um from its site.
+# half of the 46.08 fF that the kit's x1 outputs may drive at SS: the 21
+# heaviest tied pins of a cluster take 18.1 fF of that, which leaves about
+# 5 fF for the tie net's wire. The tie-high stands with its output open,
+# for a fix that must hold an unused input of an AND-type spare high. The
+# sites keep spare_margin inside the reach, because legalisation moved a
+# cluster's cells up to 2.0 um from its site.
 set spare_reach 15.0
 set spare_margin 2.0
 set spare_vt R
@@ -122,7 +124,8 @@ set spare_kinds_aclk {dff_aclk SDFHx1 1}
 set spare_kinds_extra {dff_clk SDFHx1 1 and2 AND2x2 1}
 set spare_extra_units {lane gather}
 set spare_tie TIELOx1
-set spare_tie_pins 13
+set spare_tie_pins 21
+set spare_tie_high TIEHIx1
 
 # Placement
 set place_density 0.62

@@ -324,10 +324,11 @@ proc place_at_site {inst x y} {
 
 # Cells
 # Every input but a flop's clock is tied low, in runs of at most
-# spare_tie_pins pins a tie cell. A spare flop's clock goes on the net of
+# spare_tie_pins pins a tie cell, and each cluster has one tie-high. A spare flop's clock goes on the net of
 # its clock port, so that the tree builder hangs it on a leaf like any
 # other register; it is in no scan chain.
 set tie_master [spare_master $spare_tie]
+set tie_high_master [spare_master $spare_tie_high]
 set extra_clusters 0
 set aclk_clusters 0
 set record [open [file join $flow_dir spare_clusters.txt] w]
@@ -405,6 +406,11 @@ foreach site $sites {
         }
         $net setDoNotTouch 1
     }
+
+    # Tie-high, output open until a fix needs a logic 1
+    set inst [odb::dbInst_create $block $tie_high_master spare_${name}_tiehi_0]
+    place_at_site $inst $x $y
+    lappend members $inst
 
     # The tree builder stops on a flop held this way, so the flops wait
     # until their clock tree stands
