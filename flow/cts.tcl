@@ -75,8 +75,6 @@ puts "Memory clock pins taken off [$memory_clock_source getName]: [llength $memo
 # Register tree
 # Clock wires are estimated on M5, where the trunks are routed. LVT buffers
 # keep the tree off the SLVT share and vary less across corners than RVT.
-# The tree takes its slew aim at the registers from the constraints'
-# clock-path limit (about 46 ps for the 60 ps there).
 # The gated branches run along the whole row (the ingest assemblers sit at
 # every channel mouth): with buffers further apart than 80 um their inner
 # nets reached 124 ps of slew once routed, and a BUFx4f on 110 um of trunk
@@ -89,8 +87,34 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_buffer_distance 50
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+
+# Slew inside the tree
+# The builder holds the nets inside the tree to the constraints' clock-path
+# limit on estimated wires, which extraction reads up to 5 ps higher. In
+# the first layout with spares a clock gate in the middle of its split
+# registers drove 71 um of wire to two buffers directly, at 51.9 ps on the
+# estimate and 56.6 ps extracted against the limit of 60 ps. The tree is
+# therefore built to 10 ps below each clock's limit, and the limits go back
+# for the checks behind it. The aim at the registers is given as the
+# 46.2 ps that the builder took from the 60 ps limit alone, so that the
+# lower limit adds buffers inside the tree and hardly any leaves. On the
+# placement of release 1.3 that was 1,019 buffers on clk where there were
+# 998, and 742 leaves where there were 748.
+source [file join [file dirname [info script]] .. scripts clock_network.tcl]
+set slew_limits [clock_slew_limits [file join $reports cts_constraints.sdc]]
+if {[dict size $slew_limits] == 0} {
+    error "the constraints set no clock slew limit"
+}
+set clock_slew_margin 10
+set clock_register_slew 46.2
+dict for {clock edges} $slew_limits {
+    set_max_transition -clock_path [expr {[dict get $edges rise] - $clock_slew_margin}] [get_clocks $clock]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_register_slew \
     -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance -balance_levels
+dict for {clock edges} $slew_limits {
+    set_max_transition -clock_path [dict get $edges rise] [get_clocks $clock]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -276,11 +300,7 @@ puts [format "aclk aligned to clk with %d buffers; the means differ by %.1f ps" 
 # estimated wires. The estimate reads the clock gates' inputs about 4 ps
 # lower than extraction, so the final layout is checked again at every
 # corner.
-source [file join [file dirname [info script]] .. scripts clock_network.tcl]
 set slew_limits [clock_slew_limits [file join $reports cts_constraints.sdc]]
-if {[dict size $slew_limits] == 0} {
-    error "the constraints set no clock slew limit"
-}
 set handle [open [file join $reports cts_clock_slew.rpt] w]
 set slew_misses 0
 foreach clock [dict keys $slew_limits] {
