@@ -125,6 +125,7 @@ set spare_kinds_extra {dff_clk SDFHx1 1 and2 AND2x2 1}
 set spare_extra_units {lane gather}
 set spare_tie TIELOx1
 set spare_tie_pins 21
+set spare_tie_load_ff 23.0
 set spare_tie_high TIEHIx1
 
 # Placement
