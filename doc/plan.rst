@@ -2018,8 +2018,11 @@ Each memory input has 50 ps of hold time in the kit's view, against about
 35 ps of clock-to-output from a scan flip-flop at the fast corner, and the
 delay cells are withdrawn. Buffering all 2,760 memory inputs would cost up to
 14,000 instances, so the memories are clocked early instead: their clock pins
-hang on a branch of the register tree that arrives about 50 to 60 ps before
-the flip-flops. The read data has about 200 ps of hold margin, which pays for
+hang on a branch of the register tree that arrives about 70 ps before the
+flip-flops on average at the fast corner. Release 1.1 asked for 60 ps; on
+release 1.3's first full layout that left bank 9's address inputs at +2.0 ps
+of hold in sign-off, because their registers sit on a leaf about 10 ps
+earlier than the mean, so the lead is now 70 ps (within 6 ps). The read data has about 200 ps of hold margin, which pays for
 that skew.
 
 No repair stage buffers the memory inputs. Global routing used to (827
