@@ -2020,7 +2020,7 @@ delay cells are withdrawn. Buffering all 2,760 memory inputs would cost up to
 14,000 instances, so the memories are clocked early instead: their clock pins
 hang on a branch of the register tree that arrives about 70 ps before the
 flip-flops on average at the fast corner. Release 1.1 asked for 60 ps; on
-release 1.3's first full layout that left bank 9's address inputs at +2.0 ps
+release 1.3's first full layout (run route-6, layout B) that left bank 9's address inputs at +2.0 ps
 of hold in sign-off, because their registers sit on a leaf about 10 ps
 earlier than the mean, so the lead is now 70 ps (within 6 ps). The read data has about 200 ps of hold margin, which pays for
 that skew.
@@ -2282,7 +2282,7 @@ kind (for example ``spare_c07_nand2_0``, ``spare_c07_inv_1``,
 The figures below are first-order estimates unless they name a layout. They
 rest on the kit's Liberty at SS (RVT, 0.63 V, 100 C), the wire RC that the
 flow uses (0.0323 kohm and 0.173 fF per um), and the placement of run
-route-5. Figures from release 1.3's first layout, made before the tie-high
+route-5. Figures from release 1.3's first layout (run route-6, layout A), made before the tie-high
 was added, are given where the placement decides them. Release 1.3's layout
 run gives the final count, distances and tie loads, and its figures replace
 these.
@@ -2372,7 +2372,7 @@ cells added after the spare stage (clock tree, repair, hold and port
 buffers) are held to the rule as well. Taps, fill, macros and the spares
 themselves are left out.
 
-Release 1.3's first layout has 71 clusters, of which 33 get the lane and
+Release 1.3's first layout (run route-6, layout A) has 71 clusters, of which 33 get the lane and
 gather extras and 15 the ``aclk`` flip-flop. A cluster holds 14 spares, two
 ``TIELOx1`` and one ``TIEHIx1``, 17 cells in all. With the flow's present
 tie cells this makes 71 x 17 + 66 + 15 = 1,288 instances and about 145 um2

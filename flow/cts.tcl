@@ -91,7 +91,7 @@ set clock_buffer_distance 50
 # Slew inside the tree
 # The builder holds the nets inside the tree to the constraints' clock-path
 # limit on estimated wires, which extraction reads up to 5 ps higher. In
-# the first layout with spares a clock gate in the middle of its split
+# run route-6's layout A a clock gate in the middle of its split
 # registers drove 71 um of wire to two buffers directly, at 51.9 ps on the
 # estimate and 56.6 ps extracted against the limit of 60 ps. The tree is
 # therefore built to 10 ps below each clock's limit, and the limits go back
@@ -191,7 +191,7 @@ proc fast_lead {} {
     return [expr {[mean_arrival $register_pins min] - [mean_arrival $memory_pins min]}]
 }
 
-# Release 1.3's first full layout kept 60 ps here and read +2.0 ps of hold
+# Run route-6's layout B kept 60 ps here and read +2.0 ps of hold
 # at FF in sign-off at bank 9's address, whose registers sit on an early leaf
 set memory_lead 70.0
 set lead_tolerance 6.0
