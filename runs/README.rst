@@ -206,3 +206,12 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 51,852 placed in 1.1 and 51,859 in 1.2
+   * - route-6
+     - release 1.3 laid out anew from the folded RTL with 1,288 spare cells
+       in 71 clusters; full sign-off passed
+     - +43.65 at sign-off (+23.7 in the flow)
+     - 0
+     - +13.2 at FF in both modes, at sign-off (+17.1 in the flow)
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 8,209 of cells, 54,086 placed
