@@ -676,7 +676,8 @@ stage does not touch it.
        legalization moved cluster cells up to 2.02 um (with 1 um the
        farthest cell ended 15.17 um from a spare, with 1.5 um 14.99 um).
        The check measures to each spare. The count rises to 71 clusters.
-     - ``make spare-check`` on release 1.3's final layout
+     - ``make spare-check`` on run route-6: every cell within 14.34 um of a
+       spare of each kind; ``spare-check-test`` fails a cell out of reach
    * - P4
      - "Unused inputs stay tied low" was wrong for AND-type spares, and no
        cluster had a logic 1. An ``AND4`` as a three-input AND, a ``NAND2``
@@ -686,7 +687,8 @@ stage does not touch it.
      - One ``TIEHIx1`` per cluster with its output open. Unused inputs are
        tied to their non-controlling value, and the spare check accepts the
        tie-high net.
-     - ``make spare-check`` on release 1.3's final layout
+     - ``make spare-check`` on run route-6: 71 tie-highs, one a cluster;
+       ``spare-check-test`` fails a cluster without one
    * - P5
      - No hold figure was given for a used spare at FF. A flip-flop driving
        a used spare's D directly has about 12 ps of hold slack before skew,
@@ -696,7 +698,8 @@ stage does not touch it.
      - minor
      - A used spare's paths are timed at FF in the ECO's sign-off like any
        other. The spare ``buf`` (about 15 ps at FF) is the hold delay a fix
-       may add. Release 1.3's run gives the hold margin and skew.
+       may add. Run route-6 gives +13.2 ps of hold at FF and 33.2 ps of
+       skew.
      - the specification's text only, no run
    * - P6
      - Moving a spare flip-flop's clock pin had no slew bound. A ``dff_clk``
@@ -727,7 +730,8 @@ stage does not touch it.
      - The spare check sums each tie net's pin capacitance from the SS
        Liberty and its routed length at 0.173 fF per um, and fails over
        23 fF.
-     - ``make spare-check`` on release 1.3's final layout
+     - ``make spare-check`` on run route-6: largest tie load 15.48 fF;
+       ``spare-check-test`` fails an overloaded tie net at 25.26 fF
    * - P9
      - The count was set against a goal of 55,000 placed instances that the
        requirements do not state (they plan about 50,000), and the shares
