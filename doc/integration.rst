@@ -3,24 +3,28 @@ Maltase-RCAL integration
 ========================
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
-solver lane, twenty 256 x 128 memories in a row along its north edge and about
-52,000 placed instances, and runs on two clocks: ``clk`` at 800 MHz and ``aclk``
-at 400 MHz. The SoC carries three copies, one for each radio, each in a slot
-between the baseband PHY (south) and the steering-matrix block (north). Every
-copy has its own clocks, resets, AXI4-Lite window and scan ports, and nothing
-is shared between the copies. What the block does at its ports and registers
-is in the Maltase-RCAL interface specification; this note covers what the SoC
-needs to place, power, clock and time it.
+solver lane, twenty 256 x 128 memories in a row along its north edge and
+54,086 placed instances, 1,288 of them spare cells, and runs on two clocks:
+``clk`` at 800 MHz and ``aclk`` at 400 MHz. The SoC carries three copies, one
+for each radio, each in a slot between the baseband PHY (south) and the
+steering-matrix block (north). Every copy has its own clocks, resets,
+AXI4-Lite window and scan ports, and nothing is shared between the copies.
+What the block does at its ports and registers is in the Maltase-RCAL
+interface specification. This note covers what the SoC needs to place, power,
+clock and time it.
 
-Every figure below comes from the layout of run eco-1 (release 1.2), its
-sign-off run and its views, unless it names another run. That layout is the
-one of run route-5 (release 1.1) with the held start added by a functional
-ECO (Maltase-RCAL block specification, section "Functional ECO"). It keeps
-route-5's ports, outline, pins, placement, clock tree and power grid and adds
-7 cells and 21 rerouted nets, so its timing, power and IR figures are
-route-5's to the digits given here. Release 1.1 has the function, ports,
-outline and pins of release 1.0 and puts the register banks behind clock
-gates.
+Release 1.3 is a new layout of every layer, from synthesis on, of the same
+function as release 1.2, in which the held start is now part of the RTL. It
+keeps the outline and the ports of releases 1.0 to 1.2, and its base layers
+carry spare cells, so that the next change of function can be made in the
+metal layers alone (section Spare cells). Every pin keeps its edge and its
+layers, and the ``cal_*`` pins keep their places and order, but the south and
+east pins were placed again with the new placement and lie elsewhere on their
+edges (section Outline and pins). The SoC must therefore run its integration
+checks again with release 1.3's views and route to those pins anew. Every
+figure below comes from the layout of run route-6 (release 1.3), its sign-off
+run, its views and its reports. A figure that route-6 did not measure is
+marked "not measured on route-6".
 
 Views
 =====
@@ -48,7 +52,8 @@ views-test`` runs the same checks on small cases that must pass or fail.
      - abstract: outline, signal pins as placed, the M9 supply straps, and
        every layer from M1 to M9 blocked over the whole outline
    * - ``rcal.v``
-     - netlist for simulation and timing, without taps and fillers
+     - netlist for simulation and timing, without taps and fillers, spare
+       cells included (54,106 instances with the memories)
    * - ``rcal_pg.v``
      - netlist with every cell and its ``VDD`` and ``VSS`` connections, for
        LVS
@@ -59,6 +64,10 @@ views-test`` runs the same checks on small cases that must pass or fail.
      - parasitics of the routed block, extracted with the kit's rules
    * - ``rcal_func.sdc``, ``rcal_shift.sdc``
      - the block's constraints in each mode, with the port budgets
+   * - ``spares.txt``
+     - map of the spare cells, one row per spare and a table of clusters
+       (section Spare cells). ``reports/spares.txt`` holds the spare check's
+       report of the same layout.
    * - ``cells/final_cells.txt``
      - approved-cell report of the routed layout: instances, instances off
        the list and Vt shares for each class of cell
@@ -72,23 +81,45 @@ carries an outside driver. Its setup and hold arcs already hold the block's
 on-chip variation (5% on cells and wires, 10% on the memories), but its
 clock-to-output arcs do not. The SoC must therefore derate the arcs of
 ``rcal`` by 5%, early and late, as it does its own cells. Without that derate
-every output read 33 to 53 ps more slack at SS than flat timing of the block
-gave on run route-3, for maximum and minimum delay alike.
+every output reads more slack at SS than flat timing of the block gives. The
+size of that error was not measured on route-6.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
 port's slack differs by more than 4 ps, half the hold uncertainty, where the
-model is optimistic, or 10 ps where it is pessimistic. On eco-1 the 580
-port paths of each corner are within 1.8 ps optimistic and 2.8 ps
-pessimistic. The two
-resets are shown but not judged. The block bounds each of them by a maximum
-delay of one period of its clock from the port to the synchronizer, which a
-model cannot carry, and the model times them as a recovery check behind the
-clock tree instead, which allows an assertion 202 to 432 ps later. That bound
-is met inside the block, so the SoC should treat ``rst_n`` and ``aresetn`` as
-asynchronous inputs, which need only the minimum assertion length of section
-Resets, and not read the models' arcs at those pins as a budget. The kit ships one set of extraction rules,
-so the three SPEF files carry the same parasitics and differ only in name.
+model is optimistic, or 10 ps where it is pessimistic. On route-6 the 580
+port paths of each corner are within 2.1 ps optimistic and 3.5 ps
+pessimistic, both at ``cal_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Most optimistic
+     - Most pessimistic
+     - ``rst_n``, ``aresetn`` (not judged)
+   * - SS
+     - +1.7 ps, hold at ``cal_ready``
+     - -3.1 ps, setup at ``cal_ready``
+     - +403.6 ps, +379.1 ps
+   * - TT
+     - +2.0 ps, hold at ``cal_ready``
+     - -3.5 ps, setup at ``cal_ready``
+     - +294.1 ps, +263.6 ps
+   * - FF
+     - +2.1 ps, hold at ``cal_ready``
+     - -3.3 ps, setup at ``cal_ready``
+     - +232.0 ps, +197.0 ps
+
+The two resets are shown but not judged. The block bounds each of them by a
+maximum delay of one period of its clock from the port to the synchronizer,
+which a model cannot carry, and the model times them as a recovery check
+behind the clock tree instead, which allows an assertion 197 to 404 ps later
+(last column). That bound is met inside the block, so the SoC should treat
+``rst_n`` and ``aresetn`` as asynchronous inputs, which need only the minimum
+assertion length of section Resets, and not read the models' arcs at those
+pins as a budget. The kit ships one set of extraction rules, so the three
+SPEF files carry the same parasitics and differ only in name.
 
 The constraint files are written on the routed netlist with propagated
 clocks. Their port delays count from the clock pin of the register nearest
@@ -102,8 +133,10 @@ including the models' arcs that reach a memory.
 Outline and pins
 ================
 
-The views describe the block unrotated (R0), with the PHY to the south. Signal
-pins sit on M4 to M7, and the west edge has none.
+The views describe the block unrotated (R0), with the PHY to the south. The
+outline is 457.488 x 112.320 um, as in every release. Signal pins sit on M4 to
+M7, and the west edge has none. The positions below are the pins' centres in
+``rcal.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +149,7 @@ pins sit on M4 to M7, and the west edge has none.
      - Pins
    * - ``meas_*``, ``chest_*``
      - south
-     - x from 160.2 to 213.0 um, about the centre
+     - x from 169.9 to 296.9 um, about the centre
      - M5, M7
      - 125
    * - ``cal_*``
@@ -131,6 +164,16 @@ pins sit on M4 to M7, and the west edge has none.
      - M4, M6
      - 145
 
+The flow's settings fix each port's edge and layers, keep the south pins
+inside the middle 30% of the edge (x 160.1 to 297.4 um) and spread the
+``cal_*`` pins evenly over the coefficient memories in name order. Within
+those rules the pin placer chooses the south and east positions from the
+placement. In release 1.3 the ``cal_*`` pins lie exactly where release 1.2
+had them, but the south and east pins moved and their order along each edge
+changed, because the logic behind them was placed anew. The SoC must take
+every pin position from release 1.3's ``rcal.lef`` rather than from an
+earlier release.
+
 The ``cal_*`` pins are reached over the memory row, on M5 and M7, so the
 steering block's wires should come in on those layers.
 
@@ -144,17 +187,19 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of eco-1 gives 99.95 mW for the workload run at
+Sign-off's power analysis of route-6 gives 100.45 mW for the workload run at
 the typical corner, of which 85.63 mW in the memories at their stated 2 mW
-each, 3.71 mW in the clock network and 14.32 mW outside the memories in all
-(release 1.0: 100.94 mW and 15.31 mW). These are estimates, because the
-memories' figure is stated rather than characterized.
+each, 4.02 mW in the clock network and 14.82 mW outside the memories in all.
+These are estimates, because the memories' figure is stated rather than
+characterized. The spare cells draw 0.11 mW of the total, almost all of it
+in the clock pins of the spare flip-flops. The share of the clock tree's
+wire that leads to them was not measured on route-6.
 
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-eco-1: the workload run's activity, every memory at 2 mW, the typical
+route-6: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -166,13 +211,13 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 6.6 mV, 0.94%
-     - a clock-tree leaf buffer at (440.3, 107.7) um
-     - 14.4 mV, 2.06%
+     - 5.5 mV, 0.79%
+     - the supply pins of the memory of bank 12, at (347.9, 70.2) um
+     - 15.5 mV, 2.21%
    * - ``VSS``
-     - 8.9 mV, 1.27%
-     - the same buffer, at (440.3, 107.5) um
-     - 12.1 mV, 1.73%
+     - 6.8 mV, 0.98%
+     - a clock-tree leaf buffer in the east column, at (449.5, 104.8) um
+     - 14.2 mV, 2.02%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -185,18 +230,13 @@ source of ``clk``, and every rising edge of ``aclk`` is aligned with a rising
 edge of ``clk``. The crossings between them have no synchronizer and are timed
 as ordinary paths (Maltase-RCAL block specification, section "Clocks").
 
-The clock network inside the block was built to a slew limit of 60 ps at
-every pin, in both modes and at every corner (block specification, "Clock
-slew"), and the constraints carry that limit. On eco-1 the worst pin reads
-47.1 ps at SS, 37.2 ps at TT and 33.8 ps at FF, so a later ECO that loads a
-leaf has about 13 ps left there, and more on most leaves.
-
-Every register clock passes one clock gate (the kit's ICG cell behind the
-``clock_gate`` wrapper) between the port and the register: 207 gates, each
-beside its bank, and three coarse gates for the pipelines of the lane core,
-the smoother and the apply unit. The gates' test enable is ``scan_en``, so
-all of them are open in scan shift. The gates, and tree buffers that stand
-closer than in release 1.0, add about 75 ps of insertion at SS.
+Most register clocks pass one clock gate (the kit's ICG cell behind the
+``clock_gate`` wrapper) between the port and the register. There are 207
+gates, one beside each gated register bank and three coarse gates for the
+pipelines of the lane core, the smoother and the apply unit, and they hold
+9,011 of the 9,788 flip-flops (register census of route-6's synthesized
+netlist). The gates' test enable is ``scan_en``, so all of them are open in
+scan shift. Their share of the insertion delay was not measured on route-6.
 
 The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
 in ``func`` and 50 ps apart in ``shift``, in either direction, at every
@@ -206,40 +246,96 @@ for each copy.
 
 Inside the block the ``aclk`` tree is aligned to the ``clk`` tree, with
 buffers at its root where it would arrive early. The mean arrival at the
-registers, as sign-off measures it from the ports, is:
+registers, measured from the ports, is given below as sign-off measures it
+and as the views' own timing (``make handoff``, with the views' SPEF) gives
+it. Each takes its own extraction of the layout, and the views put the mean
+8 to 28 ps earlier. The cause of that difference was not traced on route-6.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``
-     - ``aclk``
+     - ``clk``, sign-off
+     - ``aclk``, sign-off
+     - ``clk``, views
+     - ``aclk``, views
    * - SS
-     - 505.6 ps
-     - 504.2 ps
+     - 486.1 ps
+     - 495.9 ps
+     - 458.5 ps
+     - 482.4 ps
    * - TT
-     - 377.2 ps
-     - 376.2 ps
+     - 366.2 ps
+     - 371.5 ps
+     - 347.1 ps
+     - 361.3 ps
    * - FF
-     - 303.8 ps
-     - 302.0 ps
+     - 298.4 ps
+     - 300.1 ps
+     - 284.0 ps
+     - 292.1 ps
 
-These are sign-off's figures for run eco-1.
+Sign-off reads a clock skew of 33.2 ps inside the block and 19.2 ps at the
+port registers. The timing models carry the same insertion as their clock
+tree paths, which the SoC's clock tree can balance against.
 
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
-beyond the 8 ps hold uncertainty, at FF and in both modes (eco-1: +9.9 ps
-in both, at a memory address input), so that flat timing at the SoC, which
-reads hold inside a block a few ps worse, and a metal-only ECO after release
-start with room. Setup at SS has +27.9 ps. The timing models
-carry the same insertion as their clock tree paths, which the SoC's clock
-tree can balance against.
+beyond the 8 ps hold uncertainty, at FF and in both modes, so that flat timing
+at the SoC, which reads hold inside a block a few ps worse, and a metal-only
+ECO after release start with room. Route-6 has:
 
-Both trees are built to a slew of at most 60 ps at every pin and corner, the
-clock ports included (Maltase-RCAL block specification, section "Clock
-slew"). The block's figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``, which gives 36.0 ps at ``clk`` and 16.2 ps at ``aclk``
-at SS on run slew-1. The SoC must deliver each clock at the port with no more
-than 60 ps of slew, and an ECO inside the block is held to the same limit.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Where
+   * - setup at SS, ``func``
+     - +43.7 ps
+     - the smoother's product stage
+   * - setup at TT, ``func``
+     - +251.9 ps
+     -
+   * - setup at SS, ``shift``
+     - +4.86 ns
+     -
+   * - hold at FF, ``func`` and ``shift``
+     - +13.2 ps
+     - address input 0 of the memory of bank 9
+   * - hold at SS, both modes
+     - +37.0 ps
+     - the apply unit's product stage
+
+Both trees are built to a slew of at most 60 ps at every pin, in both modes
+and at every corner, the clock ports included (Maltase-RCAL block
+specification, section "Clock slew"), and the constraints carry that limit.
+The block's figures take each clock port as driven by a
+``BUFx2_ASAP7_75t_R``. On route-6 the project's own check of the final
+layout reads every one of the 12,677 pins of the clock network:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst pin
+     - ``clk`` port
+     - ``aclk`` port
+   * - SS
+     - 47.7 ps
+     - 38.5 ps
+     - 17.0 ps
+   * - TT
+     - 39.4 ps
+     - 25.3 ps
+     - 11.2 ps
+   * - FF
+     - 36.4 ps
+     - 18.8 ps
+     - 8.2 ps
+
+The SoC must deliver each clock at the port with no more than 60 ps of slew.
+A later ECO that loads a leaf has about 12 ps left at the worst pin, and more
+on most leaves, and is held to the same limit.
 
 Resets
 ======
@@ -285,11 +381,38 @@ Scan
 ``scan_out`` bit at 0. With ``test_mode`` high and ``scan_en`` high, the
 tester shifts the 16 chains through ``scan_in[15:0]`` and ``scan_out[15:0]``
 with both clocks at 10 ns, in phase. Chains 0 to 14 run on ``clk`` and chain
-15 on ``aclk``, and no chain mixes the two clocks. On run eco-1's layout
-chains 0 to 14 hold 631 flip-flops each, but 630 in chains 0, 5 and 10 and
-632 in chain 4, which took the ECO's new register, and chain 15 holds 321.
-In shift every timed port has a budget of 4.0 ns. The SoC's test controller
-must bring out or concatenate the chains of all three copies, 48 in all.
+15 on ``aclk``, and no chain mixes the two clocks. In shift every timed port
+has a budget of 4.0 ns. The SoC's test controller must bring out or
+concatenate the chains of all three copies, 48 in all.
+
+Every flip-flop is in a chain but the four asynchronously reset stages of
+the reset synchronizers. The
+spare flip-flops are in none until a fix uses one (section Spare cells). The
+flow writes each chain's order to ``build/flow/scan_chains_ordered.txt``,
+and the project's scan shift simulation of route-6's final netlist passed
+through every chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+     - Data at ``scan_out``
+   * - 0 and 7
+     - ``clk``
+     - 630
+     - as shifted in
+   * - 1 to 6 and 8 to 14
+     - ``clk``
+     - 631
+     - inverted
+   * - 15
+     - ``aclk``
+     - 321
+     - inverted
+
+That is 9,784 scan flip-flops, with 119 spare flip-flops outside the chains.
 
 ``rst_n`` and ``aresetn`` must stay high through shift and capture. Every
 clock gate's enable holds its domain's synchronous reset, so with a reset low
@@ -332,10 +455,10 @@ ports are registered inside the block.
      - ``clk``
      - 500 ps (40% of the period)
 
-For example, at SS the registers of ``clk`` see an edge on average 505.6 ps
-after it reaches the ``clk`` port. Data that the PHY launches on that edge
-must then reach its port within 500 ps of the mean arrival, that is
-1,005.6 ps after the edge reached the ``clk`` port.
+For example, at SS sign-off sees the registers of ``clk`` take an edge on
+average 486.1 ps after it reaches the ``clk`` port. Data that the PHY
+launches on that edge must then reach its port within 500 ps of the mean
+arrival, that is 986.1 ps after the edge reached the ``clk`` port.
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
@@ -371,4 +494,180 @@ driver therefore:
 A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
 ``REFUSED`` as "try again" still works. It only sees fewer refusals.
 ``CONFIG`` bits 15:8 tell a driver whether the block holds a start
-(interface specification, section "Releases 1.1 and 1.2").
+(interface specification, section "Releases 1.1 and 1.2"). Release 1.3 reads
+2 there, as release 1.2 does.
+
+Spare cells
+===========
+
+Release 1.3's base layers carry 1,288 spare cells in 71 clusters, so that a
+later fix of the block can be made as a metal-only ECO on this layout. The
+cells entering placement, spares included, fill 47.95% of the area left by
+the memories and halos, against the 52% allowed. Each cluster holds the
+gates below, a scan flip-flop on the clock tree and tie cells of its own. A
+spare's instance name is ``spare_c<NN>_<kind>_<i>``, with clusters numbered
+from ``c00`` in the west, and its tie nets are named
+``spare_c<NN>_tielo_<i>_net``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (``_ASAP7_75t_R``)
+     - Per cluster
+     - Spares
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - 142
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - 71
+   * - ``nand2``, ``nor2``, ``or2``, ``xor2``
+     - ``NAND2x1``, ``NOR2x1``, ``OR2x2``, ``XOR2x1``
+     - 1 each
+     - 71 each
+   * - ``and2``
+     - ``AND2x2``
+     - 1, or 2 where lane or gather cells dominate
+     - 104
+   * - ``ao22``, ``ao21``, ``oa21``, ``oai22``, ``and4``
+     - ``AO22x1``, ``AO21x1``, ``OA21x2``, ``OAI22x1``, ``AND4x1``
+     - 1 each
+     - 71 each
+   * - ``dff_clk``
+     - ``SDFHx1`` on ``clk``
+     - 1, or 2 where lane or gather cells dominate
+     - 104
+   * - ``dff_aclk``
+     - ``SDFHx1`` on ``aclk``
+     - 1 where an ``aclk`` flip-flop lies near, else 0
+     - 15
+   * - ``tielo``
+     - ``TIELOx1``
+     - 2
+     - 142
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     - 71
+
+A cluster has 17 cells, 2 more in the 33 clusters among lane and gather
+logic and 1 more in the 15 with a ``dff_aclk``. Fifty-one clusters stand in two staggered lines along the strip below
+the memory row (``c00`` to ``c50``, x 4 to 421 um, y 4 to 22 um), and twenty
+in the east column (``c51`` to ``c70``, x 426 to 456 um, up to y 108 um). The
+15 ``dff_aclk`` spares sit near the register file's flip-flops, 14 of them
+in the strip between x 146 and 386 um and one in the east column.
+
+The block specification (section "Spare cells") requires every standard cell
+to lie within 15 um (Manhattan, from the cell's centre) of a spare of each
+kind, and every ``aclk`` flip-flop within 15 um of a ``dff_aclk`` spare. The
+spare check of route-6 passed with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-6
+     - Limit
+   * - largest distance from a cell to the nearest spare of a kind
+     - 14.34 um (``nand2``), over 52,787 standard cells
+     - 15 um
+   * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
+     - 13.23 um, over 323 flip-flops
+     - 15 um
+   * - largest tie-cell load, pins and wire
+     - 15.48 fF (21 pins and 7.5 um of wire)
+     - 23 fF
+   * - spares used by a change
+     - 0
+     -
+
+``make handoff`` writes the map ``build/views/spares.txt``. Its header names
+the DEF it was read from and the spare check's verdict. It then has one row
+per spare and a table of clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``cluster``
+     - ``c00`` to ``c70``
+   * - ``kind``
+     - the kind of the table above
+   * - ``instance``, ``master``
+     - the instance name and its cell
+   * - ``x_um``, ``y_um``
+     - the placement origin as the DEF gives it. In the cluster table they
+       are the centre of the cluster's spares.
+   * - ``tie_net``
+     - the tie nets on the spare's inputs, ``-`` for a tie-high
+   * - ``spares``, ``held`` (cluster table)
+     - the number of spares and the count of each kind
+
+Unused spares
+-------------
+
+Every input of an unused spare other than a clock pin is tied low through
+one of its cluster's two ``TIELOx1`` cells. The cluster's ``TIEHIx1`` has its
+output open, ready for a fix. Every spare output is open, so the views check
+notes 1,146 outputs that drive no net (the 1,075 spare gates and flip-flops
+and the 71 tie-highs). A spare flip-flop has D, SI and SE tied and QN open,
+and its CLK on a leaf of the clock tree: ``dff_clk`` on an ungated leaf of
+``clk`` and ``dff_aclk`` on ``aclk``. It is in no scan chain. The spares are
+placed ``FIRM`` and held ``dont_touch``, and the SoC's flow must not remove,
+resize or move them or their tie nets. They start and end no timed path, but
+their clock pins load the tree, and their power is part of the figures in
+section Power.
+
+The metal-only ECO
+------------------
+
+A later fix is made by the block's team on release 1.3's routed database,
+and the SoC gets new views of the same outline, pins, placement and clock
+tree, with new masks for the metal layers alone. A fix takes a spare in
+these steps:
+
+1. Each input the fix needs is cut from its tie net, and the fix's nets are
+   routed to the spare's pins and from its output to the loads.
+2. Each input the fix leaves over is held at its non-controlling value:
+   low for an OR-type input, which it already is, and the cluster's
+   ``TIEHIx1`` for an AND-type input (for example a ``NAND2`` used as an
+   inverter or an ``AND4`` used as a three-input AND). A tie net keeps its
+   tie cell even when it loses its last pin.
+3. A used spare flip-flop is stitched into the nearest chain. SE goes onto
+   the scan enable net of a neighbour in the chain after SI and SE are cut
+   from their tie, SI takes that neighbour's output and the next
+   flip-flop's SI takes the spare's QN. The chain grows by one and its
+   shift data gains an inversion, because ``SDFHx1`` has only QN, so the
+   SoC's test patterns must be regenerated from the new views.
+4. The ECO lists the spares it used (``SPARE_USED``, one instance a line),
+   and the spare check exempts exactly those from the tie, open-output and
+   leaf rules.
+
+A spare costs a detour from the driver to the cluster and back to the loads.
+The specification gives first-order estimates at SS, driven by an x1 spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest distance to the cluster
+     - Detour, x1 gates
+     - Behind a spare flip-flop's QN
+   * - 6 um
+     - 15 to 17 ps
+     - 20 ps
+   * - 12 um
+     - 30 to 33 ps
+     - 36 ps
+   * - 15 um
+     - 38 to 41 ps
+     - 45 ps
+
+Route-6's worst setup slack at SS is +43.7 ps, so a fix on the most critical
+paths fits in metal only with a spare close by, and a path with less slack
+than its detour needs new masks on every layer. For hold, a fix can add
+delay only through the cluster's ``buf``, about 15 ps at FF by the
+specification's estimate, against route-6's +13.2 ps of hold slack at FF.
