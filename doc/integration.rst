@@ -637,9 +637,9 @@ these steps:
    ``TIEHIx1`` for an AND-type input (for example a ``NAND2`` used as an
    inverter or an ``AND4`` used as a three-input AND). A tie net keeps its
    tie cell even when it loses its last pin.
-3. A used spare flip-flop is stitched into the nearest chain. SE goes onto
-   the scan enable net of a neighbour in the chain after SI and SE are cut
-   from their tie, SI takes that neighbour's output and the next
+3. A used spare flip-flop is stitched into the nearest chain. Its SI and SE
+   are cut from their tie, SE goes onto the scan enable net of a neighbour
+   in the chain, SI takes that neighbour's output, and the next
    flip-flop's SI takes the spare's QN. The chain grows by one and its
    shift data gains an inversion, because ``SDFHx1`` has only QN, so the
    SoC's test patterns must be regenerated from the new views.
@@ -648,7 +648,8 @@ these steps:
    leaf rules.
 
 A spare costs a detour from the driver to the cluster and back to the loads.
-The specification gives first-order estimates at SS, driven by an x1 spare:
+The block specification (section "Spare cells") gives first-order
+estimates at SS, with an x1 spare driving the detour:
 
 .. list-table::
    :header-rows: 1
@@ -668,6 +669,7 @@ The specification gives first-order estimates at SS, driven by an x1 spare:
 
 Route-6's worst setup slack at SS is +43.7 ps, so a fix on the most critical
 paths fits in metal only with a spare close by, and a path with less slack
-than its detour needs new masks on every layer. For hold, a fix can add
-delay only through the cluster's ``buf``, about 15 ps at FF by the
-specification's estimate, against route-6's +13.2 ps of hold slack at FF.
+than its detour needs new masks on every layer. A used spare's paths must
+keep the block's 8 ps of hold margin at FF (route-6's worst path has
++13.2 ps). The only delay a fix can add for hold is the cluster's ``buf``,
+about 15 ps at FF by the specification's estimate.
