@@ -62,11 +62,14 @@ set memory_row {
 }
 
 # Pins
+# Every signal pin keeps release 1.2's layer, shape and place, because the
+# SoC instantiates the block three times with one pinout. The edge rules
+# below are what the floorplan check holds the table to.
+set pin_table flow/pins_release_1_2.txt
 set pins_south {meas_* chest_*}
 set pins_north {cal_*}
 set pins_east {s_axi_* irq clk aclk rst_n aresetn test_mode scan_en scan_in* scan_out*}
 set pins_south_span 0.3
-set pin_min_distance 0.5
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_layers_north {M5 M7}
