@@ -25,7 +25,9 @@ endef
 
 $(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(call content,$(FLOW_SDC)) $(FLOW_DONT_USE)))
 $(eval $(call flow_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
-$(eval $(call flow_stage,3_pins,pins,$(FLOW_DIR)/2_pdn.odb))
+# The pin table is named in the settings
+PIN_TABLE := $(shell sed -n 's/^set pin_table //p' flow/settings.tcl)
+$(eval $(call flow_stage,3_pins,pins,$(FLOW_DIR)/2_pdn.odb $(call content,$(PIN_TABLE))))
 $(eval $(call flow_stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call flow_stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb))
@@ -64,6 +66,36 @@ ci-place: $(FLOW_DIR)/5_scan_swap.def $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)
 check-floorplan: $(FLOW_DIR)/8_detail_place.def
 	$(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
 	    --def $(FLOW_DIR)/8_detail_place.def
+
+# Pin table cases: the generator's table of the pass case, and each way a
+# pin can leave the table
+PIN_CASES_DIR := $(FLOW_DIR)/pin_cases
+
+pin_case = status=0; $(FLOW_PYTHON) scripts/check_floorplan.py --pins-only --def tests/cases/$(1) \
+        --pin-table tests/cases/pins_table.txt > $(PIN_CASES_DIR)/$(1).txt 2>&1 || status=$$?; \
+    if [ "$$status" = $(2) ] && grep -q "$(3)" $(PIN_CASES_DIR)/$(1).txt; then \
+        echo "pin-table-test: $(1) exit $$status as expected"; \
+    else cat $(PIN_CASES_DIR)/$(1).txt; echo "pin-table-test: $(1) gave exit $$status, expected $(2)"; exit 1; fi
+
+.PHONY: pin-table-test
+pin-table-test:
+	mkdir -p $(PIN_CASES_DIR)
+	$(FLOW_PYTHON) scripts/pin_table.py tests/cases/pins_pass.def --out $(PIN_CASES_DIR)/pins_table.txt \
+	    --source "the pass case of the pin table check (tests/cases/pins_pass.def)"
+	diff tests/cases/pins_table.txt $(PIN_CASES_DIR)/pins_table.txt
+	@status=0; $(FLOW_PYTHON) scripts/pin_table.py tests/cases/pins_two_shapes.def --source case \
+	    --out $(PIN_CASES_DIR)/two_shapes.txt 2> $(PIN_CASES_DIR)/two_shapes.err || status=$$?; \
+	    if [ "$$status" = 1 ] && grep -q "^ERROR: signal pin with other than one placed shape: - aclk " $(PIN_CASES_DIR)/two_shapes.err; then \
+	        echo "pin-table-test: generator on pins_two_shapes.def exit 1 as expected"; \
+	    else cat $(PIN_CASES_DIR)/two_shapes.err; echo "pin-table-test: the generator took a pin of two shapes"; exit 1; fi
+	@$(call pin_case,pins_pass.def,0,^PASS  pin table: 7 signal pins)
+	@$(call pin_case,pins_moved.def,1,^FAIL  pin table: meas_data\[0\] INPUT M5 ( -12 -42 ) ( 12 42 ) at ( 196236 42 ) N$(comma) table)
+	@$(call pin_case,pins_swapped.def,1,^FAIL  pin table: meas_data\[0\] .* at ( 193980 42 ) N$(comma) table .*; meas_data\[1\] .* at ( 196092 42 ) N$(comma) table)
+	@$(call pin_case,pins_layer.def,1,^FAIL  pin table: cal_chain\[2\] OUTPUT M7 .*$(comma) table OUTPUT M5 )
+	@$(call pin_case,pins_missing.def,1,^FAIL  pin table: scan_out\[3\] is in the table but not in the layout)
+	@$(call pin_case,pins_extra.def,1,^FAIL  pin table: scan_out\[4\] is not in the table)
+	@$(call pin_case,pins_two_shapes.def,1,^FAIL  pin table: aclk INPUT 2 shapes)
+	@echo "pin-table-test: PASS"
 
 place-picture: $(FLOW_DIR)/place.png
 

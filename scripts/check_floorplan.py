@@ -187,6 +187,9 @@ def read_def(path, lef):
             "direction": way.group(1) if way else None,
             "layers": sorted({layer[0] for layer in layers}),
             "at": (int(place.group(1)) / scale, int(place.group(2)) / scale),
+            "shapes": [(layer[0],) + tuple(int(value) for value in layer[1:]) for layer in layers],
+            "origin": (int(place.group(1)), int(place.group(2))),
+            "orient": place.group(3),
         }
 
     blockages = []
@@ -208,7 +211,7 @@ def read_def(path, lef):
         nets[name] = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", body):
             signal_layers.add(layer)
-    return {"die": sections["die"], "components": components, "pins": pins,
+    return {"die": sections["die"], "scale": scale, "components": components, "pins": pins,
             "blockages": blockages, "nets": nets, "signal_layers": signal_layers}
 
 
@@ -412,6 +415,67 @@ def check_pins(report, settings, design, memories):
                  if problems else f"south {counts['south']}, north {counts['north']}, east {counts['east']}, west 0")
 
 
+# Pins against the frozen pin table: layer, shape and place of every
+# signal pin, which also fixes the order along each edge
+
+def read_pin_table(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"pin table {path} is missing")
+    units = None
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            found = re.match(r"# units (\d+) per um$", line.strip())
+            if found:
+                units = int(found.group(1))
+                continue
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 12:
+                raise CheckError(f"{path}:{number}: not a pin row")
+            port, direction, layer = words[:3]
+            try:
+                box = tuple(int(value) for value in words[3:7])
+                origin = (int(words[7]), int(words[8]))
+            except ValueError:
+                raise CheckError(f"{path}:{number}: coordinates are not whole database units")
+            if units and words[9:11] != [f"{value / units:.3f}" for value in origin]:
+                raise CheckError(f"{path}:{number}: origin in um does not match the database units")
+            if port in rows:
+                raise CheckError(f"{path}:{number}: port {port} listed twice")
+            rows[port] = {"direction": direction, "shapes": [(layer,) + box], "origin": origin, "orient": words[11]}
+    if units is None or not rows:
+        raise CheckError(f"pin table {path} has no units line or no rows")
+    return units, rows
+
+
+def check_pin_table(report, design, table_path):
+    units, table = read_pin_table(table_path)
+    if units != design["scale"]:
+        raise CheckError(f"pin table in {units} units per um, the layout in {design['scale']:.0f}")
+
+    def describe(pin):
+        layer, x1, y1, x2, y2 = pin["shapes"][0] if len(pin["shapes"]) == 1 else ("?", 0, 0, 0, 0)
+        shapes = f"{layer} ( {x1} {y1} ) ( {x2} {y2} )" if len(pin["shapes"]) == 1 else f"{len(pin['shapes'])} shapes"
+        return f"{pin['direction']} {shapes} at ( {pin['origin'][0]} {pin['origin'][1]} ) {pin['orient']}"
+
+    problems = []
+    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(signal) | set(table)):
+        if name not in table:
+            problems.append(f"{name} is not in the table")
+        elif name not in signal:
+            problems.append(f"{name} is in the table but not in the layout")
+        else:
+            placed, planned = describe(signal[name]), describe(table[name])
+            if placed != planned:
+                problems.append(f"{name} {placed}, table {planned}")
+    report.check("pin table", not problems,
+                 "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
+                 if problems else f"{len(signal)} signal pins on the layer, shape and place of {table_path}")
+
+
 # Routing layers against the specification's top layer
 
 def check_layers(report, settings, design, limits_path):
@@ -607,6 +671,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the placed (or later) layout")
     parser.add_argument("--netlist", default="build/synth/rcal.v", help="the synthesized netlist")
     parser.add_argument("--limits", default="signoff/rcal.limits.toml")
+    parser.add_argument("--pin-table", help="pin table to hold the pins to, by default the settings' pin_table")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="compare the pins with the table alone, for a DEF with no cells")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -614,6 +681,12 @@ def main():
     report = Report()
     try:
         settings = read_settings(arguments.settings)
+        table_path = arguments.pin_table or os.path.join(os.path.dirname(os.path.abspath(arguments.settings)),
+                                                         os.pardir, setting(settings, "pin_table"))
+        if arguments.pins_only:
+            check_pin_table(report, read_def(arguments.def_path, {}), os.path.relpath(table_path))
+            return finish(report, "pin")
+
         lef_dir = os.path.join(arguments.platform, "lef")
         lef_files = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
                      for vt in setting(settings, "cell_vts", list)]
@@ -632,15 +705,20 @@ def main():
         memories = check_memories(report, settings, design, lef)
         check_keepouts(report, settings, design, lef, memories)
         check_pins(report, settings, design, memories)
+        check_pin_table(report, design, os.path.relpath(table_path))
         check_layers(report, settings, design, arguments.limits)
         check_chains(report, settings, design, lef)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"FAIL  the check could not run: {error}")
         return 1
+    return finish(report, "floorplan and scan")
+
+
+def finish(report, checks):
     if report.failures:
-        print(f"{report.failures} floorplan checks failed")
+        print(f"{report.failures} {checks} checks failed")
         return 1
-    print("floorplan and scan checks passed")
+    print(f"{checks} checks passed")
     return 0
 
 

@@ -32,6 +32,7 @@ step cell-list-cases make cells-test
 step census-cases make register-census-test
 step spare-check-cases make spare-check-test
 step scan-trace-cases make scan-trace-test
+step pin-table-cases make pin-table-test
 step view-check-cases make views-test views-model-test
 step correlation-cases make timing-correlation-test
 step gate-reset-proof make ci-gate-reset
