@@ -2003,6 +2003,25 @@ and M7, which cross the memory row. AXI4-Lite, ``irq``, clocks, resets and
 scan are on the east edge. The west edge has no pins. Signals route on M1 to
 M7; M8 and M9 carry power only.
 
+The SoC instantiates the block three times with one pinout, so a new release
+keeps the pins of the one before. Every signal pin stands where release 1.2
+has it, on the same layer, with the same shape and at the same place, which
+also keeps the order along each edge. These are release 1.1's pins, which
+release 1.2's ECO kept. The table ``flow/pins_release_1_2.txt`` holds them,
+one row per port with its direction, layer, shape around the origin, origin
+and orientation. ``scripts/pin_table.py`` wrote it from release 1.2's final
+layout (run eco-1, release commit f2412a0), and its header says so. The
+pin stage draws each port from its row as a fixed shape and stops if the
+table and the design do not name the same ports. The supply pins are not in
+the table, because the power grid makes them.
+
+The floorplan check in CI compares every signal pin of the placed layout
+with the table, by layer, shape and place, and names the first pins that
+differ. It also holds each pin to its edge and layers as above. For example,
+``meas_data[0]`` is on M5 at (196.092, 0.042) um. A layout with that pin
+0.144 um to the east, or with ``meas_data[0]`` and ``meas_data[1]`` swapped,
+fails the check, and ``make pin-table-test`` runs such cases.
+
 Power grid
 ----------
 
@@ -2509,8 +2528,9 @@ Sign-off and own checks
 Release 1.3 has no ``frozen`` table. One against release 1.2's layout could
 hold the ports, pins, pin order and outline, but every sign-off of release
 1.3 would then rebuild release 1.2 as its start. Instead, the floorplan
-check in CI holds the outline and the pin order to the flow's settings, and
-the die-area goal holds the outline as well. Sign-off was not run on a
+check in CI holds the outline to the flow's settings and every signal pin,
+with the pin order, to release 1.2's pin table (see Pins), and the die-area
+goal holds the outline as well. Sign-off was not run on a
 layout with spares for this section.
 
 Own check of the final layout
