@@ -1,8 +1,14 @@
-==================================================================
-route-6: release 1.3, laid out anew with spare cells, signed off
-==================================================================
+======================================================================
+route-6: release 1.3's first layout with spare cells, pins placed anew
+======================================================================
 
-Route-6 is the layout of release 1.3. It takes the RTL with the held start
+Route-6 was the first signed-off layout of release 1.3; run route-7
+replaced it. Its south and east signal pins were placed anew by the pin
+placer, so only 62 of the 316 signal pins stood where release 1.2 has them,
+which the SoC would have had to route to again. Route-7 holds every pin to
+release 1.2's table and is otherwise built as route-6.
+
+Route-6 takes the RTL with the held start
 folded in (the function of release 1.2) from synthesis through
 ``make layout`` in the frozen outline, with 1,288 spare cells in 71 clusters
 made by the flow's spare stage (block specification, "Spare cells"). The
@@ -209,8 +215,7 @@ gave a byte-identical final DEF.
        sign-off setup +43.65 ps, hold +13.24 ps, every check and goal passed
        (this run)
 
-Not run here: the release bars on a clean checkout, which run signoff-5
-covers, and the ECO stage of a metal-only change, which needs a change to
+Not run here: the ECO stage of a metal-only change, which needs a change to
 make. The spare check's distance rule counts every standard cell of the
 final layout, so the tree, repair and hold buffers made after the spare
 stage are in it.
