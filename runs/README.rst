@@ -207,11 +207,21 @@ with ideal clocks.
      - 0
      - 457.49 x 112.32 die, 51,852 placed in 1.1 and 51,859 in 1.2
    * - route-6
-     - release 1.3 laid out anew from the folded RTL with 1,288 spare cells
-       in 71 clusters; full sign-off passed
+     - release 1.3's first layout from the folded RTL with 1,288 spare cells
+       in 71 clusters, pins placed anew; full sign-off passed, replaced by
+       route-7
      - +43.65 at sign-off (+23.7 in the flow)
      - 0
      - +13.2 at FF in both modes, at sign-off (+17.1 in the flow)
      - 0
      - 0
      - 457.49 x 112.32 die, 8,209 of cells, 54,086 placed
+   * - route-7
+     - release 1.3: route-6's flow with every signal pin held to release
+       1.2's pin table; full sign-off passed
+     - +43.73 at sign-off (+36.1 in the flow)
+     - 0
+     - +8.68 at FF in both modes, at sign-off (+13.9 in the flow)
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 8,145 of cells, 53,153 placed
