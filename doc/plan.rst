@@ -2402,6 +2402,11 @@ and the tie-high adds a cell to every cluster. On route-5's figures the
 cells entering placement fill about 48% of the area left by the memories
 and halos, in place of 47.0%, against the 52% allowed.
 
+Release 1.3's layout (run route-7, with release 1.2's pins) has 71 clusters,
+34 with the extras and 11 with the ``aclk`` flip-flop: 1,286 instances,
+2.42% of its 53,153 placed, and 47.95% entering placement. Its farthest cell
+lies 14.50 um from a spare of a kind.
+
 Placement
 ---------
 
