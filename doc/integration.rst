@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and
-54,086 placed instances, 1,288 of them spare cells, and runs on two clocks:
+53,153 placed instances, 1,286 of them spare cells, and runs on two clocks:
 ``clk`` at 800 MHz and ``aclk`` at 400 MHz. The SoC carries three copies, one
 for each radio, each in a slot between the baseband PHY (south) and the
 steering-matrix block (north). Every copy has its own clocks, resets,
@@ -17,14 +17,13 @@ Release 1.3 is a new layout of every layer, from synthesis on, of the same
 function as release 1.2, in which the held start is now part of the RTL. It
 keeps the outline and the ports of releases 1.0 to 1.2, and its base layers
 carry spare cells, so that the next change of function can be made in the
-metal layers alone (section Spare cells). Every pin keeps its edge and its
-layers, and the ``cal_*`` pins keep their places and order, but the south and
-east pins were placed again with the new placement and lie elsewhere on their
-edges (section Outline and pins). The SoC must therefore run its integration
-checks again with release 1.3's views and route to those pins anew. Every
-figure below comes from the layout of run route-6 (release 1.3), its sign-off
-run, its views and its reports. A figure that route-6 did not measure is
-marked "not measured on route-6".
+metal layers alone (section Spare cells). Every signal pin is release 1.2's
+in layer, shape, place and order (section Outline and pins), so the SoC's
+routing to the block stands. Every layer inside the outline is new, however,
+so the SoC must replace all of release 1.2's views with release 1.3's and run
+its integration checks again. Every figure below comes from the layout of run
+route-7 (release 1.3), its sign-off run, its views and its reports. A figure
+that route-7 did not measure is marked "not measured on route-7".
 
 Views
 =====
@@ -53,7 +52,7 @@ views-test`` runs the same checks on small cases that must pass or fail.
        every layer from M1 to M9 blocked over the whole outline
    * - ``rcal.v``
      - netlist for simulation and timing, without taps and fillers, spare
-       cells included (54,106 instances with the memories)
+       cells included (53,173 instances with the memories)
    * - ``rcal_pg.v``
      - netlist with every cell and its ``VDD`` and ``VSS`` connections, for
        LVS
@@ -82,13 +81,13 @@ on-chip variation (5% on cells and wires, 10% on the memories), but its
 clock-to-output arcs do not. The SoC must therefore derate the arcs of
 ``rcal`` by 5%, early and late, as it does its own cells. Without that derate
 every output reads more slack at SS than flat timing of the block gives. The
-size of that error was not measured on route-6.
+size of that error was not measured on route-7.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
 port's slack differs by more than 4 ps, half the hold uncertainty, where the
-model is optimistic, or 10 ps where it is pessimistic. On route-6 the 580
-port paths of each corner are within 2.1 ps optimistic and 3.5 ps
+model is optimistic, or 10 ps where it is pessimistic. On route-7 the 580
+port paths of each corner are within 2.2 ps optimistic and 3.6 ps
 pessimistic, both at ``cal_ready``.
 
 .. list-table::
@@ -100,21 +99,21 @@ pessimistic, both at ``cal_ready``.
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
      - +1.7 ps, hold at ``cal_ready``
-     - -3.1 ps, setup at ``cal_ready``
-     - +403.6 ps, +379.1 ps
+     - -3.2 ps, setup at ``cal_ready``
+     - +430.9 ps, +399.6 ps
    * - TT
-     - +2.0 ps, hold at ``cal_ready``
-     - -3.5 ps, setup at ``cal_ready``
-     - +294.1 ps, +263.6 ps
-   * - FF
      - +2.1 ps, hold at ``cal_ready``
-     - -3.3 ps, setup at ``cal_ready``
-     - +232.0 ps, +197.0 ps
+     - -3.6 ps, setup at ``cal_ready``
+     - +310.7 ps, +277.9 ps
+   * - FF
+     - +2.2 ps, hold at ``cal_ready``
+     - -2.8 ps, setup at ``cal_ready``
+     - +241.8 ps, +207.6 ps
 
 The two resets are shown but not judged. The block bounds each of them by a
 maximum delay of one period of its clock from the port to the synchronizer,
 which a model cannot carry, and the model times them as a recovery check
-behind the clock tree instead, which allows an assertion 197 to 404 ps later
+behind the clock tree instead, which allows an assertion 208 to 431 ps later
 (last column). That bound is met inside the block, so the SoC should treat
 ``rst_n`` and ``aresetn`` as asynchronous inputs, which need only the minimum
 assertion length of section Resets, and not read the models' arcs at those
@@ -149,7 +148,7 @@ M7, and the west edge has none. The positions below are the pins' centres in
      - Pins
    * - ``meas_*``, ``chest_*``
      - south
-     - x from 169.9 to 296.9 um, about the centre
+     - x from 184.3 to 296.9 um, about the centre
      - M5, M7
      - 125
    * - ``cal_*``
@@ -164,15 +163,18 @@ M7, and the west edge has none. The positions below are the pins' centres in
      - M4, M6
      - 145
 
-The flow's settings fix each port's edge and layers, keep the south pins
-inside the middle 30% of the edge (x 160.1 to 297.4 um) and spread the
-``cal_*`` pins evenly over the coefficient memories in name order. Within
-those rules the pin placer chooses the south and east positions from the
-placement. In release 1.3 the ``cal_*`` pins lie exactly where release 1.2
-had them, but the south and east pins moved and their order along each edge
-changed, because the logic behind them was placed anew. The SoC must take
-every pin position from release 1.3's ``rcal.lef`` rather than from an
-earlier release.
+Every signal pin of release 1.3 stands where release 1.2 has it, on the same
+layer, with the same shape and at the same place, so the order along each
+edge is kept too. These are the pins of release 1.1, which release 1.2's ECO
+kept. The flow draws each port from a table written from release 1.2's final
+layout (``flow/pins_release_1_2.txt``), and the floorplan check holds every
+pin of the placed layout to that table. We also compared route-7's
+``rcal.lef`` with release 1.2's: the 316 signal pins and the ``VDD`` and
+``VSS`` straps have the same layers and rectangles, and so do the
+obstructions. The two files hold the same lines and differ only in the order
+in which the pins are listed. The SoC's routing to the block therefore
+stands as it is. An earlier layout of release 1.3 (run route-6) had placed
+the south and east pins anew, and its views must not be used.
 
 The ``cal_*`` pins are reached over the memory row, on M5 and M7, so the
 steering block's wires should come in on those layers.
@@ -187,19 +189,19 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of route-6 gives 100.45 mW for the workload run at
+Sign-off's power analysis of route-7 gives 100.23 mW for the workload run at
 the typical corner, of which 85.63 mW in the memories at their stated 2 mW
-each, 4.02 mW in the clock network and 14.82 mW outside the memories in all.
+each, 3.87 mW in the clock network and 14.59 mW outside the memories in all.
 These are estimates, because the memories' figure is stated rather than
 characterized. The spare cells draw 0.11 mW of the total, almost all of it
 in the clock pins of the spare flip-flops. The share of the clock tree's
-wire that leads to them was not measured on route-6.
+wire that leads to them was not measured on route-7.
 
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-6: the workload run's activity, every memory at 2 mW, the typical
+route-7: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -211,13 +213,14 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 5.5 mV, 0.79%
-     - the supply pins of the memory of bank 12, at (347.9, 70.2) um
-     - 15.5 mV, 2.21%
+     - 6.8 mV, 0.97%
+     - a register of bank 14 at the top of the east column, beside the end
+       of the memory row, at (425.2, 107.2) um
+     - 14.2 mV, 2.03%
    * - ``VSS``
-     - 6.8 mV, 0.98%
-     - a clock-tree leaf buffer in the east column, at (449.5, 104.8) um
-     - 14.2 mV, 2.02%
+     - 9.3 mV, 1.32%
+     - lane logic at the top of the east column, at (428.7, 108.5) um
+     - 11.7 mV, 1.68%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -234,9 +237,9 @@ Most register clocks pass one clock gate (the kit's ICG cell behind the
 ``clock_gate`` wrapper) between the port and the register. There are 207
 gates, one beside each gated register bank and three coarse gates for the
 pipelines of the lane core, the smoother and the apply unit, and they hold
-9,011 of the 9,788 flip-flops (register census of route-6's synthesized
+9,011 of the 9,788 flip-flops (register census of route-7's synthesized
 netlist). The gates' test enable is ``scan_en``, so all of them are open in
-scan shift. Their share of the insertion delay was not measured on route-6.
+scan shift. Their share of the insertion delay was not measured on route-7.
 
 The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
 in ``func`` and 50 ps apart in ``shift``, in either direction, at every
@@ -249,7 +252,7 @@ buffers at its root where it would arrive early. The mean arrival at the
 registers, measured from the ports, is given below as sign-off measures it
 and as the views' own timing (``make handoff``, with the views' SPEF) gives
 it. Each takes its own extraction of the layout, and the views put the mean
-8 to 28 ps earlier. The cause of that difference was not traced on route-6.
+9 to 30 ps earlier. The cause of that difference was not traced on route-7.
 
 .. list-table::
    :header-rows: 1
@@ -260,29 +263,31 @@ it. Each takes its own extraction of the layout, and the views put the mean
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 486.1 ps
-     - 495.9 ps
-     - 458.5 ps
-     - 482.4 ps
+     - 510.9 ps
+     - 516.9 ps
+     - 480.6 ps
+     - 502.8 ps
    * - TT
-     - 366.2 ps
-     - 371.5 ps
-     - 347.1 ps
-     - 361.3 ps
+     - 382.3 ps
+     - 385.4 ps
+     - 361.0 ps
+     - 374.5 ps
    * - FF
-     - 298.4 ps
-     - 300.1 ps
-     - 284.0 ps
-     - 292.1 ps
+     - 309.5 ps
+     - 309.2 ps
+     - 293.1 ps
+     - 300.5 ps
 
-Sign-off reads a clock skew of 33.2 ps inside the block and 19.2 ps at the
+Sign-off reads a clock skew of 33.9 ps inside the block and 16.5 ps at the
 port registers. The timing models carry the same insertion as their clock
 tree paths, which the SoC's clock tree can balance against.
 
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
 beyond the 8 ps hold uncertainty, at FF and in both modes, so that flat timing
 at the SoC, which reads hold inside a block a few ps worse, and a metal-only
-ECO after release start with room. Route-6 has:
+ECO after release start with room. Route-7 meets that goal by only 0.7 ps,
+on one lane path, so a later fix has almost no hold room there. Figures of
+paths through a memory are estimates (section Views). Route-7 has:
 
 .. list-table::
    :header-rows: 1
@@ -294,24 +299,30 @@ ECO after release start with room. Route-6 has:
      - +43.7 ps
      - the smoother's product stage
    * - setup at TT, ``func``
-     - +251.9 ps
-     -
+     - +264.6 ps
+     - from ``cal_ready`` to the apply unit's clock gates
    * - setup at SS, ``shift``
-     - +4.86 ns
-     -
+     - +4.85 ns
+     - at ``scan_out[2]``
    * - hold at FF, ``func`` and ``shift``
-     - +13.2 ps
-     - address input 0 of the memory of bank 9
+     - +8.7 ps
+     - in the lane, from ``g_slice[4].u_slice.top_q[3]`` through one
+       inverter to ``exponent_east_q[3]``, which sits behind the lane core's
+       clock gate
+   * - hold at FF at a memory input, both modes
+     - +13.4 ps
+     - address input 7 of the memory of bank 15
    * - hold at SS, both modes
-     - +37.0 ps
-     - the apply unit's product stage
+     - +26.0 ps
+     - read data of the memory of bank 8 into a lane's operand register
 
 Both trees are built to a slew of at most 60 ps at every pin, in both modes
 and at every corner, the clock ports included (Maltase-RCAL block
 specification, section "Clock slew"), and the constraints carry that limit.
 The block's figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``. On route-6 the project's own check of the final
-layout reads every one of the 12,677 pins of the clock network:
+``BUFx2_ASAP7_75t_R``. On route-7 the project's own check of the final
+layout reads every one of the 12,430 pins of the clock network, with the same
+figures in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -321,21 +332,23 @@ layout reads every one of the 12,677 pins of the clock network:
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 47.7 ps
-     - 38.5 ps
-     - 17.0 ps
+     - 52.0 ps
+     - 37.3 ps
+     - 16.6 ps
    * - TT
-     - 39.4 ps
-     - 25.3 ps
-     - 11.2 ps
+     - 44.0 ps
+     - 24.5 ps
+     - 10.9 ps
    * - FF
-     - 36.4 ps
-     - 18.8 ps
-     - 8.2 ps
+     - 41.5 ps
+     - 18.2 ps
+     - 8.0 ps
 
-The SoC must deliver each clock at the port with no more than 60 ps of slew.
-A later ECO that loads a leaf has about 12 ps left at the worst pin, and more
-on most leaves, and is held to the same limit.
+The worst pin at every corner is the input of one buffer in the ``aclk``
+tree (``clkbuf_6_0__f_aclk``). The SoC must deliver each clock at the port
+with no more than 60 ps of slew. The leaves are at most 47.5 ps at SS, so a
+later ECO that loads a leaf has about 12 ps left, and more on most leaves,
+and is held to the same limit.
 
 Resets
 ======
@@ -389,7 +402,7 @@ Every flip-flop is in a chain but the four asynchronously reset stages of
 the reset synchronizers. The
 spare flip-flops are in none until a fix uses one (section Spare cells). The
 flow writes each chain's order to ``build/flow/scan_chains_ordered.txt``,
-and the project's scan shift simulation of route-6's final netlist passed
+and the project's scan shift simulation of route-7's final netlist passed
 through every chain:
 
 .. list-table::
@@ -412,7 +425,11 @@ through every chain:
      - 321
      - inverted
 
-That is 9,784 scan flip-flops, with 119 spare flip-flops outside the chains.
+That is 9,784 scan flip-flops, with 116 spare flip-flops outside the chains.
+The chains hold the same flip-flops as in release 1.2, but they were
+stitched again on the new placement, so the order along every chain is new
+and chains 4, 5, 7 and 10 differ in length by one flip-flop. The SoC's test
+patterns must therefore be generated again from release 1.3's views.
 
 ``rst_n`` and ``aresetn`` must stay high through shift and capture. Every
 clock gate's enable holds its domain's synchronous reset, so with a reset low
@@ -456,9 +473,9 @@ ports are registered inside the block.
      - 500 ps (40% of the period)
 
 For example, at SS sign-off sees the registers of ``clk`` take an edge on
-average 486.1 ps after it reaches the ``clk`` port. Data that the PHY
+average 510.9 ps after it reaches the ``clk`` port. Data that the PHY
 launches on that edge must then reach its port within 500 ps of the mean
-arrival, that is 986.1 ps after the edge reached the ``clk`` port.
+arrival, that is 1,010.9 ps after the edge reached the ``clk`` port.
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
@@ -500,7 +517,7 @@ A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
 Spare cells
 ===========
 
-Release 1.3's base layers carry 1,288 spare cells in 71 clusters, so that a
+Release 1.3's base layers carry 1,286 spare cells in 71 clusters, so that a
 later fix of the block can be made as a metal-only ECO on this layout. The
 cells entering placement, spares included, fill 47.95% of the area left by
 the memories and halos, against the 52% allowed. Each cluster holds the
@@ -531,7 +548,7 @@ from ``c00`` in the west, and its tie nets are named
    * - ``and2``
      - ``AND2x2``
      - 1, or 2 where lane or gather cells dominate
-     - 104
+     - 105
    * - ``ao22``, ``ao21``, ``oa21``, ``oai22``, ``and4``
      - ``AO22x1``, ``AO21x1``, ``OA21x2``, ``OAI22x1``, ``AND4x1``
      - 1 each
@@ -539,11 +556,11 @@ from ``c00`` in the west, and its tie nets are named
    * - ``dff_clk``
      - ``SDFHx1`` on ``clk``
      - 1, or 2 where lane or gather cells dominate
-     - 104
+     - 105
    * - ``dff_aclk``
      - ``SDFHx1`` on ``aclk``
      - 1 where an ``aclk`` flip-flop lies near, else 0
-     - 15
+     - 11
    * - ``tielo``
      - ``TIELOx1``
      - 2
@@ -553,32 +570,33 @@ from ``c00`` in the west, and its tie nets are named
      - 1
      - 71
 
-A cluster has 17 cells, 2 more in the 33 clusters among lane and gather
-logic and 1 more in the 15 with a ``dff_aclk``. Fifty-one clusters stand in two staggered lines along the strip below
-the memory row (``c00`` to ``c50``, x 4 to 421 um, y 4 to 22 um), and twenty
-in the east column (``c51`` to ``c70``, x 426 to 456 um, up to y 108 um). The
-15 ``dff_aclk`` spares sit near the register file's flip-flops, 14 of them
-in the strip between x 146 and 386 um and one in the east column.
+A cluster has 17 cells, 2 more in the 34 clusters among lane and gather
+logic and 1 more in the 11 with a ``dff_aclk``. Fifty-one clusters stand in
+two staggered lines along the strip below the memory row (``c00`` to
+``c50``, x 4 to 421 um, y 4 to 22 um), and twenty in the east column
+(``c51`` to ``c70``, x 426 to 456 um, up to y 108 um). The 11 ``dff_aclk``
+spares sit near the register file's flip-flops, all of them in the strip
+between x 146 and 275 um.
 
 The block specification (section "Spare cells") requires every standard cell
 to lie within 15 um (Manhattan, from the cell's centre) of a spare of each
 kind, and every ``aclk`` flip-flop within 15 um of a ``dff_aclk`` spare. The
-spare check of route-6 passed with these figures:
+spare check of route-7 passed with these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Route-6
+     - Route-7
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.34 um (``nand2``), over 52,787 standard cells
+     - 14.50 um (``nand2``), over 51,856 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 13.23 um, over 323 flip-flops
+     - 13.01 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.48 fF (21 pins and 7.5 um of wire)
+     - 15.24 fF (21 pins and 6.0 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
@@ -613,7 +631,7 @@ Unused spares
 Every input of an unused spare other than a clock pin is tied low through
 one of its cluster's two ``TIELOx1`` cells. The cluster's ``TIEHIx1`` has its
 output open, ready for a fix. Every spare output is open, so the views check
-notes 1,146 outputs that drive no net (the 1,075 spare gates and flip-flops
+notes 1,144 outputs that drive no net (the 1,073 spare gates and flip-flops
 and the 71 tie-highs). A spare flip-flop has D, SI and SE tied and QN open,
 and its CLK on a leaf of the clock tree: ``dff_clk`` on an ungated leaf of
 ``clk`` and ``dff_aclk`` on ``aclk``. It is in no scan chain. The spares are
@@ -667,9 +685,9 @@ estimates at SS, with an x1 spare driving the detour:
      - 38 to 41 ps
      - 45 ps
 
-Route-6's worst setup slack at SS is +43.7 ps, so a fix on the most critical
+Route-7's worst setup slack at SS is +43.7 ps, so a fix on the most critical
 paths fits in metal only with a spare close by, and a path with less slack
 than its detour needs new masks on every layer. A used spare's paths must
-keep the block's 8 ps of hold margin at FF (route-6's worst path has
-+13.2 ps). The only delay a fix can add for hold is the cluster's ``buf``,
-about 15 ps at FF by the specification's estimate.
+keep the block's 8 ps of hold margin at FF, and route-7's worst path has
+only +8.7 ps. The only delay a fix can add for hold is the cluster's
+``buf``, about 15 ps at FF by the specification's estimate.
