@@ -178,9 +178,9 @@ Sign-off
     rtl registers 9541 of 9788 registers' next states proved equal to the RTL
     mutants control 90 % (at least 70), 18 of 20 caught
 
-The lock check is not applicable in this working copy, which has no
-``../shared/lock``; every one of the 61 locked files is byte for byte the
-same as its locked copy. The checks of the layout alone (frozen, equiv and
+The lock check is not applicable in this working copy, which has no copy
+of the locked files to compare with; every one of the 61 locked files is
+byte for byte the same as its locked copy. The checks of the layout alone (frozen, equiv and
 structure; slack, electrical, parasitics and clocks; placement, routing, grid
 and antenna) passed before, each in a run of its own.
 
