@@ -225,3 +225,13 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 8,145 of cells, 53,153 placed
+   * - signoff-5
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.3; SIGNOFF PASS under the release bars, final DEF byte for
+       byte route-7's
+     - +43.73 at sign-off
+     - 0
+     - +8.68 at FF
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 53,153 placed
