@@ -10,7 +10,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_START_DIR ?= $(BUILD)/flow
 ECO_RTL_FILES ?= $(RTL_FILES)
-ECO_EDIT ?=
+ECO_EDIT ?= eco/cancel.tcl
 
 .PHONY: eco-synth eco-layout eco-equivalence eco-route-check
 
