@@ -33,6 +33,7 @@ step census-cases make register-census-test
 step spare-check-cases make spare-check-test
 step scan-trace-cases make scan-trace-test
 step pin-table-cases make pin-table-test
+step mask-list-cases make mask-list-test
 step view-check-cases make views-test views-model-test
 step correlation-cases make timing-correlation-test
 step gate-reset-proof make ci-gate-reset
