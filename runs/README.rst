@@ -235,3 +235,14 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 53,153 placed
+   * - hold-2
+     - route-7's databases and sign-off folders traced, nothing rebuilt; the
+       post-CTS stage replayed to its hold repair, and what-if timing with
+       sign-off's parasitics
+     - +43.73 at sign-off (route-7)
+     - 0
+     - +8.68 at FF (+13.9 in the flow, 5.2 ps from the parasitics); +26.0
+       at SS, where the flow padded 72 memory read ends
+     - not routed anew
+     - not routed anew
+     - 457.49 x 112.32 die, 8,145 of cells, 53,153 placed (route-7)

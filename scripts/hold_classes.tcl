@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 
 set checkpoint $::env(HOLD_CHECKPOINT)
 set report_path $::env(HOLD_REPORT)
+set endpoint_margin 10.0
+if {[info exists ::env(HOLD_MARGIN)]} {
+    set endpoint_margin $::env(HOLD_MARGIN)
+    if {![string is double -strict $endpoint_margin]} {
+        error "HOLD_MARGIN '$endpoint_margin' is not a number of ps"
+    }
+}
 set classes {
     scan_link       "scan shift link (QN or scan_in to SI)"
     crossing        "clk-aclk crossing"
@@ -97,15 +104,25 @@ proc path_class {path_end} {
     return unclassified
 }
 
-# The timer gives one path a scene; the tightest decides
-proc tightest {path_ends} {
-    set best ""
-    foreach path_end $path_ends {
-        if {$best eq "" || [get_property $path_end slack] < [get_property $best slack]} {
-            set best $path_end
+# Paths are searched one scene at a time, so that each keeps its scene. A
+# margin meant for one corner also binds at the others.
+set scenes [lmap scene [sta::scenes] {$scene name}]
+if {[llength $scenes] == 0} {
+    error "no timing scene in the session"
+}
+
+# Paths as {slack scene class endpoint line}, the tightest first. A search
+# frees the path ends of the one before, so each is read at once.
+proc scene_paths {args} {
+    global scenes
+    set found {}
+    foreach scene $scenes {
+        foreach path_end [find_timing_paths {*}$args -path_delay min -scenes $scene] {
+            lappend found [list [get_property $path_end slack] $scene [path_class $path_end] \
+                [get_full_name [get_property $path_end endpoint]] [path_line $path_end]]
         }
     }
-    return $best
+    return [lsort -real -index 0 $found]
 }
 
 proc path_line {path_end} {
@@ -129,6 +146,7 @@ foreach {class label} $classes {
     dict set tally $class [list 0 0.0 0 0.0]
 }
 set listing {}
+set by_scene {}
 foreach inst $buffers {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -139,18 +157,19 @@ foreach inst $buffers {
             set output [get_pins $name/[[$iterm getMTerm] getName]]
         }
     }
-    set path_ends {}
+    set paths {}
     if {$output ne ""} {
-        set path_ends [find_timing_paths -through $output -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        set paths [scene_paths -through $output -group_path_count 1 -endpoint_path_count 1]
     }
-    if {[llength $path_ends] == 0} {
+    if {[llength $paths] == 0} {
         set class unclassified
+        set scene none
         set detail "no constrained hold path through [expr {$output eq {} ? {the buffer} : [get_full_name $output]}]"
     } else {
-        set path_end [tightest $path_ends]
-        set class [path_class $path_end]
-        set detail [path_line $path_end]
+        lassign [lindex $paths 0] slack scene class endpoint line
+        set detail "$line $scene"
     }
+    dict incr by_scene "$class $scene"
     set new [expr {![dict exists $earlier $name]}]
     lassign [dict get $tally $class] count total_area new_count new_area
     dict set tally $class [list [incr count] [expr {$total_area + $area}] \
@@ -159,26 +178,24 @@ foreach inst $buffers {
 }
 
 # Endpoints that miss the repair's margin
-set endpoint_margin 10.0
-if {[info exists ::env(HOLD_MARGIN)]} {
-    set endpoint_margin $::env(HOLD_MARGIN)
-}
 set endpoint_tally {}
 foreach {class label} $classes {
     dict set endpoint_tally $class [list 0 0.0 ""]
 }
 set by_endpoint {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $endpoint_margin -group_path_count 100000 -endpoint_path_count 1] {
-    dict lappend by_endpoint [get_full_name [get_property $path_end endpoint]] $path_end
+foreach found [scene_paths -slack_max $endpoint_margin -group_path_count 100000 -endpoint_path_count 1] {
+    if {![dict exists $by_endpoint [lindex $found 3]]} {
+        dict set by_endpoint [lindex $found 3] $found
+    }
 }
-dict for {endpoint path_ends} $by_endpoint {
-    set path_end [tightest $path_ends]
-    set class [path_class $path_end]
-    set slack [get_property $path_end slack]
+set endpoint_scenes {}
+dict for {endpoint found} $by_endpoint {
+    lassign $found slack scene class endpoint line
+    dict incr endpoint_scenes "$class $scene"
     lassign [dict get $endpoint_tally $class] count worst example
     if {$count == 0 || $slack < $worst} {
         set worst $slack
-        set example [path_line $path_end]
+        set example "$line $scene"
     }
     dict set endpoint_tally $class [list [incr count] $worst $example]
 }
@@ -214,6 +231,19 @@ foreach {class label} $classes {
     incr endpoint_total $count
 }
 puts $handle [format "%-40s %8d" total $endpoint_total]
+puts $handle ""
+
+# Scene of the tightest path, for the buffers and for the ends under the
+# margin
+puts $handle [format "%-40s %-8s %s" "by scene of the tightest path" kind [join [lmap scene $scenes {format %10s $scene}] " "]]
+foreach {class label} $classes {
+    foreach {kind counts} [list buffers $by_scene ends $endpoint_scenes] {
+        set row [lmap scene $scenes {expr {[dict exists $counts "$class $scene"] ? [dict get $counts "$class $scene"] : 0}}]
+        if {[tcl::mathop::+ {*}$row] > 0} {
+            puts $handle [format "%-40s %-8s %s" $label $kind [join [lmap count $row {format %10d $count}] " "]]
+        }
+    }
+}
 puts $handle ""
 puts $handle "buffer       class          master                 startpoint / endpoint / slack ps"
 foreach line $listing {
