@@ -2739,3 +2739,206 @@ goals of release 1.2 were no cell moved, at most 24 cells added and 42 nets
 rerouted (twice the estimate), at most 55,000 placed instances, 8 ps of hold
 margin, and release 1.1's power goals (at most 100.9 mW, and 15.3 mW outside
 the memories).
+
+Release 1.3.1 ECO
+=================
+
+Release 1.3.1 adds ``CTRL.CANCEL`` and raises the version in ``CONFIG`` to 3
+(interface specification, "Releases 1.3 and 1.3.1"). It is the metal-only
+change that the spare cells were placed for: it takes eleven spares of
+release 1.3's layout (run route-7) and changes only wiring and vias. The
+RTL change is ``eco/cancel.patch``, which ``make eco-source`` applies to a
+copy of the locked sources.
+
+RTL
+---
+
+The register file decodes a cancel as it decodes a start, from the write
+cycle, byte 0's strobe and the ``CTRL`` word, with ``write_data[1]`` in
+place of ``write_data[0]``. That ``aclk`` signal, ``cancel_write``, is high
+for the one ``aclk`` cycle of the write, so the ``clk`` logic sees it at two
+edges. The bridge keeps a copy of it from the edge before
+(``cancel_seen``, with no reset, as ``start_seen``) and passes on
+``cancel = cancel_write && !cancel_seen``, which is high at the first of
+the two edges only. Gather then drops a held start with it::
+
+    start_held <= aclk_rst_sync_n && busy && (start || start_held) && !cancel;
+
+A cancel does not touch the request, the acceptance or the refusal, so a
+held start that begins in the cycle of the cancel still begins, and no
+event is raised for a start that is dropped. The start of the same write
+crosses through ``start_toggle`` and the bridge's ``start`` register and
+reaches gather three ``clk`` edges after the cancel, so a write of both
+drops any held start and then treats the new one as a start written alone.
+``CONFIG[15:8]`` reads 3.
+
+The cancel needs no reset. A reset of either domain drops a held start by
+itself, and ``cancel_write`` is low from the first ``aclk`` edge of a
+reset, because the register file leaves its write state.
+
+Gate-level change
+-----------------
+
+In the layout of release 1.3 the decode of a start is an ``AND5``
+(``u_regs._1791_``) of four nets and ``write_data[0]``: ``u_regs._0366_``
+(write state and byte 0's strobe), ``u_regs._0882_`` (word bits 3 to 0 equal
+to 1), ``u_regs._0355_`` (bits 7 to 4 zero) and ``u_regs._0354_`` (bits 9
+and 8 zero). ``write_data[1]`` is on ``u_regs._0440_``, the inverter on its
+flop's QN. ``start_held``'s D is driven by the ``AND4`` ``u_gather._1115_``
+on net ``u_gather._0602_``. ``CONFIG``'s select is ``u_regs._0499_``, the one
+input of an OR in ``rdata[9]``'s cone whose support is ``read_word`` alone,
+and ``rdata[8]`` takes its value from net ``net7873``. The edit script
+(``eco/cancel.tcl``) finds each of these by its function, not by name, and
+stops if a query does not find exactly one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare (cluster)
+     - Function
+     - Inputs, each cut from its tie net
+     - Output
+   * - ``spare_c27_and2_0`` (c27)
+     - word bits 9 and 8 zero, and ``write_data[1]``
+     - A ``u_regs._0354_``, B ``u_regs._0440_``
+     - ``u_regs.cancel_data``
+   * - ``spare_c27_and4_0`` (c27)
+     - ``cancel_write``
+     - A ``u_regs._0366_``, B ``u_regs._0882_``, C ``u_regs._0355_``,
+       D ``u_regs.cancel_data``
+     - ``u_regs.cancel_write``
+   * - ``spare_c27_xor2_0``, ``spare_c27_inv_0``, ``spare_c27_inv_1``,
+       ``spare_c27_buf_0`` (c27)
+     - hold delay in front of ``cancel_seen``
+     - the XOR2's A; its B stays on tie-low, the non-controlling value
+     - ``u_regs_bridge.cancel_delay_1`` to ``_4``
+   * - ``spare_c27_dff_clk_0`` (c27)
+     - ``cancel_seen``
+     - D ``u_regs_bridge.cancel_delay_4``, SI and SE from the chain (below)
+     - QN ``u_regs_bridge.cancel_seen_n``
+   * - ``spare_c27_nand2_0`` (c27)
+     - ``!cancel``
+     - A ``u_regs.cancel_write``, B ``u_regs_bridge.cancel_seen_n``
+     - ``u_regs_bridge.cancel_n_local``
+   * - ``spare_c27_or2_0`` (c27)
+     - repeater of ``!cancel`` toward gather
+     - A ``u_regs_bridge.cancel_n_local``; B stays on tie-low
+     - ``u_regs_bridge.cancel_n``
+   * - ``spare_c19_and2_0`` (c19)
+     - ``start_held``'s next state
+     - A ``u_gather._0602_``, B ``u_regs_bridge.cancel_n``
+     - ``u_gather.start_held_next``, to ``start_held``'s D
+   * - ``spare_c29_ao21_0`` (c29)
+     - ``rdata[8]``'s value, ``(aclk_rst_sync_n && config_select) || value``
+     - A1 ``_3107_`` (the copy of ``aclk_rst_sync_n`` nearest it), A2
+       ``u_regs._0499_``, B ``net7873``
+     - ``u_regs.read_value_bit8``, to ``rdata[8]``'s D
+
+Three pins leave their old nets: ``start_held``'s D leaves
+``u_gather._0602_``, ``rdata[8]``'s D leaves ``net7873`` and the SI of
+``u_bank.half_word[1][48]`` leaves the scan link it shared. Every other
+change only adds pins to existing nets. Only the XOR2's and the OR2's B
+inputs are left on their tie, at 0, which is their non-controlling value.
+No input needs the cluster's tie-high, whose output stays open. Nothing is
+added, removed, resized or moved.
+
+The reset term of ``rdata[8]`` comes with the AO21's A1, as bit 9 has it in
+its own gate: the register's synchronous reset is folded into its D logic,
+and without the term a read of ``CONFIG`` in the cycle the ``aclk`` domain
+enters reset would load a 1.
+
+The spare flip-flop
+-------------------
+
+``spare_c27_dff_clk_0`` keeps its clock pin on leaf ``clknet_leaf_127_clk``
+of the ungated ``clk`` tree. It joins scan chain 6 at the nearest link
+between two flops of the same leaf, after
+``g_lane[0].u_lane.g_slice[0].u_slice.top_q[0]`` and before
+``u_bank.half_word[1][48]``, and takes the latter's scan enable net
+(``net9083``). Chain 6 grows from 631 to 632 flops and gains one inversion,
+which the scan trace follows from the netlist.
+
+The flop takes an ``aclk`` path and launches a ``clk`` path. In route-7 at
+SS its leaf is 543.6 ps from the ``clk`` port and the write registers'
+``aclk`` leaves about 548 ps from theirs, and at FF the leaf is 43 ps later
+than the ``aclk`` leaves of ``write_strobe`` and ``write_word``. On the
+``aclk`` side the hold check in ``shift`` carries 58 ps of inter-clock
+uncertainty, which the decode's 37 ps of logic behind a 37 ps clock-to-output
+does not cover. The first routed edit, without the delay spares, read
+-10.6 ps there (``write_strobe[0]`` through ``u_regs._1073_`` and the AND4).
+The plan's rule for such a path is the cluster's buffer, about 15 ps, which
+leaves about +4 ps. The XOR2 and the two inverters add about 20 ps more, so
+the design takes all four. On the ``clk`` side the flop drives the NAND2
+beside it and, through the OR2, 70 um to ``start_held``, which is on leaf
+``clknet_leaf_96_clk``.
+
+Estimates against route-7
+-------------------------
+
+The added wire of a net that gains a pin is the distance from the new pin
+to the nearest pin it already has, and the detour cost at SS is 1.25 ps per
+um (section "Spare cells", "Reach and count").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Added wire (um)
+     - Detour at SS (ps)
+     - Path and its route-7 slack
+   * - ``u_regs._0366_``, ``_0882_``, ``_0355_``, ``_0354_``, ``_0440_``
+     - 7 to 13 each
+     - 9 to 17
+     - ``aclk`` write decode into ``aclk`` registers, setup at least +1,548 ps;
+       new ``aclk`` to ``clk`` paths into ``cancel_seen`` and ``start_held``
+   * - ``u_regs_bridge.cancel_n``
+     - 70
+     - 88
+     - ``start_held``'s D: setup +526.2 ps at SS, hold +63.7 ps at FF
+   * - ``u_gather._0602_``, ``u_gather.start_held_next``
+     - 11 and 13
+     - 14 and 16
+     - the same end
+   * - ``u_regs._0499_``
+     - 72
+     - 90
+     - ``rdata[0]`` and ``rdata[9]`` (``aclk``), setup at least +1,600 ps
+   * - ``net7873``, ``u_regs.read_value_bit8``, ``_3107_``
+     - 10, 9 and 11
+     - 12, 11 and 14
+     - ``rdata[8]``'s D: setup +644.1 ps at SS, hold +61.9 ps in ``func``
+       and +31.9 ps in ``shift`` at FF
+   * - scan link and ``net9083``
+     - 15 each
+     - 18
+     - scan shift at 10 ns, and ``scan_en`` into the chain (+210 ps)
+
+Every detour is a small part of its slack. The two long nets are the reason
+for the OR2 on ``!cancel``: a NAND2x1 on 70 um reached 490 ps of slew at SS
+in the first routed edit, over the kit's 320 ps limit, and the OR2x2 drives
+it instead. ``u_regs._0499_`` is driven by an ``AND2x2`` and stays inside the
+limit. The measured figures of the ECO are in run eco-2.
+
+Covers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Covered by
+   * - function of CANCEL and CONFIG
+     - the patched top-level testbench's CANCEL runs and the unit testbench
+       ``tests/cancel_tb.sv`` on the patched RTL; sign-off's bench, coverage
+       and mutants in ``signoff/rcal_eco.toml``
+   * - gate-level change equals the patched RTL
+     - ``make eco-equivalence`` and sign-off's ``equiv`` and ``rtl``
+   * - spares taken, ties and open outputs of the rest
+     - ``make eco-spare-check`` with the edit's list of used spares
+   * - scan
+     - ``make eco-scan-shift`` through all 16 chains
+   * - metal only
+     - sign-off's ``frozen`` (base layers, placement, clock tree) and the
+       mask list (``make mask-list``)
+   * - only the touched nets rerouted
+     - ``make eco-route-check``

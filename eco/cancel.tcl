@@ -577,6 +577,14 @@ foreach {file names} [list eco_nets.txt $rerouted eco_nets_high.txt $high_nets e
     close $handle
 }
 
+# Register inputs of the change, for the final timing report
+set handle [open [file join $flow_dir eco_ends.txt] w]
+foreach item [list [list $held D] [list $read_bit8 D] [list $seen_flop D] [list $seen_flop SI] [list $next_flop SI]] {
+    lassign $item inst pin
+    puts $handle "[$inst getName]/$pin"
+}
+close $handle
+
 # Record of the edit and the list of used spares for the spare check
 set handle [open [file join $reports eco_edit.txt] w]
 set used_list [open [file join $flow_dir spares_used.txt] w]

@@ -9,10 +9,10 @@ ECO_SOURCE_DIR ?= .
 eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: eco-checks eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check \
-        eco-register-census eco-clock-slew eco-cells-check
+        eco-register-census eco-clock-slew eco-cells-check eco-spare-check
 
 eco-checks: eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check eco-register-census \
-            eco-clock-slew eco-cells-check
+            eco-clock-slew eco-cells-check eco-spare-check eco-route-check eco-equivalence mask-list
 	@echo "ECO own checks: PASS"
 
 # The ECO starts from the routed layout, so only the final figure is reported.
@@ -63,3 +63,13 @@ $(ECO_FLOW_DIR)/final_layout.png: $(ECO_FLOW_DIR)/final.def flow/route_picture.t
 	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$< PICTURE_WIDTH=1800 PICTURE_PNG=$(abspath $@) \
 	    openroad -gui -no_splash -threads $(FLOW_THREADS) flow/route_picture.tcl > $(ECO_FLOW_DIR)/logs/picture_layout.log 2>&1 \
 	    || { tail -n 5 $(ECO_FLOW_DIR)/logs/picture_layout.log; exit 1; }
+
+# The spares that the edit took, held to their masters and places, and every
+# other spare still tied and open
+eco-spare-check: eco-layout
+	$(eco_make) spare-check SPARE_DEF=$(ECO_FLOW_DIR)/final.def SPARE_USED=$(ECO_FLOW_DIR)/spares_used.txt \
+	    CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+# Sign-off of the ECO's layout follows release 1.3's, in the same make signoff
+signoff:: eco-checks
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)_eco

@@ -41,3 +41,16 @@ report_checks -path_delay max -through [get_nets $through] -scenes slow -group_p
     -fields {slew cap fanout} -digits 1 > $path_report
 report_checks -path_delay min -through [get_nets $through] -scenes {fast shift_fast} -group_path_count 10 \
     -fields {slew cap fanout} -digits 1 >> $path_report
+
+# The change's own register inputs, when the edit lists them
+set ends_file [file join $flow_dir eco_ends.txt]
+if {[file exists $ends_file]} {
+    set handle [open $ends_file]
+    set ends [split [string trim [read $handle]] "\n"]
+    close $handle
+    set ends_report [file join $reports eco_ends.rpt]
+    report_checks -path_delay max -to [get_pins $ends] -scenes slow -group_path_count [llength $ends] \
+        -endpoint_path_count 1 -format end -digits 1 > $ends_report
+    report_checks -path_delay min -to [get_pins $ends] -scenes {fast shift_fast} -group_path_count [llength $ends] \
+        -endpoint_path_count 1 -format end -digits 1 >> $ends_report
+}

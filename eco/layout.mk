@@ -40,7 +40,8 @@ endef
 
 # The edit: new cells and connections, placement, fill, and the nets to route
 $(ECO_FLOW_DIR)/eco_edit.def $(ECO_FLOW_DIR)/eco_nets.txt $(ECO_FLOW_DIR)/eco_nets_high.txt \
-    $(ECO_FLOW_DIR)/eco_nets_low.txt $(ECO_FLOW_DIR)/scan_chains_ordered.txt &: \
+    $(ECO_FLOW_DIR)/eco_nets_low.txt $(ECO_FLOW_DIR)/scan_chains_ordered.txt $(ECO_FLOW_DIR)/spares_used.txt \
+    $(ECO_FLOW_DIR)/eco_ends.txt &: \
     $(call content,$(ECO_EDIT)) $(ECO_COMMON)
 	@test -n "$(ECO_EDIT)" || { echo "eco: ECO_EDIT names no edit script"; exit 1; }
 	@for file in final.odb final.spef scan_chains_ordered.txt; do \

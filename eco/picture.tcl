@@ -14,17 +14,18 @@ if {[catch {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # Cells that the ECO added, from its record, and the box around them
+    # Cells that the ECO added or took from the spares, from its record, and
+    # the box around them
     set handle [open $::env(PICTURE_CELLS)]
     set names {}
     foreach line [split [read $handle] "\n"] {
-        if {[regexp {^added +(\S+)} $line -> name]} {
+        if {[regexp {^(?:added|used) +(\S+)} $line -> name]} {
             lappend names $name
         }
     }
     close $handle
     if {[llength $names] == 0} {
-        error "no added cell in $::env(PICTURE_CELLS)"
+        error "no added or used cell in $::env(PICTURE_CELLS)"
     }
     set x1 {}
     foreach name $names {
@@ -42,6 +43,23 @@ if {[catch {
         set y2 [expr {max($y2, [$box yMax])}]
         select -type Inst -name [string map {\\ {} [ \\[ ] \\]} $name] -highlight 0
     }
+    # The box takes in every pin of the nets routed again too, so that their
+    # wiring shows whole
+    set handle [open $::env(PICTURE_NETS)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name is not in $::env(PICTURE_DEF)"
+        }
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+    }
+    close $handle
     set margin [expr {6 * $dbu}]
     set area [list [expr {double(max(0, $x1 - $margin)) / $dbu}] [expr {double(max(0, $y1 - $margin)) / $dbu}] \
         [expr {double($x2 + $margin) / $dbu}] [expr {double($y2 + $margin) / $dbu}]]
