@@ -45,8 +45,11 @@ eco-cells-check: eco-layout
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
 
 .PHONY: eco-handoff
+# The spare map takes the edit's list of used spares, as the spare check does.
 eco-handoff: eco-layout $(ECO_FLOW_DIR)/reports/final_cells.txt
-	$(eco_make) handoff VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+	$(eco_make) handoff VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	    'VIEWS_SPARE_CHECK=$(PYTHON) scripts/spare_check.py --lef $(VIEWS_CELL_LEFS) --approved $(CELLS_DIR)/approved.txt \
+	    --settings $(VIEWS_SPARE_SETTINGS) --used $(ECO_FLOW_DIR)/spares_used.txt'
 
 $(ECO_FLOW_DIR)/reports/final_cells.txt: $(ECO_FLOW_DIR)/final.def $(call content,scripts/approved_cells.py)
 	@mkdir -p $(@D)

@@ -861,7 +861,8 @@ class Check:
         plan = self.plan
         lines = [f"# Spare cells of {def_path}, written by scripts/spare_check.py",
                  f"# check: {verdict}",
-                 "# x_um and y_um are the placement origin of each instance as the DEF gives it",
+                 "# x_um and y_um are the placement origin of each instance as the DEF gives it;"
+                 " a spare that a change has taken reads used in place of its tie net",
                  f"{'cluster':<8} {'kind':<9} {'instance':<24} {'master':<22} {'x_um':>9} {'y_um':>9} tie_net"]
         order = sorted(self.spares.values(), key=lambda r: (int(r["cluster"][1:]), r["kind"] not in plan["tie_kinds"],
                                                              r["kind"], r["index"]))
@@ -872,6 +873,8 @@ class Check:
                 tie = next((self.pins[r["name"]][pin] for pin in outputs if pin in self.pins.get(r["name"], {})), "-")
             else:
                 tie = ",".join(sorted(self.ties_of.get(r["name"], ()))) or "-"
+            if r["name"] in self.used:
+                tie = "used"
             lines.append(f"{r['cluster']:<8} {r['kind']:<9} {r['name']:<24} {r['master']:<22} {x:>9} {y:>9} {tie}")
         lines.append("")
         lines.append("# Clusters: centre of their spares, and the kinds they hold")
