@@ -3,7 +3,7 @@
 CI_JOBS ?= 8
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
-.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-units
+.PHONY: ci ci-function ci-eco-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-units ci-eco-units
 
 ci:
 	bash scripts/ci_steps.sh
@@ -11,6 +11,10 @@ ci:
 # Sign-off's function group on the sources: lock, design, bench, coverage and mutants
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
+
+# The same group for release 1.3.1, on the patched sources
+ci-eco-function: eco-source
+	signoff run signoff/$(TOP)_eco.toml --only design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-eco-function
 
 # Ingest, bank and gather unit test, on the RTL and on its patched cases
 ci-update-path:
@@ -30,6 +34,10 @@ ci-units:
 	for name in $(HELD_START_CASES); do \
 	  BUILD=$(BUILD)/units tests/run_units.sh held_start_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
 	done
+
+# Release 1.3.1: the unit tests on the patched sources, and the CANCEL unit
+# test on each of its faulty RTL cases
+ci-eco-units: eco-units eco-cancel-cases
 
 # Clock gate enables in reset, on the RTL and its patched cases
 ci-gate-reset: gate-reset-check-test

@@ -39,7 +39,9 @@ step correlation-cases make timing-correlation-test
 step gate-reset-proof make ci-gate-reset
 step ingest-unit make ci-update-path
 step register-unit make ci-units
+step eco-units make ci-eco-units
 step function make ci-function
+step eco-function make ci-eco-function
 step synthesis make synth
 step cell-list-synthesis make cells-check
 step placement make ci-place

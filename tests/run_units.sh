@@ -42,6 +42,11 @@ case $bench in
              rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef.sv rtl/regs.sv rtl/regs_bridge.sv rtl/gather.sv
              tests/held_start_tb.sv)
     ;;
+  cancel_tb)
+    sources=(tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/sram_256x128.sv
+             rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef.sv rtl/regs.sv rtl/regs_bridge.sv rtl/gather.sv
+             tests/cancel_tb.sv)
+    ;;
   update_path_tb)
     sources=(tb/models/fakeram_256x128.sv
              "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
