@@ -760,3 +760,69 @@ stage does not touch it.
      - minor
      - Reworded.
      - the specification's text only, no run
+
+Release 1.3.1 ECO review
+========================
+
+The section "Release 1.3.1 ECO" of the specification was reviewed by a
+reader given only the requirements, the interface specification and that
+section. The reader worked through it, at the gate level, every CANCEL case
+of the interface specification, the crossing from ``aclk`` to ``clk``, scan
+shift with the spare flip-flop in chain 6, reset entry and exit of each
+domain in a four-state view, and the version read. The polarity of every
+net and every gate's function held, the RTL equations gave the specified
+outcome in each case, no input was left floating or at a controlling
+value, and no cell was added, moved or resized. The faults found were minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - With the held start due in cycle b, a write of ``START`` and CANCEL
+       whose CANCEL acts in b-3 has its new start arrive in b itself, the
+       first cycle with nothing running and no swap pending, so it begins
+       at once and is never held. The interface specification said it was
+       held and began in b.
+     - minor
+     - The section "Cancel" now says that such a start begins at once in
+       b, and that one whose CANCEL acts in b-4 or earlier arrives while the
+       swap is pending, is held and begins in b.
+     - ``tests/cancel_tb.sv``, the cases of one write with both bits
+   * - E2
+     - The estimates gave route-7's slack of ``start_held``'s old input path
+       for the new ones, which start at the ``aclk`` write registers and at
+       ``cancel_seen``, and gave no figure for hold on either at FF or for
+       the two new scan links. A hold miss from ``aclk`` would let a CANCEL
+       act a cycle early, and one from ``cancel_seen`` would lose it.
+     - minor
+     - The section names the new paths and gives the measured slack at each
+       of the change's register inputs, setup at SS and hold at FF in both
+       modes, from run eco-2 (``start_held``'s D at +93.6 ps of hold, the
+       scan links at +36.8 and +38.1 ps).
+     - run eco-2, ``eco_ends.rpt``; sign-off's timing of the ECO
+   * - E3
+     - The section explained the first edit's hold miss at ``cancel_seen``
+       as 58 ps of uncertainty against 74 ps of data path, which does not
+       miss. It left out the 43 ps by which the flop's leaf is later.
+     - minor
+     - The explanation gives the whole check: 92.6 ps of data path against
+       43.1 ps of skew, 58 ps of uncertainty and 2.1 ps of hold time.
+     - run eco-2
+   * - E4
+     - The covers named no four-state simulation for the unreset
+       ``cancel_seen`` and no test of the resets in each cycle of the new
+       transfer between clocks.
+     - minor
+     - The four-state reset check of the ECO's netlist is listed. The unit
+       testbench asserts ``rst_n`` and ``aresetn`` each at four points
+       around the cancel's write, and the patched top-level testbench
+       asserts each just after the cancel's handshake and writes during a
+       ``clk`` reset.
+     - ``make eco-reset-xcheck``; ``tests/cancel_tb.sv``; the ``held`` and
+       ``held_timing`` runs of the patched testbench

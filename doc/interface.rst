@@ -206,12 +206,13 @@ register; a write to ``CTRL`` or ``MEM_CMD`` acts only if byte 0 is enabled.
    * - 0x000
      - ``CONFIG``
      - RO
-     - 3:0 LANES; 15:8 version (2)
-     - LANES, 2
+     - 3:0 LANES; 15:8 version (3)
+     - LANES, 3
    * - 0x004
      - ``CTRL``
      - WO
-     - 0 START: writing 1 asks for an update; reads 0
+     - 0 START: writing 1 asks for an update; 1 CANCEL: writing 1 drops a
+       held start (section "Cancel"); reads 0
      - 0
    * - 0x008
      - ``STATUS``
@@ -364,14 +365,14 @@ idle between a held start and its update. The rules for firmware are:
 
 Only one start is held. A start that arrives while one is held is refused,
 also in the cycle in which the held one begins. A held start is dropped,
-without setting ``REFUSED``, in any cycle in which either domain is in reset,
-the cycle in which it would begin included. A reset of the ``clk`` domain
-ends a running update and clears the sounding without an event too, so
-firmware that resets that domain must send the sounding and write ``START``
-again. After a reset of the ``aclk`` domain the register file has no record of
-the request. A start written in the last ``aclk`` cycle before the ``clk``
-domain enters reset can also be lost without an event, since the reset clears
-the command on its way.
+without setting ``REFUSED``, by a CANCEL (section "Cancel") and in any cycle
+in which either domain is in reset, the cycle in which it would begin
+included. A reset of the ``clk`` domain ends a running update and clears the
+sounding without an event too, so firmware that resets that domain must send
+the sounding and write ``START`` again. After a reset of the ``aclk`` domain
+the register file has no record of the request. A start written in the last
+``aclk`` cycle before the ``clk`` domain enters reset can also be lost without
+an event, since the reset clears the command on its way.
 
 The swap, and so the cycle in which a held start begins, follows the
 estimates on the estimate path. An estimate is open in a cycle when its first
@@ -389,6 +390,60 @@ update runs from the cycle after the one in which its start begins. A start
 in cycle d still sees the update running and is held. ``STATUS`` and
 ``IRQ_STATUS`` show these events on ``aclk`` a few cycles later, as they show
 every other event.
+
+Cancel
+======
+
+Writing 1 to ``CTRL.CANCEL`` drops a held start. No update begins from it,
+``STATUS.START_HELD`` reads 0 afterwards, and no event is raised for it, so
+it sets neither ``DONE`` nor ``REFUSED``. An update that runs or a swap that
+is pending goes on as before and raises its own ``DONE`` and ``SWAPPED``.
+With no start held a CANCEL does nothing. As for ``START``, byte 0 must be
+enabled. Firmware that wants other settings for a held start writes CANCEL,
+then ``REF_CHAIN`` and the taps, then ``START`` again. A held start copies
+no settings before it begins, so a dropped one leaves none behind.
+
+The write's AW and W handshake is made at an ``aclk`` edge, and the register
+file takes the write in the ``aclk`` cycle after it. CANCEL acts in the first
+``clk`` cycle of that ``aclk`` cycle, and a ``START`` of the same write
+arrives three ``clk`` cycles later. A read of ``STATUS`` whose address
+handshake comes after the write response therefore shows ``START_HELD`` at 0.
+
+What a CANCEL does depends on the cycle b in which the held start would begin
+(section "Held start"). A CANCEL in b-1 or earlier drops it. One in b comes
+too late: the update begins in b as it would have, and the CANCEL changes no
+event. After b there is nothing held to drop, and the new update runs on.
+
+With ``START`` and CANCEL in one write, CANCEL acts first and drops a held
+start. The new start then arrives three cycles later and is handled as any
+start with no start held: it begins if nothing runs, is held while an update
+runs or a swap is pending, and is refused with an incomplete sounding. So with
+the held start due in b, a write whose CANCEL acts in b-1 drops it and its
+start begins in b+2, and one whose CANCEL acts in b-2 has its start begin in
+b+1. Where CANCEL acts in b-3 the new start arrives in b, finds nothing
+running and begins at once, without being held. Where CANCEL acts in b-4 or
+earlier the new start arrives while the update still runs or its swap is
+pending, is held and begins in b.
+Where CANCEL acts in b, the held start begins and the new start is held behind
+its update.
+
+The slave serves one transaction at a time, and takes the next write three
+``aclk`` cycles after the handshake of the one before at the soonest. A
+``START`` arrives in the fourth ``clk`` cycle of those six, and the CANCEL of
+the next write acts three ``clk`` cycles after it. So a CANCEL never meets a
+``START`` of an earlier write that is still on its way. The earlier start has
+begun, been held or been refused, and the CANCEL drops it only if it is held.
+Of two CANCELs in a row, the second finds nothing held and does nothing.
+
+Either reset drops a held start by itself (section "Held start"), so a
+CANCEL in a reset of either domain, or at its edges, shows nothing beyond
+what the reset does. ``START_HELD`` reads 0 afterwards, no update begins from
+the held start and no event is raised for it. A CANCEL written while the
+``clk`` domain is in reset is answered OKAY and does nothing, while a
+``START`` in the same write is refused as at any time in that reset. No
+write is taken while the ``aclk`` domain is in reset. A CANCEL whose write
+meets the fall of ``aresetn`` acts or not, and its response can be lost,
+with the same outcome.
 
 Requests that meet
 ==================
@@ -437,6 +492,34 @@ Requests that meet
    * - ``START`` and a register write to ``REF_CHAIN`` or the taps
      - the start copies the values it sees when it is accepted (for a held
        start, when it begins); later writes count from the next update
+   * - CANCEL while an update runs or a swap is pending, with a start held
+     - the held start is dropped; ``START_HELD`` reads 0 from the cycle
+       after the CANCEL; the update and its swap go on and raise ``DONE``
+       and ``SWAPPED`` alone; no update follows
+   * - CANCEL with no start held, also with a complete sounding waiting
+     - nothing; the sounding waits for a ``START``
+   * - CANCEL in the cycle before the one in which the held start begins,
+       or earlier
+     - the held start is dropped
+   * - CANCEL in the cycle in which the held start begins
+     - too late: the update begins and raises its events as usual
+   * - ``START`` and CANCEL in one write, with a start held
+     - CANCEL drops the held start, and the new start, three cycles later,
+       begins, is held or is refused as any start (section "Cancel");
+       nothing sets ``REFUSED`` for the start that was dropped
+   * - ``START`` and CANCEL in one write, with no start held
+     - as ``START`` alone
+   * - CANCEL in the write after a ``START``, as soon as the slave takes it
+     - the start has arrived three cycles before: it is held, then dropped
+       without an event, or has already begun or been refused
+   * - two CANCELs in a row
+     - the first drops a held start; the second does nothing
+   * - CANCEL and a reset of either domain, in it or at its edges
+     - the held start is dropped by the reset in any case; no event; a
+       CANCEL written in a ``clk`` domain reset is answered OKAY
+   * - CANCEL and a register write to ``REF_CHAIN`` or the taps
+     - a dropped start copies nothing; a later ``START`` copies the values
+       of the cycle in which it is accepted
    * - a write to ``NGROUPS`` after the first counted word of a sounding
      - the sounding and its update keep the N of that first word; the new
        value counts from the next sounding
@@ -449,5 +532,15 @@ Release 1.1 refuses a start that arrives while an update runs or a swap is
 pending, and sets ``IRQ_STATUS.REFUSED`` for it. Firmware for release 1.1 has
 to poll ``STATUS.BUSY`` and ``STATUS.SWAP_PENDING`` and write ``START`` again.
 In release 1.1 ``STATUS`` bit 5 reads 0 and ``CONFIG`` bits 15:8 read 1,
-where release 1.2 and later read 2. Everything else in this document holds
-for release 1.1 as well.
+where releases 1.2 and 1.3 read 2. Everything else in this document holds
+for release 1.1 as well, apart from CANCEL (section "Releases 1.3 and
+1.3.1").
+
+Releases 1.3 and 1.3.1
+======================
+
+Release 1.3.1 adds ``CTRL.CANCEL`` (bit 1, section "Cancel") and reads 3 in
+``CONFIG`` bits 15:8. In release 1.3 a write of 1 to ``CTRL`` bit 1 does
+nothing, so a held start can only begin or be dropped by a reset, and
+``CONFIG`` reads 2. No port, pin or register address differs between the
+two, and everything else in this document holds for release 1.3 as well.

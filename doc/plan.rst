@@ -2860,17 +2860,18 @@ which the scan trace follows from the netlist.
 
 The flop takes an ``aclk`` path and launches a ``clk`` path. In route-7 at
 SS its leaf is 543.6 ps from the ``clk`` port and the write registers'
-``aclk`` leaves about 548 ps from theirs, and at FF the leaf is 43 ps later
-than the ``aclk`` leaves of ``write_strobe`` and ``write_word``. On the
-``aclk`` side the hold check in ``shift`` carries 58 ps of inter-clock
-uncertainty, which the decode's 37 ps of logic behind a 37 ps clock-to-output
-does not cover. The first routed edit, without the delay spares, read
--10.6 ps there (``write_strobe[0]`` through ``u_regs._1073_`` and the AND4).
+``aclk`` leaves about 548 ps from theirs. At FF the flop's leaf is 43.1 ps
+later than the ``aclk`` leaf of ``write_strobe[0]``, and the hold check in
+``shift`` adds 58 ps of inter-clock uncertainty and 2.1 ps of hold time. The
+first routed edit, without the delay spares, had 92.6 ps of data path there
+(37.4 ps of clock-to-output, then 55.2 ps through ``u_regs._1069_``,
+``u_regs._1073_`` and the AND4) against those 103.2 ps, and read -10.6 ps.
 The plan's rule for such a path is the cluster's buffer, about 15 ps, which
-leaves about +4 ps. The XOR2 and the two inverters add about 20 ps more, so
-the design takes all four. On the ``clk`` side the flop drives the NAND2
-beside it and, through the OR2, 70 um to ``start_held``, which is on leaf
-``clknet_leaf_96_clk``.
+would leave about +4 ps, under the 8 ps margin. The XOR2 and the two
+inverters add about 20 ps more, so the design takes all four. On the ``clk``
+side the flop drives the NAND2 beside it and, through the OR2, 70 um to
+``start_held``, which is on leaf ``clknet_leaf_96_clk``. The scan links on
+either side of it join flops of its own leaf, ``clknet_leaf_127_clk``.
 
 Estimates against route-7
 -------------------------
@@ -2894,7 +2895,9 @@ um (section "Spare cells", "Reach and count").
    * - ``u_regs_bridge.cancel_n``
      - 70
      - 88
-     - ``start_held``'s D: setup +526.2 ps at SS, hold +63.7 ps at FF
+     - ``start_held``'s D, whose new inputs start at the ``aclk`` write
+       registers and at ``cancel_seen``. Its old path from ``clk`` and
+       ``aclk`` registers had setup +526.2 ps at SS and hold +63.7 ps at FF
    * - ``u_gather._0602_``, ``u_gather.start_held_next``
      - 11 and 13
      - 14 and 16
@@ -2913,11 +2916,53 @@ um (section "Spare cells", "Reach and count").
      - 18
      - scan shift at 10 ns, and ``scan_en`` into the chain (+210 ps)
 
-Every detour is a small part of its slack. The two long nets are the reason
-for the OR2 on ``!cancel``: a NAND2x1 on 70 um reached 490 ps of slew at SS
+Every detour is a small part of its slack. The new paths into
+``start_held`` have one ``clk`` period from the ``aclk`` write registers, in
+which the decode, six spares and the 70 um must fit. Their measured slack is
+below.
+The two long nets are the reason for the OR2 on ``!cancel``: a NAND2x1 on 70 um reached 490 ps of slew at SS
 in the first routed edit, over the kit's 320 ps limit, and the OR2x2 drives
 it instead. ``u_regs._0499_`` is driven by an ``AND2x2`` and stays inside the
-limit. The measured figures of the ECO are in run eco-2.
+limit.
+
+Measured
+--------
+
+The flow's timing of the ECO's layout (router's extraction, run eco-2)
+gives these slacks at the change's own register inputs. Each is the worst
+over every path into the pin, so ``start_held``'s figures cover the paths
+from the ``aclk`` write registers and from ``cancel_seen`` alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Setup at SS (ps)
+     - Hold at FF, ``func`` (ps)
+     - Hold at FF, ``shift`` (ps)
+   * - ``start_held``'s D
+     - +350.4
+     - +93.6
+     - +93.6
+   * - ``cancel_seen``'s D (``spare_c27_dff_clk_0``)
+     - +522.7
+     - +59.3
+     - +29.3
+   * - ``cancel_seen``'s SI
+     - +1,051.6
+     - +36.8
+     - +36.8
+   * - SI of ``u_bank.half_word[1][48]``
+     - +1,051.6
+     - +38.1
+     - +38.1
+   * - ``rdata[8]``'s D
+     - +560.7
+     - +74.5
+     - +74.5
+
+Sign-off reads the whole layout at +43.72 ps of setup at SS and +8.68 ps of
+hold at FF, as it read route-7, so no path of the change is the worst.
 
 Covers
 ------
@@ -2937,6 +2982,9 @@ Covers
      - ``make eco-spare-check`` with the edit's list of used spares
    * - scan
      - ``make eco-scan-shift`` through all 16 chains
+   * - no control output unknown after reset, with ``cancel_seen`` unreset
+     - ``make eco-reset-xcheck``, the four-state simulation of the ECO's
+       netlist
    * - metal only
      - sign-off's ``frozen`` (base layers, placement, clock tree) and the
        mask list (``make mask-list``)
