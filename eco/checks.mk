@@ -9,10 +9,10 @@ ECO_SOURCE_DIR ?= .
 eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: eco-checks eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check \
-        eco-register-census eco-clock-slew eco-cells-check eco-spare-check
+        eco-register-census eco-clock-slew eco-cells-check eco-spare-check eco-mask-list
 
 eco-checks: eco-utilization eco-scan-shift eco-reset-xcheck eco-gate-reset-check eco-register-census \
-            eco-clock-slew eco-cells-check eco-spare-check eco-route-check eco-equivalence mask-list
+            eco-clock-slew eco-cells-check eco-spare-check eco-route-check eco-equivalence eco-mask-list
 	@echo "ECO own checks: PASS"
 
 # The ECO starts from the routed layout, so only the final figure is reported.
@@ -76,3 +76,7 @@ eco-spare-check: eco-layout
 # Sign-off of the ECO's layout follows release 1.3's, in the same make signoff
 signoff:: eco-checks
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)_eco
+
+# The mask list between release 1.3's GDS and the ECO's
+eco-mask-list: eco-layout $(BUILD)/flow/final.gds
+	$(eco_make) mask-list MASK_BEFORE=$(BUILD)/flow/final.gds MASK_AFTER=$(ECO_FLOW_DIR)/final.gds

@@ -18,3 +18,22 @@ rcal,setup_slack_ns,0.043731
 rcal,synth_cells,42530
 rcal,timed_endpoints,55251
 rcal,wire_length_um,952642
+rcal-eco131,bench_group_cycles,320
+rcal-eco131,bench_groups,256
+rcal-eco131,bench_lanes,1
+rcal-eco131,bench_solve_cycles,83609
+rcal-eco131,cell_area_um2,8144.53
+rcal-eco131,core_area_um2,51385.1
+rcal-eco131,die_area_um2,51385.1
+rcal-eco131,excepted_endpoints,16
+rcal-eco131,exceptions,11
+rcal-eco131,hold_slack_ns,0.00868
+rcal-eco131,lane_cycles_per_group,326.598
+rcal-eco131,max_delays_ns,13.75
+rcal-eco131,period_ns,1.25
+rcal-eco131,power_mw,100.228
+rcal-eco131,power_outside_memories_mw,14.5957
+rcal-eco131,setup_slack_ns,0.043716
+rcal-eco131,synth_cells,40681
+rcal-eco131,timed_endpoints,55256
+rcal-eco131,wire_length_um,953006
