@@ -246,3 +246,13 @@ with ideal clocks.
      - not routed anew
      - not routed anew
      - 457.49 x 112.32 die, 8,145 of cells, 53,153 placed (route-7)
+   * - eco-2
+     - release 1.3.1: metal-only ECO on route-7 from 11 spare cells, 26
+       nets rerouted, no cell added, removed, resized or moved; full
+       sign-off passed
+     - +43.72 at sign-off (+36.1 in the flow)
+     - 0
+     - +8.68 at FF in both modes, at sign-off (+13.9 in the flow)
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 8,145 of cells, 53,153 placed
