@@ -25,6 +25,48 @@ its integration checks again. Every figure below comes from the layout of run
 route-7 (release 1.3), its sign-off run, its views and its reports. A figure
 that route-7 did not measure is marked "not measured on route-7".
 
+Release 1.3.1
+=============
+
+Release 1.3.1 is release 1.3 with one change of function, made in metal
+alone from release 1.3's spare cells (run eco-2). Firmware can now drop a
+held start by writing 1 to ``CTRL`` bit 1 (CANCEL), and ``CONFIG`` bits 15:8
+read 3 (interface specification, sections "Cancel" and "Releases 1.3 and
+1.3.1"). For the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3.1 against release 1.3
+   * - ports, pins, outline, placement, clock tree, base layers
+     - unchanged; sign-off's frozen check holds each against route-7
+   * - masks to make
+     - 12 metal layers: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7.
+       M1, M8, M9 and every base layer (wells, fins, active, gate and gate
+       cut, implants, threshold-voltage layers, local interconnect and V0)
+       are release 1.3's, by the layer-by-layer comparison of the two GDS
+       files (``make mask-list``)
+   * - LEF abstract
+     - the same pins, shapes and obstructions; only the order of the two
+       supply pins in the file differs
+   * - GDS, netlist, SPEF, Liberty models, spare map
+     - new; replace release 1.3's. The models change by a few ps where the
+       new paths run (the ``aclk`` minimum period at SS from 1,180 to
+       1,191 ps)
+   * - scan
+     - chain 6 holds 632 flip-flops, one more, and its shift data no longer
+       inverts; regenerate the test patterns from the new netlist
+   * - timing, power, IR drop
+     - as route-7's below: setup +43.72 ps at SS, hold +8.68 ps at FF,
+       100.23 mW with 14.60 mW outside the memories (estimates), IR drop
+       1.32%
+   * - spare cells
+     - 11 of the 1,286 are used (9 in cluster c27, 1 in c19, 1 in c29);
+       ``spares.txt`` marks them ``used``
+
+Every other figure of this note holds for release 1.3.1 as it stands.
+
 Views
 =====
 
@@ -513,6 +555,14 @@ A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
 ``CONFIG`` bits 15:8 tell a driver whether the block holds a start
 (interface specification, section "Releases 1.1 and 1.2"). Release 1.3 reads
 2 there, as release 1.2 does.
+
+On release 1.3.1 (``CONFIG`` bits 15:8 at 3), a driver that leaves the
+channel of a sounding writes CANCEL to drop a start held for it. The running
+update and its swap go on and raise their own ``DONE`` and ``SWAPPED``, and
+the dropped start raises nothing. To give a held start other settings, a
+driver writes CANCEL, then ``REF_CHAIN`` and the taps, then ``START``; a
+write of ``START`` and CANCEL together drops the held start and then takes
+the new one as a start written alone.
 
 Spare cells
 ===========
