@@ -256,3 +256,14 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 8,145 of cells, 53,153 placed
+   * - signoff-6
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.3.1, which rebuilds release 1.3 and applies the ECO; both
+       configurations SIGNOFF PASS under the release bars, final DEFs byte
+       for byte route-7's and eco-2's
+     - +43.73 and +43.72 at sign-off
+     - 0
+     - +8.68 at FF, both
+     - 0
+     - 0
+     - 457.49 x 112.32 die, 53,153 placed in both
