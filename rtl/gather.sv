@@ -14,6 +14,7 @@ module gather #(
 
   // start and settings
   input  logic             start,
+  input  logic             cancel,
   input  logic [7:0]       sounding_n_m1,
   input  logic [2:0]       cfg_ref_chain,
   input  logic [15:0]      cfg_h0,
@@ -54,7 +55,8 @@ module gather #(
   // A start that meets a running update or a pending swap is held, one at a
   // time, and begins in the first cycle with neither, as a start written then
   // would. A reset of either domain drops it without a refusal, also in the
-  // cycle in which it would begin.
+  // cycle in which it would begin. A cancel drops it without an event, except
+  // in the cycle in which it begins.
   logic busy;
   logic request;
   logic accept;
@@ -77,7 +79,7 @@ module gather #(
       end
       start_accepted <= accept;
       start_refused <= (request && !sounding_complete) || (start && start_held);
-      start_held <= aclk_rst_sync_n && busy && (start || start_held);
+      start_held <= aclk_rst_sync_n && busy && (start || start_held) && !cancel;
     end
   end
 

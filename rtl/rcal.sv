@@ -101,6 +101,7 @@ module rcal #(
   logic [15:0]  cfg_h1;
   logic [15:0]  cfg_h2;
   logic         start_toggle;
+  logic         cancel_write;
   logic         access_toggle;
   logic         access_write;
   logic [4:0]   access_sel;
@@ -147,6 +148,7 @@ module rcal #(
     .cfg_h1             (cfg_h1),
     .cfg_h2             (cfg_h2),
     .start_toggle       (start_toggle),
+    .cancel_write       (cancel_write),
     .access_toggle      (access_toggle),
     .access_write       (access_write),
     .access_sel         (access_sel),
@@ -164,6 +166,7 @@ module rcal #(
 
   // Register bridge
   logic         start;
+  logic         cancel;
   logic         start_accepted;
   logic         start_refused;
   logic         start_held;
@@ -193,6 +196,7 @@ module rcal #(
     .rst_sync_n         (clk_rst_sync_n),
     .aclk_rst_sync_n    (aclk_rst_sync_n),
     .start_toggle       (start_toggle),
+    .cancel_write       (cancel_write),
     .access_toggle      (access_toggle),
     .access_write       (access_write),
     .access_sel         (access_sel),
@@ -207,6 +211,7 @@ module rcal #(
     .perf_group         (status_perf_group),
     .perf_solve         (status_perf_solve),
     .start              (start),
+    .cancel             (cancel),
     .start_accepted     (start_accepted),
     .start_refused      (start_refused),
     .running            (running),
@@ -316,6 +321,7 @@ module rcal #(
     .aclk_rst_sync_n   (aclk_rst_sync_n),
     .scan_en           (scan_en),
     .start             (start),
+    .cancel            (cancel),
     .sounding_n_m1     (sounding_n_m1),
     .cfg_ref_chain     (cfg_ref_chain),
     .cfg_h0            (cfg_h0),

@@ -42,6 +42,7 @@ module regs #(
   output logic [15:0]  cfg_h2,
 
   output logic         start_toggle,
+  output logic         cancel_write,
   output logic         access_toggle,
   output logic         access_write,
   output logic [4:0]   access_sel,
@@ -167,6 +168,7 @@ module regs #(
   assign writing = state == WRITE;
   assign write_bytes = writing ? write_strobe : 4'b0000;
   assign start_write = (write_word == CTRL) && write_bytes[0] && write_data[0];
+  assign cancel_write = (write_word == CTRL) && write_bytes[0] && write_data[1];
   assign command_write = (write_word == MEM_CMD) && write_bytes[0];
   assign command = write_data[1:0];
   assign command_bad = (command != 2'b01) && (command != 2'b10);
@@ -536,7 +538,7 @@ module regs #(
 
   always_comb begin
     case (read_word)
-      CONFIG: read_value = {16'd0, 8'd2, 4'd0, 4'(LANES)};
+      CONFIG: read_value = {16'd0, 8'd3, 4'd0, 4'(LANES)};
       STATUS: read_value = {15'd0, !clk_rst_sync_n, status};
       IRQ_STATUS: read_value = {28'd0, irq_status};
       IRQ_ENABLE: read_value = {28'd0, irq_enable};

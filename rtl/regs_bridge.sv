@@ -7,6 +7,7 @@ module regs_bridge (
   input  logic         aclk_rst_sync_n,
 
   input  logic         start_toggle,
+  input  logic         cancel_write,
   input  logic         access_toggle,
   input  logic         access_write,
   input  logic [4:0]   access_sel,
@@ -23,6 +24,7 @@ module regs_bridge (
   output logic [31:0]  perf_solve,
 
   output logic         start,
+  output logic         cancel,
   input  logic         start_accepted,
   input  logic         start_refused,
   input  logic         running,
@@ -55,11 +57,18 @@ module regs_bridge (
   logic start_seen;
   logic access_seen;
   logic access_start;
+  logic cancel_seen;
 
   always_ff @(posedge clk) begin
     start_seen <= start_toggle;
     access_seen <= access_toggle;
+    cancel_seen <= cancel_write;
   end
+
+  // cancel_write is high for the write's aclk cycle, so at two clk edges, and
+  // only the first counts. It needs no reset, because a reset of either domain
+  // drops a held start anyway.
+  assign cancel = cancel_write && !cancel_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

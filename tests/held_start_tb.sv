@@ -76,6 +76,7 @@ module held_start_tb;
   logic [15:0]  cfg_h1;
   logic [15:0]  cfg_h2;
   logic         start_toggle;
+  logic         cancel_write;
   logic         access_toggle;
   logic         access_write;
   logic [4:0]   access_sel;
@@ -91,6 +92,7 @@ module held_start_tb;
   logic [31:0]  status_perf_solve;
 
   logic         start;
+  logic         cancel;
   logic         start_accepted;
   logic         start_refused;
   logic         start_held;
@@ -162,6 +164,7 @@ module held_start_tb;
     .cfg_h1             (cfg_h1),
     .cfg_h2             (cfg_h2),
     .start_toggle       (start_toggle),
+    .cancel_write       (cancel_write),
     .access_toggle      (access_toggle),
     .access_write       (access_write),
     .access_sel         (access_sel),
@@ -183,6 +186,7 @@ module held_start_tb;
     .rst_sync_n         (clk_rst_sync_n),
     .aclk_rst_sync_n    (aclk_rst_sync_n),
     .start_toggle       (start_toggle),
+    .cancel_write       (cancel_write),
     .access_toggle      (access_toggle),
     .access_write       (access_write),
     .access_sel         (access_sel),
@@ -197,6 +201,7 @@ module held_start_tb;
     .perf_group         (status_perf_group),
     .perf_solve         (status_perf_solve),
     .start              (start),
+    .cancel             (cancel),
     .start_accepted     (start_accepted),
     .start_refused      (start_refused),
     .start_held         (start_held),
@@ -229,6 +234,7 @@ module held_start_tb;
     .aclk_rst_sync_n   (aclk_rst_sync_n),
     .scan_en           (1'b0),
     .start             (start),
+    .cancel            (cancel),
     .sounding_n_m1     (8'd3),
     .cfg_ref_chain     (cfg_ref_chain),
     .cfg_h0            (cfg_h0),

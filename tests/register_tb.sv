@@ -73,6 +73,7 @@ module register_tb;
   logic [15:0]  cfg_h1;
   logic [15:0]  cfg_h2;
   logic         start_toggle;
+  logic         cancel_write;
   logic         access_toggle;
   logic         access_write;
   logic [4:0]   access_sel;
@@ -150,6 +151,7 @@ module register_tb;
     .cfg_h1             (cfg_h1),
     .cfg_h2             (cfg_h2),
     .start_toggle       (start_toggle),
+    .cancel_write       (cancel_write),
     .access_toggle      (access_toggle),
     .access_write       (access_write),
     .access_sel         (access_sel),
@@ -171,6 +173,7 @@ module register_tb;
     .rst_sync_n         (clk_rst_sync_n),
     .aclk_rst_sync_n    (aclk_rst_sync_n),
     .start_toggle       (start_toggle),
+    .cancel_write       (cancel_write),
     .access_toggle      (access_toggle),
     .access_write       (access_write),
     .access_sel         (access_sel),
@@ -469,7 +472,7 @@ module register_tb;
 
     // Reset values
     $display("%0t: Reset values", $time);
-    read_check(12'h000, 32'h0000_0202, OKAY);
+    read_check(12'h000, 32'h0000_0302, OKAY);
     read_check(12'h004, 32'h0, OKAY);
     read_check(12'h008, 32'h0, OKAY);
     read_check(12'h00c, 32'h0, OKAY);
@@ -486,7 +489,7 @@ module register_tb;
     for (int index = 0; index < 4; index++) begin
       read_check(12'h050 + 12'(4 * index), 32'h0, OKAY);
     end
-    read_check(12'h003, 32'h0000_0202, OKAY);
+    read_check(12'h003, 32'h0000_0302, OKAY);
 
     // Addresses not listed
     $display("%0t: Addresses not listed", $time);
@@ -535,7 +538,7 @@ module register_tb;
     write_check(12'h008, 32'hffff_ffff, 4'hf, OKAY);
     write_check(12'h024, 32'hffff_ffff, 4'hf, OKAY);
     write_check(12'h048, 32'hffff_ffff, 4'hf, OKAY);
-    read_check(12'h000, 32'h0000_0202, OKAY);
+    read_check(12'h000, 32'h0000_0302, OKAY);
     read_check(12'h024, 32'd321, OKAY);
     read_check(12'h048, 32'h0, OKAY);
 

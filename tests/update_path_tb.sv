@@ -138,6 +138,7 @@ module update_path_tb;
     .aclk_rst_sync_n   (aclk_rst_sync_n),
     .scan_en           (1'b0),
     .start             (start),
+    .cancel            (1'b0),
     .sounding_n_m1     (sounding_n_m1),
     .cfg_ref_chain     (3'd0),
     .cfg_h0            (16'h4000),
