@@ -31,6 +31,9 @@ if {[llength $::env(SYNTH_KEEP)]} {
     set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 }
 
+foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 

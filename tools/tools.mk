@@ -28,14 +28,14 @@ SYNTH_UNITS := clkrst ingest bank gather lane smoother coef apply regs regs_brid
 instantiated = $(shell grep -lE '^\s*$(1)\s+(\#|\w)' $(filter-out %/$(1).sv,$(RTL_FILES)) /dev/null)
 SYNTH_KEEP := $(foreach unit,$(SYNTH_UNITS),$(if $(call instantiated,$(unit)),$(unit)))
 
-$(SYNTH_DIR)/$(TOP).v: $(call content,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl) $(CELLS_DIR)/dont_use.txt
+$(SYNTH_DIR)/$(TOP).v: $(call content,$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl) $(CELLS_DIR)/dont_use.txt
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
 	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_DONT_USE=$(CELLS_DIR)/dont_use.txt SYNTH_EXTRA_DONT_USE="$(SYNTH_EXTRA_DONT_USE)" \
-	SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_RESETS="$(RESET_PORTS)" \
+	SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_RESETS="$(RESET_PORTS)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
@@ -55,8 +55,9 @@ equivalence:
 	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
+	printf '`define %s %s\n' $(subst =, ,$(RTL_DEFINES)) > $(EQ_DIR)/in/defines.svh
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(if $(RTL_DEFINES),$(EQ_DIR)/in/defines.svh) $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	$(if $(EQ_HINTS),cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints)
