@@ -1,6 +1,14 @@
 # Maltase-RCAL block build
+#
+# BLOCK=rcal (one lane, the default) or BLOCK=rcal2 (two lanes). Each block
+# has its design file, its flow settings over the common ones and its own
+# build folder.
 
-BUILD ?= build
+BLOCK ?= rcal
+DESIGN_JSON := $(if $(filter rcal,$(BLOCK)),design.json,design_$(BLOCK).json)
+BLOCK_SETTINGS := $(if $(filter rcal,$(BLOCK)),,flow/settings_$(BLOCK).tcl)
+FLOW_SETTINGS := flow/settings.tcl $(BLOCK_SETTINGS)
+BUILD ?= $(if $(filter rcal,$(BLOCK)),build,build/$(BLOCK))
 PYTHON ?= python3
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -8,10 +16,11 @@ VT_FLAVOURS ?= L R SL
 export TMPDIR := /tmp
 comma := ,
 
-design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 TOP := $(call design_field,[d["top"]])
 RTL_FILES := $(call design_field,d["files"])
 CLOCK_PORTS := $(call design_field,[c["port"] for c in d["clocks"]])
+RTL_DEFINES := $(call design_field,[f"{name}={value}" for name$(comma) value in d.get("defines"$(comma) {}).items()])
 RESET_PORTS := $(call design_field,[r["port"] for r in [d["reset"]] + d.get("more_resets"$(comma) [])])
 
 .PHONY: all synth cells cells-check cells-test signoff
@@ -155,7 +164,7 @@ FINAL_GDS ?= $(BUILD)/flow/final.gds
 SIGNOFF_FLAGS ?=
 signoff:: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) cells-check CELLS_DESIGN=$(FINAL_DEF)
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(BLOCK)
 
 # The functional ECO stage on a routed database, for a later release
 -include $(wildcard eco/*.mk)

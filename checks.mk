@@ -4,8 +4,8 @@
 
 BUILD ?= build
 PYTHON ?= python3
-FLOW_DIR ?= build/flow
-SYNTH_DIR ?= build/synth
+FLOW_DIR ?= $(BUILD)/flow
+SYNTH_DIR ?= $(BUILD)/synth
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_FLAVOURS ?= L R SL
 CHECKS_DIR := $(BUILD)/checks
@@ -172,7 +172,7 @@ RESET_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 RESET_PLACED_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 RESET_SEEDS ?= 1 2
 
-$(RESET_DIR)/rtl.f: design.json
+$(RESET_DIR)/rtl.f: $(DESIGN_JSON)
 	mkdir -p $(RESET_DIR)
 	printf '%s\n' $(RTL_FILES) > $@
 
@@ -210,7 +210,7 @@ reset-xcheck-test: $(CHECK_CELLS)
 # every gate's enable is proven 1 while its domain's rst_sync_n and scan_en are
 # 0, over all register values and inputs.
 GATE_RESET_DIR := $(CHECKS_DIR)/gate_reset
-GATE_RESET = $(PYTHON) scripts/gate_reset_check.py --design design.json --gate-cell ICGx1_ASAP7_75t_R \
+GATE_RESET = $(PYTHON) scripts/gate_reset_check.py --design $(DESIGN_JSON) --gate-cell ICGx1_ASAP7_75t_R \
     --box ICGx1_ASAP7_75t_R=tb/models/ICGx1_ASAP7_75t_R.sv --box fakeram_256x128=$(RESET_MEMORY_MODEL) \
     --domain clk=u_clkrst.u_reset_sync_clk.rst_sync_n --domain aclk=u_clkrst.u_reset_sync_aclk.rst_sync_n \
     --scan-enable scan_en --timeout 300
@@ -285,7 +285,7 @@ clock-slew-test: $(CLOCK_SLEW_DEF) $(CLOCK_SLEW_SPEF)
 # After a metal fix, SPARE_USED names the file that lists the spares it took.
 SPARE_DIR := $(CHECKS_DIR)/spares
 SPARE_DEF ?= $(FLOW_DIR)/final.def
-SPARE_SETTINGS ?= flow/settings.tcl
+SPARE_SETTINGS ?= $(FLOW_SETTINGS)
 SPARE_LEFS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SPARE_CHECK = $(PYTHON) scripts/spare_check.py --lef $(SPARE_LEFS) --approved $(CELLS_DIR)/approved.txt
@@ -294,15 +294,15 @@ SPARE_USED ?=
 
 spare-check: $(SPARE_DEF) $(CELLS_DIR)/dont_use.txt $(SPARE_USED)
 	mkdir -p $(SPARE_DIR)
-	$(SPARE_CHECK) --settings $(SPARE_SETTINGS) $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_DEF) \
+	$(SPARE_CHECK) $(SPARE_DEF) --settings $(SPARE_SETTINGS) $(if $(SPARE_USED),--used $(SPARE_USED)) \
 	    --report $(SPARE_DIR)/$(SPARE_NAME).txt --map $(SPARE_DIR)/$(SPARE_NAME)_map.txt
 
 # The pass case holds every rule; each other case breaks one and must fail
 # with its own message, or must be refused as unreadable. A used spare passes
 # only with the change's list, and the list may name nothing but spares.
 spare_out = $(SPARE_DIR)/test/$(1)$(if $(2),_$(basename $(2)))$(if $(3),_$(basename $(3))).txt
-spare_case = status=0; $(SPARE_CHECK) --settings tests/cases/$(or $(4),spare_settings.tcl) \
-        $(if $(5),--used tests/cases/$(5)) tests/cases/$(1) > $(call spare_out,$(1),$(4),$(5)) || status=$$?; \
+spare_case = status=0; $(SPARE_CHECK) tests/cases/$(1) --settings tests/cases/$(or $(4),spare_settings.tcl) \
+        $(if $(5),--used tests/cases/$(5)) > $(call spare_out,$(1),$(4),$(5)) || status=$$?; \
     if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(call spare_out,$(1),$(4),$(5)); then \
         cat $(call spare_out,$(1),$(4),$(5)); echo "spare-check-test: $(1) gave exit $$status, expected $(2)"; exit 1; \
     fi; grep -m 1 -E "^(PASS|FAIL|ERROR)" $(call spare_out,$(1),$(4),$(5)) | cut -c 1-150; \

@@ -154,9 +154,9 @@ hold-classes-test:
         timing-correlation-test
 # Horizontal wires of the global routes across each M5 strap column
 $(FLOW_DIR)/reports/strap_crossings.txt: $(FLOW_DIR)/11_global_route.guide $(FLOW_DIR)/11_global_route.def \
-    flow/strap_crossings.py flow/settings.tcl
+    flow/strap_crossings.py $(FLOW_SETTINGS)
 	$(PYTHON_EXE) flow/strap_crossings.py --guide $(FLOW_DIR)/11_global_route.guide --def $(FLOW_DIR)/11_global_route.def \
-	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --settings flow/settings.tcl --out $@
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --settings $(FLOW_SETTINGS) --out $@
 
 # Worst slacks between the units of the gather and lane paths, on a
 # checkpoint from the clock tree on

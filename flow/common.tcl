@@ -1,6 +1,6 @@
 # Libraries, checkpoints and timing set-up shared by the stages
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] block_settings.tcl]
 
 set flow_dir $::env(FLOW_DIR)
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]

@@ -2,15 +2,16 @@
 # the stage before. PNR, the place-and-route command, comes from the tools'
 # make include.
 
-FLOW_DIR ?= build/flow
-FLOW_NETLIST ?= build/synth/rcal.v
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC ?= constraints/func.sdc
-FLOW_DONT_USE ?= build/cells/dont_use.txt
+FLOW_DONT_USE ?= $(CELLS_DIR)/dont_use.txt
 FLOW_THREADS ?= 4
 FLOW_PYTHON ?= python3
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_DONT_USE FLOW_THREADS
+FLOW_BLOCK_SETTINGS := $(BLOCK_SETTINGS)
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_DONT_USE FLOW_THREADS FLOW_BLOCK_SETTINGS
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/block_settings.tcl $(FLOW_SETTINGS)
 
 # stage name, script, inputs besides the checkpoint before
 define flow_stage
@@ -26,7 +27,7 @@ endef
 $(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(call content,$(FLOW_SDC)) $(FLOW_DONT_USE)))
 $(eval $(call flow_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
 # The pin table is named in the settings
-PIN_TABLE := $(shell sed -n 's/^set pin_table //p' flow/settings.tcl)
+PIN_TABLE := $(shell sed -n 's/^set pin_table //p' $(FLOW_SETTINGS) | tail -n 1)
 $(eval $(call flow_stage,3_pins,pins,$(FLOW_DIR)/2_pdn.odb $(call content,$(PIN_TABLE))))
 $(eval $(call flow_stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call flow_stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_taps.odb))
@@ -64,7 +65,7 @@ place: ci-place check-floorplan
 ci-place: $(FLOW_DIR)/5_scan_swap.def $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v
 
 check-floorplan: $(FLOW_DIR)/8_detail_place.def
-	$(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
+	$(FLOW_PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --netlist $(FLOW_NETLIST) \
 	    --def $(FLOW_DIR)/8_detail_place.def
 
 # Pin table cases: the generator's table of the pass case, and each way a

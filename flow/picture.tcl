@@ -1,7 +1,7 @@
 # Picture of a layout from its DEF, for the run records
 
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] block_settings.tcl]
 read_lef [file join $platform_dir lef $tech_lef]
 foreach vt $cell_vts {
     read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]

@@ -1,7 +1,7 @@
 # Picture of the routed layout, for the run records
 
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] block_settings.tcl]
 
 # The viewer waits for input after an error, so every error ends the run
 if {[catch {

@@ -6,13 +6,17 @@ import collections
 import re
 
 
-def settings_value(path, name):
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(rf"set\s+{name}\s+(\S+)\s*$", line)
-            if match:
-                return float(match.group(1))
-    raise SystemExit(f"strap crossings: no {name} in {path}")
+def settings_value(paths, name):
+    value = None
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(rf"set\s+{name}\s+(\S+)\s*$", line)
+                if match:
+                    value = float(match.group(1))
+    if value is None:
+        raise SystemExit(f"strap crossings: no {name} in {' '.join(paths)}")
+    return value
 
 
 def horizontal_layers(lef_path):
@@ -85,7 +89,7 @@ def main():
     parser.add_argument("--guide", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--memory", default="fakeram_256x128")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -1,7 +1,7 @@
 # Hand-off views of the final layout, and their read-back checks
 
 BUILD ?= build
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD)/flow
 # the layout that the views are written from
 VIEWS_FLOW_DIR ?= $(FLOW_DIR)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -65,29 +65,29 @@ $(VIEWS_DIR)/cells/approved_cells.py: scripts/approved_cells.py
 
 # Map of the spare cells for a later metal fix, with the spare check's
 # verdict in its header. A layout without spares gets a map without rows.
-VIEWS_SPARE_SETTINGS ?= flow/settings.tcl
+VIEWS_SPARE_SETTINGS ?= $(FLOW_SETTINGS)
 VIEWS_SPARE_CHECK = $(PYTHON) scripts/spare_check.py --lef $(VIEWS_CELL_LEFS) \
-    --approved $(CELLS_DIR)/approved.txt --settings $(VIEWS_SPARE_SETTINGS)
+    --approved $(CELLS_DIR)/approved.txt
 
 $(VIEWS_DIR)/spares.txt: $(VIEWS_FLOW_DIR)/final.def scripts/spare_check.py $(VIEWS_SPARE_SETTINGS) $(CELLS_DIR)/dont_use.txt
 	@mkdir -p $(VIEWS_DIR)/reports
-	@status=0; $(VIEWS_SPARE_CHECK) $< --map $@.new > $(VIEWS_DIR)/reports/spares.txt || status=$$?; \
+	@status=0; $(VIEWS_SPARE_CHECK) $< --settings $(VIEWS_SPARE_SETTINGS) --map $@.new > $(VIEWS_DIR)/reports/spares.txt || status=$$?; \
 	    grep -E '^(PASS|FAIL|ERROR)' $(VIEWS_DIR)/reports/spares.txt; \
 	    if [ $$status -gt 1 ]; then rm -f $@.new; exit 1; fi
 	@mv $@.new $@
 
 # Abstract and netlists
 $(VIEWS_DIR)/rcal.lef $(VIEWS_DIR)/rcal.v $(VIEWS_DIR)/rcal_pg.v $(VIEWS_DIR)/reports/abstract.txt &: \
-        $(VIEWS_FINAL) flow/views_abstract.tcl flow/views_names.tcl flow/settings.tcl
+        $(VIEWS_FINAL) flow/views_abstract.tcl flow/views_names.tcl $(FLOW_SETTINGS)
 	$(call views_session,flow/views_abstract.tcl,abstract)
 
 # Parasitics and timing model, one session a corner
 $(VIEWS_DIR)/rcal_%.lib $(VIEWS_DIR)/rcal_%.spef $(VIEWS_DIR)/reports/timing_%.txt: \
-        $(VIEWS_FINAL) flow/views_corner.tcl flow/views_names.tcl flow/settings.tcl constraints/func.sdc
+        $(VIEWS_FINAL) flow/views_corner.tcl flow/views_names.tcl $(FLOW_SETTINGS) constraints/func.sdc
 	$(call views_session,flow/views_corner.tcl,corner_$*,VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc)
 
 # Constraints of each mode, with the budgets placed on the slow corner's tree
-$(VIEWS_DIR)/rcal_%.sdc: $(VIEWS_FINAL) $(VIEWS_DIR)/rcal_ss.spef flow/views_sdc.tcl flow/settings.tcl constraints/%.sdc
+$(VIEWS_DIR)/rcal_%.sdc: $(VIEWS_FINAL) $(VIEWS_DIR)/rcal_ss.spef flow/views_sdc.tcl $(FLOW_SETTINGS) constraints/%.sdc
 	$(call views_session,flow/views_sdc.tcl,sdc_$*,VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc VIEWS_SPEF=$(VIEWS_DIR)/rcal_ss.spef)
 
 # Read-back checks

@@ -1,6 +1,6 @@
 # Abstract and netlists of the final layout, for integration
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] block_settings.tcl]
 
 set views_dir $::env(VIEWS_DIR)
 read_db [file join $::env(FLOW_DIR) final.odb]

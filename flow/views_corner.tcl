@@ -1,6 +1,6 @@
 # Parasitics and timing model of the final layout at one corner
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] block_settings.tcl]
 
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)

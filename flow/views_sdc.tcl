@@ -1,6 +1,6 @@
 # Constraints of one mode for integration, resolved on the final layout
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] block_settings.tcl]
 
 set views_dir $::env(VIEWS_DIR)
 set mode $::env(VIEWS_MODE)

@@ -1,5 +1,10 @@
+// Lane count of the block: rcal has one, rcal2 sets RCAL_LANES to 2 in its design file
+`ifndef RCAL_LANES
+`define RCAL_LANES 1
+`endif
+
 module rcal #(
-  parameter int LANES = 1
+  parameter int LANES = `RCAL_LANES
 ) (
   // clocks, resets, test
   input  logic        clk,

@@ -17,6 +17,12 @@ class CheckError(Exception):
 # Flow settings: "set name value" lines, with braces for lists
 
 def read_settings(path):
+    """One settings file, or a list of them in which a later file's value wins."""
+    if isinstance(path, (list, tuple)):
+        settings = {}
+        for each in path:
+            settings.update(read_settings(each))
+        return settings
     settings = {}
     with open(path) as handle:
         text = handle.read()
@@ -667,7 +673,8 @@ def check_chains(report, settings, design, lef):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="the common settings, then the block's")
     parser.add_argument("--def", dest="def_path", required=True, help="the placed (or later) layout")
     parser.add_argument("--netlist", default="build/synth/rcal.v", help="the synthesized netlist")
     parser.add_argument("--limits", default="signoff/rcal.limits.toml")
@@ -681,7 +688,7 @@ def main():
     report = Report()
     try:
         settings = read_settings(arguments.settings)
-        table_path = arguments.pin_table or os.path.join(os.path.dirname(os.path.abspath(arguments.settings)),
+        table_path = arguments.pin_table or os.path.join(os.path.dirname(os.path.abspath(arguments.settings[0])),
                                                          os.pardir, setting(settings, "pin_table"))
         if arguments.pins_only:
             check_pin_table(report, read_def(arguments.def_path, {}), os.path.relpath(table_path))

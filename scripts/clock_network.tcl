@@ -1,7 +1,7 @@
 # Layout at one corner, and the pins of its clock networks
 
 set flow_scripts [file join [file dirname [info script]] .. flow]
-source [file join $flow_scripts settings.tcl]
+source [file join $flow_scripts block_settings.tcl]
 
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set corner_tags {slow _SS_ fast _FF_ typical _TT_}

@@ -926,7 +926,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files")
-    parser.add_argument("--settings", required=True, help="the flow's settings, with the spare group")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings, with the spare group, then the block's")
     parser.add_argument("--approved", required=True, help="the approved cell list, one cell a line")
     parser.add_argument("--margin", type=float, default=2.0,
                         help="um taken off the reach when judging whether a cluster must hold the aclk kinds")

@@ -1,0 +1,46 @@
+include = "signoff/rcal2.limits.toml"
+name = "rcal2"
+design = "design_rcal2.json"
+related_clocks = [["clk", "aclk"]]   # aclk is divided from the source of clk, every rising edge aligned
+
+[files]
+synth = "build/rcal2/synth/rcal.v"
+def = "build/rcal2/flow/final.def"
+gds = "build/rcal2/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]   # overwrites on a write, unlike the kit's model, which ORs
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the physical flow swaps the flip-flops for scan flip-flops and stitches the chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide and address bits 1:0 are ignored (interface specification, Registers)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously by the SoC, released through the clk domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+reason = "asserted asynchronously by the SoC, released through the aclk domain's two-stage synchronizer"
+
+[[goal]]
+figure = "hold_slack_ns"             # the 8 ps kept for the SoC and later ECOs (specification, "Hold margin after routing")
+min = 0.008
