@@ -48,6 +48,7 @@ CELLS_DIR := $(BUILD)/cells
 -include flow/views.mk
 -include tb/bench.mk
 -include checks.mk
+-include tests/units.mk
 -include ci.mk
 
 synth: $(SYNTH_DIR)/$(TOP).v
