@@ -54,8 +54,8 @@ set row_length [expr {[llength $memory_row] / 2 * $pair_width}]
 set memory_area [expr {[llength $memory_row] * ($memory_width + $halo_pin_face) * ($memory_height + $halo_south)}]
 
 proc outline_for {cells} {
-    global utilization memory_area aspect_ratio
-    set area [expr {$cells / $utilization + $memory_area}]
+    global utilization memory_area aspect_ratio spare_area_share
+    set area [expr {$cells * (1.0 + $spare_area_share) / $utilization + $memory_area}]
     set height [expr {sqrt($area / $aspect_ratio)}]
     return [list [expr {$aspect_ratio * $height}] $height]
 }
@@ -84,7 +84,7 @@ if {!$row_fits} {
 # north edge keep their M4 pins on track. Of the two heights on the grid
 # next to the ideal one, the one closer to the aspect ratio is taken.
 lassign [outline_for $cell_area] width height
-set area [expr {$cell_area / $utilization + $memory_area}]
+set area [expr {$cell_area * (1.0 + $spare_area_share) / $utilization + $memory_area}]
 set best {}
 foreach rounded [list [expr {floor($height / $outline_step_y)}] [expr {ceil($height / $outline_step_y)}]] {
     set try_height [expr {$rounded * $outline_step_y}]
@@ -203,6 +203,21 @@ foreach row [$block getRows] {
 foreach channel $channels {
     lassign $channel x1 x2
     create_blockage -region [list $x1 $memory_y $x2 $height] -soft
+}
+
+# Column corner
+# Every net between the strip and the upper column turns the memory row's
+# south-east corner, so cells are thinned out next to it where the block
+# settings ask for it. The area starts 1 um into the column, east of the
+# rows' edge cells, which the tap stage fixes.
+if {[llength $column_corner_keepout] == 3} {
+    lassign $column_corner_keepout corner_width corner_height corner_density
+    set corner_x [expr {$row_length + 1.0}]
+    set corner_y [expr {$memory_y - $halo_south}]
+    create_blockage -region [list $corner_x $corner_y [expr {$corner_x + $corner_width}] \
+        [expr {$corner_y + $corner_height}]] -max_density $corner_density
+    puts [format "Column corner: at most %d%% of the rows filled in %.1f x %.1f um from (%.2f %.2f)" \
+        $corner_density $corner_width $corner_height $corner_x $corner_y]
 }
 
 # Floorplan figures for the run record

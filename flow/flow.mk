@@ -27,7 +27,7 @@ endef
 $(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(call content,$(FLOW_SDC)) $(FLOW_DONT_USE)))
 $(eval $(call flow_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
 # The pin table is named in the settings
-PIN_TABLE := $(shell sed -n 's/^set pin_table //p' $(FLOW_SETTINGS) | tail -n 1)
+PIN_TABLE := $(filter-out {},$(shell sed -n 's/^set pin_table //p' $(FLOW_SETTINGS) | tail -n 1))
 $(eval $(call flow_stage,3_pins,pins,$(FLOW_DIR)/2_pdn.odb $(call content,$(PIN_TABLE))))
 $(eval $(call flow_stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call flow_stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_taps.odb))

@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
 set core_region [odb::dbRegion_create $block lane_core_guide]
 $core_region setRegionType INCLUSIVE
 odb::dbBox_create $core_region $column_x [$die yMin] [$die xMax] [$die yMax]
-odb::dbBox_create $core_region [expr {$column_x - round($core_guide_strip * $dbu)}] [$die yMin] $column_x $strip_top
+if {$core_guide_strip > 0} {
+    odb::dbBox_create $core_region [expr {$column_x - round($core_guide_strip * $dbu)}] [$die yMin] $column_x $strip_top
+}
 set core_group [odb::dbGroup_create $core_region lane_core_guide]
 
 # Synthesis keeps the lane's border but not the core's, so only the core's

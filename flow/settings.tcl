@@ -41,7 +41,14 @@ set channel_width 9.0
 set halo_pin_face 4.5
 set halo_south 2.0
 set east_column_min 10.0
+# Width and height in um and the largest fill in % of a thinned area at the
+# column's south-west corner, or nothing
+set column_corner_keepout {}
 set lanes_checked {1 2 3}
+# Spare cells join after global placement, so an outline derived from the
+# netlist leaves room for them: 2.1% of the cell area, their share in rcal's
+# run route-7
+set spare_area_share 0.021
 
 # Width and height in um, frozen with the RTL at the outline that the
 # synthesized area gave

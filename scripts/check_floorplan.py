@@ -688,8 +688,9 @@ def main():
     report = Report()
     try:
         settings = read_settings(arguments.settings)
-        table_path = arguments.pin_table or os.path.join(os.path.dirname(os.path.abspath(arguments.settings[0])),
-                                                         os.pardir, setting(settings, "pin_table"))
+        table_names = setting(settings, "pin_table", list)
+        table_path = arguments.pin_table or (table_names and os.path.join(
+            os.path.dirname(os.path.abspath(arguments.settings[0])), os.pardir, table_names[0]))
         if arguments.pins_only:
             check_pin_table(report, read_def(arguments.def_path, {}), os.path.relpath(table_path))
             return finish(report, "pin")
@@ -712,7 +713,10 @@ def main():
         memories = check_memories(report, settings, design, lef)
         check_keepouts(report, settings, design, lef, memories)
         check_pins(report, settings, design, memories)
-        check_pin_table(report, design, os.path.relpath(table_path))
+        if table_path:
+            check_pin_table(report, design, os.path.relpath(table_path))
+        else:
+            print("NOTE  pin table: none in the settings, so the pins are held to their edges and layers alone")
         check_layers(report, settings, design, arguments.limits)
         check_chains(report, settings, design, lef)
     except (CheckError, OSError, KeyError, ValueError) as error:

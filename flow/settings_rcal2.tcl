@@ -1,0 +1,23 @@
+# Physical flow settings for rcal2 over the common ones, by stage
+#
+# Plain "set name value" lines only, as in the common settings.
+
+# Floorplan
+# The outline follows from the cells entering placement until it is frozen
+# with the RTL
+set outline_frozen {}
+
+# Global routing of the first trial (run rcal2-place-1) overflowed one
+# vertical track at the corner where the memory row meets the column
+set column_corner_keepout {6.0 8.0 40}
+
+# Pins
+# rcal2's pins are new, so they are placed by interface and edge
+set pin_table {}
+set pin_min_distance 0.5
+
+# Placement
+# Both lane cores share the guide, the east column alone (6,800 um2 of rows
+# for 4,100 um2 of cells), so that the smoother takes the strip next to it
+# and the slices of chains 6 and 7 keep their channel mouths
+set core_guide_strip 0.0
