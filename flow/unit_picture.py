@@ -14,6 +14,7 @@ import klayout.lay as lay
 # Units in legend order
 UNITS = [
     ("lane core", 0xd62728),
+    ("lane 1 core", 0x7b1113),
     ("lane buses", 0xff9896),
     ("slice 0", 0x00441b),
     ("slice 1", 0x1b7837),
@@ -49,6 +50,7 @@ SPARE_CLUSTER = re.compile(r"spare_(c\d+)_")
 # Logic without a unit in its name takes one from its neighbours, but only
 # from this set
 LANE_PARTS = {"lane core", "lane buses"} | {f"slice {chain}" for chain in range(8)}
+LANE_1_PARTS = LANE_PARTS - {"lane core"} | {"lane 1 core"}
 INGEST_PARTS = {"ingest assemblers", "ingest control"}
 FUNCTIONAL = {name for name, _ in UNITS} - {"memories", "clock tree", "repair buffers", "hold buffers",
                                             "top-level logic"}
@@ -140,16 +142,18 @@ def unit_from_name(name, master, memory):
     is_buffer = re.match(r"(BUF|INV|HB)", master) is not None
     if name.startswith(("rebuffer", "load", "input", "output", "port_buffer", "split", "wire")) and is_buffer:
         return "repair buffers"
-    match = re.match(r"g_lane\[\d+\]\.u_lane\.(.*)", name)
+    # A second lane's core has a colour of its own; slices of one chain share one
+    match = re.match(r"g_lane\[(\d+)\]\.u_lane\.(.*)", name)
     if match:
-        rest = match.group(1)
+        second = match.group(1) != "0"
+        rest = match.group(2)
         slice_match = re.match(r"g_slice\[(\d)\]", rest)
         if slice_match:
             return f"slice {slice_match.group(1)}"
         if rest.startswith(("u_core.", "u_seq.")):
-            return "lane core"
+            return "lane 1 core" if second else "lane core"
         if rest.startswith("_"):
-            return LANE_PARTS
+            return LANE_1_PARTS if second else LANE_PARTS
         return "lane buses"
     if name.startswith("u_ingest."):
         rest = name[len("u_ingest."):]
@@ -197,8 +201,8 @@ def assign_units(components, nets, memory):
         for name in decided:
             del choices[name]
     for name, allowed in choices.items():
-        unit[name] = "lane core" if allowed is LANE_PARTS else "ingest control" if allowed is INGEST_PARTS \
-            else "top-level logic"
+        unit[name] = "lane core" if allowed is LANE_PARTS else "lane 1 core" if allowed is LANE_1_PARTS \
+            else "ingest control" if allowed is INGEST_PARTS else "top-level logic"
     return unit, len(choices)
 
 
@@ -285,7 +289,7 @@ def main():
     column_width = (die[2] - die[0]) / columns
     row_height = 6.0
     legend_top = die[1] - 6.0
-    entries = UNITS + [SPARES]
+    entries = [entry for entry in UNITS if count[entry[0]]] + [SPARES]
     for index, (name, _) in enumerate(entries):
         x = die[0] + (index % columns) * column_width
         y = legend_top - (index // columns + 1) * row_height
@@ -307,13 +311,17 @@ def main():
         cellview = view.load_layout(drawing, True)
     view.max_hier()
     view.clear_layers()
+    # Layers by their GDS numbers, since a layer without shapes is not written
+    # and the loaded layout's indexes then differ from ours
+    numbers = {index: (info.layer, info.datatype) for index, info in
+               ((index, layout.get_info(index)) for index in layout.layer_indexes())}
     drawn = [(outline, 0x000000, False), (text_layer, 0x000000, True)]
     drawn += [(layers[name], colour, True) for name, colour in UNITS + [SPARES]]
     # Memories first, so that cells over their halos stay visible
     drawn.sort(key=lambda item: item[0] != layers["memories"])
     for layer_index, colour, filled in drawn:
         properties = lay.LayerProperties()
-        properties.source_layer_index = layer_index
+        properties.source_layer, properties.source_datatype = numbers[layer_index]
         properties.source_cellview = cellview
         properties.fill_color = colour
         properties.frame_color = MEMORY_FRAME if layer_index == layers["memories"] else colour
