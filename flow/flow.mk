@@ -65,7 +65,8 @@ place: ci-place check-floorplan
 ci-place: $(FLOW_DIR)/5_scan_swap.def $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/8_detail_place.v
 
 check-floorplan: $(FLOW_DIR)/8_detail_place.def
-	$(FLOW_PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --netlist $(FLOW_NETLIST) \
+	$(FLOW_PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits signoff/$(BLOCK).limits.toml \
+	    --netlist $(FLOW_NETLIST) \
 	    --def $(FLOW_DIR)/8_detail_place.def
 
 # Pin table cases: the generator's table of the pass case, and each way a

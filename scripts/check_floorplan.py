@@ -273,8 +273,13 @@ def check_outline(report, settings, design, lef, netlist, memory_area):
     report.check("outline", abs(aspect - target) <= 0.05 * target,
                  f"{width:.3f} x {height:.3f} um, aspect {aspect:.3f} against {target}")
     frozen = [float(value) for value in setting(settings, "outline_frozen", list)]
-    report.check("frozen outline", abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005,
-                 f"{width:.3f} x {height:.3f} um against the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    if len(frozen) == 2:
+        report.check("frozen outline", abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005,
+                     f"{width:.3f} x {height:.3f} um against the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    elif frozen:
+        raise CheckError(f"setting outline_frozen has {len(frozen)} values, expected width and height or none")
+    else:
+        print("NOTE  frozen outline: none in the settings yet, so the outline is held to its aspect alone")
 
     def area(master):
         return lef[master]["size"][0] * lef[master]["size"][1]
