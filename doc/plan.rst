@@ -2205,7 +2205,9 @@ about 24,200 placed instances, mostly storage: the kit's flip-flops have only
 an inverted output, so every stored bit carries an inverter. Two lanes placed
 at 87,861 instances (run place-1) and one lane at 57,382 (run place-2), so
 LANES is 1. One lane solves 256 groups in about 83,600 cycles (105 us at
-800 MHz), within the specification's 344 lane cycles per group.
+800 MHz), within the specification's 344 lane cycles per group. The same
+RTL with two lanes is the block rcal2, whose plan is section "Two-lane
+block rcal2".
 
 Spare cells
 ===========
@@ -2648,6 +2650,711 @@ Other fixes are made as follows:
   spare ``ao22`` as its hold multiplexer, one ``inv`` turning QN into Q and
   the other giving the complement of the enable. A spare cannot be put
   behind a clock gate without changing the tree.
+
+Two-lane block rcal2
+====================
+
+The block ``rcal2`` is the RTL of ``rcal`` built with the define
+``RCAL_LANES=2``. It has release 1.3.1's function, and ``CONFIG`` bits 3:0
+read 2. Every port, register and interface timing stays as release 1.3.1
+specifies them (interface specification), so the SoC drives both blocks
+alike and firmware tells them apart by ``CONFIG``. The second lane buys the
+channel time that the plan asked for (section "Timing of a group"), which
+one lane misses by a factor of two (section "Size"). Whatever this section
+does not restate holds for rcal2 as the sections above give it for rcal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rcal
+     - rcal2
+   * - design description
+     - ``design.json``
+     - ``design_rcal2.json``, with ``RCAL_LANES=2``
+   * - sign-off configuration and locked limits
+     - ``signoff/rcal.toml``, ``signoff/rcal.limits.toml``
+     - ``signoff/rcal2.toml``, ``signoff/rcal2.limits.toml``
+   * - flow settings
+     - ``flow/settings.tcl``
+     - ``flow/settings_rcal2.tcl`` over ``flow/settings.tcl``
+   * - build
+     - ``make ...`` into ``build/``
+     - ``make BLOCK=rcal2 ...`` into ``build/rcal2/``
+   * - top module of the RTL
+     - ``rcal``
+     - ``rcal``
+   * - cell name in the hand-off views
+     - ``rcal``
+     - ``rcal2``
+
+An SoC that holds both blocks needs two cell names. The hand-off of rcal2
+therefore renames the top module of its netlist, LEF, Liberty, GDS and SPEF
+to ``rcal2``, while the RTL module stays ``rcal`` so that one source tree
+serves both blocks.
+
+Size by unit
+------------
+
+We count the second lane at synthesis, where every unit still carries its
+own instance names. The instances come from ``make cells-check`` and ``make
+BLOCK=rcal2 cells-check`` on the two synthesized netlists, and the areas are
+the cell LEF sizes summed over each unit. Synthesis gives rcal 42,793 cells
+with 9,789 registers and rcal2 64,177 cells with 14,388 registers, the 20
+memories included (the synthesis results of each build). The memories are
+left out of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - rcal, instances
+     - rcal, um2
+     - rcal2, instances
+     - rcal2, um2
+   * - lane 0
+     - 22,028
+     - 3,190
+     - 21,705
+     - 3,185
+   * - of it, core logic and the lane's bus registers
+     -
+     - 1,952
+     -
+     - 1,946
+   * - of it, core registers and gates
+     -
+     - 519
+     -
+     - 519
+   * - of it, operand slices
+     -
+     - 701
+     -
+     - 701
+   * - of it, sequencer
+     -
+     - 19
+     -
+     - 19
+   * - lane 1 (core logic 1,939 um2, the rest as lane 0)
+     -
+     -
+     - 21,566
+     - 3,178
+   * - ``smoother``
+     - 6,110
+     - 937
+     - 6,108
+     - 948
+   * - ``apply``
+     - 4,809
+     - 679
+     - 4,752
+     - 680
+   * - ``bank``
+     - 3,423
+     - 511
+     - 3,431
+     - 512
+   * - ``ingest``
+     - 2,235
+     - 385
+     - 2,224
+     - 385
+   * - ``regs``
+     - 1,258
+     - 176
+     - 1,260
+     - 175
+   * - ``coef``
+     - 1,199
+     - 164
+     - 1,206
+     - 165
+   * - ``regs_bridge``
+     - 910
+     - 137
+     - 910
+     - 137
+   * - ``gather``
+     - 759
+     - 109
+     - 951
+     - 136
+   * - ``clkrst`` and top-level logic
+     - 42
+     - 6
+     - 44
+     - 6
+   * - standard cells
+     - 42,773
+     - 6,292
+     - 64,157
+     - 9,505
+   * - of them flip-flops and clock gates
+     - 9,789 and 207
+     -
+     - 14,388 and 293
+     -
+
+The second lane costs 21,384 instances and 3,214 um2. Gather grows by
+27 um2 for the second lane's group counters and the smoother by 11 um2 for
+its second result input, and ``clkrst`` gains the second lane-core gate. A
+lane now synthesizes to about 21,600 to 22,000 instances, where release 1.0
+placed about 24,200 (run place-1), because release 1.1's clock gates took
+out most of the hold multiplexers (section "Clock gating").
+
+The trial placement (run rcal2-place-1, the end of its detailed placement
+log) placed 76,928 instances. Beside it are a second trial with the cores
+held in the east column alone (the column trial, same log) and rcal's
+route-7 at the same stage, which the estimates below scale from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - rcal2-place-1
+     - column trial
+     - route-7 (rcal)
+   * - memories
+     - 20
+     - 20
+     - 20
+   * - taps
+     - 2,368
+     - 2,368
+     - 1,883
+   * - clock gates
+     - 293
+     - 293
+     - 207
+   * - flip-flops, spares included
+     - 14,562
+     - 14,558
+     - 9,904
+   * - buffers
+     - 3,762
+     - 3,390
+     - 2,909
+   * - logic, spares included
+     - 55,923
+     - 55,906
+     - 36,694
+   * - total
+     - 76,928
+     - 76,535
+     - 51,617
+   * - of them spare cells
+     - 1,707 in 92 clusters
+     - 1,729 in 94 clusters
+     - 1,286 in 71 clusters
+
+The estimate for two lanes was about 78,000 placed instances, release 1.0's
+two-lane placement (run place-1, 87,861) less what release 1.1's clock gates
+recovered, without clock tree, hold buffers or spares. Without its spares
+rcal2-place-1 placed 75,221, 3.6% below it.
+
+The clock tree, hold repair and the repair after routing add more. We scale
+them from route-7, which grew from 51,617 at detailed placement to 55,056 on
+its final layout (fill left out). The clock tree and the repair scale with
+the clock sinks (14,562 flip-flops against 9,904, a factor of 1.47). Of
+route-7's hold buffers, the ``clk``-``aclk`` crossings (1,818) and the ports
+(275) do not change with the lanes, the scan links (155) and the other
+functional ends (191) scale by 1.47, and the 72 memory read buffers, all on
+lane 0's slices, would double without the fix of run hold-2 and vanish with
+it (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added after detailed placement
+     - route-7
+     - rcal2, estimate
+   * - clock-tree buffers
+     - 1,045
+     - about 1,540
+   * - hold buffers
+     - 2,511
+     - about 2,600 (2,750 without hold-2's fix)
+   * - setup repair and logic
+     - -117
+     - about -170
+   * - instances of the final layout, memories and taps included
+     - 55,056
+     - about 81,000
+   * - placed instances as sign-off counts them, taps left out
+     - 53,153
+     - about 78,600
+
+These are estimates by scaling. The first routed rcal2 layout gives the
+figures, and its approved-cell report the classes. The locked limits allow
+160,000 cells.
+
+Outline
+-------
+
+The outline follows section "Outline": the cells entering placement fill 52%
+of the area that the memories and their halos leave, and the outline is four
+times as long as it is tall. The flow now also leaves room for the spare
+cells, which join after global placement, at 2.1% of the cell area, their
+share in route-7 (``spare_area_share``). It then rounds the height to the
+2.16 um step of eight rows and the width to the 0.432 um track step, so that
+the memories, flush with the north edge, keep their pins on track, and of
+the two heights next to the ideal one it takes the one nearer 4:1. For
+rcal2 (floorplan report and log of rcal2-place-1)::
+
+    A_cells = 9,505.4 + 1,048.6 = 10,554.0 um2      synthesized, then 14,384 scan swaps
+    W x H   = 10,554.0 x 1.021 / 0.52 + 36,498.4 = 57,220.8 um2
+    H       = sqrt(57,220.8 / 4) = 119.60 um,  W = 478.40 um
+    H = 118.80 um (55 steps):  W = 57,220.8 / 118.80 = 481.66, up to the step 481.680 um, aspect 4.055
+    H = 120.96 um (56 steps):  W = 57,220.8 / 120.96 = 473.06, up to the step 473.472 um, aspect 3.914
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - rcal2
+     - rcal (frozen)
+   * - outline
+     - 481.680 x 118.800 um
+     - 457.488 x 112.320 um
+   * - area left by the memories and halos
+     - 20,725.2 um2
+     - 14,886.6 um2
+   * - utilization entering placement
+     - 50.92% without spares, 51.87% with rcal2-place-1's 196.2 um2 of
+       spares, 51.99% with the full 2.1%
+     - 47.95% with the spares (route-7)
+   * - strip below the memory row
+     - 32.80 um (118.80 - 84 - 2)
+     - 26.32 um
+   * - east column, full height
+     - 57.28 um (481.68 - 424.4)
+     - 33.09 um
+
+The stage still checks the row for LANES 1 to 3, whose outlines come to
+448.7, 478.4 and 506.4 um before rounding, with east columns of 24.3, 54.0
+and 82.0 um (rcal2-place-1's floorplan log).
+
+This outline is provisional. rcal2's settings leave ``outline_frozen``
+empty, so each build derives the outline from its own netlist. It is fixed at
+rcal2's RTL freeze, which gives the final cell area, and this section is then
+updated with the final outline and every figure that depends on it (strip,
+column, tracks and utilization).
+
+Floorplan
+---------
+
+The memory row is rcal's, unchanged (section "Memory row"): 424.4 um long,
+flush with the west and north edges. Channel t's mouth, where both lanes'
+slices of chain t belong, is at x = 21.2 + 42.44 p um for pair p, which puts
+chains 0 to 3 at 21.2, 63.7, 106.1 and 148.5 um, the coefficient sets at
+191.0 and 233.4 um and chains 4 to 7 at 275.9, 318.3, 360.7 and 403.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Reason
+   * - east column, 424.4 to 481.7 um, full height (57.3 x 118.8 um)
+     - both lane cores, with their sequencers and reciprocal units
+     - Each core hands its result to the smoother over 288 wires (the
+       576-bit port's upper 36 bits of each chain are zero), while its
+       buses to the slices are narrow and pipelined. Each core's own wiring
+       stays inside the column.
+   * - strip just west of the column
+     - smoother
+     - It takes both results, 2 x 288 wires, and writes 256 bits at a time
+       to the coefficient set under the centre.
+   * - strip, at the mouth of chain t's channel
+     - both lanes' operand slices of chain t, ingest's word assembler of
+       chain t, the pair's address and enable registers
+     - The pair's 256 read bits run down the channel to 512 slot
+       registers, the assembled words run up it, and the address pins sit
+       at the channel's north end, 80 um up.
+   * - strip under the coefficient sets, 169.8 to 254.6 um
+     - ``coef``, ``gather``, bank control, ingest control, ``regs_bridge``,
+       ``regs``
+     - The coefficient memories' pins are in the two channels there and the
+       PHY streams enter on the south edge around the centre. Gather and
+       bank control address all sixteen banks, the farthest then about
+       210 um away. The register file reaches every memory through the
+       bridge with 128-bit words, while its AXI4-Lite side has 1,175 ps
+       inside the block for the run from the east edge.
+   * - strip west of the centre, where the slices leave room
+     - ``apply``
+     - Its ports and the coefficient sets are at the centre, but the strip
+       there is full with the units above. Both ends of its paths are
+       registers, and the port budgets leave 710 and 660 ps inside the
+       block, so it can stand further west, where the trials put it.
+   * - east end
+     - clock entry, the first stages of the reset synchronizers
+     - The clock and reset pins are on the east edge.
+
+Both trials hold the cores by a placement guide and leave every other unit
+to global placement. Each trial's unit table (``make unit-picture`` on the
+detailed placement) gives the mean x of each unit's cells, both lanes
+together for a slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned x (um)
+     - rcal2-place-1 (um)
+     - column trial (um)
+   * - lane cores
+     - 424.4 to 481.7
+     - 421.9
+     - 450.5
+   * - slices of chains 0 to 3
+     - 21.2, 63.7, 106.1, 148.5
+     - 48.7, 49.3, 77.2, 86.2
+     - 81.4, 79.7, 93.0, 96.0
+   * - slices of chains 4 to 7
+     - 275.9, 318.3, 360.7, 403.2
+     - 215.9, 220.8, 218.5, 218.2
+     - 264.6, 282.1, 306.2, 312.2
+   * - smoother
+     - west of 424.4
+     - 247.3
+     - 354.7
+   * - coef, gather, bank, ingest control
+     - 169.8 to 254.6
+     - 164.9, 53.1, 150.3, 87.7
+     - 184.2, 193.5, 186.2, 175.5
+   * - regs, regs_bridge
+     - 169.8 to 254.6
+     - 155.8, 115.8
+     - 227.9, 179.7
+   * - apply
+     - west of the centre
+     - 16.4
+     - 44.9
+   * - setup at detailed placement, ideal clocks (place report)
+     -
+     - +27.4 ps
+     - +49.1 ps
+   * - nets crossing x = 212.2 um (the strip's centre)
+     -
+     - 2,199
+     - 1,582
+
+The crossing count takes each net of the detailed placement DEF whose cells
+lie on both sides of the cut.
+
+The flow holds both cores in the east column alone (``core_guide_strip`` 0
+in rcal2's settings). In rcal2-place-1 the guide also took the last 90 um
+of the strip, which pushed the slices of chains 4 to 7 to the strip's
+centre, 60 to 185 um west of their mouths, and the smoother to 247 um. The
+read words of banks 8 to 15 then crossed the centre, 2,199 nets against
+1,582, and setup at placement kept +27.4 ps against +49.1 ps. The column
+alone holds 6,805 um2 of rows for the cores' 4,076 um2 of cells (60%), and
+the first routed layout must show that this density routes.
+
+Against the plan, the trials show three faults, none of which fails timing
+by the budgets below:
+
+- Neither trial keeps the slices at their mouths. In the column trial the
+  slices of chains 0 and 1 stand 60 and 16 um east of their mouths and
+  those of chains 6 and 7 about 55 and 91 um west of theirs, because global
+  placement draws them toward their bus registers. The flow has no guide
+  for them yet. A fence at the mouths raised the overflow in run place-2,
+  but on release 1.0's netlist, whose read-back multiplexer still mixed
+  both halves of the row.
+- The exponent flip-flops of a slice (``top_q[3:0]``) follow the exponent
+  bus registers toward the cores. In the column trial those of chain 0 lie
+  445 um from bank 1's read pins. In rcal the same flip-flops launch the
+  worst hold end of route-7, into the exponent bus stage behind the lane
+  core's gate.
+- In rcal2-place-1 the address registers of banks 8 to 15 gathered at x 241
+  to 258 um, 380 um of wire from bank 15's address pins, in the stage that
+  loses the memories' early clock.
+
+Gather to the slices
+~~~~~~~~~~~~~~~~~~~~
+
+A gather reads all sixteen banks at one address, and the 2,048 bits must
+reach both lanes' slot registers within four cycles of the read address.
+The four stages run from gather's ``read_addr`` register to the slot
+registers. At SS with the 5% derates each stage has 1,210 ps (1,250 ps less
+40 ps of uncertainty), less the launch and capture below:
+
+- A register launches through ``SDFHx1``'s QN and the inverter behind it in
+  about 135 ps, and its setup is about 40 ps.
+- The memory reads in 218 ps in its typical-only view, 240 ps with its late
+  derate of 1.10, and its setup is 50 ps.
+- The memories' clock leads the registers' by 144 ps at SS (route-7), which
+  stage 3 loses and stage 4 gains.
+- The select in front of each memory's address register takes about 100 ps
+  and the load select in front of a slot register about 80 ps.
+- A buffered wire takes about 1.2 ps per um at SS, with a ``BUFx4`` every 80
+  to 120 um (kit Liberty at SS and the flow's wire RC of 0.0323 kohm and
+  0.173 fF per um), and 1.26 ps per um with the derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time for wire
+     - Planned wire and its delay
+     - Longest wire in rcal2-place-1 / column trial
+   * - 1, gather's ``read_addr`` to bank control's read stage
+     - 1,035 ps
+     - 10 um, 13 ps
+     - 5 / 14 um
+   * - 2, read stage to the sixteen memories' address and enable registers
+     - 935 ps
+     - 210 um, 265 ps
+     - 281 / 225 um
+   * - 3, address register to the memory's pins, 80 um up the channel
+     - 880 ps
+     - 100 um, 126 ps
+     - 380 / 269 um
+   * - 4, memory clock through the read data to both lanes' slot registers
+     - 990 ps
+     - 85 um, 107 ps
+     - 294 / 210 um, exponent bits 363 / 445 um
+
+Every stage keeps most of its period. The longest wire of the trials, 445 um
+in stage 4, takes about 560 ps of the 990. The slices at the mouths buy
+routing, not time. The figures through the memory rest on its typical-only
+view and are estimates. Each lane's load strobe reaches its 56 slot gates and
+2,048 selects in stage 4 as well, and two lanes do not lengthen it, because
+each lane has its own (section "Enable timing" of the lane slices).
+
+Operand buses
+~~~~~~~~~~~~~
+
+Each core reaches the slices of each half of the block over its own bus.
+Per lane and per half, 99 bits go out (the read select of 14 bits, and the
+write bus of 84 bits with its valid) and 88 come back (two 36-bit operands
+and the four slices' 4-bit exponents). Slice 0 is about 410 um from the
+column. The read select takes two register stages to reach it (the core's
+output and ``read_west_q``), and the operand two to return (the slice's
+``word_q`` and ``bus_*_west_q``). With the bus registers halfway, a stage
+holds about 205 um, 260 ps of wire against about 950 ps. In rcal2-place-1
+lane 0's ``bus_a_west_q`` stood at x 101 um, which leaves about 300 um and
+380 ps for its stage to the core.
+
+Only the west half's buses cross the strip's centre, which makes 187 wires a
+lane and 374 for two, provided that the bus registers of the west half stand
+west of the centre. East of it, each slice's 38 read-stage wires would cross
+instead of the bus. The horizontal tracks of the strip, from the layer
+pitches of the kit's technology LEF less what the power grid takes (section
+"Power grid"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in 32.8 um
+     - Taken by the grid
+     - Left
+   * - M2
+     - 0.036 um, 7 a row of 0.27 um
+     - 850
+     - 121 under the followpin rails
+     - 729
+   * - M4
+     - 0.048 um
+     - 684
+     - 228 beside the M4 pads of the rail-to-M5 stacks, one every 0.27 um
+       at every strap
+     - 456
+   * - M6
+     - 0.064 um
+     - 513
+     - 44 beside the M5-to-M8 stacks under the four M8 straps
+     - 469
+   * - strip
+     -
+     - 2,047
+     - 393
+     - 1,654
+
+A horizontal wire that crosses the strip passes every M5 strap, 5.4 um
+apart, so a track blocked at the straps is lost along the whole run. M6
+over the memory row adds 1,255 tracks. The two lanes' buses take 374 of the
+strip's 1,654 tracks, 23%. Every net counted, the centre carries 1,582 nets
+in the column trial (96% of the strip, 54% with M6 over the row) and 2,199
+in rcal2-place-1 (133% and 76%). Rcal's route-7 carried 1,450 across the
+1,330 tracks of its 26.32 um strip and routed without overflow. A core on
+each side of the centre, as the first plan had it, would add the west core's
+result (288 wires and 10 of group and handshake) and its east-half buses,
+672 bus and result wires across the centre against 374.
+
+Pins
+----
+
+rcal2 keeps every port and interface of rcal but stands in a slot of its
+own, so its pins take new places. It has no pin table yet
+(``pin_table`` is empty in its settings), and the edge placer of the pin
+stage puts them by interface and edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Place and layers
+   * - north
+     - ``cal_*``
+     - 46
+     - above the coefficient sets, 169.76 to 254.64 um, one every 1.845 um,
+       alternately on M5 and M7
+   * - south
+     - ``meas_*``, ``chest_*``
+     - 125
+     - the middle 30% of the edge, 168.59 to 313.09 um, on M5 and M7
+   * - east
+     - AXI4-Lite, ``irq``, clocks, resets, ``test_mode``, scan
+     - 145
+     - along the 118.8 um edge, on M4 and M6
+   * - west
+     - none
+     - 0
+     -
+
+Pins stand at least 0.5 um apart (``pin_min_distance``), and in
+rcal2-place-1 the placer left out 44 slots beside the straps. The floorplan
+check holds each pin to its edge and layers. Once rcal2's layout is
+released, a pin table written from it holds its pins as rcal's table holds
+rcal's (section "Pins"), and the SoC gets rcal2's pinout from that release.
+
+Power grid and IR drop
+----------------------
+
+The grid is rcal's, laid by the same script over the new outline: in
+rcal2-place-1 that is 90 M5 straps a net, six M8 straps a net and 22 VDD and
+23 VSS straps on M9. Static IR drop must stay within 3% per rail with every
+memory at 2 mW. The memories' part of the drop does not change, because
+their current and the straps that cross them are the same. rcal's worst
+drop, 1.32% on VSS (route-7, sign-off), lies in lane logic at the top of the
+east column. There rcal's one core filled about 44% of its guide (2,100 um2
+in 4,769 um2 of rows), while rcal2's two fill 60% of the column. At equal
+activity the column's current density then rises by about 1.36, and the
+drop there to about 1.8%. That is an estimate by scaling, with the memories'
+stated power. ``make BLOCK=rcal2 ir-estimate`` after the clock tree gives
+the flow's figure, and sign-off the block's (pending, first routed rcal2
+layout). The block's share of the SoC's 3% follows the integration notes'
+rule for rcal.
+
+Clock tree
+----------
+
+The tree is built as rcal's (sections "Clock slew", "Clock gating" and
+"Memory hold"), over about 14,900 sinks in rcal2-place-1: 14,384 scan
+flip-flops, 4 synchronizer stages, 174 spare flip-flops, 293 clock gates and
+the 20 memories. ``clkrst`` holds four coarse gates, one for each lane core
+(``g_lane_gate[0]`` and ``[1]``), the smoother's and the apply unit's. Each
+lane-core gate clocks its core's pipeline in the column and its lane's bus
+and slice read stages along the strip, so two such subtrees now span the
+strip where rcal had one. Every clock pin is held to 60 ps of slew at SS in
+both modes. With both cores in the column, 3,510 core flip-flops stand in
+6,805 um2, which at the 30 register pins that a ``BUFx12f`` leaf can drive
+within 60 ps takes about 120 leaves there. The memories keep their
+planned lead of 70 ps at FF. At SS the lead grows with the tree's delay
+(144 ps in route-7), and stage 3 of the gather pays for it. The tree is
+estimated at about 1,540 buffers, and the clock network's power at about
+5.7 mW (route-7's 3.87 mW times 1.47), both by scaling.
+
+Scan chains
+-----------
+
+The 16 scan ports are fixed by the interface: 15 chains in the ``clk``
+domain and one in the ``aclk`` domain. In rcal2-place-1 the scan swap
+turned 14,384 flip-flops into scan flip-flops and kept the 4 asynchronous
+synchronizer stages. The stitch made 15 ``clk`` chains of 937 or 938
+flip-flops and an ``aclk`` chain of 321. At 100 MHz one load then takes 938
+shift cycles, 9.38 us, against 631 (6.31 us) for rcal's route-7. ``scan_en`` reaches
+its 14,677 pins through 575 buffers at most 20 deep (rcal2-place-1's log).
+The unused spare flip-flops stay outside the chains, as in rcal.
+
+Spare cells
+-----------
+
+Spares follow the rules of section "Spare cells": a spare of every base kind
+within 15 um of every cell, the grid laid 2 um inside that reach, and the
+lane and gather extras and the ``aclk`` flip-flop where their units lie. In
+rcal2-place-1 that made 92 clusters, 61 of them with the lane and gather
+extras and 21 with the ``aclk`` flip-flop. That is 1,707 cells (92 x 17 +
+61 x 2 + 21), of which 174 are flip-flops, with 196.2 um2 of area (1.86% of
+the cells entering placement, within the outline's 2.1%) and 2.29% of the
+74,540 standard cells placed without taps. The farthest cell lies 14.44 um
+from a spare of its kind (``dff_clk``). The column trial made 94 clusters
+and 1,729 cells.
+
+Hold margin
+-----------
+
+rcal2 keeps 8 ps of hold slack at sign-off on every end, at FF in both
+modes, as section "Hold margin after routing" sets it, and its sign-off
+configuration holds that as a goal. The ECO stage's target of 17 ps came
+from comparing the flow with sign-off on rcal's route-2. rcal2 takes a
+comparison of its own (``make timing-correlation``) on its first routed
+layout, and a new one again once the fixes below change the flow's
+extraction. rcal's worst hold end, from a slice's ungated exponent flip-flop
+into the bus stage behind the lane core's gate, exists once in each lane.
+
+Hold fixes for the next all-layer layout
+----------------------------------------
+
+Run hold-2 traced route-7's 72 memory read buffers to hold repair at SS,
+where the flow times the memory clock leaves earlier than sign-off
+extracts them, and the worst hold end's 5.2 ps between the flow and sign-off
+to parasitics. The next layout made on every layer, of either block, takes
+these fixes into the common flow:
+
+- Every stage that repairs hold times the memory clock leaves as sign-off
+  extracts them. Before detailed routing the leaves' model in global routing
+  and behind the post-CTS estimate takes M7 at its default width.
+- After its routing, the ECO stage times sign-off's extraction, OpenROAD's
+  extractor with the kit's cut resistances on the ECO's DEF, and its hold
+  targets come from a new timing correlation for each corner. No hold
+  buffer then goes where sign-off does not need one, and the memory inputs
+  stay free of them.
+- The ECO stage times again after its own routing and extraction, and
+  repairs or fails any end that has fallen under its target.
+
+Flow status of these fixes: to be stated.
+
+Throughput
+----------
+
+``CONFIG`` bits 3:0 read 2. Sign-off's goals for rcal2 and the figures of
+its bench check (``signoff/rcal2.toml``, workload run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - rcal2
+     - rcal
+   * - ``bench_lanes``
+     - 2
+     - 2
+     - 1
+   * - ``bench_group_cycles``, the slowest group in any lane
+     - at most 340
+     - 320
+     - 320
+   * - ``channel_cycles``, ``bench_solve_cycles`` x 256 / ``bench_groups``
+     - at most 44,000
+     - 41,931 (52.4 us at 800 MHz)
+     - 83,609 (104.5 us)
+   * - lane cycles per group, solve cycles x lanes / groups
+     -
+     - 327.6
+     - 326.6
+
+Two lanes solve a full channel 1.99 times as fast as one, close to the
+41,700 cycles that section "Timing of a group" estimates.
 
 Functional ECO
 ==============
