@@ -3,18 +3,14 @@
 CI_JOBS ?= 8
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
-.PHONY: ci ci-function ci-eco-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-units ci-eco-units
+.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-units ci-cancel-unit
 
 ci:
 	bash scripts/ci_steps.sh
 
 # Sign-off's function group on the sources: lock, design, bench, coverage and mutants
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
-
-# The same group for release 1.3.1, on the patched sources
-ci-eco-function: eco-source
-	signoff run signoff/$(TOP)_eco.toml --only design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-eco-function
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
 
 # Ingest, bank and gather unit test, on the RTL and on its patched cases
 ci-update-path:
@@ -35,16 +31,28 @@ ci-units:
 	  BUILD=$(BUILD)/units tests/run_units.sh held_start_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
 	done
 
-# Release 1.3.1: the unit tests on the patched sources, and the CANCEL unit
-# test on each of its faulty RTL cases
-ci-eco-units: eco-units eco-cancel-cases
+# CTRL.CANCEL from the register file through the bridge to gather, on the
+# RTL and on each faulty case. A case counts only where one of the
+# testbench's own checks failed, not where the run crashed or met its
+# watchdog.
+CANCEL_CASES := $(basename $(notdir $(wildcard tests/cases/cancel_*.patch)))
+
+ci-cancel-unit:
+	test -n "$(CANCEL_CASES)"
+	BUILD=$(BUILD)/units tests/run_units.sh cancel_tb
+	@failed=0; for name in $(CANCEL_CASES); do \
+	    log=$(BUILD)/units/cancel_tb-$$name/run.log; \
+	    BUILD=$(BUILD)/units tests/run_units.sh cancel_tb --expect-fail --patch tests/cases/$$name.patch \
+	        && grep -q "^FAIL [0-9]" $$log && ! grep -q "watchdog" $$log \
+	        || { echo "$$name: not failed by a check, log in $$log"; failed=$$((failed + 1)); }; \
+	done; echo "cancel cases: $(words $(CANCEL_CASES)) run, $$failed not caught"; test $$failed -eq 0
 
 # Clock gate enables in reset, on the RTL and its patched cases
 ci-gate-reset: gate-reset-check-test
 
 # Constraints and taps of the placed layout, in both modes at every corner
 ci-early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(CI_JOBS) --out $(BUILD)/signoff-early
+	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF) -j $(CI_JOBS) --out $(BUILD)/signoff-early
 
 ci-cells-placed: $(PLACED_DEF)
 	$(MAKE) cells-check CELLS_DESIGN=$(PLACED_DEF)

@@ -39,9 +39,10 @@ step correlation-cases make timing-correlation-test
 step gate-reset-proof make ci-gate-reset
 step ingest-unit make ci-update-path
 step register-unit make ci-units
-step eco-units make ci-eco-units
+step cancel-unit make ci-cancel-unit
+step two-lane-units make ci-two-lane-units
 step function make ci-function
-step eco-function make ci-eco-function
+step function-rcal2 make ci-function BLOCK=rcal2
 step synthesis make synth
 step cell-list-synthesis make cells-check
 step placement make ci-place
