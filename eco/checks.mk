@@ -1,6 +1,7 @@
 # Own checks of an ECO's layout, on the changed sources
 
 ECO_DIR ?= $(BUILD)/eco
+ECO_START_DIR ?= $(BUILD)/flow
 ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
 ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
@@ -73,10 +74,6 @@ eco-spare-check: eco-layout
 	$(eco_make) spare-check SPARE_DEF=$(ECO_FLOW_DIR)/final.def SPARE_USED=$(ECO_FLOW_DIR)/spares_used.txt \
 	    CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-# Sign-off of the ECO's layout follows release 1.3's, in the same make signoff
-signoff:: eco-checks
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP)_eco
-
-# The mask list between release 1.3's GDS and the ECO's
-eco-mask-list: eco-layout $(BUILD)/flow/final.gds
-	$(eco_make) mask-list MASK_BEFORE=$(BUILD)/flow/final.gds MASK_AFTER=$(ECO_FLOW_DIR)/final.gds
+# The mask list between the start's GDS and the ECO's
+eco-mask-list: eco-layout $(ECO_START_DIR)/final.gds
+	$(eco_make) mask-list MASK_BEFORE=$(ECO_START_DIR)/final.gds MASK_AFTER=$(ECO_FLOW_DIR)/final.gds

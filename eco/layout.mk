@@ -3,14 +3,15 @@
 # here remakes it, so its files are no prerequisites. ECO_EDIT names the
 # script that adds and rewires cells and writes the nets to route; ECO_RTL_FILES
 # the changed RTL that the new netlist is proven against. Release 1.2's held
-# start was made so (its release commit holds its edit script and patch).
+# start and release 1.3.1's CANCEL were made so, and each release commit
+# holds its edit script and patches.
 
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_START_DIR ?= $(BUILD)/flow
 ECO_RTL_FILES ?= $(RTL_FILES)
-ECO_EDIT ?= eco/cancel.tcl
+ECO_EDIT ?=
 
 .PHONY: eco-synth eco-layout eco-equivalence eco-route-check
 
