@@ -32,20 +32,27 @@ ci-units:
 	done
 
 # CTRL.CANCEL from the register file through the bridge to gather, on the
-# RTL and on each faulty case. A case counts only where one of the
-# testbench's own checks failed, not where the run crashed or met its
-# watchdog.
+# RTL and on each faulty case, UNIT_JOBS builds at a time. A case counts only
+# where one of the testbench's own checks failed, not where the run crashed
+# or met its watchdog.
+UNIT_JOBS ?= 4
 CANCEL_CASES := $(basename $(notdir $(wildcard tests/cases/cancel_*.patch)))
+CANCEL_CASE_RUNS := $(addprefix cancel-case-,$(CANCEL_CASES))
+.PHONY: cancel-unit-rtl $(CANCEL_CASE_RUNS)
 
 ci-cancel-unit:
 	test -n "$(CANCEL_CASES)"
+	$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) --output-sync=target cancel-unit-rtl $(CANCEL_CASE_RUNS)
+	@echo "cancel unit test: PASS on the RTL, $(words $(CANCEL_CASES)) faulty cases caught"
+
+cancel-unit-rtl:
 	BUILD=$(BUILD)/units tests/run_units.sh cancel_tb
-	@failed=0; for name in $(CANCEL_CASES); do \
-	    log=$(BUILD)/units/cancel_tb-$$name/run.log; \
-	    BUILD=$(BUILD)/units tests/run_units.sh cancel_tb --expect-fail --patch tests/cases/$$name.patch \
-	        && grep -q "^FAIL [0-9]" $$log && ! grep -q "watchdog" $$log \
-	        || { echo "$$name: not failed by a check, log in $$log"; failed=$$((failed + 1)); }; \
-	done; echo "cancel cases: $(words $(CANCEL_CASES)) run, $$failed not caught"; test $$failed -eq 0
+
+$(CANCEL_CASE_RUNS): cancel-case-%:
+	@log=$(BUILD)/units/cancel_tb-$*/run.log; \
+	BUILD=$(BUILD)/units tests/run_units.sh cancel_tb --expect-fail --patch tests/cases/$*.patch \
+	    && grep -q "^FAIL [0-9]" $$log && ! grep -q "watchdog" $$log \
+	    || { echo "$*: not failed by a check, log in $$log"; exit 1; }
 
 # Clock gate enables in reset, on the RTL and its patched cases
 ci-gate-reset: gate-reset-check-test
