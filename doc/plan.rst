@@ -2805,17 +2805,18 @@ lane now synthesizes to about 21,600 to 22,000 instances, where release 1.0
 placed about 24,200 (run place-1), because release 1.1's clock gates took
 out most of the hold multiplexers (section "Clock gating").
 
-The trial placement (run rcal2-place-1, the end of its detailed placement
-log) placed 76,928 instances. Beside it are a second trial with the cores
-held in the east column alone (the column trial, same log) and rcal's
-route-7 at the same stage, which the estimates below scale from:
+Run layout A made three trial placements (layouts A to C, the ends of
+their detailed placement logs). Layout A placed 76,928 instances with the
+cores guided into the east column and the strip's last 90 um, and layout B
+76,535 with the cores in the column alone. Beside them stands rcal's route-7
+at the same stage, which the estimates below scale from:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - rcal2-place-1
-     - column trial
+     - layout A
+     - layout B
      - route-7 (rcal)
    * - memories
      - 20
@@ -2853,7 +2854,7 @@ route-7 at the same stage, which the estimates below scale from:
 The estimate for two lanes was about 78,000 placed instances, release 1.0's
 two-lane placement (run place-1, 87,861) less what release 1.1's clock gates
 recovered, without clock tree, hold buffers or spares. Without its spares
-rcal2-place-1 placed 75,221, 3.6% below it.
+layout A placed 75,221, 3.6% below it.
 
 The clock tree, hold repair and the repair after routing add more. We scale
 them from route-7, which grew from 51,617 at detailed placement to 55,056 on
@@ -2902,7 +2903,7 @@ share in route-7 (``spare_area_share``). It then rounds the height to the
 2.16 um step of eight rows and the width to the 0.432 um track step, so that
 the memories, flush with the north edge, keep their pins on track, and of
 the two heights next to the ideal one it takes the one nearer 4:1. For
-rcal2 (floorplan report and log of rcal2-place-1)::
+rcal2 (floorplan report and log of layout A)::
 
     A_cells = 9,505.4 + 1,048.6 = 10,554.0 um2      synthesized, then 14,384 scan swaps
     W x H   = 10,554.0 x 1.021 / 0.52 + 36,498.4 = 57,220.8 um2
@@ -2923,7 +2924,7 @@ rcal2 (floorplan report and log of rcal2-place-1)::
      - 20,725.2 um2
      - 14,886.6 um2
    * - utilization entering placement
-     - 50.92% without spares, 51.87% with rcal2-place-1's 196.2 um2 of
+     - 50.92% without spares, 51.87% with layout A's 196.2 um2 of
        spares, 51.99% with the full 2.1%
      - 47.95% with the spares (route-7)
    * - strip below the memory row
@@ -2935,7 +2936,7 @@ rcal2 (floorplan report and log of rcal2-place-1)::
 
 The stage still checks the row for LANES 1 to 3, whose outlines come to
 448.7, 478.4 and 506.4 um before rounding, with east columns of 24.3, 54.0
-and 82.0 um (rcal2-place-1's floorplan log).
+and 82.0 um (layout A's floorplan log).
 
 This outline is provisional. rcal2's settings leave ``outline_frozen``
 empty, so each build derives the outline from its own netlist. It is fixed at
@@ -3003,8 +3004,8 @@ together for a slice:
 
    * - Unit
      - Planned x (um)
-     - rcal2-place-1 (um)
-     - column trial (um)
+     - layout A (um)
+     - layout B (um)
    * - lane cores
      - 424.4 to 481.7
      - 421.9
@@ -3046,30 +3047,40 @@ The crossing count takes each net of the detailed placement DEF whose cells
 lie on both sides of the cut.
 
 The flow holds both cores in the east column alone (``core_guide_strip`` 0
-in rcal2's settings). In rcal2-place-1 the guide also took the last 90 um
-of the strip, which pushed the slices of chains 4 to 7 to the strip's
-centre, 60 to 185 um west of their mouths, and the smoother to 247 um. The
-read words of banks 8 to 15 then crossed the centre, 2,199 nets against
-1,582, and setup at placement kept +27.4 ps against +49.1 ps. The column
-alone holds 6,805 um2 of rows for the cores' 4,076 um2 of cells (60%), and
-the first routed layout must show that this density routes.
+in rcal2's settings). In layout A the guide also took the last 90 um of the
+strip, which pushed the slices of chains 4 to 7 to the strip's centre, 60 to
+185 um west of their mouths, and the smoother to 247 um. The read words of
+banks 8 to 15 then crossed the centre, 2,199 nets against 1,582, global
+routing overflowed by 85 tracks at coefficient set A's channel, and setup
+at placement kept +27.4 ps against +49.1 ps. The column alone holds
+6,805 um2 of rows for the cores' 4,076 um2 of cells (60%). In layout B
+global routing left one track over at the corner where the memory row's
+halo meets the column, which every net between the strip and the upper
+column passes. Layout C therefore thins the rows of the column's corner to
+40% over 6 x 8 um (``column_corner_keepout``), and routed globally with no
+overflow. It became the first full layout (run rcal2-route-1).
 
-Against the plan, the trials show three faults, none of which fails timing
-by the budgets below:
+Guides that held the slices at their mouths were tried after that
+(run rcal2-place-2) and not kept. The placer closes a guide's rows to every
+other cell, so whole slices at the mouths pushed the smoother 200 um away
+from the cores and overflowed global routing by 313 tracks.
 
-- Neither trial keeps the slices at their mouths. In the column trial the
-  slices of chains 0 and 1 stand 60 and 16 um east of their mouths and
-  those of chains 6 and 7 about 55 and 91 um west of theirs, because global
-  placement draws them toward their bus registers. The flow has no guide
-  for them yet. A fence at the mouths raised the overflow in run place-2,
-  but on release 1.0's netlist, whose read-back multiplexer still mixed
-  both halves of the row.
+Against the plan, the trials show three faults. The budgets below hold
+them, except where the router leaves a long wire unbuffered:
+
+- No layout keeps the slices at their mouths. In layout B the slices of
+  chains 0 and 1 stand 60 and 16 um east of their mouths and those of
+  chains 6 and 7 about 55 and 91 um west of theirs, because global
+  placement draws them toward their bus registers. Guides at the mouths
+  cost more than they gain (run rcal2-place-2, above).
 - The exponent flip-flops of a slice (``top_q[3:0]``) follow the exponent
-  bus registers toward the cores. In the column trial those of chain 0 lie
-  445 um from bank 1's read pins. In rcal the same flip-flops launch the
-  worst hold end of route-7, into the exponent bus stage behind the lane
-  core's gate.
-- In rcal2-place-1 the address registers of banks 8 to 15 gathered at x 241
+  bus registers toward the cores. In layout B those of chain 0 lie
+  445 um from bank 1's read pins. In rcal2-route-1 those of slice 1 stood
+  300 um from bank 3, and the read data's wire, left unbuffered by the
+  router and the ECO stage, missed setup by 92 ps on two ends. In rcal the
+  same flip-flops launch the worst hold end of route-7, into the exponent
+  bus stage behind the lane core's gate.
+- In layout A the address registers of banks 8 to 15 gathered at x 241
   to 258 um, 380 um of wire from bank 15's address pins, in the stage that
   loses the memories' early clock.
 
@@ -3100,7 +3111,7 @@ registers. At SS with the 5% derates each stage has 1,210 ps (1,250 ps less
    * - Stage
      - Time for wire
      - Planned wire and its delay
-     - Longest wire in rcal2-place-1 / column trial
+     - Longest wire in layout A / layout B
    * - 1, gather's ``read_addr`` to bank control's read stage
      - 1,035 ps
      - 10 um, 13 ps
@@ -3135,7 +3146,7 @@ and the four slices' 4-bit exponents). Slice 0 is about 410 um from the
 column. The read select takes two register stages to reach it (the core's
 output and ``read_west_q``), and the operand two to return (the slice's
 ``word_q`` and ``bus_*_west_q``). With the bus registers halfway, a stage
-holds about 205 um, 260 ps of wire against about 950 ps. In rcal2-place-1
+holds about 205 um, 260 ps of wire against about 950 ps. In layout A
 lane 0's ``bus_a_west_q`` stood at x 101 um, which leaves about 300 um and
 380 ps for its stage to the core.
 
@@ -3180,8 +3191,8 @@ A horizontal wire that crosses the strip passes every M5 strap, 5.4 um
 apart, so a track blocked at the straps is lost along the whole run. M6
 over the memory row adds 1,255 tracks. The two lanes' buses take 374 of the
 strip's 1,654 tracks, 23%. Every net counted, the centre carries 1,582 nets
-in the column trial (96% of the strip, 54% with M6 over the row) and 2,199
-in rcal2-place-1 (133% and 76%). Rcal's route-7 carried 1,450 across the
+in layout B (96% of the strip, 54% with M6 over the row) and 2,199
+in layout A (133% and 76%). Rcal's route-7 carried 1,450 across the
 1,330 tracks of its 26.32 um strip and routed without overflow. A core on
 each side of the centre, as the first plan had it, would add the west core's
 result (288 wires and 10 of group and handshake) and its east-half buses,
@@ -3221,7 +3232,7 @@ stage puts them by interface and edge:
      -
 
 Pins stand at least 0.5 um apart (``pin_min_distance``), and in
-rcal2-place-1 the placer left out 44 slots beside the straps. The floorplan
+layout A the placer left out 44 slots beside the straps. The floorplan
 check holds each pin to its edge and layers. Once rcal2's layout is
 released, a pin table written from it holds its pins as rcal's table holds
 rcal's (section "Pins"), and the SoC gets rcal2's pinout from that release.
@@ -3230,7 +3241,7 @@ Power grid and IR drop
 ----------------------
 
 The grid is rcal's, laid by the same script over the new outline: in
-rcal2-place-1 that is 90 M5 straps a net, six M8 straps a net and 22 VDD and
+layout A that is 90 M5 straps a net, six M8 straps a net and 22 VDD and
 23 VSS straps on M9. Static IR drop must stay within 3% per rail with every
 memory at 2 mW. The memories' part of the drop does not change, because
 their current and the straps that cross them are the same. rcal's worst
@@ -3248,7 +3259,7 @@ Clock tree
 ----------
 
 The tree is built as rcal's (sections "Clock slew", "Clock gating" and
-"Memory hold"), over about 14,900 sinks in rcal2-place-1: 14,384 scan
+"Memory hold"), over about 14,900 sinks in layout A: 14,384 scan
 flip-flops, 4 synchronizer stages, 174 spare flip-flops, 293 clock gates and
 the 20 memories. ``clkrst`` holds four coarse gates, one for each lane core
 (``g_lane_gate[0]`` and ``[1]``), the smoother's and the apply unit's. Each
@@ -3267,12 +3278,12 @@ Scan chains
 -----------
 
 The 16 scan ports are fixed by the interface: 15 chains in the ``clk``
-domain and one in the ``aclk`` domain. In rcal2-place-1 the scan swap
+domain and one in the ``aclk`` domain. In layout A the scan swap
 turned 14,384 flip-flops into scan flip-flops and kept the 4 asynchronous
 synchronizer stages. The stitch made 15 ``clk`` chains of 937 or 938
 flip-flops and an ``aclk`` chain of 321. At 100 MHz one load then takes 938
 shift cycles, 9.38 us, against 631 (6.31 us) for rcal's route-7. ``scan_en`` reaches
-its 14,677 pins through 575 buffers at most 20 deep (rcal2-place-1's log).
+its 14,677 pins through 575 buffers at most 20 deep (layout A's log).
 The unused spare flip-flops stay outside the chains, as in rcal.
 
 Spare cells
@@ -3281,12 +3292,12 @@ Spare cells
 Spares follow the rules of section "Spare cells": a spare of every base kind
 within 15 um of every cell, the grid laid 2 um inside that reach, and the
 lane and gather extras and the ``aclk`` flip-flop where their units lie. In
-rcal2-place-1 that made 92 clusters, 61 of them with the lane and gather
+layout A that made 92 clusters, 61 of them with the lane and gather
 extras and 21 with the ``aclk`` flip-flop. That is 1,707 cells (92 x 17 +
 61 x 2 + 21), of which 174 are flip-flops, with 196.2 um2 of area (1.86% of
 the cells entering placement, within the outline's 2.1%) and 2.29% of the
 74,540 standard cells placed without taps. The farthest cell lies 14.44 um
-from a spare of its kind (``dff_clk``). The column trial made 94 clusters
+from a spare of its kind (``dff_clk``). Layout B made 94 clusters
 and 1,729 cells.
 
 Hold margin
@@ -3321,7 +3332,9 @@ these fixes into the common flow:
 - The ECO stage times again after its own routing and extraction, and
   repairs or fails any end that has fallen under its target.
 
-Flow status of these fixes: to be stated.
+Run rcal2-route-1 was made without these fixes. Its ECO stage still timed
+the router's extraction against the single 17 ps target, found 943 ends
+under it and inserted 898 hold buffers.
 
 Throughput
 ----------
