@@ -69,10 +69,12 @@ UTILIZATION_PLACED_DEF ?= $(FLOW_DIR)/5_scan_swap.def
 UTILIZATION_SPARES_DEF ?= $(FLOW_DIR)/8_detail_place.def
 UTILIZATION_FINAL_DEF ?= $(FLOW_DIR)/final.def
 
-UTILIZATION_OUTLINE := 457.488 112.320
+# The frozen outline of the block's settings; a block not frozen yet is held
+# to the bar alone
+UTILIZATION_OUTLINE := $(shell sed -n 's/^set outline_frozen {\(.*\)}/\1/p' $(FLOW_SETTINGS) | tail -n 1)
 
 utilization: $(UTILIZATION_PLACED_DEF) $(UTILIZATION_SPARES_DEF)
-	$(UTILIZATION) --max 52 --die $(UTILIZATION_OUTLINE) $< --spares $(UTILIZATION_SPARES_DEF)
+	$(UTILIZATION) --max 52 $(if $(UTILIZATION_OUTLINE),--die $(UTILIZATION_OUTLINE)) $< --spares $(UTILIZATION_SPARES_DEF)
 
 utilization-final: $(UTILIZATION_FINAL_DEF)
 	$(UTILIZATION) $<
@@ -174,7 +176,7 @@ RESET_SEEDS ?= 1 2
 
 $(RESET_DIR)/rtl.f: $(DESIGN_JSON)
 	mkdir -p $(RESET_DIR)
-	printf '%s\n' $(RTL_FILES) > $@
+	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) > $@
 
 reset-xcheck: $(RESET_DIR)/rtl.f $(CHECK_CELLS) $(RESET_SYNTH_NETLIST) $(RESET_PLACED_NETLIST)
 	rm -f $(RESET_DIR)/*.log $(RESET_DIR)/*.status
@@ -198,7 +200,8 @@ reset-xcheck-test: $(CHECK_CELLS)
 	mkdir -p $(RESET_DIR)/apply_valid_unreset
 	cp -r rtl $(RESET_DIR)/apply_valid_unreset/
 	patch --quiet -d $(RESET_DIR)/apply_valid_unreset -p1 < tests/cases/reset_apply_valid_unreset.patch
-	printf '%s\n' $(addprefix $(RESET_DIR)/apply_valid_unreset/,$(RTL_FILES)) > $(RESET_DIR)/apply_valid_unreset/rtl.f
+	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(addprefix $(RESET_DIR)/apply_valid_unreset/,$(RTL_FILES)) \
+	    > $(RESET_DIR)/apply_valid_unreset/rtl.f
 	$(call sim_reset_rtl,$(RESET_DIR)/apply_valid_unreset/rtl.f,$(RESET_DIR)/apply_valid_unreset/run.log)
 	@grep -m 3 'cal_valid is' $(RESET_DIR)/apply_valid_unreset/run.log || true
 	@$(call sim_caught,$(RESET_DIR)/apply_valid_unreset/run.log,^xcheck: cycle [0-9]+: cal_valid is x,reset-xcheck-test)

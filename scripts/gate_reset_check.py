@@ -66,6 +66,7 @@ def write_job(args):
     job = {
         "top": design["top"],
         "files": files,
+        "defines": [f"{name}={value}" for name, value in (design.get("defines") or {}).items()],
         "boxes": list(boxes),
         "box_files": [os.path.abspath(path) for path in boxes.values()],
         "gate_cell": args.gate_cell,

@@ -16,7 +16,8 @@ design = ys.Design()
 # their ports alone.
 boxes = " ".join(f"--blackboxed-module {name}" for name in job["boxes"])
 sources = " ".join(job["box_files"] + job["files"])
-ys.run_pass(f"read_slang --ignore-assertions --top {job['top']} {boxes} {sources}", design)
+defines = " ".join(f"-D {define}" for define in job["defines"])
+ys.run_pass(f"read_slang --ignore-assertions {defines} --top {job['top']} {boxes} {sources}", design)
 ys.run_pass(f"hierarchy -check -top {job['top']}", design)
 ys.run_pass("flatten", design)
 
