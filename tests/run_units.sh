@@ -23,6 +23,7 @@ if [[ ${1:-} == --patch ]]; then
   shift 2
 fi
 
+defines=()
 case $bench in
   smoother_tb)
     sources=(model/rcal_model_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/smoother.sv
@@ -53,6 +54,11 @@ case $bench in
              rtl/sram_256x128.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/clkrst.sv
              rtl/ingest.sv rtl/bank.sv rtl/gather.sv tests/update_path_tb.sv)
     ;;
+  two_lane_tb)
+    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
+             rtl/sram_256x128.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/clkrst.sv rtl/coef.sv rtl/regs.sv
+             rtl/regs_bridge.sv rtl/gather.sv rtl/smoother.sv tests/two_lane_tb.sv)
+    ;;
   *)
     echo "unknown testbench $bench" >&2
     exit 2
@@ -79,7 +85,7 @@ fi
 mkdir -p "$build"
 export TMPDIR=/tmp
 
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style "${defines[@]}" \
   --top-module "$bench" --Mdir "$build" -o "$bench" "${sources[@]}" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   echo "build of $bench failed"
