@@ -1,6 +1,6 @@
-===================================================================
-rcal2-place-2: guides for the slices, tried after rcal2-route-1
-===================================================================
+=======================================================================
+rcal2-place-2: guides and wire limits, tried after rcal2-route-1
+=======================================================================
 
 Run rcal2-route-1 missed setup by 92 ps on two ends, ``top_q[2]`` of slice
 1 in each lane. The exponent register and its load select stood at
@@ -13,9 +13,9 @@ them over 300 um of unbuffered wire, 106 fF on the memory's output::
 
 The exponent registers (``top_q[3:0]``) load from the read data and feed
 only the exponent bus towards the cores, so global placement draws them
-away from the channel. Two guides were tried from rcal2-route-1's
-netlist and settings, each to global routing (``FLOW_DIR`` under
-``build/rcal2``, 6 threads). Neither was kept.
+away from the channel. Two guides and three wire limits were tried from
+rcal2-route-1's netlist and settings, each to global routing (``FLOW_DIR``
+under ``build/rcal2``, 6 threads unless noted). None was kept.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +61,39 @@ boxes the placement changed as a whole and lane 1's west operand bus
 with 250 to 380 ps of slew. One sample does not separate the guides' effect
 from the placer's spread between runs, so B is not a finding against
 exponent guides.
+
+Repair was then given a longest unbuffered wire, so that such a net gets
+a buffer before routing (``repair_design -max_wire_length``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Limit and stage
+     - Buffers placed
+     - Overflow
+     - Setup WNS at SS after global routing
+   * - C
+     - 120 um at detailed placement
+     - 4,771 (route-1: 3,552)
+     - 9 tracks on 9 gcell edges, at channel mouths along the memory row
+     - +9.6 ps
+   * - D
+     - 200 um at detailed placement
+     - 4,114
+     - 1 track, coefficient set A's channel
+     - -76.2 ps, register write data to bank 15
+   * - E
+     - 200 um at global routing only
+     - route-1's, and 84 more in 81 nets
+     - 1 track
+     - -55.4 ps, a bank read-back path
+
+E ran at 8 threads from scratch and its detailed placement DEF is byte for
+byte rcal2-route-1's, so the placement stages repeat exactly at a fixed
+thread count. In every case the buffers moved the congestion or the worst
+path elsewhere, and none of C to E reached zero overflow with setup met, so
+none was kept.
 
 rcal2-route-1 remains the first full pass, with its two ends listed in
 sign-off's pending items. The fix for its closure should keep the exponent
