@@ -826,3 +826,117 @@ value, and no cell was added, moved or resized. The faults found were minor.
        ``clk`` reset.
      - ``make eco-reset-xcheck``; ``tests/cancel_tb.sv``; the ``held`` and
        ``held_timing`` runs of the patched testbench
+
+Two-lane review
+===============
+
+The section "Two-lane block rcal2" of the specification was reviewed by a
+reader given only the requirements, the interface specification and that
+section, after the first full layout of rcal2 (run rcal2-route-1). The
+reader recomputed the outline, the pin pitches on each edge, the gather's
+four stages at SS, the operand buses' wires across the strip against its
+tracks, the clock leaves in the column, scan chain lengths, the spare count
+and the channel time, and worked a reset of either domain and out-of-order
+results through the interface specification. Those figures held. One fault
+was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - Stage 4 of the gather left 990 ps for wire, and a buffered 300 um
+       takes about 380 ps, yet rcal2-route-1 missed setup by 27 ps at SS in
+       sign-off (92 ps in the flow) from bank 3's read data into the
+       exponent registers of slice 1, 300 um away. The budget has no step
+       that keeps such a wire short or buffered, and an unbuffered wire of
+       300 to 445 um also breaks the slew limit.
+     - serious
+     - The section now takes the failing path apart: the memory clock at
+       431 ps, its read at 240 ps, and 1,006 ps from the pin to the load
+       select's output over 279 um of wire that the router drew on M3 to M7
+       in 399 pieces, where the plan's buffered wire gives about 380 ps.
+       The exponent registers must stay at their channel mouth or their
+       read data must be buffered before routing. Guides at the mouths and
+       wire limits for repair were tried and moved the congestion or the
+       worst path elsewhere (run rcal2-place-2), so the fix is open for
+       rcal2's closure.
+     - sign-off's slack and slew checks on every rcal2 layout; the two ends
+       stand in ``signoff/pending``
+   * - T2
+     - The section held the IR drop to a share of the SoC's 3% without a
+       figure, and scaled rcal's 1.32% by the column's density (1.80%),
+       while the column's total current nearly doubles, which gives up to
+       2.56% on the shared M8 and M9 straps.
+     - minor
+     - The block's limit is the specification's 3% per rail for the block
+       alone, as its locked limits give it, and the section takes the
+       total-current bound as its estimate until sign-off measures.
+     - sign-off's ir check on rcal2-route-1
+   * - T3
+     - The outline puts the cells entering placement at 50.92% of the area
+       left, not 52%, because the flow sizes it for 2.1% of spare cells
+       that join after global placement. Taps are left out.
+     - minor
+     - The section states that the 52% counts the spare cells' reserve, as
+       rcal's utilization check counts its spares, and leaves out taps as
+       rcal does. ``make utilization`` reads 51.87% with the placed spares.
+     - ``make utilization`` (BLOCK=rcal2), 51.87% on rcal2-route-1
+   * - T4
+     - The stage budgets took 1,210 ps a cycle less only the uncertainty.
+       The memory clock and the slot registers' clock share little of the
+       tree below the root, so the 5% derate on about 800 ps of clock costs
+       about 40 ps on stages 3 and 4.
+     - minor
+     - Each stage's budget gives a line for the derated clock that its two
+       ends do not share.
+     - sign-off's timing with 5% OCV
+   * - T5
+     - The operand-bus timing assumed its west registers halfway to the
+       cores (x = 223 um) while the crossing count assumed them west of the
+       cut at 212 um. East of it, each lane's crossing grows from 187 to
+       251 wires.
+     - minor
+     - The section gives where rcal2-route-1 put them: the operand bus
+       registers at x = 78 to 161 um, west of the cut, while about half of
+       the read, write and exponent bus registers stand just east of it,
+       which the crossing count now takes.
+     - rcal2-route-1's placement; global routing's overflow on each layout
+   * - T6
+     - The requirements ask for about 50,000 placed instances, and the
+       section estimates about 78,600 for rcal2 without saying which target
+       rcal2 answers to.
+     - minor
+     - rcal keeps the instance target. rcal2 is a second block for an SoC
+       that needs the planned channel time, with its own locked limits
+       (160,000 cells), and the section says so.
+     - sign-off's size check and goals of ``signoff/rcal2.toml``
+   * - T7
+     - Both blocks are the RTL module ``rcal``, so one RTL compile cannot
+       hold both, and the list of renamed views left out the SDC.
+     - minor
+     - The SoC takes the renamed hand-off views, netlist among them, so a
+       simulation that holds both reads rcal2's netlist. A parameter behind
+       a wrapper was not chosen, because sign-off's bench instantiates
+       ``rcal`` and never overrides a parameter. The SDC is in the list.
+     - the hand-off of rcal2 (not yet built)
+   * - T8
+     - With two lanes idle, gather reads for both in consecutive cycles, so
+       a register access or ingest write that meets the first read waits
+       two cycles, where the interface specification says one.
+     - minor
+     - The interface specification gives the wait when it meets both reads.
+     - unit test of the two lanes' reads (``tests/two_lane_tb.sv``)
+   * - T9
+     - The interface specification did not say whether ``SET_VALID`` and
+       ``ACTIVE_SET`` survive a ``clk`` reset, what becomes of estimates
+       inside the apply path when ``rst_n`` falls, or whether an event
+       raised while ``aclk`` is in reset is lost.
+     - minor
+     - The interface specification states each.
+     - the reset unit test (``tests/two_lane_reset_tb.sv``)

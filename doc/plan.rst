@@ -2689,9 +2689,17 @@ does not restate holds for rcal2 as the sections above give it for rcal.
      - ``rcal2``
 
 An SoC that holds both blocks needs two cell names. The hand-off of rcal2
-therefore renames the top module of its netlist, LEF, Liberty, GDS and SPEF
-to ``rcal2``, while the RTL module stays ``rcal`` so that one source tree
-serves both blocks.
+therefore renames the top module of its netlist, LEF, Liberty, GDS, SPEF
+and SDC to ``rcal2``, while the RTL module stays ``rcal`` so that one source
+tree serves both blocks. A simulation that holds both blocks reads rcal2's
+renamed netlist. A parameter behind a wrapper named ``rcal2`` was not
+chosen, because sign-off's bench instantiates ``rcal`` and never overrides a
+parameter.
+
+rcal keeps the requirements' target of about 50,000 placed instances and
+its one lane. rcal2 answers to its own locked limits, which allow 160,000
+cells for two lanes with spare cells, and to the channel time of the
+requirements' plan.
 
 Size by unit
 ------------
@@ -2938,11 +2946,10 @@ The stage still checks the row for LANES 1 to 3, whose outlines come to
 448.7, 478.4 and 506.4 um before rounding, with east columns of 24.3, 54.0
 and 82.0 um (layout A's floorplan log).
 
-This outline is provisional. rcal2's settings leave ``outline_frozen``
-empty, so each build derives the outline from its own netlist. It is fixed at
-rcal2's RTL freeze, which gives the final cell area, and this section is then
-updated with the final outline and every figure that depends on it (strip,
-column, tracks and utilization).
+The 52% counts the spare cells' reserve, as rcal's utilization check counts
+its spares, and leaves out the taps, as rcal's does. ``make utilization``
+reads 51.87% on rcal2-route-1 with its 1,715 placed spares (196.0 um2) and
+without its 2,368 taps (69.1 um2).
 
 Floorplan
 ---------
@@ -3104,6 +3111,10 @@ registers. At SS with the 5% derates each stage has 1,210 ps (1,250 ps less
 - A buffered wire takes about 1.2 ps per um at SS, with a ``BUFx4`` every 80
   to 120 um (kit Liberty at SS and the flow's wire RC of 0.0323 kohm and
   0.173 fF per um), and 1.26 ps per um with the derate.
+- The memories' clock and the slot registers' clock share little of the tree
+  below its root, so the 5% derate on about 800 ps of clock that the two
+  ends do not share costs about 40 ps on stages 3 and 4. The table's times
+  leave it out.
 
 .. list-table::
    :header-rows: 1
@@ -3129,9 +3140,23 @@ registers. At SS with the 5% derates each stage has 1,210 ps (1,250 ps less
      - 85 um, 107 ps
      - 294 / 210 um, exponent bits 363 / 445 um
 
-Every stage keeps most of its period. The longest wire of the trials, 445 um
-in stage 4, takes about 560 ps of the 990. The slices at the mouths buy
-routing, not time. The figures through the memory rest on its typical-only
+Every stage keeps most of its period while its wires are buffered. The
+longest wire of the trials, 445 um in stage 4, would take about 560 ps of
+the 990. Unbuffered, it does not. In rcal2-route-1 bank 3's read data reached
+the exponent registers of slice 1 in both lanes, 300 um away, over 279 um of
+wire that the router drew on M3 to M7 in 399 pieces (106 fF), and sign-off
+reads at SS::
+
+    memory clock pin                         431 ps
+    rd_out[98], read                         240 ps    671 ps
+    wire and load select (AO22x1)          1,006 ps  1,677 ps
+    capture clock 1,717 ps, less 40 ps uncertainty and 26 ps setup: -27 ps
+
+The exponent registers must therefore stay at their channel mouth, or their
+read data be buffered before routing. Neither guides nor a wire limit for
+repair did that without moving the congestion or the worst path elsewhere
+(run rcal2-place-2), so this stands open for rcal2's closure, and the two
+ends are in sign-off's pending items. The figures through the memory rest on its typical-only
 view and are estimates. Each lane's load strobe reaches its 56 slot gates and
 2,048 selects in stage 4 as well, and two lanes do not lengthen it, because
 each lane has its own (section "Enable timing" of the lane slices).
@@ -3153,7 +3178,10 @@ lane 0's ``bus_a_west_q`` stood at x 101 um, which leaves about 300 um and
 Only the west half's buses cross the strip's centre, which makes 187 wires a
 lane and 374 for two, provided that the bus registers of the west half stand
 west of the centre. East of it, each slice's 38 read-stage wires would cross
-instead of the bus. The horizontal tracks of the strip, from the layer
+instead of the bus, 251 wires a lane. In rcal2-route-1 the operand bus
+registers of both lanes stood at x = 78 to 161 um, west of the centre, while
+about half of the read, write and exponent bus registers stood just east of
+it (medians 214 to 218 um), so about 440 bus wires cross. The horizontal tracks of the strip, from the layer
 pitches of the kit's technology LEF less what the power grid takes (section
 "Power grid"):
 
@@ -3242,18 +3270,14 @@ Power grid and IR drop
 
 The grid is rcal's, laid by the same script over the new outline: in
 layout A that is 90 M5 straps a net, six M8 straps a net and 22 VDD and
-23 VSS straps on M9. Static IR drop must stay within 3% per rail with every
-memory at 2 mW. The memories' part of the drop does not change, because
-their current and the straps that cross them are the same. rcal's worst
-drop, 1.32% on VSS (route-7, sign-off), lies in lane logic at the top of the
-east column. There rcal's one core filled about 44% of its guide (2,100 um2
-in 4,769 um2 of rows), while rcal2's two fill 60% of the column. At equal
-activity the column's current density then rises by about 1.36, and the
-drop there to about 1.8%. That is an estimate by scaling, with the memories'
-stated power. ``make BLOCK=rcal2 ir-estimate`` after the clock tree gives
-the flow's figure, and sign-off the block's (pending, first routed rcal2
-layout). The block's share of the SoC's 3% follows the integration notes'
-rule for rcal.
+23 VSS straps on M9. Static IR drop must stay within 3% per rail for the
+block alone, as its locked limits give it, with every memory at 2 mW.
+rcal's worst drop, 1.32% on VSS (route-7, sign-off), lies in lane logic at
+the top of the east column. rcal2's column carries both cores, 1.94 times
+rcal's core current, so scaling the whole of rcal's drop by that bounds
+rcal2's at about 2.6%, under the limit. That bound rests on the memories'
+stated power. Sign-off measured 0.70% on VDD and 0.73% on VSS on
+rcal2-route-1, an estimate too for the same reason.
 
 Clock tree
 ----------
