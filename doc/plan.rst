@@ -398,6 +398,20 @@ Gather to lane
      - gather to lanes
      - the update's reference chain, stable during an update
 
+Gather hands out at most one group a cycle, in group order, from the first
+cycle in which the update runs. Each group goes to the lowest-numbered free
+lane. A lane is free in a cycle in which its ``lane_idle`` is high, except
+from the cycle after it was handed a group up to the cycle of its ``load``,
+because ``lane_idle`` falls only in the cycle after the load. The bank read
+leaves in the cycle after the hand-out, and ``load`` follows four cycles
+after the hand-out, in the cycle in which ``slice_data`` is valid.
+
+With two lanes, an update therefore starts by handing group 0 to lane 0 and
+group 1 to lane 1 in the next cycle, so their loads come in its fifth and
+sixth cycles. A lane whose result has been taken is free from the next cycle
+and is handed the next group in that cycle. This holds also when it is the
+cycle in which the other lane loads, since the loading lane is not free.
+
 Lane to smoother
 ----------------
 
