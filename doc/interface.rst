@@ -445,6 +445,40 @@ write is taken while the ``aclk`` domain is in reset. A CANCEL whose write
 meets the fall of ``aresetn`` acts or not, and its response can be lost,
 with the same outcome.
 
+Two lanes
+=========
+
+The block rcal2 is rcal with two solver lanes, and ``CONFIG.LANES`` reads 2.
+Everything in this document holds for both blocks. An update writes the same
+coefficients to the same groups whatever the number of lanes, and raises
+``DONE`` and ``SWAPPED`` once each. The second lane lets groups overlap in
+time, so some orders that a single lane happens to fix are free with two.
+Neither firmware nor a testbench may depend on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - With two lanes
+   * - which lane solves a group
+     - free, and seen at no port or register
+   * - the order in which the lanes finish their groups
+     - free: a lane can finish group g+1 before the other finishes g
+   * - the order in which an update writes its coefficient words
+     - fixed: groups 0 to N-1 in turn, whatever order the lanes finish in
+   * - the order in which groups are gathered
+     - fixed: 0 to N-1, but group g+1 can be gathered before group g is
+       solved, so a held beat of group g+1 can be taken sooner than with
+       one lane
+   * - the cycle in which a group is gathered, and the cycle in which an
+       update completes
+     - free, within the lane time of the block specification (section
+       "Timing of a group"); ``PERF_GROUP`` is the largest over both lanes
+   * - ``DONE``, ``SWAPPED`` and a held start's begin, against ``START``,
+       CANCEL, indirect accesses and estimates
+     - free, since the update completes sooner; among themselves they keep
+       the order and cycles of section "Held start"
+
 Requests that meet
 ==================
 
