@@ -2960,6 +2960,13 @@ The stage still checks the row for LANES 1 to 3, whose outlines come to
 448.7, 478.4 and 506.4 um before rounding, with east columns of 24.3, 54.0
 and 82.0 um (layout A's floorplan log).
 
+The outline is frozen with rcal2's RTL (README, "RTL freeze"). At freeze
+10,554.0 um2 of cells enter placement, 9,505.4 um2 synthesized and 1,048.6
+um2 from the 14,384 scan swaps, and the derivation above gives 481.680 x
+118.800 um, a die area of 57,223.584 um2. rcal2's settings hold that
+outline (``outline_frozen``), and the floorplan check compares every
+layout with it, so that the outline can stand as a goal.
+
 The 52% counts the spare cells' reserve, as rcal's utilization check counts
 its spares, and leaves out the taps, as rcal's does. ``make utilization``
 reads 51.87% on rcal2-route-1 with its 1,715 placed spares (196.0 um2) and

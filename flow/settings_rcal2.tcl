@@ -3,9 +3,10 @@
 # Plain "set name value" lines only, as in the common settings.
 
 # Floorplan
-# The outline follows from the cells entering placement until it is frozen
-# with the RTL
-set outline_frozen {}
+# Width and height in um, frozen with rcal2's RTL at the outline that its
+# cells entering placement gave (block specification, "Two-lane block
+# rcal2")
+set outline_frozen {481.680 118.800}
 
 # Global routing of the first trial (run rcal2-place-1) overflowed one
 # vertical track at the corner where the memory row meets the column
