@@ -267,3 +267,63 @@ with ideal clocks.
      - 0
      - 0
      - 457.49 x 112.32 die, 53,153 placed in both
+   * - function-1
+     - sign-off's function checks of rcal and rcal2 from one source tree;
+       nothing laid out
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - rcal2: 26 of 30 mutants caught, 18 of 20 in control; 41,931 cycles
+       a channel
+   * - rcal2-synth-1
+     - first synthesis of rcal2, beside rcal's from the same tree
+     - +9 by the synthesis estimate (rcal +5)
+     - 0
+     - not timed
+     - not placed
+     - not routed
+     - 64,177 cells, 9,505 um2 of standard cells (rcal 42,793, 6,292 um2)
+   * - rcal2-place-1 A
+     - global routing; lane cores in the east column and 90 um of strip
+     - +27.4 placed, -202.3 after global routing
+     - -8,884 after global routing
+     - +14.2 placed, ideal clocks; -22.6 at FF after global routing
+     - 85 tracks on 62 gcell edges
+     - not routed
+     - 481.68 x 118.80 die, 76,928 instances with taps and memories
+   * - rcal2-place-1 B
+     - global routing; lane cores in the east column alone
+     - +49.1 placed, -13.0 after global routing
+     - -26.8 after global routing
+     - -8.1 at FF after global routing
+     - 1 track
+     - not routed
+     - 481.68 x 118.80 die, 76,535 instances
+   * - rcal2-place-1 C
+     - global routing; as B with the column's corner thinned
+     - +59.2 placed, -1.2 after global routing
+     - -1.2 after global routing
+     - -4.5 at FF after global routing
+     - 0
+     - not routed
+     - 481.68 x 118.80 die, 76,291 instances
+   * - rcal2-place-2
+     - global routing, five trials (slice guides, exponent guides, wire
+       limits for repair); none kept
+     - +51.2 to +27.7 placed; -258.9 to +9.6 after global routing
+     - -308.7 to 0
+     - -24.7 to -10.4 at FF after global routing
+     - 1 to 313 tracks
+     - not routed
+     - 481.68 x 118.80 die
+   * - rcal2-route-1
+     - final layout and GDS from C; full sign-off, SIGNOFF FAIL on two setup
+       ends (and the missing record row)
+     - -27.1 at sign-off (-92.3 in the flow)
+     - -53.5 at sign-off
+     - +8.5 at FF in both modes, at sign-off
+     - 0
+     - 0
+     - 481.68 x 118.80 die, 12,149 of cells, 79,131 placed
