@@ -3512,8 +3512,10 @@ Release 1.3.1 adds ``CTRL.CANCEL`` and raises the version in ``CONFIG`` to 3
 (interface specification, "Releases 1.3 and 1.3.1"). It is the metal-only
 change that the spare cells were placed for: it takes eleven spares of
 release 1.3's layout (run route-7) and changes only wiring and vias. The
-RTL change is ``eco/cancel.patch``, which ``make eco-source`` applies to a
-copy of the locked sources.
+RTL change was ``eco/cancel.patch``, which ``make eco-source`` applied to a
+copy of release 1.3's sources. Both, with the edit script and release
+1.3.1's sign-off configuration, stand at the release commit c342546. Later
+commits hold the change in ``rtl/`` itself.
 
 RTL
 ---
