@@ -38,5 +38,5 @@ $(TWO_LANE_FAIL): two-lane-fail/%:
 	rm -f $(TWO_LANE_BUILD)/$$bench-$$name/run*.log; \
 	BUILD=$(TWO_LANE_BUILD) tests/run_units.sh $$bench --expect-fail --patch tests/cases/$$name.patch \
 	    $(TWO_LANE_PLUSARGS) || exit 1; \
-	grep -q "^FAIL " $(TWO_LANE_BUILD)/$$bench-$$name/run*.log \
+	grep -q "^FAIL [0-9]" $(TWO_LANE_BUILD)/$$bench-$$name/run*.log \
 	    || { echo "$$bench on $$name: the run failed, but none of the bench's own checks did"; exit 1; }
