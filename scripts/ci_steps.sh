@@ -1,60 +1,83 @@
 #!/usr/bin/env bash
-# Runs the landing checks one after another, each with its own log, and ends
-# with a count of passed and failed steps.
+# Runs the landing checks in three groups side by side: the test cases and
+# unit tests, rcal's checks and rcal2's. Each step has its own log and a
+# status file, and the run ends with a count of passed and failed steps.
 set -u
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
-mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+rm -rf "$log_dir"
+mkdir -p "$log_dir/status"
+
+# Jobs of each function group, so that the groups together fill the machine
+jobs=${CI_JOBS:-6}
 
 step() {
   local name=$1
   shift
   local log="$log_dir/$name.log"
   local start=$SECONDS
-  echo "== $name: $*"
+  local report="$log_dir/status/$name"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
-    grep -E "^SIGNOFF |FIGURE |PASS:|FAIL:" "$log" | tail -n 6 | sed 's/^/   | /'
+    {
+      echo "== $name: $*"
+      echo "   passed in $((SECONDS - start)) s"
+      grep -E "^SIGNOFF |FIGURE |PASS:|FAIL:" "$log" | tail -n 6 | sed 's/^/   | /'
+    } > "$report.passed"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAILED in $((SECONDS - start)) s; the end of $log:"
-    tail -n 40 "$log" | sed 's/^/   | /'
+    {
+      echo "== $name: $*"
+      echo "   FAILED in $((SECONDS - start)) s; the end of $log:"
+      tail -n 40 "$log" | sed 's/^/   | /'
+    } > "$report.failed"
   fi
 }
 
-step cell-list-cases make cells-test
-step census-cases make register-census-test
-step spare-check-cases make spare-check-test
-step scan-trace-cases make scan-trace-test
-step pin-table-cases make pin-table-test
-step mask-list-cases make mask-list-test
-step view-check-cases make views-test views-model-test
-step correlation-cases make timing-correlation-test
-step gate-reset-proof make ci-gate-reset
-step ingest-unit make ci-update-path
-step register-unit make ci-units
-step cancel-unit make ci-cancel-unit
-step two-lane-units make ci-two-lane-units
-step function make ci-function
-step function-rcal2 make ci-function BLOCK=rcal2
-step synthesis make synth
-step cell-list-synthesis make cells-check
-step placement make ci-place
-step floorplan-and-scan make check-floorplan
-step utilization make utilization
-step cell-list-placement make ci-cells-placed
-step equivalence make equivalence-place
-step signoff-early make ci-early
+cases_and_units() {
+  step cell-list-cases make cells-test
+  step census-cases make register-census-test
+  step spare-check-cases make spare-check-test
+  step scan-trace-cases make scan-trace-test
+  step pin-table-cases make pin-table-test
+  step mask-list-cases make mask-list-test
+  step view-check-cases make views-test views-model-test
+  step correlation-cases make timing-correlation-test
+  step gate-reset-proof make ci-gate-reset
+  step ingest-unit make ci-update-path
+  step register-unit make ci-units
+  step cancel-unit make ci-cancel-unit
+  step two-lane-units make ci-two-lane-units
+}
 
+# One block's function checks, then its flow through placement with the
+# checks of the placed layout
+block_checks() {
+  local block=$1
+  step "$block-function" make ci-function BLOCK="$block" CI_JOBS="$jobs"
+  step "$block-synthesis" make synth BLOCK="$block"
+  step "$block-cell-list-synthesis" make cells-check BLOCK="$block"
+  step "$block-placement" make ci-place BLOCK="$block"
+  step "$block-floorplan-and-scan" make check-floorplan BLOCK="$block"
+  step "$block-utilization" make utilization BLOCK="$block"
+  step "$block-cell-list-placement" make ci-cells-placed BLOCK="$block"
+  step "$block-equivalence" make equivalence-place BLOCK="$block"
+  step "$block-signoff-early" make ci-early BLOCK="$block" CI_JOBS="$jobs"
+}
+
+# The approved cell lists first, since steps of every group read them
+step cell-lists bash -c "make cells && make cells BLOCK=rcal2"
+
+cases_and_units &
+block_checks rcal &
+block_checks rcal2 &
+wait
+
+cat "$log_dir"/status/*.passed "$log_dir"/status/*.failed 2> /dev/null
+passed=$(find "$log_dir/status" -name '*.passed' | wc -l)
+failed=$(find "$log_dir/status" -name '*.failed' | wc -l)
 echo
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps: $(cd "$log_dir/status" && ls -- *.failed | sed 's/\.failed$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]
