@@ -74,6 +74,100 @@ proc session_clock_rules {} {
     }
 }
 
+# Memory clock leaves
+# Each leaf runs up its channel on M7 at the rule's 160 nm. Sign-off's
+# extraction reads that wire at M7's default width, about 1,250 ohm for an
+# 87 um leaf, where the rule's width gives about 335 and the global routes
+# on M3 over 3,000. Read too low, the leaves make the memory clocks early
+# at SS and hold repair pads the memory read paths (72 buffers in run
+# route-7), and read too high, they take the memories' lead and the setup
+# repair on global routes buffers the memory inputs (run memhold-1). Stages
+# that repair hold therefore give each leaf sign-off's reading after every
+# estimate: the rule's widest layer at its default width, the via stacks
+# down to both pins with the kit's cut resistances, and the layer's
+# capacitance per length.
+proc spef_name {name} {
+    return [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $name] {\\&}]
+}
+
+proc via_stack_resistance {iterm top_layer} {
+    set layer NULL
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {$layer eq "NULL" || [[$box getTechLayer] getRoutingLevel] > [$layer getRoutingLevel]} {
+                set layer [$box getTechLayer]
+            }
+        }
+    }
+    set resistance 0.0
+    while {$layer ne "NULL" && $layer ne $top_layer} {
+        set layer [$layer getUpperLayer]
+        if {[$layer getType] eq "CUT"} {
+            set resistance [expr {$resistance + [$layer getResistance]}]
+        }
+    }
+    return $resistance
+}
+
+proc memory_clock_parasitics {path} {
+    global memory_clock_rule memory_clock_widths
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+
+    set width 0.0
+    foreach {name rule_width} $memory_clock_widths {
+        if {$rule_width > $width} {
+            set layer [$tech findLayer $name]
+            set width $rule_width
+        }
+    }
+    set ohm_per_um [expr {[$layer getResistance] * $dbu / [$layer getWidth]}]
+    set pf_per_um [expr {[$layer getCapacitance] * [$layer getWidth] / double($dbu)}]
+
+    set handle [open $path w]
+    puts $handle "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"[$block getName]\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\""
+    puts $handle "*DESIGN_FLOW \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+    puts $handle "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+    set count 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || ![string match ${memory_clock_rule}* [$rule getName]]} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 2 || [[lindex $iterms 0] isOutputSignal] == [[lindex $iterms 1] isOutputSignal]} {
+            error "memory clock leaf [$net getName] is not one driver and one load"
+        }
+        if {[[lindex $iterms 0] isOutputSignal]} {
+            lassign $iterms driver load
+        } else {
+            lassign $iterms load driver
+        }
+        lassign [$driver getAvgXY] - x1 y1
+        lassign [$load getAvgXY] - x2 y2
+        set length [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}]
+        set wire [expr {$ohm_per_um * $length}]
+        set cap [expr {$pf_per_um * $length}]
+
+        set name [spef_name [$net getName]]
+        set from [spef_name [[$driver getInst] getName]]:[[$driver getMTerm] getName]
+        set to [spef_name [[$load getInst] getName]]:[[$load getMTerm] getName]
+        puts $handle "*D_NET $name $cap\n*CONN\n*I $from O\n*I $to I\n*CAP"
+        puts $handle "1 $name:1 [expr {$cap / 2}]\n2 $name:2 [expr {$cap / 2}]\n*RES"
+        puts $handle "1 $from $name:1 [via_stack_resistance $driver $layer]\n2 $name:1 $name:2 $wire"
+        puts $handle "3 $name:2 $to [via_stack_resistance $load $layer]\n*END\n"
+        incr count
+    }
+    close $handle
+    if {$count == 0} {
+        error "no net has the memory clock rule"
+    }
+    read_spef $path
+    puts [format "Memory clock leaves: %d, from %s on %s at %.3f um" $count $path [$layer getName] \
+        [expr {double([$layer getWidth]) / $dbu}]]
+}
+
 # Settings that only one tool set needs live beside its commands, outside
 # the flow; a stage sources them by name when they are there.
 proc run_hook {name} {

@@ -8,6 +8,8 @@ load_checkpoint 9_scan_order
 backend_constraints
 session_clock_rules
 estimate_parasitics -placement
+set leaf_spef [file join $flow_dir 10_memory_clock_leaves.spef]
+memory_clock_parasitics $leaf_spef
 report_stage 10_before_repair
 
 # Limits first, since the tree moved cells and loads
@@ -28,6 +30,7 @@ repair_design
 detailed_placement
 check_placement
 estimate_parasitics -placement
+memory_clock_parasitics $leaf_spef
 report_stage 10_post_cts
 report_vt_shares [file join $reports 10_post_cts_vt.rpt]
 check_spares [file join $flow_dir spares_placed.txt] 1

@@ -51,6 +51,7 @@ if {[file readable $spef]} {
 } else {
     session_clock_rules
     estimate_parasitics -placement
+    memory_clock_parasitics [file join $reports ${checkpoint}_hold_classes_leaves.spef]
     set parasitics "placement estimate"
 }
 
