@@ -70,7 +70,7 @@ $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef sc
 # holds at 0, so the scan enable pins are ends of the flow alone.
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_CHECKPOINT ?= $(FLOW_DIR)/13_eco
-CORRELATION_SIGNOFF ?= $(BUILD)/signoff-$(TOP)/timing
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff-$(BLOCK)/timing
 CORRELATION_WORST ?= 300
 CORRELATION_HOLD_MARGIN ?= 8
 CORRELATION = $(PYTHON) scripts/timing_correlation.py --expected-flow-only func:scan_en --max-unmatched 0.5
@@ -87,9 +87,9 @@ timing-correlation:
 	    --worst $(CORRELATION_WORST) --hold-margin $(CORRELATION_HOLD_MARGIN) \
 	    --report $(CORRELATION_DIR)/report.txt --pairs $(CORRELATION_DIR)/pairs.tsv
 
-# The join must pass the clean case with its spread and hold target, fail on
-# ends that one list lacks, and refuse an unparsed row or a missing sign-off
-# view.
+# The join must pass the clean case with its spread and hold target, raise
+# the target for an end that sign-off reads far below the flow, fail on ends
+# that one list lacks, and refuse an unparsed row or a missing sign-off view.
 correlation_case = status=0; $(CORRELATION) --views $(2) --hold-margin 4 --flow tests/cases/correlation_flow.tsv \
         --signoff tests/cases/$(1) --report $(CORRELATION_DIR)/test/$(1).txt > $(CORRELATION_DIR)/test/$(1).log \
         || status=$$?; \
@@ -101,6 +101,7 @@ timing-correlation-test:
 	mkdir -p $(CORRELATION_DIR)/test
 	@$(call correlation_case,correlation_signoff,func:FF,0,^ *func FF hold +all +5 +-8\.8 +\+6\.6 +-1\.0 +8\.8 )
 	@$(call correlation_case,correlation_signoff,func:FF,0,^func FF: 13 ps$(comma) 2 ends below it)
+	@$(call correlation_case,correlation_optimistic,func:FF,0,^func FF: 19 ps$(comma) 2 ends below it)
 	@$(call correlation_case,correlation_unmatched,func:FF,1,^FAIL: func FF hold: 1 of 5 ends .* \(sign-off only\))
 	@$(call correlation_case,correlation_unparsed,func:FF,2,^ERROR: .*:8: unparsed slack row)
 	@$(call correlation_case,correlation_signoff,shift:FF,2,^ERROR: .*shift/FF/sta.tsv: missing)

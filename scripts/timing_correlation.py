@@ -100,13 +100,14 @@ def statistics(deltas):
     }
 
 
-def hold_target(signoff, flow, margin_ps):
-    """Smallest whole ps of flow hold slack that leaves every end margin_ps at sign-off"""
-    pairs = [(1e3 * flow[name][0], 1e3 * (signoff[name][0] - flow[name][0])) for name in signoff if name in flow]
-    for target in range(math.floor(margin_ps), 101):
-        if all(max(flow_ps, target) + delta >= margin_ps for flow_ps, delta in pairs):
-            return target, sum(1 for flow_ps, _ in pairs if flow_ps < target)
-    return None, None
+def hold_target(rows, signoff, flow, margin_ps):
+    """Smallest whole ps of flow hold slack at which every compared end, repaired to it with its difference
+    kept, would leave margin_ps at sign-off, and the ends now below it"""
+    optimism = max([0.0] + [-row["delta_ps"] for row in rows])
+    target = max(math.floor(margin_ps), math.ceil(round(margin_ps + optimism, 6)))
+    if target > 100:
+        return None, None
+    return target, sum(1 for name in signoff if name in flow and 1e3 * flow[name][0] < target)
 
 
 def compare(mode, corner, side, signoff, flow, worst, expected_only, margin_ps):
@@ -147,7 +148,7 @@ def compare(mode, corner, side, signoff, flow, worst, expected_only, margin_ps):
         "chosen": len(chosen),
         "missing": missing,
         "rows": rows,
-        "target": hold_target(signoff, flow, margin_ps) if side == "min" and margin_ps is not None else None,
+        "target": hold_target(rows, signoff, flow, margin_ps) if side == "min" and margin_ps is not None else None,
     }
 
 
@@ -244,7 +245,7 @@ def main():
     lines.append("")
 
     if args.hold_margin is not None:
-        lines.append(f"Flow hold target for {args.hold_margin:.1f} ps at sign-off on every end, if a repaired end "
+        lines.append(f"Flow hold target for {args.hold_margin:.1f} ps at sign-off on every compared end, if a repaired end "
                      "keeps its difference")
         for result in results:
             if result["target"] is None:
