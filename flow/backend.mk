@@ -4,7 +4,9 @@
 FLOW_HOOKS ?= tools/hooks
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 PYTHON_EXE ?= python3
-export FLOW_HOOKS FLOW_SHIFT_SDC
+# The ECO stage extracts the routed layout in OpenROAD, as sign-off does
+FLOW_EXTRACTOR ?= openroad
+export FLOW_HOOKS FLOW_SHIFT_SDC FLOW_EXTRACTOR
 
 BACKEND_COMMON := $(call content,flow/backend.tcl $(FLOW_SHIFT_SDC))
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -18,12 +20,15 @@ $(eval $(call flow_stage,9_scan_order,scan_order,$(FLOW_DIR)/9_cts.odb $(BACKEND
 $(eval $(call flow_stage,10_post_cts,post_cts,$(FLOW_DIR)/9_scan_order.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,11_global_route,global_route,$(FLOW_DIR)/10_post_cts.odb $(BACKEND_COMMON)))
 $(eval $(call flow_stage,12_detail_route,detail_route,$(FLOW_DIR)/reports/11_overflow.txt $(BACKEND_COMMON)))
-$(eval $(call flow_stage,13_eco,eco,$(FLOW_DIR)/reports/12_route_clean.txt $(BACKEND_COMMON)))
+$(eval $(call flow_stage,13_eco,eco,$(FLOW_DIR)/reports/12_route_clean.txt $(FLOW_DIR)/12_detail_route.def \
+    $(BACKEND_COMMON) $(call content,flow/extract.tcl)))
 $(eval $(call flow_stage,final,fill,$(FLOW_DIR)/reports/13_eco_clean.txt $(BACKEND_COMMON)))
 
 $(FLOW_DIR)/scan_chains_ordered.txt: $(FLOW_DIR)/9_scan_order.odb ;
 $(FLOW_DIR)/11_global_route.def $(FLOW_DIR)/11_global_route.guide: $(FLOW_DIR)/11_global_route.odb ;
-$(FLOW_DIR)/12_detail_route.spef $(FLOW_DIR)/reports/12_route_violations.txt: $(FLOW_DIR)/12_detail_route.odb ;
+$(FLOW_DIR)/12_detail_route.def $(FLOW_DIR)/12_detail_route.spef $(FLOW_DIR)/reports/12_route_violations.txt: \
+    $(FLOW_DIR)/12_detail_route.odb ;
+$(FLOW_DIR)/13_eco.def $(FLOW_DIR)/13_eco.spef: $(FLOW_DIR)/13_eco.odb ;
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
 
 # Detailed routing starts only from global routes without overflow: the last

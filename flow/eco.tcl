@@ -5,17 +5,62 @@ load_checkpoint 12_detail_route
 backend_constraints
 
 set block [ord::get_db_block]
+set extract_script [file join [file dirname [info script]] extract.tcl]
 
-proc has_violations {setup_margin hold_margin} {
+# Hold targets
+# Each scene has its own, but the repair pads every scene to one margin, so
+# it aims at the largest and each scene is then held to its own.
+foreach scene {slow fast shift_fast} {
+    if {![dict exists $eco_hold_targets $scene]} {
+        error "eco_hold_targets gives no target for scene $scene"
+    }
+}
+set setup_margin 0
+set hold_margin [tcl::mathfunc::max {*}[dict values $eco_hold_targets]]
+set hold_repair_options {}
+run_hook eco
+
+# Ends under their scene's hold target, one line each. Slacks count to a
+# tenth of a ps, since the repair can leave an end a hair under its margin.
+proc hold_misses {} {
+    global eco_hold_targets
+    set misses {}
+    dict for {scene target} $eco_hold_targets {
+        foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$target - 0.05}] \
+                         -group_path_count 100000 -endpoint_path_count 1] {
+            lappend misses [format "%-10s %+7.2f ps, target %s ps  %s" $scene [expr {1e12 * [$end slack]}] $target \
+                [get_full_name [$end pin]]]
+        }
+    }
+    return $misses
+}
+
+proc has_violations {setup_margin} {
     foreach scene {slow fast} {
-        if {[scene_slack $scene max] < $setup_margin || [scene_slack $scene min] < $hold_margin} {
+        if {[scene_slack $scene max] < $setup_margin} {
             return 1
         }
     }
-    if {[scene_slack shift_fast min] < $hold_margin} {
+    if {[llength [hold_misses]] > 0} {
         return 1
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+}
+
+# Parasitics as sign-off extracts them, from a DEF in OpenROAD. The router's
+# own extraction leaves out the cut resistances, and read route-7's worst
+# hold end 5 ps better than sign-off. Extracting in this session would also
+# drop the router's patches from the database that the stage writes.
+proc signoff_parasitics {def spef log} {
+    global extract_script
+    file delete -force $spef
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec $::env(FLOW_EXTRACTOR) -exit -no_splash -threads $::env(FLOW_THREADS) -log $log $extract_script >& /dev/null
+    if {![file readable $spef]} {
+        error "no parasitics from $def, see $log"
+    }
+    read_spef $spef
 }
 
 # Each net as its pins and their places, to find what a repair touched
@@ -35,23 +80,29 @@ proc net_signatures {} {
     return $signatures
 }
 
-# The routed stage's own extraction, since extracting here would drop the
-# router's patches from the database that this stage writes
-read_spef [file join $flow_dir 12_detail_route.spef]
+set logs [file join $flow_dir logs]
+set spef [file join $flow_dir 13_eco.spef]
+set spef_before [file join $flow_dir 13_before_eco.spef]
+signoff_parasitics [file join $flow_dir 12_detail_route.def] $spef_before [file join $logs 13_eco_extract_0.log]
 report_stage 13_before_eco
-set setup_margin 0
-
-# Hold target in ps: the 8 ps that every end keeps at sign-off, plus the
-# 9 ps by which this timer can read hold better than sign-off's
-set hold_margin 17
-set hold_repair_options {}
-run_hook eco
 
 set violations_path [file join $reports 13_eco_violations.txt]
-if {![has_violations $setup_margin $hold_margin]} {
+set def [file join $flow_dir 13_eco.def]
+set clean [expr {![has_violations $setup_margin]}]
+if {$clean} {
     puts "ECO: every end meets its margin and no slew or capacitance limit fails; nothing changed"
     file copy -force [file join $reports 12_route_violations.txt] $violations_path
-} else {
+    file copy -force $spef_before $spef
+    write_def $def
+}
+
+# Rounds of repair and routing. Routing can slow a hold end that the repair
+# left alone (route-7's worst end fell from +18.3 to +13.9 ps when its
+# capture leaf was wired anew), so each round is timed again on its own
+# extraction, and ends under their targets get another round.
+set round 0
+while {!$clean} {
+    incr round
     set before [net_signatures]
     set masters {}
     foreach inst [$block getInsts] {
@@ -96,21 +147,29 @@ if {![has_violations $setup_margin $hold_margin]} {
             incr rerouted
         }
     }
-    puts "ECO: $rerouted nets to route again"
+    puts "ECO round $round: $rerouted nets to route again"
     global_route -end_incremental
     detailed_route -output_drc [file join $reports 13_eco_drc.rpt] \
         -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max -verbose 1
     set handle [open $violations_path w]
     puts $handle [drt::detailed_route_num_drvs]
     close $handle
+
+    write_def $def
+    signoff_parasitics $def $spef [file join $logs 13_eco_extract_$round.log]
+    set misses [hold_misses]
+    set handle [open [file join $reports 13_eco_hold_misses_$round.txt] w]
+    puts $handle [join $misses \n]
+    close $handle
+    puts "ECO round $round: [llength $misses] ends under their hold targets after routing, counted in each scene"
+    if {[llength $misses] == 0} {
+        set clean 1
+    } elseif {$round >= $eco_rounds} {
+        error "[llength $misses] ends under their hold targets after round $round of $eco_rounds, counted in each scene,\
+            listed in [file join $reports 13_eco_hold_misses_$round.txt]:\n[join [lrange $misses 0 19] \n]"
+    }
 }
 
 check_spares [file join $flow_dir spares_placed.txt] 1
 save_checkpoint 13_eco
-write_def [file join $flow_dir 13_eco.def]
-
-set spef [file join $flow_dir 13_eco.spef]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $spef
-read_spef $spef
 report_stage 13_eco

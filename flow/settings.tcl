@@ -147,3 +147,12 @@ set port_buffer_reach 40.0
 set routing_layer_min M2
 set routing_layer_max M7
 set clock_layer_min M4
+
+# ECO
+# Hold targets in ps by scene: the 8 ps that every end keeps at sign-off,
+# plus the most by which the stage's timing read hold better than sign-off
+# on the worst ends of each view, rounded up (0.1 ps on rcal2's first
+# layout, run hold-3). The stage repairs and routes again, up to
+# eco_rounds times, until no end is under its target.
+set eco_hold_targets {slow 9 fast 9 shift_fast 9}
+set eco_rounds 3
