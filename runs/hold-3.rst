@@ -244,7 +244,11 @@ What failed or was not checked
   estimate without the leaf model, which makes the memory clocks about 12 ps
   later at FF and SS. The memory inputs kept +22.5 ps of hold at FF at
   sign-off before and +22.0 ps after.
-- rcal, the one-lane block, was not rebuilt.
+- rcal, the one-lane block, was built once with the changes and not
+  compared. It passed the overflow gate, and the ECO stage needed one round
+  of 94 hold buffers for 1,809 in all, none on a memory read path, and read
+  +9.2 ps of hold at FF. Sign-off was not run on it, and its targets are
+  rcal2's.
 - Sign-off ran only its slack and electrical checks on the layout after.
   Both passed::
 
