@@ -2065,15 +2065,27 @@ channels on M3, where the detailed router draws them on M7 at the rule's
 160 nm. A leaf of about 87 um then read over 3,000 ohm instead of about 350,
 the memory clocks lost their lead (0.7 ps at the fast corner), and the setup
 repair there, which also mends large hold misses, buffered the memory
-inputs. The global routing stage now gives each leaf its own parasitics after
-every estimate, from its pin-to-pin length: M7's resistance at 160 nm, the
-via stacks down to both pins, and M7's capacitance per length. That gives
-333 to 339 ohm and about 13 fF a leaf, against 339 to 388 ohm and 13 to
-18 fF from extraction, and a lead of 58.5 ps, and the memory inputs get no
-hold buffer at any stage (run memhold-1). Sign-off's extraction reads the
-leaves at M7's default width (1,225 ohm for bank 0 on route-2), which costs
-the memory inputs part of their margin there: the worst reads +15.8 ps of
-hold at FF on memhold-1's layout.
+inputs. The global routing stage then gave each leaf its own parasitics after
+every estimate, M7's resistance at 160 nm, and the memory inputs got no hold
+buffer at any stage (run memhold-1).
+
+The flow now times the memory clock leaves as sign-off's extraction reads
+them. Each leaf is drawn on M7 at the rule's 160 nm, but the extractor takes
+M7 at its default width of 32 nm, which gives about 1,210 to 1,250 ohm for a
+leaf of about 87 um instead of about 335. After every wire estimate, the
+post-CTS and global routing stages therefore give each leaf M7's resistance
+at the default width over its pin-to-pin length, the via stacks down to both
+pins with the kit's cut resistances, and M7's capacitance per length. On
+rcal2 every leaf then reads within 3% of sign-off's resistance, and the
+memory clocks arrive about 12 ps later than the drawn width gives. Read at
+the drawn width, the memory clocks looked early at SS, and hold repair put
+241 buffers on rcal2's memory read paths (72 on route-7) that sign-off did
+not need. With sign-off's reading the post-CTS repair puts none there, and
+the ECO stage buffers only the read paths that sign-off's parasitics put
+under its target, 13 on rcal2 (run hold-3). The read data's hold margin of
+about 200 ps holds at FF. At SS the memories' lead grows with the tree's
+delay while the memory's clock-to-output does not, so the memory read paths
+are the block's tightest hold ends there, +9.4 ps at sign-off on rcal2.
 
 Port budgets
 ============
@@ -2118,33 +2130,33 @@ this size 4 to 6 ps worse than the block alone. The other two let a
 metal-only ECO after release reroute nets beside a tight end without a hold
 repair of its own.
 
-The ECO stage repairs hold against the router's own timer, which reads hold
-better than sign-off on some ends, so it aims higher. We compared the two on
-every endpoint of route-2 with ``make timing-correlation``. On the worst few
-hundred hold ends at FF, sign-off read from 10.5 ps less to 7.1 ps more than
-the flow, 1.2 ps less on average. Two things cause most of it:
+Up to release 1.3 the ECO stage repaired hold against the router's own
+timer and extraction, which read hold at FF up to 10.5 ps better than
+sign-off on route-2's worst ends, so it aimed at 17 ps (run
+correlation-1). The router's extraction leaves the cut resistances out and
+reads wide wires at their drawn width, and the flow picked the port
+registers once, at SS, before extraction.
 
-- The router's extraction differs from sign-off's, which uses another
-  extractor and gives the vias the kit's resistance. Timed by the router with
-  sign-off's parasitics, every register, scan and memory end of route-2 came
-  within 0.2 ps of sign-off.
-- The port budgets count from the register nearest the mean clock arrival.
-  The flow picks that register once, at SS and before the wires are
-  extracted, while sign-off picks it at each corner on extracted wires. Even
-  with sign-off's parasitics, the ports of ``func`` read about 10 ps apart
-  (hold better and setup worse in the flow). ``scan_in[14]`` into a
-  multiplier flop read +10.9 ps in the flow and +2.1 ps at sign-off.
+The ECO stage now times the routed layout as sign-off does. OpenROAD's
+extractor runs with the kit's RC rules and cut resistances on the stage's
+DEF, before the repair and again after each routing, and the stage reads its
+SPEF. On rcal2's first layout the router's extraction read hold at FF up to
+9.7 ps better than sign-off, and the memory read paths at SS 4 to 15 ps
+worse. With sign-off's extraction the flow read the worst 300 hold ends of
+every view within 0.1 ps of sign-off.
 
-The ECO stage's hold target is therefore 17 ps. It is the smallest whole
-target that leaves 8 ps at sign-off on every end of route-2, if an end keeps
-its difference once it is repaired. The ends below 17 ps in the flow read at
-most 8.9 ps less at sign-off, and the ends above it were 8 ps or more at
-sign-off already. Repairing route-2's routed layout to 17 ps took 487 hold
-buffers, after which sign-off read +9.5 ps at FF. A change to the flow's
-extraction or to the port references needs a new comparison and a new
-target. On route-3 every hold end kept at least 8 ps at sign-off (+10.1 ps
-at FF in ``shift``), and the flow's optimism on its worst ends was at most
-9.7 ps.
+Each scene has its own hold target. It is the 8 ps, plus the most by which
+the flow read hold better than sign-off on the worst ends of that view in
+``make timing-correlation``, rounded up to a whole ps. On rcal2 that is 9 ps
+at SS, at FF and in ``shift`` at FF (run hold-3). The repair takes one
+margin for every scene, so it aims at the largest target. Routing can slow
+an end that the repair left alone, so after each round the stage extracts
+and times again, and an end under its target gets another round of repair
+and routing. After three rounds the stage fails. On rcal2 one round of 280
+buffers left every end at 9 ps or more, and sign-off read +9.2 ps at FF,
+where the 17 ps target on the router's extraction had put in 898. A change
+to the extraction or to the port references needs a new comparison and new
+targets.
 
 Cell list and threshold voltages
 ================================
@@ -3379,7 +3391,10 @@ these fixes into the common flow:
 
 Run rcal2-route-1 was made without these fixes. Its ECO stage still timed
 the router's extraction against the single 17 ps target, found 943 ends
-under it and inserted 898 hold buffers.
+under it and inserted 898 hold buffers. The flow has them since (sections
+"Memory hold" and "Hold margin after routing"), and run hold-3 measured
+them on rcal2: 2,514 hold buffers in place of 3,460, 13 of them on memory
+read paths in place of 241, and +9.2 ps of hold at FF in sign-off.
 
 Throughput
 ----------
