@@ -22,7 +22,7 @@ $(eval $(call flow_stage,11_global_route,global_route,$(FLOW_DIR)/10_post_cts.od
 $(eval $(call flow_stage,12_detail_route,detail_route,$(FLOW_DIR)/reports/11_overflow.txt $(BACKEND_COMMON)))
 $(eval $(call flow_stage,13_eco,eco,$(FLOW_DIR)/reports/12_route_clean.txt $(FLOW_DIR)/12_detail_route.def \
     $(BACKEND_COMMON) $(call content,flow/extract.tcl)))
-$(eval $(call flow_stage,final,fill,$(FLOW_DIR)/reports/13_eco_clean.txt $(BACKEND_COMMON)))
+$(eval $(call flow_stage,final,fill,$(FLOW_DIR)/reports/13_eco_clean.txt $(BACKEND_COMMON) $(call content,flow/extract.tcl)))
 
 $(FLOW_DIR)/scan_chains_ordered.txt: $(FLOW_DIR)/9_scan_order.odb ;
 $(FLOW_DIR)/11_global_route.def $(FLOW_DIR)/11_global_route.guide: $(FLOW_DIR)/11_global_route.odb ;

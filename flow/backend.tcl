@@ -247,3 +247,21 @@ proc report_vt_shares {path} {
     close $handle
     puts [exec cat $path]
 }
+
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
+# Parasitics as sign-off extracts them, from a DEF in OpenROAD. The router's
+# own extraction leaves out the cut resistances, and read route-7's worst
+# hold end 5 ps better than sign-off. Extracting in this session would also
+# drop the router's patches from the database that the stage writes.
+proc signoff_parasitics {def spef log} {
+    global extract_script
+    file delete -force $spef
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec $::env(FLOW_EXTRACTOR) -exit -no_splash -threads $::env(FLOW_THREADS) -log $log $extract_script >& /dev/null
+    if {![file readable $spef]} {
+        error "no parasitics from $def, see $log"
+    }
+    read_spef $spef
+}

@@ -5,7 +5,6 @@ load_checkpoint 12_detail_route
 backend_constraints
 
 set block [ord::get_db_block]
-set extract_script [file join [file dirname [info script]] extract.tcl]
 
 # Hold targets
 # Each scene has its own, but the repair pads every scene to one margin, so
@@ -45,22 +44,6 @@ proc has_violations {setup_margin} {
         return 1
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-}
-
-# Parasitics as sign-off extracts them, from a DEF in OpenROAD. The router's
-# own extraction leaves out the cut resistances, and read route-7's worst
-# hold end 5 ps better than sign-off. Extracting in this session would also
-# drop the router's patches from the database that the stage writes.
-proc signoff_parasitics {def spef log} {
-    global extract_script
-    file delete -force $spef
-    set ::env(EXTRACT_DEF) $def
-    set ::env(EXTRACT_SPEF) $spef
-    exec $::env(FLOW_EXTRACTOR) -exit -no_splash -threads $::env(FLOW_THREADS) -log $log $extract_script >& /dev/null
-    if {![file readable $spef]} {
-        error "no parasitics from $def, see $log"
-    }
-    read_spef $spef
 }
 
 # Each net as its pins and their places, to find what a repair touched

@@ -22,9 +22,8 @@ save_checkpoint final
 write_def $flow_final.def
 write_verilog -remove_cells $fillers $flow_final.v
 
-# Timing of the final database, extracted after the views are written
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $flow_final.spef
-read_spef $flow_final.spef
+# Timing of the final database, extracted as sign-off extracts it, so that
+# the final report and the clock slew check read sign-off's parasitics
+signoff_parasitics $flow_final.def $flow_final.spef [file join $flow_dir logs final_extract.log]
 report_stage final
 report_vt_shares [file join $reports final_vt.rpt]
