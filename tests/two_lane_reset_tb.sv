@@ -11,7 +11,6 @@ module two_lane_reset_tb;
   localparam int ACLK_RESET_CYCLES = 8;
 
   localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
 
   localparam logic [11:0] CONFIG = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -701,8 +700,6 @@ module two_lane_reset_tb;
     logic [127:0] kept_bank;
     coef_word_t   kept_set [GROUPS];
     int           kept_set_index;
-    int           meas_count;
-    int           chest_count;
 
     stage = "rst_n alone";
     axi_write(IRQ_STATUS, 32'hf);
@@ -751,8 +748,6 @@ module two_lane_reset_tb;
     repeat (12) @(negedge clk);
 
     // Transfers around the reset
-    meas_count = 0;
-    chest_count = 0;
     if (edge_list(meas_taken_edges, fall_edge + 2, rise_edge + 5) != ""
         || edge_list(chest_taken_edges, fall_edge + 2, rise_edge + 5) != ""
         || edge_list(cal_taken_edges, fall_edge + 2, rise_edge + 5) != "") begin
