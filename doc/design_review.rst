@@ -931,12 +931,15 @@ was serious.
        two cycles, where the interface specification says one.
      - minor
      - The interface specification gives the wait when it meets both reads.
-     - unit test of the two lanes' reads (``tests/two_lane_tb.sv``)
+     - none yet: ``tests/two_lane_tb.sv`` checks the two reads' cycles but
+       no access that meets both
    * - T9
      - The interface specification did not say whether ``SET_VALID`` and
        ``ACTIVE_SET`` survive a ``clk`` reset, what becomes of estimates
        inside the apply path when ``rst_n`` falls, or whether an event
        raised while ``aclk`` is in reset is lost.
      - minor
-     - The interface specification states each.
-     - the reset unit test (``tests/two_lane_reset_tb.sv``)
+     - The interface specification states each, in a table of what a
+       reset of one domain alone shows at the ports and registers.
+     - ``tests/two_lane_reset_tb.sv``: each reset alone at its minimum
+       length with both lanes busy and estimates in flight

@@ -301,6 +301,31 @@ SLVERR of an indirect access follow it. After either reset ends, a ready or
 valid output of that domain can rise at the first edge after its
 ``rst_sync_n`` has risen, and a transfer offered in that cycle is taken.
 
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Seen at the ports and registers
+   * - ``rst_n`` alone
+     - ``STATUS`` and ``IRQ_STATUS`` read their reset values, so
+       ``SET_VALID`` is 0 and no set is active. The memories keep their
+       contents, but estimates pass unscaled until an update completes
+       again. An estimate or a measurement beat that the block took before
+       the reset and had not finished with is dropped: no ``cal_valid`` for
+       it, and no word written for a beat whose pair was incomplete. A
+       running update ends without an event, the sounding's word count is
+       cleared and a held start is dropped. The configuration registers keep
+       their values.
+   * - ``aresetn`` alone
+     - The registers return to their reset values and the AXI4-Lite ports
+       are idle. A running update continues with the settings it copied at
+       its start and completes, but a ``DONE`` or ``SWAPPED`` that falls in
+       the reset is lost, and the update's end is seen only through
+       ``STATUS``. A held start is dropped without ``REFUSED``. Estimates
+       continue through the apply unit.
+
 Memory selects 0 to 15 are measurement banks 0 to 15 (bank 2t and 2t+1 for
 chain t). Select 16 is coefficient set A, chains 0 to 3, select 17 set A,
 chains 4 to 7, 18 and 19 the same for set B. In a coefficient word, chain c
@@ -505,11 +530,15 @@ Requests that meet
        update gathered it
      - held in the input buffer; ``meas_ready`` falls when the buffer is full
    * - gather read and ingest write on one bank
-     - the read goes first; the word is written one cycle later
+     - the read goes first; the word is written one cycle later, or two
+       cycles later when the read for the other lane of rcal2 follows in the
+       next cycle
    * - register access and ingest write on one bank
      - the register access goes first; the word is written one cycle later
    * - register access and gather read on one bank
-     - the gather read goes first; the register access one cycle later
+     - the gather read goes first; the register access one cycle later, or
+       two cycles later when the read for the other lane of rcal2 follows in
+       the next cycle
    * - register write and ingest write to one word
      - the later in time stays; software sees the order of their completion
    * - register access and smoother write on the set being written
