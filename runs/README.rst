@@ -327,3 +327,13 @@ with ideal clocks.
      - 0
      - 0
      - 481.68 x 118.80 die, 12,149 of cells, 79,131 placed
+   * - hold-3
+     - rcal2's layout before and after the hold fixes of run hold-2 (4
+       threads); sign-off's slack and electrical checks pass after; detailed
+       routing run past one track of overflow
+     - +14.9 at sign-off (+14.6 in the flow)
+     - 0
+     - +9.2 at FF in both modes, +9.4 at SS, at sign-off (+9.1 in the flow)
+     - 1 track
+     - 0
+     - 481.68 x 118.80 die, 202.9 um2 of hold buffers (277.0 before)
