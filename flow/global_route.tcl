@@ -11,9 +11,12 @@ session_clock_rules
 # the router already takes off those gcell edges. A capacity cut on the
 # horizontal layers came on top of that and left the overflow on the strap
 # columns alone (45 tracks in run route-1, 38 on this placement), so they
-# keep all their tracks. The vertical layers give a fifth to detailed routing.
+# keep all their tracks. The vertical layers give a fifth to detailed routing,
+# M3 a sixth: with the memory clock leaves timed as sign-off reads them,
+# rcal2's global routes ended one M3 track over in one gcell of the halo
+# under coefficient memory 0 (run rcal2-route-2).
 set_global_routing_layer_adjustment M2 0
-set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0
