@@ -5,6 +5,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The make that runs this script exports its own block's flow settings, which
+# would otherwise reach every block's steps
+unset FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_DONT_USE FLOW_THREADS FLOW_BLOCK_SETTINGS \
+    FLOW_HOOKS FLOW_SHIFT_SDC FLOW_EXTRACTOR MAKEFLAGS MAKELEVEL MFLAGS
+
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir/status"
