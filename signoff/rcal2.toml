@@ -44,3 +44,8 @@ reason = "asserted asynchronously by the SoC, released through the aclk domain's
 [[goal]]
 figure = "hold_slack_ns"             # the 8 ps kept for the SoC and later ECOs (specification, "Hold margin after routing")
 min = 0.008
+
+[[extra_bench]]
+top = "paired_groups_tb"
+files = ["model/rcal_model_pkg.sv", "tb/rcal_tb_pkg.sv", "tests/paired_groups_tb.sv"]
+plusargs = ["+test=odd_reference", "+test=corners"]
