@@ -40,3 +40,80 @@ $(TWO_LANE_FAIL): two-lane-fail/%:
 	    $(TWO_LANE_PLUSARGS) || exit 1; \
 	grep -q "^FAIL [0-9]" $(TWO_LANE_BUILD)/$$bench-$$name/run*.log \
 	    || { echo "$$bench on $$name: the run failed, but none of the bench's own checks did"; exit 1; }
+
+# Lane 1 units
+#
+# paired_groups_tb is an extra bench of rcal2 that sends every group twice,
+# so that each lane solves it, and lane_clock_tb runs a lane on its gated
+# core clock in lockstep with a copy whose core clock never stops. Each bench
+# must pass every run on the RTL, and on each of its faulty RTL cases one run
+# must fail on a line of the bench's own that matches the case's pattern.
+
+LANE_ONE_BUILD := $(BUILD)/units-lane-one
+LANE_ONE_JOBS ?= 2
+LANE_ONE_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+paired_groups_tb_SOURCES := model/rcal_model_pkg.sv tb/rcal_tb_pkg.sv tb/models/fakeram_256x128.sv \
+    tb/models/ICGx1_ASAP7_75t_R.sv \
+    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_rcal2.json"))["files"]))') \
+    tests/paired_groups_tb.sv
+paired_groups_tb_DEFINES := -DRCAL_LANES=2
+paired_groups_tb_RUNS := +test=odd_reference +test=corners
+paired_groups_tb_CASES := lane_one_sweep_energy_slot
+
+lane_clock_tb_SOURCES := model/rcal_model_pkg.sv tb/rcal_tb_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/lane_pkg.sv \
+    rtl/clock_gate.sv rtl/mult18.sv rtl/recip.sv rtl/lane_slice.sv rtl/lane_seq.sv rtl/lane_core.sv rtl/lane.sv \
+    tests/lane_clock_tb.sv
+lane_clock_tb_RUNS := +seed=1 +seed=2 +seed=3
+lane_clock_tb_CASES := lane_result_on_core_clock
+
+lane_one_sweep_energy_slot_EXPECT := ^FAIL [0-9].*coefficient word
+lane_result_on_core_clock_EXPECT := ^FAIL [0-9].*lanes differ
+
+LANE_ONE_BENCHES := paired_groups_tb lane_clock_tb
+LANE_ONE_PASS := $(addprefix lane-one-pass/,$(LANE_ONE_BENCHES))
+LANE_ONE_FAIL := $(foreach bench,$(LANE_ONE_BENCHES),$(addprefix lane-one-fail/$(bench)/,$($(bench)_CASES)))
+
+.PHONY: ci-lane-one-units lane-one-runs $(LANE_ONE_PASS) $(LANE_ONE_FAIL)
+
+ci-lane-one-units:
+	$(MAKE) --no-print-directory -j $(LANE_ONE_JOBS) -O lane-one-runs
+
+lane-one-runs: $(LANE_ONE_PASS) $(LANE_ONE_FAIL)
+
+# A run passes when its last BENCH line is BENCH PASS and it printed no
+# failure line of the bench, the simulator or an assertion.
+$(LANE_ONE_PASS): lane-one-pass/%:
+	@dir=$(LANE_ONE_BUILD)/$*; mkdir -p $$dir; rm -f $$dir/run*.log; \
+	TMPDIR=/tmp $(LANE_ONE_VERILATOR) $($*_DEFINES) --top-module $* --Mdir $$dir -o $* $($*_SOURCES) \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; echo "build of $* failed"; exit 1; }; \
+	for run in $($*_RUNS); do \
+	  log=$$dir/run_$${run#+}.log; \
+	  timeout 300 $$dir/$* $$run +period_ns=1.25 > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ] \
+	      || grep -q '^FAIL \|BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	    tail -20 $$log; echo "FAIL $* $$run"; exit 1; \
+	  fi; \
+	  echo "PASS $* $$run"; \
+	done
+
+# The case's patch is applied to a copy of rtl/, so a stale build or log must
+# not stand in for the run's own: each case clears its folder first.
+$(LANE_ONE_FAIL): lane-one-fail/%:
+	@bench=$(word 1,$(subst /, ,$*)); name=$(word 2,$(subst /, ,$*)); \
+	dir=$(LANE_ONE_BUILD)/$$bench-$$name; rm -rf $$dir; mkdir -p $$dir/source; cp -r rtl $$dir/source/; \
+	patch --quiet --no-backup-if-mismatch -d $$dir/source -p1 < tests/cases/$$name.patch \
+	    || { echo "patch $$name does not apply"; exit 1; }; \
+	sources=$$(for file in $($(word 1,$(subst /, ,$*))_SOURCES); do \
+	    case $$file in rtl/*) echo $$dir/source/$$file;; *) echo $$file;; esac; done); \
+	TMPDIR=/tmp $(LANE_ONE_VERILATOR) $($(word 1,$(subst /, ,$*))_DEFINES) --top-module $$bench --Mdir $$dir \
+	    -o $$bench $$sources > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; echo "build of $$bench on $$name failed"; exit 1; }; \
+	for run in $($(word 1,$(subst /, ,$*))_RUNS); do \
+	  log=$$dir/run_$${run#+}.log; \
+	  timeout 300 $$dir/$$bench $$run +period_ns=1.25 > $$log 2>&1; \
+	  if grep -q "$($(word 2,$(subst /, ,$*))_EXPECT)" $$log && [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    grep -m 3 '^FAIL ' $$log; echo "PASS $$bench on $$name $$run (failed as expected)"; exit 0; \
+	  fi; \
+	done; \
+	echo "FAIL $$bench on $$name: no run failed on the bench's own check"; exit 1
