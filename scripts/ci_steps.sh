@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks in three groups side by side: the test cases and
+# Runs the landing checks in four groups side by side: the test cases, the
 # unit tests, rcal's checks and rcal2's. Each step has its own log and a
 # status file, and the run ends with a count of passed and failed steps.
 set -u
@@ -38,7 +38,7 @@ step() {
   fi
 }
 
-cases_and_units() {
+cases() {
   step cell-list-cases make cells-test
   step census-cases make register-census-test
   step spare-check-cases make spare-check-test
@@ -48,10 +48,14 @@ cases_and_units() {
   step view-check-cases make views-test views-model-test
   step correlation-cases make timing-correlation-test
   step gate-reset-proof make ci-gate-reset
+}
+
+units() {
+  step two-lane-units make ci-two-lane-units
+  step lane-one-units make ci-lane-one-units
   step ingest-unit make ci-update-path
   step register-unit make ci-units
   step cancel-unit make ci-cancel-unit
-  step two-lane-units make ci-two-lane-units
 }
 
 # One block's function checks, then its flow through placement with the
@@ -72,7 +76,8 @@ block_checks() {
 # The approved cell lists first, since steps of every group read them
 step cell-lists bash -c "make cells && make cells BLOCK=rcal2"
 
-cases_and_units &
+cases &
+units &
 block_checks rcal &
 block_checks rcal2 &
 wait
@@ -85,4 +90,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed steps: $(cd "$log_dir/status" && ls -- *.failed | sed 's/\.failed$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 33 ]
