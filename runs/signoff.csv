@@ -41,17 +41,17 @@ rcal2,bench_group_cycles,320
 rcal2,bench_groups,256
 rcal2,bench_lanes,2
 rcal2,bench_solve_cycles,41931
-rcal2,cell_area_um2,12149.4
+rcal2,cell_area_um2,12172.4
 rcal2,channel_cycles,41931
 rcal2,core_area_um2,57223.6
 rcal2,die_area_um2,57223.6
 rcal2,excepted_endpoints,16
 rcal2,exceptions,11
-rcal2,hold_slack_ns,0.008545
+rcal2,hold_slack_ns,0.009184
 rcal2,max_delays_ns,13.75
 rcal2,period_ns,1.25
-rcal2,power_mw,106.998
-rcal2,setup_slack_ns,-0.027077
+rcal2,power_mw,107.053
+rcal2,setup_slack_ns,0.025757
 rcal2,synth_cells,64157
 rcal2,timed_endpoints,78507
-rcal2,wire_length_um,1.25346e+06
+rcal2,wire_length_um,1.26074e+06
