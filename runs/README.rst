@@ -337,3 +337,33 @@ with ideal clocks.
      - 1 track
      - 0
      - 481.68 x 118.80 die, 202.9 um2 of hold buffers (277.0 before)
+   * - rcal2-signoff-1
+     - ``make BLOCK=rcal2 signoff`` on the frozen outline: rcal2-route-1 byte
+       for byte, own checks passed, SIGNOFF OPEN with the two setup ends
+       pending
+     - -27.1 at sign-off
+     - -53.5 at sign-off
+     - +8.5 at FF
+     - 0
+     - 0
+     - 481.68 x 118.80 die, 79,131 placed
+   * - mutants-1
+     - rcal2's four surviving mutants in lane 1: an extra bench that sends
+       every group twice, and a lockstep test of the lane's gated clock
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 27 of 30 caught, 18 of 20 in control
+   * - rcal2-route-2
+     - final layout with the hold fixes of hold-2 and a sixth of M3 kept at
+       global routing; full sign-off, every end met, slack failed only on
+       the pending row left from route-1; own clock slew check failed on the
+       20 memory clock pins
+     - +25.8 at sign-off (+25.5 in the flow)
+     - 0
+     - +9.2 at FF in both modes, +10.1 at SS, at sign-off
+     - 0
+     - 0
+     - 481.68 x 118.80 die, 12,172 of cells, 79,201 placed
