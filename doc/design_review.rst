@@ -867,7 +867,8 @@ was serious.
        worst path elsewhere (run rcal2-place-2), so the fix is open for
        rcal2's closure.
      - sign-off's slack and slew checks on every rcal2 layout; the two ends
-       stand in ``signoff/pending``
+       missed on rcal2-route-1 and met on rcal2-route-2 by the router's
+       choice of layers, with the registers where they were
    * - T2
      - The section held the IR drop to a share of the SoC's 3% without a
        figure, and scaled rcal's 1.32% by the column's density (1.80%),

@@ -3188,8 +3188,10 @@ reads at SS::
 The exponent registers must therefore stay at their channel mouth, or their
 read data be buffered before routing. Neither guides nor a wire limit for
 repair did that without moving the congestion or the worst path elsewhere
-(run rcal2-place-2), so this stands open for rcal2's closure, and the two
-ends are in sign-off's pending items. The figures through the memory rest on its typical-only
+(run rcal2-place-2), so this stands open for rcal2's closure. In
+rcal2-route-2 the same registers stood in the same place, and the same
+read data met setup over 419 um of wire that the router drew mostly on M5
+and M6, so the fault was not hit there, but it is not removed. The figures through the memory rest on its typical-only
 view and are estimates. Each lane's load strobe reaches its 56 slot gates and
 2,048 selects in stage 4 as well, and two lanes do not lengthen it, because
 each lane has its own (section "Enable timing" of the lane slices).
