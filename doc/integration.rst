@@ -25,6 +25,19 @@ its integration checks again. Every figure below comes from the layout of run
 route-7 (release 1.3), its sign-off run, its views and its reports. A figure
 that route-7 did not measure is marked "not measured on route-7".
 
+The two-lane block rcal2
+========================
+
+An SoC that needs the planned channel time can take ``rcal2``, the same
+function with two solver lanes, which solves a full channel in 41,931
+cycles (52.4 us) against rcal's 83,609. It keeps every port, register and
+interface timing of release 1.3.1, and ``CONFIG`` bits 3:0 read 2. Its
+outline is 481.680 x 118.800 um, frozen, with the same edges as rcal, but
+its pins stand in other places, and its views will name the cell ``rcal2``
+so that one SoC can hold both blocks. It is at its first full layout (block
+specification, "Two-lane block rcal2", and the README) and is not signed
+off, so no views are handed over yet.
+
 Release 1.3.1
 =============
 
