@@ -359,8 +359,9 @@ with ideal clocks.
    * - rcal2-route-2
      - final layout with the hold fixes of hold-2 and a sixth of M3 kept at
        global routing; full sign-off, every end met, slack failed only on
-       the pending row left from route-1; own clock slew check failed on the
-       20 memory clock pins
+       the pending row left from route-1, and run again with that row gone,
+       SIGNOFF PASS (28 passed); own clock slew check failed on the 20
+       memory clock pins
      - +25.8 at sign-off (+25.5 in the flow)
      - 0
      - +9.2 at FF in both modes, +10.1 at SS, at sign-off

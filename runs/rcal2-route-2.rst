@@ -21,7 +21,12 @@ command::
 
 Every end met setup and hold. Slack failed only because the pending row that
 rcal2-route-1's two ends needed had nothing under it any more; the row has
-left ``signoff/pending``. The own checks passed but one: clock slew, on the
+left ``signoff/pending``. The sign-off command run again on the same layout
+with that list (``signoff run signoff/rcal2.toml -j 4 --record``, 62
+minutes) passed every check::
+
+    SIGNOFF PASS rcal2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+ The own checks passed but one: clock slew, on the
 final stage's new extraction, which puts the 20 memory clock pins at 71.4 to
 79.9 ps at SS against the 60 ps limit::
 
