@@ -92,3 +92,12 @@ max = 2
 figure = "channel_cycles"            # 55 us at 800 MHz for a full channel of 256 tone groups
 value = "bench_solve_cycles * 256 / bench_groups"
 max = 44000
+
+# Outline, fixed at RTL freeze: 481.680 x 118.800 um, where the cells entering
+# placement (10,554.0 um2) with the spare cells' 2.1% reserve fill 52% of the
+# area left by the memories and halos
+
+[[goal]]
+figure = "die_area_um2"
+min = 57222.6
+max = 57224.6
