@@ -56,7 +56,62 @@ unit-picture: $(UNIT_DEF) $(call content,flow/unit_picture.py)
 	$(PYTHON_EXE) flow/unit_picture.py --def $(UNIT_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	    --title "$(UNIT_TITLE)" --out $(UNIT_PICTURE) --table $(basename $(UNIT_PICTURE)).txt
 
-.PHONY: floorplan place ci-place check-floorplan place-picture unit-picture flow-clean
+# Gcell usage of the global routes by layer, from the router's own grid in
+# the checkpoint and the guides. GCELL_USAGE_FLAGS can add --region boxes
+# to sum up. Detailed routing waits for it, so that every routed layout has
+# its picture.
+GCELL_USAGE_TITLE ?= $(BLOCK) $(notdir $(FLOW_DIR)): gcell usage after global routing
+GCELL_USAGE_FLAGS ?=
+GCELL_USAGE = $(PYTHON_EXE) flow/gcell_usage.py
+
+$(FLOW_DIR)/reports/11_gcell_grid.txt: $(FLOW_DIR)/11_global_route.odb flow/gcell_grid.tcl
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	GCELL_CHECKPOINT=$< GCELL_GRID=$@ TMPDIR=/tmp \
+	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/gcell_grid.log flow/gcell_grid.tcl \
+	    > /dev/null 2>&1 || { tail -n 5 $(FLOW_DIR)/logs/gcell_grid.log; exit 1; }
+
+$(FLOW_DIR)/reports/11_gcell_usage.png: $(FLOW_DIR)/reports/11_gcell_grid.txt $(FLOW_DIR)/11_global_route.guide \
+    flow/gcell_usage.py
+	$(GCELL_USAGE) --grid $< --guide $(FLOW_DIR)/11_global_route.guide --log $(FLOW_DIR)/logs/11_global_route.log \
+	    --title "$(GCELL_USAGE_TITLE)" $(GCELL_USAGE_FLAGS) --out $@ > $(basename $@).txt 2>&1 \
+	    || { cat $(basename $@).txt; rm -f $@; exit 1; }
+	@cat $(basename $@).txt
+
+$(FLOW_DIR)/reports/11_overflow.txt: | $(FLOW_DIR)/reports/11_gcell_usage.png
+
+gcell-usage: $(FLOW_DIR)/reports/11_gcell_usage.png
+
+# The picture must pass two small cases whose figures are worked out by
+# hand, one with an edge over capacity. It must refuse a cut-off grid dump,
+# a guide line that it cannot read, a log whose last table is cut off,
+# guides that disagree with the router's demand and a missing guide file,
+# and the grid dump must refuse a checkpoint that is not there.
+GCELL_CASES_DIR := $(FLOW_DIR)/gcell_cases
+gcell_case = status=0; $(GCELL_USAGE) --grid tests/cases/$(2) --guide tests/cases/$(3) --log tests/cases/$(4) \
+        --title "$(1)" --out $(GCELL_CASES_DIR)/$(1).png > $(GCELL_CASES_DIR)/$(1).txt 2>&1 || status=$$?; \
+    if [ $$status = $(5) ] && grep -q "$(6)" $(GCELL_CASES_DIR)/$(1).txt; then \
+        echo "gcell-usage-test: $(1) exit $$status as expected"; \
+    else cat $(GCELL_CASES_DIR)/$(1).txt; echo "gcell-usage-test: $(1) gave exit $$status, expected $(5)"; exit 1; fi
+
+gcell-usage-test:
+	@rm -rf $(GCELL_CASES_DIR); mkdir -p $(GCELL_CASES_DIR)
+	@$(call gcell_case,pass,gcell_grid.txt,gcell.guide,gcell_route.log,0,^M3     V           60         6  10.00%      1     0 )
+	@grep -q "^  M3: (0.5$(comma) 0.0) 5/5 100%" $(GCELL_CASES_DIR)/pass.txt && test -s $(GCELL_CASES_DIR)/pass.png \
+	    || { echo "gcell-usage-test: the pass case lacks its full edge or its picture"; exit 1; }
+	@$(call gcell_case,over,gcell_grid_over.txt,gcell_over.guide,gcell_route_over.log,0,^overflow: 1 tracks$(comma) most on one edge 0 horizontal and 1 vertical; router: 1 tracks$(comma) 0 / 1$$)
+	@$(call gcell_case,grid_cut,gcell_grid_cut.txt,gcell.guide,gcell_route.log,1,^ERROR: gcell usage: .*gcell_grid_cut.txt: no end line)
+	@$(call gcell_case,guide_unparsed,gcell_grid.txt,gcell_unparsed.guide,gcell_route.log,1,^ERROR: gcell usage: .*gcell_unparsed.guide:9: unparsed guide line)
+	@$(call gcell_case,log_cut,gcell_grid.txt,gcell.guide,gcell_route_cut.log,1,^ERROR: gcell usage: .*gcell_route_cut.log: the last congestion table has no Total line)
+	@$(call gcell_case,guide_extra,gcell_grid.txt,gcell_extra.guide,gcell_route.log,1,^ERROR: gcell usage: M3: capacity 61$(comma) demand 7 and overflow 0 differ from the router's 60$(comma) 6 and 0)
+	@$(call gcell_case,guide_missing,gcell_grid.txt,gcell_missing.guide,gcell_route.log,1,^ERROR: gcell usage: .*gcell_missing.guide: missing)
+	@status=0; GCELL_CHECKPOINT=tests/cases/gcell_missing.odb GCELL_GRID=$(GCELL_CASES_DIR)/missing.txt TMPDIR=/tmp \
+	    $(PNR) -exit -no_splash -log $(GCELL_CASES_DIR)/missing.log flow/gcell_grid.tcl > /dev/null 2>&1 || status=$$?; \
+	    if [ $$status != 0 ] && grep -q "gcell grid: no checkpoint tests/cases/gcell_missing.odb" $(GCELL_CASES_DIR)/missing.log; \
+	    then echo "gcell-usage-test: grid dump of a missing checkpoint exit $$status as expected"; \
+	    else tail -n 5 $(GCELL_CASES_DIR)/missing.log; echo "gcell-usage-test: the grid dump took a missing checkpoint"; exit 1; fi
+	@echo "gcell-usage-test: PASS"
+
+.PHONY: floorplan place ci-place check-floorplan place-picture unit-picture gcell-usage gcell-usage-test flow-clean
 
 floorplan: $(FLOW_DIR)/4_taps.odb
 
@@ -79,6 +134,14 @@ pin_case = status=0; $(FLOW_PYTHON) scripts/check_floorplan.py --pins-only --def
         echo "pin-table-test: $(1) exit $$status as expected"; \
     else cat $(PIN_CASES_DIR)/$(1).txt; echo "pin-table-test: $(1) gave exit $$status, expected $(2)"; exit 1; fi
 
+# The table that the last of the settings files names, as the floorplan
+# check finds it for a block
+pin_settings_case = status=0; $(FLOW_PYTHON) scripts/check_floorplan.py --pins-only --settings $(2) \
+        --def tests/cases/pins_pass.def > $(PIN_CASES_DIR)/$(1).txt 2>&1 || status=$$?; \
+    if [ "$$status" = $(3) ] && grep -q "$(4)" $(PIN_CASES_DIR)/$(1).txt; then \
+        echo "pin-table-test: $(1) exit $$status as expected"; \
+    else cat $(PIN_CASES_DIR)/$(1).txt; echo "pin-table-test: $(1) gave exit $$status, expected $(3)"; exit 1; fi
+
 .PHONY: pin-table-test
 pin-table-test:
 	mkdir -p $(PIN_CASES_DIR)
@@ -97,6 +160,8 @@ pin-table-test:
 	@$(call pin_case,pins_missing.def,1,^FAIL  pin table: scan_out\[3\] is in the table but not in the layout)
 	@$(call pin_case,pins_extra.def,1,^FAIL  pin table: scan_out\[4\] is not in the table)
 	@$(call pin_case,pins_two_shapes.def,1,^FAIL  pin table: aclk INPUT 2 shapes)
+	@$(call pin_settings_case,block_settings,flow/settings.tcl tests/cases/pins_block_settings.tcl,0,^PASS  pin table: 7 signal pins .* of tests/cases/pins_table.txt)
+	@$(call pin_settings_case,rcal2_settings,flow/settings.tcl flow/settings_rcal2.tcl,1,^FAIL  pin table: aclk INPUT M4 ( -42 -12 ) ( 42 12 ) at ( 457446 24492 ) N$(comma) table INPUT M4 ( -42 -12 ) ( 42 12 ) at ( 481638 92604 ) N)
 	@echo "pin-table-test: PASS"
 
 place-picture: $(FLOW_DIR)/place.png

@@ -13,8 +13,8 @@ set outline_frozen {481.680 118.800}
 set column_corner_keepout {6.0 8.0 40}
 
 # Pins
-# rcal2's pins are new, so they are placed by interface and edge
-set pin_table {}
+# rcal2's pinout, frozen from the layout of run rcal2-route-2
+set pin_table flow/pins_rcal2.txt
 set pin_min_distance 0.5
 
 # Placement
