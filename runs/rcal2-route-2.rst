@@ -45,6 +45,47 @@ stated 2 mW, so they are estimates.
 
 .. image:: rcal2-route-2-congestion.png
 
+The gcell usage picture takes the place of the overflow map, which marks
+only edges over capacity and so showed nothing on this layout. It was
+drawn on a copy of the global routing stage's checkpoint, guides and log
+and stored with an 8-bit palette (``convert -strip PNG8:``), which changes
+no pixel::
+
+    make BLOCK=rcal2 FLOW_DIR=COPY gcell-usage \
+        GCELL_USAGE_TITLE="rcal2-route-2: gcell usage after global routing" \
+        GCELL_USAGE_FLAGS="--width 1400 --region strip 0 0 424.4 34.8 --region strip-centre 50 0 350 34.8 \
+            --region coef0-mouth 172 30 192 40 --region column 424.4 0 481.68 118.8"
+
+Capacity and demand come from the router's own gcell grid and the guides,
+and they equal the last congestion table of the global routing log on every
+layer, with no edge over capacity::
+
+    layer  dir   capacity    demand   usage   full  over   router:  resource    demand overflow
+    M2     H       991971    292123  29.45%   2589     0   router:    991971    292123        0
+    M4     H      1020182    434393  42.58%   3168     0   router:   1020182    434393        0
+    M6     H      1550912    556588  35.89%    883     0   router:   1550912    556588        0
+    overflow: 0 tracks, most on one edge 0 horizontal and 0 vertical; router: 0 tracks, 0 / 0
+
+The strip is where the block is full. Its horizontal layers are 56.4% (M2),
+66.2% (M4) and 66.5% (M6) used, and 65.9%, 74.0% and 74.7% between x = 50
+and 350 um, where 2,293 M2 edges and 2,251 M4 edges have no track left. On
+M4 the full edges line up in columns under the M5 straps, whose via stacks
+take part of each crossed edge, and on M6 they line up in rows under the M8
+straps. The report lists the five fullest edges of each layer, all at
+100% and those with the most tracks first. On every layer but M6 they lie
+in the strip between x = 173 and 296 um, for example 12 of 12 M2 tracks at
+(238.3, 32.5) um, 13 of 13 M3 tracks at (242.2, 14.8) um and 10 of 10 M4
+tracks along the south edge from x = 178 to 227 um.
+
+The vertical layers fill mostly at the mouth under coefficient memory 0
+(x 172 to 192 um, y 30 to 40 um), next to the gcell that overflowed before
+M3 kept a sixth. M5 and M7 are 82.1% used there and hold 173 of M5's 370
+and 178 of M7's 382 full edges.
+
+The east column is not full by this count. Its layers are 14.4% (M2) to
+32.4% (M3) used, and 100 of its 123,788 edges are full. Note that the gcell
+count leaves out nets that stay within one gcell and the cells' pin access.
+
 .. list-table::
    :header-rows: 1
 
