@@ -11,7 +11,9 @@ steering-matrix block (north). Every copy has its own clocks, resets,
 AXI4-Lite window and scan ports, and nothing is shared between the copies.
 What the block does at its ports and registers is in the Maltase-RCAL
 interface specification. This note covers what the SoC needs to place, power,
-clock and time it.
+clock and time it. The two-lane block ``rcal2``, for an SoC that needs the
+planned channel time, has its own views and figures in the last section,
+"The two-lane block rcal2".
 
 Release 1.3 is a new layout of every layer, from synthesis on, of the same
 function as release 1.2, in which the held start is now part of the RTL. It
@@ -24,19 +26,6 @@ so the SoC must replace all of release 1.2's views with release 1.3's and run
 its integration checks again. Every figure below comes from the layout of run
 route-7 (release 1.3), its sign-off run, its views and its reports. A figure
 that route-7 did not measure is marked "not measured on route-7".
-
-The two-lane block rcal2
-========================
-
-An SoC that needs the planned channel time can take ``rcal2``, the same
-function with two solver lanes, which solves a full channel in 41,931
-cycles (52.4 us) against rcal's 83,609. It keeps every port, register and
-interface timing of release 1.3.1, and ``CONFIG`` bits 3:0 read 2. Its
-outline is 481.680 x 118.800 um, frozen, with the same edges as rcal, but
-its pins stand in other places, and its views will name the cell ``rcal2``
-so that one SoC can hold both blocks. It is at its first full layout (block
-specification, "Two-lane block rcal2", and the README) and is not signed
-off, so no views are handed over yet.
 
 Release 1.3.1
 =============
@@ -86,10 +75,14 @@ Views
 ``make handoff`` builds the views from the final routed database into
 ``build/views/`` and reads each one back: OpenROAD reads the abstract, the
 three timing models and the netlist and checks that they agree pin for pin,
-reads the netlist with each corner's SPEF and each mode's constraints and
-checks that every driver is annotated and every endpoint constrained, and
-KLayout checks that every pin of the abstract is labelled on its own shape in
-the GDS. The verdicts are kept in ``build/views/reports/``. ``make
+reads the power-aware netlist against the cells' LEF views and checks that
+every supply pin of every cell is on ``VDD`` or ``VSS``, reads the netlist
+with each corner's SPEF and each mode's constraints and checks that every
+driver is annotated and every endpoint constrained, and KLayout checks that
+every pin of the abstract is labelled on its own shape in the GDS. Every
+check also holds the view to the block's cell name, in the GDS top cell, the
+LEF macro, the Liberty cell, the netlists' module, the SPEF design and the
+constraints' ``current_design``. The verdicts are kept in ``build/views/reports/``. ``make
 views-test`` runs the same checks on small cases that must pass or fail.
 
 .. list-table::
@@ -131,7 +124,8 @@ views-test`` runs the same checks on small cases that must pass or fail.
 
 Each timing model is written in a session of its own corner, from the
 functional constraints without the inputs' driving cells, so that no arc
-carries an outside driver. Its setup and hold arcs already hold the block's
+carries an outside driver. The session stops if a library of another corner
+or a driving cell is loaded when it writes the model. Its setup and hold arcs already hold the block's
 on-chip variation (5% on cells and wires, 10% on the memories), but its
 clock-to-output arcs do not. The SoC must therefore derate the arcs of
 ``rcal`` by 5%, early and late, as it does its own cells. Without that derate
@@ -754,3 +748,419 @@ than its detour needs new masks on every layer. A used spare's paths must
 keep the block's 8 ps of hold margin at FF, and route-7's worst path has
 only +8.7 ps. The only delay a fix can add for hold is the cluster's
 ``buf``, about 15 ps at FF by the specification's estimate.
+
+The two-lane block rcal2
+========================
+
+``rcal2`` is rcal with two solver lanes, for an SoC that needs the planned
+channel time. It solves a full channel in 41,931 cycles (52.4 us) against
+rcal's 83,609. It keeps every port, register and interface timing of
+release 1.3.1, and ``CONFIG`` bits 3:0 read 2, so that firmware can tell the
+two blocks apart. Whatever this section does not restate holds for rcal2 as
+the sections above give it for rcal, and the block specification describes
+its design (section "Two-lane block rcal2").
+
+rcal2 is not signed off. Its layout of run rcal2-route-2 passes the sign-off
+command, but the clock pins of its 20 memories are over the 60 ps slew limit
+(section Clocks of rcal2, below). Every figure of this section comes from
+rcal2-route-2: from its sign-off run, from the project's own checks of its
+final layout, or from the views written from it with ``make BLOCK=rcal2
+handoff``, as each paragraph says. The views of a later layout replace
+them.
+
+Cell name and views
+-------------------
+
+An SoC that holds both blocks needs two cell names, so every view of rcal2
+names the cell ``rcal2``: the top cell of the GDS, the LEF macro, the cell
+of each timing model (libraries ``rcal2_ss``, ``rcal2_tt`` and
+``rcal2_ff``), the module of both netlists, the design of each SPEF file and
+the ``current_design`` of each constraint file. The RTL's top module is
+``rcal`` for both blocks, and the flow renames only the top when it writes
+the views. Every instance, net and pin inside keeps its name from the
+layout, so rcal2's paths start at the same units as rcal's (``u_bank``,
+``u_regs``, ``g_lane[0]``, and ``g_lane[1]`` besides). The read-back checks
+hold every view to the name ``rcal2``.
+
+``make BLOCK=rcal2 handoff`` writes the files of section Views into
+``build/rcal2/views/`` under the new name: ``rcal2.gds``, ``rcal2.lef``,
+``rcal2.v``, ``rcal2_pg.v``, ``rcal2_ss.lib``, ``rcal2_tt.lib``,
+``rcal2_ff.lib``, the SPEF files of the same corners, ``rcal2_func.sdc`` and
+``rcal2_shift.sdc``, with ``spares.txt`` and ``cells/`` beside them. On
+rcal2-route-2 the plain netlist holds 79,221 instances with the memories,
+and the power-aware one 380,027 with the taps and fillers.
+
+Both GDS files hold the kit's cells, the empty ``fakeram_256x128`` and the
+via cells of the layout under the same names. The 218 cell names that
+``rcal2.gds`` of rcal2-route-2 shares with ``rcal.gds`` of route-7 have the
+same shapes in both files, so a merge of the two blocks may keep either
+copy.
+
+Outline and pins of rcal2
+-------------------------
+
+The outline is 481.680 x 118.800 um, frozen with rcal2's RTL, and the views
+describe it unrotated (R0), with the PHY to the south. The edges serve as in
+rcal. The PHY streams enter on the south edge, the calibrated estimates leave
+on the north edge above the coefficient memories, and AXI4-Lite, clocks,
+resets and test sit on the east edge. The west edge has no pins. Signal pins
+sit on M4 to M7. rcal2's pins stand elsewhere than rcal's, so an SoC routed
+to one block cannot take the other in the same slot.
+
+Each signal pin's layer and rectangle are given by the pin table
+``flow/pins_rcal2.txt``, from which the flow draws the pins, and the
+floorplan check holds every layout of rcal2 to it. The table was written
+from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of that run in
+layer and place. The positions below are the pins' centres in that abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 32 14 12
+
+   * - Ports
+     - Edge
+     - Position, from the south-west corner
+     - Layers
+     - Pins
+   * - ``meas_*``, ``chest_*``
+     - south
+     - x from 168.6 to 312.8 um
+     - M5, M7
+     - 125
+   * - ``cal_*``
+     - north
+     - x from 170.7 to 253.7 um
+     - M5, M7
+     - 46
+   * - ``scan_in``, ``test_mode``, ``scan_en``, ``scan_out``
+     - east
+     - y from 1.8 to 50.4 um
+     - M4, M6
+     - 34
+   * - ``clk``
+     - east
+     - y = 55.8 um
+     - M6
+     - 1
+   * - ``s_axi_*``, ``irq``, ``aclk``, ``rst_n``, ``aresetn``
+     - east
+     - y from 78.3 to 117.9 um (``aclk`` at 92.6 um, ``irq``, ``aresetn``
+       and ``rst_n`` at 107.5, 108.5 and 109.0 um), except
+       ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` at y 0.7 to 1.5 um
+     - M4, M6
+     - 110
+
+Power of rcal2
+--------------
+
+``VDD`` and ``VSS`` are the M9 straps of the block's grid, 1.6 um wide, the
+full height of the block and 21.6 um apart, as in rcal: 22 ``VDD`` straps
+from x = 6.4 um and 23 ``VSS`` straps from x = 3.2 um (left edges). The SoC
+connects to them on M9.
+
+Sign-off's power analysis of rcal2-route-2 gives 107.05 mW for the workload
+run at the typical corner, of which 85.65 mW in the memories at their stated
+2 mW each and 5.48 mW in the clock network. Its static IR analysis, on the
+assumptions of section Power, gives the block's share of the 3% limit below.
+Both are estimates, because the memories' power is stated rather than
+characterized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop inside the block
+     - Where
+     - Left for the SoC grid
+   * - ``VDD``
+     - 4.93 mV, 0.70%
+     - a supply pin of bank 12's memory, at (347.9, 76.7) um
+     - 16.1 mV, 2.30%
+   * - ``VSS``
+     - 5.12 mV, 0.73%
+     - a supply pin of coefficient memory 3, at (246.3, 76.7) um
+     - 15.9 mV, 2.27%
+
+Clocks of rcal2
+---------------
+
+The clocks, their relation and the 20 ps and 50 ps limits on the difference
+between their port arrivals are rcal's (section Clocks). rcal2 has 293 clock
+gates, with 13,567 of its 14,388 flip-flops behind them (register census of
+rcal2's synthesized netlist). The mean arrival at the registers, measured
+from the ports, is given below as sign-off measures it on rcal2-route-2 and
+as the views' own timing gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, sign-off
+     - ``aclk``, sign-off
+     - ``clk``, views
+     - ``aclk``, views
+   * - SS
+     - 519.4 ps
+     - 528.7 ps
+     - 483.2 ps
+     - 515.0 ps
+   * - TT
+     - 389.3 ps
+     - 397.4 ps
+     - 364.7 ps
+     - 386.9 ps
+   * - FF
+     - 316.2 ps
+     - 321.8 ps
+     - 297.4 ps
+     - 313.4 ps
+
+Sign-off reads a clock skew of 45.7 ps inside the block and 26.6 ps at the
+port registers. The project's own clock slew check of rcal2-route-2's final
+layout reads every pin of the clock network, with the same figures in both
+modes. It puts the clock pins of all 20 memories over the 60 ps limit at
+every corner, at 71.4 to 79.9 ps at SS, which is why rcal2 is not signed
+off. Each of these pins is at the top of its memory, at the end of about
+84 um of M7 up the channel. Every other pin meets the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst memory clock pin
+     - Worst other pin
+     - ``clk`` port
+     - ``aclk`` port
+   * - SS
+     - 79.9 ps
+     - 49.5 ps
+     - 49.5 ps
+     - 17.2 ps
+   * - TT
+     - 75.1 ps
+     - 40.6 ps
+     - 32.8 ps
+     - 11.3 ps
+   * - FF
+     - 72.7 ps
+     - 38.2 ps
+     - 24.3 ps
+     - 8.3 ps
+
+The ports' figures take each clock port as driven by a
+``BUFx2_ASAP7_75t_R``, as rcal's do. At SS ``clk`` leaves 10.5 ps of the
+limit at the port, so the SoC must deliver it with no more slew than that
+driver gives.
+
+Sign-off of rcal2-route-2 reads the worst slacks below. The views' own
+timing, which reads ``rcal2.v`` with each corner's SPEF and each mode's
+constraints in OpenROAD (``make BLOCK=rcal2 handoff``), reads every figure
+lower, and hold at SS below zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off
+     - Views
+     - Where
+   * - setup at SS, ``func``
+     - +25.8 ps
+     - +12.2 ps
+     - sign-off: an apply address into coefficient memory 0
+   * - setup at TT and FF, ``func``
+     - +246.1 ps, +326.9 ps
+     - +242.9 ps, +322.1 ps
+     -
+   * - setup at SS, ``shift``
+     - +5.00 ns
+     - +4.95 ns
+     -
+   * - hold at FF
+     - +9.2 ps
+     - +8.0 ps
+     - sign-off: a lane core register into a reciprocal slot's scan input
+   * - hold at SS
+     - +10.1 ps
+     - -3.3 ps
+     - bank 12's read data into the slot registers of lane 0's slice 6
+
+The SoC's flat timing with rcal2's views will therefore show five hold ends
+below zero at SS, all in slot 0 of lane 0's slice 6, at -0.1 to -3.3 ps. They are paths
+through a memory, whose figures are estimates (section Views), and sign-off's
+extraction reads them at +10.1 ps. The cause of the difference between the
+two extractions was not traced on rcal2-route-2.
+
+Resets of rcal2
+---------------
+
+``rst_n`` and ``aresetn`` behave as section Resets gives for rcal, with the
+same minimum of 8 cycles of their own clock. Each reset reaches the
+synchronizer of its domain in the block's east end, from its pin at y =
+109.0 um (``rst_n``) or 108.5 um (``aresetn``). As for rcal, the models do
+not judge the two resets, and the SoC treats them as asynchronous inputs.
+
+Scan chains of rcal2
+--------------------
+
+The 16 scan ports and their use are rcal's (section Scan): 15 chains on
+``clk`` and one on ``aclk``, shifted at 10 ns with both clocks in phase.
+The chains are longer, so one load takes 938 shift cycles, 9.38 us at
+100 MHz. The flow writes each chain's order to
+``build/rcal2/flow/scan_chains_ordered.txt``, and the project's scan shift
+simulation of rcal2-route-2's final netlist passed through every chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+     - Data at ``scan_out``
+   * - 0, 2, 4, 6, 8, 10 and 12
+     - ``clk``
+     - 937
+     - inverted
+   * - 1, 3, 5, 7, 9, 11 and 13
+     - ``clk``
+     - 938
+     - as shifted in
+   * - 14
+     - ``clk``
+     - 938
+     - as shifted in
+   * - 15
+     - ``aclk``
+     - 321
+     - inverted
+
+That is 14,384 scan flip-flops. The four asynchronously reset synchronizer
+stages and the 171 spare flip-flops stand outside the chains. The SoC's test
+patterns for rcal2 come from rcal2's own views, and its test controller
+must bring out or concatenate rcal2's 16 chains beside those of every copy
+of rcal.
+
+Port budgets of rcal2
+---------------------
+
+The budgets, drive and load are rcal's (section Port budgets), counted from
+the mean clock arrival at rcal2's own registers. For example, sign-off of
+rcal2-route-2 sees the registers of ``clk`` take an edge on average 519.4 ps
+after it reaches the ``clk`` port at SS. Data that the PHY launches on that
+edge must then reach its port within 500 ps of the mean arrival, 1,019.4 ps
+after the edge reached the ``clk`` port, where rcal allows 1,010.9 ps. An
+SoC that balances its PHY and steering registers to each block's own mean
+arrival keeps the same budgets for both blocks.
+
+``rcal2_func.sdc`` and ``rcal2_shift.sdc`` carry the budgets, written on
+rcal2's routed netlist against the clock pin of the register nearest the
+mean arrival at SS, as rcal's files are.
+
+Timing models of rcal2
+----------------------
+
+rcal2's models are written as rcal's, one session a corner from the
+functional constraints without driving cells, so their setup and hold arcs
+hold the block's on-chip variation and their clock-to-output arcs do not.
+The SoC must derate the arcs of ``rcal2`` by 5%, early and late, as it does
+those of ``rcal``. ``make BLOCK=rcal2 handoff`` compared each model with
+flat timing of ``rcal2.v`` with its SPEF under the same boundary as rcal's
+and the same bounds. All 580 port paths of each corner were within bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Most optimistic
+     - Most pessimistic
+     - ``rst_n``, ``aresetn`` (not judged)
+   * - SS
+     - +3.7 ps, hold at ``cal_ready``
+     - -2.3 ps, setup at ``cal_ready``
+     - +429.2 ps, +408.4 ps
+   * - TT
+     - +3.9 ps, hold at ``cal_ready``
+     - -4.4 ps, setup at ``cal_ready``
+     - +309.5 ps, +287.0 ps
+   * - FF
+     - +2.7 ps, hold at ``cal_ready``
+     - -4.5 ps, setup at ``cal_ready``
+     - +242.5 ps, +217.1 ps
+
+At TT the hold of ``cal_ready`` comes within 0.1 ps of the 4 ps bound, so a
+later layout can fail the comparison there.
+
+Spare cells of rcal2
+--------------------
+
+rcal2-route-2 carries 1,715 spare cells in 93 clusters, by the rules of
+section Spare cells: 1,436 gates and flip-flops and 279 tie cells, 2.17% of
+its 79,201 standard cells. A cluster has rcal's 17 cells, 2 more in the 56
+clusters among lane and gather logic and 1 more in the 22 with a
+``dff_aclk``. Seventy-four clusters stand in the strip below the memory row,
+up to y 33 um and across the foot of the east column, and nineteen in the
+rest of the column (x 425 to 481 um, up to y 118 um). The 22 ``dff_aclk``
+spares sit near the ``aclk`` flip-flops, in clusters between x 151 and
+436 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Spares
+   * - ``inv``, ``tielo``
+     - 186 each
+   * - ``buf``, ``nand2``, ``nor2``, ``or2``, ``xor2``, ``ao22``, ``ao21``,
+       ``oa21``, ``oai22``, ``and4``, ``tiehi``
+     - 93 each
+   * - ``and2``, ``dff_clk``
+     - 149 each
+   * - ``dff_aclk``
+     - 22
+
+The spare check of rcal2-route-2 passed with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rcal2-route-2
+     - Limit
+   * - largest distance from a cell to the nearest spare of a kind
+     - 14.39 um (``nor2``), over 77,474 standard cells
+     - 15 um
+   * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
+     - 13.55 um, over 323 flip-flops
+     - 15 um
+   * - largest tie-cell load, pins and wire
+     - 15.40 fF (21 pins and 7.0 um of wire)
+     - 23 fF
+   * - spares used by a change
+     - 0
+     -
+
+The views check notes 1,529 spare outputs that drive no net, the 1,436
+gates and flip-flops and the 93 tie-highs. A metal-only fix takes a spare
+as section "The metal-only ECO" describes. rcal2-route-2's worst setup
+slack at SS is +25.8 ps and its worst hold slack at FF +9.2 ps by sign-off,
+so by the detours of that section a fix on its most critical paths fits
+only where a cluster lies within about 9 um.
+
+One SoC with both blocks
+------------------------
+
+An SoC that holds both blocks instantiates two cells, ``rcal`` from rcal's
+views and ``rcal2`` from rcal2's, and links each to its own netlist, LEF,
+Liberty models, SPEF and constraints. The two netlists define one module
+each, under different names, and their instances are only the kit's cells
+and the memory, so both can be read into one netlist of the SoC. Each block
+keeps its own clocks, resets, AXI4-Lite window, interrupt and scan ports.
+
+The RTL cannot serve both cells in one compilation, because both blocks are
+built from the module ``rcal`` and its units, with the lane count set by the
+define ``RCAL_LANES``. An RTL simulation of the SoC must therefore compile
+the RTL twice, once as it stands for rcal and once with ``RCAL_LANES=2`` and
+the top module renamed ``rcal2``, each into a library of its own, since the
+two compilations define the same lower modules. Alternatively it simulates
+the netlists ``rcal.v`` and ``rcal2.v`` with the kit's cell models, which
+need no renaming.

@@ -6,6 +6,7 @@ set views_dir $::env(VIEWS_DIR)
 read_db [file join $::env(FLOW_DIR) final.odb]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] views_names.tcl]
+source [file join [file dirname [info script]] views_cell.tcl]
 
 # Supply pins
 # The grid generator also makes pins of the M1 and M2 rails' and the M8
@@ -32,7 +33,9 @@ puts "Supply pin shapes left out of the abstract: $pruned"
 # Abstract
 # Every layer that the block uses is blocked over the whole outline, so the
 # SoC reaches the block only at its pins.
-write_abstract_lef -bloat_occupied_layers [file join $views_dir rcal.lef]
+set abstract [file join $views_dir $view_cell.lef]
+write_abstract_lef -bloat_occupied_layers $abstract
+rename_cell $abstract {^(\s*(?:MACRO|FOREIGN|END) )NAME(\s|$)} 3
 
 # Netlists
 # Taps and fillers have no signal pin. The plain netlist leaves them out for
@@ -54,8 +57,12 @@ foreach inst [$block getInsts] {
         incr physical_count
     }
 }
-write_verilog -remove_cells $physical_only [file join $views_dir rcal.v]
-write_verilog -include_pwr_gnd [file join $views_dir rcal_pg.v]
+set netlist [file join $views_dir $view_cell.v]
+write_verilog -remove_cells $physical_only $netlist
+rename_cell $netlist {^(module )NAME(\s|\(|$)} 1
+set netlist [file join $views_dir ${view_cell}_pg.v]
+write_verilog -include_pwr_gnd $netlist
+rename_cell $netlist {^(module )NAME(\s|\(|$)} 1
 
 # Counts that the read-back check compares the netlists with
 set die [$block getDieArea]

@@ -16,6 +16,8 @@ foreach lib $liberty_slow {
 }
 read_db [file join $::env(FLOW_DIR) final.odb]
 source [file join [file dirname [info script]] views_names.tcl]
+source [file join [file dirname [info script]] views_cell.tcl]
+source [file join [file dirname [info script]] views_model_guard.tcl]
 
 # Functional constraints without the driving cells
 # The model would count an input's driving cell into every arc from that
@@ -23,17 +25,19 @@ source [file join [file dirname [info script]] views_names.tcl]
 set ::sdc_views 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
+check_model_inputs $kit_corner [list $memory_master]
 
 # Parasitics
 # The kit has one set of extraction rules, so the corners share their RC
 # values and differ only in the cells.
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef [file join $views_dir rcal_$corner.spef]
+set spef [file join $views_dir ${view_cell}_$corner.spef]
 write_spef $spef
 read_spef $spef
+rename_cell $spef {^(\*DESIGN ")NAME(")} 1
 
 # Timing model
-write_timing_model -library_name rcal_$corner -cell_name rcal [file join $views_dir rcal_$corner.lib]
+write_timing_model -library_name ${view_cell}_$corner -cell_name $view_cell [file join $views_dir ${view_cell}_$corner.lib]
 
 # Figures for the integration notes, in ps
 set figures [file join $views_dir reports timing_$corner.txt]

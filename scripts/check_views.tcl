@@ -56,6 +56,7 @@ set height [$master getHeight]
 
 set abstract_ports {}
 set supplies {}
+set supply_types {}
 set edges {}
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
@@ -80,6 +81,7 @@ foreach mterm [$master getMTerms] {
     }
     if {[$mterm getSigType] in {POWER GROUND}} {
         dict set supplies $name $layers
+        dict set supply_types $name [$mterm getSigType]
         if {$supply_layer ni $layers} {
             fault "supply pin $name has no shape on $supply_layer"
         }
@@ -143,20 +145,79 @@ foreach path $::env(VIEWS_LIBS) {
 }
 
 # Netlist, linked against the cells' own views
+# The power-aware netlist also has the supply ports, and the taps and fillers
+# that the plain one leaves out.
+set power_aware [expr {[info exists ::env(VIEWS_POWER_AWARE)] && $::env(VIEWS_POWER_AWARE)}]
+set handle [open $::env(VIEWS_NETLIST)]
+set modules [lmap {- name} [regexp -all -inline -line {^\s*module\s+([^\s(]+)} [read $handle]] { set name }]
+close $handle
+if {$modules ne [list $top]} {
+    fault "netlist [file tail $::env(VIEWS_NETLIST)] defines the modules [join $modules {, }], expected $top alone"
+}
+if {$top ni $modules} {
+    puts "views: FAIL: [llength $faults] faults"
+    exit 1
+}
 foreach path $::env(VIEWS_CELL_LEFS) {
     read_lef $path
 }
-foreach path $::env(VIEWS_CELL_LIBS) {
-    read_liberty $path
+
+# The memory's Liberty view declares no supply pins, and a netlist linked
+# against it loses the memories' supply connections. The power-aware netlist
+# is therefore linked against the cells' LEF views alone, as LVS reads it.
+if {!$power_aware} {
+    foreach path $::env(VIEWS_CELL_LIBS) {
+        read_liberty $path
+    }
 }
 read_verilog $::env(VIEWS_NETLIST)
 link_design $top
 set block [ord::get_db_block]
 set netlist_ports {}
+set netlist_supplies {}
 foreach bterm [$block getBTerms] {
+    if {$power_aware && [dict exists $supplies [$bterm getName]]} {
+        lappend netlist_supplies [$bterm getName]
+        continue
+    }
     dict set netlist_ports [$bterm getName] [string tolower [$bterm getIoType]]
 }
 compare_ports "netlist [file tail $::env(VIEWS_NETLIST)]" $abstract_ports $netlist_ports
+
+# Supplies of the power-aware netlist: every supply pin of every cell on the
+# port of its own kind
+if {$power_aware} {
+    set missing {}
+    foreach name [dict keys $supplies] {
+        if {$name ni $netlist_supplies} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        fault "netlist [file tail $::env(VIEWS_NETLIST)] lacks the supply ports [join $missing {, }]"
+    }
+    set stray {}
+    set connected 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![dict exists $supply_types [$net getName]]
+                    || [dict get $supply_types [$net getName]] ne $type} {
+                lappend stray "[$inst getName]/[[$iterm getMTerm] getName]"
+            } else {
+                incr connected
+            }
+        }
+    }
+    if {[llength $stray]} {
+        fault "[llength $stray] supply pins of cells are not on a supply port of their kind: [lrange $stray 0 4]"
+    }
+    puts "views: netlist [file tail $::env(VIEWS_NETLIST)], $connected supply pins of cells on [join $netlist_supplies {, }]"
+}
 
 # The layout's own counts, from the session that wrote the views
 set counts {}
@@ -171,9 +232,15 @@ foreach key {instances physical_only ports die_um} {
     }
 }
 set cells [llength [$block getInsts]]
-set expected [expr {[dict get $counts instances] - [dict get $counts physical_only]}]
+if {$power_aware} {
+    set expected [dict get $counts instances]
+    set counted "with taps and fillers"
+} else {
+    set expected [expr {[dict get $counts instances] - [dict get $counts physical_only]}]
+    set counted "without taps and fillers"
+}
 if {$cells != $expected} {
-    fault "netlist has $cells instances, the layout $expected without taps and fillers"
+    fault "netlist has $cells instances, the layout $expected $counted"
 }
 if {[dict get $counts ports] != [dict size $abstract_ports] + [dict size $supplies]} {
     fault "the layout has [dict get $counts ports] ports, the abstract [dict size $abstract_ports] signal and [dict size $supplies] supply pins"
@@ -182,7 +249,7 @@ lassign [dict get $counts die_um] die_width die_height
 if {abs($die_width - double($width) / $dbu) > 0.001 || abs($die_height - double($height) / $dbu) > 0.001} {
     fault "abstract is [expr {double($width) / $dbu}] x [expr {double($height) / $dbu}] um, the layout's die $die_width x $die_height um"
 }
-puts "views: netlist [file tail $::env(VIEWS_NETLIST)], $cells instances, [dict size $netlist_ports] ports"
+puts "views: netlist [file tail $::env(VIEWS_NETLIST)], $cells instances, [dict size $netlist_ports] signal ports"
 
 if {[llength $faults]} {
     puts "views: FAIL: [llength $faults] faults"

@@ -17,6 +17,27 @@ foreach path $::env(VIEWS_CELL_LIBS) {
 read_verilog $::env(VIEWS_NETLIST)
 link_design $::env(VIEWS_TOP)
 
+# Cell name in the parasitics and constraints
+# OpenROAD reads a SPEF file of another design without a word and only warns
+# about another current design, so a view of another block, or one left under
+# the RTL's module name, would pass unseen.
+set handle [open $::env(VIEWS_SPEF)]
+set header [read $handle 4096]
+close $handle
+if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> design]} {
+    fault "[file tail $::env(VIEWS_SPEF)] has no *DESIGN line in its header"
+} elseif {$design ne $::env(VIEWS_TOP)} {
+    fault "[file tail $::env(VIEWS_SPEF)] is for the design $design, not $::env(VIEWS_TOP)"
+}
+set handle [open $::env(VIEWS_SDC)]
+set constraints [read $handle]
+close $handle
+foreach {- design} [regexp -all -inline -line {^\s*current_design\s+(\S+)} $constraints] {
+    if {$design ne $::env(VIEWS_TOP)} {
+        fault "[file tail $::env(VIEWS_SDC)] sets the current design $design, not $::env(VIEWS_TOP)"
+    }
+}
+
 # Parasitics: every driven net annotated
 read_spef $::env(VIEWS_SPEF)
 set annotation [file join $::env(VIEWS_OUT) annotation.rpt]
