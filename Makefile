@@ -169,3 +169,10 @@ signoff:: $(FINAL_DEF) $(FINAL_GDS)
 
 # The functional ECO stage on a routed database, for a later release
 -include $(wildcard eco/*.mk)
+
+# Without a BLOCK on the command line, make signoff goes on to rcal2 once
+# rcal has passed, so that one run signs off both blocks
+ifeq ($(origin BLOCK),file)
+signoff::
+	$(MAKE) BLOCK=rcal2 signoff
+endif

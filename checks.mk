@@ -340,6 +340,9 @@ spare-check-test: $(CELLS_DIR)/dont_use.txt
 	@$(call spare_case,spare_used_moved.def,1,^FAIL: spares not placed and held FIRM or FIXED: 1$(comma) first spare_c01_nand2_0 (PLACED),,spare_used.txt)
 	@$(call spare_case,spare_used.def,2,^ERROR: tests/cases/spare_used_not_spare.txt:3: u_apply._201_ is not a spare cell,,spare_used_not_spare.txt)
 	@$(call spare_case,spare_far.def,1,^FAIL: kinds with a cell farther than 15 um .* first inv 18.0 um from u_regs._204_)
+	@$(call spare_case,spare_north_clock.def,0,^PASS: 19 spares in 2 clusters)
+	@grep -q "^clock buffers above the memory row, left out of the reach *1$$" $(SPARE_DIR)/test/spare_north_clock.def.txt
+	@$(call spare_case,spare_north_logic.def,1,^FAIL: kinds with a cell farther than 15 um .* from u_regs._205_)
 	@$(call spare_case,spare_truncated.def,2,^ERROR: .* the DEF is truncated)
 	@$(call spare_case,spare_unparsed.def,2,^ERROR: .*spare_unparsed.def:16: unparsed component)
 	@$(call spare_case,spare_wiring_unparsed.def,2,^ERROR: .*spare_wiring_unparsed.def:71: unparsed point in the wiring of net spare_c00_tielo_0_net)

@@ -944,3 +944,93 @@ was serious.
        reset of one domain alone shows at the ports and registers.
      - ``tests/two_lane_reset_tb.sv``: each reset alone at its minimum
        length with both lanes busy and estimates in flight
+
+Memory clock review
+===================
+
+The floorplan and clock change of release 2.0 (specification sections
+"Floorplan", "Memory row", "Memory clock pins", "Memory hold" and, for the
+exponent registers, "Gather to the slices") was reviewed before the closing
+layouts were built, by a reader given only the requirements, the interface
+specification and those sections. The reader rechecked the memory's pins and
+size in the kit's view, the strip heights, tracks and rows, the leaf's
+resistance, the slews with the kit's Liberty on a one-net model, the stage 3
+and 4 budgets and the hold at both corners. One fault was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - Release 1.3.1 is a functional ECO on release 1.3's frozen database,
+       so its rebuild keeps the flush memory row and its memory clock pins
+       stay at 72.4 to 82.5 ps at SS, over 60. Moving the row is no
+       metal-only change, and parallel wires do not meet the limit either.
+     - serious
+     - The north strip belongs to release 2.0, whose outline and pins are
+       those of the earlier releases. Releases 1.3 and 1.3.1 stay as they
+       were released, and the README states their miss with its figure
+       and cause.
+     - run slew-2; the README under release 1.3.1
+   * - C2
+     - The pin's "about 20 ps" ignored the buffer's load: a ``BUFx8``
+       driving 25 fF reads 55 ps at SS in RVT and 45.5 in LVT at its
+       output, and the 35.9 ps at the pins of layout D is that edge read in
+       the memory's 20 to 80% thresholds. The text named no cell threshold
+       voltage, and the fence keeps spares away from these buffers.
+     - minor
+     - The strip buffer is an LVT ``BUFx12f`` (about 33 ps), the section
+       states the thresholds in which each slew is read and gives the
+       buffers' outputs as the binding figure.
+     - ``make clock-slew`` on each closing layout
+   * - C3
+     - "One BUFx8 above each channel" could be read as one buffer for both
+       memories of a pair, about 51 fF, which gives 74 to 103 ps.
+     - minor
+     - One buffer per memory, two beside each channel, each driving only
+       its memory's pin.
+     - the clock tree stage (``flow/cts.tcl``) and ``make clock-slew``
+   * - C4
+     - The second buffer explains only 3 to 8 ps of the 31.5 ps by which
+       the memory tree's own lead fell at FF, a delay buffer is a step
+       wider than the 12 ps window, and the text left open whether the
+       memories branch off ahead of the delay buffers.
+     - minor
+     - The section gives layout D's measured leads (67.9 ps at FF, 147.3
+       at SS) and hold at SS after the ECO (+8.2 ps in sign-off), names
+       the rest of the change as the tree builder's other tree, and states
+       that the memory tree starts on the port's net ahead of the delay
+       buffers and that a step across the window takes a pad buffer.
+     - the clock tree stage's lead report on each layout; sign-off's hold
+       at SS
+   * - C5
+     - The parallel-wire option was given 50 and 40 ps; with the kit's
+       cells it reads 57 to 69 ps at the pin and 63 to 65 ps at the
+       driver, and the 10 to 20% by which measurements fell below the RC
+       formula came from the memory's thresholds.
+     - minor
+     - The table gives the corrected figures in one threshold convention;
+       the option does not meet the limit with margin.
+     - none needed: the option was not built
+   * - C6
+     - The strip below the row loses four whole rows, 4.1% on rcal and
+       3.3% on rcal2, not 3.6% and 2.9%, and the north strip's kept rows
+       are 229 um2, not 407. The logic's own rows then fill about 1.6
+       points more than the starting utilization says.
+     - minor
+     - The figures are corrected and the section gives the utilization on
+       the rows that logic can use beside the specification's.
+     - ``make utilization`` on each closing layout
+   * - C7
+     - On rcal2 each exponent channel takes 8 flip-flops and 8 selects,
+       14.7 um of cells, which do not fit "in a row under the mouth" of 9 um.
+     - minor
+     - The section states that they stand side by side centred on the
+       mouth, 14.7 um wide on rcal2 and 7.3 um on rcal, and that the load
+       selects move with the flip-flops but their other cells do not.
+     - ``make read-data-wires`` on each closing layout

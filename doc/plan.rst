@@ -1883,8 +1883,9 @@ Floorplan
 
 The block fills a slot between the PHY and the steering block, four times as
 long as it is tall. The twenty memories stand in one row along the north edge,
-flush with it, so that the measurement banks lie above the strip where the
-lanes' operand slices and ingest's word assemblers sit.
+0.96 um below it, so that the measurement banks lie above the strip where the
+lanes' operand slices and ingest's word assemblers sit. The rows in those
+0.96 um hold only the memories' clock buffers (section "Memory clock pins").
 
 Memory row
 ----------
@@ -1916,9 +1917,137 @@ chains 4 to 7 (banks 8 to 15).
    * - memories with halos
      - 36,500 um2
      - 20 x (16.72 + 4.5) x (84 + 2)
+   * - north strip above the row
+     - 0.96 um, 20 M4 tracks, with three whole rows
+     - section "Memory clock pins"
    * - strip below the row
-     - 26.32 um
-     - 112.32 - 86, on the frozen outline
+     - 25.36 um
+     - 112.32 - 0.96 - 86, on the frozen outline
+
+Memory clock pins
+-----------------
+
+Each memory's clock pin is the last pin at the north end of its pin face,
+0.41 um below the memory's top edge, and it loads its net with 25 fF. Up to
+release 1.3.1 and rcal2-route-2 the memories stood flush with the north
+edge, so the nearest row was the strip's, about 86 um south of the pin. A
+``BUFx16f`` at the channel mouth drove a wire up the channel on M7 at the
+rule's 160 nm. Sign-off's extraction reads every M7 wire at its default
+width of 32 nm, so each such leaf came to 1,212 to 1,398 ohm, and the pins
+read 71.4 to 79.9 ps of slew at SS on rcal2-route-2 and 72.4 to 82.5 ps on
+release 1.3.1's layouts (run slew-2), over the 60 ps of section "Clock
+slew". The router's extraction takes the drawn width and had read 52.0 ps.
+
+Slews are read as the timer reports them, in each cell's own thresholds:
+10 to 90% for the standard cells and 20 to 80% for the memory, whose figure
+is therefore about 0.75 of the same edge read at 10 to 90%. The 71 to 80 ps
+at the pins are about 95 to 107 ps at 10 to 90%. The wire sets that slew,
+not its driver. At the far end of an RC line the edge takes about 2.2 R
+(C_wire / 2 + C_load) at 10 to 90%, which is 2.2 x 1,250 ohm x (7 + 25) fF,
+about 88 ps, with an ideal driver. Meeting 60 ps with margin therefore needs
+a far smaller load at the end of the long wire, a far lower resistance, or a
+short wire. The figures below are at SS and 10 to 90%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Option
+     - Slew at SS, estimated
+     - Cost
+   * - a buffer at the pin end of each channel, on a short row with its
+       rails in the channel's top
+     - 30 to 33 ps at the buffer's input (0.8 to 1.2 fF at the end of the
+       wire), 33 to 39 ps at a ``BUFx12f``'s output
+     - rows, taps and rail vias in the channel's top 2 um, where the
+       address, enable and clock pins of both memories are reached on M4
+       and M5; the channel stays one width, but its last tracks carry
+       supply vias and cells, and the rails need their own connection to
+       an M5 strap inside the channel
+   * - the memory row 0.96 um below the north edge, with rows above it,
+       and a buffer there for each memory (chosen)
+     - as above; the wire from the mouth ends on the buffer's input, and
+       the buffer drives about 2 um to the pin
+     - the strip below the row loses four whole rows (25.36 um on rcal
+       instead of 26.32, 31.84 on rcal2 instead of 32.80), 4.1% and 3.3%
+       of its rows, and the two rows kept above the row (229 um2) hold
+       only these buffers; the read-data pins come 0.96 um closer to the
+       slices, which stages 3 and 4 of the gather gain, and the channels
+       are unchanged; the memory path gains a cell, so the memories' lead
+       at FF is restored with delay buffers at the register tree's root,
+       and the lead at SS grows (see below)
+   * - a wire of lower resistance up the channel
+     - 57 to 69 ps at the pin with two or three default-width M7 wires in
+       parallel, depending on the driver's threshold voltage, and 63 to
+       65 ps at the mouth buffer's own output with three
+     - the router draws one wire of the rule's width, which the extraction
+       reads at its default width, so parallel wires would have to be
+       drawn by script and kept through every routing stage; the driver
+       then limits the slew as well, and the option does not meet 60 ps
+       with margin
+   * - another pin face or orientation
+     - about 35 ps, the clock pin at the mouth
+     - every signal pin is on the one face, so only a mirror about the
+       x-axis brings the clock pin south, and it takes the read-data pins
+       84 um north; the 2,048 read wires of the gather then run up the
+       channels, which have no room for them, and stage 4 loses about 100
+       ps at SS on each
+
+The memory row therefore stands 0.96 um below the north edge. That is 20 M4
+tracks, so the memories' pins stay on the track grid, and it leaves three
+whole rows above the row, of which the flow keeps the lower two: the top
+row's rail vias to the M5 straps stood 48 nm from a north pin on M5 and
+broke the spacing rule on a trial layout. The rows of the north strip form
+a placement fence that holds only the memory clock buffers and the row's
+taps, so that no logic, port buffer or repair buffer lands 86 um away from
+the strip's spare cells. The clock tree stage puts one LVT ``BUFx12f`` per
+memory in the lowest row, two beside each channel, each on the first free
+sites next to its memory's pin face and driving only that memory's clock
+pin. The mouth buffer drives the wide wire up the channel to that buffer's
+input, and the ``BUFx12f`` drives the pin over about 2 um. The memory clock
+nets are thus two per memory: ``memory_clock_NAME`` from the mouth, with the
+wide rule and the flow's model of sign-off's reading, and
+``memory_clock_top_NAME`` to the pin. The binding figure is the strip
+buffers' output slew, at 10 to 90%, since the pin reads the same edge at 20
+to 80%. A ``BUFx8`` there read 47.5 ps at SS on trial layout D (LVT; an RVT
+one gives about 55 ps), and the ``BUFx12f`` about 33 ps. These buffers are
+part of the clock tree, which a metal-only change keeps as it is, so the
+spare check leaves them out of its reach (section "Reach and count").
+
+The memory tree starts on the clock port's net ahead of the delay buffers
+of the register tree (section "Memory hold"), so those buffers delay only
+the registers. The tree that the builder makes for the memories changes
+with their new leaves: on rcal2's trial layout D it led the registers by
+41.1 ps at FF before the lead was set, where rcal2-route-2's led by 72.6.
+The second buffer accounts for 3 to 8 ps of that, and the rest is the
+builder's other tree. The lead stage then put back the 70 ps with three
+``BUFx4f`` delay buffers, to 67.9 ps at FF, inside its window of 6 ps, and
+the lead at SS grew from 143.4 ps on rcal2-route-2 to 147.3. A delay buffer
+is a step of 9 to 17 ps at FF, wider than the window, so the stage can end
+anywhere in the window or, where one step crosses it, add a pad buffer on
+the memory side. The read data pays for the larger lead at SS: the memory
+read paths into the slices, whose slot registers sit on late gated leaves,
+are the block's tightest hold ends there, and the ECO stage buffers those
+that the lead puts under its target (6 on layout D, 13 on rcal2-route-2).
+Sign-off read hold at SS +8.2 ps on layout D. The memory inputs keep their
+hold margin, because the lead at FF is unchanged.
+
+The rows lost below the memories also raise the share of the remaining
+rows that the cells fill. The starting utilization of the specification's
+limit counts the area that the memories and their halos leave, and the
+north strip is no halo, so it stays where the layouts put it (47.95% on
+rcal's route-7 and 51.87% on rcal2-route-1, with the spares). Counted on the rows that logic can use, it is about 1.6
+points higher on rcal (49.5%) and 1.2 points on rcal2 (53.0%).
+
+On layout D (with ``BUFx8`` strip buffers), with the flow's final
+extraction, which reads wires as sign-off's does, the 20 memory clock pins
+read at most 35.9 ps at SS (20 to 80%) and the strip buffers' outputs at
+most 47.5 ps, where rcal2-route-2's pins read 71.4 to 79.9 ps. Layout D met
+setup by 14.7 ps at SS in sign-off and hold by 9.1 ps at FF in ``func``,
+with no routing violation. Hold in ``shift`` at FF read +1.3 ps at a scan
+enable end in sign-off, where the flow read 12.8 ps, because the flow and
+sign-off took different reference registers for the port budgets (section
+"Hold margin after routing").
 
 Outline
 -------
@@ -2051,8 +2180,9 @@ Each memory input has 50 ps of hold time in the kit's view, against about
 35 ps of clock-to-output from a scan flip-flop at the fast corner, and the
 delay cells are withdrawn. Buffering all 2,760 memory inputs would cost up to
 14,000 instances, so the memories are clocked early instead: their clock pins
-hang on a branch of the register tree that arrives about 70 ps before the
-flip-flops on average at the fast corner. Release 1.1 asked for 60 ps; on
+hang on a tree of their own, which starts on the clock port's net ahead of
+the register tree's root and arrives about 70 ps before the flip-flops on
+average at the fast corner. Release 1.1 asked for 60 ps; on
 release 1.3's first full layout (run route-6, layout B) that left bank 9's address inputs at +2.0 ps
 of hold in sign-off, because their registers sit on a leaf about 10 ps
 earlier than the mean, so the lead is now 70 ps (within 6 ps). The read data has about 200 ps of hold margin, which pays for
@@ -2070,9 +2200,13 @@ every estimate, M7's resistance at 160 nm, and the memory inputs got no hold
 buffer at any stage (run memhold-1).
 
 The flow now times the memory clock leaves as sign-off's extraction reads
-them. Each leaf is drawn on M7 at the rule's 160 nm, but the extractor takes
-M7 at its default width of 32 nm, which gives about 1,210 to 1,250 ohm for a
-leaf of about 87 um instead of about 335. After every wire estimate, the
+them. Each leaf, from the buffer at the channel mouth up the channel, is
+drawn on M5 or M7 at the rule's width, but the extractor takes the layer at
+its default width (32 nm on M7), which gives about 1,210 to 1,250 ohm for a
+leaf of about 87 um instead of about 335. Since the leaf ends on a buffer in
+the north strip rather than on the memory's clock pin (section "Memory clock
+pins"), that resistance no longer sets the pin's slew, but it still sets the
+leaf's delay. After every wire estimate, the
 post-CTS and global routing stages therefore give each leaf M7's resistance
 at the default width over its pin-to-pin length, the via stacks down to both
 pins with the kit's cut resistances, and M7's capacitance per length. On
@@ -2148,7 +2282,21 @@ every view within 0.1 ps of sign-off.
 Each scene has its own hold target. It is the 8 ps, plus the most by which
 the flow read hold better than sign-off on the worst ends of that view in
 ``make timing-correlation``, rounded up to a whole ps. On rcal2 that is 9 ps
-at SS, at FF and in ``shift`` at FF (run hold-3). The repair takes one
+at SS, at FF and in ``shift`` at FF (run hold-3).
+
+Ends that start at an input port differ by more. A port's budget counts from
+the register whose clock arrives nearest the mean, and the flow, which times
+every corner in one session, takes the register nearest the mean at all of
+them, while sign-off takes the one nearest at each corner alone. On rcal2's
+trial layout D the two were 11.5 ps apart at FF in ``shift``: the scan
+enable's ends at the ``aclk`` flip-flops read 12.8 ps in the flow and +1.3 ps
+in sign-off, and the functional port ends at FF differed by up to 2.5 ps.
+Port ends therefore have an offset on top of their scene's target, 12 ps in
+``shift`` at FF and 3 ps in ``func`` at FF, and after the repair the ECO
+stage puts a buffer in front of each port end pin under that, at most four
+on one pin. The offsets come from that one comparison, and a new layout can
+pick other registers, so the correlation is run again on each closing
+layout. The repair takes one
 margin for every scene, so it aims at the largest target. Routing can slow
 an end that the repair left alone, so after each round the stage extracts
 and times again, and an end under its target gets another round of repair
@@ -2417,7 +2565,11 @@ clocked from ``aclk`` must lie within 15 um of a ``dff_aclk`` spare. The
 distance is measured to each spare, not to its cluster's centre, and the
 cells added after the spare stage (clock tree, repair, hold and port
 buffers) are held to the rule as well. Taps, fill, macros and the spares
-themselves are left out.
+themselves are left out, and so are the memories' clock buffers in the strip
+above the memory row (section "Memory clock pins"). Their fence admits no
+other cell, so no spare could stand within reach of them, and a metal-only
+change keeps the clock tree as it is. Any other cell above the row is held
+to the rule.
 
 Release 1.3's first layout (run route-6, layout A) has 71 clusters, of which 33 get the lane and
 gather extras and 15 the ``aclk`` flip-flop. A cluster holds 14 spares, two
@@ -2935,7 +3087,7 @@ times as long as it is tall. The flow now also leaves room for the spare
 cells, which join after global placement, at 2.1% of the cell area, their
 share in route-7 (``spare_area_share``). It then rounds the height to the
 2.16 um step of eight rows and the width to the 0.432 um track step, so that
-the memories, flush with the north edge, keep their pins on track, and of
+the memories, a whole number of tracks below the north edge, keep their pins on track, and of
 the two heights next to the ideal one it takes the one nearer 4:1. For
 rcal2 (floorplan report and log of layout A)::
 
@@ -2962,8 +3114,8 @@ rcal2 (floorplan report and log of layout A)::
        spares, 51.99% with the full 2.1%
      - 47.95% with the spares (route-7)
    * - strip below the memory row
-     - 32.80 um (118.80 - 84 - 2)
-     - 26.32 um
+     - 31.84 um (118.80 - 0.96 - 84 - 2), 32.80 um before the north strip
+     - 25.36 um, 26.32 um before the north strip
    * - east column, full height
      - 57.28 um (481.68 - 424.4)
      - 33.09 um
@@ -2987,8 +3139,10 @@ without its 2,368 taps (69.1 um2).
 Floorplan
 ---------
 
-The memory row is rcal's, unchanged (section "Memory row"): 424.4 um long,
-flush with the west and north edges. Channel t's mouth, where both lanes'
+The memory row is rcal's (section "Memory row"): 424.4 um long, flush with
+the west edge and 0.96 um below the north edge. The track counts below were
+taken on the 32.80 um strip that rcal2 had before the north strip, which has
+about 3% fewer. Channel t's mouth, where both lanes'
 slices of chain t belong, is at x = 21.2 + 42.44 p um for pair p, which puts
 chains 0 to 3 at 21.2, 63.7, 106.1 and 148.5 um, the coefficient sets at
 191.0 and 233.4 um and chains 4 to 7 at 275.9, 318.3, 360.7 and 403.2 um.
@@ -3188,11 +3342,32 @@ reads at SS::
 The exponent registers must therefore stay at their channel mouth, or their
 read data be buffered before routing. Neither guides nor a wire limit for
 repair did that without moving the congestion or the worst path elsewhere
-(run rcal2-place-2), so this stands open for rcal2's closure. In
-rcal2-route-2 the same registers stood in the same place, and the same
-read data met setup over 419 um of wire that the router drew mostly on M5
-and M6, so the fault was not hit there, but it is not removed. The figures through the memory rest on its typical-only
-view and are estimates. Each lane's load strobe reaches its 56 slot gates and
+(run rcal2-place-2). In rcal2-route-2 the same registers stood in the same
+place, and the same read data met setup over 419 um of wire that the router
+drew mostly on M5 and M6, so the fault was not hit there, but it was not
+removed.
+
+The four exponent flip-flops of each slice and their load selects are
+therefore placed by the flow rather than by their connections. Global
+placement draws them towards the lane cores because their only fanout, the
+lane's ``exponent_west_q`` and ``exponent_east_q`` registers, stands there,
+while their read data comes from one pin each. Before global placement the
+flow finds each exponent flip-flop's memory through its load select, sets
+the flip-flop and the select side by side in a row centred on the mouth of
+the channel that holds the read-data pins, 3 um below the memories' south
+halo (14.7 um of cells on rcal2, 7.3 um on rcal), and holds them there
+through global placement, so that its timing-driven buffering
+sees a read wire of some 40 um. They are then released and legalized with
+the other cells. The long wire moves behind the flip-flop, into the path to
+``exponent_west_q`` or ``exponent_east_q``, which has a whole cycle from a
+register and is buffered like any other. These are 64 flip-flops and 64
+selects on rcal2 and half as many on rcal, in rows that hold about 11,000
+other cells, so they do not close rows to the rest as the guides of
+rcal2-place-2 did. ``make read-data-wires`` gives, for every memory, the
+farthest slice register that its read data reaches and the worst setup at
+SS from it, at placement and on the routed layout (run record of the
+closure). The figures through the memory rest on its typical-only view and
+are estimates. Each lane's load strobe reaches its 56 slot gates and
 2,048 selects in stage 4 as well, and two lanes do not lengthen it, because
 each lane has its own (section "Enable timing" of the lane slices).
 
@@ -3265,9 +3440,8 @@ Pins
 ----
 
 rcal2 keeps every port and interface of rcal but stands in a slot of its
-own, so its pins take new places. It has no pin table yet
-(``pin_table`` is empty in its settings), and the edge placer of the pin
-stage puts them by interface and edge:
+own, so its pins take new places. The edge placer of the pin stage first
+put them by interface and edge:
 
 .. list-table::
    :header-rows: 1
@@ -3296,9 +3470,15 @@ stage puts them by interface and edge:
 
 Pins stand at least 0.5 um apart (``pin_min_distance``), and in
 layout A the placer left out 44 slots beside the straps. The floorplan
-check holds each pin to its edge and layers. Once rcal2's layout is
-released, a pin table written from it holds its pins as rcal's table holds
-rcal's (section "Pins"), and the SoC gets rcal2's pinout from that release.
+check holds each pin to its edge and layers.
+
+The pins are now frozen with rcal2's RTL and outline. ``scripts/pin_table.py``
+wrote every signal pin of the final layout of run rcal2-route-2 into
+``flow/pins_rcal2.txt``, in the format of rcal's table, and the pin stage
+draws the pins from it as it does rcal's (section "Pins"). The floorplan
+check in CI compares each signal pin of the placed layout with that table
+by layer, shape and place, and fails on a pin that has moved or that the
+table or the layout lacks.
 
 Power grid and IR drop
 ----------------------

@@ -118,15 +118,12 @@ $(FLOW_DIR)/reports/final_cells.txt: $(FLOW_DIR)/final.def $(call content,script
 	@mv $@.new $@
 	@sed -n '/^class/,/^all instances/p; /^PASS/p' $@
 
-# Pictures: the routed layout, and the gcell edges that global routing left
-# over capacity
+# Picture of the routed layout; the gcell usage after global routing is
+# drawn before detailed routing (flow.mk)
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp PICTURE_DEF=$< PICTURE_WIDTH=1800 PICTURE_PNG=$(abspath $@) \
 	    openroad -gui -no_splash -threads $(FLOW_THREADS) flow/route_picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 5 $(FLOW_DIR)/logs/picture.log; exit 1; }
-
-$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/11_global_route.def flow/congestion_map.py
-	$(PYTHON_EXE) flow/congestion_map.py --def $< --report $(FLOW_DIR)/reports/11_congestion.rpt --out $@
 
 # Hold buffers by the class of path they serve, at each stage that can
 # insert them; the first stage's report gives the ends that miss before repair
@@ -174,13 +171,27 @@ $(FLOW_DIR)/reports/$(UNIT_CHECKPOINT)_unit_paths.rpt: $(FLOW_DIR)/$(UNIT_CHECKP
 	    > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/unit_paths.log; exit 1; }
 	@cat $@
 
-.PHONY: strap-crossings unit-paths
+# Stage 4 of the gather by memory on a checkpoint, with its own parasitics
+# or a SPEF given as READ_DATA_SPEF (sign-off's, for a routed layout)
+READ_DATA_CHECKPOINT ?= 8_detail_place
+READ_DATA_SPEF ?=
+$(FLOW_DIR)/reports/$(READ_DATA_CHECKPOINT)_read_data.rpt: $(FLOW_DIR)/$(READ_DATA_CHECKPOINT).odb flow/read_data_wires.tcl \
+    $(READ_DATA_SPEF)
+	@mkdir -p $(FLOW_DIR)/logs
+	READ_DATA_CHECKPOINT=$(READ_DATA_CHECKPOINT) READ_DATA_SPEF=$(READ_DATA_SPEF) \
+	    FLOW_LOG=$(FLOW_DIR)/logs/read_data.log TMPDIR=/tmp \
+	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/read_data.log flow/read_data_wires.tcl \
+	    > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/read_data.log; exit 1; }
+	@cat $@
+
+.PHONY: strap-crossings unit-paths read-data-wires
 
 strap-crossings: $(FLOW_DIR)/reports/strap_crossings.txt
 unit-paths: $(FLOW_DIR)/reports/$(UNIT_CHECKPOINT)_unit_paths.rpt
+read-data-wires: $(FLOW_DIR)/reports/$(READ_DATA_CHECKPOINT)_read_data.rpt
 
 cts: $(FLOW_DIR)/10_post_cts.odb
 route: $(FLOW_DIR)/reports/12_route_clean.txt
 layout: $(FLOW_DIR)/final.gds
 layout-reports: $(FLOW_DIR)/reports/clock_slow.rpt $(FLOW_DIR)/reports/clock_typical.rpt $(FLOW_DIR)/reports/clock_fast.rpt $(FLOW_DIR)/reports/final_cells.txt
-route-pictures: $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
+route-pictures: $(FLOW_DIR)/final.png $(FLOW_DIR)/reports/11_gcell_usage.png

@@ -119,36 +119,100 @@ detailed_placement
 estimate_parasitics -placement
 
 # Memory tree leaves
-# The clock pins sit at the north end of the channels, 86 um from the nearest
-# row, where no cell may stand. Each memory gets a buffer at the channel mouth
-# and a wide wire up the channel, because a plain wire there gives 300 ps of
-# slew.
+# Each clock pin sits at the north end of its channel, 84 um from the strip.
+# A buffer at the channel mouth drives a wide wire up the channel to a second
+# buffer of its own memory in the north strip, which drives the pin over
+# about 2 um. Sign-off's extraction reads the wide wire at its layer's default
+# width, about 1,250 ohm, so the 25 fF pin at its far end saw 71 to 80 ps of
+# slew at SS (run rcal2-route-2), where the small input of the strip buffer
+# sees about 30. A BUFx8 there drove the pin at 47.5 ps at SS (trial layout
+# D), so the strip takes a BUFx12f, which two memories' buffers still fit
+# beside each channel.
 set leaf_buffer BUFx16f_ASAP7_75t_L
 set leaf_master [$db findMaster $leaf_buffer]
 set leaf_width [expr {double([$leaf_master getWidth]) / $dbu}]
 set leaf_height [expr {double([$leaf_master getHeight]) / $dbu}]
+set top_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set top_width [$top_master getWidth]
 create_ndr -name $memory_clock_rule -width $memory_clock_widths -spacing $memory_clock_spacings
 set memory_root_net [odb::dbNet_create $block memory_clock_root]
 $memory_root_net setSigType CLOCK
+
+# The north strip's lowest row, nearest the clock pins
+set memory_top [[[lindex $memories 0] getBBox] yMax]
+set top_row NULL
+foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y >= $memory_top && ($top_row eq "NULL" || $y < [[$top_row getBBox] yMin])} {
+        set top_row $row
+    }
+}
+if {$top_row eq "NULL"} {
+    error "no row above the memories for their clock buffers"
+}
+set top_row_y [[$top_row getBBox] yMin]
+set top_row_x [[$top_row getBBox] xMin]
+set site_width [[$top_row getSite] getWidth]
+set top_row_cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] == $top_row_y && ![[$inst getMaster] isBlock]} {
+        lappend top_row_cells [list [$box xMin] [$box xMax]]
+    }
+}
+
+# First free site from x towards the channel's middle, in database units
+proc free_top_site {x step} {
+    global top_row_cells top_width top_row_x site_width
+    set x [expr {$top_row_x + int(round(double($x - $top_row_x) / $site_width)) * $site_width}]
+    for {set tries 0} {$tries < 40} {incr tries} {
+        set taken 0
+        foreach span $top_row_cells {
+            if {$x < [lindex $span 1] && $x + $top_width > [lindex $span 0]} {
+                set taken 1
+                break
+            }
+        }
+        if {!$taken} {
+            lappend top_row_cells [list $x [expr {$x + $top_width}]]
+            return $x
+        }
+        set x [expr {$x + $step * $site_width}]
+    }
+    error "no free site in the north strip near x = [expr {double($x) / [ord::get_db_block] getDbUnitsPerMicron]}]"
+}
+
 foreach memory $memories {
     set box [$memory getBBox]
     # The pin face looks into the channel: east for the mirrored west member
     if {[$memory getOrient] eq "MY"} {
         set x [expr {double([$box xMax]) / $dbu + 1.0}]
+        set top_x [free_top_site [expr {[$box xMax] + $site_width}] 1]
     } else {
         set x [expr {double([$box xMin]) / $dbu - 1.0 - $leaf_width}]
+        set top_x [free_top_site [expr {[$box xMin] - $site_width - $top_width}] -1]
     }
     set y [expr {double([$box yMin]) / $dbu - $halo_south - $leaf_height}]
     set name [string map {\\ {} [ _ ] _ . _} [$memory getName]]
     set leaf [odb::dbInst_create $block $leaf_master memory_clock_leaf_$name]
     set leaf_net [odb::dbNet_create $block memory_clock_$name]
     $leaf_net setSigType CLOCK
+    set top [odb::dbInst_create $block $top_master memory_clock_top_$name]
+    set top_net [odb::dbNet_create $block memory_clock_top_$name]
+    $top_net setSigType CLOCK
     [$leaf findITerm A] connect $memory_root_net
     [$leaf findITerm Y] connect $leaf_net
-    [$memory findITerm clk] connect $leaf_net
+    [$top findITerm A] connect $leaf_net
+    [$top findITerm Y] connect $top_net
+    [$memory findITerm clk] connect $top_net
     assign_ndr -ndr $memory_clock_rule -net [$leaf_net getName]
     place_um $leaf $x $y
     $leaf setDoNotTouch 1
+    $top setOrient [$top_row getOrient]
+    $top setLocation $top_x $top_row_y
+    $top setPlacementStatus FIRM
+    $top setDoNotTouch 1
+    [$block findGroup north_strip] addInst $top
 }
 
 # Memory tree

@@ -19,6 +19,30 @@ set hold_margin [tcl::mathfunc::max {*}[dict values $eco_hold_targets]]
 set hold_repair_options {}
 run_hook eco
 
+# Port ends
+# The ports' budgets count from the register nearest the mean clock arrival.
+# The flow times every corner in one session and picks the register nearest
+# the mean at all of them, sign-off times each corner alone and picks the
+# nearest at that one, so a port end can read better in the flow than in
+# sign-off by the two registers' difference. Ends from an input port get the
+# scene's offset on top of its target, and a buffer in front of the end pin
+# where they miss it.
+dict for {scene offset} $eco_port_hold_offsets {
+    if {![dict exists $eco_hold_targets $scene]} {
+        error "eco_port_hold_offsets names scene $scene, which has no hold target"
+    }
+}
+set port_hold_buffer BUFx2_ASAP7_75t_R
+
+proc port_target {scene} {
+    global eco_hold_targets eco_port_hold_offsets
+    set target [dict get $eco_hold_targets $scene]
+    if {[dict exists $eco_port_hold_offsets $scene]} {
+        set target [expr {$target + [dict get $eco_port_hold_offsets $scene]}]
+    }
+    return $target
+}
+
 # Ends under their scene's hold target, one line each. Slacks count to a
 # tenth of a ps, since the repair can leave an end a hair under its margin.
 proc hold_misses {} {
@@ -30,8 +54,45 @@ proc hold_misses {} {
             lappend misses [format "%-10s %+7.2f ps, target %s ps  %s" $scene [expr {1e12 * [$end slack]}] $target \
                 [get_full_name [$end pin]]]
         }
+        set target [port_target $scene]
+        foreach end [find_timing_paths -path_delay min -scenes $scene -from [all_inputs] \
+                         -slack_max [expr {$target - 0.05}] -group_path_count 100000 -endpoint_path_count 1] {
+            if {1e12 * [$end slack] >= [dict get $eco_hold_targets $scene] - 0.05} {
+                lappend misses [format "%-10s %+7.2f ps, port target %s ps  %s" $scene [expr {1e12 * [$end slack]}] \
+                    $target [get_full_name [$end pin]]]
+            }
+        }
     }
     return $misses
+}
+
+# A buffer in front of each port end under its port target, until none is,
+# at most four on one pin
+proc repair_port_ends {} {
+    global eco_port_hold_offsets port_hold_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set pins {}
+        dict for {scene offset} $eco_port_hold_offsets {
+            set target [port_target $scene]
+            foreach end [find_timing_paths -path_delay min -scenes $scene -from [all_inputs] \
+                             -slack_max [expr {$target - 0.05}] -group_path_count 100000 -endpoint_path_count 1] {
+                dict set pins [get_full_name [$end pin]] [$end pin]
+            }
+        }
+        if {[dict size $pins] == 0} {
+            break
+        }
+        dict for {name pin} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] - x y
+            insert_buffer -buffer_cell $port_hold_buffer -load_pins [list $pin] -buffer_name hold -net_name hold_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr added
+        }
+    }
+    puts "ECO: $added buffers in front of port ends under their port targets"
 }
 
 proc has_violations {setup_margin} {
@@ -103,6 +164,7 @@ while {!$clean} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    repair_port_ends
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "LOCKED"
@@ -134,6 +196,16 @@ while {!$clean} {
     global_route -end_incremental
     detailed_route -output_drc [file join $reports 13_eco_drc.rpt] \
         -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max -verbose 1
+
+    # The router can stop with violations left once its rounds stop gaining.
+    # On rcal2's trial layout D it left 244 after the ECO's 161 hold buffers,
+    # and one more call from there cleared them in 43 s, so up to two more
+    # calls are made before the stage gives up.
+    for {set call 1} {$call < 3 && [drt::detailed_route_num_drvs] > 0} {incr call} {
+        puts "ECO round $round: [drt::detailed_route_num_drvs] routing violations left, routing again"
+        detailed_route -output_drc [file join $reports 13_eco_drc.rpt] \
+            -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max -verbose 1
+    }
     set handle [open $violations_path w]
     puts $handle [drt::detailed_route_num_drvs]
     close $handle

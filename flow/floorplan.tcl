@@ -80,8 +80,8 @@ if {!$row_fits} {
     error "the memory row does not fit the outline with an east column of $east_column_min um for every lane count"
 }
 
-# Outline on the row and track grids, so that the memories flush with the
-# north edge keep their M4 pins on track. Of the two heights on the grid
+# Outline on the row and track grids, so that the memories, which stand a
+# whole number of M4 tracks below the north edge, keep their M4 pins on track. Of the two heights on the grid
 # next to the ideal one, the one closer to the aspect ratio is taken.
 lassign [outline_for $cell_area] width height
 set area [expr {$cell_area * (1.0 + $spare_area_share) / $utilization + $memory_area}]
@@ -110,7 +110,8 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 apply_constraints
 
 # Memory row
-set memory_y [expr {$height - $memory_height}]
+set memory_y [expr {$height - $north_strip_height - $memory_height}]
+set memory_top [expr {$memory_y + $memory_height}]
 set blocked {}
 set channels {}
 foreach role $memory_row {
@@ -152,8 +153,13 @@ foreach role $memory_row {
 check_macros
 
 # Rows stop at the halos: the pin-face halos fill the channels, so the
-# channels get no rows and therefore no cells or taps
+# channels get no rows and therefore no cells or taps. The rows wholly above
+# the memories form the north strip and stay whole, except the one at the
+# edge: its rail's vias to the M5 straps stood 48 nm from a north pin on M5
+# and broke the spacing rule (rcal2, trial layout D).
 set blocked_bottom [expr {round(($memory_y - $halo_south) * $dbu)}]
+set blocked_top [expr {round($memory_top * $dbu)}]
+set die_top [expr {round($height * $dbu)}]
 set site_db [[lindex [$block getRows] 0] getSite]
 set site_width [$site_db getWidth]
 set spans {}
@@ -163,7 +169,7 @@ foreach span $blocked {
 }
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $blocked_bottom} {
+    if {[$box yMax] <= $blocked_bottom || ([$box yMin] >= $blocked_top && [$box yMax] < $die_top)} {
         continue
     }
     set pieces [list [list [$box xMin] [$box xMax]]]
@@ -204,6 +210,26 @@ foreach channel $channels {
     lassign $channel x1 x2
     create_blockage -region [list $x1 $memory_y $x2 $height] -soft
 }
+
+# North strip
+# Only the memories' clock buffers and the row's taps stand here, so the
+# strip is a fence of its own, and the tap and clock tree stages put their
+# cells into its group. A hard blockage would do the same for new cells, but
+# the legalizer refuses fixed cells under one.
+set north_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= $blocked_top && [[$row getBBox] xMin] == 0} {
+        incr north_rows
+    }
+}
+if {$north_rows == 0} {
+    error "no row lies wholly above the memory row, so its clock buffers have no place"
+}
+set north_region [odb::dbRegion_create $block north_strip]
+$north_region setRegionType EXCLUSIVE
+odb::dbBox_create $north_region 0 $blocked_top [expr {round($row_length * $dbu)}] [expr {round($height * $dbu)}]
+odb::dbGroup_create $north_region north_strip
+puts [format "North strip: %.3f um above the memory row, %d rows" [expr {$height - $memory_top}] $north_rows]
 
 # Column corner
 # Every net between the strip and the upper column turns the memory row's

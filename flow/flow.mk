@@ -6,7 +6,9 @@ FLOW_DIR ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_DONT_USE ?= $(CELLS_DIR)/dont_use.txt
-FLOW_THREADS ?= 4
+# Placement and routing repeat exactly at a fixed thread count, and both
+# blocks are built at this one
+FLOW_THREADS ?= 8
 FLOW_PYTHON ?= python3
 FLOW_BLOCK_SETTINGS := $(BLOCK_SETTINGS)
 export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_DONT_USE FLOW_THREADS FLOW_BLOCK_SETTINGS

@@ -12,13 +12,14 @@ session_clock_rules
 # horizontal layers came on top of that and left the overflow on the strap
 # columns alone (45 tracks in run route-1, 38 on this placement), so they
 # keep all their tracks. The vertical layers give a fifth to detailed routing,
-# M3 a sixth: with the memory clock leaves timed as sign-off reads them,
-# rcal2's global routes ended one M3 track over in one gcell of the halo
-# under coefficient memory 0 (run rcal2-route-2).
+# M3 and M5 a sixth. With the memory clock leaves timed as sign-off reads
+# them, rcal2's global routes ended one M3 track over in one gcell of the
+# halo under coefficient memory 0 (run rcal2-route-2), and with the north
+# strip rcal's ended one M5 track over in the same halo, beside a strap.
 set_global_routing_layer_adjustment M2 0
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0
-set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.2
 

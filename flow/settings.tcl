@@ -40,6 +40,10 @@ set outline_step_x 0.432
 set channel_width 9.0
 set halo_pin_face 4.5
 set halo_south 2.0
+# The memory row stands this far below the north edge, on the M4 track grid,
+# so that three rows above it hold each memory's clock buffer next to its
+# clock pin (block specification, section "Memory clock pins")
+set north_strip_height 0.96
 set east_column_min 10.0
 # Width and height in um and the largest fill in % of a thinned area at the
 # column's south-west corner, or nothing
@@ -140,6 +144,11 @@ set spare_tie_high TIEHIx1
 
 # Placement
 set place_density 0.62
+# Each slice's exponent flip-flops, matched without the netlist's escapes,
+# stand this far in um below the south halo of the memory whose read data
+# they load
+set exponent_register_pattern {u_slice[./]top_q\[[0-3]\]}
+set exponent_mouth_depth 3.0
 # The lane core's guide takes the east column and the strip east of about
 # 385 um, where the core settled in run route-2
 set core_guide_strip 40.0
@@ -155,4 +164,9 @@ set clock_layer_min M4
 # layout, run hold-3). The stage repairs and routes again, up to
 # eco_rounds times, until no end is under its target.
 set eco_hold_targets {slow 9 fast 9 shift_fast 9}
+# Ends from an input port take this much more in ps, where the flow picks
+# another reference register for the ports' budgets than sign-off. On rcal2's
+# trial layout D the flow read the shift ports' hold ends at FF up to 11.5 ps
+# better than sign-off, and the functional ones up to 2.5 ps.
+set eco_port_hold_offsets {fast 3 shift_fast 12}
 set eco_rounds 3

@@ -14,12 +14,16 @@ set reach [expr {$spare_reach - $spare_margin}]
 # Logic regions
 # The strip runs under the memory row and the column east of it, over the
 # core's full height. Both end where the rows end, at the memories' halos.
+# The rows of the north strip above the memory row hold only taps and the
+# memories' clock buffers, and are no logic region.
 set core [$block getCoreArea]
 set memory_bottom [$core yMax]
+set memory_top [$core yMin]
 set memory_east [$core xMin]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set memory_bottom [expr {min($memory_bottom, [[$inst getBBox] yMin])}]
+        set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
         set memory_east [expr {max($memory_east, [[$inst getBBox] xMax])}]
     }
 }
@@ -33,7 +37,7 @@ foreach row [$block getRows] {
 set column_x [$core xMax]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $strip_top} {
+    if {[$box yMin] >= $strip_top && !([$box yMin] >= $memory_top && [$box xMin] < $memory_east)} {
         set column_x [expr {min($column_x, [$box xMin])}]
     }
 }

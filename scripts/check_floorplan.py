@@ -301,7 +301,7 @@ def check_outline(report, settings, design, lef, netlist, memory_area):
           f"{100 * placed / (width * height - memory_area):.1f}% of that area")
 
 
-# Memory row: order, orientation, flush north edge, channels and abutment
+# Memory row: order, orientation, the north strip above it, channels and abutment
 
 def memory_roles(settings, name):
     roles = []
@@ -325,7 +325,7 @@ def check_memories(report, settings, design, lef):
     report.check("memory order", roles == expected,
                  f"west to east {' '.join(roles)}" if roles != expected else f"{len(roles)} memories in the planned order")
 
-    top = design["die"][3]
+    top = design["die"][3] - setting(settings, "north_strip_height", float)
     problems = []
     for index, (_, name, memory) in enumerate(memories):
         box = memory["box"]
@@ -333,7 +333,7 @@ def check_memories(report, settings, design, lef):
         if memory["orient"] != want:
             problems.append(f"{name} is {memory['orient']}, expected {want}")
         if abs(box[3] - top) > 1e-3:
-            problems.append(f"{name} top at {box[3]:.3f}, north edge at {top:.3f}")
+            problems.append(f"{name} top at {box[3]:.3f}, planned at {top:.3f} below the north strip")
         if box[0] < design["die"][0] - 1e-3:
             problems.append(f"{name} outside the die")
         if index % 2 == 1:
@@ -345,7 +345,7 @@ def check_memories(report, settings, design, lef):
             if abs(gap) > 1e-3:
                 problems.append(f"{name} leaves {gap:.3f} um to the pair before")
     report.check("memory orientation and row", not problems,
-                 "; ".join(problems[:5]) if problems else "west members MY, east members R0, flush north, "
+                 "; ".join(problems[:5]) if problems else "west members MY, east members R0, under the north strip, "
                  f"{channel} um channels, backs abutting")
 
     row_end = memories[-1][2]["box"][2] if memories else 0.0
