@@ -864,11 +864,15 @@ was serious.
        The exponent registers must stay at their channel mouth or their
        read data must be buffered before routing. Guides at the mouths and
        wire limits for repair were tried and moved the congestion or the
-       worst path elsewhere (run rcal2-place-2), so the fix is open for
-       rcal2's closure.
-     - sign-off's slack and slew checks on every rcal2 layout; the two ends
-       missed on rcal2-route-1 and met on rcal2-route-2 by the router's
-       choice of layers, with the registers where they were
+       worst path elsewhere (run rcal2-place-2). Since release 2.0 the flow
+       holds each exponent flip-flop and its load select under the mouth
+       of its bank's channel through global placement, which puts the long
+       wire behind the flip-flop, in a path with a whole cycle (section
+       "Gather to the slices").
+     - sign-off's slack and slew checks on every rcal2 layout; ``make
+       read-data-wires``: the longest stage-4 reach fell from 365 um to
+       195 um and the exponent ends' worst setup at SS rose from +128 to
+       +167 ps after routing on trial layout D (run clock-pins-1)
    * - T2
      - The section held the IR drop to a share of the SoC's 3% without a
        figure, and scaled rcal's 1.32% by the column's density (1.80%),
@@ -932,8 +936,10 @@ was serious.
        two cycles, where the interface specification says one.
      - minor
      - The interface specification gives the wait when it meets both reads.
-     - none yet: ``tests/two_lane_tb.sv`` checks the two reads' cycles but
-       no access that meets both
+     - ``tests/two_lane_wait_tb.sv`` (``make ci-two-lane-units``): a
+       register access and an ingest write at each offset around both
+       lanes' reads, checked cycle by cycle at every bank's pins; it fails
+       on three faulty cases of the bank's arbitration (run mutants-2)
    * - T9
      - The interface specification did not say whether ``SET_VALID`` and
        ``ACTIVE_SET`` survive a ``clk`` reset, what becomes of estimates

@@ -533,8 +533,12 @@ Requests that meet
      - the read goes first; the word is written one cycle later, or two
        cycles later when the read for the other lane of rcal2 follows in the
        next cycle
-   * - register access and ingest write on one bank
-     - the register access goes first; the word is written one cycle later
+   * - register access and ingest write on one bank, or on the two banks of
+       one transmitting chain (2t and 2t+1)
+     - the register access goes first; the word is written in the first
+       cycle that neither a gather read nor the register access takes, so a
+       word that meets the first of the two reads of rcal2 is written three
+       cycles later when a register access on its chain meets either read
    * - register access and gather read on one bank
      - the gather read goes first; the register access one cycle later, or
        two cycles later when the read for the other lane of rcal2 follows in

@@ -44,6 +44,7 @@ cases() {
   step spare-check-cases make spare-check-test
   step scan-trace-cases make scan-trace-test
   step pin-table-cases make pin-table-test
+  step gcell-usage-cases make gcell-usage-test
   step mask-list-cases make mask-list-test
   step view-check-cases make views-test views-model-test
   step correlation-cases make timing-correlation-test
@@ -90,4 +91,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed steps: $(cd "$log_dir/status" && ls -- *.failed | sed 's/\.failed$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 33 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 34 ]

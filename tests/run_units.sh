@@ -59,12 +59,12 @@ case $bench in
              rtl/sram_256x128.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/clkrst.sv rtl/coef.sv rtl/regs.sv
              rtl/regs_bridge.sv rtl/gather.sv rtl/smoother.sv tests/two_lane_tb.sv)
     ;;
-  two_lane_reset_tb)
+  two_lane_reset_tb | two_lane_wait_tb)
     sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/lane_pkg.sv
              rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x128.sv rtl/clkrst.sv rtl/ingest.sv rtl/bank.sv
              rtl/gather.sv rtl/mult18.sv rtl/recip.sv rtl/lane_slice.sv rtl/lane_seq.sv rtl/lane_core.sv rtl/lane.sv
              rtl/smoother.sv rtl/coef.sv rtl/apply.sv rtl/regs.sv rtl/regs_bridge.sv rtl/rcal.sv
-             tests/two_lane_reset_tb.sv)
+             "tests/$bench.sv")
     defines=(-DRCAL_LANES=2)
     ;;
   *)

@@ -1,8 +1,8 @@
 # Two-lane unit tests
 #
 # two_lane_tb runs gather, the smoother, coef and the register file with two
-# stand-in lanes, and two_lane_reset_tb the whole block built with
-# RCAL_LANES=2. Each bench must pass on the RTL, and on each of its faulty RTL
+# stand-in lanes, and two_lane_reset_tb and two_lane_wait_tb the whole block
+# built with RCAL_LANES=2. Each bench must pass on the RTL, and on each of its faulty RTL
 # cases one of its own checks must fail. The error limit lets a bench go on
 # to its own checks after an assertion in the RTL has fired. The runs go two
 # at a time, each building with two threads.
@@ -16,8 +16,10 @@ two_lane_tb_CASES := gather_highest_idle_lane gather_lane_not_reserved gather_fr
     gather_cancel_stalls_dispatch
 two_lane_reset_tb_CASES := lane_result_kept_through_reset ingest_ready_before_reset_ends \
     regs_write_address_kept_through_reset regs_bridge_events_after_aclk_reset
+two_lane_wait_tb_CASES := bank_access_granted_after_one_read bank_access_waits_for_read_stage \
+    bank_write_blocked_by_first_read_only
 
-TWO_LANE_BENCHES := two_lane_tb two_lane_reset_tb
+TWO_LANE_BENCHES := two_lane_tb two_lane_reset_tb two_lane_wait_tb
 TWO_LANE_PASS := $(addprefix two-lane-pass/,$(TWO_LANE_BENCHES))
 TWO_LANE_FAIL := $(foreach bench,$(TWO_LANE_BENCHES),$(addprefix two-lane-fail/$(bench)/,$($(bench)_CASES)))
 
@@ -45,7 +47,10 @@ $(TWO_LANE_FAIL): two-lane-fail/%:
 #
 # paired_groups_tb is an extra bench of rcal2 that sends every group twice,
 # so that each lane solves it, and lane_clock_tb runs a lane on its gated
-# core clock in lockstep with a copy whose core clock never stops. Each bench
+# core clock in lockstep with a copy whose core clock never stops. recip_tb,
+# lane_slice_tb and clkrst_tb hold the reciprocal unit, the operand slices
+# and the clock gates to their own function, which lane 1's survivors of the
+# mutant draw break without changing an output of the block. Each bench
 # must pass every run on the RTL, and on each of its faulty RTL cases one run
 # must fail on a line of the bench's own that matches the case's pattern.
 
@@ -67,10 +72,27 @@ lane_clock_tb_SOURCES := model/rcal_model_pkg.sv tb/rcal_tb_pkg.sv tb/models/ICG
 lane_clock_tb_RUNS := +seed=1 +seed=2 +seed=3
 lane_clock_tb_CASES := lane_result_on_core_clock
 
+recip_tb_SOURCES := model/rcal_model_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/recip.sv \
+    tests/recip_tb.sv
+recip_tb_RUNS := +seed=1 +seed=2
+recip_tb_CASES := recip_slot_zero_keeps_mantissa
+
+lane_slice_tb_SOURCES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/lane_slice.sv tests/lane_slice_tb.sv
+lane_slice_tb_RUNS := +seed=1 +seed=2
+lane_slice_tb_CASES := slice_three_top_bit_set
+
+clkrst_tb_SOURCES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clkrst.sv \
+    tests/clkrst_tb.sv
+clkrst_tb_RUNS := +seed=1 +seed=2
+clkrst_tb_CASES := lane_one_core_gate_open
+
 lane_one_sweep_energy_slot_EXPECT := ^FAIL [0-9].*coefficient word
 lane_result_on_core_clock_EXPECT := ^FAIL [0-9].*lanes differ
+recip_slot_zero_keeps_mantissa_EXPECT := ^FAIL [0-9].*slot 0: value
+slice_three_top_bit_set_EXPECT := ^FAIL [0-9].*chain 3 slot 4
+lane_one_core_gate_open_EXPECT := ^FAIL [0-9].*lane 1 core clock passed
 
-LANE_ONE_BENCHES := paired_groups_tb lane_clock_tb
+LANE_ONE_BENCHES := paired_groups_tb lane_clock_tb recip_tb lane_slice_tb clkrst_tb
 LANE_ONE_PASS := $(addprefix lane-one-pass/,$(LANE_ONE_BENCHES))
 LANE_ONE_FAIL := $(foreach bench,$(LANE_ONE_BENCHES),$(addprefix lane-one-fail/$(bench)/,$($(bench)_CASES)))
 
