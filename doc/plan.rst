@@ -2007,7 +2007,9 @@ pin. The mouth buffer drives the wide wire up the channel to that buffer's
 input, and the ``BUFx12f`` drives the pin over about 2 um. The memory clock
 nets are thus two per memory: ``memory_clock_NAME`` from the mouth, with the
 wide rule and the flow's model of sign-off's reading, and
-``memory_clock_top_NAME`` to the pin. The binding figure is the strip
+``memory_clock_pin_NAME`` from the strip buffer ``memory_clock_top_NAME``
+to the pin (a net and a cell of one name stop the gate-level simulation's
+reader). The binding figure is the strip
 buffers' output slew, at 10 to 90%, since the pin reads the same edge at 20
 to 80%. A ``BUFx8`` there read 47.5 ps at SS on trial layout D (LVT; an RVT
 one gives about 55 ps), and the ``BUFx12f`` about 33 ps. These buffers are

@@ -95,7 +95,11 @@ set clock_buffer_distance 50
 # registers drove 71 um of wire to two buffers directly, at 51.9 ps on the
 # estimate and 56.6 ps extracted against the limit of 60 ps. The tree is
 # therefore built to 10 ps below each clock's limit, and the limits go back
-# for the checks behind it. The aim at the registers is given as the
+# for the checks behind it. On the first closing layouts of release 2.0 a
+# 10 ps margin still left an inner net of rcal2's lane 1 at 60.6 ps once
+# routed (a buffer driving two leaves 27 and 45 um away over M6 and M7 in
+# many pieces) and one of rcal's aclk tree at 59.7 ps, so the margin is
+# 15 ps. The aim at the registers is given as the
 # 46.2 ps that the builder took from the 60 ps limit alone, so that the
 # lower limit adds buffers inside the tree and hardly any leaves. On the
 # placement of release 1.3 that was 1,019 buffers on clk where there were
@@ -105,7 +109,7 @@ set slew_limits [clock_slew_limits [file join $reports cts_constraints.sdc]]
 if {[dict size $slew_limits] == 0} {
     error "the constraints set no clock slew limit"
 }
-set clock_slew_margin 10
+set clock_slew_margin 15
 set clock_register_slew 46.2
 dict for {clock edges} $slew_limits {
     set_max_transition -clock_path [expr {[dict get $edges rise] - $clock_slew_margin}] [get_clocks $clock]
@@ -198,7 +202,7 @@ foreach memory $memories {
     set leaf_net [odb::dbNet_create $block memory_clock_$name]
     $leaf_net setSigType CLOCK
     set top [odb::dbInst_create $block $top_master memory_clock_top_$name]
-    set top_net [odb::dbNet_create $block memory_clock_top_$name]
+    set top_net [odb::dbNet_create $block memory_clock_pin_$name]
     $top_net setSigType CLOCK
     [$leaf findITerm A] connect $memory_root_net
     [$leaf findITerm Y] connect $leaf_net
