@@ -161,7 +161,11 @@ while {!$clean} {
             $inst setPlacementStatus LOCKED
         }
     }
-    repair_design
+    # Routing draws a new buffer's wire longer than the estimate that sized
+    # it: on rcal's first closing layout a BUFx2 that the repair put on an
+    # 86 um net left its load at 331 ps once routed, against 320. The repair
+    # keeps a tenth of each slew limit in hand.
+    repair_design -slew_margin 10
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     repair_port_ends
@@ -217,11 +221,15 @@ while {!$clean} {
     puts $handle [join $misses \n]
     close $handle
     puts "ECO round $round: [llength $misses] ends under their hold targets after routing, counted in each scene"
-    if {[llength $misses] == 0} {
+    # Routing can also stretch a net that the repair buffered past a slew
+    # or load limit, so those count as well
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "ECO round $round: $limits pins over a slew or capacitance limit after routing"
+    if {[llength $misses] == 0 && $limits == 0} {
         set clean 1
     } elseif {$round >= $eco_rounds} {
-        error "[llength $misses] ends under their hold targets after round $round of $eco_rounds, counted in each scene,\
-            listed in [file join $reports 13_eco_hold_misses_$round.txt]:\n[join [lrange $misses 0 19] \n]"
+        error "[llength $misses] ends under their hold targets and $limits pins over a slew or capacitance limit\
+            after round $round of $eco_rounds, hold ends listed in [file join $reports 13_eco_hold_misses_$round.txt]:\n[join [lrange $misses 0 19] \n]"
     }
 }
 
