@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Runs the landing checks in four groups side by side: the test cases, the
-# unit tests, rcal's checks and rcal2's. Each step has its own log and a
+# Runs the landing checks in five groups side by side: the test cases, the
+# two-lane unit tests, the other unit tests, rcal's checks and rcal2's. Each step has its own log and a
 # status file, and the run ends with a count of passed and failed steps.
 set -u
 cd "$(dirname "$0")/.."
@@ -51,8 +51,13 @@ cases() {
   step gate-reset-proof make ci-gate-reset
 }
 
-units() {
+# The two-lane unit tests take as long as the others together, so they run
+# as a group of their own
+two_lane_units() {
   step two-lane-units make ci-two-lane-units
+}
+
+units() {
   step lane-one-units make ci-lane-one-units
   step ingest-unit make ci-update-path
   step register-unit make ci-units
@@ -78,6 +83,7 @@ block_checks() {
 step cell-lists bash -c "make cells && make cells BLOCK=rcal2"
 
 cases &
+two_lane_units &
 units &
 block_checks rcal &
 block_checks rcal2 &
