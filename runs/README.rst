@@ -368,3 +368,49 @@ with ideal clocks.
      - 0
      - 0
      - 481.68 x 118.80 die, 12,172 of cells, 79,201 placed
+   * - slew-2
+     - the own clock slew check on sign-off's parasitics of release 1.3.1's
+       route-7 and eco-2: all 20 memory clock pins over 60 ps
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 72.4 to 82.5 ps at the memory clock pins at SS
+   * - mutants-2
+     - T8's unit test (a register access and an ingest write meeting both
+       lanes' gather reads) and unit tests that fail on rcal2's three
+       surviving lane-1 mutants; proofs at the lane's outputs undecided
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 3 of 3 survivors failed by a unit test, 0 proved
+   * - clock-pins-1
+     - four trial layouts of rcal2 (north strip, exponent placement, both);
+       D to its final layout and sign-off's slack check
+     - +14.8 at sign-off on D (-63.8 to +3.2 at global routing)
+     - 0
+     - +9.1 at FF in ``func``, +1.3 in ``shift`` at a port end, on D
+     - 5 tracks on A, 0 on B to D
+     - 0 on D after the ECO's second routing call
+     - 481.68 x 118.80 die
+   * - route-8
+     - rcal's closing layout for release 2.0; own checks pass; sign-off's
+       layout, timing, power and IR checks pass; placed cells over the goal
+     - +15.1 at sign-off (+11.3 in the flow)
+     - 0
+     - +9.6 at FF in both modes, +23.2 at SS, at sign-off
+     - 0
+     - 0
+     - 457.488 x 112.32 die, 8,317 um2 of cells, 56,296 placed
+   * - rcal2-route-3
+     - rcal2's closing layout for release 2.0; own checks pass; sign-off's
+       layout, timing, power and IR checks pass
+     - +32.8 at sign-off (+28.6 in the flow)
+     - 0
+     - +9.2 at FF in both modes, +11.7 at SS, at sign-off
+     - 0
+     - 0
+     - 481.68 x 118.80 die, 12,230 um2 of cells, 79,901 placed
