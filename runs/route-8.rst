@@ -102,9 +102,34 @@ target density twice, from 0.62 to 0.745, where route-7's stayed at 0.62
 against 2.091), and detailed placement's electrical repair buffered 1,024
 nets where route-7's buffered 466. At placement the block held 54,883
 instances with taps (route-7 51,617), the synthesized netlist only 243 cells
-more (42,773, with CANCEL). One attempt placed without the routability mode
-(a worktree, not kept): 52,773 instances at placement, but global routing
-overflowed 26 tracks and missed setup by 160 ps. The miss stands in
+more (42,773, with CANCEL). Three attempts were made, each in a worktree
+of its own and judged at global routing, and none was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Instances at placement, taps included
+     - Global routing
+   * - route-8 as built
+     - 54,883
+     - no overflow, -9.1 ps
+   * - global placement without its routability mode
+     - 52,773
+     - 26 tracks over, -160.4 ps
+   * - setup repair and timing-driven placement give slack beyond the
+       target to area (the router's own setting, 6 threads)
+     - 52,177, at a target density raised to 0.833
+     - 1 track over on M3 in the strip, -18.9 ps
+   * - the routability mode's density capped at 0.68
+     - 55,010
+     - not run
+
+The cap left the count where it was, so the routability mode's packing is
+not the cause. The extra cells are setup repair buffers and rebuilt gates
+(10,971 against route-7's 6,956); the strip's four rows lost to the north
+strip and the exponent cells held at their mouths are the layout's changes
+since route-7, and their shares were not separated. The miss stands in
 ``signoff/pending``. Its power stays within both goals.
 
 The exponent registers' setup after routing is lower than route-7's on a
