@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and
-53,153 placed instances, 1,286 of them spare cells, and runs on two clocks:
+56,296 placed instances, 1,252 of them spare cells, and runs on two clocks:
 ``clk`` at 800 MHz and ``aclk`` at 400 MHz. The SoC carries three copies, one
 for each radio, each in a slot between the baseband PHY (south) and the
 steering-matrix block (north). Every copy has its own clocks, resets,
@@ -15,17 +15,26 @@ clock and time it. The two-lane block ``rcal2``, for an SoC that needs the
 planned channel time, has its own views and figures in the last section,
 "The two-lane block rcal2".
 
-Release 1.3 is a new layout of every layer, from synthesis on, of the same
-function as release 1.2, in which the held start is now part of the RTL. It
-keeps the outline and the ports of releases 1.0 to 1.2, and its base layers
-carry spare cells, so that the next change of function can be made in the
-metal layers alone (section Spare cells). Every signal pin is release 1.2's
-in layer, shape, place and order (section Outline and pins), so the SoC's
-routing to the block stands. Every layer inside the outline is new, however,
-so the SoC must replace all of release 1.2's views with release 1.3's and run
-its integration checks again. Every figure below comes from the layout of run
-route-7 (release 1.3), its sign-off run, its views and its reports. A figure
-that route-7 did not measure is marked "not measured on route-7".
+Release 2.0 is a new layout of every layer, from synthesis on, of release
+1.3.1's function, in which CANCEL is now part of the RTL. It keeps the outline
+and the ports of every earlier release, and its base layers carry spare
+cells, so that the next change of function can be made in the metal layers
+alone (section Spare cells). Every signal pin is release 1.2's in layer,
+shape, place and order (section Outline and pins), so the SoC's routing to
+the block stands. Inside the outline the memory row now stands a little
+below the north edge, with the memories' clock buffers in a strip above it
+(section Clocks). Every layer is new, so the SoC must replace all of release
+1.3.1's views with release 2.0's and run its integration checks again.
+
+Every figure below comes from the layout of run route-8 (release 2.0), from
+the sign-off command's layout, timing, power and IR checks on it, from the
+project's own checks of its final layout, or from its views and reports. A
+figure that route-8 did not measure is marked "not measured on route-8".
+The sign-off command's function, equivalence, crossing, DRC and LVS checks
+of this layout are part of the release run signoff-7. rcal is not signed off
+in release 2.0: its 56,296 placed instances miss the block's goal of at most
+55,000, and the miss stands in the sign-off configuration's pending list.
+The sign-off of the two-lane block rcal2 is in the release run signoff-7.
 
 Release 1.3.1
 =============
@@ -60,14 +69,18 @@ read 3 (interface specification, sections "Cancel" and "Releases 1.3 and
      - chain 6 holds 632 flip-flops, one more, and its shift data no longer
        inverts; regenerate the test patterns from the new netlist
    * - timing, power, IR drop
-     - as route-7's below: setup +43.72 ps at SS, hold +8.68 ps at FF,
+     - as route-7's: setup +43.72 ps at SS, hold +8.68 ps at FF,
        100.23 mW with 14.60 mW outside the memories (estimates), IR drop
        1.32%
    * - spare cells
      - 11 of the 1,286 are used (9 in cluster c27, 1 in c19, 1 in c29);
        ``spares.txt`` marks them ``used``
 
-Every other figure of this note holds for release 1.3.1 as it stands.
+Release 1.3.1's other figures are route-7's, and every figure of the other
+sections of this note is release 2.0's. Timed on sign-off's parasitics,
+release 1.3.1's 20 memory clock pins read 72.4 to 82.5 ps of slew at SS, over
+the 60 ps limit of section Clocks (run slew-2). Release 2.0 mends that in its
+floorplan, which a metal-only change could not.
 
 Views
 =====
@@ -100,7 +113,7 @@ views-test`` runs the same checks on small cases that must pass or fail.
        every layer from M1 to M9 blocked over the whole outline
    * - ``rcal.v``
      - netlist for simulation and timing, without taps and fillers, spare
-       cells included (53,173 instances with the memories)
+       cells included (56,316 instances with the memories)
    * - ``rcal_pg.v``
      - netlist with every cell and its ``VDD`` and ``VSS`` connections, for
        LVS
@@ -130,13 +143,13 @@ on-chip variation (5% on cells and wires, 10% on the memories), but its
 clock-to-output arcs do not. The SoC must therefore derate the arcs of
 ``rcal`` by 5%, early and late, as it does its own cells. Without that derate
 every output reads more slack at SS than flat timing of the block gives. The
-size of that error was not measured on route-7.
+size of that error was not measured on route-8.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
 port's slack differs by more than 4 ps, half the hold uncertainty, where the
-model is optimistic, or 10 ps where it is pessimistic. On route-7 the 580
-port paths of each corner are within 2.2 ps optimistic and 3.6 ps
+model is optimistic, or 10 ps where it is pessimistic. On route-8 the 580
+port paths of each corner are within 1.65 ps optimistic and 2.64 ps
 pessimistic, both at ``cal_ready``.
 
 .. list-table::
@@ -147,22 +160,22 @@ pessimistic, both at ``cal_ready``.
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +1.7 ps, hold at ``cal_ready``
-     - -3.2 ps, setup at ``cal_ready``
-     - +430.9 ps, +399.6 ps
+     - +1.41 ps, hold at ``cal_ready``
+     - -2.25 ps, setup at ``cal_ready``
+     - +457.2 ps, +416.2 ps
    * - TT
-     - +2.1 ps, hold at ``cal_ready``
-     - -3.6 ps, setup at ``cal_ready``
-     - +310.7 ps, +277.9 ps
+     - +1.46 ps, hold at ``cal_ready``
+     - -2.64 ps, setup at ``cal_ready``
+     - +329.1 ps, +288.9 ps
    * - FF
-     - +2.2 ps, hold at ``cal_ready``
-     - -2.8 ps, setup at ``cal_ready``
-     - +241.8 ps, +207.6 ps
+     - +1.65 ps, hold at ``cal_ready``
+     - -1.91 ps, setup at ``cal_ready``
+     - +256.3 ps, +215.0 ps
 
 The two resets are shown but not judged. The block bounds each of them by a
 maximum delay of one period of its clock from the port to the synchronizer,
 which a model cannot carry, and the model times them as a recovery check
-behind the clock tree instead, which allows an assertion 208 to 431 ps later
+behind the clock tree instead, which allows an assertion 215 to 457 ps later
 (last column). That bound is met inside the block, so the SoC should treat
 ``rst_n`` and ``aresetn`` as asynchronous inputs, which need only the minimum
 assertion length of section Resets, and not read the models' arcs at those
@@ -212,18 +225,18 @@ M7, and the west edge has none. The positions below are the pins' centres in
      - M4, M6
      - 145
 
-Every signal pin of release 1.3 stands where release 1.2 has it, on the same
+Every signal pin of release 2.0 stands where release 1.2 has it, on the same
 layer, with the same shape and at the same place, so the order along each
 edge is kept too. These are the pins of release 1.1, which release 1.2's ECO
-kept. The flow draws each port from a table written from release 1.2's final
-layout (``flow/pins_release_1_2.txt``), and the floorplan check holds every
-pin of the placed layout to that table. We also compared route-7's
-``rcal.lef`` with release 1.2's: the 316 signal pins and the ``VDD`` and
-``VSS`` straps have the same layers and rectangles, and so do the
-obstructions. The two files hold the same lines and differ only in the order
-in which the pins are listed. The SoC's routing to the block therefore
-stands as it is. An earlier layout of release 1.3 (run route-6) had placed
-the south and east pins anew, and its views must not be used.
+and releases 1.3 and 1.3.1 kept. The flow draws each port from a table
+written from release 1.2's final layout (``flow/pins_release_1_2.txt``), and
+the floorplan check holds every pin of the placed layout to that table. We
+also compared route-8's ``rcal.lef`` with that table: all 316 signal pins
+have the table's layers and rectangles. The ``VDD`` and ``VSS`` straps are
+those of section Power. Route-8's abstract was not compared line by line with
+release 1.2's or release 1.3.1's file. The SoC's routing to the block
+therefore stands as it is. An earlier layout of release 1.3 (run route-6) had
+placed the south and east pins anew, and its views must not be used.
 
 The ``cal_*`` pins are reached over the memory row, on M5 and M7, so the
 steering block's wires should come in on those layers.
@@ -238,19 +251,19 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of route-7 gives 100.23 mW for the workload run at
+Sign-off's power analysis of route-8 gives 100.37 mW for the workload run at
 the typical corner, of which 85.63 mW in the memories at their stated 2 mW
-each, 3.87 mW in the clock network and 14.59 mW outside the memories in all.
+each, 3.94 mW in the clock network and 14.74 mW outside the memories in all.
 These are estimates, because the memories' figure is stated rather than
 characterized. The spare cells draw 0.11 mW of the total, almost all of it
 in the clock pins of the spare flip-flops. The share of the clock tree's
-wire that leads to them was not measured on route-7.
+wire that leads to them was not measured on route-8.
 
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-7: the workload run's activity, every memory at 2 mW, the typical
+route-8: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -262,14 +275,14 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 6.8 mV, 0.97%
-     - a register of bank 14 at the top of the east column, beside the end
-       of the memory row, at (425.2, 107.2) um
-     - 14.2 mV, 2.03%
+     - 5.6 mV, 0.80%
+     - a leaf buffer of the lane core's gated clock at the top of the east
+       column, at (438.8, 107.7) um
+     - 15.4 mV, 2.20%
    * - ``VSS``
-     - 9.3 mV, 1.32%
-     - lane logic at the top of the east column, at (428.7, 108.5) um
-     - 11.7 mV, 1.68%
+     - 7.5 mV, 1.08%
+     - the same buffer, at (438.8, 107.5) um
+     - 13.5 mV, 1.92%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -286,9 +299,9 @@ Most register clocks pass one clock gate (the kit's ICG cell behind the
 ``clock_gate`` wrapper) between the port and the register. There are 207
 gates, one beside each gated register bank and three coarse gates for the
 pipelines of the lane core, the smoother and the apply unit, and they hold
-9,011 of the 9,788 flip-flops (register census of route-7's synthesized
+9,011 of the 9,789 flip-flops (register census of route-8's synthesized
 netlist). The gates' test enable is ``scan_en``, so all of them are open in
-scan shift. Their share of the insertion delay was not measured on route-7.
+scan shift. Their share of the insertion delay was not measured on route-8.
 
 The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
 in ``func`` and 50 ps apart in ``shift``, in either direction, at every
@@ -298,10 +311,11 @@ for each copy.
 
 Inside the block the ``aclk`` tree is aligned to the ``clk`` tree, with
 buffers at its root where it would arrive early. The mean arrival at the
-registers, measured from the ports, is given below as sign-off measures it
-and as the views' own timing (``make handoff``, with the views' SPEF) gives
-it. Each takes its own extraction of the layout, and the views put the mean
-9 to 30 ps earlier. The cause of that difference was not traced on route-7.
+registers, measured from the ports, is given below as sign-off's clock check
+of route-8 measures it and as the views' own timing (``make handoff``, with
+the views' SPEF) gives it. Each takes its own extraction of the layout, and
+the views put the mean 10 to 30 ps earlier. The cause of that difference was
+not traced on route-8.
 
 .. list-table::
    :header-rows: 1
@@ -312,31 +326,32 @@ it. Each takes its own extraction of the layout, and the views put the mean
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 510.9 ps
-     - 516.9 ps
-     - 480.6 ps
-     - 502.8 ps
+     - 537.3 ps
+     - 535.1 ps
+     - 507.8 ps
+     - 518.1 ps
    * - TT
-     - 382.3 ps
-     - 385.4 ps
-     - 361.0 ps
-     - 374.5 ps
+     - 399.3 ps
+     - 396.8 ps
+     - 378.5 ps
+     - 383.9 ps
    * - FF
-     - 309.5 ps
-     - 309.2 ps
-     - 293.1 ps
-     - 300.5 ps
+     - 320.5 ps
+     - 316.3 ps
+     - 304.7 ps
+     - 306.2 ps
 
-Sign-off reads a clock skew of 33.9 ps inside the block and 16.5 ps at the
+Sign-off reads a clock skew of 36.9 ps inside the block and 19.5 ps at the
 port registers. The timing models carry the same insertion as their clock
 tree paths, which the SoC's clock tree can balance against.
 
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
 beyond the 8 ps hold uncertainty, at FF and in both modes, so that flat timing
 at the SoC, which reads hold inside a block a few ps worse, and a metal-only
-ECO after release start with room. Route-7 meets that goal by only 0.7 ps,
-on one lane path, so a later fix has almost no hold room there. Figures of
-paths through a memory are estimates (section Views). Route-7 has:
+ECO after release start with room. Route-8 meets that goal by only 1.6 ps,
+on a scan path in the lane core, and three more ends in the lane and ingest
+lie within 0.3 ps of it, so a later fix has little hold room there. Figures
+of paths through a memory are estimates (section Views). Route-8 has:
 
 .. list-table::
    :header-rows: 1
@@ -345,59 +360,80 @@ paths through a memory are estimates (section Views). Route-7 has:
      - Worst slack
      - Where
    * - setup at SS, ``func``
-     - +43.7 ps
-     - the smoother's product stage
+     - +15.1 ps
+     - from ``cal_ready`` to the enable of an apply unit's clock gate
+       (``g_buffer[5]``)
    * - setup at TT, ``func``
-     - +264.6 ps
+     - +203.1 ps
      - from ``cal_ready`` to the apply unit's clock gates
    * - setup at SS, ``shift``
-     - +4.85 ns
-     - at ``scan_out[2]``
+     - +5.06 ns
+     - at ``scan_out[1]``
    * - hold at FF, ``func`` and ``shift``
-     - +8.7 ps
-     - in the lane, from ``g_slice[4].u_slice.top_q[3]`` through one
-       inverter to ``exponent_east_q[3]``, which sits behind the lane core's
-       clock gate
+     - +9.6 ps
+     - in the lane core, from ``energy_valid_q`` straight into the scan
+       input of the reciprocal unit's ``held_valid_q``, both behind the lane
+       core's clock gate
    * - hold at FF at a memory input, both modes
-     - +13.4 ps
-     - address input 7 of the memory of bank 15
+     - +17.4 ps
+     - chip enable of the memory of bank 14
    * - hold at SS, both modes
-     - +26.0 ps
-     - read data of the memory of bank 8 into a lane's operand register
+     - +23.2 ps
+     - read data of the memory of bank 5 into a slot register of the lane's
+       slice 2
 
 Both trees are built to a slew of at most 60 ps at every pin, in both modes
 and at every corner, the clock ports included (Maltase-RCAL block
 specification, section "Clock slew"), and the constraints carry that limit.
 The block's figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``. On route-7 the project's own check of the final
-layout reads every one of the 12,430 pins of the clock network, with the same
-figures in both modes:
+``BUFx2_ASAP7_75t_R``. On route-8 the project's own check of the final
+layout, on the flow's final extraction, reads every one of the 12,591 pins
+of the clock network, with the same figures in both modes. The memories'
+clock pins are read in the memory's own thresholds of 20 to 80%, every other
+pin at 10 to 90%.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Worst pin
+     - Memory clock pins
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 52.0 ps
-     - 37.3 ps
-     - 16.6 ps
+     - 44.5 ps
+     - 25.6 ps
+     - 36.2 ps
+     - 17.1 ps
    * - TT
-     - 44.0 ps
-     - 24.5 ps
-     - 10.9 ps
+     - 38.5 ps
+     - 18.3 ps
+     - 23.8 ps
+     - 11.2 ps
    * - FF
-     - 41.5 ps
-     - 18.2 ps
-     - 8.0 ps
+     - 37.0 ps
+     - 14.5 ps
+     - 17.7 ps
+     - 8.2 ps
 
-The worst pin at every corner is the input of one buffer in the ``aclk``
-tree (``clkbuf_6_0__f_aclk``). The SoC must deliver each clock at the port
-with no more than 60 ps of slew. The leaves are at most 47.5 ps at SS, so a
-later ECO that loads a leaf has about 12 ps left, and more on most leaves,
+The worst pin at every corner is the input of one leaf buffer in the ``clk``
+tree (``clkbuf_leaf_18_clk``). The SoC must deliver each clock at the port
+with no more than 60 ps of slew. The leaves are at most 43.9 ps at SS, so a
+later ECO that loads a leaf has about 16 ps left, and more on most leaves,
 and is held to the same limit.
+
+The memory row stands 0.96 um below the north edge, and the two rows above
+it form a fenced strip that holds only the memories' clock buffers and the
+row's taps. Each memory's clock pin, at the top of its pin face, is driven
+over about 2 um by an LVT ``BUFx12f`` of its own in that strip
+(``memory_clock_top_NAME``), which the buffer at the channel mouth feeds by
+a wire up the channel. Up to release 1.3.1 that wire ended on the clock pin
+itself, which put the pins over the limit (section Release 1.3.1). On
+route-8 they meet it by the margin of the table above, and the 20 strip
+buffers draw 0.29 mW of the power of section Power. The buffers belong to
+the clock tree, which a metal-only ECO keeps as it is, so the spare cells'
+reach leaves them out (section Spare cells). None of this shows at the
+boundary, where the outline and pins are as before.
 
 Resets
 ======
@@ -451,7 +487,7 @@ Every flip-flop is in a chain but the four asynchronously reset stages of
 the reset synchronizers. The
 spare flip-flops are in none until a fix uses one (section Spare cells). The
 flow writes each chain's order to ``build/flow/scan_chains_ordered.txt``,
-and the project's scan shift simulation of route-7's final netlist passed
+and the project's scan shift simulation of route-8's final netlist passed
 through every chain:
 
 .. list-table::
@@ -461,11 +497,11 @@ through every chain:
      - Clock
      - Flip-flops in each
      - Data at ``scan_out``
-   * - 0 and 7
+   * - 0
      - ``clk``
      - 630
      - as shifted in
-   * - 1 to 6 and 8 to 14
+   * - 1 to 14
      - ``clk``
      - 631
      - inverted
@@ -474,11 +510,12 @@ through every chain:
      - 321
      - inverted
 
-That is 9,784 scan flip-flops, with 116 spare flip-flops outside the chains.
-The chains hold the same flip-flops as in release 1.2, but they were
-stitched again on the new placement, so the order along every chain is new
-and chains 4, 5, 7 and 10 differ in length by one flip-flop. The SoC's test
-patterns must therefore be generated again from release 1.3's views.
+That is 9,785 scan flip-flops, as in release 1.3.1, with 114 spare
+flip-flops outside the chains. The chains were stitched again on the new
+placement, so the order along every chain is new. Against release 1.3.1,
+chain 6 is one flip-flop shorter and inverts again, and chain 7 is one
+longer and now inverts. The SoC's test patterns must therefore be generated
+again from release 2.0's views.
 
 ``rst_n`` and ``aresetn`` must stay high through shift and capture. Every
 clock gate's enable holds its domain's synchronous reset, so with a reset low
@@ -521,10 +558,10 @@ ports are registered inside the block.
      - ``clk``
      - 500 ps (40% of the period)
 
-For example, at SS sign-off sees the registers of ``clk`` take an edge on
-average 510.9 ps after it reaches the ``clk`` port. Data that the PHY
+For example, at SS sign-off of route-8 sees the registers of ``clk`` take an
+edge on average 537.3 ps after it reaches the ``clk`` port. Data that the PHY
 launches on that edge must then reach its port within 500 ps of the mean
-arrival, that is 1,010.9 ps after the edge reached the ``clk`` port.
+arrival, that is 1,037.3 ps after the edge reached the ``clk`` port.
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
@@ -563,20 +600,20 @@ A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
 (interface specification, section "Releases 1.1 and 1.2"). Release 1.3 reads
 2 there, as release 1.2 does.
 
-On release 1.3.1 (``CONFIG`` bits 15:8 at 3), a driver that leaves the
-channel of a sounding writes CANCEL to drop a start held for it. The running
-update and its swap go on and raise their own ``DONE`` and ``SWAPPED``, and
-the dropped start raises nothing. To give a held start other settings, a
-driver writes CANCEL, then ``REF_CHAIN`` and the taps, then ``START``; a
-write of ``START`` and CANCEL together drops the held start and then takes
-the new one as a start written alone.
+On releases 1.3.1 and 2.0 (``CONFIG`` bits 15:8 at 3), a driver that leaves
+the channel of a sounding writes CANCEL to drop a start held for it. The
+running update and its swap go on and raise their own ``DONE`` and
+``SWAPPED``, and the dropped start raises nothing. To give a held start other
+settings, a driver writes CANCEL, then ``REF_CHAIN`` and the taps, then
+``START``; a write of ``START`` and CANCEL together drops the held start and
+then takes the new one as a start written alone.
 
 Spare cells
 ===========
 
-Release 1.3's base layers carry 1,286 spare cells in 71 clusters, so that a
+Release 2.0's base layers carry 1,252 spare cells in 69 clusters, so that a
 later fix of the block can be made as a metal-only ECO on this layout. The
-cells entering placement, spares included, fill 47.95% of the area left by
+cells entering placement, spares included, fill 48.00% of the area left by
 the memories and halos, against the 52% allowed. Each cluster holds the
 gates below, a scan flip-flop on the clock tree and tie cells of its own. A
 spare's instance name is ``spare_c<NN>_<kind>_<i>``, with clusters numbered
@@ -593,27 +630,27 @@ from ``c00`` in the west, and its tie nets are named
    * - ``inv``
      - ``INVx1``
      - 2
-     - 142
+     - 138
    * - ``buf``
      - ``BUFx2``
      - 1
-     - 71
+     - 69
    * - ``nand2``, ``nor2``, ``or2``, ``xor2``
      - ``NAND2x1``, ``NOR2x1``, ``OR2x2``, ``XOR2x1``
      - 1 each
-     - 71 each
+     - 69 each
    * - ``and2``
      - ``AND2x2``
      - 1, or 2 where lane or gather cells dominate
-     - 105
+     - 103
    * - ``ao22``, ``ao21``, ``oa21``, ``oai22``, ``and4``
      - ``AO22x1``, ``AO21x1``, ``OA21x2``, ``OAI22x1``, ``AND4x1``
      - 1 each
-     - 71 each
+     - 69 each
    * - ``dff_clk``
      - ``SDFHx1`` on ``clk``
      - 1, or 2 where lane or gather cells dominate
-     - 105
+     - 103
    * - ``dff_aclk``
      - ``SDFHx1`` on ``aclk``
      - 1 where an ``aclk`` flip-flop lies near, else 0
@@ -621,39 +658,41 @@ from ``c00`` in the west, and its tie nets are named
    * - ``tielo``
      - ``TIELOx1``
      - 2
-     - 142
+     - 138
    * - ``tiehi``
      - ``TIEHIx1``
      - 1
-     - 71
+     - 69
 
 A cluster has 17 cells, 2 more in the 34 clusters among lane and gather
-logic and 1 more in the 11 with a ``dff_aclk``. Fifty-one clusters stand in
+logic and 1 more in the 11 with a ``dff_aclk``. Forty-nine clusters stand in
 two staggered lines along the strip below the memory row (``c00`` to
-``c50``, x 4 to 421 um, y 4 to 22 um), and twenty in the east column
-(``c51`` to ``c70``, x 426 to 456 um, up to y 108 um). The 11 ``dff_aclk``
+``c48``, x 4 to 420 um, y 4 to 21 um), and twenty in the east column
+(``c49`` to ``c68``, x 426 to 456 um, up to y 108 um). The 11 ``dff_aclk``
 spares sit near the register file's flip-flops, all of them in the strip
-between x 146 and 275 um.
+between x 143 and 286 um.
 
 The block specification (section "Spare cells") requires every standard cell
 to lie within 15 um (Manhattan, from the cell's centre) of a spare of each
-kind, and every ``aclk`` flip-flop within 15 um of a ``dff_aclk`` spare. The
-spare check of route-7 passed with these figures:
+kind, and every ``aclk`` flip-flop within 15 um of a ``dff_aclk`` spare.
+The 20 memory clock buffers of the north strip (section Clocks) are left
+out, since no spare can stand inside their fence. The spare check of route-8
+passed with these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Route-7
+     - Route-8
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.50 um (``nand2``), over 51,856 standard cells
+     - 14.18 um (``oai22``), over 55,013 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 13.01 um, over 323 flip-flops
+     - 12.64 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.24 fF (21 pins and 6.0 um of wire)
+     - 15.27 fF (21 pins and 6.2 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
@@ -669,7 +708,7 @@ per spare and a table of clusters:
    * - Column
      - Contents
    * - ``cluster``
-     - ``c00`` to ``c70``
+     - ``c00`` to ``c68``
    * - ``kind``
      - the kind of the table above
    * - ``instance``, ``master``
@@ -688,8 +727,8 @@ Unused spares
 Every input of an unused spare other than a clock pin is tied low through
 one of its cluster's two ``TIELOx1`` cells. The cluster's ``TIEHIx1`` has its
 output open, ready for a fix. Every spare output is open, so the views check
-notes 1,144 outputs that drive no net (the 1,073 spare gates and flip-flops
-and the 71 tie-highs). A spare flip-flop has D, SI and SE tied and QN open,
+notes 1,114 outputs that drive no net (the 1,045 spare gates and flip-flops
+and the 69 tie-highs). A spare flip-flop has D, SI and SE tied and QN open,
 and its CLK on a leaf of the clock tree: ``dff_clk`` on an ungated leaf of
 ``clk`` and ``dff_aclk`` on ``aclk``. It is in no scan chain. The spares are
 placed ``FIRM`` and held ``dont_touch``, and the SoC's flow must not remove,
@@ -700,7 +739,7 @@ section Power.
 The metal-only ECO
 ------------------
 
-A later fix is made by the block's team on release 1.3's routed database,
+A later fix is made by the block's team on release 2.0's routed database,
 and the SoC gets new views of the same outline, pins, placement and clock
 tree, with new masks for the metal layers alone. A fix takes a spare in
 these steps:
@@ -742,12 +781,13 @@ estimates at SS, with an x1 spare driving the detour:
      - 38 to 41 ps
      - 45 ps
 
-Route-7's worst setup slack at SS is +43.7 ps, so a fix on the most critical
-paths fits in metal only with a spare close by, and a path with less slack
-than its detour needs new masks on every layer. A used spare's paths must
-keep the block's 8 ps of hold margin at FF, and route-7's worst path has
-only +8.7 ps. The only delay a fix can add for hold is the cluster's
-``buf``, about 15 ps at FF by the specification's estimate.
+Route-8's worst setup slack at SS is +15.1 ps, on the paths from
+``cal_ready`` into the apply unit, which a detour to a spare 6 um away (15 to
+17 ps) already uses up. A fix on those paths therefore needs new masks on
+every layer, as does any path with less slack than its detour. A used
+spare's paths must keep the block's 8 ps of hold margin at FF, and route-8's
+worst path has only +9.6 ps. The only delay a fix can add for hold is the
+cluster's ``buf``, about 15 ps at FF by the specification's estimate.
 
 The two-lane block rcal2
 ========================
@@ -760,13 +800,13 @@ two blocks apart. Whatever this section does not restate holds for rcal2 as
 the sections above give it for rcal, and the block specification describes
 its design (section "Two-lane block rcal2").
 
-rcal2 is not signed off. Its layout of run rcal2-route-2 passes the sign-off
-command, but the clock pins of its 20 memories are over the 60 ps slew limit
-(section Clocks of rcal2, below). Every figure of this section comes from
-rcal2-route-2: from its sign-off run, from the project's own checks of its
-final layout, or from the views written from it with ``make BLOCK=rcal2
-handoff``, as each paragraph says. The views of a later layout replace
-them.
+rcal2's layout in release 2.0 is run rcal2-route-3, made by the flow of
+rcal's route-8 and with rcal's north strip (section Clocks). The sign-off
+command's layout, timing, power and IR checks pass on it, and its sign-off
+is in the release run signoff-7. Every figure of this section comes from
+rcal2-route-3: from those checks, from the project's own checks of its final
+layout, or from the views written from it with ``make BLOCK=rcal2
+handoff``, as each paragraph says.
 
 Cell name and views
 -------------------
@@ -787,14 +827,14 @@ hold every view to the name ``rcal2``.
 ``rcal2.v``, ``rcal2_pg.v``, ``rcal2_ss.lib``, ``rcal2_tt.lib``,
 ``rcal2_ff.lib``, the SPEF files of the same corners, ``rcal2_func.sdc`` and
 ``rcal2_shift.sdc``, with ``spares.txt`` and ``cells/`` beside them. On
-rcal2-route-2 the plain netlist holds 79,221 instances with the memories,
-and the power-aware one 380,027 with the taps and fillers.
+rcal2-route-3 the plain netlist holds 79,921 instances with the memories,
+and the power-aware one 364,786 with the taps and fillers.
 
 Both GDS files hold the kit's cells, the empty ``fakeram_256x128`` and the
-via cells of the layout under the same names. The 218 cell names that
-``rcal2.gds`` of rcal2-route-2 shares with ``rcal.gds`` of route-7 have the
-same shapes in both files, so a merge of the two blocks may keep either
-copy.
+via cells of the layout under the same names. The 223 cell names that
+``rcal2.gds`` of rcal2-route-3 shares with ``rcal.gds`` of route-8 have the
+same shapes and instances in both files, so a merge of the two blocks may
+keep either copy.
 
 Outline and pins of rcal2
 -------------------------
@@ -810,8 +850,9 @@ to one block cannot take the other in the same slot.
 Each signal pin's layer and rectangle are given by the pin table
 ``flow/pins_rcal2.txt``, from which the flow draws the pins, and the
 floorplan check holds every layout of rcal2 to it. The table was written
-from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of that run in
-layer and place. The positions below are the pins' centres in that abstract.
+from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-3 in
+layer and rectangle. The positions below are the pins' centres in that
+abstract.
 
 .. list-table::
    :header-rows: 1
@@ -858,9 +899,9 @@ full height of the block and 21.6 um apart, as in rcal: 22 ``VDD`` straps
 from x = 6.4 um and 23 ``VSS`` straps from x = 3.2 um (left edges). The SoC
 connects to them on M9.
 
-Sign-off's power analysis of rcal2-route-2 gives 107.05 mW for the workload
+Sign-off's power analysis of rcal2-route-3 gives 107.37 mW for the workload
 run at the typical corner, of which 85.65 mW in the memories at their stated
-2 mW each and 5.48 mW in the clock network. Its static IR analysis, on the
+2 mW each and 5.65 mW in the clock network. Its static IR analysis, on the
 assumptions of section Power, gives the block's share of the 3% limit below.
 Both are estimates, because the memories' power is stated rather than
 characterized.
@@ -873,13 +914,13 @@ characterized.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 4.93 mV, 0.70%
-     - a supply pin of bank 12's memory, at (347.9, 76.7) um
-     - 16.1 mV, 2.30%
+     - 5.36 mV, 0.77%
+     - a register of lane 1 in the strip west of centre, at (133.4, 15.9) um
+     - 15.6 mV, 2.23%
    * - ``VSS``
-     - 5.12 mV, 0.73%
-     - a supply pin of coefficient memory 3, at (246.3, 76.7) um
-     - 15.9 mV, 2.27%
+     - 5.78 mV, 0.83%
+     - a repair buffer beside it, at (127.3, 14.6) um
+     - 15.2 mV, 2.17%
 
 Clocks of rcal2
 ---------------
@@ -888,7 +929,7 @@ The clocks, their relation and the 20 ps and 50 ps limits on the difference
 between their port arrivals are rcal's (section Clocks). rcal2 has 293 clock
 gates, with 13,567 of its 14,388 flip-flops behind them (register census of
 rcal2's synthesized netlist). The mean arrival at the registers, measured
-from the ports, is given below as sign-off measures it on rcal2-route-2 and
+from the ports, is given below as sign-off measures it on rcal2-route-3 and
 as the views' own timing gives it.
 
 .. list-table::
@@ -900,28 +941,29 @@ as the views' own timing gives it.
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 519.4 ps
-     - 528.7 ps
-     - 483.2 ps
-     - 515.0 ps
+     - 520.1 ps
+     - 519.2 ps
+     - 493.0 ps
+     - 505.7 ps
    * - TT
-     - 389.3 ps
-     - 397.4 ps
-     - 364.7 ps
-     - 386.9 ps
+     - 390.3 ps
+     - 390.9 ps
+     - 371.1 ps
+     - 380.3 ps
    * - FF
-     - 316.2 ps
-     - 321.8 ps
-     - 297.4 ps
-     - 313.4 ps
+     - 316.5 ps
+     - 317.2 ps
+     - 301.7 ps
+     - 308.6 ps
 
-Sign-off reads a clock skew of 45.7 ps inside the block and 26.6 ps at the
-port registers. The project's own clock slew check of rcal2-route-2's final
-layout reads every pin of the clock network, with the same figures in both
-modes. It puts the clock pins of all 20 memories over the 60 ps limit at
-every corner, at 71.4 to 79.9 ps at SS, which is why rcal2 is not signed
-off. Each of these pins is at the top of its memory, at the end of about
-84 um of M7 up the channel. Every other pin meets the limit:
+Sign-off reads a clock skew of 44.5 ps inside the block and 23.1 ps at the
+port registers. rcal2 has rcal's north strip, one ``BUFx12f`` beside each
+memory's clock pin, where rcal2-route-2 had run about 84 um of M7 up the
+channel to the pin and read 71.4 to 79.9 ps there at SS. The project's own
+clock slew check of rcal2-route-3's final layout, on the flow's final
+extraction, reads all 19,165 pins of the clock network, with the same
+figures in both modes, and every pin meets the 60 ps limit. The memory clock
+pins are read in the memory's 20 to 80% thresholds:
 
 .. list-table::
    :header-rows: 1
@@ -932,30 +974,33 @@ off. Each of these pins is at the top of its memory, at the end of about
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 79.9 ps
-     - 49.5 ps
-     - 49.5 ps
-     - 17.2 ps
+     - 25.7 ps
+     - 46.0 ps
+     - 36.4 ps
+     - 16.8 ps
    * - TT
-     - 75.1 ps
-     - 40.6 ps
-     - 32.8 ps
-     - 11.3 ps
+     - 18.3 ps
+     - 39.9 ps
+     - 23.9 ps
+     - 11.0 ps
    * - FF
-     - 72.7 ps
-     - 38.2 ps
-     - 24.3 ps
-     - 8.3 ps
+     - 14.5 ps
+     - 38.0 ps
+     - 17.8 ps
+     - 8.1 ps
 
-The ports' figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``, as rcal's do. At SS ``clk`` leaves 10.5 ps of the
-limit at the port, so the SoC must deliver it with no more slew than that
-driver gives.
+The worst other pin is the clock input of a clock gate in the register
+bridge at SS (``u_regs_bridge.g_request[2].u_gate_request``), and the input
+of a buffer in lane 1's gated tree at TT and FF. The ports' figures take
+each clock port as driven by a ``BUFx2_ASAP7_75t_R``, as rcal's do. At SS
+``clk`` reads 23.6 ps under the limit at the port, and the SoC must deliver
+each clock with no more than 60 ps of slew, as for rcal.
 
-Sign-off of rcal2-route-2 reads the worst slacks below. The views' own
+Sign-off of rcal2-route-3 reads the worst slacks below. The views' own
 timing, which reads ``rcal2.v`` with each corner's SPEF and each mode's
-constraints in OpenROAD (``make BLOCK=rcal2 handoff``), reads every figure
-lower, and hold at SS below zero.
+constraints in OpenROAD (``make BLOCK=rcal2 handoff``), reads no figure
+below zero. It reads hold at FF higher than sign-off and every other figure
+lower.
 
 .. list-table::
    :header-rows: 1
@@ -965,39 +1010,41 @@ lower, and hold at SS below zero.
      - Views
      - Where
    * - setup at SS, ``func``
-     - +25.8 ps
-     - +12.2 ps
-     - sign-off: an apply address into coefficient memory 0
+     - +32.8 ps
+     - +31.4 ps
+     - sign-off: in lane 0's core, from an operand register into a
+       multiplier's product register
    * - setup at TT and FF, ``func``
-     - +246.1 ps, +326.9 ps
-     - +242.9 ps, +322.1 ps
-     -
+     - +222.7 ps, +302.9 ps
+     - +219.4 ps, +301.7 ps
+     - sign-off: from ``cal_ready`` to the apply unit's clock gates
    * - setup at SS, ``shift``
-     - +5.00 ns
-     - +4.95 ns
-     -
+     - +4.98 ns
+     - +4.93 ns
+     - sign-off: at ``scan_out[0]``
    * - hold at FF
      - +9.2 ps
-     - +8.0 ps
-     - sign-off: a lane core register into a reciprocal slot's scan input
+     - +9.7 ps
+     - sign-off: in lane 1's slice 6, from a slot register to the slice's
+       word register
    * - hold at SS
-     - +10.1 ps
-     - -3.3 ps
-     - bank 12's read data into the slot registers of lane 0's slice 6
+     - +11.7 ps
+     - +9.1 ps
+     - sign-off: bank 3's read data into a slot register of lane 1's slice 1
 
-The SoC's flat timing with rcal2's views will therefore show five hold ends
-below zero at SS, all in slot 0 of lane 0's slice 6, at -0.1 to -3.3 ps. They are paths
-through a memory, whose figures are estimates (section Views), and sign-off's
-extraction reads them at +10.1 ps. The cause of the difference between the
-two extractions was not traced on rcal2-route-2.
+Sign-off's worst hold end at SS is a path through a memory, whose figures
+are estimates (section Views). The views' worst ends and the cause of the
+difference between the two extractions were not traced on rcal2-route-3.
 
 Resets of rcal2
 ---------------
 
 ``rst_n`` and ``aresetn`` behave as section Resets gives for rcal, with the
-same minimum of 8 cycles of their own clock. Each reset reaches the
-synchronizer of its domain in the block's east end, from its pin at y =
-109.0 um (``rst_n``) or 108.5 um (``aresetn``). As for rcal, the models do
+same minimum of 8 cycles of their own clock. Each reset runs from its pin on
+the east edge, at y = 109.0 um (``rst_n``) or 108.5 um (``aresetn``), to the
+synchronizer of its domain, whose asynchronously reset stages rcal2-route-3
+places in the strip under the memory row at about x = 376 um (``rst_n``)
+and 405 um (``aresetn``). As for rcal, the models do
 not judge the two resets, and the SoC treats them as asynchronous inputs.
 
 Scan chains of rcal2
@@ -1008,7 +1055,7 @@ The 16 scan ports and their use are rcal's (section Scan): 15 chains on
 The chains are longer, so one load takes 938 shift cycles, 9.38 us at
 100 MHz. The flow writes each chain's order to
 ``build/rcal2/flow/scan_chains_ordered.txt``, and the project's scan shift
-simulation of rcal2-route-2's final netlist passed through every chain:
+simulation of rcal2-route-3's final netlist passed through every chain:
 
 .. list-table::
    :header-rows: 1
@@ -1035,7 +1082,7 @@ simulation of rcal2-route-2's final netlist passed through every chain:
      - inverted
 
 That is 14,384 scan flip-flops. The four asynchronously reset synchronizer
-stages and the 171 spare flip-flops stand outside the chains. The SoC's test
+stages and the 165 spare flip-flops stand outside the chains. The SoC's test
 patterns for rcal2 come from rcal2's own views, and its test controller
 must bring out or concatenate rcal2's 16 chains beside those of every copy
 of rcal.
@@ -1045,10 +1092,10 @@ Port budgets of rcal2
 
 The budgets, drive and load are rcal's (section Port budgets), counted from
 the mean clock arrival at rcal2's own registers. For example, sign-off of
-rcal2-route-2 sees the registers of ``clk`` take an edge on average 519.4 ps
+rcal2-route-3 sees the registers of ``clk`` take an edge on average 520.1 ps
 after it reaches the ``clk`` port at SS. Data that the PHY launches on that
-edge must then reach its port within 500 ps of the mean arrival, 1,019.4 ps
-after the edge reached the ``clk`` port, where rcal allows 1,010.9 ps. An
+edge must then reach its port within 500 ps of the mean arrival, 1,020.1 ps
+after the edge reached the ``clk`` port, where rcal allows 1,037.3 ps. An
 SoC that balances its PHY and steering registers to each block's own mean
 arrival keeps the same budgets for both blocks.
 
@@ -1075,33 +1122,34 @@ and the same bounds. All 580 port paths of each corner were within bounds:
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +3.7 ps, hold at ``cal_ready``
-     - -2.3 ps, setup at ``cal_ready``
-     - +429.2 ps, +408.4 ps
+     - +2.97 ps, hold at ``cal_ready``
+     - -6.02 ps, setup at ``cal_ready``
+     - +450.2 ps, +402.2 ps
    * - TT
-     - +3.9 ps, hold at ``cal_ready``
-     - -4.4 ps, setup at ``cal_ready``
-     - +309.5 ps, +287.0 ps
+     - +3.86 ps, hold at ``cal_ready``
+     - -6.33 ps, setup at ``cal_ready``
+     - +327.1 ps, +283.4 ps
    * - FF
-     - +2.7 ps, hold at ``cal_ready``
-     - -4.5 ps, setup at ``cal_ready``
-     - +242.5 ps, +217.1 ps
+     - +3.96 ps, hold at ``cal_ready``
+     - -6.07 ps, setup at ``cal_ready``
+     - +256.9 ps, +214.4 ps
 
-At TT the hold of ``cal_ready`` comes within 0.1 ps of the 4 ps bound, so a
-later layout can fail the comparison there.
+At FF the hold of ``cal_ready`` comes within 0.04 ps of the 4 ps bound, and
+at TT within 0.14 ps, so a later layout can fail the comparison there.
 
 Spare cells of rcal2
 --------------------
 
-rcal2-route-2 carries 1,715 spare cells in 93 clusters, by the rules of
-section Spare cells: 1,436 gates and flip-flops and 279 tie cells, 2.17% of
-its 79,201 standard cells. A cluster has rcal's 17 cells, 2 more in the 56
-clusters among lane and gather logic and 1 more in the 22 with a
-``dff_aclk``. Seventy-four clusters stand in the strip below the memory row,
-up to y 33 um and across the foot of the east column, and nineteen in the
-rest of the column (x 425 to 481 um, up to y 118 um). The 22 ``dff_aclk``
-spares sit near the ``aclk`` flip-flops, in clusters between x 151 and
-436 um.
+rcal2-route-3 carries 1,657 spare cells in 90 clusters, by the rules of
+section Spare cells: 1,387 gates and flip-flops and 270 tie cells, 2.07% of
+its 79,901 standard cells. A cluster has rcal's 17 cells, 2 more in the 52
+clusters among lane and gather logic and 1 more in the 23 with a
+``dff_aclk``. Seventy-two clusters stand in the strip below the memory row,
+up to y 32 um and across the foot of the east column, and eighteen in the
+rest of the column (x 425 to 481 um, up to y 118 um). The 23 ``dff_aclk``
+spares sit near the ``aclk`` flip-flops, in clusters between x 139 and
+417 um. As on rcal, the 20 memory clock buffers of the north strip are left
+out of the reach.
 
 .. list-table::
    :header-rows: 1
@@ -1109,42 +1157,42 @@ spares sit near the ``aclk`` flip-flops, in clusters between x 151 and
    * - Kind
      - Spares
    * - ``inv``, ``tielo``
-     - 186 each
+     - 180 each
    * - ``buf``, ``nand2``, ``nor2``, ``or2``, ``xor2``, ``ao22``, ``ao21``,
        ``oa21``, ``oai22``, ``and4``, ``tiehi``
-     - 93 each
+     - 90 each
    * - ``and2``, ``dff_clk``
-     - 149 each
+     - 142 each
    * - ``dff_aclk``
-     - 22
+     - 23
 
-The spare check of rcal2-route-2 passed with these figures:
+The spare check of rcal2-route-3 passed with these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - rcal2-route-2
+     - rcal2-route-3
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.39 um (``nor2``), over 77,474 standard cells
+     - 14.47 um (``buf``), over 78,212 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
      - 13.55 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.40 fF (21 pins and 7.0 um of wire)
+     - 15.31 fF (21 pins and 6.4 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
      -
 
-The views check notes 1,529 spare outputs that drive no net, the 1,436
-gates and flip-flops and the 93 tie-highs. A metal-only fix takes a spare
-as section "The metal-only ECO" describes. rcal2-route-2's worst setup
-slack at SS is +25.8 ps and its worst hold slack at FF +9.2 ps by sign-off,
+The views check notes 1,477 spare outputs that drive no net, the 1,387
+gates and flip-flops and the 90 tie-highs. A metal-only fix takes a spare
+as section "The metal-only ECO" describes. rcal2-route-3's worst setup
+slack at SS is +32.8 ps and its worst hold slack at FF +9.2 ps by sign-off,
 so by the detours of that section a fix on its most critical paths fits
-only where a cluster lies within about 9 um.
+only where a cluster lies within about 12 um.
 
 One SoC with both blocks
 ------------------------

@@ -48,8 +48,9 @@ and a second round mended 7 hold ends::
    * - hold WNS at FF in both modes; at SS
      - +9.2 ps; +10.1
      - +9.2 ps; +11.7
-   * - memory clock pins at SS (``make clock-slew`` on sign-off's
-       extraction, 20 to 80%)
+   * - memory clock pins at SS, 20 to 80% (``make clock-slew``, on
+       sign-off's extraction for route-2 and the flow's final extraction,
+       which reads wires as sign-off's does, for route-3)
      - **71.4 to 79.9 ps**
      - at most 25.7 ps; whole network at most 46.0 ps, at a clock gate of
        the register bridge
