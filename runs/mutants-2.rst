@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 mutants-2: unit tests for lane 1's last three survivors
-======================================================
+=======================================================
 
 Run mutants-1 left three mutants of rcal2's draw alive in lane 1, each shown
 to change no output of the block by reasoning and simulation but not by a
