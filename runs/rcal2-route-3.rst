@@ -96,6 +96,67 @@ and a second round mended 7 hold ends::
      - 1,260,736 um
      - 1,308,511 um
 
+The longest wire of stage 4 by bank, from ``make read-data-wires`` (the
+flow's final extraction after routing). On rcal2-route-2's placement the
+exponent banks reached 248.3 (bank 1), 365.4 (bank 3), 318.3 (bank 5) and
+278.5 um (bank 7), each to an exponent flip-flop; that run's figures for the
+other banks were not kept, because the closing layout replaced its database.
+
+.. list-table:: Stage 4 by bank on rcal2-route-3: farthest slice register from the read-data pins (Manhattan, um) and the worst setup at SS from the read data (ps)
+   :header-rows: 1
+
+   * - Bank
+     - placed
+     - routed, setup
+   * - 0
+     - 160.7
+     - 166.6 um of wire, 711.0
+   * - 1
+     - 141.9
+     - 144.0 um of wire, 716.3
+   * - 2
+     - 113.4
+     - 122.1 um of wire, 714.8
+   * - 3
+     - 100.0
+     - 107.7 um of wire, 719.6
+   * - 4
+     - 113.6
+     - 131.8 um of wire, 710.7
+   * - 5
+     - 115.1
+     - 118.8 um of wire, 716.2
+   * - 6
+     - 138.3
+     - 156.4 um of wire, 649.7
+   * - 7
+     - 143.2
+     - 165.1 um of wire, 689.1
+   * - 8
+     - 101.9
+     - 125.3 um of wire, 509.9
+   * - 9
+     - 104.4
+     - 105.2 um of wire, 505.3
+   * - 10
+     - 123.7
+     - 130.0 um of wire, 523.8
+   * - 11
+     - 121.8
+     - 131.2 um of wire, 524.4
+   * - 12
+     - 172.3
+     - 198.0 um of wire, 440.3
+   * - 13
+     - 173.4
+     - 204.4 um of wire, 417.4
+   * - 14
+     - 195.0
+     - 205.9 um of wire, 439.4
+   * - 15
+     - 191.6
+     - 198.6 um of wire, 425.8
+
 Every own check passed on the final layout: clock slew in both modes at
 SS, TT and FF, scan shift through all 16 chains (14,384 scan flip-flops),
 the four-state reset check, the proof that all 293 clock gates are open in

@@ -95,6 +95,100 @@ slew misses and 2 hold ends::
      - 952,642 um
      - 1,006,576 um
 
+The longest wire of stage 4 by bank, from ``make read-data-wires`` on
+route-7's placement and final layout (sign-off's parasitics of release
+1.3.1's run) and on route-8's (the flow's final extraction); the odd banks
+hold the exponents:
+
+.. list-table:: Stage 4 by bank: farthest slice register from the read-data pins (Manhattan, um) and the worst setup at SS from the read data (ps), placed and routed
+   :header-rows: 1
+
+   * - Bank
+     - route-7 placed
+     - route-7 routed, setup
+     - route-8 placed
+     - route-8 routed, setup
+   * - 0
+     - 105.5
+     - 127.1 um of wire, 748.1
+     - 100.3
+     - 122.7 um of wire, 562.2
+   * - 1
+     - 240.6
+     - 297.8 um of wire, 662.7
+     - 95.0
+     - 122.1 um of wire, 565.6
+   * - 2
+     - 76.6
+     - 85.4 um of wire, 703.0
+     - 80.6
+     - 95.2 um of wire, 563.1
+   * - 3
+     - 95.7
+     - 99.8 um of wire, 704.5
+     - 86.0
+     - 89.2 um of wire, 556.7
+   * - 4
+     - 85.4
+     - 86.4 um of wire, 765.0
+     - 92.5
+     - 93.9 um of wire, 587.0
+   * - 5
+     - 157.4
+     - 185.0 um of wire, 746.4
+     - 93.7
+     - 97.9 um of wire, 561.8
+   * - 6
+     - 105.2
+     - 106.4 um of wire, 744.8
+     - 105.4
+     - 114.6 um of wire, 560.5
+   * - 7
+     - 104.5
+     - 107.2 um of wire, 741.0
+     - 107.3
+     - 109.3 um of wire, 550.7
+   * - 8
+     - 77.2
+     - 119.6 um of wire, 643.1
+     - 68.9
+     - 74.2 um of wire, 617.2
+   * - 9
+     - 87.9
+     - 99.3 um of wire, 615.5
+     - 70.2
+     - 71.3 um of wire, 616.5
+   * - 10
+     - 90.7
+     - 93.9 um of wire, 619.7
+     - 111.9
+     - 129.5 um of wire, 624.0
+   * - 11
+     - 94.2
+     - 97.5 um of wire, 615.3
+     - 113.1
+     - 115.2 um of wire, 622.5
+   * - 12
+     - 150.6
+     - 170.3 um of wire, 619.5
+     - 148.7
+     - 151.2 um of wire, 619.7
+   * - 13
+     - 154.8
+     - 159.2 um of wire, 615.2
+     - 152.0
+     - 153.5 um of wire, 605.6
+   * - 14
+     - 195.6
+     - 204.7 um of wire, 569.9
+     - 199.3
+     - 228.8 um of wire, 563.1
+   * - 15
+     - 196.5
+     - 204.3 um of wire, 570.0
+     - 202.4
+     - 222.8 um of wire, 563.5
+
 The placed cells miss the goal. The strip under the memories lost four
 rows to the north strip; global placement's routability mode then raised its
 target density twice, from 0.62 to 0.745, where route-7's stayed at 0.62
