@@ -171,8 +171,11 @@ signoff:: $(FINAL_DEF) $(FINAL_GDS)
 -include $(wildcard eco/*.mk)
 
 # Without a BLOCK on the command line, make signoff goes on to rcal2 once
-# rcal has passed, so that one run signs off both blocks
+# rcal has passed, so that one run signs off both blocks. The flow's
+# variables that this make exports for rcal are dropped first: left set,
+# they built rcal's netlist into rcal's folder with rcal2's settings.
 ifeq ($(origin BLOCK),file)
 signoff::
-	$(MAKE) BLOCK=rcal2 signoff
+	env -u FLOW_DIR -u FLOW_NETLIST -u FLOW_SDC -u FLOW_DONT_USE -u FLOW_THREADS -u FLOW_BLOCK_SETTINGS \
+	    -u FLOW_HOOKS -u FLOW_SHIFT_SDC -u FLOW_EXTRACTOR $(MAKE) BLOCK=rcal2 signoff
 endif
