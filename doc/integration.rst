@@ -31,10 +31,13 @@ the sign-off command's layout, timing, power and IR checks on it, from the
 project's own checks of its final layout, or from its views and reports. A
 figure that route-8 did not measure is marked "not measured on route-8".
 The sign-off command's function, equivalence, crossing, DRC and LVS checks
-of this layout are part of the release run signoff-7. rcal is not signed off
+of this layout passed in the release run signoff-7. rcal is not signed off
 in release 2.0: its 56,296 placed instances miss the block's goal of at most
-55,000, and the miss stands in the sign-off configuration's pending list.
-The sign-off of the two-lane block rcal2 is in the release run signoff-7.
+55,000, and the miss stands in the sign-off configuration's pending list,
+which the release bars do not allow (SIGNOFF FAIL on that goal alone, 27
+checks passed). The two-lane block rcal2 is the block signed off in release
+2.0: SIGNOFF PASS rcal2 under the release bars in signoff-7 (28 checks
+passed).
 
 Release 1.3.1
 =============
@@ -802,8 +805,9 @@ its design (section "Two-lane block rcal2").
 
 rcal2's layout in release 2.0 is run rcal2-route-3, made by the flow of
 rcal's route-8 and with rcal's north strip (section Clocks). The sign-off
-command's layout, timing, power and IR checks pass on it, and its sign-off
-is in the release run signoff-7. Every figure of this section comes from
+command's layout, timing, power and IR checks pass on it, and the release
+run signoff-7 signed it off under the release bars (SIGNOFF PASS rcal2, 28
+checks passed). Every figure of this section comes from
 rcal2-route-3: from those checks, from the project's own checks of its final
 layout, or from the views written from it with ``make BLOCK=rcal2
 handoff``, as each paragraph says.

@@ -414,3 +414,14 @@ with ideal clocks.
      - 0
      - 0
      - 481.68 x 118.80 die, 12,230 um2 of cells, 79,901 placed
+   * - signoff-7
+     - release 2.0 from a clean clone with an empty HOME, release bars:
+       rcal rebuilt to the byte, SIGNOFF FAIL on its open placed-cell goal
+       alone (27 passed); rcal2 rebuilt to the byte by the step's own
+       command after the step was mended, SIGNOFF PASS (28 passed)
+     - rcal +15.1, rcal2 +32.8 at sign-off
+     - 0
+     - rcal +9.6, rcal2 +9.2 at FF in both modes
+     - 0
+     - 0 judged markers in either
+     - rcal 56,296 placed, rcal2 79,901 placed
