@@ -181,6 +181,34 @@ foreach inst [spare_insts] {
 }
 improve_placement
 
+# Buffers of timing-driven placement
+# Global placement buffers and sizes for timing on its own rough wires, and
+# the electrical repair above buffers again; on the legal placement most of
+# those buffers pay nothing. Setup repair's own step that takes buffers out
+# and puts them back where they pay is kept only where its first try gains:
+# in rcal's route-7 it took out 3,207 and put in 760, in route-8 (four rows
+# fewer under the north strip) it was taken back, and the block held 3,266
+# more cells at placement, over its cell goal (run place-4). Where
+# placement_buffer_removal is 1, they are therefore taken out here, the
+# electrical repair puts back what the limits need, and setup repair
+# buffers what timing needs.
+if {$placement_buffer_removal} {
+    set placement_buffers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(rebuffer|load_slew)\d+$} [$inst getName]] && ![$inst isDoNotTouch]
+                && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend placement_buffers [$inst getName]
+        }
+    }
+    set before [llength [$block getInsts]]
+    if {[llength $placement_buffers] > 0} {
+        remove_buffers {*}$placement_buffers
+    }
+    puts "Buffers of placement and electrical repair taken out: [expr {$before - [llength [$block getInsts]]}] of [llength $placement_buffers] named"
+    estimate_parasitics -placement
+    repair_design
+}
+
 # Timing repair moves and resizes cells, so the electrical repair runs
 # again behind it
 estimate_parasitics -placement

@@ -144,6 +144,10 @@ set spare_tie_high TIEHIx1
 
 # Placement
 set place_density 0.62
+# 1: detailed placement takes out the buffers that timing-driven placement
+# and the first electrical repair put in, before setup repair (see
+# flow/detail_place.tcl)
+set placement_buffer_removal 1
 # Each slice's exponent flip-flops, matched without the netlist's escapes,
 # stand this far in um below the south halo of the memory whose read data
 # they load

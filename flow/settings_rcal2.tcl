@@ -22,3 +22,7 @@ set pin_min_distance 0.5
 # for 4,100 um2 of cells), so that the smoother takes the strip next to it
 # and the slices of chains 6 and 7 keep their channel mouths
 set core_guide_strip 0.0
+
+# rcal2 was laid out and signed off with placement's buffers left to setup
+# repair (run rcal2-route-3) and has no goal on its cell count
+set placement_buffer_removal 0

@@ -425,3 +425,13 @@ with ideal clocks.
      - 0
      - 0 judged markers in either
      - rcal 56,296 placed, rcal2 79,901 placed
+   * - place-4
+     - detailed placement and global routing of rcal from route-8's spare
+       stage, three ways: as built, and with the placement's buffers taken
+       out before the first electrical repair or before setup repair
+     - +65.5, +46.3, +49.1 placed; -9.1, -2.6, -7.0 at global routing
+     - -25.3, -3.4, -9.8 at global routing
+     - +2.3, -12.6, -13.6 at FF at global routing, before the ECO's repair
+     - 0 in all three
+     - not routed
+     - 54,883, 52,302, 52,009 instances placed with taps
