@@ -3,21 +3,21 @@ rcal,bench_group_cycles,320
 rcal,bench_groups,256
 rcal,bench_lanes,1
 rcal,bench_solve_cycles,83609
-rcal,cell_area_um2,8317.02
+rcal,cell_area_um2,8165.65
 rcal,core_area_um2,51385.1
 rcal,die_area_um2,51385.1
 rcal,excepted_endpoints,16
 rcal,exceptions,11
-rcal,hold_slack_ns,0.009607
+rcal,hold_slack_ns,0.009231
 rcal,lane_cycles_per_group,326.598
 rcal,max_delays_ns,13.75
 rcal,period_ns,1.25
-rcal,power_mw,100.373
-rcal,power_outside_memories_mw,14.5948
-rcal,setup_slack_ns,0.015073
+rcal,power_mw,100.68
+rcal,power_outside_memories_mw,15.0475
+rcal,setup_slack_ns,0.016497
 rcal,synth_cells,42530
 rcal,timed_endpoints,55256
-rcal,wire_length_um,1.00658e+06
+rcal,wire_length_um,981725
 rcal-eco131,bench_group_cycles,320
 rcal-eco131,bench_groups,256
 rcal-eco131,bench_lanes,1
