@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and
-56,296 placed instances, 1,252 of them spare cells, and runs on two clocks:
+53,305 placed instances, 1,252 of them spare cells, and runs on two clocks:
 ``clk`` at 800 MHz and ``aclk`` at 400 MHz. The SoC carries three copies, one
 for each radio, each in a slot between the baseband PHY (south) and the
 steering-matrix block (north). Every copy has its own clocks, resets,
@@ -26,17 +26,21 @@ below the north edge, with the memories' clock buffers in a strip above it
 (section Clocks). Every layer is new, so the SoC must replace all of release
 1.3.1's views with release 2.0's and run its integration checks again.
 
-Every figure below comes from the layout of run route-8 (release 2.0), from
-the sign-off command's layout, timing, power and IR checks on it, from the
-project's own checks of its final layout, or from its views and reports. A
-figure that route-8 did not measure is marked "not measured on route-8".
-The sign-off command's function, equivalence, crossing, DRC and LVS checks
-of this layout passed in the release run signoff-7. rcal is not signed off
-in release 2.0: its 56,296 placed instances miss the block's goal of at most
-55,000, and the miss stands in the sign-off configuration's pending list,
-which the release bars do not allow (SIGNOFF FAIL on that goal alone, 27
-checks passed). The two-lane block rcal2 is the block signed off in release
-2.0: SIGNOFF PASS rcal2 under the release bars in signoff-7 (28 checks
+rcal's layout in release 2.0 is run route-9. It keeps route-8's outline,
+pins, floorplan, power grid, global placement and spare cells, but detailed
+placement now takes out the buffers of timing-driven placement before setup
+repair, so its detailed placement, clock tree, repair and routing are new.
+It holds 53,305 placed instances, within the block's goal of at most 55,000.
+Views written from route-8 must therefore be replaced by route-9's.
+
+Every figure below comes from route-9, from the sign-off command's layout,
+timing, power and IR checks on it, from the project's own checks of its
+final layout, or from its views and reports. A figure that route-9 did not
+measure is marked "not measured on route-9". rcal is signed off in release
+2.0: the release run signoff-8 rebuilt route-9's layout to the byte and gave
+SIGNOFF PASS rcal under the release bars (28 checks passed), with every goal
+of the block met. The two-lane block rcal2 is signed off in release 2.0 as
+well: SIGNOFF PASS rcal2 under the release bars in signoff-7 (28 checks
 passed).
 
 Release 1.3.1
@@ -116,7 +120,7 @@ views-test`` runs the same checks on small cases that must pass or fail.
        every layer from M1 to M9 blocked over the whole outline
    * - ``rcal.v``
      - netlist for simulation and timing, without taps and fillers, spare
-       cells included (56,316 instances with the memories)
+       cells included (53,325 instances with the memories)
    * - ``rcal_pg.v``
      - netlist with every cell and its ``VDD`` and ``VSS`` connections, for
        LVS
@@ -146,13 +150,13 @@ on-chip variation (5% on cells and wires, 10% on the memories), but its
 clock-to-output arcs do not. The SoC must therefore derate the arcs of
 ``rcal`` by 5%, early and late, as it does its own cells. Without that derate
 every output reads more slack at SS than flat timing of the block gives. The
-size of that error was not measured on route-8.
+size of that error was not measured on route-9.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
 port's slack differs by more than 4 ps, half the hold uncertainty, where the
-model is optimistic, or 10 ps where it is pessimistic. On route-8 the 580
-port paths of each corner are within 1.65 ps optimistic and 2.64 ps
+model is optimistic, or 10 ps where it is pessimistic. On route-9 the 580
+port paths of each corner are within 1.95 ps optimistic and 3.19 ps
 pessimistic, both at ``cal_ready``.
 
 .. list-table::
@@ -163,22 +167,22 @@ pessimistic, both at ``cal_ready``.
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +1.41 ps, hold at ``cal_ready``
-     - -2.25 ps, setup at ``cal_ready``
-     - +457.2 ps, +416.2 ps
+     - +1.57 ps, hold at ``cal_ready``
+     - -2.55 ps, setup at ``cal_ready``
+     - +443.3 ps, +410.8 ps
    * - TT
-     - +1.46 ps, hold at ``cal_ready``
-     - -2.64 ps, setup at ``cal_ready``
-     - +329.1 ps, +288.9 ps
+     - +1.66 ps, hold at ``cal_ready``
+     - -3.10 ps, setup at ``cal_ready``
+     - +325.2 ps, +289.2 ps
    * - FF
-     - +1.65 ps, hold at ``cal_ready``
-     - -1.91 ps, setup at ``cal_ready``
-     - +256.3 ps, +215.0 ps
+     - +1.95 ps, hold at ``cal_ready``
+     - -3.19 ps, setup at ``cal_ready``
+     - +258.3 ps, +219.0 ps
 
 The two resets are shown but not judged. The block bounds each of them by a
 maximum delay of one period of its clock from the port to the synchronizer,
 which a model cannot carry, and the model times them as a recovery check
-behind the clock tree instead, which allows an assertion 215 to 457 ps later
+behind the clock tree instead, which allows an assertion 219 to 443 ps later
 (last column). That bound is met inside the block, so the SoC should treat
 ``rst_n`` and ``aresetn`` as asynchronous inputs, which need only the minimum
 assertion length of section Resets, and not read the models' arcs at those
@@ -234,9 +238,9 @@ edge is kept too. These are the pins of release 1.1, which release 1.2's ECO
 and releases 1.3 and 1.3.1 kept. The flow draws each port from a table
 written from release 1.2's final layout (``flow/pins_release_1_2.txt``), and
 the floorplan check holds every pin of the placed layout to that table. We
-also compared route-8's ``rcal.lef`` with that table: all 316 signal pins
+also compared route-9's ``rcal.lef`` with that table: all 316 signal pins
 have the table's layers and rectangles. The ``VDD`` and ``VSS`` straps are
-those of section Power. Route-8's abstract was not compared line by line with
+those of section Power. Route-9's abstract was not compared line by line with
 release 1.2's or release 1.3.1's file. The SoC's routing to the block
 therefore stands as it is. An earlier layout of release 1.3 (run route-6) had
 placed the south and east pins anew, and its views must not be used.
@@ -254,19 +258,19 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of route-8 gives 100.37 mW for the workload run at
+Sign-off's power analysis of route-9 gives 100.68 mW for the workload run at
 the typical corner, of which 85.63 mW in the memories at their stated 2 mW
-each, 3.94 mW in the clock network and 14.74 mW outside the memories in all.
+each, 4.28 mW in the clock network and 15.05 mW outside the memories in all.
 These are estimates, because the memories' figure is stated rather than
 characterized. The spare cells draw 0.11 mW of the total, almost all of it
 in the clock pins of the spare flip-flops. The share of the clock tree's
-wire that leads to them was not measured on route-8.
+wire that leads to them was not measured on route-9.
 
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-8: the workload run's activity, every memory at 2 mW, the typical
+route-9: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -279,13 +283,14 @@ straps.
      - Left for the SoC grid
    * - ``VDD``
      - 5.6 mV, 0.80%
-     - a leaf buffer of the lane core's gated clock at the top of the east
-       column, at (438.8, 107.7) um
+     - the clock buffer of bank 8's memory in the north strip, at
+       (272.0, 111.5) um
      - 15.4 mV, 2.20%
    * - ``VSS``
-     - 7.5 mV, 1.08%
-     - the same buffer, at (438.8, 107.5) um
-     - 13.5 mV, 1.92%
+     - 7.4 mV, 1.06%
+     - a leaf buffer of the lane core's gated clock at the top of the east
+       column, at (429.4, 110.2) um
+     - 13.6 mV, 1.94%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -302,9 +307,9 @@ Most register clocks pass one clock gate (the kit's ICG cell behind the
 ``clock_gate`` wrapper) between the port and the register. There are 207
 gates, one beside each gated register bank and three coarse gates for the
 pipelines of the lane core, the smoother and the apply unit, and they hold
-9,011 of the 9,789 flip-flops (register census of route-8's synthesized
+9,011 of the 9,789 flip-flops (register census of route-9's synthesized
 netlist). The gates' test enable is ``scan_en``, so all of them are open in
-scan shift. Their share of the insertion delay was not measured on route-8.
+scan shift. Their share of the insertion delay was not measured on route-9.
 
 The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
 in ``func`` and 50 ps apart in ``shift``, in either direction, at every
@@ -315,10 +320,10 @@ for each copy.
 Inside the block the ``aclk`` tree is aligned to the ``clk`` tree, with
 buffers at its root where it would arrive early. The mean arrival at the
 registers, measured from the ports, is given below as sign-off's clock check
-of route-8 measures it and as the views' own timing (``make handoff``, with
+of route-9 measures it and as the views' own timing (``make handoff``, with
 the views' SPEF) gives it. Each takes its own extraction of the layout, and
-the views put the mean 10 to 30 ps earlier. The cause of that difference was
-not traced on route-8.
+the views put the mean 9 to 27 ps earlier. The cause of that difference was
+not traced on route-9.
 
 .. list-table::
    :header-rows: 1
@@ -329,32 +334,34 @@ not traced on route-8.
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 537.3 ps
-     - 535.1 ps
-     - 507.8 ps
-     - 518.1 ps
+     - 523.3 ps
+     - 526.9 ps
+     - 496.6 ps
+     - 512.0 ps
    * - TT
-     - 399.3 ps
-     - 396.8 ps
-     - 378.5 ps
-     - 383.9 ps
+     - 394.0 ps
+     - 395.2 ps
+     - 375.0 ps
+     - 383.7 ps
    * - FF
-     - 320.5 ps
-     - 316.3 ps
-     - 304.7 ps
+     - 320.7 ps
+     - 319.2 ps
      - 306.2 ps
+     - 309.8 ps
 
-Sign-off reads a clock skew of 36.9 ps inside the block and 19.5 ps at the
+Sign-off reads a clock skew of 27.6 ps inside the block and 17.3 ps at the
 port registers. The timing models carry the same insertion as their clock
 tree paths, which the SoC's clock tree can balance against.
 
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
 beyond the 8 ps hold uncertainty, at FF and in both modes, so that flat timing
 at the SoC, which reads hold inside a block a few ps worse, and a metal-only
-ECO after release start with room. Route-8 meets that goal by only 1.6 ps,
-on a scan path in the lane core, and three more ends in the lane and ingest
-lie within 0.3 ps of it, so a later fix has little hold room there. Figures
-of paths through a memory are estimates (section Views). Route-8 has:
+ECO after release start with room. Route-9 meets that goal by only 1.2 ps,
+on a path in the lane's slice 5, and five more ends lie within 0.3 ps of it,
+four of them paths of the same kind in slices 1, 2 and 5 and one a scan link
+from the register bridge into the lane, so a later fix has little hold room
+there. Figures of paths through a memory are estimates (section Views).
+Route-9 has:
 
 .. list-table::
    :header-rows: 1
@@ -363,34 +370,34 @@ of paths through a memory are estimates (section Views). Route-8 has:
      - Worst slack
      - Where
    * - setup at SS, ``func``
-     - +15.1 ps
-     - from ``cal_ready`` to the enable of an apply unit's clock gate
-       (``g_buffer[5]``)
+     - +16.5 ps
+     - in the lane core's reciprocal unit, from ``divisor_q[1]`` to
+       ``remainder_q[15]``. The paths from ``cal_ready`` to the apply unit's
+       clock gates follow at +36.2 ps.
    * - setup at TT, ``func``
-     - +203.1 ps
+     - +213.6 ps
      - from ``cal_ready`` to the apply unit's clock gates
    * - setup at SS, ``shift``
-     - +5.06 ns
+     - +5.02 ns
      - at ``scan_out[1]``
    * - hold at FF, ``func`` and ``shift``
-     - +9.6 ps
-     - in the lane core, from ``energy_valid_q`` straight into the scan
-       input of the reciprocal unit's ``held_valid_q``, both behind the lane
-       core's clock gate
+     - +9.2 ps
+     - in the lane's slice 5, from a slot register (``g_slot[6].word[7]``)
+       to the slice's word register ``word_q[7]``
    * - hold at FF at a memory input, both modes
-     - +17.4 ps
-     - chip enable of the memory of bank 14
+     - +17.8 ps
+     - address input of the memory of bank 10
    * - hold at SS, both modes
-     - +23.2 ps
-     - read data of the memory of bank 5 into a slot register of the lane's
-       slice 2
+     - +28.2 ps
+     - in the lane core, from ``tag_q[4][9]`` into the scan input of
+       ``tag_q[4][10]``
 
 Both trees are built to a slew of at most 60 ps at every pin, in both modes
 and at every corner, the clock ports included (Maltase-RCAL block
 specification, section "Clock slew"), and the constraints carry that limit.
 The block's figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``. On route-8 the project's own check of the final
-layout, on the flow's final extraction, reads every one of the 12,591 pins
+``BUFx2_ASAP7_75t_R``. On route-9 the project's own check of the final
+layout, on the flow's final extraction, reads every one of the 12,607 pins
 of the clock network, with the same figures in both modes. The memories'
 clock pins are read in the memory's own thresholds of 20 to 80%, every other
 pin at 10 to 90%.
@@ -404,26 +411,29 @@ pin at 10 to 90%.
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 44.5 ps
-     - 25.6 ps
-     - 36.2 ps
-     - 17.1 ps
+     - 45.8 ps
+     - 25.7 ps
+     - 36.3 ps
+     - 16.3 ps
    * - TT
-     - 38.5 ps
+     - 38.8 ps
      - 18.3 ps
-     - 23.8 ps
-     - 11.2 ps
+     - 23.9 ps
+     - 10.7 ps
    * - FF
-     - 37.0 ps
+     - 37.5 ps
      - 14.5 ps
-     - 17.7 ps
-     - 8.2 ps
+     - 17.8 ps
+     - 7.9 ps
 
-The worst pin at every corner is the input of one leaf buffer in the ``clk``
-tree (``clkbuf_leaf_18_clk``). The SoC must deliver each clock at the port
-with no more than 60 ps of slew. The leaves are at most 43.9 ps at SS, so a
-later ECO that loads a leaf has about 16 ps left, and more on most leaves,
-and is held to the same limit.
+The worst pin at every corner is the input of a buffer in a gated ``clk``
+tree of the lane. At SS it is a leaf buffer behind the clock gate of a slot
+in slice 6 (``clkbuf_leaf_4_g_lane_0__u_lane__04622_``), and at TT and FF a
+buffer of the lane core's gated tree (``clkbuf_6_13__f__2049_``). The SoC
+must deliver each clock at the port with no more than 60 ps of slew. The
+clock pins of registers and gates are at most 41.1 ps at SS, so a later ECO
+that loads a leaf has about 19 ps left, and more on most leaves, and is held
+to the same limit.
 
 The memory row stands 0.96 um below the north edge, and the two rows above
 it form a fenced strip that holds only the memories' clock buffers and the
@@ -432,7 +442,7 @@ over about 2 um by an LVT ``BUFx12f`` of its own in that strip
 (``memory_clock_top_NAME``), which the buffer at the channel mouth feeds by
 a wire up the channel. Up to release 1.3.1 that wire ended on the clock pin
 itself, which put the pins over the limit (section Release 1.3.1). On
-route-8 they meet it by the margin of the table above, and the 20 strip
+route-9 they meet it by the margin of the table above, and the 20 strip
 buffers draw 0.29 mW of the power of section Power. The buffers belong to
 the clock tree, which a metal-only ECO keeps as it is, so the spare cells'
 reach leaves them out (section Spare cells). None of this shows at the
@@ -490,7 +500,7 @@ Every flip-flop is in a chain but the four asynchronously reset stages of
 the reset synchronizers. The
 spare flip-flops are in none until a fix uses one (section Spare cells). The
 flow writes each chain's order to ``build/flow/scan_chains_ordered.txt``,
-and the project's scan shift simulation of route-8's final netlist passed
+and the project's scan shift simulation of route-9's final netlist passed
 through every chain:
 
 .. list-table::
@@ -561,10 +571,10 @@ ports are registered inside the block.
      - ``clk``
      - 500 ps (40% of the period)
 
-For example, at SS sign-off of route-8 sees the registers of ``clk`` take an
-edge on average 537.3 ps after it reaches the ``clk`` port. Data that the PHY
+For example, at SS sign-off of route-9 sees the registers of ``clk`` take an
+edge on average 523.3 ps after it reaches the ``clk`` port. Data that the PHY
 launches on that edge must then reach its port within 500 ps of the mean
-arrival, that is 1,037.3 ps after the edge reached the ``clk`` port.
+arrival, that is 1,023.3 ps after the edge reached the ``clk`` port.
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
@@ -679,23 +689,23 @@ The block specification (section "Spare cells") requires every standard cell
 to lie within 15 um (Manhattan, from the cell's centre) of a spare of each
 kind, and every ``aclk`` flip-flop within 15 um of a ``dff_aclk`` spare.
 The 20 memory clock buffers of the north strip (section Clocks) are left
-out, since no spare can stand inside their fence. The spare check of route-8
+out, since no spare can stand inside their fence. The spare check of route-9
 passed with these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Route-8
+     - Route-9
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.18 um (``oai22``), over 55,013 standard cells
+     - 14.15 um (``dff_clk``), over 52,022 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
      - 12.64 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.27 fF (21 pins and 6.2 um of wire)
+     - 15.33 fF (21 pins and 6.6 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
@@ -784,13 +794,15 @@ estimates at SS, with an x1 spare driving the detour:
      - 38 to 41 ps
      - 45 ps
 
-Route-8's worst setup slack at SS is +15.1 ps, on the paths from
-``cal_ready`` into the apply unit, which a detour to a spare 6 um away (15 to
-17 ps) already uses up. A fix on those paths therefore needs new masks on
-every layer, as does any path with less slack than its detour. A used
-spare's paths must keep the block's 8 ps of hold margin at FF, and route-8's
-worst path has only +9.6 ps. The only delay a fix can add for hold is the
-cluster's ``buf``, about 15 ps at FF by the specification's estimate.
+Route-9's worst setup slack at SS is +16.5 ps, in the lane core's reciprocal
+unit, which a detour to a spare 6 um away (15 to 17 ps) all but uses up. The
+paths from ``cal_ready`` into the apply unit's clock gates have +36.2 ps, of
+which a detour to a spare 12 um away (30 to 33 ps) leaves 3 to 6 ps. A fix
+on those paths may therefore need new masks on every layer, as does any path
+with less slack than its detour. A used spare's paths must keep the block's
+8 ps of hold margin at FF, and route-9's worst path has only +9.2 ps. The
+only delay a fix can add for hold is the cluster's ``buf``, about 15 ps at
+FF by the specification's estimate.
 
 The two-lane block rcal2
 ========================
@@ -804,13 +816,14 @@ the sections above give it for rcal, and the block specification describes
 its design (section "Two-lane block rcal2").
 
 rcal2's layout in release 2.0 is run rcal2-route-3, made by the flow of
-rcal's route-8 and with rcal's north strip (section Clocks). The sign-off
-command's layout, timing, power and IR checks pass on it, and the release
-run signoff-7 signed it off under the release bars (SIGNOFF PASS rcal2, 28
-checks passed). Every figure of this section comes from
-rcal2-route-3: from those checks, from the project's own checks of its final
-layout, or from the views written from it with ``make BLOCK=rcal2
-handoff``, as each paragraph says.
+rcal's route-8 and with rcal's north strip (section Clocks). The flow of
+rcal's route-9 takes the placement's buffers out for rcal alone, and it
+rebuilt rcal2-route-3 to the byte. The sign-off command's layout, timing,
+power and IR checks pass on it, and the release run signoff-7 signed it off
+under the release bars (SIGNOFF PASS rcal2, 28 checks passed). Every figure
+of this section comes from rcal2-route-3: from those checks, from the
+project's own checks of its final layout, or from the views written from it
+with ``make BLOCK=rcal2 handoff``, as each paragraph says.
 
 Cell name and views
 -------------------
@@ -835,8 +848,8 @@ rcal2-route-3 the plain netlist holds 79,921 instances with the memories,
 and the power-aware one 364,786 with the taps and fillers.
 
 Both GDS files hold the kit's cells, the empty ``fakeram_256x128`` and the
-via cells of the layout under the same names. The 223 cell names that
-``rcal2.gds`` of rcal2-route-3 shares with ``rcal.gds`` of route-8 have the
+via cells of the layout under the same names. The 227 cell names that
+``rcal2.gds`` of rcal2-route-3 shares with ``rcal.gds`` of route-9 have the
 same shapes and instances in both files, so a merge of the two blocks may
 keep either copy.
 
@@ -1099,7 +1112,7 @@ the mean clock arrival at rcal2's own registers. For example, sign-off of
 rcal2-route-3 sees the registers of ``clk`` take an edge on average 520.1 ps
 after it reaches the ``clk`` port at SS. Data that the PHY launches on that
 edge must then reach its port within 500 ps of the mean arrival, 1,020.1 ps
-after the edge reached the ``clk`` port, where rcal allows 1,037.3 ps. An
+after the edge reached the ``clk`` port, where rcal allows 1,023.3 ps. An
 SoC that balances its PHY and steering registers to each block's own mean
 arrival keeps the same budgets for both blocks.
 

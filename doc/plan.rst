@@ -2053,11 +2053,11 @@ sign-off took different reference registers for the port budgets (section
 
 On the closing layouts of release 2.0, with ``BUFx12f`` strip buffers, the
 buffers' outputs read at most 33.7 ps at SS and their inputs at most 37.1 ps
-(rcal2-route-3; 36.3 ps on rcal's route-8), the memory clock pins at most
+(rcal2-route-3; 36.7 ps on rcal's route-9), the memory clock pins at most
 25.7 ps in the memory's thresholds, and the worst pin of either clock
-network 46.0 ps (rcal2) and 44.5 ps (rcal), all at SS on the flow's final
+network 46.0 ps (rcal2) and 45.8 ps (rcal), all at SS on the flow's final
 extraction. The memories led the registers by 72.4 ps at FF and 134.6 ps at
-SS on rcal2 (one delay buffer) and by 62.3 and 127.0 ps on rcal (three).
+SS on rcal2 (one delay buffer) and by 62.5 and 113.2 ps on rcal (five).
 
 Outline
 -------

@@ -435,3 +435,13 @@ with ideal clocks.
      - 0 in all three
      - not routed
      - 54,883, 52,302, 52,009 instances placed with taps
+   * - route-9
+     - rcal's closing layout for release 2.0, with the placement's buffers
+       taken out before setup repair; own checks pass; sign-off's layout,
+       timing, power, IR and goal checks pass
+     - +16.5 at sign-off (+12.4 in the flow)
+     - 0
+     - +9.2 at FF in both modes, +28.2 at SS, at sign-off
+     - 0
+     - 0
+     - 457.488 x 112.32 die, 8,166 um2 of cells, 53,305 placed
