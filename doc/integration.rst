@@ -40,8 +40,8 @@ measure is marked "not measured on route-9". rcal is signed off in release
 2.0: the release run signoff-8 rebuilt route-9's layout to the byte and gave
 SIGNOFF PASS rcal under the release bars (28 checks passed), with every goal
 of the block met. The two-lane block rcal2 is signed off in release 2.0 as
-well: SIGNOFF PASS rcal2 under the release bars in signoff-7 (28 checks
-passed).
+well: the same run rebuilt rcal2-route-3 to the byte and gave SIGNOFF PASS
+rcal2 under the release bars (28 checks passed).
 
 Release 1.3.1
 =============
@@ -819,7 +819,7 @@ rcal2's layout in release 2.0 is run rcal2-route-3, made by the flow of
 rcal's route-8 and with rcal's north strip (section Clocks). The flow of
 rcal's route-9 takes the placement's buffers out for rcal alone, and it
 rebuilt rcal2-route-3 to the byte. The sign-off command's layout, timing,
-power and IR checks pass on it, and the release run signoff-7 signed it off
+power and IR checks pass on it, and the release run signoff-8 signed it off
 under the release bars (SIGNOFF PASS rcal2, 28 checks passed). Every figure
 of this section comes from rcal2-route-3: from those checks, from the
 project's own checks of its final layout, or from the views written from it

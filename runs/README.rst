@@ -445,3 +445,14 @@ with ideal clocks.
      - 0
      - 0
      - 457.488 x 112.32 die, 8,166 um2 of cells, 53,305 placed
+   * - signoff-8
+     - release 2.0 from a clean clone with an empty HOME, release bars, one
+       ``make -k signoff`` for both blocks (105 minutes): both rebuilt to
+       the byte, SIGNOFF PASS rcal (28 passed) and SIGNOFF PASS rcal2 (28
+       passed)
+     - rcal +16.5, rcal2 +32.8 at sign-off
+     - 0
+     - rcal +9.2, rcal2 +9.2 at FF in both modes
+     - 0
+     - 0 judged markers in either
+     - rcal 53,305 placed, rcal2 79,901 placed
