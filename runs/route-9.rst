@@ -102,8 +102,12 @@ unmeasured, since the bench was not run; the release run runs it.)
 fell from 6.11% to 3.69%, yet power rose by 0.31 mW, nearly all of it in
 the clock network (3.94 to 4.28 mW), which the tree builder drew anew over
 the changed placement (1,341 cells against 1,333, skew 27.6 ps against
-36.9). Both power goals still hold, with 0.22 mW and 0.25 mW in hand; the
-cause of the clock network's extra power was not traced further.
+36.9). The tree builder drew 752 leaf buffers, 522 of them ``BUFx12f``,
+where route-8 has 798 with 212 ``BUFx12f`` and 565 ``BUFx8`` (the
+global-routing and final DEFs agree, so the later repairs did not resize
+them), and sign-off's power of the clock buffers rose from 3.80 to 4.13 mW.
+Why the builder chose larger leaves on this placement was not traced. Both
+power goals still hold, with 0.22 mW and 0.25 mW in hand.
 
 Flow against sign-off
 =====================
