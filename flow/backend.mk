@@ -136,7 +136,7 @@ hold-classes: $(FLOW_DIR)/13_eco.odb scripts/hold_classes.tcl
 	    report=$(FLOW_DIR)/reports/$${stage}_hold_classes.rpt; \
 	    $(call hold_classes,$$stage,$$earlier,$$report,$(FLOW_DIR)/logs/hold_classes_$$stage.log) \
 	        || { tail -n 5 $(FLOW_DIR)/logs/hold_classes_$$stage.log; exit 1; }; \
-	    head -n 12 $$report; echo; \
+	    head -n 16 $$report; echo; \
 	    earlier=$(FLOW_DIR)/reports/$${stage}_hold_classes.list; \
 	done
 
