@@ -153,8 +153,36 @@ hold-classes-test:
 	@$(call hold_case,10_post_ct,,no checkpoint $(FLOW_DIR)/10_post_ct.odb)
 	@$(call hold_case,10_post_cts,tests/cases/hold_classes_truncated.list,unparsed line in tests/cases/hold_classes_truncated.list)
 
+# Worst setup ends at SS and hold ends at FF of the final layout, in both
+# modes, on sign-off's extraction of the corner where that run is there
+WORST_PATHS_CHECKPOINT ?= $(FLOW_DIR)/final
+WORST_PATHS_SPEF_DIR ?= $(BUILD)/signoff-$(BLOCK)/parasitics
+WORST_PATHS_THREADS ?= $(FLOW_THREADS)
+WORST_PATHS_REPORT ?= $(FLOW_DIR)/reports/worst_paths.txt
+worst_paths = WORST_ODB=$(1).odb WORST_FLOW_SPEF=$(1).spef WORST_SIGNOFF_SPEF_DIR=$(WORST_PATHS_SPEF_DIR) \
+    WORST_CORNER=$(2) WORST_REPORT=$(3) TMPDIR=/tmp \
+    $(PNR) -exit -no_splash -threads $(WORST_PATHS_THREADS) scripts/worst_paths.tcl > $(4) 2>&1
+
+worst-paths:
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(WORST_PATHS_REPORT))
+	@for corner in slow fast; do \
+	    $(call worst_paths,$(WORST_PATHS_CHECKPOINT),$$corner,$(basename $(WORST_PATHS_REPORT))_$$corner.txt,$(FLOW_DIR)/logs/worst_paths_$$corner.log) \
+	        || { tail -n 5 $(FLOW_DIR)/logs/worst_paths_$$corner.log; exit 1; }; \
+	done
+	cat $(basename $(WORST_PATHS_REPORT))_slow.txt $(basename $(WORST_PATHS_REPORT))_fast.txt > $(WORST_PATHS_REPORT)
+	@cat $(WORST_PATHS_REPORT)
+
+# The report must refuse a checkpoint that is not there
+worst-paths-test:
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@status=0; $(call worst_paths,$(FLOW_DIR)/fina,slow,$(FLOW_DIR)/reports/worst_paths_test.txt,$(FLOW_DIR)/logs/worst_paths_test.log) \
+	    || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "no database $(FLOW_DIR)/fina.odb" $(FLOW_DIR)/logs/worst_paths_test.log; then \
+	    tail -n 5 $(FLOW_DIR)/logs/worst_paths_test.log; echo "worst-paths-test: exit $$status, expected a refusal of the missing checkpoint"; exit 1; \
+	fi; echo "worst-paths-test: refused as expected: no database $(FLOW_DIR)/fina.odb"
+
 .PHONY: cts route layout layout-reports route-pictures hold-classes hold-classes-test timing-correlation \
-        timing-correlation-test
+        timing-correlation-test worst-paths worst-paths-test
 # Horizontal wires of the global routes across each M5 strap column
 $(FLOW_DIR)/reports/strap_crossings.txt: $(FLOW_DIR)/11_global_route.guide $(FLOW_DIR)/11_global_route.def \
     flow/strap_crossings.py $(FLOW_SETTINGS)
