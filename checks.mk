@@ -1,5 +1,5 @@
 # Sign-off checks of our own: scan shift, four-state reset, clock gate enables in
-# reset, utilization, clock slew and spare cells.
+# reset, utilization, clock slew and spare cells, and the power by class.
 # The simulator runs come from the tools' include below.
 
 BUILD ?= build
@@ -15,11 +15,12 @@ include tools/checks.mk
 
 .PHONY: checks checks-test utilization utilization-final utilization-test \
         scan-trace scan-trace-test scan-shift scan-shift-final scan-shift-test reset-xcheck reset-xcheck-test \
-        gate-reset-check gate-reset-check-test clock-slew clock-slew-test spare-check spare-check-test
+        gate-reset-check gate-reset-check-test clock-slew clock-slew-test spare-check spare-check-test \
+        power-classes power-classes-test
 
 checks: utilization scan-shift reset-xcheck gate-reset-check
 checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test \
-             spare-check-test
+             spare-check-test power-classes-test
 signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check register-census clock-slew \
           spare-check
 	@echo "project sign-off checks: PASS"
@@ -350,3 +351,45 @@ spare-check-test: $(CELLS_DIR)/dont_use.txt
 	@$(call spare_case,spare_absent.def,2,^ERROR: cannot read DEF tests/cases/spare_absent.def)
 	@$(call spare_case,spare_pass.def,2,^ERROR: the flow settings have no spare_tie_pins,spare_settings_incomplete.tcl)
 	@echo "spare-check-test: PASS"
+
+# Power by class
+# Sign-off's power table of the workload, split by class of instance on the
+# final layout. The clock network is taken from the DEF's clock nets, and the
+# classes must add up to sign-off's total.
+POWER_DIR := $(FLOW_DIR)/reports
+POWER_SIGNOFF ?= $(BUILD)/signoff-$(BLOCK)
+POWER_DEF ?= $(FLOW_DIR)/final.def
+POWER_CONFIG ?= signoff/$(BLOCK).toml
+POWER_REPORT ?= $(POWER_DIR)/power_classes.txt
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py --lef $(SPARE_LEFS)
+
+power-classes:
+	mkdir -p $(dir $(POWER_REPORT))
+	$(POWER_CLASSES) --signoff $(POWER_SIGNOFF) --def $(POWER_DEF) --config $(POWER_CONFIG) > $(POWER_REPORT).new \
+	    || { cat $(POWER_REPORT).new; rm -f $(POWER_REPORT).new; exit 1; }
+	@mv $(POWER_REPORT).new $(POWER_REPORT)
+	@cat $(POWER_REPORT)
+
+# The small layout holds one instance or more of every class. Each other case
+# must fail for its own reason: a table cut short, a total that the classes
+# miss, names that no rule knows, a DEF that sign-off did not read, and a
+# sign-off folder that is not there.
+power_out = $(POWER_DIR)/test/$(1)$(if $(filter-out $(1),$(2)),_$(2)).txt
+power_case = status=0; $(POWER_CLASSES) --signoff tests/cases/$(1) --def tests/cases/$(2)/final.def \
+        --config tests/cases/power_config.toml > $(call power_out,$(1),$(2)) || status=$$?; \
+    if [ $$status -ne $(3) ] || ! grep -qE '$(4)' $(call power_out,$(1),$(2)); then \
+        cat $(call power_out,$(1),$(2)); echo "power-classes-test: $(1) gave exit $$status, expected $(3)"; exit 1; \
+    fi; grep -m 1 -E '^(PASS|FAIL|ERROR)' $(call power_out,$(1),$(2)) | cut -c 1-150; \
+    echo "power-classes-test: $(1) on $(2) exit $$status as expected"
+
+power-classes-test:
+	mkdir -p $(POWER_DIR)/test
+	@$(call power_case,power_pass,power_pass,0,^PASS: 15 instances in 9 classes$(comma) each once)
+	@grep -qE '^clock network +3 +0\.037 ' $(call power_out,power_pass,power_pass)
+	@grep -qE '^memories +1 +4\.282 ' $(call power_out,power_pass,power_pass)
+	@$(call power_case,power_truncated,power_pass,2,^ERROR: .*power_truncated/power/instances.tsv:9: unparsed row)
+	@$(call power_case,power_mismatch,power_pass,1,^FAIL: the classes add up to 4.320 mW against sign-off.s 4.370 mW)
+	@$(call power_case,power_unclassed,power_unclassed,1,^FAIL: 2 instances that no class takes$(comma) such as split5 .*clock-tree names on no clock net: 1$(comma) such as clkbuf_1_clk)
+	@$(call power_case,power_pass,power_unclassed,2,^ERROR: .* is not the DEF that sign-off read)
+	@$(call power_case,power_absent,power_pass,2,^ERROR: cannot read tests/cases/power_absent/report.json)
+	@echo "power-classes-test: PASS"
