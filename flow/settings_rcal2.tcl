@@ -23,6 +23,6 @@ set pin_min_distance 0.5
 # and the slices of chains 6 and 7 keep their channel mouths
 set core_guide_strip 0.0
 
-# rcal2 was laid out and signed off with placement's buffers left to setup
-# repair (run rcal2-route-3) and has no goal on its cell count
+# rcal2 keeps placement's buffers for setup repair: taken out, they came
+# back at global routing with setup 84 ps worse (run rcal2-place-3)
 set placement_buffer_removal 0

@@ -456,3 +456,12 @@ with ideal clocks.
      - 0
      - 0 judged markers in either
      - rcal 53,305 placed, rcal2 79,901 placed
+   * - rcal2-place-3
+     - rcal2's placement with the placement's buffers taken out, from
+       rcal2-route-3's spare stage, to global routing; not kept
+     - +29.2 placed, -113.8 at global routing (rcal2-route-3: -29.9)
+     - -1,002.3 at global routing
+     - -17.2 at FF in ``func``, -42.8 in ``shift``, before the ECO's repair
+     - 0
+     - not routed
+     - 82,085 instances at global routing (rcal2-route-3: 81,921)
