@@ -47,10 +47,11 @@ EQ_NAME ?= synth
 EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_BUDGET_S ?= 3600
+EQ_CONSTANTS ?= scan_en: 0
 EQ_DIR = $(realpath $(BUILD))/eqcheck/$(EQ_NAME)
 quoted_list = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
 
-.PHONY: equivalence equivalence-place
+.PHONY: equivalence equivalence-place equivalence-release
 equivalence:
 	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
 	rm -rf $(EQ_DIR)
@@ -64,9 +65,21 @@ equivalence:
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    -e "s|@LIBS@|$(call quoted_list,$(SS_LIBS) $(SRAM_LIBS))|" \
 	    -e "s|@CLOCKS@|$(call quoted_list,$(CLOCK_PORTS))|" \
-	    -e "s|@HINTS@|$(if $(EQ_HINTS),'in/hints')|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	    -e "s|@HINTS@|$(if $(EQ_HINTS),'in/hints')|" -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
 	    echo "eqcheck exit $$status"; test $$status -eq 0
 
 equivalence-place:
 	$(MAKE) equivalence EQ_NAME=place EQ_NETLIST=$(FLOW_DIR)/8_detail_place.v
+
+# Functional mode against an earlier release's RTL
+# The synthesized netlist, with test_mode and scan_en held at 0, must equal
+# the RTL of EQ_RELEASE, taken from the repository's history.
+EQ_RELEASE ?= 5d21908
+EQ_RELEASE_DIR = $(realpath $(BUILD))/release-rtl
+equivalence-release:
+	rm -rf $(EQ_RELEASE_DIR)
+	mkdir -p $(EQ_RELEASE_DIR)
+	git archive $(EQ_RELEASE) rtl $(DESIGN_JSON) | tar -x -C $(EQ_RELEASE_DIR)
+	$(MAKE) equivalence EQ_NAME=release EQ_HINTS= EQ_CONSTANTS="scan_en: 0, test_mode: 0" \
+	    RTL_FILES="$$(cd $(EQ_RELEASE_DIR) && $(PYTHON) -c 'import json; print(" ".join("$(EQ_RELEASE_DIR)/" + f for f in json.load(open("$(DESIGN_JSON)"))["files"]))')"
