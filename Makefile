@@ -19,6 +19,7 @@ comma := ,
 design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 TOP := $(call design_field,[d["top"]])
 RTL_FILES := $(call design_field,d["files"])
+CLOCK_MUX_MODELS := tb/models/AO22x2_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv
 CLOCK_PORTS := $(call design_field,[c["port"] for c in d["clocks"]])
 RTL_DEFINES := $(call design_field,[f"{name}={value}" for name$(comma) value in d.get("defines"$(comma) {}).items()])
 RESET_PORTS := $(call design_field,[r["port"] for r in [d["reset"]] + d.get("more_resets"$(comma) [])])

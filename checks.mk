@@ -216,6 +216,7 @@ reset-xcheck-test: $(CHECK_CELLS)
 GATE_RESET_DIR := $(CHECKS_DIR)/gate_reset
 GATE_RESET = $(PYTHON) scripts/gate_reset_check.py --design $(DESIGN_JSON) --gate-cell ICGx1_ASAP7_75t_R \
     --box ICGx1_ASAP7_75t_R=tb/models/ICGx1_ASAP7_75t_R.sv --box fakeram_256x128=$(RESET_MEMORY_MODEL) \
+    $(foreach model,$(CLOCK_MUX_MODELS),--box $(basename $(notdir $(model)))=$(model)) \
     --domain clk=u_clkrst.u_reset_sync_clk.rst_sync_n --domain aclk=u_clkrst.u_reset_sync_aclk.rst_sync_n \
     --scan-enable scan_en --timeout 300
 

@@ -1,6 +1,6 @@
 {
   "top": "rcal",
-  "files": ["rtl/lane_pkg.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/sram_256x128.sv", "rtl/clkrst.sv", "rtl/ingest.sv", "rtl/bank.sv", "rtl/gather.sv", "rtl/mult18.sv", "rtl/recip.sv", "rtl/lane_slice.sv", "rtl/lane_seq.sv", "rtl/lane_core.sv", "rtl/lane.sv", "rtl/smoother.sv", "rtl/coef.sv", "rtl/apply.sv", "rtl/regs.sv", "rtl/regs_bridge.sv", "rtl/rcal.sv"],
+  "files": ["rtl/lane_pkg.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/sram_256x128.sv", "rtl/clkrst.sv", "rtl/ingest.sv", "rtl/bank.sv", "rtl/gather.sv", "rtl/mult18.sv", "rtl/recip.sv", "rtl/lane_slice.sv", "rtl/lane_seq.sv", "rtl/lane_core.sv", "rtl/lane.sv", "rtl/smoother.sv", "rtl/coef.sv", "rtl/apply.sv", "rtl/regs.sv", "rtl/regs_bridge.sv", "rtl/rcal.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},

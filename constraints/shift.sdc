@@ -1,30 +1,19 @@
 # rcal scan shift mode, in ps and fF
 
 # Clocks
-# The tester drives both clocks at 10 ns, in phase.
+# The tester drives clk at 10 ns. test_mode selects clk for the aclk domain as
+# well, so aclk reaches no register and the block has one clock in this mode.
 set clk_period 10000
-set aclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name aclk -period $aclk_period [get_ports aclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-set_clock_uncertainty -setup 75 [get_clocks aclk]
-set_clock_uncertainty -hold 8 [get_clocks aclk]
 
 # Clock slew limit of the specification, held at every corner with room for a later ECO
 set_max_transition -clock_path 60 [all_clocks]
-
-# clk and aclk may reach their ports up to 50 ps apart in either direction, so every path between them
-# carries that on top of the capturing clock's own uncertainty.
-set port_arrival_difference 50
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup [expr {75 + $port_arrival_difference}]
-set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup [expr {40 + $port_arrival_difference}]
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold [expr {8 + $port_arrival_difference}]
-set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold [expr {8 + $port_arrival_difference}]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -49,7 +38,6 @@ set_load 10 [all_outputs]
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set axi [at_mean_arrival aclk]
 
 proc port_budget {reference budget inputs outputs} {
     if {[llength $inputs]} {
@@ -67,7 +55,7 @@ port_budget $core 4000 \
     {meas_valid meas_data meas_group meas_tx meas_beat chest_valid chest_data chest_chain chest_group chest_last \
      cal_ready test_mode scan_en scan_in} \
     {meas_ready chest_ready cal_valid cal_data cal_chain cal_group cal_last scan_out}
-port_budget $axi 4000 \
+port_budget $core 4000 \
     {s_axi_awvalid s_axi_awaddr s_axi_wvalid s_axi_wdata s_axi_wstrb s_axi_bready s_axi_arvalid s_axi_araddr s_axi_rready} \
     {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp s_axi_arready s_axi_rvalid s_axi_rdata s_axi_rresp irq}
 
@@ -78,7 +66,7 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # Release of rst_n is retimed by its synchronizer, so the raw port has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 # aresetn is asserted asynchronously. It reaches only the aclk synchronizer's clear pins and, through its first two
-# stages, the forced-low AXI4-Lite handshake outputs and irq, and must get there within one aclk period.
-set_max_delay -ignore_clock_latency $aclk_period -from [get_ports aresetn]
+# stages, the forced-low AXI4-Lite handshake outputs and irq, and must get there within one shift period.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports aresetn]
 # Release of aresetn is retimed by its synchronizer, so the raw port has no hold requirement.
 set_false_path -hold -from [get_ports aresetn]

@@ -1040,3 +1040,90 @@ and 4 budgets and the hold at both corners. One fault was serious.
        mouth, 14.7 um wide on rcal2 and 7.3 um on rcal, and that the load
        selects move with the flip-flops but their other cells do not.
      - ``make read-data-wires`` on each closing layout
+
+Scan clocking review
+====================
+
+The clocking change of release 2.1 (specification sections "Clocks",
+"Modes" and "Scan clocking", with the RTL, the shift constraints and the
+clock tree stage's changes) was reviewed before any layout was made with
+it, by a reader given only the requirements, the interface specification,
+the block's limits and those sections with the change. The reader ran small
+timing and simulation models of the multiplexer and the tree stage's steps
+with the kit's cells. Two faults were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The tree stage held the multiplexer with dont-touch before the
+       alignment loops, and buffer insertion on its output net then stops
+       with an error (seen on a six-cell model), so no layout could be
+       built.
+     - serious
+     - The multiplexer is held only after both alignment loops.
+     - the clock tree stage of each layout
+   * - R2
+     - In capture with ``test_mode`` at 1 the AXI4-Lite ports and ``irq``
+       belong to ``clk``. An SoC whose interconnect kept running on its own
+       ``aclk`` would see every capture through them as a crossing with
+       unbounded skew, the very problem the change removes, now at the SoC.
+     - serious
+     - The interface and the integration notes state that in test the SoC
+       clocks its side of these ports from the tester's clock, or holds the
+       inputs and masks the outputs.
+     - interface specification, ports table; integration notes, scan
+   * - R3
+     - The clk port's net handle was read before the trees were built and
+       reused after them. In one of the two tools an insertion on the port's
+       net leaves the old handle behind the new buffer, so the multiplexer
+       would go back on behind the delay buffers.
+     - minor
+     - The net is looked up again from the port at reconnection.
+     - the clock tree stage; the shift skew in the layout's timing reports
+   * - R4
+     - An alignment buffer costs 11 ps at FF but 20 ps at SS, so one or two
+       buffers of the crossing balance can put ``aclk``'s mean 30 to 50 ps
+       after ``clk``'s at SS, past the 30 ps skew bound, and each costs
+       ``aclk``-to-``clk`` setup at SS.
+     - minor
+     - The loop stops before ``aclk``'s mean at SS passes ``clk``'s by
+       15 ps or a crossing from ``aclk`` loses setup at SS, and the section
+       gives the figure at both corners.
+     - the clock tree stage's log; sign-off's skew and setup
+   * - R5
+     - The section claimed the domains stay within the alignment's 10 ps in
+       ``shift``, while the balance moves ``aclk`` by whole buffers. The
+       multiplexer's two arcs differ by at most 1.5 ps at FF.
+     - minor
+     - The section states that the ``shift`` offset is the ``func`` offset
+       after the balance, within about 2 ps.
+     - hold in ``shift`` at FF in sign-off
+   * - R6
+     - ``test_mode`` switched while the clocks run passes a 250 ps pulse to
+       the ``aclk`` domain (a model with ``test_mode`` rising while ``clk``
+       is high); before the change such a switch reached only the scan
+       outputs.
+     - minor
+     - The interface and the section state that ``test_mode`` changes only
+       with both clocks stopped or both resets asserted, and that the block
+       is reset after test.
+     - interface specification, ports table
+   * - R7
+     - The tests named in the section were not among the reviewed changes,
+       the equivalence proof holds ``test_mode`` at 0 and so never runs the
+       test branch, and "no chain mixes the two clocks" no longer holds in
+       ``shift``, which has one clock.
+     - minor
+     - The tests are the unit test ``clkrst_tb`` with a faulty case, the
+       equivalence against release 2.0 (seen failing with ``test_mode`` at
+       1) and the scan shift simulation with ``aclk`` held low; the section
+       now says each chain lies in one tree.
+     - ``make lane-one-runs``; ``make equivalence-release``; ``make
+       scan-shift-final`` on each closing layout

@@ -29,7 +29,8 @@ the block.
    * - ``aclk``
      - in
      - 1
-     - AXI4-Lite clock, 2.5 ns, rising edges aligned with ``clk``
+     - AXI4-Lite clock, 2.5 ns, rising edges aligned with ``clk``; unused
+       while ``test_mode`` is 1
    * - ``rst_n``
      - in
      - 1
@@ -41,7 +42,9 @@ the block.
    * - ``test_mode``
      - in
      - 1
-     - 0 in functional use
+     - 0 in functional use; 1 in scan test, where ``clk`` clocks the
+       ``aclk`` domain, the AXI4-Lite ports and ``irq`` as well; changed
+       only with both clocks stopped or both resets asserted
    * - ``scan_en``
      - in
      - 1

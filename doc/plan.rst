@@ -558,9 +558,10 @@ crossings between ``regs`` and ``regs_bridge`` have no synchronizer:
   section "Held start").
 
 The arrival of ``clk`` and ``aclk`` at the block's ports may differ by at
-most 20 ps in ``func`` and 50 ps in ``shift``, in either direction. The SoC
-must meet that, and the constraints add it to the setup and hold uncertainty
-of every path between the two clocks.
+most 20 ps in ``func``, in either direction. The SoC must meet that, and the
+constraints add it to the setup and hold uncertainty of every path between
+the two clocks. In ``shift`` the ``aclk`` domain runs on ``clk`` (section
+"Scan clocking"), so no such difference applies there.
 
 Clock slew
 ----------
@@ -1857,7 +1858,7 @@ Modes
    * - ``shift``
      - 1
      - timed input
-     - both 10 ns, in phase, from the tester
+     - ``clk`` 10 ns from the tester, which also clocks the ``aclk`` domain
 
 In ``shift`` only ``test_mode`` is held by case analysis; ``scan_en`` is a
 timed input with the 4.0 ns budget, so clock-gate and capture paths are timed
@@ -1877,6 +1878,202 @@ leaf follow each other, and the leaves run from the latest clock to the
 earliest. A shift link then launches and captures on the same leaf, or
 launches on a later leaf than it captures on, so few links need a hold buffer
 (run hold-1).
+
+Scan clocking
+-------------
+
+In scan test the ``aclk`` domain runs on ``clk``. A multiplexer in
+``clkrst`` (``u_aclk_mux``, wrapper ``clock_mux``) passes ``aclk`` while
+``test_mode`` is 0 and ``clk`` while it is 1. It is the kit's ``AO22x2`` in
+LVT, with an ``INVx1`` making the inverted select. ``test_mode`` is static
+through a scan session, so the multiplexer never switches while a clock
+passes. The tester drives ``clk`` alone. ``aclk`` reaches no register in
+``shift`` and may be held or left running.
+
+Why the domains share a clock in test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.0 the tester drove both clocks, and the SoC could deliver
+them up to 50 ps apart. Every path between the domains carried those 50 ps
+on top of the 8 ps of hold uncertainty, and the two trees share no cell, so
+the 5% early and late derates apply to the whole latency of both. Hold
+repair then put 1,663 buffers on rcal's crossings (route-9) and 1,591 on
+rcal2's (rcal2-route-3), and ``make hold-classes`` finds every one of them
+bound by ``shift`` at FF. Before hold repair (checkpoint ``9_scan_order``,
+placement's wire estimate), the crossing ends under the repair's 10 ps
+target were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends under 10 ps at FF
+     - rcal
+     - rcal2
+   * - ``shift``, ``clk`` to ``aclk``
+     - 147, worst -47.6 ps
+     - 141, worst -52.8 ps
+   * - ``shift``, ``aclk`` to ``clk``
+     - 212, worst -73.4 ps
+     - 194, worst -65.7 ps
+   * - ``func``, both directions
+     - 310
+     - 318
+
+The 20 worst ends are the same paths in both modes, all from the register
+file's ``aclk`` registers into the bridge's ``clk`` registers, mostly a
+register straight into a register. Their hold requirement at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - rcal
+     - rcal2
+   * - hold uncertainty with the port difference, ``func`` / ``shift``
+     - 28 / 58
+     - 28 / 58
+   * - latency of the capturing ``clk`` register less the launching ``aclk``
+       register, without derates
+     - about 17
+     - about 16
+   * - derates on the two latencies (about 296 and 345 ps as timed on rcal)
+     - 31.9 to 32.2
+     - 30.7 to 31.3
+   * - library hold time
+     - 0.5 to 5.4
+     - 0.1 to 5.0
+   * - data delay, clock to output and wire
+     - 39.6 to 48.1
+     - 45.4 to 52.8
+   * - slack, ``func`` / ``shift``
+     - -43.4 to -34.0 / -73.4 to -64.0
+     - -35.7 to -26.7 / -65.7 to -56.7
+
+``shift`` binds, through its 30 ps of extra uncertainty. Behind it, the
+derates on the unshared latency and the skew between the crossing registers
+cost about 49 ps, more than the data delay covers, so ``func`` misses as
+well. The skew comes from the alignment of ``aclk``'s tree, which matched the
+means of all registers of the two domains, while the bridge's registers sit on
+leaves later than ``clk``'s mean. The timer applies no common-path credit,
+since the two clocks start at separate ports.
+
+We take two fixes: the multiplexer, which takes the 30 ps of ``shift``
+away, and a balance of the crossings in the alignment of ``aclk``'s tree,
+which takes up the skew. The fixes we weighed, with their figures on route-9
+at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Fix
+     - Crossing hold in ``shift``
+     - SoC
+     - Clock power, skew
+     - Scan
+   * - ``clk`` drives the ``aclk`` domain in test through a multiplexer
+       (chosen)
+     - the 50 ps of port difference are gone and the uncertainty is the
+       8 ps of ``clk``, 20 ps less than in ``func``, which then binds the
+       crossings
+     - drives one scan clock; ``aclk`` need not toggle or be aligned in
+       test, but the SoC's side of the AXI4-Lite port and ``irq`` must run on
+       that clock in capture, or be held and masked
+     - two cells; in ``func`` the ``clk`` edge reaches the multiplexer's
+       unused input (0.52 fF and a few um of wire); skew in ``func``
+       unchanged
+     - every chain shifts on ``clk``; chains keep their domains
+   * - the crossing flip-flops of ``regs`` and ``regs_bridge`` on short
+       branches near the east-edge ports
+     - the derated latency falls with the branch, but the 58 ps of
+       uncertainty stay
+     - none
+     - a second tree level near the ports; the 323 ``aclk`` flip-flops and
+       the bridge's ``clk`` flip-flops would then be clocked early against
+       the rest of their domains, which moves the hold problem to their
+       paths into ``clk`` logic and the memories' access paths
+     - none
+   * - ``aclk``'s tree aligned to balance the crossings' hold rather than
+       on the means (taken with the multiplexer)
+     - the two directions end equally tight; on route-9 the ``aclk`` to
+       ``clk`` direction was 26 ps the tighter in ``shift``, so about 13 ps
+       comes off its worst ends and goes onto the other direction's
+     - none
+     - one or two more alignment buffers (about 1.4 uW each at TT);
+       ``aclk``'s mean arrival may move up to 15 ps after ``clk``'s at SS,
+       half the tree's 30 ps skew bound, and the AXI4-Lite budgets follow
+       ``aclk``'s mean
+     - none
+   * - a tighter port difference in ``shift`` (20 ps as in ``func``)
+     - 30 ps less on every crossing, like the chosen fix less 20 ps
+     - the SoC's test clocking must balance two tester clocks to 20 ps at
+       each of three engines, which the integration notes cannot justify
+     - none
+     - none
+
+The multiplexer stands beside the ``clk`` pin on the east edge (y 38.4 um),
+so that ``clk``'s port net gains little more than its 0.5 fF pin, and the
+``aclk`` port's net, which now drives nothing else, carries the 14 um from
+the ``aclk`` pin (y 24.5 um). Its ``clk`` input is taken off
+``clk``'s port net while the trees are built, so that the tree builder does
+not treat it as a register of the ``clk`` tree, and goes back onto the port
+net behind them, ahead of the delay buffers that give the memories their lead
+(section "Memory clock pins"). The buffers that align ``aclk``'s mean arrival
+at its registers with ``clk``'s stand behind the multiplexer and serve both
+modes. In ``shift`` the ``aclk`` domain then sees ``clk`` through the same
+cells as it sees ``aclk`` in ``func``, except for the multiplexer's other arc
+and the two port wires. The ``B1`` arc is within 1.5 ps of the ``A1`` arc at
+FF for input slews of 10 to 60 ps, so the offset between the domains in
+``shift`` is the offset that the alignment leaves in ``func``, within about
+2 ps and the wire from the ``aclk`` pin. The only shared part of the two
+domains' clock paths in ``shift`` is the port's net, so the derates on the
+latency stay.
+
+After aligning the means, the clock tree stage times the crossings at FF in
+``func`` and reads each direction's mean slack over its 50 worst ends. While
+``aclk`` to ``clk`` is the tighter direction, ``aclk``'s tree takes another
+alignment buffer (``BUFx4f``, about 11 ps at FF and 20 ps at SS), and the
+last buffer stays only if it leaves the two directions closer than before,
+keeps ``aclk``'s mean at SS within 15 ps after ``clk``'s (half the tree's
+30 ps skew bound) and leaves every crossing from ``aclk`` into ``clk`` with
+positive setup slack at SS. The stage's log gives the balance, the offset
+and that setup slack after each buffer. The balance of the two means is a
+stand-in for the repair's count, which depends on how many ends miss in
+each direction and by how much, so the layouts measure the count. ``func`` then binds the crossings with 28 ps of
+uncertainty, and we expect the crossing buffers to fall to a few hundred on
+each block, which the first layouts measure against the goal of 500.
+
+In ``func`` ``test_mode`` is 0 by case analysis, which disables the
+multiplexer's ``clk`` arc; in ``shift`` it is 1, which disables the ``aclk``
+arc. ``constraints/shift.sdc`` creates ``clk`` alone, and the AXI4-Lite ports
+take their 4.0 ns shift budget from ``clk``'s mean arrival. The
+multiplexer's pins are on the clock network, and ``make clock-slew`` reads
+them in both modes with every other pin of the trees. The scan stitch finds a
+flip-flop's domain by following its clock back through the multiplexer's
+``aclk`` input, so chain 15 stays the ``aclk`` domain's and each chain lies
+in one tree, whose leaves the chain order follows. ``aresetn``'s
+synchronizer runs on the selected clock, so in test it runs on ``clk``, and
+the tester keeps ``aresetn`` high as before.
+
+In test the AXI4-Lite ports and ``irq`` belong to ``clk``: the shift
+constraints time them against ``clk``'s mean arrival with the 4.0 ns budget.
+The SoC must clock its side of them from the same tester clock during
+capture, or hold the inputs steady and leave the outputs unobserved. If its
+interconnect kept running on its own ``aclk``, every capture through those
+ports would be a crossing with unbounded skew at the SoC. ``test_mode`` may
+change only while both clocks are stopped or both resets are asserted:
+switched while the clocks run, the multiplexer can pass a short pulse to the
+``aclk`` domain (a 250 ps pulse in a model with ``test_mode`` rising while
+``clk`` is high), and the block must be reset after test.
+
+With ``test_mode`` at 0 the block is the RTL of release 2.0, and ``make
+equivalence-release`` proves the synthesized netlist equal to that RTL with
+``test_mode`` and ``scan_en`` held at 0 (with ``test_mode`` at 1 it reports
+the netlist different, as it must). The unit test ``clkrst_tb`` checks the
+selected clock against ``aclk`` and ``clk`` shortly after every ``clk`` edge
+in both modes, and fails on an RTL case with the multiplexer's inputs
+swapped. The scan shift simulation of each final netlist holds ``aclk`` low
+and shifts every chain, chain 15 included, on ``clk``.
 
 Floorplan
 =========

@@ -139,6 +139,19 @@ hold-classes: $(FLOW_DIR)/13_eco.odb scripts/hold_classes.tcl
 	    head -n 16 $$report; echo; \
 	    earlier=$(FLOW_DIR)/reports/$${stage}_hold_classes.list; \
 	done
+	@$(call hold_crossing_goal,$(FLOW_DIR)/reports/$(lastword $(HOLD_STAGES))_hold_classes.rpt)
+
+# Goal of release 2.1 on the buffers that hold repair puts on the clk-aclk
+# crossings of the final layout
+HOLD_CROSSING_GOAL ?= 500
+hold_crossing_goal = count=$$(awk '/^hold buffers/ {table = 1; next} table && /^clk-aclk crossing +[0-9]/ {print $$3; exit}' $(1)); \
+    if [ -z "$$count" ]; then echo "hold-classes: no crossing row in $(1)"; exit 1; fi; \
+    if [ "$$count" -gt $(HOLD_CROSSING_GOAL) ]; then \
+        echo "FAIL: $$count crossing hold buffers, goal at most $(HOLD_CROSSING_GOAL)"; exit 1; fi; \
+    echo "PASS: $$count crossing hold buffers, goal at most $(HOLD_CROSSING_GOAL)"
+
+hold-crossing-goal:
+	@$(call hold_crossing_goal,$(FLOW_DIR)/reports/$(lastword $(HOLD_STAGES))_hold_classes.rpt)
 
 # The report must refuse a checkpoint that is not there and a buffer list
 # that it cannot read
@@ -181,7 +194,7 @@ worst-paths-test:
 	    tail -n 5 $(FLOW_DIR)/logs/worst_paths_test.log; echo "worst-paths-test: exit $$status, expected a refusal of the missing checkpoint"; exit 1; \
 	fi; echo "worst-paths-test: refused as expected: no database $(FLOW_DIR)/fina.odb"
 
-.PHONY: cts route layout layout-reports route-pictures hold-classes hold-classes-test timing-correlation \
+.PHONY: cts route layout layout-reports route-pictures hold-classes hold-classes-test hold-crossing-goal timing-correlation \
         timing-correlation-test worst-paths worst-paths-test
 # Horizontal wires of the global routes across each M5 strap column
 $(FLOW_DIR)/reports/strap_crossings.txt: $(FLOW_DIR)/11_global_route.guide $(FLOW_DIR)/11_global_route.def \

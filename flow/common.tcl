@@ -44,9 +44,10 @@ proc is_flop {master_name} {
     return [regexp {^(DFF|DHL|DLL)} $master_name]
 }
 
-# Clock of a flop: follow its clock net back through clock gates and
-# buffers to the port
+# Clock of a flop: follow its clock net back through clock gates, buffers
+# and the test clock multiplexer's functional input to the port
 proc clock_port {inst} {
+    global clock_mux_pattern clock_mux_functional_pin
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
@@ -71,6 +72,8 @@ proc clock_port {inst} {
             set net [[$cell findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[$cell findITerm A] getNet]
+        } elseif {[string match $clock_mux_pattern [$cell getName]]} {
+            set net [[$cell findITerm $clock_mux_functional_pin] getNet]
         } else {
             return ""
         }

@@ -22,12 +22,14 @@ proc place_um {inst x y} {
 }
 
 # Clock pins of a clock's registers; the timer counts the memories among
-# them, which are left out here
+# them, which are left out here, and the aclk domain's registers under clk
+# as well, ignoring the test clock multiplexer's constant select
 proc register_clock_pins {clock} {
     global memory_master
     set pins {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne $memory_master} {
+        set clocks [lmap item [get_property $pin clocks] {get_full_name $item}]
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $memory_master && $clock in $clocks} {
             lappend pins $pin
         }
     }
@@ -45,6 +47,36 @@ proc mean_register_arrival {clock} {
     }
     return [expr {$sum / [llength $pins]}]
 }
+
+# Test clock multiplexer
+# Its test input comes off clk's port net while the trees are built, so that
+# the builder does not take it for a register of the clk tree, and goes back
+# onto that net behind them, ahead of the delay buffers. In scan shift the
+# aclk domain then sees clk as late as it sees aclk in functional use. The
+# multiplexer stands beside the clk port, so that clk's port net, whose
+# driver the constraints take as a BUFx2, gains little more than the pin,
+# and the aclk port's net, which now drives only the multiplexer, carries
+# the 14 um between the two pins.
+set clock_mux {}
+foreach inst [$block getInsts] {
+    if {[string match $clock_mux_pattern [$inst getName]]} {
+        lappend clock_mux $inst
+    }
+}
+if {[llength $clock_mux] != 1} {
+    error "expected one test clock multiplexer matching $clock_mux_pattern, found [llength $clock_mux]"
+}
+set clock_mux [lindex $clock_mux 0]
+set clk_port_net [[$block findBTerm clk] getNet]
+set clock_mux_test [$clock_mux findITerm $clock_mux_test_pin]
+if {[$clock_mux_test getNet] eq "NULL" || [[$clock_mux_test getNet] getName] ne [$clk_port_net getName]} {
+    error "the test clock multiplexer's $clock_mux_test_pin is not on clk's port net"
+}
+$clock_mux_test disconnect
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_mux_x [expr {double([$clk_box xMin]) / $dbu - 3.0}]
+set clock_mux_y [expr {double([$clk_box yMin]) / $dbu - 4.0}]
+place_um $clock_mux $clock_mux_x $clock_mux_y
 
 # Memory clock pins
 # The memories come off the clock before the register tree is built, so that
@@ -340,30 +372,109 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Test clock multiplexer's test input back on clk's port net
+# The net is looked up again from the port, since buffers inserted on the
+# port's net since may have left the earlier handle behind them.
+set clk_port_net [[$block findBTerm clk] getNet]
+$clock_mux_test connect $clk_port_net
+
 # aclk follows clk
 # The SoC aligns the two clocks at the ports, and every crossing between
 # them is timed in one cycle, so aclk's registers must see their clock when
-# clk's do. Where its smaller tree arrives early, buffers at its root make
-# up the difference.
+# clk's do. Where its smaller tree arrives early, buffers behind the test
+# clock multiplexer make up the difference, in both modes.
 set align_buffer BUFx4f_ASAP7_75t_L
 set align_tolerance 10.0
-set aclk_port [$block findBTerm aclk]
-set aclk_box [[lindex [$aclk_port getBPins] 0] getBBox]
-set aclk_x [expr {double([$aclk_box xMin]) / $dbu - 3.0}]
-set aclk_y [expr {double([$aclk_box yMin]) / $dbu}]
 set added 0
 while {[mean_register_arrival clk] - [mean_register_arrival aclk] > $align_tolerance} {
     if {$added >= 40} {
         error "aclk is still early after $added alignment buffers"
     }
-    insert_buffer -net [[$aclk_port getNet] getName] -buffer_cell $align_buffer \
-        -buffer_name aclk_align -net_name aclk_align -location [list $aclk_x $aclk_y]
+    insert_buffer -net [[[$clock_mux findITerm Y] getNet] getName] -buffer_cell $align_buffer \
+        -buffer_name aclk_align -net_name aclk_align -location [list [expr {$clock_mux_x - 2.0}] $clock_mux_y]
     incr added
     detailed_placement
     estimate_parasitics -placement
 }
 puts [format "aclk aligned to clk with %d buffers; the means differ by %.1f ps" $added \
     [expr {[mean_register_arrival clk] - [mean_register_arrival aclk]}]]
+
+# Crossing balance
+# Hold between the domains binds on the crossing registers, which need not
+# sit at their trees' means: on route-9 the bridge's clk registers were
+# clocked 17 ps after the register file's aclk registers that they sample.
+# With aclk_alignment set to crossings, aclk takes further alignment buffers
+# while its paths into clk are the tighter direction at FF, judged on the
+# mean slack of each direction's worst ends, and keeps the last buffer only
+# where it leaves the two directions closer. A buffer costs about 11 ps at
+# FF and 20 at SS, so the loop also stops before aclk's mean at SS passes
+# clk's by more than half the tree's skew bound, or a crossing from aclk
+# into clk loses its setup at SS.
+set aclk_lead_max [expr {$clock_max_skew / 2.0}]
+proc crossing_hold {from to} {
+    set sum 0.0
+    set count 0
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+            -scenes fast -group_path_count 50 -endpoint_path_count 1] {
+        set sum [expr {$sum + [get_property $path_end slack]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no hold path from $from to $to"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc crossing_setup {from to} {
+    set path_end [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -scenes slow -group_path_count 1] 0]
+    if {$path_end eq ""} {
+        error "no setup path from $from to $to"
+    }
+    return [get_property $path_end slack]
+}
+
+if {$aclk_alignment eq "crossings"} {
+    set gap [expr {[crossing_hold clk aclk] - [crossing_hold aclk clk]}]
+    puts [format "Crossing hold at FF, clk to aclk less aclk to clk: %.1f ps" $gap]
+    while {$gap > 0.0} {
+        if {$added >= 40} {
+            error "the crossings are still unbalanced after $added alignment buffers"
+        }
+        set before [lmap inst [$block getInsts] {$inst getName}]
+        insert_buffer -net [[[$clock_mux findITerm Y] getNet] getName] -buffer_cell $align_buffer \
+            -buffer_name aclk_align -net_name aclk_align -location [list [expr {$clock_mux_x - 2.0}] $clock_mux_y]
+        set buffer {}
+        foreach inst [$block getInsts] {
+            if {[string match aclk_align* [$inst getName]] && [$inst getName] ni $before} {
+                lappend buffer [$inst getName]
+            }
+        }
+        if {[llength $buffer] != 1} {
+            error "expected one new alignment buffer, found [llength $buffer]"
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set next [expr {[crossing_hold clk aclk] - [crossing_hold aclk clk]}]
+        set lead [expr {[mean_register_arrival aclk] - [mean_register_arrival clk]}]
+        set setup [crossing_setup aclk clk]
+        puts [format "  with alignment buffer %s: %.1f ps, aclk's mean %.1f ps after clk's at SS, setup %.1f ps" \
+            $buffer $next $lead $setup]
+        # remove_buffers with no name would take out every buffer, so the
+        # one name is checked above
+        if {abs($next) >= abs($gap) || $lead > $aclk_lead_max || $setup < 0.0} {
+            remove_buffers {*}$buffer
+            detailed_placement
+            estimate_parasitics -placement
+            break
+        }
+        incr added
+        set gap $next
+    }
+} elseif {$aclk_alignment ne "means"} {
+    error "aclk_alignment '$aclk_alignment' is neither means nor crossings"
+}
+$clock_mux setDoNotTouch 1
 
 # Slew limit
 # The tree is held to the constraints' clock-path limit here, at SS on

@@ -120,6 +120,14 @@ set scan_clock_other aclk
 set scan_keep_patterns {*u_reset_sync_*async_stage*}
 set scan_not_last_patterns {*u_reset_sync_*}
 set scan_gate_master AND2x2_ASAP7_75t_R
+# In scan test the aclk domain runs on clk through this multiplexer, whose
+# A1 takes aclk and B1 clk
+set clock_mux_pattern {*u_aclk_mux?u_mux}
+set clock_mux_functional_pin A1
+set clock_mux_test_pin B1
+# aclk's tree is aligned to clk's on the registers' means, or, with
+# crossings, further to balance hold between the domains (flow/cts.tcl)
+set aclk_alignment crossings
 
 # Spare cells
 # Each kind is a name, a master without its flavour and a count for every

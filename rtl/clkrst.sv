@@ -1,4 +1,4 @@
-// Reset synchronizers and clock gates
+// Reset synchronizers, clock gates and the test clock selection
 module clkrst #(
   parameter int LANES = 2
 ) (
@@ -6,7 +6,10 @@ module clkrst #(
   input  logic             aclk,
   input  logic             rst_n,
   input  logic             aresetn,
+  input  logic             test_mode,
   input  logic             scan_en,
+
+  output logic             aclk_selected,
 
   output logic             clk_rst_async_n,
   output logic             clk_rst_sync_n,
@@ -22,6 +25,16 @@ module clkrst #(
   output logic             apply_clk
 );
 
+  // aclk domain's clock
+  // In scan test the aclk domain runs on clk, so that the tester drives one
+  // clock and the paths between the domains carry no port skew.
+  clock_mux u_aclk_mux (
+    .clk_func    (aclk),
+    .clk_test    (clk),
+    .select_test (test_mode),
+    .clk_out     (aclk_selected)
+  );
+
   // Resets
   reset_sync u_reset_sync_clk (
     .clk         (clk),
@@ -31,7 +44,7 @@ module clkrst #(
   );
 
   reset_sync u_reset_sync_aclk (
-    .clk         (aclk),
+    .clk         (aclk_selected),
     .rst_in_n    (aresetn),
     .rst_async_n (aclk_rst_async_n),
     .rst_sync_n  (aclk_rst_sync_n)

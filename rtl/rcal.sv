@@ -64,6 +64,7 @@ module rcal #(
 );
 
   // Clocks and resets
+  logic             aclk_selected;
   logic             clk_rst_async_n;
   logic             clk_rst_sync_n;
   logic             aclk_rst_async_n;
@@ -82,7 +83,9 @@ module rcal #(
     .aclk              (aclk),
     .rst_n             (rst_n),
     .aresetn           (aresetn),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
+    .aclk_selected     (aclk_selected),
     .clk_rst_async_n   (clk_rst_async_n),
     .clk_rst_sync_n    (clk_rst_sync_n),
     .aclk_rst_async_n  (aclk_rst_async_n),
@@ -95,8 +98,8 @@ module rcal #(
     .apply_clk         (apply_clk)
   );
 
-  // Scan chains are stitched in the layout, which also reads test_mode and
-  // scan_in, so the RTL leaves them open.
+  // Scan chains are stitched in the layout, which also gates scan_out with
+  // test_mode and reads scan_in, so the RTL leaves them open.
   assign scan_out = 16'd0;
 
   // Register file
@@ -124,7 +127,7 @@ module rcal #(
   regs #(
     .LANES (LANES)
   ) u_regs (
-    .aclk               (aclk),
+    .aclk               (aclk_selected),
     .scan_en            (scan_en),
     .rst_sync_n         (aclk_rst_sync_n),
     .rst_async_n        (aclk_rst_async_n),

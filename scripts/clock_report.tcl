@@ -26,8 +26,11 @@ set worst_pin ""
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set registers {}
+    # The timer lists the aclk domain's registers under clk too, ignoring the
+    # test clock multiplexer's constant select, so each pin's own clocks decide
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne $memory_master} {
+        set clocks [lmap item [get_property $pin clocks] {get_full_name $item}]
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $memory_master && $name in $clocks} {
             lappend registers $pin
         }
     }

@@ -482,6 +482,10 @@ class Design:
 
 SPARE_PREFIX = "spare_"
 
+# The aclk domain's clock multiplexer, traced through its functional input
+CLOCK_MUX = re.compile(r"u_aclk_mux[./]u_mux$")
+CLOCK_MUX_INPUT = "A1"
+
 
 def unit_of(instance):
     if instance.startswith(SPARE_PREFIX):
@@ -548,6 +552,9 @@ def census(design, kit_suffix):
                 continue
             if kind == "gate":
                 return ("gate", index)
+            if CLOCK_MUX.search(netlist.instances[index][0].replace("\\", "")):
+                net = design.pins[index][CLOCK_MUX_INPUT]
+                continue
             return ("logic", netlist.instances[index][1])
 
     for index, (name, cell_name, _) in enumerate(netlist.instances):

@@ -13,6 +13,9 @@ class ChainError(Exception):
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L"}
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+# The aclk domain's clock multiplexer, traced through its functional input
+CLOCK_MUX = re.compile(r"u_aclk_mux[./]u_mux$")
+CLOCK_MUX_INPUT = "A1"
 
 
 def plain(name):
@@ -99,6 +102,8 @@ class Netlist:
                 net = self.instances[cell]["pins"].get("A")
             elif master.startswith("ICG"):
                 net = self.instances[cell]["pins"].get("CLK")
+            elif CLOCK_MUX.search(plain(cell)):
+                net = self.instances[cell]["pins"].get(CLOCK_MUX_INPUT)
             else:
                 return None
         return None

@@ -55,9 +55,9 @@ module scan_shift_tb;
 
   rcal dut (.*);
 
-  // Both clocks at the tester's 10 ns, in phase
+  // clk at the tester's 10 ns. aclk stays low: in test mode the aclk
+  // domain shifts on clk.
   always #(HALF_PERIOD) clk = !clk;
-  always #(HALF_PERIOD) aclk = !aclk;
 
   // Chain lengths and inversions from the trace
   int chain_count;

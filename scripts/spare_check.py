@@ -21,6 +21,9 @@ class ReadError(Exception):
 SPARE_NAME = re.compile(r"spare_c(\d+)_([a-z0-9_]+?)_(\d+)$")
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"(INV|CKINV)")
+# The aclk domain's clock multiplexer, traced through its functional input
+CLOCK_MUX = re.compile(r"u_aclk_mux[./]u_mux$")
+CLOCK_MUX_INPUT = "A1"
 SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 SHOWN = 5
 
@@ -513,6 +516,8 @@ class Check:
             elif master.startswith("ICG"):
                 gated.append(cell)
                 net = self.pins[cell].get("CLK")
+            elif CLOCK_MUX.search(cell.replace("\\", "")):
+                net = self.pins[cell].get(CLOCK_MUX_INPUT)
             else:
                 return f"logic {cell}", gated, buffers
             if net is None:

@@ -9,7 +9,7 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := tb_rcal
 BENCH_PERIOD_NS := 1.25
 BENCH_SOURCES := model/rcal_model_pkg.sv tb/rcal_tb_pkg.sv tb/models/fakeram_256x128.sv \
-                 tb/models/ICGx1_ASAP7_75t_R.sv $(RTL_FILES) tb/tb_rcal.sv
+                 tb/models/ICGx1_ASAP7_75t_R.sv $(CLOCK_MUX_MODELS) $(RTL_FILES) tb/tb_rcal.sv
 BENCH_RUNS := workload r1 arithmetic edges sequencing backpressure collisions registers resets
 
 # The resets run starts from a random state, as its entry in design.json

@@ -1,4 +1,5 @@
-// Unit test of the clock gates of clkrst: each passes a clk edge only when its enable, the reset or scan asks
+// Unit test of clkrst: each clock gate passes a clk edge only when its enable, the reset or scan asks, and the aclk
+// domain runs on clk in test mode
 `timescale 1ns/1ps
 
 module clkrst_tb;
@@ -17,7 +18,9 @@ module clkrst_tb;
 
   logic             rst_n = 1'b0;
   logic             aresetn = 1'b0;
+  logic             test_mode = 1'b0;
   logic             scan_en = 1'b0;
+  logic             aclk_selected;
   logic [LANES-1:0] lane_core_enable = '0;
   logic             smoother_enable = 1'b0;
   logic             apply_enable = 1'b0;
@@ -36,7 +39,9 @@ module clkrst_tb;
     .aclk             (aclk),
     .rst_n            (rst_n),
     .aresetn          (aresetn),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
+    .aclk_selected    (aclk_selected),
     .clk_rst_async_n  (clk_rst_async_n),
     .clk_rst_sync_n   (clk_rst_sync_n),
     .aclk_rst_async_n (aclk_rst_async_n),
@@ -116,11 +121,30 @@ module clkrst_tb;
     end
   end
 
+  // aclk domain's clock
+  // test_mode changes only at a falling clk edge while aclk is low, as a
+  // tester holds it for a whole session. The selected clock is compared
+  // with its source shortly after every clk edge.
+  int selected_edges [2];
+
+  always @(clk) begin
+    #0.1;
+    if (aclk_selected !== (test_mode ? clk : aclk)) begin
+      fail($sformatf("aclk domain clock %b with test_mode %b, clk %b, aclk %b", aclk_selected, test_mode, clk, aclk));
+    end
+  end
+
+  always @(posedge aclk_selected) begin
+    selected_edges[test_mode]++;
+  end
+
   initial begin
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    selected_edges[0] = 0;
+    selected_edges[1] = 0;
     for (int gate = 0; gate < GATES; gate++) begin
       edges_passed[gate] = 0;
       edges_held[gate] = 0;
@@ -148,6 +172,15 @@ module clkrst_tb;
         aresetn = 1'b1;
       end
       scan_en = (cycle % 900 >= 600 && cycle % 900 < 640);
+      if (!aclk) begin
+        test_mode = (cycle % 1100 >= 800 && cycle % 1100 < 900);
+      end
+    end
+
+    // The aclk domain ran on both clocks
+    $display("aclk domain clock: %0d edges from aclk, %0d from clk", selected_edges[0], selected_edges[1]);
+    if (selected_edges[0] < 100 || selected_edges[1] < 100) begin
+      fail("aclk domain clock: too few edges from aclk or clk");
     end
 
     // Every gate passed and held edges

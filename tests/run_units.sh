@@ -50,18 +50,19 @@ case $bench in
     ;;
   update_path_tb)
     sources=(tb/models/fakeram_256x128.sv
-             "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-             rtl/sram_256x128.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/clkrst.sv
+             "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tb/models/AO22x2_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv
+             rtl/sram_256x128.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/clkrst.sv
              rtl/ingest.sv rtl/bank.sv rtl/gather.sv tests/update_path_tb.sv)
     ;;
   two_lane_tb)
-    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
-             rtl/sram_256x128.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/clkrst.sv rtl/coef.sv rtl/regs.sv
+    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv
+             rtl/sram_256x128.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/clkrst.sv rtl/coef.sv rtl/regs.sv
              rtl/regs_bridge.sv rtl/gather.sv rtl/smoother.sv tests/two_lane_tb.sv)
     ;;
   two_lane_reset_tb | two_lane_wait_tb)
-    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/lane_pkg.sv
-             rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x128.sv rtl/clkrst.sv rtl/ingest.sv rtl/bank.sv
+    sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv
+             rtl/lane_pkg.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sram_256x128.sv rtl/clkrst.sv
+             rtl/ingest.sv rtl/bank.sv
              rtl/gather.sv rtl/mult18.sv rtl/recip.sv rtl/lane_slice.sv rtl/lane_seq.sv rtl/lane_core.sv rtl/lane.sv
              rtl/smoother.sv rtl/coef.sv rtl/apply.sv rtl/regs.sv rtl/regs_bridge.sv rtl/rcal.sv
              "tests/$bench.sv")

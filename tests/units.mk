@@ -59,7 +59,7 @@ LANE_ONE_JOBS ?= 2
 LANE_ONE_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 paired_groups_tb_SOURCES := model/rcal_model_pkg.sv tb/rcal_tb_pkg.sv tb/models/fakeram_256x128.sv \
-    tb/models/ICGx1_ASAP7_75t_R.sv \
+    tb/models/ICGx1_ASAP7_75t_R.sv $(CLOCK_MUX_MODELS) \
     $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_rcal2.json"))["files"]))') \
     tests/paired_groups_tb.sv
 paired_groups_tb_DEFINES := -DRCAL_LANES=2
@@ -81,16 +81,18 @@ lane_slice_tb_SOURCES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/la
 lane_slice_tb_RUNS := +seed=1 +seed=2
 lane_slice_tb_CASES := slice_three_top_bit_set
 
-clkrst_tb_SOURCES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clkrst.sv \
+clkrst_tb_SOURCES := tb/models/ICGx1_ASAP7_75t_R.sv $(CLOCK_MUX_MODELS) rtl/reset_sync.sv rtl/clock_gate.sv \
+    rtl/clock_mux.sv rtl/clkrst.sv \
     tests/clkrst_tb.sv
 clkrst_tb_RUNS := +seed=1 +seed=2
-clkrst_tb_CASES := lane_one_core_gate_open
+clkrst_tb_CASES := lane_one_core_gate_open aclk_mux_inputs_swapped
 
 lane_one_sweep_energy_slot_EXPECT := ^FAIL [0-9].*coefficient word
 lane_result_on_core_clock_EXPECT := ^FAIL [0-9].*lanes differ
 recip_slot_zero_keeps_mantissa_EXPECT := ^FAIL [0-9].*slot 0: value
 slice_three_top_bit_set_EXPECT := ^FAIL [0-9].*chain 3 slot 4
 lane_one_core_gate_open_EXPECT := ^FAIL [0-9].*lane 1 core clock passed
+aclk_mux_inputs_swapped_EXPECT := ^FAIL [0-9].*aclk domain clock
 
 LANE_ONE_BENCHES := paired_groups_tb lane_clock_tb recip_tb lane_slice_tb clkrst_tb
 LANE_ONE_PASS := $(addprefix lane-one-pass/,$(LANE_ONE_BENCHES))
