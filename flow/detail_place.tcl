@@ -23,9 +23,9 @@ proc is_buffer {iterm} {
 # where no buffer on it stands within reach of the pin; a port that reaches
 # no cell (the unread address bits) needs none. Timing-driven placement can
 # leave a port on a repair buffer far inside (s_axi_wvalid's stood 76 um
-# away), whose wire the timing model then lumps into the pin. The north pins
-# are exempt from the reach, because the memory row lies between them and
-# the rows.
+# away), whose wire the timing model then lumps into the pin. The north
+# outputs are exempt from the reach, because the memory row lies between them
+# and the rows. The north inputs get theirs in the strip further down.
 proc port_is_bare {bterm} {
     global pins_north port_buffer_reach
     set net [$bterm getNet]
@@ -43,7 +43,7 @@ proc port_is_bare {bterm} {
         return 0
     }
     foreach pattern $pins_north {
-        if {[string match $pattern [$bterm getName]]} {
+        if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
             return 0
         }
     }
@@ -119,7 +119,7 @@ foreach bterm [$block getBTerms] {
     }
     set north 0
     foreach pattern $pins_north {
-        if {[string match $pattern [$bterm getName]]} {
+        if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
             set north 1
         }
     }
@@ -132,7 +132,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "Port buffers kept: [llength $port_buffers] held near their pins, the north pins' free"
+puts "Port buffers kept: [llength $port_buffers] held near their pins, the north outputs' free"
 
 # Every port buffered, and every port on the net of its own name, since a
 # written netlist joins a net of that name to the port
@@ -165,14 +165,52 @@ check_port_buffers
 
 repair_design
 
+# North inputs
+# A north input's buffer joins the strip above the memory row, beside its
+# pin. Below the row its wire crosses the memories, and the timing model
+# lumps that wire into the pin as a capacitance that the SoC's driver sees
+# without its resistance (18 fF at cal_ready on rcal2-route-3, 3.96 ps
+# optimistic for hold at FF).
+set north_group [$block findGroup north_strip]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach pattern $pins_north {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[is_buffer $iterm]} {
+                set inst [$iterm getInst]
+                $north_group addInst $inst
+                $inst setLocation [$pin xMin] [expr {[$pin yMin] - [[$inst getMaster] getHeight]}]
+            }
+        }
+    }
+}
+
 # Once legal, the port buffers stay where they are: improving the placement
 # moved eight of them beyond the reach from their pins (run route-5). The
-# north pins' buffers stand below the memory row, where legalising first puts
+# north outputs' buffers stand below the memory row, where legalising first puts
 # them, and stay free, because held there they crowd the edge at which their
-# wires enter the row.
+# wires enter the row. The north inputs' buffers are held in the strip.
 detailed_placement
 foreach buffer $port_buffers {
     $buffer setPlacementStatus FIRM
+}
+
+# A north input's buffer must stand in the strip above the memory row
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach pattern $pins_north {
+        if {[string match $pattern [$bterm getName]] && [port_is_bare $bterm]} {
+            error "north input [$bterm getName] has no buffer within $port_buffer_reach um of its pin after legalising"
+        }
+    }
 }
 
 # The spares keep their legal places from here to the end of the flow
