@@ -131,11 +131,19 @@ set clock_buffer_distance 50
 # 10 ps margin still left an inner net of rcal2's lane 1 at 60.6 ps once
 # routed (a buffer driving two leaves 27 and 45 um away over M6 and M7 in
 # many pieces) and one of rcal's aclk tree at 59.7 ps, so the margin is
-# 15 ps. The aim at the registers is given as the
-# 46.2 ps that the builder took from the 60 ps limit alone, so that the
-# lower limit adds buffers inside the tree and hardly any leaves. On the
-# placement of release 1.3 that was 1,019 buffers on clk where there were
-# 998, and 742 leaves where there were 748.
+# 15 ps. The builder aims at the registers at 0.9 of the lowered limit,
+# which is 40.5 ps, and takes -max_slew only where that is lower (its
+# LPN-0154 line names the bound), so the 46.2 ps given here does not lift
+# the aim.
+#
+# Leaf buffers
+# The builder mostly gives the leaves of one gated branch one cell, and
+# uses their size to balance the branches. On rcal's placement without
+# placement's buffers (run route-9) it took BUFx12f for 520 of the 746
+# register leaves, where a BUFx8 met the aim at 462 of them, and the clock
+# network's power rose by 0.34 mW. Where the settings name a leaf buffer,
+# the builder clusters the registers for that cell and balances with
+# latency instead, about 45 ps more on that placement.
 source [file join [file dirname [info script]] .. scripts clock_network.tcl]
 set slew_limits [clock_slew_limits [file join $reports cts_constraints.sdc]]
 if {[dict size $slew_limits] == 0} {
@@ -146,8 +154,12 @@ set clock_register_slew 46.2
 dict for {clock edges} $slew_limits {
     set_max_transition -clock_path [expr {[dict get $edges rise] - $clock_slew_margin}] [get_clocks $clock]
 }
+set leaf_options {}
+if {$clock_leaf_buffer ne ""} {
+    set leaf_options [list -sink_clustering_buffer $clock_leaf_buffer]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_register_slew \
-    -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance -balance_levels
+    -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance -balance_levels {*}$leaf_options
 dict for {clock edges} $slew_limits {
     set_max_transition -clock_path [dict get $edges rise] [get_clocks $clock]
 }
