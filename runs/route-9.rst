@@ -103,11 +103,18 @@ fell from 6.11% to 3.69%, yet power rose by 0.31 mW, nearly all of it in
 the clock network (3.94 to 4.28 mW), which the tree builder drew anew over
 the changed placement (1,341 cells against 1,333, skew 27.6 ps against
 36.9). The tree builder drew 752 leaf buffers, 522 of them ``BUFx12f``,
-where route-8 has 798 with 212 ``BUFx12f`` and 565 ``BUFx8`` (the
-global-routing and final DEFs agree, so the later repairs did not resize
-them), and sign-off's power of the clock buffers rose from 3.80 to 4.13 mW.
-Why the builder chose larger leaves on this placement was not traced. Both
-power goals still hold, with 0.22 mW and 0.25 mW in hand.
+where route-8 has 771 with 151 ``BUFx12f``, 587 ``BUFx8`` and 33
+``BUFx16f`` (the global-routing and final DEFs agree, so the later repairs
+did not resize them), and sign-off's power of the clock buffers rose from
+3.80 to 4.13 mW. Why the builder chose larger leaves on this placement was
+traced later: it sizes the leaves of a gated branch to balance the branches
+(flow/cts.tcl, "Leaf buffers"). Both power goals still hold, with 0.22 mW
+and 0.25 mW in hand.
+
+An earlier edition of this record gave route-8's leaves as 798, 212 of them
+``BUFx12f``. Those counts were read from a DEF in which rcal's netlist had
+been laid out in rcal2's outline by mistake, not from route-8's signed-off
+layout.
 
 Flow against sign-off
 =====================
