@@ -49,10 +49,14 @@ proc mean_register_arrival {clock} {
 }
 
 # Test clock multiplexer
-# Its test input comes off clk's port net while the trees are built, so that
-# the builder does not take it for a register of the clk tree, and goes back
-# onto that net behind them, ahead of the delay buffers. In scan shift the
-# aclk domain then sees clk as late as it sees aclk in functional use. The
+# The tree builder traces aclk through the multiplexer and hangs the aclk
+# domain's tree on aclk's port net, which would leave the multiplexer out.
+# So the multiplexer comes out of the network while the trees are built: its
+# loads move onto aclk's port net, and its inputs come off both port nets,
+# since on clk's the builder would take its test input for a register. Behind
+# the trees it goes back in at the root of aclk's tree, with its test input
+# on clk's port net ahead of the delay buffers. In scan shift the aclk
+# domain then sees clk as late as it sees aclk in functional use. The
 # multiplexer stands beside the clk port, so that clk's port net, whose
 # driver the constraints take as a BUFx2, gains little more than the pin,
 # and the aclk port's net, which now drives only the multiplexer, carries
@@ -73,6 +77,21 @@ if {[$clock_mux_test getNet] eq "NULL" || [[$clock_mux_test getNet] getName] ne 
     error "the test clock multiplexer's $clock_mux_test_pin is not on clk's port net"
 }
 $clock_mux_test disconnect
+set aclk_port_net [[$block findBTerm aclk] getNet]
+if {[[[$clock_mux findITerm $clock_mux_functional_pin] getNet] getName] ne [$aclk_port_net getName]} {
+    error "the test clock multiplexer's $clock_mux_functional_pin is not on aclk's port net"
+}
+[$clock_mux findITerm $clock_mux_functional_pin] disconnect
+set aclk_domain_net [[$clock_mux findITerm Y] getNet]
+set moved 0
+foreach iterm [$aclk_domain_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $aclk_port_net
+        incr moved
+    }
+}
+puts "Test clock multiplexer out of the network: $moved loads moved onto [$aclk_port_net getName]"
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_mux_x [expr {double([$clk_box xMin]) / $dbu - 3.0}]
 set clock_mux_y [expr {double([$clk_box yMin]) / $dbu - 4.0}]
@@ -384,11 +403,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Test clock multiplexer's test input back on clk's port net
-# The net is looked up again from the port, since buffers inserted on the
-# port's net since may have left the earlier handle behind them.
+# Test clock multiplexer back at the root of aclk's tree
+# The port nets are looked up again, since buffers inserted on a port's net
+# may have left the earlier handle behind them.
+set aclk_port_net [[$block findBTerm aclk] getNet]
+set moved 0
+foreach iterm [$aclk_port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $aclk_domain_net
+        incr moved
+    }
+}
+if {$moved == 0} {
+    error "aclk's port net drives no tree to put behind the test clock multiplexer"
+}
+$aclk_domain_net setSigType CLOCK
+if {[$aclk_port_net getNonDefaultRule] ne "NULL"} {
+    $aclk_domain_net setNonDefaultRule [$aclk_port_net getNonDefaultRule]
+}
+[$clock_mux findITerm $clock_mux_functional_pin] connect $aclk_port_net
 set clk_port_net [[$block findBTerm clk] getNet]
 $clock_mux_test connect $clk_port_net
+puts "Test clock multiplexer back in: it drives $moved loads of aclk's tree"
+detailed_placement
+estimate_parasitics -placement
 
 # aclk follows clk
 # The SoC aligns the two clocks at the ports, and every crossing between
@@ -427,9 +466,18 @@ proc crossing_hold {from to} {
     set sum 0.0
     set count 0
     foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
-            -scenes fast -group_path_count 50 -endpoint_path_count 1] {
+            -scenes fast -group_path_count 1000 -endpoint_path_count 1] {
+        # Port budgets count from the registers' mean only behind the tree,
+        # so paths from and to ports are left to the later stages
+        if {[get_property [get_property $path_end startpoint] is_port]
+                || [get_property [get_property $path_end endpoint] is_port]} {
+            continue
+        }
         set sum [expr {$sum + [get_property $path_end slack]}]
         incr count
+        if {$count == 50} {
+            break
+        }
     }
     if {$count == 0} {
         error "no hold path from $from to $to"
