@@ -44,9 +44,13 @@ reason = "asserted asynchronously by the SoC, released through the aclk domain's
 # release 1.0 (run route-3: 59,900 placed, 100.94 mW of which 15.31 mW outside
 # the memories, hold +10.1 ps at FF)
 
+# Release 2.1: hold buffers, area and clock power recovered against release
+# 2.0 (run route-9: 53,305 placed, 100.68 mW of which 15.05 mW outside the
+# memories)
+
 [[goal]]
 figure = "placed_cells"
-max = 55000
+max = 52300
 
 [[goal]]
 figure = "power_mw"
@@ -55,7 +59,7 @@ max = 100.9
 [[goal]]
 figure = "power_outside_memories_mw"
 value = "power_mw - macro_power_mw"
-max = 15.3
+max = 14.8
 
 [[goal]]
 figure = "hold_slack_ns"             # the 8 ps kept for the SoC and later ECOs (specification, "Hold margin after routing")

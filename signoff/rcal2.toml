@@ -45,6 +45,18 @@ reason = "asserted asynchronously by the SoC, released through the aclk domain's
 figure = "hold_slack_ns"             # the 8 ps kept for the SoC and later ECOs (specification, "Hold margin after routing")
 min = 0.008
 
+# Release 2.1: hold buffers and area recovered against release 2.0 (run
+# rcal2-route-3: 79,901 placed, 21.72 mW outside the memories)
+
+[[goal]]
+figure = "placed_cells"
+max = 76000
+
+[[goal]]
+figure = "power_outside_memories_mw"
+value = "power_mw - macro_power_mw"
+max = 21.2
+
 [[extra_bench]]
 top = "paired_groups_tb"
 files = ["model/rcal_model_pkg.sv", "tb/rcal_tb_pkg.sv", "tests/paired_groups_tb.sv"]
