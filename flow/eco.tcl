@@ -167,7 +167,10 @@ while {!$clean} {
     # keeps a tenth of each slew limit in hand.
     repair_design -slew_margin 10
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    # Routing beside a repaired end moves its neighbours by up to 0.6 ps
+    # (rcal2 in release 2.1: each of three rounds left 2 to 10 ends between
+    # 8.4 and 8.9 ps against 9), so each later round aims a step higher.
+    repair_timing -hold -hold_margin [expr {$hold_margin + ($round - 1) * $eco_round_margin_step}] {*}$hold_repair_options
     repair_port_ends
     foreach inst [$block getInsts] {
         set name [$inst getName]

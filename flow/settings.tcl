@@ -187,3 +187,5 @@ set eco_hold_targets {slow 9 fast 9 shift_fast 9}
 # better than sign-off, and the functional ones up to 2.5 ps.
 set eco_port_hold_offsets {fast 3 shift_fast 12}
 set eco_rounds 3
+# ps added to the repair's margin in each round after the first
+set eco_round_margin_step 1
