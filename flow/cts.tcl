@@ -157,12 +157,15 @@ set clock_buffer_distance 50
 #
 # Leaf buffers
 # The builder mostly gives the leaves of one gated branch one cell, and
-# uses their size to balance the branches. On rcal's placement without
-# placement's buffers (run route-9) it took BUFx12f for 520 of the 746
-# register leaves, where a BUFx8 met the aim at 462 of them, and the clock
-# network's power rose by 0.34 mW. Where the settings name a leaf buffer,
-# the builder clusters the registers for that cell and balances with
-# latency instead, about 45 ps more on that placement.
+# uses their size to balance the branches. On rcal's route-9 placement it
+# took BUFx12f for 520 of the 746 register leaves, where a BUFx8 met the
+# aim at 462 of them, and the clock network drew 0.34 mW more than on
+# route-8. Naming BUFx8 as the leaf buffer made the builder balance with
+# latency instead: on release 2.1's first rcal layout that took 296 more
+# tree cells, raised the memories' lead at SS by 28 ps, which cost 634
+# hold buffers on the memory read paths, and left the clock network at
+# 4.22 mW against 3.90 with the builder's own leaves (run route-10). The
+# builder keeps its choice.
 source [file join [file dirname [info script]] .. scripts clock_network.tcl]
 set slew_limits [clock_slew_limits [file join $reports cts_constraints.sdc]]
 if {[dict size $slew_limits] == 0} {
@@ -173,12 +176,8 @@ set clock_register_slew 46.2
 dict for {clock edges} $slew_limits {
     set_max_transition -clock_path [expr {[dict get $edges rise] - $clock_slew_margin}] [get_clocks $clock]
 }
-set leaf_options {}
-if {$clock_leaf_buffer ne ""} {
-    set leaf_options [list -sink_clustering_buffer $clock_leaf_buffer]
-}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_register_slew \
-    -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance -balance_levels {*}$leaf_options
+    -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance -balance_levels
 dict for {clock edges} $slew_limits {
     set_max_transition -clock_path [dict get $edges rise] [get_clocks $clock]
 }

@@ -169,11 +169,6 @@ set routing_layer_min M2
 set routing_layer_max M7
 set clock_layer_min M4
 
-# Clock tree
-# Cell that drives each cluster of registers, or the builder's own choice
-# where empty (see flow/cts.tcl)
-set clock_leaf_buffer BUFx8_ASAP7_75t_L
-
 # ECO
 # Hold targets in ps by scene: the 8 ps that every end keeps at sign-off,
 # plus the most by which the stage's timing read hold better than sign-off

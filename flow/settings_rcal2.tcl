@@ -26,9 +26,3 @@ set core_guide_strip 0.0
 # rcal2 keeps placement's buffers for setup repair: taken out, they came
 # back at global routing with setup 84 ps worse (run rcal2-place-3)
 set placement_buffer_removal 0
-
-# Clock tree
-# rcal2's builder takes BUFx8 for most leaves by itself (1,031 of 1,297 in
-# run rcal2-route-3). A named leaf buffer only split its clusters further,
-# to 1,783 leaves.
-set clock_leaf_buffer {}

@@ -62,5 +62,9 @@ value = "power_mw - macro_power_mw"
 max = 14.8
 
 [[goal]]
+figure = "clock_power_mw"            # route-8's clock network, before the larger leaves of route-9
+max = 3.94
+
+[[goal]]
 figure = "hold_slack_ns"             # the 8 ps kept for the SoC and later ECOs (specification, "Hold margin after routing")
 min = 0.008
