@@ -49,6 +49,7 @@ cases() {
   step view-check-cases make views-test views-model-test
   step correlation-cases make timing-correlation-test
   step gate-reset-proof make ci-gate-reset
+  step power-class-cases make power-classes-test
 }
 
 # The two-lane unit tests take as long as the others together, so they run
@@ -97,4 +98,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed steps: $(cd "$log_dir/status" && ls -- *.failed | sed 's/\.failed$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 34 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 35 ]
