@@ -217,7 +217,8 @@ GATE_RESET_DIR := $(CHECKS_DIR)/gate_reset
 GATE_RESET = $(PYTHON) scripts/gate_reset_check.py --design $(DESIGN_JSON) --gate-cell ICGx1_ASAP7_75t_R \
     --box ICGx1_ASAP7_75t_R=tb/models/ICGx1_ASAP7_75t_R.sv --box fakeram_256x128=$(RESET_MEMORY_MODEL) \
     $(foreach model,$(CLOCK_MUX_MODELS),--box $(basename $(notdir $(model)))=$(model)) \
-    --domain clk=u_clkrst.u_reset_sync_clk.rst_sync_n --domain aclk=u_clkrst.u_reset_sync_aclk.rst_sync_n \
+    --domain clk=u_clkrst.u_reset_sync_clk.rst_sync_n \
+    --domain u_clkrst.u_aclk_mux.clk_out=u_clkrst.u_reset_sync_aclk.rst_sync_n \
     --scan-enable scan_en --timeout 300
 
 # GATE_RESET_SOURCE names another copy of the sources, such as a patched one.
@@ -343,7 +344,9 @@ spare-check-test: $(CELLS_DIR)/dont_use.txt
 	@$(call spare_case,spare_used.def,2,^ERROR: tests/cases/spare_used_not_spare.txt:3: u_apply._201_ is not a spare cell,,spare_used_not_spare.txt)
 	@$(call spare_case,spare_far.def,1,^FAIL: kinds with a cell farther than 15 um .* first inv 18.0 um from u_regs._204_)
 	@$(call spare_case,spare_north_clock.def,0,^PASS: 19 spares in 2 clusters)
-	@grep -q "^clock buffers above the memory row, left out of the reach *1$$" $(SPARE_DIR)/test/spare_north_clock.def.txt
+	@grep -q "^clock and port buffers above the memory row, left out of the reach *1$$" $(SPARE_DIR)/test/spare_north_clock.def.txt
+	@$(call spare_case,spare_north_port.def,0,^PASS: 19 spares in 2 clusters)
+	@grep -q "^clock and port buffers above the memory row, left out of the reach *1$$" $(SPARE_DIR)/test/spare_north_port.def.txt
 	@$(call spare_case,spare_north_logic.def,1,^FAIL: kinds with a cell farther than 15 um .* from u_regs._205_)
 	@$(call spare_case,spare_truncated.def,2,^ERROR: .* the DEF is truncated)
 	@$(call spare_case,spare_unparsed.def,2,^ERROR: .*spare_unparsed.def:16: unparsed component)

@@ -534,10 +534,11 @@ class Check:
         self.aclk_flops = []
         self.north_clock = []
         unnamed = []
-        # The memories' clock buffers stand in the strip above the memory row,
-        # a fence that holds nothing else, and a metal-only change keeps the
-        # clock tree, so no fix can stand beside them and they are left out
-        # of the reach. Any other cell above the row counts as usual.
+        # The memories' clock buffers and the north inputs' port buffers stand
+        # in the strip above the memory row, a fence that holds nothing else.
+        # A metal-only change keeps the clock tree, and a port buffer holds no
+        # logic to change, so no fix can stand beside them and they are left
+        # out of the reach. Any other cell above the row counts as usual.
         tops = [at[1] + self.lef[master]["size"][1] for master, _, at in self.layout["components"].values()
                 if at is not None and self.lef[master]["class"] == "BLOCK"]
         row_top = min(tops) if tops else None
@@ -578,7 +579,8 @@ class Check:
                     above = classify(name, master_kind(master, set()))
                 except ClassError:
                     above = None
-                if above is not None and above[0] == "clock":
+                port_fed = bool(self.layout["ports"].get(self.pins[name].get("A")))
+                if (above is not None and above[0] == "clock") or (BUFFER.match(master) and port_fed):
                     self.north_clock.append(name)
                     continue
             self.design.append((x, y, name))
@@ -829,7 +831,7 @@ class Check:
                    f"{100.0 * len(self.spares) / max(self.placed_count, 1):.2f}% of "
                    f"{self.placed_count:,} standard cells (taps, fill and decap left out)")
         out.append(f"aclk flip-flops      {len(self.aclk_flops):>7}")
-        out.append(f"clock buffers above the memory row, left out of the reach {len(self.north_clock):>3}")
+        out.append(f"clock and port buffers above the memory row, left out of the reach {len(self.north_clock):>3}")
         out.append("")
         out.append(f"{'kind':<10} {'master':<22} {'spares':>6} {'clusters':>8}")
         by_kind = collections.Counter(r["kind"] for r in self.spares.values())
