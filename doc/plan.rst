@@ -2195,9 +2195,14 @@ tracks, so the memories' pins stay on the track grid, and it leaves three
 whole rows above the row, of which the flow keeps the lower two: the top
 row's rail vias to the M5 straps stood 48 nm from a north pin on M5 and
 broke the spacing rule on a trial layout. The rows of the north strip form
-a placement fence that holds only the memory clock buffers and the row's
-taps, so that no logic, port buffer or repair buffer lands 86 um away from
-the strip's spare cells. The clock tree stage puts one LVT ``BUFx12f`` per
+a placement fence that holds only the memory clock buffers, the north
+inputs' port buffers and the row's taps, so that no logic or repair buffer
+lands 86 um away from the strip's spare cells. A north input's buffer stands
+beside its pin there (release 2.1): below the row, ``cal_ready``'s buffer
+stood 100 um from its pin on rcal2-route-3, and the timing model lumped the
+18 fF of wire between them into the pin, where the SoC's driver saw it
+without its resistance (3.96 ps optimistic for hold at FF, against a bound
+of 4 ps). The clock tree stage puts one LVT ``BUFx12f`` per
 memory in the lowest row, two beside each channel, each on the first free
 sites next to its memory's pin face and driving only that memory's clock
 pin. The mouth buffer drives the wide wire up the channel to that buffer's
@@ -2772,11 +2777,12 @@ clocked from ``aclk`` must lie within 15 um of a ``dff_aclk`` spare. The
 distance is measured to each spare, not to its cluster's centre, and the
 cells added after the spare stage (clock tree, repair, hold and port
 buffers) are held to the rule as well. Taps, fill, macros and the spares
-themselves are left out, and so are the memories' clock buffers in the strip
-above the memory row (section "Memory clock pins"). Their fence admits no
-other cell, so no spare could stand within reach of them, and a metal-only
-change keeps the clock tree as it is. Any other cell above the row is held
-to the rule.
+themselves are left out, and so are the memories' clock buffers and the
+north inputs' port buffers in the strip above the memory row (section
+"Memory clock pins"). Their fence admits no other cell, so no spare could
+stand within reach of them, a metal-only change keeps the clock tree as it
+is, and a port buffer holds no logic to change. Any other cell above the
+row is held to the rule.
 
 Release 1.3's first layout (run route-6, layout A) has 71 clusters, of which 33 get the lane and
 gather extras and 15 the ``aclk`` flip-flop. A cluster holds 14 spares, two

@@ -465,3 +465,23 @@ with ideal clocks.
      - 0
      - not routed
      - 82,085 instances at global routing (rcal2-route-3: 81,921)
+   * - hold-4
+     - analysis of route-9's and rcal2-route-3's crossing hold buffers by
+       mode, direction and part of the hold requirement, no layout
+     - not timed
+     - not timed
+     - crossings before repair: worst -73.4 ps in ``shift``, -43.4 ps in
+       ``func`` at FF (rcal)
+     - not routed
+     - not routed
+     - 1,663 and 1,591 crossing hold buffers
+   * - route-10
+     - release 2.1's first rcal layouts, three ways: named ``BUFx8`` clock
+       leaves (A), the builder's leaves (B), B with ``scan_en``'s tree kept
+       (C, to global routing); B's flow kept
+     - A +1.8, B +47.6 at sign-off; C -13.9 at global routing
+     - 0 (A, B)
+     - A +9.4, B +9.2 at FF
+     - 0 (A, B), 1 track (C)
+     - 0
+     - A 54,460, B 53,410 placed
