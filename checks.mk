@@ -22,7 +22,7 @@ checks: utilization scan-shift reset-xcheck gate-reset-check
 checks-test: utilization-test scan-shift-test reset-xcheck-test gate-reset-check-test clock-slew-test \
              spare-check-test power-classes-test
 signoff:: utilization utilization-final scan-shift-final reset-xcheck gate-reset-check register-census clock-slew \
-          spare-check
+          spare-check equivalence-release hold-classes
 	@echo "project sign-off checks: PASS"
 
 # A run passes on exit 0 with BENCH PASS as its last verdict. A fault case
