@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and
-53,305 placed instances, 1,252 of them spare cells, and runs on two clocks:
+53,428 placed instances, 1,246 of them spare cells, and runs on two clocks:
 ``clk`` at 800 MHz and ``aclk`` at 400 MHz. The SoC carries three copies, one
 for each radio, each in a slot between the baseband PHY (south) and the
 steering-matrix block (north). Every copy has its own clocks, resets,
@@ -15,33 +15,43 @@ clock and time it. The two-lane block ``rcal2``, for an SoC that needs the
 planned channel time, has its own views and figures in the last section,
 "The two-lane block rcal2".
 
-Release 2.0 is a new layout of every layer, from synthesis on, of release
-1.3.1's function, in which CANCEL is now part of the RTL. It keeps the outline
-and the ports of every earlier release, and its base layers carry spare
-cells, so that the next change of function can be made in the metal layers
-alone (section Spare cells). Every signal pin is release 1.2's in layer,
-shape, place and order (section Outline and pins), so the SoC's routing to
-the block stands. Inside the outline the memory row now stands a little
-below the north edge, with the memories' clock buffers in a strip above it
-(section Clocks). Every layer is new, so the SoC must replace all of release
-1.3.1's views with release 2.0's and run its integration checks again.
+Release 2.1 changes how the block is clocked in scan test. With
+``test_mode`` at 1 a clock multiplexer inside the block runs the ``aclk``
+domain on ``clk``, so the tester drives ``clk`` alone (sections Clocks and
+Scan). With ``test_mode`` at 0 the function is release 2.0's, and the
+outline, the pins and the register map are unchanged. Inside, the ``aclk``
+tree is now aligned to balance the hold of the crossings between the two
+clocks, and the port buffers of the north inputs stand beside their pins in
+the strip above the memory row. Every layer is new, so the SoC must replace
+all of release 2.0's views with release 2.1's, regenerate its test patterns
+and change its test clocking as section Scan describes.
 
-rcal's layout in release 2.0 is run route-9. It keeps route-8's outline,
-pins, floorplan, power grid, global placement and spare cells, but detailed
-placement now takes out the buffers of timing-driven placement before setup
-repair, so its detailed placement, clock tree, repair and routing are new.
-It holds 53,305 placed instances, within the block's goal of at most 55,000.
-Views written from route-8 must therefore be replaced by route-9's.
+rcal's layout in release 2.1 is run route-11. Every figure below comes from
+route-11, from the sign-off command's layout, timing, power, IR, clock and
+goal checks on it, from the project's own checks of its final layout, or
+from the views that ``make handoff`` wrote from it, as each paragraph says. A
+figure of an earlier release is labelled with its release. Release 2.1 is
+not signed off. Route-11 passes every layout, timing, power, IR and clock
+check that was run on it, but holds 53,428 placed cells against the
+release's goal of at most 52,300, and its ``clk``-``aclk`` crossings carry
+785 hold buffers against a goal of 500. Both misses are listed with their
+causes in ``signoff/pending``. They cost area and a little power inside
+the block and change nothing at its boundary.
 
-Every figure below comes from route-9, from the sign-off command's layout,
-timing, power and IR checks on it, from the project's own checks of its
-final layout, or from its views and reports. A figure that route-9 did not
-measure is marked "not measured on route-9". rcal is signed off in release
-2.0: the release run signoff-8 rebuilt route-9's layout to the byte and gave
-SIGNOFF PASS rcal under the release bars (28 checks passed), with every goal
-of the block met. The two-lane block rcal2 is signed off in release 2.0 as
-well: the same run rebuilt rcal2-route-3 to the byte and gave SIGNOFF PASS
-rcal2 under the release bars (28 checks passed).
+Release 2.0
+===========
+
+Release 2.0 was a new layout of every layer (run route-9) of release
+1.3.1's function, in which CANCEL became part of the RTL. It kept the
+outline and the ports of every earlier release and put spare cells into the
+base layers (section Spare cells). Every signal pin is release 1.2's in
+layer, shape, place and order (section Outline and pins), and release 2.1
+keeps them too. Release 2.0 moved the memory row a little below the north
+edge and put the memories' clock buffers in a strip above it (section
+Clocks). The release run signoff-8 rebuilt route-9 and rcal2-route-3 to the
+byte and gave SIGNOFF PASS for both blocks under the release bars (28 checks
+passed each). In release 2.0 the tester drove ``clk`` and ``aclk`` in scan
+shift, at most 50 ps apart at the ports.
 
 Release 1.3.1
 =============
@@ -84,7 +94,7 @@ read 3 (interface specification, sections "Cancel" and "Releases 1.3 and
        ``spares.txt`` marks them ``used``
 
 Release 1.3.1's other figures are route-7's, and every figure of the other
-sections of this note is release 2.0's. Timed on sign-off's parasitics,
+sections of this note is release 2.1's. Timed on sign-off's parasitics,
 release 1.3.1's 20 memory clock pins read 72.4 to 82.5 ps of slew at SS, over
 the 60 ps limit of section Clocks (run slew-2). Release 2.0 mends that in its
 floorplan, which a metal-only change could not.
@@ -120,7 +130,7 @@ views-test`` runs the same checks on small cases that must pass or fail.
        every layer from M1 to M9 blocked over the whole outline
    * - ``rcal.v``
      - netlist for simulation and timing, without taps and fillers, spare
-       cells included (53,325 instances with the memories)
+       cells included (53,448 instances with the memories on route-11)
    * - ``rcal_pg.v``
      - netlist with every cell and its ``VDD`` and ``VSS`` connections, for
        LVS
@@ -145,19 +155,23 @@ views-test`` runs the same checks on small cases that must pass or fail.
 Each timing model is written in a session of its own corner, from the
 functional constraints without the inputs' driving cells, so that no arc
 carries an outside driver. The session stops if a library of another corner
-or a driving cell is loaded when it writes the model. Its setup and hold arcs already hold the block's
-on-chip variation (5% on cells and wires, 10% on the memories), but its
-clock-to-output arcs do not. The SoC must therefore derate the arcs of
-``rcal`` by 5%, early and late, as it does its own cells. Without that derate
-every output reads more slack at SS than flat timing of the block gives. The
-size of that error was not measured on route-9.
+or a driving cell is loaded when it writes the model. Its setup and hold arcs
+already hold the block's on-chip variation (5% on cells and wires, 10% on
+the memories), but its clock-to-output arcs do not. The SoC must therefore
+derate the arcs of ``rcal`` by 5%, early and late, as it does its own cells.
+Without that derate every output reads more slack at SS than flat timing of
+the block gives. The size of that error was not measured on route-11.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
 port's slack differs by more than 4 ps, half the hold uncertainty, where the
-model is optimistic, or 10 ps where it is pessimistic. On route-9 the 580
-port paths of each corner are within 1.95 ps optimistic and 3.19 ps
-pessimistic, both at ``cal_ready``.
+model is optimistic, or 10 ps where it is pessimistic. In release 2.0 the
+worst port was ``cal_ready``, whose port buffer stood below the memory row,
+far from its pin. The model lumped the wire between them into the pin and
+read its hold at FF 1.95 ps better than flat timing (3.96 ps on rcal2).
+Release 2.1 places the port buffer of every north input beside its pin in
+the north strip (section Clocks). On route-11 the 580 port paths of each
+corner are within 0.19 ps optimistic and 1.16 ps pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -167,22 +181,22 @@ pessimistic, both at ``cal_ready``.
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +1.57 ps, hold at ``cal_ready``
-     - -2.55 ps, setup at ``cal_ready``
-     - +443.3 ps, +410.8 ps
+     - +0.19 ps, hold at ``meas_data[39]``
+     - -1.16 ps, output setup at ``s_axi_rdata[18]``
+     - +455.3 ps, +437.8 ps
    * - TT
-     - +1.66 ps, hold at ``cal_ready``
-     - -3.10 ps, setup at ``cal_ready``
-     - +325.2 ps, +289.2 ps
+     - +0.10 ps, hold at ``meas_data[61]``
+     - -0.82 ps, output hold at ``s_axi_rdata[1]``
+     - +329.5 ps, +301.4 ps
    * - FF
-     - +1.95 ps, hold at ``cal_ready``
-     - -3.19 ps, setup at ``cal_ready``
-     - +258.3 ps, +219.0 ps
+     - +0.02 ps, setup at ``s_axi_wdata[14]``
+     - -0.92 ps, output setup at ``meas_ready``
+     - +257.3 ps, +221.7 ps
 
 The two resets are shown but not judged. The block bounds each of them by a
 maximum delay of one period of its clock from the port to the synchronizer,
 which a model cannot carry, and the model times them as a recovery check
-behind the clock tree instead, which allows an assertion 219 to 443 ps later
+behind the clock tree instead, which allows an assertion 222 to 455 ps later
 (last column). That bound is met inside the block, so the SoC should treat
 ``rst_n`` and ``aresetn`` as asynchronous inputs, which need only the minimum
 assertion length of section Resets, and not read the models' arcs at those
@@ -232,16 +246,16 @@ M7, and the west edge has none. The positions below are the pins' centres in
      - M4, M6
      - 145
 
-Every signal pin of release 2.0 stands where release 1.2 has it, on the same
+Every signal pin of release 2.1 stands where release 1.2 has it, on the same
 layer, with the same shape and at the same place, so the order along each
 edge is kept too. These are the pins of release 1.1, which release 1.2's ECO
-and releases 1.3 and 1.3.1 kept. The flow draws each port from a table
+and releases 1.3, 1.3.1 and 2.0 kept. The flow draws each port from a table
 written from release 1.2's final layout (``flow/pins_release_1_2.txt``), and
 the floorplan check holds every pin of the placed layout to that table. We
-also compared route-9's ``rcal.lef`` with that table: all 316 signal pins
+also compared route-11's ``rcal.lef`` with that table: all 316 signal pins
 have the table's layers and rectangles. The ``VDD`` and ``VSS`` straps are
-those of section Power. Route-9's abstract was not compared line by line with
-release 1.2's or release 1.3.1's file. The SoC's routing to the block
+those of section Power. Route-11's abstract was not compared line by line
+with an earlier release's file. The SoC's routing to the block
 therefore stands as it is. An earlier layout of release 1.3 (run route-6) had
 placed the south and east pins anew, and its views must not be used.
 
@@ -258,19 +272,22 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of route-9 gives 100.68 mW for the workload run at
-the typical corner, of which 85.63 mW in the memories at their stated 2 mW
-each, 4.28 mW in the clock network and 15.05 mW outside the memories in all.
-These are estimates, because the memories' figure is stated rather than
-characterized. The spare cells draw 0.11 mW of the total, almost all of it
-in the clock pins of the spare flip-flops. The share of the clock tree's
-wire that leads to them was not measured on route-9.
+Sign-off's power analysis of route-11 gives 100.28 mW for the workload run
+at the typical corner, of which 85.63 mW in the memories at their stated
+2 mW each, 3.90 mW in the clock network and 14.65 mW outside the memories in
+all (release 2.0, route-9: 100.68, 4.28 and 15.05 mW). These are estimates,
+because the memories' figure is stated rather than characterized. By class
+(``make power-classes``), the 110 spare flip-flops draw 0.10 mW, in their
+clock pins, and the other spare cells nothing. The 1,323 hold buffers draw
+0.14 mW and the test clock multiplexer about 1 uW. The share of the clock
+tree's wire that leads to the spare flip-flops was not measured on
+route-11.
 
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-9: the workload run's activity, every memory at 2 mW, the typical
+route-11: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -282,15 +299,14 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 5.6 mV, 0.80%
-     - the clock buffer of bank 8's memory in the north strip, at
-       (272.0, 111.5) um
-     - 15.4 mV, 2.20%
+     - 6.26 mV, 0.89%
+     - a leaf buffer of a gated ``clk`` tree near the top of the east
+       column (``clkbuf_leaf_71__2049_``), at (429.0, 105.6) um
+     - 14.7 mV, 2.11%
    * - ``VSS``
-     - 7.4 mV, 1.06%
-     - a leaf buffer of the lane core's gated clock at the top of the east
-       column, at (429.4, 110.2) um
-     - 13.6 mV, 1.94%
+     - 8.50 mV, 1.21%
+     - the same leaf buffer, at (429.0, 105.8) um
+     - 12.5 mV, 1.79%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -307,23 +323,59 @@ Most register clocks pass one clock gate (the kit's ICG cell behind the
 ``clock_gate`` wrapper) between the port and the register. There are 207
 gates, one beside each gated register bank and three coarse gates for the
 pipelines of the lane core, the smoother and the apply unit, and they hold
-9,011 of the 9,789 flip-flops (register census of route-9's synthesized
+9,011 of the 9,789 flip-flops (register census of route-11's synthesized
 netlist). The gates' test enable is ``scan_en``, so all of them are open in
-scan shift. Their share of the insertion delay was not measured on route-9.
+scan shift. Their share of the insertion delay was not measured on route-11.
 
-The clock edges may reach the ``clk`` and ``aclk`` ports at most 20 ps apart
-in ``func`` and 50 ps apart in ``shift``, in either direction, at every
-corner. The block's constraints add that difference to every path between
-the two clocks, so the SoC must meet it and check it in its own timing run,
-for each copy.
+Test clock multiplexer
+----------------------
 
-Inside the block the ``aclk`` tree is aligned to the ``clk`` tree, with
-buffers at its root where it would arrive early. The mean arrival at the
-registers, measured from the ports, is given below as sign-off's clock check
-of route-9 measures it and as the views' own timing (``make handoff``, with
-the views' SPEF) gives it. Each takes its own extraction of the layout, and
-the views put the mean 9 to 27 ps earlier. The cause of that difference was
-not traced on route-9.
+The ``aclk`` domain is clocked through a multiplexer in the reset and clock
+unit (``u_clkrst.u_aclk_mux``, wrapper ``clock_mux``). It passes ``aclk``
+while ``test_mode`` is 0 and ``clk`` while it is 1, so in scan test the
+whole block runs on ``clk`` (section Scan). It is the kit's ``AO22x2`` in
+LVT with an ``INVx1`` on the select, and route-11 places it beside the
+``clk`` pin on the east edge, at (454.4, 34.6) um. In ``func`` the ``clk``
+edge also reaches its unused input, which adds about 0.5 fF and a few um of
+wire to ``clk``'s port net. The multiplexer belongs to the clock network and
+is held to the same slew limit as every other pin of the trees. Section
+Scan gives the rules for changing ``test_mode``.
+
+Arrival at the ports
+--------------------
+
+In ``func`` the clock edges may reach the ``clk`` and ``aclk`` ports at most
+20 ps apart, in either direction, at every corner. The block's constraints
+add that difference to every path between the two clocks, so the SoC must
+meet it and check it in its own timing run, for each copy. In ``shift``
+``aclk`` reaches no register, so no requirement applies between the two
+ports there. Release 2.0 asked for 50 ps in ``shift`` as well, and that
+requirement is gone.
+
+Alignment and insertion
+-----------------------
+
+Inside the block the ``aclk`` tree starts behind the multiplexer. Buffers at
+its root first bring its mean arrival at the registers to ``clk``'s. The
+clock tree stage then times the crossings at FF and adds one more buffer at
+a time while that brings the hold of the two directions closer together,
+provided ``aclk``'s mean stays within 15 ps after ``clk``'s at SS. On
+route-11 ten buffers matched the means within 4.5 ps, and one more brought
+the two directions to within 8.4 ps of each other, with ``aclk``'s mean
+12.8 ps after ``clk``'s at SS on the stage's own estimate. A second buffer
+would have put it 31.0 ps after and was taken out again. The same buffers
+serve both modes, so in ``shift`` the ``aclk`` domain sees ``clk`` with
+about the offset that it sees ``aclk`` with in ``func``.
+
+The mean arrival at the registers, measured from the ports, is given below
+as sign-off's clock check of route-11 measures it and as the views' own
+timing (``make handoff``, with the views' SPEF) gives it. On sign-off's
+extraction ``aclk``'s registers take an edge 15.8 ps after ``clk``'s at SS,
+6.5 ps after at TT and 0.9 ps before at FF. The views put every mean 9 to
+34 ps earlier, and ``aclk``'s 32.5 ps after ``clk``'s at SS. Each takes its
+own extraction of the layout, and the cause of that difference was not
+traced on route-11. In ``shift`` sign-off reads ``clk``'s mean over every
+register, the ``aclk`` domain included.
 
 .. list-table::
    :header-rows: 1
@@ -331,37 +383,51 @@ not traced on route-9.
    * - Corner
      - ``clk``, sign-off
      - ``aclk``, sign-off
+     - ``clk`` in ``shift``, sign-off
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 523.3 ps
-     - 526.9 ps
-     - 496.6 ps
-     - 512.0 ps
+     - 542.3 ps
+     - 558.1 ps
+     - 543.2 ps
+     - 508.8 ps
+     - 541.3 ps
    * - TT
-     - 394.0 ps
-     - 395.2 ps
-     - 375.0 ps
-     - 383.7 ps
+     - 404.2 ps
+     - 410.7 ps
+     - 404.7 ps
+     - 381.2 ps
+     - 398.8 ps
    * - FF
-     - 320.7 ps
-     - 319.2 ps
-     - 306.2 ps
-     - 309.8 ps
+     - 325.7 ps
+     - 324.8 ps
+     - 325.9 ps
+     - 308.2 ps
+     - 315.8 ps
 
-Sign-off reads a clock skew of 27.6 ps inside the block and 17.3 ps at the
-port registers. The timing models carry the same insertion as their clock
-tree paths, which the SoC's clock tree can balance against.
+Release 2.0's route-9 had 523.3 ps for ``clk`` and 526.9 ps for ``aclk`` at
+SS by sign-off. Route-11's ``clk`` tree is 19 ps longer at SS, so every
+budget of section Port budgets starts about 19 ps later after the clock edge
+at the port. Sign-off reads a clock skew of 58.4 ps inside the block
+(route-9: 27.6 ps). At the port registers it reads 19.8 ps on ``clk`` and
+7.7 ps on ``aclk`` in ``func`` at SS, and 35.3 ps in ``shift``, where every
+scan flip-flop counts as a port register. The timing models carry the same
+insertion as their clock tree paths, which the SoC's clock tree can balance
+against.
+
+Timing inside the block
+-----------------------
 
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
 beyond the 8 ps hold uncertainty, at FF and in both modes, so that flat timing
 at the SoC, which reads hold inside a block a few ps worse, and a metal-only
-ECO after release start with room. Route-9 meets that goal by only 1.2 ps,
-on a path in the lane's slice 5, and five more ends lie within 0.3 ps of it,
-four of them paths of the same kind in slices 1, 2 and 5 and one a scan link
-from the register bridge into the lane, so a later fix has little hold room
-there. Figures of paths through a memory are estimates (section Views).
-Route-9 has:
+ECO after release start with room. Route-11 meets that goal by 2.0 ps, on a
+scan link in the smoother, and the next ends lie within 0.2 ps of it, another
+scan link of the smoother and a path in the lane's slice 6, so a later fix
+has little hold room there. The crossings between ``clk`` and ``aclk`` now
+carry 785 hold buffers (release 2.0: 1,663), all of them bound by ``func``
+at FF. Figures of paths through a memory are estimates (section Views).
+Route-11 has:
 
 .. list-table::
    :header-rows: 1
@@ -370,37 +436,33 @@ Route-9 has:
      - Worst slack
      - Where
    * - setup at SS, ``func``
-     - +16.5 ps
-     - in the lane core's reciprocal unit, from ``divisor_q[1]`` to
-       ``remainder_q[15]``. The paths from ``cal_ready`` to the apply unit's
-       clock gates follow at +36.2 ps.
+     - +47.6 ps
+     - in the smoother, from ``sum[10]`` to ``product[30]``. A path from the
+       ``clk`` reset synchronizer to the enable of an ingest clock gate
+       follows at +49.7 ps.
    * - setup at TT, ``func``
-     - +213.6 ps
-     - from ``cal_ready`` to the apply unit's clock gates
+     - +247.7 ps
+     - from ``meas_valid`` to ingest's ``ready`` register
    * - setup at SS, ``shift``
-     - +5.02 ns
-     - at ``scan_out[1]``
+     - +4.98 ns
+     - at ``scan_out[0]``
    * - hold at FF, ``func`` and ``shift``
-     - +9.2 ps
-     - in the lane's slice 5, from a slot register (``g_slot[6].word[7]``)
-       to the slice's word register ``word_q[7]``
-   * - hold at FF at a memory input, both modes
-     - +17.8 ps
-     - address input of the memory of bank 10
+     - +10.0 ps
+     - in the smoother, a scan link from ``sum[12]`` to the scan input of
+       ``sum[13]``
    * - hold at SS, both modes
-     - +28.2 ps
-     - in the lane core, from ``tag_q[4][9]`` into the scan input of
-       ``tag_q[4][10]``
+     - +22.0 ps
+     - read data of bank 5's memory into a register of the lane's slice 2
 
 Both trees are built to a slew of at most 60 ps at every pin, in both modes
 and at every corner, the clock ports included (Maltase-RCAL block
 specification, section "Clock slew"), and the constraints carry that limit.
 The block's figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``. On route-9 the project's own check of the final
-layout, on the flow's final extraction, reads every one of the 12,607 pins
-of the clock network, with the same figures in both modes. The memories'
-clock pins are read in the memory's own thresholds of 20 to 80%, every other
-pin at 10 to 90%.
+``BUFx2_ASAP7_75t_R``. On route-11 the project's own check of the final
+layout, on the flow's final extraction, reads all 13,057 pins of the clock
+network in ``func`` and the 12,564 that ``clk`` reaches in ``shift``, with the
+same figures in both modes. The memories' clock pins are read in the
+memory's own thresholds of 20 to 80%, every other pin at 10 to 90%.
 
 .. list-table::
    :header-rows: 1
@@ -411,42 +473,48 @@ pin at 10 to 90%.
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 45.8 ps
+     - 49.6 ps
      - 25.7 ps
-     - 36.3 ps
-     - 16.3 ps
+     - 44.2 ps
+     - 20.2 ps
    * - TT
-     - 38.8 ps
-     - 18.3 ps
-     - 23.9 ps
-     - 10.7 ps
+     - 39.3 ps
+     - 18.4 ps
+     - 28.9 ps
+     - 13.2 ps
    * - FF
-     - 37.5 ps
+     - 36.7 ps
      - 14.5 ps
-     - 17.8 ps
-     - 7.9 ps
+     - 21.3 ps
+     - 9.5 ps
 
-The worst pin at every corner is the input of a buffer in a gated ``clk``
-tree of the lane. At SS it is a leaf buffer behind the clock gate of a slot
-in slice 6 (``clkbuf_leaf_4_g_lane_0__u_lane__04622_``), and at TT and FF a
-buffer of the lane core's gated tree (``clkbuf_6_13__f__2049_``). The SoC
-must deliver each clock at the port with no more than 60 ps of slew. The
-clock pins of registers and gates are at most 41.1 ps at SS, so a later ECO
-that loads a leaf has about 19 ps left, and more on most leaves, and is held
-to the same limit.
+The worst pin at SS is the input of a buffer in ``aclk``'s tree
+(``clkbuf_7_0__f_aclk``), and at TT and FF the clock input of a smoother
+clock gate (``u_smoother.g_wdata[4].u_gate_smooth_wdata``). The ``clk``
+port reads 8 ps more at SS than on route-9, and the multiplexer's ``clk``
+input, on the same net, reads the same 44.2 ps. The SoC must deliver each
+clock at the port with no more than 60 ps of slew. The clock pins of
+registers are at most 43.2 ps at SS, so a later ECO that loads a leaf has
+about 17 ps left, and more on most leaves, and is held to the same limit.
+
+North strip
+-----------
 
 The memory row stands 0.96 um below the north edge, and the two rows above
-it form a fenced strip that holds only the memories' clock buffers and the
-row's taps. Each memory's clock pin, at the top of its pin face, is driven
-over about 2 um by an LVT ``BUFx12f`` of its own in that strip
+it form a fenced strip. Each memory's clock pin, at the top of its pin face,
+is driven over about 2 um by an LVT ``BUFx12f`` of its own in that strip
 (``memory_clock_top_NAME``), which the buffer at the channel mouth feeds by
 a wire up the channel. Up to release 1.3.1 that wire ended on the clock pin
-itself, which put the pins over the limit (section Release 1.3.1). On
-route-9 they meet it by the margin of the table above, and the 20 strip
-buffers draw 0.29 mW of the power of section Power. The buffers belong to
-the clock tree, which a metal-only ECO keeps as it is, so the spare cells'
-reach leaves them out (section Spare cells). None of this shows at the
-boundary, where the outline and pins are as before.
+itself, which put the pins over the limit (section Release 1.3.1). From
+release 2.1 the strip also holds the port buffer of each north input beside
+its pin, on route-11 the ``BUFx3`` of ``cal_ready`` at x = 237.4 um, so that
+the timing models see the wire from the pin to the buffer as the flat
+layout does (section Views). The north outputs keep their buffers below the
+row. The 41 memory clock buffers of route-11, the 20 of the strip among
+them, draw 0.52 mW of the power of section Power. The strip's cells belong
+to the clock tree or to a port, which a metal-only ECO keeps as they are, so
+the spare cells' reach leaves them out (section Spare cells). None of this shows
+at the boundary, where the outline and pins are as before.
 
 Resets
 ======
@@ -489,25 +557,46 @@ Scan
 ====
 
 ``test_mode`` must be tied low outside test, which also holds every
-``scan_out`` bit at 0. With ``test_mode`` high and ``scan_en`` high, the
-tester shifts the 16 chains through ``scan_in[15:0]`` and ``scan_out[15:0]``
-with both clocks at 10 ns, in phase. Chains 0 to 14 run on ``clk`` and chain
-15 on ``aclk``, and no chain mixes the two clocks. In shift every timed port
-has a budget of 4.0 ns. The SoC's test controller must bring out or
-concatenate the chains of all three copies, 48 in all.
+``scan_out`` bit at 0. With ``test_mode`` high the block runs on ``clk``
+alone. The test clock multiplexer (section Clocks) then clocks the ``aclk``
+domain from ``clk``, and ``aclk`` reaches no register, so it may be held or
+left running. With ``scan_en`` high the tester shifts the 16 chains through
+``scan_in[15:0]`` and ``scan_out[15:0]`` on ``clk`` at 10 ns. Chains 0 to
+14 hold ``clk``'s flip-flops and chain 15 those of the ``aclk`` domain, and
+no chain mixes the two domains, but all 16 shift and capture on the same
+edges. In shift every timed port has a budget of 4.0 ns, counted from
+``clk``'s mean arrival (section Port budgets). The SoC's test controller
+must bring out or concatenate the chains of all three copies, 48 in all.
+
+In scan test the AXI4-Lite ports and ``irq`` belong to ``clk`` too. The
+SoC must therefore clock its side of them from the same tester clock during
+capture, or hold the AXI4-Lite inputs steady and leave the ready, valid,
+read data and ``irq`` outputs unobserved. An interconnect that kept running
+on its own ``aclk`` would make every capture through those ports a
+crossing whose skew nothing bounds.
+
+``test_mode`` may change only while both clocks are stopped or while both
+``rst_n`` and ``aresetn`` are asserted, because the multiplexer can pass a
+short pulse to the ``aclk`` domain when its select changes under a running
+clock. After test the SoC must reset the block, both domains, before
+functional use. ``rst_n`` and ``aresetn`` must stay high through shift and
+capture. Every clock gate's enable holds its domain's synchronous reset, so
+with a reset low every gate would be open in capture and the flip-flops
+would capture their reset values. ``aresetn``'s synchronizer runs on the
+selected clock, so in test it runs on ``clk`` as well.
 
 Every flip-flop is in a chain but the four asynchronously reset stages of
-the reset synchronizers. The
-spare flip-flops are in none until a fix uses one (section Spare cells). The
-flow writes each chain's order to ``build/flow/scan_chains_ordered.txt``,
-and the project's scan shift simulation of route-9's final netlist passed
-through every chain:
+the reset synchronizers. The spare flip-flops are in none until a fix uses
+one (section Spare cells). The flow writes each chain's order to
+``build/flow/scan_chains_ordered.txt``, and the project's scan shift
+simulation of route-11's final netlist, with ``aclk`` held low, shifted every
+chain on ``clk`` and passed:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Clock
+     - Domain
      - Flip-flops in each
      - Data at ``scan_out``
    * - 0
@@ -519,21 +608,15 @@ through every chain:
      - 631
      - inverted
    * - 15
-     - ``aclk``
+     - ``aclk``, shifted on ``clk``
      - 321
      - inverted
 
-That is 9,785 scan flip-flops, as in release 1.3.1, with 114 spare
-flip-flops outside the chains. The chains were stitched again on the new
-placement, so the order along every chain is new. Against release 1.3.1,
-chain 6 is one flip-flop shorter and inverts again, and chain 7 is one
-longer and now inverts. The SoC's test patterns must therefore be generated
-again from release 2.0's views.
-
-``rst_n`` and ``aresetn`` must stay high through shift and capture. Every
-clock gate's enable holds its domain's synchronous reset, so with a reset low
-every gate would be open in capture and the flip-flops would capture their
-reset values.
+That is 9,785 scan flip-flops, as in releases 1.3.1 and 2.0, with 110 spare
+flip-flops outside the chains. Chain lengths and inversions are release
+2.0's, but the chains were stitched again on route-11's placement, so the
+order along every chain is new. The SoC's test patterns must therefore be
+generated again from release 2.1's views, with chain 15 on ``clk``.
 
 Port budgets
 ============
@@ -570,11 +653,22 @@ ports are registered inside the block.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
      - 500 ps (40% of the period)
+   * - every timed port in ``shift``, ``s_axi_*`` and ``irq`` included
+     - all but the clocks and the resets
+     - ``clk``
+     - 4.0 ns
 
-For example, at SS sign-off of route-9 sees the registers of ``clk`` take an
-edge on average 523.3 ps after it reaches the ``clk`` port. Data that the PHY
+Up to release 2.0 the AXI4-Lite ports and ``irq`` took their shift budget
+from ``aclk``. From release 2.1 they take it from ``clk``'s mean arrival,
+since ``clk`` clocks the ``aclk`` domain in test. In ``func`` they still
+count from ``aclk``'s mean, which on route-11 sits 15.8 ps after ``clk``'s
+at SS (section Clocks).
+
+For example, at SS sign-off of route-11 sees the registers of ``clk`` take an
+edge on average 542.3 ps after it reaches the ``clk`` port. Data that the PHY
 launches on that edge must then reach its port within 500 ps of the mean
-arrival, that is 1,023.3 ps after the edge reached the ``clk`` port.
+arrival, that is 1,042.3 ps after the edge reached the ``clk`` port
+(release 2.0: 1,023.3 ps).
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
@@ -613,7 +707,7 @@ A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
 (interface specification, section "Releases 1.1 and 1.2"). Release 1.3 reads
 2 there, as release 1.2 does.
 
-On releases 1.3.1 and 2.0 (``CONFIG`` bits 15:8 at 3), a driver that leaves
+On releases 1.3.1, 2.0 and 2.1 (``CONFIG`` bits 15:8 at 3), a driver that leaves
 the channel of a sounding writes CANCEL to drop a start held for it. The
 running update and its swap go on and raise their own ``DONE`` and
 ``SWAPPED``, and the dropped start raises nothing. To give a held start other
@@ -624,13 +718,14 @@ then takes the new one as a start written alone.
 Spare cells
 ===========
 
-Release 2.0's base layers carry 1,252 spare cells in 69 clusters, so that a
-later fix of the block can be made as a metal-only ECO on this layout. The
-cells entering placement, spares included, fill 48.00% of the area left by
-the memories and halos, against the 52% allowed. Each cluster holds the
-gates below, a scan flip-flop on the clock tree and tie cells of its own. A
-spare's instance name is ``spare_c<NN>_<kind>_<i>``, with clusters numbered
-from ``c00`` in the west, and its tie nets are named
+Route-11's base layers carry 1,246 spare cells in 69 clusters, 1,039 gates
+and flip-flops and 207 tie cells, so that a later fix of the block can be
+made as a metal-only ECO on this layout. They are 2.33% of its 53,428
+standard cells. The cells entering placement, spares included, fill 47.89%
+of the area left by the memories and halos, against the 52% allowed. Each
+cluster holds the gates below, a scan flip-flop on the clock tree and tie
+cells of its own. A spare's instance name is ``spare_c<NN>_<kind>_<i>``,
+with clusters numbered from ``c00`` in the west, and its tie nets are named
 ``spare_c<NN>_tielo_<i>_net``.
 
 .. list-table::
@@ -655,7 +750,7 @@ from ``c00`` in the west, and its tie nets are named
    * - ``and2``
      - ``AND2x2``
      - 1, or 2 where lane or gather cells dominate
-     - 103
+     - 101
    * - ``ao22``, ``ao21``, ``oa21``, ``oai22``, ``and4``
      - ``AO22x1``, ``AO21x1``, ``OA21x2``, ``OAI22x1``, ``AND4x1``
      - 1 each
@@ -663,11 +758,11 @@ from ``c00`` in the west, and its tie nets are named
    * - ``dff_clk``
      - ``SDFHx1`` on ``clk``
      - 1, or 2 where lane or gather cells dominate
-     - 103
+     - 101
    * - ``dff_aclk``
      - ``SDFHx1`` on ``aclk``
      - 1 where an ``aclk`` flip-flop lies near, else 0
-     - 11
+     - 9
    * - ``tielo``
      - ``TIELOx1``
      - 2
@@ -677,35 +772,37 @@ from ``c00`` in the west, and its tie nets are named
      - 1
      - 69
 
-A cluster has 17 cells, 2 more in the 34 clusters among lane and gather
-logic and 1 more in the 11 with a ``dff_aclk``. Forty-nine clusters stand in
+A cluster has 17 cells, 2 more in the 32 clusters among lane and gather
+logic and 1 more in the 9 with a ``dff_aclk``. Forty-nine clusters stand in
 two staggered lines along the strip below the memory row (``c00`` to
 ``c48``, x 4 to 420 um, y 4 to 21 um), and twenty in the east column
-(``c49`` to ``c68``, x 426 to 456 um, up to y 108 um). The 11 ``dff_aclk``
-spares sit near the register file's flip-flops, all of them in the strip
-between x 143 and 286 um.
+(``c49`` to ``c68``, x 426 to 456 um, up to y 108 um). The 9 ``dff_aclk``
+spares sit near the register file's flip-flops, all of them in the strip,
+in clusters between x 160 and 259 um.
 
 The block specification (section "Spare cells") requires every standard cell
 to lie within 15 um (Manhattan, from the cell's centre) of a spare of each
 kind, and every ``aclk`` flip-flop within 15 um of a ``dff_aclk`` spare.
-The 20 memory clock buffers of the north strip (section Clocks) are left
-out, since no spare can stand inside their fence. The spare check of route-9
-passed with these figures:
+The 21 cells of the north strip (section Clocks) are left out, the 20
+memory clock buffers and, from release 2.1, the port buffer of
+``cal_ready``. No spare can stand inside their fence, and a metal-only fix
+changes neither the clock tree nor a port buffer. The spare check of
+route-11 (``make spare-check``) passed with these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Route-9
+     - Route-11
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.15 um (``dff_clk``), over 52,022 standard cells
+     - 14.04 um (``oai22``), over 52,150 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 12.64 um, over 323 flip-flops
+     - 12.91 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.33 fF (21 pins and 6.6 um of wire)
+     - 15.28 fF (21 pins and 6.3 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
@@ -738,21 +835,21 @@ Unused spares
 -------------
 
 Every input of an unused spare other than a clock pin is tied low through
-one of its cluster's two ``TIELOx1`` cells. The cluster's ``TIEHIx1`` has its
-output open, ready for a fix. Every spare output is open, so the views check
-notes 1,114 outputs that drive no net (the 1,045 spare gates and flip-flops
-and the 69 tie-highs). A spare flip-flop has D, SI and SE tied and QN open,
-and its CLK on a leaf of the clock tree: ``dff_clk`` on an ungated leaf of
-``clk`` and ``dff_aclk`` on ``aclk``. It is in no scan chain. The spares are
-placed ``FIRM`` and held ``dont_touch``, and the SoC's flow must not remove,
-resize or move them or their tie nets. They start and end no timed path, but
-their clock pins load the tree, and their power is part of the figures in
-section Power.
+one of its cluster's two ``TIELOx1`` cells. The cluster's ``TIEHIx1`` has
+its output open, ready for a fix. Every spare output is open, so the views
+check notes 1,108 outputs that drive no net on route-11 (the 1,039 spare
+gates and flip-flops and the 69 tie-highs). A spare flip-flop has D, SI and
+SE tied and QN open, and its CLK on a leaf of the clock tree: ``dff_clk`` on
+an ungated leaf of ``clk`` and ``dff_aclk`` on ``aclk``. It is in no scan
+chain. The spares are placed ``FIRM`` and held ``dont_touch``, and the SoC's
+flow must not remove, resize or move them or their tie nets. They start and
+end no timed path, but their clock pins load the tree, and their power is
+part of the figures in section Power.
 
 The metal-only ECO
 ------------------
 
-A later fix is made by the block's team on release 2.0's routed database,
+A later fix is made by the block's team on release 2.1's routed database,
 and the SoC gets new views of the same outline, pins, placement and clock
 tree, with new masks for the metal layers alone. A fix takes a spare in
 these steps:
@@ -794,13 +891,13 @@ estimates at SS, with an x1 spare driving the detour:
      - 38 to 41 ps
      - 45 ps
 
-Route-9's worst setup slack at SS is +16.5 ps, in the lane core's reciprocal
-unit, which a detour to a spare 6 um away (15 to 17 ps) all but uses up. The
-paths from ``cal_ready`` into the apply unit's clock gates have +36.2 ps, of
-which a detour to a spare 12 um away (30 to 33 ps) leaves 3 to 6 ps. A fix
-on those paths may therefore need new masks on every layer, as does any path
-with less slack than its detour. A used spare's paths must keep the block's
-8 ps of hold margin at FF, and route-9's worst path has only +9.2 ps. The
+Route-11's worst setup slack at SS is +47.6 ps, in the smoother, and the
+next path, into an ingest clock gate's enable, has +49.7 ps. A detour to a
+spare 12 um away (30 to 33 ps) leaves at least 14 ps on them, and one at
+the full 15 um (38 to 41 ps) about 7 to 10 ps. Release 2.0's route-9 had only
++16.5 ps. A fix on a path with less slack than its detour may still need
+new masks on every layer. A used spare's paths must keep the block's 8 ps
+of hold margin at FF, and route-11's worst path has only +10.0 ps. The
 only delay a fix can add for hold is the cluster's ``buf``, about 15 ps at
 FF by the specification's estimate.
 
@@ -815,15 +912,18 @@ two blocks apart. Whatever this section does not restate holds for rcal2 as
 the sections above give it for rcal, and the block specification describes
 its design (section "Two-lane block rcal2").
 
-rcal2's layout in release 2.0 is run rcal2-route-3, made by the flow of
-rcal's route-8 and with rcal's north strip (section Clocks). The flow of
-rcal's route-9 takes the placement's buffers out for rcal alone, and it
-rebuilt rcal2-route-3 to the byte. The sign-off command's layout, timing,
-power and IR checks pass on it, and the release run signoff-8 signed it off
-under the release bars (SIGNOFF PASS rcal2, 28 checks passed). Every figure
-of this section comes from rcal2-route-3: from those checks, from the
+rcal2's layout in release 2.1 is run rcal2-route-4, made by the flow of
+rcal's route-11 with the placement's buffers kept, as rcal2 has kept them
+since release 2.0. The sign-off command's layout, timing, power, IR and
+clock checks pass on it. rcal2 is not signed off in release 2.1. It holds
+79,801 placed cells against the goal of at most 76,000, draws 21.72 mW
+outside the memories against 21.2 mW, carries 850 crossing hold buffers
+against 500, and fails the spare check on one ``aclk`` flip-flop (section
+Spare cells of rcal2). Each miss is listed in ``signoff/pending``. Every
+figure of this section comes from rcal2-route-4: from those checks, from the
 project's own checks of its final layout, or from the views written from it
-with ``make BLOCK=rcal2 handoff``, as each paragraph says.
+with ``make BLOCK=rcal2 handoff``, as each paragraph says. Figures of
+release 2.0 are those of rcal2-route-3 and are labelled so.
 
 Cell name and views
 -------------------
@@ -836,22 +936,24 @@ the ``current_design`` of each constraint file. The RTL's top module is
 ``rcal`` for both blocks, and the flow renames only the top when it writes
 the views. Every instance, net and pin inside keeps its name from the
 layout, so rcal2's paths start at the same units as rcal's (``u_bank``,
-``u_regs``, ``g_lane[0]``, and ``g_lane[1]`` besides). The read-back checks
-hold every view to the name ``rcal2``.
+``u_regs``, ``u_clkrst.u_aclk_mux``, ``g_lane[0]``, and ``g_lane[1]``
+besides). The read-back checks hold every view to the name ``rcal2``.
 
 ``make BLOCK=rcal2 handoff`` writes the files of section Views into
 ``build/rcal2/views/`` under the new name: ``rcal2.gds``, ``rcal2.lef``,
 ``rcal2.v``, ``rcal2_pg.v``, ``rcal2_ss.lib``, ``rcal2_tt.lib``,
 ``rcal2_ff.lib``, the SPEF files of the same corners, ``rcal2_func.sdc`` and
 ``rcal2_shift.sdc``, with ``spares.txt`` and ``cells/`` beside them. On
-rcal2-route-3 the plain netlist holds 79,921 instances with the memories,
-and the power-aware one 364,786 with the taps and fillers.
+rcal2-route-4 the plain netlist holds 79,821 instances with the memories,
+and the power-aware one 365,913 with the taps and fillers.
 
 Both GDS files hold the kit's cells, the empty ``fakeram_256x128`` and the
-via cells of the layout under the same names. The 227 cell names that
-``rcal2.gds`` of rcal2-route-3 shares with ``rcal.gds`` of route-9 have the
-same shapes and instances in both files, so a merge of the two blocks may
-keep either copy.
+via cells of the layout under the same names. In release 2.0 the 227 cell
+names that ``rcal2.gds`` of rcal2-route-3 shared with ``rcal.gds`` of
+route-9 had the same shapes and instances in both files, so a merge of the
+two blocks could keep either copy. That comparison was not made on the
+files of rcal2-route-4 and route-11, so a merge of release 2.1's blocks
+should compare the shared cells first.
 
 Outline and pins of rcal2
 -------------------------
@@ -867,9 +969,9 @@ to one block cannot take the other in the same slot.
 Each signal pin's layer and rectangle are given by the pin table
 ``flow/pins_rcal2.txt``, from which the flow draws the pins, and the
 floorplan check holds every layout of rcal2 to it. The table was written
-from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-3 in
-layer and rectangle. The positions below are the pins' centres in that
-abstract.
+from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-4 in
+layer and rectangle, so the pins are release 2.0's. The positions below are
+the pins' centres in that abstract.
 
 .. list-table::
    :header-rows: 1
@@ -916,12 +1018,14 @@ full height of the block and 21.6 um apart, as in rcal: 22 ``VDD`` straps
 from x = 6.4 um and 23 ``VSS`` straps from x = 3.2 um (left edges). The SoC
 connects to them on M9.
 
-Sign-off's power analysis of rcal2-route-3 gives 107.37 mW for the workload
+Sign-off's power analysis of rcal2-route-4 gives 107.36 mW for the workload
 run at the typical corner, of which 85.65 mW in the memories at their stated
-2 mW each and 5.65 mW in the clock network. Its static IR analysis, on the
-assumptions of section Power, gives the block's share of the 3% limit below.
-Both are estimates, because the memories' power is stated rather than
-characterized.
+2 mW each, 5.62 mW in the clock network and 21.72 mW outside the memories in
+all (release 2.0, rcal2-route-3: 107.37 and 5.65 mW). By class (``make
+BLOCK=rcal2 power-classes``), the 169 spare flip-flops draw 0.15 mW and the
+1,818 hold buffers 0.14 mW. Its static IR analysis, on the assumptions of
+section Power, gives the block's share of the 3% limit below. Both are
+estimates, because the memories' power is stated rather than characterized.
 
 .. list-table::
    :header-rows: 1
@@ -931,23 +1035,34 @@ characterized.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 5.36 mV, 0.77%
-     - a register of lane 1 in the strip west of centre, at (133.4, 15.9) um
-     - 15.6 mV, 2.23%
+     - 5.56 mV, 0.79%
+     - a leaf buffer of a gated ``clk`` tree in the strip west of centre,
+       at (127.6, 17.6) um
+     - 15.4 mV, 2.21%
    * - ``VSS``
-     - 5.78 mV, 0.83%
-     - a repair buffer beside it, at (127.3, 14.6) um
+     - 5.81 mV, 0.83%
+     - a leaf buffer of the ``clk`` tree in the strip east of centre, at
+       (326.5, 12.4) um
      - 15.2 mV, 2.17%
 
 Clocks of rcal2
 ---------------
 
-The clocks, their relation and the 20 ps and 50 ps limits on the difference
-between their port arrivals are rcal's (section Clocks). rcal2 has 293 clock
+The clocks, their relation, the test clock multiplexer and the 20 ps limit
+on the difference between their port arrivals in ``func`` are rcal's
+(section Clocks). rcal2-route-4 places the multiplexer at (478.5, 52.1) um,
+near the ``clk`` pin, about 40 um below the ``aclk`` pin. rcal2 has 293 clock
 gates, with 13,567 of its 14,388 flip-flops behind them (register census of
-rcal2's synthesized netlist). The mean arrival at the registers, measured
-from the ports, is given below as sign-off measures it on rcal2-route-3 and
-as the views' own timing gives it.
+rcal2's synthesized netlist of release 2.1).
+
+On rcal2-route-4 eight buffers at the root of ``aclk``'s tree matched the
+means within 0.5 ps. The crossing balance then read the ``clk``-to-``aclk``
+direction 14.7 ps the looser, and one more buffer would have put
+``aclk``'s mean 18.9 ps after ``clk``'s at SS, beyond the 15 ps allowed, so
+it was taken out again. rcal2's ``aclk`` tree therefore stays aligned on the
+means. The mean arrival at the registers, measured from the ports, is given
+below as sign-off measures it on rcal2-route-4 and as the views' own timing
+gives it.
 
 .. list-table::
    :header-rows: 1
@@ -955,32 +1070,40 @@ as the views' own timing gives it.
    * - Corner
      - ``clk``, sign-off
      - ``aclk``, sign-off
+     - ``clk`` in ``shift``, sign-off
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 520.1 ps
-     - 519.2 ps
-     - 493.0 ps
-     - 505.7 ps
+     - 541.8 ps
+     - 540.4 ps
+     - 541.6 ps
+     - 508.7 ps
+     - 507.4 ps
    * - TT
-     - 390.3 ps
-     - 390.9 ps
-     - 371.1 ps
-     - 380.3 ps
+     - 405.5 ps
+     - 402.1 ps
+     - 405.3 ps
+     - 383.2 ps
+     - 380.9 ps
    * - FF
-     - 316.5 ps
-     - 317.2 ps
-     - 301.7 ps
-     - 308.6 ps
+     - 328.8 ps
+     - 323.3 ps
+     - 328.6 ps
+     - 311.8 ps
+     - 308.1 ps
 
-Sign-off reads a clock skew of 44.5 ps inside the block and 23.1 ps at the
-port registers. rcal2 has rcal's north strip, one ``BUFx12f`` beside each
-memory's clock pin, where rcal2-route-2 had run about 84 um of M7 up the
-channel to the pin and read 71.4 to 79.9 ps there at SS. The project's own
-clock slew check of rcal2-route-3's final layout, on the flow's final
-extraction, reads all 19,165 pins of the clock network, with the same
-figures in both modes, and every pin meets the 60 ps limit. The memory clock
-pins are read in the memory's 20 to 80% thresholds:
+Against rcal2-route-3 (520.1 ps for ``clk`` at SS by sign-off) every mean is
+about 22 ps later at SS. Sign-off reads a clock skew of 54.3 ps inside the
+block (rcal2-route-3: 44.5 ps). At the port registers it reads 21.2 ps on
+``clk`` and 12.4 ps on ``aclk`` in ``func`` at SS, and 34.3 ps in ``shift``.
+
+rcal2 has rcal's north strip, one ``BUFx12f`` beside each memory's clock
+pin, and from release 2.1 the port buffer of ``cal_ready`` beside its pin
+(x = 237.4 um). The project's own clock slew check of rcal2-route-4's final
+layout, on the flow's final extraction, reads all 19,866 pins of the clock
+network in ``func`` and the 19,250 that ``clk`` reaches in ``shift``, with
+the same figures in both modes, and every pin meets the 60 ps limit. The
+memory clock pins are read in the memory's 20 to 80% thresholds:
 
 .. list-table::
    :header-rows: 1
@@ -991,33 +1114,35 @@ pins are read in the memory's 20 to 80% thresholds:
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 25.7 ps
-     - 46.0 ps
-     - 36.4 ps
-     - 16.8 ps
+     - 25.6 ps
+     - 49.3 ps
+     - 43.9 ps
+     - 49.1 ps
    * - TT
      - 18.3 ps
-     - 39.9 ps
-     - 23.9 ps
-     - 11.0 ps
+     - 39.4 ps
+     - 28.6 ps
+     - 31.2 ps
    * - FF
      - 14.5 ps
-     - 38.0 ps
-     - 17.8 ps
-     - 8.1 ps
+     - 38.4 ps
+     - 20.9 ps
+     - 21.8 ps
 
-The worst other pin is the clock input of a clock gate in the register
-bridge at SS (``u_regs_bridge.g_request[2].u_gate_request``), and the input
-of a buffer in lane 1's gated tree at TT and FF. The ports' figures take
-each clock port as driven by a ``BUFx2_ASAP7_75t_R``, as rcal's do. At SS
-``clk`` reads 23.6 ps under the limit at the port, and the SoC must deliver
-each clock with no more than 60 ps of slew, as for rcal.
+The worst other pin at SS is the multiplexer's ``aclk`` input, at the end of
+the ``aclk`` port's net, and at TT and FF the input of a buffer of a gated
+``clk`` tree (``clkbuf_5_2_0__2049_``). The ports' figures take each clock
+port as driven by a ``BUFx2_ASAP7_75t_R``, as rcal's do. The ``aclk`` port
+now drives the wire down to the multiplexer and reads 49.1 ps at SS against
+16.8 ps on rcal2-route-3, so ``aclk`` has only 10.9 ps left under the limit
+at the port. The SoC must deliver each clock with no more than 60 ps of
+slew, as for rcal, and should not drive ``aclk`` more weakly than the
+``BUFx2_ASAP7_75t_R`` assumed here.
 
-Sign-off of rcal2-route-3 reads the worst slacks below. The views' own
+Sign-off of rcal2-route-4 reads the worst slacks below. The views' own
 timing, which reads ``rcal2.v`` with each corner's SPEF and each mode's
 constraints in OpenROAD (``make BLOCK=rcal2 handoff``), reads no figure
-below zero. It reads hold at FF higher than sign-off and every other figure
-lower.
+below zero.
 
 .. list-table::
    :header-rows: 1
@@ -1027,31 +1152,35 @@ lower.
      - Views
      - Where
    * - setup at SS, ``func``
-     - +32.8 ps
-     - +31.4 ps
-     - sign-off: in lane 0's core, from an operand register into a
-       multiplier's product register
+     - +35.4 ps
+     - +26.2 ps
+     - sign-off: in lane 0's reciprocal unit, from ``divisor_q[2]`` to
+       ``remainder_q[15]``
    * - setup at TT and FF, ``func``
-     - +222.7 ps, +302.9 ps
-     - +219.4 ps, +301.7 ps
-     - sign-off: from ``cal_ready`` to the apply unit's clock gates
+     - +235.7 ps, +318.3 ps
+     - +239.4 ps, +323.7 ps
+     - sign-off: from ``cal_ready`` to the apply unit's ``buffered``
+       register
    * - setup at SS, ``shift``
+     - +5.02 ns
      - +4.98 ns
-     - +4.93 ns
-     - sign-off: at ``scan_out[0]``
+     - sign-off: at ``scan_out[1]``
    * - hold at FF
-     - +9.2 ps
-     - +9.7 ps
-     - sign-off: in lane 1's slice 6, from a slot register to the slice's
+     - +10.2 ps
+     - +10.1 ps
+     - sign-off: in lane 0's slice 4, from a slot register to the slice's
        word register
    * - hold at SS
-     - +11.7 ps
-     - +9.1 ps
-     - sign-off: bank 3's read data into a slot register of lane 1's slice 1
+     - +25.5 ps
+     - +24.5 ps
+     - sign-off: in lane 0's core, a scan link from ``tag_q[8][3]`` to the
+       scan input of ``write_slot_b[2]``
 
-Sign-off's worst hold end at SS is a path through a memory, whose figures
-are estimates (section Views). The views' worst ends and the cause of the
-difference between the two extractions were not traced on rcal2-route-3.
+rcal2-route-4 meets the 8 ps hold goal beyond the uncertainty at FF by
+2.2 ps. Its crossings between ``clk`` and ``aclk`` carry 850 hold buffers
+(rcal2-route-3: 1,591), all bound by ``func`` at FF. The views' worst ends
+and the cause of the difference between the two extractions were not traced
+on rcal2-route-4.
 
 Resets of rcal2
 ---------------
@@ -1059,26 +1188,29 @@ Resets of rcal2
 ``rst_n`` and ``aresetn`` behave as section Resets gives for rcal, with the
 same minimum of 8 cycles of their own clock. Each reset runs from its pin on
 the east edge, at y = 109.0 um (``rst_n``) or 108.5 um (``aresetn``), to the
-synchronizer of its domain, whose asynchronously reset stages rcal2-route-3
-places in the strip under the memory row at about x = 376 um (``rst_n``)
-and 405 um (``aresetn``). As for rcal, the models do
+synchronizer of its domain, whose asynchronously reset stages rcal2-route-4
+places at the foot of the east column, at about (413.4, 0.5) um for
+``rst_n`` and (414.0, 4.5) um for ``aresetn``. As for rcal, the models do
 not judge the two resets, and the SoC treats them as asynchronous inputs.
 
 Scan chains of rcal2
 --------------------
 
-The 16 scan ports and their use are rcal's (section Scan): 15 chains on
-``clk`` and one on ``aclk``, shifted at 10 ns with both clocks in phase.
-The chains are longer, so one load takes 938 shift cycles, 9.38 us at
-100 MHz. The flow writes each chain's order to
-``build/rcal2/flow/scan_chains_ordered.txt``, and the project's scan shift
-simulation of rcal2-route-3's final netlist passed through every chain:
+The 16 scan ports and their use are rcal's (section Scan): 15 chains of the
+``clk`` domain and one of the ``aclk`` domain, all shifted on ``clk`` at
+10 ns while ``aclk`` is unused. The rules of section Scan for the
+AXI4-Lite ports and ``irq`` in capture, for changing ``test_mode`` and for
+the reset after test hold for rcal2 as well. The chains are longer, so one
+load takes 938 shift cycles, 9.38 us at 100 MHz. The flow writes each
+chain's order to ``build/rcal2/flow/scan_chains_ordered.txt``, and the
+project's scan shift simulation of rcal2-route-4's final netlist, with
+``aclk`` held low, passed through every chain:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Clock
+     - Domain
      - Flip-flops in each
      - Data at ``scan_out``
    * - 0, 2, 4, 6, 8, 10 and 12
@@ -1094,27 +1226,30 @@ simulation of rcal2-route-3's final netlist passed through every chain:
      - 938
      - as shifted in
    * - 15
-     - ``aclk``
+     - ``aclk``, shifted on ``clk``
      - 321
      - inverted
 
 That is 14,384 scan flip-flops. The four asynchronously reset synchronizer
-stages and the 165 spare flip-flops stand outside the chains. The SoC's test
-patterns for rcal2 come from rcal2's own views, and its test controller
-must bring out or concatenate rcal2's 16 chains beside those of every copy
-of rcal.
+stages and the 169 spare flip-flops stand outside the chains. Lengths and
+inversions are rcal2-route-3's, but the order along each chain is new. The
+SoC's test patterns for rcal2 come from rcal2's own views of release 2.1,
+and its test controller must bring out or concatenate rcal2's 16 chains
+beside those of every copy of rcal.
 
 Port budgets of rcal2
 ---------------------
 
 The budgets, drive and load are rcal's (section Port budgets), counted from
-the mean clock arrival at rcal2's own registers. For example, sign-off of
-rcal2-route-3 sees the registers of ``clk`` take an edge on average 520.1 ps
-after it reaches the ``clk`` port at SS. Data that the PHY launches on that
-edge must then reach its port within 500 ps of the mean arrival, 1,020.1 ps
-after the edge reached the ``clk`` port, where rcal allows 1,023.3 ps. An
-SoC that balances its PHY and steering registers to each block's own mean
-arrival keeps the same budgets for both blocks.
+the mean clock arrival at rcal2's own registers, and in ``shift`` every
+timed port, the AXI4-Lite ports and ``irq`` included, counts from ``clk``.
+For example, sign-off of rcal2-route-4 sees the registers of ``clk`` take
+an edge on average 541.8 ps after it reaches the ``clk`` port at SS. Data
+that the PHY launches on that edge must then reach its port within 500 ps
+of the mean arrival, 1,041.8 ps after the edge reached the ``clk`` port,
+where rcal's route-11 allows 1,042.3 ps. An SoC that balances its PHY and
+steering registers to each block's own mean arrival keeps the same budgets
+for both blocks.
 
 ``rcal2_func.sdc`` and ``rcal2_shift.sdc`` carry the budgets, written on
 rcal2's routed netlist against the clock pin of the register nearest the
@@ -1129,7 +1264,8 @@ hold the block's on-chip variation and their clock-to-output arcs do not.
 The SoC must derate the arcs of ``rcal2`` by 5%, early and late, as it does
 those of ``rcal``. ``make BLOCK=rcal2 handoff`` compared each model with
 flat timing of ``rcal2.v`` with its SPEF under the same boundary as rcal's
-and the same bounds. All 580 port paths of each corner were within bounds:
+and the same bounds. All 580 port paths of each corner were within 0.24 ps
+optimistic and 1.47 ps pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -1139,34 +1275,37 @@ and the same bounds. All 580 port paths of each corner were within bounds:
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +2.97 ps, hold at ``cal_ready``
-     - -6.02 ps, setup at ``cal_ready``
-     - +450.2 ps, +402.2 ps
+     - +0.20 ps, setup at ``s_axi_araddr[10]``
+     - -1.47 ps, output hold at ``s_axi_rdata[10]``
+     - +452.2 ps, +417.2 ps
    * - TT
-     - +3.86 ps, hold at ``cal_ready``
-     - -6.33 ps, setup at ``cal_ready``
-     - +327.1 ps, +283.4 ps
+     - +0.23 ps, setup at ``s_axi_wdata[22]``
+     - -0.97 ps, output setup at ``s_axi_rdata[4]``
+     - +327.5 ps, +291.0 ps
    * - FF
-     - +3.96 ps, hold at ``cal_ready``
-     - -6.07 ps, setup at ``cal_ready``
-     - +256.9 ps, +214.4 ps
+     - +0.24 ps, setup at ``s_axi_wdata[11]``
+     - -1.21 ps, output setup at ``chest_ready``
+     - +257.2 ps, +218.8 ps
 
-At FF the hold of ``cal_ready`` comes within 0.04 ps of the 4 ps bound, and
-at TT within 0.14 ps, so a later layout can fail the comparison there.
+In release 2.0 (rcal2-route-3) the hold of ``cal_ready`` came within
+0.04 ps of the 4 ps bound at FF. With its port buffer now beside the pin,
+no port of rcal2-route-4 reads more than 0.24 ps optimistic.
 
 Spare cells of rcal2
 --------------------
 
-rcal2-route-3 carries 1,657 spare cells in 90 clusters, by the rules of
-section Spare cells: 1,387 gates and flip-flops and 270 tie cells, 2.07% of
-its 79,901 standard cells. A cluster has rcal's 17 cells, 2 more in the 52
-clusters among lane and gather logic and 1 more in the 23 with a
+rcal2-route-4 carries 1,679 spare cells in 91 clusters, by the rules of
+section Spare cells: 1,406 gates and flip-flops and 273 tie cells, 2.10% of
+its 79,801 standard cells. A cluster has rcal's 17 cells, 2 more in the 54
+clusters among lane and gather logic and 1 more in the 24 with a
 ``dff_aclk``. Seventy-two clusters stand in the strip below the memory row,
-up to y 32 um and across the foot of the east column, and eighteen in the
-rest of the column (x 425 to 481 um, up to y 118 um). The 23 ``dff_aclk``
+up to y 31 um and across the foot of the east column, and nineteen in the
+rest of the column (x 425 to 481 um, up to y 118 um). The 24 ``dff_aclk``
 spares sit near the ``aclk`` flip-flops, in clusters between x 139 and
-417 um. As on rcal, the 20 memory clock buffers of the north strip are left
-out of the reach.
+426 um. The reach leaves out the 23 cells above the memory row's top edge
+that belong to the clock tree or to a port: the 20 memory clock buffers of
+the north strip, the port buffer of ``cal_ready``, and a clock gate and a
+leaf buffer of lane 0's core at the top of the east column.
 
 .. list-table::
    :header-rows: 1
@@ -1174,42 +1313,49 @@ out of the reach.
    * - Kind
      - Spares
    * - ``inv``, ``tielo``
-     - 180 each
+     - 182 each
    * - ``buf``, ``nand2``, ``nor2``, ``or2``, ``xor2``, ``ao22``, ``ao21``,
        ``oa21``, ``oai22``, ``and4``, ``tiehi``
-     - 90 each
+     - 91 each
    * - ``and2``, ``dff_clk``
-     - 142 each
+     - 145 each
    * - ``dff_aclk``
-     - 23
+     - 24
 
-The spare check of rcal2-route-3 passed with these figures:
+The spare check of rcal2-route-4 (``make BLOCK=rcal2 spare-check``) fails
+on one rule. The register file's flip-flop ``u_regs.read_word[0]``, at
+(442.0, 73.3) um in the east column, lies 28.1 um from the nearest
+``dff_aclk`` spare, against 15 um. Detailed placement moved it after the
+spares were placed, and the cluster nearest to it (``c63``) holds no
+``dff_aclk``. A metal-only fix that needs a spare ``aclk`` flip-flop there
+costs a detour about twice as long as the reach allows. Every other figure
+is within its limit:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - rcal2-route-3
+     - rcal2-route-4
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.47 um (``buf``), over 78,212 standard cells
+     - 14.63 um (``dff_clk``), over 78,087 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 13.55 um, over 323 flip-flops
+     - 28.13 um, over 323 flip-flops (fails)
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.31 fF (21 pins and 6.4 um of wire)
+     - 15.39 fF (21 pins and 6.9 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
      -
 
-The views check notes 1,477 spare outputs that drive no net, the 1,387
-gates and flip-flops and the 90 tie-highs. A metal-only fix takes a spare
-as section "The metal-only ECO" describes. rcal2-route-3's worst setup
-slack at SS is +32.8 ps and its worst hold slack at FF +9.2 ps by sign-off,
-so by the detours of that section a fix on its most critical paths fits
-only where a cluster lies within about 12 um.
+The views check notes 1,497 spare outputs that drive no net, the 1,406
+gates and flip-flops and the 91 tie-highs. A metal-only fix takes a spare
+as section "The metal-only ECO" describes. rcal2-route-4's worst setup
+slack at SS is +35.4 ps and its worst hold slack at FF +10.2 ps by
+sign-off, so by the detours of that section a fix on its most critical
+paths fits where a cluster lies within about 12 um.
 
 One SoC with both blocks
 ------------------------

@@ -2039,7 +2039,35 @@ keeps ``aclk``'s mean at SS within 15 ps after ``clk``'s (half the tree's
 positive setup slack at SS. The stage's log gives the balance, the offset
 and that setup slack after each buffer. The balance of the two means is a
 stand-in for the repair's count, which depends on how many ends miss in
-each direction and by how much, so the layouts measure the count. ``func`` then binds the crossings with 28 ps of
+each direction and by how much, so the layouts measure the count.
+
+On the closing layouts ``func`` binds every crossing buffer, as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossings
+     - rcal, route-9 / route-11
+     - rcal2, rcal2-route-3 / rcal2-route-4
+   * - ends under 10 ps before repair
+     - 359 in ``shift`` / 326 in ``func``
+     - 335 in ``shift`` / 310 in ``func``
+   * - worst before repair, ``aclk`` to ``clk`` / ``clk`` to ``aclk``
+     - -73.4 / -47.6 ps / -33.5 / -23.1 ps
+     - -65.7 / -52.8 ps / -38.3 / -20.5 ps
+   * - balance buffers kept
+     - none / 1
+     - none / none (the one tried put ``aclk`` 18.9 ps late at SS)
+   * - crossing hold buffers (goal 500)
+     - 1,663 / 785
+     - 1,591 / 850
+
+The crossing buffers halved, but the goal of 500 is missed on both blocks:
+each end still carries ``func``'s 28 ps of uncertainty and about 32 ps of
+derates on the two unshared trees, against a register's 40 to 50 ps of
+clock-to-output and wire. What would take that next is a shorter
+unshared latency, which two trees from separate ports cannot share, or a
+smaller port difference from the SoC. ``func`` then binds the crossings with 28 ps of
 uncertainty, and we expect the crossing buffers to fall to a few hundred on
 each block, which the first layouts measure against the goal of 500.
 

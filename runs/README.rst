@@ -485,3 +485,23 @@ with ideal clocks.
      - 0 (A, B), 1 track (C)
      - 0
      - A 54,460, B 53,410 placed
+   * - route-11
+     - rcal's closing layout of release 2.1 (scan clock multiplexer,
+       crossing balance, builder's clock leaves); sign-off's layout,
+       timing, power, IR and clock checks pass, the placed-cell goal missed
+     - +47.6 at sign-off
+     - 0
+     - +10.0 at FF in both modes, +22.0 at SS
+     - 0
+     - 0
+     - 457.488 x 112.32 die, 8,134.9 um2 of cells, 53,428 placed
+   * - rcal2-route-4
+     - rcal2's closing layout of release 2.1; sign-off's layout, timing,
+       power, IR and clock checks pass, the placed-cell and power goals
+       missed
+     - +35.4 at sign-off
+     - 0
+     - +10.2 at FF in both modes, +25.5 at SS
+     - 0
+     - 0
+     - 481.680 x 118.80 die, 12,189.8 um2 of cells, 79,801 placed
