@@ -50,10 +50,12 @@ proc port_budget {reference budget inputs outputs} {
     }
 }
 
-# Every port has the tester's 4.0 ns budget
+# Every port has the tester's 4.0 ns budget. aclk reaches only the test clock
+# multiplexer's unselected input in this mode and takes the budget like any
+# other input, so that no input is left unconstrained.
 port_budget $core 4000 \
     {meas_valid meas_data meas_group meas_tx meas_beat chest_valid chest_data chest_chain chest_group chest_last \
-     cal_ready test_mode scan_en scan_in} \
+     cal_ready test_mode scan_en scan_in aclk} \
     {meas_ready chest_ready cal_valid cal_data cal_chain cal_group cal_last scan_out}
 port_budget $core 4000 \
     {s_axi_awvalid s_axi_awaddr s_axi_wvalid s_axi_wdata s_axi_wstrb s_axi_bready s_axi_arvalid s_axi_araddr s_axi_rready} \

@@ -314,6 +314,30 @@ puts [exec cat [file join $reports place_spare_reach.rpt]]
 write_spare_record [file join $flow_dir spares_placed.txt] 1
 check_spares [file join $flow_dir spares.txt]
 
+# The aclk domain's spare flip-flops go behind the test clock multiplexer,
+# whose output clocks the domain in both modes. Their clocks stay on aclk's
+# port net through placement, as the spare stage left them.
+set clock_mux NULL
+foreach inst [$block getInsts] {
+    if {[string match $clock_mux_pattern [$inst getName]]} {
+        set clock_mux $inst
+    }
+}
+if {$clock_mux eq "NULL"} {
+    error "no test clock multiplexer matching $clock_mux_pattern"
+}
+set aclk_port_net [[$block findBTerm $scan_clock_other] getNet]
+set moved 0
+foreach iterm [$aclk_port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_spare $inst] && [spare_is_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm disconnect
+        $iterm connect [[$clock_mux findITerm Y] getNet]
+        incr moved
+    }
+}
+puts "Spare flip-flops moved behind the test clock multiplexer: $moved"
+
 save_checkpoint 8_detail_place
 write_def [file join $flow_dir 8_detail_place.def]
 

@@ -9,6 +9,9 @@ import re
 import sys
 import tomllib
 
+CLOCK_MUX = re.compile(r"u_aclk_mux[./]u_mux$")
+CLOCK_MUX_INPUT = "A1"
+
 
 class CheckError(Exception):
     pass
@@ -539,18 +542,22 @@ def check_chains(report, settings, design, lef):
             if inst == "PIN":
                 return pin
             master = components[inst]["master"]
-            follow = through(master)
+            follow = through(inst, master)
             if follow is None or (inst, follow) not in net_of:
                 return None
             net = net_of[(inst, follow)]
         return None
 
-    def clock_through(master):
+    # The aclk domain's clock multiplexer is followed through its functional
+    # input, so that a chain keeps the clock of its domain
+    def clock_through(inst, master):
         if master.startswith("ICG"):
             return "CLK"
+        if CLOCK_MUX.search(inst.replace("\\", "")):
+            return CLOCK_MUX_INPUT
         return "A" if re.match(r"(BUF|INV|CKINV|HB)", master) else None
 
-    def data_through(master):
+    def data_through(inst, master):
         return "A" if re.match(r"(BUF|INV|HB)", master) else None
 
     # Loads of a net, looking through buffers and inverters
