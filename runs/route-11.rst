@@ -96,8 +96,10 @@ the worst -33.5 ps from ``aclk`` to ``clk`` and -23.1 ps the other way
 (route-9: 359 in ``shift`` down to -73.4 ps). The port paths took 142 more
 buffers. In ``shift`` every port now counts from ``clk``'s mean, while the
 ECO stage still adds the 12 ps port offset that a trial layout of release
-2.0 measured for ``shift``; whether that offset still fits was not measured
-again (``make timing-correlation`` was not run on route-11).
+2.0 measured for ``shift``. ``make timing-correlation`` on route-11
+matched the flow and sign-off within 0.9 ps on the worst 300 hold ends at
+FF in both modes, but none of them is a port end, so whether that offset
+still fits was not measured.
 
 Power by class, from sign-off's workload run (``make power-classes``):
 
