@@ -14,6 +14,15 @@ timing, power, IR, clock and goal checks with ``--record`` on this layout
 memory, power and IR rest on the typical-only memory model and are
 estimates.
 
+The early check of CI then failed on the placed layout in ``shift``: the
+spare ``dff_aclk`` flip-flops still hung on ``aclk``'s port net, which
+carries no clock in that mode, and ``aclk`` had no input delay. The flow
+now moves those spares behind the multiplexer at the end of placement and
+gives ``aclk`` the shift budget (commit ae6032e). The layout rebuilt with
+that flow is this one, byte for byte. Connected behind the multiplexer by
+the spare stage instead, the spares changed rcal's placement, and its
+global routing overflowed two tracks on M7.
+
 Clock tree
 ==========
 
