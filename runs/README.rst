@@ -505,3 +505,14 @@ with ideal clocks.
      - 0
      - 0
      - 481.680 x 118.80 die, 12,189.8 um2 of cells, 79,801 placed
+   * - signoff-9
+     - release 2.1 from a clean clone of c769757 with an empty HOME, one
+       ``make -k signoff`` for both blocks (118 minutes): both rebuilt to
+       the byte, SIGNOFF OPEN rcal and rcal2 (27 passed each, the goals
+       open as ``signoff/pending`` lists)
+     - rcal +47.6, rcal2 +35.4 at sign-off
+     - 0
+     - rcal +10.0, rcal2 +10.2 at FF in both modes
+     - 0
+     - 0 judged markers in either
+     - rcal 53,428 placed, rcal2 79,801 placed

@@ -14,7 +14,9 @@ it was routed:
 - B: A with the builder's own leaves (4 threads),
 - C: B with the ``scan_en`` buffer tree left out of the removal of the
   placement's buffers, from B's spare checkpoint (4 threads), judged at
-  global routing.
+  global routing,
+- D: B without the removal of the placement's buffers, from the same
+  checkpoint (4 threads), judged at global routing.
 
 Two faults of the first try were fixed before A. The tree builder traced
 ``aclk`` through the multiplexer and hung the ``aclk`` tree on the port's
@@ -103,4 +105,7 @@ and kept 894 of its buffers. C left ``scan_en``'s tree (748 cells after
 the first electrical repair) out of the removal: setup repair then started
 from -87 ps with 48 failing ends, but the tree kept its 748 cells, and C
 held 55,003 instances at global routing against B's 55,014, with one
-track of overflow on M7. C was stopped there and not kept.
+track of overflow on M7. C was stopped there and not kept. D, with the
+placement's buffers left to setup repair as before release 2.0, held 55,869
+instances at global routing, 855 more than B, with setup at -21.9 ps
+against B's -14.0 ps there, and was not kept either.
