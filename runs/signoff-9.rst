@@ -27,7 +27,7 @@ rcal::
     PASS: 262 flip-flops with a hold multiplexer, 207 clock gates with registers behind each
     clock slew: PASS in 2 modes at 3 corners
     PASS: 1246 spares in 69 clusters, every kind within 15 um, inputs tied, outputs open, flip-flops on clock-tree leaves, tie loads within 23 fF
-    eqcheck exit 0
+    (the equivalence with release 2.0's RTL: exit 0)
     FAIL: 785 crossing hold buffers, goal at most 500
     PASS: every instance is on the approved list, SLVT 4.58% of 55317 (at most 32%)
     PASS  drc          3 of 3 items passed, 2348 s
@@ -58,7 +58,7 @@ rcal2::
     clock slew: PASS in 2 modes at 3 corners
     FAIL: spare kinds missing from their clusters: 1, first c63 dff_aclk (0 of 1)
     FAIL: kinds with a cell farther than 15 um from the nearest cluster holding them: 1, first dff_aclk 28.1 um from u_regs.read_word[0]$_DFF_P_
-    eqcheck exit 0
+    (the equivalence with release 2.0's RTL: exit 0)
     FAIL: 850 crossing hold buffers, goal at most 500
     PASS: every instance is on the approved list, SLVT 6.25% of 82175 (at most 32%)
     PASS  drc          3 of 3 items passed, 2458 s
