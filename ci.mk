@@ -24,8 +24,23 @@ ci-update-path:
 HELD_START_CASES := gather_settings_copied_late gather_settings_copied_early gather_running_ends_late \
     gather_held_start_kept_after_begin regs_start_sees_clk_reset_late regs_start_kept_through_clk_reset
 
+# The hold exceptions' checks (tests/crossing_hold_checks.sv) must have
+# checked loads of both words and the request's use in the register file's
+# test, and each of their faulty cases must fail on a check of theirs.
+CROSSING_HOLD_CASES := regs_data_cleared_after_command regs_bridge_done_before_read_word \
+    regs_bridge_request_loaded_late
+
 ci-units:
 	BUILD=$(BUILD)/units tests/run_units.sh register_tb
+	for word in "request: [1-9][0-9]* loads" "read: [1-9][0-9]* loads" "request use: [1-9][0-9]* cycles"; do \
+	  grep -q "^CROSSING HOLD $$word checked" $(BUILD)/units/register_tb/run.log \
+	      || { echo "register_tb: no CROSSING HOLD $$word checked"; exit 1; }; \
+	done
+	for name in $(CROSSING_HOLD_CASES); do \
+	  BUILD=$(BUILD)/units tests/run_units.sh register_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
+	  grep -q "FAIL crossing hold" $(BUILD)/units/register_tb-$$name/run.log \
+	      || { echo "register_tb on $$name: no crossing hold check failed"; exit 1; }; \
+	done
 	BUILD=$(BUILD)/units tests/run_units.sh held_start_tb
 	for name in $(HELD_START_CASES); do \
 	  BUILD=$(BUILD)/units tests/run_units.sh held_start_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \

@@ -25,6 +25,23 @@ set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup [expr 
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold [expr {8 + $port_arrival_difference}]
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold [expr {8 + $port_arrival_difference}]
 
+# Indirect access words between the domains (block specification, section "Crossing hold exceptions")
+# Only these two register groups are excepted, and for hold alone: their setup stays timed at one clk period.
+# Each capture register loads its source only at an edge where the source does not change: the request
+# registers load on access_start, two clk edges after the command's toggle, while the slave takes no
+# other write until the access is done; the memory data bytes load the read word at the aclk edge that
+# sees the done toggle, at least one clk edge after the read word changed, and no later read word comes
+# before the next command. Outside those loads the capture is closed or its input is masked, except the
+# request registers in a clk reset, whose value is reloaded before mem_req rises. The testbench
+# assertions of the unit tests (tests/crossing_hold_checks.sv) check every load against a change of its
+# source in the same time step.
+set access_request_sources {u_regs.g_memory_word*.data* u_regs.access_addr* u_regs.access_sel* u_regs.access_write*}
+set access_request_registers {u_regs_bridge.mem_wdata* u_regs_bridge.mem_addr* u_regs_bridge.mem_sel* u_regs_bridge.mem_we*}
+# The request word (data, address, select and direction) from the aclk register file into the clk-side request registers
+set_false_path -hold -from [get_cells $access_request_sources] -to [get_cells $access_request_registers]
+# The read word from the clk-side read register into the aclk memory data bytes
+set_false_path -hold -from [get_cells {u_regs_bridge.access_rdata*}] -to [get_cells {u_regs.g_memory_word*.data*}]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

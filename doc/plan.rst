@@ -563,6 +563,94 @@ constraints add it to the setup and hold uncertainty of every path between
 the two clocks. In ``shift`` the ``aclk`` domain runs on ``clk`` (section
 "Scan clocking"), so no such difference applies there.
 
+Crossing hold exceptions
+------------------------
+
+Because the two clocks share their rising edges, a path between them is
+checked for hold against the edge at which it is launched. With the 20 ps
+port difference, the 8 ps of uncertainty and the derates on two trees of
+about 330 ps that share nothing, a direct register-to-register crossing
+needs 20 to 30 ps of data delay at FF in ``func``, which the hold repair
+gives with two or three buffers. On route-11 that was 785 hold buffers on
+333 crossing ends (run route-11, hold classes at the ECO stage). 642 of
+them sat on the two words of the indirect access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - From
+     - To
+     - Capture flip-flops
+     - Hold buffers on route-11
+   * - request
+     - ``regs``: the 16 memory data bytes, ``access_addr``, ``access_sel``,
+       ``access_write`` (``aclk``)
+     - ``regs_bridge``: ``mem_wdata``, ``mem_addr``, ``mem_sel``,
+       ``mem_we`` (``clk``)
+     - 142
+     - 371
+   * - read
+     - ``regs_bridge``: ``access_rdata`` (``clk``)
+     - ``regs``: the memory data bytes (``aclk``)
+     - 128
+     - 271
+
+A hold check guards a capture against its source changing at the capture's
+own edge. These two words never do that:
+
+- The request registers load only on ``access_start``, outside a ``clk``
+  reset. ``access_start`` rises at the ``clk`` edge after the one that saw the
+  command's toggle, so the load comes two ``clk`` edges, one ``aclk`` cycle,
+  after the ``aclk`` edge that issued the command. The register file serves
+  one transaction at a time and holds ``MEM_CMD``'s response until the
+  access is done (interface specification, "Indirect access"), so no write
+  to the data, address or select registers can fall between the command and
+  the load. A reset of ``aclk`` does not change them either: ``access_start``
+  reads ``aclk``'s ``rst_sync_n`` at its own edge, and the bytes clear one
+  ``aclk`` edge after that signal falls.
+- In a ``clk`` reset the request's gates are open and the registers load at
+  every edge, also at an ``aclk`` edge where software writes a data byte.
+  Their value is then not used: ``bank`` and ``coef`` take the request only
+  with ``mem_req``, which is low through the reset and rises at the edge of
+  the next load on ``access_start``.
+- The memory data bytes take ``access_rdata`` only where ``read_load``
+  selects it, outside an ``aclk`` reset; at every other load their input is
+  the write data or zero. ``read_load`` follows the done toggle, which
+  ``regs_bridge`` changes at the same ``clk`` edge as the read word, and an
+  ``aclk`` gate passes it at the first ``aclk`` edge after that ``clk``
+  edge, never at the edge itself. No later read word comes before the next
+  command, which the register file sends only after it has left ``ACCESS``.
+
+The functional constraints therefore take the hold check off these paths
+alone, by two ``set_false_path -hold`` lines that name the source and
+capture registers. Their setup stays timed as before, at one ``clk``
+period. Every other crossing keeps its hold check: the command and event
+toggles, the configuration (a held start can copy the taps at the edge of a
+write, interface specification, "Held start"), and ``status``,
+``perf_group`` and ``perf_solve``, which a register read copies at any edge.
+``shift`` is unchanged.
+
+The argument rests on the RTL's sequencing, so the testbench checks it at
+every load. ``tests/crossing_hold_checks.sv`` is bound into ``regs_bridge``
+and ``regs`` in each unit test that holds both (the register file's, the
+held start's, the cancel's and the three two-lane tests, which reset each
+domain alone in mid-traffic and at every edge of a transfer). At each load
+of a word it compares the source before the edge's updates with the source
+1 ps after them, and fails where they differ. A third check fails where the
+request registers are used (``mem_req`` high) with a word other than that of
+the last load outside reset. The register file's test must report checked
+loads of both words and checked uses, and three faulty cases in
+``tests/cases`` each fail one of the checks: the data bytes cleared one
+``aclk`` cycle after the command, the done toggle sent with the memory's
+acknowledge one edge before the read word, and the request loaded one edge
+after ``mem_req`` rises. These are simulation checks over the tests' traffic,
+not a proof over every input sequence.
+
+The cost to the SoC: none at the ports. A top that times the block flat
+must read these two lines with the block's constraints (they are in the
+hand-off SDC); the block's timing models have no internal paths.
+
 Clock slew
 ----------
 

@@ -36,17 +36,17 @@ case $bench in
   register_tb)
     sources=(tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/sram_256x128.sv
              rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef.sv rtl/regs.sv rtl/regs_bridge.sv
-             tests/register_tb.sv)
+             tests/crossing_hold_checks.sv tests/register_tb.sv)
     ;;
   held_start_tb)
     sources=(tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/sram_256x128.sv
              rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef.sv rtl/regs.sv rtl/regs_bridge.sv rtl/gather.sv
-             tests/held_start_tb.sv)
+             tests/crossing_hold_checks.sv tests/held_start_tb.sv)
     ;;
   cancel_tb)
     sources=(tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/sram_256x128.sv
              rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef.sv rtl/regs.sv rtl/regs_bridge.sv rtl/gather.sv
-             tests/cancel_tb.sv)
+             tests/crossing_hold_checks.sv tests/cancel_tb.sv)
     ;;
   update_path_tb)
     sources=(tb/models/fakeram_256x128.sv
@@ -57,7 +57,7 @@ case $bench in
   two_lane_tb)
     sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv
              rtl/sram_256x128.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/clkrst.sv rtl/coef.sv rtl/regs.sv
-             rtl/regs_bridge.sv rtl/gather.sv rtl/smoother.sv tests/two_lane_tb.sv)
+             rtl/regs_bridge.sv rtl/gather.sv rtl/smoother.sv tests/crossing_hold_checks.sv tests/two_lane_tb.sv)
     ;;
   two_lane_reset_tb | two_lane_wait_tb)
     sources=(model/rcal_model_pkg.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv
@@ -65,7 +65,7 @@ case $bench in
              rtl/ingest.sv rtl/bank.sv
              rtl/gather.sv rtl/mult18.sv rtl/recip.sv rtl/lane_slice.sv rtl/lane_seq.sv rtl/lane_core.sv rtl/lane.sv
              rtl/smoother.sv rtl/coef.sv rtl/apply.sv rtl/regs.sv rtl/regs_bridge.sv rtl/rcal.sv
-             "tests/$bench.sv")
+             tests/crossing_hold_checks.sv "tests/$bench.sv")
     defines=(-DRCAL_LANES=2)
     ;;
   *)
