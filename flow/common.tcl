@@ -190,6 +190,14 @@ proc apply_constraints {} {
     # the scan outputs out of the functional budget.
     unset_case_analysis [get_ports scan_en]
 
+    # scan_en switches only in scan shift, which runs at the tester's 10 ns,
+    # and sign-off's shift mode times its setup at that period. In the
+    # functional view it would get a core period from a 500 ps budget, and
+    # setup repair then gave the enable's 10,000 loads a tree of 889 buffers
+    # with SLVT inverter chains (route-11), so here its setup is left to
+    # electrical repair (567 buffers on route-12) and its hold stays checked.
+    set_false_path -setup -from [get_ports scan_en]
+
     set_timing_derate -early $derate_early
     set_timing_derate -late $derate_late
 

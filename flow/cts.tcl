@@ -321,9 +321,7 @@ proc fast_lead {} {
     return [expr {[mean_arrival $register_pins min] - [mean_arrival $memory_pins min]}]
 }
 
-# Run route-6's layout B kept 60 ps here and read +2.0 ps of hold
-# at FF in sign-off at bank 9's address, whose registers sit on an early leaf
-set memory_lead 70.0
+# The lead (memory_lead in the settings) is held within this tolerance
 set lead_tolerance 6.0
 puts [format "Memory tree on the port: lead %.1f ps at the fast corner" [fast_lead]]
 

@@ -26,8 +26,11 @@ proc is_buffer {iterm} {
 # away), whose wire the timing model then lumps into the pin. The north
 # outputs are exempt from the reach, because the memory row lies between them
 # and the rows. The north inputs get theirs in the strip further down.
-proc port_is_bare {bterm} {
+proc port_is_bare {bterm {reach ""}} {
     global pins_north port_buffer_reach
+    if {$reach eq ""} {
+        set reach $port_buffer_reach
+    }
     set net [$bterm getNet]
     if {$net eq "NULL"} {
         return 0
@@ -52,18 +55,24 @@ proc port_is_bare {bterm} {
     foreach inst $buffers {
         set box [$inst getBBox]
         set distance [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double($dbu)}]
-        if {$distance <= $port_buffer_reach} {
+        if {$distance <= $reach} {
             return 0
         }
     }
     return 1
 }
 
+# A buffer that stands just inside the reach here can end past it once
+# legalised: chest_data[6]'s only buffer was a repair buffer 39.9 um from the
+# pin, and 40.4 um after legalising (route-12's placement), so ports are
+# buffered where theirs stands beyond the reach less this allowance.
+set port_buffer_legalising_allowance 5.0
 set added 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set sig [$bterm getSigType]
-    if {$sig eq "POWER" || $sig eq "GROUND" || $name in $clock_ports || ![port_is_bare $bterm]} {
+    if {$sig eq "POWER" || $sig eq "GROUND" || $name in $clock_ports
+            || ![port_is_bare $bterm [expr {$port_buffer_reach - $port_buffer_legalising_allowance}]]} {
         continue
     }
     set net [$bterm getNet]

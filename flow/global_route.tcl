@@ -36,9 +36,14 @@ memory_clock_parasitics $leaf_spef
 report_stage 11_before_repair
 
 # Setup and limits on the routed wires. Hold repair waits for extraction in
-# the ECO stage.
+# the ECO stage. Setup repair here only sizes cells: the global routes' wire
+# estimate read setup at SS 256 ps worse than the routed layout's extraction
+# on route-11 and 216 ps worse on route-12's first attempt, and buffers put
+# in against that estimate (769 there, with one track of overflow) cost cells
+# and tracks that the ECO stage, which repairs on the extraction with every
+# move, does not need.
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffering
 detailed_placement
 
 # All nets are routed again, so that the congestion table at the end of the

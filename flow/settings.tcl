@@ -129,6 +129,15 @@ set clock_mux_test_pin B1
 # crossings, further to balance hold between the domains (flow/cts.tcl)
 set aclk_alignment crossings
 
+# Clock tree
+# The memories' clocks lead the registers' mean by this much in ps at FF,
+# within 6 ps, for the memory inputs' hold there (block specification,
+# "Memory hold"). The lead at SS comes out about twice as large and binds the
+# memory read paths' hold at SS: on rcal's route-12 placement 67.5 ps at FF
+# put it at 150.5 ps and cost 389 hold buffers on the read paths, 58.9 ps
+# put it at 132.2 ps and cost one.
+set memory_lead 62.0
+
 # Spare cells
 # Each kind is a name, a master without its flavour and a count for every
 # cluster. The kit gives TIELOx1 no capacitance limit, so a tie is held to
@@ -181,6 +190,9 @@ set eco_hold_targets {slow 9 fast 9 shift_fast 9}
 # trial layout D the flow read the shift ports' hold ends at FF up to 11.5 ps
 # better than sign-off, and the functional ones up to 2.5 ps.
 set eco_port_hold_offsets {fast 3 shift_fast 12}
-set eco_rounds 3
+# A round's routing can also stretch a net past a slew limit: on rcal2-route-5
+# the third round's routing left two such pins, where the second had left
+# none, so a fourth round is allowed.
+set eco_rounds 4
 # ps added to the repair's margin in each round after the first
 set eco_round_margin_step 1

@@ -26,3 +26,8 @@ set core_guide_strip 0.0
 # rcal2 keeps placement's buffers for setup repair: taken out, they came
 # back at global routing with setup 84 ps worse (run rcal2-place-3)
 set placement_buffer_removal 0
+
+# Clock tree
+# rcal2's memories keep release 2.1's lead at FF: 65.3 ps there gave
+# 130.5 ps at SS and no hold buffer on the read paths (rcal2-route-5)
+set memory_lead 70.0
