@@ -26,21 +26,30 @@ HELD_START_CASES := gather_settings_copied_late gather_settings_copied_early gat
 
 # The hold exceptions' checks (tests/crossing_hold_checks.sv) must have
 # checked loads of both words and the request's use in the register file's
-# test, and each of their faulty cases must fail on a check of theirs.
+# test and in the two-lane wait test, whose aclk comes through clkrst, and
+# each of their faulty cases must fail on a check of theirs.
 CROSSING_HOLD_CASES := regs_data_cleared_after_command regs_bridge_done_before_read_word \
-    regs_bridge_request_loaded_late
+    regs_bridge_request_loaded_late regs_bridge_request_held_after_ack
+CROSSING_HOLD_COUNTS := "request: [1-9][0-9]* loads" "read: [1-9][0-9]* loads" "request use: [1-9][0-9]* cycles"
 
 ci-units:
 	BUILD=$(BUILD)/units tests/run_units.sh register_tb
-	for word in "request: [1-9][0-9]* loads" "read: [1-9][0-9]* loads" "request use: [1-9][0-9]* cycles"; do \
-	  grep -q "^CROSSING HOLD $$word checked" $(BUILD)/units/register_tb/run.log \
-	      || { echo "register_tb: no CROSSING HOLD $$word checked"; exit 1; }; \
+	BUILD=$(BUILD)/units tests/run_units.sh two_lane_wait_tb +verilator+error+limit+100000
+	for log in register_tb/run.log two_lane_wait_tb/run__verilator_error_limit_100000.log; do \
+	  for word in $(CROSSING_HOLD_COUNTS); do \
+	    grep -q "^CROSSING HOLD $$word checked" $(BUILD)/units/$$log \
+	        || { echo "$$log: no CROSSING HOLD $$word checked"; exit 1; }; \
+	  done; \
 	done
 	for name in $(CROSSING_HOLD_CASES); do \
 	  BUILD=$(BUILD)/units tests/run_units.sh register_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
 	  grep -q "FAIL crossing hold" $(BUILD)/units/register_tb-$$name/run.log \
 	      || { echo "register_tb on $$name: no crossing hold check failed"; exit 1; }; \
 	done
+	BUILD=$(BUILD)/units tests/run_units.sh two_lane_wait_tb --expect-fail \
+	    --patch tests/cases/regs_bridge_done_before_read_word.patch +verilator+error+limit+100000
+	grep -q "FAIL crossing hold" $(BUILD)/units/two_lane_wait_tb-regs_bridge_done_before_read_word/run*.log \
+	    || { echo "two_lane_wait_tb on regs_bridge_done_before_read_word: no crossing hold check failed"; exit 1; }
 	BUILD=$(BUILD)/units tests/run_units.sh held_start_tb
 	for name in $(HELD_START_CASES); do \
 	  BUILD=$(BUILD)/units tests/run_units.sh held_start_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \

@@ -1127,3 +1127,65 @@ with the kit's cells. Two faults were serious.
        now says each chain lies in one tree.
      - ``make lane-one-runs``; ``make equivalence-release``; ``make
        scan-shift-final`` on each closing layout
+
+Crossing hold review
+====================
+
+The hold exceptions on the indirect access words (specification section
+"Crossing hold exceptions", with the functional constraints' two lines, the
+testbench checks and their faulty cases) were reviewed by a reader given only
+the requirements, the interface specification, the block's limits, the
+changed sections, the RTL of ``regs``, ``regs_bridge`` and their clock gate,
+and the register file's unit test. The reader ran its own simulations of the
+two modules. It started before the first trial layout with the exceptions
+and reported while the trials ran, before any of them was kept. Two faults
+were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - X1
+     - ``regs_bridge`` is reset by ``rst_n`` alone, so an access can outlive
+       an ``aclk`` reset. With a memory that stalls for longer than the reset
+       and the next two writes, the old access's answer met the new
+       command: the new read returned the old word, and a read word changed
+       at the edge where ``regs`` loaded it.
+     - serious
+     - The section bounds the memories' answer (a few cycles) against the
+       more than 20 ``clk`` cycles that an ``aclk`` reset and a new command
+       take, and the use check now fails where the request registers load
+       while an access is in flight. No test stalls an access that long,
+       which the section says.
+     - ``make ci-units``: the use check, its faulty case
+       ``regs_bridge_request_held_after_ack``, and the longest request it
+       reports (7 cycles in the two-lane wait test)
+   * - X2
+     - The checks compare the source before and after the edge in one time
+       step, so they depend on the simulator's order of processes. With
+       ``aclk`` from a delay process of its own, or toggled by a nonblocking
+       assignment, the faulty cases passed.
+     - serious
+     - The checks and the section state the assumption, which the RTL's own
+       crossings share in simulation, and the two-lane wait test, whose
+       ``aclk`` comes through ``clkrst``, must report checked loads and
+       fails on the read word's faulty case.
+     - ``make ci-units``
+   * - X3
+     - The read word's faulty case races only where the memory's
+       acknowledge falls on a mid-``aclk`` edge, so a bench with even memory
+       delays alone passes it.
+     - minor
+     - The section says so; the register file's test (random bank delays)
+       and the two-lane wait test (accesses at every offset) both fail it.
+     - ``make ci-units``
+   * - X4
+     - The section put ``access_start`` one ``clk`` edge late.
+     - minor
+     - Corrected: it rises at the first ``clk`` edge after the toggle.
+     - specification text

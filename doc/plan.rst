@@ -600,9 +600,9 @@ A hold check guards a capture against its source changing at the capture's
 own edge. These two words never do that:
 
 - The request registers load only on ``access_start``, outside a ``clk``
-  reset. ``access_start`` rises at the ``clk`` edge after the one that saw the
-  command's toggle, so the load comes two ``clk`` edges, one ``aclk`` cycle,
-  after the ``aclk`` edge that issued the command. The register file serves
+  reset. ``access_start`` rises at the first ``clk`` edge after the
+  ``aclk`` edge that toggles for the command, so the load comes two ``clk``
+  edges, one ``aclk`` cycle, after that edge. The register file serves
   one transaction at a time and holds ``MEM_CMD``'s response until the
   access is done (interface specification, "Indirect access"), so no write
   to the data, address or select registers can fall between the command and
@@ -621,6 +621,14 @@ own edge. These two words never do that:
   ``aclk`` gate passes it at the first ``aclk`` edge after that ``clk``
   edge, never at the edge itself. No later read word comes before the next
   command, which the register file sends only after it has left ``ACCESS``.
+- ``regs_bridge`` is reset by ``rst_n`` alone, so an access can outlive an
+  ``aclk`` reset, and a late answer to it could then meet the next command's
+  request and read word. ``bank`` and ``coef`` answer within a few cycles
+  (a gather read or a smoother write costs the access one cycle, an access to
+  the active set waits for the slot that the apply unit frees a few cycles
+  after ``apply_block``), while an ``aclk`` reset of at least 8 ``aclk``
+  cycles and the two writes of a new access take more than 20 ``clk``
+  cycles before the next toggle.
 
 The functional constraints therefore take the hold check off these paths
 alone, by two ``set_false_path -hold`` lines that name the source and
@@ -629,7 +637,16 @@ period. Every other crossing keeps its hold check: the command and event
 toggles, the configuration (a held start can copy the taps at the edge of a
 write, interface specification, "Held start"), and ``status``,
 ``perf_group`` and ``perf_solve``, which a register read copies at any edge.
-``shift`` is unchanged.
+
+``shift`` is unchanged, and there the same paths keep their hold check for a
+reason of their own. In a capture cycle both domains run on ``clk`` and
+every flip-flop loads its D input at one edge, the data bytes included, so
+the request and read registers must not see their sources' new values. The
+two trees still share nothing below the multiplexer, and their derates and
+skew need hold buffers on these paths in ``shift`` at FF that the
+functional buffers used to cover as well (408 on route-12, 295 on
+rcal2-route-5). The exception therefore saves less than the
+functional buffers it removes.
 
 The argument rests on the RTL's sequencing, so the testbench checks it at
 every load. ``tests/crossing_hold_checks.sv`` is bound into ``regs_bridge``
@@ -637,15 +654,24 @@ and ``regs`` in each unit test that holds both (the register file's, the
 held start's, the cancel's and the three two-lane tests, which reset each
 domain alone in mid-traffic and at every edge of a transfer). At each load
 of a word it compares the source before the edge's updates with the source
-1 ps after them, and fails where they differ. A third check fails where the
-request registers are used (``mem_req`` high) with a word other than that of
-the last load outside reset. The register file's test must report checked
-loads of both words and checked uses, and three faulty cases in
-``tests/cases`` each fail one of the checks: the data bytes cleared one
-``aclk`` cycle after the command, the done toggle sent with the memory's
-acknowledge one edge before the read word, and the request loaded one edge
-after ``mem_req`` rises. These are simulation checks over the tests' traffic,
-not a proof over every input sequence.
+1 ps after them, and fails where they differ. It takes the source before any
+nonblocking update, so it relies on the benches raising ``aclk`` in the same
+step and process as ``clk``, which every bench here does and which the RTL's
+own crossings need in simulation. A third check fails where the request
+registers are used (``mem_req`` high) with a word other than that of the last
+load outside reset, or load while an access is in flight (``mem_req`` or
+``read_back`` high). The register file's test and the two-lane wait test
+must report checked loads of both words and checked uses, and four faulty
+cases in ``tests/cases`` each fail one of the checks: the data bytes cleared
+one ``aclk`` cycle after the command, the done toggle sent with the memory's
+acknowledge one edge before the read word (also in the two-lane wait test,
+whose ``aclk`` comes through ``clkrst``), the request loaded one edge after
+``mem_req`` rises, and ``mem_req`` held after the acknowledge. The second
+case races only where the acknowledge falls on a mid-``aclk`` edge, so it
+depends on the memories' delays in the bench. These are simulation checks
+over the tests' traffic, not a proof over every input sequence; in
+particular no test stalls an access for longer than an ``aclk`` reset and a
+new command.
 
 The cost to the SoC: none at the ports. A top that times the block flat
 must read these two lines with the block's constraints (they are in the
@@ -2513,8 +2539,18 @@ the register tree's root and arrives about 70 ps before the flip-flops on
 average at the fast corner. Release 1.1 asked for 60 ps; on
 release 1.3's first full layout (run route-6, layout B) that left bank 9's address inputs at +2.0 ps
 of hold in sign-off, because their registers sit on a leaf about 10 ps
-earlier than the mean, so the lead is now 70 ps (within 6 ps). The read data has about 200 ps of hold margin, which pays for
+earlier than the mean, so the lead became 70 ps (within 6 ps). The read data has about 200 ps of hold margin at FF, which pays for
 that skew.
+
+The lead at SS comes out about twice the lead at FF, because the register
+tree's cells slow down more than the memory tree's long wires, and there it
+binds the read paths' hold (see the end of this section). How much more
+depends on the register tree: on rcal's route-12 placement a lead of 67.5 ps
+at FF gave 150.5 ps at SS and 389 hold buffers on the read paths at SS,
+where 58.9 ps at FF gave 132.2 ps, one such buffer and no hold buffer on the
+memory inputs at FF. The lead is therefore a setting of each block, 62 ps on
+rcal and 70 ps on rcal2, whose tree gave 130.5 ps at SS for 65.3 ps at FF
+(rcal2-route-5).
 
 No repair stage buffers the memory inputs. Global routing used to (827
 buffers in run route-3): its wire estimate takes every wire at its layer's

@@ -5,7 +5,11 @@
 // an edge where the source changes, because the two clocks share their rising
 // edges. These checkers are bound into regs_bridge and regs by every unit test
 // that holds both, and a unit test that makes accesses also requires that
-// loads were checked.
+// loads were checked. The source is taken at the edge before any nonblocking
+// update, so the checks rely on aclk rising in the same step and process as
+// clk, as in every bench here; a bench whose aclk rose after the clk
+// registers' updates would show the crossing registers themselves taking new
+// values.
 
 // A load at a clock edge is checked against a change of the source in the same
 // time step: the source is taken before the edge's updates and again 1 ps after
@@ -51,7 +55,9 @@ endmodule
 // The request registers also load at every clk edge of a clk domain reset,
 // when the aclk register file may be writing. Their value is used only while
 // mem_req is high, so this checks that it is then the word of the last load
-// outside reset, taken by the checker from the source at that load.
+// outside reset, taken by the checker from the source at that load. A load
+// while an access is still in flight (busy) would let the old access's read
+// word come after the next command, so that fails too.
 module crossing_hold_use_check #(
   parameter int    WIDTH = 1,
   parameter string NAME = ""
@@ -59,6 +65,7 @@ module crossing_hold_use_check #(
   input logic             clk,
   input logic             load,
   input logic             used,
+  input logic             busy,
   input logic [WIDTH-1:0] source,
   input logic [WIDTH-1:0] held
 );
@@ -66,23 +73,32 @@ module crossing_hold_use_check #(
   logic [WIDTH-1:0] expected;
   bit               loaded = 1'b0;
   int unsigned      uses = 0;
+  int unsigned      run = 0;
+  int unsigned      longest = 0;
 
   always @(posedge clk) begin
     if (used === 1'b1) begin
       uses++;
+      run++;
+      longest = (run > longest) ? run : longest;
       if (!loaded || held !== expected) begin
         $error("FAIL crossing hold: the %s registers are used with a word not loaded outside reset, at %0t", NAME,
                $realtime);
       end
+    end else begin
+      run = 0;
     end
     if (load === 1'b1) begin
+      if (busy !== 1'b0) begin
+        $error("FAIL crossing hold: the %s registers loaded while an access was in flight, at %0t", NAME, $realtime);
+      end
       expected <= source;
       loaded <= 1'b1;
     end
   end
 
   final begin
-    $display("CROSSING HOLD %s use: %0d cycles checked", NAME, uses);
+    $display("CROSSING HOLD %s use: %0d cycles checked, longest request %0d cycles", NAME, uses, longest);
   end
 
 endmodule
@@ -105,6 +121,7 @@ bind regs_bridge crossing_hold_use_check #(
   .clk    (clk),
   .load   (access_start && rst_sync_n),
   .used   (mem_req),
+  .busy   (mem_req || read_back),
   .source ({access_write, access_sel, access_addr, access_wdata}),
   .held   ({mem_we, mem_sel, mem_addr, mem_wdata})
 );
