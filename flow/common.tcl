@@ -180,7 +180,7 @@ proc save_checkpoint {name} {
     write_db [file join $flow_dir $name.odb]
 }
 
-proc apply_constraints {} {
+proc apply_constraints {{scan_enable_setup 0}} {
     global platform_dir derate_early derate_late m8_resistance m9_resistance
     global routing_layer_min routing_layer_max clock_layer_min
     read_sdc $::env(FLOW_SDC)
@@ -194,9 +194,13 @@ proc apply_constraints {} {
     # and sign-off's shift mode times its setup at that period. In the
     # functional view it would get a core period from a 500 ps budget, and
     # setup repair then gave the enable's 10,000 loads a tree of 889 buffers
-    # with SLVT inverter chains (route-11), so here its setup is left to
-    # electrical repair (567 buffers on route-12) and its hold stays checked.
-    set_false_path -setup -from [get_ports scan_en]
+    # with SLVT inverter chains (route-11), so its setup is left to
+    # electrical repair (557 buffers on route-12) and its hold stays checked.
+    # A stage can keep the setup check (scan_enable_setup), as rcal's global
+    # placement does (settings).
+    if {!$scan_enable_setup} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
 
     set_timing_derate -early $derate_early
     set_timing_derate -late $derate_late

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_checkpoint 5_scan_swap
-apply_constraints
+apply_constraints $global_place_scan_enable_setup
 
 # Lane core guide
 # The lane core belongs in the east column and the strip's east end (the

@@ -165,6 +165,11 @@ set place_density 0.62
 # and the first electrical repair put in, before setup repair (see
 # flow/detail_place.tcl)
 set placement_buffer_removal 1
+# 1: global placement times scan_en's setup at the core period, which the
+# later stages leave to electrical repair (flow/common.tcl). On rcal that
+# draws the scan flip-flops together: without it route-12's clock tree took
+# 1,189 buffers and 4.25 mW, with it 1,048 buffers and 4.00 mW
+set global_place_scan_enable_setup 1
 # Each slice's exponent flip-flops, matched without the netlist's escapes,
 # stand this far in um below the south halo of the memory whose read data
 # they load

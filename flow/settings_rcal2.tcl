@@ -26,6 +26,10 @@ set core_guide_strip 0.0
 # rcal2 keeps placement's buffers for setup repair: taken out, they came
 # back at global routing with setup 84 ps worse (run rcal2-place-3)
 set placement_buffer_removal 0
+# rcal2's global placement leaves scan_en's setup out as the later stages
+# do: with it, the ECO stage ended with 81,112 instances (1,403 hold
+# buffers) against 80,301 (1,189), and the clock tree was no smaller
+set global_place_scan_enable_setup 0
 
 # Clock tree
 # rcal2's memories keep release 2.1's lead at FF: 65.3 ps there gave
