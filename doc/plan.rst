@@ -644,9 +644,12 @@ every flip-flop loads its D input at one edge, the data bytes included, so
 the request and read registers must not see their sources' new values. The
 two trees still share nothing below the multiplexer, and their derates and
 skew need hold buffers on these paths in ``shift`` at FF that the
-functional buffers used to cover as well (408 on route-12, 295 on
+functional buffers used to cover as well (303 on route-12, 295 on
 rcal2-route-5). The exception therefore saves less than the
-functional buffers it removes.
+functional buffers it removes: the crossings kept 120 hold buffers on
+route-12 and 87 on rcal2-route-5 (785 and 850 before), and with the flow
+changes of the same runs the blocks' hold buffers fell from 1,323 to 1,024
+and from 1,818 to 1,189.
 
 The argument rests on the RTL's sequencing, so the testbench checks it at
 every load. ``tests/crossing_hold_checks.sv`` is bound into ``regs_bridge``

@@ -516,3 +516,24 @@ with ideal clocks.
      - 0
      - 0 judged markers in either
      - rcal 53,428 placed, rcal2 79,801 placed
+   * - route-12
+     - rcal with the crossing hold exceptions, in five trials (global
+       routing's repair by sizing, ``scan_en``'s setup, the memory lead,
+       global placement); sign-off's layout, timing, power, IR and clock
+       checks pass, the clock power goal missed
+     - +35.4 at sign-off
+     - 0
+     - +10.2 at FF in both modes, +25.0 at SS
+     - 0
+     - 0
+     - 457.488 x 112.32 die, 8,002.6 um2 of cells, 51,983 placed
+   * - rcal2-route-5
+     - rcal2 with the crossing hold exceptions and route-12's flow; the ECO
+       stage's fourth round; sign-off's layout, timing, power, IR and clock
+       checks pass, the placed-cell and power goals missed
+     - +17.0 at sign-off
+     - 0
+     - +11.7 at FF in both modes, +20.8 at SS
+     - 0
+     - 0
+     - 481.680 x 118.80 die, 11,990.1 um2 of cells, 77,907 placed
