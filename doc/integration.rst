@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and
-53,428 placed instances, 1,246 of them spare cells, and runs on two clocks:
+51,983 placed instances, 1,246 of them spare cells, and runs on two clocks:
 ``clk`` at 800 MHz and ``aclk`` at 400 MHz. The SoC carries three copies, one
 for each radio, each in a slot between the baseband PHY (south) and the
 steering-matrix block (north). Every copy has its own clocks, resets,
@@ -19,24 +19,30 @@ Release 2.1 changes how the block is clocked in scan test. With
 ``test_mode`` at 1 a clock multiplexer inside the block runs the ``aclk``
 domain on ``clk``, so the tester drives ``clk`` alone (sections Clocks and
 Scan). With ``test_mode`` at 0 the function is release 2.0's, and the
-outline, the pins and the register map are unchanged. Inside, the ``aclk``
-tree is now aligned to balance the hold of the crossings between the two
-clocks, and the port buffers of the north inputs stand beside their pins in
-the strip above the memory row. Every layer is new, so the SoC must replace
-all of release 2.0's views with release 2.1's, regenerate its test patterns
-and change its test clocking as section Scan describes.
+outline, the pins and the register map are unchanged. Inside, the clock
+tree stage may move the ``aclk`` tree to balance the hold of the crossings
+between the two clocks, the functional constraints take the hold check off
+the two words of the indirect access between them (section Clocks), and the
+port buffers of the north inputs stand beside their pins in the strip above
+the memory row. Every layer is new, so the SoC must replace all of release
+2.0's views with release 2.1's, regenerate its test patterns and change its
+test clocking as section Scan describes.
 
-rcal's layout in release 2.1 is run route-11. Every figure below comes from
-route-11, from the sign-off command's layout, timing, power, IR, clock and
+rcal's layout in release 2.1 is run route-12. Every figure below comes from
+route-12, from the sign-off command's layout, timing, power, IR, clock and
 goal checks on it, from the project's own checks of its final layout, or
 from the views that ``make handoff`` wrote from it, as each paragraph says. A
-figure of an earlier release is labelled with its release. Release 2.1 is
-not signed off. Route-11 passes every layout, timing, power, IR and clock
-check that was run on it, but holds 53,428 placed cells against the
-release's goal of at most 52,300, and its ``clk``-``aclk`` crossings carry
-785 hold buffers against a goal of 500. Both misses are listed with their
-causes in ``signoff/pending``. They cost area and a little power inside
-the block and change nothing at its boundary.
+figure of an earlier release or layout is labelled with it. The release run
+signoff-10 rebuilds route-12 and rcal2-route-5 to the byte, so its figures
+are those of the two runs. Release 2.1 is not signed off. Route-12 passes
+every layout, timing, power, IR and clock check that was run on it, and it
+meets the release's goals of at most 52,300 placed cells (51,983) and 500
+hold buffers on the ``clk``-``aclk`` crossings (120). Its clock network
+draws 4.00 mW against the goal of 3.94 mW, and that miss is listed in
+``signoff/pending``. rcal2 misses its goals on placed cells (77,907 against
+76,000) and on power outside the memories (21.65 mW against 21.2 mW), as
+its section gives. These misses cost area and a little power inside the
+blocks and change nothing at their boundaries.
 
 Release 2.0
 ===========
@@ -130,7 +136,7 @@ views-test`` runs the same checks on small cases that must pass or fail.
        every layer from M1 to M9 blocked over the whole outline
    * - ``rcal.v``
      - netlist for simulation and timing, without taps and fillers, spare
-       cells included (53,448 instances with the memories on route-11)
+       cells included (52,003 instances with the memories on route-12)
    * - ``rcal_pg.v``
      - netlist with every cell and its ``VDD`` and ``VSS`` connections, for
        LVS
@@ -140,7 +146,9 @@ views-test`` runs the same checks on small cases that must pass or fail.
    * - ``rcal_ss.spef``, ``rcal_tt.spef``, ``rcal_ff.spef``
      - parasitics of the routed block, extracted with the kit's rules
    * - ``rcal_func.sdc``, ``rcal_shift.sdc``
-     - the block's constraints in each mode, with the port budgets
+     - the block's constraints in each mode, with the port budgets and, in
+       ``func``, the two hold exceptions of section "Timing inside the
+       block"
    * - ``spares.txt``
      - map of the spare cells, one row per spare and a table of clusters
        (section Spare cells). ``reports/spares.txt`` holds the spare check's
@@ -160,7 +168,7 @@ already hold the block's on-chip variation (5% on cells and wires, 10% on
 the memories), but its clock-to-output arcs do not. The SoC must therefore
 derate the arcs of ``rcal`` by 5%, early and late, as it does its own cells.
 Without that derate every output reads more slack at SS than flat timing of
-the block gives. The size of that error was not measured on route-11.
+the block gives. The size of that error was not measured on route-12.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
@@ -170,8 +178,8 @@ worst port was ``cal_ready``, whose port buffer stood below the memory row,
 far from its pin. The model lumped the wire between them into the pin and
 read its hold at FF 1.95 ps better than flat timing (3.96 ps on rcal2).
 Release 2.1 places the port buffer of every north input beside its pin in
-the north strip (section Clocks). On route-11 the 580 port paths of each
-corner are within 0.19 ps optimistic and 1.16 ps pessimistic:
+the north strip (section Clocks). On route-12 the 580 port paths of each
+corner are within 0.25 ps optimistic and 1.60 ps pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -181,22 +189,22 @@ corner are within 0.19 ps optimistic and 1.16 ps pessimistic:
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +0.19 ps, hold at ``meas_data[39]``
-     - -1.16 ps, output setup at ``s_axi_rdata[18]``
-     - +455.3 ps, +437.8 ps
+     - +0.25 ps, hold at ``meas_data[27]``
+     - -1.60 ps, output hold at ``s_axi_rdata[6]``
+     - +453.1 ps, +415.7 ps
    * - TT
-     - +0.10 ps, hold at ``meas_data[61]``
-     - -0.82 ps, output hold at ``s_axi_rdata[1]``
-     - +329.5 ps, +301.4 ps
+     - +0.17 ps, hold at ``meas_data[27]``
+     - -0.96 ps, output setup at ``meas_ready``
+     - +327.4 ps, +288.3 ps
    * - FF
-     - +0.02 ps, setup at ``s_axi_wdata[14]``
-     - -0.92 ps, output setup at ``meas_ready``
-     - +257.3 ps, +221.7 ps
+     - +0.06 ps, setup at ``chest_data[27]``
+     - -0.93 ps, output setup at ``meas_ready``
+     - +256.4 ps, +214.2 ps
 
 The two resets are shown but not judged. The block bounds each of them by a
 maximum delay of one period of its clock from the port to the synchronizer,
 which a model cannot carry, and the model times them as a recovery check
-behind the clock tree instead, which allows an assertion 222 to 455 ps later
+behind the clock tree instead, which allows an assertion 214 to 453 ps later
 (last column). That bound is met inside the block, so the SoC should treat
 ``rst_n`` and ``aresetn`` as asynchronous inputs, which need only the minimum
 assertion length of section Resets, and not read the models' arcs at those
@@ -252,9 +260,9 @@ edge is kept too. These are the pins of release 1.1, which release 1.2's ECO
 and releases 1.3, 1.3.1 and 2.0 kept. The flow draws each port from a table
 written from release 1.2's final layout (``flow/pins_release_1_2.txt``), and
 the floorplan check holds every pin of the placed layout to that table. We
-also compared route-11's ``rcal.lef`` with that table: all 316 signal pins
+also compared route-12's ``rcal.lef`` with that table: all 316 signal pins
 have the table's layers and rectangles. The ``VDD`` and ``VSS`` straps are
-those of section Power. Route-11's abstract was not compared line by line
+those of section Power. Route-12's abstract was not compared line by line
 with an earlier release's file. The SoC's routing to the block
 therefore stands as it is. An earlier layout of release 1.3 (run route-6) had
 placed the south and east pins anew, and its views must not be used.
@@ -272,22 +280,22 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of route-11 gives 100.28 mW for the workload run
+Sign-off's power analysis of route-12 gives 100.34 mW for the workload run
 at the typical corner, of which 85.63 mW in the memories at their stated
-2 mW each, 3.90 mW in the clock network and 14.65 mW outside the memories in
+2 mW each, 4.00 mW in the clock network and 14.71 mW outside the memories in
 all (release 2.0, route-9: 100.68, 4.28 and 15.05 mW). These are estimates,
 because the memories' figure is stated rather than characterized. By class
 (``make power-classes``), the 110 spare flip-flops draw 0.10 mW, in their
-clock pins, and the other spare cells nothing. The 1,323 hold buffers draw
+clock pins, and the other spare cells nothing. The 1,024 hold buffers draw
 0.14 mW and the test clock multiplexer about 1 uW. The share of the clock
 tree's wire that leads to the spare flip-flops was not measured on
-route-11.
+route-12.
 
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-11: the workload run's activity, every memory at 2 mW, the typical
+route-12: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -299,14 +307,15 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 6.26 mV, 0.89%
-     - a leaf buffer of a gated ``clk`` tree near the top of the east
-       column (``clkbuf_leaf_71__2049_``), at (429.0, 105.6) um
-     - 14.7 mV, 2.11%
+     - 6.18 mV, 0.88%
+     - an inverter of the bank logic near the top of the east column
+       (``u_bank._4441_``), at (424.7, 107.7) um
+     - 14.8 mV, 2.12%
    * - ``VSS``
-     - 8.50 mV, 1.21%
-     - the same leaf buffer, at (429.0, 105.8) um
-     - 12.5 mV, 1.79%
+     - 8.40 mV, 1.20%
+     - an inverter of the lane beside it (``g_lane[0].u_lane._38122_``), at
+       (428.9, 109.6) um
+     - 12.6 mV, 1.80%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -317,15 +326,18 @@ Clocks
 ``aclk`` (2.5 ns). The two are synchronous: the SoC divides ``aclk`` from the
 source of ``clk``, and every rising edge of ``aclk`` is aligned with a rising
 edge of ``clk``. The crossings between them have no synchronizer and are timed
-as ordinary paths (Maltase-RCAL block specification, section "Clocks").
+as ordinary paths (Maltase-RCAL block specification, section "Clocks"),
+except that two words of the indirect access have no hold check in
+``func`` (section "Timing inside the block").
 
 Most register clocks pass one clock gate (the kit's ICG cell behind the
 ``clock_gate`` wrapper) between the port and the register. There are 207
 gates, one beside each gated register bank and three coarse gates for the
 pipelines of the lane core, the smoother and the apply unit, and they hold
-9,011 of the 9,789 flip-flops (register census of route-11's synthesized
-netlist). The gates' test enable is ``scan_en``, so all of them are open in
-scan shift. Their share of the insertion delay was not measured on route-11.
+9,011 of the 9,789 flip-flops (register census of release 2.1's synthesized
+netlist, which route-11 and route-12 share). The gates' test enable is
+``scan_en``, so all of them are open in scan shift. Their share of the
+insertion delay was not measured on route-12.
 
 Test clock multiplexer
 ----------------------
@@ -334,8 +346,8 @@ The ``aclk`` domain is clocked through a multiplexer in the reset and clock
 unit (``u_clkrst.u_aclk_mux``, wrapper ``clock_mux``). It passes ``aclk``
 while ``test_mode`` is 0 and ``clk`` while it is 1, so in scan test the
 whole block runs on ``clk`` (section Scan). It is the kit's ``AO22x2`` in
-LVT with an ``INVx1`` on the select, and route-11 places it beside the
-``clk`` pin on the east edge, at (454.4, 34.6) um. In ``func`` the ``clk``
+LVT with an ``INVx1`` on the select, and route-12 places it beside the
+``clk`` pin on the east edge, at (454.4, 34.3) um. In ``func`` the ``clk``
 edge also reaches its unused input, which adds about 0.5 fF and a few um of
 wire to ``clk``'s port net. The multiplexer belongs to the clock network and
 is held to the same slew limit as every other pin of the trees. Section
@@ -360,21 +372,23 @@ its root first bring its mean arrival at the registers to ``clk``'s. The
 clock tree stage then times the crossings at FF and adds one more buffer at
 a time while that brings the hold of the two directions closer together,
 provided ``aclk``'s mean stays within 15 ps after ``clk``'s at SS. On
-route-11 ten buffers matched the means within 4.5 ps, and one more brought
-the two directions to within 8.4 ps of each other, with ``aclk``'s mean
-12.8 ps after ``clk``'s at SS on the stage's own estimate. A second buffer
-would have put it 31.0 ps after and was taken out again. The same buffers
+route-12 ten buffers matched the means within 2.2 ps. The crossings' hold
+then read the ``clk``-to-``aclk`` direction 45.6 ps the looser, and one
+more buffer would have narrowed that to 26.7 ps but put ``aclk``'s mean
+15.5 ps after ``clk``'s at SS on the stage's own estimate, beyond the 15 ps
+allowed, so it was taken out again. rcal's ``aclk`` tree therefore stays
+aligned on the means (route-11 kept one balance buffer). The same buffers
 serve both modes, so in ``shift`` the ``aclk`` domain sees ``clk`` with
 about the offset that it sees ``aclk`` with in ``func``.
 
 The mean arrival at the registers, measured from the ports, is given below
-as sign-off's clock check of route-11 measures it and as the views' own
+as sign-off's clock check of route-12 measures it and as the views' own
 timing (``make handoff``, with the views' SPEF) gives it. On sign-off's
-extraction ``aclk``'s registers take an edge 15.8 ps after ``clk``'s at SS,
-6.5 ps after at TT and 0.9 ps before at FF. The views put every mean 9 to
-34 ps earlier, and ``aclk``'s 32.5 ps after ``clk``'s at SS. Each takes its
+extraction ``aclk``'s registers take an edge 2.2 ps before ``clk``'s at SS,
+3.4 ps before at TT and 5.6 ps before at FF. The views put every mean 10 to
+39 ps earlier, and ``aclk``'s 18.4 ps after ``clk``'s at SS. Each takes its
 own extraction of the layout, and the cause of that difference was not
-traced on route-11. In ``shift`` sign-off reads ``clk``'s mean over every
+traced on route-12. In ``shift`` sign-off reads ``clk``'s mean over every
 register, the ``aclk`` domain included.
 
 .. list-table::
@@ -387,33 +401,33 @@ register, the ``aclk`` domain included.
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 542.3 ps
-     - 558.1 ps
-     - 543.2 ps
-     - 508.8 ps
-     - 541.3 ps
+     - 539.1 ps
+     - 537.0 ps
+     - 539.6 ps
+     - 500.5 ps
+     - 518.9 ps
    * - TT
-     - 404.2 ps
-     - 410.7 ps
-     - 404.7 ps
-     - 381.2 ps
-     - 398.8 ps
+     - 401.3 ps
+     - 397.9 ps
+     - 401.5 ps
+     - 374.9 ps
+     - 385.1 ps
    * - FF
-     - 325.7 ps
-     - 324.8 ps
-     - 325.9 ps
-     - 308.2 ps
-     - 315.8 ps
+     - 323.1 ps
+     - 317.4 ps
+     - 323.1 ps
+     - 303.0 ps
+     - 307.2 ps
 
 Release 2.0's route-9 had 523.3 ps for ``clk`` and 526.9 ps for ``aclk`` at
-SS by sign-off. Route-11's ``clk`` tree is 19 ps longer at SS, so every
-budget of section Port budgets starts about 19 ps later after the clock edge
-at the port. Sign-off reads a clock skew of 58.4 ps inside the block
-(route-9: 27.6 ps). At the port registers it reads 19.8 ps on ``clk`` and
-7.7 ps on ``aclk`` in ``func`` at SS, and 35.3 ps in ``shift``, where every
-scan flip-flop counts as a port register. The timing models carry the same
-insertion as their clock tree paths, which the SoC's clock tree can balance
-against.
+SS by sign-off. Route-12's ``clk`` tree is 16 ps longer at SS, so every
+budget of section Port budgets starts about 16 ps later after the clock edge
+at the port. Sign-off reads a clock skew of 38.4 ps inside the block
+(route-9: 27.6 ps, route-11: 58.4 ps). At the port registers it reads
+17.7 ps on ``clk`` and 4.4 ps on ``aclk`` in ``func`` at SS, and 21.1 ps in
+``shift``, where every scan flip-flop counts as a port register. The timing
+models carry the same insertion as their clock tree paths, which the SoC's
+clock tree can balance against.
 
 Timing inside the block
 -----------------------
@@ -421,13 +435,14 @@ Timing inside the block
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
 beyond the 8 ps hold uncertainty, at FF and in both modes, so that flat timing
 at the SoC, which reads hold inside a block a few ps worse, and a metal-only
-ECO after release start with room. Route-11 meets that goal by 2.0 ps, on a
-scan link in the smoother, and the next ends lie within 0.2 ps of it, another
-scan link of the smoother and a path in the lane's slice 6, so a later fix
-has little hold room there. The crossings between ``clk`` and ``aclk`` now
-carry 785 hold buffers (release 2.0: 1,663), all of them bound by ``func``
+ECO after release start with room. Route-12 meets that goal by 2.2 ps, in
+the lane's slice 0 from a slot register to the slice's word register, and
+the next ends lie within 0.2 ps of it, the same kind of path in slice 1 and
+a window register of the smoother, so a later fix has little hold room
+there. The crossings between ``clk`` and ``aclk`` now carry 120 hold
+buffers (route-11: 785, release 2.0: 1,663), all of them bound by ``func``
 at FF. Figures of paths through a memory are estimates (section Views).
-Route-11 has:
+Route-12 has:
 
 .. list-table::
    :header-rows: 1
@@ -436,33 +451,56 @@ Route-11 has:
      - Worst slack
      - Where
    * - setup at SS, ``func``
-     - +47.6 ps
-     - in the smoother, from ``sum[10]`` to ``product[30]``. A path from the
-       ``clk`` reset synchronizer to the enable of an ingest clock gate
-       follows at +49.7 ps.
+     - +35.4 ps
+     - in the smoother, from ``sum[12]`` to ``product[30]``, and to three
+       more bits of ``product`` within 7.4 ps. A path in the apply unit,
+       from the coefficient register ``apply_memory[0]`` to
+       ``weight_sum[15]``, follows at +45.4 ps.
    * - setup at TT, ``func``
-     - +247.7 ps
-     - from ``meas_valid`` to ingest's ``ready`` register
+     - +241.4 ps
+     - from ``cal_ready`` to the apply unit's ``buffered`` register
    * - setup at SS, ``shift``
-     - +4.98 ns
-     - at ``scan_out[0]``
+     - +3.68 ns
+     - from ``scan_en`` to the scan enable of an ingest clock gate
    * - hold at FF, ``func`` and ``shift``
-     - +10.0 ps
-     - in the smoother, a scan link from ``sum[12]`` to the scan input of
-       ``sum[13]``
+     - +10.2 ps
+     - in the lane's slice 0, from the slot register ``g_slot[6].word[31]``
+       to the slice's ``word_q[31]``
    * - hold at SS, both modes
-     - +22.0 ps
-     - read data of bank 5's memory into a register of the lane's slice 2
+     - +25.0 ps
+     - read data of bank 11's memory into a register of the lane's slice 5
+
+The functional constraints take the hold check off the two words of the
+indirect access between the clocks: the request, from the register file's
+data, address and select registers on ``aclk`` into the bridge's memory
+request registers on ``clk``, and the read word, from the bridge's
+``access_rdata`` back into the register file's data bytes (block
+specification, section "Crossing hold exceptions"). Their capture registers
+never load at an edge where their source changes, and their setup stays
+timed at one ``clk`` period. On route-11 these two words took 642 of the
+785 crossing hold buffers. An SoC that times the block flat must therefore
+read the two ``set_false_path -hold`` lines with the block's constraints,
+for each copy. They are in the hand-off SDC, ``rcal_func.sdc``, written out
+there as lists of the source and capture registers. The timing models hold
+no internal path, so an SoC that times the block by its models needs
+nothing more. In ``shift`` both words keep their hold check, since in a
+capture cycle every flip-flop loads at the same edge, and on route-12 they
+take 303 hold buffers there. Their worst end in ``shift``, into the
+bridge's ``mem_wdata[112]``, reads +10.4 ps at FF.
 
 Both trees are built to a slew of at most 60 ps at every pin, in both modes
 and at every corner, the clock ports included (Maltase-RCAL block
 specification, section "Clock slew"), and the constraints carry that limit.
 The block's figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``. On route-11 the project's own check of the final
-layout, on the flow's final extraction, reads all 13,057 pins of the clock
-network in ``func`` and the 12,564 that ``clk`` reaches in ``shift``, with the
-same figures in both modes. The memories' clock pins are read in the
+``BUFx2_ASAP7_75t_R``. The project's own check of the final layout (``make
+clock-slew``), run by signoff-10 on the flow's final extraction of route-12,
+read all 13,047 pins of the clock network in ``func`` and the 12,534 that
+``clk`` reaches in ``shift``, and every pin met the limit at every corner.
+The table's figures are the same in both modes, but for the ``aclk`` port,
+which is a clock in ``func`` alone. The memories' clock pins are read in the
 memory's own thresholds of 20 to 80%, every other pin at 10 to 90%.
+Sign-off's own item, which covers the 9,899 register clock pins at TT,
+reads the same worst pin of 30.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -473,29 +511,31 @@ memory's own thresholds of 20 to 80%, every other pin at 10 to 90%.
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 49.6 ps
+     - 51.9 ps
      - 25.7 ps
-     - 44.2 ps
-     - 20.2 ps
+     - 50.2 ps
+     - 20.0 ps
    * - TT
-     - 39.3 ps
+     - 39.7 ps
      - 18.4 ps
-     - 28.9 ps
-     - 13.2 ps
+     - 33.4 ps
+     - 13.0 ps
    * - FF
-     - 36.7 ps
+     - 35.3 ps
      - 14.5 ps
-     - 21.3 ps
-     - 9.5 ps
+     - 24.9 ps
+     - 9.4 ps
 
-The worst pin at SS is the input of a buffer in ``aclk``'s tree
-(``clkbuf_7_0__f_aclk``), and at TT and FF the clock input of a smoother
-clock gate (``u_smoother.g_wdata[4].u_gate_smooth_wdata``). The ``clk``
-port reads 8 ps more at SS than on route-9, and the multiplexer's ``clk``
-input, on the same net, reads the same 44.2 ps. The SoC must deliver each
-clock at the port with no more than 60 ps of slew. The clock pins of
-registers are at most 43.2 ps at SS, so a later ECO that loads a leaf has
-about 17 ps left, and more on most leaves, and is held to the same limit.
+The worst pin at SS and TT is the input of a buffer in ``aclk``'s tree
+(``clkbuf_7_0__f_aclk``), as it was at SS on route-11, and at FF the clock
+input of a buffer clock gate of the apply unit
+(``u_apply.g_buffer[3].u_gate_buffer``). The ``clk`` port reads 50.2 ps at
+SS, 6.0 ps more than on route-11, and the multiplexer's ``clk`` input, on
+the same net, reads the same. The cause of that rise was not traced. The
+register clock pins are at most 42.3 ps at SS, which leaves a later ECO
+that loads a leaf about 18 ps, and more on most leaves. The SoC must
+deliver each clock at the port with no more than 60 ps of slew, and a later
+ECO is held to the same limit.
 
 North strip
 -----------
@@ -507,10 +547,10 @@ is driven over about 2 um by an LVT ``BUFx12f`` of its own in that strip
 a wire up the channel. Up to release 1.3.1 that wire ended on the clock pin
 itself, which put the pins over the limit (section Release 1.3.1). From
 release 2.1 the strip also holds the port buffer of each north input beside
-its pin, on route-11 the ``BUFx3`` of ``cal_ready`` at x = 237.4 um, so that
+its pin, on route-12 the ``BUFx3`` of ``cal_ready`` at x = 237.4 um, so that
 the timing models see the wire from the pin to the buffer as the flat
 layout does (section Views). The north outputs keep their buffers below the
-row. The 41 memory clock buffers of route-11, the 20 of the strip among
+row. The 41 memory clock buffers of route-12, the 20 of the strip among
 them, draw 0.52 mW of the power of section Power. The strip's cells belong
 to the clock tree or to a port, which a metal-only ECO keeps as they are, so
 the spare cells' reach leaves them out (section Spare cells). None of this shows
@@ -588,9 +628,11 @@ selected clock, so in test it runs on ``clk`` as well.
 Every flip-flop is in a chain but the four asynchronously reset stages of
 the reset synchronizers. The spare flip-flops are in none until a fix uses
 one (section Spare cells). The flow writes each chain's order to
-``build/flow/scan_chains_ordered.txt``, and the project's scan shift
-simulation of route-11's final netlist, with ``aclk`` held low, shifted every
-chain on ``clk`` and passed:
+``build/flow/scan_chains_ordered.txt``, from which the lengths below are
+taken for route-12. The project's scan shift simulation (``make
+scan-shift-final``), which shifts every chain of the final netlist on
+``clk`` with ``aclk`` held low, passed on route-12 in signoff-10 with no
+mismatch on any chain. The data column gives what it read at ``scan_out``:
 
 .. list-table::
    :header-rows: 1
@@ -613,10 +655,11 @@ chain on ``clk`` and passed:
      - inverted
 
 That is 9,785 scan flip-flops, as in releases 1.3.1 and 2.0, with 110 spare
-flip-flops outside the chains. Chain lengths and inversions are release
-2.0's, but the chains were stitched again on route-11's placement, so the
-order along every chain is new. The SoC's test patterns must therefore be
-generated again from release 2.1's views, with chain 15 on ``clk``.
+flip-flops outside the chains. Chain lengths are release 2.0's, but the
+chains were stitched again on route-12's placement, so the order along every
+chain differs from route-11's and release 2.0's. The SoC's test patterns
+must therefore be generated again from release 2.1's views, with chain 15 on
+``clk``.
 
 Port budgets
 ============
@@ -661,13 +704,13 @@ ports are registered inside the block.
 Up to release 2.0 the AXI4-Lite ports and ``irq`` took their shift budget
 from ``aclk``. From release 2.1 they take it from ``clk``'s mean arrival,
 since ``clk`` clocks the ``aclk`` domain in test. In ``func`` they still
-count from ``aclk``'s mean, which on route-11 sits 15.8 ps after ``clk``'s
+count from ``aclk``'s mean, which on route-12 sits 2.2 ps before ``clk``'s
 at SS (section Clocks).
 
-For example, at SS sign-off of route-11 sees the registers of ``clk`` take an
-edge on average 542.3 ps after it reaches the ``clk`` port. Data that the PHY
+For example, at SS sign-off of route-12 sees the registers of ``clk`` take an
+edge on average 539.1 ps after it reaches the ``clk`` port. Data that the PHY
 launches on that edge must then reach its port within 500 ps of the mean
-arrival, that is 1,042.3 ps after the edge reached the ``clk`` port
+arrival, that is 1,039.1 ps after the edge reached the ``clk`` port
 (release 2.0: 1,023.3 ps).
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
@@ -718,9 +761,9 @@ then takes the new one as a start written alone.
 Spare cells
 ===========
 
-Route-11's base layers carry 1,246 spare cells in 69 clusters, 1,039 gates
+Route-12's base layers carry 1,246 spare cells in 69 clusters, 1,039 gates
 and flip-flops and 207 tie cells, so that a later fix of the block can be
-made as a metal-only ECO on this layout. They are 2.33% of its 53,428
+made as a metal-only ECO on this layout. They are 2.40% of its 51,983
 standard cells. The cells entering placement, spares included, fill 47.89%
 of the area left by the memories and halos, against the 52% allowed. Each
 cluster holds the gates below, a scan flip-flop on the clock tree and tie
@@ -787,22 +830,22 @@ The 21 cells of the north strip (section Clocks) are left out, the 20
 memory clock buffers and, from release 2.1, the port buffer of
 ``cal_ready``. No spare can stand inside their fence, and a metal-only fix
 changes neither the clock tree nor a port buffer. The spare check of
-route-11 (``make spare-check``) passed with these figures:
+route-12 (``make spare-check``) passed with these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Route-11
+     - Route-12
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.04 um (``oai22``), over 52,150 standard cells
+     - 14.61 um (``ao22``), over 50,705 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 12.91 um, over 323 flip-flops
+     - 13.18 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.28 fF (21 pins and 6.3 um of wire)
+     - 15.24 fF (21 pins and 6.0 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
@@ -837,7 +880,7 @@ Unused spares
 Every input of an unused spare other than a clock pin is tied low through
 one of its cluster's two ``TIELOx1`` cells. The cluster's ``TIEHIx1`` has
 its output open, ready for a fix. Every spare output is open, so the views
-check notes 1,108 outputs that drive no net on route-11 (the 1,039 spare
+check notes 1,108 outputs that drive no net on route-12 (the 1,039 spare
 gates and flip-flops and the 69 tie-highs). A spare flip-flop has D, SI and
 SE tied and QN open, and its CLK on a leaf of the clock tree: ``dff_clk`` on
 an ungated leaf of ``clk`` and ``dff_aclk`` on ``aclk``. It is in no scan
@@ -891,13 +934,15 @@ estimates at SS, with an x1 spare driving the detour:
      - 38 to 41 ps
      - 45 ps
 
-Route-11's worst setup slack at SS is +47.6 ps, in the smoother, and the
-next path, into an ingest clock gate's enable, has +49.7 ps. A detour to a
-spare 12 um away (30 to 33 ps) leaves at least 14 ps on them, and one at
-the full 15 um (38 to 41 ps) about 7 to 10 ps. Release 2.0's route-9 had only
+Route-12's worst setup slack at SS is +35.4 ps, in the smoother, and the
+next path outside it, in the apply unit, has +45.4 ps (route-11: +47.6 ps
+and +49.7 ps). A detour to a spare 12 um away (30 to 33 ps) leaves only 2
+to 5 ps on the smoother's worst path and 12 to 15 ps on the apply unit's.
+One at the full 15 um (38 to 41 ps) does not fit on the smoother's path and
+leaves 4 to 7 ps on the apply unit's. Release 2.0's route-9 had only
 +16.5 ps. A fix on a path with less slack than its detour may still need
 new masks on every layer. A used spare's paths must keep the block's 8 ps
-of hold margin at FF, and route-11's worst path has only +10.0 ps. The
+of hold margin at FF, and route-12's worst path has only +10.2 ps. The
 only delay a fix can add for hold is the cluster's ``buf``, about 15 ps at
 FF by the specification's estimate.
 
@@ -912,18 +957,21 @@ two blocks apart. Whatever this section does not restate holds for rcal2 as
 the sections above give it for rcal, and the block specification describes
 its design (section "Two-lane block rcal2").
 
-rcal2's layout in release 2.1 is run rcal2-route-4, made by the flow of
-rcal's route-11 with the placement's buffers kept, as rcal2 has kept them
-since release 2.0. The sign-off command's layout, timing, power, IR and
-clock checks pass on it. rcal2 is not signed off in release 2.1. It holds
-79,801 placed cells against the goal of at most 76,000, draws 21.72 mW
-outside the memories against 21.2 mW, carries 850 crossing hold buffers
-against 500, and fails the spare check on one ``aclk`` flip-flop (section
-Spare cells of rcal2). Each miss is listed in ``signoff/pending``. Every
-figure of this section comes from rcal2-route-4: from those checks, from the
-project's own checks of its final layout, or from the views written from it
-with ``make BLOCK=rcal2 handoff``, as each paragraph says. Figures of
-release 2.0 are those of rcal2-route-3 and are labelled so.
+rcal2's layout in release 2.1 is run rcal2-route-5, made by the flow of
+rcal's route-12 with two differences. rcal2 keeps the placement's buffers,
+as it has since release 2.0, and its global placement leaves ``scan_en``'s
+setup out, as the later stages of both blocks do. The sign-off command's
+layout, timing, power, IR and clock checks pass on it. rcal2 is not signed
+off in release 2.1. It holds 77,907 placed cells against the goal of at
+most 76,000 and draws 21.65 mW outside the memories against 21.2 mW. Both
+misses are listed in ``signoff/pending``. It meets the crossing goal with
+87 hold buffers against 500, and its spare check passes. Every figure of
+this section comes from rcal2-route-5: from those checks, from the
+project's own checks of its final layout, or from the views that ``make
+BLOCK=rcal2 handoff`` wrote from a rebuild of it in a clean clone, whose
+final DEF is rcal2-route-5's byte for byte, as each paragraph says. Figures
+of release 2.0 are those of rcal2-route-3 and are labelled so, and figures
+of rcal2-route-4, release 2.1's first layout, are labelled with that run.
 
 Cell name and views
 -------------------
@@ -944,15 +992,15 @@ besides). The read-back checks hold every view to the name ``rcal2``.
 ``rcal2.v``, ``rcal2_pg.v``, ``rcal2_ss.lib``, ``rcal2_tt.lib``,
 ``rcal2_ff.lib``, the SPEF files of the same corners, ``rcal2_func.sdc`` and
 ``rcal2_shift.sdc``, with ``spares.txt`` and ``cells/`` beside them. On
-rcal2-route-4 the plain netlist holds 79,821 instances with the memories,
-and the power-aware one 365,913 with the taps and fillers.
+rcal2-route-5 the plain netlist holds 77,927 instances with the memories,
+and the power-aware one 370,575 with the taps and fillers.
 
 Both GDS files hold the kit's cells, the empty ``fakeram_256x128`` and the
 via cells of the layout under the same names. In release 2.0 the 227 cell
 names that ``rcal2.gds`` of rcal2-route-3 shared with ``rcal.gds`` of
 route-9 had the same shapes and instances in both files, so a merge of the
 two blocks could keep either copy. That comparison was not made on the
-files of rcal2-route-4 and route-11, so a merge of release 2.1's blocks
+files of rcal2-route-5 and route-12, so a merge of release 2.1's blocks
 should compare the shared cells first.
 
 Outline and pins of rcal2
@@ -969,7 +1017,7 @@ to one block cannot take the other in the same slot.
 Each signal pin's layer and rectangle are given by the pin table
 ``flow/pins_rcal2.txt``, from which the flow draws the pins, and the
 floorplan check holds every layout of rcal2 to it. The table was written
-from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-4 in
+from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-5 in
 layer and rectangle, so the pins are release 2.0's. The positions below are
 the pins' centres in that abstract.
 
@@ -1018,12 +1066,12 @@ full height of the block and 21.6 um apart, as in rcal: 22 ``VDD`` straps
 from x = 6.4 um and 23 ``VSS`` straps from x = 3.2 um (left edges). The SoC
 connects to them on M9.
 
-Sign-off's power analysis of rcal2-route-4 gives 107.36 mW for the workload
+Sign-off's power analysis of rcal2-route-5 gives 107.29 mW for the workload
 run at the typical corner, of which 85.65 mW in the memories at their stated
-2 mW each, 5.62 mW in the clock network and 21.72 mW outside the memories in
+2 mW each, 5.70 mW in the clock network and 21.65 mW outside the memories in
 all (release 2.0, rcal2-route-3: 107.37 and 5.65 mW). By class (``make
-BLOCK=rcal2 power-classes``), the 169 spare flip-flops draw 0.15 mW and the
-1,818 hold buffers 0.14 mW. Its static IR analysis, on the assumptions of
+BLOCK=rcal2 power-classes``), the 162 spare flip-flops draw 0.15 mW and the
+1,189 hold buffers 0.12 mW. Its static IR analysis, on the assumptions of
 section Power, gives the block's share of the 3% limit below. Both are
 estimates, because the memories' power is stated rather than characterized.
 
@@ -1035,34 +1083,37 @@ estimates, because the memories' power is stated rather than characterized.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 5.56 mV, 0.79%
-     - a leaf buffer of a gated ``clk`` tree in the strip west of centre,
-       at (127.6, 17.6) um
-     - 15.4 mV, 2.21%
+     - 5.13 mV, 0.73%
+     - a leaf buffer of the ``clk`` tree in the strip west of centre
+       (``clkbuf_leaf_127_clk``), at (133.8, 18.6) um
+     - 15.9 mV, 2.27%
    * - ``VSS``
-     - 5.81 mV, 0.83%
-     - a leaf buffer of the ``clk`` tree in the strip east of centre, at
-       (326.5, 12.4) um
-     - 15.2 mV, 2.17%
+     - 5.06 mV, 0.72%
+     - the coefficient memory ``u_coef.g_mem[3]``, at (246.3, 75.7) um
+     - 15.9 mV, 2.28%
 
 Clocks of rcal2
 ---------------
 
 The clocks, their relation, the test clock multiplexer and the 20 ps limit
 on the difference between their port arrivals in ``func`` are rcal's
-(section Clocks). rcal2-route-4 places the multiplexer at (478.5, 52.1) um,
+(section Clocks). rcal2-route-5 places the multiplexer at (478.6, 51.6) um,
 near the ``clk`` pin, about 40 um below the ``aclk`` pin. rcal2 has 293 clock
 gates, with 13,567 of its 14,388 flip-flops behind them (register census of
 rcal2's synthesized netlist of release 2.1).
 
-On rcal2-route-4 eight buffers at the root of ``aclk``'s tree matched the
-means within 0.5 ps. The crossing balance then read the ``clk``-to-``aclk``
-direction 14.7 ps the looser, and one more buffer would have put
-``aclk``'s mean 18.9 ps after ``clk``'s at SS, beyond the 15 ps allowed, so
-it was taken out again. rcal2's ``aclk`` tree therefore stays aligned on the
-means. The mean arrival at the registers, measured from the ports, is given
-below as sign-off measures it on rcal2-route-4 and as the views' own timing
-gives it.
+On rcal2-route-5 four buffers at the root of ``aclk``'s tree matched the
+means within 5.8 ps. The crossing balance then read the ``clk``-to-``aclk``
+direction 108.6 ps the looser. One more buffer brought that to 90.0 ps with
+``aclk``'s mean 11.6 ps after ``clk``'s at SS on the stage's own estimate,
+and it was kept. A second would have put the mean 29.3 ps after, beyond the
+15 ps allowed, so it was taken out again (rcal2-route-4 kept none). The
+mean arrival at the registers, measured from the ports, is given below as
+sign-off measures it on rcal2-route-5 and as the views' own timing gives
+it. On sign-off's extraction ``aclk``'s registers take an edge 13.7 ps
+after ``clk``'s at SS, 7.1 ps after at TT and 3.1 ps after at FF. The views
+put every mean 17 to 36 ps earlier, and ``aclk``'s 10.1 ps after ``clk``'s
+at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1074,36 +1125,42 @@ gives it.
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 541.8 ps
-     - 540.4 ps
-     - 541.6 ps
-     - 508.7 ps
-     - 507.4 ps
+     - 514.1 ps
+     - 527.8 ps
+     - 514.2 ps
+     - 481.6 ps
+     - 491.7 ps
    * - TT
-     - 405.5 ps
-     - 402.1 ps
-     - 405.3 ps
-     - 383.2 ps
-     - 380.9 ps
+     - 384.9 ps
+     - 392.0 ps
+     - 384.9 ps
+     - 362.4 ps
+     - 368.5 ps
    * - FF
-     - 328.8 ps
-     - 323.3 ps
-     - 328.6 ps
      - 311.8 ps
-     - 308.1 ps
+     - 314.9 ps
+     - 311.7 ps
+     - 294.6 ps
+     - 298.0 ps
 
-Against rcal2-route-3 (520.1 ps for ``clk`` at SS by sign-off) every mean is
-about 22 ps later at SS. Sign-off reads a clock skew of 54.3 ps inside the
-block (rcal2-route-3: 44.5 ps). At the port registers it reads 21.2 ps on
-``clk`` and 12.4 ps on ``aclk`` in ``func`` at SS, and 34.3 ps in ``shift``.
+``clk``'s mean at SS is 6.0 ps earlier than on rcal2-route-3 (520.1 ps by
+sign-off) and 27.7 ps earlier than on rcal2-route-4 (541.8 ps). Sign-off
+reads a clock skew of 53.1 ps inside the block (rcal2-route-3: 44.5 ps). At
+the port registers it reads 28.1 ps on ``clk`` and 9.2 ps on ``aclk`` in
+``func`` at SS, and 33.1 ps in ``shift``.
 
 rcal2 has rcal's north strip, one ``BUFx12f`` beside each memory's clock
 pin, and from release 2.1 the port buffer of ``cal_ready`` beside its pin
-(x = 237.4 um). The project's own clock slew check of rcal2-route-4's final
-layout, on the flow's final extraction, reads all 19,866 pins of the clock
-network in ``func`` and the 19,250 that ``clk`` reaches in ``shift``, with
-the same figures in both modes, and every pin meets the 60 ps limit. The
-memory clock pins are read in the memory's 20 to 80% thresholds:
+(x = 237.4 um). The project's own clock slew check on rcal2-route-5
+(``make BLOCK=rcal2 clock-slew``), on the flow's final extraction, read all
+19,769 pins of the clock network in ``func`` and the 19,221 that ``clk``
+reaches in ``shift``, and every pin met the 60 ps limit at every corner. The
+table gives ``func``. ``shift`` reads the same memory pins, ``clk`` port and
+worst other pin at TT and FF, but its worst other pin at SS is 50.3 ps,
+because the ``aclk`` port's net is no clock in ``shift``. The memory clock
+pins are read in the memory's 20 to 80% thresholds. Sign-off's own item,
+which covers the 14,550 register clock pins at TT, reads 28.4 ps at worst
+against the check's 28.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1115,34 +1172,36 @@ memory clock pins are read in the memory's 20 to 80% thresholds:
      - ``aclk`` port
    * - SS
      - 25.6 ps
-     - 49.3 ps
-     - 43.9 ps
-     - 49.1 ps
+     - 52.9 ps
+     - 43.8 ps
+     - 52.6 ps
    * - TT
      - 18.3 ps
-     - 39.4 ps
-     - 28.6 ps
-     - 31.2 ps
+     - 41.7 ps
+     - 28.7 ps
+     - 33.5 ps
    * - FF
      - 14.5 ps
-     - 38.4 ps
-     - 20.9 ps
-     - 21.8 ps
+     - 39.9 ps
+     - 21.1 ps
+     - 23.4 ps
 
-The worst other pin at SS is the multiplexer's ``aclk`` input, at the end of
-the ``aclk`` port's net, and at TT and FF the input of a buffer of a gated
-``clk`` tree (``clkbuf_5_2_0__2049_``). The ports' figures take each clock
-port as driven by a ``BUFx2_ASAP7_75t_R``, as rcal's do. The ``aclk`` port
-now drives the wire down to the multiplexer and reads 49.1 ps at SS against
-16.8 ps on rcal2-route-3, so ``aclk`` has only 10.9 ps left under the limit
-at the port. The SoC must deliver each clock with no more than 60 ps of
-slew, as for rcal, and should not drive ``aclk`` more weakly than the
-``BUFx2_ASAP7_75t_R`` assumed here.
+The worst other pin at SS is the multiplexer's ``aclk`` input, at the end
+of the ``aclk`` port's net, as on rcal2-route-4, and at TT and FF the input
+of a buffer of a gated ``clk`` tree (``clkbuf_6_4_0__2049_``). The ports'
+figures take each clock port as driven by a ``BUFx2_ASAP7_75t_R``, as
+rcal's do. The ``aclk`` port drives the wire down to the multiplexer, about
+40 um on rcal2-route-5 as on rcal2-route-4. At SS the port reads 52.6 ps
+(rcal2-route-4: 49.1 ps, rcal2-route-3: 16.8 ps) and the multiplexer's
+input 52.9 ps, which leaves ``aclk`` only 7.1 ps under the limit. The SoC
+must deliver each clock with no more than 60 ps of slew, as for rcal, and
+should not drive ``aclk`` more weakly than the ``BUFx2_ASAP7_75t_R``
+assumed here.
 
-Sign-off of rcal2-route-4 reads the worst slacks below. The views' own
+Sign-off of rcal2-route-5 reads the worst slacks below. The views' own
 timing, which reads ``rcal2.v`` with each corner's SPEF and each mode's
 constraints in OpenROAD (``make BLOCK=rcal2 handoff``), reads no figure
-below zero.
+below zero. It times ``shift`` at SS only.
 
 .. list-table::
    :header-rows: 1
@@ -1152,35 +1211,53 @@ below zero.
      - Views
      - Where
    * - setup at SS, ``func``
-     - +35.4 ps
-     - +26.2 ps
-     - sign-off: in lane 0's reciprocal unit, from ``divisor_q[2]`` to
-       ``remainder_q[15]``
+     - +17.0 ps
+     - +9.5 ps
+     - sign-off: in the apply unit, from ``weight_data[1]`` to
+       ``product_q[31]``, then lane 0's multipliers from +27.1 ps
    * - setup at TT and FF, ``func``
-     - +235.7 ps, +318.3 ps
-     - +239.4 ps, +323.7 ps
-     - sign-off: from ``cal_ready`` to the apply unit's ``buffered``
-       register
+     - +280.0 ps, +347.7 ps
+     - +279.2 ps, +346.9 ps
+     - sign-off: from ``chest_valid`` (TT) and ``cal_ready`` (FF) to the
+       enable of the apply unit's buffer clock gate
    * - setup at SS, ``shift``
-     - +5.02 ns
-     - +4.98 ns
-     - sign-off: at ``scan_out[1]``
-   * - hold at FF
-     - +10.2 ps
-     - +10.1 ps
-     - sign-off: in lane 0's slice 4, from a slot register to the slice's
-       word register
-   * - hold at SS
-     - +25.5 ps
-     - +24.5 ps
-     - sign-off: in lane 0's core, a scan link from ``tag_q[8][3]`` to the
-       scan input of ``write_slot_b[2]``
+     - +3.87 ns
+     - +3.79 ns
+     - sign-off: from ``scan_en`` to the scan enable of the apply unit's
+       ``out_value[13]``
+   * - hold at FF, ``func``
+     - +12.1 ps
+     - +11.3 ps
+     - sign-off: in lane 0's slice 4, a scan link from ``top_q[29]`` to the
+       scan input of a slot register
+   * - hold at FF, ``shift``
+     - +11.7 ps
+     - not timed
+     - sign-off: the read word of the indirect access, from the bridge's
+       ``access_rdata[49]`` into a data byte of the register file
+   * - hold at SS, both modes
+     - +20.8 ps
+     - +14.3 ps
+     - sign-off: read data of bank 12's memory into a slot register of lane
+       0's slice 6
 
-rcal2-route-4 meets the 8 ps hold goal beyond the uncertainty at FF by
-2.2 ps. Its crossings between ``clk`` and ``aclk`` carry 850 hold buffers
-(rcal2-route-3: 1,591), all bound by ``func`` at FF. The views' worst ends
-and the cause of the difference between the two extractions were not traced
-on rcal2-route-4.
+rcal2-route-5 meets the 8 ps hold goal beyond the uncertainty at FF by
+3.7 ps, in ``shift``. Its setup at SS is 18 ps lower than rcal2-route-4's
+(+35.4 ps), because global routing repairs setup by sizing alone and no
+longer buffers against its wire estimate. Its crossings between ``clk`` and
+``aclk`` carry 87 hold buffers (rcal2-route-4: 850, rcal2-route-3: 1,591),
+all bound by ``func`` at FF.
+
+The hold exceptions of section "Timing inside the block" hold for rcal2 as
+well. rcal2's functional constraints take the hold check off the indirect
+access's request and read words between ``clk`` and ``aclk``, so an SoC
+that times rcal2 flat must read the two ``set_false_path -hold`` lines with
+the block's constraints, for each copy. They are in the hand-off SDC,
+``rcal2_func.sdc``. The timing models hold no internal path. In ``shift`` the same paths keep their
+hold check and take 295 hold buffers on rcal2-route-5, and the worst hold
+end of ``shift`` at FF, in the table above, is one of them. The views'
+worst ends and the cause of the difference between the two extractions
+were not traced on rcal2-route-5.
 
 Resets of rcal2
 ---------------
@@ -1188,9 +1265,9 @@ Resets of rcal2
 ``rst_n`` and ``aresetn`` behave as section Resets gives for rcal, with the
 same minimum of 8 cycles of their own clock. Each reset runs from its pin on
 the east edge, at y = 109.0 um (``rst_n``) or 108.5 um (``aresetn``), to the
-synchronizer of its domain, whose asynchronously reset stages rcal2-route-4
-places at the foot of the east column, at about (413.4, 0.5) um for
-``rst_n`` and (414.0, 4.5) um for ``aresetn``. As for rcal, the models do
+synchronizer of its domain, whose asynchronously reset stages rcal2-route-5
+places at the foot of the east column, at about (413.7, 0.1) um for
+``rst_n`` and (414.1, 7.4) um for ``aresetn``. As for rcal, the models do
 not judge the two resets, and the SoC treats them as asynchronous inputs.
 
 Scan chains of rcal2
@@ -1202,9 +1279,11 @@ The 16 scan ports and their use are rcal's (section Scan): 15 chains of the
 AXI4-Lite ports and ``irq`` in capture, for changing ``test_mode`` and for
 the reset after test hold for rcal2 as well. The chains are longer, so one
 load takes 938 shift cycles, 9.38 us at 100 MHz. The flow writes each
-chain's order to ``build/rcal2/flow/scan_chains_ordered.txt``, and the
-project's scan shift simulation of rcal2-route-4's final netlist, with
-``aclk`` held low, passed through every chain:
+chain's order to ``build/rcal2/flow/scan_chains_ordered.txt``, from which
+the lengths below are taken for rcal2-route-5. The project's scan shift
+simulation (``make BLOCK=rcal2 scan-shift-final``), with ``aclk`` held low,
+passed on rcal2-route-5's final netlist in signoff-10 with no mismatch on
+any chain. The data column gives what it read at ``scan_out``:
 
 .. list-table::
    :header-rows: 1
@@ -1231,11 +1310,11 @@ project's scan shift simulation of rcal2-route-4's final netlist, with
      - inverted
 
 That is 14,384 scan flip-flops. The four asynchronously reset synchronizer
-stages and the 169 spare flip-flops stand outside the chains. Lengths and
-inversions are rcal2-route-3's, but the order along each chain is new. The
-SoC's test patterns for rcal2 come from rcal2's own views of release 2.1,
-and its test controller must bring out or concatenate rcal2's 16 chains
-beside those of every copy of rcal.
+stages and the 162 spare flip-flops stand outside the chains. Lengths are
+rcal2-route-3's, but the order along each chain differs from
+rcal2-route-4's. The SoC's test patterns for rcal2 come from rcal2's own
+views of release 2.1, and its test controller must bring out or concatenate
+rcal2's 16 chains beside those of every copy of rcal.
 
 Port budgets of rcal2
 ---------------------
@@ -1243,11 +1322,11 @@ Port budgets of rcal2
 The budgets, drive and load are rcal's (section Port budgets), counted from
 the mean clock arrival at rcal2's own registers, and in ``shift`` every
 timed port, the AXI4-Lite ports and ``irq`` included, counts from ``clk``.
-For example, sign-off of rcal2-route-4 sees the registers of ``clk`` take
-an edge on average 541.8 ps after it reaches the ``clk`` port at SS. Data
+For example, sign-off of rcal2-route-5 sees the registers of ``clk`` take
+an edge on average 514.1 ps after it reaches the ``clk`` port at SS. Data
 that the PHY launches on that edge must then reach its port within 500 ps
-of the mean arrival, 1,041.8 ps after the edge reached the ``clk`` port,
-where rcal's route-11 allows 1,042.3 ps. An SoC that balances its PHY and
+of the mean arrival, 1,014.1 ps after the edge reached the ``clk`` port,
+where rcal's route-12 allows 1,039.1 ps. An SoC that balances its PHY and
 steering registers to each block's own mean arrival keeps the same budgets
 for both blocks.
 
@@ -1264,8 +1343,8 @@ hold the block's on-chip variation and their clock-to-output arcs do not.
 The SoC must derate the arcs of ``rcal2`` by 5%, early and late, as it does
 those of ``rcal``. ``make BLOCK=rcal2 handoff`` compared each model with
 flat timing of ``rcal2.v`` with its SPEF under the same boundary as rcal's
-and the same bounds. All 580 port paths of each corner were within 0.24 ps
-optimistic and 1.47 ps pessimistic:
+and the same bounds. On rcal2-route-5 all 580 port paths of each corner
+were within 0.33 ps optimistic and 1.13 ps pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -1275,37 +1354,37 @@ optimistic and 1.47 ps pessimistic:
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +0.20 ps, setup at ``s_axi_araddr[10]``
-     - -1.47 ps, output hold at ``s_axi_rdata[10]``
-     - +452.2 ps, +417.2 ps
+     - +0.27 ps, setup at ``s_axi_wstrb[1]``
+     - -1.13 ps, output setup at ``chest_ready``
+     - +425.8 ps, +404.1 ps
    * - TT
-     - +0.23 ps, setup at ``s_axi_wdata[22]``
-     - -0.97 ps, output setup at ``s_axi_rdata[4]``
-     - +327.5 ps, +291.0 ps
+     - +0.29 ps, setup at ``s_axi_wdata[12]``
+     - -0.93 ps, output setup at ``s_axi_rdata[12]``
+     - +306.3 ps, +279.1 ps
    * - FF
-     - +0.24 ps, setup at ``s_axi_wdata[11]``
-     - -1.21 ps, output setup at ``chest_ready``
-     - +257.2 ps, +218.8 ps
+     - +0.33 ps, setup at ``s_axi_araddr[2]``
+     - -0.89 ps, output setup at ``chest_ready``
+     - +238.5 ps, +207.5 ps
 
 In release 2.0 (rcal2-route-3) the hold of ``cal_ready`` came within
 0.04 ps of the 4 ps bound at FF. With its port buffer now beside the pin,
-no port of rcal2-route-4 reads more than 0.24 ps optimistic.
+no port of rcal2-route-5 reads more than 0.33 ps optimistic.
 
 Spare cells of rcal2
 --------------------
 
-rcal2-route-4 carries 1,679 spare cells in 91 clusters, by the rules of
-section Spare cells: 1,406 gates and flip-flops and 273 tie cells, 2.10% of
-its 79,801 standard cells. A cluster has rcal's 17 cells, 2 more in the 54
-clusters among lane and gather logic and 1 more in the 24 with a
+rcal2-route-5 carries 1,656 spare cells in 90 clusters, by the rules of
+section Spare cells: 1,386 gates and flip-flops and 270 tie cells, 2.13% of
+its 77,907 standard cells. A cluster has rcal's 17 cells, 2 more in the 54
+clusters among lane and gather logic and 1 more in the 18 with a
 ``dff_aclk``. Seventy-two clusters stand in the strip below the memory row,
-up to y 31 um and across the foot of the east column, and nineteen in the
-rest of the column (x 425 to 481 um, up to y 118 um). The 24 ``dff_aclk``
+up to y 32 um and across the foot of the east column, and eighteen in the
+rest of the column (x 425 to 481 um, up to y 118 um). The 18 ``dff_aclk``
 spares sit near the ``aclk`` flip-flops, in clusters between x 139 and
-426 um. The reach leaves out the 23 cells above the memory row's top edge
-that belong to the clock tree or to a port: the 20 memory clock buffers of
-the north strip, the port buffer of ``cal_ready``, and a clock gate and a
-leaf buffer of lane 0's core at the top of the east column.
+417 um. The reach leaves out the 21 cells above the memory row's top edge
+that belong to the clock tree or to a port, among them the 20 memory clock
+buffers of the north strip and the port buffer of ``cal_ready``
+(rcal2-route-4: 23).
 
 .. list-table::
    :header-rows: 1
@@ -1313,49 +1392,48 @@ leaf buffer of lane 0's core at the top of the east column.
    * - Kind
      - Spares
    * - ``inv``, ``tielo``
-     - 182 each
+     - 180 each
    * - ``buf``, ``nand2``, ``nor2``, ``or2``, ``xor2``, ``ao22``, ``ao21``,
        ``oa21``, ``oai22``, ``and4``, ``tiehi``
-     - 91 each
+     - 90 each
    * - ``and2``, ``dff_clk``
-     - 145 each
+     - 144 each
    * - ``dff_aclk``
-     - 24
+     - 18
 
-The spare check of rcal2-route-4 (``make BLOCK=rcal2 spare-check``) fails
-on one rule. The register file's flip-flop ``u_regs.read_word[0]``, at
-(442.0, 73.3) um in the east column, lies 28.1 um from the nearest
-``dff_aclk`` spare, against 15 um. Detailed placement moved it after the
-spares were placed, and the cluster nearest to it (``c63``) holds no
-``dff_aclk``. A metal-only fix that needs a spare ``aclk`` flip-flop there
-costs a detour about twice as long as the reach allows. Every other figure
-is within its limit:
+The spare check of rcal2-route-5 (``make BLOCK=rcal2 spare-check``) passes.
+On rcal2-route-4 it failed on one ``aclk`` flip-flop of the register file
+in the east column, 28.1 um from the nearest ``dff_aclk`` spare, and
+rcal2-route-5 has every ``aclk`` flip-flop within 13.2 um of one:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - rcal2-route-4
+     - rcal2-route-5
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.63 um (``dff_clk``), over 78,087 standard cells
+     - 14.58 um (``buf``), over 76,218 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 28.13 um, over 323 flip-flops (fails)
+     - 13.18 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.39 fF (21 pins and 6.9 um of wire)
+     - 15.46 fF (21 pins and 7.3 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
      -
 
-The views check notes 1,497 spare outputs that drive no net, the 1,406
-gates and flip-flops and the 91 tie-highs. A metal-only fix takes a spare
-as section "The metal-only ECO" describes. rcal2-route-4's worst setup
-slack at SS is +35.4 ps and its worst hold slack at FF +10.2 ps by
-sign-off, so by the detours of that section a fix on its most critical
-paths fits where a cluster lies within about 12 um.
+The views check notes 1,476 spare outputs that drive no net, the 1,386
+gates and flip-flops and the 90 tie-highs. A metal-only fix takes a spare
+as section "The metal-only ECO" describes. rcal2-route-5's worst setup
+slack at SS is +17.0 ps and its worst hold slack at FF +11.7 ps by
+sign-off. By the detours of that section even a cluster 6 um away (15 to
+17 ps) uses up all the setup slack of its two worst paths, in the apply
+unit. Lane 0's multipliers follow at +27.1 ps, where a cluster within about
+6 um fits, and a fix on those paths that needs a farther spare may need new
+masks on every layer.
 
 One SoC with both blocks
 ------------------------

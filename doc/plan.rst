@@ -2179,12 +2179,15 @@ On the closing layouts ``func`` binds every crossing buffer, as expected:
      - 1,663 / 785
      - 1,591 / 850
 
-The crossing buffers halved, but the goal of 500 is missed on both blocks:
+The crossing buffers halved, but the goal of 500 was missed on both blocks:
 each end still carries ``func``'s 28 ps of uncertainty and about 32 ps of
 derates on the two unshared trees, against a register's 40 to 50 ps of
 clock-to-output and wire. What would take that next is a shorter
 unshared latency, which two trees from separate ports cannot share, or a
-smaller port difference from the SoC. ``func`` then binds the crossings with 28 ps of
+smaller port difference from the SoC. The hold exceptions of section
+"Crossing hold exceptions" later took the indirect access words, 642 of
+route-11's 785 buffers, out of the functional check, and the layouts
+route-12 and rcal2-route-5 kept 120 and 87. ``func`` then binds the crossings with 28 ps of
 uncertainty, and we expect the crossing buffers to fall to a few hundred on
 each block, which the first layouts measure against the goal of 500.
 

@@ -537,3 +537,14 @@ with ideal clocks.
      - 0
      - 0
      - 481.680 x 118.80 die, 11,990.1 um2 of cells, 77,907 placed
+   * - signoff-10
+     - release 2.1 from a clean clone of a29f78e with an empty HOME, one
+       ``make -k signoff`` for both blocks under the release bars (80
+       minutes): both rebuilt to the byte, SIGNOFF FAIL rcal and rcal2 (27
+       passed each, only the goals that ``signoff/pending`` lists failed)
+     - rcal +35.4, rcal2 +17.0 at sign-off
+     - 0
+     - rcal +10.2, rcal2 +11.7 at FF in both modes
+     - 0
+     - 0 judged markers in either
+     - rcal 51,983 placed, rcal2 77,907 placed
