@@ -32,6 +32,10 @@ CROSSING_HOLD_CASES := regs_data_cleared_after_command regs_bridge_done_before_r
     regs_bridge_request_loaded_late regs_bridge_request_held_after_ack
 CROSSING_HOLD_COUNTS := "request: [1-9][0-9]* loads" "read: [1-9][0-9]* loads" "request use: [1-9][0-9]* cycles"
 
+# A clk reset alone clears IRQ_STATUS, while a start and an access refused
+# during a longer one set their bits: each case must fail a read of it.
+REGISTER_IRQ_CASES := regs_irq_kept_through_clk_reset regs_irq_cleared_through_clk_reset
+
 ci-units:
 	BUILD=$(BUILD)/units tests/run_units.sh register_tb
 	BUILD=$(BUILD)/units tests/run_units.sh two_lane_wait_tb +verilator+error+limit+100000
@@ -45,6 +49,11 @@ ci-units:
 	  BUILD=$(BUILD)/units tests/run_units.sh register_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
 	  grep -q "FAIL crossing hold" $(BUILD)/units/register_tb-$$name/run.log \
 	      || { echo "register_tb on $$name: no crossing hold check failed"; exit 1; }; \
+	done
+	for name in $(REGISTER_IRQ_CASES); do \
+	  BUILD=$(BUILD)/units tests/run_units.sh register_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
+	  grep -q "^BENCH ERROR: .*\(IRQ_STATUS\|read of 00c\)" $(BUILD)/units/register_tb-$$name/run.log \
+	      || { echo "register_tb on $$name: no check of IRQ_STATUS failed"; exit 1; }; \
 	done
 	BUILD=$(BUILD)/units tests/run_units.sh two_lane_wait_tb --expect-fail \
 	    --patch tests/cases/regs_bridge_done_before_read_word.patch +verilator+error+limit+100000

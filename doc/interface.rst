@@ -312,15 +312,15 @@ A reset of one domain alone does the following.
    * - Reset
      - Seen at the ports and registers
    * - ``rst_n`` alone
-     - ``STATUS`` and ``IRQ_STATUS`` read their reset values, so
-       ``SET_VALID`` is 0 and no set is active. The memories keep their
-       contents, but estimates pass unscaled until an update completes
-       again. An estimate or a measurement beat that the block took before
-       the reset and had not finished with is dropped: no ``cal_valid`` for
-       it, and no word written for a beat whose pair was incomplete. A
-       running update ends without an event, the sounding's word count is
-       cleared and a held start is dropped. The configuration registers keep
-       their values.
+     - ``STATUS`` and ``IRQ_STATUS`` read their reset values, so ``SET_VALID``
+       is 0 and no set is active. A ``START`` or an indirect access during the
+       reset still sets ``REFUSED`` or ``MEM_ERROR``. The memories keep their
+       contents, but estimates pass unscaled until an update completes again.
+       An estimate or a measurement beat that the block took before the reset
+       and had not finished with is dropped: no ``cal_valid`` for it, and no
+       word written for a beat whose pair was incomplete. A running update
+       ends without an event, the sounding's word count is cleared and a held
+       start is dropped. The configuration registers keep their values.
    * - ``aresetn`` alone
      - The registers return to their reset values and the AXI4-Lite ports
        are idle. A running update continues with the settings it copied at

@@ -815,7 +815,9 @@ One domain alone
      - ``regs`` keeps its configuration. An indirect access that was waiting
        or running ends with SLVERR, and one issued while ``clk`` is in reset
        ends with SLVERR at once. A start written during the reset is refused.
-       ``STATUS`` reads the ``clk`` domain's reset values.
+       ``STATUS`` reads the ``clk`` domain's reset values, and
+       ``IRQ_STATUS`` is cleared at the first ``aclk`` edge of the reset, so
+       only the refusals and SLVERRs of the reset itself set its bits.
    * - ``aresetn`` alone
      - every ``aclk`` register to its reset value, pending commands are lost,
        the AXI4-Lite ports are idle
@@ -1902,11 +1904,12 @@ address handshake), and the state machine and the held flags are reset, so
 the values are dead. The configuration, ``access_addr``, ``mem_data``,
 ``rdata`` and ``rresp`` have reset values.
 
-Stays ungated, 37 flip-flops:
+Stays ungated, 38 flip-flops:
 
 - the transaction state, the ready and valid registers and the held flags
   (10), which are the handshake outputs and their control;
-- the copies of the four event toggles (4), which load at every edge;
+- the copies of the four event toggles and of the ``clk`` domain's reset
+  (5), which load at every edge;
 - ``irq_status`` and ``irq_level`` (5), recomputed at every edge;
 - groups under 8 flip-flops with enables of their own, which keep their
   multiplexer: ``cfg_ref_chain`` (3), ``access_sel`` (5, written by byte 1
