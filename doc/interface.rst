@@ -12,8 +12,9 @@ Ports
 
 Every handshake follows the valid/ready rule: a transfer takes place at a
 rising clock edge where both are high, and a sender keeps valid and its data
-unchanged until the transfer. All PHY and steering ports are registered inside
-the block.
+unchanged until the transfer. A transfer made at a rising edge is accepted in
+the cycle that ends at that edge. All PHY and steering ports are registered
+inside the block.
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1
@@ -160,11 +161,13 @@ Measurement port
 
 Beats may arrive with any gaps, from any chain and group, but the even beat
 of a word (0 or 2) must come before its odd beat (1 or 3) of the same chain
-and group; beats of other chains and words may come between them. The block
-keeps the even beat of each chain with its group, and writes the bank word
-when the matching odd beat arrives. An odd beat without a held even beat of
-its group is taken and dropped; a second even beat of a chain replaces the
-first. The block takes at most one beat a cycle.
+and group. Beats of other chains may come between them, but no other even
+beat of the same chain. The block keeps the even beat of each chain with its
+group, and writes the bank word when the matching odd beat arrives. The even
+beat stays held after its word is written, until the chain's next even beat
+replaces it, so a repeated odd beat writes and counts its word again. An odd
+beat without a held even beat of its group is taken and dropped. The block
+takes at most one beat a cycle.
 
 ``meas_ready`` is registered. It is low during reset, and it falls when the
 block's two-entry input buffer is full. The buffer stops when its oldest beat
@@ -195,7 +198,8 @@ Registers
 
 Addresses are byte addresses of 32-bit registers; bits 1:0 of the address are
 ignored. Unused bits read 0. A read or write to an address not listed returns
-SLVERR and changes nothing. ``s_axi_wstrb`` enables bytes of a writable
+SLVERR and changes nothing. A write to a read-only register is answered OKAY
+and changes nothing. ``s_axi_wstrb`` enables bytes of a writable
 register; a write to ``CTRL`` or ``MEM_CMD`` acts only if byte 0 is enabled.
 
 .. list-table::
@@ -302,7 +306,9 @@ after ``rst_n`` rises. The ``aclk`` domain is in reset in the same way, 2
 after it rises, and the ``clk`` domain sees that at the same edges. ``STATUS.CLK_RESET``, the refusal of a start and the
 SLVERR of an indirect access follow it. After either reset ends, a ready or
 valid output of that domain can rise at the first edge after its
-``rst_sync_n`` has risen, and a transfer offered in that cycle is taken.
+``rst_sync_n`` has risen, and a transfer offered in that cycle is taken at
+its end. An AR offered then is taken one ``aclk`` cycle later, because
+``s_axi_arready`` rises only for an offered AR.
 
 A reset of one domain alone does the following.
 
@@ -312,22 +318,28 @@ A reset of one domain alone does the following.
    * - Reset
      - Seen at the ports and registers
    * - ``rst_n`` alone
-     - ``STATUS`` and ``IRQ_STATUS`` read their reset values, so ``SET_VALID``
-       is 0 and no set is active. A ``START`` or an indirect access during the
-       reset still sets ``REFUSED`` or ``MEM_ERROR``. The memories keep their
-       contents, but estimates pass unscaled until an update completes again.
-       An estimate or a measurement beat that the block took before the reset
-       and had not finished with is dropped: no ``cal_valid`` for it, and no
-       word written for a beat whose pair was incomplete. A running update
-       ends without an event, the sounding's word count is cleared and a held
-       start is dropped. The configuration registers keep their values.
+     - ``STATUS``, ``IRQ_STATUS``, ``PERF_GROUP`` and ``PERF_SOLVE`` read
+       their reset values, so ``SET_VALID`` is 0 and no set is active. A
+       ``START`` or an indirect access during the reset still sets ``REFUSED``
+       or ``MEM_ERROR``. The memories keep their contents, but estimates pass
+       unscaled until an update completes again. An estimate or a measurement
+       beat that the block took before the reset and had not finished with is
+       dropped: no ``cal_valid`` for it, and no word written for a beat whose
+       pair was incomplete. A running update ends without an event, the
+       sounding's word count is cleared and a held start is dropped. The
+       configuration registers keep their values.
    * - ``aresetn`` alone
-     - The registers return to their reset values and the AXI4-Lite ports
-       are idle. A running update continues with the settings it copied at
-       its start and completes, but a ``DONE`` or ``SWAPPED`` that falls in
-       the reset is lost, and the update's end is seen only through
-       ``STATUS``. A held start is dropped without ``REFUSED``. Estimates
-       continue through the apply unit.
+     - The registers return to their reset values, except ``STATUS``,
+       ``PERF_GROUP`` and ``PERF_SOLVE``, which follow the ``clk`` domain and
+       are not changed by it, and the AXI4-Lite ports are idle. A running
+       update continues with the settings it copied at its start and completes
+       without ``DONE`` or ``SWAPPED``, also after the reset ends, so its end
+       is seen only through ``STATUS``. A held start is dropped without
+       ``REFUSED``. Estimates continue through the apply unit. ``NGROUPS``
+       returns to 255 while ingest runs on, and a sounding takes the
+       ``NGROUPS`` of its first counted word, so after an ``aresetn`` alone
+       the measurement stream must wait until firmware has written ``NGROUPS``
+       again, or both domains must be reset.
 
 Memory selects 0 to 15 are measurement banks 0 to 15 (bank 2t and 2t+1 for
 chain t). Select 16 is coefficient set A, chains 0 to 3, select 17 set A,
@@ -349,7 +361,8 @@ cases and when ``clk`` is in reset at the command nothing is written. A write
 that the reset cuts after it was issued may or may not have reached the
 memory, so the addressed word then holds either its old or its new value and
 software must write it again. Any other indirect access responds OKAY and clears
-``MEM_STATUS.ERROR``.
+``MEM_STATUS.ERROR``. ``MEM_DATA0`` to 3 change only by a register write or
+by a read that completes, so an access answered SLVERR leaves them unchanged.
 
 Held start
 ==========

@@ -225,9 +225,11 @@ taken up.
 The two beats of a word are paired by chain and group. Ingest keeps the even
 beat (0 or 2) of each chain with its group number and writes the word when the
 matching odd beat (1 or 3) arrives. An odd beat with no held even beat of the
-same group is taken and dropped, and is not counted; a second even beat
-replaces the first. So the PHY must send the even beat of a word before its
-odd beat, though beats of other chains and words may come between them.
+same group is taken and dropped, and is not counted. The even beat stays held
+after its word is written, until the chain's next even beat replaces it, so a
+repeated odd beat writes and counts its word again. So the PHY must send the
+even beat of a word before its odd beat, and beats of other chains may come
+between them, but no other even beat of the same chain.
 
 Update
 ------
