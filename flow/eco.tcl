@@ -107,6 +107,25 @@ proc has_violations {setup_margin} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
+# The cells that drive a net over a slew or load limit
+proc limit_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -verbose
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach {- name} [regexp -all -inline -line {^Pin (\S+)} $text] {
+        set net [get_nets -of_objects [get_pins $name]]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
+        }
+    }
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$count > 0 && [dict size $drivers] == 0} {
+        error "$count pins over a slew or capacitance limit, but none read from the report"
+    }
+    return [dict keys $drivers]
+}
+
 # Each net as its pins and their places, to find what a repair touched
 proc net_signatures {} {
     set signatures {}
@@ -159,6 +178,15 @@ while {!$clean} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+        }
+    }
+    # The repair sizes no locked cell, so the drivers of nets over a slew or
+    # load limit stay free. On rcal2's first layout of release 2.2 routing
+    # drew a 22 um net with 28 fF, and its locked BUFx2 left the load at
+    # 325 ps against 320 through three rounds.
+    foreach inst [limit_drivers] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
         }
     }
     # Routing draws a new buffer's wire longer than the estimate that sized
