@@ -2219,10 +2219,12 @@ switched while the clocks run, the multiplexer can pass a short pulse to the
 ``aclk`` domain (a 250 ps pulse in a model with ``test_mode`` rising while
 ``clk`` is high), and the block must be reset after test.
 
-With ``test_mode`` at 0 the block is the RTL of release 2.0, and ``make
-equivalence-release`` proves the synthesized netlist equal to that RTL with
-``test_mode`` and ``scan_en`` held at 0 (with ``test_mode`` at 1 it reports
-the netlist different, as it must). The unit test ``clkrst_tb`` checks the
+With ``test_mode`` at 0 the block is the RTL of release 2.0 but for the
+register file, which clears ``IRQ_STATUS`` in a ``clk`` reset from release
+2.2 on. ``make equivalence-release`` proves the synthesized netlist equal to
+release 2.0's RTL with the present ``regs.sv`` and with ``test_mode`` and
+``scan_en`` held at 0 (with ``test_mode`` at 1 it reports the netlist
+different, as it must, and with release 2.0's ``regs.sv`` too). The unit test ``clkrst_tb`` checks the
 selected clock against ``aclk`` and ``clk`` shortly after every ``clk`` edge
 in both modes, and fails on an RTL case with the multiplexer's inputs
 swapped. The scan shift simulation of each final netlist holds ``aclk`` low
