@@ -228,6 +228,42 @@ foreach inst [spare_insts] {
 }
 improve_placement
 
+# The second inverter of a pair that a placement inverter starts: the one
+# that its output drives alone, itself a placement inverter whose output net
+# reaches no port and no cell held from changes. Empty where there is none.
+proc inverter_pair_second {first} {
+    if {[$first isDoNotTouch] || ![string match INV* [[$first getMaster] getName]]} {
+        return ""
+    }
+    set input [[$first findITerm A] getNet]
+    set middle [[$first findITerm Y] getNet]
+    if {$input eq "NULL" || $middle eq "NULL" || [$middle isDoNotTouch] || [llength [$middle getBTerms]] > 0
+            || [llength [$middle getITerms]] != 2} {
+        return ""
+    }
+    foreach iterm [$middle getITerms] {
+        set second [$iterm getInst]
+        if {$second eq $first} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^rebuffer\d+$} [$second getName]]
+                || [$second isDoNotTouch] || ![string match INV* [[$second getMaster] getName]]} {
+            return ""
+        }
+        set output [[$second findITerm Y] getNet]
+        if {$output eq "NULL" || [$output isDoNotTouch] || [llength [$output getBTerms]] > 0} {
+            return ""
+        }
+        foreach load [$output getITerms] {
+            if {[[$load getInst] isDoNotTouch]} {
+                return ""
+            }
+        }
+        return [$second getName]
+    }
+    return ""
+}
+
 # Buffers of timing-driven placement
 # Global placement buffers and sizes for timing on its own rough wires, and
 # the electrical repair above buffers again; on the legal placement most of
@@ -240,6 +276,51 @@ improve_placement
 # electrical repair puts back what the limits need, and setup repair
 # buffers what timing needs.
 if {$placement_buffer_removal} {
+    # The placer also buffers with pairs of inverters, which remove_buffers
+    # does not take. Setup repair's buffer step took about 2,000 of them out
+    # of release 2.1's placement; on rcal's first placement of release 2.2
+    # that step was taken back, 4,415 of the placer's 5,026 inverters stayed
+    # and, with the logic that setup repair rebuilt instead, the placement
+    # held 1,438 more cells. So
+    # each pair whose first inverter drives the second alone goes as well,
+    # and the second one's loads take the first one's input net.
+    set candidates {}
+    set taken {}
+    foreach first [$block getInsts] {
+        set name [$first getName]
+        if {[regexp {^rebuffer\d+$} $name] && ![dict exists $taken $name]} {
+            set second [inverter_pair_second $first]
+            if {$second ne "" && ![dict exists $taken $second]} {
+                lappend candidates $name $second
+                dict set taken $name 1
+                dict set taken $second 1
+            }
+        }
+    }
+    set pairs 0
+    foreach {name second_name} $candidates {
+        set first [$block findInst $name]
+        if {$first eq "NULL" || [inverter_pair_second $first] ne $second_name} {
+            continue
+        }
+        set second [$block findInst $second_name]
+        set input [[$first findITerm A] getNet]
+        set middle [[$first findITerm Y] getNet]
+        set output [[$second findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $second} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $first
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $middle
+        odb::dbNet_destroy $output
+        incr pairs
+    }
+    puts "Inverter pairs of placement taken out: $pairs"
+
     set placement_buffers {}
     foreach inst [$block getInsts] {
         if {[regexp {^(rebuffer|load_slew)\d+$} [$inst getName]] && ![$inst isDoNotTouch]
