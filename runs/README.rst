@@ -548,3 +548,26 @@ with ideal clocks.
      - 0
      - 0 judged markers in either
      - rcal 51,983 placed, rcal2 77,907 placed
+   * - route-13
+     - rcal with the ``IRQ_STATUS`` mend, in four trials (drivers over a
+       limit unlocked and late port budgets at SS in the ECO stage, the
+       placer's inverter pairs taken out, the north strip kept to its own
+       cells); sign-off's layout, timing, power, IR and clock checks pass,
+       the two power goals missed
+     - +29.1 at sign-off
+     - 0
+     - +10.1 at FF in both modes, +26.1 at SS
+     - 0
+     - 0
+     - 457.488 x 112.32 die, 8,007.9 um2 of cells, 51,417 placed
+   * - rcal2-route-6
+     - rcal2 with the mend and route-13's flow; the first trial stopped in
+       the ECO stage and the second missed setup at SS by 8.3 ps at a port;
+       sign-off's layout, timing, power, IR and clock checks pass, the
+       placed-cell and power goals and the spare check missed
+     - +19.1 at sign-off
+     - 0
+     - +10.3 at FF in both modes, +11.1 at SS
+     - 0
+     - 0
+     - 481.680 x 118.80 die, 12,169.0 um2 of cells, 79,352 placed
