@@ -34,8 +34,9 @@ flow's and the project's own reports of their final layouts, or from the
 views that ``make handoff`` wrote from them, as each paragraph says. A
 figure of an earlier layout is labelled with it. The release run signoff-11
 rebuilds both layouts in a clean clone of 8910864. Its rebuild of rcal is
-route-13's final DEF byte for byte, and it ran rcal's clock slew check and
-scan shift simulation quoted below.
+route-13's final DEF byte for byte, and its rebuild of rcal2
+rcal2-route-6's; it ran the clock slew checks and scan shift simulations
+quoted below.
 
 Release 2.2 is not signed off. Route-13 passes every layout, timing, power,
 IR and clock check of sign-off that was run on it, and it meets the goals of
@@ -995,9 +996,9 @@ against 500, but its spare check fails (section "Spare cells of rcal2").
 Every figure of this section comes from rcal2-route-6, from those checks,
 from the flow's own reports of its final layout, or from the views that
 ``make BLOCK=rcal2 handoff`` wrote from it, as each paragraph says. The
-project's clock slew check and scan shift simulation of rcal2-route-6 are
-left to the release run signoff-11, and their figures are not given here.
-Figures of earlier layouts are labelled with their runs.
+project's clock slew check and scan shift simulation ran on it in the
+release run signoff-11, which rebuilt rcal2-route-6's final DEF byte for
+byte. Figures of earlier layouts are labelled with their runs.
 
 Cell name and views
 -------------------
@@ -1125,9 +1126,8 @@ The clocks, their relation, the test clock multiplexer and the 20 ps limit
 on the difference between their port arrivals in ``func`` are rcal's
 (section Clocks). rcal2-route-6 places the multiplexer at (479.0, 51.6) um,
 near the ``clk`` pin, about 40 um below the ``aclk`` pin. rcal2 has 293 clock
-gates and 14,389 flip-flops on rcal2-route-6. The register census, which
-found 13,567 of release 2.1's 14,388 flip-flops behind the gates, was not
-run on release 2.2's netlist of rcal2.
+gates and 14,389 flip-flops, 13,567 of them behind the gates (register
+census of release 2.2's synthesized netlist, run by signoff-11).
 
 On rcal2-route-6 eight buffers at the root of ``aclk``'s tree matched the
 means within 6.6 ps. The crossing balance then read the ``clk``-to-``aclk``
@@ -1179,12 +1179,12 @@ reads 28.7 ps on ``clk`` and 7.7 ps on ``aclk`` in ``func`` at SS, and
 rcal2 has rcal's north strip, one ``BUFx12f`` beside each memory's clock
 pin, and from release 2.1 the port buffer of ``cal_ready`` beside its pin
 (x = 237.4 um). The project's own clock slew check (``make BLOCK=rcal2
-clock-slew``) was not run on rcal2-route-6, so its figures are not measured
-on this layout. Sign-off's own item, which covers the 14,559 register clock
-pins at TT, reads 31.1 ps at worst (rcal2-route-5: 28.4 ps). The table
-gives the check's figures of rcal2-route-5 in ``func``, where all 19,769
-pins of the clock network met the 60 ps limit at every corner. The memory
-clock pins are read in the memory's 20 to 80% thresholds.
+clock-slew``), run by signoff-11 on the flow's final extraction of
+rcal2-route-6, passed in both modes at every corner: all 19,730 pins of the
+clock network in ``func`` met the 60 ps limit. Sign-off's own item, which
+covers the 14,559 register clock pins at TT, reads 31.1 ps at worst. The
+table gives the check's figures in ``func``. The memory clock pins are
+read in the memory's 20 to 80% thresholds.
 
 .. list-table::
    :header-rows: 1
@@ -1195,29 +1195,30 @@ clock pins are read in the memory's 20 to 80% thresholds.
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 25.6 ps
-     - 52.9 ps
-     - 43.8 ps
-     - 52.6 ps
+     - 25.7 ps
+     - 53.1 ps
+     - 41.2 ps
+     - 52.7 ps
    * - TT
      - 18.3 ps
-     - 41.7 ps
-     - 28.7 ps
-     - 33.5 ps
+     - 38.8 ps
+     - 26.9 ps
+     - 33.6 ps
    * - FF
      - 14.5 ps
-     - 39.9 ps
-     - 21.1 ps
-     - 23.4 ps
+     - 34.4 ps
+     - 19.7 ps
+     - 23.5 ps
 
-On rcal2-route-5 the worst other pin at SS was the multiplexer's ``aclk``
-input, at the end of the ``aclk`` port's net. The ports' figures take each
-clock port as driven by a ``BUFx2_ASAP7_75t_R``, as rcal's do. The ``aclk``
-port drives the wire down to the multiplexer, about 40 um on rcal2-route-6
-as on rcal2-route-5. There the port read 52.6 ps at SS and the multiplexer's
-input 52.9 ps, which left ``aclk`` only 7.1 ps under the limit. The SoC must
-deliver each clock with no more than 60 ps of slew, as for rcal, and should
-not drive ``aclk`` more weakly than the ``BUFx2_ASAP7_75t_R`` assumed here.
+The worst other pin at SS is the multiplexer's ``aclk`` input
+(``u_clkrst.u_aclk_mux.u_mux/A1``), at the end of the ``aclk`` port's net.
+The ports' figures take each clock port as driven by a
+``BUFx2_ASAP7_75t_R``, as rcal's do. The ``aclk`` port drives the wire down
+to the multiplexer, about 40 um, and the port reads 52.7 ps at SS and the
+multiplexer's input 53.1 ps, which leaves ``aclk`` 6.9 ps under the limit.
+The SoC must deliver each clock with no more than 60 ps of slew, as for
+rcal, and should not drive ``aclk`` more weakly than the
+``BUFx2_ASAP7_75t_R`` assumed here.
 
 Sign-off of rcal2-route-6 reads the worst slacks below. The views' own
 timing, which reads ``rcal2.v`` with each corner's SPEF and each mode's
@@ -1312,25 +1313,30 @@ the lengths below are taken for rcal2-route-6:
    * - Chains
      - Domain
      - Flip-flops in each
+     - Data at ``scan_out``
    * - 0, 2, 4, 6, 8, 10 and 12
      - ``clk``
      - 937
+     - inverted
    * - 1, 3, 5, 7, 9, 11 and 13
      - ``clk``
      - 938
+     - as shifted in
    * - 14
      - ``clk``
      - 938
+     - as shifted in
    * - 15
      - ``aclk``, shifted on ``clk``
      - 322
+     - as shifted in
 
 That is 14,385 scan flip-flops, one more than in release 2.1, in chain 15.
 The four asynchronously reset synchronizer stages and the 170 spare
 flip-flops stand outside the chains. The project's scan shift simulation
-(``make BLOCK=rcal2 scan-shift-final``) was not run on rcal2-route-6, so the
-data that each chain gives at ``scan_out``, inverted or as shifted in, was
-not measured on this layout. The chains were stitched again on
+(``make BLOCK=rcal2 scan-shift-final``) passed on rcal2-route-6's final
+netlist in signoff-11 with no mismatch on any chain, and the data column
+gives what it read at ``scan_out``. The chains were stitched again on
 rcal2-route-6's placement. The SoC's test patterns for rcal2 come from
 rcal2's own views of release 2.2, and its test controller must bring out or
 concatenate rcal2's 16 chains beside those of every copy of rcal.
