@@ -46,12 +46,14 @@ outside the memories against 14.8 mW and 4.06 mW in the clock network
 against 3.94 mW. Under the release bars of signoff-11 the sign-off command
 passed 27 checks on rcal and failed on these two goals alone. rcal2 misses
 its goals on placed cells (79,352 against 76,000) and on power outside the
-memories (21.76 mW against 21.2 mW), and its own spare check fails, because
-cluster c40 holds no ``dff_aclk`` spare while the register file's
-``u_regs.write_data[17]`` stands 10.4 um from the cluster's centre (section
-"Spare cells of rcal2"). The goals missed are listed in ``signoff/pending``.
-These misses cost area, power and spare reach inside the blocks and change
-nothing at their boundaries.
+memories (21.76 mW against 21.2 mW), it fails sign-off's mutant check under
+the release bars (25 of 30 caught, against 85%, all five survivors in lane
+1), and its own spare check fails, because cluster c40 holds no ``dff_aclk``
+spare while the register file's ``u_regs.write_data[17]`` stands 10.4 um
+from the cluster's centre (section "Spare cells of rcal2"). The items missed
+are listed in ``signoff/pending``. These misses cost area, power, spare
+reach and test depth inside the blocks and change nothing at their
+boundaries.
 
 Release 2.1 (runs route-12 and rcal2-route-5) changed how the block is
 clocked in scan test. With ``test_mode`` at 1 a clock multiplexer inside the

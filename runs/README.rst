@@ -571,3 +571,15 @@ with ideal clocks.
      - 0
      - 0
      - 481.680 x 118.80 die, 12,169.0 um2 of cells, 79,352 placed
+   * - signoff-11
+     - release 2.2 from a clean clone of 8910864 with an empty HOME, one
+       ``make -k signoff`` for both blocks under the release bars (142
+       minutes): both rebuilt to the byte, SIGNOFF FAIL rcal (27 passed,
+       the goals failed) and rcal2 (26 passed, the goals and the mutant
+       check failed, 25 of 30); rcal2's spare check failed
+     - rcal +29.1, rcal2 +19.1 at sign-off
+     - 0
+     - rcal +10.1, rcal2 +10.3 at FF in both modes
+     - 0
+     - 0 judged markers in either
+     - rcal 51,417 placed, rcal2 79,352 placed

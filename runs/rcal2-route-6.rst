@@ -1,6 +1,6 @@
-==========================================================================
+============================================================================
 rcal2-route-6: rcal2 with the IRQ_STATUS mend, closing layout of release 2.2
-==========================================================================
+============================================================================
 
 rcal2 laid out anew by ``make BLOCK=rcal2 layout`` at 8 threads from the
 RTL with the register file's mend. Each trial changed what the one before
