@@ -31,7 +31,7 @@ rcal::
     PASS: 271 flip-flops with a hold multiplexer, 207 clock gates with registers behind each
     clock slew: PASS in 2 modes at 3 corners
     PASS: 1249 spares in 69 clusters, every kind within 15 um, inputs tied, outputs open, flip-flops on clock-tree leaves, tie loads within 23 fF
-    eqcheck exit 0   (make equivalence-release)
+    (the equivalence with release 2.0's RTL, present register file: exit 0)
     PASS: 98 crossing hold buffers, goal at most 500
     PASS: every instance is on the approved list, SLVT 4.52% of 53306 (at most 32%)
     PASS  drc          3 of 3 items passed, 2587 s
@@ -67,7 +67,7 @@ rcal2::
     PASS: 441 flip-flops with a hold multiplexer, 293 clock gates with registers behind each
     clock slew: PASS in 2 modes at 3 corners
     FAIL: spare kinds missing from their clusters: 1, first c40 dff_aclk (0 of 1)
-    eqcheck exit 0   (make equivalence-release)
+    (the equivalence with release 2.0's RTL, present register file: exit 0)
     PASS: 134 crossing hold buffers, goal at most 500
     PASS: every instance is on the approved list, SLVT 5.27% of 81726 (at most 32%)
     PASS  drc          3 of 3 items passed, 3026 s

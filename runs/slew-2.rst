@@ -51,7 +51,7 @@ that corner's own SPEF::
 
     CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=func.sdc CLOCK_DEF=final.def \
         CLOCK_SPEF=parasitics/SS.spef CLOCK_REPORT=func_slow.rpt \
-        TMPDIR=/tmp laypnr -exit -no_splash -threads 1 scripts/clock_slew.tcl
+        TMPDIR=/tmp $(PNR) -exit -no_splash -threads 1 scripts/clock_slew.tcl
 
 For each layout the make target gave the same verdicts, ``shift`` alike::
 
