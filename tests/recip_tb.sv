@@ -168,6 +168,44 @@ module recip_tb;
     end
   endtask
 
+  // An idle core
+  // While the core clock is stopped, the unit's load terms come from
+  // registers that hold their last value, so each gate on clk also takes the
+  // core's enable. Arrivals offered on both inputs with the core idle must
+  // leave every slot as it was.
+  task automatic idle_arrivals();
+    logic [83:0]  lead_before;
+    logic [13:0]  zero_before;
+    logic [223:0] value_before;
+    @(negedge clk);
+    core_enable = 1'b0;
+    @(negedge clk);
+    lead_before = lead;
+    zero_before = zero;
+    value_before = value;
+    repeat (3 * SLOTS) begin
+      first_valid = 1'b1;
+      first_slot = 4'($urandom_range(0, SLOTS - 1));
+      first_value = random_energy();
+      second_valid = 1'b1;
+      second_slot = 4'($urandom_range(0, SLOTS - 1));
+      second_value = random_energy();
+      @(negedge clk);
+    end
+    first_valid = 1'b0;
+    second_valid = 1'b0;
+    @(negedge clk);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (value[16 * slot +: 16] !== value_before[16 * slot +: 16]) begin
+        fail($sformatf("slot %0d: value changed from %0d to %0d while the core was idle", slot,
+                       value_before[16 * slot +: 16], value[16 * slot +: 16]));
+      end
+      if (lead[6 * slot +: 6] !== lead_before[6 * slot +: 6] || zero[slot] !== zero_before[slot]) begin
+        fail($sformatf("slot %0d: leading one or zero flag changed while the core was idle", slot));
+      end
+    end
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -179,6 +217,9 @@ module recip_tb;
 
     for (int group = 0; group < GROUPS; group++) begin
       run_group();
+      if (group % 4 == 3 && group < GROUPS - 1) begin
+        idle_arrivals();
+      end
     end
 
     // A reset cuts the next group, and the one after it is whole

@@ -76,7 +76,7 @@ lane_clock_tb_CASES := lane_result_on_core_clock
 recip_tb_SOURCES := model/rcal_model_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/recip.sv \
     tests/recip_tb.sv
 recip_tb_RUNS := +seed=1 +seed=2
-recip_tb_CASES := recip_slot_zero_keeps_mantissa
+recip_tb_CASES := recip_slot_zero_keeps_mantissa recip_slot_two_loads_while_idle
 
 lane_slice_tb_SOURCES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/lane_slice.sv tests/lane_slice_tb.sv
 lane_slice_tb_RUNS := +seed=1 +seed=2
@@ -91,6 +91,7 @@ clkrst_tb_CASES := lane_one_core_gate_open aclk_mux_inputs_swapped
 lane_one_sweep_energy_slot_EXPECT := ^FAIL [0-9].*coefficient word
 lane_result_on_core_clock_EXPECT := ^FAIL [0-9].*lanes differ
 recip_slot_zero_keeps_mantissa_EXPECT := ^FAIL [0-9].*slot 0: value
+recip_slot_two_loads_while_idle_EXPECT := ^FAIL [0-9].*slot 2: value changed .* while the core was idle
 slice_three_top_bit_set_EXPECT := ^FAIL [0-9].*chain 3 slot 4
 lane_one_core_gate_open_EXPECT := ^FAIL [0-9].*lane 1 core clock passed
 aclk_mux_inputs_swapped_EXPECT := ^FAIL [0-9].*aclk domain clock
