@@ -41,18 +41,18 @@ rcal2,bench_group_cycles,320
 rcal2,bench_groups,256
 rcal2,bench_lanes,2
 rcal2,bench_solve_cycles,41931
-rcal2,cell_area_um2,12169
+rcal2,cell_area_um2,12115.9
 rcal2,channel_cycles,41931
 rcal2,core_area_um2,57223.6
 rcal2,die_area_um2,57223.6
 rcal2,excepted_endpoints,286
 rcal2,exceptions,13
-rcal2,hold_slack_ns,0.010332
+rcal2,hold_slack_ns,0.010872
 rcal2,max_delays_ns,13.75
 rcal2,period_ns,1.25
-rcal2,power_mw,107.407
-rcal2,power_outside_memories_mw,21.7615
-rcal2,setup_slack_ns,0.019055
+rcal2,power_mw,107.336
+rcal2,power_outside_memories_mw,21.6904
+rcal2,setup_slack_ns,0.015327
 rcal2,synth_cells,64157
 rcal2,timed_endpoints,78512
-rcal2,wire_length_um,1.28491e+06
+rcal2,wire_length_um,1.28087e+06
