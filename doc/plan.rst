@@ -3000,8 +3000,8 @@ cluster gets the ``aclk`` flip-flop where one lies within the rule's full
 cluster's cells. A flip-flop that global placement leaves over a memory or
 its halo is taken at the edge of the strip or column, and also where a
 legalized copy of the placement puts it: on rcal2-route-6 one such register
-stood 16 um from a site at the strip's edge and 10.4 um from the cluster's
-centre once legalized, in a cluster without the kind. In
+stood 14.1 um from a site at the strip's edge and 10.4 um from the
+cluster's centre once legalized, in a cluster without the kind. In
 route-5 they all lay in the strip's centre (x 150 to 252 um). In the first
 layout 12 of the 15 ``dff_aclk`` clusters lie between x 146 and 283 um, two
 at x 369 and 386 um, and one in the east column.

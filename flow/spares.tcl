@@ -153,8 +153,9 @@ proc into_regions {x y} {
 
 # Global placement leaves some cells over a memory or its halo, and they
 # are taken at the nearest edge of the strip or column. Legalising can move
-# such a cell farther (run rcal2-route-6: an aclk flip-flop over a memory,
-# taken 16 um from a cluster's site, was legalised 10.5 um from it), so for
+# such a cell elsewhere (run rcal2-route-6: an aclk flip-flop over a memory,
+# taken at the strip's edge 14.1 um from a cluster's site, was legalised
+# 10.5 um from it, and a legalised copy put it 13.6 um from it), so for
 # these cells a legalised copy of the placement gives a second position,
 # which the aclk kind also counts. Every cell goes back where it was.
 set saved {}
@@ -382,6 +383,9 @@ foreach site $sites {
         lappend kinds {*}$spare_kinds_extra
         incr extra_clusters
     }
+    # The aclk kind goes where such a flip-flop lies within the full reach
+    # of the site: legalising moves the flip-flop as well as the cluster's
+    # cells, and the grid's margin covers the cells alone
     set aclk 0
     foreach point $aclk_points {
         if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $spare_reach} {
