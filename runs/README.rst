@@ -571,6 +571,18 @@ with ideal clocks.
      - 0
      - 0
      - 481.680 x 118.80 die, 12,169.0 um2 of cells, 79,352 placed
+   * - rcal2-route-7
+     - rcal2 with the memories' lead at FF at the common 62 ps and bounded
+       at SS, the spare stage's aclk rule widened and the memory clock
+       leaves kept to M7 in global routing; trial A overflowed one track;
+       sign-off's layout, timing, power, IR and clock checks pass, the
+       spare check passes, the placed-cell and power goals missed
+     - +15.3 at sign-off
+     - 0
+     - +11.1 and +10.9 at FF, +27.3 at SS
+     - 0 (trial A: 1)
+     - 0
+     - 481.680 x 118.80 die, 12,115.9 um2 of cells, 78,565 placed
    * - signoff-11
      - release 2.2 from a clean clone of 8910864 with an empty HOME, one
        ``make -k signoff`` for both blocks under the release bars (142
