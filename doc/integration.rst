@@ -28,31 +28,31 @@ SoC must replace all of release 2.1's views with release 2.2's and generate
 its test patterns again. The pin tables are unchanged.
 
 rcal's layout in release 2.2 is run route-13 and rcal2's is run
-rcal2-route-6. Every figure below comes from these runs, from the sign-off
+rcal2-route-7. Every figure below comes from these runs, from the sign-off
 command's layout, timing, power, IR, clock and goal checks on them, from the
 flow's and the project's own reports of their final layouts, or from the
 views that ``make handoff`` wrote from them, as each paragraph says. A
-figure of an earlier layout is labelled with it. The release run signoff-11
-rebuilds both layouts in a clean clone of 8910864. Its rebuild of rcal is
-route-13's final DEF byte for byte, and its rebuild of rcal2
-rcal2-route-6's; it ran the clock slew checks and scan shift simulations
-quoted below.
+figure of an earlier layout is labelled with it. The release run is
+signoff-12, in a clean clone of fcde941, and its rebuilds of rcal and rcal2
+are the final DEF files of route-13 and rcal2-route-7 byte for byte. The
+clock slew check and scan shift simulation passed in signoff-12 on both
+blocks, with rcal's figures equal to those of signoff-11 on the same route-13
+layout.
 
 Release 2.2 is not signed off. Route-13 passes every layout, timing, power,
 IR and clock check of sign-off that was run on it, and it meets the goals of
 at most 52,300 placed cells (51,417) and 500 hold buffers on the
 ``clk``-``aclk`` crossings (98). It misses two power goals, with 14.83 mW
 outside the memories against 14.8 mW and 4.06 mW in the clock network
-against 3.94 mW. Under the release bars of signoff-11 the sign-off command
+against 3.94 mW. Under the release bars of signoff-12 the sign-off command
 passed 27 checks on rcal and failed on these two goals alone. rcal2 misses
-its goals on placed cells (79,352 against 76,000) and on power outside the
-memories (21.76 mW against 21.2 mW), it fails sign-off's mutant check under
-the release bars (25 of 30 caught, against 85%, all five survivors in lane
-1), and its own spare check fails, because cluster c40 holds no ``dff_aclk``
-spare while the register file's ``u_regs.write_data[17]`` stands 10.4 um
-from the cluster's centre (section "Spare cells of rcal2"). The items missed
-are listed in ``signoff/pending``. These misses cost area, power, spare
-reach and test depth inside the blocks and change nothing at their
+its goals on placed cells (78,565 against 76,000) and on power outside the
+memories (21.69 mW against 21.2 mW), and it fails sign-off's mutant check
+under the release bars (25 of 30 caught in signoff-12, against 85%, all
+five survivors in lane 1). Its own spare check now passes, which mends
+rcal2-route-6's miss at cluster c40 (section "Spare cells of rcal2"). The
+items missed are listed in ``signoff/pending``. These misses cost area,
+power and test depth inside the blocks and change nothing at their
 boundaries.
 
 Release 2.1 (runs route-12 and rcal2-route-5) changed how the block is
@@ -985,22 +985,24 @@ two blocks apart. Whatever this section does not restate holds for rcal2 as
 the sections above give it for rcal, and the block specification describes
 its design (section "Two-lane block rcal2").
 
-rcal2's layout in release 2.2 is run rcal2-route-6, made by the flow of
-rcal's route-13 with two differences. rcal2 keeps the placement's buffers,
-as it has since release 2.0, and takes out only the placer's inverter
-pairs. Its global placement leaves ``scan_en``'s setup out, as the later
-stages of both blocks do. The sign-off command's layout, timing, power, IR
-and clock checks pass on it. rcal2 is not signed off in release 2.2. It
-holds 79,352 placed cells against the goal of at most 76,000 and draws
-21.76 mW outside the memories against 21.2 mW. Both misses are listed in
-``signoff/pending``. It meets the crossing goal with 134 hold buffers
-against 500, but its spare check fails (section "Spare cells of rcal2").
-Every figure of this section comes from rcal2-route-6, from those checks,
-from the flow's own reports of its final layout, or from the views that
-``make BLOCK=rcal2 handoff`` wrote from it, as each paragraph says. The
-project's clock slew check and scan shift simulation ran on it in the
-release run signoff-11, which rebuilt rcal2-route-6's final DEF byte for
-byte. Figures of earlier layouts are labelled with their runs.
+rcal2's layout in release 2.2 is run rcal2-route-7, made by the flow that
+rebuilds rcal's route-13, with three settings of its own. rcal2 keeps the
+placement's buffers, as it has since release 2.0, and takes out only the
+placer's inverter pairs. Its global placement leaves ``scan_en``'s setup
+out, as the later stages of both blocks do. Its global routing keeps the
+20 memory clock leaves on M7, where the detailed router draws them. The
+sign-off command's layout, timing, power, IR and clock checks pass on it.
+rcal2 is not signed off in release 2.2. It holds 78,565 placed cells
+against the goal of at most 76,000 and draws 21.69 mW outside the memories
+against 21.2 mW. Both misses are listed in ``signoff/pending``. It meets
+the crossing goal with 90 hold buffers against 500, and its spare check
+passes (section "Spare cells of rcal2"). Every figure of this section comes
+from rcal2-route-7, from those checks, from the flow's own reports of its
+final layout, or from the views that ``make BLOCK=rcal2 handoff`` wrote from
+it, as each paragraph says. The project's clock slew check and scan shift
+simulation ran on it in the release run signoff-12, which rebuilt
+rcal2-route-7's final DEF byte for byte. Figures of earlier layouts are
+labelled with their runs.
 
 Cell name and views
 -------------------
@@ -1021,15 +1023,15 @@ besides). The read-back checks hold every view to the name ``rcal2``.
 ``rcal2.v``, ``rcal2_pg.v``, ``rcal2_ss.lib``, ``rcal2_tt.lib``,
 ``rcal2_ff.lib``, the SPEF files of the same corners, ``rcal2_func.sdc`` and
 ``rcal2_shift.sdc``, with ``spares.txt`` and ``cells/`` beside them. On
-rcal2-route-6 the plain netlist holds 79,372 instances with the memories,
-and the power-aware one 366,342 with the taps and fillers.
+rcal2-route-7 the plain netlist holds 78,585 instances with the memories,
+and the power-aware one 367,454 with the taps and fillers.
 
 Both GDS files hold the kit's cells, the empty ``fakeram_256x128`` and the
 via cells of the layout under the same names. In release 2.0 the 227 cell
 names that ``rcal2.gds`` of rcal2-route-3 shared with ``rcal.gds`` of
 route-9 had the same shapes and instances in both files, so a merge of the
 two blocks could keep either copy. That comparison was not made on the
-files of rcal2-route-6 and route-13, so a merge of release 2.2's blocks
+files of rcal2-route-7 and route-13, so a merge of release 2.2's blocks
 should compare the shared cells first.
 
 Outline and pins of rcal2
@@ -1046,7 +1048,7 @@ to one block cannot take the other in the same slot.
 Each signal pin's layer and rectangle are given by the pin table
 ``flow/pins_rcal2.txt``, from which the flow draws the pins, and the
 floorplan check holds every layout of rcal2 to it. The table was written
-from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-6 in
+from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-7 in
 layer and rectangle, so the pins are release 2.0's. The positions below are
 the pins' centres in that abstract.
 
@@ -1095,12 +1097,12 @@ full height of the block and 21.6 um apart, as in rcal: 22 ``VDD`` straps
 from x = 6.4 um and 23 ``VSS`` straps from x = 3.2 um (left edges). The SoC
 connects to them on M9.
 
-Sign-off's power analysis of rcal2-route-6 gives 107.41 mW for the workload
+Sign-off's power analysis of rcal2-route-7 gives 107.34 mW for the workload
 run at the typical corner, of which 85.65 mW in the memories at their stated
-2 mW each, 5.66 mW in the clock network and 21.76 mW outside the memories in
+2 mW each, 5.69 mW in the clock network and 21.69 mW outside the memories in
 all (release 2.1, rcal2-route-5: 107.29, 5.70 and 21.65 mW). By class
-(``make BLOCK=rcal2 power-classes``), the 170 spare flip-flops draw 0.16 mW
-and the 2,902 hold buffers 0.22 mW. Its static IR analysis, on the
+(``make BLOCK=rcal2 power-classes``), the 173 spare flip-flops draw 0.16 mW
+and the 1,387 hold buffers 0.14 mW. Its static IR analysis, on the
 assumptions of section Power, gives the block's share of the 3% limit below.
 Both are estimates, because the memories' power is stated rather than
 characterized.
@@ -1113,9 +1115,10 @@ characterized.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 4.91 mV, 0.70%
-     - the measurement memory ``u_bank.g_bank[12]``, at (347.9, 75.7) um
-     - 16.1 mV, 2.30%
+     - 5.04 mV, 0.72%
+     - a leaf buffer of ``clk``'s tree in the east column
+       (``clkbuf_leaf_102_clk``), at (445.6, 81.8) um
+     - 16.0 mV, 2.28%
    * - ``VSS``
      - 5.07 mV, 0.72%
      - the coefficient memory ``u_coef.g_mem[3]``, at (246.3, 75.7) um
@@ -1126,23 +1129,23 @@ Clocks of rcal2
 
 The clocks, their relation, the test clock multiplexer and the 20 ps limit
 on the difference between their port arrivals in ``func`` are rcal's
-(section Clocks). rcal2-route-6 places the multiplexer at (479.0, 51.6) um,
+(section Clocks). rcal2-route-7 places the multiplexer at (478.6, 52.1) um,
 near the ``clk`` pin, about 40 um below the ``aclk`` pin. rcal2 has 293 clock
 gates and 14,389 flip-flops, 13,567 of them behind the gates (register
-census of release 2.2's synthesized netlist, run by signoff-11).
+census of release 2.2's synthesized netlist, run by signoff-12).
 
-On rcal2-route-6 eight buffers at the root of ``aclk``'s tree matched the
-means within 6.6 ps. The crossing balance then read the ``clk``-to-``aclk``
-direction 74.2 ps the looser. One more buffer brought that to 55.4 ps with
-``aclk``'s mean 11.0 ps after ``clk``'s at SS on the stage's own estimate,
-and it was kept. A second would have put the mean 28.6 ps after, beyond the
-15 ps allowed, so it was taken out again (rcal2-route-5 also kept one). The
-mean arrival at the registers, measured from the ports, is given below as
-sign-off measures it on rcal2-route-6 and as the views' own timing gives
-it. On sign-off's extraction ``aclk``'s registers take an edge 4.5 ps
-before ``clk``'s at SS, 4.4 ps before at TT and 5.2 ps before at FF. The
-views put every mean 16 to 34 ps earlier, and ``aclk``'s 8.3 ps before
-``clk``'s at SS.
+On rcal2-route-7 a single buffer at the root of ``aclk``'s tree matched
+the means within 9.5 ps (rcal2-route-6 needed eight). The crossing balance
+then read the ``clk``-to-``aclk`` direction 85.0 ps the looser. One more
+buffer brought that to 66.0 ps with ``aclk``'s mean 8.3 ps after ``clk``'s
+at SS on the stage's own estimate, and it was kept. A second would have put
+the mean 25.5 ps after, beyond the 15 ps allowed, so it was taken out again
+(rcal2-route-5 and rcal2-route-6 also kept one). The mean arrival at the
+registers, measured from the ports, is given below as sign-off measures it
+on rcal2-route-7 and as the views' own timing gives it. On sign-off's
+extraction ``aclk``'s registers take an edge 3.1 ps after ``clk``'s at SS,
+0.9 ps after at TT and 1.7 ps before at FF. The views put every mean 15 to
+37 ps earlier, and ``aclk``'s 9.1 ps after ``clk``'s at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1154,38 +1157,41 @@ views put every mean 16 to 34 ps earlier, and ``aclk``'s 8.3 ps before
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 581.0 ps
-     - 576.5 ps
-     - 580.6 ps
-     - 550.6 ps
-     - 542.3 ps
+     - 515.7 ps
+     - 518.8 ps
+     - 515.7 ps
+     - 479.1 ps
+     - 488.2 ps
    * - TT
-     - 432.3 ps
-     - 427.9 ps
-     - 432.1 ps
-     - 411.6 ps
-     - 406.0 ps
+     - 386.4 ps
+     - 387.3 ps
+     - 386.4 ps
+     - 361.4 ps
+     - 367.2 ps
    * - FF
-     - 348.0 ps
-     - 342.8 ps
-     - 347.8 ps
-     - 332.0 ps
-     - 327.3 ps
+     - 313.9 ps
+     - 312.3 ps
+     - 313.9 ps
+     - 295.0 ps
+     - 297.7 ps
 
-``clk``'s mean at SS is 66.9 ps later than on rcal2-route-5 (514.1 ps by
-sign-off), and the cause was not traced. Sign-off reads a clock skew of
-49.4 ps inside the block (rcal2-route-5: 53.1 ps). At the port registers it
-reads 28.7 ps on ``clk`` and 7.7 ps on ``aclk`` in ``func`` at SS, and
-29.1 ps in ``shift``.
+``clk``'s mean at SS is 65.3 ps earlier than on rcal2-route-6 (581.0 ps by
+sign-off) and 1.6 ps later than on rcal2-route-5 (514.1 ps). Why
+rcal2-route-6's tree was slower was not traced. Sign-off reads a clock
+skew of 54.1 ps inside the block (rcal2-route-6: 49.4 ps). At the port
+registers it reads 31.1 ps on ``clk`` and 4.8 ps on ``aclk`` in ``func`` at
+SS, and 31.6 ps in ``shift``.
 
 rcal2 has rcal's north strip, one ``BUFx12f`` beside each memory's clock
 pin, and from release 2.1 the port buffer of ``cal_ready`` beside its pin
 (x = 237.4 um). The project's own clock slew check (``make BLOCK=rcal2
-clock-slew``), run by signoff-11 on the flow's final extraction of
-rcal2-route-6, passed in both modes at every corner: all 19,730 pins of the
-clock network in ``func`` met the 60 ps limit. Sign-off's own item, which
-covers the 14,559 register clock pins at TT, reads 31.1 ps at worst. The
-table gives the check's figures in ``func``. The memory clock pins are
+clock-slew``), run by signoff-12 on the flow's final extraction of
+rcal2-route-7, passed in both modes at every corner: all 19,850 pins of the
+clock network in ``func`` and the 19,233 that ``clk`` reaches in ``shift``
+met the 60 ps limit. Sign-off's own item, which covers the 14,562 register
+clock pins at TT, reads 33.7 ps at worst, at the smoother's
+``smooth_wdata[17]``, where the project's check reads the same. The table
+gives the check's figures in ``func``. The memory clock pins are
 read in the memory's 20 to 80% thresholds.
 
 .. list-table::
@@ -1198,31 +1204,32 @@ read in the memory's 20 to 80% thresholds.
      - ``aclk`` port
    * - SS
      - 25.7 ps
-     - 53.1 ps
-     - 41.2 ps
-     - 52.7 ps
+     - 54.0 ps
+     - 53.3 ps
+     - 48.5 ps
    * - TT
-     - 18.3 ps
-     - 38.8 ps
-     - 26.9 ps
-     - 33.6 ps
+     - 18.4 ps
+     - 40.4 ps
+     - 35.3 ps
+     - 31.0 ps
    * - FF
      - 14.5 ps
-     - 34.4 ps
-     - 19.7 ps
-     - 23.5 ps
+     - 37.7 ps
+     - 26.2 ps
+     - 21.7 ps
 
-The worst other pin at SS is the multiplexer's ``aclk`` input
-(``u_clkrst.u_aclk_mux.u_mux/A1``), at the end of the ``aclk`` port's net.
-The ports' figures take each clock port as driven by a
-``BUFx2_ASAP7_75t_R``, as rcal's do. The ``aclk`` port drives the wire down
-to the multiplexer, about 40 um, and the port reads 52.7 ps at SS and the
-multiplexer's input 53.1 ps, which leaves ``aclk`` 6.9 ps under the limit.
-The SoC must deliver each clock with no more than 60 ps of slew, as for
-rcal, and should not drive ``aclk`` more weakly than the
-``BUFx2_ASAP7_75t_R`` assumed here.
+The worst other pin at SS is the input of a buffer in the tree behind one
+of lane 0's clock gates (``clkbuf_2_2__f_g_lane_0__u_lane__04624_/A``), and
+at TT and FF the input of ``clkbuf_2_1_0__2050_``. The ports' figures take
+each clock port as driven by a ``BUFx2_ASAP7_75t_R``, as rcal's do. At SS
+the ``clk`` port and the multiplexer's ``clk`` input on the same net both
+read 53.3 ps, 6.7 ps under the limit. The ``aclk`` port drives the wire down
+to the multiplexer, about 40 um, and reads 48.5 ps, with 48.9 ps at the
+multiplexer's input. The SoC must deliver each clock with no more than
+60 ps of slew, as for rcal, and should drive neither clock more weakly
+than the ``BUFx2_ASAP7_75t_R`` assumed here.
 
-Sign-off of rcal2-route-6 reads the worst slacks below. The views' own
+Sign-off of rcal2-route-7 reads the worst slacks below. The views' own
 timing, which reads ``rcal2.v`` with each corner's SPEF and each mode's
 constraints in OpenROAD (``make BLOCK=rcal2 handoff``), reads no figure
 below zero. It times ``shift`` at SS only.
@@ -1235,43 +1242,49 @@ below zero. It times ``shift`` at SS only.
      - Views
      - Where
    * - setup at SS, ``func``
-     - +19.1 ps
-     - +11.5 ps
-     - sign-off: in the smoother, from ``sum[14]`` to ``product[33]``, then
-       lane 1's multipliers from +19.7 ps and the apply unit's
-       ``product_q[32]`` at +23.2 ps
+     - +15.3 ps
+     - +15.9 ps
+     - sign-off: in lane 0's core, from ``tag_q[9][9]`` to the
+       accumulator's ``acc_q_q[39]``, the only end below +40 ps, then lane
+       1's multipliers from +40.5 ps and the apply unit's
+       ``product_common[31]`` at +53.9 ps
    * - setup at TT and FF, ``func``
-     - +243.3 ps, +322.9 ps
-     - +249.8 ps, +330.5 ps
-     - sign-off: from ``cal_ready`` to the apply unit's ``buffered[2]``
-       register
+     - +233.0 ps, +317.2 ps
+     - +222.3 ps, +305.4 ps
+     - sign-off: at TT from ``chest_valid`` to the enable of the apply
+       unit's clock gate ``g_buffer[1].u_gate_buffer``, at FF from
+       ``scan_in[1]`` to the scan input of lane 1's slice 1 register
+       ``word_q[14]``
    * - setup at SS, ``shift``
-     - +3.90 ns
-     - +3.85 ns
-     - sign-off: from ``scan_en`` to the scan enable of the apply unit's
-       ``out_value`` clock gate
+     - +4.00 ns
+     - +3.97 ns
+     - sign-off: from ``scan_en`` to the scan enable of the slot register
+       ``g_slot[5].word[20]`` in lane 0's slice 0
    * - hold at FF, ``func``
-     - +10.3 ps
-     - +8.9 ps
-     - sign-off: in lane 1's slice 3, from the slot register
-       ``g_slot[3].word[28]`` to the slice's ``word_q[28]``
-   * - hold at FF, ``shift``
-     - +10.3 ps
-     - not timed
-     - sign-off: the same path as in ``func``
-   * - hold at SS, both modes
      - +11.1 ps
-     - +4.4 ps
-     - sign-off: read data of bank 11's memory into lane 1's slice 5
-       (``top_q[27]``)
+     - +11.0 ps
+     - sign-off: a scan link in lane 1's core, from the reciprocal unit's
+       ``held_valid_q`` to the scan input of ``tag_q[7][9]``
+   * - hold at FF, ``shift``
+     - +10.9 ps
+     - not timed
+     - sign-off: the indirect access's read word, from the bridge's
+       ``access_rdata[10]`` into the register file's
+       ``g_memory_word[0].g_memory_byte[1].data[2]``
+   * - hold at SS, both modes
+     - +27.3 ps
+     - +26.7 ps
+     - sign-off: a scan link from lane 1's ``ref_q[2]`` to the scan input
+       of lane 0's ``word_a_q[0]``
 
-rcal2-route-6 meets the 8 ps hold goal beyond the uncertainty at FF by
-2.3 ps, in both modes. Its setup at SS is +19.1 ps (rcal2-route-5:
-+17.0 ps). Its crossings between ``clk`` and ``aclk`` carry 134 hold buffers
-(rcal2-route-5: 87, rcal2-route-3: 1,591), all bound by ``func`` at FF. Of
-its 2,902 hold buffers 1,528 stand on memory read paths, all bound at SS,
-where the memories lead the registers by 146.1 ps (70.3 ps at FF), against
-none on rcal2-route-5.
+rcal2-route-7 meets the 8 ps hold goal beyond the uncertainty at FF by
+3.1 ps in ``func`` and 2.9 ps in ``shift``. Its setup at SS is +15.3 ps
+(rcal2-route-6: +19.1 ps). Its crossings between ``clk`` and ``aclk`` carry
+90 hold buffers (rcal2-route-6: 134, rcal2-route-3: 1,591), all bound by
+``func`` at FF. None of its 1,387 hold buffers stands on a memory path. The
+memories lead the registers by 59.6 ps at FF and 116.5 ps at SS, where
+rcal2-route-6 had 70.3 and 146.1 ps and carried 1,528 of its 2,902 hold
+buffers on the memory read paths at SS.
 
 The hold exceptions of section "Timing inside the block" hold for rcal2 as
 well. rcal2's functional constraints take the hold check off the indirect
@@ -1279,11 +1292,12 @@ access's request and read words between ``clk`` and ``aclk``, so an SoC
 that times rcal2 flat must read the two ``set_false_path -hold`` lines with
 the block's constraints, for each copy. They are in the hand-off SDC,
 ``rcal2_func.sdc``. The timing models hold no internal path. In ``shift``
-the same paths keep their hold check and take 423 hold buffers on
-rcal2-route-6. Their worst end in ``shift``, into the bridge's
-``mem_wdata[0]``, reads +11.3 ps at FF. The views' worst ends and the cause
-of the difference between the two extractions were not traced on
-rcal2-route-6.
+the same paths keep their hold check and take 250 hold buffers on
+rcal2-route-7 (423 on rcal2-route-6). Their worst end in ``shift``, from the
+bridge's ``access_rdata[10]`` into the register file's
+``g_memory_word[0].g_memory_byte[1].data[2]``, reads +10.9 ps at FF and is
+the worst hold end of the block. The views' worst ends and the cause of the
+difference between the two extractions were not traced on rcal2-route-7.
 
 Resets of rcal2
 ---------------
@@ -1291,9 +1305,9 @@ Resets of rcal2
 ``rst_n`` and ``aresetn`` behave as section Resets gives for rcal, with the
 same minimum of 8 cycles of their own clock. Each reset runs from its pin on
 the east edge, at y = 109.0 um (``rst_n``) or 108.5 um (``aresetn``), to the
-synchronizer of its domain, whose asynchronously reset stages rcal2-route-6
+synchronizer of its domain, whose asynchronously reset stages rcal2-route-7
 places in the strip below the memory row, just west of the east column, at
-about (399.3, 11.9) um for ``rst_n`` and (415.0, 9.7) um for ``aresetn``.
+about (399.4, 11.9) um for ``rst_n`` and (414.6, 10.3) um for ``aresetn``.
 As for rcal, the models do not judge the two resets, and the SoC treats
 them as asynchronous inputs.
 
@@ -1307,7 +1321,7 @@ AXI4-Lite ports and ``irq`` in capture, for changing ``test_mode`` and for
 the reset after test hold for rcal2 as well. The chains are longer, so one
 load takes 938 shift cycles, 9.38 us at 100 MHz. The flow writes each
 chain's order to ``build/rcal2/flow/scan_chains_ordered.txt``, from which
-the lengths below are taken for rcal2-route-6:
+the lengths below are taken for rcal2-route-7:
 
 .. list-table::
    :header-rows: 1
@@ -1334,12 +1348,12 @@ the lengths below are taken for rcal2-route-6:
      - as shifted in
 
 That is 14,385 scan flip-flops, one more than in release 2.1, in chain 15.
-The four asynchronously reset synchronizer stages and the 170 spare
+The four asynchronously reset synchronizer stages and the 173 spare
 flip-flops stand outside the chains. The project's scan shift simulation
-(``make BLOCK=rcal2 scan-shift-final``) passed on rcal2-route-6's final
-netlist in signoff-11 with no mismatch on any chain, and the data column
+(``make BLOCK=rcal2 scan-shift-final``) passed on rcal2-route-7's final
+netlist in signoff-12 with no mismatch on any chain, and the data column
 gives what it read at ``scan_out``. The chains were stitched again on
-rcal2-route-6's placement. The SoC's test patterns for rcal2 come from
+rcal2-route-7's placement. The SoC's test patterns for rcal2 come from
 rcal2's own views of release 2.2, and its test controller must bring out or
 concatenate rcal2's 16 chains beside those of every copy of rcal.
 
@@ -1349,10 +1363,10 @@ Port budgets of rcal2
 The budgets, drive and load are rcal's (section Port budgets), counted from
 the mean clock arrival at rcal2's own registers, and in ``shift`` every
 timed port, the AXI4-Lite ports and ``irq`` included, counts from ``clk``.
-For example, sign-off of rcal2-route-6 sees the registers of ``clk`` take
-an edge on average 581.0 ps after it reaches the ``clk`` port at SS. Data
+For example, sign-off of rcal2-route-7 sees the registers of ``clk`` take
+an edge on average 515.7 ps after it reaches the ``clk`` port at SS. Data
 that the PHY launches on that edge must then reach its port within 500 ps
-of the mean arrival, 1,081.0 ps after the edge reached the ``clk`` port,
+of the mean arrival, 1,015.7 ps after the edge reached the ``clk`` port,
 where rcal's route-13 allows 1,015.2 ps. An SoC that balances its PHY and
 steering registers to each block's own mean arrival keeps the same budgets
 for both blocks.
@@ -1370,8 +1384,8 @@ hold the block's on-chip variation and their clock-to-output arcs do not.
 The SoC must derate the arcs of ``rcal2`` by 5%, early and late, as it does
 those of ``rcal``. ``make BLOCK=rcal2 handoff`` compared each model with
 flat timing of ``rcal2.v`` with its SPEF under the same boundary as rcal's
-and the same bounds. On rcal2-route-6 all 580 port paths of each corner
-were within 1.02 ps optimistic and 1.32 ps pessimistic:
+and the same bounds. On rcal2-route-7 all 580 port paths of each corner
+were within 1.22 ps optimistic and 1.42 ps pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -1381,38 +1395,41 @@ were within 1.02 ps optimistic and 1.32 ps pessimistic:
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +1.02 ps, hold at ``chest_valid``
-     - -1.26 ps, output setup at ``s_axi_rdata[20]``
-     - +484.5 ps, +454.2 ps
+     - +1.18 ps, hold at ``chest_valid``
+     - -1.31 ps, setup at ``chest_valid``
+     - +434.77 ps, +403.66 ps
    * - TT
-     - +0.74 ps, hold at ``chest_valid``
-     - -1.10 ps, setup at ``chest_valid``
-     - +349.1 ps, +317.3 ps
+     - +1.18 ps, hold at ``chest_valid``
+     - -1.29 ps, setup at ``chest_valid``
+     - +313.12 ps, +281.32 ps
    * - FF
-     - +0.68 ps, hold at ``chest_valid``
-     - -1.32 ps, setup at ``chest_valid``
-     - +272.0 ps, +239.1 ps
+     - +1.22 ps, hold at ``chest_valid``
+     - -1.42 ps, setup at ``chest_valid``
+     - +244.45 ps, +211.65 ps
 
 In release 2.0 (rcal2-route-3) the hold of ``cal_ready`` came within
 0.04 ps of the 4 ps bound at FF. With its port buffer now beside the pin,
-no port of rcal2-route-6 reads more than 1.02 ps optimistic. The worst port
-is now ``chest_valid`` on the south edge, and why it reads more than the
-worst port of rcal2-route-5 (0.33 ps) was not traced.
+no port of rcal2-route-7 reads more than 1.22 ps optimistic. The worst port
+is ``chest_valid`` on the south edge, as on rcal2-route-6 (1.02 ps), and
+why it reads more than the worst port of rcal2-route-5 (0.33 ps) was not
+traced.
 
 Spare cells of rcal2
 --------------------
 
-rcal2-route-6 carries 1,699 spare cells in 92 clusters, by the rules of
-section Spare cells: 1,423 gates and flip-flops and 276 tie cells, 2.14% of
-its 79,352 standard cells. A cluster has rcal's 17 cells, 2 more in the 57
-clusters among lane and gather logic and 1 more in the 21 with a
+rcal2-route-7 carries 1,702 spare cells in 92 clusters, by the rules of
+section Spare cells: 1,426 gates and flip-flops and 276 tie cells, 2.17% of
+its 78,565 standard cells. A cluster has rcal's 17 cells, 2 more in the 57
+clusters among lane and gather logic and 1 more in the 24 with a
 ``dff_aclk``. Seventy-one clusters stand in the strip below the memory row,
 up to y 32 um and across the foot of the east column, and twenty-one in the
-rest of the column (x 425 to 481 um, up to y 118 um). The 21 ``dff_aclk``
+rest of the column (x 425 to 481 um, up to y 118 um). The 24 ``dff_aclk``
 spares sit near the ``aclk`` flip-flops, in clusters between x 151 and
-417 um. The reach leaves out the 21 cells above the memory row's top edge
-that belong to the clock tree or to a port, among them the 20 memory clock
-buffers of the north strip and the port buffer of ``cal_ready``.
+428 um, three more than on rcal2-route-6 (in c31, c40 and c61). The reach
+leaves out the 24 cells above the memory row's top edge that belong to the
+clock tree or to a port: the 20 memory clock buffers of the north strip,
+the port buffer of ``cal_ready`` and three leaf buffers of the clock tree
+in the top rows of the east column.
 
 .. list-table::
    :header-rows: 1
@@ -1427,46 +1444,43 @@ buffers of the north strip and the port buffer of ``cal_ready``.
    * - ``and2``, ``dff_clk``
      - 149 each
    * - ``dff_aclk``
-     - 21
+     - 24
 
-The spare check of rcal2-route-6 (``make BLOCK=rcal2 spare-check``) fails
-on one rule. Cluster c40, at (301.0, 30.1) um, holds no ``dff_aclk`` spare,
-while the register file's flip-flop ``u_regs.write_data[17]`` stands 10.4 um
-from its centre, and a cluster with an ``aclk`` flip-flop within 11 um must
-hold that kind. Global placement had left the flip-flop over the memories'
-halo, where the spare stage chose the cluster's kinds, and legalising moved
-it down to (290.8, 30.4) um (run rcal2-route-6). The distances themselves
-stay within the reach, and a fix on that flip-flop can take the
-``dff_aclk`` spare of cluster c37, 14.0 um away:
+The spare check of rcal2-route-7 (``make BLOCK=rcal2 spare-check``) passed
+with the figures below. It mends the one miss of rcal2-route-6, whose
+cluster c40 held no ``dff_aclk`` spare beside the register file's
+``u_regs.write_data[17]``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - rcal2-route-6
+     - rcal2-route-7
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.39 um (``dff_clk``), over 77,620 standard cells
+     - 14.39 um (``dff_clk``), over 76,827 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 13.99 um, over 324 flip-flops
+     - 13.23 um, over 324 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.31 fF (21 pins and 6.5 um of wire)
+     - 15.45 fF (21 pins and 7.3 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
      -
 
-The views check notes 1,515 spare outputs that drive no net, the 1,423
+The views check notes 1,518 spare outputs that drive no net, the 1,426
 gates and flip-flops and the 92 tie-highs. A metal-only fix takes a spare
-as section "The metal-only ECO" describes. rcal2-route-6's worst setup
-slack at SS is +19.1 ps and its worst hold slack at FF +10.3 ps by
-sign-off. By the detours of that section a cluster 6 um away (15 to 17 ps)
-leaves 2 to 4 ps on the smoother's worst path, 3 to 5 ps on lane 1's
-multipliers and 6 to 8 ps on the apply unit's worst path (+23.2 ps). A fix
-on these paths that needs a farther spare may need new masks on every
-layer.
+as section "The metal-only ECO" describes. rcal2-route-7's worst setup
+slack at SS is +15.3 ps and its worst hold slack at FF +10.9 ps by
+sign-off. By the detours of that section even a cluster 6 um away (15 to
+17 ps) does not fit on the worst path, in lane 0's accumulator, which it
+would leave between -1.7 and +0.3 ps. Lane 1's multipliers (+40.5 ps) keep
+7.5 to 10.5 ps after a detour to a cluster 12 um away (30 to 33 ps), and
+the apply unit's worst path (+53.9 ps) keeps 12.9 to 15.9 ps after one at
+the full 15 um (38 to 41 ps). A fix on the accumulator's path may need new
+masks on every layer.
 
 One SoC with both blocks
 ------------------------
