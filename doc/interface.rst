@@ -541,9 +541,9 @@ Requests that meet
    * - start, or a held start's beginning, in the cycle in which the last
        counted word of the sounding is written
      - refused, because the sounding is complete from the next cycle
-   * - measurement beat of a group that the running update has not gathered,
-       or of any group below N after the sounding completed and before its
-       update gathered it
+   * - measurement beat of a group below the running update's N that it has
+       not gathered yet, or of any group below N after the sounding completed
+       and before its update gathered it
      - held in the input buffer; ``meas_ready`` falls when the buffer is full
    * - gather read and ingest write on one bank
      - the read goes first; the word is written one cycle later, or two
