@@ -1418,6 +1418,19 @@ module tb_rcal;
     drain_estimates();
     for (int g = 0; g < 9; g++) sb.queue_full_scale_estimate(g);
     drain_estimates();
+
+    // The same corners one group later, behind an ordinary group, so that
+    // with two lanes each corner is also solved by the other lane. The odd
+    // reference chains 7 and 3 sit beside the silent receivers 2 and 5.
+    sb.make_random_sounding(1, 1, 2, 8);
+    for (int g = 0; g < 9; g++) sb.sounding[1][g + 1] = sb.sounding[0][g];
+    stream_on = 1;
+    full_update(1, 10, 7, SATURATING_TAPS);
+    full_update(1, 10, 3, RESET_TAPS);
+    stream_on = 0;
+    drain_estimates();
+    for (int g = 0; g < 10; g++) sb.queue_full_scale_estimate(g);
+    drain_estimates();
   endtask
 
   // Run: edges
