@@ -74,17 +74,12 @@ equivalence-place:
 
 # Functional mode against an earlier release's RTL
 # The synthesized netlist, with test_mode and scan_en held at 0, must equal
-# the RTL of EQ_RELEASE, taken from the repository's history, with the files
-# of EQ_RELEASE_PRESENT taken from this tree instead. Release 2.2 changes the
-# register file's interrupt status in a clk reset, so regs.sv is the present
-# one and every other module is release 2.0's.
+# the RTL of EQ_RELEASE, taken from the repository's history.
 EQ_RELEASE ?= 5d21908
-EQ_RELEASE_PRESENT ?= rtl/regs.sv
 EQ_RELEASE_DIR = $(realpath $(BUILD))/release-rtl
 equivalence-release:
 	rm -rf $(EQ_RELEASE_DIR)
 	mkdir -p $(EQ_RELEASE_DIR)
 	git archive $(EQ_RELEASE) rtl $(DESIGN_JSON) | tar -x -C $(EQ_RELEASE_DIR)
-	$(foreach file,$(EQ_RELEASE_PRESENT),cp $(file) $(EQ_RELEASE_DIR)/$(file) &&) true
 	$(MAKE) equivalence EQ_NAME=release EQ_HINTS= EQ_CONSTANTS="scan_en: 0, test_mode: 0" \
 	    RTL_FILES="$$(cd $(EQ_RELEASE_DIR) && $(PYTHON) -c 'import json; print(" ".join("$(EQ_RELEASE_DIR)/" + f for f in json.load(open("$(DESIGN_JSON)"))["files"]))')"
