@@ -168,8 +168,9 @@ signoff:: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) cells-check CELLS_DESIGN=$(FINAL_DEF)
 	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(BLOCK)
 
-# The functional ECO stage on a routed database, for a later release
--include $(wildcard eco/*.mk)
+# The functional ECO on the routed databases
+-include eco/change.mk
+-include $(filter-out eco/change.mk,$(wildcard eco/*.mk))
 
 # Without a BLOCK on the command line, make signoff goes on to rcal2 once
 # rcal has passed, so that one run signs off both blocks. The flow's

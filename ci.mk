@@ -3,14 +3,20 @@
 CI_JOBS ?= 8
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
-.PHONY: ci ci-function ci-update-path ci-gate-reset ci-early ci-cells-placed ci-units ci-cancel-unit
+.PHONY: ci ci-function ci-function-frozen ci-update-path ci-gate-reset ci-early ci-cells-placed ci-units ci-cancel-unit
 
 ci:
 	bash scripts/ci_steps.sh
 
-# Sign-off's function group on the sources: lock, design, bench, coverage and mutants
-ci-function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
+# Sign-off's function group on the sources: lock, design, bench, coverage and
+# mutants on the ECO's patched copy, which is the release's RTL, and the
+# bench on the frozen RTL of the routed layouts that the ECO starts from
+ci-function: eco-source
+	signoff run signoff/$(BLOCK)_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	    --out $(BUILD)/signoff-function
+
+ci-function-frozen:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff-function-frozen
 
 # Ingest, bank and gather unit test, on the RTL and on its patched cases
 ci-update-path:
@@ -32,10 +38,6 @@ CROSSING_HOLD_CASES := regs_data_cleared_after_command regs_bridge_done_before_r
     regs_bridge_request_loaded_late regs_bridge_request_held_after_ack
 CROSSING_HOLD_COUNTS := "request: [1-9][0-9]* loads" "read: [1-9][0-9]* loads" "request use: [1-9][0-9]* cycles"
 
-# A clk reset alone clears IRQ_STATUS, while a start and an access refused
-# during a longer one set their bits: each case must fail a read of it.
-REGISTER_IRQ_CASES := regs_irq_kept_through_clk_reset regs_irq_cleared_through_clk_reset
-
 ci-units:
 	BUILD=$(BUILD)/units tests/run_units.sh register_tb
 	BUILD=$(BUILD)/units tests/run_units.sh two_lane_wait_tb +verilator+error+limit+100000
@@ -49,11 +51,6 @@ ci-units:
 	  BUILD=$(BUILD)/units tests/run_units.sh register_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
 	  grep -q "FAIL crossing hold" $(BUILD)/units/register_tb-$$name/run.log \
 	      || { echo "register_tb on $$name: no crossing hold check failed"; exit 1; }; \
-	done
-	for name in $(REGISTER_IRQ_CASES); do \
-	  BUILD=$(BUILD)/units tests/run_units.sh register_tb --expect-fail --patch tests/cases/$$name.patch || exit 1; \
-	  grep -q "^BENCH ERROR: .*\(IRQ_STATUS\|read of 00c\)" $(BUILD)/units/register_tb-$$name/run.log \
-	      || { echo "register_tb on $$name: no check of IRQ_STATUS failed"; exit 1; }; \
 	done
 	BUILD=$(BUILD)/units tests/run_units.sh two_lane_wait_tb --expect-fail \
 	    --patch tests/cases/regs_bridge_done_before_read_word.patch +verilator+error+limit+100000

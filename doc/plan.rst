@@ -2219,12 +2219,12 @@ switched while the clocks run, the multiplexer can pass a short pulse to the
 ``aclk`` domain (a 250 ps pulse in a model with ``test_mode`` rising while
 ``clk`` is high), and the block must be reset after test.
 
-With ``test_mode`` at 0 the block is the RTL of release 2.0 but for the
-register file, which clears ``IRQ_STATUS`` in a ``clk`` reset from release
-2.2 on. ``make equivalence-release`` proves the synthesized netlist equal to
-release 2.0's RTL with the present ``regs.sv`` and with ``test_mode`` and
-``scan_en`` held at 0 (with ``test_mode`` at 1 it reports the netlist
-different, as it must, and with release 2.0's ``regs.sv`` too). The unit test ``clkrst_tb`` checks the
+With ``test_mode`` at 0 the RTL in ``rtl/`` is that of release 2.0, and ``make
+equivalence-release`` proves the synthesized netlist equal to that RTL with
+``test_mode`` and ``scan_en`` held at 0 (with ``test_mode`` at 1 it reports
+the netlist different, as it must). Release 2.2's ECO changes the register
+file on top of it (section "Release 2.2 ECO"), and its netlist is proved
+against the patched RTL. The unit test ``clkrst_tb`` checks the
 selected clock against ``aclk`` and ``clk`` shortly after every ``clk`` edge
 in both modes, and fails on an RTL case with the multiplexer's inputs
 swapped. The scan shift simulation of each final netlist holds ``aclk`` low
@@ -2561,11 +2561,9 @@ binds the read paths' hold (see the end of this section). How much more
 depends on the register tree: on rcal's route-12 placement a lead of 67.5 ps
 at FF gave 150.5 ps at SS and 389 hold buffers on the read paths at SS,
 where 58.9 ps at FF gave 132.2 ps, one such buffer and no hold buffer on the
-memory inputs at FF. The lead at FF is 62 ps on both blocks, and the flow bounds
-the lead at SS at 132 ps: where it comes out larger, pad buffers go in front
-of the memory tree as long as the lead at FF stays within its tolerance. On
-rcal2, 70.3 ps at FF gave 146.1 ps at SS and 1,528 hold buffers on the read
-paths (rcal2-route-6); 59.6 ps gave 116.5 ps and none (rcal2-route-7).
+memory inputs at FF. The lead is therefore a setting of each block, 62 ps on
+rcal and 70 ps on rcal2, whose tree gave 130.5 ps at SS for 65.3 ps at FF
+(rcal2-route-5).
 
 No repair stage buffers the memory inputs. Global routing used to (827
 buffers in run route-3): its wire estimate takes every wire at its layer's
@@ -2577,13 +2575,6 @@ repair there, which also mends large hold misses, buffered the memory
 inputs. The global routing stage then gave each leaf its own parasitics after
 every estimate, M7's resistance at 160 nm, and the memory inputs got no hold
 buffer at any stage (run memhold-1).
-
-On rcal2 global routing also keeps the leaves to M7, where the detailed
-router draws them. A leaf guided on M5 takes four tracks of its channel
-mouth under the rule's width and spacing, beside the memory's pin face
-where the memory's own nets enter the channel: on the first trial of run
-rcal2-route-7 such a guide left the mouth of coefficient memory 0 one M5
-track over, and the leaf was drawn on M7 all the same.
 
 The flow now times the memory clock leaves as sign-off's extraction reads
 them. Each leaf, from the buffer at the channel mouth up the channel, is
@@ -2994,14 +2985,7 @@ cell of the first layout lay 14.28 um from its nearest spare of a kind.
 
 A cluster whose reach holds mostly lane cells (operand slices and core) or
 gather cells gets the second flip-flop and ``and2``. The ``aclk``
-flip-flops are found by tracing clock pins back to the ``aclk`` port, and a
-cluster gets the ``aclk`` flip-flop where one lies within the rule's full
-15 um of its site, since legalization moves both the flip-flop and the
-cluster's cells. A flip-flop that global placement leaves over a memory or
-its halo is taken at the edge of the strip or column, and also where a
-legalized copy of the placement puts it: on rcal2-route-6 one such register
-stood 14.1 um from a site at the strip's edge and 10.4 um from the
-cluster's centre once legalized, in a cluster without the kind. In
+flip-flops are found by tracing clock pins back to the ``aclk`` port. In
 route-5 they all lay in the strip's centre (x 150 to 252 um). In the first
 layout 12 of the 15 ``dff_aclk`` clusters lie between x 146 and 283 um, two
 at x 369 and 386 um, and one in the east column.

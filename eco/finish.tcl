@@ -18,9 +18,8 @@ foreach vt $cell_vts {
 }
 write_verilog -remove_cells $fillers $flow_final.v
 
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $flow_final.spef
-read_spef $flow_final.spef
+# Extracted as the flow's final stage and sign-off extract it
+signoff_parasitics $flow_final.def $flow_final.spef [file join $flow_dir logs eco_final_extract.log]
 report_stage eco_final
 report_vt_shares [file join $reports eco_final_vt.rpt]
 

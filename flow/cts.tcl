@@ -363,38 +363,6 @@ while {[fast_lead] > $memory_lead + $lead_tolerance} {
     estimate_parasitics -placement
 }
 
-# At the slow corner the lead binds the memory read paths' hold. Where it
-# exceeds its bound, further pads go in as long as the lead at FF stays
-# within its tolerance; a pad that would take it below is taken out again.
-proc slow_lead {} {
-    global register_pins memory_pins
-    return [expr {[mean_arrival $register_pins max] - [mean_arrival $memory_pins max]}]
-}
-while {[slow_lead] > $memory_lead_slow_max} {
-    if {$pads >= 16} {
-        error "the memories still lead by [format %.1f [slow_lead]] ps slow after $pads pad buffers"
-    }
-    set before [list [fast_lead] [slow_lead]]
-    set pad_input [[[$block findInst memory_clock_root_buffer] findITerm A] getNet]
-    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins memory_clock_root_buffer/A] \
-        -buffer_name memory_clock_pad -net_name memory_clock_pad -location [list [expr {$port_x - 8.0}] [expr {$port_y - 1.0 - $pads}]]
-    detailed_placement
-    estimate_parasitics -placement
-    if {[fast_lead] < $memory_lead - $lead_tolerance} {
-        set pad_net [[[$block findInst memory_clock_root_buffer] findITerm A] getNet]
-        set pad [[$pad_net getFirstOutput] getInst]
-        [[$block findInst memory_clock_root_buffer] findITerm A] disconnect
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $pad_net
-        [[$block findInst memory_clock_root_buffer] findITerm A] connect $pad_input
-        estimate_parasitics -placement
-        puts [format "A further pad would take the lead from %.1f to below %.1f ps at FF; the lead stays %.1f ps slow" \
-            [lindex $before 0] [expr {$memory_lead - $lead_tolerance}] [slow_lead]]
-        break
-    }
-    incr pads
-}
-
 set slow_mean [mean_arrival $register_pins max]
 set fast_mean [mean_arrival $register_pins min]
 foreach pin $memory_pins {

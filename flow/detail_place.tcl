@@ -228,42 +228,6 @@ foreach inst [spare_insts] {
 }
 improve_placement
 
-# The second inverter of a pair that a placement inverter starts: the one
-# that its output drives alone, itself a placement inverter whose output net
-# reaches no port and no cell held from changes. Empty where there is none.
-proc inverter_pair_second {first} {
-    if {[$first isDoNotTouch] || ![string match INV* [[$first getMaster] getName]]} {
-        return ""
-    }
-    set input [[$first findITerm A] getNet]
-    set middle [[$first findITerm Y] getNet]
-    if {$input eq "NULL" || $middle eq "NULL" || [$middle isDoNotTouch] || [llength [$middle getBTerms]] > 0
-            || [llength [$middle getITerms]] != 2} {
-        return ""
-    }
-    foreach iterm [$middle getITerms] {
-        set second [$iterm getInst]
-        if {$second eq $first} {
-            continue
-        }
-        if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^rebuffer\d+$} [$second getName]]
-                || [$second isDoNotTouch] || ![string match INV* [[$second getMaster] getName]]} {
-            return ""
-        }
-        set output [[$second findITerm Y] getNet]
-        if {$output eq "NULL" || [$output isDoNotTouch] || [llength [$output getBTerms]] > 0} {
-            return ""
-        }
-        foreach load [$output getITerms] {
-            if {[[$load getInst] isDoNotTouch]} {
-                return ""
-            }
-        }
-        return [$second getName]
-    }
-    return ""
-}
-
 # Buffers of timing-driven placement
 # Global placement buffers and sizes for timing on its own rough wires, and
 # the electrical repair above buffers again; on the legal placement most of
@@ -275,58 +239,6 @@ proc inverter_pair_second {first} {
 # placement_buffer_removal is 1, they are therefore taken out here, the
 # electrical repair puts back what the limits need, and setup repair
 # buffers what timing needs.
-#
-# The placer also buffers with pairs of inverters, which remove_buffers
-# does not take, and setup repair's buffer step was taken back on the first
-# placements of release 2.2 too: on rcal 4,415 of the placer's 5,026
-# inverters stayed and the placement held 1,438 more cells than release
-# 2.1's, on rcal2 3,742 more. In both blocks each pair whose first
-# inverter drives the second alone is therefore taken out, the second
-# one's loads taking the first one's input net, and the electrical repair
-# runs behind it.
-set candidates {}
-set taken {}
-foreach first [$block getInsts] {
-    set name [$first getName]
-    if {[regexp {^rebuffer\d+$} $name] && ![dict exists $taken $name]} {
-        set second [inverter_pair_second $first]
-        if {$second ne "" && ![dict exists $taken $second]} {
-            lappend candidates $name $second
-            dict set taken $name 1
-            dict set taken $second 1
-        }
-    }
-}
-set pairs 0
-foreach {name second_name} $candidates {
-    set first [$block findInst $name]
-    if {$first eq "NULL" || [inverter_pair_second $first] ne $second_name} {
-        continue
-    }
-    set second [$block findInst $second_name]
-    set input [[$first findITerm A] getNet]
-    set middle [[$first findITerm Y] getNet]
-    set output [[$second findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $second} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $first
-    odb::dbInst_destroy $second
-    odb::dbNet_destroy $middle
-    odb::dbNet_destroy $output
-    incr pairs
-}
-puts "Inverter pairs of placement taken out: $pairs"
-if {!$placement_buffer_removal} {
-    estimate_parasitics -placement
-    repair_design
-}
-
-# Buffers of timing-driven placement, where they are taken out too
-
 if {$placement_buffer_removal} {
     set placement_buffers {}
     foreach inst [$block getInsts] {
@@ -349,26 +261,6 @@ if {$placement_buffer_removal} {
 estimate_parasitics -placement
 repair_timing -setup
 repair_design
-
-# The strip above the memory row holds the memories' clock buffers and the
-# north inputs' own buffers alone. On rcal's first placement of release 2.2
-# a repair buffer behind cal_ready's buffer joined it and stood 95 um from
-# every spare cluster, so any other cell leaves the strip's group here and
-# legalising puts it below the row.
-set left_strip 0
-foreach inst [$north_group getInsts] {
-    set master [$inst getMaster]
-    if {[string match memory_clock_* [$inst getName]] || [$master getType] ne "CORE"} {
-        continue
-    }
-    set input [$inst findITerm A]
-    if {$input ne "NULL" && [is_buffer $input] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
-        continue
-    }
-    $north_group removeInst $inst
-    incr left_strip
-}
-puts "Cells taken out of the strip above the memory row: $left_strip"
 detailed_placement
 check_placement -verbose
 check_macros

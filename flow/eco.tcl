@@ -107,25 +107,6 @@ proc has_violations {setup_margin} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
-# The cells that drive a net over a slew or load limit
-proc limit_drivers {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators -verbose
-    set text [sta::redirect_string_end]
-    set drivers {}
-    foreach {- name} [regexp -all -inline -line {^Pin (\S+)} $text] {
-        set net [get_nets -of_objects [get_pins $name]]
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
-        }
-    }
-    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$count > 0 && [dict size $drivers] == 0} {
-        error "$count pins over a slew or capacitance limit, but none read from the report"
-    }
-    return [dict keys $drivers]
-}
-
 # Each net as its pins and their places, to find what a repair touched
 proc net_signatures {} {
     set signatures {}
@@ -147,70 +128,6 @@ set logs [file join $flow_dir logs]
 set spef [file join $flow_dir 13_eco.spef]
 set spef_before [file join $flow_dir 13_before_eco.spef]
 signoff_parasitics [file join $flow_dir 12_detail_route.def] $spef_before [file join $logs 13_eco_extract_0.log]
-
-# Late port budgets at SS
-# The constraints pick the register that the port budgets count from when
-# they are read, on the estimate and for every corner at once, while
-# sign-off picks the register nearest the mean arrival at SS on its
-# extraction. On rcal2's first layout of release 2.2 the two stood 19.8 ps
-# apart at SS, and meas_valid's path read +11.3 ps here and -8.3 ps in
-# sign-off. Each late budget is therefore set a second time, against the
-# register nearest the mean at SS on this extraction, and the worse counts.
-# Sign-off's nearest register is not always the same one: on that layout
-# its late arrival was 1.4 ps later, so the second budgets keep 3 ps in hand.
-set late_port_guard 3
-proc late_port_references {} {
-    set references {}
-    foreach clock [get_clocks *] {
-        set name [get_name $clock]
-        set sinks [::clock_arrival::sinks $name]
-        if {![dict exists $sinks slow]} {
-            error "no register arrivals of $name in scene slow"
-        }
-        set pins [dict get $sinks slow]
-        set mean [::clock_arrival::mean $pins]
-        set nearest ""
-        dict for {pin latency} $pins {
-            if {$nearest eq "" || abs($latency - $mean) < $gap} {
-                set nearest $pin
-                set gap [expr {abs($latency - $mean)}]
-            }
-        }
-        puts [format "ECO: late port budgets of %s also count from %s, %.1f ps from the mean at SS" $name \
-            [get_full_name $nearest] $gap]
-        dict set references $name [get_full_name $nearest]
-    }
-    return $references
-}
-
-proc add_late_port_budgets {written guard} {
-    set references [late_port_references]
-    write_sdc $written
-    set handle [open $written]
-    set lines [split [read $handle] \n]
-    close $handle
-    set added 0
-    foreach line $lines {
-        if {![regexp {^set_(input|output)_delay } $line] || [string first " -max " $line] < 0} {
-            continue
-        }
-        if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $line - clock] || ![dict exists $references $clock]
-                || ![regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $line \
-                         "-reference_pin \[get_pins \{[dict get $references $clock]\}\]" line]} {
-            error "late port budget not understood: $line"
-        }
-        regexp {^(\S+) (\S+) (.*)$} $line - command budget rest
-        eval $command [expr {$budget + $guard}] $rest
-        incr added
-    }
-    if {$added == 0} {
-        error "no late port budget in $written"
-    }
-    puts "ECO: $added late port budgets set against the registers nearest the mean at SS, $guard ps in hand"
-}
-
-set_mode func
-add_late_port_budgets [file join $reports 13_eco_port_budgets.sdc] $late_port_guard
 report_stage 13_before_eco
 
 set violations_path [file join $reports 13_eco_violations.txt]
@@ -242,15 +159,6 @@ while {!$clean} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-        }
-    }
-    # The repair sizes no locked cell, so the drivers of nets over a slew or
-    # load limit stay free. On rcal2's first layout of release 2.2 routing
-    # drew a 22 um net with 28 fF, and its locked BUFx2 left the load at
-    # 325 ps against 320 through three rounds.
-    foreach inst [limit_drivers] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
         }
     }
     # Routing draws a new buffer's wire longer than the estimate that sized

@@ -23,16 +23,6 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.2
 
-# Layers of the memory clock leaves
-# The detailed router draws each leaf up its channel on M7, but global
-# routing may guide it on M5, where its rule's width and spacing take four
-# tracks of the channel mouth beside the memory's pin face. On rcal2's trial
-# layout A of run rcal2-route-7 such a guide put coefficient memory 0's
-# mouth one M5 track over, and the leaf was then drawn on M7 all the same.
-# Where the settings name layers for the leaves, the tools' hook keeps them
-# there.
-run_hook global_route
-
 # The router writes its congestion report only where edges overflow, so an
 # old one goes first
 file delete -force [file join $reports 11_congestion.rpt]

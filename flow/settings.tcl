@@ -137,11 +137,6 @@ set aclk_alignment crossings
 # put it at 150.5 ps and cost 389 hold buffers on the read paths, 58.9 ps
 # put it at 132.2 ps and cost one.
 set memory_lead 62.0
-# and at SS by at most this much in ps, as far as pads in front of the
-# memory tree can bring it there with the lead at FF kept within its
-# tolerance (rcal2-route-5: 130.5 ps and no hold buffer on the read paths;
-# rcal2-route-6: 146.1 ps and 1,528)
-set memory_lead_slow_max 132.0
 
 # Spare cells
 # Each kind is a name, a master without its flavour and a count for every
@@ -187,9 +182,6 @@ set port_buffer_reach 40.0
 set routing_layer_min M2
 set routing_layer_max M7
 set clock_layer_min M4
-# Layers that global routing keeps the memory clock leaves to, none for the
-# router's own choice
-set memory_clock_leaf_layers {}
 
 # ECO
 # Hold targets in ps by scene: the 8 ps that every end keeps at sign-off,

@@ -31,8 +31,7 @@ set placement_buffer_removal 0
 # buffers) against 80,301 (1,189), and the clock tree was no smaller
 set global_place_scan_enable_setup 0
 
-# Global routing
-# rcal2's memory clock leaves are guided on M7, where the detailed router
-# draws them (run rcal2-route-7, trial A: an M5 guide put a channel mouth
-# one track over)
-set memory_clock_leaf_layers M7
+# Clock tree
+# rcal2's memories keep release 2.1's lead at FF: 65.3 ps there gave
+# 130.5 ps at SS and no hold buffer on the read paths (rcal2-route-5)
+set memory_lead 70.0

@@ -151,41 +151,12 @@ proc into_regions {x y} {
     return $best
 }
 
-# Global placement leaves some cells over a memory or its halo, and they
-# are taken at the nearest edge of the strip or column. Legalising can move
-# such a cell elsewhere (run rcal2-route-6: an aclk flip-flop over a memory,
-# taken at the strip's edge 14.1 um from a cluster's site, was legalised
-# 10.5 um from it, and a legalised copy put it 13.6 um from it), so for
-# these cells a legalised copy of the placement gives a second position,
-# which the aclk kind also counts. Every cell goes back where it was.
-set saved {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        lappend saved [list $inst {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-}
-detailed_placement
-set legal_centre [dict create]
-foreach item $saved {
-    set inst [lindex $item 0]
-    set box [$inst getBBox]
-    dict set legal_centre [$inst getName] \
-        [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-foreach item $saved {
-    lassign $item inst x y orient status
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-}
-
 # Cells in bins as large as the reach
 set outside 0
 set cell_x {}
 set cell_y {}
 set cell_names {}
 set aclk_flops {}
-set aclk_points {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -195,10 +166,8 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     lassign [into_regions $x $y] off x y
-    set points [list [list $x $y]]
     if {$off > 0} {
         incr outside
-        lappend points [dict get $legal_centre [$inst getName]]
     }
     set index [llength $cell_x]
     lappend cell_x $x
@@ -207,7 +176,6 @@ foreach inst [$block getInsts] {
     lappend bins([expr {int(floor($x / $reach))}],[expr {int(floor($y / $reach))}]) $index
     if {[regexp {^(SDF|DFF)} [$master getName]] && [clock_port $inst] eq $scan_clock_other} {
         lappend aclk_flops $index
-        lappend aclk_points {*}$points
     }
 }
 set cell_count [llength $cell_x]
@@ -383,12 +351,9 @@ foreach site $sites {
         lappend kinds {*}$spare_kinds_extra
         incr extra_clusters
     }
-    # The aclk kind goes where such a flip-flop lies within the full reach
-    # of the site: legalising moves the flip-flop as well as the cluster's
-    # cells, and the grid's margin covers the cells alone
     set aclk 0
-    foreach point $aclk_points {
-        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $spare_reach} {
+    foreach index $aclk_flops {
+        if {abs([lindex $cell_x $index] - $x) + abs([lindex $cell_y $index] - $y) <= $reach} {
             set aclk 1
             break
         }

@@ -63,6 +63,7 @@ units() {
   step ingest-unit make ci-update-path
   step register-unit make ci-units
   step cancel-unit make ci-cancel-unit
+  step eco-units make eco-units
 }
 
 # One block's function checks, then its flow through placement with the
@@ -70,6 +71,7 @@ units() {
 block_checks() {
   local block=$1
   step "$block-function" make ci-function BLOCK="$block" CI_JOBS="$jobs"
+  step "$block-function-frozen" make ci-function-frozen BLOCK="$block" CI_JOBS="$jobs"
   step "$block-synthesis" make synth BLOCK="$block"
   step "$block-cell-list-synthesis" make cells-check BLOCK="$block"
   step "$block-placement" make ci-place BLOCK="$block"
@@ -98,4 +100,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed steps: $(cd "$log_dir/status" && ls -- *.failed | sed 's/\.failed$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 35 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 38 ]

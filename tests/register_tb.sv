@@ -746,35 +746,6 @@ module register_tb;
     read_check(12'h00c, 32'h1, OKAY);
     write_check(12'h00c, 32'h1, 4'h1, OKAY);
 
-    // clk reset alone at its minimum length, with every interrupt bit set
-    $display("%0t: clk reset alone clears IRQ_STATUS", $time);
-    write_check(12'h010, 32'hf, 4'hf, OKAY);
-    start_allowed = 1'b1;
-    write_check(12'h004, 32'h1, 4'h1, OKAY);
-    repeat (6) @(negedge clk);
-    complete_update(3);
-    repeat (10) @(negedge clk);
-    start_allowed = 1'b0;
-    write_check(12'h004, 32'h1, 4'h1, OKAY);
-    write_check(12'h040, 32'h0000_1f00, 4'hf, OKAY);
-    write_check(12'h044, 32'h1, 4'h1, SLVERR);
-    repeat (8) @(negedge clk);
-    read_check(12'h00c, 32'hf, OKAY);
-    if (!irq) begin
-      fail("irq low with every interrupt bit set and enabled");
-    end
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (12) @(negedge clk);
-    axi_read(12'h00c, data, response);
-    if (data != 32'h0 || irq) begin
-      fail($sformatf("IRQ_STATUS %h and irq %b after a clk reset alone", data, irq));
-    end
-    read_check(12'h010, 32'hf, OKAY);
-    start_allowed = 1'b1;
-
     // clk reset alone: STATUS, refused start, SLVERR for an access issued
     // during the reset or cut by it, configuration kept
     $display("%0t: clk reset alone", $time);

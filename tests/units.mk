@@ -15,8 +15,7 @@ two_lane_tb_CASES := gather_highest_idle_lane gather_lane_not_reserved gather_fr
     smoother_takes_any_result smoother_takes_lowest_valid_lane gather_held_start_after_last_handout \
     gather_cancel_stalls_dispatch
 two_lane_reset_tb_CASES := lane_result_kept_through_reset ingest_ready_before_reset_ends \
-    regs_write_address_kept_through_reset regs_bridge_events_after_aclk_reset \
-    regs_irq_kept_through_clk_reset regs_irq_cleared_through_clk_reset
+    regs_write_address_kept_through_reset regs_bridge_events_after_aclk_reset
 two_lane_wait_tb_CASES := bank_access_granted_after_one_read bank_access_waits_for_read_stage \
     bank_write_blocked_by_first_read_only
 
