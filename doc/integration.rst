@@ -4,7 +4,7 @@ Maltase-RCAL integration
 
 ``rcal`` is a flat hard block of 457.488 x 112.320 um on ASAP7. It holds one
 solver lane, twenty 256 x 128 memories in a row along its north edge and
-51,417 placed instances, 1,249 of them spare cells, and runs on two clocks:
+51,983 placed instances, 1,246 of them spare cells, and runs on two clocks:
 ``clk`` at 800 MHz and ``aclk`` at 400 MHz. The SoC carries three copies, one
 for each radio, each in a slot between the baseband PHY (south) and the
 steering-matrix block (north). Every copy has its own clocks, resets,
@@ -15,63 +15,49 @@ clock and time it. The two-lane block ``rcal2``, for an SoC that needs the
 planned channel time, has its own views and figures in the last section,
 "The two-lane block rcal2".
 
-Release 2.2 changes one thing that firmware sees. A reset of the ``clk``
-domain alone (``rst_n`` low while ``aresetn`` stays high) now clears
-``IRQ_STATUS`` at the first ``aclk`` edge that sees it, and ``irq`` falls
-one ``aclk`` cycle later. A ``START`` or an indirect access refused during
-that reset still sets ``REFUSED`` or ``MEM_ERROR``. Up to release 2.1
-``IRQ_STATUS`` kept its bits through such a reset and ``irq`` stayed high
-(section Resets). The register file holds one more flip-flop for this, in
-scan chain 15, and ``CONFIG`` bits 15:8 still read 3. Both blocks are laid
-out anew on every layer in the same outlines and with the same pins, so the
-SoC must replace all of release 2.1's views with release 2.2's and generate
-its test patterns again. The pin tables are unchanged.
+Release 2.1 changes how the block is clocked in scan test. With
+``test_mode`` at 1 a clock multiplexer inside the block runs the ``aclk``
+domain on ``clk``, so the tester drives ``clk`` alone (sections Clocks and
+Scan). With ``test_mode`` at 0 the function is release 2.0's, and the
+outline, the pins and the register map are unchanged. Inside, the clock
+tree stage may move the ``aclk`` tree to balance the hold of the crossings
+between the two clocks, the functional constraints take the hold check off
+the two words of the indirect access between them (section Clocks), and the
+port buffers of the north inputs stand beside their pins in the strip above
+the memory row. Every layer is new, so the SoC must replace all of release
+2.0's views with release 2.1's, regenerate its test patterns and change its
+test clocking as section Scan describes.
 
-rcal's layout in release 2.2 is run route-13 and rcal2's is run
-rcal2-route-7. Every figure below comes from these runs, from the sign-off
-command's layout, timing, power, IR, clock and goal checks on them, from the
-flow's and the project's own reports of their final layouts, or from the
-views that ``make handoff`` wrote from them, as each paragraph says. A
-figure of an earlier layout is labelled with it. The release run is
-signoff-12, in a clean clone of fcde941, and its rebuilds of rcal and rcal2
-are the final DEF files of route-13 and rcal2-route-7 byte for byte. The
-clock slew check and scan shift simulation passed in signoff-12 on both
-blocks, with rcal's figures equal to those of signoff-11 on the same route-13
-layout.
-
-Release 2.2 is not signed off. Route-13 passes every layout, timing, power,
-IR and clock check of sign-off that was run on it, and it meets the goals of
-at most 52,300 placed cells (51,417) and 500 hold buffers on the
-``clk``-``aclk`` crossings (98). It misses two power goals, with 14.83 mW
-outside the memories against 14.8 mW and 4.06 mW in the clock network
-against 3.94 mW. Under the release bars of signoff-12 the sign-off command
-passed 27 checks on rcal and failed on these two goals alone. rcal2 misses
-its goals on placed cells (78,565 against 76,000) and on power outside the
-memories (21.69 mW against 21.2 mW), and it fails sign-off's mutant check
-under the release bars (25 of 30 caught in signoff-12, against 85%, all
-five survivors in lane 1). Its own spare check now passes, which mends
-rcal2-route-6's miss at cluster c40 (section "Spare cells of rcal2"). The
-items missed are listed in ``signoff/pending``. These misses cost area,
-power and test depth inside the blocks and change nothing at their
-boundaries.
-
-Release 2.1 (runs route-12 and rcal2-route-5) changed how the block is
-clocked in scan test. With ``test_mode`` at 1 a clock multiplexer inside the
-block runs the ``aclk`` domain on ``clk``, so the tester drives ``clk`` alone
-(sections Clocks and Scan), and the functional constraints take the hold
-check off the two words of the indirect access between the clocks (section
-"Timing inside the block"). Release 2.2 keeps both.
+rcal's layout in release 2.1 is run route-12. Every figure below comes from
+route-12, from the sign-off command's layout, timing, power, IR, clock and
+goal checks on it, from the project's own checks of its final layout, or
+from the views that ``make handoff`` wrote from it, as each paragraph says. A
+figure of an earlier release or layout is labelled with it. The release run
+signoff-10 rebuilds route-12 and rcal2-route-5 to the byte, so its figures
+are those of the two runs. Release 2.1 is not signed off. Route-12 passes
+every layout, timing, power, IR and clock check that was run on it, and it
+meets the release's goals of at most 52,300 placed cells (51,983) and 500
+hold buffers on the ``clk``-``aclk`` crossings (120). Its clock network
+draws 4.00 mW against the goal of 3.94 mW, and that miss is listed in
+``signoff/pending``. rcal2 misses its goals on placed cells (77,907 against
+76,000) and on power outside the memories (21.65 mW against 21.2 mW), as
+its section gives. These misses cost area and a little power inside the
+blocks and change nothing at their boundaries.
 
 Release 2.0
 ===========
 
-Release 2.0 (runs route-9 and rcal2-route-3) laid out release 1.3.1's
-function anew with spare cells in the base layers, moved the memory row
-0.96 um below the north edge with the memories' clock buffers in a strip
-above it (section Clocks), and kept every signal pin of release 1.2
-(section Outline and pins). Its release run signoff-8 gave SIGNOFF PASS for
-both blocks, and its tester drove ``clk`` and ``aclk`` in scan shift, at
-most 50 ps apart at the ports.
+Release 2.0 was a new layout of every layer (run route-9) of release
+1.3.1's function, in which CANCEL became part of the RTL. It kept the
+outline and the ports of every earlier release and put spare cells into the
+base layers (section Spare cells). Every signal pin is release 1.2's in
+layer, shape, place and order (section Outline and pins), and release 2.1
+keeps them too. Release 2.0 moved the memory row a little below the north
+edge and put the memories' clock buffers in a strip above it (section
+Clocks). The release run signoff-8 rebuilt route-9 and rcal2-route-3 to the
+byte and gave SIGNOFF PASS for both blocks under the release bars (28 checks
+passed each). In release 2.0 the tester drove ``clk`` and ``aclk`` in scan
+shift, at most 50 ps apart at the ports.
 
 Release 1.3.1
 =============
@@ -114,7 +100,7 @@ read 3 (interface specification, sections "Cancel" and "Releases 1.3 and
        ``spares.txt`` marks them ``used``
 
 Release 1.3.1's other figures are route-7's, and every figure of the other
-sections of this note is release 2.2's. Timed on sign-off's parasitics,
+sections of this note is release 2.1's. Timed on sign-off's parasitics,
 release 1.3.1's 20 memory clock pins read 72.4 to 82.5 ps of slew at SS, over
 the 60 ps limit of section Clocks (run slew-2). Release 2.0 mends that in its
 floorplan, which a metal-only change could not.
@@ -150,7 +136,7 @@ views-test`` runs the same checks on small cases that must pass or fail.
        every layer from M1 to M9 blocked over the whole outline
    * - ``rcal.v``
      - netlist for simulation and timing, without taps and fillers, spare
-       cells included (51,437 instances with the memories on route-13)
+       cells included (52,003 instances with the memories on route-12)
    * - ``rcal_pg.v``
      - netlist with every cell and its ``VDD`` and ``VSS`` connections, for
        LVS
@@ -182,7 +168,7 @@ already hold the block's on-chip variation (5% on cells and wires, 10% on
 the memories), but its clock-to-output arcs do not. The SoC must therefore
 derate the arcs of ``rcal`` by 5%, early and late, as it does its own cells.
 Without that derate every output reads more slack at SS than flat timing of
-the block gives. The size of that error was not measured on route-13.
+the block gives. The size of that error was not measured on route-12.
 
 ``make handoff`` times each model against the flat netlist with its SPEF,
 under one boundary (``constraints/model_boundary.sdc``), and fails where a
@@ -191,9 +177,9 @@ model is optimistic, or 10 ps where it is pessimistic. In release 2.0 the
 worst port was ``cal_ready``, whose port buffer stood below the memory row,
 far from its pin. The model lumped the wire between them into the pin and
 read its hold at FF 1.95 ps better than flat timing (3.96 ps on rcal2).
-Since release 2.1 the port buffer of every north input stands beside its
-pin in the north strip (section Clocks). On route-13 the 580 port paths of
-each corner are within 0.20 ps optimistic and 1.18 ps pessimistic:
+Release 2.1 places the port buffer of every north input beside its pin in
+the north strip (section Clocks). On route-12 the 580 port paths of each
+corner are within 0.25 ps optimistic and 1.60 ps pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -203,22 +189,22 @@ each corner are within 0.20 ps optimistic and 1.18 ps pessimistic:
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +0.20 ps, hold at ``meas_data[54]``
-     - -1.18 ps, output setup at ``s_axi_rdata[4]``
-     - +442.0 ps, +399.4 ps
+     - +0.25 ps, hold at ``meas_data[27]``
+     - -1.60 ps, output hold at ``s_axi_rdata[6]``
+     - +453.1 ps, +415.7 ps
    * - TT
-     - +0.10 ps, hold at ``meas_data[54]``
-     - -0.81 ps, output hold at ``s_axi_rdata[16]``
-     - +320.5 ps, +276.8 ps
+     - +0.17 ps, hold at ``meas_data[27]``
+     - -0.96 ps, output setup at ``meas_ready``
+     - +327.4 ps, +288.3 ps
    * - FF
-     - +0.03 ps, hold at ``meas_data[20]``
-     - -1.00 ps, output setup at ``chest_ready``
-     - +251.7 ps, +206.0 ps
+     - +0.06 ps, setup at ``chest_data[27]``
+     - -0.93 ps, output setup at ``meas_ready``
+     - +256.4 ps, +214.2 ps
 
 The two resets are shown but not judged. The block bounds each of them by a
 maximum delay of one period of its clock from the port to the synchronizer,
 which a model cannot carry, and the model times them as a recovery check
-behind the clock tree instead, which allows an assertion 206 to 442 ps later
+behind the clock tree instead, which allows an assertion 214 to 453 ps later
 (last column). That bound is met inside the block, so the SoC should treat
 ``rst_n`` and ``aresetn`` as asynchronous inputs, which need only the minimum
 assertion length of section Resets, and not read the models' arcs at those
@@ -268,19 +254,18 @@ M7, and the west edge has none. The positions below are the pins' centres in
      - M4, M6
      - 145
 
-Every signal pin of release 2.2 stands where release 1.2 has it, on the same
+Every signal pin of release 2.1 stands where release 1.2 has it, on the same
 layer, with the same shape and at the same place, so the order along each
 edge is kept too. These are the pins of release 1.1, which release 1.2's ECO
-and releases 1.3, 1.3.1, 2.0 and 2.1 kept. The flow draws each port from a
-table written from release 1.2's final layout
-(``flow/pins_release_1_2.txt``), and the floorplan check holds every pin of
-the placed layout to that table. We also compared route-13's ``rcal.lef``
-with that table: all 316 signal pins have the table's layers and rectangles.
-The ``VDD`` and ``VSS`` straps are those of section Power. Route-13's
-abstract was not compared line by line with an earlier release's file. The
-SoC's routing to the block therefore stands as it is. An earlier layout of
-release 1.3 (run route-6) had placed the south and east pins anew, and its
-views must not be used.
+and releases 1.3, 1.3.1 and 2.0 kept. The flow draws each port from a table
+written from release 1.2's final layout (``flow/pins_release_1_2.txt``), and
+the floorplan check holds every pin of the placed layout to that table. We
+also compared route-12's ``rcal.lef`` with that table: all 316 signal pins
+have the table's layers and rectangles. The ``VDD`` and ``VSS`` straps are
+those of section Power. Route-12's abstract was not compared line by line
+with an earlier release's file. The SoC's routing to the block
+therefore stands as it is. An earlier layout of release 1.3 (run route-6) had
+placed the south and east pins anew, and its views must not be used.
 
 The ``cal_*`` pins are reached over the memory row, on M5 and M7, so the
 steering block's wires should come in on those layers.
@@ -295,22 +280,22 @@ and M9 carry power only, and signals inside the block use M1 to M7. The
 rails and M8 straps also end on the east and west edges in the layout, but
 the abstract offers only the M9 straps.
 
-Sign-off's power analysis of route-13 gives 100.46 mW for the workload run
+Sign-off's power analysis of route-12 gives 100.34 mW for the workload run
 at the typical corner, of which 85.63 mW in the memories at their stated
-2 mW each, 4.06 mW in the clock network and 14.83 mW outside the memories in
-all (release 2.1, route-12: 100.34, 4.00 and 14.71 mW). These are estimates,
+2 mW each, 4.00 mW in the clock network and 14.71 mW outside the memories in
+all (release 2.0, route-9: 100.68, 4.28 and 15.05 mW). These are estimates,
 because the memories' figure is stated rather than characterized. By class
-(``make power-classes``), the 112 spare flip-flops draw 0.10 mW, in their
-clock pins, and the other spare cells nothing. The 840 hold buffers draw
-0.10 mW and the test clock multiplexer about 1 uW. The share of the clock
+(``make power-classes``), the 110 spare flip-flops draw 0.10 mW, in their
+clock pins, and the other spare cells nothing. The 1,024 hold buffers draw
+0.14 mW and the test clock multiplexer about 1 uW. The share of the clock
 tree's wire that leads to the spare flip-flops was not measured on
-route-13.
+route-12.
 
 Static IR drop must stay within 3% per rail. In a hierarchy the drops of the
 levels add, so the limit is shared out: the SoC grid, from its supply to the
 block's M9 straps, may use only what the block leaves. The block's share below
 is an estimate, from sign-off's static analysis of the routed block of run
-route-13: the workload run's activity, every memory at 2 mW, the typical
+route-12: the workload run's activity, every memory at 2 mW, the typical
 corner (0.7 V), and the supply taken as ideal at all of the block's M9
 straps.
 
@@ -322,15 +307,15 @@ straps.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 6.06 mV, 0.87%
-     - an operand flip-flop of the lane core near the top of the east column
-       (``g_lane[0].u_lane.u_core.operand_a[2][8]``), at (430.2, 110.4) um
-     - 14.9 mV, 2.13%
+     - 6.18 mV, 0.88%
+     - an inverter of the bank logic near the top of the east column
+       (``u_bank._4441_``), at (424.7, 107.7) um
+     - 14.8 mV, 2.12%
    * - ``VSS``
-     - 8.06 mV, 1.15%
-     - an ``OA222x2`` of the lane beside it (``g_lane[0].u_lane._35201_``), at
-       (435.2, 109.6) um
-     - 12.9 mV, 1.85%
+     - 8.40 mV, 1.20%
+     - an inverter of the lane beside it (``g_lane[0].u_lane._38122_``), at
+       (428.9, 109.6) um
+     - 12.6 mV, 1.80%
 
 The SoC must check its own drop at every copy's straps against these shares.
 
@@ -349,10 +334,10 @@ Most register clocks pass one clock gate (the kit's ICG cell behind the
 ``clock_gate`` wrapper) between the port and the register. There are 207
 gates, one beside each gated register bank and three coarse gates for the
 pipelines of the lane core, the smoother and the apply unit, and they hold
-9,011 of the 9,790 flip-flops (register census of release 2.2's synthesized
-netlist, in the release run signoff-11). The gates' test enable is
+9,011 of the 9,789 flip-flops (register census of release 2.1's synthesized
+netlist, which route-11 and route-12 share). The gates' test enable is
 ``scan_en``, so all of them are open in scan shift. Their share of the
-insertion delay was not measured on route-13.
+insertion delay was not measured on route-12.
 
 Test clock multiplexer
 ----------------------
@@ -361,8 +346,8 @@ The ``aclk`` domain is clocked through a multiplexer in the reset and clock
 unit (``u_clkrst.u_aclk_mux``, wrapper ``clock_mux``). It passes ``aclk``
 while ``test_mode`` is 0 and ``clk`` while it is 1, so in scan test the
 whole block runs on ``clk`` (section Scan). It is the kit's ``AO22x2`` in
-LVT with an ``INVx1`` on the select, and route-13 places it beside the
-``clk`` pin on the east edge, at (454.5, 34.3) um. In ``func`` the ``clk``
+LVT with an ``INVx1`` on the select, and route-12 places it beside the
+``clk`` pin on the east edge, at (454.4, 34.3) um. In ``func`` the ``clk``
 edge also reaches its unused input, which adds about 0.5 fF and a few um of
 wire to ``clk``'s port net. The multiplexer belongs to the clock network and
 is held to the same slew limit as every other pin of the trees. Section
@@ -387,23 +372,23 @@ its root first bring its mean arrival at the registers to ``clk``'s. The
 clock tree stage then times the crossings at FF and adds one more buffer at
 a time while that brings the hold of the two directions closer together,
 provided ``aclk``'s mean stays within 15 ps after ``clk``'s at SS. On
-route-13 ten buffers matched the means within 5.1 ps. The crossings' hold
-then read the ``clk``-to-``aclk`` direction 44.9 ps the looser, and one
-more buffer would have narrowed that to 26.0 ps but put ``aclk``'s mean
-22.8 ps after ``clk``'s at SS on the stage's own estimate, beyond the 15 ps
+route-12 ten buffers matched the means within 2.2 ps. The crossings' hold
+then read the ``clk``-to-``aclk`` direction 45.6 ps the looser, and one
+more buffer would have narrowed that to 26.7 ps but put ``aclk``'s mean
+15.5 ps after ``clk``'s at SS on the stage's own estimate, beyond the 15 ps
 allowed, so it was taken out again. rcal's ``aclk`` tree therefore stays
 aligned on the means (route-11 kept one balance buffer). The same buffers
 serve both modes, so in ``shift`` the ``aclk`` domain sees ``clk`` with
 about the offset that it sees ``aclk`` with in ``func``.
 
 The mean arrival at the registers, measured from the ports, is given below
-as sign-off's clock check of route-13 measures it and as the views' own
+as sign-off's clock check of route-12 measures it and as the views' own
 timing (``make handoff``, with the views' SPEF) gives it. On sign-off's
-extraction ``aclk``'s registers take an edge 6.8 ps after ``clk``'s at SS,
-1.3 ps after at TT and 3.5 ps before at FF. The views put every mean 9 to
-28 ps earlier, and ``aclk``'s 18.8 ps after ``clk``'s at SS. Each takes its
+extraction ``aclk``'s registers take an edge 2.2 ps before ``clk``'s at SS,
+3.4 ps before at TT and 5.6 ps before at FF. The views put every mean 10 to
+39 ps earlier, and ``aclk``'s 18.4 ps after ``clk``'s at SS. Each takes its
 own extraction of the layout, and the cause of that difference was not
-traced on route-13. In ``shift`` sign-off reads ``clk``'s mean over every
+traced on route-12. In ``shift`` sign-off reads ``clk``'s mean over every
 register, the ``aclk`` domain included.
 
 .. list-table::
@@ -416,30 +401,30 @@ register, the ``aclk`` domain included.
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 515.2 ps
-     - 522.0 ps
-     - 515.8 ps
-     - 486.9 ps
-     - 505.7 ps
+     - 539.1 ps
+     - 537.0 ps
+     - 539.6 ps
+     - 500.5 ps
+     - 518.9 ps
    * - TT
+     - 401.3 ps
+     - 397.9 ps
+     - 401.5 ps
+     - 374.9 ps
      - 385.1 ps
-     - 386.4 ps
-     - 385.4 ps
-     - 365.6 ps
-     - 374.7 ps
    * - FF
-     - 311.6 ps
-     - 308.1 ps
-     - 311.6 ps
-     - 297.0 ps
-     - 299.0 ps
+     - 323.1 ps
+     - 317.4 ps
+     - 323.1 ps
+     - 303.0 ps
+     - 307.2 ps
 
-Release 2.1's route-12 had 539.1 ps for ``clk`` and 537.0 ps for ``aclk``
-at SS by sign-off. Route-13's ``clk`` tree is 23.9 ps shorter at SS, so
-every budget of section Port budgets starts about 24 ps earlier after the
-clock edge at the port. Sign-off reads a clock skew of 47.9 ps inside the
-block (route-12: 38.4 ps). At the port registers it reads 17.5 ps on
-``clk`` and 7.7 ps on ``aclk`` in ``func`` at SS, and 26.7 ps in
+Release 2.0's route-9 had 523.3 ps for ``clk`` and 526.9 ps for ``aclk`` at
+SS by sign-off. Route-12's ``clk`` tree is 16 ps longer at SS, so every
+budget of section Port budgets starts about 16 ps later after the clock edge
+at the port. Sign-off reads a clock skew of 38.4 ps inside the block
+(route-9: 27.6 ps, route-11: 58.4 ps). At the port registers it reads
+17.7 ps on ``clk`` and 4.4 ps on ``aclk`` in ``func`` at SS, and 21.1 ps in
 ``shift``, where every scan flip-flop counts as a port register. The timing
 models carry the same insertion as their clock tree paths, which the SoC's
 clock tree can balance against.
@@ -450,14 +435,14 @@ Timing inside the block
 Every path inside the block keeps at least 8 ps of hold slack at sign-off
 beyond the 8 ps hold uncertainty, at FF and in both modes, so that flat timing
 at the SoC, which reads hold inside a block a few ps worse, and a metal-only
-ECO after release start with room. Route-13 meets that goal by 2.1 ps, in
-the smoother from one window register to the next, and the next ends lie
-within 0.2 ps of it, more bits of the same window registers and the lane's
-slices 1 and 2 from a slot register to the slice's word register, so a
-later fix has little hold room there. The crossings between ``clk`` and
-``aclk`` now carry 98 hold buffers (route-12: 120, release 2.0: 1,663), all
-of them bound by ``func`` at FF. Figures of paths through a memory are
-estimates (section Views). Route-13 has:
+ECO after release start with room. Route-12 meets that goal by 2.2 ps, in
+the lane's slice 0 from a slot register to the slice's word register, and
+the next ends lie within 0.2 ps of it, the same kind of path in slice 1 and
+a window register of the smoother, so a later fix has little hold room
+there. The crossings between ``clk`` and ``aclk`` now carry 120 hold
+buffers (route-11: 785, release 2.0: 1,663), all of them bound by ``func``
+at FF. Figures of paths through a memory are estimates (section Views).
+Route-12 has:
 
 .. list-table::
    :header-rows: 1
@@ -466,28 +451,24 @@ estimates (section Views). Route-13 has:
      - Worst slack
      - Where
    * - setup at SS, ``func``
-     - +29.1 ps
-     - in the lane core, from ``tag_q[7][15]`` to the accumulator's
-       ``acc_i_q[39]``, the only end below +34 ps. The reciprocal unit
-       follows from +34.7 ps, from ``remainder_q[0]`` to its slot
-       registers, then the apply unit at +38.6 ps (``weight_difference[5]``
-       to ``product_q[31]``) and the smoother at +39.1 ps.
+     - +35.4 ps
+     - in the smoother, from ``sum[12]`` to ``product[30]``, and to three
+       more bits of ``product`` within 7.4 ps. A path in the apply unit,
+       from the coefficient register ``apply_memory[0]`` to
+       ``weight_sum[15]``, follows at +45.4 ps.
    * - setup at TT, ``func``
-     - +234.8 ps
-     - from ``chest_valid`` to the enable of the apply unit's buffer clock
-       gate ``g_buffer[1].u_gate_buffer``
+     - +241.4 ps
+     - from ``cal_ready`` to the apply unit's ``buffered`` register
    * - setup at SS, ``shift``
-     - +3.42 ns
-     - from ``scan_en`` to the scan enable of the lane's
-       ``exponent_west_q[0]``
+     - +3.68 ns
+     - from ``scan_en`` to the scan enable of an ingest clock gate
    * - hold at FF, ``func`` and ``shift``
-     - +10.1 ps
-     - in the smoother, from ``g_window[1].g_part[2].bits[55]`` to
-       ``g_window[0].g_part[2].bits[55]``
+     - +10.2 ps
+     - in the lane's slice 0, from the slot register ``g_slot[6].word[31]``
+       to the slice's ``word_q[31]``
    * - hold at SS, both modes
-     - +26.1 ps
-     - a scan link in the reciprocal unit, from ``remainder_q[0]`` to the
-       scan input of the slot register ``g_slot[3].word[15]``
+     - +25.0 ps
+     - read data of bank 11's memory into a register of the lane's slice 5
 
 The functional constraints take the hold check off the two words of the
 indirect access between the clocks: the request, from the register file's
@@ -503,24 +484,23 @@ for each copy. They are in the hand-off SDC, ``rcal_func.sdc``, written out
 there as lists of the source and capture registers. The timing models hold
 no internal path, so an SoC that times the block by its models needs
 nothing more. In ``shift`` both words keep their hold check, since in a
-capture cycle every flip-flop loads at the same edge, and on route-13 they
-take 285 hold buffers there. Their worst end in ``shift``, into the
-bridge's ``mem_wdata[45]``, reads +10.3 ps at FF.
+capture cycle every flip-flop loads at the same edge, and on route-12 they
+take 303 hold buffers there. Their worst end in ``shift``, into the
+bridge's ``mem_wdata[112]``, reads +10.4 ps at FF.
 
 Both trees are built to a slew of at most 60 ps at every pin, in both modes
 and at every corner, the clock ports included (Maltase-RCAL block
 specification, section "Clock slew"), and the constraints carry that limit.
 The block's figures take each clock port as driven by a
 ``BUFx2_ASAP7_75t_R``. The project's own check of the final layout (``make
-clock-slew``), run by signoff-11 on the flow's final extraction of route-13,
-read all 13,058 pins of the clock network in ``func`` and the 12,563 that
+clock-slew``), run by signoff-10 on the flow's final extraction of route-12,
+read all 13,047 pins of the clock network in ``func`` and the 12,534 that
 ``clk`` reaches in ``shift``, and every pin met the limit at every corner.
 The table's figures are the same in both modes, but for the ``aclk`` port,
 which is a clock in ``func`` alone. The memories' clock pins are read in the
 memory's own thresholds of 20 to 80%, every other pin at 10 to 90%.
-Sign-off's own item, which covers the 9,902 register clock pins at TT,
-reads 30.0 ps at the same worst register clock pin
-(``spare_c42_dff_clk_0``), where the project's check reads 29.9 ps.
+Sign-off's own item, which covers the 9,899 register clock pins at TT,
+reads the same worst pin of 30.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -531,27 +511,29 @@ reads 30.0 ps at the same worst register clock pin
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 47.3 ps
+     - 51.9 ps
      - 25.7 ps
-     - 42.5 ps
-     - 18.8 ps
+     - 50.2 ps
+     - 20.0 ps
    * - TT
-     - 42.0 ps
-     - 18.3 ps
-     - 27.9 ps
-     - 12.3 ps
+     - 39.7 ps
+     - 18.4 ps
+     - 33.4 ps
+     - 13.0 ps
    * - FF
-     - 40.4 ps
+     - 35.3 ps
      - 14.5 ps
-     - 20.5 ps
-     - 8.9 ps
+     - 24.9 ps
+     - 9.4 ps
 
-The worst pin at every corner is the input of a buffer in the tree behind
-the lane core's coarse clock gate (``clkbuf_2_1_0__2049_``). The ``clk``
-port reads 42.5 ps at SS (route-12: 50.2 ps), and the multiplexer's ``clk``
-input, on the same net, reads the same. The register clock pins are at
-most 38.5 ps at SS, which leaves a later ECO that loads a leaf about 21 ps,
-and more on most leaves. The SoC must
+The worst pin at SS and TT is the input of a buffer in ``aclk``'s tree
+(``clkbuf_7_0__f_aclk``), as it was at SS on route-11, and at FF the clock
+input of a buffer clock gate of the apply unit
+(``u_apply.g_buffer[3].u_gate_buffer``). The ``clk`` port reads 50.2 ps at
+SS, 6.0 ps more than on route-11, and the multiplexer's ``clk`` input, on
+the same net, reads the same. The cause of that rise was not traced. The
+register clock pins are at most 42.3 ps at SS, which leaves a later ECO
+that loads a leaf about 18 ps, and more on most leaves. The SoC must
 deliver each clock at the port with no more than 60 ps of slew, and a later
 ECO is held to the same limit.
 
@@ -565,16 +547,14 @@ is driven over about 2 um by an LVT ``BUFx12f`` of its own in that strip
 a wire up the channel. Up to release 1.3.1 that wire ended on the clock pin
 itself, which put the pins over the limit (section Release 1.3.1). From
 release 2.1 the strip also holds the port buffer of each north input beside
-its pin, on route-13 the ``BUFx3`` of ``cal_ready`` at x = 237.4 um, so that
-the timing models see the wire from the pin to the buffer as the flat layout
-does (section Views). The north outputs keep their buffers below the row.
-From release 2.2 the flow moves any other cell that repair puts in the strip
-down below the row before the last legalisation, so the strip holds these 21
-cells alone. The 41 memory clock buffers of route-13, the 20 of the strip
-among them, draw 0.52 mW of the power of section Power. The strip's cells
-belong to the clock tree or to a port, which a metal-only ECO keeps as they
-are, so the spare cells' reach leaves them out (section Spare cells). None
-of this shows at the boundary, where the outline and pins are as before.
+its pin, on route-12 the ``BUFx3`` of ``cal_ready`` at x = 237.4 um, so that
+the timing models see the wire from the pin to the buffer as the flat
+layout does (section Views). The north outputs keep their buffers below the
+row. The 41 memory clock buffers of route-12, the 20 of the strip among
+them, draw 0.52 mW of the power of section Power. The strip's cells belong
+to the clock tree or to a port, which a metal-only ECO keeps as they are, so
+the spare cells' reach leaves them out (section Spare cells). None of this shows
+at the boundary, where the outline and pins are as before.
 
 Resets
 ======
@@ -601,11 +581,9 @@ clock running: 8 ``clk`` cycles for ``rst_n`` and 8 ``aclk`` cycles for
      - The ``clk`` domain returns to its reset values. The memories keep
        their contents, but no coefficient set is active, so estimates pass
        unscaled afterwards and the sounding must be sent again. The register
-       file keeps its configuration and clears ``IRQ_STATUS`` at the first
-       ``aclk`` edge that sees the reset, so ``irq`` falls (up to release
-       2.1 both stayed). A start written during the reset is refused, and an
-       indirect memory access that was waiting or running ends with SLVERR.
-       Each still sets ``REFUSED`` or ``MEM_ERROR``.
+       file keeps its configuration, a start written during the reset is
+       refused, and an indirect memory access that was waiting or running
+       ends with SLVERR.
    * - ``aresetn``
      - The register file returns to its reset values and pending commands are
        lost. A running update completes with the configuration that it
@@ -651,9 +629,9 @@ Every flip-flop is in a chain but the four asynchronously reset stages of
 the reset synchronizers. The spare flip-flops are in none until a fix uses
 one (section Spare cells). The flow writes each chain's order to
 ``build/flow/scan_chains_ordered.txt``, from which the lengths below are
-taken for route-13. The project's scan shift simulation (``make
+taken for route-12. The project's scan shift simulation (``make
 scan-shift-final``), which shifts every chain of the final netlist on
-``clk`` with ``aclk`` held low, passed on route-13 in signoff-11 with no
+``clk`` with ``aclk`` held low, passed on route-12 in signoff-10 with no
 mismatch on any chain. The data column gives what it read at ``scan_out``:
 
 .. list-table::
@@ -673,15 +651,15 @@ mismatch on any chain. The data column gives what it read at ``scan_out``:
      - inverted
    * - 15
      - ``aclk``, shifted on ``clk``
-     - 322
-     - as shifted in
+     - 321
+     - inverted
 
-That is 9,786 scan flip-flops, with 112 spare flip-flops outside the
-chains. Chain 15 holds the register file's new flip-flop, one more than in
-release 2.1, and its data no longer inverts. The chains were stitched again
-on route-13's placement, so the order along every chain differs from
-release 2.1's. The SoC's test patterns must therefore be generated again
-from release 2.2's views, with chain 15 on ``clk``.
+That is 9,785 scan flip-flops, as in releases 1.3.1 and 2.0, with 110 spare
+flip-flops outside the chains. Chain lengths are release 2.0's, but the
+chains were stitched again on route-12's placement, so the order along every
+chain differs from route-11's and release 2.0's. The SoC's test patterns
+must therefore be generated again from release 2.1's views, with chain 15 on
+``clk``.
 
 Port budgets
 ============
@@ -726,14 +704,14 @@ ports are registered inside the block.
 Up to release 2.0 the AXI4-Lite ports and ``irq`` took their shift budget
 from ``aclk``. From release 2.1 they take it from ``clk``'s mean arrival,
 since ``clk`` clocks the ``aclk`` domain in test. In ``func`` they still
-count from ``aclk``'s mean, which on route-13 sits 6.8 ps after ``clk``'s
+count from ``aclk``'s mean, which on route-12 sits 2.2 ps before ``clk``'s
 at SS (section Clocks).
 
-For example, at SS sign-off of route-13 sees the registers of ``clk`` take an
-edge on average 515.2 ps after it reaches the ``clk`` port. Data that the PHY
+For example, at SS sign-off of route-12 sees the registers of ``clk`` take an
+edge on average 539.1 ps after it reaches the ``clk`` port. Data that the PHY
 launches on that edge must then reach its port within 500 ps of the mean
-arrival, that is 1,015.2 ps after the edge reached the ``clk`` port
-(release 2.1: 1,039.1 ps).
+arrival, that is 1,039.1 ps after the edge reached the ``clk`` port
+(release 2.0: 1,023.3 ps).
 On the output side the steering block has 550 ps, counted against the same
 mean arrival, from the ``cal_*`` ports to its capturing registers, setup
 included. If the SoC balances its PHY and steering registers to the block's
@@ -764,9 +742,7 @@ driver therefore:
 - reads ``PERF_GROUP`` before it writes a ``START`` that may be held;
 - after a reset of ``rst_n`` sends the sounding and writes ``START`` again,
   because that reset drops a held start, like a running update, without an
-  event. From release 2.2 that reset also clears ``IRQ_STATUS``, so an
-  event that the driver had not yet taken is lost, and only a ``REFUSED``
-  or ``MEM_ERROR`` raised during the reset remains.
+  event.
 
 A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
 ``REFUSED`` as "try again" still works. It only sees fewer refusals.
@@ -774,8 +750,7 @@ A driver that polls ``BUSY`` and ``SWAP_PENDING`` before ``START`` and treats
 (interface specification, section "Releases 1.1 and 1.2"). Release 1.3 reads
 2 there, as release 1.2 does.
 
-On releases 1.3.1 to 2.2 (``CONFIG`` bits 15:8 at 3, so that a driver cannot
-tell release 2.2 from 2.1 by them), a driver that leaves
+On releases 1.3.1, 2.0 and 2.1 (``CONFIG`` bits 15:8 at 3), a driver that leaves
 the channel of a sounding writes CANCEL to drop a start held for it. The
 running update and its swap go on and raise their own ``DONE`` and
 ``SWAPPED``, and the dropped start raises nothing. To give a held start other
@@ -786,10 +761,10 @@ then takes the new one as a start written alone.
 Spare cells
 ===========
 
-Route-13's base layers carry 1,249 spare cells in 69 clusters, 1,042 gates
+Route-12's base layers carry 1,246 spare cells in 69 clusters, 1,039 gates
 and flip-flops and 207 tie cells, so that a later fix of the block can be
-made as a metal-only ECO on this layout. They are 2.43% of its 51,417
-standard cells. The cells entering placement, spares included, fill 47.99%
+made as a metal-only ECO on this layout. They are 2.40% of its 51,983
+standard cells. The cells entering placement, spares included, fill 47.89%
 of the area left by the memories and halos, against the 52% allowed. Each
 cluster holds the gates below, a scan flip-flop on the clock tree and tie
 cells of its own. A spare's instance name is ``spare_c<NN>_<kind>_<i>``,
@@ -818,7 +793,7 @@ with clusters numbered from ``c00`` in the west, and its tie nets are named
    * - ``and2``
      - ``AND2x2``
      - 1, or 2 where lane or gather cells dominate
-     - 102
+     - 101
    * - ``ao22``, ``ao21``, ``oa21``, ``oai22``, ``and4``
      - ``AO22x1``, ``AO21x1``, ``OA21x2``, ``OAI22x1``, ``AND4x1``
      - 1 each
@@ -826,11 +801,11 @@ with clusters numbered from ``c00`` in the west, and its tie nets are named
    * - ``dff_clk``
      - ``SDFHx1`` on ``clk``
      - 1, or 2 where lane or gather cells dominate
-     - 102
+     - 101
    * - ``dff_aclk``
      - ``SDFHx1`` on ``aclk``
      - 1 where an ``aclk`` flip-flop lies near, else 0
-     - 10
+     - 9
    * - ``tielo``
      - ``TIELOx1``
      - 2
@@ -840,13 +815,13 @@ with clusters numbered from ``c00`` in the west, and its tie nets are named
      - 1
      - 69
 
-A cluster has 17 cells, 2 more in the 33 clusters among lane and gather
-logic and 1 more in the 10 with a ``dff_aclk``. Forty-nine clusters stand in
+A cluster has 17 cells, 2 more in the 32 clusters among lane and gather
+logic and 1 more in the 9 with a ``dff_aclk``. Forty-nine clusters stand in
 two staggered lines along the strip below the memory row (``c00`` to
 ``c48``, x 4 to 420 um, y 4 to 21 um), and twenty in the east column
-(``c49`` to ``c68``, x 426 to 456 um, up to y 107 um). The 10 ``dff_aclk``
+(``c49`` to ``c68``, x 426 to 456 um, up to y 108 um). The 9 ``dff_aclk``
 spares sit near the register file's flip-flops, all of them in the strip,
-in clusters between x 152 and 250 um.
+in clusters between x 160 and 259 um.
 
 The block specification (section "Spare cells") requires every standard cell
 to lie within 15 um (Manhattan, from the cell's centre) of a spare of each
@@ -855,22 +830,22 @@ The 21 cells of the north strip (section Clocks) are left out, the 20
 memory clock buffers and, from release 2.1, the port buffer of
 ``cal_ready``. No spare can stand inside their fence, and a metal-only fix
 changes neither the clock tree nor a port buffer. The spare check of
-route-13 (``make spare-check``) passed with these figures:
+route-12 (``make spare-check``) passed with these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Route-13
+     - Route-12
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.50 um (``buf``), over 50,136 standard cells
+     - 14.61 um (``ao22``), over 50,705 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 13.34 um, over 324 flip-flops
+     - 13.18 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.44 fF (21 pins and 7.2 um of wire)
+     - 15.24 fF (21 pins and 6.0 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
@@ -905,7 +880,7 @@ Unused spares
 Every input of an unused spare other than a clock pin is tied low through
 one of its cluster's two ``TIELOx1`` cells. The cluster's ``TIEHIx1`` has
 its output open, ready for a fix. Every spare output is open, so the views
-check notes 1,111 outputs that drive no net on route-13 (the 1,042 spare
+check notes 1,108 outputs that drive no net on route-12 (the 1,039 spare
 gates and flip-flops and the 69 tie-highs). A spare flip-flop has D, SI and
 SE tied and QN open, and its CLK on a leaf of the clock tree: ``dff_clk`` on
 an ungated leaf of ``clk`` and ``dff_aclk`` on ``aclk``. It is in no scan
@@ -917,7 +892,7 @@ part of the figures in section Power.
 The metal-only ECO
 ------------------
 
-A later fix is made by the block's team on release 2.2's routed database,
+A later fix is made by the block's team on release 2.1's routed database,
 and the SoC gets new views of the same outline, pins, placement and clock
 tree, with new masks for the metal layers alone. A fix takes a spare in
 these steps:
@@ -959,20 +934,17 @@ estimates at SS, with an x1 spare driving the detour:
      - 38 to 41 ps
      - 45 ps
 
-Route-13's worst setup slack at SS is +29.1 ps, in the lane core's
-accumulator, and the next paths read +34.7 ps in the reciprocal unit and
-+38.6 ps in the apply unit (route-12: +35.4 ps in the smoother and
-+45.4 ps in the apply unit). A detour to a spare 6 um away (15 to 17 ps)
-leaves 12 to 14 ps on the worst path. One 12 um away (30 to 33 ps) does not
-fit on it and leaves 2 to 5 ps on the reciprocal unit's paths and 6 to 9 ps
-on the apply unit's. One at the full 15 um (38 to 41 ps) fits on neither
-the worst path nor the reciprocal unit's worst, and leaves about 1 ps at
-most on the apply unit's and the smoother's. A fix on a path with less
-slack than its detour may still need new masks on every layer. A used
-spare's paths must keep the block's 8 ps of hold margin at FF, and
-route-13's worst path has only +10.1 ps. The only delay a fix can add for
-hold is the cluster's ``buf``, about 15 ps at FF by the specification's
-estimate.
+Route-12's worst setup slack at SS is +35.4 ps, in the smoother, and the
+next path outside it, in the apply unit, has +45.4 ps (route-11: +47.6 ps
+and +49.7 ps). A detour to a spare 12 um away (30 to 33 ps) leaves only 2
+to 5 ps on the smoother's worst path and 12 to 15 ps on the apply unit's.
+One at the full 15 um (38 to 41 ps) does not fit on the smoother's path and
+leaves 4 to 7 ps on the apply unit's. Release 2.0's route-9 had only
++16.5 ps. A fix on a path with less slack than its detour may still need
+new masks on every layer. A used spare's paths must keep the block's 8 ps
+of hold margin at FF, and route-12's worst path has only +10.2 ps. The
+only delay a fix can add for hold is the cluster's ``buf``, about 15 ps at
+FF by the specification's estimate.
 
 The two-lane block rcal2
 ========================
@@ -985,24 +957,21 @@ two blocks apart. Whatever this section does not restate holds for rcal2 as
 the sections above give it for rcal, and the block specification describes
 its design (section "Two-lane block rcal2").
 
-rcal2's layout in release 2.2 is run rcal2-route-7, made by the flow that
-rebuilds rcal's route-13, with three settings of its own. rcal2 keeps the
-placement's buffers, as it has since release 2.0, and takes out only the
-placer's inverter pairs. Its global placement leaves ``scan_en``'s setup
-out, as the later stages of both blocks do. Its global routing keeps the
-20 memory clock leaves on M7, where the detailed router draws them. The
-sign-off command's layout, timing, power, IR and clock checks pass on it.
-rcal2 is not signed off in release 2.2. It holds 78,565 placed cells
-against the goal of at most 76,000 and draws 21.69 mW outside the memories
-against 21.2 mW. Both misses are listed in ``signoff/pending``. It meets
-the crossing goal with 90 hold buffers against 500, and its spare check
-passes (section "Spare cells of rcal2"). Every figure of this section comes
-from rcal2-route-7, from those checks, from the flow's own reports of its
-final layout, or from the views that ``make BLOCK=rcal2 handoff`` wrote from
-it, as each paragraph says. The project's clock slew check and scan shift
-simulation ran on it in the release run signoff-12, which rebuilt
-rcal2-route-7's final DEF byte for byte. Figures of earlier layouts are
-labelled with their runs.
+rcal2's layout in release 2.1 is run rcal2-route-5, made by the flow of
+rcal's route-12 with two differences. rcal2 keeps the placement's buffers,
+as it has since release 2.0, and its global placement leaves ``scan_en``'s
+setup out, as the later stages of both blocks do. The sign-off command's
+layout, timing, power, IR and clock checks pass on it. rcal2 is not signed
+off in release 2.1. It holds 77,907 placed cells against the goal of at
+most 76,000 and draws 21.65 mW outside the memories against 21.2 mW. Both
+misses are listed in ``signoff/pending``. It meets the crossing goal with
+87 hold buffers against 500, and its spare check passes. Every figure of
+this section comes from rcal2-route-5: from those checks, from the
+project's own checks of its final layout, or from the views that ``make
+BLOCK=rcal2 handoff`` wrote from a rebuild of it in a clean clone, whose
+final DEF is rcal2-route-5's byte for byte, as each paragraph says. Figures
+of release 2.0 are those of rcal2-route-3 and are labelled so, and figures
+of rcal2-route-4, release 2.1's first layout, are labelled with that run.
 
 Cell name and views
 -------------------
@@ -1023,15 +992,15 @@ besides). The read-back checks hold every view to the name ``rcal2``.
 ``rcal2.v``, ``rcal2_pg.v``, ``rcal2_ss.lib``, ``rcal2_tt.lib``,
 ``rcal2_ff.lib``, the SPEF files of the same corners, ``rcal2_func.sdc`` and
 ``rcal2_shift.sdc``, with ``spares.txt`` and ``cells/`` beside them. On
-rcal2-route-7 the plain netlist holds 78,585 instances with the memories,
-and the power-aware one 367,454 with the taps and fillers.
+rcal2-route-5 the plain netlist holds 77,927 instances with the memories,
+and the power-aware one 370,575 with the taps and fillers.
 
 Both GDS files hold the kit's cells, the empty ``fakeram_256x128`` and the
 via cells of the layout under the same names. In release 2.0 the 227 cell
 names that ``rcal2.gds`` of rcal2-route-3 shared with ``rcal.gds`` of
 route-9 had the same shapes and instances in both files, so a merge of the
 two blocks could keep either copy. That comparison was not made on the
-files of rcal2-route-7 and route-13, so a merge of release 2.2's blocks
+files of rcal2-route-5 and route-12, so a merge of release 2.1's blocks
 should compare the shared cells first.
 
 Outline and pins of rcal2
@@ -1048,7 +1017,7 @@ to one block cannot take the other in the same slot.
 Each signal pin's layer and rectangle are given by the pin table
 ``flow/pins_rcal2.txt``, from which the flow draws the pins, and the
 floorplan check holds every layout of rcal2 to it. The table was written
-from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-7 in
+from rcal2-route-2, and its 316 pins match ``rcal2.lef`` of rcal2-route-5 in
 layer and rectangle, so the pins are release 2.0's. The positions below are
 the pins' centres in that abstract.
 
@@ -1097,15 +1066,14 @@ full height of the block and 21.6 um apart, as in rcal: 22 ``VDD`` straps
 from x = 6.4 um and 23 ``VSS`` straps from x = 3.2 um (left edges). The SoC
 connects to them on M9.
 
-Sign-off's power analysis of rcal2-route-7 gives 107.34 mW for the workload
+Sign-off's power analysis of rcal2-route-5 gives 107.29 mW for the workload
 run at the typical corner, of which 85.65 mW in the memories at their stated
-2 mW each, 5.69 mW in the clock network and 21.69 mW outside the memories in
-all (release 2.1, rcal2-route-5: 107.29, 5.70 and 21.65 mW). By class
-(``make BLOCK=rcal2 power-classes``), the 173 spare flip-flops draw 0.16 mW
-and the 1,387 hold buffers 0.14 mW. Its static IR analysis, on the
-assumptions of section Power, gives the block's share of the 3% limit below.
-Both are estimates, because the memories' power is stated rather than
-characterized.
+2 mW each, 5.70 mW in the clock network and 21.65 mW outside the memories in
+all (release 2.0, rcal2-route-3: 107.37 and 5.65 mW). By class (``make
+BLOCK=rcal2 power-classes``), the 162 spare flip-flops draw 0.15 mW and the
+1,189 hold buffers 0.12 mW. Its static IR analysis, on the assumptions of
+section Power, gives the block's share of the 3% limit below. Both are
+estimates, because the memories' power is stated rather than characterized.
 
 .. list-table::
    :header-rows: 1
@@ -1115,12 +1083,12 @@ characterized.
      - Where
      - Left for the SoC grid
    * - ``VDD``
-     - 5.04 mV, 0.72%
-     - a leaf buffer of ``clk``'s tree in the east column
-       (``clkbuf_leaf_102_clk``), at (445.6, 81.8) um
-     - 16.0 mV, 2.28%
+     - 5.13 mV, 0.73%
+     - a leaf buffer of the ``clk`` tree in the strip west of centre
+       (``clkbuf_leaf_127_clk``), at (133.8, 18.6) um
+     - 15.9 mV, 2.27%
    * - ``VSS``
-     - 5.07 mV, 0.72%
+     - 5.06 mV, 0.72%
      - the coefficient memory ``u_coef.g_mem[3]``, at (246.3, 75.7) um
      - 15.9 mV, 2.28%
 
@@ -1129,23 +1097,23 @@ Clocks of rcal2
 
 The clocks, their relation, the test clock multiplexer and the 20 ps limit
 on the difference between their port arrivals in ``func`` are rcal's
-(section Clocks). rcal2-route-7 places the multiplexer at (478.6, 52.1) um,
+(section Clocks). rcal2-route-5 places the multiplexer at (478.6, 51.6) um,
 near the ``clk`` pin, about 40 um below the ``aclk`` pin. rcal2 has 293 clock
-gates and 14,389 flip-flops, 13,567 of them behind the gates (register
-census of release 2.2's synthesized netlist, run by signoff-12).
+gates, with 13,567 of its 14,388 flip-flops behind them (register census of
+rcal2's synthesized netlist of release 2.1).
 
-On rcal2-route-7 a single buffer at the root of ``aclk``'s tree matched
-the means within 9.5 ps (rcal2-route-6 needed eight). The crossing balance
-then read the ``clk``-to-``aclk`` direction 85.0 ps the looser. One more
-buffer brought that to 66.0 ps with ``aclk``'s mean 8.3 ps after ``clk``'s
-at SS on the stage's own estimate, and it was kept. A second would have put
-the mean 25.5 ps after, beyond the 15 ps allowed, so it was taken out again
-(rcal2-route-5 and rcal2-route-6 also kept one). The mean arrival at the
-registers, measured from the ports, is given below as sign-off measures it
-on rcal2-route-7 and as the views' own timing gives it. On sign-off's
-extraction ``aclk``'s registers take an edge 3.1 ps after ``clk``'s at SS,
-0.9 ps after at TT and 1.7 ps before at FF. The views put every mean 15 to
-37 ps earlier, and ``aclk``'s 9.1 ps after ``clk``'s at SS.
+On rcal2-route-5 four buffers at the root of ``aclk``'s tree matched the
+means within 5.8 ps. The crossing balance then read the ``clk``-to-``aclk``
+direction 108.6 ps the looser. One more buffer brought that to 90.0 ps with
+``aclk``'s mean 11.6 ps after ``clk``'s at SS on the stage's own estimate,
+and it was kept. A second would have put the mean 29.3 ps after, beyond the
+15 ps allowed, so it was taken out again (rcal2-route-4 kept none). The
+mean arrival at the registers, measured from the ports, is given below as
+sign-off measures it on rcal2-route-5 and as the views' own timing gives
+it. On sign-off's extraction ``aclk``'s registers take an edge 13.7 ps
+after ``clk``'s at SS, 7.1 ps after at TT and 3.1 ps after at FF. The views
+put every mean 17 to 36 ps earlier, and ``aclk``'s 10.1 ps after ``clk``'s
+at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1157,42 +1125,42 @@ extraction ``aclk``'s registers take an edge 3.1 ps after ``clk``'s at SS,
      - ``clk``, views
      - ``aclk``, views
    * - SS
-     - 515.7 ps
-     - 518.8 ps
-     - 515.7 ps
-     - 479.1 ps
-     - 488.2 ps
+     - 514.1 ps
+     - 527.8 ps
+     - 514.2 ps
+     - 481.6 ps
+     - 491.7 ps
    * - TT
-     - 386.4 ps
-     - 387.3 ps
-     - 386.4 ps
-     - 361.4 ps
-     - 367.2 ps
+     - 384.9 ps
+     - 392.0 ps
+     - 384.9 ps
+     - 362.4 ps
+     - 368.5 ps
    * - FF
-     - 313.9 ps
-     - 312.3 ps
-     - 313.9 ps
-     - 295.0 ps
-     - 297.7 ps
+     - 311.8 ps
+     - 314.9 ps
+     - 311.7 ps
+     - 294.6 ps
+     - 298.0 ps
 
-``clk``'s mean at SS is 65.3 ps earlier than on rcal2-route-6 (581.0 ps by
-sign-off) and 1.6 ps later than on rcal2-route-5 (514.1 ps). Why
-rcal2-route-6's tree was slower was not traced. Sign-off reads a clock
-skew of 54.1 ps inside the block (rcal2-route-6: 49.4 ps). At the port
-registers it reads 31.1 ps on ``clk`` and 4.8 ps on ``aclk`` in ``func`` at
-SS, and 31.6 ps in ``shift``.
+``clk``'s mean at SS is 6.0 ps earlier than on rcal2-route-3 (520.1 ps by
+sign-off) and 27.7 ps earlier than on rcal2-route-4 (541.8 ps). Sign-off
+reads a clock skew of 53.1 ps inside the block (rcal2-route-3: 44.5 ps). At
+the port registers it reads 28.1 ps on ``clk`` and 9.2 ps on ``aclk`` in
+``func`` at SS, and 33.1 ps in ``shift``.
 
 rcal2 has rcal's north strip, one ``BUFx12f`` beside each memory's clock
 pin, and from release 2.1 the port buffer of ``cal_ready`` beside its pin
-(x = 237.4 um). The project's own clock slew check (``make BLOCK=rcal2
-clock-slew``), run by signoff-12 on the flow's final extraction of
-rcal2-route-7, passed in both modes at every corner: all 19,850 pins of the
-clock network in ``func`` and the 19,233 that ``clk`` reaches in ``shift``
-met the 60 ps limit. Sign-off's own item, which covers the 14,562 register
-clock pins at TT, reads 33.7 ps at worst, at the smoother's
-``smooth_wdata[17]``, where the project's check reads the same. The table
-gives the check's figures in ``func``. The memory clock pins are
-read in the memory's 20 to 80% thresholds.
+(x = 237.4 um). The project's own clock slew check on rcal2-route-5
+(``make BLOCK=rcal2 clock-slew``), on the flow's final extraction, read all
+19,769 pins of the clock network in ``func`` and the 19,221 that ``clk``
+reaches in ``shift``, and every pin met the 60 ps limit at every corner. The
+table gives ``func``. ``shift`` reads the same memory pins, ``clk`` port and
+worst other pin at TT and FF, but its worst other pin at SS is 50.3 ps,
+because the ``aclk`` port's net is no clock in ``shift``. The memory clock
+pins are read in the memory's 20 to 80% thresholds. Sign-off's own item,
+which covers the 14,550 register clock pins at TT, reads 28.4 ps at worst
+against the check's 28.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1203,33 +1171,34 @@ read in the memory's 20 to 80% thresholds.
      - ``clk`` port
      - ``aclk`` port
    * - SS
-     - 25.7 ps
-     - 54.0 ps
-     - 53.3 ps
-     - 48.5 ps
+     - 25.6 ps
+     - 52.9 ps
+     - 43.8 ps
+     - 52.6 ps
    * - TT
-     - 18.4 ps
-     - 40.4 ps
-     - 35.3 ps
-     - 31.0 ps
+     - 18.3 ps
+     - 41.7 ps
+     - 28.7 ps
+     - 33.5 ps
    * - FF
      - 14.5 ps
-     - 37.7 ps
-     - 26.2 ps
-     - 21.7 ps
+     - 39.9 ps
+     - 21.1 ps
+     - 23.4 ps
 
-The worst other pin at SS is the input of a buffer in the tree behind one
-of lane 0's clock gates (``clkbuf_2_2__f_g_lane_0__u_lane__04624_/A``), and
-at TT and FF the input of ``clkbuf_2_1_0__2050_``. The ports' figures take
-each clock port as driven by a ``BUFx2_ASAP7_75t_R``, as rcal's do. At SS
-the ``clk`` port and the multiplexer's ``clk`` input on the same net both
-read 53.3 ps, 6.7 ps under the limit. The ``aclk`` port drives the wire down
-to the multiplexer, about 40 um, and reads 48.5 ps, with 48.9 ps at the
-multiplexer's input. The SoC must deliver each clock with no more than
-60 ps of slew, as for rcal, and should drive neither clock more weakly
-than the ``BUFx2_ASAP7_75t_R`` assumed here.
+The worst other pin at SS is the multiplexer's ``aclk`` input, at the end
+of the ``aclk`` port's net, as on rcal2-route-4, and at TT and FF the input
+of a buffer of a gated ``clk`` tree (``clkbuf_6_4_0__2049_``). The ports'
+figures take each clock port as driven by a ``BUFx2_ASAP7_75t_R``, as
+rcal's do. The ``aclk`` port drives the wire down to the multiplexer, about
+40 um on rcal2-route-5 as on rcal2-route-4. At SS the port reads 52.6 ps
+(rcal2-route-4: 49.1 ps, rcal2-route-3: 16.8 ps) and the multiplexer's
+input 52.9 ps, which leaves ``aclk`` only 7.1 ps under the limit. The SoC
+must deliver each clock with no more than 60 ps of slew, as for rcal, and
+should not drive ``aclk`` more weakly than the ``BUFx2_ASAP7_75t_R``
+assumed here.
 
-Sign-off of rcal2-route-7 reads the worst slacks below. The views' own
+Sign-off of rcal2-route-5 reads the worst slacks below. The views' own
 timing, which reads ``rcal2.v`` with each corner's SPEF and each mode's
 constraints in OpenROAD (``make BLOCK=rcal2 handoff``), reads no figure
 below zero. It times ``shift`` at SS only.
@@ -1242,62 +1211,53 @@ below zero. It times ``shift`` at SS only.
      - Views
      - Where
    * - setup at SS, ``func``
-     - +15.3 ps
-     - +15.9 ps
-     - sign-off: in lane 0's core, from ``tag_q[9][9]`` to the
-       accumulator's ``acc_q_q[39]``, the only end below +40 ps, then lane
-       1's multipliers from +40.5 ps and the apply unit's
-       ``product_common[31]`` at +53.9 ps
+     - +17.0 ps
+     - +9.5 ps
+     - sign-off: in the apply unit, from ``weight_data[1]`` to
+       ``product_q[31]``, then lane 0's multipliers from +27.1 ps
    * - setup at TT and FF, ``func``
-     - +233.0 ps, +317.2 ps
-     - +222.3 ps, +305.4 ps
-     - sign-off: at TT from ``chest_valid`` to the enable of the apply
-       unit's clock gate ``g_buffer[1].u_gate_buffer``, at FF from
-       ``scan_in[1]`` to the scan input of lane 1's slice 1 register
-       ``word_q[14]``
+     - +280.0 ps, +347.7 ps
+     - +279.2 ps, +346.9 ps
+     - sign-off: from ``chest_valid`` (TT) and ``cal_ready`` (FF) to the
+       enable of the apply unit's buffer clock gate
    * - setup at SS, ``shift``
-     - +4.00 ns
-     - +3.97 ns
-     - sign-off: from ``scan_en`` to the scan enable of the slot register
-       ``g_slot[5].word[20]`` in lane 0's slice 0
+     - +3.87 ns
+     - +3.79 ns
+     - sign-off: from ``scan_en`` to the scan enable of the apply unit's
+       ``out_value[13]``
    * - hold at FF, ``func``
-     - +11.1 ps
-     - +11.0 ps
-     - sign-off: a scan link in lane 1's core, from the reciprocal unit's
-       ``held_valid_q`` to the scan input of ``tag_q[7][9]``
+     - +12.1 ps
+     - +11.3 ps
+     - sign-off: in lane 0's slice 4, a scan link from ``top_q[29]`` to the
+       scan input of a slot register
    * - hold at FF, ``shift``
-     - +10.9 ps
+     - +11.7 ps
      - not timed
-     - sign-off: the indirect access's read word, from the bridge's
-       ``access_rdata[10]`` into the register file's
-       ``g_memory_word[0].g_memory_byte[1].data[2]``
+     - sign-off: the read word of the indirect access, from the bridge's
+       ``access_rdata[49]`` into a data byte of the register file
    * - hold at SS, both modes
-     - +27.3 ps
-     - +26.7 ps
-     - sign-off: a scan link from lane 1's ``ref_q[2]`` to the scan input
-       of lane 0's ``word_a_q[0]``
+     - +20.8 ps
+     - +14.3 ps
+     - sign-off: read data of bank 12's memory into a slot register of lane
+       0's slice 6
 
-rcal2-route-7 meets the 8 ps hold goal beyond the uncertainty at FF by
-3.1 ps in ``func`` and 2.9 ps in ``shift``. Its setup at SS is +15.3 ps
-(rcal2-route-6: +19.1 ps). Its crossings between ``clk`` and ``aclk`` carry
-90 hold buffers (rcal2-route-6: 134, rcal2-route-3: 1,591), all bound by
-``func`` at FF. None of its 1,387 hold buffers stands on a memory path. The
-memories lead the registers by 59.6 ps at FF and 116.5 ps at SS, where
-rcal2-route-6 had 70.3 and 146.1 ps and carried 1,528 of its 2,902 hold
-buffers on the memory read paths at SS.
+rcal2-route-5 meets the 8 ps hold goal beyond the uncertainty at FF by
+3.7 ps, in ``shift``. Its setup at SS is 18 ps lower than rcal2-route-4's
+(+35.4 ps), because global routing repairs setup by sizing alone and no
+longer buffers against its wire estimate. Its crossings between ``clk`` and
+``aclk`` carry 87 hold buffers (rcal2-route-4: 850, rcal2-route-3: 1,591),
+all bound by ``func`` at FF.
 
 The hold exceptions of section "Timing inside the block" hold for rcal2 as
 well. rcal2's functional constraints take the hold check off the indirect
 access's request and read words between ``clk`` and ``aclk``, so an SoC
 that times rcal2 flat must read the two ``set_false_path -hold`` lines with
 the block's constraints, for each copy. They are in the hand-off SDC,
-``rcal2_func.sdc``. The timing models hold no internal path. In ``shift``
-the same paths keep their hold check and take 250 hold buffers on
-rcal2-route-7 (423 on rcal2-route-6). Their worst end in ``shift``, from the
-bridge's ``access_rdata[10]`` into the register file's
-``g_memory_word[0].g_memory_byte[1].data[2]``, reads +10.9 ps at FF and is
-the worst hold end of the block. The views' worst ends and the cause of the
-difference between the two extractions were not traced on rcal2-route-7.
+``rcal2_func.sdc``. The timing models hold no internal path. In ``shift`` the same paths keep their
+hold check and take 295 hold buffers on rcal2-route-5, and the worst hold
+end of ``shift`` at FF, in the table above, is one of them. The views'
+worst ends and the cause of the difference between the two extractions
+were not traced on rcal2-route-5.
 
 Resets of rcal2
 ---------------
@@ -1305,11 +1265,10 @@ Resets of rcal2
 ``rst_n`` and ``aresetn`` behave as section Resets gives for rcal, with the
 same minimum of 8 cycles of their own clock. Each reset runs from its pin on
 the east edge, at y = 109.0 um (``rst_n``) or 108.5 um (``aresetn``), to the
-synchronizer of its domain, whose asynchronously reset stages rcal2-route-7
-places in the strip below the memory row, just west of the east column, at
-about (399.4, 11.9) um for ``rst_n`` and (414.6, 10.3) um for ``aresetn``.
-As for rcal, the models do not judge the two resets, and the SoC treats
-them as asynchronous inputs.
+synchronizer of its domain, whose asynchronously reset stages rcal2-route-5
+places at the foot of the east column, at about (413.7, 0.1) um for
+``rst_n`` and (414.1, 7.4) um for ``aresetn``. As for rcal, the models do
+not judge the two resets, and the SoC treats them as asynchronous inputs.
 
 Scan chains of rcal2
 --------------------
@@ -1321,7 +1280,10 @@ AXI4-Lite ports and ``irq`` in capture, for changing ``test_mode`` and for
 the reset after test hold for rcal2 as well. The chains are longer, so one
 load takes 938 shift cycles, 9.38 us at 100 MHz. The flow writes each
 chain's order to ``build/rcal2/flow/scan_chains_ordered.txt``, from which
-the lengths below are taken for rcal2-route-7:
+the lengths below are taken for rcal2-route-5. The project's scan shift
+simulation (``make BLOCK=rcal2 scan-shift-final``), with ``aclk`` held low,
+passed on rcal2-route-5's final netlist in signoff-10 with no mismatch on
+any chain. The data column gives what it read at ``scan_out``:
 
 .. list-table::
    :header-rows: 1
@@ -1344,18 +1306,15 @@ the lengths below are taken for rcal2-route-7:
      - as shifted in
    * - 15
      - ``aclk``, shifted on ``clk``
-     - 322
-     - as shifted in
+     - 321
+     - inverted
 
-That is 14,385 scan flip-flops, one more than in release 2.1, in chain 15.
-The four asynchronously reset synchronizer stages and the 173 spare
-flip-flops stand outside the chains. The project's scan shift simulation
-(``make BLOCK=rcal2 scan-shift-final``) passed on rcal2-route-7's final
-netlist in signoff-12 with no mismatch on any chain, and the data column
-gives what it read at ``scan_out``. The chains were stitched again on
-rcal2-route-7's placement. The SoC's test patterns for rcal2 come from
-rcal2's own views of release 2.2, and its test controller must bring out or
-concatenate rcal2's 16 chains beside those of every copy of rcal.
+That is 14,384 scan flip-flops. The four asynchronously reset synchronizer
+stages and the 162 spare flip-flops stand outside the chains. Lengths are
+rcal2-route-3's, but the order along each chain differs from
+rcal2-route-4's. The SoC's test patterns for rcal2 come from rcal2's own
+views of release 2.1, and its test controller must bring out or concatenate
+rcal2's 16 chains beside those of every copy of rcal.
 
 Port budgets of rcal2
 ---------------------
@@ -1363,11 +1322,11 @@ Port budgets of rcal2
 The budgets, drive and load are rcal's (section Port budgets), counted from
 the mean clock arrival at rcal2's own registers, and in ``shift`` every
 timed port, the AXI4-Lite ports and ``irq`` included, counts from ``clk``.
-For example, sign-off of rcal2-route-7 sees the registers of ``clk`` take
-an edge on average 515.7 ps after it reaches the ``clk`` port at SS. Data
+For example, sign-off of rcal2-route-5 sees the registers of ``clk`` take
+an edge on average 514.1 ps after it reaches the ``clk`` port at SS. Data
 that the PHY launches on that edge must then reach its port within 500 ps
-of the mean arrival, 1,015.7 ps after the edge reached the ``clk`` port,
-where rcal's route-13 allows 1,015.2 ps. An SoC that balances its PHY and
+of the mean arrival, 1,014.1 ps after the edge reached the ``clk`` port,
+where rcal's route-12 allows 1,039.1 ps. An SoC that balances its PHY and
 steering registers to each block's own mean arrival keeps the same budgets
 for both blocks.
 
@@ -1384,8 +1343,8 @@ hold the block's on-chip variation and their clock-to-output arcs do not.
 The SoC must derate the arcs of ``rcal2`` by 5%, early and late, as it does
 those of ``rcal``. ``make BLOCK=rcal2 handoff`` compared each model with
 flat timing of ``rcal2.v`` with its SPEF under the same boundary as rcal's
-and the same bounds. On rcal2-route-7 all 580 port paths of each corner
-were within 1.22 ps optimistic and 1.42 ps pessimistic:
+and the same bounds. On rcal2-route-5 all 580 port paths of each corner
+were within 0.33 ps optimistic and 1.13 ps pessimistic:
 
 .. list-table::
    :header-rows: 1
@@ -1395,41 +1354,37 @@ were within 1.22 ps optimistic and 1.42 ps pessimistic:
      - Most pessimistic
      - ``rst_n``, ``aresetn`` (not judged)
    * - SS
-     - +1.18 ps, hold at ``chest_valid``
-     - -1.31 ps, setup at ``chest_valid``
-     - +434.77 ps, +403.66 ps
+     - +0.27 ps, setup at ``s_axi_wstrb[1]``
+     - -1.13 ps, output setup at ``chest_ready``
+     - +425.8 ps, +404.1 ps
    * - TT
-     - +1.18 ps, hold at ``chest_valid``
-     - -1.29 ps, setup at ``chest_valid``
-     - +313.12 ps, +281.32 ps
+     - +0.29 ps, setup at ``s_axi_wdata[12]``
+     - -0.93 ps, output setup at ``s_axi_rdata[12]``
+     - +306.3 ps, +279.1 ps
    * - FF
-     - +1.22 ps, hold at ``chest_valid``
-     - -1.42 ps, setup at ``chest_valid``
-     - +244.45 ps, +211.65 ps
+     - +0.33 ps, setup at ``s_axi_araddr[2]``
+     - -0.89 ps, output setup at ``chest_ready``
+     - +238.5 ps, +207.5 ps
 
 In release 2.0 (rcal2-route-3) the hold of ``cal_ready`` came within
 0.04 ps of the 4 ps bound at FF. With its port buffer now beside the pin,
-no port of rcal2-route-7 reads more than 1.22 ps optimistic. The worst port
-is ``chest_valid`` on the south edge, as on rcal2-route-6 (1.02 ps), and
-why it reads more than the worst port of rcal2-route-5 (0.33 ps) was not
-traced.
+no port of rcal2-route-5 reads more than 0.33 ps optimistic.
 
 Spare cells of rcal2
 --------------------
 
-rcal2-route-7 carries 1,702 spare cells in 92 clusters, by the rules of
-section Spare cells: 1,426 gates and flip-flops and 276 tie cells, 2.17% of
-its 78,565 standard cells. A cluster has rcal's 17 cells, 2 more in the 57
-clusters among lane and gather logic and 1 more in the 24 with a
-``dff_aclk``. Seventy-one clusters stand in the strip below the memory row,
-up to y 32 um and across the foot of the east column, and twenty-one in the
-rest of the column (x 425 to 481 um, up to y 118 um). The 24 ``dff_aclk``
-spares sit near the ``aclk`` flip-flops, in clusters between x 151 and
-428 um, three more than on rcal2-route-6 (in c31, c40 and c61). The reach
-leaves out the 24 cells above the memory row's top edge that belong to the
-clock tree or to a port: the 20 memory clock buffers of the north strip,
-the port buffer of ``cal_ready`` and three leaf buffers of the clock tree
-in the top rows of the east column.
+rcal2-route-5 carries 1,656 spare cells in 90 clusters, by the rules of
+section Spare cells: 1,386 gates and flip-flops and 270 tie cells, 2.13% of
+its 77,907 standard cells. A cluster has rcal's 17 cells, 2 more in the 54
+clusters among lane and gather logic and 1 more in the 18 with a
+``dff_aclk``. Seventy-two clusters stand in the strip below the memory row,
+up to y 32 um and across the foot of the east column, and eighteen in the
+rest of the column (x 425 to 481 um, up to y 118 um). The 18 ``dff_aclk``
+spares sit near the ``aclk`` flip-flops, in clusters between x 139 and
+417 um. The reach leaves out the 21 cells above the memory row's top edge
+that belong to the clock tree or to a port, among them the 20 memory clock
+buffers of the north strip and the port buffer of ``cal_ready``
+(rcal2-route-4: 23).
 
 .. list-table::
    :header-rows: 1
@@ -1437,49 +1392,47 @@ in the top rows of the east column.
    * - Kind
      - Spares
    * - ``inv``, ``tielo``
-     - 184 each
+     - 180 each
    * - ``buf``, ``nand2``, ``nor2``, ``or2``, ``xor2``, ``ao22``, ``ao21``,
        ``oa21``, ``oai22``, ``and4``, ``tiehi``
-     - 92 each
+     - 90 each
    * - ``and2``, ``dff_clk``
-     - 149 each
+     - 144 each
    * - ``dff_aclk``
-     - 24
+     - 18
 
-The spare check of rcal2-route-7 (``make BLOCK=rcal2 spare-check``) passed
-with the figures below. It mends the one miss of rcal2-route-6, whose
-cluster c40 held no ``dff_aclk`` spare beside the register file's
-``u_regs.write_data[17]``.
+The spare check of rcal2-route-5 (``make BLOCK=rcal2 spare-check``) passes.
+On rcal2-route-4 it failed on one ``aclk`` flip-flop of the register file
+in the east column, 28.1 um from the nearest ``dff_aclk`` spare, and
+rcal2-route-5 has every ``aclk`` flip-flop within 13.2 um of one:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - rcal2-route-7
+     - rcal2-route-5
      - Limit
    * - largest distance from a cell to the nearest spare of a kind
-     - 14.39 um (``dff_clk``), over 76,827 standard cells
+     - 14.58 um (``buf``), over 76,218 standard cells
      - 15 um
    * - largest distance from an ``aclk`` flip-flop to a ``dff_aclk`` spare
-     - 13.23 um, over 324 flip-flops
+     - 13.18 um, over 323 flip-flops
      - 15 um
    * - largest tie-cell load, pins and wire
-     - 15.45 fF (21 pins and 7.3 um of wire)
+     - 15.46 fF (21 pins and 7.3 um of wire)
      - 23 fF
    * - spares used by a change
      - 0
      -
 
-The views check notes 1,518 spare outputs that drive no net, the 1,426
-gates and flip-flops and the 92 tie-highs. A metal-only fix takes a spare
-as section "The metal-only ECO" describes. rcal2-route-7's worst setup
-slack at SS is +15.3 ps and its worst hold slack at FF +10.9 ps by
+The views check notes 1,476 spare outputs that drive no net, the 1,386
+gates and flip-flops and the 90 tie-highs. A metal-only fix takes a spare
+as section "The metal-only ECO" describes. rcal2-route-5's worst setup
+slack at SS is +17.0 ps and its worst hold slack at FF +11.7 ps by
 sign-off. By the detours of that section even a cluster 6 um away (15 to
-17 ps) does not fit on the worst path, in lane 0's accumulator, which it
-would leave between -1.7 and +0.3 ps. Lane 1's multipliers (+40.5 ps) keep
-7.5 to 10.5 ps after a detour to a cluster 12 um away (30 to 33 ps), and
-the apply unit's worst path (+53.9 ps) keeps 12.9 to 15.9 ps after one at
-the full 15 um (38 to 41 ps). A fix on the accumulator's path may need new
+17 ps) uses up all the setup slack of its two worst paths, in the apply
+unit. Lane 0's multipliers follow at +27.1 ps, where a cluster within about
+6 um fits, and a fix on those paths that needs a farther spare may need new
 masks on every layer.
 
 One SoC with both blocks

@@ -3207,6 +3207,84 @@ Other fixes are made as follows:
   the other giving the complement of the enable. A spare cannot be put
   behind a clock gate without changing the tree.
 
+Release 2.2 ECO
+---------------
+
+Release 2.2 makes the register file clear ``IRQ_STATUS`` in a reset of the
+``clk`` domain alone (section "One domain alone") as a metal-only ECO on
+release 2.1's routed layouts, run route-12 for rcal and rcal2-route-5 for
+rcal2. ``rtl/`` stays release 2.1's, and the change is the patch
+``eco/irq_clear.patch``. In the RTL, ``clk_running`` is a copy of
+``clk_rst_sync_n`` taken at ``aclk`` and cleared by the ``aclk`` reset, and
+``clk_reset_entry = clk_running && !clk_rst_sync_n`` clears the four status
+bits at the first ``aclk`` edge that sees the ``clk`` reset, a new event
+still setting its bit.
+
+In gates the change takes one flip-flop, seven two-input gates and a
+buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+   * - ``clk_running``
+     - a ``dff_aclk``, the nearest to the status flip-flops, joined to the
+       nearest scan link of its leaf
+   * - its D, ``aclk_rst_sync_n`` AND ``clk_rst_sync_n``
+     - an AND, with ``clk_rst_sync_n`` through the cluster's ``buf``
+   * - ``clk_reset_entry``, a NOR of the flip-flop's QN and
+       ``clk_rst_sync_n``, and its complement
+     - ``nor2`` and ``inv``
+   * - each status bit's own state, held back where it enters the logic of
+       its next state
+     - an AND with the complement of ``clk_reset_entry`` where that logic
+       takes the state, an OR with ``clk_reset_entry`` where it takes the
+       complement
+
+Holding back the state where it feeds its own next state gives the RTL's
+function, because an event enters that logic by another input and still
+sets its bit. The edit script ``eco/irq_clear.tcl`` finds those inputs by
+tracing back from each status flip-flop's D through buffers and inverters,
+and rewires only gates whose output reaches that D and nothing else. An
+AND is also an ``oa21`` or ``and4``, and an OR an ``ao21`` or ``ao22``,
+with their inputs paired. The gates all come from one cluster, the nearest
+to the status flip-flops that holds enough unused spares, and each takes the
+spare there nearest to the logic it joins. A first version took the nearest
+spare for every gate, which put one in a second cluster, where the router
+left three M2 end-of-line violations against that cluster's rerouted tie
+net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rcal (run eco-3)
+     - rcal2 (run rcal2-eco-1)
+   * - status bits entering as state; as complement
+     - 2; 2
+     - 3; 1
+   * - gate cluster, distance from the status flip-flops; flip-flop
+     - c23, 9.3 um; ``spare_c23_dff_aclk_0``
+     - c29, 19.8 um; ``spare_c30_dff_aclk_0``
+   * - spares used; nets rerouted
+     - 9; 19
+     - 9; 20
+   * - worst setup and hold at the changed register inputs, flow's timing
+     - +395.4 ps at SS; +13.5 ps at FF
+     - +696.3 ps at SS; +14.8 ps at FF
+   * - metal masks to make
+     - 10 (V1 to M6)
+     - 12 (V1 to M7)
+
+The two nets that already had wires above M4 (a copy of
+``clk_rst_sync_n`` and a scan enable) gain branches up to M6 on rcal and
+M7 on rcal2, which sets the masks. ``clk_rst_sync_n`` reaches
+``clk_running``'s D through the buffer because it comes from the ``clk``
+domain: on rcal2 a copy beside the flip-flop, taken straight into the AND,
+left sign-off's hold at FF at 8.1 ps, against the 8 ps kept, and the
+buffer gives that path 18.9 ps.
+
 Two-lane block rcal2
 ====================
 

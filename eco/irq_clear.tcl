@@ -287,6 +287,7 @@ set spare_pins {
     ao22   {A1 x A2 x B1 y B2 y}
     nor2   {A x B y}
     oai22  {A1 x A2 y B1 x B2 y}
+    buf    {A x}
     dff_aclk {D x}
 }
 set role_kinds {
@@ -294,6 +295,7 @@ set role_kinds {
     or  {or2 ao21 ao22}
     nor {nor2 oai22}
     inv {inv}
+    buf {buf}
     flop {dff_aclk}
 }
 
@@ -341,9 +343,10 @@ proc take_spare {role x y {only_cluster ""}} {
     return [list $inst $kind]
 }
 
-# Roles of the gates: the flip-flop's AND, the entry's NOR and inverter,
-# and an AND or OR for each distinct net where a state enters
-set needed [dict create and 1 or 0 nor 1 inv 1]
+# Roles of the gates: the flip-flop's AND and the buffer ahead of it, the
+# entry's NOR and inverter, and an AND or OR for each distinct net where a
+# state enters
+set needed [dict create and 1 or 0 nor 1 inv 1 buf 1]
 set entry_nets [dict create]
 foreach entry $entries {
     lassign $entry bit gate pin net polarity
@@ -456,15 +459,20 @@ proc use_spare {role x y inputs output} {
 }
 
 # clk_running <= aclk_rst_sync_n && clk_rst_sync_n
+# clk_rst_sync_n comes from the clk domain. A copy beside the flip-flop
+# left rcal2's hold at FF 8.1 ps, a tenth of a picosecond over the margin
+# kept for hold, so it reaches the AND through the cluster's buffer.
 lassign [take_spare flop $centre_x $centre_y] running_flop
 dict unset taken [$running_flop getName]
 lassign [centre $running_flop] flop_x flop_y
 set running_next [add_net u_regs.clk_running_next]
 set running_n [add_net u_regs.clk_running_n]
+set clk_reset_delayed [add_net u_regs.clk_reset_delayed]
 set flop_aclk_reset [nearest_copy $aclk_reset_copies $flop_x $flop_y]
 set flop_clk_reset [nearest_copy $clk_reset_copies $flop_x $flop_y]
 use_spare flop $centre_x $centre_y [list $running_next] $running_n
-use_spare and $flop_x $flop_y [list $flop_aclk_reset $flop_clk_reset] $running_next
+use_spare buf $flop_x $flop_y [list $flop_clk_reset] $clk_reset_delayed
+use_spare and $flop_x $flop_y [list $flop_aclk_reset $clk_reset_delayed] $running_next
 
 # clk_reset_entry = !(clk_running_n || clk_rst_sync_n), and its complement
 set entry [add_net u_regs.clk_reset_entry]
