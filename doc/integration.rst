@@ -28,13 +28,18 @@ the memory row. Every layer is new, so the SoC must replace all of release
 2.0's views with release 2.1's, regenerate its test patterns and change its
 test clocking as section Scan describes.
 
-rcal's layout in release 2.1 is run route-12. Every figure below comes from
-route-12, from the sign-off command's layout, timing, power, IR, clock and
-goal checks on it, from the project's own checks of its final layout, or
-from the views that ``make handoff`` wrote from it, as each paragraph says. A
-figure of an earlier release or layout is labelled with it. The release run
-signoff-10 rebuilds route-12 and rcal2-route-5 to the byte, so its figures
-are those of the two runs. Release 2.1 is not signed off. Route-12 passes
+Release 2.2 is release 2.1 with one change of function, made in metal
+alone from spare cells on release 2.1's layouts (section Release 2.2).
+
+rcal's layout in release 2.1 is run route-12, and release 2.2's is run
+eco-3, route-12 with the change. Every figure below comes from route-12,
+from the sign-off command's layout, timing, power, IR, clock and goal
+checks on it, from the project's own checks of its final layout, or from
+the views that ``make handoff`` wrote from it, as each paragraph says, and
+where eco-3 differs section Release 2.2 says so. A figure of an earlier
+release or layout is labelled with it. The release run signoff-10 rebuilds
+route-12 and rcal2-route-5 to the byte, so its figures are those of the two
+runs. Releases 2.1 and 2.2 are not signed off. Route-12 passes
 every layout, timing, power, IR and clock check that was run on it, and it
 meets the release's goals of at most 52,300 placed cells (51,983) and 500
 hold buffers on the ``clk``-``aclk`` crossings (120). Its clock network
@@ -43,6 +48,50 @@ draws 4.00 mW against the goal of 3.94 mW, and that miss is listed in
 76,000) and on power outside the memories (21.65 mW against 21.2 mW), as
 its section gives. These misses cost area and a little power inside the
 blocks and change nothing at their boundaries.
+
+Release 2.2
+===========
+
+Release 2.2 mends the register file: a reset of the ``clk`` domain alone
+(``rst_n`` with ``aresetn`` high) now clears ``IRQ_STATUS``, so ``irq``
+falls, while a ``START`` or an indirect access refused during that reset
+still sets ``REFUSED`` or ``MEM_ERROR`` (interface specification, table "A
+reset of one domain alone"). In release 2.1 the bits of events from before
+the reset stayed set. The change is made in metal alone from nine spare
+cells of each block, runs eco-3 (rcal, on route-12) and rcal2-eco-1 (rcal2,
+on rcal2-route-5). For the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 against release 2.1
+   * - ports, pins, outline, placement, clock tree, base layers
+     - unchanged; sign-off's frozen check holds each against route-12 and
+       rcal2-route-5, with M8 and M9 whole
+   * - masks to make
+     - rcal 10 metal layers (V1, M2, V2, M3, V3, M4, V4, M5, V5, M6), rcal2
+       12 (the same and V6, M7). M1, M8, M9 and every base layer are
+       release 2.1's, by the layer-by-layer comparison of the two GDS files
+       (``make mask-list``)
+   * - GDS, LEF, netlists, SPEF, Liberty models, spare map
+     - new, from ``make eco-handoff`` and ``make BLOCK=rcal2 eco-handoff``;
+       replace release 2.1's. The models are within 0.25 ps optimistic and
+       1.60 ps pessimistic of flat timing on rcal, and within 0.33 ps
+       and 1.13 ps on rcal2
+   * - scan
+     - one chain of each block holds one flip-flop more, the spare that
+       became ``clk_running`` (rcal: the chain of ``u_regs.irq_status[2]``;
+       rcal2: that of ``u_regs.cfg_ref_chain``), and its shift data inverts
+       once more there; regenerate the test patterns from the new netlist
+   * - timing, power, IR drop
+     - release 2.1's: rcal setup +35.4 ps at SS, hold +10.2 ps at FF,
+       100.34 mW with 14.71 mW outside the memories, IR drop 1.20%; rcal2
+       +17.0 ps, +11.7 ps, 107.29 mW with 21.65 mW outside the memories,
+       0.73% (power and IR drop are estimates)
+   * - spare cells
+     - 9 of rcal's 1,246 are used (all in cluster c23), 9 of rcal2's 1,656
+       (8 in c29, 1 in c30); ``spares.txt`` marks them ``used``
 
 Release 2.0
 ===========
@@ -957,12 +1006,13 @@ two blocks apart. Whatever this section does not restate holds for rcal2 as
 the sections above give it for rcal, and the block specification describes
 its design (section "Two-lane block rcal2").
 
-rcal2's layout in release 2.1 is run rcal2-route-5, made by the flow of
-rcal's route-12 with two differences. rcal2 keeps the placement's buffers,
+rcal2's layout in release 2.1 is run rcal2-route-5, and release 2.2's is
+run rcal2-eco-1, rcal2-route-5 with the change of section Release 2.2.
+rcal2-route-5 was made by the flow of rcal's route-12 with two differences. rcal2 keeps the placement's buffers,
 as it has since release 2.0, and its global placement leaves ``scan_en``'s
 setup out, as the later stages of both blocks do. The sign-off command's
 layout, timing, power, IR and clock checks pass on it. rcal2 is not signed
-off in release 2.1. It holds 77,907 placed cells against the goal of at
+off in release 2.1 or 2.2. It holds 77,907 placed cells against the goal of at
 most 76,000 and draws 21.65 mW outside the memories against 21.2 mW. Both
 misses are listed in ``signoff/pending``. It meets the crossing goal with
 87 hold buffers against 500, and its spare check passes. Every figure of

@@ -3250,10 +3250,8 @@ and rewires only gates whose output reaches that D and nothing else. An
 AND is also an ``oa21`` or ``and4``, and an OR an ``ao21`` or ``ao22``,
 with their inputs paired. The gates all come from one cluster, the nearest
 to the status flip-flops that holds enough unused spares, and each takes the
-spare there nearest to the logic it joins. A first version took the nearest
-spare for every gate, which put one in a second cluster, where the router
-left three M2 end-of-line violations against that cluster's rerouted tie
-net.
+spare there nearest to the logic it joins, which keeps the rerouted tie nets
+to one cluster.
 
 .. list-table::
    :header-rows: 1
@@ -3281,9 +3279,9 @@ The two nets that already had wires above M4 (a copy of
 ``clk_rst_sync_n`` and a scan enable) gain branches up to M6 on rcal and
 M7 on rcal2, which sets the masks. ``clk_rst_sync_n`` reaches
 ``clk_running``'s D through the buffer because it comes from the ``clk``
-domain: on rcal2 a copy beside the flip-flop, taken straight into the AND,
-left sign-off's hold at FF at 8.1 ps, against the 8 ps kept, and the
-buffer gives that path 18.9 ps.
+domain and its nearest copy can lie beside the flip-flop: taken straight
+into the AND, rcal2's path reads 8.1 ps of hold at FF in sign-off, against
+the 8 ps kept, and through the buffer 18.9 ps.
 
 Two-lane block rcal2
 ====================

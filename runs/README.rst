@@ -595,3 +595,39 @@ with ideal clocks.
      - 0
      - 0 judged markers in either
      - rcal 51,417 placed, rcal2 79,352 placed
+   * - signoff-12
+     - release 2.2's first candidate from a clean clone of fcde941 with an
+       empty HOME, one ``make -k signoff`` for both blocks under the
+       release bars (153 minutes): both rebuilt to the byte, SIGNOFF FAIL
+       rcal (27 passed, the goals failed) and rcal2 (26 passed, the goals
+       and the mutant check failed, 25 of 30)
+     - rcal +29.1, rcal2 +15.3 at sign-off
+     - 0
+     - rcal +10.1, rcal2 +10.9 at FF
+     - 0
+     - 0 judged markers in either
+     - rcal 51,417 placed, rcal2 78,565 placed
+   * - eco-3
+     - release 2.2 on rcal: the IRQ_STATUS mend as a metal-only ECO on
+       route-12 from 9 spare cells of one cluster, 19 nets rerouted, no
+       cell added, removed, resized or moved; sign-off's layout, timing,
+       power, IR, clock, frozen and bench checks pass, the clock power goal
+       missed as on route-12
+     - +35.4 at sign-off
+     - 0
+     - +10.2 at FF in both modes, +25.0 at SS
+     - 0
+     - 0 router violations; DRC in signoff-13
+     - 457.488 x 112.32 die, 8,002.6 um2 of cells, 51,983 placed
+   * - rcal2-eco-1
+     - release 2.2 on rcal2: the same ECO on rcal2-route-5 from 9 spare
+       cells, 20 nets rerouted; its first edit left the new flip-flop's
+       hold at +8.1 ps, mended by the cluster's buffer; sign-off's layout,
+       timing, power, IR, clock, frozen and bench checks pass, the
+       placed-cell and power goals missed as on rcal2-route-5
+     - +17.0 at sign-off
+     - 0
+     - +12.1 and +11.7 at FF, +20.8 at SS
+     - 0
+     - 0 router violations; DRC in signoff-13
+     - 481.680 x 118.80 die, 11,990.1 um2 of cells, 77,907 placed
