@@ -22,9 +22,21 @@ ECO_EDIT := eco/irq_clear.tcl
 
 eco-source: $(ECO_PATCHED)
 
+# One patched copy serves both blocks, so its stamps stay in build/stamps
+# whatever the block: with each block's own stamps, rcal2's first make
+# would patch the copy again while rcal's runs read it.
+ECO_STAMP_DIR := build/stamps
+eco_content = $(patsubst %,$(ECO_STAMP_DIR)/%.sha256,$(1))
+ifneq ($(ECO_STAMP_DIR),$(STAMP_DIR))
+$(ECO_STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $< | cut -d' ' -f1); \
+	    if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+endif
+
 # A hunk must apply exactly, without fuzz: the patches were written against
 # the frozen files, so any offset means that they changed.
-$(ECO_PATCHED): $(call content,$(ECO_PATCHES) $(ECO_ORIGINALS))
+$(ECO_PATCHED): $(call eco_content,$(ECO_PATCHES) $(ECO_ORIGINALS))
 	test -n "$(ECO_PATCHES)"
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)

@@ -82,8 +82,9 @@ block_checks() {
   step "$block-signoff-early" make ci-early BLOCK="$block" CI_JOBS="$jobs"
 }
 
-# The approved cell lists first, since steps of every group read them
-step cell-lists bash -c "make cells && make cells BLOCK=rcal2"
+# The approved cell lists and the ECO's patched sources first, since steps
+# of every group read them
+step cell-lists bash -c "make cells && make cells BLOCK=rcal2 && make eco-source"
 
 cases &
 two_lane_units &
