@@ -5,7 +5,8 @@
 # make eco-units      the patched register file and reset unit tests, and their faulty cases
 # make eco-layout     the edit on the block's routed layout, in $(BUILD)/eco/flow
 # make eco-checks     the own checks of that layout
-# make signoff        also runs those and signs off the ECO with signoff/BLOCK_eco.toml
+# make eco-signoff    the start's layout, the ECO, its own checks and its sign-off with signoff/BLOCK_eco.toml
+# make signoff        the start's sign-off and then eco-signoff
 #
 # The Makefile reads this file before the other eco/*.mk, whose rules name
 # ECO_EDIT and ECO_RTL_FILES in their prerequisites.
@@ -77,8 +78,19 @@ eco-units: $(ECO_PATCHED)
 	        || { echo "two_lane_reset_tb on $$name: none of the bench's own checks failed"; exit 1; }; \
 	done
 
-# Sign-off of the ECO, after the start's own sign-off
+# The synthesis make reads the patched file list as it starts, and keeps
+# the units' hierarchy only for files that exist then, so the copy must
+# stand before it: made inside it, the copy gave a flat netlist.
+eco-synth: $(ECO_PATCHED)
+
+# Sign-off of the ECO: the start's layout, the ECO's synthesis, layout and
+# own checks, and the command on the ECO's configuration. make signoff runs
+# it after the start's own sign-off.
 ECO_SIGNOFF := signoff/$(BLOCK)_eco.toml
 
-signoff:: eco-synth eco-layout eco-checks
+.PHONY: eco-signoff
+eco-signoff: $(FINAL_DEF) $(FINAL_GDS) eco-synth eco-layout eco-checks
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(BLOCK)-eco
+
+signoff:: eco-signoff
+	@echo "ECO sign-off of $(BLOCK): done"

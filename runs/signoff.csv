@@ -53,6 +53,7 @@ rcal-eco22,period_ns,1.25
 rcal-eco22,power_mw,100.338
 rcal-eco22,power_outside_memories_mw,14.7056
 rcal-eco22,setup_slack_ns,0.035353
+rcal-eco22,synth_cells,42686
 rcal-eco22,timed_endpoints,55261
 rcal-eco22,wire_length_um,984159
 rcal2,bench_group_cycles,320
@@ -90,5 +91,6 @@ rcal2-eco22,period_ns,1.25
 rcal2-eco22,power_mw,107.293
 rcal2-eco22,power_outside_memories_mw,21.6462
 rcal2-eco22,setup_slack_ns,0.017038
+rcal2-eco22,synth_cells,64359
 rcal2-eco22,timed_endpoints,78512
 rcal2-eco22,wire_length_um,1.3038e+06
