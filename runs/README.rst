@@ -631,3 +631,15 @@ with ideal clocks.
      - 0
      - 0 router violations; DRC in signoff-13
      - 481.680 x 118.80 die, 11,990.1 um2 of cells, 77,907 placed
+   * - signoff-13
+     - release 2.2 under the release bars from clean clones with an empty
+       HOME: the starts at 773d447 (SIGNOFF FAIL rcal and rcal2, 27 passed
+       each, goals only) and the ECOs at 0c20236 with make eco-signoff
+       (SIGNOFF FAIL rcal-eco22 and rcal2-eco22, 28 passed each, goals
+       only; mutants 30 and 26 of 30); every layout rebuilt to the byte
+     - rcal +35.4, rcal2 +17.0 at sign-off
+     - 0
+     - rcal +10.2, rcal2 +11.7 at FF
+     - 0
+     - 0 judged markers in any
+     - rcal 51,983 placed, rcal2 77,907 placed
