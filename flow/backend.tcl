@@ -9,9 +9,10 @@ file mkdir $reports
 # The session starts with the slow libraries alone. The fast ones are read
 # beside them and each corner becomes a scene, so that repair sees setup at
 # SS and hold at FF together. The memory has one view, used in both. Scan
-# shift is a scene of its own at FF: its crossings between clk and aclk
-# carry 50 ps of port skew against 20 ps in functional use, so hold there
-# binds first.
+# shift is a scene of its own at FF. test_mode puts the aclk domain on clk
+# there, so the paths between the two domains are timed within one clock,
+# and the indirect access words keep the hold check that the functional
+# constraints take off them.
 proc add_scenes {} {
     global liberty_slow platform_dir
     set slow_files {}
